@@ -257,6 +257,11 @@ Crossing table
      - 8.0
      - Crossing check, read-ahead tests
    * - sys125 to host100
+     - Transmit counters TX_ACK and TX_NAK of every port
+     - Held value
+     - 10.0
+     - Crossing check
+   * - sys125 to host100
      - SDRAM ready per channel
      - Two-flop
      - 10.0
@@ -302,6 +307,11 @@ Crossing table
      - Two-flop
      - 10.0
      - Crossing check
+   * - host_reset_n to host100
+     - Device reset of the registers
+     - Reset synchronizer
+     - none
+     - Reset tests
    * - Pins to clk25, core90
      - PLL LOCK, host_reset_n (clk25), phy_int_n (core90)
      - Two-flop

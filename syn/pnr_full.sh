@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Full-device place and route
-# Usage: syn/pnr_full.sh [--pack-only]    (SEED and LPF may be set in the environment)
+# Usage: syn/pnr_full.sh [--pack-only]
+# SEED, LPF and OUT (default build/top) may be set in the environment, and
+# NETLIST names a netlist of the same commit to place instead of synthesizing.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,14 +18,20 @@ for tool in yosys nextpnr-ecp5 ecppack python3; do
     command -v "$tool" >/dev/null || { echo "pnr_full: missing tool $tool" >&2; exit 1; }
 done
 
-out=build/top
+out=${OUT:-build/top}
 mkdir -p "$out"
 rm -f "$out"/nextpnr.log "$out"/placed.json "$out"/alder_rnic_top.config "$out"/alder_rnic_top.bit \
       "$out"/report.json "$out"/summary.txt
 
 # Synthesize
-echo "pnr_full: synthesis, log in $out/yosys.log"
-yosys -q -l "$out/yosys.log" -s syn/synth_top.ys
+if [ -n "${NETLIST:-}" ]; then
+    echo "pnr_full: netlist $NETLIST"
+    cp "$NETLIST" "$out/alder_rnic_top.json"
+else
+    echo "pnr_full: synthesis, log in $out/yosys.log"
+    yosys -q -l "$out/yosys.log" \
+        -p "script syn/synth_top.ys; write_json $out/alder_rnic_top.json; tee -q -o $out/synth_stat.txt stat"
+fi
 
 # Pack, or place and route
 seed=${SEED:-1}
@@ -145,7 +153,9 @@ top = next(module for module in design["modules"].values()
 colours = {
     "placement[0]": (220, 60, 40), "placement[1]": (240, 150, 30),
     "sdram_a": (40, 110, 220), "sdram_b": (40, 180, 200), "receive": (60, 170, 60),
-    "clocks": (150, 60, 200), "other": (110, 110, 110),
+    "clocks": (150, 60, 200), "arbiter": (200, 200, 40), "pool": (140, 90, 40),
+    "writer": (200, 90, 160), "mover": (20, 90, 90), "host": (0, 0, 0),
+    "acknowledge": (230, 120, 120), "other": (110, 110, 110),
 }
 scale = 4
 tiles = {}

@@ -90,7 +90,9 @@ module placement_lane #(
 
     output reg          ecc_corrected,
     output reg          ecc_uncorrected,
-    output reg  [11:0]  ecc_connection
+    output reg  [11:0]  ecc_connection,
+
+    output wire         table_ready
 );
 
     // operation kinds
@@ -226,6 +228,8 @@ module placement_lane #(
                 walk_active <= 1'b0;
         end
     end
+
+    assign table_ready = !reset && !walk_active;
 
     // An age (now - stamp) mod 256 reaches the timeout T when the stamp is
     // at most now - T (stamp not above now) or now + 256 - T (stamp above

@@ -27,6 +27,8 @@ module clock_reset #(
     output wire core_reset,
     output wire host_reset,
     output wire host_datapath_reset,
+    output wire device_reset,
+    output wire [2:0] pll_lock,
     output reg  host_idle_sys,
     output reg  host_idle_core,
     output reg  phy_reset_n
@@ -338,6 +340,15 @@ module clock_reset #(
     sync_reset #(.STAGES(2)) host_datapath_reset_sync (
         .clock(host_clock), .reset_in(datapath_hold), .reset_out(host_datapath_reset)
     );
+
+    // Hold the registers in reset with the host's reset pin
+    // The pin is asynchronous, so it sets the synchronizer at once and is
+    // released on host100.
+    sync_reset #(.STAGES(2)) device_reset_sync (
+        .clock(host_clock), .reset_in(!host_reset_n), .reset_out(device_reset)
+    );
+
+    assign pll_lock = {host_lock, core_lock, sys_lock};
 
     // Tell sys125 and core90 that the host interface is in reset
     reg host_hold_sys_meta;

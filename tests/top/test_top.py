@@ -83,6 +83,17 @@ async def power_up(dut):
     assert waited >= LOCK_HOLD * CLK25_PERIOD, "data path released before LOCK_HOLD"
     assert level(clocks.sys_reset) == 0, "sys_reset not released with core_reset"
     await wait_for(dut, "host_reset", clocks.host_reset, 0, 5000)
+
+    # Check that CONTROL holds the PHYs and ports in reset until the host writes it
+    await Timer(PHY_RESET_CYCLES * CLK25_PERIOD + 2000, "ns")
+    assert level(dut.phy_reset_n) == 0, "phy_reset_n released with CONTROL.PHY_RESET at 1"
+    assert port_resets(dut) == [1, 1, 1, 1], f"ports out of reset with PORT_RESET 0xF: {port_resets(dut)}"
+    dut._log.info("CONTROL holds the PHYs and the ports in reset")
+
+    # Clear PHY_RESET and PORT_RESET
+    # The harness has no bus model, so the register outputs are forced.
+    dut.top.register_phy_reset.value = Force(0)
+    dut.top.register_port_reset.value = Force(0)
     for port in range(4):
         await wait_for(dut, f"port {port} reset", dut.top.receive[port].port_reset, 0, 30000)
     await wait_for(dut, "phy_reset_n", dut.phy_reset_n, 1, 20000)

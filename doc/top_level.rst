@@ -1,0 +1,149 @@
+Top level
+=========
+
+``alder_rnic_top`` connects the units of the receive path to each other and
+to the pins. Most of its lines are plain connections named after the unit
+ports. This document covers the glue logic that lives in the top level
+itself and the rules by which the units were joined.
+
+Receive path
+------------
+
+Each receive port hands its headers to the arbiter in core90. The arbiter
+grants them to the two lanes and sends frames that are not for this
+receiver straight to the payload mover as discards. Both lanes issue an
+operation only while ``out_space`` is 1, which is the AND of these signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Source
+   * - ``move_space``
+     - payload mover, also the arbiter's ``out_space``
+   * - ``record_space``
+     - completion writer, with no register on the way, because the writer
+       accounts for the eight operations a lane can still emit
+   * - ``stat_space``
+     - host target, statistics FIFO
+   * - ``laneN_space``
+     - ACK builder, per lane
+
+The shared tick counter divides core90 by TICK_DIV. Each lane takes the tick
+through its own register, marked ``keep`` so that synthesis does not merge
+the two copies, because the lanes are placed far apart.
+
+The arbiter's enable bitmap follows host commands. When a lane reports an
+OPEN, CLOSE or FORCE_CLOSE as done, the top level writes the new bit (1 for
+OPEN, 0 otherwise) once ``enable_ready`` is 1. The bitmap only counts packets
+of closed connections, so this write may lag the lane by a few cycles. The
+host target sees ``context_ready`` once both lanes and the pool's handle copy
+have cleared their tables after a data-path reset.
+
+SDRAM requests
+--------------
+
+Each channel has a ``memory_arbiter`` in sys125 in front of its controller.
+It has three write masters and two read masters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Master
+     - Port
+     - Notes
+   * - Payload mover
+     - write
+     - one write port per channel
+   * - Completion writer
+     - write
+     - routed by ``record_write_channel``
+   * - Host target
+     - write, read
+     - routed by ``write_channel`` and ``read_channel``, read tag 0
+   * - Descriptor fetch
+     - read
+     - routed by ``fetch_read_channel``, read tag 1
+
+A write grant holds from the first beat of a transfer until its last beat,
+so the controller never sees two transfers interleaved. Between transfers
+the masters take turns in a fixed rotation. The granted beat passes a
+two-entry skid buffer, so the controller's write port starts and ends at
+flip-flops and the masters still see a ready that does not depend on their
+own valid.
+
+``sdram_last_accepted`` of a channel pulses when a last beat enters the skid
+buffer. The skid buffer keeps the order of beats, so the transfer numbers
+counted by every master agree with the numbers that ``write_committed``
+counts in the controller. A record's last beat also pulses
+``record_written`` to the host target with the record's line address, so
+the read-ahead drops that line.
+
+Read requests are held one at a time in a register, and the two read masters
+alternate. Read data beats go to the host target of both channels as they
+are, and the host target ignores beats whose tag is not 0. Beats tagged 1
+go to the descriptor fetch, which has one line outstanding at a time.
+
+Port settings for the ACK builder
+---------------------------------
+
+The host target presents the port and peer addresses as registers in
+host100, while the ACK builder takes them as a stream of register writes.
+``port_settings_scan`` sends all 28 port registers in turn, one every other
+host100 cycle, so the ACK builder's copy follows a host write within 64
+cycles (0.64 us). It also restores a write that the ACK builder lost while
+sys125 was stopped.
+
+Transmit counters
+-----------------
+
+TX_ACK and TX_NAK of each port count ``sent_ack`` and ``sent_nak`` in
+sys125. They are cleared by the data-path reset and reach the host target
+through one ``toggle_handshake`` of 256 bits.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Source in the top level
+   * - Device reset (host100)
+     - ``host_reset_n`` through a ``sync_reset`` in ``clock_reset``
+   * - Port reset n
+     - data-path reset, loss of rxc[n], or CONTROL.PORT_RESET[n], which is 1
+       after a device reset, so every port stays in reset until the host
+       clears it
+   * - phy_reset_n
+     - low during the supervisor's power-up count or while CONTROL.PHY_RESET
+       is 1
+
+Not connected yet
+-----------------
+
+The following unit ports are left open, with the reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Port
+     - Reason
+   * - arbiter ``count_placed`` to ``count_in_reset``
+     - the register map has no field for them yet
+   * - ACK builder ``nak_dropped``, ``frame_dropped``
+     - the register map has no field for them yet
+   * - host target ``txc_shift``
+     - the transmit clock phase is chosen by the TXC_SHIFTED parameter at
+       build time, so CONTROL.TXC_SHIFT has no effect
+   * - receive port ``delay_tap``
+     - tied to 0 until the calibration engine exists
+   * - receive port ``committed_pointer``
+     - not needed, the header carries the frame pointer
+   * - lane ``move_record``, ``record_queue``
+     - the writer takes the queue from the record and releases records by
+       its own stream snapshots
