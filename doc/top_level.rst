@@ -69,10 +69,14 @@ It has three write masters and two read masters.
 
 A write grant holds from the first beat of a transfer until its last beat,
 so the controller never sees two transfers interleaved. Between transfers
-the masters take turns in a fixed rotation. The granted beat passes a
-two-entry skid buffer, so the controller's write port starts and ends at
-flip-flops and the masters still see a ready that does not depend on their
-own valid.
+the masters take turns in a fixed rotation: mover, completion writer, host.
+The grant is a register. A master that raises valid while no grant is held
+is granted in the next cycle, so each transfer costs one idle cycle before
+it, and a master's ready never depends on any valid. The granted beat passes
+a two-entry skid buffer, so the controller's write port starts and ends at
+flip-flops. A master must keep valid up once raised until its beat is taken,
+and it must not change its channel select meanwhile, because the grant
+expects the transfer it saw.
 
 ``sdram_last_accepted`` of a channel pulses when a last beat enters the skid
 buffer. The skid buffer keeps the order of beats, so the transfer numbers

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Full-device place and route
-# Usage: syn/pnr_full.sh [--pack-only]
-# SEED, LPF and OUT (default build/top) may be set in the environment, and
+# Usage: syn/pnr_full.sh [--pack-only | --report-only]
+# --report-only writes the summary and picture of a finished run in OUT again.
+# SEED (default 2), LPF, OUT (default build/top), ROUTER (default router1) and THREADS
+# may be set in the environment, and
 # NETLIST names a netlist of the same commit to place instead of synthesizing.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -9,6 +11,8 @@ cd "$(dirname "$0")/.."
 mode=full
 if [ "${1:-}" = "--pack-only" ]; then
     mode=pack
+elif [ "${1:-}" = "--report-only" ]; then
+    mode=report
 elif [ -n "${1:-}" ]; then
     echo "pnr_full: unknown option $1" >&2
     exit 2
@@ -20,43 +24,49 @@ done
 
 out=${OUT:-build/top}
 mkdir -p "$out"
-rm -f "$out"/nextpnr.log "$out"/placed.json "$out"/alder_rnic_top.config "$out"/alder_rnic_top.bit \
-      "$out"/report.json "$out"/summary.txt
-
-# Synthesize
-if [ -n "${NETLIST:-}" ]; then
-    echo "pnr_full: netlist $NETLIST"
-    cp "$NETLIST" "$out/alder_rnic_top.json"
-else
-    echo "pnr_full: synthesis, log in $out/yosys.log"
-    yosys -q -l "$out/yosys.log" \
-        -p "script syn/synth_top.ys; write_json $out/alder_rnic_top.json; tee -q -o $out/synth_stat.txt stat"
-fi
-
-# Pack, or place and route
-seed=${SEED:-1}
+seed=${SEED:-2}
 lpf=${LPF:-constraints/alder_rnic.lpf}
-device="--85k --package CABGA756 --speed 8"
 status=0
 
-if [ "$mode" = pack ]; then
-    echo "pnr_full: packing with $lpf"
-    nextpnr-ecp5 $device --lpf "$lpf" --placer static --seed "$seed" \
-        --json "$out/alder_rnic_top.json" --pack-only -l "$out/nextpnr.log" -q || status=1
-else
-    echo "pnr_full: place and route with $lpf, seed $seed"
-    nextpnr-ecp5 $device --lpf "$lpf" --placer static --seed "$seed" \
-        --json "$out/alder_rnic_top.json" --write "$out/placed.json" \
-        --textcfg "$out/alder_rnic_top.config" --report "$out/report.json" \
-        -l "$out/nextpnr.log" -q || status=1
-fi
+if [ "$mode" != report ]; then
+    rm -f "$out"/nextpnr.log "$out"/placed.json "$out"/alder_rnic_top.config \
+          "$out"/alder_rnic_top.bit "$out"/report.json "$out"/summary.txt
 
-if [ "$status" -ne 0 ]; then
-    echo "pnr_full: nextpnr failed, see $out/nextpnr.log" >&2
+    # Synthesize
+    if [ -n "${NETLIST:-}" ]; then
+        echo "pnr_full: netlist $NETLIST"
+        cp "$NETLIST" "$out/alder_rnic_top.json"
+    else
+        echo "pnr_full: synthesis, log in $out/yosys.log"
+        yosys -q -l "$out/yosys.log" \
+            -p "script syn/synth_top.ys; write_json $out/alder_rnic_top.json; tee -q -o $out/synth_stat.txt stat"
+    fi
+
+    # Pack, or place and route
+    device="--85k --package CABGA756 --speed 8"
+    router="--router ${ROUTER:-router1} --threads ${THREADS:-1}"
+
+    if [ "$mode" = pack ]; then
+        echo "pnr_full: packing with $lpf"
+        nextpnr-ecp5 $device --lpf "$lpf" --placer static --seed "$seed" \
+            --json "$out/alder_rnic_top.json" --pack-only -l "$out/nextpnr.log" -q || status=1
+    else
+        echo "pnr_full: place and route with $lpf, seed $seed"
+        nextpnr-ecp5 $device --lpf "$lpf" --placer static $router --seed "$seed" \
+            --json "$out/alder_rnic_top.json" --write "$out/placed.json" \
+            --textcfg "$out/alder_rnic_top.config" --report "$out/report.json" \
+            -l "$out/nextpnr.log" -q || status=1
+    fi
+
+    if [ "$status" -ne 0 ]; then
+        echo "pnr_full: nextpnr failed, see $out/nextpnr.log" >&2
+    fi
 fi
 
 # Pack the bitstream and check every port against its ball
-if [ "$mode" = full ] && [ "$status" -eq 0 ]; then
+# A routed design that misses a clock is still packed and checked, and the
+# run fails all the same.
+if [ "$mode" != pack ] && [ -f "$out/alder_rnic_top.config" ]; then
     echo "pnr_full: ecppack"
     ecppack --compress "$out/alder_rnic_top.config" "$out/alder_rnic_top.bit" || status=1
 
@@ -108,7 +118,7 @@ for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", 
     lines.append(f"{cell:13s} {count:6d} of {total:6d}  {percent:3d} %")
 
 # Per-clock Fmax from the last timing summary, the one after routing
-if mode == "full":
+if mode != "pack":
     marks = [i for i, text in enumerate(log) if "Max frequency for clock" in text]
     if not marks:
         sys.exit("summary: no Fmax lines in the log")
@@ -138,7 +148,7 @@ sys.exit(1 if failed else 0)
 EOF
 
 # Draw the placement
-if [ "$mode" = full ] && [ -f "$out/placed.json" ]; then
+if [ "$mode" != pack ] && [ -f "$out/placed.json" ]; then
     echo "pnr_full: placement picture in $out/placement.png"
     python3 - "$out/placed.json" "$out/placement.png" <<'EOF' || status=1
 import json

@@ -65,7 +65,17 @@ module rx_port #(
         .clock(rxc), .reset_in(sys_reset), .reset_out(rx_datapath_reset)
     );
 
-    wire store_reset = rx_reset | rx_datapath_reset;
+    // Register the store reset
+    // It fans out to the parser counters and the frame buffer across the
+    // port's area, and a plain OR of the two synchronizers was the worst rxc
+    // path of the full device. Both causes last many cycles, so one cycle of
+    // delay changes nothing.
+    reg store_reset;
+
+    initial store_reset = 1'b1;
+
+    always @(posedge rxc)
+        store_reset <= rx_reset | rx_datapath_reset;
 
     // Port registers from host100
     wire [102:0] config_seen;

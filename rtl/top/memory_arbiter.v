@@ -56,32 +56,33 @@ module memory_arbiter (
     // Write grant
     // A grant holds from the first beat of a transfer to its last, because
     // the controller must never see the beats of two transfers interleaved.
-    // Between transfers the masters take turns in a fixed rotation.
+    // Between transfers the masters take turns in a fixed rotation. The grant
+    // is registered, so a master's ready never depends on another master's
+    // valid, at the cost of one idle cycle between transfers.
     localparam MOVER = 2'd0;
     localparam RECORD = 2'd1;
     localparam HOST = 2'd2;
 
-    reg       locked;
+    reg       granted;
     reg [1:0] owner;
-    reg [1:0] last_owner;
 
     reg [1:0] choice;
     always @(*)
-        case (last_owner)
+        case (owner)
             MOVER:   choice = record_valid ? RECORD : host_valid ? HOST : MOVER;
             RECORD:  choice = host_valid ? HOST : mover_valid ? MOVER : RECORD;
             default: choice = mover_valid ? MOVER : record_valid ? RECORD : HOST;
         endcase
 
-    wire [1:0] grant = locked ? owner : choice;
+    wire any_valid = mover_valid || record_valid || host_valid;
 
     // Pass the granted master through
-    wire       take_mover = grant == MOVER;
-    wire       take_record = grant == RECORD;
-    wire       take_host = grant == HOST;
+    wire take_mover = granted && owner == MOVER;
+    wire take_record = granted && owner == RECORD;
+    wire take_host = granted && owner == HOST;
 
-    wire       beat_valid = take_mover && mover_valid || take_record && record_valid ||
-                            take_host && host_valid;
+    wire beat_valid = take_mover && mover_valid || take_record && record_valid ||
+                      take_host && host_valid;
 
     // Register the beat in a two-entry skid buffer
     // Both sides of the controller's port then start and end at flip-flops,
@@ -93,12 +94,13 @@ module memory_arbiter (
     reg        spare_full;
 
     wire [97:0] incoming =
-        take_mover  ? {mover_last, mover_mask, mover_data, mover_address} :
-        take_record ? {record_last, record_mask, record_data, record_address} :
-                      {host_last, host_mask, host_data, host_address};
+        owner == MOVER  ? {mover_last, mover_mask, mover_data, mover_address} :
+        owner == RECORD ? {record_last, record_mask, record_data, record_address} :
+                          {host_last, host_mask, host_data, host_address};
 
     wire beat_taken = beat_valid && !spare_full;
     wire beat_sent = main_full && write_ready;
+    wire beat_last = incoming[97];
 
     assign mover_ready = take_mover && !spare_full;
     assign record_ready = take_record && !spare_full;
@@ -112,8 +114,7 @@ module memory_arbiter (
             if (beat_sent) begin
                 if (spare_full) begin
                     main_beat <= spare_beat;
-                    spare_full <= beat_taken;
-                    spare_beat <= incoming;
+                    spare_full <= 1'b0;
                 end else begin
                     main_full <= beat_taken;
                     main_beat <= incoming;
@@ -135,20 +136,16 @@ module memory_arbiter (
     assign write_mask = main_beat[96:89];
     assign write_last = main_beat[97];
 
-    // Track the transfer in progress
-    wire beat_last = incoming[97];
-
+    // Grant the next master, and release the grant after a last beat
     always @(posedge clock)
         if (reset) begin
-            locked <= 1'b0;
-            owner <= MOVER;
-            last_owner <= HOST;
-        end else if (beat_taken) begin
-            locked <= !beat_last;
-            owner <= grant;
-            if (beat_last)
-                last_owner <= grant;
-        end
+            granted <= 1'b0;
+            owner <= HOST;
+        end else if (!granted) begin
+            granted <= any_valid;
+            owner <= choice;
+        end else if (beat_taken && beat_last)
+            granted <= 1'b0;
 
     // Number transfers as their last beats enter
     assign last_accepted = beat_taken && beat_last;
