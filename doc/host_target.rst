@@ -24,6 +24,9 @@ The unit contains these modules:
    * - ``host_bus``
      - host100
      - bus state machine, input and output registers, posting queue
+   * - ``host_bus_pins``
+     - host100
+     - the terms that take bus pins straight into output registers
    * - ``host_registers``
      - host100
      - register block, error log, interrupts, commands, doorbell checks
@@ -52,19 +55,34 @@ output (LAD, its enable, READY_N and its enable) leaves a register. An access
 is seen in cycle 1 from the address-phase registers, and its decode sets the
 state at the end of cycle 1.
 
-Two decisions cannot wait for an input register, because the output they
+Three decisions cannot wait for an input register, because the output they
 set must change in the very next cycle:
 
 * The enable of READY_N for cycle 1 is taken from the ADS_N and CS_N pins
   of cycle 0.
 * READY_N and the LAD enable of the cycle after a beat are taken from the
   BLAST_N pin of that beat, so that the cycle after the last beat is idle.
+* A write of 1 to CONTROL.HOST_IF_RESET is recognized from the LAD[1] and
+  LBE_N[3:0] pins of its beat, so that the bus target is in reset from the
+  next cycle and a later beat of the same burst does not complete.
 
-Both pins therefore feed one LUT level in front of an output register as well
-as their input register. In the assumed host bus budget of the clock plan
-they arrive 6.0 ns after the edge (5.0 ns host clock to output and 1.0 ns
-flight), which leaves 4.0 ns for the input buffer, the route and the LUT.
-The out-of-context run does not time this path, because it has no pins.
+These pins feed ``host_bus_pins`` as well as their input registers. The
+module carries the keep_hierarchy attribute, so yosys maps its terms apart
+from the state logic. In the netlist of run 14, BLAST_N, ADS_N and CS_N pass
+one LUT in front of READY_N and its enable, and LAD[1] and LBE_N[3:0] pass
+at most two LUTs in front of the reset of the READY_N register and the
+HOST_IF_RESET flip-flop. BLAST_N reaches the LAD enable and the access state through two
+LUTs outside the module. In the flattened netlist of run 13 it passed up to
+four. In the assumed host bus budget of the clock plan the pins arrive
+6.0 ns after the edge (5.0 ns host clock to output and 1.0 ns flight), which
+leaves 4.0 ns for the input buffer, the route and the LUTs. The
+out-of-context run does not time these paths, because it has no pins, and
+no run has shown that two LUT levels fit.
+
+The synthesized netlist holds ``host_bus_pins`` as a module of its
+own. If a later step needs a flat netlist, run ``setattr -mod -unset
+keep_hierarchy host_bus_pins`` and ``flatten`` after ``synth_ecp5``. The LUTs
+are mapped by then, so the levels stay as they are.
 
 A register read uses two stages. In stage 1 the beat address selects a word
 in the global and the port group, and each group registers its word, or 0
@@ -95,9 +113,9 @@ A register write beat passes three stages:
        addressed queue are registered for the checks.
    * - k+1
      - checks: configuration clamps, lock compares, doorbell limits, command
-       checks and the causes of an error log event. The doorbell request and
-       the start of HOST_IF_RESET are set here, and the other results are
-       registered as the enables of each update.
+       checks and the causes of an error log event. The doorbell request is
+       set here, and the other results are registered as the enables of each
+       update.
    * - k+2
      - clamps of the global fields, updates of the registers, the read-back
        tables and the settings copies, the command entry toward core90, and
@@ -265,6 +283,12 @@ The host interface reset and the data-path reset clear the read-ahead and
 advance the 2-bit epoch, and the sys125 side drops a queued read whose epoch
 differs from that of the newest request.
 
+The address, stream and beat position of the running access are kept
+through a reset, because an SDRAM read waits through a data-path reset and
+then goes on where it stopped. An access whose address phase falls in a
+data-path reset is taken as well. Its window is not set up in the reset, so
+it fetches its lines on demand once DATAPATH_READY is 1.
+
 
 Registers
 =========
@@ -422,7 +446,8 @@ host100
    * - register_datapath_reset, register_host_reset
      - out
      - 1, 1
-     - to ``clock_reset``, the second a 16-cycle pulse
+     - to ``clock_reset``, the second high in the 16 cycles after a
+       HOST_IF_RESET beat
    * - phy_reset, txc_shift
      - out
      - 1, 1
@@ -656,10 +681,31 @@ Resets
        the queue interrupt bits and ECC_INJECT.ARM are cleared, and a running
        command ends with NOT_READY. SDRAM beats wait until DATAPATH_READY.
 
-A write of HOST_IF_RESET resets the bus target from the second cycle after
-its beat for 16 cycles, one cycle later than the register reference states.
-The host cannot start an access before then, because that cycle follows the
-idle cycle of the write.
+A write of HOST_IF_RESET whose beat completes in cycle k resets the bus
+target in cycles k+1 to k+16. READY_N is driven high in cycle k+1 and
+released from cycle k+2, so a later beat of the same burst never completes,
+and an address phase in cycle k+17 is served. ``register_host_reset`` is
+high in exactly these 16 cycles, and the read-ahead and the epoch follow it.
+The input register of ADS_N reads high in every reset of the bus target, so
+an address phase in the last cycle of a reset is ignored rather than half
+served after it.
+
+The unit times the 16 cycles itself and needs no feedback. If
+``register_host_reset`` also starts a reset of the supervisor,
+``interface_reset`` rises a few cycles later and holds the bus target for as
+long as the supervisor holds it, so an access that starts in cycle k+17 can
+be abandoned.
+
+Every register that can reach READY_N, its enable, the LAD enable or the
+access state has a synchronous reset: the bus state and its beat address,
+the HOST_IF_RESET window, READY_N and both output enables, and in the
+read-ahead the windows, the slot bits, the running access and the fetch
+requests. The posting queue count, the held beat and the doorbell flag are
+cleared by the data-path reset, which the supervisor asserts from
+configuration. The registers without a reset hold data only, or are loaded
+in every cycle: the LAD output register, the input registers other than
+ADS_N, the line store, the line address of a fetch and the returned entries,
+which count only with their registered valid bit.
 
 
 What is built
@@ -745,18 +791,30 @@ Seeds 1, 2 and 3 pass. Two copies of the RTL under build/ with one planted
 fault each failed the test: a ``host_memory`` whose doorbell did not wait for
 the commits (the doorbell error) and a ``host_read_ahead`` that ignored host
 writes (40 data errors). Copies without the forwarding of the doorbell limit
-and without the wait of a statistics write each failed it as well. Not
-tested: the host interface reset in the middle of a burst, the data-path
-reset with writes in the posting queue or reads in the read queue, two
-streams read alternately, record-write invalidations, the error log when
-full and interrupt moderation bits. Also not tested: the read-ahead with
-invalidations during a window move, and a QUEUE_CONFIG with ENABLE followed
-in the same burst by a changed DRING_BASE.
+and without the wait of a statistics write each failed it as well.
+
+``make -C tests/host_unit`` runs a unit testbench that was written from the
+host and port interface and the register reference, apart from the RTL. Its
+bus model checks the protocol in every cycle, and its README lists the
+tests. On the RTL of run 14 it passes all 29 tests with HOST_SEED 1, 2 and 3
+and catches its six planted faults. On the RTL of run 13 three of them
+failed: the HOST_IF_RESET window came one cycle late, the beat after a
+HOST_IF_RESET beat completed, and READY_N was unknown after an SDRAM read
+that started in a data-path reset.
+
+Neither testbench covers a host interface reset with writes still in the
+posting queue, a data-path reset with reads in the read queue, the
+read-ahead with invalidations during a window move, a QUEUE_CONFIG with
+ENABLE followed in the same burst by a changed DRING_BASE, the record-write
+queue when full, or interrupt moderation. The data of a read held through a
+data-path reset is not compared. That the read fetches its own line after
+the reset was seen only once, with a print of each fetch in a copy of the
+RTL under build/.
 
 ``syn/ooc_host.sh`` times the unit out of context, and runs/ooc_host.md
-records the result. In its run 13 core90 meets 120 MHz, but host100 reaches
-104 to 110 MHz against 133 MHz and sys125 152 to 163 MHz against 167 MHz, and
-the unit takes 8,263 LUTs against the estimate of 3,500, so it is not yet
+records the result. In its run 14 core90 meets 120 MHz, but host100 reaches
+106 to 116 MHz against 133 MHz and sys125 146 to 150 MHz against 167 MHz, and
+the unit takes 8,302 LUTs against the estimate of 3,500, so it is not yet
 ready for the full device. About 800 of those LUTs select a beat from the
 896 parallel bits of ``port_counters`` and ``transmit_counters``, and they
 can only be saved by bringing the counters in narrower.

@@ -18,6 +18,7 @@ module host_bus (
     output reg          lad_drive,
     output reg          ready_out,
     output reg          ready_drive,
+    output reg          host_reset,
 
     output wire         register_read_valid,
     output wire [15:3]  register_address,
@@ -65,6 +66,8 @@ module host_bus (
     localparam [3:0] LOG_BUS_LONG = 4'd7;
     localparam [3:0] LOG_BUS_UNMAPPED = 4'd9;
 
+    localparam [15:3] CONTROL_ADDRESS = 13'h0002;
+
     // Posting queue toward sys125
     // A beat is accepted only while at most 11 entries are used: the beat
     // itself, the held beat and the beat in the input register can still
@@ -72,7 +75,12 @@ module host_bus (
     localparam [4:0] BEAT_ROOM = 5'd11;
     localparam [4:0] FILL_ROOM = 5'd8;
 
+    // Reset of the bus logic
+    wire bus_reset = reset || host_reset;
+
     // Input registers
+    // ADS_N reads high in reset, so an address phase in the last cycle of a
+    // reset does not start an access in the first cycle after it.
     reg         ads_q;
     reg         cs_q;
     reg         write_q;
@@ -80,8 +88,13 @@ module host_bus (
     reg [7:0]   lbe_q;
     reg [63:0]  lad_q;
 
+    always @(posedge clock)
+        if (bus_reset)
+            ads_q <= 1'b1;
+        else
+            ads_q <= ads_n;
+
     always @(posedge clock) begin
-        ads_q <= ads_n;
         cs_q <= cs_n;
         write_q <= w_r_n;
         blast_q <= blast_n;
@@ -114,6 +127,7 @@ module host_bus (
     reg        stats_second;
     reg [4:0]  skid_count;
     reg        doorbell_pending;
+    reg        control_beat;
 
     wire start = state == IDLE && !ads_q && !cs_q;
     wire start_memory = lad_q[31:29] == 3'd0;
@@ -136,15 +150,46 @@ module host_bus (
     wire producer_beat = coming_region == 6'b000001 && coming_beat == 3'd2;
     wire room = skid_count <= BEAT_ROOM && !doorbell_pending;
 
+    wire [15:3] coming_address = start ? lad_q[15:3] : beat_done ? next_address[15:3] : beat_address[15:3];
+
+    // Catch a write of 1 to HOST_IF_RESET as its beat completes
+    // The reset starts in the cycle after the beat, which is also the cycle
+    // in which a later beat of the burst would complete, so LAD[1] and
+    // LBE_N[3:0] are taken from the pins like BLAST_N. The register block
+    // sees the same beat a cycle later as an ordinary CONTROL write.
+    wire reset_armed = beat_done && control_beat && state == REGISTER_WRITE;
+
+    // Hold the HOST_IF_RESET window for 16 cycles
+    // host_reset rises in the cycle after the beat and falls after the 16th
+    // cycle. The supervisor samples it on clk25 as register_host_reset, so
+    // it comes straight from one flip-flop.
+    reg [3:0] reset_cycles;
+
+    wire reset_hold = host_reset && reset_cycles != 4'd15;
+    wire reset_next;
+
+    always @(posedge clock)
+        if (reset)
+            host_reset <= 1'b0;
+        else
+            host_reset <= reset_next;
+
+    always @(posedge clock)
+        if (!host_reset)
+            reset_cycles <= 4'd0;
+        else
+            reset_cycles <= reset_cycles + 4'd1;
+
     // Register address: stage 1 of a read, or the write beat now completing
     // An idle cycle passes the address-phase register, so the start decode
     // stays out of the address path. register_offset runs one beat ahead on
     // a read and follows beat_address on a write.
     // Copies of idle for the two address multiplexers
+    // No beat completes in TAIL, so BLAST_N is not needed here.
     reg idle_of_registers;
     reg idle_of_statistics;
 
-    wire idle_next = reset || (!start && (idle || (state == TAIL && !ending)));
+    wire idle_next = bus_reset || (!start && (idle || state == TAIL));
 
     (* keep *) always @(posedge clock) idle_of_registers <= idle_next;
     (* keep *) always @(posedge clock) idle_of_statistics <= idle_next;
@@ -160,43 +205,89 @@ module host_bus (
     wire [63:0] stats_word = stats_second && !stats_zero ? stats_data : 64'd0;
     wire [63:0] read_next = state == MEMORY_READ ? beat_data : (register_word | stats_word);
 
-    // Ready and drive of the next cycle
-    reg next_ready;
+    // Ready of the next cycle, apart from BLAST_N
+    reg start_ready;
+    reg state_ready;
 
     always @(*) begin
-        next_ready = 1'b0;
-        if (start) begin
-            if (start_write && !start_memory)
-                next_ready = !(producer_beat && !room);
-            else if (start_write)
-                next_ready = datapath_ready && room;
-        end else
-            case (state)
-                REGISTER_READ: next_ready = !ending;
-                REGISTER_WRITE: next_ready = !ending && !(producer_beat && !room);
-                MEMORY_READ: next_ready = !ending && beat_valid;
-                MEMORY_WRITE: next_ready = !ending && datapath_ready && room;
-                default: next_ready = 1'b0;
-            endcase
+        start_ready = 1'b0;
+        if (start_write && !start_memory)
+            start_ready = !(producer_beat && !room);
+        else if (start_write)
+            start_ready = datapath_ready && room;
+
+        case (state)
+            REGISTER_READ: state_ready = 1'b1;
+            REGISTER_WRITE: state_ready = !(producer_beat && !room);
+            MEMORY_READ: state_ready = beat_valid;
+            MEMORY_WRITE: state_ready = datapath_ready && room;
+            default: state_ready = 1'b0;
+        endcase
     end
 
-    wire start_pin = state == IDLE && !ads_n && !cs_n;
+    // Split the outputs at the pins
+    // These terms depend on flip-flops only, and host_bus_pins adds BLAST_N,
+    // ADS_N, CS_N and the HOST_IF_RESET beat.
+    wire ready_hold = start ? start_ready : state_ready && !beat_done;
+    wire ready_continue = !start && state_ready && beat_done;
+    wire bus_idle = state == IDLE;
+    wire select_hold = (bus_idle && start) || active;
+
+    wire next_ready;
+    wire ready_clear;
+    wire select_next;
+
+    host_bus_pins pins (
+        .blast_n(blast_n),
+        .ads_n(ads_n),
+        .cs_n(cs_n),
+        .reset_bit(lad_in[1]),
+        .lbe_n(lbe_n[3:0]),
+        .ready_hold(ready_hold),
+        .ready_continue(ready_continue),
+        .select_hold(select_hold),
+        .bus_idle(bus_idle),
+        .reset_armed(reset_armed),
+        .reset_hold(reset_hold),
+        .bus_reset(bus_reset),
+        .ready_next(next_ready),
+        .ready_clear(ready_clear),
+        .select_next(select_next),
+        .reset_next(reset_next)
+    );
+
+    always @(posedge clock)
+        if (ready_clear)
+            ready_out <= 1'b0;
+        else
+            ready_out <= next_ready;
+
+    always @(posedge clock)
+        if (bus_reset) begin
+            ready_drive <= 1'b0;
+            lad_drive <= 1'b0;
+        end else begin
+            ready_drive <= select_next;
+            lad_drive <= reading && (next_ready || (lad_drive && !ending));
+        end
 
     // Bus outputs and access state
     always @(posedge clock)
-        if (reset) begin
+        if (bus_reset) begin
             state <= IDLE;
             idle <= 1'b1;
-            ready_out <= 1'b0;
-            ready_drive <= 1'b0;
-            lad_drive <= 1'b0;
             register_write_valid <= 1'b0;
             bus_event_valid <= 1'b0;
             stats_second <= 1'b0;
+            control_beat <= 1'b0;
+            beat_address <= 29'd0;
+            start_offset <= 5'd0;
+            register_offset <= 5'd0;
+            beat_count <= 6'd0;
+            unmapped <= 1'b0;
+            wrap_logged <= 1'b0;
         end else begin
-            ready_out <= next_ready;
-            ready_drive <= (state == IDLE && (start_pin || start)) || active;
-            lad_drive <= reading && (next_ready || (lad_drive && !ending));
+            control_beat <= coming_address == CONTROL_ADDRESS;
             lad_out <= read_next;
             stats_second <= stats_read_enable;
             register_write_valid <= state == REGISTER_WRITE && beat_done && !unmapped;
@@ -258,7 +349,7 @@ module host_bus (
     reg [28:3] memory_address;
 
     always @(posedge clock) begin
-        memory_beat <= !reset && state == MEMORY_WRITE && beat_done;
+        memory_beat <= !bus_reset && state == MEMORY_WRITE && beat_done;
         memory_address <= beat_address[28:3];
     end
 
@@ -277,8 +368,8 @@ module host_bus (
     reg [63:0] held_data;
     reg [7:0]  held_mask;
 
-    wire push_held = held_valid && (held_end || memory_beat || reset);
-    wire held_last = held_end || reset || (memory_beat && memory_mask == 8'd0);
+    wire push_held = held_valid && (held_end || memory_beat || bus_reset);
+    wire held_last = held_end || bus_reset || (memory_beat && memory_mask == 8'd0);
 
     always @(posedge clock)
         if (datapath_reset)

@@ -102,14 +102,22 @@ module host_read_ahead (
     wire [3:0]  running_group = {access_stream, start[10:8]};
     wire [2:0]  starting_block = access_address[10:8];
 
-    always @(posedge clock) begin
-        access_valid <= valid_next[4 * running_group +: 4];
-        access_pending <= pending_next[4 * running_group +: 4];
-        start_valid_0 <= valid_next[4 * {1'b0, starting_block} +: 4];
-        start_valid_1 <= valid_next[4 * {1'b1, starting_block} +: 4];
-        start_pending_0 <= pending_next[4 * {1'b0, starting_block} +: 4];
-        start_pending_1 <= pending_next[4 * {1'b1, starting_block} +: 4];
-    end
+    always @(posedge clock)
+        if (reset) begin
+            access_valid <= 4'd0;
+            access_pending <= 4'd0;
+            start_valid_0 <= 4'd0;
+            start_valid_1 <= 4'd0;
+            start_pending_0 <= 4'd0;
+            start_pending_1 <= 4'd0;
+        end else begin
+            access_valid <= valid_next[4 * running_group +: 4];
+            access_pending <= pending_next[4 * running_group +: 4];
+            start_valid_0 <= valid_next[4 * {1'b0, starting_block} +: 4];
+            start_valid_1 <= valid_next[4 * {1'b1, starting_block} +: 4];
+            start_pending_0 <= pending_next[4 * {1'b0, starting_block} +: 4];
+            start_pending_1 <= pending_next[4 * {1'b1, starting_block} +: 4];
+        end
 
     // Issue the next beat of the access
     wire [22:0] beat_line = {start[28:8], beat_offset[4:3]};
@@ -160,7 +168,13 @@ module host_read_ahead (
     always @(posedge clock)
         if (reset) begin
             request_valid <= 1'b0;
+            request_fetch <= 1'b0;
+            request_advance <= 1'b0;
+            request_stream <= 1'b0;
+            request_slot <= 6'd0;
             fill_valid <= 1'b0;
+            fill_stream <= 1'b0;
+            fill_generation <= 1'b0;
         end else begin
             if (decide) begin
                 request_valid <= want_demand || want_prefetch || skip;
@@ -183,7 +197,8 @@ module host_read_ahead (
 
     // Register the returned beats and invalidations
     // The slot of a beat is registered one-hot, so the match below starts
-    // from flip-flops.
+    // from flip-flops. return_entry and return_select carry the crossing's
+    // data and count only with return_held, so they have no reset.
     reg        return_held;
     reg [76:0] return_entry;
     reg [63:0] return_select;
@@ -254,8 +269,14 @@ module host_read_ahead (
             outstanding <= 3'd0;
             prefetch_turn <= 1'b0;
             beat_valid <= 1'b0;
-            beat_offset <= 5'd0;
             settle <= 1'b0;
+            settle_hit <= 1'b0;
+            base_0 <= 21'd0;
+            base_1 <= 21'd0;
+            base_above_0 <= 18'd0;
+            base_above_1 <= 18'd0;
+            fill_next_0 <= 23'd0;
+            fill_next_1 <= 23'd0;
         end else begin
             valid <= valid_next;
             pending <= pending_next;
@@ -263,9 +284,6 @@ module host_read_ahead (
             outstanding <= outstanding + {2'd0, fill_take} - {2'd0, return_last};
             prefetch_turn <= !prefetch_turn;
             beat_valid <= issue;
-
-            if (issue)
-                beat_offset <= beat_offset + 5'd1;
 
             if (advance) begin
                 if (request_stream)
@@ -276,12 +294,6 @@ module host_read_ahead (
 
             settle <= access_start;
             settle_hit <= hit_0 || hit_1;
-
-            if (access_start) begin
-                access_stream <= chosen;
-                start <= access_address[28:6];
-                beat_offset <= access_address[7:3];
-            end
 
             if (settle) begin
                 last_used <= access_stream;
@@ -297,6 +309,25 @@ module host_read_ahead (
                 end
             end
         end
+
+    // Track the running access
+    // An SDRAM read can start while the data path is in reset and then
+    // waits for DATAPATH_READY, and a read under way waits through that
+    // reset. So the access is taken in reset too, and the reset clears it
+    // only while no access runs.
+    always @(posedge clock)
+        if (access_start) begin
+            access_stream <= chosen;
+            start <= access_address[28:6];
+            beat_offset <= access_address[7:3];
+        end else if (reset) begin
+            if (!access_active) begin
+                access_stream <= 1'b0;
+                start <= 23'd0;
+                beat_offset <= 5'd0;
+            end
+        end else if (issue)
+            beat_offset <= beat_offset + 5'd1;
 
 endmodule
 

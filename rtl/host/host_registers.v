@@ -58,7 +58,6 @@ module host_registers (
     output reg  [1:0]    epoch,
     output wire          interrupt_request,
     output reg           register_datapath_reset,
-    output wire          register_host_reset,
     output reg           phy_reset,
     output reg           txc_shift,
     output reg  [3:0]    port_reset,
@@ -253,9 +252,6 @@ module host_registers (
     reg         inject_seen;
     reg [31:0]  ecc_corrected_count;
     reg [31:0]  ecc_uncorrected_count;
-    reg [4:0]   host_reset_count;
-
-    assign register_host_reset = host_reset_count != 5'd0;
 
     // Status bits
     wire        datapath_in_reset = datapath_reset;
@@ -744,7 +740,6 @@ module host_registers (
             time_us <= 32'd0;
             time_divider <= 7'd0;
             register_datapath_reset <= 1'b0;
-            host_reset_count <= 5'd0;
             phy_reset <= 1'b1;
             txc_shift <= 1'b0;
             port_reset <= 4'hF;
@@ -838,10 +833,6 @@ module host_registers (
                 phy_reset <= update_low[2];
                 txc_shift <= update_low[3];
             end
-            if (write_control && low_data[1])
-                host_reset_count <= 5'd16;
-            else if (host_reset_count != 5'd0)
-                host_reset_count <= host_reset_count - 5'd1;
             port_reset <= (update_control ? update_low[7:4] : port_reset) | clock_lost;
             if (update_tick_div)
                 tick_div <= tick_field[15:0];

@@ -116,7 +116,10 @@ module host_target (
 );
 
     // Resets of the host100 parts
-    wire target_reset = interface_reset || register_host_reset || device_reset;
+    // The bus target times the HOST_IF_RESET window itself and leaves it on
+    // register_host_reset for the other host100 parts.
+    wire outer_reset = interface_reset || device_reset;
+    wire target_reset = outer_reset || register_host_reset;
     wire read_ahead_reset = target_reset || datapath_reset_host;
 
     // Inputs from other clocks
@@ -201,7 +204,7 @@ module host_target (
 
     host_bus bus (
         .clock(host_clock),
-        .reset(target_reset),
+        .reset(outer_reset),
         .datapath_reset(datapath_reset_host),
         .datapath_ready(datapath_ready),
         .epoch(epoch),
@@ -215,6 +218,7 @@ module host_target (
         .lad_drive(lad_drive),
         .ready_out(ready_out),
         .ready_drive(ready_drive),
+        .host_reset(register_host_reset),
         .register_read_valid(register_read_valid),
         .register_address(register_address),
         .register_word(register_word),
@@ -382,7 +386,6 @@ module host_target (
         .epoch(epoch),
         .interrupt_request(interrupt_line),
         .register_datapath_reset(register_datapath_reset),
-        .register_host_reset(register_host_reset),
         .phy_reset(phy_reset),
         .txc_shift(txc_shift),
         .port_reset(port_reset),

@@ -83,7 +83,10 @@ module alder_rnic_top #(
     wire supervisor_phy_reset_n;
 
     wire register_datapath_reset;
+    // The host target times the 16 cycles of HOST_IF_RESET itself
+    /* verilator lint_off UNUSEDSIGNAL */
     wire register_host_reset;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     clock_reset #(
         .LOCK_HOLD(LOCK_HOLD),
@@ -98,7 +101,6 @@ module alder_rnic_top #(
         .host_clk(host_clk),
         .host_reset_n(host_reset_n),
         .register_datapath_reset(register_datapath_reset),
-        .register_host_reset(register_host_reset),
         .sys_clock(sys_clock),
         .txc_clock(txc_clock),
         .capture_a_clock(capture_a_clock),
@@ -784,6 +786,17 @@ module alder_rnic_top #(
     wire [1:0]   record_last_accepted;
     wire [43:0]  record_line;
 
+    // Register SDRAM ready before it crosses to host100
+    // init_done is a gate of two registers, which could glitch in front of
+    // the synchronizer.
+    reg          sdram_a_ready;
+    reg          sdram_b_ready;
+
+    always @(posedge sys_clock) begin
+        sdram_a_ready <= sdram_a_init_done;
+        sdram_b_ready <= sdram_b_init_done;
+    end
+
     reg          context_ready;
 
     always @(posedge core_clock)
@@ -820,8 +833,8 @@ module alder_rnic_top #(
         .transmit_counters(transmit_counters),
         .sys_clock(sys_clock),
         .sys_reset(sys_reset),
-        .sdram_ready_a(sdram_a_init_done),
-        .sdram_ready_b(sdram_b_init_done),
+        .sdram_ready_a(sdram_a_ready),
+        .sdram_ready_b(sdram_b_ready),
         .write_valid(host_write_valid),
         .write_ready(host_write_ready),
         .write_channel(host_write_channel),

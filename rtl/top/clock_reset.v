@@ -14,7 +14,6 @@ module clock_reset #(
     input  wire host_clk,
     input  wire host_reset_n,
     input  wire register_datapath_reset,
-    input  wire register_host_reset,
 
     output wire sys_clock,
     output wire txc_clock,
@@ -241,8 +240,6 @@ module clock_reset #(
     reg host_pin_seen;
     reg datapath_request_meta;
     reg datapath_request_seen;
-    reg host_request_meta;
-    reg host_request_seen;
     reg sys_acknowledge_meta;
     reg sys_acknowledge_seen;
     reg core_acknowledge_meta;
@@ -253,8 +250,6 @@ module clock_reset #(
         host_pin_seen = 1'b0;
         datapath_request_meta = 1'b0;
         datapath_request_seen = 1'b0;
-        host_request_meta = 1'b0;
-        host_request_seen = 1'b0;
         sys_acknowledge_meta = 1'b0;
         sys_acknowledge_seen = 1'b0;
         core_acknowledge_meta = 1'b0;
@@ -266,8 +261,6 @@ module clock_reset #(
         host_pin_seen <= host_pin_meta;
         datapath_request_meta <= register_datapath_reset;
         datapath_request_seen <= datapath_request_meta;
-        host_request_meta <= register_host_reset;
-        host_request_seen <= host_request_meta;
         sys_acknowledge_meta <= host_idle_sys;
         sys_acknowledge_seen <= sys_acknowledge_meta;
         core_acknowledge_meta <= host_idle_core;
@@ -300,7 +293,7 @@ module clock_reset #(
     // The sys125 and core90 ends of the host FIFOs acknowledge before the
     // release. While the data path is in reset those ends are held anyway, so
     // a stopped PLL sys or PLL core cannot keep the bus target in reset.
-    wire host_cause = !host_stable || !host_pin_seen || host_request_seen;
+    wire host_cause = !host_stable || !host_pin_seen;
     wire far_ends_idle = datapath_hold || (sys_acknowledge_seen && core_acknowledge_seen);
 
     // host_hold sets the host100 reset synchronizer and is also a level for

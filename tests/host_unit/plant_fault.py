@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# Host unit planted faults
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+from xml.etree import ElementTree
+
+# Each fault changes one line of a copy of rtl/host, and its test must fail.
+FAULTS = [
+    ("doorbell_early", "host_memory.v",
+     "wire doorbell_clear = gather_empty && !own_pending_a && !own_pending_b && !doorbell_blocked;",
+     "wire doorbell_clear = gather_empty && !doorbell_blocked;",
+     "test_doorbell_ordering"),
+    ("host_write_kept", "host_read_ahead.v",
+     "wire [63:0] clear = write_clear | return_clear;",
+     "wire [63:0] clear = return_clear;",
+     "test_host_write_invalidates"),
+    ("write_keeps_fill", "host_read_ahead.v",
+     "pending_next = pending_next & ~clear;",
+     "pending_next = pending_next & ~return_clear;",
+     "test_host_write_invalidates"),
+    ("invalidation_ignored", "host_read_ahead.v",
+     "wire [63:0] clear = write_clear | return_clear;",
+     "wire [63:0] clear = write_clear;",
+     "test_mover_invalidates"),
+    ("ring_full_as_no_buffer", "host_statistics.v",
+     "nak_counters[operation_queue] <= {nak_word[63:32] + 32'd1, nak_word[31:0]};",
+     "nak_counters[operation_queue] <= {nak_word[63:32], nak_word[31:0] + 32'd1};",
+     "test_statistics"),
+    ("lad_before_beat", "host_bus.v",
+     "lad_drive <= reading && (next_ready || (lad_drive && !ending));",
+     "lad_drive <= reading;",
+     "test_reset_values"),
+]
+
+
+def copy_design(root, target):
+    if target.exists():
+        shutil.rmtree(target)
+    for folder in ("rtl/host", "rtl/common"):
+        shutil.copytree(root / folder, target / folder)
+
+
+def outcome(results, name):
+    try:
+        tree = ElementTree.parse(results)
+    except (OSError, ElementTree.ParseError):
+        return None, ""
+    for case in tree.iter("testcase"):
+        if case.get("name") == name:
+            for kind in ("failure", "error"):
+                for element in case.iter(kind):
+                    return True, element.get("error_msg") or kind
+            return False, ""
+    return None, ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", type=Path, required=True)
+    parser.add_argument("--build", type=Path, required=True)
+    arguments = parser.parse_args()
+    bench = arguments.root / "tests" / "host_unit"
+
+    survivors = 0
+    for name, source_name, original, mutated, test in FAULTS:
+        work = arguments.build / name
+        copy_design(arguments.root, work / "design")
+
+        # plant the fault
+        source = work / "design" / "rtl" / "host" / source_name
+        text = source.read_text()
+        if text.count(original) != 1:
+            print(f"fault {name}: the line to change is not found once in {source_name}, FAILED")
+            survivors += 1
+            continue
+        source.write_text(text.replace(original, mutated))
+
+        # run the test that should catch it
+        print(f"fault {name}: running {test}", flush=True)
+        command = ["make", "--no-print-directory", "-C", str(bench), "tests",
+                   f"RTL_ROOT={work / 'design'}", f"BUILD_DIR={work}", f"ONLY={test}"]
+        environment = {key: value for key, value in os.environ.items()
+                       if key not in ("SIM_BUILD", "COCOTB_RESULTS_FILE", "MAKEFLAGS", "MAKELEVEL")}
+        with open(work / "make.log", "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                    env=environment).returncode
+        failed, cause = outcome(work / "results.xml", test)
+        if failed is None:
+            print(f"fault {name}: {test} did not run, see {work / 'make.log'}, FAILED")
+            survivors += 1
+        elif failed and status != 0:
+            print(f"fault {name}: caught by {test}: {cause[:140]}")
+        else:
+            print(f"fault {name}: NOT caught by {test}")
+            survivors += 1
+
+    if survivors:
+        print(f"faults: {survivors} of {len(FAULTS)} not caught")
+        return 1
+    print(f"faults: all {len(FAULTS)} caught")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

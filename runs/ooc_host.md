@@ -2,7 +2,7 @@
 
 `syn/ooc_host.sh` synthesizes `host_target` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3 side by side. host100 is constrained at 133 MHz, sys125 at 167 MHz and core90 at 120 MHz, a third above their operating frequencies. No allow-fail option is used, and the script fails when a report or a clock is missing or a clock misses its target.
 
-**The unit does not meet its targets.** In run 13, the latest, core90 passes on all three seeds, but host100 reaches 104 to 110 MHz against 133 MHz and sys125 152 to 163 MHz against 167 MHz. The unit takes 8,263 LUTs against the specification's estimate of 3,500. The best figures of all runs are 114.2 MHz for host100 (run 12, seed 1) and 175.3 MHz for sys125 (run 10, seed 3, the only pass of that clock).
+**The unit does not meet its targets.** In run 14, the latest, core90 passes on all three seeds, but host100 reaches 106 to 116 MHz against 133 MHz and sys125 146 to 150 MHz against 167 MHz. The unit takes 8,302 LUTs against the specification's estimate of 3,500. The best figures of all runs are 115.6 MHz for host100 (run 14, seed 2) and 175.3 MHz for sys125 (run 10, seed 3, the only pass of that clock).
 
 ## Results
 
@@ -47,6 +47,9 @@
 | 13 | 1 | 8,263 | 10,732 | 21 | 257 | 104.2 MHz | 162.8 MHz | 191.9 MHz |
 | 13 | 2 | 8,263 | 10,732 | 21 | 257 | 110.0 MHz | 158.2 MHz | 194.0 MHz |
 | 13 | 3 | 8,263 | 10,732 | 21 | 257 | 108.8 MHz | 152.3 MHz | 203.1 MHz |
+| 14 | 1 | 8,302 | 10,738 | 21 | 257 | 106.2 MHz | 145.6 MHz | 193.3 MHz |
+| 14 | 2 | 8,302 | 10,738 | 21 | 257 | 115.6 MHz | 146.0 MHz | 182.5 MHz |
+| 14 | 3 | 8,302 | 10,738 | 21 | 257 | 107.4 MHz | 150.4 MHz | 190.5 MHz |
 
 Synthesis of run 2 gives 5,889 LUT4, 462 CCU2C and 266 TRELLIS_DPR16X4 (9,271 LUT4 and 489 CCU2C in run 1). Of the 21 EBRs, 17 hold the statistics, 2 the read-ahead lines and 2 the error log. About half of the flip-flops are the held and destination copies of the four `toggle_handshake` crossings (1,632, 624, 196 and 51 bits).
 
@@ -184,3 +187,49 @@ Run 12, seed 1, was limited at 8.76 ns by `idle` through the register address in
 The LUT count fell by 189 only. The multiplexer of the 896 bits of port and transmit counters was not changed. Any selection of one 64-bit beat from 896 parallel input bits takes at least 832 two-input selections, which is about what it costs now. Neither a port group registered a cycle ahead nor a scanned copy in LUT RAM makes it smaller, because both still select among all 896 bits. It can shrink only if the counters reach the unit narrower, for example one word at a time from each port into a LUT RAM here, and that changes the `port_counters` interface, whose source does not yet exist. The read-ahead slot state was not reduced either. In a synthesis that keeps the hierarchy, `host_registers` of run 13 takes 2,950 LUT4 (3,006 in run 8) and `host_read_ahead` 1,454 (1,311), the increase being the four-slot registers.
 
 The smoke test gained two checks. One reads connection 9 while 40 events change its counters, and in a run with a probe under build/ it exercised 18 held writes and 28 repeated engine reads. The other is a QUEUE_CONFIG with ENABLE and a new ring size followed in the same burst by a DRING_PRODUCER, and the doorbell limit at exactly 2^n and 2^n + 1 descriptors. Copies under build/ without the forwarding and without the write hold each failed it. No latency that the test checks was changed. Not checked: the read-ahead with two streams read alternately and with invalidations during a window move, the read issue register under a data-path reset with reads queued, and any run on the synthesized netlist.
+
+## Run 14
+
+Run 14 follows three failures that the unit testbench in `tests/host_unit` found on the RTL of run 13. A write of HOST_IF_RESET held the bus target in reset in cycles k+2 to k+17 after its beat k instead of k+1 to k+16, so an address phase in cycle k+17 had no READY_N in its cycle 1. The beat after a HOST_IF_RESET beat in the same burst still completed. And after a data-path reset READY_N went unknown for an SDRAM read whose address phase fell in the reset, because the read-ahead ignored that address phase and its access registers had never been loaded. On hardware the same read would have been served from the address of the access before it.
+
+The reset must start in the cycle in which the next beat of a burst would complete, which is before the beat's data reach the input registers. The bus target now recognizes the HOST_IF_RESET beat from the LAD[1] and LBE_N[3:0] pins, as it already did with BLAST_N. The beat clears the READY_N register through its reset input and sets one flip-flop, `host_reset`, which holds the window for 16 cycles and leaves the unit as `register_host_reset`. The register block no longer counts the window. ADS_N reads high in its input register during a reset, so an address phase in the last cycle of a reset is ignored. The read-ahead takes an access even in reset and keeps the address and beat position of a running access through a data-path reset, and every register that reaches READY_N, its enable, the LAD enable or the bus state got a synchronous reset.
+
+Flattened, these changes let yosys fold the pins deep into the state logic. In a trial synthesis under build/ without the module BLAST_N reached the LAD enable through seven LUT levels and READY_N through six. The pin terms are therefore built in `host_bus_pins`, a module with the keep_hierarchy attribute. The levels below come from the synthesized netlists of runs 13 and 14, counted from each input pin to the flip-flops that it reaches, apart from its own input register.
+
+| Pin | Run 13 | Run 14 |
+|---|---|---|
+| BLAST_N to READY_N | 3 | 1 |
+| BLAST_N to the LAD enable | 4 | 2 |
+| BLAST_N to the access state and `idle` | 2 to 3 | 2 |
+| BLAST_N to the copies of `idle` for the address multiplexers | 3 | none |
+| ADS_N and CS_N to the READY_N enable | 2 | 1 |
+| LAD[1] and LBE_N[3:0] to the reset of READY_N and `host_reset` | none | 1 to 2 |
+
+The timing run used the unchanged script on seeds 1 to 3 side by side. On the same RTL, `make -C tests/host_unit` passed all 29 tests and caught its six planted faults with HOST_SEED 1, 2 and 3, `tests/host/run.sh` passed seeds 1, 2 and 3, and `make lint` was clean. Run 13 was repeated first with the same script and gave exactly its recorded figures. Because the sys125 figures fell although no sys125 logic changed, both RTLs were also placed on seeds 4 to 9 through the SEEDS setting of the script, the RTL of run 13 from a copy under build/.
+
+| | Run 13 (before) | Run 14 (after) |
+|---|---|---|
+| host100, seeds 1 / 2 / 3 | 104.2 / 110.0 / 108.8 MHz | 106.2 / 115.6 / 107.4 MHz |
+| sys125, seeds 1 / 2 / 3 | 162.8 / 158.2 / 152.3 MHz | 145.6 / 146.0 / 150.4 MHz |
+| core90, seeds 1 / 2 / 3 | 191.9 / 194.0 / 203.1 MHz | 193.3 / 182.5 / 190.5 MHz |
+| host100 over seeds 1 to 9, lowest / median / highest | 104.2 / 107.0 / 111.5 MHz | 106.2 / 107.9 / 115.6 MHz |
+| sys125 over seeds 1 to 9, lowest / median / highest | 144.9 / 160.3 / 168.4 MHz | 145.4 / 150.1 / 158.2 MHz |
+| LUT (TRELLIS_COMB) | 8,263 | 8,302 |
+| FF | 10,732 | 10,738 |
+
+host100 is no worse. Its limit moved into the read-ahead, with about 80% of each path in routing:
+
+```
+run 14, seed 2, host_clock
+Info:   clk-to-q  0.40  0.40 Source read_ahead.fill_next_1_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.65 Source read_ahead.request_valid_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 6.63 ns routing
+run 14, seed 1, sys_clock
+Info:   clk-to-q  0.40  0.40 Source return_crossing.pointer_sync[3].write_to_read.data_in_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.87 Source memory.have_b_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 4.85 ns routing
+```
+
+**sys125 is worse.** Its median over nine seeds fell by 10 MHz. The path is the one of run 13, from the full flag of the return crossing into `have_a` and `have_b`, with the same 2.02 ns of logic, and only its routing grew (4.6 to 4.9 ns on seeds 1 to 3 against 4.1 to 4.6 ns). Two copies under build/ were placed on seeds 1 to 9 to find the cause. With initial values in place of the new resets of the read-ahead the sys125 median was 152.1 MHz, and with the read-ahead of run 13 and only the bus changes it was 155.1 MHz. Neither recovers run 13, so the loss follows the placement of the changed host100 logic next to the crossing, not one change. It was not fixed. A registered almost-full flag of the return crossing would take the crossing's pointer compare out of this path.
+
+Not checked: any pin path in a routed design, since the out-of-context run has no pins, so whether two LUT levels fit the assumed 4.0 ns is open. The full-device flow was not run with the new module, and a step that reads its synthesized netlist as one flat module meets `host_bus_pins` as a cell.
