@@ -272,6 +272,18 @@ so none of them can race a packet. The sweep takes issue slots that packets
 and host commands leave free, and it gets the next slot after 48 cycles
 without one.
 
+The EXPIRE operations that the sweep creates wait in a queue (a head
+register and 16 entries of distributed RAM) and issue ahead of every other
+operation. A sweep operation issues only while that queue holds at most
+three requests, because the eight operations in stages I to W and the sweep
+operation entering stage I can each still add one. The queue therefore never
+holds more than 12 requests, and no request is lost for want of space. While
+it holds more than three, its EXPIREs issue first even after 48 cycles
+without a sweep. A set with several expired ways is read again at the next
+set turn, and every further read queues only ways that the earlier reads of
+that set have not queued. An expired way is therefore queued once per pass,
+even when its EXPIRE finds no ring slot.
+
 Stage C decides a packet in a fixed order: context ECC, state, window,
 lookup in the home entry and then the overflow ways, length check, strides
 with close and pop, entry allocation, ring-slot reservation and commit.

@@ -171,7 +171,9 @@ module placement_lane #(
     // After 48 cycles without a sweep only the sweep may enter stage I. The
     // operation in I then waits at most seven cycles for A..W to drain, and
     // so does the sweep, so a sweep issues at least once every 64 cycles
-    // while out_space is 1.
+    // while out_space is 1. The exception is an expire queue holding more
+    // than three requests. Its EXPIREs then enter first, at most nine of
+    // them, because the sweep must not push into a full queue.
     localparam [5:0] SWEEP_URGENT = 6'd48;
 
     // MSN bits 7..0 rotated left by c[3:1], XOR c[11:4], so that two
@@ -335,6 +337,8 @@ module placement_lane #(
     wire [31:0] expire_msn;
     wire [7:0]  expire_set;
     wire        expire_base;
+    wire        expire_room;
+    wire        expire_room_next;
 
     // The queue pops one cycle after its head enters I, so the pop leaves
     // the issue path. The head is not offered again in that cycle.
@@ -359,32 +363,49 @@ module placement_lane #(
         .head_msn        (expire_msn),
         .head_set        (expire_set),
         .head_base       (expire_base),
-        .pop             (expire_taken)
+        .pop             (expire_taken),
+        .room            (expire_room),
+        .room_next       (expire_room_next)
     );
 
     wire       set_again;
     wire [7:0] set_again_index;
+    wire [3:0] set_again_ways;
 
     // Sweep eight connections, then one overflow set. A set that had more
     // than one expired way is visited again at the next set turn, because
-    // each visit re-issues one way.
+    // each visit re-issues one way. The revisit looks only at the ways not
+    // yet queued, so a way whose EXPIRE finds the ring of its queue full
+    // cannot hold the set sweep on its set.
     reg [10:0] sweep_connection;
     reg [7:0]  sweep_set;
+    reg [3:0]  sweep_set_ways;
     reg        sweep_set_turn;
     reg [5:0]  sweep_wait;
     wire       sweep_urgent = sweep_wait >= SWEEP_URGENT;
+    reg        sweep_before_expire;
 
+    // The EXPIRE hold of an urgent sweep is registered from sweep_wait and
+    // the next room of the queue, so the queue head meets one flip-flop at
+    // stage I. The grant is left out to keep it off this path. The hold can
+    // then last one cycle past a sweep grant, which lets one other operation
+    // go before the EXPIRE.
     always @(posedge clk) begin
         if (reset) begin
             sweep_connection <= 11'd0;
             sweep_set <= 8'd0;
+            sweep_set_ways <= 4'hf;
             sweep_set_turn <= 1'b0;
             sweep_wait <= 6'd0;
+            sweep_before_expire <= 1'b0;
         end else begin
+            sweep_before_expire <= sweep_enable && sweep_wait >= SWEEP_URGENT - 6'd1 &&
+                                   expire_room_next;
             if (grant[3]) begin
                 sweep_wait <= 6'd0;
                 if (sweep_set_turn) begin
                     sweep_set <= set_again ? set_again_index : sweep_set + 8'd1;
+                    sweep_set_ways <= set_again ? set_again_ways : 4'hf;
                     sweep_set_turn <= 1'b0;
                 end else begin
                     sweep_connection <= sweep_connection + 11'd1;
@@ -395,8 +416,10 @@ module placement_lane #(
             end else if (sweep_wait != 6'd63) begin
                 sweep_wait <= sweep_wait + 6'd1;
             end
-            if (set_again && !(grant[3] && sweep_set_turn))
+            if (set_again && !(grant[3] && sweep_set_turn)) begin
                 sweep_set <= set_again_index;
+                sweep_set_ways <= set_again_ways;
+            end
         end
     end
 
@@ -409,7 +432,7 @@ module placement_lane #(
                                    cmd_hold_queue, cmd_hold_opcode, KIND_HOST};
     wire [OP_WIDTH-1:0] sweep_op = sweep_set_turn ?
         {1'b1, 1'b0, 1'b0, 2'd0, 11'd0, 11'd0, 17'd0, 17'd0, 17'd0, 16'd0, 2'd0,
-         sweep_set, 32'd0, 12'd0, 4'd0, 2'd0, KIND_SWEEP_SET} :
+         sweep_set, 32'd0, 12'd0, sweep_set_ways, 2'd0, KIND_SWEEP_SET} :
         {1'b0, 1'b1, 1'b0, 2'd0, 11'd0, 11'd0, 17'd0, 17'd0, 17'd0, 16'd0, 2'd0,
          8'd0, 32'd0, sweep_connection, LANE_BIT, 4'd0, 2'd0, KIND_SWEEP_CONN};
 
@@ -424,9 +447,10 @@ module placement_lane #(
     wire [OP_WIDTH-1:0] candidate_op;
 
     // take EXPIRE first, then host command, packet and sweep into I
-    wire [3:0] candidate_valid = {sweep_enable, pkt_hold_valid, cmd_hold_valid,
-                                  expire_valid && !expire_taken} &
-                                 (sweep_urgent ? 4'b1000 : 4'b1111);
+    wire [3:0] candidate_valid = {sweep_enable && expire_room,
+                                  pkt_hold_valid && !sweep_urgent,
+                                  cmd_hold_valid && !sweep_urgent,
+                                  expire_valid && !expire_taken && !sweep_before_expire};
     wire [3:0] candidate_first = candidate_valid & (~candidate_valid + 4'd1);
     wire       i_load = !i_valid || issue;
     assign grant = i_load ? candidate_first : 4'd0;
@@ -1208,7 +1232,7 @@ module placement_lane #(
         c2_h_force <= c1_h_force;
         c2_h_read <= c1_h_read;
         c2_command_status <= c1_command_status;
-        c2_way_stale <= c1_sweep_set ? c1_way_stale : 4'd0;
+        c2_way_stale <= c1_sweep_set ? c1_way_stale & c1_op[OP_QUEUE +: 4] : 4'd0;
         c2_way_tag <= {c1_way[385 +: 44], c1_way[257 +: 44], c1_way[129 +: 44], c1_way[1 +: 44]};
         c2_set_fix <= c1_sweep_set && c1_way_damaged != 4'd0;
         c2_damaged_way <= c1_damaged_way;
@@ -1506,6 +1530,7 @@ module placement_lane #(
     reg         w_record2_pop;
     reg         w_push;
     reg         w_set_again;
+    reg [3:0]   w_set_ways;
     reg         w_push_base;
     reg [11:0]  w_push_connection;
     reg [31:0]  w_push_msn;
@@ -1600,6 +1625,7 @@ module placement_lane #(
         w_way_index <= c2_way_index;
 
         w_push_base <= c2_s_push_base;
+        w_set_ways <= c2_way_stale & (c2_way_stale - 4'd1);
         w_push_connection <= c2_push_connection;
         w_push_msn <= c2_push_msn;
     end
@@ -1618,6 +1644,7 @@ module placement_lane #(
     assign push_valid = w_push;
     assign set_again = w_set_again;
     assign set_again_index = w_set;
+    assign set_again_ways = w_set_ways;
     assign push_connection = w_push_connection;
     assign push_msn = w_push_msn;
     assign push_base = w_push_base;

@@ -4,11 +4,11 @@ The placement lane is timed alone against 120 MHz, a third above core90 (90 MHz)
 
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed N
 
-The script exits non-zero unless every seed prints an Fmax for `clk` of at least 120 MHz. It did so on runs 1 to 8, 10 to 12, 15 to 18 and 20 below. It also fails when yosys or nextpnr is missing (`ooc_lane: missing tool yosys`) and when a log has no timing report, which was checked with a stand-in nextpnr that only prints an error (`ooc_lane: seed 1: no timing report in .../nextpnr_1.log`).
+The script exits non-zero unless every seed prints an Fmax for `clk` of at least 120 MHz. It did so on runs 1 to 8, 10 to 12, 15 to 18, 20, 24 and 25 below. It also fails when yosys or nextpnr is missing (`ooc_lane: missing tool yosys`) and when a log has no timing report, which was checked with a stand-in nextpnr that only prints an error (`ooc_lane: seed 1: no timing report in .../nextpnr_1.log`).
 
 ## Runs
 
-Every run uses 48 DP16KD. LUT4 excludes the CCU2C carry cells (239 to 256) and the distributed RAM (14 to 25 TRELLIS_DPR16X4).
+Every run uses 48 DP16KD. LUT4 excludes the CCU2C carry cells (239 to 265) and the distributed RAM (14 to 28 TRELLIS_DPR16X4).
 
 | Run | Change | LUT4 | FF | Fmax seed 1 / 2 / 3 (MHz) | Worst path, seed 1 |
 |---|---|---|---|---|---|
@@ -33,8 +33,14 @@ Every run uses 48 DP16KD. LUT4 excludes the CCU2C carry cells (239 to 256) and t
 | 19 | expire queue pops one cycle after its head enters I | 8,243 | 7,683 | 124.83 / 131.89 / 125.93 | `c2_hit` to `move_length` reset |
 | 20 | first version of run 21, stamp hold decided in C1 | 8,226 | 7,705 | 115.41 / 115.96 / 113.73 | `tick_now` through the home-entry expiry to `c2_idle_stamp` |
 | 21 | context layout with high stamp and 4-bit idle stamp, DRAINING, stamp hold in C2, base flag on EXPIRE | 8,398 | 7,707 | 124.84 / 126.69 / 122.06 | expire queue head to `i_blocked` |
+| 22 | expire queue of 12 in flip-flops, sweep held while it holds more than three | 9,248 | 8,141 | 122.07 / 126.44 / 131.93 | `c1_tag_match` to `c2_hit_end` |
+| 23 | queue slots loaded through the flip-flop enable | 8,605 | 8,141 | 122.04 / 121.88 / 126.47 | `e_home_syndrome` to `c1_tag_match` |
+| 24 | set revisit carries the ways not yet queued | 8,647 | 8,148 | 118.75 / 124.63 / 126.63 | `expire_taken` through the grant to `sweep_before_expire` |
+| 25 | EXPIRE hold of an urgent sweep registered without the grant | 8,515 | 8,147 | 123.15 / 115.66 / 121.34 | `e_first_syndrome` to `c1_tag_match` |
+| 26 | expire queue as a head register and 16 entries of distributed RAM | 8,064 | 7,572 | 127.99 / 125.91 / 124.83 | `r2_overflow_first` to `c1_way` |
+| 27 | run 26 with the queue's simulation check started by the first reset | 8,064 | 7,572 | 127.99 / 125.91 / 124.83 | `r2_overflow_first` to `c1_way` |
 
-Run 21 is the committed source. The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reports 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD.
+Run 27 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
 
 ## Causes and fixes
 
@@ -75,3 +81,38 @@ The worst paths of run 21 end at `i_blocked` (from the expire queue head), at `c
 - Placement like the full device. Here the EBRs took three of the four rows (y 22, 46 and 70, x 24 to 87). With 194 of 208 EBRs used, a lane in the device will most likely fill most of one 52-site row, so its R2 collect and WR write routes get longer.
 - The lane's LUT count (8,398 plus 256 CCU2C) is above the estimate of 5,500 per lane in the architecture's resource table.
 - Seed spread was up to ±6 % in runs 9 to 19 (run 18 ranged from 119.45 to 131.93 MHz), and run 21's worst seed passes by 1.7 %, so the margin is thin.
+
+## Sweep fix (runs 22 to 27)
+
+The long random run of the lane testbench (`LANE_LONG=1`) reported sweep actions that came a pass late. Two of its causes were in the lane. The expire queue had four places and dropped a request that found it full, although the sweep can push one request per cycle while EXPIREs leave at most every second cycle. On lane 0, seed 2, the timeout of connection 476's home entry was dropped at tick 1317 (cycle 149,933) with three ring slots free. On seed 1 the dropped timeout of connection 494 (tick 1215) left the model one record ahead of the lane, and 62 further mismatches followed. The second cause was the revisit of a set with several expired ways, which always queued the lowest way again. When the ring of that way's queue was full, its EXPIRE failed on every visit and the set sweep stayed on that set. At tick 1215 of seed 1 the lane read the same set 178 times in its last 3,000 cycles of the sweep phase and queued only EXPIRE(408, 50), so no other overflow set was read.
+
+A sweep operation now issues only while the queue holds at most three requests. The eight operations in I to W and the one entering I can each add one, so the queue never holds more than 12, and a simulation check stops the run if it does. While the queue holds more than three, an urgent sweep lets its EXPIREs go first, so neither waits for the other. A set revisit carries the ways that earlier reads of the set have not queued. The remaining misses of the long run are actions whose queue had no ring slot left in that sweep phase, which the transport specification allows (sections Ageing and Ring slot reservation), and two actions that came after the testbench's pass window. No output differs from the model on either lane with seeds 1 to 3.
+
+Runs 22 and 23 kept the queue in flip-flops and met 120 MHz. Writing each slot through the flip-flop enable (run 23) saved 643 LUT4. The set revisit (run 24) and the EXPIRE hold without the grant (run 25) each left one seed below 120 MHz, first on the new hold path through the grant and then on an existing C1 path to `c2_command_status` whose routing grew to 6.8 ns. Moving the queue into distributed RAM behind a head register (run 26) removed 575 flip-flops and 451 LUT4 against run 25, and every seed met 120 MHz again. Run 27 changes only the simulation check, and its figures equal run 26.
+
+Lines from run 24, seed 1, and from run 27, seed 3:
+
+    ERROR: Max frequency for clock 'clk': 118.75 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source expire_taken_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.42 Source sweep_before_expire_TRELLIS_FF_Q.DI
+    Info: 1.48 ns logic, 6.95 ns routing
+
+    Info: Max frequency for clock 'clk': 124.83 MHz (PASS at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source r2_overflow_first_TRELLIS_FF_Q_122.Q
+    Info:      setup  0.00  8.01 Source c1_way_TRELLIS_FF_Q_243.DI
+    Info: 1.84 ns logic, 6.18 ns routing
+
+| Figure | Run 21 | Run 27 |
+|---|---|---|
+| Fmax, worst seed | 122.06 MHz | 124.83 MHz |
+| Fmax, best seed | 126.69 MHz | 127.99 MHz |
+| LUT4 | 8,398 | 8,064 |
+| Flip-flops | 7,707 | 7,572 |
+| TRELLIS_DPR16X4 | 14 | 28 |
+| Long run, pass misses, seeds 1 / 2 / 3 | 34 / 19 / 5 | 49 / 19 / 5 |
+| Long run, other mismatches, seeds 1 / 2 / 3 | 62 / 0 / 0 | 0 / 0 / 0 |
+| Expire requests dropped, seeds 1 / 2 / 3 | 4 / 2 / 0 | 0 / 0 / 0 |
+
+The long run's course depends on the lane's timing, so the two sources do not meet the same sweeps, and the miss counts are not one scenario. The long-run figures of run 21 come from its source with `$display` lines added, and its seed 1 run also ended on a CLOSE that the model answered with retry. Lane 1 gave the same counts as lane 0 on every seed. Of the 49, 19 and 5 misses of run 27, 49, 17 and 5 found the ring of their queue full. A debug copy shows `slots_available` at 0 for their EXPIRE once the 16 ring entries of that queue were reserved, and the testbench returns no ring entry during a sweep phase. The other two (connections 488 and 492, seed 2) were acted on within 20 cycles after the testbench's pass window of 2,448 cycles closed. Their pass took 2,452 cycles, with 61 EXPIREs and 87 interlock cycles, and began right after the test's connections. The simulation check was seen to fail once. With LIMIT set to 4 and IN_FLIGHT to 1, seed 2 stopped at 489,806 ns with `ERROR expire request (460, 26) beyond 4 held`.
+
+The worst wait of a sweep operation while the queue holds more than three requests (at most nine EXPIREs) was derived and not measured. Hold and port timing stay unchecked as above, and the full-device run has not seen this lane.
