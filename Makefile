@@ -2,8 +2,18 @@
 
 PYTHON ?= python3
 BUILD := build
+JOBS ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)/model
 export TMPDIR ?= /tmp
+
+# Write no bytecode into the tree, because parts of the test set run side by
+# side and import the same modules.
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Keep CI and BUILD_NUMBER from the tests. When either is set, pytest prints a
+# full difflib diff of every failed comparison, and a planted fault in the
+# reference model then takes minutes instead of seconds to report.
+unexport CI BUILD_NUMBER
 
 PRIMITIVES := $(sort $(wildcard sim/ecp5_primitives*.v))
 COMMON := rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/toggle_handshake.v \
@@ -20,13 +30,46 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 LINT := verilator --lint-only -Wall --timing
 
 .PHONY: test lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
-	test-mover test-host test-ack test-top pack full mutants model ooc ooc-lane ooc-mac ooc-sdram \
-	ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack clean
+	test-mover test-host test-host-unit test-ack test-top test-system pack full mutants model ooc \
+	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack clean
 
-# CI test set
-test: check-pins test-model lint test-mac test-lane test-sdram test-pool test-arbiter test-mover \
-	test-host test-ack test-top pack mutants
-	@echo "make test: all checks passed"
+# CI test set, longest parts first so that they start first
+TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
+	test-host-unit test-model test-ack test-host test-top pack lint check-pins
+TEST_LOGS := $(BUILD)/test-logs
+.PHONY: $(addprefix part-,$(TEST_PARTS))
+
+# Every part runs, JOBS at a time, with its output in its own log. A part
+# passes only if it leaves its pass mark, so a part that never ran fails.
+test:
+	@rm -rf $(TEST_LOGS)
+	@mkdir -p $(TEST_LOGS)
+	@echo "make test: $(words $(TEST_PARTS)) parts, $(JOBS) at a time, logs in $(TEST_LOGS)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix part-,$(TEST_PARTS)); \
+	failed=""; \
+	for part in $(TEST_PARTS); do \
+	    [ -f $(TEST_LOGS)/$$part.passed ] || failed="$$failed $$part"; \
+	done; \
+	for part in $$failed; do \
+	    echo "make test: ---- log of $$part ----"; \
+	    cat $(TEST_LOGS)/$$part.log 2>/dev/null || echo "make test: $$part left no log"; \
+	    echo "make test: ---- end of the log of $$part ----"; \
+	done; \
+	echo "make test: wall time $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "make test: FAILED:$$failed" >&2; exit 1; fi
+	@echo "make test: all $(words $(TEST_PARTS)) parts passed"
+
+# run one part of the test set
+$(addprefix part-,$(TEST_PARTS)): part-%:
+	@echo "make test: $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* >$(TEST_LOGS)/$*.log 2>&1; then \
+	    touch $(TEST_LOGS)/$*.passed; \
+	    echo "make test: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    echo "make test: $* FAILED in $$(( $$(date +%s) - start )) s, log $(TEST_LOGS)/$*.log"; \
+	fi
 
 # pin plan against the Trellis database, the generator and the top level
 check-pins:
@@ -35,7 +78,7 @@ check-pins:
 
 # reference model unit tests and planted faults
 test-model:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 	$(PYTHON) tests/model/plant_faults.py
 
 # Verilator lint of every unit and of the top level
@@ -50,11 +93,11 @@ lint:
 	$(LINT) --top-module host_target $(COMMON) $(HOST_RTL)
 	$(LINT) --top-module ack_builder $(COMMON) $(ACK_RTL)
 	$(LINT) --top-module alder_rnic_top $(PRIMITIVES) $(COMMON) $(MAC_RTL) $(LANE_RTL) \
-		$(SDRAM_RTL) $(POOL_RTL) $(ARBITER_RTL) $(MOVER_RTL) $(TOP_RTL)
+		$(SDRAM_RTL) $(POOL_RTL) $(ARBITER_RTL) $(MOVER_RTL) $(HOST_RTL) $(ACK_RTL) $(TOP_RTL)
 
 # unit testbenches
 test-mac:
-	$(PYTHON) -m pytest -q tests/mac
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/mac
 	$(MAKE) -C tests/mac_unit
 
 test-lane:
@@ -78,17 +121,27 @@ test-mover:
 test-host:
 	bash tests/host/run.sh
 
+test-host-unit:
+	$(MAKE) -C tests/host_unit
+
 test-ack:
 	bash tests/ack/run.sh
 	$(MAKE) -C tests/ack_unit
 
-# top-level smoke test of clocks and resets
+# top-level smoke test of clocks and resets, built apart from the pack run in build/top
 test-top:
-	$(PYTHON) -m pytest -q tests/top
+	BUILD_DIR=$(CURDIR)/$(BUILD)/top-smoke $(PYTHON) -m pytest -q -p no:cacheprovider tests/top
 
-# whole-design synthesis and pack
+# top-level testbench against the reference model
+test-system:
+	@test -d tests/system || { echo "test-system: tests/system does not exist yet" >&2; exit 1; }
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/system
+
+# whole-design synthesis and pack, and the crossings of its netlist
 pack:
 	bash syn/pnr_full.sh --pack-only
+	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/top/alder_rnic_top.json --structure-only
+	bash tests/cases/crossings/run.sh
 
 # full place and route, outside CI
 full:
@@ -96,7 +149,7 @@ full:
 
 # planted faults
 mutants:
-	$(PYTHON) scripts/mutants.py run
+	$(PYTHON) scripts/mutants.py run --jobs $(JOBS)
 
 # protocol models, outside CI
 model:

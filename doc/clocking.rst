@@ -178,27 +178,11 @@ Crossing table
      - Two-flop
      - 11.1
      - Crossing check, lost-clock test
-   * - rxc[n] to core90
-     - Training results during calibration
-     - Held value
-     - 11.1
-     - Crossing check, calibration tests
    * - core90 to rxc[n]
      - Port reset
      - Reset synchronizer
      - none
      - Port reset tests
-   * - core90 to rxc[n]
-     - Calibration mode
-     - Two-flop
-     - 7.9
-     - Crossing check
-   * - core90 to the port's delay line
-     - Tap load, step and direction
-     - None, the taps change only in calibration mode, while the receive
-       path passes nothing on
-     - none
-     - Calibration tests
    * - rxc[n] to sys125
      - Frame data
      - Dual-clock EBR, each port timed in its own clock
@@ -225,32 +209,32 @@ Crossing table
      - 7.9
      - Crossing check
    * - core90 to sys125
-     - Move commands with their records, descriptor fetch requests, ACK,
-       NAK and training frames
+     - Move commands with their records, descriptor fetch requests
      - FIFOs, Gray
      - 8.0
      - Crossing check, top-level tests
+   * - core90 to sys125
+     - ACK and NAK frames, one at a time
+     - Held value
+     - 8.0
+     - Crossing check, top-level tests
+   * - core90 to sys125
+     - Port up per port, for the transmitter
+     - Two-flop
+     - 8.0
+     - Crossing check
    * - sys125 to core90
      - Fetched descriptors, doorbells after their writes, records written
        (for interrupt moderation)
      - FIFOs, Gray
      - 8.0
      - Crossing check, top-level tests
-   * - sys125 to core90
-     - Port drained (no move outstanding)
-     - Two-flop
-     - 11.1
-     - Crossing check
    * - host100 to sys125
-     - SDRAM reads, writes and doorbells, in one FIFO
+     - SDRAM reads, writes and doorbells in one FIFO, and the ACK builder's
+       port settings in another
      - FIFO, Gray
      - 8.0
      - Crossing check, doorbell ordering test
-   * - host100 to sys125
-     - Controller and port transmit settings
-     - Held value
-     - 8.0
-     - Crossing check
    * - sys125 to host100
      - Read data and invalidations, in one FIFO
      - FIFO, Gray
@@ -283,6 +267,11 @@ Crossing table
      - 10.0
      - Crossing check
    * - core90 to host100
+     - Queue status and command results (820 bits)
+     - Held value
+     - 10.0
+     - Crossing check
+   * - core90 to host100
      - Interrupt requests per queue, port status, context ready
      - Two-flop
      - 10.0
@@ -292,31 +281,59 @@ Crossing table
      - Fixed phase
      - 4.5
      - Hand budget, testbench assertion, crossing check
+   * - sys125 to capture_a, capture_b
+     - SDRAM write data and output enables into the DQ I/O registers, and
+       the data-path reset of those registers
+     - Fixed phase
+     - 7.1
+     - Hand budget, crossing check
    * - clk25 to every domain
      - Domain resets
      - Reset synchronizer
      - none
      - Reset tests
-   * - host100 to core90, sys125
-     - CONTROL.DATAPATH_RESET as a reset cause
+   * - sys125 to rxc[n]
+     - Data-path reset of the receive port
      - Reset synchronizer
      - none
-     - Data path reset tests
-   * - clk25 to host100
-     - PLL lock and data path reset state (STATUS)
+     - Reset tests
+   * - host100 to clk25
+     - CONTROL.DATAPATH_RESET as a reset cause
      - Two-flop
-     - 10.0
+     - none
+     - Data path reset tests
+   * - clk25 to core90, sys125
+     - Host interface reset state, for the far ends of the host FIFOs
+     - Two-flop
+     - 8.0
      - Crossing check
+   * - core90, sys125 to clk25
+     - Acknowledges of the host interface reset state
+     - Two-flop
+     - none
+     - Reset tests
    * - host_reset_n to host100
      - Device reset of the registers
      - Reset synchronizer
      - none
      - Reset tests
-   * - Pins to clk25, core90
-     - PLL LOCK, host_reset_n (clk25), phy_int_n (core90)
+   * - Pins to clk25
+     - PLL LOCK, host_reset_n
      - Two-flop
      - none
      - Reset tests
+   * - Pins to host100
+     - PLL LOCK (STATUS), phy_int_n
+     - Two-flop
+     - none
+     - Crossing check
+
+The calibration engine is not built. When it is, it adds these crossings to
+the table: training results from rxc[n] to core90 as a held value (bound
+11.1 ns), the calibration mode from core90 to rxc[n] through two flops (bound
+7.9 ns), and the tap load, step and direction from core90 to the port's delay
+line with no synchronizer, since the taps change only in calibration mode,
+while the receive path passes nothing on.
 
 Invalidations and read data
 ---------------------------

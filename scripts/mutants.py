@@ -2,11 +2,16 @@
 # Planted-fault check
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
+import time
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -189,6 +194,53 @@ def copy_tree(destination):
         shutil.copy2(source, target)
 
 
+RUNNING = set()
+STOPPING = threading.Event()
+STARTING = threading.Lock()
+
+
+def stop_running(signal_number, frame):
+    with STARTING:
+        STOPPING.set()
+        for process in list(RUNNING):
+            try:
+                os.killpg(process.pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+    sys.exit(f"mutants: stopped by signal {signal_number}")
+
+
+def check(row, position, timeout):
+    workspace = ROOT / "build" / "mutants" / row["id"]
+    copy_tree(workspace)
+    target = workspace / row["file"]
+    mutated_lines = target.read_text().splitlines()
+    mutated_lines[position] = row["mutated"]
+    target.write_text("\n".join(mutated_lines) + "\n")
+
+    # Start the check in its own process group to let a time-out or an
+    # interrupt end every simulator it started. The group does not receive
+    # the terminal's Ctrl-C, and stop_running passes it on.
+    log = workspace / "check.log"
+    start = time.monotonic()
+    with log.open("w") as handle:
+        with STARTING:
+            if STOPPING.is_set():
+                raise RuntimeError("stopped before the check started")
+            process = subprocess.Popen(row["check"], shell=True, cwd=workspace, stdout=handle,
+                                       stderr=subprocess.STDOUT, process_group=0)
+            RUNNING.add(process)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = None
+        finally:
+            RUNNING.discard(process)
+    return code, time.monotonic() - start, log
+
+
 def run(args):
     rows = read_table()
     if len(rows) < 3:
@@ -197,10 +249,16 @@ def run(args):
     if not constraint_rows:
         sys.exit("mutants: no fault in constraints or flow settings")
     selected = [row for row in rows if not args.only or row["id"] in args.only]
+    unknown = sorted(set(args.only) - {row["id"] for row in rows})
+    if unknown:
+        sys.exit(f"mutants: no fault with id {', '.join(unknown)} in the table")
     failures = []
     live = [row for row in rows if not row.get("note", "").startswith("equivalent")]
     if len(live) < 3:
         sys.exit(f"mutants: only {len(live)} faults that are not equivalent, at least 3 are required")
+
+    # find the line of every fault before any check starts
+    planned = []
     for row in selected:
         if row.get("note", "").startswith("equivalent"):
             print(f"mutants: {row['id']} listed as {row['note']}, not run", flush=True)
@@ -216,28 +274,47 @@ def run(args):
             continue
         line_number = int(row["line"]) - 1
         position = line_number if line_number in positions else positions[0]
-        workspace = ROOT / "build" / "mutants" / row["id"]
-        print(f"mutants: {row['id']} {row['file']}:{position + 1} {row['operator']} -> {row['check']}", flush=True)
-        copy_tree(workspace)
-        target = workspace / row["file"]
-        mutated_lines = target.read_text().splitlines()
-        mutated_lines[position] = row["mutated"]
-        target.write_text("\n".join(mutated_lines) + "\n")
-        log = workspace / "check.log"
-        with log.open("w") as handle:
-            result = subprocess.run(row["check"], shell=True, cwd=workspace,
-                                    stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
-        if result.returncode == 0:
-            failures.append(f"{row['id']}: fault survived {row['check']} (log {log})")
-            print(f"mutants: {row['id']} SURVIVED", flush=True)
-        else:
-            print(f"mutants: {row['id']} caught (exit {result.returncode})", flush=True)
+        planned.append((row, position))
+
+    if not planned and not failures:
+        sys.exit("mutants: the selection leaves no fault to run")
+
+    # run the checks side by side, each in its own copy of the tree
+    jobs = max(1, min(args.jobs, len(planned)))
+    print(f"mutants: running {len(planned)} faults, {jobs} at a time", flush=True)
+    signal.signal(signal.SIGTERM, stop_running)
+    signal.signal(signal.SIGINT, stop_running)
+    pool = ThreadPoolExecutor(max_workers=jobs)
+    try:
+        futures = {}
+        for row, position in planned:
+            print(f"mutants: {row['id']} {row['file']}:{position + 1} {row['operator']} -> {row['check']}",
+                  flush=True)
+            futures[pool.submit(check, row, position, args.timeout)] = row
+        for future in as_completed(futures):
+            row = futures[future]
+            try:
+                code, seconds, log = future.result()
+            except Exception as error:
+                failures.append(f"{row['id']}: check could not run ({error!r})")
+                print(f"mutants: {row['id']} could not run", flush=True)
+                continue
+            if code is None:
+                failures.append(f"{row['id']}: {row['check']} timed out after {args.timeout} s (log {log})")
+                print(f"mutants: {row['id']} TIMED OUT after {seconds:.0f} s", flush=True)
+            elif code == 0:
+                failures.append(f"{row['id']}: fault survived {row['check']} (log {log})")
+                print(f"mutants: {row['id']} SURVIVED in {seconds:.0f} s", flush=True)
+            else:
+                print(f"mutants: {row['id']} caught (exit {code}) in {seconds:.0f} s", flush=True)
+    finally:
+        pool.shutdown(wait=True, cancel_futures=True)
+
     if failures:
         for failure in failures:
             print("mutants: FAIL " + failure)
         sys.exit(1)
-    print(f"mutants: all {len(selected)} planted faults caught")
+    print(f"mutants: all {len(planned)} planted faults caught")
 
 
 def main():
@@ -249,6 +326,7 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--timeout", type=int, default=1200)
+    run_parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1)
     run_parser.add_argument("only", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":

@@ -1,0 +1,244 @@
+==============
+Crossing check
+==============
+
+``scripts/check_crossings.py`` holds the synthesized netlist against the
+crossing table of doc/clocking.rst. It traces the clock of every register to
+its source, follows every register input back through the logic to the
+registers that launch it, and keeps each path whose two ends run on different
+clocks. Each such path must end in a synchronizer that the check recognizes,
+and that synchronizer must have a row of its clock pair in the table. The
+check then compares the routed delays of the crossings with the bounds of
+their rows. It uses the Python standard library only.
+
+
+Running the check
+=================
+
+Run it from the repository root on the flattened netlist that
+``syn/pnr_full.sh`` writes. It reads the ``reg`` declarations of the RTL files
+that the netlist names, to tell a register from the wires it drives. Before
+routing, check the netlist alone:
+
+.. code-block:: sh
+
+   python3 scripts/check_crossings.py --netlist build/top/alder_rnic_top.json --structure-only
+
+After routing, add the nextpnr report and, for a figure per crossing, an SDF
+file of the routed design:
+
+.. code-block:: sh
+
+   python3 scripts/check_crossings.py --netlist build/top/alder_rnic_top.json \
+       --report build/top/report.json --sdf build/top/routed.sdf
+
+``syn/pnr_full.sh`` does not write an SDF file. nextpnr writes one from the
+routed design without packing, placing or routing again. Keep ``--no-pack``,
+because packing the routed design again fails to place the host PLL:
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/alder_rnic.lpf \
+       --json build/top/placed.json --no-pack --no-place --no-route --sdf build/top/routed.sdf
+
+The check prints its progress, a count of paths per row of the table, the
+structures it found, every unlisted crossing with its source and destination
+cells, and the routed figures. It exits with status 1 on any finding and on
+any input that it cannot read. ``--structure-only`` passes only the netlist,
+and the last line then says that routed delays were not checked.
+
+``--table`` names another document with a crossing table, and
+``--clock NET=CLOCK`` names the clock of a root net that the built-in list
+lacks, for a unit netlist whose clock ports have other names.
+
+
+Clocks
+======
+
+The clock pin of every register, block RAM, LUT RAM and I/O register is
+followed through DCCA buffers and input buffers to a PLL output or a pin. The
+clock is named after that root, so one clock under several net names counts
+once. A clock that reaches logic, a register output or an undriven net cannot
+be traced, and the check fails.
+
+================================  ==========
+Root net                          Clock
+================================  ==========
+``clk25``                         clk25
+``sys_clock``                     sys125
+``txc_clock``                     txc90
+``capture_a_clock``               capture_a
+``capture_b_clock``               capture_b
+``core_clock``                    core90
+``host_clock``                    host100
+``rgmii_rxc[0]`` to ``[3]``       rxc[0] to rxc[3]
+================================  ==========
+
+The PLL LOCK outputs and the pins ``host_reset_n`` and ``phy_int_n`` change at
+any time and count as the source "pins". Every other input pin belongs to a
+board interface with its own budget, and paths from it are not crossings.
+
+
+Structures
+==========
+
+The check recognizes the structures below by the module of each register,
+which it takes from the instance names that yosys keeps in the flattened
+netlist. A crossing that fits none of them is unlisted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Structure
+     - Destination and source
+     - Row kind
+     - Bound
+   * - ``async_fifo`` Gray pointer
+     - First ``sync_bit`` flop inside an ``async_fifo``, fed straight by its
+       ``write_gray`` or ``read_gray``
+     - FIFO or Gray
+     - the row's
+   * - ``async_fifo`` storage read
+     - Any register of the read clock, fed by the FIFO's LUT RAM or storage
+       registers
+     - FIFO or Gray
+     - two destination periods
+   * - ``toggle_handshake`` held value
+     - ``dest_data``, fed by ``held`` of the same instance
+     - Held value
+     - the row's
+   * - Handshake request
+     - First ``sync_bit`` flop of ``request_sync`` in a ``toggle_handshake``
+       or ``ack_frame_crossing``
+     - Held value
+     - one destination period
+   * - Handshake acknowledge
+     - First ``sync_bit`` flop of ``acknowledge_sync``. It belongs to the row
+       of the value it acknowledges, which runs the other way.
+     - Held value
+     - one destination period
+   * - ``ack_frame_crossing`` held frame
+     - Any register of the destination clock, fed by ``held``
+     - Held value
+     - the row's
+   * - ``sync_bit``
+     - First flop of any other ``sync_bit``
+     - Two-flop
+     - the row's
+   * - ``sync_reset``
+     - Asynchronous reset pin of a ``sync_reset`` flop
+     - Reset synchronizer
+     - none
+   * - Inline two-flop synchronizer
+     - A register whose only load is one register of its own clock. Two or
+       more bits of one source register through such pairs are unlisted.
+     - Two-flop
+     - the row's
+   * - Fixed-phase transfer
+     - Any path between two outputs of one PLL
+     - Fixed phase
+     - the row's
+   * - Dual-clock EBR
+     - A DP16KD whose ports run on different clocks, counted once per
+       written port
+     - Dual-clock EBR
+     - none
+
+Every synchronizer flop must be fed by one register, directly or through one
+buffer or inverter. A flop fed by logic of several registers is unlisted,
+because that logic can glitch while the destination samples it.
+
+A recognized crossing belongs to the row of its clock pair whose synchronizer
+kind matches. When several rows match, it takes the one with the smallest
+bound. A crossing with no such row is unlisted, and so is a row with no
+crossing, because the table then lists something that the design does not
+have.
+
+
+Routed delays
+=============
+
+The report check reads the ``critical_paths`` section of the nextpnr report.
+nextpnr gives only the worst path of each pair of clocks, and the check
+compares it with the smallest bound of that pair. A pass therefore covers
+every path of the pair. A breach must be examined, because the path may
+belong to a row with a larger bound. Note that nextpnr has no arc from the
+write clock of a LUT RAM to its output, so the storage reads of
+``async_fifo`` never appear in its cross-clock paths. Paths to or from pins
+without a clock (``<async>`` in the report) belong to the board interfaces and
+are skipped. Every bounded pair that the netlist has must appear in the
+report or be timed from the SDF file, or the check fails.
+
+The SDF check times every bounded crossing on its own. Its figure is the
+clock-to-output delay of the source, the longest routed path through the
+logic to any input of the destination, and that input's setup time. It uses
+the largest of the minimum, typical and maximum values of each arc. Clock
+insertion delay is left out, because the two clocks of a crossing have no
+fixed relation. For a storage read the figure starts at the LUT RAM output
+and covers only the read side, because the SDF has no write-clock arc either.
+Unlisted crossings are timed too and printed for information.
+
+
+Failures
+========
+
+The check fails, with exit status 1, on each of these:
+
+* a missing or unreadable netlist, table, report or SDF file
+* a table without a "Crossing table" section, a row that it cannot parse, or
+  no sentence giving the periods of the bounds
+* a cell type without a timing model, a combinational loop, or a clock that
+  cannot be traced or named
+* an unlisted crossing, or a row with no crossing
+* a routed path or crossing over its bound, a cell missing from the SDF file,
+  or a bounded pair with no routed figure
+* no ``--report`` without ``--structure-only``
+
+
+Check cases
+===========
+
+``tests/cases/crossings/run.sh`` synthesizes the cases in that directory,
+places and routes the good one out of context, and runs the check on each.
+It fails unless every case gives its expected exit status and message.
+
+================================  =====================================  ======
+Case                              Input                                  Status
+================================  =====================================  ======
+good                              every structure, own table, routed     0
+structure-only                    the same netlist before routing        0
+bare-path                         one register path between two clocks   1
+gated-clock                       a clock through a LUT                  1
+logic-before-synchronizer         an AND of two registers into sync_bit  1
+bus-through-inline-synchronizers  a two-bit register, a flop per bit     1
+tight-bounds                      bounds of 0.1 ns                       1
+row-without-path                  a row that the netlist lacks           1
+no-table-section                  no "Crossing table" heading            1
+unknown-synchronizer              a synchronizer the table cannot name   1
+missing-netlist                   no netlist file                        1
+missing-report                    no report file                         1
+no-report                         neither a report nor structure-only    1
+truncated-sdf                     an SDF file cut in mid-line            1
+report-without-paths              a report without critical paths        1
+================================  =====================================  ======
+
+
+Limits
+======
+
+These are not checked:
+
+* The control pins of the PLLs, which have no clock. The control pins of a
+  delay line count as inputs of the register behind it.
+* Board interfaces, whose pins are timed by their own budgets.
+* Glitches on an asynchronous reset, because logic in front of a
+  ``sync_reset`` is accepted.
+* The LUT RAM write time of an ``async_fifo`` storage read, as described
+  above.
+* Crossings into I/O registers in the SDF file, because nextpnr merges them
+  into IOLOGIC cells named after the pad. The report still covers their
+  clock pairs.
+* Hold times, which matter only for the fixed-phase transfers.
+* Whether the bits of a bus that passes through separate ``sync_bit``
+  instances are independent of each other.

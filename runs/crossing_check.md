@@ -1,0 +1,149 @@
+# Crossing check, first run on the full device
+
+`scripts/check_crossings.py` was run on the flattened netlist of commit 4c91358, which the full-device run of `syn/pnr_full.sh` synthesized (yosys 0.69, `synth_ecp5 -nowidelut`). The seed 2 and seed 3 runs place a copy of the same file (identical MD5), so the structural result below holds for all three seeds. nextpnr-ecp5 is 0.11.1 and Python 3.11.7. doc/crossing_check.rst describes the check.
+
+```
+python3 scripts/check_crossings.py --netlist build/full1/alder_rnic_top.json --structure-only
+```
+
+The check took 6 s. It traced all eleven clocks of doc/clocking.rst to their PLL outputs and pins, and found no register whose clock it could not trace.
+
+```
+crossing check: 89315 register inputs, 45021 sources, clocks capture_a, capture_b, clk25, core90, host100, rxc[0], rxc[1], rxc[2], rxc[3], sys125, txc90
+crossing check: 7172 paths start and end in different clocks
+crossing check: FAIL (1649 findings)
+```
+
+The 7,172 register paths and the 32 dual-clock EBRs give 7,204 crossings. 5,563 belong to a row of the crossing table and 1,641 are unlisted. Eight rows have no crossing. Every finding is listed below, and no RTL was changed.
+
+## Crossings per row
+
+| Row | From, to | Synchronizer | Bound (ns) | Paths | Ends |
+|---|---|---|---|---|---|
+| 1 | rxc[n] to core90 | FIFO, Gray write pointer | 7.9 | 532 | 444 |
+| 2 | core90 to rxc[n] | Gray | 7.9 | 20 | 20 |
+| 3 | rxc[n] to core90 | Two-flop | 11.1 | 4 | 4 |
+| 4 | rxc[n] to core90 | Held value | 11.1 | 0 | 0 |
+| 5 | core90 to rxc[n] | Reset synchronizer | none | 12 | 12 |
+| 6 | core90 to rxc[n] | Two-flop | 7.9 | 0 | 0 |
+| 7 | core90 to the port's delay line | None | none | 0 | 0 |
+| 8 | rxc[n] to sys125 | Dual-clock EBR | none | 32 | 32 |
+| 9 | rxc[n] to sys125 | Held value | 8.0 | 52 | 52 |
+| 10 | sys125 to rxc[n] | Held value | 7.9 | 52 | 52 |
+| 11 | rxc[n] to host100 | Held value | 10.0 | 648 | 648 |
+| 12 | host100 to rxc[n] | Held value | 7.9 | 392 | 392 |
+| 13 | core90 to sys125 | FIFOs, Gray | 8.0 | 852 | 553 |
+| 14 | sys125 to core90 | FIFOs, Gray | 8.0 | 192 | 137 |
+| 15 | sys125 to core90 | Two-flop | 11.1 | 0 | 0 |
+| 16 | host100 to sys125 | FIFO, Gray | 8.0 | 232 | 160 |
+| 17 | host100 to sys125 | Held value | 8.0 | 0 | 0 |
+| 18 | sys125 to host100 | FIFO, Gray | 8.0 | 284 | 220 |
+| 19 | sys125 to host100 | Held value | 10.0 | 258 | 258 |
+| 20 | sys125 to host100 | Two-flop | 10.0 | 0 | 0 |
+| 21 | host100 to core90 | FIFO, Gray | 10.0 | 81 | 81 |
+| 22 | host100 to core90 | Held value | 11.1 | 1,681 | 1,681 |
+| 23 | core90 to host100 | FIFOs, Gray | 10.0 | 75 | 72 |
+| 24 | core90 to host100 | Two-flop | 10.0 | 22 | 22 |
+| 25 | capture_a, capture_b to sys125 | Fixed phase | 4.5 | 128 | 128 |
+| 26 | clk25 to every domain | Reset synchronizer | none | 8 | 8 |
+| 27 | host100 to core90, sys125 | Reset synchronizer | none | 0 | 0 |
+| 28 | clk25 to host100 | Two-flop | 10.0 | 0 | 0 |
+| 29 | host_reset_n to host100 | Reset synchronizer | none | 2 | 2 |
+| 30 | Pins to clk25, core90 | Two-flop | none | 4 | 4 |
+
+"Ends" counts destination register inputs. A FIFO read that feeds logic reaches several registers from one LUT RAM, so its paths outnumber its ends.
+
+## Unlisted crossings
+
+Each of these is a synchronizer that works, placed where the table has no row, except findings 7 and 8, where logic of several registers feeds a synchronizer and can glitch while it samples. Cell names are those of the netlist.
+
+| # | Clocks | Paths | Cells | What the table or the RTL lacks |
+|---|---|---|---|---|
+| 1 | core90 to host100 | 822 | `host.status_crossing` (`toggle_handshake`, 820 bits, its request and acknowledge) | no Held value row from core90 to host100 |
+| 2 | core90 to sys125 | 142 | `acknowledge.frame_crossing` (`ack_frame_crossing`): `held` into the transmitter, `request_sync`, `acknowledge_sync` | row 13 gives FIFOs for the ACK and NAK frames, the RTL uses a held value |
+| 3 | core90 to sys125 | 4 | `acknowledge.up_sync[0..3].port_up_sync` (`sync_bit`) from `port_up` | no Two-flop row from core90 to sys125 |
+| 4 | sys125 to capture_a, capture_b | 320 each | `sdram_a.phy.data_pin[i].data_register` D from `sdram_a.launch_data[i]`, `enable_register` D from `sdram_a.scheduler.pin_write_beat`, and CD or PD of the data, enable and capture registers from `clocks.sys_reset_sync.chain[1]` | the write transfer with its 7.1 ns budget is described in doc/clocking.rst but has no row. The release of `sys_reset` into capture-clock I/O registers is described nowhere |
+| 5 | sys125 to rxc[n] | 3 per port | `receive[n].receive_port.datapath_reset_sync` (`sync_reset`) set by `clocks.sys_reset_sync.chain[1]` | the table resets the ports from clk25 only |
+| 6 | clk25 to core90 and sys125, and back | 4 | `clocks.host_hold` into `clocks.host_hold_core_meta` and `host_hold_sys_meta`, and `clocks.host_idle_core` and `host_idle_sys` into `core_acknowledge_meta` and `sys_acknowledge_meta` (inline two-flop) | no Two-flop rows between clk25 and core90 or sys125 |
+| 7 | host100 to clk25 | 6 | `clocks.datapath_request_meta` from `host.registers.control_word[0]`, and `clocks.host_request_meta` from logic of `host.registers.host_reset_count[0..4]` | row 27 takes CONTROL.DATAPATH_RESET straight to core90 and sys125, the RTL passes it through clk25. `register_host_reset` is `host_reset_count != 0`, so a glitch can start a host interface reset |
+| 8 | sys125 to host100 | 4 | `host.sdram_a_sync` and `host.sdram_b_sync` from logic of `sdram_a.scheduler.init_done` (and B) and `clocks.sys_reset_sync.chain[1]` | `init_done` of `sdram_controller` is `initialised && !sys_reset`, not a register, so row 20 has no path |
+| 9 | pins to host100 | 7 | PLL LOCK of `clocks.sys_pll`, `core_pll` and `host_pll` into `host.lock_sync[0..2].lock`, and `phy_int_n` into `host.port_sync[0..3].phy` | row 28 takes PLL lock from clk25 and row 30 takes `phy_int_n` to core90 |
+
+Note that the working tree has since changed `rtl/host/host_registers.v`, which removes `host_reset_count`. Finding 7 must be checked again on the next netlist.
+
+These rows have no crossing in this netlist:
+
+| Row | Signals | Reason found |
+|---|---|---|
+| 4, 6, 7 | training results, calibration mode, delay taps | the calibration engine is not built, and `delay_tap` is tied to 0 |
+| 15 | port drained | no such signal in the RTL |
+| 17 | controller and port transmit settings | the port settings reach the ACK builder through the FIFO `acknowledge.setting_crossing` (row 16) |
+| 20 | SDRAM ready | fed by logic, finding 8 |
+| 27 | CONTROL.DATAPATH_RESET | passes through clk25, finding 7 |
+| 28 | PLL lock to host100 | LOCK goes straight to host100, finding 9 |
+
+## Routed delays, seed 2
+
+Of the three full-device runs only seed 2 finished. The nextpnr processes of seeds 1 and 3 ended during routing without writing a routed design, so their routed delays are not checked. The seed 2 routing misses its clock targets (`build/full2/summary.txt`: core90 64.69 MHz, sys125 95.97 MHz, rxc[n] 107.96 to 120.28 MHz), so these figures are of a routing that is not final. The SDF was written from the routed design, and the check took 32 s:
+
+```
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/alder_rnic.lpf \
+    --json build/full2/placed.json --no-pack --no-place --no-route --sdf build/crossing-check/full2.sdf
+python3 scripts/check_crossings.py --netlist build/full2/alder_rnic_top.json \
+    --report build/full2/report.json --sdf build/crossing-check/full2.sdf
+```
+
+Without `--no-pack`, nextpnr packs the routed design again and fails with `ERROR: failed to place PLL 'clocks.host_pll'`.
+
+No listed crossing exceeds its bound. Of the 44 clock pairs in the report, 33 pass, 2 have only reset synchronizer rows and so no bound, and 5 fail because their pair has no row (core90, host100 and sys125 to clk25, sys125 to capture_a and capture_b), which repeats findings 4, 6 and 7. The other 4 are paths to or from pins without a clock. The SDF part timed 5,505 listed crossings. For each of the 40 clocked pairs except the two into the capture clocks, whose I/O registers the SDF names differently, the worst path of the report equals the worst register-launched path of that pair timed from the SDF within 0.01 ns (sys125 to host100 5.45 ns in both), which shows that the reloaded design kept its routing. The SDF is longer only where an `async_fifo` storage read is the worst path, which nextpnr does not see (rxc[3] to core90: 0.98 ns in the report, 6.72 ns from the SDF). This comparison was made once with the functions of the script and is not part of the check.
+
+| Row | From, to | Worst crossing (ns) | Structure | Bound (ns) |
+|---|---|---|---|---|
+| 1 | rxc[n] to core90 | 0.97 | Gray pointer | 7.9 |
+| 2 | core90 to rxc[n] | 1.14 | Gray pointer | 7.9 |
+| 3 | rxc[n] to core90 | 1.13 | inline two-flop | 11.1 |
+| 9 | rxc[n] to sys125 | 1.13 | held value | 8.0 |
+| 10 | sys125 to rxc[n] | 1.32 | held value | 7.9 |
+| 11 | rxc[n] to host100 | 1.76 | held value | 10.0 |
+| 12 | host100 to rxc[n] | 1.35 | held value | 7.9 |
+| 13 | core90 to sys125 | 1.34 | Gray pointer | 8.0 |
+| 14 | sys125 to core90 | 1.06 | Gray pointer | 8.0 |
+| 16 | host100 to sys125 | 1.36 | Gray pointer | 8.0 |
+| 18 | sys125 to host100 | 1.33 | Gray pointer | 8.0 |
+| 19 | sys125 to host100 | 1.70 | held value | 10.0 |
+| 21 | host100 to core90 | 1.18 | Gray pointer | 10.0 |
+| 22 | host100 to core90 | 1.96 | held value | 11.1 |
+| 23 | core90 to host100 | 2.31 | Gray pointer | 10.0 |
+| 24 | core90 to host100 | 2.37 | `sync_bit` | 10.0 |
+| 25 | capture_a, capture_b to sys125 | 1.44 | fixed phase | 4.5 |
+
+Handshake requests and acknowledges take at most 1.20 ns. The FIFO storage reads reach 6.72 ns against two destination periods (row 1, `receive[3].receive_port.frame_buffer.descriptor_fifo` into `arbiter.ready_lane1[3]`), but that figure covers the read side only.
+
+The unlisted crossings were timed for information. The largest are 5.45 ns into `host.sdram_a_sync` (finding 8), 4.17 ns into `receive[2].receive_port.datapath_reset_sync` (finding 5) and 3.81 ns for the held ACK frame (finding 2). The 640 paths into the SDRAM I/O registers (finding 4) have other cell names in the SDF and were not timed per crossing. The report gives their worst at 6.20 ns to capture_a and 4.56 ns to capture_b, below the 7.1 ns write budget of doc/clocking.rst.
+
+The routed part was first tried on two units placed and routed out of context at seed 1 (ack_builder and host_target, clocks at 90, 100 and 125 MHz), where the report and the SDF also agree within 0.01 ns for every pair. Reloading the routed ack_builder gave the same interconnect delays as the SDF of the routing run, and carry arcs up to 0.035 ns apart.
+
+## Check cases
+
+`bash tests/cases/crossings/run.sh` passed: the good case passes with its own table, and each of the 13 bad inputs fails with its expected message. One of them is a netlist with a bare path from a core90 register through an XOR into a sys125 register, which fails with `UNLISTED core90 -> sys125: value_core[1] ... -> result[0] ...: no synchronizer` and exit status 1.
+
+## Not checked
+
+- The routed delays of seeds 1 and 3, whose runs did not finish, and a routing that meets its clock targets.
+- The LUT RAM write time of `async_fifo` storage reads, which neither the report nor the SDF contains. Their SDF figure covers the read side only.
+- Glitches of logic in front of a `sync_reset`, independence of the bits of a bus through separate `sync_bit` instances, hold times, and the board interfaces.
+- doc/clocking.rst ("How the bounds are checked") describes the capture register by a name ending in `_phase` and an SDF-only check. The check instead recognizes the fixed-phase transfer as any path between two outputs of one PLL, and reads the report with the SDF as an option.
+
+## Second run, after the table was corrected
+
+The crossing table of doc/clocking.rst now lists the crossings of findings 1
+to 6 and 9, gives CONTROL.DATAPATH_RESET its path through clk25, and keeps
+the calibration crossings in a paragraph after the table until the engine
+exists. The port drained and transmit settings rows are gone, since no such
+crossings exist. The top level registers SDRAM ready before its synchronizer
+(finding 8), and the register host reset no longer reaches the supervisor
+(finding 7). The structural check of a netlist synthesized from the working
+tree of commit 0ec6e24 with the lane changes of commit e6f78a3 passes with no
+unlisted crossing and no empty row. `make pack` now runs the structural check
+on the netlist it synthesizes, and the check cases, so CI runs both. Routed
+delays were not checked again.
