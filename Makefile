@@ -30,12 +30,12 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 LINT := verilator --lint-only -Wall --timing
 
 .PHONY: test lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
-	test-mover test-host test-host-unit test-ack test-top test-system pack full mutants model ooc \
+	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full mutants model ooc \
 	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack clean
 
 # CI test set, longest parts first so that they start first
 TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
-	test-host-unit test-model test-ack test-host test-top pack lint check-pins
+	test-host-unit test-memory-arbiter test-model test-ack test-host test-top pack lint check-pins
 TEST_LOGS := $(BUILD)/test-logs
 .PHONY: $(addprefix part-,$(TEST_PARTS))
 
@@ -123,6 +123,9 @@ test-host:
 
 test-host-unit:
 	$(MAKE) -C tests/host_unit
+
+test-memory-arbiter:
+	$(MAKE) -C tests/memory_arbiter
 
 test-ack:
 	bash tests/ack/run.sh

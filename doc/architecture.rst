@@ -263,7 +263,8 @@ PACKET         Place one packet (from the arbiter)
 HOST           OPEN, CLOSE, READ or FORCE_CLOSE of one connection
 SWEEP_CONN c   Read the context, home entry and overflow set of (c, base),
                age base, the home entry and the idle buffer
-SWEEP_SET s    Read overflow set s, and queue an EXPIRE for each expired way
+SWEEP_SET s    Read overflow set s, and queue an EXPIRE for the first expired
+               way that no earlier read of s in this pass has queued
 EXPIRE c, msn  Complete an expired overflow entry (a connection operation)
 =============  ================================================================
 

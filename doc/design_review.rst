@@ -401,6 +401,67 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
        completes the close when the connection drains.
      - None yet. Listed as open in the README.
 
+Fresh review of the changed sweep
+---------------------------------
+
+The paragraph on the EXPIRE queue in doc/architecture.rst was reviewed against
+the requirements by a reviewer who read only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 35
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run, and its state
+   * - D1
+     - critical
+     - EXPIREs issue ahead of packets. When many partly received messages
+       expire in one tick, the last packet of the worst-case message waits
+       for up to 7 queued EXPIREs (14 to 56 core90 cycles), and their
+       TIMEOUT records go ahead of its record, so the completion can take
+       4.05 to 4.51 us against the 4 us limit.
+     - Not fixed yet. Proposed: EXPIREs take only slots that packets and
+       host commands leave free, with a guaranteed slot every N cycles, and
+       the latency budget counts the wait and the records.
+     - None yet. Listed as open in the README.
+   * - D2
+     - major
+     - The operation table said a SWEEP_SET queues an EXPIRE for each expired
+       way, while the queue bound assumes one per read. With four ways per
+       set the queue could overflow.
+     - The RTL queues one way per read. The table now says so.
+     - ``tests/lane`` long run (``LANE_LONG=1``) with the queue's simulation
+       check, which stops on more than 12 requests. Not in CI.
+   * - D3
+     - critical
+     - An expired overflow way whose ring stays full keeps its 8-bit entry
+       stamp, which wraps after 256 ticks and looks fresh, so a reopened
+       connection can match it. This is B2 seen from the sweep.
+     - Not fixed yet, as B2.
+     - None yet. Listed as open in the README.
+   * - D4
+     - minor
+     - The state kept for a set read again is not specified, nor that EXPIRE
+       writes an overflow way although it is interlocked as a connection
+       operation.
+     - The RTL keeps one set index and its queued-way mask, and a newer
+       revisit replaces an older one, which can delay a way by a pass. Not
+       specified further yet.
+     - None yet.
+   * - D5
+     - minor
+     - A pass now takes up to 2,304 sweep operations, 768 set re-reads and
+       1,024 EXPIREs, so the sweep period figures are out of date and the
+       OPEN rule (MSG_TIMEOUT plus one sweep period below 257 ticks) needs a
+       cap on MSG_TIMEOUT.
+     - Not fixed yet. The register's maximum of 100 ticks keeps the rule
+       with the derived worst pass of about 17 ticks, but the figures in
+       doc/interface.rst are not updated.
+     - None yet.
+
 Found while writing the specification and the first units
 -----------------------------------------------------------
 
@@ -472,3 +533,27 @@ Found while writing the specification and the first units
        is accepted.
      - None. The host sees the message when the sender sends a later one.
      - ``model/murphi/message.m`` (rule M7 of doc/models.rst).
+   * - S9
+     - major
+     - The lanes use ``slots_available`` and ``pop_available`` deep in their
+       stage C2 decision, and the completion writer and the pool compute them
+       from the claim of the same cycle. The path crosses three units and no
+       out-of-context run times it. core90 reaches 64.7 MHz in the full
+       device.
+     - Not fixed yet. Proposed: register the claim when an operation enters
+       stage C1, let the pool and the writer register a conservative answer
+       that also subtracts the possible pops and reservations of the
+       operations in stage C2, and use it in C2.
+     - Full-device run 2 in ``runs/full_device.md`` (fails core90).
+   * - S10
+     - major
+     - While one master's transfer is open, the SDRAM request arbiter's
+       ready to every master depended on the other masters' valid, which
+       made a sys125 path from the mover through the arbiter into the host
+       target's record FIFO (96.0 MHz in the full device).
+     - The arbiter registers its grant, and each transfer costs one idle
+       cycle before it.
+     - ``tests/memory_arbiter`` checks that no ready depends on a valid of
+       the same cycle (passes, after it found that the read readys still
+       did and that the readys were 1 in reset, both now fixed). Not yet
+       timed in a full run.

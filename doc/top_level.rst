@@ -85,8 +85,10 @@ counts in the controller. A record's last beat also pulses
 ``record_written`` to the host target with the record's line address, so
 the read-ahead drops that line.
 
-Read requests are held one at a time in a register, and the two read masters
-alternate. Read data beats go to the host target of both channels as they
+Read requests are held one at a time in a register. While the register is
+empty, the two read masters are offered its place in turns, one cycle each,
+so neither read ready depends on a valid. Every ready of the arbiter is 0
+while its reset is asserted. Read data beats go to the host target of both channels as they
 are, and the host target ignores beats whose tag is not 0. Beats tagged 1
 go to the descriptor fetch, which has one line outstanding at a time.
 

@@ -102,9 +102,9 @@ module memory_arbiter (
     wire beat_sent = main_full && write_ready;
     wire beat_last = incoming[97];
 
-    assign mover_ready = take_mover && !spare_full;
-    assign record_ready = take_record && !spare_full;
-    assign host_ready = take_host && !spare_full;
+    assign mover_ready = take_mover && !spare_full && !reset;
+    assign record_ready = take_record && !spare_full && !reset;
+    assign host_ready = take_host && !spare_full && !reset;
 
     always @(posedge clock)
         if (reset) begin
@@ -149,34 +149,32 @@ module memory_arbiter (
 
     // Number transfers as their last beats enter
     assign last_accepted = beat_taken && beat_last;
-    assign record_last_accepted = last_accepted && take_record;
+    assign record_last_accepted = last_accepted && owner == RECORD;
     assign record_line = record_address[27:6];
 
     // Read requests
-    // One request is held at a time, and the two masters alternate.
-    reg last_read_host;
+    // One request is held at a time. The two masters take turns to be
+    // offered the next place, so neither ready depends on a valid.
+    reg read_turn_host;
 
-    wire read_open = !read_valid || read_ready;
-    wire pick_fetch = fetch_read_valid && (!host_read_valid || last_read_host);
+    wire read_open = !read_valid && !reset;
 
-    assign fetch_read_ready = read_open && pick_fetch;
-    assign host_read_ready = read_open && !pick_fetch;
+    assign fetch_read_ready = read_open && !read_turn_host;
+    assign host_read_ready = read_open && read_turn_host;
 
     always @(posedge clock)
         if (reset) begin
             read_valid <= 1'b0;
-            last_read_host <= 1'b0;
-        end else if (read_open) begin
-            read_valid <= fetch_read_valid || host_read_valid;
-            if (pick_fetch) begin
-                read_address <= fetch_read_address;
-                read_tag <= FETCH_TAG;
-                last_read_host <= 1'b0;
-            end else begin
-                read_address <= host_read_address;
-                read_tag <= HOST_TAG;
-                if (host_read_valid)
-                    last_read_host <= 1'b1;
+            read_turn_host <= 1'b0;
+        end else if (read_valid) begin
+            if (read_ready)
+                read_valid <= 1'b0;
+        end else begin
+            read_turn_host <= !read_turn_host;
+            if (read_turn_host ? host_read_valid : fetch_read_valid) begin
+                read_valid <= 1'b1;
+                read_address <= read_turn_host ? host_read_address : fetch_read_address;
+                read_tag <= read_turn_host ? HOST_TAG : FETCH_TAG;
             end
         end
 
