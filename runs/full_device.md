@@ -10,7 +10,44 @@ allow-fail or allow-unconstrained option is used, so a missed clock fails the
 run. The design is still packed and pin-checked, and the summary and picture
 are still written, so that a failing run can be read. `make full` runs it, and
 `syn/pnr_full.sh --report-only` writes the summary and picture of a finished
-run again.
+run again. Each run's placement picture is kept as
+`runs/full_device_runN.png`.
+
+## Run 3: registered arbiter grant and store reset
+
+Run 3 places the netlist of commit d7cc5a3 on seed 2 with router1. It differs
+from run 2 by the registered grant of the SDRAM request arbiter and the
+registered store reset of the receive ports. A seed 4 run of the same
+netlist still had about 155,000 overused wires after 60 minutes of routing
+and was stopped.
+
+| Clock | Target | Run 2 | Run 3 | Verdict of run 3 |
+|---|---|---|---|---|
+| core90 | 90 MHz | 64.69 MHz | 68.08 MHz | **fail** |
+| sys125 | 125 MHz | 95.97 MHz | 102.61 MHz | **fail** |
+| rxc[0] | 125 MHz | 113.53 MHz | 132.33 MHz | pass |
+| rxc[1] | 125 MHz | 107.96 MHz | 125.49 MHz | pass |
+| rxc[2] | 125 MHz | 111.46 MHz | 124.60 MHz | **fail** |
+| rxc[3] | 125 MHz | 120.28 MHz | 129.99 MHz | pass |
+| host100 | 100 MHz | 100.38 MHz | 99.01 MHz | **fail** |
+| capture_a, capture_b | 125 MHz | 275.18, 307.88 MHz | 303.77, 294.64 MHz | pass |
+| clk25 | 25 MHz | 206.53 MHz | 183.05 MHz | pass |
+
+Utilization is that of run 2 within 64 LUTs (56,295 TRELLIS_COMB). The pin
+check of the routed configuration passed. `runs/full_device_run3.png` shows
+the placement.
+
+The core90 path is still the claim of lane 0 through the writer's slot
+answer into the lane's stage C2 decision (14.7 ns, 11.3 ns routing). The
+sys125 path now runs from the Gray pointer of the host target's return
+crossing through its full flag and `invalidate_ready` into the payload
+mover's invalidation queue (9.8 ns, 7.9 ns routing). A register on that
+handshake would let an invalidation fall behind the read data of a record,
+which the ordering rule of the read-ahead forbids, so it needs a registered
+almost-full flag in the crossing instead. host100 misses by 1 % in the host
+target's register write path (`register_lad_q` into a port table of LUT RAM),
+and rxc[2] by 0.3 % in the parser, whose logic is spread from column 10 to
+column 32.
 
 ## Run 2: every unit connected
 
@@ -51,7 +88,7 @@ density. The heatmap of router2 was not recorded.
 | txc90 | 125 MHz | not timed | clocks only output registers |
 
 The pin check of the routed configuration passed (324 port bits on 324 balls).
-`runs/full_device.png` shows the placement of seed 2: lane 0 red, lane 1
+`runs/full_device_run2.png` shows the placement of seed 2: lane 0 red, lane 1
 orange, completion writer pink, host target black, mover dark teal, SDRAM
 controllers blue and light blue, receive ports green, ACK builder salmon,
 arbiter yellow, pool brown, PLLs and supervisor purple, the rest grey.
