@@ -137,8 +137,7 @@ test-top:
 
 # top-level testbench against the reference model
 test-system:
-	@test -d tests/system || { echo "test-system: tests/system does not exist yet" >&2; exit 1; }
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/system
+	$(MAKE) -C tests/system
 
 # whole-design synthesis and pack, and the crossings of its netlist
 pack:

@@ -312,8 +312,8 @@ Crossing table
      - Two-flop
      - none
      - Reset tests
-   * - host_reset_n to host100
-     - Device reset of the registers
+   * - host_reset_n to host100, sys125
+     - Device reset of the registers and of the transmit counters
      - Reset synchronizer
      - none
      - Reset tests
@@ -452,10 +452,13 @@ the tree's output as a synchronous reset, so each domain clock must run for
 at least 16 cycles while its reset is asserted. The supervisor ensures this
 before every release.
 
-Registers that drive pins are cleared asynchronously, because their safe
-state cannot wait for a clock. They are the SDRAM control outputs (CS_N high,
-CKE low, DQM high, DQ released) and the output enables of LAD, READY_N and
-INT_N. phy_reset_n follows CONTROL.PHY_RESET, which only the device reset
+The output enables of LAD, READY_N and INT_N are cleared asynchronously,
+because the host samples them on its own clock and their safe state cannot
+wait for host100. The SDRAM control outputs (CS_N high, CKE low, DQM high,
+DQ released) are cleared synchronously by sys_reset in their I/O registers,
+within one sys125 cycle of the reset. The SDRAM samples them only on the
+clocks that the same PLL drives, so a stopped sys125 also stops the SDRAM
+from seeing them. phy_reset_n follows CONTROL.PHY_RESET, which only the device reset
 sets, because the four PHYs share it.
 
 The supervisor runs on clk25 and is cleared only by configuration. It takes
@@ -585,8 +588,8 @@ such an event.
 Data path reset
 ---------------
 
-The data path is in reset while CONTROL.DATAPATH_RESET is 1 or PLL sys or PLL
-core is unlocked. This is what happens:
+The data path is in reset while CONTROL.DATAPATH_RESET is 1, PLL sys or PLL
+core is unlocked, or host_reset_n is low. This is what happens:
 
 #. The supervisor resets core90 and sys125 together, with every crossing
    between them. The ports are not reset, but each drops the frames it

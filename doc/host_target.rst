@@ -204,7 +204,7 @@ Read data and invalidations
 ---------------------------
 
 Read beats and invalidations cross to host100 in one ``async_fifo`` of 16
-entries of 77 bits.
+entries of 78 bits.
 
 .. list-table:: Return entry
    :header-rows: 1
@@ -212,10 +212,10 @@ entries of 77 bits.
 
    * - Bits
      - Contents
-   * - [76]
+   * - [77]
      - kind: 0 read beat, 1 invalidation
-   * - [75:67]
-     - read beat: epoch, stream, slot and generation of the request
+   * - [76:67]
+     - read beat: epoch, stream, slot and 2-bit generation of the request
    * - [66:64]
      - read beat: beat of the line
    * - [63:0]
@@ -270,9 +270,13 @@ Each stream fetches ahead in line order up to the end of its window. A line
 that an access needs and that is neither held nor being fetched is fetched
 first. At most 4 line reads are outstanding in the current epoch.
 
-Every slot has a valid bit, a pending bit and a generation bit. A request
-flips the generation and carries it, and a returned beat is written only if
-its slot is still pending with the same generation. A write of the host, a
+Every slot has a valid bit, a pending bit and a 2-bit generation. A request
+advances the generation and carries it, and a returned beat is written only
+if its slot is still pending with the same generation. Up to four line reads
+can be in flight, so two bits tell every read still out for a slot from the
+newest one. With one bit, a slot that was cleared and fetched again twice
+while its first read was out took that read's beats, which belong to another
+line (found by the top-level testbench). A write of the host, a
 payload or record invalidation, or a window move clears the slot's valid and
 pending bits. Invalidations clear the slot of the line in both streams
 without comparing the line address, so a write can also drop a line that is
@@ -614,7 +618,7 @@ Clock crossings
      - ``async_fifo``
      - 16
    * - sys125 to host100
-     - read beats and invalidations (77 bits)
+     - read beats and invalidations (78 bits)
      - ``async_fifo``
      - 16
    * - sys125 to core90

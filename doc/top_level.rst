@@ -106,7 +106,8 @@ Transmit counters
 -----------------
 
 TX_ACK and TX_NAK of each port count ``sent_ack`` and ``sent_nak`` in
-sys125. They are cleared by the data-path reset and reach the host target
+sys125. Like every register they are cleared only by the device reset, which
+reaches sys125 through its own ``sync_reset``, and they reach the host target
 through one ``toggle_handshake`` of 256 bits.
 
 Resets
@@ -120,10 +121,14 @@ Resets
      - Source in the top level
    * - Device reset (host100)
      - ``host_reset_n`` through a ``sync_reset`` in ``clock_reset``
+   * - Data-path reset
+     - CONTROL.DATAPATH_RESET, loss of lock of PLL sys or PLL core, or
+       ``host_reset_n``, through the supervisor
    * - Port reset n
-     - data-path reset, loss of rxc[n], or CONTROL.PORT_RESET[n], which is 1
-       after a device reset, so every port stays in reset until the host
-       clears it
+     - loss of rxc[n], or CONTROL.PORT_RESET[n], which is 1 after a device
+       reset, so every port stays in reset until the host clears it. A
+       data-path reset does not reset the port, which drops and counts as
+       overflow the frames it receives meanwhile
    * - phy_reset_n
      - low during the supervisor's power-up count or while CONTROL.PHY_RESET
        is 1

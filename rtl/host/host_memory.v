@@ -42,7 +42,7 @@ module host_memory (
 
     output wire         return_valid,
     input  wire         return_full,
-    output wire [76:0]  return_data,
+    output wire [77:0]  return_data,
 
     output wire         doorbell_valid,
     input  wire         doorbell_full,
@@ -111,7 +111,7 @@ module host_memory (
 
     // Read queue
     // queue_count covers the LUT RAM and the issue register together.
-    reg [27:0] read_queue [0:3];
+    reg [28:0] read_queue [0:3];
     reg [2:0]  queue_write;
     reg [2:0]  queue_read;
     reg [1:0]  latest_epoch;
@@ -226,8 +226,8 @@ module host_memory (
     // Channel state of the line reads
     reg        busy_a;
     reg        busy_b;
-    reg [8:0]  info_a;
-    reg [8:0]  info_b;
+    reg [9:0]  info_a;
+    reg [9:0]  info_b;
     reg [3:0]  arrived_a;
     reg [3:0]  arrived_b;
     reg [3:0]  sent_a;
@@ -261,11 +261,11 @@ module host_memory (
     // The head of the queue is shown ahead in issue_entry, so read_valid
     // comes from flip-flops and the LUT RAM feeds only the register.
     reg        issue_valid;
-    reg [27:0] issue_entry;
+    reg [28:0] issue_entry;
 
-    wire        queue_channel = issue_entry[27];
-    wire [1:0]  queue_epoch = issue_entry[26:25];
-    wire [22:0] queue_line = issue_entry[24:2];
+    wire        queue_channel = issue_entry[28];
+    wire [1:0]  queue_epoch = issue_entry[27:26];
+    wire [22:0] queue_line = issue_entry[25:3];
     wire        queue_stale = queue_epoch != latest_epoch;
     wire        channel_free = queue_channel ? !busy_b : !busy_a;
 
@@ -286,7 +286,7 @@ module host_memory (
 
     always @(posedge sys_clock) begin
         if (pop_read)
-            read_queue[queue_write[1:0]] <= {^head_address[12:6], head_epoch, head_address[28:6], head_data[1:0]};
+            read_queue[queue_write[1:0]] <= {^head_address[12:6], head_epoch, head_address[28:6], head_data[2:0]};
 
         if (issue_refill)
             issue_entry <= read_queue[queue_read[1:0]];
@@ -332,7 +332,7 @@ module host_memory (
     assign return_valid = have_a || have_b || invalidate_turn;
     assign return_data = have_a ? {1'b0, info_a, sent_a[2:0], buffer_a[sent_a[2:0]]} :
                          have_b ? {1'b0, info_b, sent_b[2:0], buffer_b[sent_b[2:0]]} :
-                         {1'b1, 12'd0, 40'd0, invalidate_entry};
+                         {1'b1, 13'd0, 40'd0, invalidate_entry};
 
     wire return_push = return_valid && !return_full;
     wire push_a = return_push && have_a;
@@ -375,13 +375,13 @@ module host_memory (
 
             if (start_a) begin
                 busy_a <= 1'b1;
-                info_a <= {queue_epoch, issue_entry[1], queue_line[4:0], issue_entry[0]};
+                info_a <= {queue_epoch, issue_entry[2], queue_line[4:0], issue_entry[1:0]};
             end else if (push_a && sent_a == 4'd7)
                 busy_a <= 1'b0;
 
             if (start_b) begin
                 busy_b <= 1'b1;
-                info_b <= {queue_epoch, issue_entry[1], queue_line[4:0], issue_entry[0]};
+                info_b <= {queue_epoch, issue_entry[2], queue_line[4:0], issue_entry[1:0]};
             end else if (push_b && sent_b == 4'd7)
                 busy_b <= 1'b0;
         end

@@ -20,10 +20,10 @@ module host_read_ahead (
     input  wire        fill_ready,
     output reg  [22:0] fill_line,
     output reg         fill_stream,
-    output reg         fill_generation,
+    output reg  [1:0]  fill_generation,
 
     input  wire        return_valid,
-    input  wire [76:0] return_data
+    input  wire [77:0] return_data
 );
 
     // Each stream holds a window of 32 lines (2 KB) that starts at the
@@ -38,7 +38,11 @@ module host_read_ahead (
     reg        last_used;
     reg [63:0] valid;
     reg [63:0] pending;
-    reg [63:0] generation;
+    // Two generation bits per slot, because up to four line reads can be
+    // in flight, and a slot cleared and fetched again twice while its first
+    // read is still out would take that read's stale beats with one bit.
+    reg [63:0] generation_low;
+    reg [63:0] generation_high;
     reg [2:0]  outstanding;
     reg        prefetch_turn;
 
@@ -174,7 +178,7 @@ module host_read_ahead (
             request_slot <= 6'd0;
             fill_valid <= 1'b0;
             fill_stream <= 1'b0;
-            fill_generation <= 1'b0;
+            fill_generation <= 2'd0;
         end else begin
             if (decide) begin
                 request_valid <= want_demand || want_prefetch || skip;
@@ -190,7 +194,8 @@ module host_read_ahead (
                 fill_valid <= 1'b1;
                 fill_line <= request_line;
                 fill_stream <= request_slot[5];
-                fill_generation <= !generation[request_slot];
+                fill_generation <= {generation_high[request_slot] ^ generation_low[request_slot],
+                                    !generation_low[request_slot]};
             end else if (fill_ready)
                 fill_valid <= 1'b0;
         end
@@ -200,22 +205,23 @@ module host_read_ahead (
     // from flip-flops. return_entry and return_select carry the crossing's
     // data and count only with return_held, so they have no reset.
     reg        return_held;
-    reg [76:0] return_entry;
+    reg [77:0] return_entry;
     reg [63:0] return_select;
 
     always @(posedge clock) begin
         return_held <= !reset && return_valid;
         return_entry <= return_data;
-        return_select <= 64'd1 << return_data[73:68];
+        return_select <= 64'd1 << return_data[74:69];
     end
 
     // Match a beat slot by slot, so no 64-way multiplexer feeds the slot state
-    wire        return_invalidate = return_held && return_entry[76];
-    wire        return_beat = return_held && !return_entry[76] && return_entry[75:74] == epoch;
-    wire [5:0]  return_slot = return_entry[73:68];
+    wire        return_invalidate = return_held && return_entry[77];
+    wire        return_beat = return_held && !return_entry[77] && return_entry[76:75] == epoch;
+    wire [5:0]  return_slot = return_entry[74:69];
     wire [63:0] return_hits = !return_beat ? 64'd0 :
                               return_select & pending &
-                              (return_entry[67] ? generation : ~generation);
+                              (return_entry[67] ? generation_low : ~generation_low) &
+                              (return_entry[68] ? generation_high : ~generation_high);
     wire        return_write = |return_hits;
     wire        return_last = return_beat && return_entry[66:64] == 3'd7;
 
@@ -239,24 +245,29 @@ module host_read_ahead (
     );
 
     // Slot state
-    reg [63:0] generation_next;
+    reg [63:0] generation_low_next;
+    reg [63:0] generation_high_next;
 
-    // The window clear goes first, so the demand fetch of a new stream in
-    // the settle cycle keeps its pending bit.
+    // Apply every clear last. A line read that ends in the cycle in which
+    // its slot leaves the window, or is written, must not become valid,
+    // because the slot then stands for another line 2 KB away.
     always @(*) begin
-        valid_next = valid & ~start_clear;
-        pending_next = pending & ~start_clear;
-        generation_next = generation;
+        valid_next = valid;
+        pending_next = pending;
+        generation_low_next = generation_low;
+        generation_high_next = generation_high;
         if (fill_take) begin
             pending_next[request_slot] = 1'b1;
-            generation_next[request_slot] = !generation[request_slot];
+            generation_low_next[request_slot] = !generation_low[request_slot];
+            generation_high_next[request_slot] = generation_high[request_slot] ^
+                                                 generation_low[request_slot];
         end
         if (return_last) begin
             valid_next = valid_next | return_hits;
             pending_next = pending_next & ~return_hits;
         end
-        valid_next = valid_next & ~clear;
-        pending_next = pending_next & ~clear;
+        valid_next = valid_next & ~clear & ~start_clear;
+        pending_next = pending_next & ~clear & ~start_clear;
     end
 
     always @(posedge clock)
@@ -265,7 +276,8 @@ module host_read_ahead (
             last_used <= 1'b0;
             valid <= 64'd0;
             pending <= 64'd0;
-            generation <= 64'd0;
+            generation_low <= 64'd0;
+            generation_high <= 64'd0;
             outstanding <= 3'd0;
             prefetch_turn <= 1'b0;
             beat_valid <= 1'b0;
@@ -280,7 +292,8 @@ module host_read_ahead (
         end else begin
             valid <= valid_next;
             pending <= pending_next;
-            generation <= generation_next;
+            generation_low <= generation_low_next;
+            generation_high <= generation_high_next;
             outstanding <= outstanding + {2'd0, fill_take} - {2'd0, return_last};
             prefetch_turn <= !prefetch_turn;
             beat_valid <= issue;

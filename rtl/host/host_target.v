@@ -197,7 +197,7 @@ module host_target (
     wire         fill_ready;
     wire [22:0]  fill_line;
     wire         fill_stream;
-    wire         fill_generation;
+    wire [1:0]   fill_generation;
     wire         request_valid_host;
     wire         request_full_host;
     wire [102:0] request_data_host;
@@ -253,7 +253,7 @@ module host_target (
 
     // Read-ahead
     wire        return_valid_host;
-    wire [76:0] return_data_host;
+    wire [77:0] return_data_host;
 
     host_read_ahead read_ahead (
         .clock(host_clock),
@@ -447,9 +447,9 @@ module host_target (
     // Read data and invalidations to host100
     wire        return_valid_sys;
     wire        return_full_sys;
-    wire [76:0] return_data_sys;
+    wire [77:0] return_data_sys;
 
-    async_fifo #(.WIDTH(77), .DEPTH_LOG2(4)) return_crossing (
+    async_fifo #(.WIDTH(78), .DEPTH_LOG2(4)) return_crossing (
         .write_clock(sys_clock),
         .write_reset(sys_reset),
         .write_valid(return_valid_sys),

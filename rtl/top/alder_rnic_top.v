@@ -79,6 +79,7 @@ module alder_rnic_top #(
     wire host_reset;
     wire host_datapath_reset;
     wire device_reset;
+    wire device_reset_sys;
     wire [2:0] pll_lock;
     wire supervisor_phy_reset_n;
 
@@ -112,6 +113,7 @@ module alder_rnic_top #(
         .host_reset(host_reset),
         .host_datapath_reset(host_datapath_reset),
         .device_reset(device_reset),
+        .device_reset_sys(device_reset_sys),
         .pll_lock(pll_lock),
         .host_idle_sys(host_idle_sys),
         .host_idle_core(host_idle_core),
@@ -204,13 +206,15 @@ module alder_rnic_top #(
             );
 
             // Request the port reset
-            // Link down joins here once the MDIO master exists.
+            // A data-path reset does not reset the port, which drops and
+            // counts the frames it receives meanwhile. Link down joins here
+            // once the MDIO master exists.
             reg port_reset;
 
             initial port_reset = 1'b1;
 
             always @(posedge core_clock)
-                port_reset <= core_reset || !clock_present[port] || register_port_reset[port];
+                port_reset <= !clock_present[port] || register_port_reset[port];
 
             assign port_in_reset[port] = port_reset;
 
@@ -1014,12 +1018,13 @@ module alder_rnic_top #(
     );
 
     // Count sent frames and carry the counts to host100
+    // Only the device reset clears the counters, like every register.
     reg [255:0] transmit_count;
 
     generate
         for (port = 0; port < 4; port = port + 1) begin : transmit_counter
             always @(posedge sys_clock)
-                if (sys_reset)
+                if (device_reset_sys)
                     transmit_count[64 * port + 63:64 * port] <= 64'd0;
                 else begin
                     if (sent_ack[port])

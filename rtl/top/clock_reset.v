@@ -27,6 +27,7 @@ module clock_reset #(
     output wire host_reset,
     output wire host_datapath_reset,
     output wire device_reset,
+    output wire device_reset_sys,
     output wire [2:0] pll_lock,
     output reg  host_idle_sys,
     output reg  host_idle_core,
@@ -270,7 +271,7 @@ module clock_reset #(
     // Data path reset
     // Every release waits at least 16 supervisor cycles after the cause has
     // gone, so each domain clock sees its reset for more than 16 of its cycles.
-    wire datapath_cause = !sys_stable || !core_stable || datapath_request_seen;
+    wire datapath_cause = !sys_stable || !core_stable || !host_pin_seen || datapath_request_seen;
 
     reg       datapath_hold;
     reg [4:0] datapath_count;
@@ -339,6 +340,11 @@ module clock_reset #(
     // released on host100.
     sync_reset #(.STAGES(2)) device_reset_sync (
         .clock(host_clock), .reset_in(!host_reset_n), .reset_out(device_reset)
+    );
+
+    // Clear the transmit counters with the device reset alone
+    sync_reset #(.STAGES(2)) device_reset_sys_sync (
+        .clock(sys_clock), .reset_in(!host_reset_n), .reset_out(device_reset_sys)
     );
 
     assign pll_lock = {host_lock, core_lock, sys_lock};

@@ -145,22 +145,20 @@ async def receive_clock_loss(dut):
 
 @cocotb.test()
 async def host_interface_reset(dut):
-    """host_reset_n resets the host interface and leaves the data path running."""
+    """host_reset_n is the device reset: it resets the host interface and the data path."""
     clocks = dut.top.clocks
-    checks = {
-        "data path stays out of reset": lambda: level(clocks.core_reset) == 0,
-        "ports stay out of reset": lambda: port_resets(dut) == [0, 0, 0, 0],
-        "READY_N stays released": lambda: str(dut.host_ready_n.value).lower() == "z",
-    }
+    checks = {"READY_N stays released": lambda: str(dut.host_ready_n.value).lower() == "z"}
 
     dut.host_reset_n.value = 0
     await wait_for(dut, "host_reset", clocks.host_reset, 1, 200, step_ns=5)
-    await wait_for(dut, "host_idle_core", clocks.host_idle_core, 1, 200, step_ns=5)
-    await wait_for(dut, "host_idle_sys", clocks.host_idle_sys, 1, 200, step_ns=5)
+    await wait_for(dut, "core_reset", clocks.core_reset, 1, 400, step_ns=5)
+    assert level(clocks.sys_reset) == 1, "sys_reset not asserted by the device reset"
+    assert level(dut.sdram_a_cs_n) == 1 and level(dut.sdram_b_cs_n) == 1, "SDRAM selected in reset"
     await hold(dut, checks, 1000)
 
     dut.host_reset_n.value = 1
     await wait_for(dut, "host_reset", clocks.host_reset, 0, 2000, step_ns=5)
+    await wait_for(dut, "core_reset", clocks.core_reset, 0, 2000, step_ns=5)
     await wait_for(dut, "host_idle_core", clocks.host_idle_core, 0, 400, step_ns=5)
     await wait_for(dut, "host_idle_sys", clocks.host_idle_sys, 0, 400, step_ns=5)
     await hold(dut, checks, 500)
@@ -187,13 +185,16 @@ async def host_clock_loss(dut):
 
 @cocotb.test()
 async def datapath_reset(dut):
-    """A data-path reset takes core90, sys125 and every port down together."""
+    """A data-path reset takes core90 and sys125 down together, and the ports drop frames."""
     clocks = dut.top.clocks
     clocks.register_datapath_reset.value = Force(1)
     await wait_for(dut, "core_reset", clocks.core_reset, 1, 400, step_ns=5)
     assert level(clocks.sys_reset) == 1, "sys_reset not asserted with core_reset"
     await Timer(100, "ns")
-    assert port_resets(dut) == [1, 1, 1, 1], f"port resets {port_resets(dut)}"
+    assert port_resets(dut) == [0, 0, 0, 0], f"ports reset by the data path: {port_resets(dut)}"
+    for port in range(4):
+        store = level(dut.top.receive[port].receive_port.store_reset)
+        assert store == 1, f"port {port} does not drop frames in the data-path reset"
     assert level(dut.sdram_a_cke) == 0 and level(dut.sdram_a_cs_n) == 1, "channel A not idle"
     assert level(dut.sdram_b_cke) == 0 and level(dut.sdram_b_cs_n) == 1, "channel B not idle"
     assert level(clocks.host_reset) == 0, "host interface reset by the data path"
@@ -203,8 +204,8 @@ async def datapath_reset(dut):
     await wait_for(dut, "core_reset", clocks.core_reset, 0, 2000, step_ns=5)
     assert level(clocks.sys_reset) == 0, "sys_reset still asserted"
     for port in range(4):
-        await wait_for(dut, f"port {port} reset", dut.top.receive[port].port_reset, 0, 200,
-                       step_ns=5)
+        await wait_for(dut, f"port {port} store reset",
+                       dut.top.receive[port].receive_port.store_reset, 0, 400, step_ns=5)
 
 
 def test_top():
