@@ -153,6 +153,9 @@ async def host_interface_reset(dut):
     await wait_for(dut, "host_reset", clocks.host_reset, 1, 200, step_ns=5)
     await wait_for(dut, "core_reset", clocks.core_reset, 1, 400, step_ns=5)
     assert level(clocks.sys_reset) == 1, "sys_reset not asserted by the device reset"
+
+    # Check the SDRAM pins a few sys125 cycles later, since their registers clear synchronously
+    await Timer(50, "ns")
     assert level(dut.sdram_a_cs_n) == 1 and level(dut.sdram_b_cs_n) == 1, "SDRAM selected in reset"
     await hold(dut, checks, 1000)
 

@@ -1,0 +1,38 @@
+# Top-level testbench
+
+The testbench drives `alder_rnic_top` from `system_harness.v` under
+Verilator through cocotb. Four RGMII sources, with receive clocks offset
+from -100 to +80 ppm, play frames that the reference model's sender
+schedules. Sinks decode every ACK and NAK frame on the transmit pins. Both
+SDRAM channels are checked by the project's SDRAM model
+(`tests/models/sdram_model.py`): the harness keeps the storage of the first
+16 MB in Verilog and logs every pin cycle that is not idle, and Python
+replays the log every microsecond so that the model sees every edge. A host
+driver written from the register reference (`nic_driver.py`) brings the
+device up through the shared host bus model, posts descriptors, takes
+records by phase bit and reads payload back.
+
+Every payload byte, record, ACK and NAK is compared with the reference
+model. `lane_probe.v` reports the order in which the two lanes commit and
+the pool's answers, which the model takes as given, and everything expected
+comes from the model.
+
+## Running
+
+```
+make -C tests/system          # short set, as CI runs it (about 4.5 minutes)
+make -C tests/system long     # full lengths and SDRAM power-up (about 21 minutes)
+```
+
+`SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
+tests that are known to fail, which must still run and fail. The runner
+fails on a missing, short or unreadable results file.
+
+## Limits
+
+Verilator has two states, so bus drive enables come from probes of the I/O
+cells, and the host bus model checks READY_N by level only. The harness
+counts READY_N driven outside an access instead. The bus model reaches about
+280 MB/s of host reads. Each test starts with a device reset and a
+data-path reset, and the SDRAM model's power-up wait is set to the
+shortened `SDRAM_POWER_UP_CYCLES` of the short set.
