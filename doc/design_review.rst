@@ -557,3 +557,25 @@ Found while writing the specification and the first units
        the same cycle (passes, after it found that the read readys still
        did and that the readys were 1 in reset, both now fixed). Not yet
        timed in a full run.
+   * - S11
+     - critical
+     - The host read-ahead let a line read that ended in the cycle in which
+       its slot left the window become valid, so a host read returned the
+       bytes of a line 2 KB away. A 1-bit generation per slot could also
+       take the beats of an older read of the same slot when it had been
+       cleared and fetched twice while that read was out.
+     - Every clear of the slot state is applied last, and the generation
+       has two bits for the four reads that can be in flight.
+     - ``tests/system`` random orders, sprayed fragments, one-lane queue and
+       descriptors during payload (pass after the fix, failed before).
+   * - S12
+     - major
+     - The lane's EXPIRE queue dropped a request that found it full, and a
+       set with several expired ways queued its lowest way again on every
+       visit, so one full ring stopped the set sweep.
+     - The sweep issues only while the queue holds at most three requests,
+       EXPIREs go first while it holds more, and a set read queues only ways
+       not yet queued (doc/architecture.rst).
+     - ``tests/lane`` with ``LANE_LONG=1``, outside CI: no drop and no
+       pinned set on seeds 1 to 3; the remaining late actions are listed in
+       the README.

@@ -147,3 +147,24 @@ tree of commit 0ec6e24 with the lane changes of commit e6f78a3 passes with no
 unlisted crossing and no empty row. `make pack` now runs the structural check
 on the netlist it synthesizes, and the check cases, so CI runs both. Routed
 delays were not checked again.
+
+## Third run, full-device run 4 (seed 1)
+
+The netlist and routed design of commit 00a4e3a (full-device run 4, seed 1)
+were checked with the report and the SDF:
+
+```
+python3 scripts/check_crossings.py --netlist build/s1/alder_rnic_top.json \
+    --report build/s1/report.json --sdf s1.sdf
+```
+
+The structure has no unlisted crossing and no empty row. Every pair of
+clocks in nextpnr's report is within its bound: core90 to sys125 3.58 ns
+(8.0), sys125 to the receive clocks at most 3.39 ns (7.9), clk25 to sys125
+3.45 ns (8.0), and sys125 to capture_a and capture_b 5.83 and 4.32 ns
+(7.1). The SDF part timed 6,478 crossing paths and then failed with 640
+findings, because the DQ I/O registers (`data_register`, `enable_register`,
+`capture_register` of every DQ bit) are merged into the I/O cells and are
+not in the SDF under their names. Those 640 paths are covered by the
+report's worst sys125 to capture figures only, so the check as run fails,
+and that failure is listed in the README.

@@ -13,6 +13,45 @@ are still written, so that a failing run can be read. `make full` runs it, and
 run again. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
+## Run 4: every fix of the top-level testbench
+
+Run 4 places the netlist of commit 00a4e3a, with the lane's sweep fix, the
+host target's fixes and the read arbiter of the SDRAM request arbiter, on
+seeds 2 and 1 side by side with router1. Both seeds finished routing, in
+1,024 s and 919 s, much faster than runs 2 and 3.
+
+| Clock | Target | Seed 2 | Seed 1 |
+|---|---|---|---|
+| core90 | 90 MHz | 64.53 MHz **fail** | 69.27 MHz **fail** |
+| sys125 | 125 MHz | 85.08 MHz **fail** | 98.63 MHz **fail** |
+| rxc[0] | 125 MHz | 121.89 MHz **fail** | 125.03 MHz |
+| rxc[1] | 125 MHz | 127.24 MHz | 123.69 MHz **fail** |
+| rxc[2] | 125 MHz | 120.55 MHz **fail** | 124.63 MHz **fail** |
+| rxc[3] | 125 MHz | 143.99 MHz | 124.12 MHz **fail** |
+| host100 | 100 MHz | 100.54 MHz | 92.12 MHz **fail** |
+| capture_a, capture_b | 125 MHz | 321.34, 301.20 MHz | 281.85, 293.94 MHz |
+| clk25 | 25 MHz | 185.19 MHz | 185.25 MHz |
+
+The design takes 56,267 LUTs, 43,422 flip-flops, 937 LUT RAM cells and 164
+EBRs. The pin check passed on both seeds. `runs/full_device_run4.png` shows
+the placement of seed 2.
+
+The core90 path is the claim path of runs 2 and 3. On both seeds the
+sys125 path is the one of run 3, from the Gray pointer of the host return
+crossing through the full flag and `invalidate_ready` to the mover, now 9.6
+ns of routing on seed 2 with the host target at row 73 and the mover at row
+5. A holding register for the mover's invalidation in the host target, which
+would make `invalidate_ready` a flip-flop, was tried after this run. The host
+target's smoke test then read a stale line after a payload invalidation
+(`tests/host/run.sh`, byte 0x20100), so the change was withdrawn before its
+cause was found, and the path stays open. The rxc misses are the parser's frame flags into counters placed
+far away (up to 4.0 ns in one net), and the host100 miss of seed 1 is the
+read-ahead's slot state into its access registers.
+
+The routed crossing check of seed 1 (`runs/crossing_check.md`) passes every
+clock pair of the report, including sys125 to capture_a at 5.83 ns against
+7.1 ns.
+
 ## Run 3: registered arbiter grant and store reset
 
 Run 3 places the netlist of commit d7cc5a3 on seed 2 with router1. It differs
