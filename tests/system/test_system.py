@@ -31,6 +31,10 @@ FULL_WIRE_NS = wire_time_ns(MAX_PAYLOAD)
 # Timers short enough for a lost message to complete within a short run
 FAST_TIMERS = {nic.TICK_DIV: 1000, nic.MSG_TIMEOUT: 3}
 
+# A device reset also restarts the SDRAM power-up wait of POWER_UP_CYCLES sys125 cycles
+# (200 us in the specification). Allow twice that wait, as the start-up does, and at least 150 us.
+READY_LIMIT_US = max(150, 2 * POWER_UP_CYCLES * 8 // 1000)
+
 
 def random_bytes(rng, count):
     return bytes(rng.getrandbits(8) for _ in range(count))
@@ -561,7 +565,7 @@ async def device_reset_mid_traffic(dut):
     scratch = await sut.driver.read32(nic.SCRATCH)
     control = await sut.driver.read32(nic.CONTROL)
     config = await sut.driver.read32(nic.queue_offset(0, nic.QUEUE_CONFIG))
-    await sut.driver.wait_ready(limit_us=150)
+    await sut.driver.wait_ready(limit_us=READY_LIMIT_US)
     sut.bench.datapath_ready = True
     dut._log.info("in the device reset: cs_n/cke A %d/%d, B %d/%d, LAD and READY_N driven %s",
                   *pins, released)
