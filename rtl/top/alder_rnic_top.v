@@ -806,6 +806,104 @@ module alder_rnic_top #(
     always @(posedge core_clock)
         context_ready <= copy_ready && table_ready == 2'b11;
 
+    // Core register window
+    // Until every slave and the host target side are connected, some of
+    // these nets have no reader.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         core_register_valid;
+    wire         core_register_write;
+    wire [15:2]  core_register_offset;
+    wire [31:0]  core_register_write_data;
+    wire         core_register_done;
+    wire [31:0]  core_register_read_data;
+
+    wire         mdio_register_valid;
+    wire         mdio_register_write;
+    wire [3:2]   mdio_register_offset;
+    wire [31:0]  mdio_register_write_data;
+    wire         mdio_register_done;
+    wire [31:0]  mdio_register_read_data;
+    wire         global_register_valid;
+    wire         global_register_write;
+    wire [6:2]   global_register_offset;
+    wire [31:0]  global_register_write_data;
+    wire         global_register_done;
+    wire [31:0]  global_register_read_data;
+    wire         calibration_register_valid;
+    wire         calibration_register_write;
+    wire [1:0]   calibration_register_port;
+    wire [6:2]   calibration_register_offset;
+    wire [31:0]  calibration_register_write_data;
+    wire         calibration_register_done;
+    wire [31:0]  calibration_register_read_data;
+    wire         counter_register_valid;
+    wire         counter_register_write;
+    wire [1:0]   counter_register_port;
+    wire [6:2]   counter_register_offset;
+    wire [31:0]  counter_register_write_data;
+    wire         counter_register_done;
+    wire [31:0]  counter_register_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    core_registers core_register_window (
+        .clock(core_clock),
+        .reset(core_reset),
+        .access_valid(core_register_valid),
+        .access_write(core_register_write),
+        .access_offset(core_register_offset),
+        .access_write_data(core_register_write_data),
+        .access_done(core_register_done),
+        .access_read_data(core_register_read_data),
+        .mdio_valid(mdio_register_valid),
+        .mdio_write(mdio_register_write),
+        .mdio_offset(mdio_register_offset),
+        .mdio_write_data(mdio_register_write_data),
+        .mdio_done(mdio_register_done),
+        .mdio_read_data(mdio_register_read_data),
+        .global_valid(global_register_valid),
+        .global_write(global_register_write),
+        .global_offset(global_register_offset),
+        .global_write_data(global_register_write_data),
+        .global_done(global_register_done),
+        .global_read_data(global_register_read_data),
+        .calibration_valid(calibration_register_valid),
+        .calibration_write(calibration_register_write),
+        .calibration_port(calibration_register_port),
+        .calibration_offset(calibration_register_offset),
+        .calibration_write_data(calibration_register_write_data),
+        .calibration_done(calibration_register_done),
+        .calibration_read_data(calibration_register_read_data),
+        .counter_valid(counter_register_valid),
+        .counter_write(counter_register_write),
+        .counter_port(counter_register_port),
+        .counter_offset(counter_register_offset),
+        .counter_write_data(counter_register_write_data),
+        .counter_done(counter_register_done),
+        .counter_read_data(counter_register_read_data)
+    );
+
+    // host target side, not connected yet
+    assign core_register_valid = 1'b0;
+    assign core_register_write = 1'b0;
+    assign core_register_offset = 14'd0;
+    assign core_register_write_data = 32'd0;
+
+    // MDIO registers, not built yet
+    assign mdio_register_done = mdio_register_valid;
+    assign mdio_register_read_data = 32'd0;
+
+    // global core counters, not built yet
+    assign global_register_done = global_register_valid;
+    assign global_register_read_data = 32'd0;
+
+    // calibration registers, not built yet
+    assign calibration_register_done = calibration_register_valid;
+    assign calibration_register_read_data = 32'd0;
+
+    // per-port core counters, not built yet
+    assign counter_register_done = counter_register_valid;
+    assign counter_register_read_data = 32'd0;
+
     host_target host (
         .host_clock(host_clock),
         .device_reset(device_reset),
