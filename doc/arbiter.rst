@@ -140,8 +140,10 @@ Statistics
 ==========
 
 The counters are 32 bits per port (port p at bits [32p+31:32p]). They start
-at 0 with the configuration and are never cleared, so read them as
-differences.
+at 0 with the configuration, ``counter_reset`` (the device reset, brought
+into core90 by a reset synchronizer) clears them, and nothing else does.
+The host reads them as HEADERS_PLACED, HEADERS_DISCARDED, HEADERS_DISABLED
+and HEADERS_IN_RESET through the core register window.
 
 =====================  =====================================================
 Counter                Counts, per port
@@ -196,6 +198,10 @@ with port p at the slices shown.
      - in
      - 1, 1
      - core90 and the data-path reset
+   * - counter_reset
+     - in
+     - 1
+     - clears the counters, the device reset in core90
    * - port_reset
      - in
      - 4
@@ -281,8 +287,9 @@ Connecting the unit
   out of ``stream_committed``, or the writer must count them as well, or a
   record could be released before its own move has committed.
 * Take ``out_space`` from the same FIFO levels as the lanes' ``out_space``.
-* The counters are core90 values. Pass them to the register side in host100
-  through a ``toggle_handshake``, as the receive port does with its own.
+* The counters are core90 values. The top level answers the host's reads of
+  them in core90 through the core register window, so they never cross as
+  a bus.
 
 
 Verification

@@ -312,8 +312,9 @@ Crossing table
      - Two-flop
      - none
      - Reset tests
-   * - host_reset_n to host100, sys125
-     - Device reset of the registers and of the transmit counters
+   * - host_reset_n to host100, sys125, core90
+     - Device reset of the registers, of the transmit counters and of the
+       arbiter's header counters
      - Reset synchronizer
      - none
      - Reset tests

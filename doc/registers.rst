@@ -369,8 +369,36 @@ Port n has its registers at 0x100 + 0x80 n (port 0 at 0x100, port 3 at
      - 0
      -
      - counter of NAK frames sent
+   * - +0x60
+     - HEADERS_PLACED
+     - RO
+     - 0
+     -
+     - counter of the port's headers handed to a lane
+   * - +0x64
+     - HEADERS_DISCARDED
+     - RO
+     - 0
+     -
+     - counter of the port's headers discarded as not for this receiver
+   * - +0x68
+     - HEADERS_DISABLED
+     - RO
+     - 0
+     -
+     - counter of placed headers whose connection was not enabled at the
+       lookup, a subset of HEADERS_PLACED
+   * - +0x6C
+     - HEADERS_IN_RESET
+     - RO
+     - 0
+     -
+     - counter of headers placed or discarded while the port was in reset
 
-A frame is counted once, under the first check that fails. The checks run in
+The four HEADERS counters are kept by the connection check and arbiter in
+core90 and are read through the core register window, so a read of them
+takes longer than a read of the other port registers (see the host and port
+interface). A frame is counted once, under the first check that fails. The checks run in
 the order FCS, frame size, filter fields and header rules, so a runt frame
 sent to another address counts as malformed, and only a frame that passes
 them all can count as overflow. The transport definition gives the rules of

@@ -110,6 +110,41 @@ sys125. Like every register they are cleared only by the device reset, which
 reaches sys125 through its own ``sync_reset``, and they reach the host target
 through one ``toggle_handshake`` of 256 bits.
 
+Core register window
+--------------------
+
+Registers whose logic lives in core90 are not copied into host100. The host
+target forwards a host access of one of four offset windows to
+``core_registers`` in core90, one 32-bit access at a time, and holds READY_N
+until the answer returns. The decoder passes the access to the unit that owns
+the window and answers 0 itself when that unit has not answered within 48
+cycles, so no access waits longer than 50 core90 cycles there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Offsets
+     - Slave
+     - Registers
+   * - 0x030 to 0x03C
+     - MDIO master
+     - MDIO_COMMAND, MDIO_STATUS and the MDIO settings
+   * - 0x0B0 to 0x0FC
+     - global core counters
+     - counters of the ACK and NAK builder
+   * - port block +0x24 to +0x3C
+     - calibration engine
+     - CAL_CONTROL, CAL_RESULT
+   * - port block +0x60 to +0x7C
+     - ``port_counter_registers``
+     - HEADERS_PLACED, HEADERS_DISCARDED, HEADERS_DISABLED, HEADERS_IN_RESET
+
+A slave holds nothing for the host between accesses, and a write to a
+counter is dropped. The arbiter's header counters are cleared by the device
+reset, which reaches core90 through its own ``sync_reset``
+(``device_reset_core``).
+
 Resets
 ------
 
@@ -144,8 +179,6 @@ The following unit ports are left open, with the reason:
 
    * - Port
      - Reason
-   * - arbiter ``count_placed`` to ``count_in_reset``
-     - the register map has no field for them yet
    * - ACK builder ``nak_dropped``, ``frame_dropped``
      - the register map has no field for them yet
    * - host target ``txc_shift``

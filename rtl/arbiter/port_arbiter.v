@@ -4,6 +4,7 @@
 module port_arbiter (
     input  wire         clk,
     input  wire         reset,
+    input  wire         counter_reset,
     input  wire [3:0]   port_reset,
 
     input  wire [3:0]   header_valid,
@@ -354,7 +355,7 @@ module port_arbiter (
     );
 
     // Per-port counters
-    // They are never cleared, so the host reads differences.
+    // Only the device reset clears them.
     reg [3:0] port_reset_seen;
     reg [3:0] event_lane;
     reg [3:0] event_lane0_late;
@@ -398,14 +399,21 @@ module port_arbiter (
             end
 
             always @(posedge clk) begin
-                if (event_lane[port])
-                    placed <= placed + 32'd1;
-                if (event_disabled[port])
-                    disabled <= disabled + 32'd1;
-                if (event_discard[port])
-                    discarded <= discarded + 32'd1;
-                if (event_in_reset[port])
-                    in_reset <= in_reset + 32'd1;
+                if (counter_reset) begin
+                    placed <= 32'd0;
+                    disabled <= 32'd0;
+                    discarded <= 32'd0;
+                    in_reset <= 32'd0;
+                end else begin
+                    if (event_lane[port])
+                        placed <= placed + 32'd1;
+                    if (event_disabled[port])
+                        disabled <= disabled + 32'd1;
+                    if (event_discard[port])
+                        discarded <= discarded + 32'd1;
+                    if (event_in_reset[port])
+                        in_reset <= in_reset + 32'd1;
+                end
             end
 
             assign count_placed[32*port +: 32] = placed;

@@ -356,16 +356,22 @@ module alder_rnic_top #(
     reg         enable_write_value;
     wire        enable_ready;
 
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [127:0] count_placed;
     wire [127:0] count_discarded;
     wire [127:0] count_disabled;
     wire [127:0] count_in_reset;
-    /* verilator lint_on UNUSEDSIGNAL */
+
+    // device reset for the core90 counters
+    wire device_reset_core;
+
+    sync_reset #(.STAGES(2)) device_reset_core_sync (
+        .clock(core_clock), .reset_in(!host_reset_n), .reset_out(device_reset_core)
+    );
 
     port_arbiter arbiter (
         .clk(core_clock),
         .reset(core_reset),
+        .counter_reset(device_reset_core),
         .port_reset(port_in_reset),
         .header_valid(header_valid),
         .header_ready(header_ready),
@@ -900,9 +906,21 @@ module alder_rnic_top #(
     assign calibration_register_done = calibration_register_valid;
     assign calibration_register_read_data = 32'd0;
 
-    // per-port core counters, not built yet
-    assign counter_register_done = counter_register_valid;
-    assign counter_register_read_data = 32'd0;
+    // per-port core counters
+    port_counter_registers port_counters_window (
+        .clock(core_clock),
+        .reset(core_reset),
+        .register_valid(counter_register_valid),
+        .register_write(counter_register_write),
+        .register_port(counter_register_port),
+        .register_offset(counter_register_offset),
+        .register_done(counter_register_done),
+        .register_read_data(counter_register_read_data),
+        .count_placed(count_placed),
+        .count_discarded(count_discarded),
+        .count_disabled(count_disabled),
+        .count_in_reset(count_in_reset)
+    );
 
     host_target host (
         .host_clock(host_clock),

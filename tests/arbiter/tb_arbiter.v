@@ -92,6 +92,7 @@ module tb_arbiter;
     port_arbiter dut (
         .clk(clk), .reset(reset), .port_reset(port_reset),
         .header_valid(header_valid), .header_ready(header_ready),
+        .counter_reset(1'b0),
         .header_connection(header_connection), .header_msn(header_msn),
         .header_offset(header_offset), .header_length(header_length),
         .header_payload_length(header_payload_length),
