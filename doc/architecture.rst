@@ -467,6 +467,15 @@ A host write to SDRAM is ordered ahead of any later doorbell, and a doorbell
 reaches the pool only after the writes before it are visible to SDRAM reads.
 A descriptor fetch therefore never reads a stale ring entry.
 
+Registers live in host100 and answer at once, with two exceptions. Registers
+whose logic lives in core90 (the MDIO master, the calibration engine and the
+counters of the arbiter and the ACK builder) are reached through a core
+register window. The host target forwards one 32-bit access at a time to a
+decoder in core90 and holds READY_N until the answer returns, at most 50
+core90 cycles later, so these counters never cross the clock boundary as wide
+buses. While the data path is in reset the window answers at once, reads
+with 0 and drops writes.
+
 SDRAM holds every connection's open buffers, the closed buffers that the host
 has not yet released, and the 32 rings. With 4,096 connections holding one
 64 KB buffer each, open buffers take 256 MB of the 512 MB, and the idle close
