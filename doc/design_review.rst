@@ -42,8 +42,9 @@ First review
        extended to the table set. Now a home entry per connection plus an
        overflow table (N6).
      - Lane model ``model/murphi/lane.m`` (``make model``) with a table small
-       enough to collide. Top-level tests of both cases at line rate with no
-       SET_FULL NAK: not built, the top-level testbench does not exist yet.
+       enough to collide. ``tests/system`` ``sprayed_fragments`` sends both
+       cases at line rate and expects no SET_FULL NAK (passes, short and full
+       length, commit 00a4e3a).
    * - R2
      - critical
      - A single-packet message whose only frame has a bad FCS is never NAKed
@@ -67,16 +68,20 @@ First review
      - The unit benches reset in mid-traffic with an access in the first
        cycle after release: ``tests/mac_unit`` (port and data-path resets),
        ``tests/pool_unit``, ``tests/mover_unit``, ``tests/arbiter_unit`` and
-       ``tests/sdram`` (all pass). One top-level test per reset checking
-       that no stale write reaches SDRAM: not built.
+       ``tests/sdram`` (all pass). ``tests/system`` resets the data path, the
+       host interface, one port and the whole device in mid-traffic and
+       checks every SDRAM write against the model (pass, commit 00a4e3a). An
+       access in the first cycle after each reset ends is not yet made at
+       the top level.
    * - R4
      - critical
      - The doorbell reaches the pool in 80 ns while the descriptor write waits
        3 us behind payload, so the fetch reads last lap's entry.
      - Every host write to SDRAM is ordered ahead of a later doorbell, and the
        doorbell reaches the pool only once those writes are visible.
-     - Top-level test that posts descriptors during full-size payload runs and
-       checks each fetched entry: not built.
+     - ``tests/system`` ``descriptors_during_payload`` posts descriptors
+       during full-size payload on both channels and checks every fetched
+       entry through the model (passes, commit 00a4e3a).
    * - R5
      - critical
      - Host bursts between payload bursts stretch the busier channel so that
@@ -103,8 +108,9 @@ First review
      - One prefetch FIFO per queue shared by both lanes, lane 0 first on a
        tie. Records compared keyed by connection and MSN, close records by
        queue and buffer.
-     - ``tests/model/test_placement.py::test_pops_in_ring_order_across_lanes``.
-       Top-level test with a queue used by one lane only: not built.
+     - ``tests/model/test_placement.py::test_pops_in_ring_order_across_lanes``
+       and ``tests/system`` ``single_lane_queue``, which checks ring-order
+       pops of a queue used by one lane (passes, commit 00a4e3a).
    * - R8
      - major
      - A double-bit error in the context loses the handles of the open buffers
@@ -131,22 +137,24 @@ First review
      - PHYs in bank 6, channel A in banks 7 and 0, channel B in banks 1 and
        2, host in banks 3 and 4, bank 8 at 1.8 V.
      - doc/pins.rst with per-bank counts, ``make check-pins`` (passes), and
-       nextpnr packing on the committed LPF (stand-in top placed and routed,
-       real top pending).
+       the whole design placed and routed on the committed LPF (full-device
+       run 4 in ``runs/full_device.md``, pin check of the routed design
+       passes).
    * - R11
      - minor
      - Two 32-bit counters for 4,096 connections need 16 EBRs, more than the
        host unit's 10. The crossing table missed three crossings.
      - Statistics budgeted at 16 EBRs and the crossing table completed.
-     - Synthesis utilization of the full design and the sign-off crossing
-       list: not run yet (doc/clocking.rst lists the crossings).
+     - Full-device run 4 uses 164 of 208 EBRs. ``make pack`` checks every
+       crossing of the netlist against doc/clocking.rst (passes).
    * - R12
      - minor
      - With strides of 128 bytes or more, small messages always start on an
        even 64-byte block, so all their payload went to channel A.
      - Channel selected by the parity of address bits 6 to 12.
-     - ``tests/model/test_formats.py::test_channel_parity_of_bits_6_to_12``.
-       Per-channel burst counts in the headline run: not built.
+     - ``tests/model/test_formats.py::test_channel_parity_of_bits_6_to_12``
+       and the headline run of ``tests/system``, which reports WRITE bursts
+       A 20,527 and B 20,524 at full length (commit 00a4e3a).
 
 Second reading of the plan
 --------------------------
@@ -180,8 +188,10 @@ Second reading of the plan
        so later polls see the old phase bit.
      - Writes are checked against outstanding fills as well as held lines,
        and invalidations travel in order with the read data. Refined by A10.
-     - Host-path unit test and top-level polling test: not built (the host
-       bus target does not exist yet).
+     - ``tests/host_unit`` ``test_mover_invalidates`` and
+       ``test_host_write_invalidates`` (pass), and the polling of
+       ``full_size_with_host_reads`` in ``tests/system`` (passes). No test
+       places a write exactly against a fill in flight.
    * - N3
      - critical
      - A Gray-coded frame pointer that jumps by a whole frame changes several
@@ -190,8 +200,9 @@ Second reading of the plan
      - Frame pointers cross as held binary values with a toggle handshake.
        Gray code is kept for pointers that move by one.
      - Built in ``rtl/mac/store_forward.v`` with ``rtl/common/toggle_handshake.v``.
-       RTL simulation cannot show bit skew. The routed-delay crossing check of
-       doc/clocking.rst: not written yet.
+       RTL simulation cannot show bit skew. ``scripts/check_crossings.py``
+       bounds the routed delays of every crossing (doc/crossing_check.rst;
+       every clock pair of full-device run 4 passes).
    * - N4
      - critical
      - A full completion ring of one queue leaves timeout and close records
@@ -322,7 +333,9 @@ Review of the changed plan
      - An invalidation pushed when its write issues can overtake the last
        beats of an earlier read-ahead fill of the same line.
      - Invalidations are pushed only after every beat of every earlier read.
-     - Host-path unit test: not built.
+     - ``tests/host_unit`` ``test_mover_invalidates`` (passes). No test
+       times an invalidation against the last beats of a fill of the same
+       line.
 
 Second review of the changed plan
 ---------------------------------
