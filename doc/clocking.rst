@@ -41,7 +41,8 @@ Clocks
      - 125 MHz, 90°
      - CLKOS
      - Primary
-     - rgmii_txc output registers while CONTROL.TXC_SHIFT is 1
+     - rgmii_txc output registers through the DCS while CONTROL.TXC_SHIFT
+       is 1
    * - capture_a
      - PLL sys
      - 125 MHz, 333°
@@ -89,16 +90,28 @@ loopback (see the port reset below).
 
 The device drives three clock outputs:
 
-* rgmii_txc[n] leaves an ODDRX1F. It runs on txc90, 2 ns after the data, when
-  CONTROL.TXC_SHIFT is 1, and on sys125, in phase with the data, when it is 0.
+* rgmii_txc[n] leaves an ODDRX1F on the output of a dynamic clock select
+  (DCSC), which is txc90, 2 ns after the data, when CONTROL.TXC_SHIFT is 1,
+  and sys125, in phase with the data, when it is 0.
 * sdram_a_clk and sdram_b_clk leave an ODDRX1F on sys125 with D0 = 0 and
   D1 = 1, so the parts see sys125 inverted.
 * phy_mdc is a data output of core90, divided to 2.5 MHz, which toggles only
   during a management transaction. MDIO is launched and sampled on the core90
   edges that the divider selects.
 
-No data passes between sys125 and txc90. The txc90 registers drive constant
-data and only move the edge.
+The DCS runs in its glitchless mode (DCSMODE POS). TXC_SHIFT reaches its two
+select inputs through a two-flop synchronizer in sys125. As the project
+reads Lattice's description of the primitive, the DCS switches at a rising
+edge of the clock in use and holds its output high until the next rising
+edge of the other clock, so rgmii_txc gets one long high phase and never a
+runt pulse. sim/ecp5_primitives_dcsc.v models it so, with an insertion delay
+of 100 ps that is a figure for the model only. The real insertion delay is
+given neither by nextpnr nor by the Trellis timing data. The RGMII transmit
+timing assumes that it stays below 0.5 ns, an assumed figure that must be
+measured on the board.
+
+No data passes between sys125 and txc90. The registers on the DCS output
+drive constant data and only move the edge.
 
 
 Clock crossings
@@ -235,6 +248,11 @@ Crossing table
      - FIFO, Gray
      - 8.0
      - Crossing check, doorbell ordering test
+   * - host100 to sys125
+     - CONTROL.TXC_SHIFT, to the select of the transmit clock
+     - Two-flop
+     - 8.0
+     - Crossing check
    * - sys125 to host100
      - Read data and invalidations, in one FIFO
      - FIFO, Gray

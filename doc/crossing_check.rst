@@ -56,7 +56,9 @@ Clocks
 ======
 
 The clock pin of every register, block RAM, LUT RAM and I/O register is
-followed through DCCA buffers and input buffers to a PLL output or a pin. The
+followed through DCCA buffers and input buffers to a PLL output, a DCSC
+clock select or a pin. A DCSC output is named after its net, because it
+carries either of its inputs. The
 clock is named after that root, so one clock under several net names counts
 once. A clock that reaches logic, a register output or an undriven net cannot
 be traced, and the check fails.
@@ -66,7 +68,7 @@ Root net                          Clock
 ================================  ==========
 ``clk25``                         clk25
 ``sys_clock``                     sys125
-``txc_clock``                     txc90
+``txc_clock`` (DCSC output)       txc90
 ``capture_a_clock``               capture_a
 ``capture_b_clock``               capture_b
 ``core_clock``                    core90

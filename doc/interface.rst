@@ -213,11 +213,15 @@ IPv4 address of the port that sends them (PEER_MAC_LOW, PEER_MAC_HIGH and
 PEER_IPV4),
 so every port must be linked to the sending host of all connections.
 
-With CONTROL.TXC_SHIFT at 0, rgmii_txc changes with the data and the PHY
-must add the transmit clock delay. With TXC_SHIFT at 1, rgmii_txc comes from
-txc90 and is 2 ns later, in the centre of the data. The receive side needs no
-PHY setting, because the calibration below centres the sampling point
-whether or not the PHY delays rgmii_rxc.
+With CONTROL.TXC_SHIFT at 0, its reset value, rgmii_txc changes with the
+data and the PHY must add the transmit clock delay. With TXC_SHIFT at 1,
+rgmii_txc comes from txc90 and is 2 ns later, in the centre of the data. Set
+TXC_SHIFT to match the PHYs' transmit delay before you release any port. The
+new phase reaches the pins within 1 us. The switch stretches one high phase
+of rgmii_txc, by 2 ns towards txc90 and by 6 ns back to sys125, so change
+TXC_SHIFT only while every port is in reset. The receive side needs no PHY
+setting, because the calibration below centres the sampling point whether or
+not the PHY delays rgmii_rxc.
 
 Receive delay calibration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1301,8 +1305,9 @@ order.
 
 1. Wait for STATUS.DATAPATH_READY, about 202 us after the sys and core PLLs
    lock.
-2. Clear CONTROL.PHY_RESET, wait as the PHY data sheet requires, and set up
-   every PHY through MDIO for 1000 Mb/s full duplex.
+2. Clear CONTROL.PHY_RESET, wait as the PHY data sheet requires, set up
+   every PHY through MDIO for 1000 Mb/s full duplex, and set
+   CONTROL.TXC_SHIFT to match the PHYs' transmit clock delay.
 3. Write each port's MAC_LOW, MAC_HIGH, IPV4_ADDR, UDP_PORT and peer
    addresses.
 4. Calibrate each port as described above.

@@ -544,9 +544,9 @@ Fields
      - [3]
      - RW
      - 0
-     - 0 rgmii_txc in phase with the data, 1 rgmii_txc 90 degrees later.
-       Change it only while every port is in reset, because rgmii_txc may
-       glitch.
+     - 0 rgmii_txc in phase with the data (sys125), 1 rgmii_txc 90 degrees
+       later (txc90). Change it only while every port is in reset, because
+       the switch stretches one period of rgmii_txc.
    * - PORT_RESET
      - [7:4]
      - RW

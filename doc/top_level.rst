@@ -110,6 +110,13 @@ sys125. Like every register they are cleared only by the device reset, which
 reaches sys125 through its own ``sync_reset``, and they reach the host target
 through one ``toggle_handshake`` of 256 bits.
 
+Transmit clock
+--------------
+
+``clock_reset`` feeds the four ``rgmii_tx_io`` cells with ``txc_clock``, the
+output of a DCSC that selects sys125 or txc90. CONTROL.TXC_SHIFT reaches its
+select through a ``sync_bit`` in sys125.
+
 Resets
 ------
 
@@ -148,9 +155,6 @@ The following unit ports are left open, with the reason:
      - the register map has no field for them yet
    * - ACK builder ``nak_dropped``, ``frame_dropped``
      - the register map has no field for them yet
-   * - host target ``txc_shift``
-     - the transmit clock phase is chosen by the TXC_SHIFTED parameter at
-       build time, so CONTROL.TXC_SHIFT has no effect
    * - receive port ``delay_tap``
      - tied to 0 until the calibration engine exists
    * - receive port ``committed_pointer``

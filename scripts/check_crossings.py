@@ -260,7 +260,7 @@ class Netlist:
     def known(kind):
         return (kind in ("TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4", "IDDRX1F", "ODDRX1F",
                          "LUT4", "CCU2C", "PFUMX", "L6MUX21", "INV", "DELAYF", "DELAYG", "DCCA",
-                         "EHXPLLL")
+                         "DCSC", "EHXPLLL")
                 or kind in IO_REGISTERS or kind in PAD_CELLS or kind in OUTPUT_ONLY)
 
     def bits(self, cell_name, port):
@@ -323,6 +323,12 @@ class Netlist:
                 names = [name for name, _, _, _ in self.aliases[bit]]
                 clock = self.name_clock(names, f"{source}.{port}")
                 self.clock_memo[start] = (clock, source)
+                return self.clock_memo[start]
+            # Name a clock select after its output net, since it carries either input
+            if kind == "DCSC" and port == "DCSOUT":
+                names = [name for name, _, _, _ in self.aliases[bit]]
+                clock = self.name_clock(names, f"{source}.{port}")
+                self.clock_memo[start] = (clock, None)
                 return self.clock_memo[start]
             raise CheckError(f"clock of {cell_name}.{pin} cannot be traced: it is driven by "
                              f"{kind} {source}.{port}")

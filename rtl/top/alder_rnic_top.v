@@ -7,7 +7,6 @@ module alder_rnic_top #(
     parameter PHY_RESET_CYCLES = 250000,
     parameter PRESENT_CYCLES = 1024,
     parameter SDRAM_POWER_UP_CYCLES = 25000,
-    parameter TXC_SHIFTED = 1,
     parameter CAPTURE_A_CPHASE = 6,
     parameter CAPTURE_A_FPHASE = 5,
     parameter CAPTURE_B_CPHASE = 6,
@@ -88,6 +87,7 @@ module alder_rnic_top #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire register_host_reset;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire txc_shift;
 
     clock_reset #(
         .LOCK_HOLD(LOCK_HOLD),
@@ -102,6 +102,7 @@ module alder_rnic_top #(
         .host_clk(host_clk),
         .host_reset_n(host_reset_n),
         .register_datapath_reset(register_datapath_reset),
+        .txc_shift(txc_shift),
         .sys_clock(sys_clock),
         .txc_clock(txc_clock),
         .capture_a_clock(capture_a_clock),
@@ -760,9 +761,6 @@ module alder_rnic_top #(
     wire         interrupt;
     wire [63:0]  lad_in;
     wire         register_phy_reset;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire         txc_shift;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [255:0] transmit_counters;
 
     wire         sdram_a_init_done;
@@ -1145,7 +1143,7 @@ module alder_rnic_top #(
     // RGMII transmit
     generate
         for (port = 0; port < 4; port = port + 1) begin : transmit
-            rgmii_tx_io #(.TXC_SHIFTED(TXC_SHIFTED)) transmit_io (
+            rgmii_tx_io transmit_io (
                 .sys_clock(sys_clock),
                 .txc_clock(txc_clock),
                 .reset(sys_reset),

@@ -14,6 +14,7 @@ module clock_reset #(
     input  wire host_clk,
     input  wire host_reset_n,
     input  wire register_datapath_reset,
+    input  wire txc_shift,
 
     output wire sys_clock,
     output wire txc_clock,
@@ -51,6 +52,7 @@ module clock_reset #(
     wire supervisor_clock = clk25_global;
 
     // PLL sys
+    wire txc90_clock;
     wire sys_lock;
     wire sys_pll_reset;
 
@@ -106,13 +108,34 @@ module clock_reset #(
         .ENCLKOS2(1'b0),
         .ENCLKOS3(1'b0),
         .CLKOP(sys_clock),
-        .CLKOS(txc_clock),
+        .CLKOS(txc90_clock),
         .CLKOS2(capture_a_clock),
         .CLKOS3(capture_b_clock),
         .LOCK(sys_lock),
         .INTLOCK(),
         .REFCLK(),
         .CLKINTFB()
+    );
+
+    // Select the transmit clock phase
+    // The DCS holds its output high from a rising edge of the old clock to
+    // the next rising edge of the new one, so a change of CONTROL.TXC_SHIFT
+    // stretches one rgmii_txc period and never makes a runt pulse.
+    wire txc_shift_sys;
+
+    sync_bit shift_sync (
+        .clock(sys_clock),
+        .data_in(txc_shift),
+        .data_out(txc_shift_sys)
+    );
+
+    DCSC #(.DCSMODE("POS")) transmit_clock_select (
+        .CLK0(sys_clock),
+        .CLK1(txc90_clock),
+        .SEL1(txc_shift_sys),
+        .SEL0(txc_shift_sys),
+        .MODESEL(1'b0),
+        .DCSOUT(txc_clock)
     );
 
     // PLL core

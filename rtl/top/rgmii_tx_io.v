@@ -40,8 +40,8 @@ module rgmii_tx_io #(
     );
 
     // Forward TXC
-    // txc90 puts the TXC edges in the middle of the data. Set TXC_SHIFTED to 0
-    // for PHYs that delay TXC themselves, and txc90 is then left unused.
+    // txc_clock is sys125 or txc90 as CONTROL.TXC_SHIFT selects. Setting
+    // TXC_SHIFTED to 0 clocks TXC from sys125 for a build without the select.
     generate
         if (TXC_SHIFTED) begin : shifted
             ODDRX1F clock_register (
