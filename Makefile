@@ -26,6 +26,7 @@ ARBITER_RTL := $(sort $(wildcard rtl/arbiter/*.v))
 MOVER_RTL := $(sort $(wildcard rtl/mover/*.v))
 HOST_RTL := $(sort $(wildcard rtl/host/*.v))
 ACK_RTL := $(sort $(wildcard rtl/ack/*.v))
+LINK_RTL := $(sort $(wildcard rtl/link/*.v))
 TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 LINT := verilator --lint-only -Wall --timing
 
@@ -92,8 +93,10 @@ lint:
 	$(LINT) --top-module payload_mover $(COMMON) $(MOVER_RTL)
 	$(LINT) --top-module host_target $(COMMON) $(HOST_RTL)
 	$(LINT) --top-module ack_builder $(COMMON) $(ACK_RTL)
+	$(LINT) --top-module mdio_master $(COMMON) $(LINK_RTL)
 	$(LINT) --top-module alder_rnic_top $(PRIMITIVES) $(COMMON) $(MAC_RTL) $(LANE_RTL) \
-		$(SDRAM_RTL) $(POOL_RTL) $(ARBITER_RTL) $(MOVER_RTL) $(HOST_RTL) $(ACK_RTL) $(TOP_RTL)
+		$(SDRAM_RTL) $(POOL_RTL) $(ARBITER_RTL) $(MOVER_RTL) $(HOST_RTL) $(ACK_RTL) $(LINK_RTL) \
+		$(TOP_RTL)
 
 # unit testbenches
 test-mac:

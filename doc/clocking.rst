@@ -96,8 +96,8 @@ The device drives three clock outputs:
 * sdram_a_clk and sdram_b_clk leave an ODDRX1F on sys125 with D0 = 0 and
   D1 = 1, so the parts see sys125 inverted.
 * phy_mdc is a data output of core90, divided to 2.5 MHz, which toggles only
-  during a management transaction. MDIO is launched and sampled on the core90
-  edges that the divider selects.
+  during a management transaction. It leaves a core90 register with no
+  logic behind it, as do the MDIO output and its enable.
 
 The DCS runs in its glitchless mode (DCSMODE POS). TXC_SHIFT reaches its two
 select inputs through a two-flop synchronizer in sys125. As the project
@@ -112,6 +112,12 @@ measured on the board.
 
 No data passes between sys125 and txc90. The registers on the DCS output
 drive constant data and only move the edge.
+
+MDIO changes with the falling MDC edge, 200 ns away from either rising edge.
+Data from a PHY enters a two-flop synchronizer in core90, and the master
+takes it 32 core90 cycles after the rising MDC edge that launched it, 56 ns
+after the latest output time of clause 22 (PHY management in
+doc/interface.rst).
 
 
 Clock crossings
@@ -274,13 +280,12 @@ Crossing table
      - 10.0
      - Crossing check
    * - host100 to core90
-     - Lane, pool and port settings, port reset bits, MDIO requests, error
-       injection
+     - Lane, pool and port settings, port reset bits, error injection
      - Held value
      - 11.1
      - Crossing check
    * - core90 to host100
-     - Command and MDIO results, statistics events, error log entries
+     - Command results, statistics events, error log entries
      - FIFOs, Gray
      - 10.0
      - Crossing check
@@ -330,8 +335,9 @@ Crossing table
      - Two-flop
      - none
      - Reset tests
-   * - host_reset_n to host100, sys125
-     - Device reset of the registers and of the transmit counters
+   * - host_reset_n to host100, sys125, core90
+     - Device reset of the registers, of the transmit counters and of
+       MDIO_POLL
      - Reset synchronizer
      - none
      - Reset tests
@@ -345,6 +351,12 @@ Crossing table
      - Two-flop
      - none
      - Crossing check
+
+The host target does not yet forward the core register window, so nothing
+can start an MDIO transaction and synthesis removes the MDIO master's read
+path. When the window is connected, the master adds this crossing to the
+table: phy_mdio from the pin (source "Pins") into core90 through two flops,
+with no bound, checked by the crossing check.
 
 The calibration engine is not built. When it is, it adds these crossings to
 the table: training results from rxc[n] to core90 as a held value (bound
@@ -523,8 +535,10 @@ Port reset
 ----------
 
 Port n is in reset while CONTROL.PORT_RESET[n] is 1 or its receive clock is
-not active. The port's own logic in rxc[n] is held by its ``sync_reset``.
-Nothing else of the device is reset, and this is what happens:
+not active. The device sets PORT_RESET[n] when the receive clock is lost or
+when the port's link is lost (below). The port's own logic in rxc[n] is held
+by its ``sync_reset``. Nothing else of the device is reset, and this is what
+happens:
 
 #. The receive path stops. The buffer's write pointer returns to the
    committed pointer, so the partial frame is discarded, and no further frame
@@ -569,6 +583,25 @@ frames from the port's own transmitter, the receive path checks them and
 reports the result through a held value, and core90 steps the delay taps and
 sets the centre of the passing range. In calibration mode the receive path
 writes nothing to the buffer or the header FIFO.
+
+Loss of link
+------------
+
+While MDIO_POLL.ENABLE[n] is 1, the MDIO master in core90 reads the link
+status of the port's PHY in turn with the other polled ports, and drives
+link_up[n] low when the PHY reports the link down or does not answer.
+link_up crosses to host100 through two flops, and on its fall the host
+target sets CONTROL.PORT_RESET[n] and INT_STATUS.LINK_DOWN and logs the
+event, as it does for a lost clock. The port reset then reaches core90 with
+the other port reset bits. The other three ports are not touched, and
+polling goes on for them. With four ports polled and no host transaction
+in between, a drop is seen at most five slots (130 us) after it starts, and
+the port is in reset within 1 us after that.
+
+The port rejoins without a reconfiguration of the device, by the procedure
+of doc/interface.rst. The host turns polling of the port off, recalibrates
+the port in PHY loopback, which clears PORT_RESET[n], and turns polling on
+again once the PHY reports the link up.
 
 Host interface reset
 --------------------

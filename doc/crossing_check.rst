@@ -76,8 +76,8 @@ Root net                          Clock
 ``rgmii_rxc[0]`` to ``[3]``       rxc[0] to rxc[3]
 ================================  ==========
 
-The PLL LOCK outputs and the pins ``host_reset_n`` and ``phy_int_n`` change at
-any time and count as the source "pins". Every other input pin belongs to a
+The PLL LOCK outputs and the pins ``host_reset_n``, ``phy_int_n`` and
+``phy_mdio`` change at any time and count as the source "pins". Every other input pin belongs to a
 board interface with its own budget, and paths from it are not crossings.
 
 

@@ -74,13 +74,13 @@ oscillator.
    * - phy_mdc
      - out
      - 1
-     - host100
+     - core90
      - LVCMOS25
      - management clock, 2.5 MHz, toggles only during a transaction
    * - phy_mdio
      - inout
      - 1
-     - host100
+     - core90
      - LVCMOS25
      - management data of all four PHYs, needs a pull-up on the board
    * - phy_reset_n
@@ -246,6 +246,93 @@ four come back intact. Calibration ends within 2 ms. While it runs, the port
 sends no ACK or NAK, passes no frame to the core and counts no frame. You can
 also set a tap by hand with CAL_CONTROL.TAP and CAL_CONTROL.LOAD. The tap is
 kept through every reset except the device reset.
+
+PHY management
+~~~~~~~~~~~~~~
+
+The NIC is the management master of the four PHYs, which share phy_mdc and
+phy_mdio. It runs the clause 22 transactions that you write to MDIO_COMMAND,
+and while you enable it in MDIO_POLL it reads the link status of each PHY in
+turn and puts a port in reset when its PHY reports the link down.
+
+Every transaction is one clause 22 frame of 64 MDC periods: 32 preamble bits
+of 1, the start bits 01, the opcode (10 read, 01 write), the PHY address and
+the register address (5 bits each, most significant bit first), two
+turnaround bits and 16 data bits, most significant bit first. In a write the
+NIC drives the turnaround as 10 and then the data. In a read it releases
+MDIO from the first turnaround bit to the end of the frame, and the PHY must
+drive the second turnaround bit as 0 and then the data. Between transactions
+MDC is low and MDIO is released, so the board's pull-up holds it high.
+
+All timing comes from core90 (11.1 ns per cycle).
+
+.. list-table:: MDIO timing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - MDC period
+     - 36 core90 cycles (400 ns, 2.5 MHz), low for the first 18 and high for
+       the last 18
+   * - MDIO driven by the NIC
+     - changes with the falling MDC edge, so it is stable for 200 ns before
+       and after each rising edge
+   * - MDIO driven by the PHY
+     - taken 32 core90 cycles (356 ns) after the rising MDC edge that
+       launched the bit, that is 44 ns before the next rising edge, within
+       one core90 cycle
+   * - Transaction
+     - 64 MDC periods (25.6 us). MDC is low before the first period and
+       after the last.
+   * - Gap after every transaction
+     - 36 core90 cycles (400 ns) with MDC low and MDIO released
+   * - Slot (transaction and gap)
+     - 2,340 core90 cycles (26.0 us)
+
+The PHY's output delay after the rising MDC edge (300 ns at most in clause
+22) plus the board's round trip must therefore stay below 356 ns.
+
+When the bus is idle, a transaction of yours starts driving MDIO within two
+core90 cycles of the end of the MDIO_COMMAND write. MDIO_STATUS.BUSY reads 1
+from that write until the transaction ends, and falls within one core90
+cycle of the last falling MDC edge. INT_STATUS.MDIO_DONE is set within 1 us
+after that. After a read,
+MDIO_STATUS.DATA holds the 16 data bits and NO_ANSWER is 1 if MDIO was high
+in the second turnaround bit, which means that no PHY answered at that
+address. DATA then holds what MDIO carried (0xFFFF with the pull-up). A write
+of MDIO_COMMAND while BUSY is 1 is dropped and not logged.
+
+Link polling
+    When no transaction of yours is waiting, the NIC reads register 1 (basic
+    status) of the PHY of the next port whose MDIO_POLL.ENABLE bit is 1, one
+    transaction per slot. It takes the enabled ports in turn in the order 0,
+    1, 2, 3, starting after the port it read last, and from port 0 after a
+    device or data-path reset. With k ports enabled and no transaction of
+    yours, each PHY is read every k slots (k times 26.0 us). A transaction of
+    yours always goes first. It waits only for a poll that is already
+    running and its gap, at most one slot, and it delays the polls by one
+    slot. Polls change no field of MDIO_STATUS and set no interrupt.
+
+Link rule
+    Each port has a link_up level. It is 1 while the port's ENABLE bit is 0.
+    When a read of register 1 at the PHY address of port n ends while
+    ENABLE[n] is 1, link_up[n] takes bit 2 (link status) of the data read,
+    or 0 if the PHY did not answer. Your own reads of register 1 count in
+    the same way as the polls, because bit 2 latches low in the PHY and a
+    read clears it. Setting ENABLE[n] leaves link_up[n] at 1 until the first
+    such read ends, and a data-path reset sets every link_up to 1 until its
+    next read. PORT_STATUS.LINK_UP shows link_up.
+
+When link_up[n] falls, the device sets CONTROL.PORT_RESET[n] and
+INT_STATUS.LINK_DOWN and logs LINK_DOWN with the port as INDEX. Because bit
+2 latches low, a link drop shorter than the polling period is still seen.
+Many PHYs report the link down in loopback, so clear ENABLE[n] before you
+put the PHY of port n in loopback (see the port reset under Resets).
+
+MDIO_POLL is cleared by the device reset only. A data-path reset abandons a
+running transaction (MDC stops low, MDIO is released, and MDIO_DONE is not
+set), drops a command that waits, and clears MDIO_STATUS.
 
 SDRAM channels
 ~~~~~~~~~~~~~~
@@ -1191,6 +1278,15 @@ listed.
      - Dropped and logged as CMD_OVERRUN.
    * - An ECC_INJECT write while ARM is 1
      - Dropped.
+   * - An MDIO_COMMAND write while MDIO_STATUS.BUSY is 1
+     - Dropped and not logged.
+   * - An MDIO_COMMAND write and a link poll due in the same cycle
+     - Your transaction goes first. A command written while a poll runs
+       starts after that poll and its gap.
+   * - An MDIO_POLL write while a transaction runs
+     - The transaction keeps the PHY address it started with. Its result
+       updates link_up[n] if, when it ends, ENABLE[n] is 1 and the PHY
+       address of port n equals that address.
 
 Resets
 ------
@@ -1212,7 +1308,8 @@ reset asynchronously and released synchronously to its own clock.
        LAD, READY_N and INT_N released, no frame sent
      - every register at its reset value, statistics cleared
    * - Port n
-     - CONTROL.PORT_RESET[n], loss of the port's receive clock
+     - CONTROL.PORT_RESET[n], which the device sets on a loss of the port's
+       receive clock or of its link
      - frames on rgmii_rxd of the port ignored and not counted, the port
        sends nothing, rgmii_txc keeps running
      - counters and the tap kept, PORT_STATUS.IN_RESET 1
@@ -1229,15 +1326,32 @@ reset asynchronously and released synchronously to its own clock.
        undefined
 
 A port is in reset while CONTROL.PORT_RESET[n] is 1 or its receive clock is
-not active. The clock is taken as lost when core90 sees no edge of it for 64
-core90 cycles, and as active again after edges for 1,024 cycles. On a loss
-the device sets CONTROL.PORT_RESET[n] and INT_STATUS.RX_CLOCK_LOST[n] and
-logs RX_CLOCK_LOST, so the port stays in reset until you clear the bit. A
-port in reset is skipped by the arbiter and the other ports never wait for
-it. Frames that it had already taken whole are still placed or dropped in
-order. You learn of a link loss from phy_int_n and MDIO, and you should set
-PORT_RESET[n] yourself then. To bring the port back, calibrate it again as
-described above, which needs no reconfiguration of the device.
+not active. The device sets PORT_RESET[n] itself in two cases, and the port
+then stays in reset until you clear the bit:
+
+* The receive clock is lost. It is taken as lost when core90 sees no edge of
+  it for 64 core90 cycles, and as active again after edges for 1,024
+  cycles. The device also sets INT_STATUS.RX_CLOCK_LOST[n] and logs
+  RX_CLOCK_LOST.
+* The link is lost, that is link_up[n] falls while the port is polled (PHY
+  management). The device also sets INT_STATUS.LINK_DOWN and logs
+  LINK_DOWN.
+
+A port in reset is skipped by the arbiter and the other three ports never
+wait for it. Frames that it had already taken whole are still placed or
+dropped in order. If you do not poll a port, you learn of its link loss from
+phy_int_n and MDIO, and you should set PORT_RESET[n] yourself then.
+
+The port rejoins without a reconfiguration of the device, while the other
+ports keep running:
+
+1. Read register 1 of the port's PHY through MDIO_COMMAND until bit 2 reads
+   1, which shows that the link is back.
+2. Clear MDIO_POLL.ENABLE[n], so that loopback does not count as a link
+   loss.
+3. Calibrate the port as described under receive delay calibration. This
+   clears PORT_RESET[n] and ends with the PHY out of loopback.
+4. Read register 1 again until bit 2 reads 1, and set MDIO_POLL.ENABLE[n].
 
 A write of 1 to CONTROL.HOST_IF_RESET completes, and the reset is asserted
 from the next cycle for 16 cycles. Write it as a single-beat access, since
@@ -1311,11 +1425,14 @@ order.
 3. Write each port's MAC_LOW, MAC_HIGH, IPV4_ADDR, UDP_PORT and peer
    addresses.
 4. Calibrate each port as described above.
-5. For each queue, clear the completion ring, write the descriptors, write
+5. Once each port's PHY reports its link up, write MDIO_POLL with the PHY
+   address and the ENABLE bit of every port, so that a link loss puts the
+   port in reset.
+6. For each queue, clear the completion ring, write the descriptors, write
    DRING_BASE, CRING_BASE and QUEUE_CONFIG with ENABLE, then write
    DRING_PRODUCER.
-6. Set INT_MODERATION and INT_ENABLE.
-7. Open the connections.
+7. Set INT_MODERATION and INT_ENABLE.
+8. Open the connections.
 
 After a data-path reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,8 @@ wraps at 2^32 and is cleared by nothing else. A counter shows an event within
 2 us of it. A data-path reset clears exactly these fields: QUEUE_CONFIG.ENABLE,
 QUEUE_STATUS, DRING_PRODUCER, DRING_CONSUMER, CRING_CONSUMER, CRING_PRODUCER,
 the queue bits of INT_STATUS with their moderation state, CMD_STATUS.BUSY and
-ECC_INJECT.ARM. No other reset except the device reset changes a register.
+ECC_INJECT.ARM, and MDIO_STATUS. No other reset except the device reset
+changes a register.
 
 Register map
 ------------
@@ -148,7 +149,13 @@ Register map
      - RO
      - 0
      -
-     - [0] BUSY, [31:16] data of the last read
+     - state and data of your last PHY management transaction, fields below
+   * - 0x038
+     - MDIO_POLL
+     - RW
+     - 0
+     - bus
+     - link polling, PHY address and enable per port, fields below
    * - 0x040
      - TICK_DIV
      - RW
@@ -552,7 +559,8 @@ Fields
      - RW
      - 0xF
      - bit n holds port n in reset, set by the device when the port's
-       receive clock is lost
+       receive clock is lost or the port's link_up falls (PHY management in
+       the host and port interface)
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -654,7 +662,58 @@ Fields
      - 1 read, 0 write
 
 Each write starts one clause 22 transaction of 64 MDC cycles at 2.5 MHz
-(25.6 us). A write while MDIO_STATUS.BUSY is 1 is dropped.
+(25.6 us). A write while MDIO_STATUS.BUSY is 1 is dropped. Bits [31:27] are
+reserved. The frame, its timing and the order against the link polls are
+given under PHY management in the host and port interface.
+
+.. list-table:: MDIO_STATUS
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - BUSY
+     - [0]
+     - your transaction waits or runs
+   * - NO_ANSWER
+     - [1]
+     - no PHY drove the second turnaround bit low in your last read
+   * - DATA
+     - [31:16]
+     - data of your last read
+
+Link polls change no field of MDIO_STATUS. DATA and NO_ANSWER keep their
+values through a write transaction.
+
+.. list-table:: MDIO_POLL
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Field
+     - Bits
+     - Meaning
+   * - PHY0
+     - [4:0]
+     - PHY address of port 0
+   * - ENABLE0
+     - [7]
+     - poll the PHY of port 0 and reset the port when it reports the link
+       down
+   * - PHY1, ENABLE1
+     - [12:8], [15]
+     - the same for port 1
+   * - PHY2, ENABLE2
+     - [20:16], [23]
+     - the same for port 2
+   * - PHY3, ENABLE3
+     - [28:24], [31]
+     - the same for port 3
+
+Polling is off after the device reset. The PHY addresses depend on the
+board, and the PHYs are held in reset (CONTROL.PHY_RESET) until you set them
+up, so the device cannot poll before you have written MDIO_POLL. Clear a
+port's ENABLE bit while its PHY is in loopback.
 
 .. list-table:: CMD and CMD_STATUS
    :header-rows: 1

@@ -110,8 +110,16 @@ sys125. Like every register they are cleared only by the device reset, which
 reaches sys125 through its own ``sync_reset``, and they reach the host target
 through one ``toggle_handshake`` of 256 bits.
 
-Transmit clock
---------------
+PHY management and transmit clock
+---------------------------------
+
+``mdio_master`` (rtl/link) runs in core90 as the MDIO slave of the core
+register window at 0x030 to 0x03C. It drives ``phy_mdc`` from a register,
+and ``phy_mdio`` through a BB cell whose output and release come from
+registers, so neither pin can glitch. Its ``link_up`` and ``done_toggle``
+outputs are the core events ``link_up[3:0]`` and
+``core_interrupt_toggle[1]`` of the host target. Until the calibration
+engine is connected, ``core_interrupt_toggle[0]`` is tied to 0.
 
 ``clock_reset`` feeds the four ``rgmii_tx_io`` cells with ``txc_clock``, the
 output of a DCSC that selects sys125 or txc90. CONTROL.TXC_SHIFT reaches its
@@ -128,6 +136,9 @@ Resets
      - Source in the top level
    * - Device reset (host100)
      - ``host_reset_n`` through a ``sync_reset`` in ``clock_reset``
+   * - Device reset (core90)
+     - ``host_reset_n`` through its own ``sync_reset``, for MDIO_POLL, which
+       the data-path reset must not clear
    * - Data-path reset
      - CONTROL.DATAPATH_RESET, loss of lock of PLL sys or PLL core, or
        ``host_reset_n``, through the supervisor
@@ -155,6 +166,9 @@ The following unit ports are left open, with the reason:
      - the register map has no field for them yet
    * - ACK builder ``nak_dropped``, ``frame_dropped``
      - the register map has no field for them yet
+   * - MDIO master ``link_up``, ``done_toggle``
+     - the host target has no input for them yet, so a link loss does not
+       set PORT_RESET and MDIO_DONE is not set
    * - receive port ``delay_tap``
      - tied to 0 until the calibration engine exists
    * - receive port ``committed_pointer``

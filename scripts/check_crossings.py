@@ -28,7 +28,7 @@ CLOCK_NETS = {
 
 # Input pins that change at any time. Every other pin belongs to a board
 # interface with its own timing budget and is not a crossing.
-ASYNC_PINS = {"host_reset_n", "phy_int_n"}
+ASYNC_PINS = {"host_reset_n", "phy_int_n", "phy_mdio"}
 
 PLL_OUTPUTS = {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}
 IO_REGISTERS = {"IFS1P3BX", "IFS1P3DX", "IFS1P3IX", "IFS1P3JX",

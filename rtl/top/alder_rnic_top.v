@@ -79,6 +79,7 @@ module alder_rnic_top #(
     wire host_datapath_reset;
     wire device_reset;
     wire device_reset_sys;
+    wire device_reset_core;
     wire [2:0] pll_lock;
     wire supervisor_phy_reset_n;
 
@@ -115,6 +116,7 @@ module alder_rnic_top #(
         .host_datapath_reset(host_datapath_reset),
         .device_reset(device_reset),
         .device_reset_sys(device_reset_sys),
+        .device_reset_core(device_reset_core),
         .pll_lock(pll_lock),
         .host_idle_sys(host_idle_sys),
         .host_idle_core(host_idle_core),
@@ -886,10 +888,6 @@ module alder_rnic_top #(
     assign core_register_offset = 14'd0;
     assign core_register_write_data = 32'd0;
 
-    // MDIO registers, not built yet
-    assign mdio_register_done = mdio_register_valid;
-    assign mdio_register_read_data = 32'd0;
-
     // global core counters, not built yet
     assign global_register_done = global_register_valid;
     assign global_register_read_data = 32'd0;
@@ -1158,9 +1156,44 @@ module alder_rnic_top #(
     endgenerate
 
     // PHY management
-    // MDIO master not built yet: MDC stays low and MDIO is released.
-    assign phy_mdc = 1'b0;
-    assign phy_mdio = 1'bz;
+    // The host target takes link_up and the toggles once its side of the
+    // core events is connected.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] core_interrupt_toggle;
+    wire [3:0] link_up;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       mdio_out;
+    wire       mdio_release;
+    wire       mdio_in;
+
+    // Tie off the calibration toggle until the calibration engine is connected
+    assign core_interrupt_toggle[0] = 1'b0;
+
+    mdio_master management (
+        .clock(core_clock),
+        .reset(core_reset),
+        .device_reset(device_reset_core),
+        .register_valid(mdio_register_valid),
+        .register_write(mdio_register_write),
+        .register_offset(mdio_register_offset),
+        .register_write_data(mdio_register_write_data),
+        .register_done(mdio_register_done),
+        .register_read_data(mdio_register_read_data),
+        .done_toggle(core_interrupt_toggle[1]),
+        .link_up(link_up),
+        .mdc(phy_mdc),
+        .mdio_out(mdio_out),
+        .mdio_release(mdio_release),
+        .mdio_in(mdio_in)
+    );
+
+    // Pass MDIO through its pad, pulled up in the LPF and on the board
+    BB mdio_cell (
+        .I(mdio_out),
+        .T(mdio_release),
+        .O(mdio_in),
+        .B(phy_mdio)
+    );
 
     // SDRAM request arbiters
     wire         sdram_a_write_valid;

@@ -29,6 +29,7 @@ module clock_reset #(
     output wire host_datapath_reset,
     output wire device_reset,
     output wire device_reset_sys,
+    output wire device_reset_core,
     output wire [2:0] pll_lock,
     output reg  host_idle_sys,
     output reg  host_idle_core,
@@ -368,6 +369,11 @@ module clock_reset #(
     // Clear the transmit counters with the device reset alone
     sync_reset #(.STAGES(2)) device_reset_sys_sync (
         .clock(sys_clock), .reset_in(!host_reset_n), .reset_out(device_reset_sys)
+    );
+
+    // Clear the MDIO polling settings with the device reset alone
+    sync_reset #(.STAGES(2)) device_reset_core_sync (
+        .clock(core_clock), .reset_in(!host_reset_n), .reset_out(device_reset_core)
     );
 
     assign pll_lock = {host_lock, core_lock, sys_lock};
