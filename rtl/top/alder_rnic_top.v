@@ -7,7 +7,6 @@ module alder_rnic_top #(
     parameter PHY_RESET_CYCLES = 250000,
     parameter PRESENT_CYCLES = 1024,
     parameter SDRAM_POWER_UP_CYCLES = 25000,
-    parameter TXC_SHIFTED = 1,
     parameter CAPTURE_A_CPHASE = 6,
     parameter CAPTURE_A_FPHASE = 5,
     parameter CAPTURE_B_CPHASE = 6,
@@ -80,6 +79,7 @@ module alder_rnic_top #(
     wire host_datapath_reset;
     wire device_reset;
     wire device_reset_sys;
+    wire device_reset_core;
     wire [2:0] pll_lock;
     wire supervisor_phy_reset_n;
 
@@ -88,6 +88,7 @@ module alder_rnic_top #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire register_host_reset;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire txc_shift;
 
     clock_reset #(
         .LOCK_HOLD(LOCK_HOLD),
@@ -102,6 +103,7 @@ module alder_rnic_top #(
         .host_clk(host_clk),
         .host_reset_n(host_reset_n),
         .register_datapath_reset(register_datapath_reset),
+        .txc_shift(txc_shift),
         .sys_clock(sys_clock),
         .txc_clock(txc_clock),
         .capture_a_clock(capture_a_clock),
@@ -114,6 +116,7 @@ module alder_rnic_top #(
         .host_datapath_reset(host_datapath_reset),
         .device_reset(device_reset),
         .device_reset_sys(device_reset_sys),
+        .device_reset_core(device_reset_core),
         .pll_lock(pll_lock),
         .host_idle_sys(host_idle_sys),
         .host_idle_core(host_idle_core),
@@ -360,13 +363,6 @@ module alder_rnic_top #(
     wire [127:0] count_discarded;
     wire [127:0] count_disabled;
     wire [127:0] count_in_reset;
-
-    // device reset for the core90 counters
-    wire device_reset_core;
-
-    sync_reset #(.STAGES(2)) device_reset_core_sync (
-        .clock(core_clock), .reset_in(!host_reset_n), .reset_out(device_reset_core)
-    );
 
     port_arbiter arbiter (
         .clk(core_clock),
@@ -766,9 +762,6 @@ module alder_rnic_top #(
     wire         interrupt;
     wire [63:0]  lad_in;
     wire         register_phy_reset;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire         txc_shift;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [255:0] transmit_counters;
 
     wire         sdram_a_init_done;
@@ -893,10 +886,6 @@ module alder_rnic_top #(
     assign core_register_write = 1'b0;
     assign core_register_offset = 14'd0;
     assign core_register_write_data = 32'd0;
-
-    // MDIO registers, not built yet
-    assign mdio_register_done = mdio_register_valid;
-    assign mdio_register_read_data = 32'd0;
 
     // global core counters, not built yet
     assign global_register_done = global_register_valid;
@@ -1163,7 +1152,7 @@ module alder_rnic_top #(
     // RGMII transmit
     generate
         for (port = 0; port < 4; port = port + 1) begin : transmit
-            rgmii_tx_io #(.TXC_SHIFTED(TXC_SHIFTED)) transmit_io (
+            rgmii_tx_io transmit_io (
                 .sys_clock(sys_clock),
                 .txc_clock(txc_clock),
                 .reset(sys_reset),
@@ -1178,9 +1167,44 @@ module alder_rnic_top #(
     endgenerate
 
     // PHY management
-    // MDIO master not built yet: MDC stays low and MDIO is released.
-    assign phy_mdc = 1'b0;
-    assign phy_mdio = 1'bz;
+    // The host target takes link_up and the toggles once its side of the
+    // core events is connected.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] core_interrupt_toggle;
+    wire [3:0] link_up;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       mdio_out;
+    wire       mdio_release;
+    wire       mdio_in;
+
+    // Tie off the calibration toggle until the calibration engine is connected
+    assign core_interrupt_toggle[0] = 1'b0;
+
+    mdio_master management (
+        .clock(core_clock),
+        .reset(core_reset),
+        .device_reset(device_reset_core),
+        .register_valid(mdio_register_valid),
+        .register_write(mdio_register_write),
+        .register_offset(mdio_register_offset),
+        .register_write_data(mdio_register_write_data),
+        .register_done(mdio_register_done),
+        .register_read_data(mdio_register_read_data),
+        .done_toggle(core_interrupt_toggle[1]),
+        .link_up(link_up),
+        .mdc(phy_mdc),
+        .mdio_out(mdio_out),
+        .mdio_release(mdio_release),
+        .mdio_in(mdio_in)
+    );
+
+    // Pass MDIO through its pad, pulled up in the LPF and on the board
+    BB mdio_cell (
+        .I(mdio_out),
+        .T(mdio_release),
+        .O(mdio_in),
+        .B(phy_mdio)
+    );
 
     // SDRAM request arbiters
     wire         sdram_a_write_valid;
