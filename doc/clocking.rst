@@ -214,15 +214,10 @@ Crossing table
      - 8.0
      - Crossing check, top-level tests
    * - core90 to sys125
-     - ACK and NAK frames, one at a time
+     - ACK, NAK and training frames, one at a time for each port
      - Held value
      - 8.0
      - Crossing check, top-level tests
-   * - core90 to sys125
-     - Port up per port, for the transmitter
-     - Two-flop
-     - 8.0
-     - Crossing check
    * - sys125 to core90
      - Fetched descriptors, doorbells after their writes, records written
        (for interrupt moderation)
@@ -312,8 +307,9 @@ Crossing table
      - Two-flop
      - none
      - Reset tests
-   * - host_reset_n to host100, sys125
-     - Device reset of the registers and of the transmit counters
+   * - host_reset_n to host100, sys125, core90
+     - Device reset of the registers, of the transmit counters and of the
+       ACK builder's counters
      - Reset synchronizer
      - none
      - Reset tests
@@ -327,6 +323,12 @@ Crossing table
      - Two-flop
      - none
      - Crossing check
+
+The ACK builder also passes its dropped frames to sys125 as a 2-bit Gray
+count through two-flop synchronizers, for the ``frame_dropped`` output that
+testbenches count. Nothing in the top level reads that output, so synthesis
+removes the crossing and the table has no row for it. Give it a row if the top
+level ever uses ``frame_dropped``.
 
 The calibration engine is not built. When it is, it adds these crossings to
 the table: training results from rxc[n] to core90 as a held value (bound

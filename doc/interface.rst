@@ -208,7 +208,8 @@ The ports run at 1000 Mb/s full duplex only, so you must set up every PHY
 through MDIO to advertise nothing else. A port receives DATA frames and
 sends ACK and NAK frames, laid out as the transport definition gives. A NAK
 leaves on the port on which the dropped packet arrived, and an ACK can leave
-on any port that is up. ACK and NAK frames are addressed to the peer MAC and
+on any port that is up and not calibrating. Each port sends at least 1.375
+million NAK frames per second while refused packets keep arriving on it. ACK and NAK frames are addressed to the peer MAC and
 IPv4 address of the port that sends them (PEER_MAC_LOW, PEER_MAC_HIGH and
 PEER_IPV4),
 so every port must be linked to the sending host of all connections.
@@ -235,11 +236,27 @@ with its PHY in loopback:
 6. Take the PHY out of loopback.
 
 During calibration the port sends training frames and receives them back.
-A training frame is 64 bytes long, goes from and to the port's own MAC
-address, and has EtherType 0x88B5 and a fixed pseudo-random payload. The
-port sends four of them at every tap from 0 to 127, and a tap passes when all
-four come back intact. Calibration ends within 2 ms. While it runs, the port
-sends no ACK or NAK, passes no frame to the core and counts no frame. You can
+The port sends four of them at every tap from 0 to 127, and a tap passes when
+all four come back intact. A training frame is 64 bytes long with its FCS:
+
+.. list-table:: Training frame
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bytes
+     - Value
+   * - 0 to 5, 6 to 11
+     - destination and source MAC, both the port's own address (MAC_HIGH,
+       MAC_LOW)
+   * - 12 to 13
+     - EtherType 0x88B5
+   * - 14 to 59
+     - payload byte k (k = 0 to 45) is (167 k + 29) mod 256
+   * - 60 to 63
+     - FCS
+
+Calibration ends within 2 ms. While it runs, the port sends no ACK or NAK,
+passes no frame to the core and counts no frame. You can
 also set a tap by hand with CAL_CONTROL.TAP and CAL_CONTROL.LOAD. The tap is
 kept through every reset except the device reset.
 

@@ -251,6 +251,44 @@ Register map
      -
      - bus
      - writing 1 to bit 0 removes the oldest entry
+   * - 0x0B0
+     - ACK_REQUESTS
+     - RO
+     - 0
+     -
+     - counter of ACK requests of both lanes taken by the ACK builder
+   * - 0x0B4
+     - ACK_FRAMES
+     - RO
+     - 0
+     -
+     - counter of ACK frames handed to a port's transmitter
+   * - 0x0B8
+     - NAK_DROPPED
+     - RO
+     - 0
+     -
+     - counter of NAKs dropped because their port's transmitter stayed busy
+   * - 0x0BC
+     - FRAME_DROPPED
+     - RO
+     - 0
+     -
+     - counter of NAKs for a port in reset or calibrating, and of ACKs while
+       every port was
+   * - 0x0C0
+     - ACK_EVICTED
+     - RO
+     - 0
+     -
+     - counter of ACKs sent early because another connection took their slot
+       of the coalescing table
+   * - 0x0C4
+     - TRAINING_FRAMES
+     - RO
+     - 0
+     -
+     - counter of training frames handed to a port's transmitter
 
 Port n has its registers at 0x100 + 0x80 n (port 0 at 0x100, port 3 at
 0x280).

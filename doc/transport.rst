@@ -645,6 +645,13 @@ and after NAK ECC the connection takes no more packets.
      - ECC
      - the connection is in ERROR, or this packet met a double-bit error
 
+The receiver sends at least 1.375 million NAKs per second on each port while
+refused packets keep arriving on it. A NAK frame takes 90 byte times on the
+wire and a minimum DATA frame 84, so a port cannot answer every refused
+minimum-size frame. When every such frame is refused at line rate, at least
+92.4 % of them are answered. A NAK that is not sent is counted in NAK_DROPPED,
+and the sender treats its packet as lost on the wire.
+
 Silent drops and counting
 -------------------------
 

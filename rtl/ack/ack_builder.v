@@ -7,9 +7,16 @@ module ack_builder #(
     input  wire         core_clock,
     input  wire         core_reset,
 
+    input  wire         counter_reset,
+
     input  wire [5:0]   ack_count,
     input  wire [7:0]   ack_time,
     input  wire [3:0]   port_up,
+    input  wire [3:0]   port_calibrating,
+
+    input  wire         training_valid,
+    input  wire [1:0]   training_port,
+    output wire         training_ready,
 
     input  wire         lane0_ack_valid,
     input  wire [11:0]  lane0_ack_connection,
@@ -45,6 +52,11 @@ module ack_builder #(
 
     output wire         nak_dropped,
 
+    input  wire         register_valid,
+    input  wire [6:2]   register_offset,
+    output reg          register_done,
+    output reg  [31:0]  register_read_data,
+
     input  wire         host_clock,
     input  wire         setting_valid,
     input  wire [1:0]   setting_port,
@@ -57,13 +69,23 @@ module ack_builder #(
     output wire [31:0]  tx_data,
     output wire [3:0]   sent_ack,
     output wire [3:0]   sent_nak,
-    output wire         frame_dropped
+    output reg          frame_dropped
 );
 
+    // Port state, registered at the boundary
+    reg [3:0] port_open;
+
+    always @(posedge core_clock)
+        port_open <= port_up & ~port_calibrating;
+
     // Coalescing in core90
-    wire         frame_free;
-    wire         frame_load;
+    wire [3:0]   crossing_free;
+    wire [3:0]   port_free;
+    wire [3:0]   frame_load;
     wire [125:0] frame_next;
+    wire         core_frame_dropped;
+    wire         ack_sent;
+    wire         ack_evicted;
 
     ack_coalescer #(.CYCLES_PER_US(CYCLES_PER_US)) coalescer (
         .clock(core_clock),
@@ -100,33 +122,46 @@ module ack_builder #(
         .lane1_nak_payload_length(lane1_nak_payload_length),
         .lane1_nak_base(lane1_nak_base),
         .lane1_space(lane1_space),
-        .frame_free(frame_free),
+        .port_free(port_free),
+        .port_open(port_open),
         .frame_load(frame_load),
         .frame_next(frame_next),
-        .nak_dropped(nak_dropped)
+        .nak_dropped(nak_dropped),
+        .frame_dropped(core_frame_dropped),
+        .ack_sent(ack_sent),
+        .ack_evicted(ack_evicted)
     );
 
-    // Frames to sys125
-    wire         queued_valid;
-    wire         queued_ready;
-    wire [125:0] queued_data;
+    // Training requests
+    // A port with a request waiting is hidden from the coalescer, so the
+    // training frame takes the port's crossing as soon as it is free.
+    reg        training_waiting;
+    reg [3:0]  training_hold;
+    wire [3:0] training_load = training_hold & crossing_free;
+    reg        training_taken;
 
-    ack_frame_crossing #(.WIDTH(126)) frame_crossing (
-        .source_clock(core_clock),
-        .source_reset(core_reset),
-        .load(frame_load),
-        .load_data(frame_next),
-        .free(frame_free),
-        .dest_clock(sys_clock),
-        .dest_reset(sys_reset),
-        .valid(queued_valid),
-        .data(queued_data),
-        .take(queued_ready)
-    );
+    assign training_ready = !training_waiting && !core_reset;
+    assign port_free = crossing_free & ~training_hold;
+
+    always @(posedge core_clock)
+        if (core_reset) begin
+            training_waiting <= 1'b0;
+            training_hold <= 4'd0;
+            training_taken <= 1'b0;
+        end else begin
+            training_taken <= training_load != 4'd0;
+            if (training_valid && training_ready) begin
+                training_waiting <= 1'b1;
+                training_hold <= 4'd1 << training_port;
+            end else if (training_load != 4'd0) begin
+                training_waiting <= 1'b0;
+                training_hold <= 4'd0;
+            end
+        end
 
     // Port registers to sys125
     // Neither side is ever reset, so a register written while the data path
-    // is in reset still reaches the copy in the transmitter.
+    // is in reset still reaches the copy in the transmitters.
     wire        setting_full;
     wire        copied_valid;
     wire [36:0] copied;
@@ -150,36 +185,134 @@ module ack_builder #(
             $display("%m: ERROR port register write lost at %0t", $time);
 `endif
 
-    // Port state to sys125
-    wire [3:0] port_up_sys;
+    // Frames to sys125, one crossing per port
+    wire [3:0]   queued_valid;
+    wire [3:0]   queued_ready;
+    wire [507:0] queued_data;
+    wire [3:0]   port_tx_valid;
+    wire [31:0]  port_tx_data;
 
     genvar port;
     generate
-        for (port = 0; port < 4; port = port + 1) begin : up_sync
-            sync_bit port_up_sync (
-                .clock(sys_clock), .data_in(port_up[port]), .data_out(port_up_sys[port])
+        for (port = 0; port < 4; port = port + 1) begin : port_path
+            ack_frame_crossing #(.WIDTH(127)) frame_crossing (
+                .source_clock(core_clock),
+                .source_reset(core_reset),
+                .load(frame_load[port] || training_load[port]),
+                .load_data({training_load[port], frame_next}),
+                .free(crossing_free[port]),
+                .dest_clock(sys_clock),
+                .dest_reset(sys_reset),
+                .valid(queued_valid[port]),
+                .data(queued_data[127 * port +: 127]),
+                .take(queued_ready[port])
+            );
+
+            ack_transmitter #(.PORT(port)) transmitter (
+                .clock(sys_clock),
+                .reset(sys_reset),
+                .setting_valid(copied_valid),
+                .setting_port(copied[36:35]),
+                .setting_register(copied[34:32]),
+                .setting_data(copied[31:0]),
+                .frame_valid(queued_valid[port]),
+                .frame_data(queued_data[127 * port +: 127]),
+                .frame_ready(queued_ready[port]),
+                .tx_valid(port_tx_valid[port]),
+                .tx_data(port_tx_data[8 * port +: 8]),
+                .sent_ack(sent_ack[port]),
+                .sent_nak(sent_nak[port])
             );
         end
     endgenerate
 
-    // Transmit in sys125
-    ack_transmitter transmitter (
-        .clock(sys_clock),
-        .reset(sys_reset),
-        .setting_valid(copied_valid),
-        .setting_port(copied[36:35]),
-        .setting_register(copied[34:32]),
-        .setting_data(copied[31:0]),
-        .port_up(port_up_sys),
-        .frame_valid(queued_valid),
-        .frame_data(queued_data),
-        .frame_ready(queued_ready),
-        .tx_valid(tx_valid),
-        .tx_data(tx_data),
-        .sent_ack(sent_ack),
-        .sent_nak(sent_nak),
-        .frame_dropped(frame_dropped)
-    );
+    assign tx_valid = port_tx_valid;
+    assign tx_data = port_tx_data;
+
+    // Dropped frames to sys125
+    // A 2-bit Gray count steps at most once per core90 cycle, which is
+    // longer than a sys125 cycle, so each synchronized step is one drop.
+    reg  [1:0] drop_gray;
+    wire [1:0] drop_gray_sys;
+    reg  [1:0] drop_seen;
+
+    always @(posedge core_clock)
+        if (core_reset)
+            drop_gray <= 2'd0;
+        else if (core_frame_dropped)
+            drop_gray <= {drop_gray[0], !drop_gray[1]};
+
+    sync_bit drop_sync0 (.clock(sys_clock), .data_in(drop_gray[0]), .data_out(drop_gray_sys[0]));
+    sync_bit drop_sync1 (.clock(sys_clock), .data_in(drop_gray[1]), .data_out(drop_gray_sys[1]));
+
+    always @(posedge sys_clock)
+        if (sys_reset) begin
+            drop_seen <= 2'd0;
+            frame_dropped <= 1'b0;
+        end else begin
+            drop_seen <= drop_gray_sys;
+            frame_dropped <= drop_gray_sys != drop_seen;
+        end
+
+    // Counters
+    // Only the device reset clears them, so they run through data-path resets.
+    reg [31:0] ack_requests;
+    reg [31:0] acks_sent;
+    reg [31:0] naks_dropped;
+    reg [31:0] frames_dropped;
+    reg [31:0] acks_evicted;
+    reg [31:0] training_frames;
+    reg [1:0]  requests_taken;
+    reg        nak_lost;
+    reg        frame_lost;
+    reg        ack_out;
+    reg        ack_early;
+
+    always @(posedge core_clock) begin
+        requests_taken <= {1'b0, lane0_ack_valid && !core_reset} +
+                          {1'b0, lane1_ack_valid && !core_reset};
+        nak_lost <= nak_dropped;
+        frame_lost <= core_frame_dropped;
+        ack_out <= ack_sent;
+        ack_early <= ack_evicted;
+    end
+
+    always @(posedge core_clock)
+        if (counter_reset) begin
+            ack_requests <= 32'd0;
+            acks_sent <= 32'd0;
+            naks_dropped <= 32'd0;
+            frames_dropped <= 32'd0;
+            acks_evicted <= 32'd0;
+            training_frames <= 32'd0;
+        end else begin
+            ack_requests <= ack_requests + {30'd0, requests_taken};
+            if (ack_out)
+                acks_sent <= acks_sent + 32'd1;
+            if (nak_lost)
+                naks_dropped <= naks_dropped + 32'd1;
+            if (frame_lost)
+                frames_dropped <= frames_dropped + 32'd1;
+            if (ack_early)
+                acks_evicted <= acks_evicted + 32'd1;
+            if (training_taken)
+                training_frames <= training_frames + 32'd1;
+        end
+
+    // Register reads at 0x0B0 to 0x0CC
+    // Writes are answered and dropped, and 0x0C8 and 0x0CC read 0.
+    always @(posedge core_clock) begin
+        register_done <= register_valid && !register_done;
+        case (register_offset)
+            5'd12: register_read_data <= ack_requests;
+            5'd13: register_read_data <= acks_sent;
+            5'd14: register_read_data <= naks_dropped;
+            5'd15: register_read_data <= frames_dropped;
+            5'd16: register_read_data <= acks_evicted;
+            5'd17: register_read_data <= training_frames;
+            default: register_read_data <= 32'd0;
+        endcase
+    end
 
 endmodule
 

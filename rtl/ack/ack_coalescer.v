@@ -42,15 +42,20 @@ module ack_coalescer #(
     input  wire [31:0]  lane1_nak_base,
     output wire         lane1_space,
 
-    input  wire         frame_free,
-    output wire         frame_load,
+    input  wire [3:0]   port_free,
+    input  wire [3:0]   port_open,
+    output wire [3:0]   frame_load,
     output wire [125:0] frame_next,
 
-    output reg          nak_dropped
+    output reg          nak_dropped,
+    output reg          frame_dropped,
+    output reg          ack_sent,
+    output reg          ack_evicted
 );
 
     // Event and frame fields
     localparam KIND = 125;
+    localparam PORT = 123;
     localparam CONNECTION = 111;
     localparam MSN = 79;
     localparam REQUEST = 78;
@@ -251,6 +256,35 @@ module ack_coalescer #(
                 due_count <= due_count - 5'd1;
         end
 
+    // Choose the port of the next ACK
+    // The choice is registered, so stage C checks that the port is still
+    // free. With no open port at all an ACK is dropped at once.
+    reg  [1:0] ack_last;
+    reg  [1:0] ack_target;
+    reg        ack_room;
+    reg        ack_nowhere;
+    wire [3:0] ack_usable = port_free & port_open;
+    reg  [2:0] after_last;
+
+    always @(*)
+        case (ack_last)
+            2'd0: after_last = ack_usable[3:1];
+            2'd1: after_last = {ack_usable[0], ack_usable[3:2]};
+            2'd2: after_last = {ack_usable[1:0], ack_usable[3]};
+            default: after_last = ack_usable[2:0];
+        endcase
+
+    wire [1:0] ack_offset = after_last[0] ? 2'd0 : after_last[1] ? 2'd1 :
+                            after_last[2] ? 2'd2 : 2'd3;
+
+    always @(posedge clock) begin
+        ack_target <= ack_last + 2'd1 + ack_offset;
+        ack_room <= ack_usable != 4'd0;
+        ack_nowhere <= port_open == 4'd0;
+    end
+
+    wire ack_free = ack_nowhere || ack_room;
+
     // Issue
     // An operation waits while an older one of its slot is in stages A to D,
     // because the table has no bypass. Slot bit 0 is the lane, so the two
@@ -291,6 +325,8 @@ module ack_coalescer #(
     reg       head1_nak;
     reg [8:0] head0_slot;
     reg [8:0] head1_slot;
+    reg [1:0] head0_port;
+    reg [1:0] head1_port;
     reg [8:0] timer_slot;
     reg       due_present;
     reg [8:0] due_slot;
@@ -302,13 +338,16 @@ module ack_coalescer #(
         head1_nak <= head1[KIND];
         head0_slot <= head0[CONNECTION +: 9];
         head1_slot <= head1[CONNECTION +: 9];
+        head0_port <= head0[PORT +: 2];
+        head1_port <= head1[PORT +: 2];
         timer_slot <= timer_head[8:0];
         due_present <= due_count != 5'd0 && !reset;
         due_slot <= due_memory[due_read];
     end
 
-    // A NAK is taken when a frame can leave, or to be dropped when its queue
-    // is nearly full, so that a stalled transmitter never holds up a lane.
+    // A NAK is taken when its port can take a frame or is closed, or to be
+    // dropped when its queue is nearly full, so that a busy port never holds
+    // up a lane for long.
     wire head0_conflict = conflict(head0_slot, a_held, a_slot, b_held, b_slot,
                                     c_held, c_slot, d_meta_write, d_slot);
     wire head1_conflict = conflict(head1_slot, a_held, a_slot, b_held, b_slot,
@@ -320,15 +359,17 @@ module ack_coalescer #(
     wire scan_conflict = conflict(scan_slot, a_held, a_slot, b_held, b_slot,
                                     c_held, c_slot, d_meta_write, d_slot);
 
-    wire head0_ready = head0_nak ? frame_free || !queue_space[0] : !head0_conflict;
-    wire head1_ready = head1_nak ? frame_free || !queue_space[1] : !head1_conflict;
+    wire head0_room = port_free[head0_port] || !port_open[head0_port];
+    wire head1_room = port_free[head1_port] || !port_open[head1_port];
+    wire head0_ready = head0_nak ? head0_room || !queue_space[0] : !head0_conflict;
+    wire head1_ready = head1_nak ? head1_room || !queue_space[1] : !head1_conflict;
 
-    wire timer_go = !clearing && timer_expired && !timer_busy && frame_free && !timer_conflict;
+    wire timer_go = !clearing && timer_expired && !timer_busy && ack_free && !timer_conflict;
     wire lane0_go = !clearing && head0_present && !lane_busy0 && head0_ready;
     wire lane1_go = !clearing && head1_present && !lane_busy1 && head1_ready;
     wire scan_go = !clearing && !scan_conflict;
 
-    wire due_go = !clearing && due_present && !due_busy && frame_free && !due_conflict;
+    wire due_go = !clearing && due_present && !due_busy && ack_free && !due_conflict;
 
     // NAKs and timed or retried ACKs take turns at a free transmitter
     wire nak_waiting = lane0_go && head0_nak || lane1_go && head1_nak;
@@ -480,6 +521,7 @@ module ack_coalescer #(
     wire [9:0]  word_stamp = c_meta[27:18];
 
     wire [11:0] entry_connection = c_entry[CONNECTION +: 12];
+    wire [1:0]  entry_port = c_entry[PORT +: 2];
     wire        entry_nak = c_entry[KIND];
     wire        entry_request = c_entry[REQUEST];
 
@@ -510,9 +552,19 @@ module ack_coalescer #(
     wire send_word = evict || episode && expired || is_scan && pending && expired ||
                      is_due && pending;
     wire send_entry = is_nak || record && answer;
-    wire sent_word = send_word && frame_free;
+    // A frame for a closed port, or an ACK while every port is closed, is
+    // dropped as if it had been sent.
+    wire ack_ok = ack_nowhere || ack_room && port_free[ack_target];
+    wire nak_open = port_open[entry_port];
+    wire nak_ok = !nak_open || port_free[entry_port];
+    wire frame_free = entry_nak ? nak_ok : ack_ok;
+
+    wire sent_word = send_word && ack_ok;
     wire sent_entry = send_entry && frame_free;
-    wire drop_nak = is_nak && !frame_free && !queue_space[c_lane];
+    wire drop_nak = is_nak && !nak_ok && !queue_space[c_lane];
+    wire sent_ack = sent_word || sent_entry && !entry_nak;
+    wire drop_frame = sent_ack ? ack_nowhere : sent_entry && !nak_open;
+    wire [1:0] load_port = sent_ack ? ack_target : entry_port;
 
     // A due ACK that found the transmitter busy joins the retry queue and is
     // stamped 512 us old, so that a scan still finds it when the queue was full.
@@ -522,25 +574,35 @@ module ack_coalescer #(
     // Move the queues on a cycle later, off the decision path
     assign c_pop0 = is_lane && !c_lane && (record || sent_entry || drop_nak);
     assign c_pop1 = is_lane && c_lane && (record || sent_entry || drop_nak);
-    assign c_timer_pop = is_timer && (!episode || expired && frame_free);
+    assign c_timer_pop = is_timer && (!episode || expired && ack_ok);
 
     assign queue_pop = d_pop;
-    assign c_due_pop = is_due && (!pending || frame_free);
+    assign c_due_pop = is_due && (!pending || ack_ok);
 
     assign timer_pop = d_timer_pop;
     assign due_pop = d_due_pop;
-    assign due_push = record && answer && !frame_free && due_count != 5'd16;
+    assign due_push = record && answer && !ack_ok && due_count != 5'd16;
     assign timer_push = record && !pending && !answer && timer_count != 5'd16;
 
-    assign frame_load = sent_word || sent_entry;
+    assign frame_load = (sent_word || sent_entry) && !drop_frame ? 4'd1 << load_port : 4'd0;
     assign frame_next = sent_word ? {1'b0, 2'd0, word_connection, word_base, 15'd0, word_bitmap} :
                                     c_entry;
 
     always @(posedge clock)
-        if (reset)
+        if (reset) begin
             nak_dropped <= 1'b0;
-        else
+            frame_dropped <= 1'b0;
+            ack_sent <= 1'b0;
+            ack_evicted <= 1'b0;
+            ack_last <= 2'd3;
+        end else begin
             nak_dropped <= drop_nak;
+            frame_dropped <= (sent_word || sent_entry) && drop_frame;
+            ack_sent <= sent_ack && !ack_nowhere;
+            ack_evicted <= evict && sent_word;
+            if (sent_ack && !ack_nowhere)
+                ack_last <= ack_target;
+        end
 
     // Write back
     always @(posedge clock) begin

@@ -1,7 +1,9 @@
 // ACK and NAK frame transmitter
 `default_nettype none
 
-module ack_transmitter (
+module ack_transmitter #(
+    parameter [1:0] PORT = 2'd0
+) (
     input  wire         clock,
     input  wire         reset,
 
@@ -10,17 +12,18 @@ module ack_transmitter (
     input  wire [2:0]   setting_register,
     input  wire [31:0]  setting_data,
 
-    input  wire [3:0]   port_up,
-
     input  wire         frame_valid,
-    input  wire [125:0] frame_data,
+    // The NAK port bits are not needed here, because each port has its own
+    // transmitter.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [126:0] frame_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire         frame_ready,
 
-    output reg  [3:0]   tx_valid,
-    output reg  [31:0]  tx_data,
-    output reg  [3:0]   sent_ack,
-    output reg  [3:0]   sent_nak,
-    output reg          frame_dropped
+    output reg          tx_valid,
+    output reg  [7:0]   tx_data,
+    output reg          sent_ack,
+    output reg          sent_nak
 );
 
     // Port register words of 48 bits, register offset[2] picks the upper 16
@@ -43,6 +46,7 @@ module ack_transmitter (
     localparam [4:0] SOURCE_LENGTH2 = 5'd10;
     localparam [4:0] SOURCE_LENGTH1 = 5'd11;
     localparam [4:0] SOURCE_LENGTH0 = 5'd12;
+    localparam [4:0] SOURCE_PATTERN = 5'd13;
     localparam [4:0] SOURCE_PAYLOAD7 = 5'd16;
     localparam [4:0] SOURCE_PAYLOAD6 = 5'd17;
     localparam [4:0] SOURCE_PAYLOAD5 = 5'd18;
@@ -63,27 +67,33 @@ module ack_transmitter (
     // Steps of one frame
     // Steps 0 to 3 fetch the two IPv4 addresses for the header checksum.
     // Byte k of the frame is fetched in step k + 5 and leaves in step k + 8.
+    // A training frame has 60 bytes before its FCS instead of 66.
     localparam [6:0] LAST_PREAMBLE = 7'd6;
     localparam [6:0] LAST_DATA = 7'd73;
     localparam [6:0] LAST_STEP = 7'd77;
-    localparam [3:0] GAP_CYCLES = 4'd12;
+    localparam [6:0] LAST_TRAINING_DATA = 7'd67;
+    localparam [6:0] LAST_TRAINING_STEP = 7'd71;
+
+    // The cycle that takes the next frame and the one that loads it are idle
+    // on the line too, so 10 more make the 12-byte gap.
+    localparam [3:0] GAP_CYCLES = 4'd10;
 
     // Register copy
     // MAC_LOW and MAC_HIGH share a word, as do the peer MAC registers and
     // IPV4_ADDR with UDP_PORT, so one port has four words.
-    reg  [47:0] settings [0:15];
-    reg  [3:0]  settings_address;
-    wire [3:0]  write_address = {setting_port, setting_register[1], setting_register[2]};
+    reg  [47:0] settings [0:3];
+    reg  [1:0]  settings_address;
+    wire [1:0]  write_address = {setting_register[1], setting_register[2]};
 
     // Start at 0 like the registers, through the configuration image
     integer word;
 
     initial
-        for (word = 0; word < 16; word = word + 1)
+        for (word = 0; word < 4; word = word + 1)
             settings[word] = 48'd0;
 
     always @(posedge clock)
-        if (setting_valid) begin
+        if (setting_valid && setting_port == PORT) begin
             if (setting_register[0])
                 settings[write_address][47:32] <= setting_data[15:0];
             else
@@ -95,81 +105,54 @@ module ack_transmitter (
     always @(posedge clock)
         setting_word <= settings[settings_address];
 
-    // Port choice
-    // A NAK waits for its own port and is dropped when that port is down. An
-    // ACK takes the first usable port after the one the last frame used.
+    // Frame start
+    // The coalescer has chosen this port and dropped every frame that the
+    // port may not send, so a frame is taken as soon as the gap allows.
     reg         starting;
     reg         sending;
     reg [6:0]   step;
-    reg [1:0]   port;
     reg [123:0] frame;
-    reg [1:0]  last_port;
-    reg [3:0]  gap;
+    reg         training;
+    reg [3:0]   gap;
 
-    wire       frame_nak = frame_data[125];
-    wire [1:0] nak_port = frame_data[124:123];
+    wire start = !sending && !starting && frame_valid && gap == 4'd0;
 
-    wire [3:0] usable = port_up & ~((gap != 4'd0) ? (4'd1 << last_port) : 4'd0);
-    reg  [2:0] after_last;
+    // Take the frame a cycle after it is seen
+    assign frame_ready = starting;
 
-    always @(*)
-        case (last_port)
-            2'd0: after_last = usable[3:1];
-            2'd1: after_last = {usable[0], usable[3:2]};
-            2'd2: after_last = {usable[1:0], usable[3]};
-            default: after_last = usable[2:0];
-        endcase
-
-    wire [1:0] ack_offset = after_last[0] ? 2'd0 : after_last[1] ? 2'd1 : after_last[2] ? 2'd2 : 2'd3;
-    wire [1:0] ack_port = last_port + 2'd1 + ack_offset;
-
-    wire start_nak = frame_nak && usable[nak_port];
-    wire drop_nak = frame_nak && !port_up[nak_port];
-    wire start_ack = !frame_nak && usable != 4'd0;
-    wire drop_ack = !frame_nak && port_up == 4'd0;
-    wire idle = !sending && !starting && frame_valid;
-    wire start = idle && (start_nak || start_ack);
-    wire drop = idle && (drop_nak || drop_ack);
-
-    // Take the frame a cycle after the port is chosen
-    assign frame_ready = starting || drop;
+    wire [6:0] last_data = training ? LAST_TRAINING_DATA : LAST_DATA;
+    wire [6:0] last_step = training ? LAST_TRAINING_STEP : LAST_STEP;
 
     always @(posedge clock)
         if (reset) begin
             starting <= 1'b0;
             sending <= 1'b0;
             step <= 7'd0;
-            port <= 2'd0;
-            last_port <= 2'd3;
+            training <= 1'b0;
             gap <= 4'd0;
-            frame_dropped <= 1'b0;
-            sent_ack <= 4'd0;
-            sent_nak <= 4'd0;
+            sent_ack <= 1'b0;
+            sent_nak <= 1'b0;
         end else begin
             starting <= start;
-            frame_dropped <= drop;
-            sent_ack <= 4'd0;
-            sent_nak <= 4'd0;
+            sent_ack <= 1'b0;
+            sent_nak <= 1'b0;
             if (gap != 4'd0)
                 gap <= gap - 4'd1;
 
-            if (start)
-                port <= frame_nak ? nak_port : ack_port;
-
             if (starting) begin
                 frame <= {frame_data[125], frame_data[122:0]};
+                training <= frame_data[126];
                 sending <= 1'b1;
                 step <= 7'd0;
             end
 
             if (sending) begin
                 step <= step + 7'd1;
-                if (step == LAST_STEP) begin
+                if (step == last_step) begin
                     sending <= 1'b0;
-                    last_port <= port;
                     gap <= GAP_CYCLES;
-                    sent_ack[port] <= !frame[123];
-                    sent_nak[port] <= frame[123];
+                    sent_ack <= !training && !frame[123];
+                    sent_nak <= !training && frame[123];
                 end
             end
         end
@@ -191,16 +174,18 @@ module ack_transmitter (
                 preamble_phase <= 1'b0;
             if (step == LAST_PREAMBLE + 7'd1)
                 data_phase <= 1'b1;
-            if (step == LAST_DATA) begin
+            if (step == last_data) begin
                 data_phase <= 1'b0;
                 fcs_phase <= 1'b1;
             end
-            if (step == LAST_STEP)
+            if (step == last_step)
                 fcs_phase <= 1'b0;
         end
 
     // Fetch plan
-    reg [1:0] fetch_word;
+    // A training frame is sent from the port to itself.
+    wire [1:0] destination_word = training ? OWN_MAC : PEER_MAC;
+    reg  [1:0] fetch_word;
     reg [4:0] fetch_source;
     reg [7:0] fetch_constant;
 
@@ -213,12 +198,12 @@ module ack_transmitter (
             7'd2, 7'd3: fetch_word = PEER_ADDRESS;
 
             // destination and source MAC
-            7'd5:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE5; end
-            7'd6:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE4; end
-            7'd7:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE3; end
-            7'd8:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE2; end
-            7'd9:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE1; end
-            7'd10: begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE0; end
+            7'd5:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE5; end
+            7'd6:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE4; end
+            7'd7:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE3; end
+            7'd8:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE2; end
+            7'd9:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE1; end
+            7'd10: begin fetch_word = destination_word; fetch_source = SOURCE_LANE0; end
             7'd11: fetch_source = SOURCE_LANE5;
             7'd12: fetch_source = SOURCE_LANE4;
             7'd13: fetch_source = SOURCE_LANE3;
@@ -272,6 +257,20 @@ module ack_transmitter (
             7'd70: fetch_source = SOURCE_PAYLOAD0;
             default: ;
         endcase
+
+        // Training frames carry EtherType 0x88B5 and the pattern
+        // The step of the previous frame is still seen in the cycle that
+        // takes a frame, so the pattern source waits for the first step.
+        if (training) begin
+            if (step == 7'd17)
+                fetch_constant = 8'h88;
+            else if (step == 7'd18)
+                fetch_constant = 8'hB5;
+            if (sending && step >= 7'd19) begin
+                fetch_word = OWN_MAC;
+                fetch_source = SOURCE_PATTERN;
+            end
+        end
     end
 
     // Follow the register read with the source choice
@@ -280,7 +279,7 @@ module ack_transmitter (
     reg [4:0] source;
 
     always @(posedge clock) begin
-        settings_address <= {port, fetch_word};
+        settings_address <= fetch_word;
         fetched_source <= fetch_source;
         fetched_constant <= fetch_constant;
         source <= fetched_source;
@@ -329,6 +328,15 @@ module ack_transmitter (
     reg [7:0] header_byte;
     reg [7:0] payload_byte;
 
+    // Payload byte k of a training frame is (167 k + 29) mod 256
+    reg [7:0] pattern;
+
+    always @(posedge clock)
+        if (starting)
+            pattern <= 8'd29;
+        else if (fetched_source == SOURCE_PATTERN)
+            pattern <= pattern + 8'd167;
+
     always @(posedge clock)
         case (fetched_source[3:0])
             SOURCE_OPCODE[3:0]: header_byte <= {6'b000100, nak, !nak};
@@ -343,6 +351,7 @@ module ack_transmitter (
             SOURCE_LENGTH2[3:0]: header_byte <= nak ? {7'd0, length[16]} : 8'd0;
             SOURCE_LENGTH1[3:0]: header_byte <= nak ? length[15:8] : 8'd0;
             SOURCE_LENGTH0[3:0]: header_byte <= nak ? length[7:0] : 8'd0;
+            SOURCE_PATTERN[3:0]: header_byte <= pattern;
             default: header_byte <= fetched_constant;
         endcase
 
@@ -396,14 +405,16 @@ module ack_transmitter (
 
     reg [31:0] crc;
 
+    // Shift the FCS out a byte at a time after the last data byte
     always @(posedge clock)
         if (!sending)
             crc <= 32'hFFFFFFFF;
         else if (data_phase)
             crc <= crc_byte(crc, frame_byte);
+        else if (fcs_phase)
+            crc <= {8'hFF, crc[31:8]};
 
     // Line byte
-    wire [31:0] fcs = ~crc;
     reg  [7:0]  line_byte;
 
     always @(*)
@@ -414,29 +425,17 @@ module ack_transmitter (
         else if (!fcs_phase)
             line_byte = 8'hD5;
         else
-            case (step[1:0])
-                2'd2: line_byte = fcs[7:0];
-                2'd3: line_byte = fcs[15:8];
-                2'd0: line_byte = fcs[23:16];
-                default: line_byte = fcs[31:24];
-            endcase
+            line_byte = ~crc[7:0];
 
-    // Drive the chosen port, the others idle at zero
-    genvar index;
-    generate
-        for (index = 0; index < 4; index = index + 1) begin : line
-            wire active = sending && port == index;
-
-            always @(posedge clock)
-                if (reset || !active) begin
-                    tx_valid[index] <= 1'b0;
-                    tx_data[8 * index +: 8] <= 8'd0;
-                end else begin
-                    tx_valid[index] <= 1'b1;
-                    tx_data[8 * index +: 8] <= line_byte;
-                end
+    // Drive the port, idle at zero
+    always @(posedge clock)
+        if (reset || !sending) begin
+            tx_valid <= 1'b0;
+            tx_data <= 8'd0;
+        end else begin
+            tx_valid <= 1'b1;
+            tx_data <= line_byte;
         end
-    endgenerate
 
 endmodule
 

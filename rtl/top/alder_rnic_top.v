@@ -892,9 +892,14 @@ module alder_rnic_top #(
     assign mdio_register_done = mdio_register_valid;
     assign mdio_register_read_data = 32'd0;
 
-    // global core counters, not built yet
-    assign global_register_done = global_register_valid;
-    assign global_register_read_data = 32'd0;
+    // global core counters, ACK builder at 0x0B0 to 0x0CC, the rest not built yet
+    wire        ack_register_hit = global_register_offset <= 5'd19;
+    wire        ack_register_done;
+    wire [31:0] ack_register_read_data;
+
+    assign global_register_done = ack_register_done ||
+                                  global_register_valid && !ack_register_hit;
+    assign global_register_read_data = ack_register_hit ? ack_register_read_data : 32'd0;
 
     // calibration registers, not built yet
     assign calibration_register_done = calibration_register_valid;
@@ -1055,6 +1060,21 @@ module alder_rnic_top #(
     always @(posedge core_clock)
         port_up <= ~port_in_reset;
 
+    // Clear the builder's counters with the device reset alone
+    wire device_reset_core;
+
+    sync_reset #(.STAGES(2)) device_reset_core_sync (
+        .clock(core_clock), .reset_in(!host_reset_n), .reset_out(device_reset_core)
+    );
+
+    // Training requests and calibration state, calibration engine not built yet
+    wire [3:0] port_calibrating = 4'd0;
+    wire       training_valid = 1'b0;
+    wire [1:0] training_port = 2'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       training_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire [3:0]  tx_valid;
     wire [31:0] tx_data;
     wire [3:0]  sent_ack;
@@ -1067,9 +1087,14 @@ module alder_rnic_top #(
     ack_builder acknowledge (
         .core_clock(core_clock),
         .core_reset(core_reset),
+        .counter_reset(device_reset_core),
         .ack_count(ack_count),
         .ack_time(ack_time),
         .port_up(port_up),
+        .port_calibrating(port_calibrating),
+        .training_valid(training_valid),
+        .training_port(training_port),
+        .training_ready(training_ready),
         .lane0_ack_valid(ack_valid[0]),
         .lane0_ack_connection(ack_connection[11:0]),
         .lane0_ack_base(ack_base[31:0]),
@@ -1101,6 +1126,10 @@ module alder_rnic_top #(
         .lane1_nak_base(nak_base[63:32]),
         .lane1_space(ack_space[1]),
         .nak_dropped(nak_dropped),
+        .register_valid(global_register_valid && ack_register_hit),
+        .register_offset(global_register_offset),
+        .register_done(ack_register_done),
+        .register_read_data(ack_register_read_data),
         .host_clock(host_clock),
         .setting_valid(setting_valid),
         .setting_port(setting_port),

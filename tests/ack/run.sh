@@ -16,7 +16,7 @@ BUILD_DIR="$out" PYTHONPATH="$root/model${PYTHONPATH:+:$PYTHONPATH}" timeout 180
     python3 "$root/tests/ack/test_ack_builder.py" 2>&1 | tee "$out/run.log" || status=1
 
 # pass only on the summary line and no error from the bench or the RTL checks
-if [ "$status" -ne 0 ] || ! grep -q "test_ack_builder: 7 of 7 tests passed" "$out/run.log" \
+if [ "$status" -ne 0 ] || ! grep -q "test_ack_builder: 11 of 11 tests passed" "$out/run.log" \
         || grep -q "ERROR" "$out/run.log"; then
     echo "ack smoke: FAILED"
     exit 1

@@ -15,11 +15,20 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 from refmodel import formats  # noqa: E402
 
-TEST_COUNT = 7
+TEST_COUNT = 11
 LANE_DELAY = 8
 CORE_PS = 11112
 SYS_PS = 8000
 HOST_PS = 10000
+
+# A minimum frame takes 84 byte times on a port, a NAK frame 90
+MINIMUM_FRAME_NS = 672
+NAK_FRAME_NS = 720
+TRAINING_ETHERTYPE = 0x88B5
+
+# NAKs per microsecond that every port sends under the load, and the length of the load
+GUARANTEED_NAK_RATE = 1.375
+NAK_LOAD = int(os.environ.get("ACK_NAK_LOAD", "1200"))
 
 # Port registers as the register block would write them
 MAC_LOW, MAC_HIGH, IPV4_ADDR, UDP_PORT, PEER_MAC_LOW, PEER_MAC_HIGH, PEER_IPV4 = range(7)
@@ -115,6 +124,7 @@ class Bench:
         self.nak_dropped = 0
         self.frame_dropped = 0
         self.last_activity = 0
+        self.quiet = False
 
     async def start(self, ack_count=16, ack_time=8, port_up=0xF):
         dut = self.dut
@@ -125,6 +135,12 @@ class Bench:
         dut.ack_count.value = ack_count
         dut.ack_time.value = ack_time
         dut.port_up.value = port_up
+        dut.port_calibrating.value = 0
+        dut.training_valid.value = 0
+        dut.training_port.value = 0
+        dut.register_valid.value = 0
+        dut.register_offset.value = 0
+        dut.counter_reset.value = 1
         dut.setting_valid.value = 0
         dut.setting_port.value = 0
         dut.setting_register.value = 0
@@ -133,6 +149,7 @@ class Bench:
         dut.sys_reset.value = 1
         await ClockCycles(dut.core_clock, 24)
         dut.core_reset.value = 0
+        dut.counter_reset.value = 0
         await ClockCycles(dut.sys_clock, 3)
         dut.sys_reset.value = 0
 
@@ -213,7 +230,10 @@ class Bench:
         data = bytes(frame["bytes"])
         settings = self.settings[port]
         try:
-            record = check_frame(data, settings)
+            if len(data) > 22 and data[20:22] == TRAINING_ETHERTYPE.to_bytes(2, "big"):
+                record = check_training(data, settings)
+            else:
+                record = check_frame(data, settings)
         except AssertionError as error:
             self.errors.append(f"port {port} frame at {frame['start']} ns: {error}")
             return
@@ -223,8 +243,9 @@ class Bench:
         record["port"] = port
         record["start"] = frame["start"]
         self.frames.append(record)
-        print(f"bench: {record['kind']} on port {port} at {frame['start']:.0f} ns, "
-              f"connection {record['connection']}, MSN {record['msn']}", flush=True)
+        if not self.quiet:
+            print(f"bench: {record['kind']} on port {port} at {frame['start']:.0f} ns, "
+                  f"connection {record['connection']}, MSN {record['msn']}", flush=True)
 
     async def drain(self, microseconds=2):
         # Wait for the lanes, then for 2 us without a frame on any port
@@ -240,6 +261,37 @@ class Bench:
 
     def naks(self):
         return [frame for frame in self.frames if frame["kind"] == "NAK"]
+
+    def training(self):
+        return [frame for frame in self.frames if frame["kind"] == "TRAINING"]
+
+    async def request_training(self, port):
+        dut = self.dut
+        await FallingEdge(dut.core_clock)
+        dut.training_valid.value = 1
+        dut.training_port.value = port
+        while True:
+            await RisingEdge(dut.core_clock)
+            if int(dut.training_ready.value):
+                break
+        await FallingEdge(dut.core_clock)
+        dut.training_valid.value = 0
+
+    async def read_register(self, offset):
+        dut = self.dut
+        await FallingEdge(dut.core_clock)
+        dut.register_valid.value = 1
+        dut.register_offset.value = (offset >> 2) & 0x1F
+        for _ in range(50):
+            await RisingEdge(dut.core_clock)
+            if int(dut.register_done.value):
+                value = int(dut.register_read_data.value)
+                break
+        else:
+            raise AssertionError(f"register {offset:#05x} never answered")
+        await FallingEdge(dut.core_clock)
+        dut.register_valid.value = 0
+        return value
 
     def check_errors(self):
         for error in self.errors:
@@ -278,6 +330,20 @@ def check_frame(data, settings):
         record.update(kind="NAK", offset=header.offset, length=header.length,
                       reason=int(reason), payload_length=payload_length, base=base)
     return record
+
+
+def check_training(data, settings):
+    """Check one training frame against the fixed format and return its fields."""
+    assert data[:8] == bytes([0x55] * 7 + [0xD5]), f"preamble {data[:8].hex()}"
+    frame = data[8:]
+    assert len(frame) == 64, f"training frame of {len(frame)} bytes"
+    assert formats.crc32(frame[:-4]) == struct.unpack("<I", frame[-4:])[0], "bad FCS"
+    assert frame[0:6] == settings["mac"] and frame[6:12] == settings["mac"], \
+        f"MAC addresses {frame[0:12].hex()}"
+    assert frame[12:14] == TRAINING_ETHERTYPE.to_bytes(2, "big")
+    expected = bytes((167 * k + 29) % 256 for k in range(46))
+    assert frame[14:60] == expected, f"payload {frame[14:60].hex()}"
+    return {"kind": "TRAINING", "connection": None, "msn": None}
 
 
 def ack_event(connection, rng, request=0):
@@ -493,6 +559,168 @@ async def test_burst(dut):
     print(f"bench: {len(bench.acks())} ACKs for {sum(map(len, order.values()))} requests on "
           f"{len(order)} connections, {len(bench.naks())} NAKs sent, "
           f"{bench.nak_dropped} dropped", flush=True)
+
+
+def nak_load(rng, connections, reason, count):
+    """Refused minimum-size frames sprayed over the four ports in turn."""
+    events = []
+    for index in range(count):
+        event = nak_event(rng, port=index % 4, connection=connections[index % len(connections)])
+        event["reason"] = reason
+        event["length"] = 2
+        event["payload_length"] = 2
+        event["offset"] = 0
+        event["base"] = 0 if reason in (5, 6) else event["base"]
+        events.append(event)
+    return events
+
+
+async def offer_at_line_rate(bench, events):
+    """Hand each NAK to its lane at the rate the four ports receive minimum frames."""
+    spacing_ps = MINIMUM_FRAME_NS * 1000 // 4
+    backlog = 0
+    for event in events:
+        bench.lanes[lane_of(event)].push(event)
+        backlog = max(backlog, max(len(lane.waiting) for lane in bench.lanes))
+        await Timer(spacing_ps, "ps")
+    return backlog
+
+
+def check_nak_rate(bench, events, backlog, label):
+    """Each port sends back-to-back NAKs, and every NAK is sent or counted."""
+    sent = bench.naks()
+    assert len(sent) + bench.nak_dropped == len(events), \
+        f"{len(sent)} sent and {bench.nak_dropped} dropped of {len(events)}"
+    assert backlog <= 2, f"a lane waited for space with {backlog} events held back"
+    offered = {(e["port"], e["connection"], e["msn"]) for e in events}
+    assert all((f["port"], f["connection"], f["msn"]) in offered for f in sent)
+    first = min(e["time"] for e in events)
+    last = max(e["time"] for e in events)
+    rates = []
+    for port in range(4):
+        starts = sorted(f["start"] for f in sent if f["port"] == port)
+        inside = [start for start in starts if first + 2000 <= start <= last]
+        gaps = [after - before for before, after in zip(inside, inside[1:])]
+        late = [gap for gap in gaps if gap > NAK_FRAME_NS + 1]
+        if late:
+            print(f"bench: {label}: port {port} idle between NAKs {len(late)} times, "
+                  f"longest start to start {max(late):.0f} ns", flush=True)
+        rate = (len(inside) - 1) / (inside[-1] - inside[0]) * 1000
+        rates.append(rate)
+    guaranteed = 1000 / NAK_FRAME_NS
+    print(f"bench: {label}: {len(events)} NAKs offered at {4000 / MINIMUM_FRAME_NS:.3f} M/s, "
+          f"{len(sent)} sent, {bench.nak_dropped} dropped, per-port rates "
+          f"{', '.join(f'{rate:.3f}' for rate in rates)} M/s against {guaranteed:.3f} M/s",
+          flush=True)
+    assert min(rates) >= GUARANTEED_NAK_RATE, \
+        f"a port sent {min(rates):.3f} M NAKs/s, below {GUARANTEED_NAK_RATE} M/s"
+
+
+@cocotb.test()
+async def test_nak_rate_closed(dut):
+    """Minimum frames at line rate on four ports into one closed connection."""
+    bench = Bench(dut)
+    await bench.start(ack_count=16, ack_time=8)
+    bench.quiet = True
+    rng = random.Random(18)
+    events = nak_load(rng, [70], 5, NAK_LOAD)
+    backlog = await offer_at_line_rate(bench, events)
+    await bench.drain()
+    bench.check_errors()
+    check_nak_rate(bench, events, backlog, "closed connection")
+
+
+@cocotb.test()
+async def test_nak_rate_full_ring(dut):
+    """Minimum frames at line rate on four ports of many connections into a full ring."""
+    bench = Bench(dut)
+    await bench.start(ack_count=16, ack_time=8)
+    bench.quiet = True
+    rng = random.Random(19)
+    events = nak_load(rng, rng.sample(range(4096), 37), 4, NAK_LOAD)
+    backlog = await offer_at_line_rate(bench, events)
+    await bench.drain()
+    bench.check_errors()
+    check_nak_rate(bench, events, backlog, "full completion ring")
+
+
+@cocotb.test()
+async def test_training(dut):
+    """Training frames leave on a calibrating port, which sends no ACK or NAK."""
+    bench = Bench(dut)
+    await bench.start(ack_count=1, ack_time=255)
+    rng = random.Random(20)
+    dut.port_calibrating.value = 0b0100
+    await ClockCycles(dut.core_clock, 4)
+    for _ in range(3):
+        await bench.request_training(2)
+    bench.lanes[0].push(nak_event(rng, port=2, connection=30))
+    for connection in range(200, 208):
+        bench.lanes[connection & 1].push(ack_event(connection, rng))
+    await bench.request_training(2)
+    await bench.drain()
+    bench.check_errors()
+    on_port = [frame for frame in bench.frames if frame["port"] == 2]
+    assert len(bench.training()) == 4, f"{len(bench.training())} training frames"
+    assert all(frame["kind"] == "TRAINING" for frame in on_port), "an ACK or NAK on port 2"
+    assert not bench.naks() and bench.frame_dropped == 1, \
+        f"NAK of the calibrating port: {len(bench.naks())} sent, {bench.frame_dropped} dropped"
+    assert len(bench.acks()) == 8
+    starts = sorted(frame["start"] for frame in bench.training())
+    gaps = [after - before for before, after in zip(starts, starts[1:])]
+    print(f"bench: 4 training frames on port 2, starts {gaps} ns apart, ACKs on ports "
+          f"{sorted({frame['port'] for frame in bench.acks()})}", flush=True)
+
+    # the port rejoins
+    dut.port_calibrating.value = 0
+    await ClockCycles(dut.core_clock, 4)
+    bench.lanes[0].push(nak_event(rng, port=2, connection=32))
+    await bench.request_training(1)
+    await bench.drain()
+    bench.check_errors()
+    assert [frame["port"] for frame in bench.naks()] == [2]
+    assert len(bench.training()) == 5
+
+
+@cocotb.test()
+async def test_counters(dut):
+    """The counters at 0x0B0 to 0x0CC count, survive a data-path reset and clear on a device
+    reset."""
+    bench = Bench(dut)
+    await bench.start(ack_count=2, ack_time=255, port_up=0b0111)
+    rng = random.Random(21)
+    for connection in (10, 10, 11, 11, 12):
+        bench.lanes[connection & 1].push(ack_event(connection, rng))
+        await Timer(300, "ns")
+    bench.lanes[0].push(ack_event(12 + 512, rng))
+    bench.lanes[0].push(nak_event(rng, port=3, connection=40))
+    await bench.request_training(0)
+    await bench.drain()
+    bench.check_errors()
+
+    names = ["ACK_REQUESTS", "ACK_FRAMES", "NAK_DROPPED", "FRAME_DROPPED", "ACK_EVICTED",
+             "TRAINING_FRAMES", "0x0C8", "0x0CC"]
+    values = {name: await bench.read_register(0x0B0 + 4 * index)
+              for index, name in enumerate(names)}
+    print(f"bench: counters {values}", flush=True)
+    expected = {"ACK_REQUESTS": 6, "ACK_FRAMES": len(bench.acks()), "NAK_DROPPED": 0,
+                "FRAME_DROPPED": 1, "ACK_EVICTED": 1, "TRAINING_FRAMES": 1, "0x0C8": 0,
+                "0x0CC": 0}
+    assert values == expected, f"counters {values}, expected {expected}"
+
+    # a data-path reset keeps them, the device reset clears them
+    dut.core_reset.value = 1
+    dut.sys_reset.value = 1
+    await ClockCycles(dut.core_clock, 20)
+    dut.core_reset.value = 0
+    dut.sys_reset.value = 0
+    await ClockCycles(dut.core_clock, 600)
+    assert await bench.read_register(0x0B4) == expected["ACK_FRAMES"]
+    dut.counter_reset.value = 1
+    await ClockCycles(dut.core_clock, 3)
+    dut.counter_reset.value = 0
+    cleared = [await bench.read_register(0x0B0 + 4 * index) for index in range(8)]
+    assert cleared == [0] * 8, f"after the device reset {cleared}"
 
 
 def test_ack_builder():

@@ -69,6 +69,9 @@ module ack_unit_harness (
     ack_builder builder (
         .core_clock(core_clock), .core_reset(core_reset),
         .ack_count(ack_count), .ack_time(ack_time), .port_up(port_up),
+        .counter_reset(core_reset), .port_calibrating(4'd0),
+        .training_valid(1'b0), .training_port(2'd0), .training_ready(),
+        .register_valid(1'b0), .register_offset(5'd0), .register_done(), .register_read_data(),
         .lane0_ack_valid(lane0_ack_valid), .lane0_ack_connection(lane0_ack_connection),
         .lane0_ack_base(lane0_ack_base), .lane0_ack_bitmap(lane0_ack_bitmap),
         .lane0_ack_request(lane0_ack_request),
