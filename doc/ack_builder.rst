@@ -31,13 +31,14 @@ A minimum DATA frame takes 84 byte times, so a port can receive 1.488 million
 packets per second, and a NAK frame is 6 bytes longer than the packet it
 answers. When every minimum-size frame on a port is refused, at most 93.3 % of
 them can be answered on that port, and the builder answers at least 92.4 %.
-The rest are dropped and counted in NAK_DROPPED (``nak_dropped``). A refused
-packet of 70 bytes or more on the wire arrives at most once per 90 byte times.
+The rest are dropped and counted in NAK_DROPPED (``nak_dropped``). Refused
+packets of 70 bytes or more on the wire arrive at most once per 90 byte times,
+no faster than the port can answer them.
 
 The rate was measured in ``tests/ack`` with minimum frames at line rate on all
 four ports, for one closed connection (every NAK from one lane) and for 37
 connections with a full completion ring (NAKs from both lanes). Every port sent
-1.384 to 1.389 million NAKs per second. The rate falls short of 1.389 because a
+1.383 to 1.389 million NAKs per second. The rate falls short of 1.389 because a
 NAK waits at the head of its lane queue for its own port, so another port can
 stay idle for a frame time while its next NAK is queued behind.
 
@@ -92,7 +93,7 @@ Timer
 -----
 
 The timer queue holds up to 16 slots in the order of their first request. When
-the head is ACK_TIME old and the transmitter can take a frame, a timer
+the head is ACK_TIME old and an open port can take a frame, a timer
 operation reads the slot. If the slot still holds the same unanswered requests
 (same stamp), the ACK leaves with the slot's content. An ACK that is due by
 time leaves between ACK_TIME minus 1 us and ACK_TIME after its first request,
@@ -422,6 +423,10 @@ visited within 17 us, far inside the 1,024 us minus the largest ACK_TIME of
 Each transmitter sends up to 1.389 million ACK or NAK frames per second, 5.56
 million on all ports together. At the headline load the default ACK_COUNT of
 16 gives one ACK every 2.7 us, under 7 % of one port's rate.
+
+The four transmitters cost LUTs that the specification's estimate of 2,500
+LUTs for the builder did not foresee. Run 22 of runs/ooc_ack.md takes 4,722
+LUTs, of which the transmitters are about 2,300, and 4 EBRs.
 
 
 Special cases

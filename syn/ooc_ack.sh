@@ -26,7 +26,8 @@ yosys -q -l "$out/ack_builder.yosys.log" -p "read_verilog -DSYNTHESIS $(echo $so
     synth_ecp5 -nowidelut -top ack_builder -json $out/ack_builder.json;
     tee -q -o $out/ack_builder.stat.txt stat"
 
-# place and route every seed side by side
+# place and route the seeds, two at a time
+status=0
 pids=""
 for seed in $seeds; do
     echo "ooc_ack: place and route, seed $seed"
@@ -35,8 +36,13 @@ for seed in $seeds; do
         --json "$out/ack_builder.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet &
     pids="$pids $!"
+    if [ "$(echo $pids | wc -w)" -ge 2 ]; then
+        for pid in $pids; do
+            wait "$pid" || { echo "ooc_ack: a nextpnr run failed"; status=1; }
+        done
+        pids=""
+    fi
 done
-status=0
 for pid in $pids; do
     wait "$pid" || { echo "ooc_ack: a nextpnr run failed"; status=1; }
 done

@@ -16,7 +16,7 @@ module ack_builder #(
 
     input  wire         training_valid,
     input  wire [1:0]   training_port,
-    output wire         training_ready,
+    output reg          training_ready,
 
     input  wire         lane0_ack_valid,
     input  wire [11:0]  lane0_ack_connection,
@@ -135,26 +135,24 @@ module ack_builder #(
     // Training requests
     // A port with a request waiting is hidden from the coalescer, so the
     // training frame takes the port's crossing as soon as it is free.
-    reg        training_waiting;
     reg [3:0]  training_hold;
     wire [3:0] training_load = training_hold & crossing_free;
     reg        training_taken;
 
-    assign training_ready = !training_waiting && !core_reset;
     assign port_free = crossing_free & ~training_hold;
 
     always @(posedge core_clock)
         if (core_reset) begin
-            training_waiting <= 1'b0;
+            training_ready <= 1'b0;
             training_hold <= 4'd0;
             training_taken <= 1'b0;
         end else begin
             training_taken <= training_load != 4'd0;
             if (training_valid && training_ready) begin
-                training_waiting <= 1'b1;
+                training_ready <= 1'b0;
                 training_hold <= 4'd1 << training_port;
-            end else if (training_load != 4'd0) begin
-                training_waiting <= 1'b0;
+            end else if (training_hold == 4'd0 || training_load != 4'd0) begin
+                training_ready <= 1'b1;
                 training_hold <= 4'd0;
             end
         end
@@ -163,8 +161,9 @@ module ack_builder #(
     // Neither side is ever reset, so a register written while the data path
     // is in reset still reaches the copy in the transmitters.
     wire        setting_full;
-    wire        copied_valid;
-    wire [36:0] copied;
+
+    wire        setting_read_valid;
+    wire [36:0] setting_read_data;
 
     async_fifo #(.WIDTH(37), .DEPTH_LOG2(4)) setting_crossing (
         .write_clock(host_clock),
@@ -174,10 +173,21 @@ module ack_builder #(
         .write_full(setting_full),
         .read_clock(sys_clock),
         .read_reset(1'b0),
-        .read_valid(copied_valid),
+        .read_valid(setting_read_valid),
         .read_ready(1'b1),
-        .read_data(copied)
+        .read_data(setting_read_data)
     );
+
+    // Register each write once before it fans out to the four copies
+    reg        copied_valid;
+    reg [36:0] copied;
+
+    initial copied_valid = 1'b0;
+
+    always @(posedge sys_clock) begin
+        copied_valid <= setting_read_valid;
+        copied <= setting_read_data;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge host_clock)
@@ -189,8 +199,6 @@ module ack_builder #(
     wire [3:0]   queued_valid;
     wire [3:0]   queued_ready;
     wire [507:0] queued_data;
-    wire [3:0]   port_tx_valid;
-    wire [31:0]  port_tx_data;
 
     genvar port;
     generate
@@ -218,16 +226,13 @@ module ack_builder #(
                 .frame_valid(queued_valid[port]),
                 .frame_data(queued_data[127 * port +: 127]),
                 .frame_ready(queued_ready[port]),
-                .tx_valid(port_tx_valid[port]),
-                .tx_data(port_tx_data[8 * port +: 8]),
+                .tx_valid(tx_valid[port]),
+                .tx_data(tx_data[8 * port +: 8]),
                 .sent_ack(sent_ack[port]),
                 .sent_nak(sent_nak[port])
             );
         end
     endgenerate
-
-    assign tx_valid = port_tx_valid;
-    assign tx_data = port_tx_data;
 
     // Dropped frames to sys125
     // A 2-bit Gray count steps at most once per core90 cycle, which is

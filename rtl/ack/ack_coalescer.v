@@ -203,7 +203,7 @@ module ack_coalescer #(
 
     always @(posedge clock)
         if (timer_push)
-            timer_memory[timer_write] <= {now, c_slot};
+            timer_memory[timer_write] <= {d_meta[27:18], d_slot};
 
     // Register the expiry of the head
     // The flag lags a pop by one cycle, so stage C checks the age again.
@@ -238,7 +238,7 @@ module ack_coalescer #(
 
     always @(posedge clock)
         if (due_push)
-            due_memory[due_write] <= c_slot;
+            due_memory[due_write] <= d_slot;
 
     always @(posedge clock)
         if (reset) begin
@@ -325,8 +325,8 @@ module ack_coalescer #(
     reg       head1_nak;
     reg [8:0] head0_slot;
     reg [8:0] head1_slot;
-    reg [1:0] head0_port;
-    reg [1:0] head1_port;
+    reg       head0_room;
+    reg       head1_room;
     reg [8:0] timer_slot;
     reg       due_present;
     reg [8:0] due_slot;
@@ -338,8 +338,8 @@ module ack_coalescer #(
         head1_nak <= head1[KIND];
         head0_slot <= head0[CONNECTION +: 9];
         head1_slot <= head1[CONNECTION +: 9];
-        head0_port <= head0[PORT +: 2];
-        head1_port <= head1[PORT +: 2];
+        head0_room <= port_free[head0[PORT +: 2]] || !port_open[head0[PORT +: 2]];
+        head1_room <= port_free[head1[PORT +: 2]] || !port_open[head1[PORT +: 2]];
         timer_slot <= timer_head[8:0];
         due_present <= due_count != 5'd0 && !reset;
         due_slot <= due_memory[due_read];
@@ -347,7 +347,8 @@ module ack_coalescer #(
 
     // A NAK is taken when its port can take a frame or is closed, or to be
     // dropped when its queue is nearly full, so that a busy port never holds
-    // up a lane for long.
+    // up a lane for long. The port test is a cycle old, so stage C makes it
+    // again and leaves a NAK in its queue if the port was taken meanwhile.
     wire head0_conflict = conflict(head0_slot, a_held, a_slot, b_held, b_slot,
                                     c_held, c_slot, d_meta_write, d_slot);
     wire head1_conflict = conflict(head1_slot, a_held, a_slot, b_held, b_slot,
@@ -359,8 +360,6 @@ module ack_coalescer #(
     wire scan_conflict = conflict(scan_slot, a_held, a_slot, b_held, b_slot,
                                     c_held, c_slot, d_meta_write, d_slot);
 
-    wire head0_room = port_free[head0_port] || !port_open[head0_port];
-    wire head1_room = port_free[head1_port] || !port_open[head1_port];
     wire head0_ready = head0_nak ? head0_room || !queue_space[0] : !head0_conflict;
     wire head1_ready = head1_nak ? head1_room || !queue_space[1] : !head1_conflict;
 
@@ -564,7 +563,6 @@ module ack_coalescer #(
     wire drop_nak = is_nak && !nak_ok && !queue_space[c_lane];
     wire sent_ack = sent_word || sent_entry && !entry_nak;
     wire drop_frame = sent_ack ? ack_nowhere : sent_entry && !nak_open;
-    wire [1:0] load_port = sent_ack ? ack_target : entry_port;
 
     // A due ACK that found the transmitter busy joins the retry queue and is
     // stamped 512 us old, so that a scan still finds it when the queue was full.
@@ -581,12 +579,40 @@ module ack_coalescer #(
 
     assign timer_pop = d_timer_pop;
     assign due_pop = d_due_pop;
-    assign due_push = record && answer && !ack_ok && due_count != 5'd16;
-    assign timer_push = record && !pending && !answer && timer_count != 5'd16;
+    // Push the queues a cycle later too, with the slot and stamp of stage D.
+    // A push still in stage D counts against the room of the queue.
+    reg d_due_push;
+    reg d_timer_push;
 
-    assign frame_load = (sent_word || sent_entry) && !drop_frame ? 4'd1 << load_port : 4'd0;
-    assign frame_next = sent_word ? {1'b0, 2'd0, word_connection, word_base, 15'd0, word_bitmap} :
-                                    c_entry;
+    wire due_room = due_count != 5'd16 && !(d_due_push && due_count == 5'd15);
+    wire timer_room = timer_count != 5'd16 && !(d_timer_push && timer_count == 5'd15);
+
+    always @(posedge clock)
+        if (reset) begin
+            d_due_push <= 1'b0;
+            d_timer_push <= 1'b0;
+        end else begin
+            d_due_push <= record && answer && !ack_ok && due_room;
+            d_timer_push <= record && !pending && !answer && timer_room;
+        end
+
+    assign due_push = d_due_push;
+    assign timer_push = d_timer_push;
+
+    // Load a port's crossing
+    // The port tests do not wait for the send decision, so that decision is
+    // the last gate before the request flop.
+    wire [3:0] ack_port = ack_nowhere || !ack_room ? 4'd0 : port_free & (4'd1 << ack_target);
+    wire [3:0] nak_port = port_open & port_free & (4'd1 << entry_port);
+    wire       ack_send = send_word || record && answer;
+
+    assign frame_load = (ack_send ? ack_port : 4'd0) | (is_nak ? nak_port : 4'd0);
+    // Choose the frame without the send tests, which the crossing needs only
+    // for its request
+    wire use_word = c_op != OP_LANE || !entry_nak && pending && !own;
+
+    assign frame_next = use_word ? {1'b0, 2'd0, word_connection, word_base, 15'd0, word_bitmap} :
+                                   c_entry;
 
     always @(posedge clock)
         if (reset) begin

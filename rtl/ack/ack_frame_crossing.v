@@ -40,13 +40,17 @@ module ack_frame_crossing #(
 
     assign free = request == acknowledge_seen && !source_reset;
 
+    // Follow the load data while free, so the load decision drives only the
+    // request flop and not the enable of every held bit.
+    always @(posedge source_clock)
+        if (free)
+            held <= load_data;
+
     always @(posedge source_clock)
         if (source_reset)
             request <= 1'b0;
-        else if (load && free) begin
-            held <= load_data;
+        else if (load && free)
             request <= !request;
-        end
 
     // Destination side
     sync_bit request_sync (

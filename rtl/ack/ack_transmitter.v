@@ -46,7 +46,6 @@ module ack_transmitter #(
     localparam [4:0] SOURCE_LENGTH2 = 5'd10;
     localparam [4:0] SOURCE_LENGTH1 = 5'd11;
     localparam [4:0] SOURCE_LENGTH0 = 5'd12;
-    localparam [4:0] SOURCE_PATTERN = 5'd13;
     localparam [4:0] SOURCE_PAYLOAD7 = 5'd16;
     localparam [4:0] SOURCE_PAYLOAD6 = 5'd17;
     localparam [4:0] SOURCE_PAYLOAD5 = 5'd18;
@@ -100,10 +99,6 @@ module ack_transmitter #(
                 settings[write_address][31:0] <= setting_data;
         end
 
-    reg [47:0] setting_word;
-
-    always @(posedge clock)
-        setting_word <= settings[settings_address];
 
     // Frame start
     // The coalescer has chosen this port and dropped every frame that the
@@ -182,9 +177,20 @@ module ack_transmitter #(
                 fcs_phase <= 1'b0;
         end
 
+    // Count a step ahead for the fetch plan
+    // The plan of step k is decoded in step k - 1 and registered, which keeps
+    // the decode off the byte path. It is 0 outside a frame.
+    reg [6:0] ahead;
+
+    always @(posedge clock)
+        if (start)
+            ahead <= 7'd0;
+        else if (starting)
+            ahead <= 7'd1;
+        else if (sending)
+            ahead <= ahead + 7'd1;
+
     // Fetch plan
-    // A training frame is sent from the port to itself.
-    wire [1:0] destination_word = training ? OWN_MAC : PEER_MAC;
     reg  [1:0] fetch_word;
     reg [4:0] fetch_source;
     reg [7:0] fetch_constant;
@@ -193,17 +199,17 @@ module ack_transmitter #(
         fetch_word = OWN_MAC;
         fetch_source = SOURCE_CONSTANT;
         fetch_constant = 8'h00;
-        case (step)
+        case (ahead)
             7'd0, 7'd1: fetch_word = OWN_ADDRESS;
             7'd2, 7'd3: fetch_word = PEER_ADDRESS;
 
             // destination and source MAC
-            7'd5:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE5; end
-            7'd6:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE4; end
-            7'd7:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE3; end
-            7'd8:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE2; end
-            7'd9:  begin fetch_word = destination_word; fetch_source = SOURCE_LANE1; end
-            7'd10: begin fetch_word = destination_word; fetch_source = SOURCE_LANE0; end
+            7'd5:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE5; end
+            7'd6:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE4; end
+            7'd7:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE3; end
+            7'd8:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE2; end
+            7'd9:  begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE1; end
+            7'd10: begin fetch_word = PEER_MAC; fetch_source = SOURCE_LANE0; end
             7'd11: fetch_source = SOURCE_LANE5;
             7'd12: fetch_source = SOURCE_LANE4;
             7'd13: fetch_source = SOURCE_LANE3;
@@ -257,32 +263,78 @@ module ack_transmitter #(
             7'd70: fetch_source = SOURCE_PAYLOAD0;
             default: ;
         endcase
+    end
 
-        // Training frames carry EtherType 0x88B5 and the pattern
-        // The step of the previous frame is still seen in the cycle that
-        // takes a frame, so the pattern source waits for the first step.
-        if (training) begin
-            if (step == 7'd17)
-                fetch_constant = 8'h88;
-            else if (step == 7'd18)
-                fetch_constant = 8'hB5;
-            if (sending && step >= 7'd19) begin
-                fetch_word = OWN_MAC;
-                fetch_source = SOURCE_PATTERN;
-            end
-        end
+    // Register the plan and the steps where a training frame differs
+    reg [1:0] plan_word;
+    reg [4:0] plan_source;
+    reg [7:0] plan_constant;
+    reg       plan_destination;
+    reg       plan_type_high;
+    reg       plan_type_low;
+    reg       plan_pattern;
+
+    always @(posedge clock) begin
+        plan_word <= fetch_word;
+        plan_source <= fetch_source;
+        plan_constant <= fetch_constant;
+        plan_destination <= ahead >= 7'd5 && ahead <= 7'd10;
+        plan_type_high <= ahead == 7'd17;
+        plan_type_low <= ahead == 7'd18;
+        plan_pattern <= ahead >= 7'd19 && (starting || sending);
     end
 
     // Follow the register read with the source choice
+    // A training frame is sent from the port to itself, with EtherType
+    // 0x88B5 and the pattern as payload, all as constants.
     reg [4:0] fetched_source;
     reg [7:0] fetched_constant;
     reg [4:0] source;
+    reg [7:0] pattern;
+
+    wire training_pattern = training && plan_pattern;
 
     always @(posedge clock) begin
-        settings_address <= fetch_word;
-        fetched_source <= fetch_source;
-        fetched_constant <= fetch_constant;
+        settings_address <= training && plan_destination ? OWN_MAC : plan_word;
+        fetched_source <= training_pattern ? SOURCE_CONSTANT : plan_source;
+        if (!training)
+            fetched_constant <= plan_constant;
+        else if (plan_type_high)
+            fetched_constant <= 8'h88;
+        else if (plan_type_low)
+            fetched_constant <= 8'hB5;
+        else if (plan_pattern)
+            fetched_constant <= pattern;
+        else
+            fetched_constant <= plan_constant;
         source <= fetched_source;
+    end
+
+    // Payload byte k of a training frame is (167 k + 29) mod 256
+    always @(posedge clock)
+        if (starting)
+            pattern <= 8'd29;
+        else if (training_pattern)
+            pattern <= pattern + 8'd167;
+
+    // Read the register byte and the checksum half
+    // Both are picked as the copy is read, a stage before the frame byte.
+    wire [47:0] setting_word = settings[settings_address];
+    reg  [7:0]  setting_byte;
+    reg  [15:0] setting_half;
+    reg         half_high;
+
+    always @(posedge clock) begin
+        half_high <= step == 7'd0 || step == 7'd2;
+        setting_half <= half_high ? setting_word[31:16] : setting_word[15:0];
+        case (fetched_source[2:0])
+            SOURCE_LANE0[2:0]: setting_byte <= setting_word[7:0];
+            SOURCE_LANE1[2:0]: setting_byte <= setting_word[15:8];
+            SOURCE_LANE2[2:0]: setting_byte <= setting_word[23:16];
+            SOURCE_LANE3[2:0]: setting_byte <= setting_word[31:24];
+            SOURCE_LANE4[2:0]: setting_byte <= setting_word[39:32];
+            default: setting_byte <= setting_word[47:40];
+        endcase
     end
 
     // Header checksum
@@ -292,7 +344,6 @@ module ack_transmitter #(
     // decode off the carry chain.
     reg        checksum_load;
     reg        checksum_add;
-    reg        checksum_high;
     reg        checksum_fold;
     reg [18:0] checksum_sum;
     wire [15:0] checksum = ~checksum_sum[15:0];
@@ -300,16 +351,13 @@ module ack_transmitter #(
     always @(posedge clock) begin
         checksum_load <= step == 7'd1;
         checksum_add <= step == 7'd2 || step == 7'd3 || step == 7'd4;
-        checksum_high <= step == 7'd3;
         checksum_fold <= step == 7'd5 || step == 7'd6;
     end
 
-    wire [15:0] checksum_word = checksum_load || checksum_high ? setting_word[31:16] :
-                                                                 setting_word[15:0];
     wire [18:0] checksum_base = checksum_load ? 19'h0C545 :
                                 checksum_fold ? {3'd0, checksum_sum[15:0]} : checksum_sum;
     wire [18:0] checksum_step = checksum_fold ? {16'd0, checksum_sum[18:16]} :
-                                                {3'd0, checksum_word};
+                                                {3'd0, setting_half};
 
     always @(posedge clock)
         if (checksum_load || checksum_add || checksum_fold)
@@ -328,31 +376,41 @@ module ack_transmitter #(
     reg [7:0] header_byte;
     reg [7:0] payload_byte;
 
-    // Payload byte k of a training frame is (167 k + 29) mod 256
-    reg [7:0] pattern;
+    // Pick the transport byte in two steps
+    // Each group of four source codes is narrowed to one byte a step early,
+    // so the last step chooses among four groups and the constant.
+    reg [7:0] connection_group;
+    reg [7:0] msn_group;
+    reg [7:0] length_group;
+    reg [7:0] last_group;
+
+    always @(posedge clock) begin
+        case (plan_source[1:0])
+            2'd1: connection_group <= {6'b000100, nak, !nak};
+            2'd2: connection_group <= {4'd0, connection[11:8]};
+            default: connection_group <= connection[7:0];
+        endcase
+        case (plan_source[1:0])
+            2'd0: msn_group <= msn[31:24];
+            2'd1: msn_group <= msn[23:16];
+            2'd2: msn_group <= msn[15:8];
+            default: msn_group <= msn[7:0];
+        endcase
+        case (plan_source[1:0])
+            2'd0: length_group <= nak ? offset[15:8] : 8'd0;
+            2'd1: length_group <= nak ? offset[7:0] : 8'd0;
+            2'd2: length_group <= nak ? {7'd0, length[16]} : 8'd0;
+            default: length_group <= nak ? length[15:8] : 8'd0;
+        endcase
+        last_group <= nak ? length[7:0] : 8'd0;
+    end
 
     always @(posedge clock)
-        if (starting)
-            pattern <= 8'd29;
-        else if (fetched_source == SOURCE_PATTERN)
-            pattern <= pattern + 8'd167;
-
-    always @(posedge clock)
-        case (fetched_source[3:0])
-            SOURCE_OPCODE[3:0]: header_byte <= {6'b000100, nak, !nak};
-            SOURCE_CONNECTION_HIGH[3:0]: header_byte <= {4'd0, connection[11:8]};
-            SOURCE_CONNECTION_LOW[3:0]: header_byte <= connection[7:0];
-            SOURCE_MSN3[3:0]: header_byte <= msn[31:24];
-            SOURCE_MSN2[3:0]: header_byte <= msn[23:16];
-            SOURCE_MSN1[3:0]: header_byte <= msn[15:8];
-            SOURCE_MSN0[3:0]: header_byte <= msn[7:0];
-            SOURCE_OFFSET1[3:0]: header_byte <= nak ? offset[15:8] : 8'd0;
-            SOURCE_OFFSET0[3:0]: header_byte <= nak ? offset[7:0] : 8'd0;
-            SOURCE_LENGTH2[3:0]: header_byte <= nak ? {7'd0, length[16]} : 8'd0;
-            SOURCE_LENGTH1[3:0]: header_byte <= nak ? length[15:8] : 8'd0;
-            SOURCE_LENGTH0[3:0]: header_byte <= nak ? length[7:0] : 8'd0;
-            SOURCE_PATTERN[3:0]: header_byte <= pattern;
-            default: header_byte <= fetched_constant;
+        case (fetched_source[3:2])
+            2'b00: header_byte <= fetched_source[1:0] == 2'd0 ? fetched_constant : connection_group;
+            2'b01: header_byte <= msn_group;
+            2'b10: header_byte <= length_group;
+            default: header_byte <= fetched_source[1:0] == 2'd0 ? last_group : fetched_constant;
         endcase
 
     always @(posedge clock)
@@ -374,16 +432,12 @@ module ack_transmitter #(
         case (source[4:3])
             2'b10: frame_byte <= payload_byte;
             2'b11:
-                case (source[2:0])
-                    SOURCE_LANE0[2:0]: frame_byte <= setting_word[7:0];
-                    SOURCE_LANE1[2:0]: frame_byte <= setting_word[15:8];
-                    SOURCE_LANE2[2:0]: frame_byte <= setting_word[23:16];
-                    SOURCE_LANE3[2:0]: frame_byte <= setting_word[31:24];
-                    SOURCE_LANE4[2:0]: frame_byte <= setting_word[39:32];
-                    SOURCE_LANE5[2:0]: frame_byte <= setting_word[47:40];
-                    SOURCE_CHECKSUM_HIGH[2:0]: frame_byte <= checksum[15:8];
-                    default: frame_byte <= checksum[7:0];
-                endcase
+                if (source[2:1] != 2'b11)
+                    frame_byte <= setting_byte;
+                else if (source[0])
+                    frame_byte <= checksum[7:0];
+                else
+                    frame_byte <= checksum[15:8];
             default: frame_byte <= header_byte;
         endcase
 

@@ -1,10 +1,62 @@
 # ACK and NAK builder out of context
 
-`syn/ooc_ack.sh` synthesizes `ack_builder` (the coalescer, the frame crossing and the transmitter, with the `async_fifo` and `sync_bit` it uses) with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3 side by side. core90 is constrained at 120 MHz, sys125 at 167 MHz and host100 at 133 MHz, a third above their operating frequencies. No allow-fail option is used, so nextpnr exits with an error on a missed clock and the script fails. The script also fails when a report is missing, unreadable or lacks a clock, and when TRELLIS_COMB exceeds the 2,500 LUTs or DP16KD the 4 EBRs of the specification's estimate.
+`syn/ooc_ack.sh` synthesizes `ack_builder` (the coalescer, the frame crossings and the transmitters, with the `async_fifo` and `sync_bit` it uses) with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3, two at a time (before run 22, all three side by side). core90 is constrained at 120 MHz, sys125 at 167 MHz and host100 at 133 MHz, a third above their operating frequencies. No allow-fail option is used, so nextpnr exits with an error on a missed clock and the script fails. The script also fails when a report is missing, unreadable or lacks a clock, and when TRELLIS_COMB exceeds the 2,500 LUTs or DP16KD the 4 EBRs of the specification's estimate.
+
+**Run 22, on the builder with one transmitter per port, meets core90 at 120 MHz, sys125 at 167 MHz and host100 at 133 MHz on seeds 1 to 3, and fails the LUT budget: it takes 4,722 TRELLIS_COMB against the 2,500 LUTs of the specification's estimate, so `make ooc-ack` fails.** It still uses 4 EBRs. Runs 14 to 21 missed a clock on at least one seed.
+
+## Results of run 22
+
+| Seed | LUT (TRELLIS_COMB) | FF | EBR | LUT RAM | core90 | sys125 | host100 |
+|---|---|---|---|---|---|---|---|
+| 1 | 4,722 | 2,982 | 4 | 130 | 129.6 MHz | 192.3 MHz | 269.5 MHz |
+| 2 | 4,722 | 2,982 | 4 | 130 | 136.5 MHz | 188.2 MHz | 288.9 MHz |
+| 3 | 4,722 | 2,982 | 4 | 130 | 135.1 MHz | 202.4 MHz | 283.2 MHz |
+
+Synthesis gives 3,102 LUT4, 303 CCU2C, 130 TRELLIS_DPR16X4, 2,982 flip-flops and 4 DP16KD. Seeds 1 and 2 ran side by side and seed 3 alone, each with `SEEDS` set, because the script then started three nextpnr processes at once. It now runs two at a time.
+
+```
+seed 1, core90: 7.71 ns, coalescer.head0_slot -> coalescer.nak_turn (LSR), 2.12 ns logic, 5.59 ns routing
+seed 2, core90: 7.32 ns, coalescer.fresh_after -> coalescer.d_meta (LSR)
+seed 3, core90: 7.40 ns, coalescer decision -> port_path[1].frame_crossing.held
+seed 2, sys125: 5.31 ns, transmitter.source -> port_path[1].transmitter.payload_byte
+core90 to sys125: 1.54 to 1.76 ns, held frame into the transmitter's frame register
+```
+
+## Cause and fix of runs 14 to 22
+
+One transmitter served all four ports at 1.56 M frames/s, and minimum frames refused at line rate on four ports need 5.95 M NAKs/s. A NAK frame takes 90 byte times and a minimum frame 84, so even one transmitter per port answers at most 93.3 % of them. Run 14 gave each port its own frame crossing and transmitter, moved the port choice and every drop into core90, and added training frames, the counters and their register slave. The NAK rate smoke tests then showed every port sending 1.383 to 1.389 M NAKs/s.
+
+Run 14 missed both clocks. The core90 path ran from the stage C decision into the load enable of all 127 bits of four crossings, and the sys125 path from the register write crossing into the write enables of the four register copies. Run 15 lets each crossing follow its load data while it is free, so the decision drives only the request flop, and registers each register write once before the four copies. Run 16 decodes the fetch plan a step ahead into registers, tests a NAK's port from a register, and chooses the frame without the send tests. sys125 then failed in the fetch plan, which the training frame had made deeper, and runs 17 to 21 worked through the sys125 stages one at a time: the training differences registered beside the plan (17), the pattern through the constant (19), the transport byte in two steps (20), and the register byte and checksum half picked as the copy is read (21). Run 18 builds the load of each port from port tests made beside the decision. Run 21 missed core90 on seed 2 (118.7 MHz) in the push of the retry queue, and run 22 pushes the timer and retry queues a cycle later, from stage D, with the slot and stamp of that stage.
+
+| Run | Change | Seeds | LUT | core90 | sys125 |
+|---|---|---|---|---|---|
+| 14 | One crossing and transmitter per port, training frames, counters | 1 | 4,608 | 95.5 MHz | 157.2 MHz |
+| 15 | Crossing follows its data while free, register writes registered | 1, 2 | 4,568 | 116.1 to 119.8 MHz | 140.8 to 164.5 MHz |
+| 16 | Fetch plan a step ahead, NAK port test from a register, frame chosen without the send tests | 1, 2 | 4,654 | 123.1 to 127.7 MHz | 147.9 to 149.3 MHz |
+| 17 | Training differences registered beside the plan | 1 | 4,656 | 112.2 MHz | 167.4 MHz |
+| 18 | Port loads from tests beside the decision | 1, 2 | 4,661 | 132.5 to 134.8 MHz | 161.8 to 162.0 MHz |
+| 19 | Training pattern through the constant | 1, 2 | 4,682 | 123.9 to 131.6 MHz | 155.4 to 173.6 MHz |
+| 20 | Transport byte in two steps | 1, 2 | 4,700 | 123.8 to 132.4 MHz | 166.7 to 184.8 MHz |
+| 21 | Register byte and checksum half picked at the read | 1, 2 | 4,750 | 118.7 to 135.2 MHz | 185.3 to 194.3 MHz |
+| 22 | Timer and retry queue pushes from stage D | 1 to 3 | 4,722 | 129.6 to 136.5 MHz | 188.2 to 202.4 MHz |
+
+Runs 14 to 22 were made with `SEEDS` and `OUT_DIR` set, and each ended with `ooc_ack: FAILED` at least on the LUT budget. After the script was changed to run two seeds at a time, `make ooc-ack` repeated run 22 with the same figures on all three seeds and failed on the budget alone.
+
+## LUT budget
+
+The budget check fails on every run from 14 on. Four transmitters take about 2,300 TRELLIS_COMB, because each has its own fetch plan, byte multiplexers, CRC, header checksum and register copy (12 LUT RAM cells). The coalescer with its lane queues and table takes about 1,700 as before, and the six 32-bit counters with their read multiplexer about 300. The specification's estimate of 2,500 LUTs was made for one transmitter, and the script's limit is kept. Sharing one register copy and checksum between the ports is the largest saving left, about 400 LUTs, and would still leave the unit over the estimate.
+
+## Checks of the changed unit
+
+`tests/ack/run.sh` passes 11 of 11 and `make -C tests/ack_unit` passes 11 of 11 on the RTL of run 22. The new smoke tests were each seen to fail on a planted fault in a copy of the RTL: a 12-cycle gap made `test_nak_rate_closed` report 1.359 M NAKs/s, a pattern step of 166 failed `test_training` with four bad frames, and counters cleared by the data-path reset failed `test_counters`.
+
+## Not run
+
+Out of context, nextpnr does not time the unit's ports, so `laneN_space`, the lane outputs, the training handshake, the register slave and `tx_valid` and `tx_data` into the output cells are unchecked until a full-device run. No full-device run was made with this unit.
 
 **The unit meets core90 at 120 MHz, sys125 at 167 MHz and host100 at 133 MHz on seeds 1 to 3 in run 13, within 2,500 LUTs and 4 EBRs, with the RTL as it is in the tree.** Runs 7, 8 and 11 failed a clock on at least one seed. Runs 1 to 6 used seed 1 only, and runs 1 to 4 missed a clock there.
 
-## Results of run 13
+## Results of run 13, one transmitter for four ports
 
 | Seed | LUT (TRELLIS_COMB) | FF | EBR | LUT RAM | core90 | sys125 | host100 |
 |---|---|---|---|---|---|---|---|
