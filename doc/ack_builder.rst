@@ -321,7 +321,8 @@ Ports
      - out
      - 1
      - core90
-     - the request is taken in a cycle with both valid and ready
+     - the request is taken in a cycle with both valid and ready. A register,
+       0 in the data-path reset and until the held request is handed over
    * - laneN_ack_valid, _connection, _base, _bitmap, _request
      - in
      - 1, 12, 32, 64, 1

@@ -650,7 +650,8 @@ refused packets keep arriving on it. A NAK frame takes 90 byte times on the
 wire and a minimum DATA frame 84, so a port cannot answer every refused
 minimum-size frame. When every such frame is refused at line rate, at least
 92.4 % of them are answered. A NAK that is not sent is counted in NAK_DROPPED,
-and the sender treats its packet as lost on the wire.
+and its packet ends as one lost on the wire, with its message completing as
+TIMEOUT or LOST.
 
 Silent drops and counting
 -------------------------
