@@ -198,7 +198,8 @@ The following unit ports are left open, with the reason:
    * - Port
      - Reason
    * - ACK builder ``nak_dropped``, ``frame_dropped``
-     - the register map has no field for them yet
+     - testbench outputs; the builder counts the same events in its own
+       registers at 0x0B0 to 0x0CC
    * - MDIO master ``link_up``, ``done_toggle``
      - the host target has no input for them yet, so a link loss does not
        set PORT_RESET and MDIO_DONE is not set

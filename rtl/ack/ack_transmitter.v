@@ -1,7 +1,9 @@
 // ACK and NAK frame transmitter
 `default_nettype none
 
-module ack_transmitter (
+module ack_transmitter #(
+    parameter [1:0] PORT = 2'd0
+) (
     input  wire         clock,
     input  wire         reset,
 
@@ -10,17 +12,18 @@ module ack_transmitter (
     input  wire [2:0]   setting_register,
     input  wire [31:0]  setting_data,
 
-    input  wire [3:0]   port_up,
-
     input  wire         frame_valid,
-    input  wire [125:0] frame_data,
+    // The NAK port bits are not needed here, because each port has its own
+    // transmitter.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [126:0] frame_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire         frame_ready,
 
-    output reg  [3:0]   tx_valid,
-    output reg  [31:0]  tx_data,
-    output reg  [3:0]   sent_ack,
-    output reg  [3:0]   sent_nak,
-    output reg          frame_dropped
+    output reg          tx_valid,
+    output reg  [7:0]   tx_data,
+    output reg          sent_ack,
+    output reg          sent_nak
 );
 
     // Port register words of 48 bits, register offset[2] picks the upper 16
@@ -63,113 +66,88 @@ module ack_transmitter (
     // Steps of one frame
     // Steps 0 to 3 fetch the two IPv4 addresses for the header checksum.
     // Byte k of the frame is fetched in step k + 5 and leaves in step k + 8.
+    // A training frame has 60 bytes before its FCS instead of 66.
     localparam [6:0] LAST_PREAMBLE = 7'd6;
     localparam [6:0] LAST_DATA = 7'd73;
     localparam [6:0] LAST_STEP = 7'd77;
-    localparam [3:0] GAP_CYCLES = 4'd12;
+    localparam [6:0] LAST_TRAINING_DATA = 7'd67;
+    localparam [6:0] LAST_TRAINING_STEP = 7'd71;
+
+    // The cycle that takes the next frame and the one that loads it are idle
+    // on the line too, so 10 more make the 12-byte gap.
+    localparam [3:0] GAP_CYCLES = 4'd10;
 
     // Register copy
     // MAC_LOW and MAC_HIGH share a word, as do the peer MAC registers and
     // IPV4_ADDR with UDP_PORT, so one port has four words.
-    reg  [47:0] settings [0:15];
-    reg  [3:0]  settings_address;
-    wire [3:0]  write_address = {setting_port, setting_register[1], setting_register[2]};
+    reg  [47:0] settings [0:3];
+    reg  [1:0]  settings_address;
+    wire [1:0]  write_address = {setting_register[1], setting_register[2]};
 
     // Start at 0 like the registers, through the configuration image
     integer word;
 
     initial
-        for (word = 0; word < 16; word = word + 1)
+        for (word = 0; word < 4; word = word + 1)
             settings[word] = 48'd0;
 
     always @(posedge clock)
-        if (setting_valid) begin
+        if (setting_valid && setting_port == PORT) begin
             if (setting_register[0])
                 settings[write_address][47:32] <= setting_data[15:0];
             else
                 settings[write_address][31:0] <= setting_data;
         end
 
-    reg [47:0] setting_word;
 
-    always @(posedge clock)
-        setting_word <= settings[settings_address];
-
-    // Port choice
-    // A NAK waits for its own port and is dropped when that port is down. An
-    // ACK takes the first usable port after the one the last frame used.
+    // Frame start
+    // The coalescer has chosen this port and dropped every frame that the
+    // port may not send, so a frame is taken as soon as the gap allows.
     reg         starting;
     reg         sending;
     reg [6:0]   step;
-    reg [1:0]   port;
     reg [123:0] frame;
-    reg [1:0]  last_port;
-    reg [3:0]  gap;
+    reg         training;
+    reg [3:0]   gap;
 
-    wire       frame_nak = frame_data[125];
-    wire [1:0] nak_port = frame_data[124:123];
+    wire start = !sending && !starting && frame_valid && gap == 4'd0;
 
-    wire [3:0] usable = port_up & ~((gap != 4'd0) ? (4'd1 << last_port) : 4'd0);
-    reg  [2:0] after_last;
+    // Take the frame a cycle after it is seen
+    assign frame_ready = starting;
 
-    always @(*)
-        case (last_port)
-            2'd0: after_last = usable[3:1];
-            2'd1: after_last = {usable[0], usable[3:2]};
-            2'd2: after_last = {usable[1:0], usable[3]};
-            default: after_last = usable[2:0];
-        endcase
-
-    wire [1:0] ack_offset = after_last[0] ? 2'd0 : after_last[1] ? 2'd1 : after_last[2] ? 2'd2 : 2'd3;
-    wire [1:0] ack_port = last_port + 2'd1 + ack_offset;
-
-    wire start_nak = frame_nak && usable[nak_port];
-    wire drop_nak = frame_nak && !port_up[nak_port];
-    wire start_ack = !frame_nak && usable != 4'd0;
-    wire drop_ack = !frame_nak && port_up == 4'd0;
-    wire idle = !sending && !starting && frame_valid;
-    wire start = idle && (start_nak || start_ack);
-    wire drop = idle && (drop_nak || drop_ack);
-
-    // Take the frame a cycle after the port is chosen
-    assign frame_ready = starting || drop;
+    wire [6:0] last_data = training ? LAST_TRAINING_DATA : LAST_DATA;
+    wire [6:0] last_step = training ? LAST_TRAINING_STEP : LAST_STEP;
 
     always @(posedge clock)
         if (reset) begin
             starting <= 1'b0;
             sending <= 1'b0;
             step <= 7'd0;
-            port <= 2'd0;
-            last_port <= 2'd3;
+            training <= 1'b0;
             gap <= 4'd0;
-            frame_dropped <= 1'b0;
-            sent_ack <= 4'd0;
-            sent_nak <= 4'd0;
+            sent_ack <= 1'b0;
+            sent_nak <= 1'b0;
         end else begin
             starting <= start;
-            frame_dropped <= drop;
-            sent_ack <= 4'd0;
-            sent_nak <= 4'd0;
+            sent_ack <= 1'b0;
+            sent_nak <= 1'b0;
             if (gap != 4'd0)
                 gap <= gap - 4'd1;
 
-            if (start)
-                port <= frame_nak ? nak_port : ack_port;
-
             if (starting) begin
                 frame <= {frame_data[125], frame_data[122:0]};
+                training <= frame_data[126];
                 sending <= 1'b1;
                 step <= 7'd0;
             end
 
             if (sending) begin
                 step <= step + 7'd1;
-                if (step == LAST_STEP) begin
+                if (step == last_step) begin
                     sending <= 1'b0;
-                    last_port <= port;
                     gap <= GAP_CYCLES;
-                    sent_ack[port] <= !frame[123];
-                    sent_nak[port] <= frame[123];
+                    sent_ack <= !training && !frame[123];
+                    sent_nak <= !training && frame[123];
                 end
             end
         end
@@ -191,16 +169,29 @@ module ack_transmitter (
                 preamble_phase <= 1'b0;
             if (step == LAST_PREAMBLE + 7'd1)
                 data_phase <= 1'b1;
-            if (step == LAST_DATA) begin
+            if (step == last_data) begin
                 data_phase <= 1'b0;
                 fcs_phase <= 1'b1;
             end
-            if (step == LAST_STEP)
+            if (step == last_step)
                 fcs_phase <= 1'b0;
         end
 
+    // Count a step ahead for the fetch plan
+    // The plan of step k is decoded in step k - 1 and registered, which keeps
+    // the decode off the byte path. It is 0 outside a frame.
+    reg [6:0] ahead;
+
+    always @(posedge clock)
+        if (start)
+            ahead <= 7'd0;
+        else if (starting)
+            ahead <= 7'd1;
+        else if (sending)
+            ahead <= ahead + 7'd1;
+
     // Fetch plan
-    reg [1:0] fetch_word;
+    reg  [1:0] fetch_word;
     reg [4:0] fetch_source;
     reg [7:0] fetch_constant;
 
@@ -208,7 +199,7 @@ module ack_transmitter (
         fetch_word = OWN_MAC;
         fetch_source = SOURCE_CONSTANT;
         fetch_constant = 8'h00;
-        case (step)
+        case (ahead)
             7'd0, 7'd1: fetch_word = OWN_ADDRESS;
             7'd2, 7'd3: fetch_word = PEER_ADDRESS;
 
@@ -274,16 +265,76 @@ module ack_transmitter (
         endcase
     end
 
+    // Register the plan and the steps where a training frame differs
+    reg [1:0] plan_word;
+    reg [4:0] plan_source;
+    reg [7:0] plan_constant;
+    reg       plan_destination;
+    reg       plan_type_high;
+    reg       plan_type_low;
+    reg       plan_pattern;
+
+    always @(posedge clock) begin
+        plan_word <= fetch_word;
+        plan_source <= fetch_source;
+        plan_constant <= fetch_constant;
+        plan_destination <= ahead >= 7'd5 && ahead <= 7'd10;
+        plan_type_high <= ahead == 7'd17;
+        plan_type_low <= ahead == 7'd18;
+        plan_pattern <= ahead >= 7'd19 && (starting || sending);
+    end
+
     // Follow the register read with the source choice
+    // A training frame is sent from the port to itself, with EtherType
+    // 0x88B5 and the pattern as payload, all as constants.
     reg [4:0] fetched_source;
     reg [7:0] fetched_constant;
     reg [4:0] source;
+    reg [7:0] pattern;
+
+    wire training_pattern = training && plan_pattern;
 
     always @(posedge clock) begin
-        settings_address <= {port, fetch_word};
-        fetched_source <= fetch_source;
-        fetched_constant <= fetch_constant;
+        settings_address <= training && plan_destination ? OWN_MAC : plan_word;
+        fetched_source <= training_pattern ? SOURCE_CONSTANT : plan_source;
+        if (!training)
+            fetched_constant <= plan_constant;
+        else if (plan_type_high)
+            fetched_constant <= 8'h88;
+        else if (plan_type_low)
+            fetched_constant <= 8'hB5;
+        else if (plan_pattern)
+            fetched_constant <= pattern;
+        else
+            fetched_constant <= plan_constant;
         source <= fetched_source;
+    end
+
+    // Payload byte k of a training frame is (167 k + 29) mod 256
+    always @(posedge clock)
+        if (starting)
+            pattern <= 8'd29;
+        else if (training_pattern)
+            pattern <= pattern + 8'd167;
+
+    // Read the register byte and the checksum half
+    // Both are picked as the copy is read, a stage before the frame byte.
+    wire [47:0] setting_word = settings[settings_address];
+    reg  [7:0]  setting_byte;
+    reg  [15:0] setting_half;
+    reg         half_high;
+
+    always @(posedge clock) begin
+        half_high <= step == 7'd0 || step == 7'd2;
+        setting_half <= half_high ? setting_word[31:16] : setting_word[15:0];
+        case (fetched_source[2:0])
+            SOURCE_LANE0[2:0]: setting_byte <= setting_word[7:0];
+            SOURCE_LANE1[2:0]: setting_byte <= setting_word[15:8];
+            SOURCE_LANE2[2:0]: setting_byte <= setting_word[23:16];
+            SOURCE_LANE3[2:0]: setting_byte <= setting_word[31:24];
+            SOURCE_LANE4[2:0]: setting_byte <= setting_word[39:32];
+            default: setting_byte <= setting_word[47:40];
+        endcase
     end
 
     // Header checksum
@@ -293,7 +344,6 @@ module ack_transmitter (
     // decode off the carry chain.
     reg        checksum_load;
     reg        checksum_add;
-    reg        checksum_high;
     reg        checksum_fold;
     reg [18:0] checksum_sum;
     wire [15:0] checksum = ~checksum_sum[15:0];
@@ -301,16 +351,13 @@ module ack_transmitter (
     always @(posedge clock) begin
         checksum_load <= step == 7'd1;
         checksum_add <= step == 7'd2 || step == 7'd3 || step == 7'd4;
-        checksum_high <= step == 7'd3;
         checksum_fold <= step == 7'd5 || step == 7'd6;
     end
 
-    wire [15:0] checksum_word = checksum_load || checksum_high ? setting_word[31:16] :
-                                                                 setting_word[15:0];
     wire [18:0] checksum_base = checksum_load ? 19'h0C545 :
                                 checksum_fold ? {3'd0, checksum_sum[15:0]} : checksum_sum;
     wire [18:0] checksum_step = checksum_fold ? {16'd0, checksum_sum[18:16]} :
-                                                {3'd0, checksum_word};
+                                                {3'd0, setting_half};
 
     always @(posedge clock)
         if (checksum_load || checksum_add || checksum_fold)
@@ -329,21 +376,41 @@ module ack_transmitter (
     reg [7:0] header_byte;
     reg [7:0] payload_byte;
 
+    // Pick the transport byte in two steps
+    // Each group of four source codes is narrowed to one byte a step early,
+    // so the last step chooses among four groups and the constant.
+    reg [7:0] connection_group;
+    reg [7:0] msn_group;
+    reg [7:0] length_group;
+    reg [7:0] last_group;
+
+    always @(posedge clock) begin
+        case (plan_source[1:0])
+            2'd1: connection_group <= {6'b000100, nak, !nak};
+            2'd2: connection_group <= {4'd0, connection[11:8]};
+            default: connection_group <= connection[7:0];
+        endcase
+        case (plan_source[1:0])
+            2'd0: msn_group <= msn[31:24];
+            2'd1: msn_group <= msn[23:16];
+            2'd2: msn_group <= msn[15:8];
+            default: msn_group <= msn[7:0];
+        endcase
+        case (plan_source[1:0])
+            2'd0: length_group <= nak ? offset[15:8] : 8'd0;
+            2'd1: length_group <= nak ? offset[7:0] : 8'd0;
+            2'd2: length_group <= nak ? {7'd0, length[16]} : 8'd0;
+            default: length_group <= nak ? length[15:8] : 8'd0;
+        endcase
+        last_group <= nak ? length[7:0] : 8'd0;
+    end
+
     always @(posedge clock)
-        case (fetched_source[3:0])
-            SOURCE_OPCODE[3:0]: header_byte <= {6'b000100, nak, !nak};
-            SOURCE_CONNECTION_HIGH[3:0]: header_byte <= {4'd0, connection[11:8]};
-            SOURCE_CONNECTION_LOW[3:0]: header_byte <= connection[7:0];
-            SOURCE_MSN3[3:0]: header_byte <= msn[31:24];
-            SOURCE_MSN2[3:0]: header_byte <= msn[23:16];
-            SOURCE_MSN1[3:0]: header_byte <= msn[15:8];
-            SOURCE_MSN0[3:0]: header_byte <= msn[7:0];
-            SOURCE_OFFSET1[3:0]: header_byte <= nak ? offset[15:8] : 8'd0;
-            SOURCE_OFFSET0[3:0]: header_byte <= nak ? offset[7:0] : 8'd0;
-            SOURCE_LENGTH2[3:0]: header_byte <= nak ? {7'd0, length[16]} : 8'd0;
-            SOURCE_LENGTH1[3:0]: header_byte <= nak ? length[15:8] : 8'd0;
-            SOURCE_LENGTH0[3:0]: header_byte <= nak ? length[7:0] : 8'd0;
-            default: header_byte <= fetched_constant;
+        case (fetched_source[3:2])
+            2'b00: header_byte <= fetched_source[1:0] == 2'd0 ? fetched_constant : connection_group;
+            2'b01: header_byte <= msn_group;
+            2'b10: header_byte <= length_group;
+            default: header_byte <= fetched_source[1:0] == 2'd0 ? last_group : fetched_constant;
         endcase
 
     always @(posedge clock)
@@ -365,16 +432,12 @@ module ack_transmitter (
         case (source[4:3])
             2'b10: frame_byte <= payload_byte;
             2'b11:
-                case (source[2:0])
-                    SOURCE_LANE0[2:0]: frame_byte <= setting_word[7:0];
-                    SOURCE_LANE1[2:0]: frame_byte <= setting_word[15:8];
-                    SOURCE_LANE2[2:0]: frame_byte <= setting_word[23:16];
-                    SOURCE_LANE3[2:0]: frame_byte <= setting_word[31:24];
-                    SOURCE_LANE4[2:0]: frame_byte <= setting_word[39:32];
-                    SOURCE_LANE5[2:0]: frame_byte <= setting_word[47:40];
-                    SOURCE_CHECKSUM_HIGH[2:0]: frame_byte <= checksum[15:8];
-                    default: frame_byte <= checksum[7:0];
-                endcase
+                if (source[2:1] != 2'b11)
+                    frame_byte <= setting_byte;
+                else if (source[0])
+                    frame_byte <= checksum[7:0];
+                else
+                    frame_byte <= checksum[15:8];
             default: frame_byte <= header_byte;
         endcase
 
@@ -396,14 +459,16 @@ module ack_transmitter (
 
     reg [31:0] crc;
 
+    // Shift the FCS out a byte at a time after the last data byte
     always @(posedge clock)
         if (!sending)
             crc <= 32'hFFFFFFFF;
         else if (data_phase)
             crc <= crc_byte(crc, frame_byte);
+        else if (fcs_phase)
+            crc <= {8'hFF, crc[31:8]};
 
     // Line byte
-    wire [31:0] fcs = ~crc;
     reg  [7:0]  line_byte;
 
     always @(*)
@@ -414,29 +479,17 @@ module ack_transmitter (
         else if (!fcs_phase)
             line_byte = 8'hD5;
         else
-            case (step[1:0])
-                2'd2: line_byte = fcs[7:0];
-                2'd3: line_byte = fcs[15:8];
-                2'd0: line_byte = fcs[23:16];
-                default: line_byte = fcs[31:24];
-            endcase
+            line_byte = ~crc[7:0];
 
-    // Drive the chosen port, the others idle at zero
-    genvar index;
-    generate
-        for (index = 0; index < 4; index = index + 1) begin : line
-            wire active = sending && port == index;
-
-            always @(posedge clock)
-                if (reset || !active) begin
-                    tx_valid[index] <= 1'b0;
-                    tx_data[8 * index +: 8] <= 8'd0;
-                end else begin
-                    tx_valid[index] <= 1'b1;
-                    tx_data[8 * index +: 8] <= line_byte;
-                end
+    // Drive the port, idle at zero
+    always @(posedge clock)
+        if (reset || !sending) begin
+            tx_valid <= 1'b0;
+            tx_data <= 8'd0;
+        end else begin
+            tx_valid <= 1'b1;
+            tx_data <= line_byte;
         end
-    endgenerate
 
 endmodule
 
