@@ -3,7 +3,8 @@
 
 module async_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter REGISTERED_FULL = 0
 ) (
     input  wire             write_clock,
     input  wire             write_reset,
@@ -57,8 +58,7 @@ module async_fifo #(
     wire [DEPTH_LOG2:0] write_pointer_next = write_pointer + 1'b1;
     wire                write_accept = write_valid && !write_full && !write_reset;
 
-    assign write_full = (write_gray == {~read_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1],
-                                        read_gray_seen[DEPTH_LOG2-2:0]});
+    wire [DEPTH_LOG2:0] full_gray = {~read_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_seen[DEPTH_LOG2-2:0]};
 
     always @(posedge write_clock)
         if (write_accept) begin
@@ -66,6 +66,34 @@ module async_fifo #(
             write_pointer <= write_pointer_next;
             write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
+
+    // Full flag, plain or from a register
+    // The registered flag rises at DEPTH - 1 entries, so the one write that
+    // its delay lets through still fits. It costs one entry of depth and
+    // keeps the synchronized read pointer out of the writer's logic.
+    generate
+        if (REGISTERED_FULL) begin : full_register
+            reg [DEPTH_LOG2:0] write_gray_ahead;
+            reg                full_q;
+
+            wire [DEPTH_LOG2:0] write_pointer_ahead = write_pointer_next + 1'b1;
+
+            initial begin
+                write_gray_ahead = {{DEPTH_LOG2{1'b0}}, 1'b1};
+                full_q = 1'b0;
+            end
+
+            always @(posedge write_clock) begin
+                if (write_accept)
+                    write_gray_ahead <= write_pointer_ahead ^ (write_pointer_ahead >> 1);
+                full_q <= write_gray == full_gray || write_gray_ahead == full_gray;
+            end
+
+            assign write_full = full_q;
+        end else begin : full_plain
+            assign write_full = write_gray == full_gray;
+        end
+    endgenerate
 
     // Read side
     wire                empty = (read_gray == write_gray_seen);

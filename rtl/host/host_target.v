@@ -449,7 +449,9 @@ module host_target (
     wire        return_full_sys;
     wire [77:0] return_data_sys;
 
-    async_fifo #(.WIDTH(78), .DEPTH_LOG2(4)) return_crossing (
+    // The full flag comes from a register, because the synchronized read
+    // pointer otherwise reaches the mover's invalidate_ready through it.
+    async_fifo #(.WIDTH(78), .DEPTH_LOG2(4), .REGISTERED_FULL(1)) return_crossing (
         .write_clock(sys_clock),
         .write_reset(sys_reset),
         .write_valid(return_valid_sys),
