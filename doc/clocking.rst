@@ -257,22 +257,25 @@ Crossing table
      - Crossing check
    * - host100 to core90
      - Lane, pool and port settings, port reset bits, MDIO requests, error
-       injection
+       injection, requests of the core register window
      - Held value
      - 11.1
      - Crossing check
    * - core90 to host100
-     - Command and MDIO results, statistics events, error log entries
+     - Command and MDIO results, statistics events, error log requests of
+       core90 units
      - FIFOs, Gray
      - 10.0
      - Crossing check
    * - core90 to host100
-     - Queue status and command results (820 bits)
+     - Queue status and command results (820 bits), answers of the core
+       register window (66 bits)
      - Held value
      - 10.0
      - Crossing check
    * - core90 to host100
-     - Interrupt requests per queue, port status, context ready
+     - Interrupt requests per queue, port status, context ready, CAL_DONE
+       and MDIO_DONE toggles, calibrating and link state per port
      - Two-flop
      - 10.0
      - Crossing check
@@ -344,7 +347,9 @@ never overtake its invalidation. sys125 never waits on this FIFO. If the FIFO
 is full when an invalidation is due, sys125 sets a flag and later queues one
 entry that tells the host side to drop every held line and every outstanding
 fill. This discards more than needed but never keeps a stale line, and it
-keeps the payload path independent of the host clock.
+keeps the payload path independent of the host clock. The write side takes
+the FIFO's full flag from a register that rises at 15 of its 16 entries, so
+the synchronized read pointer does not reach the mover's handshake.
 
 Fixed-phase capture
 -------------------

@@ -204,7 +204,9 @@ Read data and invalidations
 ---------------------------
 
 Read beats and invalidations cross to host100 in one ``async_fifo`` of 16
-entries of 78 bits.
+entries of 78 bits. Its full flag comes from a sys125 register, so the
+synchronized read pointer does not reach ``invalidate_ready`` and the merge
+of beats and invalidations.
 
 .. list-table:: Return entry
    :header-rows: 1
@@ -231,6 +233,42 @@ its beats after the invalidation, and they are then dropped by the
 read-ahead because the invalidation cleared the slot's pending bit. The
 block is taken from a register, so the record queue is not in the path of
 the read issue.
+
+The ordering rule that this protects is the following. An invalidation is
+accepted only in the cycle in which it enters the return crossing, and only
+behind every beat of every line read accepted before it. The mover counts a
+line as invalidated when the handshake completes, and the record of its
+message can be posted right after, so from that cycle on no host read may be
+served from the old line. The invalidation then reaches the read-ahead as
+soon as the crossing has passed on the entries ahead of it, at most 16
+entries at one per host100 cycle. A register that takes the invalidation
+ahead of the crossing breaks the rule even when it keeps the order of the
+entries, because the invalidation then waits there, after its handshake,
+for the line reads in flight. In the smoke test a version with such a
+register accepted a payload invalidation while both channels had a
+read-ahead fill in flight and passed it on 26 sys125 cycles later, and the
+host read at byte 0x20100 ten host100 cycles after the handshake returned the
+old line.
+
+Full flag of the return crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registered flag is set when the write side sees 15 or 16 entries. It
+lags the pointers by one cycle, so at most one more entry is written after
+the count reaches 15, and the crossing never holds more than 16. Seeing 15
+instead of 16 costs one entry of depth.
+
+The write side sees the read pointer late by one host100 cycle, two sys125
+synchronizer cycles and the flag register, 34 ns in all, in which host100
+takes at most 4 entries. The merge writes at most one entry per sys125
+cycle, and the two channels deliver at most 16 beats back to back (128 ns)
+before a channel must issue a new line read. host100 reads one entry per
+cycle once an entry has passed its two synchronizer flops (30 ns), so it has
+taken at least 9 of the 16 by then. The crossing therefore holds at most 7
+entries in normal operation, and the write side sees at most 11, so the flag
+rises only while host100 stops reading, for example in a loss of its clock.
+These figures are derived, not measured. A merge stopped by the flag keeps
+its beats in the eight-beat buffer of each channel and loses nothing.
 
 Record writes are seen on ``record_written`` when their last beat is
 accepted. Their lines wait in a queue of 4. When it is full, one entry that
@@ -350,13 +388,115 @@ completion of the injection.
 
 The error log is a block RAM of 64 entries. One entry is added per cycle.
 An event of the bus (BUS_WRAP, BUS_LONG, BUS_UNMAPPED) goes first, then one
-event of the register write of that cycle, then ECC, PLL and receive clock
-events, which wait for a cycle without a register write. The bus event and
+event of the register write of that cycle, then ECC, PLL, receive clock,
+LINK_DOWN and core90 log requests in that order, which wait for a cycle
+without a register write. The bus event and
 the write event are registered in the check stage and the chosen entry is
 written in the update stage, so a read that follows the write sees the
 entry.
 
 INT_N is driven from a register, one cycle after INT_STATUS and INT_ENABLE.
+
+Core register window
+--------------------
+
+The registers whose logic runs in core90 (the window of the register
+reference) are not held here. A register beat that holds one of them waits
+with READY_N high while the bus target forwards it to the decoder
+``core_registers`` in core90 and waits for the answer:
+
+* The halves of the current and the next beat that lie in the window are
+  kept in registers, so READY_N waits on flip-flops only. A write beat waits
+  from the cycle in which it is next to complete. A read beat waits from its
+  stage 2, and stage 1 of the following beat is held with it, so the beat
+  after a window beat keeps its data.
+* A read is forwarded one cycle after its stage 2, once the beat is known to
+  belong to the access. The words of the host100 groups are kept from stage
+  2 and merged with the answer. A write is forwarded two cycles after the
+  beat became next, when its data and LBE_N have reached the input
+  registers. A half is written only when all four of its byte enables are
+  low. A partial half is logged as BUS_PARTIAL by the register block and not
+  forwarded, and a beat with no full half in the window completes without an
+  access.
+* The beat goes out, or completes, in the cycle after the answer is
+  registered. A beat that reaches beyond the last beat of the burst is never
+  forwarded.
+* While ``datapath_reset_host`` is 1 no beat is forwarded. A read then
+  returns 0 in the window halves and a write is dropped, with the latency of
+  any other register beat. A data-path reset that begins while a beat waits
+  ends the wait at once, with 0 for a read.
+
+One request of 82 bits crosses to core90 in a ``toggle_handshake``: a 2-bit
+sequence number, the write bit, the beat address A[15:3], a bit for each
+half and the beat data. ``host_window`` in core90 takes a request whose
+sequence number differs from the last one it took, makes one access on
+``core_register_*`` for each half, lower half first with one idle cycle
+between the two, and returns the sequence number with both read halves in a
+second ``toggle_handshake`` of 66 bits. The host side waits for the answer
+with its own sequence number. Neither sequence number is reset, so the answer
+to an access that a reset abandoned is never taken for a later one. While
+``core_reset`` is 1, ``host_window`` drops its access and answers every
+request with 0 at once.
+
+.. list-table:: Latency of a window beat
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Cycles
+   * - beat next or in stage 2, to the request register
+     - 1 host100 (read) or 2 (write)
+   * - request handshake, worst case
+     - 4 host100 and 8 core90
+   * - ``host_window`` and the decoder, per access
+     - at most 2 and 50 core90
+   * - second access of a beat with both halves in the window
+     - at most 53 core90
+   * - answer handshake, worst case
+     - 4 core90 and 8 host100
+   * - answer registered, beat on the bus
+     - 2 host100
+
+A handshake passes a new value within one round trip after the round in
+flight, each half of a round being up to three cycles of the receiving
+clock in the synchronizer and one to take the value. A beat with both
+halves in the window therefore waits at most 16 host100 and 117 core90
+cycles (1.46 us), within the limit of 200 host100 cycles that the host and
+port interface gives.
+
+Core events
+-----------
+
+The MDIO unit and the calibration engine report to the registers in core90
+signals that cross through ``sync_bit``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Input
+     - Effect in host100
+   * - ``core_interrupt_toggle[0]``
+     - each change sets INT_STATUS.CAL_DONE
+   * - ``core_interrupt_toggle[1]``
+     - each change sets INT_STATUS.MDIO_DONE
+   * - ``port_calibrating[n]``
+     - PORT_STATUS.CALIBRATING, and PORT_STATUS.UP is 0 while it is 1
+   * - ``link_up[n]``
+     - PORT_STATUS.LINK_UP. A fall sets CONTROL.PORT_RESET[n] and
+       INT_STATUS.LINK_DOWN and logs LINK_DOWN with INDEX n and DETAIL
+       TIME_US.
+
+A toggle must hold each value for at least three host100 cycles (30 ns, four
+core90 cycles are enough), or two changes can cancel out. A fall of
+``link_up`` that lasts less than three host100 cycles may not be seen.
+
+A core90 unit asks for an error log entry with ``core_log_valid``,
+``core_log_code`` and ``core_log_index``, and the entry is taken when
+``core_log_ready`` is 1 as well. Requests cross in an ``async_fifo`` of 4
+entries, and ``core_log_ready`` is 0 while it is full or the data path is in
+reset. The host side logs the entry with CONNECTION 0 and DETAIL TIME_US as
+soon as no higher event waits, and a full log counts it in ERRLOG_LOST.
 
 
 Statistics
@@ -600,6 +740,29 @@ core90
      - out
      - 16, 8, 8, 6, 8, 1, 4
      - core90 copies of the global settings and CONTROL.PORT_RESET
+   * - core_register_valid, core_register_write, core_register_offset,
+       core_register_write_data
+     - out
+     - 1, 1, 14, 32
+     - window access to ``core_registers``, valid held until done, offset
+       [15:2] of the register
+   * - core_register_done, core_register_read_data
+     - in
+     - 1, 32
+     - one-cycle answer of ``core_registers``, read data valid with it
+   * - core_interrupt_toggle
+     - in
+     - 2
+     - bit 0 changes once per finished calibration, bit 1 once per finished
+       MDIO transaction
+   * - port_calibrating, link_up
+     - in
+     - 4, 4
+     - levels per port
+   * - core_log_valid, core_log_ready, core_log_code, core_log_index
+     - in, out, in, in
+     - 1, 1, 4, 2
+     - error log request, taken when valid and ready are both 1
 
 
 Clock crossings
@@ -644,9 +807,22 @@ Clock crossings
      -
    * - core90 to host100
      - injection done toggle, interrupt toggles, context ready, receive clock
-       active
+       active, CAL_DONE and MDIO_DONE toggles, calibrating and link state per
+       port
      - ``sync_bit``
      -
+   * - host100 to core90
+     - core register window request (82 bits)
+     - ``toggle_handshake``
+     -
+   * - core90 to host100
+     - core register window answer (66 bits)
+     - ``toggle_handshake``
+     -
+   * - core90 to host100
+     - error log requests of core90 units (6 bits)
+     - ``async_fifo``
+     - 4
    * - sys125 to host100
      - SDRAM ready of each channel
      - ``sync_bit``
@@ -731,12 +907,13 @@ What is built
      - built, smoke-tested
    * - Statistics, NAK counters, ECC counters, error log, interrupts
      - built, smoke-tested
-   * - MDIO_COMMAND, MDIO_STATUS, MDIO_DONE
-     - not built, read 0 and never set
-   * - CAL_CONTROL, CAL_RESULT, CAL_DONE, PORT_STATUS.CALIBRATING
-     - not built, read 0, since the calibration engine does not exist
-   * - CAL_FAILED log entries
-     - not built
+   * - Core register window, core events and their log requests
+     - built, smoke-tested with a decoder model
+   * - MDIO_COMMAND, MDIO_STATUS, MDIO_DONE, CAL_CONTROL, CAL_RESULT, CAL_DONE,
+       PORT_STATUS.CALIBRATING, PORT_STATUS.LINK_UP, LINK_DOWN, CAL_FAILED
+     - served through the window and the core events, but the MDIO unit and
+       the calibration engine are not built, so the top level ties their
+       inputs off
    * - PLL_UNLOCK of the host PLL
      - not logged after the device answers again, since host100 stops with
        that PLL
@@ -789,13 +966,25 @@ cycles. A lane model answers commands. The testbench checks the following:
 * an unmapped read (0, logged), the interrupt line set by the error log and
   released by the W1C write,
 * a read in the first cycle after a host interface reset, and an SDRAM read
-  held by a data-path reset until DATAPATH_READY.
+  held by a data-path reset until DATAPATH_READY,
+* window reads of 0x030, of PORT_STATUS with CAL_CONTROL, and of the global
+  block in one 32-beat burst against a decoder model that answers after 1 to
+  20 core90 cycles, a three-beat window write with a full beat, a beat with
+  only its upper half enabled and a partial beat (BUS_PARTIAL, not
+  forwarded), and a window read and write in a data-path reset, which are
+  answered in cycles 3 and 2 without an access,
+* CAL_DONE from ``core_interrupt_toggle``, PORT_STATUS of a calibrating port,
+  a fall of ``link_up`` (PORT_RESET, LINK_DOWN and its log entry) and a
+  CAL_FAILED request on ``core_log_*``.
 
 Seeds 1, 2 and 3 pass. Two copies of the RTL under build/ with one planted
 fault each failed the test: a ``host_memory`` whose doorbell did not wait for
 the commits (the doorbell error) and a ``host_read_ahead`` that ignored host
 writes (40 data errors). Copies without the forwarding of the doorbell limit
-and without the wait of a statistics write each failed it as well.
+and without the wait of a statistics write each failed it as well. Four
+copies with a fault in the window or the core events failed it too: a window
+without CAL_CONTROL, partial halves forwarded, a link fall that left
+PORT_RESET alone, and the two read halves of an answer swapped.
 
 ``make -C tests/host_unit`` runs a unit testbench that was written from the
 host and port interface and the register reference, apart from the RTL. Its

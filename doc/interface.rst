@@ -406,6 +406,10 @@ cycle 2.
      - in cycle 2, always
      - one per cycle
      - none, except a DRING_PRODUCER write
+   * - register beat in the core register window
+     - in cycle 3 (read) or 2 (write) at the earliest
+     - may have wait states
+     - 200 cycles (2 us)
    * - SDRAM read
      - in cycle 4 at the earliest (read-ahead hit)
      - may have wait states
@@ -416,7 +420,11 @@ cycle 2.
      - 1,000 cycles (10 us)
 
 The limit of 1,000 cycles holds while STATUS.DATAPATH_READY is 1 and counts
-from the previous beat, or from the address phase for the first beat. SDRAM
+from the previous beat, or from the address phase for the first beat. The
+limit of 200 cycles counts from the cycle in which the beat would complete
+without wait states. A beat is in the core register window when it holds one
+of the registers that the register reference lists there, and a beat that
+holds PORT_STATUS is one of them. SDRAM
 writes are posted, so a write beat waits only when the posting queue is full.
 A read that misses the read-ahead waits for its SDRAM channel, which serves
 payload and completion writes first and may be in the middle of a run of
@@ -433,7 +441,8 @@ beat and completes it only after DATAPATH_READY rises. This wait has no
 limit while CONTROL.DATAPATH_RESET is held at 1, and it lasts about 202 us
 after a release, mostly the SDRAM power-up wait. To avoid a stalled bus, read
 STATUS before you access the SDRAM. Register accesses are answered with the
-latencies of the table in every state except the host interface reset.
+latencies of the table in every state except the host interface reset, and
+a window beat has no wait state while the data path is in reset.
 
 Back-to-back 32-beat reads that hit the read-ahead take cycles 0 to 35 plus
 the idle cycle 36, so they move 256 bytes every 37 cycles, at most 692 MB/s.

@@ -31,8 +31,9 @@ Reserved bits and reserved offsets inside the block read 0 and ignore
 writes. Write 0 to them. A field written with a value outside its range is
 clamped to the nearest limit, and the register reads back the clamped value.
 
-Registers live in host100 and answer at once. The column "Effect" tells when
-a write acts on the rest of the device.
+Registers live in host100 and answer at once, except those of the core
+register window below. The column "Effect" tells when a write acts on the
+rest of the device.
 
 .. list-table:: Effect of a write
    :header-rows: 1
@@ -57,6 +58,39 @@ wraps at 2^32 and is cleared by nothing else. A counter shows an event within
 QUEUE_STATUS, DRING_PRODUCER, DRING_CONSUMER, CRING_CONSUMER, CRING_PRODUCER,
 the queue bits of INT_STATUS with their moderation state, CMD_STATUS.BUSY and
 ECC_INJECT.ARM. No other reset except the device reset changes a register.
+
+Core register window
+--------------------
+
+The registers of units that run in core90 are reached through one
+forwarding path, and a bus beat that holds one of them waits with READY_N
+high until core90 has answered. These offsets form the window:
+
+.. list-table:: Offsets served through the window
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Offsets
+     - Registers
+   * - 0x030 to 0x03C
+     - MDIO_COMMAND, MDIO_STATUS, and 0x038 and 0x03C for the MDIO unit
+   * - 0x0B0 to 0x0FC
+     - global counters kept in core90
+   * - +0x24 to +0x3C of each port
+     - CAL_CONTROL, CAL_RESULT, and +0x2C to +0x3C for the calibration
+       engine
+   * - +0x60 to +0x7C of each port
+     - per-port counters kept in core90
+
+A beat with both registers in the window makes two accesses, the lower
+offset first, and a beat with one register in the window makes one. A beat
+with PORT_STATUS (+0x20) therefore waits for CAL_CONTROL (+0x24). The host
+and port interface gives the longest wait of such a beat. A register is
+written only when all four of its byte enables are low, and a partial write
+is logged as BUS_PARTIAL and not forwarded. While the data path is in reset
+(STATUS.DATAPATH_IN_RESET) nothing is forwarded: the window reads 0, writes
+are dropped, and beats have the latency of any other register. A window
+offset that no unit serves reads 0 and ignores writes.
 
 Register map
 ------------
@@ -552,7 +586,7 @@ Fields
      - RW
      - 0xF
      - bit n holds port n in reset, set by the device when the port's
-       receive clock is lost
+       receive clock is lost or its link goes down
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -632,6 +666,9 @@ Fields
    * - HOST_IF_RESET
      - [30]
      - the host interface was reset
+   * - LINK_DOWN
+     - [31]
+     - the link of a port went down (the error log names the port)
 
 .. list-table:: MDIO_COMMAND
    :header-rows: 1
@@ -738,6 +775,10 @@ ECC_INJECT while ARM is 1 is dropped.
      - [4]
      - the port is out of reset, its clock is active and it is not
        calibrating, so it carries traffic
+   * - LINK_UP
+     - [5]
+     - the PHY reports link, and 1 whenever the MDIO unit does not poll the
+       link
 
 .. list-table:: CAL_CONTROL and CAL_RESULT
    :header-rows: 1
@@ -939,6 +980,11 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
      - CMD_OVERRUN
      - 0
      - CMD written while BUSY, DETAIL is the value written
+   * - 13
+     - LINK_DOWN
+     - port
+     - the link of the port went down and the port was put in reset, DETAIL
+       is TIME_US
 
 A CRING_CONSUMER value H is out of range, and dropped, when (records
 written - H) mod 2^16 exceeds 2^m, that is when H runs ahead of the records

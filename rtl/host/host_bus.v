@@ -52,7 +52,10 @@ module host_bus (
 
     output wire         request_valid,
     input  wire         request_full,
-    output wire [102:0] request_data
+    output wire [102:0] request_data,
+
+    output reg  [81:0]  window_request,
+    input  wire [65:0]  window_answer
 );
 
     localparam [2:0] IDLE = 3'd0;
@@ -67,6 +70,27 @@ module host_bus (
     localparam [3:0] LOG_BUS_UNMAPPED = 4'd9;
 
     localparam [15:3] CONTROL_ADDRESS = 13'h0002;
+
+    // Halves of a register beat that the core register window serves
+    // The window holds 0x030 to 0x03C, 0x0B0 to 0x0FC, and +0x24 to +0x3C and
+    // +0x60 to +0x7C of each port block. Bit 0 is the lower register.
+    function [1:0] window_halves;
+        input [15:3] address;
+        reg   [3:0]  local_beat;
+        begin
+            local_beat = address[6:3];
+            window_halves = 2'b00;
+            if (address[15:8] == 8'd0) begin
+                if (address[7:4] == 4'd3 || address[7:3] >= 5'd22)
+                    window_halves = 2'b11;
+            end else if (address[15:10] == 6'd0 && address[9:8] != 2'b00 && address[9:8] != 2'b11) begin
+                if (local_beat == 4'd4)
+                    window_halves = 2'b10;
+                else if ((local_beat >= 4'd5 && local_beat <= 4'd7) || local_beat >= 4'd12)
+                    window_halves = 2'b11;
+            end
+        end
+    endfunction
 
     // Posting queue toward sys125
     // A beat is accepted only while at most 11 entries are used: the beat
@@ -152,6 +176,60 @@ module host_bus (
 
     wire [15:3] coming_address = start ? lad_q[15:3] : beat_done ? next_address[15:3] : beat_address[15:3];
 
+    // Window halves of the coming beat
+    // The halves of the current and the next beat are kept in registers, so
+    // the wait for the window starts from flip-flops. On a read the coming
+    // beat is the one in stage 2, so a read is never caught at its start.
+    reg  [1:0]  window_here;
+    reg  [1:0]  window_after;
+
+    wire [1:0]  start_window = window_halves(lad_q[15:3]);
+    wire        register_access = state == REGISTER_READ || state == REGISTER_WRITE;
+    wire [1:0]  coming_window = datapath_reset ? 2'b00 :
+                                start ? (start_write && start_register ? start_window : 2'b00) :
+                                !register_access ? 2'b00 :
+                                beat_done ? window_after : window_here;
+
+    always @(posedge clock)
+        if (start) begin
+            window_here <= start_register ? start_window : 2'b00;
+            window_after <= start_register ? window_halves({lad_q[15:8], lad_q[7:3] + 5'd1}) : 2'b00;
+        end else if (beat_done) begin
+            window_here <= window_after;
+            window_after <= unmapped ? 2'b00 : window_halves({beat_address[15:8], beat_address[7:3] + 5'd2});
+        end
+
+    // Forward window beats to core90
+    // A beat waits with READY_N high from the cycle in which it is next until
+    // its answer is registered. A read is launched the cycle after, once the
+    // beat is known to be part of the access, and a write two cycles after,
+    // when its data and byte enables have reached the input registers.
+    // Sequence numbers are never reset, so an answer to an access that a
+    // reset abandoned is never taken for the next one.
+    reg         window_busy;
+    reg         window_write;
+    reg [1:0]   window_delay;
+    reg         window_launched;
+    reg         window_answered;
+    reg [1:0]   window_sequence;
+    reg [1:0]   window_wanted;
+    reg [15:3]  window_address;
+    reg [63:0]  window_word;
+    reg [63:0]  window_data;
+
+    initial begin
+        window_sequence = 2'd0;
+        window_request = 82'd0;
+    end
+
+    wire window_finish = window_busy && window_answered;
+    wire window_wait = coming_window != 2'b00 && !window_finish;
+    wire window_detect = !window_busy && coming_window != 2'b00;
+    wire window_launch = window_busy && !window_launched && window_delay == 2'd1 && register_access;
+
+    wire [1:0] full_halves = {lbe_q[7:4] == 4'h0, lbe_q[3:0] == 4'h0};
+    wire [1:0] launch_halves = window_write ? window_wanted & full_halves : window_wanted;
+
     // Catch a write of 1 to HOST_IF_RESET as its beat completes
     // The reset starts in the cycle after the beat, which is also the cycle
     // in which a later beat of the burst would complete, so LAD[1] and
@@ -212,13 +290,13 @@ module host_bus (
     always @(*) begin
         start_ready = 1'b0;
         if (start_write && !start_memory)
-            start_ready = !(producer_beat && !room);
+            start_ready = !(producer_beat && !room) && !window_wait;
         else if (start_write)
             start_ready = datapath_ready && room;
 
         case (state)
-            REGISTER_READ: state_ready = 1'b1;
-            REGISTER_WRITE: state_ready = !(producer_beat && !room);
+            REGISTER_READ: state_ready = !window_wait;
+            REGISTER_WRITE: state_ready = !(producer_beat && !room) && !window_wait;
             MEMORY_READ: state_ready = beat_valid;
             MEMORY_WRITE: state_ready = datapath_ready && room;
             default: state_ready = 1'b0;
@@ -288,7 +366,7 @@ module host_bus (
             wrap_logged <= 1'b0;
         end else begin
             control_beat <= coming_address == CONTROL_ADDRESS;
-            lad_out <= read_next;
+            lad_out <= window_finish && !window_write ? window_word | window_data : read_next;
             stats_second <= stats_read_enable;
             register_write_valid <= state == REGISTER_WRITE && beat_done && !unmapped;
             bus_event_valid <= 1'b0;
@@ -311,7 +389,9 @@ module host_bus (
                     bus_event_detail <= lad_q[31:0];
                 end
             end else begin
-                if (reading || beat_done)
+                // A register read moves its stage 1 on only when the beat in
+                // stage 2 goes out next cycle, so a window wait holds both.
+                if (state == REGISTER_READ ? state_ready : reading || beat_done)
                     register_offset <= register_offset + 5'd1;
 
                 if (beat_done) begin
@@ -337,6 +417,44 @@ module host_bus (
                     state <= IDLE;
                     idle <= 1'b1;
                 end
+            end
+        end
+
+    always @(posedge clock)
+        if (bus_reset) begin
+            window_busy <= 1'b0;
+            window_launched <= 1'b0;
+            window_answered <= 1'b0;
+        end else if (window_detect) begin
+            window_busy <= 1'b1;
+            window_write <= state == REGISTER_WRITE || start;
+            window_delay <= state == REGISTER_WRITE || start ? 2'd2 : 2'd1;
+            window_wanted <= coming_window;
+            window_address <= coming_address;
+            window_word <= read_next;
+        end else if (window_busy) begin
+            if (window_delay != 2'd0)
+                window_delay <= window_delay - 2'd1;
+
+            if (window_finish) begin
+                window_busy <= 1'b0;
+                window_launched <= 1'b0;
+                window_answered <= 1'b0;
+            end else if (!window_launched && !register_access)
+                window_busy <= 1'b0;
+            else if (window_launch) begin
+                if (launch_halves == 2'b00 || datapath_reset) begin
+                    window_answered <= 1'b1;
+                    window_data <= 64'd0;
+                end else begin
+                    window_launched <= 1'b1;
+                    window_sequence <= window_sequence + 2'd1;
+                    window_request <= {window_sequence + 2'd1, window_write, window_address,
+                                       launch_halves, window_write ? lad_q : 64'd0};
+                end
+            end else if (window_launched && (window_answer[65:64] == window_sequence || datapath_reset)) begin
+                window_answered <= 1'b1;
+                window_data <= datapath_reset ? 64'd0 : window_answer[63:0];
             end
         end
 

@@ -47,6 +47,13 @@ module host_registers (
     input  wire [3:0]    clock_present,
     input  wire [3:0]    phy_interrupt,
     input  wire [15:0]   queue_interrupt,
+    input  wire [1:0]    core_interrupt,
+    input  wire [3:0]    calibrating,
+    input  wire [3:0]    link_up,
+    input  wire          core_log_valid,
+    output wire          core_log_ready,
+    input  wire [3:0]    core_log_code,
+    input  wire [1:0]    core_log_index,
     input  wire [255:0]  dring_consumer,
     input  wire [95:0]   prefetched,
     input  wire [255:0]  cring_producer,
@@ -101,6 +108,7 @@ module host_registers (
     localparam [3:0] LOG_DOORBELL = 4'd10;
     localparam [3:0] LOG_CONFIG_LOCKED = 4'd11;
     localparam [3:0] LOG_CMD_OVERRUN = 4'd12;
+    localparam [3:0] LOG_LINK_DOWN = 4'd13;
 
     localparam [1:0] RESULT_REFUSED = 2'd2;
     localparam [1:0] RESULT_NOT_READY = 2'd3;
@@ -234,8 +242,8 @@ module host_registers (
 
     // Global state
     reg [31:0]  scratch;
-    reg [30:0]  interrupt_status;
-    reg [30:0]  interrupt_enable;
+    reg [31:0]  interrupt_status;
+    reg [31:0]  interrupt_enable;
     reg [31:0]  time_us;
     reg [6:0]   time_divider;
     reg         command_busy;
@@ -291,9 +299,11 @@ module host_registers (
 
     wire [159:0] counters_of_port = counters_of[read_port_index];
     wire [63:0]  transmit_of_port = transmit_of[read_port_index];
-    wire [4:0]   port_status = {port_in_reset[read_port_index] == 1'b0 && clock_present[read_port_index],
-                                phy_interrupt[read_port_index], 1'b0, port_in_reset[read_port_index],
-                                clock_present[read_port_index]};
+    wire [5:0]   port_status = {link_up[read_port_index],
+                                !port_in_reset[read_port_index] && clock_present[read_port_index] &&
+                                    !calibrating[read_port_index],
+                                phy_interrupt[read_port_index], calibrating[read_port_index],
+                                port_in_reset[read_port_index], clock_present[read_port_index]};
 
     reg [63:0] global_word;
     reg [63:0] port_word;
@@ -305,7 +315,7 @@ module host_registers (
             5'd1:  global_word = {scratch, CAPS};
             5'd2:  global_word = {status_word, control_word};
             5'd3:  global_word = {32'd0, time_us};
-            5'd4:  global_word = {1'b0, interrupt_enable, 1'b0, interrupt_status};
+            5'd4:  global_word = {interrupt_enable, interrupt_status};
             5'd8:  global_word = {24'd0, msg_timeout, 16'd0, tick_div};
             5'd9:  global_word = {26'd0, ack_count, 24'd0, idle_timeout};
             5'd10: global_word = {31'd0, sweep_enable, 24'd0, ack_time};
@@ -322,7 +332,7 @@ module host_registers (
 
         case (port_beat)
             4'd0, 4'd1, 4'd2, 4'd3: port_word = {port_high_value, port_low_value};
-            4'd4:  port_word = {32'd0, 27'd0, port_status};
+            4'd4:  port_word = {32'd0, 26'd0, port_status};
             4'd8:  port_word = counters_of_port[63:0];
             4'd9:  port_word = counters_of_port[127:64];
             4'd10: port_word = {transmit_of_port[31:0], counters_of_port[159:128]};
@@ -580,9 +590,14 @@ module host_registers (
     reg        interface_reset_seen;
     reg [2:0]  pll_log_pending;
     reg [3:0]  clock_log_pending;
+    reg [1:0]  core_interrupt_seen;
+    reg [3:0]  link_up_seen;
+    reg [3:0]  link_log_pending;
 
     wire [2:0]  pll_lost = pll_lock_seen & ~pll_lock;
     wire [3:0]  clock_lost = clock_present_seen & ~clock_present;
+    wire [3:0]  link_lost = link_up_seen & ~link_up;
+    wire [1:0]  core_fired = core_interrupt ^ core_interrupt_seen;
     wire [15:0] queue_fired = queue_interrupt ^ queue_interrupt_seen;
 
     // Choose the entry to log
@@ -592,9 +607,15 @@ module host_registers (
     wire        log_ecc = log_free && ecc_valid;
     wire        log_pll = log_free && !ecc_valid && pll_log_pending != 3'd0;
     wire        log_clock = log_free && !ecc_valid && pll_log_pending == 3'd0 && clock_log_pending != 4'd0;
+    wire        log_link = log_free && !ecc_valid && pll_log_pending == 3'd0 && clock_log_pending == 4'd0 &&
+                           link_log_pending != 4'd0;
+    wire        log_core = log_free && !ecc_valid && pll_log_pending == 3'd0 && clock_log_pending == 4'd0 &&
+                           link_log_pending == 4'd0 && core_log_valid;
     wire [1:0]  pll_index = pll_log_pending[0] ? 2'd0 : pll_log_pending[1] ? 2'd1 : 2'd2;
     wire [1:0]  clock_index = clock_log_pending[0] ? 2'd0 : clock_log_pending[1] ? 2'd1 :
                               clock_log_pending[2] ? 2'd2 : 2'd3;
+    wire [1:0]  link_index = link_log_pending[0] ? 2'd0 : link_log_pending[1] ? 2'd1 :
+                             link_log_pending[2] ? 2'd2 : 2'd3;
 
     reg         log_valid;
     reg [51:0]  log_entry;
@@ -612,6 +633,10 @@ module host_registers (
             log_entry = {2'd0, pll_index, 12'd0, LOG_PLL_UNLOCK, time_us};
         else if (log_clock)
             log_entry = {2'd0, clock_index, 12'd0, LOG_RX_CLOCK_LOST, time_us};
+        else if (log_link)
+            log_entry = {2'd0, link_index, 12'd0, LOG_LINK_DOWN, time_us};
+        else if (log_core)
+            log_entry = {2'd0, core_log_index, 12'd0, core_log_code, time_us};
         else begin
             log_valid = 1'b0;
             log_entry = 52'd0;
@@ -619,6 +644,7 @@ module host_registers (
     end
 
     assign ecc_accept = log_ecc;
+    assign core_log_ready = log_core;
 
     wire log_full = log_count == 7'd64;
     wire log_append = log_valid && !log_full && !device_reset;
@@ -693,10 +719,12 @@ module host_registers (
     wire result_arrived = command_busy && command_sent && result_word[195:194] == command_sequence;
 
     // Interrupt causes
-    wire [30:0] interrupt_set = {interface_reset,
+    wire [31:0] interrupt_set = {|link_lost,
+                                 interface_reset,
                                  |pll_lost,
                                  datapath_ready && !datapath_ready_seen,
-                                 2'b00,
+                                 core_fired[1],
+                                 core_fired[0],
                                  result_arrived || (update_command && !update_command_go) ||
                                      (command_busy && command_sent && datapath_reset),
                                  log_append,
@@ -734,8 +762,8 @@ module host_registers (
 
         if (device_reset) begin
             scratch <= 32'd0;
-            interrupt_status <= 31'd0;
-            interrupt_enable <= 31'd0;
+            interrupt_status <= 32'd0;
+            interrupt_enable <= 32'd0;
             interrupt_line <= 1'b0;
             time_us <= 32'd0;
             time_divider <= 7'd0;
@@ -793,6 +821,9 @@ module host_registers (
             interface_reset_seen <= 1'b0;
             pll_log_pending <= 3'd0;
             clock_log_pending <= 4'd0;
+            core_interrupt_seen <= core_interrupt;
+            link_up_seen <= link_up;
+            link_log_pending <= 4'd0;
         end else begin
             // Time base
             if (time_divider == 7'd99) begin
@@ -813,9 +844,13 @@ module host_registers (
                                ~({2'd0, log_pll} << pll_index);
             clock_log_pending <= (clock_log_pending | clock_lost) &
                                  ~({3'd0, log_clock} << clock_index);
+            core_interrupt_seen <= core_interrupt;
+            link_up_seen <= link_up;
+            link_log_pending <= (link_log_pending | link_lost) &
+                                ~({3'd0, log_link} << link_index);
 
             // Interrupt status and line
-            interrupt_status <= (interrupt_status & ~(update_int_status ? update_low[30:0] : 31'd0)) |
+            interrupt_status <= (interrupt_status & ~(update_int_status ? update_low : 32'd0)) |
                                 interrupt_set;
             interrupt_line <= |(interrupt_status & interrupt_enable);
 
@@ -827,13 +862,13 @@ module host_registers (
             if (update_scratch)
                 scratch <= update_high;
             if (update_int_enable)
-                interrupt_enable <= update_high[30:0];
+                interrupt_enable <= update_high;
             if (update_control) begin
                 register_datapath_reset <= update_low[0];
                 phy_reset <= update_low[2];
                 txc_shift <= update_low[3];
             end
-            port_reset <= (update_control ? update_low[7:4] : port_reset) | clock_lost;
+            port_reset <= (update_control ? update_low[7:4] : port_reset) | clock_lost | link_lost;
             if (update_tick_div)
                 tick_div <= tick_field[15:0];
             if (update_msg_timeout)

@@ -112,7 +112,21 @@ module host_target (
     output wire [5:0]    core_ack_count,
     output wire [7:0]    core_ack_time,
     output wire          core_sweep_enable,
-    output wire [3:0]    core_port_reset
+    output wire [3:0]    core_port_reset,
+
+    output wire          core_register_valid,
+    output wire          core_register_write,
+    output wire [15:2]   core_register_offset,
+    output wire [31:0]   core_register_write_data,
+    input  wire          core_register_done,
+    input  wire [31:0]   core_register_read_data,
+    input  wire [1:0]    core_interrupt_toggle,
+    input  wire [3:0]    port_calibrating,
+    input  wire [3:0]    link_up,
+    input  wire          core_log_valid,
+    output wire          core_log_ready,
+    input  wire [3:0]    core_log_code,
+    input  wire [1:0]    core_log_index
 );
 
     // Resets of the host100 parts
@@ -132,6 +146,9 @@ module host_target (
     wire        sdram_ready_b_host;
     wire        inject_toggle_core;
     wire        inject_toggle_host;
+    wire [1:0]  core_interrupt_host;
+    wire [3:0]  calibrating_host;
+    wire [3:0]  link_up_host;
 
     genvar bit_index;
     generate
@@ -144,6 +161,14 @@ module host_target (
                           .data_out(phy_interrupt_host[bit_index]));
             sync_bit present (.clock(host_clock), .data_in(clock_present[bit_index]),
                               .data_out(clock_present_host[bit_index]));
+            sync_bit calibrating (.clock(host_clock), .data_in(port_calibrating[bit_index]),
+                                  .data_out(calibrating_host[bit_index]));
+            sync_bit link (.clock(host_clock), .data_in(link_up[bit_index]),
+                           .data_out(link_up_host[bit_index]));
+        end
+        for (bit_index = 0; bit_index < 2; bit_index = bit_index + 1) begin : core_interrupt_sync
+            sync_bit finished (.clock(host_clock), .data_in(core_interrupt_toggle[bit_index]),
+                               .data_out(core_interrupt_host[bit_index]));
         end
         for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : queue_sync
             sync_bit fired (.clock(host_clock), .data_in(interrupt_toggle[bit_index]),
@@ -201,6 +226,8 @@ module host_target (
     wire         request_valid_host;
     wire         request_full_host;
     wire [102:0] request_data_host;
+    wire [81:0]  window_request_host;
+    wire [65:0]  window_answer_host;
 
     host_bus bus (
         .clock(host_clock),
@@ -248,7 +275,9 @@ module host_target (
         .fill_generation(fill_generation),
         .request_valid(request_valid_host),
         .request_full(request_full_host),
-        .request_data(request_data_host)
+        .request_data(request_data_host),
+        .window_request(window_request_host),
+        .window_answer(window_answer_host)
     );
 
     // Read-ahead
@@ -336,6 +365,9 @@ module host_target (
     wire [7:0]   ack_time;
     wire         sweep_enable;
     wire [3:0]   port_reset;
+    wire         log_valid_host;
+    wire         log_ready_host;
+    wire [5:0]   log_data_host;
 
     host_registers registers (
         .clock(host_clock),
@@ -376,6 +408,13 @@ module host_target (
         .clock_present(clock_present_host),
         .phy_interrupt(phy_interrupt_host),
         .queue_interrupt(interrupt_toggle_host),
+        .core_interrupt(core_interrupt_host),
+        .calibrating(calibrating_host),
+        .link_up(link_up_host),
+        .core_log_valid(log_valid_host),
+        .core_log_ready(log_ready_host),
+        .core_log_code(log_data_host[5:2]),
+        .core_log_index(log_data_host[1:0]),
         .dring_consumer(queue_status_host[255:0]),
         .prefetched(queue_status_host[351:256]),
         .cring_producer(queue_status_host[607:352]),
@@ -519,6 +558,55 @@ module host_target (
         .read_valid(event_valid_host),
         .read_ready(event_ready_host),
         .read_data(event_data_host)
+    );
+
+    // Core register window, one access at a time in each direction
+    wire [81:0] window_request_core;
+    wire [65:0] window_answer_core;
+
+    toggle_handshake #(.WIDTH(82)) window_request_crossing (
+        .source_clock(host_clock),
+        .source_data(window_request_host),
+        .dest_clock(core_clock),
+        .dest_data(window_request_core)
+    );
+
+    toggle_handshake #(.WIDTH(66)) window_answer_crossing (
+        .source_clock(core_clock),
+        .source_data(window_answer_core),
+        .dest_clock(host_clock),
+        .dest_data(window_answer_host)
+    );
+
+    host_window window (
+        .core_clock(core_clock),
+        .core_reset(core_reset),
+        .request(window_request_core),
+        .answer(window_answer_core),
+        .core_register_valid(core_register_valid),
+        .core_register_write(core_register_write),
+        .core_register_offset(core_register_offset),
+        .core_register_write_data(core_register_write_data),
+        .core_register_done(core_register_done),
+        .core_register_read_data(core_register_read_data)
+    );
+
+    // Error log requests of core90 units
+    wire log_full_core;
+
+    assign core_log_ready = !log_full_core && !core_reset;
+
+    async_fifo #(.WIDTH(6), .DEPTH_LOG2(2)) log_crossing (
+        .write_clock(core_clock),
+        .write_reset(core_reset),
+        .write_valid(core_log_valid),
+        .write_data({core_log_code, core_log_index}),
+        .write_full(log_full_core),
+        .read_clock(host_clock),
+        .read_reset(device_reset),
+        .read_valid(log_valid_host),
+        .read_ready(log_ready_host),
+        .read_data(log_data_host)
     );
 
     // sys125 side

@@ -882,12 +882,6 @@ module alder_rnic_top #(
         .counter_read_data(counter_register_read_data)
     );
 
-    // host target side, not connected yet
-    assign core_register_valid = 1'b0;
-    assign core_register_write = 1'b0;
-    assign core_register_offset = 14'd0;
-    assign core_register_write_data = 32'd0;
-
     // MDIO registers, not built yet
     assign mdio_register_done = mdio_register_valid;
     assign mdio_register_read_data = 32'd0;
@@ -903,6 +897,18 @@ module alder_rnic_top #(
     // per-port core counters, not built yet
     assign counter_register_done = counter_register_valid;
     assign counter_register_read_data = 32'd0;
+
+    // Core events to the host target, tied off until the calibration engine
+    // and the MDIO unit drive them
+    wire [1:0]   core_interrupt_toggle = 2'b00;
+    wire [3:0]   port_calibrating = 4'b0000;
+    wire [3:0]   link_up = 4'b1111;
+    wire         core_log_valid = 1'b0;
+    wire [3:0]   core_log_code = 4'd0;
+    wire [1:0]   core_log_index = 2'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         core_log_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     host_target host (
         .host_clock(host_clock),
@@ -1011,7 +1017,20 @@ module alder_rnic_top #(
         .core_ack_count(ack_count),
         .core_ack_time(ack_time),
         .core_sweep_enable(sweep_enable),
-        .core_port_reset(register_port_reset)
+        .core_port_reset(register_port_reset),
+        .core_register_valid(core_register_valid),
+        .core_register_write(core_register_write),
+        .core_register_offset(core_register_offset),
+        .core_register_write_data(core_register_write_data),
+        .core_register_done(core_register_done),
+        .core_register_read_data(core_register_read_data),
+        .core_interrupt_toggle(core_interrupt_toggle),
+        .port_calibrating(port_calibrating),
+        .link_up(link_up),
+        .core_log_valid(core_log_valid),
+        .core_log_ready(core_log_ready),
+        .core_log_code(core_log_code),
+        .core_log_index(core_log_index)
     );
 
     host_bus_io host_io (

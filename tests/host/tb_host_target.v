@@ -101,6 +101,45 @@ module tb_host_target;
     wire [15:0]  doorbell_producer;
     reg          context_ready = 1'b0;
     wire [15:0]  core_queue_enable;
+    wire         window_valid;
+    wire         window_write;
+    wire [15:2]  window_offset;
+    wire [31:0]  window_write_data;
+    reg          window_done = 1'b0;
+    reg  [31:0]  window_read_data = 32'd0;
+    reg  [1:0]   core_interrupt_toggle = 2'b00;
+    reg  [3:0]   port_calibrating = 4'b0000;
+    reg  [3:0]   link_up = 4'b1111;
+    reg          core_log_valid = 1'b0;
+    wire         core_log_ready;
+    reg  [3:0]   core_log_code = 4'd0;
+    reg  [1:0]   core_log_index = 2'd0;
+
+    // Window decoder model: answers after 1 to 20 core90 cycles, a read with
+    // 0xC0DE in the upper half and the byte offset in the lower one
+    integer      window_wait = 0;
+    integer      window_accesses = 0;
+    reg  [15:0]  window_last_offset [0:3];
+    reg  [31:0]  window_last_data [0:3];
+    reg          window_last_write [0:3];
+
+    always @(posedge core_clock) begin
+        window_done <= 1'b0;
+        if (window_valid && !window_done) begin
+            if (window_wait == 0)
+                window_wait = 1 + {$random(seed)} % 20;
+            else if (window_wait == 1) begin
+                window_wait = 0;
+                window_done <= 1'b1;
+                window_read_data <= {16'hC0DE, window_offset, 2'b00};
+                window_last_offset[window_accesses % 4] = {window_offset, 2'b00};
+                window_last_data[window_accesses % 4] = window_write_data;
+                window_last_write[window_accesses % 4] = window_write;
+                window_accesses = window_accesses + 1;
+            end else
+                window_wait = window_wait - 1;
+        end
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     host_target dut (
@@ -210,7 +249,20 @@ module tb_host_target;
         .core_ack_count(),
         .core_ack_time(),
         .core_sweep_enable(),
-        .core_port_reset()
+        .core_port_reset(),
+        .core_register_valid(window_valid),
+        .core_register_write(window_write),
+        .core_register_offset(window_offset),
+        .core_register_write_data(window_write_data),
+        .core_register_done(window_done),
+        .core_register_read_data(window_read_data),
+        .core_interrupt_toggle(core_interrupt_toggle),
+        .port_calibrating(port_calibrating),
+        .link_up(link_up),
+        .core_log_valid(core_log_valid),
+        .core_log_ready(core_log_ready),
+        .core_log_code(core_log_code),
+        .core_log_index(core_log_index)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -870,6 +922,139 @@ module tb_host_target;
             $display("ERROR: SDRAM read served %0d cycles after the address while not ready", first_beat);
             errors = errors + 1;
         end
+
+        $display("host smoke: core register window");
+        clear_log;
+        window_accesses = 0;
+        bus_read(32'h2000_0030, 1);
+        if (read_buffer[0] !== 64'hC0DE_0034_C0DE_0030 || window_accesses != 2 || first_beat <= 3) begin
+            $display("ERROR: window read of 0x030 gave %h after %0d accesses in cycle %0d",
+                     read_buffer[0], window_accesses, first_beat);
+            errors = errors + 1;
+        end
+        bus_read(32'h2000_01A0, 1);
+        if (read_buffer[0][63:32] !== 32'hC0DE_01A4 || read_buffer[0][4:0] !== 5'b00011 ||
+                window_accesses != 3) begin
+            $display("ERROR: PORT_STATUS and CAL_CONTROL of port 1 read %h", read_buffer[0]);
+            errors = errors + 1;
+        end
+        bus_read(32'h2000_0000, 32);
+        for (i = 0; i < 32; i = i + 1)
+            if ((i == 6 || i == 7 || i >= 22) && read_buffer[i] !==
+                    {16'hC0DE, i[12:0], 3'b100, 16'hC0DE, i[12:0], 3'b000}) begin
+                $display("ERROR: beat %0d of a global burst reads %h", i, read_buffer[i]);
+                errors = errors + 1;
+            end
+        if (read_buffer[0] !== 64'h0001_0000_414C_4452 || read_buffer[8][15:0] !== 16'd9000 ||
+                window_accesses != 3 + 2 * 12) begin
+            $display("ERROR: global burst with the window gave ID %h, TICK_DIV %h, %0d accesses",
+                     read_buffer[0], read_buffer[8], window_accesses);
+            errors = errors + 1;
+        end
+        window_accesses = 0;
+        write_buffer[0] = 64'h1111_2222_3333_4444;
+        lbe_buffer[0] = 8'h00;
+        write_buffer[1] = 64'h5555_6666_7777_8888;
+        lbe_buffer[1] = 8'h0F;
+        write_buffer[2] = 64'h9999_AAAA_BBBB_CCCC;
+        lbe_buffer[2] = 8'h3F;
+        bus_write(32'h2000_00B0, 3);
+        if (window_accesses != 3 ||
+                window_last_offset[0] !== 16'h00B0 || window_last_data[0] !== 32'h3333_4444 ||
+                window_last_offset[1] !== 16'h00B4 || window_last_data[1] !== 32'h1111_2222 ||
+                window_last_offset[2] !== 16'h00BC || window_last_data[2] !== 32'h5555_6666 ||
+                !window_last_write[0] || !window_last_write[2]) begin
+            $display("ERROR: window writes: %0d accesses, first %h %h, then %h %h, %h %h",
+                     window_accesses, window_last_offset[0], window_last_data[0], window_last_offset[1],
+                     window_last_data[1], window_last_offset[2], window_last_data[2]);
+            errors = errors + 1;
+        end
+        bus_read(32'h4000_0030, 1);
+        if (read_buffer[0] !== 64'd0 || window_accesses != 3 || first_beat != 3) begin
+            $display("ERROR: unmapped read at 0x4000_0030 gave %h in cycle %0d with %0d window accesses",
+                     read_buffer[0], first_beat, window_accesses);
+            errors = errors + 1;
+        end
+        expect_register(32'h2000_0090, 32'd2, "ERRLOG_STATUS after a partial window write");
+        expect_register(32'h2000_009C, 32'h2000_00C4, "BUS_PARTIAL detail of the window write");
+        write_register(32'h2000_00A0, 32'd1);
+        expect_register(32'h2000_009C, 32'h4000_0030, "BUS_UNMAPPED detail after the window write");
+        clear_log;
+        window_accesses = 0;
+        datapath_reset_host = 1'b1;
+        core_reset = 1'b1;
+        repeat (4) @(posedge host_clock);
+        bus_read(32'h2000_0030, 1);
+        if (read_buffer[0] !== 64'd0 || window_accesses != 0 || first_beat != 3) begin
+            $display("ERROR: window read in a data-path reset gave %h in cycle %0d", read_buffer[0], first_beat);
+            errors = errors + 1;
+        end
+        write_register(32'h2000_0030, 32'h1234);
+        if (window_accesses != 0 || first_beat != 2) begin
+            $display("ERROR: window write in a data-path reset was forwarded or waited");
+            errors = errors + 1;
+        end
+        datapath_reset_host = 1'b0;
+        core_reset = 1'b0;
+
+        $display("host smoke: core events");
+        clear_log;
+        write_register(32'h2000_0020, 32'hFFFF_FFFF);
+        core_interrupt_toggle = 2'b01;
+        port_calibrating = 4'b0100;
+        repeat (10) @(posedge host_clock);
+        read_register(32'h2000_0020);
+        if (register_value[27:26] !== 2'b01) begin
+            $display("ERROR: INT_STATUS %h after the calibration toggle", register_value);
+            errors = errors + 1;
+        end
+        read_register(32'h2000_0220);
+        if (register_value[5:0] !== 6'b100111) begin
+            $display("ERROR: PORT_STATUS of a calibrating port reads %h", register_value);
+            errors = errors + 1;
+        end
+        port_calibrating = 4'b0000;
+        write_register(32'h2000_0010, 32'h0000_0004);
+        repeat (10) @(posedge host_clock);
+        link_up = 4'b1101;
+        repeat (10) @(posedge host_clock);
+        read_register(32'h2000_0010);
+        if (register_value[7:4] !== 4'b0010) begin
+            $display("ERROR: CONTROL %h after the link of port 1 fell", register_value);
+            errors = errors + 1;
+        end
+        read_register(32'h2000_0020);
+        if (!register_value[31]) begin
+            $display("ERROR: INT_STATUS %h without LINK_DOWN", register_value);
+            errors = errors + 1;
+        end
+        read_register(32'h2000_01A0);
+        if (register_value[5] !== 1'b0) begin
+            $display("ERROR: PORT_STATUS of port 1 shows the link up");
+            errors = errors + 1;
+        end
+        @(posedge core_clock);
+        core_log_valid <= 1'b1;
+        core_log_code <= 4'd5;
+        core_log_index <= 2'd3;
+        @(posedge core_clock);
+        while (!core_log_ready)
+            @(posedge core_clock);
+        core_log_valid <= 1'b0;
+        repeat (10) @(posedge host_clock);
+        read_register(32'h2000_0098);
+        if (register_value[11:0] !== 12'h10D) begin
+            $display("ERROR: LINK_DOWN logged as %h", register_value);
+            errors = errors + 1;
+        end
+        write_register(32'h2000_00A0, 32'd1);
+        read_register(32'h2000_0098);
+        if (register_value[11:0] !== 12'h305) begin
+            $display("ERROR: CAL_FAILED logged as %h", register_value);
+            errors = errors + 1;
+        end
+        clear_log;
+        link_up = 4'b1111;
 
         repeat (20) @(posedge host_clock);
         $display("host smoke: %0d commands reached the lanes, %0d doorbells", commands_seen, doorbells);

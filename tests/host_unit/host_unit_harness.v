@@ -172,6 +172,14 @@ module host_unit_harness (
     wire [7:0]   core_ack_time;
     wire         core_sweep_enable;
 
+    // Core register window and core events, tied off as in the top level
+    // before the MDIO unit and the calibration engine are connected
+    wire         core_register_valid;
+    wire         core_register_write;
+    wire [15:2]  core_register_offset;
+    wire [31:0]  core_register_write_data;
+    wire         core_log_ready;
+
     host_target target (
         .host_clock(host_clock),
         .device_reset(device_reset),
@@ -279,7 +287,20 @@ module host_unit_harness (
         .core_ack_count(core_ack_count),
         .core_ack_time(core_ack_time),
         .core_sweep_enable(core_sweep_enable),
-        .core_port_reset(core_port_reset)
+        .core_port_reset(core_port_reset),
+        .core_register_valid(core_register_valid),
+        .core_register_write(core_register_write),
+        .core_register_offset(core_register_offset),
+        .core_register_write_data(core_register_write_data),
+        .core_register_done(core_register_valid),
+        .core_register_read_data(32'd0),
+        .core_interrupt_toggle(2'b00),
+        .port_calibrating(4'b0000),
+        .link_up(4'b1111),
+        .core_log_valid(1'b0),
+        .core_log_ready(core_log_ready),
+        .core_log_code(4'd0),
+        .core_log_index(2'd0)
     );
 
 endmodule

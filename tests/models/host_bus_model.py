@@ -23,6 +23,9 @@ EARLIEST = {
     "sdram_write": 2,
 }
 WAIT_LIMIT = 1000
+# Longest wait of a register beat that holds a register of the core register
+# window, counted from its earliest cycle
+WINDOW_LIMIT = 200
 
 # Driven on LAD while the host has released it, to expose a late sample
 POISON = 0xA5C3_5A3C_A5C3_5A3C
@@ -40,6 +43,17 @@ def access_kind(address, write):
 def beat_address(start, index):
     # Only A[7:3] count, so a burst wraps inside its 256-byte block.
     return (start & ~0xF8) | ((start + 8 * index) & 0xF8)
+
+
+def in_register_window(address):
+    # 0x030 to 0x03C, 0x0B0 to 0x0FC, and +0x24 to +0x3C and +0x60 to +0x7C of each port
+    offset = (address - REGISTER_BASE) & ~7
+    if offset in (0x030, 0x038) or 0x0B0 <= offset <= 0x0F8:
+        return True
+    if 0x100 <= offset < 0x300:
+        local = offset & 0x7F
+        return 0x20 <= local <= 0x38 or local >= 0x60
+    return False
 
 
 def is_doorbell(address, mask):
@@ -218,6 +232,8 @@ class HostBus:
                     beat_at = beat_address(address, done)
                     if kind == "register_write" and is_doorbell(beat_at, masks[done]):
                         beat_kind = "doorbell"
+                    elif kind.startswith("register") and in_register_window(beat_at):
+                        beat_kind = f"{kind}_window"
                     else:
                         beat_kind = kind
                     earliest = EARLIEST[kind] if done == 0 else previous + 1
@@ -250,7 +266,11 @@ class HostBus:
                     continue
 
                 # a wait state
-                if beat_kind.startswith("register") and cycle >= earliest:
+                if beat_kind.endswith("_window"):
+                    if cycle >= earliest + WINDOW_LIMIT:
+                        self._fail(f"no beat in {self._place(*here)}, a beat of the core register window "
+                                   f"completes within {WINDOW_LIMIT} cycles of cycle {earliest}")
+                elif beat_kind.startswith("register") and cycle >= earliest:
                     self._fail(f"no beat in {self._place(*here)}, a register beat completes in cycle "
                                f"{earliest} without wait states")
                 if write or done == 0:
