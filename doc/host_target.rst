@@ -85,14 +85,22 @@ keep_hierarchy host_bus_pins`` and ``flatten`` after ``synth_ecp5``. The LUTs
 are mapped by then, so the levels stay as they are.
 
 A register read uses two stages. In stage 1 the beat address selects a word
-in the global and the port group, and each group registers its word, or 0
-when the beat is not in that group. The queue group registers every field of
+in the global and the port group, and each group registers its word with a
+flag that tells whether the beat is in that group. The flag gates the word
+in stage 2. The queue group registers every field of
 the addressed queue together with a one-hot beat select. Stage 2 selects the
-queue word, merges the group words with the statistics block RAM and the
-read-ahead block RAM, and loads the LAD register. So beat 0 is on the bus in
+queue word, merges the group words with the statistics block RAM, the
+read-ahead block RAM and the error log head, and loads the LAD register.
+The statistics, the read-ahead and the error log are block RAMs, whose data
+come late in the cycle, so their words are merged into the LAD register
+apart from every other choice. The log head is read at the end of stage 1,
+and an entry that a write beat appends or pops is read by stage 2 of a read
+that starts right after the beat. So beat 0 is on the bus in
 cycle 3 and later beats follow one per cycle, as the interface requires. In
 an idle cycle the register address is taken straight from the address-phase
-register, so the start decode is not in its path. The register block, the
+register, so the start decode is not in its path. The LUT RAM tables and the
+queue status take A[9:3] from a copy of that multiplexer with its own
+address-phase register and idle flag. The register block, the
 statistics and the read-ahead each have their own copy of the address-phase
 register. The copies carry a keep attribute, because yosys would otherwise
 merge them into one flip-flop that fans out across the unit.
@@ -195,9 +203,9 @@ empty and ``write_committed`` of both channels has passed the last host
 transfer on that channel. It then crosses to core90 in an ``async_fifo`` of
 4 entries and appears for one cycle on ``doorbell_valid``. Every host write
 that completed on the bus before the doorbell is therefore visible to the
-descriptor fetch before the pool sees the doorbell. The commit compares are
-registered, so a doorbell leaves one sys125 cycle after the last commit that
-it waits for. The crossing counts as full for one cycle after each doorbell,
+descriptor fetch before the pool sees the doorbell. The commit distances
+and their compares are registered one after the other, so a doorbell leaves
+two sys125 cycles after the last commit that it waits for. The crossing counts as full for one cycle after each doorbell,
 so that the head of the request queue takes its full flag from a register.
 
 Read data and invalidations
@@ -240,8 +248,10 @@ behind every beat of every line read accepted before it. The mover counts a
 line as invalidated when the handshake completes, and the record of its
 message can be posted right after, so from that cycle on no host read may be
 served from the old line. The invalidation then reaches the read-ahead as
-soon as the crossing has passed on the entries ahead of it, at most 16
-entries at one per host100 cycle. A register that takes the invalidation
+soon as the crossing has passed on the entries ahead of it, at most 15
+entries at one per host100 cycle, and three cycles of synchronizer and two
+of registers come on top. A host read whose address phase comes 24 host100
+cycles or more after the handshake therefore never returns the old line. A register that takes the invalidation
 ahead of the crossing breaks the rule even when it keeps the order of the
 entries, because the invalidation then waits there, after its handshake,
 for the line reads in flight. In the smoke test a version with such a
@@ -289,7 +299,10 @@ The stream is chosen in cycle 1 of the access, and the window moves in
 cycle 2. An access uses the four lines of its 256-byte block, so the valid
 and pending bits of those four slots are registered for the running access.
 For its cycle 2, the bits of the block in both streams are registered in
-cycle 1. The issue therefore reads no 64-way selection of the slot state. The window test compares the upper block bits with the base, or with
+cycle 1. The issue therefore reads no 64-way selection of the slot state.
+These group registers select their four slots from the slot registers and
+apply the changes of the cycle to the group alone, so the 64-bit next state
+does not feed them. The window test compares the upper block bits with the base, or with
 the base plus 8 when the lower three bits borrow, and the base plus 8 is kept
 in a register. In cycle 2 a fresh stream reports no held line, and the demand
 fetch of that cycle keeps its pending bit because the window clear is
@@ -304,7 +317,10 @@ registered on leaving the crossing, and a beat is matched slot by slot
 against the pending and generation bits. These registers add three cycles
 to a miss and none to a hit.
 
-Each stream fetches ahead in line order up to the end of its window. A line
+Each stream fetches ahead in line order up to the end of its window. Each
+stream keeps the distance of its next fill from four times its base, 0 to
+32, in a 6-bit register, so the window test of a prefetch and the window
+move of cycle 2 need no subtraction of line addresses. A line
 that an access needs and that is neither held nor being fetched is fetched
 first. At most 4 line reads are outstanding in the current epoch.
 
@@ -359,8 +375,9 @@ writes and checks the same field.
 The doorbell limit (more than 2^n descriptors posted) is checked as a
 nonzero distance whose value less one has a bit set at position n or above.
 The value less one is the index plus the complement of the consumer index,
-which needs one carry chain. The mask of the bits at n and above is
-registered in the decode stage. A QUEUE_CONFIG beat two beats ahead in the
+which needs one carry chain. The masks of the bits at n and above, for both
+rings of a queue, are kept in a LUT RAM table that is written with the
+configuration, and the decode stage registers them without a shift. A QUEUE_CONFIG beat two beats ahead in the
 same burst is then still in the update stage, and its value is forwarded.
 The checks drive only the doorbell request. The doorbell word is loaded on
 every DRING_PRODUCER beat, which is safe because no DRING_PRODUCER beat
@@ -920,7 +937,7 @@ What is built
    * - Connection to ``alder_rnic_top``
      - not made, the top level has no device reset in host100 yet
    * - Timing at 133 MHz (host100) and 167 MHz (sys125)
-     - not met, see below
+     - sys125 met, host100 not met, see below
 
 The limits that follow from the design are these:
 
@@ -989,13 +1006,20 @@ PORT_RESET alone, and the two read halves of an answer swapped.
 ``make -C tests/host_unit`` runs a unit testbench that was written from the
 host and port interface and the register reference, apart from the RTL. Its
 bus model checks the protocol in every cycle, and its README lists the
-tests. On the RTL of run 14 it passes all 29 tests with HOST_SEED 1, 2 and 3
-and catches its six planted faults. On the RTL of run 13 three of them
+tests. On the RTL of run 20 it passes all 29 tests with HOST_SEED 1, 2 and 3
+and catches its six planted faults. Its harness answers every window access
+at once with 0, and its bus model lets a window beat wait up to the limit of
+the host and port interface. On the RTL of run 13 three of its tests
 failed: the HOST_IF_RESET window came one cycle late, the beat after a
 HOST_IF_RESET beat completed, and READY_N was unknown after an SDRAM read
-that started in a data-path reset.
+that started in a data-path reset. On the RTL of run 19 two failed, because
+a function of the read-ahead read signals that were not its inputs, which
+Icarus does not follow.
 
-Neither testbench covers a host interface reset with writes still in the
+Neither testbench covers a window access abandoned by a reset, the CAL_DONE
+and MDIO_DONE toggles arriving together, a full core log request queue, the
+ordering of an invalidation against line reads in flight (the smoke test
+reads only ten host100 cycles after one invalidation handshake), a host interface reset with writes still in the
 posting queue, a data-path reset with reads in the read queue, the
 read-ahead with invalidations during a window move, a QUEUE_CONFIG with
 ENABLE followed in the same burst by a changed DRING_BASE, the record-write
@@ -1005,9 +1029,9 @@ the reset was seen only once, with a print of each fetch in a copy of the
 RTL under build/.
 
 ``syn/ooc_host.sh`` times the unit out of context, and runs/ooc_host.md
-records the result. In its run 14 core90 meets 120 MHz, but host100 reaches
-106 to 116 MHz against 133 MHz and sys125 146 to 150 MHz against 167 MHz, and
-the unit takes 8,302 LUTs against the estimate of 3,500, so it is not yet
-ready for the full device. About 800 of those LUTs select a beat from the
+records the result. In its run 20 core90 meets 120 MHz and sys125 reaches
+187.3 to 193.6 MHz against 167 MHz, but host100 reaches 112.6 to 116.3 MHz
+against 133 MHz, and the unit takes 9,181 LUTs against the estimate of
+3,500, so it is not yet ready for the full device. About 800 of those LUTs select a beat from the
 896 parallel bits of ``port_counters`` and ``transmit_counters``, and they
 can only be saved by bringing the counters in narrower.

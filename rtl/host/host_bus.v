@@ -22,7 +22,9 @@ module host_bus (
 
     output wire         register_read_valid,
     output wire [15:3]  register_address,
+    output wire [9:3]   table_address,
     input  wire [63:0]  register_word,
+    input  wire [63:0]  log_word,
     output reg          register_write_valid,
     output wire [63:0]  register_write_data,
     output wire [7:0]   register_write_strobe,
@@ -132,10 +134,12 @@ module host_bus (
     // the unit. The keep attribute sits on each block, because yosys merges
     // equal flip-flops otherwise.
     reg [15:3] register_lad_q;
+    reg [9:3]  table_lad_q;
     reg [15:3] stats_lad_q;
     reg [28:3] ahead_lad_q;
 
     (* keep *) always @(posedge clock) register_lad_q <= lad_in[15:3];
+    (* keep *) always @(posedge clock) table_lad_q <= lad_in[9:3];
     (* keep *) always @(posedge clock) stats_lad_q <= lad_in[15:3];
     (* keep *) always @(posedge clock) ahead_lad_q <= lad_in[28:3];
 
@@ -168,10 +172,6 @@ module host_bus (
 
     // Address of the next beat, wrapping inside its 256-byte block
     wire [31:3] next_address = {beat_address[31:8], beat_address[7:3] + 5'd1};
-    wire [5:0] coming_region = start ? lad_q[15:10] : beat_address[15:10];
-    wire [2:0] coming_beat = start ? lad_q[5:3] : beat_done ? next_address[5:3] : beat_address[5:3];
-
-    wire producer_beat = coming_region == 6'b000001 && coming_beat == 3'd2;
     wire room = skid_count <= BEAT_ROOM && !doorbell_pending;
 
     wire [15:3] coming_address = start ? lad_q[15:3] : beat_done ? next_address[15:3] : beat_address[15:3];
@@ -180,23 +180,35 @@ module host_bus (
     // The halves of the current and the next beat are kept in registers, so
     // the wait for the window starts from flip-flops. On a read the coming
     // beat is the one in stage 2, so a read is never caught at its start.
+    // The DRING_PRODUCER beat is found the same way.
     reg  [1:0]  window_here;
     reg  [1:0]  window_after;
+    reg         producer_here;
+    reg         producer_after;
 
+    wire [15:3] start_after = {lad_q[15:8], lad_q[7:3] + 5'd1};
+    wire [15:3] beat_after_next = {beat_address[15:8], beat_address[7:3] + 5'd2};
     wire [1:0]  start_window = window_halves(lad_q[15:3]);
+    wire        start_producer = lad_q[15:10] == 6'b000001 && lad_q[5:3] == 3'd2;
     wire        register_access = state == REGISTER_READ || state == REGISTER_WRITE;
+    wire [1:0]  running_window = beat_done ? window_after : window_here;
     wire [1:0]  coming_window = datapath_reset ? 2'b00 :
                                 start ? (start_write && start_register ? start_window : 2'b00) :
-                                !register_access ? 2'b00 :
-                                beat_done ? window_after : window_here;
+                                !register_access ? 2'b00 : running_window;
+
+    wire producer_beat = beat_done ? producer_after : producer_here;
 
     always @(posedge clock)
         if (start) begin
             window_here <= start_register ? start_window : 2'b00;
-            window_after <= start_register ? window_halves({lad_q[15:8], lad_q[7:3] + 5'd1}) : 2'b00;
+            window_after <= start_register ? window_halves(start_after) : 2'b00;
+            producer_here <= start_producer;
+            producer_after <= start_after[15:10] == 6'b000001 && start_after[5:3] == 3'd2;
         end else if (beat_done) begin
             window_here <= window_after;
-            window_after <= unmapped ? 2'b00 : window_halves({beat_address[15:8], beat_address[7:3] + 5'd2});
+            window_after <= unmapped ? 2'b00 : window_halves(beat_after_next);
+            producer_here <= producer_after;
+            producer_after <= beat_after_next[15:10] == 6'b000001 && beat_after_next[5:3] == 3'd2;
         end
 
     // Forward window beats to core90
@@ -223,7 +235,8 @@ module host_bus (
     end
 
     wire window_finish = window_busy && window_answered;
-    wire window_wait = coming_window != 2'b00 && !window_finish;
+    wire start_wait = start_write && start_register && start_window != 2'b00 && !datapath_reset;
+    wire running_wait = running_window != 2'b00 && !datapath_reset && !window_finish;
     wire window_detect = !window_busy && coming_window != 2'b00;
     wire window_launch = window_busy && !window_launched && window_delay == 2'd1 && register_access;
 
@@ -265,23 +278,33 @@ module host_bus (
     // Copies of idle for the two address multiplexers
     // No beat completes in TAIL, so BLAST_N is not needed here.
     reg idle_of_registers;
+    reg idle_of_tables;
     reg idle_of_statistics;
 
     wire idle_next = bus_reset || (!start && (idle || state == TAIL));
 
     (* keep *) always @(posedge clock) idle_of_registers <= idle_next;
+    (* keep *) always @(posedge clock) idle_of_tables <= idle_next;
     (* keep *) always @(posedge clock) idle_of_statistics <= idle_next;
 
     wire [15:3] stats_address = idle_of_statistics ? stats_lad_q : {beat_address[15:8], register_offset};
 
     assign register_address = idle_of_registers ? register_lad_q : {beat_address[15:8], register_offset};
+    assign table_address = idle_of_tables ? table_lad_q : {beat_address[9:8], register_offset};
     assign register_read_valid = (start && !start_write && start_register) ||
                                  (state == REGISTER_READ && !unmapped);
     assign stats_read_enable = register_read_valid && stats_address[15];
     assign stats_read_connection = stats_address[14:3];
 
+    // Merge the two block RAM outputs last
+    // Both RAMs put out their data late in the cycle, so every other choice
+    // is made apart and each RAM passes one gate into the LAD register. No
+    // statistics read is in flight during an SDRAM read or a window beat.
+    wire        memory_reading = state == MEMORY_READ;
     wire [63:0] stats_word = stats_second && !stats_zero ? stats_data : 64'd0;
-    wire [63:0] read_next = state == MEMORY_READ ? beat_data : (register_word | stats_word);
+    wire [63:0] memory_word = memory_reading ? beat_data : 64'd0;
+    wire [63:0] read_next = memory_word | register_word | stats_word | log_word;
+    wire [63:0] other_word = window_finish && !window_write ? window_word | window_data : register_word;
 
     // Ready of the next cycle, apart from BLAST_N
     reg start_ready;
@@ -290,13 +313,13 @@ module host_bus (
     always @(*) begin
         start_ready = 1'b0;
         if (start_write && !start_memory)
-            start_ready = !(producer_beat && !room) && !window_wait;
+            start_ready = !(start_producer && !room) && !start_wait;
         else if (start_write)
             start_ready = datapath_ready && room;
 
         case (state)
-            REGISTER_READ: state_ready = !window_wait;
-            REGISTER_WRITE: state_ready = !(producer_beat && !room) && !window_wait;
+            REGISTER_READ: state_ready = !running_wait;
+            REGISTER_WRITE: state_ready = !(producer_beat && !room) && !running_wait;
             MEMORY_READ: state_ready = beat_valid;
             MEMORY_WRITE: state_ready = datapath_ready && room;
             default: state_ready = 1'b0;
@@ -366,7 +389,7 @@ module host_bus (
             wrap_logged <= 1'b0;
         end else begin
             control_beat <= coming_address == CONTROL_ADDRESS;
-            lad_out <= window_finish && !window_write ? window_word | window_data : read_next;
+            lad_out <= memory_word | stats_word | log_word | other_word;
             stats_second <= stats_read_enable;
             register_write_valid <= state == REGISTER_WRITE && beat_done && !unmapped;
             bus_event_valid <= 1'b0;

@@ -100,14 +100,20 @@ module host_memory (
     reg        own_pending_a;
     reg        own_pending_b;
 
-    wire [15:0] distance_a = sdram_committed_a - own_transfer_a;
-    wire [15:0] distance_b = sdram_committed_b - own_transfer_b;
+    // Register the commit distances, then their compares
+    // A compare is void in the two cycles after its transfer number changes,
+    // so a stale distance never clears the pending flag of a newer transfer.
+    reg [15:0] distance_a;
+    reg [15:0] distance_b;
+    reg        changed_a;
+    reg        changed_b;
+    reg        committed_a;
+    reg        committed_b;
 
-    // Register the commit compares
-    // A compare is void in the cycle after its transfer number changes, so a
-    // stale result never clears the pending flag of a newer transfer.
-    reg committed_a;
-    reg committed_b;
+    always @(posedge sys_clock) begin
+        distance_a <= sdram_committed_a - own_transfer_a;
+        distance_b <= sdram_committed_b - own_transfer_b;
+    end
 
     // Read queue
     // queue_count covers the LUT RAM and the issue register together.
@@ -133,7 +139,7 @@ module host_memory (
                      (head_kind[KIND_DOORBELL] && doorbell_clear) || head_kind[3];
 
     wire pop = head_valid && head_take;
-    wire pop_write = pop && head_kind[KIND_WRITE];
+    wire pop_write = head_valid && head_kind[KIND_WRITE] && !gather_closed;
     wire pop_read = head_valid && head_kind[KIND_READ] && gather_empty && !queue_full;
 
     assign request_ready = !head_valid || pop;
@@ -179,6 +185,8 @@ module host_memory (
             own_pending_b <= 1'b0;
             committed_a <= 1'b0;
             committed_b <= 1'b0;
+            changed_a <= 1'b0;
+            changed_b <= 1'b0;
             latest_epoch <= 2'd0;
         end else begin
             if (pop)
@@ -195,9 +203,11 @@ module host_memory (
                     gather_closed <= 1'b1;
             end
 
-            committed_a <= distance_a != 16'd0 && !distance_a[15] &&
+            changed_a <= write_accept && issue_last && !gather_channel;
+            changed_b <= write_accept && issue_last && gather_channel;
+            committed_a <= distance_a != 16'd0 && !distance_a[15] && !changed_a &&
                            !(write_accept && issue_last && !gather_channel);
-            committed_b <= distance_b != 16'd0 && !distance_b[15] &&
+            committed_b <= distance_b != 16'd0 && !distance_b[15] && !changed_b &&
                            !(write_accept && issue_last && gather_channel);
             if (committed_a)
                 own_pending_a <= 1'b0;
@@ -334,9 +344,10 @@ module host_memory (
                          have_b ? {1'b0, info_b, sent_b[2:0], buffer_b[sent_b[2:0]]} :
                          {1'b1, 13'd0, 40'd0, invalidate_entry};
 
-    wire return_push = return_valid && !return_full;
-    wire push_a = return_push && have_a;
-    wire push_b = return_push && !have_a && have_b;
+    // Beats go first, and they are pushed from their own flags only, so the
+    // record queue stays out of the beat counters.
+    wire push_a = have_a && !return_full;
+    wire push_b = !have_a && have_b && !return_full;
     // A channel that is not busy has sent every beat, so the turn of an
     // invalidation needs no compare of the beat counters.
     wire push_invalidation = invalidate_turn && !return_full;

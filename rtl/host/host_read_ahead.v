@@ -35,6 +35,9 @@ module host_read_ahead (
     reg [20:3] base_above_1;
     reg [22:0] fill_next_0;
     reg [22:0] fill_next_1;
+    // Line of the next fill less four times the base, 0 to 32
+    reg [5:0]  fill_offset_0;
+    reg [5:0]  fill_offset_1;
     reg        last_used;
     reg [63:0] valid;
     reg [63:0] pending;
@@ -67,23 +70,27 @@ module host_read_ahead (
     reg         settle_hit;
 
     wire [20:0] settle_block = start[28:8];
-    wire [20:0] old_base = access_stream ? base_1 : base_0;
+    wire [2:0]  old_base = access_stream ? base_1[2:0] : base_0[2:0];
     wire [22:0] old_fill = access_stream ? fill_next_1 : fill_next_0;
     wire [2:0]  slide = settle_block[2:0] - old_base[2:0];
     wire        hit = settle_hit;
-    wire [22:0] fill_offset = old_fill - {old_base, 2'b00};
-    wire        fill_behind = fill_offset < {18'd0, slide, 2'b00};
+    wire [5:0]  fill_offset = access_stream ? fill_offset_1 : fill_offset_0;
+    wire        fill_behind = fill_offset < {1'b0, slide, 2'b00};
     wire [22:0] new_fill = !hit ? start[28:6] :
                            fill_behind ? {settle_block, 2'b00} : old_fill;
+    wire [5:0]  new_offset = !hit ? {4'd0, start[7:6]} :
+                             fill_behind ? 6'd0 : fill_offset - {1'b0, slide, 2'b00};
 
     // Slots of the blocks that leave the window
     reg [31:0] leaving;
+    reg [7:0]  leaving_block;
     integer block_index;
 
     always @(*) begin
-        for (block_index = 0; block_index < 8; block_index = block_index + 1)
-            leaving[4 * block_index +: 4] =
-                (!hit || (block_index[2:0] - old_base[2:0]) < slide) ? 4'hF : 4'h0;
+        for (block_index = 0; block_index < 8; block_index = block_index + 1) begin
+            leaving_block[block_index] = !hit || (block_index[2:0] - old_base[2:0]) < slide;
+            leaving[4 * block_index +: 4] = {4{leaving_block[block_index]}};
+        end
     end
 
     wire [63:0] start_clear = !settle ? 64'd0 :
@@ -106,22 +113,6 @@ module host_read_ahead (
     wire [3:0]  running_group = {access_stream, start[10:8]};
     wire [2:0]  starting_block = access_address[10:8];
 
-    always @(posedge clock)
-        if (reset) begin
-            access_valid <= 4'd0;
-            access_pending <= 4'd0;
-            start_valid_0 <= 4'd0;
-            start_valid_1 <= 4'd0;
-            start_pending_0 <= 4'd0;
-            start_pending_1 <= 4'd0;
-        end else begin
-            access_valid <= valid_next[4 * running_group +: 4];
-            access_pending <= pending_next[4 * running_group +: 4];
-            start_valid_0 <= valid_next[4 * {1'b0, starting_block} +: 4];
-            start_valid_1 <= valid_next[4 * {1'b1, starting_block} +: 4];
-            start_pending_0 <= pending_next[4 * {1'b0, starting_block} +: 4];
-            start_pending_1 <= pending_next[4 * {1'b1, starting_block} +: 4];
-        end
 
     // Issue the next beat of the access
     wire [22:0] beat_line = {start[28:8], beat_offset[4:3]};
@@ -138,9 +129,8 @@ module host_read_ahead (
     // Prefetch ahead of the access
     wire        prefetch_stream = prefetch_turn;
     wire [22:0] candidate = prefetch_stream ? fill_next_1 : fill_next_0;
-    wire [20:0] candidate_base = prefetch_stream ? base_1 : base_0;
-    wire [22:0] candidate_offset = candidate - {candidate_base, 2'b00};
-    wire        in_window = active[prefetch_stream] && candidate_offset < 23'd32;
+    wire        candidate_outside = prefetch_stream ? fill_offset_1[5] : fill_offset_0[5];
+    wire        in_window = active[prefetch_stream] && !candidate_outside;
     wire [5:0]  candidate_slot = {prefetch_stream, candidate[4:0]};
     wire        candidate_held = valid[candidate_slot] || pending[candidate_slot];
     wire        prefetch = in_window && !candidate_held && !settle;
@@ -233,6 +223,63 @@ module host_read_ahead (
                                (64'd1 << {1'b0, return_entry[4:0]}) | (64'd1 << {1'b1, return_entry[4:0]});
     wire [63:0] clear = write_clear | return_clear;
 
+    // Next state of one group of four slots
+    // The group is selected from the slot registers first and the changes of
+    // this cycle are applied to it after, so the 64-bit next state stays out
+    // of these registers.
+    // The changes of the cycle are passed in as one vector, so that the
+    // function reads nothing but its inputs.
+    wire [36:0] slot_changes = {leaving_block, return_last && return_write, return_slot, fill_take,
+                                request_slot, write_valid, write_slot, drop_all, return_invalidate,
+                                return_entry[4:0], settle, access_stream};
+
+    function [7:0] group_next;
+        input [3:0]  group;
+        input [3:0]  group_valid;
+        input [3:0]  group_pending;
+        input [36:0] changes;
+        reg   [3:0]  group_set;
+        reg   [3:0]  group_fill;
+        reg   [3:0]  group_clear;
+        reg   [7:0]  leaving_blocks;
+        begin
+            // changes: leaving blocks [36:29], return hit [28], its slot
+            // [27:22], fill [21], its slot [20:15], host write [14], its slot
+            // [13:9], drop all [8], invalidation [7], its slot [6:2], settle
+            // [1], stream of the access [0]
+            leaving_blocks = changes[36:29];
+            group_set = changes[28] && changes[27:24] == group ? 4'd1 << changes[23:22] : 4'd0;
+            group_fill = changes[21] && changes[20:17] == group ? 4'd1 << changes[16:15] : 4'd0;
+            group_clear = (changes[14] && changes[13:11] == group[2:0] ? 4'd1 << changes[10:9] : 4'd0) |
+                          (changes[8] ? 4'hF : 4'd0) |
+                          (changes[7] && changes[6:4] == group[2:0] ? 4'd1 << changes[3:2] : 4'd0) |
+                          (changes[1] && changes[0] == group[3] && leaving_blocks[group[2:0]] ? 4'hF : 4'd0);
+            group_next = {(group_valid | group_set) & ~group_clear,
+                          (group_pending | group_fill) & ~group_set & ~group_clear};
+        end
+    endfunction
+
+    wire [7:0] running_next = group_next(running_group, valid[4 * running_group +: 4],
+                                         pending[4 * running_group +: 4], slot_changes);
+    wire [7:0] starting_next_0 = group_next({1'b0, starting_block}, valid[4 * {1'b0, starting_block} +: 4],
+                                            pending[4 * {1'b0, starting_block} +: 4], slot_changes);
+    wire [7:0] starting_next_1 = group_next({1'b1, starting_block}, valid[4 * {1'b1, starting_block} +: 4],
+                                            pending[4 * {1'b1, starting_block} +: 4], slot_changes);
+
+    always @(posedge clock)
+        if (reset) begin
+            access_valid <= 4'd0;
+            access_pending <= 4'd0;
+            start_valid_0 <= 4'd0;
+            start_valid_1 <= 4'd0;
+            start_pending_0 <= 4'd0;
+            start_pending_1 <= 4'd0;
+        end else begin
+            {access_valid, access_pending} <= running_next;
+            {start_valid_0, start_pending_0} <= starting_next_0;
+            {start_valid_1, start_pending_1} <= starting_next_1;
+        end
+
     // Line storage
     ebr_sdp #(.ADDRESS_WIDTH(9), .DATA_WIDTH(64)) lines (
         .clk(clock),
@@ -289,6 +336,8 @@ module host_read_ahead (
             base_above_1 <= 18'd0;
             fill_next_0 <= 23'd0;
             fill_next_1 <= 23'd0;
+            fill_offset_0 <= 6'd0;
+            fill_offset_1 <= 6'd0;
         end else begin
             valid <= valid_next;
             pending <= pending_next;
@@ -299,10 +348,13 @@ module host_read_ahead (
             beat_valid <= issue;
 
             if (advance) begin
-                if (request_stream)
+                if (request_stream) begin
                     fill_next_1 <= fill_next_1 + 23'd1;
-                else
+                    fill_offset_1 <= fill_offset_1 + 6'd1;
+                end else begin
                     fill_next_0 <= fill_next_0 + 23'd1;
+                    fill_offset_0 <= fill_offset_0 + 6'd1;
+                end
             end
 
             settle <= access_start;
@@ -315,10 +367,12 @@ module host_read_ahead (
                     base_1 <= settle_block;
                     base_above_1 <= settle_block[20:3] + 18'd1;
                     fill_next_1 <= new_fill;
+                    fill_offset_1 <= new_offset;
                 end else begin
                     base_0 <= settle_block;
                     base_above_0 <= settle_block[20:3] + 18'd1;
                     fill_next_0 <= new_fill;
+                    fill_offset_0 <= new_offset;
                 end
             end
         end

@@ -9,7 +9,9 @@ module host_registers (
 
     input  wire          read_valid,
     input  wire [15:3]   address,
+    input  wire [9:3]    table_address,
     output wire [63:0]   read_word,
+    output wire [63:0]   log_word,
 
     input  wire          write_valid,
     input  wire [63:0]   write_data,
@@ -164,9 +166,10 @@ module host_registers (
     wire [31:0] high_data = write_data[63:32];
 
     // Read-back tables are addressed by stage 1 of a read
-    wire [3:0]  table_queue = address[9:6];
-    wire [2:0]  table_beat = address[5:3];
-    wire [1:0]  table_port = {address[9], address[7]};
+    // The tables and the queue status take their own copy of the address
+    wire [3:0]  table_queue = table_address[9:6];
+    wire [2:0]  table_beat = table_address[5:3];
+    wire [1:0]  table_port = {table_address[9], table_address[7]};
 
     // Queue registers read back through LUT RAM
     // The RAM keeps its contents through the device reset, so a flag per
@@ -194,7 +197,6 @@ module host_registers (
     reg [31:0] index_written;
 
     wire [4:0]  index_entry = {table_queue, table_beat == 3'd3};
-    wire [15:0] index_value = index_written[index_entry] ? index_table[index_entry] : 16'd0;
 
     // Port addresses read back through LUT RAM
     reg [31:0] port_low_table [0:15];
@@ -221,7 +223,7 @@ module host_registers (
     endgenerate
 
     // One multiplexer serves the read and, a cycle ahead, the write checks
-    wire [3:0]  status_queue = address[9:6];
+    wire [3:0]  status_queue = table_address[9:6];
     wire        status_enable = queue_enable[status_queue];
     wire [15:0] status_dring_consumer = dring_consumer_of[status_queue];
     wire [15:0] status_cring_producer = cring_producer_of[status_queue];
@@ -280,8 +282,6 @@ module host_registers (
     reg [31:0] log_lost;
 
     wire [51:0] log_head = log_memory[log_read_pointer];
-    wire [63:0] log_head_word = log_count == 7'd0 ? 64'd0 :
-                                {log_head[31:0], 8'd0, log_head[47:36], log_head[51:48], 4'd0, log_head[35:32]};
 
     // Read stage 1: the word of each group
     wire [4:0]  global_beat = address[7:3];
@@ -326,7 +326,6 @@ module host_registers (
             5'd16: global_word = {ecc_corrected_count, inject_arm, 18'd0, inject_double, inject_connection};
             5'd17: global_word = {32'd0, ecc_uncorrected_count};
             5'd18: global_word = {log_lost, 25'd0, log_count};
-            5'd19: global_word = log_head_word;
             default: global_word = 64'd0;
         endcase
 
@@ -349,6 +348,7 @@ module host_registers (
     reg [22:0] queue_cring_row;
     reg [31:0] queue_moderation_row;
     reg [15:0] queue_index_row;
+    reg        queue_index_written;
     reg [15:0] queue_consumer_row;
     reg [15:0] queue_producer_row;
     reg [63:0] queue_nak_row;
@@ -360,7 +360,9 @@ module host_registers (
         queue_dring_row <= dring_value;
         queue_cring_row <= cring_value;
         queue_moderation_row <= moderation_value;
-        queue_index_row <= index_value;
+        // The written flag of the index gates it in stage 2
+        queue_index_row <= index_table[index_entry];
+        queue_index_written <= index_written[index_entry];
         queue_consumer_row <= status_dring_consumer;
         queue_producer_row <= status_cring_producer;
         queue_nak_row <= nak_data;
@@ -373,26 +375,51 @@ module host_registers (
         if (queue_beat[1])
             queue_word = {3'd0, queue_cring_row, 6'd0, 3'd0, queue_dring_row, 6'd0};
         if (queue_beat[2])
-            queue_word = {16'd0, queue_consumer_row, 16'd0, queue_index_row};
+            queue_word = {16'd0, queue_consumer_row, 16'd0, queue_index_written ? queue_index_row : 16'd0};
         if (queue_beat[3])
-            queue_word = {16'd0, queue_producer_row, 16'd0, queue_index_row};
+            queue_word = {16'd0, queue_producer_row, 16'd0, queue_index_written ? queue_index_row : 16'd0};
         if (queue_beat[4])
             queue_word = {32'd0, queue_moderation_row};
         if (queue_beat[5])
             queue_word = queue_nak_row;
     end
 
-    // Register each group, zero unless it holds the beat
+    // Register each group with a flag that tells whether it holds the beat
+    // The flag gates the word in stage 2, because a reset of 64 registers
+    // from the address decode had a long route.
     reg [63:0] global_word_q;
     reg [63:0] port_word_q;
+    reg        global_beat_q;
+    reg        port_beat_q;
 
     always @(posedge clock) begin
-        global_word_q <= read_valid && address_global ? global_word : 64'd0;
-        port_word_q <= read_valid && address_port ? port_word : 64'd0;
+        global_word_q <= global_word;
+        port_word_q <= port_word;
+        global_beat_q <= read_valid && address_global;
+        port_beat_q <= read_valid && address_port;
     end
 
+    // Read the log head for stage 2
+    // yosys maps this register into the block RAM as a synchronous read,
+    // whose output comes late in the cycle. The head is therefore merged
+    // into the LAD register apart from the other words. An entry appended or
+    // popped by a write beat is read by stage 2 of a read that starts right
+    // after that beat.
+    reg [51:0] log_head_q;
+    reg        log_head_beat;
+
+    always @(posedge clock) begin
+        log_head_q <= log_head;
+        log_head_beat <= read_valid && address_global && global_beat == 5'd19 && log_count != 7'd0;
+    end
+
+    assign log_word = log_head_beat ?
+                      {log_head_q[31:0], 8'd0, log_head_q[47:36], log_head_q[51:48], 4'd0, log_head_q[35:32]} :
+                      64'd0;
+
     // Stage 2 merges the groups
-    assign read_word = global_word_q | port_word_q | queue_word;
+    assign read_word = (global_beat_q ? global_word_q : 64'd0) | (port_beat_q ? port_word_q : 64'd0) |
+                       queue_word;
 
     // Check stage: enables of the beat
     wire write_scratch = write_high && global_select[1];
@@ -493,16 +520,22 @@ module host_registers (
     // Register the doorbell limits of the addressed queue
     // A QUEUE_CONFIG beat two beats ahead in the same burst is still in the
     // update stage, so its value is forwarded.
+    // The masks are kept in LUT RAM beside the configuration, so no shift
+    // follows the table read.
+    reg  [31:0] limit_table [0:15];
+
+    wire [31:0] update_limits = {16'hFFFF << update_config_value[11:8], 16'hFFFF << update_config_value[7:4]};
+    wire [31:0] stored_limits = config_written[table_queue] ? limit_table[table_queue] : 32'hFFF0_FFF0;
     wire        config_forward = update_config && update_queue == table_queue;
-    wire [3:0]  limit_dring_log2 = config_forward ? update_config_value[7:4] : config_value[7:4];
-    wire [3:0]  limit_cring_log2 = config_forward ? update_config_value[11:8] : config_value[11:8];
+    wire [31:0] limits = config_forward ? update_limits : stored_limits;
 
     reg [15:0]  dring_limit;
     reg [15:0]  cring_limit;
 
     always @(posedge clock) begin
-        dring_limit <= 16'hFFFF << limit_dring_log2;
-        cring_limit <= 16'hFFFF << limit_cring_log2;
+        if (update_config)
+            limit_table[update_queue] <= update_limits;
+        {cring_limit, dring_limit} <= limits;
     end
 
     // Doorbell checks

@@ -198,7 +198,9 @@ module host_target (
     wire         datapath_ready;
     wire         register_read_valid;
     wire [15:3]  register_address;
+    wire [9:3]   table_address;
     wire [63:0]  register_word;
+    wire [63:0]  log_word;
     wire         register_write_valid;
     wire [63:0]  register_write_data;
     wire [7:0]   register_write_strobe;
@@ -248,7 +250,9 @@ module host_target (
         .host_reset(register_host_reset),
         .register_read_valid(register_read_valid),
         .register_address(register_address),
+        .table_address(table_address),
         .register_word(register_word),
+        .log_word(log_word),
         .register_write_valid(register_write_valid),
         .register_write_data(register_write_data),
         .register_write_strobe(register_write_strobe),
@@ -376,7 +380,9 @@ module host_target (
         .interface_reset(target_reset),
         .read_valid(register_read_valid),
         .address(register_address),
+        .table_address(table_address),
         .read_word(register_word),
+        .log_word(log_word),
         .write_valid(register_write_valid),
         .write_data(register_write_data),
         .write_strobe(register_write_strobe),

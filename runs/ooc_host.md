@@ -2,7 +2,7 @@
 
 `syn/ooc_host.sh` synthesizes `host_target` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3 side by side. host100 is constrained at 133 MHz, sys125 at 167 MHz and core90 at 120 MHz, a third above their operating frequencies. No allow-fail option is used, and the script fails when a report or a clock is missing or a clock misses its target.
 
-**The unit does not meet its targets.** In run 14, the latest, core90 passes on all three seeds, but host100 reaches 106 to 116 MHz against 133 MHz and sys125 146 to 150 MHz against 167 MHz. The unit takes 8,302 LUTs against the specification's estimate of 3,500. The best figures of all runs are 115.6 MHz for host100 (run 14, seed 2) and 175.3 MHz for sys125 (run 10, seed 3, the only pass of that clock).
+**The unit does not meet its host100 target.** In run 20, the latest, sys125 passes on all three seeds at 187.3 to 193.6 MHz and core90 passes, but host100 reaches 112.6 to 116.3 MHz against 133 MHz. The unit takes 9,181 LUTs against the specification's estimate of 3,500. The best host100 figure of all runs is 118.0 MHz (run 19, seed 1).
 
 ## Results
 
@@ -50,6 +50,24 @@
 | 14 | 1 | 8,302 | 10,738 | 21 | 257 | 106.2 MHz | 145.6 MHz | 193.3 MHz |
 | 14 | 2 | 8,302 | 10,738 | 21 | 257 | 115.6 MHz | 146.0 MHz | 182.5 MHz |
 | 14 | 3 | 8,302 | 10,738 | 21 | 257 | 107.4 MHz | 150.4 MHz | 190.5 MHz |
+| 15 | 1 | 8,604 | 10,807 | 21 | 258 | 114.7 MHz | 162.9 MHz | 206.1 MHz |
+| 15 | 2 | 8,604 | 10,807 | 21 | 258 | 115.2 MHz | 148.7 MHz | 204.7 MHz |
+| 15 | 3 | 8,604 | 10,807 | 21 | 258 | 114.7 MHz | 160.4 MHz | 181.6 MHz |
+| 16 | 1 | 9,144 | 11,700 | 21 | 268 | 110.7 MHz | 175.9 MHz | 153.0 MHz |
+| 16 | 2 | 9,144 | 11,700 | 21 | 268 | 116.7 MHz | 177.5 MHz | 193.2 MHz |
+| 16 | 3 | 9,144 | 11,700 | 21 | 268 | 107.0 MHz | 192.5 MHz | 202.5 MHz |
+| 17 | 1 | 9,206 | 11,710 | 21 | 268 | 108.2 MHz | 180.7 MHz | 183.8 MHz |
+| 17 | 2 | 9,206 | 11,710 | 21 | 268 | 102.2 MHz | 166.9 MHz | 199.4 MHz |
+| 17 | 3 | 9,206 | 11,710 | 21 | 268 | 105.4 MHz | 157.4 MHz | 197.3 MHz |
+| 18 | 1 | 9,123 | 11,710 | 21 | 268 | 106.6 MHz | 182.2 MHz | 193.2 MHz |
+| 18 | 2 | 9,123 | 11,710 | 21 | 268 | 108.1 MHz | 170.9 MHz | 182.4 MHz |
+| 18 | 3 | 9,123 | 11,710 | 21 | 268 | 102.1 MHz | 181.6 MHz | 187.9 MHz |
+| 19 | 1 | 9,098 | 11,713 | 21 | 268 | 118.0 MHz | 187.5 MHz | 170.0 MHz |
+| 19 | 2 | 9,098 | 11,713 | 21 | 268 | 110.3 MHz | 181.4 MHz | 181.7 MHz |
+| 19 | 3 | 9,098 | 11,713 | 21 | 268 | 112.9 MHz | 180.7 MHz | 201.2 MHz |
+| 20 | 1 | 9,181 | 11,713 | 21 | 268 | 116.3 MHz | 187.3 MHz | 178.5 MHz |
+| 20 | 2 | 9,181 | 11,713 | 21 | 268 | 112.6 MHz | 187.5 MHz | 180.1 MHz |
+| 20 | 3 | 9,181 | 11,713 | 21 | 268 | 115.7 MHz | 193.6 MHz | 188.8 MHz |
 
 Synthesis of run 2 gives 5,889 LUT4, 462 CCU2C and 266 TRELLIS_DPR16X4 (9,271 LUT4 and 489 CCU2C in run 1). Of the 21 EBRs, 17 hold the statistics, 2 the read-ahead lines and 2 the error log. About half of the flip-flops are the held and destination copies of the four `toggle_handshake` crossings (1,632, 624, 196 and 51 bits).
 
@@ -233,3 +251,64 @@ Info: 2.02 ns logic, 4.85 ns routing
 **sys125 is worse.** Its median over nine seeds fell by 10 MHz. The path is the one of run 13, from the full flag of the return crossing into `have_a` and `have_b`, with the same 2.02 ns of logic, and only its routing grew (4.6 to 4.9 ns on seeds 1 to 3 against 4.1 to 4.6 ns). Two copies under build/ were placed on seeds 1 to 9 to find the cause. With initial values in place of the new resets of the read-ahead the sys125 median was 152.1 MHz, and with the read-ahead of run 13 and only the bus changes it was 155.1 MHz. Neither recovers run 13, so the loss follows the placement of the changed host100 logic next to the crossing, not one change. It was not fixed. A registered almost-full flag of the return crossing would take the crossing's pointer compare out of this path.
 
 Not checked: any pin path in a routed design, since the out-of-context run has no pins, so whether two LUT levels fit the assumed 4.0 ns is open. The full-device flow was not run with the new module, and a step that reads its synthesized netlist as one flat module meets `host_bus_pins` as a cell.
+
+## Runs 15 to 20
+
+Run 15 repeats the script on commit eb833b5, whose host RTL is that of commit 00a4e3a with the read-ahead fix that run 14 did not time. Runs 16 to 20 time working copies of the RTL under build/ with the unchanged script on seeds 1 to 3 side by side, and run 20 is the RTL of the commit that adds this record. Each copy passed the smoke test on seeds 1 to 3 and `verilator --lint-only -Wall` of `host_target` before it was timed. Besides the timing changes below, runs 16 to 19 carry the core register window and the core events, whose LUTs were not counted apart.
+
+Run 15 was limited by the paths that run 14 named, and by the error log's block RAM:
+
+```
+run 15, seed 2, host_clock
+Info:   clk-to-q  0.40  0.40 Source read_ahead.request_slot_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.68 Source read_ahead.access_pending_TRELLIS_FF_Q.DI
+Info: 2.30 ns logic, 6.38 ns routing
+run 15, seed 3, host_clock
+Info:   clk-to-q  4.26  4.26 Source registers.log_memory.0.0.DOB16
+Info:      setup  0.00  8.72 Source registers.global_word_q_TRELLIS_FF_Q_61.DI
+run 15, seed 2, sys_clock
+Info:   clk-to-q  0.40  0.40 Source return_crossing.pointer_sync[2].read_to_write.data_out_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.73 Source memory.record_read_pointer_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+run 15, seed 3, sys_clock
+Info:   clk-to-q  0.40  0.40 Source memory.own_transfer_a_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  6.23 Source memory.committed_a_TRELLIS_FF_Q.DI
+```
+
+The changes, in the order of the runs:
+
+- Run 16. The return crossing takes its full flag from a sys125 register that rises at 15 of 16 entries, and beats are pushed from their own flags, so neither the synchronized read pointer nor the record queue reaches the beat counters and `invalidate_ready`. The commit distance is registered before its compare. The read-ahead's group registers select their four slots from the slot registers and apply the changes of the cycle to the group alone, instead of selecting from the 64-bit next state, and each stream keeps the offset of its next fill in a 6-bit register instead of subtracting 23-bit line addresses. The doorbell limit masks are kept in LUT RAM beside the configuration instead of being shifted after the table read. The statistics and read-ahead block RAM words enter the LAD register through one gate.
+- Run 17. The global and port words are registered with a select flag applied in stage 2 instead of a synchronous reset of 64 registers from the address decode, and the LUT RAM tables and the queue status take their address from a copy of the address multiplexer.
+- Run 18. The error log head is merged into the LAD register apart from the other words. Runs 16 and 17 registered the head for stage 2, but yosys maps that register into the block RAM as a synchronous read, whose output leaves 4.26 ns after the edge, so the RAM still fed the register words (run 17, seed 1, 9.24 ns into the LAD register). The sys125 write pop is decoded from its own flags.
+- Run 19. The READY_N terms of a running access no longer pass through the start decode: the DRING_PRODUCER beat is found from registered flags like the window halves, and the window wait of the start is taken apart. The written flag of the doorbell index gates its read-back in stage 2.
+
+A trial after run 19, which loaded the window capture registers in every idle cycle instead of on the detection, gave 108.2 to 110.7 MHz for host100 and was dropped.
+
+The unit testbench then failed `test_sdram_data` (unknown LAD data in an SDRAM beat) and `test_read_ahead` (lines fetched twice) on the RTL of run 19, while the smoke test passed it on seeds 1 to 3. The function that computes the read-ahead's group registers read signals that were not its inputs, and Icarus evaluates a function in a continuous assignment only when its inputs change, so the simulated group bits went stale. yosys builds the same logic either way. The function now takes every signal it reads as an input, both testbenches pass, and run 20 times that RTL. Its mapping differs from run 19 by 83 LUTs.
+
+| | Run 15 (before) | Run 20 (after) |
+|---|---|---|
+| host100, seeds 1 / 2 / 3 | 114.7 / 115.2 / 114.7 MHz | 116.3 / 112.6 / 115.7 MHz |
+| sys125, seeds 1 / 2 / 3 | 162.9 / 148.7 / 160.4 MHz | 187.3 / 187.5 / 193.6 MHz |
+| core90, seeds 1 / 2 / 3 | 206.1 / 204.7 / 181.6 MHz | 178.5 / 180.1 / 188.8 MHz |
+| LUT (TRELLIS_COMB) | 8,604 | 9,181 |
+| FF | 10,807 | 11,713 |
+| LUT RAM (RAMW) | 258 | 268 |
+
+sys125 now passes on every seed. Its limit in run 20 is the issue register of the read queue into the reset of a beat counter, 5.3 ns against 6.0 ns. host100 moved by less than the spread of the seeds, which runs 16 to 18 show to be about 10 MHz for unchanged sys125 logic. Its limit is spread over the read-ahead, the log block RAM and the register block's stage 1, with about 80% of most paths in routing:
+
+```
+run 20, seed 1, host_clock
+Info:   clk-to-q  0.40  0.40 Source read_ahead.settle_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.60 Source read_ahead.request_line_TRELLIS_FF_Q_3.M
+Info: 1.84 ns logic, 6.77 ns routing
+run 20, seed 2, host_clock
+Info:   clk-to-q  4.26  4.26 Source registers.log_memory.0.0.DOB1
+Info:      setup  0.00  8.88 Source bus.lad_out_TRELLIS_FF_Q_50.DI
+Info: 5.16 ns logic, 3.72 ns routing
+run 20, seed 3, host_clock
+Info:   clk-to-q  0.40  0.40 Source bus.register_offset_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  8.64 Source registers.queue_status_row_TRELLIS_FF_Q_2.DI
+Info: 1.84 ns logic, 6.80 ns routing
+```
+
+In the seed 2 path the log RAM output still passes five LUTs, because ABC merges the LAD merge with the read word that the window keeps, and does not know that the RAM output arrives late. In run 19 the 32-way selection of the doorbell index written flags limited seed 3 (8.86 ns), and a data-path reset clears those flags all at once, so they cannot move into LUT RAM. host100 stays open after a fourth attempt. Not checked: any pin path, any run of the full device with these changes, and whether the window logic would place closer to the bus pins in the full device.
