@@ -42,6 +42,9 @@ The unit contains these modules:
    * - ``host_core``
      - core90
      - commands to the lanes, statistics events, doorbells to the pool
+   * - ``host_window``
+     - core90
+     - accesses of the core register window
    * - ``host_target``
      - all three
      - the modules above and every crossing between them

@@ -311,4 +311,4 @@ Info:      setup  0.00  8.64 Source registers.queue_status_row_TRELLIS_FF_Q_2.DI
 Info: 1.84 ns logic, 6.80 ns routing
 ```
 
-In the seed 2 path the log RAM output still passes five LUTs, because ABC merges the LAD merge with the read word that the window keeps, and does not know that the RAM output arrives late. In run 19 the 32-way selection of the doorbell index written flags limited seed 3 (8.86 ns), and a data-path reset clears those flags all at once, so they cannot move into LUT RAM. host100 stays open after a fourth attempt. Not checked: any pin path, any run of the full device with these changes, and whether the window logic would place closer to the bus pins in the full device.
+In the seed 2 path the log RAM output still passes five LUTs, because ABC merges the LAD merge with the read word that the window keeps, and does not know that the RAM output arrives late. A trial after run 20 put that merge into a module of its own with the keep_hierarchy attribute. It gave 110.7 to 111.9 MHz for host100, and 144.2 MHz for sys125 on seed 1 through the pop of the request head, whose logic it did not change, so it was dropped. The sys125 pass of run 20 therefore has little margin against placement. In run 19 the 32-way selection of the doorbell index written flags limited seed 3 (8.86 ns), and a data-path reset clears those flags all at once, so they cannot move into LUT RAM. host100 stays open after a fourth attempt. Not checked: any pin path, any run of the full device with these changes, and whether the window logic would place closer to the bus pins in the full device.
