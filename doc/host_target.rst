@@ -444,7 +444,8 @@ with READY_N high while the bus target forwards it to the decoder
 * While ``datapath_reset_host`` is 1 no beat is forwarded. A read then
   returns 0 in the window halves and a write is dropped, with the latency of
   any other register beat. A data-path reset that begins while a beat waits
-  ends the wait at once, with 0 for a read.
+  ends the wait, and the beat goes out or completes two cycles later with 0
+  in the window halves of a read.
 
 One request of 82 bits crosses to core90 in a ``toggle_handshake``: a 2-bit
 sequence number, the write bit, the beat address A[15:3], a bit for each
@@ -991,8 +992,9 @@ cycles. A lane model answers commands. The testbench checks the following:
   block in one 32-beat burst against a decoder model that answers after 1 to
   20 core90 cycles, a three-beat window write with a full beat, a beat with
   only its upper half enabled and a partial beat (BUS_PARTIAL, not
-  forwarded), and a window read and write in a data-path reset, which are
-  answered in cycles 3 and 2 without an access,
+  forwarded), a window read and write in a data-path reset, which are
+  answered in cycles 3 and 2 without an access, and a PORT_STATUS read whose
+  wait a data-path reset ends, which must still return PORT_STATUS,
 * CAL_DONE from ``core_interrupt_toggle``, PORT_STATUS of a calibrating port,
   a fall of ``link_up`` (PORT_RESET, LINK_DOWN and its log entry) and a
   CAL_FAILED request on ``core_log_*``.
@@ -1004,12 +1006,15 @@ writes (40 data errors). Copies without the forwarding of the doorbell limit
 and without the wait of a statistics write each failed it as well. Four
 copies with a fault in the window or the core events failed it too: a window
 without CAL_CONTROL, partial halves forwarded, a link fall that left
-PORT_RESET alone, and the two read halves of an answer swapped.
+PORT_RESET alone, and the two read halves of an answer swapped. The RTL of
+run 20 failed the PORT_STATUS read ended by a data-path reset, because it
+returned the words of the next beat, and the wait now ends through the
+answer logic.
 
 ``make -C tests/host_unit`` runs a unit testbench that was written from the
 host and port interface and the register reference, apart from the RTL. Its
 bus model checks the protocol in every cycle, and its README lists the
-tests. On the RTL of run 20 it passes all 29 tests with HOST_SEED 1, 2 and 3
+tests. On the RTL of runs 20 and 21 it passes all 29 tests with HOST_SEED 1, 2 and 3
 and catches its six planted faults. Its harness answers every window access
 at once with 0, and its bus model lets a window beat wait up to the limit of
 the host and port interface. On the RTL of run 13 three of its tests
@@ -1032,9 +1037,9 @@ the reset was seen only once, with a print of each fetch in a copy of the
 RTL under build/.
 
 ``syn/ooc_host.sh`` times the unit out of context, and runs/ooc_host.md
-records the result. In its run 20 core90 meets 120 MHz and sys125 reaches
-187.3 to 193.6 MHz against 167 MHz, but host100 reaches 112.6 to 116.3 MHz
-against 133 MHz, and the unit takes 9,181 LUTs against the estimate of
+records the result. In its run 21 core90 meets 120 MHz and sys125 reaches
+171.1 to 184.4 MHz against 167 MHz, but host100 reaches 110.3 to 114.2 MHz
+against 133 MHz, and the unit takes 9,164 LUTs against the estimate of
 3,500, so it is not yet ready for the full device. About 800 of those LUTs select a beat from the
 896 parallel bits of ``port_counters`` and ``transmit_counters``, and they
 can only be saved by bringing the counters in narrower.

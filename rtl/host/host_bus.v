@@ -236,7 +236,9 @@ module host_bus (
 
     wire window_finish = window_busy && window_answered;
     wire start_wait = start_write && start_register && start_window != 2'b00 && !datapath_reset;
-    wire running_wait = running_window != 2'b00 && !datapath_reset && !window_finish;
+    // A data-path reset ends a wait through the answer logic, so that a read
+    // still takes the words of its own beat.
+    wire running_wait = running_window != 2'b00 && !window_finish && (window_busy || !datapath_reset);
     wire window_detect = !window_busy && coming_window != 2'b00;
     wire window_launch = window_busy && !window_launched && window_delay == 2'd1 && register_access;
 

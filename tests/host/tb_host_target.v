@@ -118,6 +118,7 @@ module tb_host_target;
     // Window decoder model: answers after 1 to 20 core90 cycles, a read with
     // 0xC0DE in the upper half and the byte offset in the lower one
     integer      window_wait = 0;
+    integer      window_fixed_wait = 0;
     integer      window_accesses = 0;
     reg  [15:0]  window_last_offset [0:3];
     reg  [31:0]  window_last_data [0:3];
@@ -127,7 +128,7 @@ module tb_host_target;
         window_done <= 1'b0;
         if (window_valid && !window_done) begin
             if (window_wait == 0)
-                window_wait = 1 + {$random(seed)} % 20;
+                window_wait = window_fixed_wait != 0 ? window_fixed_wait : 1 + {$random(seed)} % 20;
             else if (window_wait == 1) begin
                 window_wait = 0;
                 window_done <= 1'b1;
@@ -994,6 +995,27 @@ module tb_host_target;
             $display("ERROR: window write in a data-path reset was forwarded or waited");
             errors = errors + 1;
         end
+        datapath_reset_host = 1'b0;
+        core_reset = 1'b0;
+        repeat (4) @(posedge host_clock);
+        window_fixed_wait = 40;
+        fork
+            bus_read(32'h2000_01A0, 1);
+            begin
+                @(posedge window_valid);
+                repeat (3) @(posedge host_clock);
+                #1;
+                datapath_reset_host = 1'b1;
+                core_reset = 1'b1;
+            end
+        join
+        if (read_buffer[0][63:32] !== 32'd0 || read_buffer[0][4:0] !== 5'b00011 || first_beat > 30) begin
+            $display("ERROR: PORT_STATUS beat cut short by a data-path reset read %h in cycle %0d",
+                     read_buffer[0], first_beat);
+            errors = errors + 1;
+        end
+        window_fixed_wait = 0;
+        repeat (4) @(posedge host_clock);
         datapath_reset_host = 1'b0;
         core_reset = 1'b0;
 

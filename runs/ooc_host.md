@@ -2,7 +2,7 @@
 
 `syn/ooc_host.sh` synthesizes `host_target` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3 side by side. host100 is constrained at 133 MHz, sys125 at 167 MHz and core90 at 120 MHz, a third above their operating frequencies. No allow-fail option is used, and the script fails when a report or a clock is missing or a clock misses its target.
 
-**The unit does not meet its host100 target.** In run 20, the latest, sys125 passes on all three seeds at 187.3 to 193.6 MHz and core90 passes, but host100 reaches 112.6 to 116.3 MHz against 133 MHz. The unit takes 9,181 LUTs against the specification's estimate of 3,500. The best host100 figure of all runs is 118.0 MHz (run 19, seed 1).
+**The unit does not meet its host100 target.** In run 21, the latest, sys125 passes on all three seeds at 171.1 to 184.4 MHz and core90 passes, but host100 reaches 110.3 to 114.2 MHz against 133 MHz. The unit takes 9,164 LUTs against the specification's estimate of 3,500. The best host100 figure of all runs is 118.0 MHz (run 19, seed 1).
 
 ## Results
 
@@ -68,6 +68,9 @@
 | 20 | 1 | 9,181 | 11,713 | 21 | 268 | 116.3 MHz | 187.3 MHz | 178.5 MHz |
 | 20 | 2 | 9,181 | 11,713 | 21 | 268 | 112.6 MHz | 187.5 MHz | 180.1 MHz |
 | 20 | 3 | 9,181 | 11,713 | 21 | 268 | 115.7 MHz | 193.6 MHz | 188.8 MHz |
+| 21 | 1 | 9,164 | 11,713 | 21 | 268 | 114.2 MHz | 184.4 MHz | 177.9 MHz |
+| 21 | 2 | 9,164 | 11,713 | 21 | 268 | 114.0 MHz | 171.1 MHz | 185.0 MHz |
+| 21 | 3 | 9,164 | 11,713 | 21 | 268 | 110.3 MHz | 181.6 MHz | 206.4 MHz |
 
 Synthesis of run 2 gives 5,889 LUT4, 462 CCU2C and 266 TRELLIS_DPR16X4 (9,271 LUT4 and 489 CCU2C in run 1). Of the 21 EBRs, 17 hold the statistics, 2 the read-ahead lines and 2 the error log. About half of the flip-flops are the held and destination copies of the four `toggle_handshake` crossings (1,632, 624, 196 and 51 bits).
 
@@ -312,3 +315,28 @@ Info: 1.84 ns logic, 6.80 ns routing
 ```
 
 In the seed 2 path the log RAM output still passes five LUTs, because ABC merges the LAD merge with the read word that the window keeps, and does not know that the RAM output arrives late. A trial after run 20 put that merge into a module of its own with the keep_hierarchy attribute. It gave 110.7 to 111.9 MHz for host100, and 144.2 MHz for sys125 on seed 1 through the pop of the request head, whose logic it did not change, so it was dropped. The sys125 pass of run 20 therefore has little margin against placement. In run 19 the 32-way selection of the doorbell index written flags limited seed 3 (8.86 ns), and a data-path reset clears those flags all at once, so they cannot move into LUT RAM. host100 stays open after a fourth attempt. Not checked: any pin path, any run of the full device with these changes, and whether the window logic would place closer to the bus pins in the full device.
+
+## Run 21
+
+The smoke test gained a PORT_STATUS read whose window wait a data-path reset ends, and the RTL of run 20 returned the words of the next beat for it, because the reset lowered READY_N before the answer logic had put the beat's own words back. The wait now ends only through the answer logic, two cycles after the reset. Run 21 times that RTL with the unchanged script on seeds 1 to 3.
+
+| | Run 20 | Run 21 |
+|---|---|---|
+| host100, seeds 1 / 2 / 3 | 116.3 / 112.6 / 115.7 MHz | 114.2 / 114.0 / 110.3 MHz |
+| sys125, seeds 1 / 2 / 3 | 187.3 / 187.5 / 193.6 MHz | 184.4 / 171.1 / 181.6 MHz |
+| core90, seeds 1 / 2 / 3 | 178.5 / 180.1 / 188.8 MHz | 177.9 / 185.0 / 206.4 MHz |
+| LUT (TRELLIS_COMB) | 9,181 | 9,164 |
+
+The change is within the spread of the seeds. The host100 limits are the paths of run 20:
+
+```
+run 21, seed 1, host_clock
+Info:   clk-to-q  0.40  0.40 Source bus.register_offset_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.76 Source registers.port_word_q_TRELLIS_FF_Q_36.DI
+run 21, seed 2, host_clock
+Info:   clk-to-q  0.40  0.40 Source bus.ahead_lad_q_TRELLIS_FF_Q_10.Q
+Info:      setup  0.00  8.77 Source bus.window_word_TRELLIS_FF_Q_46.CE
+run 21, seed 3, host_clock
+Info:   clk-to-q  4.26  4.26 Source registers.log_memory.0.0.DOB0
+Info:      setup  0.00  9.06 Source bus.lad_out_TRELLIS_FF_Q_49.DI
+```
