@@ -152,7 +152,7 @@ PHY management and transmit clock
 register window at 0x030 to 0x03C. It drives ``phy_mdc`` from a register,
 and ``phy_mdio`` through a BB cell whose output and release come from
 registers, so neither pin can glitch. Its ``link_up`` and ``done_toggle``
-outputs are the core events ``link_up[3:0]`` and
+outputs drive the core events ``link_up[3:0]`` and
 ``core_interrupt_toggle[1]`` of the host target. Until the calibration
 engine is connected, ``core_interrupt_toggle[0]`` is tied to 0.
 
@@ -200,9 +200,6 @@ The following unit ports are left open, with the reason:
    * - ACK builder ``nak_dropped``, ``frame_dropped``
      - testbench outputs; the builder counts the same events in its own
        registers at 0x0B0 to 0x0CC
-   * - MDIO master ``link_up``, ``done_toggle``
-     - the host target has no input for them yet, so a link loss does not
-       set PORT_RESET and MDIO_DONE is not set
    * - receive port ``delay_tap``
      - tied to 0 until the calibration engine exists
    * - receive port ``committed_pointer``

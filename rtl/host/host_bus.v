@@ -22,7 +22,9 @@ module host_bus (
 
     output wire         register_read_valid,
     output wire [15:3]  register_address,
+    output wire [9:3]   table_address,
     input  wire [63:0]  register_word,
+    input  wire [63:0]  log_word,
     output reg          register_write_valid,
     output wire [63:0]  register_write_data,
     output wire [7:0]   register_write_strobe,
@@ -52,7 +54,10 @@ module host_bus (
 
     output wire         request_valid,
     input  wire         request_full,
-    output wire [102:0] request_data
+    output wire [102:0] request_data,
+
+    output reg  [81:0]  window_request,
+    input  wire [65:0]  window_answer
 );
 
     localparam [2:0] IDLE = 3'd0;
@@ -67,6 +72,27 @@ module host_bus (
     localparam [3:0] LOG_BUS_UNMAPPED = 4'd9;
 
     localparam [15:3] CONTROL_ADDRESS = 13'h0002;
+
+    // Halves of a register beat that the core register window serves
+    // The window holds 0x030 to 0x03C, 0x0B0 to 0x0FC, and +0x24 to +0x3C and
+    // +0x60 to +0x7C of each port block. Bit 0 is the lower register.
+    function [1:0] window_halves;
+        input [15:3] address;
+        reg   [3:0]  local_beat;
+        begin
+            local_beat = address[6:3];
+            window_halves = 2'b00;
+            if (address[15:8] == 8'd0) begin
+                if (address[7:4] == 4'd3 || address[7:3] >= 5'd22)
+                    window_halves = 2'b11;
+            end else if (address[15:10] == 6'd0 && address[9:8] != 2'b00 && address[9:8] != 2'b11) begin
+                if (local_beat == 4'd4)
+                    window_halves = 2'b10;
+                else if ((local_beat >= 4'd5 && local_beat <= 4'd7) || local_beat >= 4'd12)
+                    window_halves = 2'b11;
+            end
+        end
+    endfunction
 
     // Posting queue toward sys125
     // A beat is accepted only while at most 11 entries are used: the beat
@@ -108,10 +134,12 @@ module host_bus (
     // the unit. The keep attribute sits on each block, because yosys merges
     // equal flip-flops otherwise.
     reg [15:3] register_lad_q;
+    reg [9:3]  table_lad_q;
     reg [15:3] stats_lad_q;
     reg [28:3] ahead_lad_q;
 
     (* keep *) always @(posedge clock) register_lad_q <= lad_in[15:3];
+    (* keep *) always @(posedge clock) table_lad_q <= lad_in[9:3];
     (* keep *) always @(posedge clock) stats_lad_q <= lad_in[15:3];
     (* keep *) always @(posedge clock) ahead_lad_q <= lad_in[28:3];
 
@@ -144,13 +172,78 @@ module host_bus (
 
     // Address of the next beat, wrapping inside its 256-byte block
     wire [31:3] next_address = {beat_address[31:8], beat_address[7:3] + 5'd1};
-    wire [5:0] coming_region = start ? lad_q[15:10] : beat_address[15:10];
-    wire [2:0] coming_beat = start ? lad_q[5:3] : beat_done ? next_address[5:3] : beat_address[5:3];
-
-    wire producer_beat = coming_region == 6'b000001 && coming_beat == 3'd2;
     wire room = skid_count <= BEAT_ROOM && !doorbell_pending;
 
     wire [15:3] coming_address = start ? lad_q[15:3] : beat_done ? next_address[15:3] : beat_address[15:3];
+
+    // Window halves of the coming beat
+    // The halves of the current and the next beat are kept in registers, so
+    // the wait for the window starts from flip-flops. On a read the coming
+    // beat is the one in stage 2, so a read is never caught at its start.
+    // The DRING_PRODUCER beat is found the same way.
+    reg  [1:0]  window_here;
+    reg  [1:0]  window_after;
+    reg         producer_here;
+    reg         producer_after;
+
+    wire [15:3] start_after = {lad_q[15:8], lad_q[7:3] + 5'd1};
+    wire [15:3] beat_after_next = {beat_address[15:8], beat_address[7:3] + 5'd2};
+    wire [1:0]  start_window = window_halves(lad_q[15:3]);
+    wire        start_producer = lad_q[15:10] == 6'b000001 && lad_q[5:3] == 3'd2;
+    wire        register_access = state == REGISTER_READ || state == REGISTER_WRITE;
+    wire [1:0]  running_window = beat_done ? window_after : window_here;
+    wire [1:0]  coming_window = datapath_reset ? 2'b00 :
+                                start ? (start_write && start_register ? start_window : 2'b00) :
+                                !register_access ? 2'b00 : running_window;
+
+    wire producer_beat = beat_done ? producer_after : producer_here;
+
+    always @(posedge clock)
+        if (start) begin
+            window_here <= start_register ? start_window : 2'b00;
+            window_after <= start_register ? window_halves(start_after) : 2'b00;
+            producer_here <= start_producer;
+            producer_after <= start_after[15:10] == 6'b000001 && start_after[5:3] == 3'd2;
+        end else if (beat_done) begin
+            window_here <= window_after;
+            window_after <= unmapped ? 2'b00 : window_halves(beat_after_next);
+            producer_here <= producer_after;
+            producer_after <= beat_after_next[15:10] == 6'b000001 && beat_after_next[5:3] == 3'd2;
+        end
+
+    // Forward window beats to core90
+    // A beat waits with READY_N high from the cycle in which it is next until
+    // its answer is registered. A read is launched the cycle after, once the
+    // beat is known to be part of the access, and a write two cycles after,
+    // when its data and byte enables have reached the input registers.
+    // Sequence numbers are never reset, so an answer to an access that a
+    // reset abandoned is never taken for the next one.
+    reg         window_busy;
+    reg         window_write;
+    reg [1:0]   window_delay;
+    reg         window_launched;
+    reg         window_answered;
+    reg [1:0]   window_sequence;
+    reg [1:0]   window_wanted;
+    reg [15:3]  window_address;
+    reg [63:0]  window_word;
+    reg [63:0]  window_data;
+
+    initial begin
+        window_sequence = 2'd0;
+        window_request = 82'd0;
+    end
+
+    wire window_finish = window_busy && window_answered;
+    wire start_wait = start_write && start_register && start_window != 2'b00 && !datapath_reset;
+    // A data-path reset ends a wait through the answer logic, so that a read
+    // still takes the words of its own beat.
+    wire running_wait = running_window != 2'b00 && !window_finish && (window_busy || !datapath_reset);
+    wire window_detect = !window_busy && coming_window != 2'b00;
+    wire window_launch = window_busy && !window_launched && window_delay == 2'd1 && register_access;
+
+    wire [1:0] full_halves = {lbe_q[7:4] == 4'h0, lbe_q[3:0] == 4'h0};
+    wire [1:0] launch_halves = window_write ? window_wanted & full_halves : window_wanted;
 
     // Catch a write of 1 to HOST_IF_RESET as its beat completes
     // The reset starts in the cycle after the beat, which is also the cycle
@@ -187,23 +280,33 @@ module host_bus (
     // Copies of idle for the two address multiplexers
     // No beat completes in TAIL, so BLAST_N is not needed here.
     reg idle_of_registers;
+    reg idle_of_tables;
     reg idle_of_statistics;
 
     wire idle_next = bus_reset || (!start && (idle || state == TAIL));
 
     (* keep *) always @(posedge clock) idle_of_registers <= idle_next;
+    (* keep *) always @(posedge clock) idle_of_tables <= idle_next;
     (* keep *) always @(posedge clock) idle_of_statistics <= idle_next;
 
     wire [15:3] stats_address = idle_of_statistics ? stats_lad_q : {beat_address[15:8], register_offset};
 
     assign register_address = idle_of_registers ? register_lad_q : {beat_address[15:8], register_offset};
+    assign table_address = idle_of_tables ? table_lad_q : {beat_address[9:8], register_offset};
     assign register_read_valid = (start && !start_write && start_register) ||
                                  (state == REGISTER_READ && !unmapped);
     assign stats_read_enable = register_read_valid && stats_address[15];
     assign stats_read_connection = stats_address[14:3];
 
+    // Merge the two block RAM outputs last
+    // Both RAMs put out their data late in the cycle, so every other choice
+    // is made apart and each RAM passes one gate into the LAD register. No
+    // statistics read is in flight during an SDRAM read or a window beat.
+    wire        memory_reading = state == MEMORY_READ;
     wire [63:0] stats_word = stats_second && !stats_zero ? stats_data : 64'd0;
-    wire [63:0] read_next = state == MEMORY_READ ? beat_data : (register_word | stats_word);
+    wire [63:0] memory_word = memory_reading ? beat_data : 64'd0;
+    wire [63:0] read_next = memory_word | register_word | stats_word | log_word;
+    wire [63:0] other_word = window_finish && !window_write ? window_word | window_data : register_word;
 
     // Ready of the next cycle, apart from BLAST_N
     reg start_ready;
@@ -212,13 +315,13 @@ module host_bus (
     always @(*) begin
         start_ready = 1'b0;
         if (start_write && !start_memory)
-            start_ready = !(producer_beat && !room);
+            start_ready = !(start_producer && !room) && !start_wait;
         else if (start_write)
             start_ready = datapath_ready && room;
 
         case (state)
-            REGISTER_READ: state_ready = 1'b1;
-            REGISTER_WRITE: state_ready = !(producer_beat && !room);
+            REGISTER_READ: state_ready = !running_wait;
+            REGISTER_WRITE: state_ready = !(producer_beat && !room) && !running_wait;
             MEMORY_READ: state_ready = beat_valid;
             MEMORY_WRITE: state_ready = datapath_ready && room;
             default: state_ready = 1'b0;
@@ -288,7 +391,7 @@ module host_bus (
             wrap_logged <= 1'b0;
         end else begin
             control_beat <= coming_address == CONTROL_ADDRESS;
-            lad_out <= read_next;
+            lad_out <= memory_word | stats_word | log_word | other_word;
             stats_second <= stats_read_enable;
             register_write_valid <= state == REGISTER_WRITE && beat_done && !unmapped;
             bus_event_valid <= 1'b0;
@@ -311,7 +414,9 @@ module host_bus (
                     bus_event_detail <= lad_q[31:0];
                 end
             end else begin
-                if (reading || beat_done)
+                // A register read moves its stage 1 on only when the beat in
+                // stage 2 goes out next cycle, so a window wait holds both.
+                if (state == REGISTER_READ ? state_ready : reading || beat_done)
                     register_offset <= register_offset + 5'd1;
 
                 if (beat_done) begin
@@ -337,6 +442,44 @@ module host_bus (
                     state <= IDLE;
                     idle <= 1'b1;
                 end
+            end
+        end
+
+    always @(posedge clock)
+        if (bus_reset) begin
+            window_busy <= 1'b0;
+            window_launched <= 1'b0;
+            window_answered <= 1'b0;
+        end else if (window_detect) begin
+            window_busy <= 1'b1;
+            window_write <= state == REGISTER_WRITE || start;
+            window_delay <= state == REGISTER_WRITE || start ? 2'd2 : 2'd1;
+            window_wanted <= coming_window;
+            window_address <= coming_address;
+            window_word <= read_next;
+        end else if (window_busy) begin
+            if (window_delay != 2'd0)
+                window_delay <= window_delay - 2'd1;
+
+            if (window_finish) begin
+                window_busy <= 1'b0;
+                window_launched <= 1'b0;
+                window_answered <= 1'b0;
+            end else if (!window_launched && !register_access)
+                window_busy <= 1'b0;
+            else if (window_launch) begin
+                if (launch_halves == 2'b00 || datapath_reset) begin
+                    window_answered <= 1'b1;
+                    window_data <= 64'd0;
+                end else begin
+                    window_launched <= 1'b1;
+                    window_sequence <= window_sequence + 2'd1;
+                    window_request <= {window_sequence + 2'd1, window_write, window_address,
+                                       launch_halves, window_write ? lad_q : 64'd0};
+                end
+            end else if (window_launched && (window_answer[65:64] == window_sequence || datapath_reset)) begin
+                window_answered <= 1'b1;
+                window_data <= datapath_reset ? 64'd0 : window_answer[63:0];
             end
         end
 

@@ -9,7 +9,9 @@ module host_registers (
 
     input  wire          read_valid,
     input  wire [15:3]   address,
+    input  wire [9:3]    table_address,
     output wire [63:0]   read_word,
+    output wire [63:0]   log_word,
 
     input  wire          write_valid,
     input  wire [63:0]   write_data,
@@ -47,6 +49,13 @@ module host_registers (
     input  wire [3:0]    clock_present,
     input  wire [3:0]    phy_interrupt,
     input  wire [15:0]   queue_interrupt,
+    input  wire [1:0]    core_interrupt,
+    input  wire [3:0]    calibrating,
+    input  wire [3:0]    link_up,
+    input  wire          core_log_valid,
+    output wire          core_log_ready,
+    input  wire [3:0]    core_log_code,
+    input  wire [1:0]    core_log_index,
     input  wire [255:0]  dring_consumer,
     input  wire [95:0]   prefetched,
     input  wire [255:0]  cring_producer,
@@ -101,6 +110,7 @@ module host_registers (
     localparam [3:0] LOG_DOORBELL = 4'd10;
     localparam [3:0] LOG_CONFIG_LOCKED = 4'd11;
     localparam [3:0] LOG_CMD_OVERRUN = 4'd12;
+    localparam [3:0] LOG_LINK_DOWN = 4'd13;
 
     localparam [1:0] RESULT_REFUSED = 2'd2;
     localparam [1:0] RESULT_NOT_READY = 2'd3;
@@ -156,9 +166,10 @@ module host_registers (
     wire [31:0] high_data = write_data[63:32];
 
     // Read-back tables are addressed by stage 1 of a read
-    wire [3:0]  table_queue = address[9:6];
-    wire [2:0]  table_beat = address[5:3];
-    wire [1:0]  table_port = {address[9], address[7]};
+    // The tables and the queue status take their own copy of the address
+    wire [3:0]  table_queue = table_address[9:6];
+    wire [2:0]  table_beat = table_address[5:3];
+    wire [1:0]  table_port = {table_address[9], table_address[7]};
 
     // Queue registers read back through LUT RAM
     // The RAM keeps its contents through the device reset, so a flag per
@@ -186,7 +197,6 @@ module host_registers (
     reg [31:0] index_written;
 
     wire [4:0]  index_entry = {table_queue, table_beat == 3'd3};
-    wire [15:0] index_value = index_written[index_entry] ? index_table[index_entry] : 16'd0;
 
     // Port addresses read back through LUT RAM
     reg [31:0] port_low_table [0:15];
@@ -213,7 +223,7 @@ module host_registers (
     endgenerate
 
     // One multiplexer serves the read and, a cycle ahead, the write checks
-    wire [3:0]  status_queue = address[9:6];
+    wire [3:0]  status_queue = table_address[9:6];
     wire        status_enable = queue_enable[status_queue];
     wire [15:0] status_dring_consumer = dring_consumer_of[status_queue];
     wire [15:0] status_cring_producer = cring_producer_of[status_queue];
@@ -234,8 +244,8 @@ module host_registers (
 
     // Global state
     reg [31:0]  scratch;
-    reg [30:0]  interrupt_status;
-    reg [30:0]  interrupt_enable;
+    reg [31:0]  interrupt_status;
+    reg [31:0]  interrupt_enable;
     reg [31:0]  time_us;
     reg [6:0]   time_divider;
     reg         command_busy;
@@ -272,8 +282,6 @@ module host_registers (
     reg [31:0] log_lost;
 
     wire [51:0] log_head = log_memory[log_read_pointer];
-    wire [63:0] log_head_word = log_count == 7'd0 ? 64'd0 :
-                                {log_head[31:0], 8'd0, log_head[47:36], log_head[51:48], 4'd0, log_head[35:32]};
 
     // Read stage 1: the word of each group
     wire [4:0]  global_beat = address[7:3];
@@ -291,9 +299,11 @@ module host_registers (
 
     wire [159:0] counters_of_port = counters_of[read_port_index];
     wire [63:0]  transmit_of_port = transmit_of[read_port_index];
-    wire [4:0]   port_status = {port_in_reset[read_port_index] == 1'b0 && clock_present[read_port_index],
-                                phy_interrupt[read_port_index], 1'b0, port_in_reset[read_port_index],
-                                clock_present[read_port_index]};
+    wire [5:0]   port_status = {link_up[read_port_index],
+                                !port_in_reset[read_port_index] && clock_present[read_port_index] &&
+                                    !calibrating[read_port_index],
+                                phy_interrupt[read_port_index], calibrating[read_port_index],
+                                port_in_reset[read_port_index], clock_present[read_port_index]};
 
     reg [63:0] global_word;
     reg [63:0] port_word;
@@ -305,7 +315,7 @@ module host_registers (
             5'd1:  global_word = {scratch, CAPS};
             5'd2:  global_word = {status_word, control_word};
             5'd3:  global_word = {32'd0, time_us};
-            5'd4:  global_word = {1'b0, interrupt_enable, 1'b0, interrupt_status};
+            5'd4:  global_word = {interrupt_enable, interrupt_status};
             5'd8:  global_word = {24'd0, msg_timeout, 16'd0, tick_div};
             5'd9:  global_word = {26'd0, ack_count, 24'd0, idle_timeout};
             5'd10: global_word = {31'd0, sweep_enable, 24'd0, ack_time};
@@ -316,13 +326,12 @@ module host_registers (
             5'd16: global_word = {ecc_corrected_count, inject_arm, 18'd0, inject_double, inject_connection};
             5'd17: global_word = {32'd0, ecc_uncorrected_count};
             5'd18: global_word = {log_lost, 25'd0, log_count};
-            5'd19: global_word = log_head_word;
             default: global_word = 64'd0;
         endcase
 
         case (port_beat)
             4'd0, 4'd1, 4'd2, 4'd3: port_word = {port_high_value, port_low_value};
-            4'd4:  port_word = {32'd0, 27'd0, port_status};
+            4'd4:  port_word = {32'd0, 26'd0, port_status};
             4'd8:  port_word = counters_of_port[63:0];
             4'd9:  port_word = counters_of_port[127:64];
             4'd10: port_word = {transmit_of_port[31:0], counters_of_port[159:128]};
@@ -339,6 +348,7 @@ module host_registers (
     reg [22:0] queue_cring_row;
     reg [31:0] queue_moderation_row;
     reg [15:0] queue_index_row;
+    reg        queue_index_written;
     reg [15:0] queue_consumer_row;
     reg [15:0] queue_producer_row;
     reg [63:0] queue_nak_row;
@@ -350,7 +360,9 @@ module host_registers (
         queue_dring_row <= dring_value;
         queue_cring_row <= cring_value;
         queue_moderation_row <= moderation_value;
-        queue_index_row <= index_value;
+        // The written flag of the index gates it in stage 2
+        queue_index_row <= index_table[index_entry];
+        queue_index_written <= index_written[index_entry];
         queue_consumer_row <= status_dring_consumer;
         queue_producer_row <= status_cring_producer;
         queue_nak_row <= nak_data;
@@ -363,26 +375,51 @@ module host_registers (
         if (queue_beat[1])
             queue_word = {3'd0, queue_cring_row, 6'd0, 3'd0, queue_dring_row, 6'd0};
         if (queue_beat[2])
-            queue_word = {16'd0, queue_consumer_row, 16'd0, queue_index_row};
+            queue_word = {16'd0, queue_consumer_row, 16'd0, queue_index_written ? queue_index_row : 16'd0};
         if (queue_beat[3])
-            queue_word = {16'd0, queue_producer_row, 16'd0, queue_index_row};
+            queue_word = {16'd0, queue_producer_row, 16'd0, queue_index_written ? queue_index_row : 16'd0};
         if (queue_beat[4])
             queue_word = {32'd0, queue_moderation_row};
         if (queue_beat[5])
             queue_word = queue_nak_row;
     end
 
-    // Register each group, zero unless it holds the beat
+    // Register each group with a flag that tells whether it holds the beat
+    // The flag gates the word in stage 2, because a reset of 64 registers
+    // from the address decode had a long route.
     reg [63:0] global_word_q;
     reg [63:0] port_word_q;
+    reg        global_beat_q;
+    reg        port_beat_q;
 
     always @(posedge clock) begin
-        global_word_q <= read_valid && address_global ? global_word : 64'd0;
-        port_word_q <= read_valid && address_port ? port_word : 64'd0;
+        global_word_q <= global_word;
+        port_word_q <= port_word;
+        global_beat_q <= read_valid && address_global;
+        port_beat_q <= read_valid && address_port;
     end
 
+    // Read the log head for stage 2
+    // yosys maps this register into the block RAM as a synchronous read,
+    // whose output comes late in the cycle. The head is therefore merged
+    // into the LAD register apart from the other words. An entry appended or
+    // popped by a write beat is read by stage 2 of a read that starts right
+    // after that beat.
+    reg [51:0] log_head_q;
+    reg        log_head_beat;
+
+    always @(posedge clock) begin
+        log_head_q <= log_head;
+        log_head_beat <= read_valid && address_global && global_beat == 5'd19 && log_count != 7'd0;
+    end
+
+    assign log_word = log_head_beat ?
+                      {log_head_q[31:0], 8'd0, log_head_q[47:36], log_head_q[51:48], 4'd0, log_head_q[35:32]} :
+                      64'd0;
+
     // Stage 2 merges the groups
-    assign read_word = global_word_q | port_word_q | queue_word;
+    assign read_word = (global_beat_q ? global_word_q : 64'd0) | (port_beat_q ? port_word_q : 64'd0) |
+                       queue_word;
 
     // Check stage: enables of the beat
     wire write_scratch = write_high && global_select[1];
@@ -483,16 +520,22 @@ module host_registers (
     // Register the doorbell limits of the addressed queue
     // A QUEUE_CONFIG beat two beats ahead in the same burst is still in the
     // update stage, so its value is forwarded.
+    // The masks are kept in LUT RAM beside the configuration, so no shift
+    // follows the table read.
+    reg  [31:0] limit_table [0:15];
+
+    wire [31:0] update_limits = {16'hFFFF << update_config_value[11:8], 16'hFFFF << update_config_value[7:4]};
+    wire [31:0] stored_limits = config_written[table_queue] ? limit_table[table_queue] : 32'hFFF0_FFF0;
     wire        config_forward = update_config && update_queue == table_queue;
-    wire [3:0]  limit_dring_log2 = config_forward ? update_config_value[7:4] : config_value[7:4];
-    wire [3:0]  limit_cring_log2 = config_forward ? update_config_value[11:8] : config_value[11:8];
+    wire [31:0] limits = config_forward ? update_limits : stored_limits;
 
     reg [15:0]  dring_limit;
     reg [15:0]  cring_limit;
 
     always @(posedge clock) begin
-        dring_limit <= 16'hFFFF << limit_dring_log2;
-        cring_limit <= 16'hFFFF << limit_cring_log2;
+        if (update_config)
+            limit_table[update_queue] <= update_limits;
+        {cring_limit, dring_limit} <= limits;
     end
 
     // Doorbell checks
@@ -580,9 +623,14 @@ module host_registers (
     reg        interface_reset_seen;
     reg [2:0]  pll_log_pending;
     reg [3:0]  clock_log_pending;
+    reg [1:0]  core_interrupt_seen;
+    reg [3:0]  link_up_seen;
+    reg [3:0]  link_log_pending;
 
     wire [2:0]  pll_lost = pll_lock_seen & ~pll_lock;
     wire [3:0]  clock_lost = clock_present_seen & ~clock_present;
+    wire [3:0]  link_lost = link_up_seen & ~link_up;
+    wire [1:0]  core_fired = core_interrupt ^ core_interrupt_seen;
     wire [15:0] queue_fired = queue_interrupt ^ queue_interrupt_seen;
 
     // Choose the entry to log
@@ -592,9 +640,15 @@ module host_registers (
     wire        log_ecc = log_free && ecc_valid;
     wire        log_pll = log_free && !ecc_valid && pll_log_pending != 3'd0;
     wire        log_clock = log_free && !ecc_valid && pll_log_pending == 3'd0 && clock_log_pending != 4'd0;
+    wire        log_link = log_free && !ecc_valid && pll_log_pending == 3'd0 && clock_log_pending == 4'd0 &&
+                           link_log_pending != 4'd0;
+    wire        log_core = log_free && !ecc_valid && pll_log_pending == 3'd0 && clock_log_pending == 4'd0 &&
+                           link_log_pending == 4'd0 && core_log_valid;
     wire [1:0]  pll_index = pll_log_pending[0] ? 2'd0 : pll_log_pending[1] ? 2'd1 : 2'd2;
     wire [1:0]  clock_index = clock_log_pending[0] ? 2'd0 : clock_log_pending[1] ? 2'd1 :
                               clock_log_pending[2] ? 2'd2 : 2'd3;
+    wire [1:0]  link_index = link_log_pending[0] ? 2'd0 : link_log_pending[1] ? 2'd1 :
+                             link_log_pending[2] ? 2'd2 : 2'd3;
 
     reg         log_valid;
     reg [51:0]  log_entry;
@@ -612,6 +666,10 @@ module host_registers (
             log_entry = {2'd0, pll_index, 12'd0, LOG_PLL_UNLOCK, time_us};
         else if (log_clock)
             log_entry = {2'd0, clock_index, 12'd0, LOG_RX_CLOCK_LOST, time_us};
+        else if (log_link)
+            log_entry = {2'd0, link_index, 12'd0, LOG_LINK_DOWN, time_us};
+        else if (log_core)
+            log_entry = {2'd0, core_log_index, 12'd0, core_log_code, time_us};
         else begin
             log_valid = 1'b0;
             log_entry = 52'd0;
@@ -619,6 +677,7 @@ module host_registers (
     end
 
     assign ecc_accept = log_ecc;
+    assign core_log_ready = log_core;
 
     wire log_full = log_count == 7'd64;
     wire log_append = log_valid && !log_full && !device_reset;
@@ -693,10 +752,12 @@ module host_registers (
     wire result_arrived = command_busy && command_sent && result_word[195:194] == command_sequence;
 
     // Interrupt causes
-    wire [30:0] interrupt_set = {interface_reset,
+    wire [31:0] interrupt_set = {|link_lost,
+                                 interface_reset,
                                  |pll_lost,
                                  datapath_ready && !datapath_ready_seen,
-                                 2'b00,
+                                 core_fired[1],
+                                 core_fired[0],
                                  result_arrived || (update_command && !update_command_go) ||
                                      (command_busy && command_sent && datapath_reset),
                                  log_append,
@@ -734,8 +795,8 @@ module host_registers (
 
         if (device_reset) begin
             scratch <= 32'd0;
-            interrupt_status <= 31'd0;
-            interrupt_enable <= 31'd0;
+            interrupt_status <= 32'd0;
+            interrupt_enable <= 32'd0;
             interrupt_line <= 1'b0;
             time_us <= 32'd0;
             time_divider <= 7'd0;
@@ -793,6 +854,9 @@ module host_registers (
             interface_reset_seen <= 1'b0;
             pll_log_pending <= 3'd0;
             clock_log_pending <= 4'd0;
+            core_interrupt_seen <= core_interrupt;
+            link_up_seen <= link_up;
+            link_log_pending <= 4'd0;
         end else begin
             // Time base
             if (time_divider == 7'd99) begin
@@ -813,9 +877,13 @@ module host_registers (
                                ~({2'd0, log_pll} << pll_index);
             clock_log_pending <= (clock_log_pending | clock_lost) &
                                  ~({3'd0, log_clock} << clock_index);
+            core_interrupt_seen <= core_interrupt;
+            link_up_seen <= link_up;
+            link_log_pending <= (link_log_pending | link_lost) &
+                                ~({3'd0, log_link} << link_index);
 
             // Interrupt status and line
-            interrupt_status <= (interrupt_status & ~(update_int_status ? update_low[30:0] : 31'd0)) |
+            interrupt_status <= (interrupt_status & ~(update_int_status ? update_low : 32'd0)) |
                                 interrupt_set;
             interrupt_line <= |(interrupt_status & interrupt_enable);
 
@@ -827,13 +895,13 @@ module host_registers (
             if (update_scratch)
                 scratch <= update_high;
             if (update_int_enable)
-                interrupt_enable <= update_high[30:0];
+                interrupt_enable <= update_high;
             if (update_control) begin
                 register_datapath_reset <= update_low[0];
                 phy_reset <= update_low[2];
                 txc_shift <= update_low[3];
             end
-            port_reset <= (update_control ? update_low[7:4] : port_reset) | clock_lost;
+            port_reset <= (update_control ? update_low[7:4] : port_reset) | clock_lost | link_lost;
             if (update_tick_div)
                 tick_div <= tick_field[15:0];
             if (update_msg_timeout)

@@ -881,12 +881,6 @@ module alder_rnic_top #(
         .counter_read_data(counter_register_read_data)
     );
 
-    // host target side, not connected yet
-    assign core_register_valid = 1'b0;
-    assign core_register_write = 1'b0;
-    assign core_register_offset = 14'd0;
-    assign core_register_write_data = 32'd0;
-
     // global core counters, ACK builder at 0x0B0 to 0x0CC, the rest not built yet
     wire        ack_register_hit = global_register_offset <= 5'd19;
     wire        ack_register_done;
@@ -915,6 +909,18 @@ module alder_rnic_top #(
         .count_disabled(count_disabled),
         .count_in_reset(count_in_reset)
     );
+
+    // Core events to the host target, the calibration's tied off until the
+    // calibration engine drives them
+    wire [1:0]   core_interrupt_toggle;
+    wire [3:0]   port_calibrating = 4'b0000;
+    wire [3:0]   link_up;
+    wire         core_log_valid = 1'b0;
+    wire [3:0]   core_log_code = 4'd0;
+    wire [1:0]   core_log_index = 2'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         core_log_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     host_target host (
         .host_clock(host_clock),
@@ -1023,7 +1029,20 @@ module alder_rnic_top #(
         .core_ack_count(ack_count),
         .core_ack_time(ack_time),
         .core_sweep_enable(sweep_enable),
-        .core_port_reset(register_port_reset)
+        .core_port_reset(register_port_reset),
+        .core_register_valid(core_register_valid),
+        .core_register_write(core_register_write),
+        .core_register_offset(core_register_offset),
+        .core_register_write_data(core_register_write_data),
+        .core_register_done(core_register_done),
+        .core_register_read_data(core_register_read_data),
+        .core_interrupt_toggle(core_interrupt_toggle),
+        .port_calibrating(port_calibrating),
+        .link_up(link_up),
+        .core_log_valid(core_log_valid),
+        .core_log_ready(core_log_ready),
+        .core_log_code(core_log_code),
+        .core_log_index(core_log_index)
     );
 
     host_bus_io host_io (
@@ -1067,8 +1086,7 @@ module alder_rnic_top #(
     always @(posedge core_clock)
         port_up <= ~port_in_reset;
 
-    // Training requests and calibration state, calibration engine not built yet
-    wire [3:0] port_calibrating = 4'd0;
+    // Training requests, calibration engine not built yet
     wire       training_valid = 1'b0;
     wire [1:0] training_port = 2'd0;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1189,12 +1207,6 @@ module alder_rnic_top #(
     endgenerate
 
     // PHY management
-    // The host target takes link_up and the toggles once its side of the
-    // core events is connected.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [1:0] core_interrupt_toggle;
-    wire [3:0] link_up;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire       mdio_out;
     wire       mdio_release;
     wire       mdio_in;
