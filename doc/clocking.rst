@@ -183,6 +183,21 @@ Crossing table
      - Reset synchronizer
      - none
      - Port reset tests
+   * - core90 to rxc[n]
+     - Calibration mode
+     - Two-flop
+     - 7.9
+     - Crossing check, calibration tests
+   * - rxc[n] to core90
+     - Training frame counts and the calibration mode in force
+     - Held value
+     - 11.1
+     - Crossing check, calibration tests
+   * - core90 to the port's delay line
+     - Delay line load, step and direction (LOADN, MOVE, DIRECTION)
+     - None, the taps move only in calibration mode
+     - none
+     - Calibration tests
    * - rxc[n] to sys125
      - Frame data
      - Dual-clock EBR, each port timed in its own clock
@@ -312,8 +327,9 @@ Crossing table
      - Two-flop
      - none
      - Reset tests
-   * - host_reset_n to host100, sys125
-     - Device reset of the registers and of the transmit counters
+   * - host_reset_n to host100, sys125, core90
+     - Device reset of the registers, of the transmit counters and of the
+       delay taps
      - Reset synchronizer
      - none
      - Reset tests
@@ -328,12 +344,15 @@ Crossing table
      - none
      - Crossing check
 
-The calibration engine is not built. When it is, it adds these crossings to
-the table: training results from rxc[n] to core90 as a held value (bound
-11.1 ns), the calibration mode from core90 to rxc[n] through two flops (bound
-7.9 ns), and the tap load, step and direction from core90 to the port's delay
-line with no synchronizer, since the taps change only in calibration mode,
-while the receive path passes nothing on.
+The calibration engine adds three crossings per port. The calibration mode
+goes from core90 to rxc[n] through two flops. The receive path takes it only
+between frames and returns the mode in force with its training frame counts
+as one held value. The load, step and direction of the five delay lines go
+from core90 registers straight to the DELAYF pins with no synchronizer,
+because the engine moves them only after the port reports calibration mode,
+while the receive path passes nothing on. The engine sets DIRECTION a core90
+cycle before MOVE rises and holds it a cycle after MOVE falls, so the line
+samples a settled value.
 
 Invalidations and read data
 ---------------------------

@@ -62,32 +62,51 @@ module DELAYF #(
     output reg  CFLAG
 );
 
-    // Step of one tap, an assumed figure for the model only
+    // 25 ps per tap and no insertion delay, an assumed figure. Tap 127 delays
+    // A by 3,175 ps.
     localparam STEP_PS = 25;
 
     reg [6:0] tap;
+    reg [7:0] rises;
+    reg [7:0] falls;
 
     initial begin
         tap = DEL_VALUE;
+        rises = 8'd0;
+        falls = 8'd0;
         Z = 1'b0;
         CFLAG = 1'b0;
     end
 
-    // Load while LOADN is low, step on the falling edge of MOVE
+    // Count only pulses that were high, so an unknown MOVE at power-up
+    // that settles low is not a step
+    always @(posedge MOVE)
+        if (MOVE === 1'b1)
+            rises <= rises + 8'd1;
+
+    // Load DEL_VALUE while LOADN is low
+    // A MOVE pulse steps one tap on its falling edge, down when DIRECTION is 1
+    // and up when it is 0. The count stops at 0 and 127, and CFLAG is set when
+    // a step reaches the end it moves toward.
     always @(negedge MOVE or negedge LOADN)
         if (!LOADN) begin
             tap <= DEL_VALUE;
             CFLAG <= 1'b0;
-        end else if (DIRECTION) begin
-            CFLAG <= (tap == 7'd0);
-            if (tap != 7'd0)
-                tap <= tap - 7'd1;
-        end else begin
-            CFLAG <= (tap == 7'd127);
-            if (tap != 7'd127)
-                tap <= tap + 7'd1;
+            falls <= rises;
+        end else if (rises != falls) begin
+            falls <= rises;
+            if (DIRECTION) begin
+                if (tap != 7'd0)
+                    tap <= tap - 7'd1;
+                CFLAG <= tap <= 7'd1;
+            end else begin
+                if (tap != 7'd127)
+                    tap <= tap + 7'd1;
+                CFLAG <= tap >= 7'd126;
+            end
         end
 
+    // Delay every edge of A, so edges already on their way keep their delay
     always @(A)
         Z <= #(tap * STEP_PS) A;
 

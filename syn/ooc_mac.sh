@@ -9,16 +9,17 @@ mkdir -p "$out"
 
 # Replace the input stage with rising-edge fabric registers of the same ports,
 # because IDDRX1F and DELAYF are placed only next to a constrained pad. The
-# path from the pads into the fabric is timed in the full-device run.
+# path from the pads into the fabric is timed in the full-device run, and the
+# tap controls, which have no fabric load here, are left unread.
 cat > "$out/rgmii_rx_phy_fabric.v" <<'EOF'
 `default_nettype none
 module rgmii_rx_phy (
     input  wire       rxc,
     input  wire       rgmii_rx_ctl,
     input  wire [3:0] rgmii_rxd,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [6:0] delay_tap,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire       tap_load_n,
+    input  wire       tap_move,
+    input  wire       tap_direction,
     output reg        rx_dv,
     output reg        rx_er,
     output reg  [7:0] rx_data
@@ -47,7 +48,7 @@ echo "ooc_mac: synthesis of rx_port from $root"
 sources="$root/rtl/common/sync_bit.v $root/rtl/common/sync_reset.v
          $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v
          $root/rtl/mac/mac_rx.v $root/rtl/mac/frame_parser.v
-         $root/rtl/mac/store_forward.v $root/rtl/mac/rx_port.v
+         $root/rtl/mac/store_forward.v $root/rtl/mac/training_check.v $root/rtl/mac/rx_port.v
          $out/rgmii_rx_phy_fabric.v"
 yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
     synth_ecp5 -nowidelut -top rx_port -json $out/rx_port.json;

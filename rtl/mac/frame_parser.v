@@ -9,6 +9,8 @@ module frame_parser (
     input  wire [31:0] local_address,
     input  wire [15:0] udp_port,
     input  wire        store_reset,
+    input  wire        calibration_request,
+    output reg         calibration_active,
 
     input  wire        data_valid,
     input  wire [7:0]  data_byte,
@@ -57,6 +59,16 @@ module frame_parser (
             index <= 11'd0;
         else if (data_valid && index != 11'h7FF)
             index <= index + 1'b1;
+
+    // Enter and leave calibration mode between frames only
+    // The flag is frozen from the first byte of a frame until its verdict, so
+    // a frame is either stored and counted or checked as training, never
+    // half of each.
+    initial calibration_active = 1'b0;
+
+    always @(posedge clock)
+        if (index == 11'd0 && !data_valid)
+            calibration_active <= calibration_request;
 
     // Header fields
     reg [15:0] ip_total;
@@ -202,7 +214,7 @@ module frame_parser (
             storing <= 1'b0;
         else if (data_valid) begin
             if (index == PAYLOAD_START - 1'b1)
-                storing <= lengths_ok && !not_for_us;
+                storing <= lengths_ok && !not_for_us && !calibration_active;
             else if (index == last_index)
                 storing <= 1'b0;
 
@@ -266,7 +278,7 @@ module frame_parser (
         count_malformed_step <= 1'b0;
         count_not_for_us_step <= 1'b0;
 
-        if (!reset && frame_end) begin
+        if (!reset && frame_end && !calibration_active) begin
             frame_done <= 1'b1;
             drop_reason <= reason;
             if (!frame_ok)
@@ -287,16 +299,20 @@ module frame_parser (
 
     // Take a good frame only if the store side is still out of reset
     assign frame_good = frame_passed && !store_reset;
-    wire overflow_step = count_overflow_step || (frame_passed && store_reset);
 
     // Frame counters
+    // Each count takes two register stages from the verdict, so the counters
+    // can sit apart from the verdict logic without a long path through it.
     // They are never cleared, so the host reads differences.
+    reg [4:0] count_enable;
+
     initial begin
         frame_passed = 1'b0;
         count_fcs_step = 1'b0;
         count_overflow_step = 1'b0;
         count_malformed_step = 1'b0;
         count_not_for_us_step = 1'b0;
+        count_enable = 5'd0;
         count_good = 32'd0;
         count_fcs_error = 32'd0;
         count_overflow = 32'd0;
@@ -304,12 +320,17 @@ module frame_parser (
         count_not_for_us = 32'd0;
     end
 
+    always @(posedge clock)
+        count_enable <= {count_not_for_us_step, count_malformed_step,
+                         count_overflow_step || (frame_passed && store_reset),
+                         count_fcs_step, frame_good};
+
     always @(posedge clock) begin
-        count_good <= count_good + {31'd0, frame_good};
-        count_fcs_error <= count_fcs_error + {31'd0, count_fcs_step};
-        count_overflow <= count_overflow + {31'd0, overflow_step};
-        count_malformed <= count_malformed + {31'd0, count_malformed_step};
-        count_not_for_us <= count_not_for_us + {31'd0, count_not_for_us_step};
+        count_good <= count_good + {31'd0, count_enable[0]};
+        count_fcs_error <= count_fcs_error + {31'd0, count_enable[1]};
+        count_overflow <= count_overflow + {31'd0, count_enable[2]};
+        count_malformed <= count_malformed + {31'd0, count_enable[3]};
+        count_not_for_us <= count_not_for_us + {31'd0, count_enable[4]};
     end
 
     assign connection = connection_field;

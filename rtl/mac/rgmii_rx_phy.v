@@ -5,59 +5,17 @@ module rgmii_rx_phy (
     input  wire       rxc,
     input  wire       rgmii_rx_ctl,
     input  wire [3:0] rgmii_rxd,
-    input  wire [6:0] delay_tap,
+
+    // Delay line controls from core90, with no synchronizer. The calibration
+    // engine moves them only while the port is in calibration mode.
+    input  wire       tap_load_n,
+    input  wire       tap_move,
+    input  wire       tap_direction,
 
     output reg        rx_dv,
     output reg        rx_er,
     output reg  [7:0] rx_data
 );
-
-    // Tap stepper
-    // LOADN is low for the first cycle after configuration, so the delay
-    // lines start from DEL_VALUE like the tap counter. DIRECTION is held for
-    // the whole MOVE pulse because the delay line samples it on a MOVE edge.
-    reg       loaded;
-    reg       load_release;
-    reg [6:0] tap;
-    reg [1:0] step;
-    reg       move;
-    reg       direction;
-
-    initial begin
-        loaded = 1'b0;
-        load_release = 1'b0;
-        tap = 7'd0;
-        step = 2'd0;
-        move = 1'b0;
-        direction = 1'b0;
-    end
-
-    always @(posedge rxc)
-        load_release <= 1'b1;
-
-    always @(posedge rxc)
-        if (!loaded)
-            loaded <= 1'b1;
-        else
-            case (step)
-                2'd0:
-                    if (tap != delay_tap) begin
-                        direction <= (delay_tap < tap);
-                        step <= 2'd1;
-                    end
-                2'd1: begin
-                    move <= 1'b1;
-                    step <= 2'd2;
-                end
-                2'd2: begin
-                    move <= 1'b0;
-                    step <= 2'd3;
-                end
-                default: begin
-                    tap <= direction ? tap - 1'b1 : tap + 1'b1;
-                    step <= 2'd0;
-                end
-            endcase
 
     // Delay and DDR capture
     wire [4:0] pad = {rgmii_rx_ctl, rgmii_rxd};
@@ -74,9 +32,9 @@ module rgmii_rx_phy (
                 .DEL_VALUE(0)
             ) delay (
                 .A(pad[line]),
-                .LOADN(load_release),
-                .MOVE(move),
-                .DIRECTION(direction),
+                .LOADN(tap_load_n),
+                .MOVE(tap_move),
+                .DIRECTION(tap_direction),
                 .Z(delayed[line]),
                 .CFLAG()
             );

@@ -13,7 +13,6 @@ module rx_port #(
     input  wire [47:0] local_mac,
     input  wire [31:0] local_address,
     input  wire [15:0] udp_port,
-    input  wire [6:0]  delay_tap,
     output wire [31:0] count_good,
     output wire [31:0] count_fcs_error,
     output wire [31:0] count_overflow,
@@ -44,7 +43,16 @@ module rx_port #(
     output wire [10:0] header_payload_length,
     output wire [10:0] header_frame_pointer,
     output wire [1:0]  header_flags,
-    output wire [2:0]  header_drop_reason
+    output wire [2:0]  header_drop_reason,
+
+    // Calibration, in core90
+    input  wire        calibration_mode,
+    input  wire        tap_load_n,
+    input  wire        tap_move,
+    input  wire        tap_direction,
+    output wire        calibration_seen,
+    output wire [7:0]  training_good,
+    output wire [7:0]  training_bad
 );
 
     wire rxc = rgmii_rxc;
@@ -78,17 +86,23 @@ module rx_port #(
         store_reset <= rx_reset | rx_datapath_reset;
 
     // Port registers from host100
-    wire [102:0] config_seen;
-    wire [31:0]  rx_local_address = config_seen[31:0];
-    wire [15:0]  rx_udp_port = config_seen[47:32];
-    wire [6:0]   rx_delay_tap = config_seen[54:48];
-    wire [47:0]  rx_local_mac = config_seen[102:55];
+    wire [95:0] config_seen;
+    wire [31:0] rx_local_address = config_seen[31:0];
+    wire [15:0] rx_udp_port = config_seen[47:32];
+    wire [47:0] rx_local_mac = config_seen[95:48];
 
-    toggle_handshake #(.WIDTH(103)) config_crossing (
+    toggle_handshake #(.WIDTH(96)) config_crossing (
         .source_clock(host_clock),
-        .source_data({local_mac, delay_tap, udp_port, local_address}),
+        .source_data({local_mac, udp_port, local_address}),
         .dest_clock(rxc),
         .dest_data(config_seen)
+    );
+
+    // Calibration mode from core90
+    wire calibration_request;
+
+    sync_bit calibration_sync (
+        .clock(rxc), .data_in(calibration_mode), .data_out(calibration_request)
     );
 
     // Input stage
@@ -100,7 +114,9 @@ module rx_port #(
         .rxc(rxc),
         .rgmii_rx_ctl(rgmii_rx_ctl),
         .rgmii_rxd(rgmii_rxd),
-        .delay_tap(rx_delay_tap),
+        .tap_load_n(tap_load_n),
+        .tap_move(tap_move),
+        .tap_direction(tap_direction),
         .rx_dv(rx_dv),
         .rx_er(rx_er),
         .rx_data(rx_data)
@@ -145,6 +161,7 @@ module rx_port #(
     wire [31:0] rx_count_overflow;
     wire [31:0] rx_count_malformed;
     wire [31:0] rx_count_not_for_us;
+    wire        calibration_active;
 
     frame_parser parser (
         .clock(rxc),
@@ -153,6 +170,8 @@ module rx_port #(
         .local_address(rx_local_address),
         .udp_port(rx_udp_port),
         .store_reset(store_reset),
+        .calibration_request(calibration_request),
+        .calibration_active(calibration_active),
         .data_valid(data_valid),
         .data_byte(data_byte),
         .frame_end(frame_end),
@@ -221,6 +240,31 @@ module rx_port #(
     );
 
     assign header_port = PORT;
+
+    // Training frames
+    wire [7:0] rx_training_good;
+    wire [7:0] rx_training_bad;
+
+    training_check training (
+        .clock(rxc),
+        .reset(rx_reset),
+        .local_mac(rx_local_mac),
+        .calibration_active(calibration_active),
+        .data_valid(data_valid),
+        .data_byte(data_byte),
+        .frame_end(frame_end),
+        .frame_ok(frame_ok),
+        .count_good(rx_training_good),
+        .count_bad(rx_training_bad)
+    );
+
+    // Training counts and the mode in force to core90
+    toggle_handshake #(.WIDTH(17)) training_crossing (
+        .source_clock(rxc),
+        .source_data({calibration_active, rx_training_good, rx_training_bad}),
+        .dest_clock(core_clock),
+        .dest_data({calibration_seen, training_good, training_bad})
+    );
 
     // Counters to host100
     toggle_handshake #(.WIDTH(160)) count_crossing (

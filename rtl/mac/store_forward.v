@@ -86,9 +86,23 @@ module store_forward (
             lane <= 3'd0;
 
     // Write, commit and discard
+    // The block RAMs of a port are spread along an EBR row away from the
+    // port's logic, so the write port takes only registers.
+    reg        buffer_write;
+    reg [10:0] buffer_address;
+    reg [63:0] buffer_word;
+
+    initial buffer_write = 1'b0;
+
+    always @(posedge write_clock) begin
+        buffer_write <= word_complete && space && !store_overflow;
+        buffer_address <= write_pointer;
+        buffer_word <= word_next;
+    end
+
     always @(posedge write_clock)
-        if (word_complete && space && !store_overflow)
-            buffer[write_pointer] <= word_next;
+        if (buffer_write)
+            buffer[buffer_address] <= buffer_word;
 
     always @(posedge write_clock)
         if (write_reset) begin
@@ -144,16 +158,32 @@ module store_forward (
     // Header descriptors to core90
     localparam DESCRIPTOR_WIDTH = 104;
 
-    wire [DESCRIPTOR_WIDTH-1:0] descriptor_in = {
-        drop_reason, flags, commit_pointer, frame_good ? payload_length : 11'd0,
-        length, offset, msn, connection
-    };
+    // Register each descriptor before the FIFO
+    // The FIFO's LUT RAM is placed toward its core90 reader. The write and
+    // its reset gate both move a cycle later, so a frame that the verdict
+    // counted as good is always queued. The FIFO fills a cycle later than
+    // the verdict saw it, which can only free space in the meantime.
+    reg                         descriptor_valid;
+    reg                         descriptor_reset;
+    reg  [DESCRIPTOR_WIDTH-1:0] descriptor_in;
     wire [DESCRIPTOR_WIDTH-1:0] descriptor_out;
+
+    initial begin
+        descriptor_valid = 1'b0;
+        descriptor_reset = 1'b1;
+    end
+
+    always @(posedge write_clock) begin
+        descriptor_valid <= frame_done && (frame_good || frame_report);
+        descriptor_reset <= write_reset;
+        descriptor_in <= {drop_reason, flags, commit_pointer, frame_good ? payload_length : 11'd0,
+                          length, offset, msn, connection};
+    end
 
     async_fifo #(.WIDTH(DESCRIPTOR_WIDTH), .DEPTH_LOG2(4)) descriptor_fifo (
         .write_clock(write_clock),
-        .write_reset(write_reset),
-        .write_valid(frame_done && (frame_good || frame_report)),
+        .write_reset(descriptor_reset),
+        .write_valid(descriptor_valid),
         .write_data(descriptor_in),
         .write_full(descriptor_full),
         .read_clock(header_clock),

@@ -120,6 +120,13 @@ module alder_rnic_top #(
         .phy_reset_n(supervisor_phy_reset_n)
     );
 
+    // Hold the delay taps in core90 with the device reset alone
+    wire device_reset_core;
+
+    sync_reset #(.STAGES(2)) device_reset_core_sync (
+        .clock(core_clock), .reset_in(!host_reset_n), .reset_out(device_reset_core)
+    );
+
     // Register settings in core90
     wire [15:0]  queue_enable;
     wire [367:0] dring_base;
@@ -177,6 +184,13 @@ module alder_rnic_top #(
     wire [639:0] port_counters;
     wire [3:0]   clock_present;
     wire [3:0]   port_in_reset;
+    wire [3:0]   calibration_mode;
+    wire [3:0]   tap_load_n;
+    wire [3:0]   tap_move;
+    wire [3:0]   tap_direction;
+    wire [3:0]   calibration_seen;
+    wire [31:0]  training_good;
+    wire [31:0]  training_bad;
 
     wire [3:0]   header_valid;
     wire [3:0]   header_ready;
@@ -232,7 +246,6 @@ module alder_rnic_top #(
                 .local_mac(port_mac[48 * port + 47:48 * port]),
                 .local_address(port_ipv4[32 * port + 31:32 * port]),
                 .udp_port(port_udp[16 * port + 15:16 * port]),
-                .delay_tap(7'd0),
                 .count_good(port_counters[160 * port + 31:160 * port]),
                 .count_fcs_error(port_counters[160 * port + 63:160 * port + 32]),
                 .count_overflow(port_counters[160 * port + 95:160 * port + 64]),
@@ -258,7 +271,14 @@ module alder_rnic_top #(
                 .header_payload_length(header_payload_length[11 * port + 10:11 * port]),
                 .header_frame_pointer(header_frame_pointer[11 * port + 10:11 * port]),
                 .header_flags(header_flags[2 * port + 1:2 * port]),
-                .header_drop_reason(header_drop_reason[3 * port + 2:3 * port])
+                .header_drop_reason(header_drop_reason[3 * port + 2:3 * port]),
+                .calibration_mode(calibration_mode[port]),
+                .tap_load_n(tap_load_n[port]),
+                .tap_move(tap_move[port]),
+                .tap_direction(tap_direction[port]),
+                .calibration_seen(calibration_seen[port]),
+                .training_good(training_good[8 * port + 7:8 * port]),
+                .training_bad(training_bad[8 * port + 7:8 * port])
             );
         end
     endgenerate
@@ -896,9 +916,61 @@ module alder_rnic_top #(
     assign global_register_done = global_register_valid;
     assign global_register_read_data = 32'd0;
 
-    // calibration registers, not built yet
-    assign calibration_register_done = calibration_register_valid;
-    assign calibration_register_read_data = 32'd0;
+    // Receive delay calibration
+    // The host target side of port_calibrating, core_interrupt_toggle and
+    // core_log_* is not connected yet.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         training_valid;
+    wire [1:0]   training_port;
+    wire         training_ready;
+    wire [3:0]   port_calibrating;
+    wire [1:0]   core_interrupt_toggle;
+    wire         core_log_valid;
+    wire         core_log_ready;
+    wire [3:0]   core_log_code;
+    wire [1:0]   core_log_index;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    rx_calibration calibration (
+        .clock(core_clock),
+        .reset(core_reset),
+        .device_reset(device_reset_core),
+        .port_in_reset(port_in_reset),
+        .register_valid(calibration_register_valid),
+        .register_write(calibration_register_write),
+        .register_port(calibration_register_port),
+        .register_offset(calibration_register_offset),
+        .register_write_data(calibration_register_write_data),
+        .register_done(calibration_register_done),
+        .register_read_data(calibration_register_read_data),
+        .calibration_mode(calibration_mode),
+        .tap_load_n(tap_load_n),
+        .tap_move(tap_move),
+        .tap_direction(tap_direction),
+        .calibration_seen(calibration_seen),
+        .training_good(training_good),
+        .training_bad(training_bad),
+        .training_valid(training_valid),
+        .training_port(training_port),
+        .training_ready(training_ready),
+        .port_calibrating(port_calibrating),
+        .interrupt_toggle(core_interrupt_toggle[0]),
+        .log_valid(core_log_valid),
+        .log_ready(core_log_ready),
+        .log_code(core_log_code),
+        .log_index(core_log_index)
+    );
+
+    // Training frame stub until the ACK builder takes requests
+    // It accepts every request at once and sends nothing, so a calibration
+    // in this build ends with FAIL.
+    assign training_ready = 1'b1;
+
+    // MDIO done toggle, not built yet
+    assign core_interrupt_toggle[1] = 1'b0;
+
+    // error log requests, until the host target takes them
+    assign core_log_ready = 1'b1;
 
     // per-port core counters, not built yet
     assign counter_register_done = counter_register_valid;

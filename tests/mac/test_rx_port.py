@@ -15,7 +15,7 @@ import frames  # noqa: E402
 
 PORT = 2
 BUFFER_WORDS = 2048
-TEST_COUNT = 6
+TEST_COUNT = 7
 
 
 class Rgmii:
@@ -87,7 +87,11 @@ class Bench:
         dut.free_pointer.value = 0
         dut.header_ready.value = 0
         dut.local_mac.value = int.from_bytes(frames.LOCAL_MAC, "big")
-        await self.configure(frames.LOCAL_ADDRESS, frames.LOCAL_PORT, 0)
+        dut.calibration_mode.value = 0
+        dut.tap_load_n.value = 1
+        dut.tap_move.value = 0
+        dut.tap_direction.value = 0
+        await self.configure(frames.LOCAL_ADDRESS, frames.LOCAL_PORT)
         await self.cycles(dut.core_clock, 40)
         dut.sys_reset.value = 0
         dut.core_reset.value = 0
@@ -98,13 +102,37 @@ class Bench:
         for _ in range(count):
             await RisingEdge(clock)
 
-    async def configure(self, address, port, tap):
+    async def configure(self, address, port):
         dut = self.dut
         await FallingEdge(dut.host_clock)
         dut.local_address.value = address
         dut.udp_port.value = port
-        dut.delay_tap.value = tap
         await self.cycles(dut.host_clock, 30)
+
+    async def step_taps(self, count, down=False):
+        # Drive the delay line controls as the calibration engine does
+        dut = self.dut
+        for _ in range(count):
+            await FallingEdge(dut.core_clock)
+            dut.tap_direction.value = 1 if down else 0
+            await FallingEdge(dut.core_clock)
+            dut.tap_move.value = 1
+            await self.cycles(dut.core_clock, 2)
+            await FallingEdge(dut.core_clock)
+            dut.tap_move.value = 0
+        await self.cycles(dut.core_clock, 2)
+
+    async def load_tap_zero(self):
+        dut = self.dut
+        await FallingEdge(dut.core_clock)
+        dut.tap_load_n.value = 0
+        await self.cycles(dut.core_clock, 2)
+        await FallingEdge(dut.core_clock)
+        dut.tap_load_n.value = 1
+        await self.cycles(dut.core_clock, 2)
+
+    def taps(self):
+        return {int(self.dut.phy.input_line[line].delay.tap.value) for line in range(5)}
 
     async def collect_headers(self):
         # Sample valid at the falling edge ahead of the rising edge that takes it
@@ -517,18 +545,81 @@ async def delay_taps(dut):
     await bench.free_to(bench.commit)
     generator = random.Random(6)
 
-    for tap in (40, 12):
-        await bench.configure(frames.LOCAL_ADDRESS, frames.LOCAL_PORT, tap)
-        await Timer(2, "us")
-        assert int(dut.phy.tap.value) == tap, f"tap {int(dut.phy.tap.value)} != {tap}"
+    for tap, steps, down in ((40, 40, False), (12, 28, True)):
+        await bench.step_taps(steps, down)
+        assert bench.taps() == {tap}, f"taps {bench.taps()} != {tap}"
         payload = random_payload(generator, 64)
         bench.link.send(frames.build_frame(payload, connection=50, msn=tap))
         await bench.settle()
         await bench.wait_headers(1)
         await bench.expect_good(payload, 50, tap, 0, 64)
         dut._log.info("tap %d: frame received", tap)
-    await bench.configure(frames.LOCAL_ADDRESS, frames.LOCAL_PORT, 0)
+    await bench.load_tap_zero()
+    assert bench.taps() == {0}, f"taps {bench.taps()} after LOADN"
     await bench.free_to(bench.commit)
+
+
+def training_frame(mac=frames.LOCAL_MAC, ethertype=0x88B5, corrupt_at=None):
+    payload = bytearray((167 * k + 29) % 256 for k in range(46))
+    if corrupt_at is not None:
+        payload[corrupt_at] ^= 0x10
+    body = mac + mac + ethertype.to_bytes(2, "big") + bytes(payload)
+    return body + frames.fcs(body)
+
+
+@cocotb.test()
+async def calibration_mode(dut):
+    """In calibration mode training frames are counted and nothing else is kept."""
+    bench = Bench(dut)
+    await bench.start()
+    bench.commit = int(dut.committed_pointer.value)
+    await bench.free_to(bench.commit)
+    generator = random.Random(7)
+    before = await bench.counters()
+    good_before = int(dut.training_good.value)
+    bad_before = int(dut.training_bad.value)
+
+    await FallingEdge(dut.core_clock)
+    dut.calibration_mode.value = 1
+    await bench.cycles(dut.core_clock, 20)
+    assert int(dut.calibration_seen.value) == 1, "calibration mode not reported back"
+
+    # Three good training frames and five that fail the check
+    for _ in range(3):
+        bench.link.send(training_frame())
+    bench.link.send(training_frame(corrupt_at=45))
+    bench.link.send(training_frame(ethertype=0x88B6))
+    bench.link.send(training_frame(mac=frames.SENDER_MAC))
+    bench.link.send(training_frame()[:-5] + training_frame()[-4:])
+    payload = random_payload(generator, 64)
+    bench.link.send(frames.build_frame(payload, connection=60, msn=1))
+    await bench.settle()
+    await bench.cycles(dut.core_clock, 20)
+
+    good = (int(dut.training_good.value) - good_before) % 256
+    bad = (int(dut.training_bad.value) - bad_before) % 256
+    assert (good, bad) == (3, 5), f"training good {good}, bad {bad}"
+    assert not bench.headers, f"headers in calibration mode: {bench.headers}"
+    assert int(dut.committed_pointer.value) == bench.commit
+    counts = delta(await bench.counters(), before)
+    assert counts == dict(good=0, fcs_error=0, overflow=0, malformed=0, not_for_us=0), counts
+    dut._log.info("calibration mode: %d good and %d bad training frames, nothing stored", good, bad)
+
+    # Leave calibration mode and receive normally again
+    await FallingEdge(dut.core_clock)
+    dut.calibration_mode.value = 0
+    await bench.cycles(dut.core_clock, 20)
+    assert int(dut.calibration_seen.value) == 0
+    # A data frame first, so words left behind by calibration mode would shift it
+    bench.link.send(frames.build_frame(payload, connection=60, msn=2))
+    bench.link.send(training_frame())
+    await bench.settle()
+    await bench.wait_headers(2)
+    await bench.expect_good(payload, 60, 2, 0, 64)
+    bench.expect_report(1)
+    assert (int(dut.training_good.value) - good_before) % 256 == 3
+    await bench.free_to(bench.commit)
+    dut._log.info("normal mode: the training frame is filtered and the data frame taken")
 
 
 def test_rx_port():

@@ -145,7 +145,6 @@ module mac_harness;
         .local_mac(local_mac),
         .local_address(local_address),
         .udp_port(udp_port),
-        .delay_tap(delay_tap),
         .count_good(count_good),
         .count_fcs_error(count_fcs_error),
         .count_overflow(count_overflow),
@@ -171,7 +170,14 @@ module mac_harness;
         .header_payload_length(header_payload_length),
         .header_frame_pointer(header_frame_pointer),
         .header_flags(header_flags),
-        .header_drop_reason(header_drop_reason)
+        .header_drop_reason(header_drop_reason),
+        .calibration_mode(1'b0),
+        .tap_load_n(1'b1),
+        .tap_move(1'b0),
+        .tap_direction(1'b0),
+        .calibration_seen(),
+        .training_good(),
+        .training_bad()
     );
 
 endmodule
