@@ -235,13 +235,44 @@ with its PHY in loopback:
 6. Take the PHY out of loopback.
 
 During calibration the port sends training frames and receives them back.
-A training frame is 64 bytes long, goes from and to the port's own MAC
-address, and has EtherType 0x88B5 and a fixed pseudo-random payload. The
-port sends four of them at every tap from 0 to 127, and a tap passes when all
-four come back intact. Calibration ends within 2 ms. While it runs, the port
-sends no ACK or NAK, passes no frame to the core and counts no frame. You can
-also set a tap by hand with CAL_CONTROL.TAP and CAL_CONTROL.LOAD. The tap is
-kept through every reset except the device reset.
+The port sends four of them at every tap from 0 to 127. A tap passes when
+exactly four good training frames and no other frame come back within 12.8 us
+of the tap being set. The port then uses the centre of the longest run of
+passing taps (the lowest such run on a tie). Calibration ends within 2 ms,
+and doc/mac.rst derives the figure. While it runs, the port sends no ACK or
+NAK, passes no frame to the core and counts no frame in its five frame
+counters. Every frame that ends on the port counts as a good or a bad
+training frame.
+
+.. list-table:: Training frame (64 bytes from the destination address to the FCS)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bytes
+     - Content
+   * - 0 to 5
+     - destination, the port's own MAC address (MAC_LOW, MAC_HIGH)
+   * - 6 to 11
+     - source, the port's own MAC address
+   * - 12, 13
+     - EtherType 0x88B5
+   * - 14 to 59
+     - payload byte k (k = 0 to 45) is (167 k + 29) mod 256, so it starts
+       0x1D, 0xC4, 0x6B, 0x12
+   * - 60 to 63
+     - FCS
+
+A frame counts as a good training frame only if it has this length, these
+bytes, a good FCS and no receive error. Any other frame, including a carrier
+with no SFD, counts as bad.
+
+You can also set a tap by hand: write TAP with LOAD set. The port enters
+calibration mode for the time of the steps (at most 29 us), so frames that
+arrive meanwhile are lost and not counted, and BUSY and
+PORT_STATUS.CALIBRATING read 1. The tap is kept through every reset except
+the device reset, which returns it to 0. Each tap delays RXD and RX_CTL by
+an assumed 25 ps, so the 128 taps span 3.175 ns, and doc/pins.rst gives the
+skew that the calibration can correct.
 
 SDRAM channels
 ~~~~~~~~~~~~~~

@@ -145,6 +145,20 @@ Note that the capture edge comes 0.6 ns before the next rising edge of ``sys125`
 Move the captured data to a fabric register on the falling edge of the capture clock and from there into ``sys125``, never straight to the next rising edge of ``sys125``.
 The first rising edge of ``sys125`` that sees the data is then 40 ns, or five periods, after the READ edge.
 
+RGMII receive delay
+-------------------
+
+Each port delays RXD and RX_CTL through a DELAYF of 128 taps, all five lines at one tap, and captures them with an IDDRX1F on ``rgmii_rxc[n]``.
+The tap step is an assumed figure of 25 ps, so the line spans 0 to 3.175 ns against a bit time of 4 ns.
+Confirm it against the ECP5 and ECP5-5G Family Data Sheet before the board is released.
+
+Measure the skew s at the IDDRX1F, after the clock network and the pad delays, as the time by which the data for an edge changes later than 2 ns before that edge.
+A centred eye has s = 0, and late data has a positive s.
+With a setup time ts and a hold time th at the IDDRX1F, tap t captures its own bit when -2.0 ns - s + th < 0.025 t <= 2.0 ns - s - ts (in ns).
+The line can only delay the data, so some tap passes for every s from -5.175 ns + th to 2.0 ns - ts, and data that lags by more cannot be corrected.
+A PHY without internal delay launches its data at the rxc edge (s = 2 ns at the pins), so it relies on the clock network's insertion delay in front of the IDDRX1F to bring s into this range.
+No run has measured that delay.
+
 I/O settings
 ------------
 

@@ -730,7 +730,7 @@ ECC_INJECT while ARM is 1 is dropped.
      - the port is in reset
    * - CALIBRATING
      - [2]
-     - a calibration is running
+     - a calibration or a LOAD of CAL_CONTROL is running
    * - PHY_INT
      - [3]
      - phy_int_n of the port is low
@@ -751,19 +751,21 @@ ECC_INJECT while ARM is 1 is dropped.
      - [0]
      - CAL_CONTROL
      - writing 1 starts a calibration, reads 0. A start while the port is
-       in reset ends at once with FAIL.
+       in reset ends at once with FAIL, and a start while BUSY is 1 is
+       ignored.
    * - LOAD
      - [1]
      - CAL_CONTROL
-     - writing 1 applies TAP to the port's delays, reads 0
+     - writing 1 with START at 0 applies TAP to the port's delays, reads 0.
+       Ignored while BUSY is 1.
    * - TAP
      - [14:8]
      - CAL_CONTROL
-     - tap for LOAD, 0 to 127
+     - tap for LOAD, 0 to 127, reads back the value written
    * - BUSY
      - [0]
      - CAL_RESULT
-     - a calibration is running
+     - a calibration or a LOAD is running
    * - PASS
      - [1]
      - CAL_RESULT
@@ -775,15 +777,16 @@ ECC_INJECT while ARM is 1 is dropped.
    * - FIRST
      - [14:8]
      - CAL_RESULT
-     - first tap of the longest passing range
+     - first tap of the longest passing range, 0 after a FAIL
    * - LAST
      - [22:16]
      - CAL_RESULT
-     - last tap of that range
+     - last tap of that range, 0 after a FAIL
    * - CURRENT
      - [30:24]
      - CAL_RESULT
-     - tap in use, (FIRST + LAST) / 2 rounded down after a PASS
+     - tap in use, (FIRST + LAST) / 2 rounded down after a PASS, the
+       tap of the last LOAD after a LOAD
 
 .. list-table:: QUEUE_CONFIG
    :header-rows: 1

@@ -121,6 +121,9 @@ Resets
      - Source in the top level
    * - Device reset (host100)
      - ``host_reset_n`` through a ``sync_reset`` in ``clock_reset``
+   * - Device reset (core90)
+     - ``host_reset_n`` through a ``sync_reset`` of the top level. It clears
+       the delay taps and calibration results, which every other reset keeps
    * - Data-path reset
      - CONTROL.DATAPATH_RESET, loss of lock of PLL sys or PLL core, or
        ``host_reset_n``, through the supervisor
@@ -151,8 +154,15 @@ The following unit ports are left open, with the reason:
    * - host target ``txc_shift``
      - the transmit clock phase is chosen by the TXC_SHIFTED parameter at
        build time, so CONTROL.TXC_SHIFT has no effect
-   * - receive port ``delay_tap``
-     - tied to 0 until the calibration engine exists
+   * - calibration ``training_valid``, ``training_port``
+     - the ACK builder has no training request port yet. ``training_ready``
+       is tied to 1, so every request is taken at once, no training frame is
+       sent, and every calibration ends with FAIL
+   * - calibration ``port_calibrating``, ``core_interrupt_toggle[0]``,
+       ``core_log_*``
+     - the host target has no input for them yet, so PORT_STATUS.CALIBRATING,
+       INT_STATUS.CAL_DONE and CAL_FAILED are not seen by the host, and
+       ``core_log_ready`` is tied to 1
    * - receive port ``committed_pointer``
      - not needed, the header carries the frame pointer
    * - lane ``move_record``, ``record_queue``
