@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Out-of-context timing of one receive port
+# Out-of-context timing of one receive port and the calibration engine
 set -euo pipefail
 
 root=${RTL_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
@@ -44,6 +44,10 @@ ctx.addClock("core_clock", 120)
 ctx.addClock("host_clock", 133)
 EOF
 
+cat > "$out/clocks_calibration.py" <<'EOF'
+ctx.addClock("clock", 120)
+EOF
+
 echo "ooc_mac: synthesis of rx_port from $root"
 sources="$root/rtl/common/sync_bit.v $root/rtl/common/sync_reset.v
          $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v
@@ -54,13 +58,25 @@ yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
     synth_ecp5 -nowidelut -top rx_port -json $out/rx_port.json;
     tee -q -o $out/stat.txt stat"
 
+echo "ooc_mac: synthesis of rx_calibration from $root"
+calibration_sources="$root/rtl/mac/calibration_engine.v $root/rtl/mac/rx_calibration.v"
+yosys -q -l "$out/yosys_calibration.log" -p "read_verilog -DSYNTHESIS $calibration_sources;
+    synth_ecp5 -nowidelut -top rx_calibration -json $out/rx_calibration.json;
+    tee -q -o $out/stat_calibration.txt stat"
+
 status=0
 for seed in $seeds; do
-    echo "ooc_mac: place and route, seed $seed"
+    echo "ooc_mac: place and route of rx_port, seed $seed"
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
         --json "$out/rx_port.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet \
-        || { echo "ooc_mac: nextpnr failed on seed $seed"; status=1; }
+        || { echo "ooc_mac: nextpnr failed on rx_port, seed $seed"; status=1; }
+
+    echo "ooc_mac: place and route of rx_calibration, seed $seed"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+        --json "$out/rx_calibration.json" --pre-pack "$out/clocks_calibration.py" --seed "$seed" \
+        --report "$out/report_calibration_$seed.json" -l "$out/nextpnr_calibration_$seed.log" \
+        --quiet || { echo "ooc_mac: nextpnr failed on rx_calibration, seed $seed"; status=1; }
 done
 
 # Every clock must appear in every report and meet its target
@@ -71,30 +87,35 @@ import sys
 from pathlib import Path
 
 out = Path(sys.argv[1])
-clocks = {"rgmii_rxc": 167, "sys_clock": 167, "core_clock": 120, "host_clock": 133}
+units = [
+    ("rx_port", "report_", {"rgmii_rxc": 167, "sys_clock": 167, "core_clock": 120,
+                            "host_clock": 133}),
+    ("rx_calibration", "report_calibration_", {"clock": 120}),
+]
 failed = False
-for seed in sys.argv[2:]:
-    path = out / f"report_{seed}.json"
-    if not path.exists():
-        print(f"seed {seed}: no report")
-        failed = True
-        continue
-    report = json.loads(path.read_text())
-    used = {name: cell["used"] for name, cell in report["utilization"].items()}
-    figures = []
-    for clock, target in clocks.items():
-        if clock not in report.get("fmax", {}):
-            print(f"seed {seed}: clock {clock} missing from the report")
+for unit, prefix, clocks in units:
+    for seed in sys.argv[2:]:
+        path = out / f"{prefix}{seed}.json"
+        if not path.exists():
+            print(f"{unit} seed {seed}: no report")
             failed = True
             continue
-        achieved = report["fmax"][clock]["achieved"]
-        verdict = "pass" if achieved >= target else "FAIL"
-        failed |= achieved < target
-        figures.append(f"{clock} {achieved:.1f} MHz ({verdict} at {target})")
-    print(f"seed {seed}: LUT {used.get('TRELLIS_COMB', 0)} FF {used.get('TRELLIS_FF', 0)} "
-          f"EBR {used.get('DP16KD', 0)} RAMW {used.get('TRELLIS_RAMW', 0)}")
-    for figure in figures:
-        print(f"    {figure}")
+        report = json.loads(path.read_text())
+        used = {name: cell["used"] for name, cell in report["utilization"].items()}
+        figures = []
+        for clock, target in clocks.items():
+            if clock not in report.get("fmax", {}):
+                print(f"{unit} seed {seed}: clock {clock} missing from the report")
+                failed = True
+                continue
+            achieved = report["fmax"][clock]["achieved"]
+            verdict = "pass" if achieved >= target else "FAIL"
+            failed |= achieved < target
+            figures.append(f"{clock} {achieved:.1f} MHz ({verdict} at {target})")
+        print(f"{unit} seed {seed}: LUT {used.get('TRELLIS_COMB', 0)} FF {used.get('TRELLIS_FF', 0)} "
+              f"EBR {used.get('DP16KD', 0)} RAMW {used.get('TRELLIS_RAMW', 0)}")
+        for figure in figures:
+            print(f"    {figure}")
 sys.exit(1 if failed else 0)
 EOF
 

@@ -98,11 +98,31 @@ module frame_parser (
     // Derived lengths
     reg        lengths_ok;
     reg [10:0] last_index;
-    reg [10:0] udp_end;
-    reg [16:0] ip_end;
+    reg [16:0] ip_limit;
     reg        message_ok;
     reg [16:0] payload_end;
     reg        range_ok;
+
+    // UDP checksum window
+    // A register opens it after byte 25 and closes it after the last UDP
+    // byte, in place of a compare of the byte position with the UDP end on
+    // every byte. last_index is settled by byte 42, and the window does not
+    // close before that byte.
+    reg udp_window;
+    reg past_udp_header;
+
+    always @(posedge clock)
+        if (reset || frame_end) begin
+            udp_window <= 1'b0;
+            past_udp_header <= 1'b0;
+        end else if (data_valid) begin
+            if (index == 11'd41)
+                past_udp_header <= 1'b1;
+            if (index == 11'd25)
+                udp_window <= 1'b1;
+            else if (past_udp_header && index == last_index)
+                udp_window <= 1'b0;
+        end
 
     // Capture fields and accumulate sums
     always @(posedge clock)
@@ -169,7 +189,7 @@ module frame_parser (
             // The pseudo header repeats the UDP length, so bytes 38 and 39 count twice.
             if (index == 11'd38 || index == 11'd39)
                 udp_sum <= udp_sum + {9'd0, byte_term, 1'b0};
-            else if (index >= 11'd26 && (index < 11'd42 || index < udp_end))
+            else if (udp_window)
                 udp_sum <= udp_sum + {10'd0, byte_term};
         end
 
@@ -195,8 +215,7 @@ module frame_parser (
                       (udp_length >= 16'd25) && (udp_length <= 16'd1480);
         payload_length <= udp_length[10:0] - 11'd24;
         last_index <= udp_length[10:0] + 11'd33;
-        udp_end <= udp_length[10:0] + 11'd34;
-        ip_end <= {1'b0, ip_total} + 17'd18;
+        ip_limit <= {1'b0, ip_total} + 17'd17;
         message_ok <= (length_field[31:17] == 15'd0) && (length_field[16:0] != 17'd0) &&
                       (!length_field[16] || length_field[15:0] == 16'd0);
         payload_end <= {1'b0, offset_field[15:0]} + {6'd0, payload_length};
@@ -240,9 +259,27 @@ module frame_parser (
         else if (data_valid && index == 11'd0)
             reset_seen <= 1'b0;
 
+    // Check the frame length after each byte
+    // The flags hold the result for the byte count so far, so the verdict
+    // reads registers rather than compares of the byte position.
+    reg frame_short;
+    reg frame_long;
+    reg before_ip_end;
+
+    always @(posedge clock)
+        if (reset || frame_end) begin
+            frame_short <= 1'b1;
+            frame_long <= 1'b0;
+            before_ip_end <= 1'b1;
+        end else if (data_valid) begin
+            frame_short <= {5'd0, index} + 16'd1 < 16'd64;
+            frame_long <= {5'd0, index} + 16'd1 > 16'd1518;
+            before_ip_end <= {6'd0, index} < ip_limit;
+        end
+
     // Frame verdict
-    wire size_bad = ({5'd0, index} < 16'd64) || ({5'd0, index} > 16'd1518);
-    wire malformed = ({6'd0, index} < ip_end) || !lengths_ok || bad_ip ||
+    wire size_bad = frame_short || frame_long;
+    wire malformed = before_ip_end || !lengths_ok || bad_ip ||
                      (ip_check != 16'hFFFF) || !(udp_unchecked || udp_check == 16'hFFFF) ||
                      bad_transport || !message_ok || !range_ok;
     wire lost = reset_seen || store_reset || store_overflow || descriptor_full;

@@ -54,14 +54,14 @@ module rx_calibration #(
     reg [3:0]  start;
     reg [3:0]  load;
 
-    integer n;
+    integer reset_port;
 
     always @(posedge clock) begin
         start <= 4'd0;
         load <= 4'd0;
         if (device_reset)
-            for (n = 0; n < 4; n = n + 1)
-                control_tap[n] <= 7'd0;
+            for (reset_port = 0; reset_port < 4; reset_port = reset_port + 1)
+                control_tap[reset_port] <= 7'd0;
         else if (control_write) begin
             control_tap[register_port] <= register_write_data[14:8];
             start[register_port] <= register_write_data[0];
@@ -147,12 +147,14 @@ module rx_calibration #(
     reg [1:0] chosen;
     reg       chosen_valid;
 
+    integer distance;
+
     always @(*) begin
         chosen = next_port;
         chosen_valid = 1'b0;
-        for (n = 3; n >= 0; n = n - 1)
-            if (request[(next_port + n[1:0]) & 2'd3]) begin
-                chosen = next_port + n[1:0];
+        for (distance = 3; distance >= 0; distance = distance - 1)
+            if (request[(next_port + distance[1:0]) & 2'd3]) begin
+                chosen = next_port + distance[1:0];
                 chosen_valid = 1'b1;
             end
     end
@@ -177,11 +179,13 @@ module rx_calibration #(
     reg [1:0] done_gap;
     reg [3:0] done_taken;
 
+    integer done_port;
+
     always @(*) begin
         done_taken = 4'd0;
-        for (n = 3; n >= 0; n = n - 1)
-            if (done_pending[n])
-                done_taken = 4'd1 << n;
+        for (done_port = 3; done_port >= 0; done_port = done_port - 1)
+            if (done_pending[done_port])
+                done_taken = 4'd1 << done_port;
     end
 
     initial interrupt_toggle = 1'b0;
@@ -207,12 +211,18 @@ module rx_calibration #(
     reg [3:0] log_pending;
     reg       log_held;
     reg [3:0] log_taken;
+    reg [1:0] log_taken_port;
+
+    integer log_port;
 
     always @(*) begin
         log_taken = 4'd0;
-        for (n = 3; n >= 0; n = n - 1)
-            if (log_pending[n])
-                log_taken = 4'd1 << n;
+        log_taken_port = 2'd0;
+        for (log_port = 3; log_port >= 0; log_port = log_port - 1)
+            if (log_pending[log_port]) begin
+                log_taken = 4'd1 << log_port;
+                log_taken_port = log_port[1:0];
+            end
     end
 
     always @(posedge clock)
@@ -225,9 +235,7 @@ module rx_calibration #(
                 log_held <= 1'b0;
             else if (!log_held && log_pending != 4'd0) begin
                 log_held <= 1'b1;
-                for (n = 0; n < 4; n = n + 1)
-                    if (log_taken[n])
-                        log_index <= n[1:0];
+                log_index <= log_taken_port;
             end
             log_pending <= (log_pending & ~(log_held ? 4'd0 : log_taken)) | failed;
         end
