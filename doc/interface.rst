@@ -237,7 +237,7 @@ with its PHY in loopback:
 During calibration the port sends training frames and receives them back.
 The port sends four of them at every tap from 0 to 127. A tap passes when
 exactly four good training frames and no other frame come back within 12.8 us
-of the tap being set. The port then uses the centre of the longest run of
+of the first request at that tap. The port then uses the centre of the longest run of
 passing taps (the lowest such run on a tie). Calibration ends within 2 ms,
 and doc/mac.rst derives the figure. While it runs, the port sends no ACK or
 NAK, passes no frame to the core and counts no frame in its five frame

@@ -83,8 +83,8 @@ In calibration mode:
   training frame of doc/interface.rst, and in ``training_bad`` otherwise. A
   carrier that yields no SFD counts as bad.
 
-The mode in force and both counts return to core90 as one held value, within
-one handshake round trip (about 60 ns).
+The mode in force and both counts return to core90 as one held value, which
+follows the rxc side within about 100 ns.
 
 Tap control
 -----------
@@ -115,7 +115,7 @@ A write of CAL_CONTROL with START set runs these steps for its port:
 
    a. wait 64 cycles, so the line settles and the counts of the previous
       tap arrive, and take both counts as the base,
-   b. request four training frames,
+   b. request four training frames, one after another,
    c. wait until four good frames have come back, or until 1,152 cycles
       have passed since the base was taken,
    d. mark the tap as passing when exactly four good frames and no bad

@@ -129,3 +129,52 @@ The crossings are those listed above, with two changes. The port-register crossi
 - The unit testbench's harness and the top level were then given the new `local_mac` input. With them, `make -C tests/mac_unit` passes its result-check self-test, 18 of 18 tests and four planted faults at `MAC_SEED=1`, the 18 tests also pass at seeds 2 and 3, and `FULL=1` passes every payload size.
 - The full-device run was not repeated after this change.
 - The items listed under the first run still apply.
+
+## Registered port boundary and calibration mode
+
+Full-device run 4 missed rxc on two or three ports, and every failing path left the port's own logic: the block RAM write enable and write data from the payload stream (7.1 to 7.3 ns of routing to an EBR row), the count enable from the verdict into counters placed up to 4.0 ns away, and the parser's header fields pulled toward the header FIFO's LUT RAM. The port now registers everything that leaves its rxc logic:
+
+- the write address, data and enable of the frame buffer,
+- the header descriptor and its write enable, with the FIFO's reset gate moved a cycle later too, so a frame counted as good is always queued,
+- the five count enables, two register stages after the verdict.
+
+The same change adds calibration mode, the training frame check (`training_check`) and the rxc to core90 handshake of its counts, and removes the tap stepper and the tap bits of the host100 port-register crossing (96 bits instead of 103). The script's fabric stand-in for the input stage takes the three tap control inputs and leaves them unread.
+
+Run 1 checked the training frame against a byte selected by its position. Its rxc critical path ran through that selection (5.69 ns on seed 1, 3.92 ns of it routing), so the check now shifts the expected bytes through a 14-byte register and compares only its head. Run 2 then had its worst seed at 168.2 MHz, 0.7 % above target, on the parser's own byte position into the UDP checksum window compare:
+
+```
+Info:   clk-to-q  0.40  0.40 Source parser.index_TRELLIS_FF_Q.Q
+Info: 2.02 ns logic, 3.92 ns routing
+```
+
+The other seeds of run 2 ended in the same counter, into the checksum sum or through the frame size and IPv4 length compares into the clear of the verdict registers. For run 3 the parser keeps these as registers updated with each byte: a UDP checksum window that opens after byte 25 and closes after the last UDP byte, and three flags for a frame below 64 bytes, above 1,518 bytes and shorter than its IPv4 length. The verdict reads the flags instead of comparing the byte position. Run 1 was made on an uncommitted first version, run 2 on commit f0fca1e and run 3 on the commit that adds this record.
+
+| Seed | rxc before | rxc run 1 | rxc run 2 | rxc run 3 | sys125 run 3 | core90 run 3 | host100 run 3 |
+|---|---|---|---|---|---|---|---|
+| 1 | 180.9 MHz | 175.8 MHz | 168.2 MHz | 192.6 MHz | 196.8 MHz | 326.3 MHz | 409.2 MHz |
+| 2 | 180.0 MHz | 177.3 MHz | 174.1 MHz | 175.6 MHz | 196.2 MHz | 323.8 MHz | 409.8 MHz |
+| 3 | 186.0 MHz | 172.8 MHz | 172.7 MHz | 177.2 MHz | 193.8 MHz | 312.6 MHz | 366.2 MHz |
+| 4 | 174.2 MHz | 169.3 MHz | 176.4 MHz | 197.5 MHz | 191.3 MHz | 357.9 MHz | 425.2 MHz |
+
+"Before" is the run after the receive-check fixes above (1,332 LUTs, 1,293 flip-flops). Runs 1, 2 and 3 place 1,563, 1,470 and 1,425 LUTs and 1,528, 1,633 and 1,628 flip-flops. Run 3 synthesizes to 621 LUT4, 259 CCU2C, 26 TRELLIS_DPR16X4, 1,628 TRELLIS_FF and 8 DP16KD. Most of the 335 flip-flops added since the last record are the shift register (112 bits), the registered descriptor (104 bits) and the buffer write registers (76 bits), by their widths in the RTL. Every clock meets its target on every seed of all three runs, and the worst rxc seed rises from 174.2 to 175.6 MHz. Seed 2 of run 3 ends in the byte position into the enable of the UDP checksum sum (1.29 ns logic, 4.40 ns routing).
+
+Out of context the port has no distant block to reach, so these runs cannot show the full-device gain of the registered boundary.
+
+## Calibration engine
+
+The script now also synthesizes `rx_calibration` (the four engines and the register slave) and places it alone on the same seeds against core90 at 120 MHz, and fails if that clock is missing or below target. A copy of the script with the target raised to 1,200 MHz failed on seed 1 as it should. Run 4 repeats run 3 with this part added, and the port's figures are identical to those of run 3.
+
+| Seed | LUT | FF | core90 |
+|---|---|---|---|
+| 1 | 1,422 | 560 | 163.1 MHz |
+| 2 | 1,422 | 560 | 166.7 MHz |
+| 3 | 1,422 | 560 | 166.9 MHz |
+| 4 | 1,422 | 560 | 161.9 MHz |
+
+Synthesis gives 892 LUT4, 176 CCU2C and 560 TRELLIS_FF. The first synthesis warned of conflicting drivers on a loop variable shared by several always blocks, which each block now has of its own.
+
+## Not checked in this run
+
+- The full device was not placed and routed again, so the effect on the run 4 misses is not measured.
+- The engine's ports to the receive ports and the DELAYF controls are not timed, because they are unit ports here, and the delay line controls have no timing constraint in any run.
+- The items listed under the first run still apply.
