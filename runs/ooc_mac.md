@@ -147,7 +147,7 @@ Info:   clk-to-q  0.40  0.40 Source parser.index_TRELLIS_FF_Q.Q
 Info: 2.02 ns logic, 3.92 ns routing
 ```
 
-The other seeds of run 2 ended in the same counter, into the checksum sum or through the frame size and IPv4 length compares into the clear of the verdict registers. For run 3 the parser keeps these as registers updated with each byte: a UDP checksum window that opens after byte 25 and closes after the last UDP byte, and three flags for a frame below 64 bytes, above 1,518 bytes and shorter than its IPv4 length. The verdict reads the flags instead of comparing the byte position. Run 1 was made on an uncommitted first version, run 2 on commit f0fca1e and run 3 on the commit that adds this record.
+The other seeds of run 2 ended in the same counter, into the checksum sum or through the frame size and IPv4 length compares into the clear of the verdict registers. For run 3 the parser keeps these as registers updated with each byte: a UDP checksum window that opens after byte 25 and closes after the last UDP byte, and three flags for a frame below 64 bytes, above 1,518 bytes and shorter than its IPv4 length. The verdict reads the flags instead of comparing the byte position. Run 1 was made on an uncommitted first version, run 2 on commit f0fca1e, and runs 3 and 4 on the RTL of commit 145e951 (run 3 just before that commit's loop-variable change in `rx_calibration`, which the port does not contain).
 
 | Seed | rxc before | rxc run 1 | rxc run 2 | rxc run 3 | sys125 run 3 | core90 run 3 | host100 run 3 |
 |---|---|---|---|---|---|---|---|
