@@ -619,7 +619,8 @@ Fields
      - a command finished (BUSY fell)
    * - CAL_DONE
      - [26]
-     - a calibration of any port finished
+     - a calibration of any port finished, including one that ended at
+       once with FAIL. A LOAD does not set it.
    * - MDIO_DONE
      - [27]
      - an MDIO transaction finished
