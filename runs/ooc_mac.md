@@ -173,8 +173,31 @@ The script now also synthesizes `rx_calibration` (the four engines and the regis
 
 Synthesis gives 892 LUT4, 176 CCU2C and 560 TRELLIS_FF. The first synthesis warned of conflicting drivers on a loop variable shared by several always blocks, which each block now has of its own.
 
+## Full-device check of rxc
+
+`OUT=build/full SEED=2 bash syn/pnr_full.sh` placed and routed the whole device on commit ab48764 (the RTL of commit 145e951) with the committed LPF, seed 2 and router1, with no allow-fail option. Placement took 489 s and router1 2,547 s, against 15 to 17 minutes of routing in run 4. The core register window still has no host side in this build, so synthesis removes the calibration engine and the receive ports' calibration and training logic, and these figures do not include them.
+
+| Clock | Target | Run 4, seed 2 | This run, seed 2 |
+|---|---|---|---|
+| rxc[0] | 125 MHz | 121.89 MHz **fail** | 139.08 MHz |
+| rxc[1] | 125 MHz | 127.24 MHz | 136.18 MHz |
+| rxc[2] | 125 MHz | 120.55 MHz **fail** | 133.30 MHz |
+| rxc[3] | 125 MHz | 143.99 MHz | 134.61 MHz |
+| core90 | 90 MHz | 64.53 MHz **fail** | 65.59 MHz **fail** |
+| sys125 | 125 MHz | 85.08 MHz **fail** | 119.79 MHz **fail** |
+| host100 | 100 MHz | 100.54 MHz | 86.46 MHz **fail** |
+
+Every port now meets rxc on this seed. The worst rxc paths are no longer into another unit's neighbourhood. Two run from the port reset fan-out (the store reset into the descriptor register, the MAC reset into the payload flags, 5.9 to 6.2 ns of routing), and two from the MAC byte through the destination MAC compare of the parser:
+
+```
+Info:   clk-to-q  0.40  0.40 Source receive[2].receive_port.mac.data_byte_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.50 Source receive[2].receive_port.parser.not_mac_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 5.67 ns routing
+```
+
+That compare selects the expected octet by byte position through about eight LUT levels, and it is the next candidate for a register stage if rxc needs more margin. The pin check of the routed design passed. The other clocks belong to other units and are recorded here only as the run produced them. Seed 1 and the other seeds were not run.
+
 ## Not checked in this run
 
-- The full device was not placed and routed again, so the effect on the run 4 misses is not measured.
 - The engine's ports to the receive ports and the DELAYF controls are not timed, because they are unit ports here, and the delay line controls have no timing constraint in any run.
 - The items listed under the first run still apply.
