@@ -153,8 +153,13 @@ register window at 0x030 to 0x03C. It drives ``phy_mdc`` from a register,
 and ``phy_mdio`` through a BB cell whose output and release come from
 registers, so neither pin can glitch. Its ``link_up`` and ``done_toggle``
 outputs drive the core events ``link_up[3:0]`` and
-``core_interrupt_toggle[1]`` of the host target. Until the calibration
-engine is connected, ``core_interrupt_toggle[0]`` is tied to 0.
+``core_interrupt_toggle[1]`` of the host target.
+
+``rx_calibration`` (rtl/mac) is the calibration slave of the window. It
+asks the ACK builder for training frames through ``training_valid`` and
+``training_port``, drives ``port_calibrating`` into the ACK builder and the
+host target, and sends CAL_DONE as ``core_interrupt_toggle[0]`` and
+CAL_FAILED through ``core_log_*``. doc/mac.rst describes the engine.
 
 ``clock_reset`` feeds the four ``rgmii_tx_io`` cells with ``txc_clock``, the
 output of a DCSC that selects sys125 or txc90. CONTROL.TXC_SHIFT reaches its
@@ -172,8 +177,9 @@ Resets
    * - Device reset (host100)
      - ``host_reset_n`` through a ``sync_reset`` in ``clock_reset``
    * - Device reset (core90)
-     - ``host_reset_n`` through its own ``sync_reset``, for MDIO_POLL, which
-       the data-path reset must not clear
+     - ``host_reset_n`` through its own ``sync_reset``, for MDIO_POLL and the
+       counters, which the data-path reset must not clear, and for the delay
+       taps and calibration results, which every other reset keeps
    * - Data-path reset
      - CONTROL.DATAPATH_RESET, loss of lock of PLL sys or PLL core, or
        ``host_reset_n``, through the supervisor
@@ -200,8 +206,6 @@ The following unit ports are left open, with the reason:
    * - ACK builder ``nak_dropped``, ``frame_dropped``
      - testbench outputs; the builder counts the same events in its own
        registers at 0x0B0 to 0x0CC
-   * - receive port ``delay_tap``
-     - tied to 0 until the calibration engine exists
    * - receive port ``committed_pointer``
      - not needed, the header carries the frame pointer
    * - lane ``move_record``, ``record_queue``

@@ -9,6 +9,8 @@ module frame_parser (
     input  wire [31:0] local_address,
     input  wire [15:0] udp_port,
     input  wire        store_reset,
+    input  wire        calibration_request,
+    output reg         calibration_active,
 
     input  wire        data_valid,
     input  wire [7:0]  data_byte,
@@ -58,6 +60,16 @@ module frame_parser (
         else if (data_valid && index != 11'h7FF)
             index <= index + 1'b1;
 
+    // Enter and leave calibration mode between frames only
+    // The flag is frozen from the first byte of a frame until its verdict, so
+    // a frame is either stored and counted or checked as training, never
+    // half of each.
+    initial calibration_active = 1'b0;
+
+    always @(posedge clock)
+        if (index == 11'd0 && !data_valid)
+            calibration_active <= calibration_request;
+
     // Header fields
     reg [15:0] ip_total;
     reg [15:0] udp_length;
@@ -86,11 +98,31 @@ module frame_parser (
     // Derived lengths
     reg        lengths_ok;
     reg [10:0] last_index;
-    reg [10:0] udp_end;
-    reg [16:0] ip_end;
+    reg [16:0] ip_limit;
     reg        message_ok;
     reg [16:0] payload_end;
     reg        range_ok;
+
+    // UDP checksum window
+    // A register opens it after byte 25 and closes it after the last UDP
+    // byte, in place of a compare of the byte position with the UDP end on
+    // every byte. last_index is settled by byte 42, and the window does not
+    // close before that byte.
+    reg udp_window;
+    reg past_udp_header;
+
+    always @(posedge clock)
+        if (reset || frame_end) begin
+            udp_window <= 1'b0;
+            past_udp_header <= 1'b0;
+        end else if (data_valid) begin
+            if (index == 11'd41)
+                past_udp_header <= 1'b1;
+            if (index == 11'd25)
+                udp_window <= 1'b1;
+            else if (past_udp_header && index == last_index)
+                udp_window <= 1'b0;
+        end
 
     // Capture fields and accumulate sums
     always @(posedge clock)
@@ -157,7 +189,7 @@ module frame_parser (
             // The pseudo header repeats the UDP length, so bytes 38 and 39 count twice.
             if (index == 11'd38 || index == 11'd39)
                 udp_sum <= udp_sum + {9'd0, byte_term, 1'b0};
-            else if (index >= 11'd26 && (index < 11'd42 || index < udp_end))
+            else if (udp_window)
                 udp_sum <= udp_sum + {10'd0, byte_term};
         end
 
@@ -183,8 +215,7 @@ module frame_parser (
                       (udp_length >= 16'd25) && (udp_length <= 16'd1480);
         payload_length <= udp_length[10:0] - 11'd24;
         last_index <= udp_length[10:0] + 11'd33;
-        udp_end <= udp_length[10:0] + 11'd34;
-        ip_end <= {1'b0, ip_total} + 17'd18;
+        ip_limit <= {1'b0, ip_total} + 17'd17;
         message_ok <= (length_field[31:17] == 15'd0) && (length_field[16:0] != 17'd0) &&
                       (!length_field[16] || length_field[15:0] == 16'd0);
         payload_end <= {1'b0, offset_field[15:0]} + {6'd0, payload_length};
@@ -202,7 +233,7 @@ module frame_parser (
             storing <= 1'b0;
         else if (data_valid) begin
             if (index == PAYLOAD_START - 1'b1)
-                storing <= lengths_ok && !not_for_us;
+                storing <= lengths_ok && !not_for_us && !calibration_active;
             else if (index == last_index)
                 storing <= 1'b0;
 
@@ -228,9 +259,27 @@ module frame_parser (
         else if (data_valid && index == 11'd0)
             reset_seen <= 1'b0;
 
+    // Check the frame length after each byte
+    // The flags hold the result for the byte count so far, so the verdict
+    // reads registers rather than compares of the byte position.
+    reg frame_short;
+    reg frame_long;
+    reg before_ip_end;
+
+    always @(posedge clock)
+        if (reset || frame_end) begin
+            frame_short <= 1'b1;
+            frame_long <= 1'b0;
+            before_ip_end <= 1'b1;
+        end else if (data_valid) begin
+            frame_short <= {5'd0, index} + 16'd1 < 16'd64;
+            frame_long <= {5'd0, index} + 16'd1 > 16'd1518;
+            before_ip_end <= {6'd0, index} < ip_limit;
+        end
+
     // Frame verdict
-    wire size_bad = ({5'd0, index} < 16'd64) || ({5'd0, index} > 16'd1518);
-    wire malformed = ({6'd0, index} < ip_end) || !lengths_ok || bad_ip ||
+    wire size_bad = frame_short || frame_long;
+    wire malformed = before_ip_end || !lengths_ok || bad_ip ||
                      (ip_check != 16'hFFFF) || !(udp_unchecked || udp_check == 16'hFFFF) ||
                      bad_transport || !message_ok || !range_ok;
     wire lost = reset_seen || store_reset || store_overflow || descriptor_full;
@@ -266,7 +315,7 @@ module frame_parser (
         count_malformed_step <= 1'b0;
         count_not_for_us_step <= 1'b0;
 
-        if (!reset && frame_end) begin
+        if (!reset && frame_end && !calibration_active) begin
             frame_done <= 1'b1;
             drop_reason <= reason;
             if (!frame_ok)
@@ -287,16 +336,20 @@ module frame_parser (
 
     // Take a good frame only if the store side is still out of reset
     assign frame_good = frame_passed && !store_reset;
-    wire overflow_step = count_overflow_step || (frame_passed && store_reset);
 
     // Frame counters
+    // Each count takes two register stages from the verdict, so the counters
+    // can sit apart from the verdict logic without a long path through it.
     // They are never cleared, so the host reads differences.
+    reg [4:0] count_enable;
+
     initial begin
         frame_passed = 1'b0;
         count_fcs_step = 1'b0;
         count_overflow_step = 1'b0;
         count_malformed_step = 1'b0;
         count_not_for_us_step = 1'b0;
+        count_enable = 5'd0;
         count_good = 32'd0;
         count_fcs_error = 32'd0;
         count_overflow = 32'd0;
@@ -304,12 +357,17 @@ module frame_parser (
         count_not_for_us = 32'd0;
     end
 
+    always @(posedge clock)
+        count_enable <= {count_not_for_us_step, count_malformed_step,
+                         count_overflow_step || (frame_passed && store_reset),
+                         count_fcs_step, frame_good};
+
     always @(posedge clock) begin
-        count_good <= count_good + {31'd0, frame_good};
-        count_fcs_error <= count_fcs_error + {31'd0, count_fcs_step};
-        count_overflow <= count_overflow + {31'd0, overflow_step};
-        count_malformed <= count_malformed + {31'd0, count_malformed_step};
-        count_not_for_us <= count_not_for_us + {31'd0, count_not_for_us_step};
+        count_good <= count_good + {31'd0, count_enable[0]};
+        count_fcs_error <= count_fcs_error + {31'd0, count_enable[1]};
+        count_overflow <= count_overflow + {31'd0, count_enable[2]};
+        count_malformed <= count_malformed + {31'd0, count_enable[3]};
+        count_not_for_us <= count_not_for_us + {31'd0, count_enable[4]};
     end
 
     assign connection = connection_field;
