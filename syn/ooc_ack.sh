@@ -18,21 +18,19 @@ ctx.addClock("sys_clock", 167)
 ctx.addClock("host_clock", 133)
 PY
 
-sources="$root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v $(ls "$root"/rtl/ack/*.v)"
-
-echo "ooc_ack: synthesis"
-rm -f "$out/ack_builder.json"
-yosys -q -l "$out/ack_builder.yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-    synth_ecp5 -nowidelut -top ack_builder -json $out/ack_builder.json;
-    tee -q -o $out/ack_builder.stat.txt stat"
+# synthesize inside a register on every port
+rm -f "$out/ack_builder_ooc.json"
+source "$root/syn/ooc_synth.sh"
+ooc_synthesize ooc_ack ack_builder "$out" \
+    $root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v $(ls "$root"/rtl/ack/*.v)
 
 # place and route every seed side by side
 pids=""
 for seed in $seeds; do
     echo "ooc_ack: place and route, seed $seed"
     rm -f "$out/report_$seed.json"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --json "$out/ack_builder.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+        --json "$out/ack_builder_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet &
     pids="$pids $!"
 done

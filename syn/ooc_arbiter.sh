@@ -15,13 +15,10 @@ done
 
 # Synthesize, unless only the reports are to be checked again
 if [ "${CHECK_ONLY:-0}" != 1 ]; then
-    echo "ooc_arbiter: synthesis of $rtl into $out"
-    yosys -q -l "$out/yosys.log" -p "
-        read_verilog -DSYNTHESIS $rtl/rtl/common/ebr_sdp.v
-        read_verilog -DSYNTHESIS $rtl/rtl/arbiter/connection_enable.v $rtl/rtl/arbiter/port_arbiter.v
-        synth_ecp5 -nowidelut -top port_arbiter -json $out/port_arbiter.json
-        tee -q -o $out/utilization.txt stat"
-    grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|PFUMX|L6MUX21)$' "$out/utilization.txt"
+    echo "ooc_arbiter: $rtl into $out"
+    source "$root/syn/ooc_synth.sh"
+    ooc_synthesize ooc_arbiter port_arbiter "$out" \
+        $rtl/rtl/common/ebr_sdp.v $rtl/rtl/arbiter/connection_enable.v $rtl/rtl/arbiter/port_arbiter.v
 
     # Place and route every seed side by side, core90 a third above 90 MHz
     pids=""
@@ -29,7 +26,7 @@ if [ "${CHECK_ONLY:-0}" != 1 ]; then
         echo "ooc_arbiter: place and route at 120 MHz, seed $seed"
         rm -f "$out/report_$seed.json"
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-            --freq 120 --seed "$seed" --json "$out/port_arbiter.json" \
+            --threads 1 --freq 120 --seed "$seed" --json "$out/port_arbiter_ooc.json" \
             --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet &
         pids="$pids $!"
     done

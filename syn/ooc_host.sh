@@ -18,21 +18,19 @@ ctx.addClock("sys_clock", 167)
 ctx.addClock("core_clock", 120)
 PY
 
-sources="$root/rtl/common/sync_bit.v $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v
-         $root/rtl/common/ebr_sdp.v $(ls "$root"/rtl/host/*.v)"
-
-echo "ooc_host: synthesis of host_target"
-yosys -q -l "$out/host_target.yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-    synth_ecp5 -nowidelut -top host_target -json $out/host_target.json;
-    tee -q -o $out/host_target.stat.txt stat"
+# synthesize inside a register on every port
+source "$root/syn/ooc_synth.sh"
+ooc_synthesize ooc_host host_target "$out" \
+    $root/rtl/common/sync_bit.v $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v \
+    $root/rtl/common/ebr_sdp.v $(ls "$root"/rtl/host/*.v)
 
 # place and route the three seeds side by side
 pids=""
 for seed in $seeds; do
     echo "ooc_host: place and route, seed $seed"
     rm -f "$out/report_$seed.json"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --json "$out/host_target.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+        --json "$out/host_target_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet &
     pids="$pids $!"
 done

@@ -8,26 +8,23 @@ seeds=${SEEDS:-"1 2 3"}
 freq=${FREQ:-120}
 mkdir -p "$out"
 
-for tool in yosys nextpnr-ecp5; do
+for tool in yosys nextpnr-ecp5 python3; do
     command -v "$tool" >/dev/null || { echo "ooc_lane: missing tool $tool" >&2; exit 1; }
 done
 
-# synthesize
-echo "ooc_lane: synthesis into $out"
-yosys -q -l "$out/yosys.log" -p "
-    read_verilog $root/rtl/common/secded_72_64.v $root/rtl/common/ebr_sdp.v
-    read_verilog $root/rtl/lane/lane_queue_config.v $root/rtl/lane/lane_expire_queue.v
-    read_verilog $root/rtl/lane/placement_lane.v
-    synth_ecp5 -nowidelut -top placement_lane -json $out/lane.json
-    tee -q -o $out/utilization.txt stat"
-grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4)$' "$out/utilization.txt" | tail -5
+# synthesize inside a register on every port
+source "$root/syn/ooc_synth.sh"
+ooc_synthesize ooc_lane placement_lane "$out" \
+    $root/rtl/common/secded_72_64.v $root/rtl/common/ebr_sdp.v \
+    $root/rtl/lane/lane_queue_config.v $root/rtl/lane/lane_expire_queue.v \
+    $root/rtl/lane/placement_lane.v
 
 # place and route every seed side by side
 echo "ooc_lane: place and route at $freq MHz, seeds $seeds"
 pids=""
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --freq "$freq" --seed "$seed" --json "$out/lane.json" \
+        --threads 1 --freq "$freq" --seed "$seed" --json "$out/placement_lane_ooc.json" \
         --report "$out/report_$seed.json" >"$out/nextpnr_$seed.log" 2>&1 &
     pids="$pids $!"
 done

@@ -43,21 +43,21 @@ ctx.addClock("core_clock", 120)
 ctx.addClock("host_clock", 133)
 EOF
 
-echo "ooc_mac: synthesis of rx_port from $root"
-sources="$root/rtl/common/sync_bit.v $root/rtl/common/sync_reset.v
-         $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v
-         $root/rtl/mac/mac_rx.v $root/rtl/mac/frame_parser.v
-         $root/rtl/mac/store_forward.v $root/rtl/mac/rx_port.v
-         $out/rgmii_rx_phy_fabric.v"
-yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-    synth_ecp5 -nowidelut -top rx_port -json $out/rx_port.json;
-    tee -q -o $out/stat.txt stat"
+# Synthesize inside a register on every port
+echo "ooc_mac: rx_port from $root"
+source "$(dirname "$0")/ooc_synth.sh"
+ooc_synthesize ooc_mac rx_port "$out" \
+    $root/rtl/common/sync_bit.v $root/rtl/common/sync_reset.v \
+    $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v \
+    $root/rtl/mac/mac_rx.v $root/rtl/mac/frame_parser.v \
+    $root/rtl/mac/store_forward.v $root/rtl/mac/rx_port.v \
+    $out/rgmii_rx_phy_fabric.v
 
 status=0
 for seed in $seeds; do
     echo "ooc_mac: place and route, seed $seed"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --json "$out/rx_port.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+        --json "$out/rx_port_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet \
         || { echo "ooc_mac: nextpnr failed on seed $seed"; status=1; }
 done

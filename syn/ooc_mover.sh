@@ -17,21 +17,19 @@ ctx.addClock("core_clock", 120)
 ctx.addClock("sys_clock", 167)
 PY
 
-sources="$root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v
-         $root/rtl/mover/mover_pass.v $root/rtl/mover/payload_mover.v"
-
-echo "ooc_mover: synthesis"
-yosys -q -l "$out/payload_mover.yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-    synth_ecp5 -nowidelut -top payload_mover -json $out/payload_mover.json;
-    tee -q -o $out/payload_mover.stat.txt stat"
+# synthesize inside a register on every port
+source "$root/syn/ooc_synth.sh"
+ooc_synthesize ooc_mover payload_mover "$out" \
+    $root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v \
+    $root/rtl/mover/mover_pass.v $root/rtl/mover/payload_mover.v
 
 # place and route every seed side by side
 pids=""
 for seed in $seeds; do
     echo "ooc_mover: place and route, seed $seed"
     rm -f "$out/report_$seed.json"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --json "$out/payload_mover.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+        --json "$out/payload_mover_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet &
     pids="$pids $!"
 done

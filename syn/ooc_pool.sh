@@ -24,17 +24,15 @@ pool_sources="$common $root/rtl/pool/descriptor_fetch.v $root/rtl/pool/handle_co
 writer_sources="$common $root/rtl/completion/completion_fifo.v $root/rtl/completion/record_release.v
                 $root/rtl/completion/completion_writer.v"
 
-# synthesize each unit
+# synthesize each unit inside a register on every port
+source "$root/syn/ooc_synth.sh"
 for unit in $units; do
     case $unit in
         descriptor_pool) sources=$pool_sources ;;
         completion_writer) sources=$writer_sources ;;
         *) echo "ooc_pool: unknown unit $unit" >&2; exit 1 ;;
     esac
-    echo "ooc_pool: synthesis of $unit"
-    yosys -q -l "$out/$unit.yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-        synth_ecp5 -nowidelut -top $unit -json $out/$unit.json;
-        tee -q -o $out/$unit.stat.txt stat"
+    ooc_synthesize ooc_pool "$unit" "$out" $sources
 done
 
 # place and route every unit and seed side by side
@@ -43,8 +41,8 @@ for unit in $units; do
     for seed in $seeds; do
         echo "ooc_pool: place and route of $unit, seed $seed"
         rm -f "$out/$unit.report_$seed.json"
-        nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-            --json "$out/$unit.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+        nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+            --json "$out/${unit}_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
             --report "$out/$unit.report_$seed.json" -l "$out/$unit.nextpnr_$seed.log" --quiet &
         pids="$pids $!"
     done

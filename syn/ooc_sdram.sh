@@ -69,12 +69,12 @@ ctx.addClock("sys_clock", 167)
 ctx.addClock("capture_clock", 167)
 PYTHON
 
-echo "ooc_sdram: synthesis of sdram_controller from $root"
-sources="$out/sdram_phy_fabric.v $root/rtl/sdram/sdram_write_buffer.v
-         $root/rtl/sdram/sdram_scheduler.v $root/rtl/sdram/sdram_controller.v"
-yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-    synth_ecp5 -nowidelut -top sdram_controller -json $out/sdram_controller.json;
-    tee -q -o $out/stat.txt stat"
+# Synthesize inside a register on every port
+echo "ooc_sdram: sdram_controller from $root"
+source "$(dirname "$0")/ooc_synth.sh"
+ooc_synthesize ooc_sdram sdram_controller "$out" \
+    $out/sdram_phy_fabric.v $root/rtl/sdram/sdram_write_buffer.v \
+    $root/rtl/sdram/sdram_scheduler.v $root/rtl/sdram/sdram_controller.v
 
 # Place and route the seeds side by side
 status=0
@@ -82,8 +82,8 @@ pids=""
 for seed in $seeds; do
     echo "ooc_sdram: place and route, seed $seed"
     rm -f "$out/report_$seed.json"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --json "$out/sdram_controller.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+        --json "$out/sdram_controller_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet &
     pids="$pids $!"
 done
