@@ -62,3 +62,22 @@ nextpnr reports the worst path of each pair of clocks. From core90 to sys125 it 
 ## Not run
 
 No seed besides 1 to 3 was tried, and the unit was not placed in the full device, because the top level does not yet connect it. Out of context, nextpnr does not time paths from or to the unit's ports, so the lane outputs into the queues, `laneN_space` into the lanes' issue logic and `tx_valid` and `tx_data` into the output cells are unchecked until the full-device run.
+
+## Registered ports
+
+From commit abd3c7a the builder is placed inside a generated wrapper that registers every port in its own clock (table `syn/ports/ack_builder.csv`, checked against the netlist by `scripts/ooc_wrapper.py`). `port_up` is listed on core90, where the top level drives it, and crosses into sys125 through its two-flop synchronizers. Both methods were run on the RTL of commit eb833b5, seeds 1 to 3, one thread each. These figures are the baseline of that RTL.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| core90, seed 1 / 2 / 3 (120 MHz target) | 122.0 / 134.3 / 124.9 MHz | 124.6 / **118.2** / 128.8 MHz |
+| sys125, seed 1 / 2 / 3 (167 MHz target) | 181.9 / 171.4 / 186.9 MHz | 187.7 / 187.6 / 193.1 MHz |
+| host100, seed 1 / 2 / 3 (133 MHz target) | 304.9 / 317.4 / 313.6 MHz | 324.6 / 281.5 / 305.6 MHz |
+| TRELLIS_COMB, TRELLIS_FF | 2,343, 1,277 | 2,343, 1,855 |
+
+**Seed 2 misses core90 with registered ports**, so `syn/ooc_ack.sh` now fails. The path is internal and the same kind as before, from the coalescer's entry state through `count_once` into the enable of the frame crossing, 8.46 ns with 6.45 ns of routing:
+
+    Info:      logic  0.18  2.16 Source unit.coalescer.entry_nak_LUT4_A_Z_..._CCU2C_COUT_CIN_...
+    Info:      logic  0.18  7.52 Source unit.coalescer.count_once_LUT4_B_D_LUT4_D_Z_LUT4_D_1.F
+    Info:      setup  0.00  8.46 Source unit.transmitter.frame_nak_TRELLIS_FF_Q.CE
+
+No port path limits. The 578 port registers change the placement, and this chain had 0.3 ns of margin on seed 1 before. It is not fixed here.

@@ -57,3 +57,14 @@ Run 5 was a functional change. The smoke test found that with one round robin fo
 Out of context, nextpnr does not time paths from or to the unit's ports. The header inputs come from the receive ports' LUT RAM and enter only the holding registers and the route logic in front of them, `header_ready` is a register output gated by `reset`, and `laneN_pkt_ready` enters only `lane_busy`, but none of these paths is timed until the full-device run. The unit has no clock crossing of its own. No seed besides 1 to 3 was tried.
 
 `tests/arbiter/run.sh` passes on the RTL of runs 5 and 6, and Verilator `-Wall` lints the unit clean. Four faults were planted in copies of that RTL under build/ and each made the smoke test fail: a discard that does not wait for the port's outstanding moves (frames freed out of order), a lane 0 pointer that never moves (another port served twice while a header waited), the two bitmap banks swapped (disabled counters differ), and `header_ready` not gated by reset (a transfer offered in reset).
+
+## Registered ports
+
+From commit abd3c7a the arbiter is placed inside a generated wrapper that registers every port on `clk` (table `syn/ports/port_arbiter.csv`, checked against the netlist by `scripts/ooc_wrapper.py`), so paths that start or end at a port are timed too. Both methods were run on the RTL of commit eb833b5, seeds 1 to 3, one thread each. These figures are the baseline of that RTL.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| Fmax seed 1 / 2 / 3 (120 MHz target) | 175.3 / 163.4 / 166.6 MHz | 159.7 / 156.2 / 159.2 MHz |
+| TRELLIS_COMB, TRELLIS_FF | 1,578, 1,323 | 1,578, 2,521 |
+
+`reset` reaches every ready and valid output through logic only, and `discard_length` is the constant 0. The limiting path on every seed is the read of the connection-enable EBR into `event_disabled` (6.3 to 6.4 ns, of which 4.3 ns is the EBR's clock-to-output), which no port takes part in.

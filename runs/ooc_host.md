@@ -233,3 +233,24 @@ Info: 2.02 ns logic, 4.85 ns routing
 **sys125 is worse.** Its median over nine seeds fell by 10 MHz. The path is the one of run 13, from the full flag of the return crossing into `have_a` and `have_b`, with the same 2.02 ns of logic, and only its routing grew (4.6 to 4.9 ns on seeds 1 to 3 against 4.1 to 4.6 ns). Two copies under build/ were placed on seeds 1 to 9 to find the cause. With initial values in place of the new resets of the read-ahead the sys125 median was 152.1 MHz, and with the read-ahead of run 13 and only the bus changes it was 155.1 MHz. Neither recovers run 13, so the loss follows the placement of the changed host100 logic next to the crossing, not one change. It was not fixed. A registered almost-full flag of the return crossing would take the crossing's pointer compare out of this path.
 
 Not checked: any pin path in a routed design, since the out-of-context run has no pins, so whether two LUT levels fit the assumed 4.0 ns is open. The full-device flow was not run with the new module, and a step that reads its synthesized netlist as one flat module meets `host_bus_pins` as a cell.
+
+## Registered ports, on the RTL of commit eb833b5
+
+From commit abd3c7a the target is placed inside a generated wrapper that registers every port in its own clock (table `syn/ports/host_target.csv`, checked against the netlist by `scripts/ooc_wrapper.py`), so paths that start or end at a port are timed too. `sdram_ready_a` and `sdram_ready_b` are listed on sys125, and `context_ready`, `clock_present` and `interrupt_toggle` on core90, the clocks that drive them at the top level, and each crosses into host100 through two flops. `pll_lock` and `phy_int_n` have no source clock and are registered on host100. Both methods were run on the RTL of commit eb833b5, which has the read-ahead fix of commit 00a4e3a that run 14 did not have, on seeds 1 to 3 with one thread each. These figures are the baseline of that RTL, which other branches are changing.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| host100, seed 1 / 2 / 3 (133 MHz target) | **114.7 / 115.2 / 114.7 MHz** | **106.5 / 110.8 / 108.8 MHz** |
+| sys125, seed 1 / 2 / 3 (167 MHz target) | **162.9 / 148.7 / 160.4 MHz** | **143.5 / 143.2 / 147.1 MHz** |
+| core90, seed 1 / 2 / 3 (120 MHz target) | 206.1 / 204.7 / 181.6 MHz | 191.5 / 190.7 / 177.9 MHz |
+| TRELLIS_COMB, TRELLIS_FF, LUT RAM, EBR | 8,604, 10,807, 258, 21 | 8,604, 15,760, 258, 21 |
+
+Both methods miss host100 and sys125 on every seed. With registered ports the target loses 4 to 9 MHz on host100 and 2 to 19 MHz on sys125. The 4,953 port registers spread the unit further, and the limiting paths are still internal. On host100 they are `bus.state` into `lad_drive` (9.39 ns, 7.02 ns routing), `bus.idle_of_registers` into the reset of `dring_limit` (9.02 ns) and the read-ahead's `request_slot` into `start_pending_1` (9.19 ns). On sys125, seeds 1 and 3 end in the full flag of the return crossing, which runs through `invalidate_ready` into the crossing's own write enable:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.return_crossing.pointer_sync[2].write_to_read.data_in_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  3.42 Source unit.invalidate_ready_LUT4_Z.F
+    Info:      logic  0.18  5.77 Source unit.return_crossing.write_accept_LUT4_Z.F
+    Info:      setup  0.27  6.97 Source unit.return_crossing.memory.0.17$DPRAM_COMB3.WRE
+    Info: 1.92 ns logic, 5.05 ns routing
+
+This is the host side of the sys125 path of the full device. Seed 2 ends in `memory.own_transfer_a` into `committed_a` (6.98 ns).

@@ -116,3 +116,21 @@ Lines from run 24, seed 1, and from run 27, seed 3:
 The long run's course depends on the lane's timing, so the two sources do not meet the same sweeps, and the miss counts are not one scenario. The long-run figures of run 21 come from its source with `$display` lines added, and its seed 1 run also ended on a CLOSE that the model answered with retry. Lane 1 gave the same counts as lane 0 on every seed. Of the 49, 19 and 5 misses of run 27, 49, 17 and 5 found the ring of their queue full. A debug copy shows `slots_available` at 0 for their EXPIRE once the 16 ring entries of that queue were reserved, and the testbench returns no ring entry during a sweep phase. The other two (connections 488 and 492, seed 2) were acted on within 20 cycles after the testbench's pass window of 2,448 cycles closed. Their pass took 2,452 cycles, with 61 EXPIREs and 87 interlock cycles, and began right after the test's connections. The simulation check was seen to fail once. With LIMIT set to 4 and IN_FLIGHT to 1, seed 2 stopped at 489,806 ns with `ERROR expire request (460, 26) beyond 4 held`.
 
 The worst wait of a sweep operation while the queue holds more than three requests (at most nine EXPIREs) was derived and not measured. Hold and port timing stay unchecked as above, and the full-device run has not seen this lane.
+
+## Registered ports
+
+The runs above time only paths that start and end inside the lane, so `pop_available`, `slots_available` and `pop_buffer` were never timed (see Not checked). From commit abd3c7a, `syn/ooc_lane.sh` places the lane inside a wrapper that `scripts/ooc_wrapper.py` generates from the port table `syn/ports/placement_lane.csv`, with a core90 register on every input and output, and checks that table against the flops behind each port. Both methods were run on the RTL of commit eb833b5, on seeds 1 to 3 with one thread each. The lane, the pool and the writer are being changed on other branches, so these figures are the baseline of that RTL only.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| Fmax seed 1 / 2 / 3 (120 MHz target) | 127.99 / 125.91 / 124.83 MHz | 121.86 / 128.19 / 126.42 MHz |
+| LUT4, CCU2C, flip-flops of the lane | 8,064, 265, 7,572 | the same |
+| TRELLIS_COMB, TRELLIS_FF in nextpnr | 8,940, 7,572 | 8,940, 8,707 |
+
+Every seed still meets 120 MHz. The check reports that `reset` reaches `pkt_ready`, `cmd_ready` and `table_ready`, and `pop_buffer` reaches `move_address`, `record_data` and `record2_data`, through logic only, so those ports are now timed from register to register. None of them limits. The worst paths stay inside the lane:
+
+    seed 1: sweep_set_turn -> i_blocked, 8.21 ns (6.37 ns routing)
+    seed 2: e_first_syndrome -> c1_tag_match, 7.80 ns (5.79 ns routing)
+    seed 3: c2_length_bad -> w_context_next, 7.91 ns (6.26 ns routing)
+
+The claim loop through the pool and the writer (review S9) crosses three units and is not seen by any one of them. The writer's figure with registered ports (`runs/ooc_pool.md`) shows its half.

@@ -129,3 +129,17 @@ The crossings are those listed above, with two changes. The port-register crossi
 - The unit testbench's harness and the top level were then given the new `local_mac` input. With them, `make -C tests/mac_unit` passes its result-check self-test, 18 of 18 tests and four planted faults at `MAC_SEED=1`, the 18 tests also pass at seeds 2 and 3, and `FULL=1` passes every payload size.
 - The full-device run was not repeated after this change.
 - The items listed under the first run still apply.
+
+## Registered ports
+
+From commit abd3c7a the receive port is placed inside a generated wrapper that registers every port in its own clock (table `syn/ports/rx_port.csv`, checked against the netlist by `scripts/ooc_wrapper.py`). `sys_reset` is listed on sys125 and also reaches the rxc reset synchronizer, as doc/clocking.rst lists. Both methods were run on the RTL of commit eb833b5 on seeds 1 to 4, one after the other. The receive port is being changed on another branch, so these figures are the baseline of that RTL.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| rxc, seed 1 / 2 / 3 / 4 (167 MHz target) | **165.8** / 175.8 / 176.6 / 176.8 MHz | **166.8** / 177.8 / **165.1** / 172.4 MHz |
+| sys125 (167 MHz target) | 197.0 / 195.5 / 196.9 / 193.9 MHz | 195.0 / 195.5 / 188.3 / 193.9 MHz |
+| core90 (120 MHz target) | 330.8 / 328.2 / 332.0 / 342.7 MHz | 319.0 / 305.1 / 342.7 / 309.5 MHz |
+| host100 (133 MHz target) | 408.7 / 370.9 / 434.8 / 428.8 MHz | 320.5 / 352.5 / 472.1 / 394.3 MHz |
+| TRELLIS_COMB, TRELLIS_FF | 1,304, 1,294 | 1,308, 1,772 |
+
+**rxc misses on this RTL with either method.** The unregistered run misses on seed 1 by 0.7 %, so the RTL has changed since the run above (174.2 MHz worst). With registered ports seeds 1 and 3 miss. The limiting paths are internal to the parser, from the byte index or `udp_end` into the UDP checksum `udp_sum` (5.6 to 6.1 ns, 3.3 to 4.1 ns routing), and on seed 4 into the clear of `count_overflow_step`. `core_reset` reaches `header_valid` through logic only, `header_port` is the constant port number, and `delay_tap` feeds nothing, because the fabric stand-in has no delay line.

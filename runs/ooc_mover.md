@@ -54,3 +54,15 @@ The unit has one crossing, an `async_fifo` with Gray pointers from core90 to sys
 ## Not run
 
 No seed besides 1 to 3 was tried, and the unit was not placed in the full device. Out of context, nextpnr does not time paths from or to the unit's ports, so the write ports (driven from LUT RAM through the output queue), the read address and read data of the port buffers, `write_ready`, `invalidate_ready` and `sdram_committed_a/b` into the commit check are unchecked until the full-device run.
+
+## Registered ports
+
+From commit abd3c7a the mover is placed inside a generated wrapper that registers every port in its own clock (table `syn/ports/payload_mover.csv`, checked against the netlist by `scripts/ooc_wrapper.py`). Both methods were run on the RTL of commit eb833b5, seeds 1 to 3, one thread each, and these figures are the baseline of that RTL.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| core90, seed 1 / 2 / 3 (120 MHz target) | 180.8 / 194.4 / 184.5 MHz | 208.7 / 194.7 / 198.3 MHz |
+| sys125, seed 1 / 2 / 3 (167 MHz target) | 173.4 / 169.1 / 178.5 MHz | **163.6** / 184.4 / 178.9 MHz |
+| TRELLIS_COMB, TRELLIS_FF | 4,324, 2,271 | 4,324, 3,083 |
+
+**Seed 1 misses sys125 with registered ports**, so `syn/ooc_mover.sh` now fails. The path is internal, from `candidate` into `busy_port[0]` (6.11 ns, 4.64 ns routing), a relative of the `preferred` to `start_slot` path that limited seeds 1 and 3 before. `core_reset` reaches `move_space` through logic only, which the mover's port table in doc/mover.rst describes as coming from registers. That path is short and does not limit. The invalidation handshake with the host target (`invalidate_ready` into the mover), the sys125 path of the full device, is a port of both units and is now timed on each side, but neither side limits.

@@ -176,3 +176,24 @@ With the RTL of run 12, `tests/pool/run.sh` passes, Verilator `-Wall` lints `des
 | 3 | 14 of 15 | test_random_soak, 608 records written where its coverage needs 1,000 |
 
 The run 9 RTL with only the fetch count fixed gave 680 and 423 records in the same test with seeds 2 and 3, so the shortfall is not caused by these changes. In that test each stream is held with a chance of 0.3 in each of eight phases, and a held stream stops every later record, so the count depends on how many phases have no held stream. The release writes at most one record every five sys125 cycles, which was not changed. A copy of the reset test with resets of 1, 2, 3, 5 and 8 core90 cycles, kept under build/ only, passed with seeds 1 to 3 and failed on the run 9 RTL. The routed delays of the crossings were again not checked, and nothing was timed in the full device.
+
+## Registered ports
+
+The claim answers `pop_available` and `slots_available` depend on the lanes' claim inputs through logic only, so the runs above never timed them (review S9). From commit abd3c7a each unit is placed inside a generated wrapper that registers every port in its own clock (tables `syn/ports/descriptor_pool.csv` and `syn/ports/completion_writer.csv`, checked against the netlist by `scripts/ooc_wrapper.py`). Both methods were run on the RTL of commit eb833b5, seeds 1 to 3, one thread each, one unit at a time. The lanes, the pool and the writer are being changed on other branches, so these figures are the baseline of that RTL.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| Pool core90, seed 1 / 2 / 3 (120 MHz target) | 131.2 / 127.9 / 130.1 MHz | 124.1 / 126.1 / 129.4 MHz |
+| Pool sys125, seed 1 / 2 / 3 (167 MHz target) | 282.7 / 284.4 / 286.0 MHz | 244.4 / 270.6 / 269.8 MHz |
+| Writer core90, seed 1 / 2 / 3 (120 MHz target) | 130.4 / 128.3 / 134.4 MHz | **109.9 / 107.9 / 112.7 MHz** |
+| Writer sys125, seed 1 / 2 / 3 (167 MHz target) | 219.2 / 224.3 / 221.0 MHz | 204.5 / 196.7 / 209.2 MHz |
+| Pool TRELLIS_COMB, TRELLIS_FF | 2,710, 1,039 | 2,687, 2,593 |
+| Writer TRELLIS_COMB, TRELLIS_FF | 8,767, 2,887 | 8,767, 5,027 |
+
+**The writer misses core90 on every seed with registered ports**, and `syn/ooc_pool.sh` now fails. The port check lists the paths that were untimed: both lanes' `claim_valid`, `claim_queue`, `reserve_valid`, `reserve_queue` and `reserve_count` reach `lane0_slots_available` and `lane1_slots_available` through logic only, and in the pool the claim and pop inputs reach `pop_available` and `lane1_pop_buffer`. The writer's limit is now a port path, from a lane's reservation into the per-queue credit update:
+
+    seed 1: lane1_reserve_queue (port register) -> free_small[3], 9.10 ns (6.43 ns routing)
+    seed 2: lane1_reserve_queue (port register) -> free_small[7], 9.27 ns (6.61 ns routing)
+    seed 3: lane1_reserve_queue (port register) -> free_small[13], 8.87 ns (6.21 ns routing)
+
+The reservation is decoded for every one of the 16 queues and feeds each queue's 14-bit credit sum, so one input fans out to all 16 updates. The pool still meets its targets, and its limits stay internal (`scan` into `sample_waiting`, `head_first` into `copy1.update_data`, `refill_need` into the prefetch EBR address). The writer's sys125 limit is the record crossing's read pointer into `release_unit.stream_done` (4.8 to 5.1 ns).

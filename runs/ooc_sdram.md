@@ -178,3 +178,17 @@ Not covered:
 - Hold is still not examined. nextpnr prints no hold figure for these runs.
 - The crossing figures and the missing `sdram_phy` placement are as stated for runs 1 to 6.
 - The smoke testbench was not run on the synthesized netlist.
+
+## Registered ports
+
+From commit abd3c7a the controller, with the fabric stand-in for its pin cells, is placed inside a generated wrapper that registers every port in its own clock (table `syn/ports/sdram_controller.csv`, checked against the netlist by `scripts/ooc_wrapper.py`). `sys_reset` is listed on sys125 and also reaches the capture-clock register of the stand-in's output enable, the fixed-phase crossing of doc/clocking.rst. Both methods were run on the RTL of commit eb833b5, seeds 1 to 3, one thread each, and these figures are the baseline of that RTL.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| sys125, seed 1 / 2 / 3 (167 MHz target) | 189.5 / 191.2 / 192.1 MHz | 191.8 / 193.5 / 192.6 MHz |
+| capture clock, seed 1 / 2 / 3 (167 MHz target) | 378.5 / 428.4 / 362.6 MHz | 419.1 / 350.4 / 416.7 MHz |
+| falling capture to sys125 (4.3 ns budget) | 1.13 / 1.19 / 1.20 ns | 1.12 / 1.25 / 1.19 ns |
+| sys125 to capture (7.1 ns budget) | 1.51 / 1.37 / 1.15 ns | 1.55 / 1.67 / 1.36 ns |
+| comb cells, flip-flops | 1,462, 1,291 | 1,465, 1,537 |
+
+Every clock and budget is met. `sys_reset` reaches `init_done`, `write_ready` and `read_ready` through logic only. The limiting sys125 paths stay inside the unit, the write-line EBR into `launch_data` on seeds 1 and 3 (5.2 ns, 0.9 ns routing) and `action_activate` into `ready_activate` on seed 2 (5.2 ns).
