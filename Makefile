@@ -30,7 +30,7 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 LINT := verilator --lint-only -Wall --timing
 
 .PHONY: test lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
-	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full mutants model ooc \
+	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full module-table mutants model ooc \
 	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack clean
 
 # CI test set, longest parts first so that they start first
@@ -148,6 +148,10 @@ pack:
 # full place and route, outside CI
 full:
 	bash syn/pnr_full.sh
+
+# resources per module instance against the estimates, outside CI
+module-table:
+	$(PYTHON) scripts/module_table.py --out $(BUILD)/module_table --table $(BUILD)/module_table/module_table.md
 
 # planted faults
 mutants:
