@@ -145,9 +145,10 @@ pack:
 	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/top/alder_rnic_top.json --structure-only
 	bash tests/cases/crossings/run.sh
 
-# full place and route, outside CI
+# full place and route of every seed in SEEDS side by side, outside CI
+SEEDS ?= 2
 full:
-	bash syn/pnr_full.sh
+	SEEDS="$(SEEDS)" bash syn/pnr_full.sh
 
 # resources per module instance against the estimates, outside CI
 module-table:

@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # Full-device place and route
 # Usage: syn/pnr_full.sh [--pack-only | --report-only]
-# --report-only writes the summary and picture of a finished run in OUT again.
-# SEED (default 2), LPF, OUT (default build/top), ROUTER (default router1) and THREADS
-# may be set in the environment, and
+# --report-only writes the summaries and pictures of finished runs in OUT again.
+# SEEDS (default 2, the committed seed), LPF, FLOORPLAN (a --pre-place
+# script such as constraints/floorplan.py, default none), PLACER (default
+# static), OUT (default build/top), ROUTER (default router1) and THREADS may
+# be set in the environment, and
 # NETLIST names a netlist of the same commit to place instead of synthesizing.
+# Several seeds run side by side from one synthesis, each in OUT/seedN.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,183 +27,111 @@ done
 
 out=${OUT:-build/top}
 mkdir -p "$out"
-seed=${SEED:-2}
+seeds=${SEEDS:-${SEED:-2}}
 lpf=${LPF:-constraints/alder_rnic.lpf}
 status=0
 
-if [ "$mode" != report ]; then
-    rm -f "$out"/nextpnr.log "$out"/placed.json "$out"/alder_rnic_top.config \
-          "$out"/alder_rnic_top.bit "$out"/report.json "$out"/summary.txt
+# One seed writes into OUT, several each into OUT/seedN
+folder_of() {
+    if [ "$(echo $seeds | wc -w)" -eq 1 ]; then echo "$out"; else echo "$out/seed$1"; fi
+}
 
+if [ "$mode" != report ]; then
     # Synthesize
+    rm -f "$out"/nextpnr.log
     if [ -n "${NETLIST:-}" ]; then
         echo "pnr_full: netlist $NETLIST"
-        cp "$NETLIST" "$out/alder_rnic_top.json"
+        [ "$NETLIST" -ef "$out/alder_rnic_top.json" ] || cp "$NETLIST" "$out/alder_rnic_top.json"
     else
+        rm -f "$out"/alder_rnic_top.json
         echo "pnr_full: synthesis, log in $out/yosys.log"
         yosys -q -l "$out/yosys.log" \
             -p "script syn/synth_top.ys; write_json $out/alder_rnic_top.json; tee -q -o $out/synth_stat.txt stat"
     fi
-
-    # Pack, or place and route
     device="--85k --package CABGA756 --speed 8"
-    router="--router ${ROUTER:-router1} --threads ${THREADS:-1}"
 
+    # Pack only
     if [ "$mode" = pack ]; then
+        seed=$(echo $seeds | cut -d' ' -f1)
         echo "pnr_full: packing with $lpf"
         nextpnr-ecp5 $device --lpf "$lpf" --placer static --seed "$seed" \
             --json "$out/alder_rnic_top.json" --pack-only -l "$out/nextpnr.log" -q || status=1
-    else
-        echo "pnr_full: place and route with $lpf, seed $seed"
-        nextpnr-ecp5 $device --lpf "$lpf" --placer static $router --seed "$seed" \
-            --json "$out/alder_rnic_top.json" --write "$out/placed.json" \
-            --textcfg "$out/alder_rnic_top.config" --report "$out/report.json" \
-            -l "$out/nextpnr.log" -q || status=1
+        [ "$status" -eq 0 ] || echo "pnr_full: nextpnr failed, see $out/nextpnr.log" >&2
     fi
 
-    if [ "$status" -ne 0 ]; then
-        echo "pnr_full: nextpnr failed, see $out/nextpnr.log" >&2
+    # Place and route every seed side by side
+    if [ "$mode" = full ]; then
+        floorplan=${FLOORPLAN:-none}
+        regions=""
+        if [ "$floorplan" != none ]; then
+            [ -f "$floorplan" ] || { echo "pnr_full: no floorplan $floorplan" >&2; exit 1; }
+            regions="--pre-place $floorplan"
+        fi
+        router="--router ${ROUTER:-router1} --threads ${THREADS:-1}"
+
+        # The floorplan is not the default, because neither placer finished
+        # placing the design with it (runs/full_device.md, run 5).
+        placer=${PLACER:-static}
+        pids=""
+        for seed in $seeds; do
+            folder=$(folder_of "$seed")
+            mkdir -p "$folder"
+            rm -f "$folder"/nextpnr.log "$folder"/placed.json "$folder"/alder_rnic_top.config \
+                  "$folder"/alder_rnic_top.bit "$folder"/report.json "$folder"/summary.txt
+            echo "pnr_full: place and route with $lpf, floorplan $floorplan, placer $placer, seed $seed, log in $folder"
+            nextpnr-ecp5 $device --lpf "$lpf" --placer "$placer" $router $regions --seed "$seed" \
+                --json "$out/alder_rnic_top.json" --write "$folder/placed.json" \
+                --textcfg "$folder/alder_rnic_top.config" --report "$folder/report.json" \
+                -l "$folder/nextpnr.log" -q &
+            pids="$pids $!"
+        done
+        set -- $seeds
+        for pid in $pids; do
+            wait "$pid" || { echo "pnr_full: nextpnr failed on seed $1, see $(folder_of "$1")/nextpnr.log" >&2; status=1; }
+            shift
+        done
     fi
 fi
 
 # Pack the bitstream and check every port against its ball
 # A routed design that misses a clock is still packed and checked, and the
 # run fails all the same.
-if [ "$mode" != pack ] && [ -f "$out/alder_rnic_top.config" ]; then
-    echo "pnr_full: ecppack"
-    ecppack --compress "$out/alder_rnic_top.config" "$out/alder_rnic_top.bit" || status=1
+if [ "$mode" != pack ]; then
+    for seed in $seeds; do
+        folder=$(folder_of "$seed")
+        [ -f "$folder/alder_rnic_top.config" ] || continue
+        echo "pnr_full: ecppack, seed $seed"
+        ecppack --compress "$folder/alder_rnic_top.config" "$folder/alder_rnic_top.bit" || status=1
 
-    # Compare ball settings rather than cell names, because the I/O cells that
-    # the RTL instantiates (BB, OBZ) carry instance names, not port names.
-    echo "pnr_full: pin check of the routed design"
-    python3 scripts/check_pins.py "$lpf" --top rtl/top/alder_rnic_top.v \
-        --config "$out/alder_rnic_top.config" || status=1
+        # Compare ball settings rather than cell names, because the I/O cells that
+        # the RTL instantiates (BB, OBZ) carry instance names, not port names.
+        echo "pnr_full: pin check of the routed design, seed $seed"
+        python3 scripts/check_pins.py "$lpf" --top rtl/top/alder_rnic_top.v \
+            --config "$folder/alder_rnic_top.config" || status=1
+    done
 fi
 
-# Extract utilization and clock figures
-# Every clock of the device is listed. A clock without a register-to-register
-# path in the fabric, or without logic after synthesis, is absent from the
-# timing summary and is marked NOT TIMED.
-echo "pnr_full: summary in $out/summary.txt"
-python3 - "$out" "$mode" "$seed" <<'EOF' || status=1
-import json
-import re
-import sys
-from pathlib import Path
+# Extract utilization and every clock of every seed
+runs=""
+for seed in $seeds; do
+    runs="$runs $seed:$(folder_of "$seed")"
+done
+if [ "$mode" = pack ]; then
+    runs="$(echo $seeds | cut -d' ' -f1):$out"
+fi
+echo "pnr_full: summaries"
+python3 scripts/full_summary.py --mode "$([ "$mode" = pack ] && echo pack || echo full)" $runs || status=1
 
-out, mode, seed = Path(sys.argv[1]), sys.argv[2], sys.argv[3]
-log_path = out / "nextpnr.log"
-if not log_path.exists():
-    sys.exit(f"summary: no log {log_path}")
-log = log_path.read_text().splitlines()
-
-clocks = ["clk25_global", "sys_clock", "txc_clock", "capture_a_clock", "capture_b_clock",
-          "core_clock", "host_clock", "rgmii_rxc[0]", "rgmii_rxc[1]", "rgmii_rxc[2]",
-          "rgmii_rxc[3]"]
-lines = [f"alder_rnic_top, nextpnr {mode}, seed {seed}"]
-failed = False
-
-# Take the last utilisation block of the log
-starts = [i for i, text in enumerate(log) if text.startswith("Info: Device utilisation:")]
-if not starts:
-    sys.exit("summary: no utilisation section in the log")
-used = {}
-for text in log[starts[-1] + 1:]:
-    match = re.match(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text)
-    if not match:
-        break
-    used[match.group(1)] = (int(match.group(2)), int(match.group(3)), int(match.group(4)))
-for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", "DCCA",
-             "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "MULT18X18D"):
-    if cell not in used:
-        sys.exit(f"summary: {cell} missing from the utilisation section")
-    count, total, percent = used[cell]
-    lines.append(f"{cell:13s} {count:6d} of {total:6d}  {percent:3d} %")
-
-# Per-clock Fmax from the last timing summary, the one after routing
-if mode != "pack":
-    marks = [i for i, text in enumerate(log) if "Max frequency for clock" in text]
-    if not marks:
-        sys.exit("summary: no Fmax lines in the log")
-    first = marks[-1]
-    while first - 1 in marks:
-        first -= 1
-    fmax = {}
-    for text in log[first:marks[-1] + 1]:
-        match = re.search(r"clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text)
-        if not match:
-            sys.exit(f"summary: cannot parse '{text}'")
-        fmax[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
-    for net, (achieved, verdict, target) in sorted(fmax.items()):
-        lines.append(f"clock {net}: {achieved:.2f} MHz, {verdict} at {target:.2f} MHz")
-        failed |= verdict != "PASS"
-    timed = 0
-    for clock in clocks:
-        if any(clock in net for net in fmax):
-            timed += 1
-        else:
-            lines.append(f"clock {clock}: NOT TIMED (absent from the timing summary)")
-    lines.append(f"{timed} of {len(clocks)} clocks timed")
-
-(out / "summary.txt").write_text("\n".join(lines) + "\n")
-print("\n".join(lines))
-sys.exit(1 if failed else 0)
-EOF
-
-# Draw the placement
-if [ "$mode" != pack ] && [ -f "$out/placed.json" ]; then
-    echo "pnr_full: placement picture in $out/placement.png"
-    python3 - "$out/placed.json" "$out/placement.png" <<'EOF' || status=1
-import json
-import re
-import struct
-import sys
-import zlib
-
-design = json.load(open(sys.argv[1]))
-top = next(module for module in design["modules"].values()
-           if module.get("attributes", {}).get("top"))
-colours = {
-    "placement[0]": (220, 60, 40), "placement[1]": (240, 150, 30),
-    "sdram_a": (40, 110, 220), "sdram_b": (40, 180, 200), "receive": (60, 170, 60),
-    "clocks": (150, 60, 200), "arbiter": (200, 200, 40), "pool": (140, 90, 40),
-    "writer": (200, 90, 160), "mover": (20, 90, 90), "host": (0, 0, 0),
-    "acknowledge": (230, 120, 120), "other": (110, 110, 110),
-}
-scale = 4
-tiles = {}
-for name, cell in top["cells"].items():
-    bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-    if not bel:
-        continue
-    match = re.match(r"X(\d+)/Y(\d+)/", bel)
-    if not match:
-        sys.exit(f"placement: cannot parse BEL {bel}")
-    unit = name.lstrip("\\").split(".")[0]
-    unit = "receive" if unit.startswith("receive") else unit
-    tiles[(int(match.group(1)), int(match.group(2)))] = colours.get(unit, colours["other"])
-if not tiles:
-    sys.exit("placement: no placed cells")
-width = (max(x for x, _ in tiles) + 2) * scale
-height = (max(y for _, y in tiles) + 2) * scale
-rows = []
-for row in range(height):
-    pixels = bytearray(b"\x00")
-    for column in range(width):
-        pixels += bytes(tiles.get((column // scale, row // scale), (250, 250, 250)))
-    rows.append(bytes(pixels))
-
-def chunk(kind, data):
-    return (struct.pack(">I", len(data)) + kind + data
-            + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
-
-with open(sys.argv[2], "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n")
-    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    image.write(chunk(b"IDAT", zlib.compress(b"".join(rows), 9)))
-    image.write(chunk(b"IEND", b""))
-print(f"placement: {len(tiles)} tiles in use, {width} x {height} pixels")
-EOF
+# Draw the placement of every seed
+if [ "$mode" != pack ]; then
+    for seed in $seeds; do
+        folder=$(folder_of "$seed")
+        [ -f "$folder/placed.json" ] || continue
+        echo "pnr_full: placement picture of seed $seed in $folder/placement.png"
+        outline=""
+        [ "${FLOORPLAN:-none}" = none ] || outline="--floorplan $FLOORPLAN"
+        python3 scripts/placement_picture.py "$folder/placed.json" "$folder/placement.png" $outline || status=1
+    done
 fi
 
 if [ "$status" -ne 0 ]; then
