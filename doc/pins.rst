@@ -209,6 +209,51 @@ Leave the spare balls unconnected.
    :start-after: .. spare-start
    :end-before: .. spare-end
 
+Floorplan
+---------
+
+The floorplan keeps the units that talk to a pin group next to it, so that their paths to the I/O registers and to each other stay short.
+``constraints/floorplan.py`` holds the regions as a table, and ``syn/pnr_full.sh`` passes it to nextpnr with ``--pre-place``.
+The script constrains every logic, flip-flop, LUT RAM and EBR cell whose name begins with a listed top-level instance to that instance's region.
+I/O logic, PLLs and clock buffers stay where their pins put them, and every unit that is not listed is placed freely.
+Regions do not exclude other cells.
+
+Columns and rows are tile coordinates of the LFE5U-85F, both ends included.
+Logic sits in rows 2 to 93 and columns 2 to 124, and the EBRs in rows 22, 46, 70 and 82, 52 to a row.
+
+========= ==================================== ========= ======== ==============================================
+Region    Instances                            Columns   Rows     Reason
+========= ==================================== ========= ======== ==============================================
+receive   ``receive[0]`` to ``receive[3]``     2 to 34   44 to 93 the PHYs in bank 6 (rows 47 to 89 of column 0)
+core      ``pool``, ``writer``                 40 to 85  16 to 68 the middle of the die, where the lanes sit
+host      ``host``                             86 to 124 36 to 93 the host bus in bank 3 (rows 47 to 92) and 4
+========= ==================================== ========= ======== ==============================================
+
+Only units that the placement of full-device run 4 put away from what they talk to are listed.
+That run placed the SDRAM controllers in their corners and the lanes in the middle without help,
+but spread the host target from column 55 to the right edge, put the pool and the writer against the right edge,
+away from the lanes whose claims they answer, and spread parts of the receive ports along the bottom edge toward the host target.
+
+The script fails, and nextpnr stops before placing, when a listed instance has no cells
+or when a region's cells of one type would take more than 75 % of its logic, flip-flop or LUT RAM sites, or 90 % of its EBR sites.
+With the netlist of commit eb833b5 the regions are filled to these shares:
+
+========= ============= ============= ==========
+Region    Logic cells   Flip-flops    EBRs
+========= ============= ============= ==========
+receive   47 %          47 %          32 of 42
+core      57 %          21 %          7 of 40
+host      52 %          64 %          21 of 48
+========= ============= ============= ==========
+
+The floorplan is not yet part of the default flow, because no run has placed the design with it.
+With the static placer of runs 1 to 4, which moves region cells into their regions only in its final legalisation,
+that legalisation had not ended after 25 minutes. HeAP (``--placer heap``) keeps region cells inside their regions while it solves,
+but its fifteenth iteration had not ended after 30 minutes, where each of the first 14 took 24 to 48 s.
+``runs/full_device.md`` records both attempts.
+You run the floorplan with ``FLOORPLAN=constraints/floorplan.py make full``, and choose the placer with ``PLACER``.
+The placement picture of ``syn/pnr_full.sh`` then outlines the regions in magenta.
+
 Checking the plan
 -----------------
 
