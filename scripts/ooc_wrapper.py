@@ -8,7 +8,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-COMBINATIONAL = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "INV"}
 IGNORED = {"$scopeinfo", "VHI", "VLO"}
 
 
