@@ -8,7 +8,7 @@ REGIONS = [
     # name      instances                                           x0  y0   x1  y1
     ("receive", ["receive[0]", "receive[1]", "receive[2]", "receive[3]"], 2, 44, 34, 93),
     ("core", ["pool", "writer"], 40, 16, 85, 68),
-    ("host", ["host"], 86, 36, 124, 93),
+    ("host", ["host"], 86, 20, 124, 93),
 ]
 
 # Cell types that the regions hold. I/O logic, PLLs and clock buffers stay

@@ -226,7 +226,7 @@ Region    Instances                            Columns   Rows     Reason
 ========= ==================================== ========= ======== ==============================================
 receive   ``receive[0]`` to ``receive[3]``     2 to 34   44 to 93 the PHYs in bank 6 (rows 47 to 89 of column 0)
 core      ``pool``, ``writer``                 40 to 85  16 to 68 the middle of the die, where the lanes sit
-host      ``host``                             86 to 124 36 to 93 the host bus in bank 3 (rows 47 to 92) and 4
+host      ``host``                             86 to 124 20 to 93 the host bus in bank 3 (rows 47 to 92) and 4
 ========= ==================================== ========= ======== ==============================================
 
 Only units that the placement of full-device run 4 put away from what they talk to are listed.
@@ -243,14 +243,17 @@ Region    Logic cells   Flip-flops    EBRs
 ========= ============= ============= ==========
 receive   47 %          47 %          32 of 42
 core      57 %          21 %          7 of 40
-host      52 %          64 %          21 of 48
+host      41 %          51 %          21 of 64
 ========= ============= ============= ==========
 
-The floorplan is not yet part of the default flow, because no run has placed the design with it.
-With the static placer of runs 1 to 4, which moves region cells into their regions only in its final legalisation,
-that legalisation had not ended after 25 minutes. HeAP (``--placer heap``) keeps region cells inside their regions while it solves,
-but its fifteenth iteration had not ended after 30 minutes, where each of the first 14 took 24 to 48 s.
-``runs/full_device.md`` records both attempts.
+The host region reaches up to row 20, although the host bus pins start at row 47, because the host target alone did not fit a region of rows 36 to 93.
+Out of context, with 64 % of that region's flip-flop sites taken, the fourth HeAP iteration had not ended after five minutes,
+while with rows 20 to 93 (51 %) HeAP placed the host target in 241 s.
+The extra rows also leave room for its sys125 side nearer the payload mover at the top of the die.
+
+The floorplan is not yet part of the default flow, because no full-device run has placed the design with it.
+Two runs with the first host region (rows 36 to 93) were stopped in placement, and the present table has not been through a full-device run.
+``runs/full_device.md`` records both attempts and the out-of-context trials of the host region.
 You run the floorplan with ``FLOORPLAN=constraints/floorplan.py make full``, and choose the placer with ``PLACER``.
 The placement picture of ``syn/pnr_full.sh`` then outlines the regions in magenta.
 

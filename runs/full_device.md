@@ -10,8 +10,40 @@ allow-fail or allow-unconstrained option is used, so a missed clock fails the
 run. The design is still packed and pin-checked, and the summary and picture
 are still written, so that a failing run can be read. `make full` runs it, and
 `syn/pnr_full.sh --report-only` writes the summary and picture of a finished
-run again. Each run's placement picture is kept as
+run again. `make full SEEDS="1 2 3"` places and routes several seeds side by
+side from one synthesis, each in its own folder `build/top/seedN`, and lists
+every clock of every seed. `FLOORPLAN` names a `--pre-place` script and
+`PLACER` the placer. The placement picture gives every top-level instance its
+own colour (lanes red and orange, receive ports four greens, host target
+black, writer pink, pool brown, mover dark teal, SDRAM controllers blue and
+light blue with their request arbiters in paler shades, ACK builder salmon,
+arbiter yellow, PLLs and supervisor purple) and outlines the regions of a
+floorplan in magenta. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
+
+## Run 5: floorplan trials, not placed
+
+Run 5 tried the floorplan of `constraints/floorplan.py` (see the Floorplan section of doc/pins.rst) on the netlist of commit eb833b5, seed 2, router1, one thread. Its three regions hold the four receive ports by bank 6 (columns 2 to 34, rows 44 to 93), the pool and the writer in the middle (columns 40 to 85, rows 16 to 68) and the host target by banks 3 and 4 (columns 86 to 124, rows 36 to 93). They constrain 45,710 of the 68,977 placeable cells. Neither attempt finished placing, and both were stopped, so no clock figure, picture or pin check exists for this run.
+
+| Attempt | Placer | What happened |
+|---|---|---|
+| 1 | static, as in runs 1 to 4 | 569 solver iterations, overlap down to 9.9 % of logic cells, then the final legalisation of 68,977 cells ran for at least 25 minutes without an end and was stopped |
+| 2 | HeAP (`--placer heap`) | iterations 1 to 14 took 24 to 50 s each and brought the legal wire length from 1,912,481 to 994,988, then iteration 15 ran for 30 minutes without an end and was stopped |
+
+A first start of attempt 1 stopped before placing, because the receive region then ended at column 30 and its 32 EBRs would have taken 89 % of its 36 EBR sites. The script's fill check caught it, and the region was widened to column 34.
+
+As the nextpnr source reads (common/place), the static placer ignores regions while it solves and moves each region cell into its region only in the final legalisation, by a random search that widens slowly around the solved position and may rip up cells already placed. That legalisation did not finish. HeAP clamps region cells to their regions in every solve, and why its fifteenth iteration did not end was not found. By raw count the host region was the fullest, 10,813 flip-flops on 16,848 sites (64 %). To separate it from the others, the host target alone (its netlist of commit eb833b5 as `syn/ooc_host.sh` synthesized it without registered ports) was placed out of context with HeAP on seed 2, with all of its cells in one region:
+
+| Host region | Flip-flop sites taken | HeAP placement | host100, sys125 after routing |
+|---|---|---|---|
+| none | | 35.5 s | 113.5, 151.7 MHz |
+| columns 86 to 124, rows 36 to 93 (run 5) | 64 % | iteration 2 took 145 s, iteration 4 had not ended after 5 minutes, stopped | none |
+| columns 76 to 124, rows 30 to 93 | 47 % | 143.8 s | 90.4, 114.8 MHz |
+| columns 86 to 124, rows 20 to 93 | 51 % | 240.8 s | 94.3, 160.5 MHz |
+
+So the host region of run 5 alone was enough to stall HeAP, and the committed floorplan now gives the host target rows 20 to 93. Out of context the region has no pins to be near, so those Fmax figures only show that the placement finished. The full design has not been placed with the new host region, because two full runs were the limit for this work.
+
+`syn/pnr_full.sh` keeps the flow of run 4 as the default (no floorplan, static placer) and takes the floorplan only with `FLOORPLAN=constraints/floorplan.py`, with `PLACER=heap` for the reason above. The next full run should try that on seed 2, and the floorplan should become the default only if it routes and helps.
 
 ## Run 4: every fix of the top-level testbench
 
