@@ -31,7 +31,7 @@ LINT := verilator --lint-only -Wall --timing
 
 .PHONY: test lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
 	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full module-table mutants model ooc \
-	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack clean
+	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack check-ooc-ports clean
 
 # CI test set, longest parts first so that they start first
 TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
@@ -161,6 +161,10 @@ mutants:
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi ROOT=$(CURDIR) all faults
+
+# port check of the out-of-context wrappers against its own cases
+check-ooc-ports:
+	bash tests/cases/ooc_ports/run.sh
 
 # out-of-context timing of each unit, outside CI
 ooc: ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack
