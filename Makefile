@@ -31,8 +31,8 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 LINT := verilator --lint-only -Wall --timing
 
 .PHONY: test lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
-	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full mutants model ooc \
-	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack clean
+	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full module-table mutants model ooc \
+	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack check-ooc-ports clean
 
 # CI test set, longest parts first so that they start first
 TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
@@ -148,9 +148,14 @@ pack:
 	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/top/alder_rnic_top.json --structure-only
 	bash tests/cases/crossings/run.sh
 
-# full place and route, outside CI
+# full place and route of every seed in SEEDS side by side, outside CI
+SEEDS ?= 2
 full:
-	bash syn/pnr_full.sh
+	SEEDS="$(SEEDS)" bash syn/pnr_full.sh
+
+# resources per module instance against the estimates, outside CI
+module-table:
+	$(PYTHON) scripts/module_table.py --out $(BUILD)/module_table --table $(BUILD)/module_table/module_table.md
 
 # planted faults
 mutants:
@@ -159,6 +164,10 @@ mutants:
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi ROOT=$(CURDIR) all faults
+
+# port check of the out-of-context wrappers against its own cases
+check-ooc-ports:
+	bash tests/cases/ooc_ports/run.sh
 
 # out-of-context timing of each unit, outside CI
 ooc: ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack

@@ -48,15 +48,15 @@ cat > "$out/clocks_calibration.py" <<'EOF'
 ctx.addClock("clock", 120)
 EOF
 
-echo "ooc_mac: synthesis of rx_port from $root"
-sources="$root/rtl/common/sync_bit.v $root/rtl/common/sync_reset.v
-         $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v
-         $root/rtl/mac/mac_rx.v $root/rtl/mac/frame_parser.v
-         $root/rtl/mac/store_forward.v $root/rtl/mac/training_check.v $root/rtl/mac/rx_port.v
-         $out/rgmii_rx_phy_fabric.v"
-yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS $(echo $sources);
-    synth_ecp5 -nowidelut -top rx_port -json $out/rx_port.json;
-    tee -q -o $out/stat.txt stat"
+# Synthesize inside a register on every port
+echo "ooc_mac: rx_port from $root"
+source "$(dirname "$0")/ooc_synth.sh"
+ooc_synthesize ooc_mac rx_port "$out" \
+    $root/rtl/common/sync_bit.v $root/rtl/common/sync_reset.v \
+    $root/rtl/common/toggle_handshake.v $root/rtl/common/async_fifo.v \
+    $root/rtl/mac/mac_rx.v $root/rtl/mac/frame_parser.v \
+    $root/rtl/mac/store_forward.v $root/rtl/mac/training_check.v $root/rtl/mac/rx_port.v \
+    $out/rgmii_rx_phy_fabric.v
 
 echo "ooc_mac: synthesis of rx_calibration from $root"
 calibration_sources="$root/rtl/mac/calibration_engine.v $root/rtl/mac/rx_calibration.v"
@@ -67,13 +67,13 @@ yosys -q -l "$out/yosys_calibration.log" -p "read_verilog -DSYNTHESIS $calibrati
 status=0
 for seed in $seeds; do
     echo "ooc_mac: place and route of rx_port, seed $seed"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-        --json "$out/rx_port.json" --pre-pack "$out/clocks.py" --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
+        --json "$out/rx_port_ooc.json" --pre-pack "$out/clocks.py" --seed "$seed" \
         --report "$out/report_$seed.json" -l "$out/nextpnr_$seed.log" --quiet \
         || { echo "ooc_mac: nextpnr failed on rx_port, seed $seed"; status=1; }
 
     echo "ooc_mac: place and route of rx_calibration, seed $seed"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
         --json "$out/rx_calibration.json" --pre-pack "$out/clocks_calibration.py" --seed "$seed" \
         --report "$out/report_calibration_$seed.json" -l "$out/nextpnr_calibration_$seed.log" \
         --quiet || { echo "ooc_mac: nextpnr failed on rx_calibration, seed $seed"; status=1; }

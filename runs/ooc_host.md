@@ -340,3 +340,24 @@ run 21, seed 3, host_clock
 Info:   clk-to-q  4.26  4.26 Source registers.log_memory.0.0.DOB0
 Info:      setup  0.00  9.06 Source bus.lad_out_TRELLIS_FF_Q_49.DI
 ```
+
+## Registered ports, on the RTL of commit eb833b5
+
+From commit abd3c7a the target is placed inside a generated wrapper that registers every port in its own clock (table `syn/ports/host_target.csv`, checked against the netlist by `scripts/ooc_wrapper.py`), so paths that start or end at a port are timed too. `sdram_ready_a` and `sdram_ready_b` are listed on sys125, and `context_ready`, `clock_present` and `interrupt_toggle` on core90, the clocks that drive them at the top level, and each crosses into host100 through two flops. `pll_lock` and `phy_int_n` have no source clock and are registered on host100. Both methods were run on the RTL of commit eb833b5, which has the read-ahead fix of commit 00a4e3a that run 14 did not have, on seeds 1 to 3 with one thread each. These figures are the baseline of that RTL, which other branches are changing.
+
+| Figure | Ports not registered | Ports registered |
+|---|---|---|
+| host100, seed 1 / 2 / 3 (133 MHz target) | **114.7 / 115.2 / 114.7 MHz** | **106.5 / 110.8 / 108.8 MHz** |
+| sys125, seed 1 / 2 / 3 (167 MHz target) | **162.9 / 148.7 / 160.4 MHz** | **143.5 / 143.2 / 147.1 MHz** |
+| core90, seed 1 / 2 / 3 (120 MHz target) | 206.1 / 204.7 / 181.6 MHz | 191.5 / 190.7 / 177.9 MHz |
+| TRELLIS_COMB, TRELLIS_FF, LUT RAM, EBR | 8,604, 10,807, 258, 21 | 8,604, 15,760, 258, 21 |
+
+Both methods miss host100 and sys125 on every seed. With registered ports the target loses 4 to 9 MHz on host100 and 2 to 19 MHz on sys125. The 4,953 port registers spread the unit further, and the limiting paths are still internal. On host100 they are `bus.state` into `lad_drive` (9.39 ns, 7.02 ns routing), `bus.idle_of_registers` into the reset of `dring_limit` (9.02 ns) and the read-ahead's `request_slot` into `start_pending_1` (9.19 ns). On sys125, seeds 1 and 3 end in the full flag of the return crossing, which runs through `invalidate_ready` into the crossing's own write enable:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.return_crossing.pointer_sync[2].write_to_read.data_in_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  3.42 Source unit.invalidate_ready_LUT4_Z.F
+    Info:      logic  0.18  5.77 Source unit.return_crossing.write_accept_LUT4_Z.F
+    Info:      setup  0.27  6.97 Source unit.return_crossing.memory.0.17$DPRAM_COMB3.WRE
+    Info: 1.92 ns logic, 5.05 ns routing
+
+This is the host side of the sys125 path of the full device. Seed 2 ends in `memory.own_transfer_a` into `committed_a` (6.98 ns).
