@@ -5,13 +5,19 @@ PYTHON ?= python3
 
 export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
+# Known misses, which must still run and fail
+# ecc_inject_arm: ECC_INJECT.ARM falls when core90 takes the request, before the context write
+export SYSTEM_KNOWN_MISSES ?= ecc_inject_arm
+
 .PHONY: check long
 
 # short set, as CI runs it
 check:
-	$(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py
+	$(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py \
+	    $(CURDIR)/test_functions.py
 
 # full-length runs, with the SDRAM power-up wait of the specification
 long:
 	SYSTEM_LONG=1 BUILD_DIR=$(ROOT)/build/system-long \
-	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system
+	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system \
+	    $(CURDIR)/test_functions.py::test_functions

@@ -60,6 +60,8 @@ class Scoreboard:
         self.traffic = None
         self.plant_move = False
         self.lane_pops = defaultdict(list)
+        self.ecc_expected = {}
+        self.ecc_seen = []
         bench.probe_listeners.append(self.take)
         bench.tx_listeners.append(self.take_tx)
 
@@ -87,8 +89,12 @@ class Scoreboard:
         if entry.claim_valid:
             lane.claims[entry.cycle] = entry
         if entry.ecc_corrected or entry.ecc_uncorrected:
-            self.error(f"lane {entry.lane} reports a context ECC error of connection "
-                       f"{entry.ecc_connection} that no test injected")
+            # A test that arms ECC_INJECT names the connection and the kind it expects
+            kind = "double" if entry.ecc_uncorrected else "single"
+            self.ecc_seen.append((entry.lane, entry.ecc_connection, kind, entry.time_ns))
+            if self.ecc_expected.get(entry.ecc_connection) != kind:
+                self.error(f"lane {entry.lane} reports a {kind} context ECC error of "
+                           f"connection {entry.ecc_connection} that no test injected")
         w_stage = (entry.move_valid or entry.cmd_done_valid or entry.record_valid
                    or entry.record2_valid or entry.nak_valid or entry.ack_valid
                    or entry.stat_valid or entry.pop_valid or entry.reserve_valid)
@@ -155,6 +161,8 @@ class Scoreboard:
             if op is None:
                 return
 
+        if entry.ecc_corrected or entry.ecc_uncorrected:
+            op.ecc = "double" if entry.ecc_uncorrected else "single"
         result = self.model.apply(op)
         if self.plant_move and result.move is not None and result.move.length:
             result.move = Move(result.move.port, result.move.address + 64, result.move.length)

@@ -28,6 +28,12 @@
 `ifndef PROBE_LAD_RELEASE
 `define PROBE_LAD_RELEASE top.host_io.lad_release
 `endif
+`ifndef PROBE_HOST_RESETS
+`define PROBE_HOST_RESETS (top.host_reset || top.device_reset)
+`endif
+`ifndef PROBE_DATAPATH_READY
+`define PROBE_DATAPATH_READY top.host.datapath_ready
+`endif
 
 module system_harness #(
     parameter LOCK_HOLD = 64,
@@ -275,6 +281,26 @@ module system_harness #(
         .drive_value(channel_b_value),
         .drive_enable(channel_b_enable)
     );
+
+    // Reset and DATAPATH_READY levels in host100, so a test can place an
+    // address phase in the first cycle after a reset ends
+    wire host_side_in_reset = `PROBE_HOST_RESETS;
+    wire host_datapath_ready = `PROBE_DATAPATH_READY;
+
+    // Both levels in the cycle before the last address phase and in it
+    reg       reset_before = 1'b1;
+    reg       datapath_ready_before = 1'b0;
+    reg [1:0] reset_at_address = 2'b00;
+    reg [1:0] datapath_ready_at_address = 2'b00;
+
+    always @(posedge host_clk) begin
+        reset_before <= host_side_in_reset;
+        datapath_ready_before <= host_datapath_ready;
+        if (!ads_n && !cs_n) begin
+            reset_at_address <= {reset_before, host_side_in_reset};
+            datapath_ready_at_address <= {datapath_ready_before, host_datapath_ready};
+        end
+    end
 
     // ACK and NAK frames dropped for a port that is down
     reg [31:0] frames_dropped = 32'd0;

@@ -17,6 +17,15 @@ model. `lane_probe.v` reports the order in which the two lanes commit and
 the pool's answers, which the model takes as given, and everything expected
 comes from the model.
 
+`test_functions.py` holds the tests of functions that only the top level
+can show: context ECC injection and CONN_LOST, TIMEOUT, LOST and LENGTH
+records, CLOSE, FORCE_CLOSE and idle buffer closes, interrupt moderation and
+INT_N, the statistics window and the error log, and an access in the first
+cycle after each of the four resets. Its checks are plain functions, and
+`test_function_checks_catch_planted_faults` feeds each of them a bad input.
+`SYSTEM_FUNCTIONS` runs only the named tests of that file, and the run then
+fails, so a selection never passes for the whole set.
+
 ## Running
 
 ```
@@ -25,8 +34,9 @@ make -C tests/system long     # full lengths and SDRAM power-up (about 21 minute
 ```
 
 `SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
-tests that are known to fail, which must still run and fail. The runner
-fails on a missing, short or unreadable results file.
+tests that are known to fail, which must still run and fail. The Makefile
+sets it, with the reason of each miss. The runner fails on a missing, short
+or unreadable results file, and on a known miss that names no test.
 
 ## Limits
 
