@@ -9,7 +9,7 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 # ecc_inject_arm: ECC_INJECT.ARM falls when core90 takes the request, before the context write
 export SYSTEM_KNOWN_MISSES ?= ecc_inject_arm
 
-.PHONY: check long
+.PHONY: check long plants
 
 # short set, as CI runs it
 check:
@@ -21,3 +21,7 @@ long:
 	SYSTEM_LONG=1 BUILD_DIR=$(ROOT)/build/system-long \
 	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system \
 	    $(CURDIR)/test_functions.py::test_functions
+
+# each planted check of test_functions.py must make its test fail, outside CI
+plants:
+	cd $(CURDIR) && $(PYTHON) test_functions.py plants

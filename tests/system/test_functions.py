@@ -14,14 +14,15 @@ for path in (HERE, HERE.parent / "models", HERE.parents[1] / "model"):
 import cocotb  # noqa: E402
 from cocotb.triggers import RisingEdge, Timer  # noqa: E402
 from cocotb.utils import get_sim_time  # noqa: E402
-from refmodel import (MAX_PAYLOAD, NakReason, Packet, Record, RecordType, State,  # noqa: E402
-                      Status)
+from refmodel import (MAX_PAYLOAD, Expire, NakReason, Packet, Record, RecordType,  # noqa: E402
+                      State, Status, SweepConn)
 from system_bench import BenchError, now_ns  # noqa: E402
 from system_host import LONG, POWER_UP_CYCLES, system, want  # noqa: E402
 
 import nic_driver as nic  # noqa: E402
 
 SEED = int(os.environ.get("SYSTEM_SEED", "1"))
+PLANT = os.environ.get("SYSTEM_PLANT", "")
 
 ECC_INJECT = 0x080
 INJECT_DOUBLE = 1 << 12
@@ -54,6 +55,11 @@ PIN_FOLLOW_NS = 4 * HOST_PERIOD_NS + 1
 POLL_NS = 100
 
 READY_LIMIT_US = max(150, 2 * POWER_UP_CYCLES * 8 // 1000)
+
+
+def plant(name, good, bad):
+    """Returns bad in place of good when SYSTEM_PLANT names this check, to see it fail."""
+    return bad if PLANT == name else good
 
 
 def random_bytes(rng, count):
@@ -276,6 +282,12 @@ async def wait_until(sut, condition, limit_us, text, pause_us=2, recycle=()):
             return now_ns()
         if now_ns() - start > limit_us * 1000:
             sut.diagnose()
+            for queue in sut.driver.queues:
+                values = [await sut.driver.read32(nic.queue_offset(queue, register))
+                          for register in (nic.QUEUE_STATUS, nic.DRING_PRODUCER,
+                                           nic.DRING_CONSUMER, nic.CRING_PRODUCER)]
+                sut.log.info("diagnosis: queue %d QUEUE_STATUS %#x, DRING_PRODUCER %d, "
+                             "DRING_CONSUMER %d, CRING_PRODUCER %d", queue, *values)
             raise BenchError(f"{text} not seen within {limit_us} us")
         await Timer(pause_us, "us")
 
@@ -302,6 +314,21 @@ async def first_cycle(dut, bus, level):
     bus._edge_time = get_sim_time()
 
 
+def silent_sweep(sut, connection, msn):
+    """Gives the model the sweep and the EXPIRE that freed an expired entry of a connection
+    in ERROR, which leave no trace at the lane ports."""
+    lane = connection & 1
+    tick = sut.bench.probe.port_view[lane].tick.value.to_unsigned()
+    problems = []
+    for op in (SweepConn(tick=tick, connection=connection),
+               Expire(tick=tick, connection=connection, msn=msn)):
+        result = sut.scoreboard.model.apply(op)
+        if result.records or result.ack or result.nak:
+            problems.append(f"the model's {type(op).__name__} of connection {connection} in "
+                            f"ERROR made {result}")
+    return problems
+
+
 def address_levels(signal):
     value = signal.value.to_unsigned()
     return (value >> 1 & 1, value & 1)
@@ -313,6 +340,8 @@ def write_count(bench):
 
 
 async def finish(sut, allowed_naks=(), problems=()):
+    for line in problems:
+        sut.bench.error(line)
     await sut.settle(12)
     await sut.check_records()
     sut.check_image()
@@ -320,8 +349,6 @@ async def finish(sut, allowed_naks=(), problems=()):
     want(not naks, f"{len(naks)} NAK frames, first reason {naks[0].reason if naks else None}")
     sut.check_acks()
     sut.check_accounting()
-    for line in problems:
-        sut.bench.error(line)
     await sut.finish()
 
 
@@ -400,7 +427,8 @@ async def ecc_found_by_sweep(dut):
                   sut.scoreboard.ecc_seen)
     problems += check_counts("idle connection 44", {"ECC_CORRECTED": counts[-1],
                                                     "state": context >> 164 & 3},
-                             {"ECC_CORRECTED": 1, "state": State.OPEN})
+                             {"ECC_CORRECTED": plant("sweep ECC count", 1, 2),
+                              "state": State.OPEN})
     problems += check_ecc_events(sut.scoreboard.ecc_seen, [(0, 44, "single")])
     problems += check_log(log, [(LOG_ECC_CORRECTED, 0, 44, (started_us, now_us))],
                           "single-bit error found by the sweep")
@@ -481,6 +509,11 @@ async def ecc_context_errors(dut):
                      400, "later messages of connection 40")
     await Timer(int(12 * tick_ns(1000) + 30_000), "ns")
     await sut.take_records()
+    problems += silent_sweep(sut, 41, 8)
+    dut._log.info("model after the sweep in ERROR: context %s, msn 8 entry %s",
+                  scoreboard.model.context(41), scoreboard.model.entry(41, 8))
+    problems += [] if scoreboard.model.entry(41, 8) is None else [
+        "the model still holds msn 8 of connection 41 after its sweep in ERROR"]
     counts = {"ECC_CORRECTED": await driver.read32(nic.ECC_CORRECTED),
               "ECC_UNCORRECTED": await driver.read32(nic.ECC_UNCORRECTED)}
     log = await driver.error_log()
@@ -496,6 +529,7 @@ async def ecc_context_errors(dut):
                           "double-bit error")
     problems += check_ecc_events(scoreboard.ecc_seen, [(0, 40, "single"), (1, 41, "double")])
     popped = [buffer for lane, buffer in scoreboard.lane_pops.get(0, []) if lane == 1]
+    popped += plant("CONN_LOST accounting", [], [nic.BUFFER_END - 0x4000])
     problems += check_lost_accounting(popped, [record for record, _ in host_records(sut)], 6, 41)
     if lost.buffer_valid and bench.peek(lost.buffer, size) != frozen:
         problems.append(f"buffer {lost.buffer:#x} written after the CONN_LOST record was "
@@ -551,7 +585,8 @@ async def message_completions(dut):
     expected = {}
     for msn in range(stream):
         traffic.submit(50, msn, random_bytes(rng, 2))
-        expected[(50, msn)] = Status.LOST if msn in corrupted else Status.OK
+        expected[(50, msn)] = (plant("R2 status", Status.LOST, Status.OK) if msn in corrupted
+                               else Status.OK)
     for msn in range(long_count):
         traffic.submit(52, msn, random_bytes(rng, 3000))
         expected[(52, msn)] = Status.TIMEOUT if msn in timeouts else Status.OK
@@ -707,7 +742,8 @@ async def buffer_closes(dut):
         problems += check_counts(f"idle connection {connection}",
                                  {"CLOSE records": len(closes),
                                   "status": closes[0].status if closes else None},
-                                 {"CLOSE records": 1, "status": Status.OK})
+                                 {"CLOSE records": 1,
+                                  "status": plant("idle close", Status.OK, Status.FORCED)})
     fills = sorted(record.offset for record in records_of(RecordType.CLOSE, busy))
     dut._log.info("CLOSE fills of the busy connection: %s", fills)
     problems += [f"busy connection CLOSE fills {fills}, a pop failure close (16), a close "
@@ -835,8 +871,9 @@ async def interrupt_moderation(dut):
     if fall:
         dut._log.info("queue 1, AGE 20: INT_N fell %.3f us after the record was visible",
                       (fall[0] - visible_at) / 1000)
-        problems += check_window("AGE 20 of queue 1", fall[0] - visible_at, 20_000 - POLL_NS,
-                                 21_000 + PIN_FOLLOW_NS)
+        low = plant("age window", 20_000, 21_000)
+        problems += check_window("AGE 20 of queue 1", fall[0] - visible_at, low - POLL_NS,
+                                 low + 1000 + PIN_FOLLOW_NS)
     else:
         problems.append("queue 1: INT_N never fell after AGE 20")
     problems += await clear(2, "W1C of QUEUE[1]")
@@ -935,7 +972,7 @@ async def statistics_and_error_log(dut):
                     if isinstance(commit.op, Packet) and commit.op.connection == 113
                     and commit.result.nak is not None
                     and commit.result.nak.reason == NakReason.NO_BUFFER)
-    by_hand = {110: (sum(packets_of(size) for size in sizes), 2),
+    by_hand = {110: (sum(packets_of(size) for size in sizes), plant("statistics", 2, 3)),
                111: (2, packets_of(5000) - 1),
                112: (0, 2),
                113: (packets_of(3000) + packets_of(2000), no_buffer)}
@@ -982,9 +1019,8 @@ async def statistics_and_error_log(dut):
                              {"COUNT": 5, "unmapped read": 0, "CRING_BASE kept": cring,
                               "CMD_STATUS connection": 110, "ERRLOG interrupt": True})
     cring_register = nic.queue_offset(0, nic.CRING_BASE)
-    problems += check_log(log, [
-        (LOG_BUS_UNMAPPED, 0, 0, 0x3000_0000),
-        (LOG_DOORBELL, 7, 0, 5),
+    pattern = [(LOG_BUS_UNMAPPED, 0, 0, 0x3000_0000), (LOG_DOORBELL, 7, 0, 5)]
+    problems += check_log(log, plant("error log order", pattern, pattern[::-1]) + [
         (LOG_CONFIG_LOCKED, 0, 0, {cring_register, nic.REGISTERS + cring_register}),
         (LOG_BUS_PARTIAL, 0, 0, {nic.SCRATCH, nic.REGISTERS + nic.SCRATCH}),
         (LOG_CMD_OVERRUN, 0, 0, overrun)], "error log pattern")
@@ -1009,7 +1045,8 @@ async def statistics_and_error_log(dut):
                              {"COUNT when full": full & 0x7F, "ERRLOG_LOST": lost,
                               "COUNT after popping": emptied & 0x7F, "ERRLOG_LOST at the end":
                               lost_end},
-                             {"COUNT when full": LOG_DEPTH, "ERRLOG_LOST": extra,
+                             {"COUNT when full": LOG_DEPTH,
+                              "ERRLOG_LOST": plant("ERRLOG_LOST", extra, extra - 1),
                               "COUNT after popping": 0, "ERRLOG_LOST at the end": extra})
     problems += check_log(log, [(LOG_DOORBELL, 7, 0, value)
                                 for value in range(100, 100 + LOG_DEPTH)], "full error log")
@@ -1064,7 +1101,8 @@ async def port_reset_first_frame(dut):
         "STATUS.PORT_IN_RESET[1]": status >> 9 & 1,
         "packets from port 1": len(from_port),
         "other ports go on": bool(others), "frames offered": bool(during)},
-        {"counters unchanged": True, "frames sent": 0, "IN_RESET": 1, "UP": 0,
+        {"counters unchanged": True, "frames sent": plant("port reset", 0, 1), "IN_RESET": 1,
+         "UP": 0,
          "STATUS.PORT_IN_RESET[1]": 1, "packets from port 1": 0, "other ports go on": True,
          "frames offered": True})
 
@@ -1130,6 +1168,10 @@ async def datapath_reset_first_access(dut):
     for link in bench.links:
         link.pending.clear()
 
+    # count transmit frames from 1 us into the reset, after any frame it cut
+    await Timer(1, "us")
+    sunk = [link.sink.count.value.to_unsigned() for link in bench.links]
+
     # registers answer, everything behind the data path refuses
     await driver.write32(nic.SCRATCH, 0x600D_CAFE)
     scratch = await driver.read32(nic.SCRATCH)
@@ -1150,6 +1192,11 @@ async def datapath_reset_first_access(dut):
     problems += check_log(log, [(LOG_DOORBELL, 0, 0, 3)], "doorbell in the data-path reset")
     await Timer(3, "us")
     in_reset = write_count(bench)
+    sent = [link.sink.count.value.to_unsigned() - count for link, count in zip(bench.links, sunk)]
+    problems += check_counts("in the data-path reset", {"frames sent": sent},
+                             {"frames sent": plant("transmit in reset", [0, 0, 0, 0],
+                                                   [0, 0, 0, 1])})
+    at_reset = plant("stale write", at_reset, [count - 1 for count in at_reset])
 
     # release, then read SDRAM in the first cycle of DATAPATH_READY
     await driver.set_control(driver.control & ~nic.CONTROL_DATAPATH_RESET)
@@ -1164,7 +1211,8 @@ async def datapath_reset_first_access(dut):
     observed = b"".join(beat.to_bytes(8, "little") for beat in beats)
     dut._log.info("DATAPATH_READY %.1f us after the release, first-cycle read levels %s",
                   (ready_at - released) / 1000, levels)
-    problems += check_first_cycle(levels, "SDRAM read after the data-path reset")
+    problems += check_first_cycle(plant("first cycle", levels, (1, 1)),
+                                  "SDRAM read after the data-path reset")
     problems += [] if observed == stored else [
         f"first SDRAM read after the data-path reset returned {observed.hex()}, the SDRAM "
         f"holds {stored.hex()}"]
@@ -1200,6 +1248,7 @@ async def host_interface_reset_first_access(dut):
     address = nic.BUFFER_AREA + 0x3_0000
     pattern = random_bytes(rng, 64)
     await driver.write_memory(address, pattern)
+    pattern = plant("host interface read", pattern, bytes([pattern[0] ^ 1]) + pattern[1:])
 
     # The reset holds the 16 cycles after the beat, so the access after 15 idle cycles
     # falls in the first cycle out of it (the test beside this one times the same window).
@@ -1265,7 +1314,9 @@ async def device_reset_first_access(dut):
     problems += check_counts("device reset", {"INT_N before": asserted_before,
                                               "INT_N in the reset": released_int,
                                               "ID": value},
-                             {"INT_N before": 0, "INT_N in the reset": 1, "ID": nic.ID_VALUE})
+                             {"INT_N before": 0,
+                              "INT_N in the reset": plant("INT_N in reset", 1, 0),
+                              "ID": nic.ID_VALUE})
     problems += check_first_cycle((1 - levels[0], 1 - levels[1]),
                                   "register read after the device reset")
 
@@ -1441,13 +1492,28 @@ def test_results_check_rejects_bad_files(tmp_path):
     assert check_results(path, known_misses=[names[2]]), "a known miss that passed accepted"
 
 
-def test_functions():
-    """Build with Verilator as test_system.py does, so both share the build, and run every
-    cocotb test above."""
+# Each planted check and the test that must fail with it
+PLANTED = {
+    "sweep ECC count": "ecc_found_by_sweep",
+    "CONN_LOST accounting": "ecc_context_errors",
+    "R2 status": "message_completions",
+    "idle close": "buffer_closes",
+    "age window": "interrupt_moderation",
+    "statistics": "statistics_and_error_log",
+    "error log order": "statistics_and_error_log",
+    "ERRLOG_LOST": "statistics_and_error_log",
+    "port reset": "port_reset_first_frame",
+    "stale write": "datapath_reset_first_access",
+    "first cycle": "datapath_reset_first_access",
+    "transmit in reset": "datapath_reset_first_access",
+    "host interface read": "host_interface_reset_first_access",
+    "INT_N in reset": "device_reset_first_access",
+}
+
+
+def build_harness():
     from cocotb_tools.runner import VerilatorControlFile, get_runner
 
-    listed, unknown = known_misses()
-    assert not unknown, f"SYSTEM_KNOWN_MISSES names no test of this folder: {unknown}"
     root = Path(os.environ.get("RTL_ROOT", HERE.parents[1]))
     build = Path(os.environ.get("BUILD_DIR", root / "build" / "system"))
     sources = [VerilatorControlFile(str(HERE / "public.vlt"))]
@@ -1464,16 +1530,31 @@ def test_functions():
                              "-j", str(min(os.cpu_count() or 1, 8))],
                  parameters={"SDRAM_POWER_UP_CYCLES": POWER_UP_CYCLES},
                  timescale=("1ps", "1ps"))
-    results = build / "results_functions.xml"
+    return runner, build
+
+
+def run_tests(runner, build, results, selected, plant_name=""):
     results.unlink(missing_ok=True)
-    selected = os.environ.get("SYSTEM_FUNCTIONS", "")
     try:
         runner.test(hdl_toplevel="system_harness", test_module="test_functions", test_dir=build,
                     build_dir=build, results_xml=str(results),
                     testcase=selected.split(",") if selected else None,
-                    extra_env={"SYSTEM_POWER_UP_CYCLES": str(POWER_UP_CYCLES)})
+                    extra_env={"SYSTEM_POWER_UP_CYCLES": str(POWER_UP_CYCLES),
+                               "SYSTEM_PLANT": plant_name})
     except SystemExit:
         pass
+
+
+def test_functions():
+    """Build with Verilator as test_system.py does, so both share the build, and run every
+    cocotb test above."""
+    listed, unknown = known_misses()
+    assert not unknown, f"SYSTEM_KNOWN_MISSES names no test of this folder: {unknown}"
+    assert not PLANT, "SYSTEM_PLANT is set"
+    runner, build = build_harness()
+    results = build / "results_functions.xml"
+    selected = os.environ.get("SYSTEM_FUNCTIONS", "")
+    run_tests(runner, build, results, selected)
 
     # A missing or short results file fails as well as a failed test
     assert results.exists(), "no results file"
@@ -1485,5 +1566,29 @@ def test_functions():
     assert not problems, "; ".join(problems)
 
 
+def run_plants():
+    """Runs each test with its planted check, and fails unless every one of them fails."""
+    from xml.etree import ElementTree
+
+    runner, build = build_harness()
+    missed = []
+    for name, test in PLANTED.items():
+        results = build / "results_plant.xml"
+        print(f"test_functions: planting {name!r} in {test}", flush=True)
+        run_tests(runner, build, results, test, name)
+        failed = results.exists() and any(
+            True for case in ElementTree.parse(results).iter("testcase")
+            if case.get("name") == test and any(True for _ in case.iter("failure")))
+        print(f"test_functions: planted {name!r}: {'caught' if failed else 'NOT CAUGHT'}",
+              flush=True)
+        if not failed:
+            missed.append(name)
+    print(f"test_functions: {len(PLANTED) - len(missed)} of {len(PLANTED)} planted checks "
+          f"caught", flush=True)
+    return missed
+
+
 if __name__ == "__main__":
+    if sys.argv[1:] == ["plants"]:
+        sys.exit(1 if run_plants() else 0)
     test_functions()

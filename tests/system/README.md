@@ -23,6 +23,9 @@ records, CLOSE, FORCE_CLOSE and idle buffer closes, interrupt moderation and
 INT_N, the statistics window and the error log, and an access in the first
 cycle after each of the four resets. Its checks are plain functions, and
 `test_function_checks_catch_planted_faults` feeds each of them a bad input.
+`make -C tests/system plants` runs each test again with `SYSTEM_PLANT`
+naming one of its checks, which then expects a wrong value, and fails unless
+every such run fails.
 `SYSTEM_FUNCTIONS` runs only the named tests of that file, and the run then
 fails, so a selection never passes for the whole set.
 
