@@ -666,13 +666,19 @@ async def buffer_closes(dut):
                 and (connection is None or record.connection == connection)
                 and (status is None or record.status == status)]
 
-    # the busy connection takes one buffer, then every idle one takes one
+    # The busy connection takes one buffer, then every idle one takes one. The odd ones go
+    # first, because lane 1 may never get the last descriptor of a queue while lane 0's
+    # sweep claims that queue (rule L7).
     traffic.submit(busy, 0, random_bytes(rng, 1000))
     await wait_until(sut, lambda: message_done(sut, busy, 0), 100, "msn 0 of the busy one")
-    for connection in idle:
-        traffic.submit(connection, 0, random_bytes(rng, 100))
-    await wait_until(sut, lambda: all(message_done(sut, connection, 0) for connection in idle),
-                     len(idle) * 5 + 100, "the messages of the idle connections")
+    for lane in (1, 0):
+        group = [connection for connection in idle if connection & 1 == lane]
+        for connection in group:
+            traffic.submit(connection, 0, random_bytes(rng, 100))
+        await wait_until(sut, lambda: all(message_done(sut, connection, 0)
+                                          for connection in group),
+                         len(group) * 5 + 100, f"the messages of the idle connections on lane "
+                                               f"{lane}")
     allocated = [commit.op.tick for commit in scoreboard.commits
                  if isinstance(commit.op, Packet) and commit.op.connection in idle]
     dut._log.info("%d idle connections allocated at ticks %d to %d", len(idle),
