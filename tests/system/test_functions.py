@@ -1080,6 +1080,7 @@ async def port_reset_first_frame(dut):
     await sut.wait_messages(100, limit_us=300)
 
     # hold port 1 in reset while the sender keeps spraying over it
+    ahead = await driver.port_counters(1)
     await driver.set_control(driver.control | 1 << (nic.CONTROL_PORT_RESET_SHIFT + 1))
     asserted = now_ns()
     await Timer(2, "us")
@@ -1097,8 +1098,9 @@ async def port_reset_first_frame(dut):
               if commit.op.port != 1 and commit.time_ns > asserted + 2000]
     from_port = [commit for commit in sut.scoreboard.packets()
                  if commit.op.port == 1 and commit.time_ns > asserted + 2000]
-    dut._log.info("port 1 in reset: %d frames offered, counters %s then %s, %d frames sent, "
-                  "%d packets placed from other ports", len(during), counters, later,
+    dut._log.info("port 1 in reset: %d frames offered, counters %s before the reset, %s 2 us "
+                  "into it and %s at its end, %d frames sent, %d packets placed from other "
+                  "ports", len(during), ahead, counters, later,
                   link.sink.count.value.to_unsigned() - sunk, len(others))
     problems += check_counts("port 1 in reset", {
         "counters unchanged": later == counters,
@@ -1348,13 +1350,64 @@ async def device_reset_first_access(dut):
     want(not sut.bus.errors, f"host bus: {sut.bus.errors[:1]}")
 
 
+@cocotb.test()
+async def device_reset_clears_counters(dut):
+    """Every counter reads 0 after a device reset that follows traffic."""
+    rng = random.Random(SEED + 29)
+    sut = await system(dut)
+    bench = sut.bench
+    driver = sut.driver
+    problems = []
+    await sut.open([160])
+    traffic = sut.sender(skew_ns=(0, 300, 700, 1500), window=64, corrupt=[(160, 5, 0)])
+    for msn in range(40):
+        traffic.submit(160, msn, random_bytes(rng, 2))
+    await wait_until(sut, lambda: message_done(sut, 160, 39), 300, "the messages of 160")
+    await sut.settle(12)
+    before = {f"port {port} {name}": value for port in range(4)
+              for name, value in (await driver.port_counters(port)).items()}
+    before["statistics of 160"] = await driver.statistics(160)
+
+    # reset the device and read every counter again
+    dut.host_reset_n.value = 0
+    bench.reset_ns = now_ns()
+    bench.pumps.clear()
+    bench.probe_listeners.clear()
+    bench.tx_listeners.clear()
+    bench.datapath_ready = False
+    await Timer(2, "us")
+    dut.host_reset_n.value = 1
+    await Timer(5, "us")
+    await driver.wait_for_id()
+    await driver.wait_ready(limit_us=READY_LIMIT_US)
+    bench.datapath_ready = True
+    for _ in range(60):
+        if await driver.read32(nic.STATUS) & 0x1000:
+            break
+        await Timer(1, "us")
+    after = {f"port {port} {name}": value for port in range(4)
+             for name, value in (await driver.port_counters(port)).items()}
+    after["statistics of 160"] = await driver.statistics(160)
+    for name in ("ECC_CORRECTED", "ECC_UNCORRECTED", "ERRLOG_LOST"):
+        after[name] = await driver.read32(getattr(nic, name))
+    dut._log.info("counters before the device reset: %s", before)
+    dut._log.info("counters after it: %s", after)
+    problems += check_counts("after the device reset", after,
+                             {name: (0, 0) if name.startswith("statistics") else 0
+                              for name in after})
+    for line in problems:
+        bench.error(line)
+    bench.finish()
+    want(not sut.bus.errors, f"host bus: {sut.bus.errors[:1]}")
+
+
 # Runner
 
 def cocotb_tests():
     return [name for name, value in globals().items() if value.__class__.__name__ == "Test"]
 
 
-TEST_COUNT = 11
+TEST_COUNT = 12
 
 
 def check_results(path, known_misses=(), names=None):
