@@ -950,12 +950,13 @@ async def statistics_and_error_log(dut):
     # 111: a message longer than the 4 KB buffers, then a short one
     traffic.submit(111, 0, random_bytes(rng, 5000))
     traffic.submit(111, 1, random_bytes(rng, 100))
-    # 113: one buffer posted, the second message needs another
+    # 113: one buffer posted, and the second message, sent once the first is placed, needs
+    # another
     traffic.submit(113, 0, random_bytes(rng, 3000))
-    traffic.submit(113, 1, random_bytes(rng, 2000))
     await wait_until(sut, lambda: all(message_done(sut, 110, msn) for msn in range(10))
                      and message_done(sut, 111, 1) and message_done(sut, 113, 0), 400,
                      "messages of 110, 111 and 113")
+    traffic.submit(113, 1, random_bytes(rng, 2000))
     await Timer(30, "us")
     await sut.recycle(2)
     await wait_until(sut, lambda: message_done(sut, 113, 1), 200, "msn 1 of 113")
