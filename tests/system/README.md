@@ -32,9 +32,14 @@ fails, so a selection never passes for the whole set.
 ## Running
 
 ```
-make -C tests/system          # short set, as CI runs it (about 4.5 minutes)
-make -C tests/system long     # full lengths and SDRAM power-up (about 21 minutes)
+make -C tests/system          # short set, as CI runs it
+make -C tests/system long     # full lengths and SDRAM power-up
+make -C tests/system plants   # each live planted check of test_functions.py
 ```
+
+Restricted to two cores (`taskset`), the short set took 7.4 minutes with a
+fresh build on commit 1072345, the long set 28.6 minutes on commit cd746cd
+and the planted checks 2.4 minutes on commit 6d2e6f1.
 
 `SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
 tests that are known to fail, which must still run and fail. The Makefile
