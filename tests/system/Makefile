@@ -5,13 +5,24 @@ PYTHON ?= python3
 
 export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: check long
+# Known misses, which must still run and fail
+# ecc_inject_arm: ECC_INJECT.ARM falls when core90 takes the request, before the context write
+# device_reset_clears_counters: the receive port counters in rxc are never cleared
+export SYSTEM_KNOWN_MISSES ?= ecc_inject_arm,device_reset_clears_counters
+
+.PHONY: check long plants
 
 # short set, as CI runs it
 check:
-	$(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py
+	$(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py \
+	    $(CURDIR)/test_functions.py
 
 # full-length runs, with the SDRAM power-up wait of the specification
 long:
 	SYSTEM_LONG=1 BUILD_DIR=$(ROOT)/build/system-long \
-	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system
+	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system \
+	    $(CURDIR)/test_functions.py::test_functions
+
+# each planted check of test_functions.py must make its test fail, outside CI
+plants:
+	cd $(CURDIR) && $(PYTHON) test_functions.py plants
