@@ -349,10 +349,10 @@ Crossing table
      - Two-flop
      - none
      - Reset tests
-   * - host_reset_n to host100, sys125, core90
+   * - host_reset_n to host100, sys125, core90, rxc[n]
      - Device reset of the registers, of the transmit counters, of the
        arbiter's header counters, of the ACK builder's counters, of
-       MDIO_POLL and of the delay taps
+       MDIO_POLL, of the delay taps and of the receive ports' frame counters
      - Reset synchronizer
      - none
      - Reset tests

@@ -32,6 +32,11 @@ rxc starts at a register with no logic behind it:
 
 No rxc path of a port therefore runs through logic placed near another unit.
 
+The five frame counters are cleared only by ``device_reset`` (host_reset_n
+low), which reaches rxc through its own reset synchronizer. While rxc is
+stopped the synchronizer stays set, so the counters clear on the first edges
+after the clock returns, before any frame can be counted.
+
 Ports added for calibration
 ---------------------------
 

@@ -4,6 +4,7 @@
 module frame_parser (
     input  wire        clock,
     input  wire        reset,
+    input  wire        counter_reset,
 
     input  wire [47:0] local_mac,
     input  wire [31:0] local_address,
@@ -340,7 +341,7 @@ module frame_parser (
     // Frame counters
     // Each count takes two register stages from the verdict, so the counters
     // can sit apart from the verdict logic without a long path through it.
-    // They are never cleared, so the host reads differences.
+    // Only the device reset clears them.
     reg [4:0] count_enable;
 
     initial begin
@@ -363,11 +364,19 @@ module frame_parser (
                          count_fcs_step, frame_good};
 
     always @(posedge clock) begin
-        count_good <= count_good + {31'd0, count_enable[0]};
-        count_fcs_error <= count_fcs_error + {31'd0, count_enable[1]};
-        count_overflow <= count_overflow + {31'd0, count_enable[2]};
-        count_malformed <= count_malformed + {31'd0, count_enable[3]};
-        count_not_for_us <= count_not_for_us + {31'd0, count_enable[4]};
+        if (counter_reset) begin
+            count_good <= 32'd0;
+            count_fcs_error <= 32'd0;
+            count_overflow <= 32'd0;
+            count_malformed <= 32'd0;
+            count_not_for_us <= 32'd0;
+        end else begin
+            count_good <= count_good + {31'd0, count_enable[0]};
+            count_fcs_error <= count_fcs_error + {31'd0, count_enable[1]};
+            count_overflow <= count_overflow + {31'd0, count_enable[2]};
+            count_malformed <= count_malformed + {31'd0, count_enable[3]};
+            count_not_for_us <= count_not_for_us + {31'd0, count_enable[4]};
+        end
     end
 
     assign connection = connection_field;

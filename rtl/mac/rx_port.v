@@ -8,6 +8,7 @@ module rx_port #(
     input  wire        rgmii_rx_ctl,
     input  wire [3:0]  rgmii_rxd,
     input  wire        port_reset,
+    input  wire        device_reset,
 
     input  wire        host_clock,
     input  wire [47:0] local_mac,
@@ -71,6 +72,15 @@ module rx_port #(
 
     sync_reset datapath_reset_sync (
         .clock(rxc), .reset_in(sys_reset), .reset_out(rx_datapath_reset)
+    );
+
+    // Clear the frame counters with the device reset alone
+    // While rxc is stopped the synchronizer stays set, so the counters
+    // clear on the first edges after the clock returns, before any frame.
+    wire rx_counter_reset;
+
+    sync_reset counter_reset_sync (
+        .clock(rxc), .reset_in(device_reset), .reset_out(rx_counter_reset)
     );
 
     // Register the store reset
@@ -166,6 +176,7 @@ module rx_port #(
     frame_parser parser (
         .clock(rxc),
         .reset(rx_reset),
+        .counter_reset(rx_counter_reset),
         .local_mac(rx_local_mac),
         .local_address(rx_local_address),
         .udp_port(rx_udp_port),

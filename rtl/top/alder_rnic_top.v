@@ -238,6 +238,7 @@ module alder_rnic_top #(
                 .rgmii_rx_ctl(rgmii_rx_ctl[port]),
                 .rgmii_rxd(rgmii_rxd[4 * port + 3:4 * port]),
                 .port_reset(port_reset),
+                .device_reset(!host_reset_n),
                 .host_clock(host_clock),
                 .local_mac(port_mac[48 * port + 47:48 * port]),
                 .local_address(port_ipv4[32 * port + 31:32 * port]),

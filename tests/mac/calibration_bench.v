@@ -43,7 +43,7 @@ module calibration_bench;
 
     /* verilator lint_off PINCONNECTEMPTY */
     rx_port #(.PORT(0)) port (
-        .rgmii_rxc(rxc), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd), .port_reset(port_reset),
+        .rgmii_rxc(rxc), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd), .port_reset(port_reset), .device_reset(1'b0),
         .host_clock(host_clock), .local_mac(48'h02a1d3000002), .local_address(32'hC0A80A02),
         .udp_port(16'h4C52), .count_good(count_good), .count_fcs_error(count_fcs_error),
         .count_overflow(count_overflow), .count_malformed(count_malformed),

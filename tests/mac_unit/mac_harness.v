@@ -141,6 +141,7 @@ module mac_harness;
         .rgmii_rx_ctl(rgmii_rx_ctl),
         .rgmii_rxd(rgmii_rxd),
         .port_reset(port_reset),
+        .device_reset(1'b0),
         .host_clock(host_clock),
         .local_mac(local_mac),
         .local_address(local_address),
