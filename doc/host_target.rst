@@ -1024,10 +1024,17 @@ that started in a data-path reset. On the RTL of run 19 two failed, because
 a function of the read-ahead read signals that were not its inputs, which
 Icarus does not follow.
 
+The unit test test_invalidation_ordering holds line reads in flight on both
+channels while the mover invalidates one line or every line. It fails a
+handshake that comes before every beat of the earlier reads has been
+delivered, and it reads the line with the address phase 24 host100 cycles
+after the handshake. On the RTL of commit 2d9cd83 it passes with HOST_SEED
+1, 2 and 3, and it catches a copy of the RTL with a holding register in
+front of ``host_memory``.
+
 Neither testbench covers a window access abandoned by a reset, the CAL_DONE
-and MDIO_DONE toggles arriving together, a full core log request queue, the
-ordering of an invalidation against line reads in flight (the smoke test
-reads only ten host100 cycles after one invalidation handshake), a host interface reset with writes still in the
+and MDIO_DONE toggles arriving together, a full core log request queue, a
+host interface reset with writes still in the
 posting queue, a data-path reset with reads in the read queue, the
 read-ahead with invalidations during a window move, a QUEUE_CONFIG with
 ENABLE followed in the same burst by a changed DRING_BASE, the record-write

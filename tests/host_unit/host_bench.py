@@ -147,6 +147,7 @@ class SdramPorts:
         self.pending_others = collections.deque()
         self.invalidations = collections.deque()
         self.invalidations_accepted = []
+        self.invalidation_times = []
         self.accepted = []
         self.line_reads = []
 
@@ -210,6 +211,9 @@ class SdramPorts:
             if self.others_driven[channel]:
                 self.number_transfer(channel)
 
+        # reads accepted before this edge whose beats are not all delivered
+        unreturned = [(channel, entry[3]) for channel in (0, 1) for entry in self.read_queue[channel]]
+
         # line reads
         if dut.read_valid.value == 1 and self.read_ready_driven:
             channel = int(dut.read_channel.value)
@@ -225,9 +229,14 @@ class SdramPorts:
             self.read_queue[channel].append([self.cycle + delay, beats, 0, address])
             self.line_reads.append((self.cycle, address >> 6))
 
-        # invalidations
+        # An invalidation may be accepted only behind every beat of every earlier line read.
         if self.invalidation_driven and self.dut.invalidate_ready.value == 1:
+            if unreturned:
+                channel, address = unreturned[0]
+                self.fail(f"invalidation accepted while {len(unreturned)} earlier line reads still have "
+                          f"beats to return, the first of 0x{address:08X} on channel {channel}")
             self.invalidations_accepted.append((self.cycle, self.invalidations.popleft()))
+            self.invalidation_times.append(get_sim_time("ps"))
 
     def take_write(self, channel, local_beat, data, mask, last):
         local = local_beat << 3

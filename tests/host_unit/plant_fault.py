@@ -8,32 +8,64 @@ import sys
 from pathlib import Path
 from xml.etree import ElementTree
 
-# Each fault changes one line of a copy of rtl/host, and its test must fail.
+# Holding register for the mover's invalidations
+# It completes the mover's handshake at once and passes the invalidation on
+# in order behind the line reads in flight, which breaks the read ordering.
+EARLY_HANDSHAKE = """    // sys125 side
+    reg        early_valid;
+    reg [23:0] early_entry;
+    wire       early_ready;
+
+    assign invalidate_ready = !early_valid;
+
+    always @(posedge sys_clock)
+        if (sys_reset)
+            early_valid <= 1'b0;
+        else if (invalidate_valid && !early_valid) begin
+            early_valid <= 1'b1;
+            early_entry <= {invalidate_all, invalidate_line};
+        end else if (early_valid && early_ready)
+            early_valid <= 1'b0;
+
+"""
+
+# Each fault changes a copy of rtl/host, one line unless it says more, and its test must fail.
 FAULTS = [
     ("doorbell_early", "host_memory.v",
-     "wire doorbell_clear = gather_empty && !own_pending_a && !own_pending_b && !doorbell_blocked;",
-     "wire doorbell_clear = gather_empty && !doorbell_blocked;",
+     [("wire doorbell_clear = gather_empty && !own_pending_a && !own_pending_b && !doorbell_blocked;",
+       "wire doorbell_clear = gather_empty && !doorbell_blocked;")],
      "test_doorbell_ordering"),
     ("host_write_kept", "host_read_ahead.v",
-     "wire [63:0] clear = write_clear | return_clear;",
-     "wire [63:0] clear = return_clear;",
+     [("wire [63:0] clear = write_clear | return_clear;",
+       "wire [63:0] clear = return_clear;")],
      "test_host_write_invalidates"),
     ("write_keeps_fill", "host_read_ahead.v",
-     "pending_next = pending_next & ~clear & ~start_clear;",
-     "pending_next = pending_next & ~return_clear & ~start_clear;",
+     [("pending_next = pending_next & ~clear & ~start_clear;",
+       "pending_next = pending_next & ~return_clear & ~start_clear;")],
      "test_host_write_invalidates"),
     ("invalidation_ignored", "host_read_ahead.v",
-     "wire [63:0] clear = write_clear | return_clear;",
-     "wire [63:0] clear = write_clear;",
+     [("wire [63:0] clear = write_clear | return_clear;",
+       "wire [63:0] clear = write_clear;")],
      "test_mover_invalidates"),
     ("ring_full_as_no_buffer", "host_statistics.v",
-     "nak_counters[operation_queue] <= {nak_word[63:32] + 32'd1, nak_word[31:0]};",
-     "nak_counters[operation_queue] <= {nak_word[63:32], nak_word[31:0] + 32'd1};",
+     [("nak_counters[operation_queue] <= {nak_word[63:32] + 32'd1, nak_word[31:0]};",
+       "nak_counters[operation_queue] <= {nak_word[63:32], nak_word[31:0] + 32'd1};")],
      "test_statistics"),
     ("lad_before_beat", "host_bus.v",
-     "lad_drive <= reading && (next_ready || (lad_drive && !ending));",
-     "lad_drive <= reading;",
+     [("lad_drive <= reading && (next_ready || (lad_drive && !ending));",
+       "lad_drive <= reading;")],
      "test_reset_values"),
+    ("invalidation_held", "host_target.v",
+     [("    // sys125 side\n", EARLY_HANDSHAKE),
+      ("        .invalidate_valid(invalidate_valid),\n"
+       "        .invalidate_ready(invalidate_ready),\n"
+       "        .invalidate_all(invalidate_all),\n"
+       "        .invalidate_line(invalidate_line),\n",
+       "        .invalidate_valid(early_valid),\n"
+       "        .invalidate_ready(early_ready),\n"
+       "        .invalidate_all(early_entry[23]),\n"
+       "        .invalidate_line(early_entry[22:0]),\n")],
+     "test_invalidation_ordering"),
 ]
 
 
@@ -66,18 +98,21 @@ def main():
     bench = arguments.root / "tests" / "host_unit"
 
     survivors = 0
-    for name, source_name, original, mutated, test in FAULTS:
+    for name, source_name, edits, test in FAULTS:
         work = arguments.build / name
         copy_design(arguments.root, work / "design")
 
         # plant the fault
         source = work / "design" / "rtl" / "host" / source_name
         text = source.read_text()
-        if text.count(original) != 1:
-            print(f"fault {name}: the line to change is not found once in {source_name}, FAILED")
+        missing = [original for original, _ in edits if text.count(original) != 1]
+        if missing:
+            print(f"fault {name}: the text to change is not found once in {source_name}, FAILED")
             survivors += 1
             continue
-        source.write_text(text.replace(original, mutated))
+        for original, mutated in edits:
+            text = text.replace(original, mutated)
+        source.write_text(text)
 
         # run the test that should catch it
         print(f"fault {name}: running {test}", flush=True)

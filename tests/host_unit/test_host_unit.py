@@ -529,6 +529,80 @@ async def test_mover_invalidates(dut):
     bench.progress("mover: an invalidation of every line drops queued fills")
 
 
+async def read_after_handshake(bench, count, address, cycles=24):
+    # Wait for the next handshake, then place the address phase of a line read on the first host100
+    # edge at least this many host100 cycles after it.
+    sdram = bench.sdram
+    for _ in range(3000):
+        if len(sdram.invalidations_accepted) > count:
+            break
+        await RisingEdge(bench.dut.host_clock)
+    else:
+        bench.fail(f"invalidation {count + 1} not accepted within 3,000 host100 cycles")
+    earliest = sdram.invalidation_times[count] + cycles * HOST_PERIOD
+    while get_sim_time("ps") + HOST_PERIOD < earliest:
+        await RisingEdge(bench.dut.host_clock)
+    await bench.bus.idle(0)
+    start = get_sim_time("ps")
+    bench.check(earliest <= start < earliest + HOST_PERIOD,
+                f"address phase placed at {start} ps, wanted the first edge from {earliest} ps")
+    data = await bench.bus.read(address, 8)
+    return data, (start - sdram.invalidation_times[count]) / HOST_PERIOD
+
+
+@cocotb.test()
+async def test_invalidation_ordering(dut):
+    bench = Bench(dut)
+    await bench.start()
+    sdram = bench.sdram
+    choices = random.Random(SEED * 7 + 5)
+    cases = [(False, 0), (False, 1), (True, 1), (True, 0), (False, choices.randint(0, 1)),
+             (True, choices.randint(0, 1))]
+
+    for index, (every, channel) in enumerate(cases):
+        block = 0x00A0_0000 + 0x1_0000 * index
+        bench.preload(block, 512, salt=20 + index)
+        line = next(block + 0x40 * offset for offset in range(4) if channel_of(block + 0x40 * offset) == channel)
+        hold = choices.randint(150, 260)
+        sdram.read_latency = (hold, hold)
+        kind = "every line" if every else "one line"
+
+        # fill the line and let the read-ahead fetch ahead of it
+        await bench.check_sdram(block, 32, f"case {index}: block")
+        await bench.check_sdram(line, 8, f"case {index}: held line")
+        bench.check(bench.bus.last_cycles[0] == 4,
+                    f"case {index}: line 0x{line:08X} is not held, beat 0 came in cycle "
+                    f"{bench.bus.last_cycles[0]}")
+
+        # the mover rewrites the line while both channels have a fill in flight
+        payload = [pattern(line, 90 + index) ^ beat for beat in range(8)]
+        sdram.other_write(line, payload)
+        for beat, value in enumerate(payload):
+            bench.image[line + 8 * beat] = value
+        while sdram.pending_others:
+            await RisingEdge(dut.sys_clock)
+        busy = [bool(sdram.read_queue[0]), bool(sdram.read_queue[1])]
+        bench.check(all(busy), f"case {index}: line reads in flight on channels A, B: {busy}, "
+                    f"the case needs both")
+        count = len(sdram.invalidations_accepted)
+        sdram.invalidate(line >> 6, every=every)
+        raised = sdram.cycle
+
+        # a read 24 host100 cycles after the handshake sees the payload
+        data, distance = await read_after_handshake(bench, count, line)
+        waited = sdram.invalidations_accepted[count][0] - raised
+        for beat, value in enumerate(data):
+            bench.check(value == payload[beat],
+                        f"case {index}: invalidation of {kind}, read {distance:.1f} host100 cycles after "
+                        f"the handshake returned 0x{value:016X} at 0x{line + 8 * beat:08X}, expected "
+                        f"the payload 0x{payload[beat]:016X}")
+        bench.progress(f"invalidation ordering: {kind} on channel {'AB'[channel]}, SDRAM hold {hold} "
+                       f"cycles, accepted {waited} sys125 cycles after it was raised, read "
+                       f"{distance:.1f} host100 cycles later returned the payload")
+        sdram.read_latency = (8, 30)
+        await bench.host_cycles(600)
+
+
 # Doorbells and commands
 
 @cocotb.test()

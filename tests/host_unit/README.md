@@ -86,8 +86,8 @@ queue is enabled, so it allows every DRING_PRODUCER beat to wait.
 | Port group | Model |
 |---|---|
 | SDRAM write port | write_ready 1 in 80 % of the sys125 cycles, and 0 for 3.3 us in the write-run tests. Every beat is checked: a byte enabled, the mapped channel, the next address of its transfer and no transfer across a line. Transfers of other masters are numbered with `sdram_last_accepted` in cycles with write_ready 0, and each transfer commits in order 10 to 60 cycles after its last beat (250 to 400 in the doorbell test). |
-| SDRAM read port | read_ready 1 in 70 % of the cycles. Data are taken when the read is accepted and return in order 8 to 30 cycles later, eight beats in a row with tag 0. Beats with other tags appear in 5 % of the free cycles and must be ignored. A test can hold every answer. |
-| Mover and records | invalidations of one line or of every line on the mover's port, and record writes as transfers of another master with a `record_written` pulse |
+| SDRAM read port | read_ready 1 in 70 % of the cycles. Data are taken when the read is accepted and return in order 8 to 30 cycles later (a test can set another latency), eight beats in a row with tag 0. Beats with other tags appear in 5 % of the free cycles and must be ignored. A test can hold every answer. |
+| Mover and records | invalidations of one line or of every line on the mover's port, and record writes as transfers of another master with a `record_written` pulse. An invalidation accepted while a line read accepted in an earlier cycle still has beats to deliver fails the test. |
 | Lanes | cmd_ready random per lane, results 5 to 40 core90 cycles later, with a context pattern for READ. Statistics and ECC events issue only while `stat_space` is 1 and leave seven cycles later, as from a lane pipeline. |
 | Pool and writer | doorbells are recorded with their time, and `dring_consumer`, `interrupt_toggle` and `clock_present` are set by the tests |
 | Resets | CONTROL.DATAPATH_RESET goes through a supervisor model that holds the data path 720 ns after release. The SDRAM models report ready 250 sys125 cycles (2 us) after the release and the lanes report context ready after 300 core90 cycles, which shortens the 202 us start-up of the device. `interface_reset` is driven only by the tests, because the host target times the HOST_IF_RESET window itself and the top level does not feed `register_host_reset` to the reset supervisor. |
@@ -105,6 +105,7 @@ queue is enabled, so it allows every DRING_PRODUCER beat to wait.
 | test_read_ahead | a miss, a hit in cycle 4, six prefetched 32-beat blocks in cycles 4 to 35, and two alternating 8 KB streams with no line fetched twice |
 | test_host_write_invalidates | a host write to a held line, to a line whose fill is held in flight in the SDRAM model, and reads straight after writes |
 | test_mover_invalidates | a mover invalidation of a held line and of a line whose fill is in flight, each followed by a record that the host reads before the payload, and an invalidation of every line with fills queued behind stalled reads |
+| test_invalidation_ordering | six invalidations, of one line and of every line, for a held line on each channel while line reads are in flight on both channels with answers held 150 to 260 cycles: none is accepted before every beat of the earlier reads has been delivered, and a read of the line whose address phase comes 24 host100 cycles after the handshake returns the mover's data |
 | test_doorbell_ordering | a doorbell after descriptor writes on both channels reaches `doorbell_valid` only after every earlier write committed, the limit of 2^n descriptors, a disabled queue, and ENABLE, bases and DRING_PRODUCER in one burst |
 | test_commands | OPEN of a disabled queue refused at once, OPEN, READ with CMD_CONTEXT, CLOSE answered RETRY and FORCE_CLOSE through the lanes, CMD_DONE, CMD_OVERRUN |
 | test_statistics | every event code of both lanes, the NAK counters of the opening queue, ECC counters and log entries, 600 events at the full lane rate shown within 2 us, and reads during updates that never mix two updates |
@@ -131,9 +132,9 @@ an access it should abandon.
 ## Planted faults
 
 `plant_fault.py` copies `rtl/host` and `rtl/common` to
-`build/host-unit-tb/faults/`, changes one line in each copy and runs the test
-that must catch it. The step fails if a fault survives or its test does not
-run.
+`build/host-unit-tb/faults/`, changes one line in each copy (a few lines for
+the holding register) and runs the test that must catch it. The step fails if
+a fault survives or its test does not run.
 
 | Fault | Caught by |
 |---|---|
@@ -143,6 +144,7 @@ run.
 | invalidations from the mover and the records are ignored | test_mover_invalidates |
 | RING_FULL NAKs count as NO_BUFFER NAKs | test_statistics |
 | LAD stays driven while a read is in progress | test_reset_values |
+| a holding register in front of `host_memory` completes the mover's invalidation handshake at once and passes the invalidation on in order behind the reads in flight | test_invalidation_ordering |
 
 ## Result
 
@@ -152,6 +154,15 @@ caught. An earlier run on commit 4c91358 failed three tests, which those
 fixes address: the HOST_IF_RESET window came one cycle late, the beat after a
 HOST_IF_RESET beat completed, and READY_N was unknown after a data-path reset
 that an SDRAM read had waited through.
+
+test_invalidation_ordering was added on the RTL of commit 2d9cd83. With
+`HOST_SEED` 1 the run passed 30 of 30 tests and caught all seven planted
+faults, and the test alone passed with seeds 2 and 3. Every invalidation was
+accepted 127 to 220 sys125 cycles after it was raised, and its read came 24.0
+to 24.8 host100 cycles after the handshake. The holding register was caught
+by the check of the SDRAM model at the handshake. In a scratch copy of the
+bench without that check, the same fault returned the old line to the read
+24.6 host100 cycles after the handshake, so the read catches it as well.
 
 | Figure | Value |
 |---|---|
@@ -173,4 +184,7 @@ QUEUE_STATUS is not checked after reset, because the register reference
 leaves both open. SDRAM contents are undefined after a data-path reset, so
 the data of the read held through it are not compared. The SDRAM model takes
 read data when the read is accepted and does not hold a read behind a write
-to the same line as the controller does.
+to the same line as the controller does. The check of an invalidation's
+handshake sees the beats on the read data ports only, so a beat still waiting
+in the target's own eight-beat buffer is covered only by the read of the line
+after the handshake.
