@@ -9,9 +9,8 @@ PYTHON ?= python3
 CHECK := $(PYTHON) $(CURDIR)/check_results.py
 TESTS := $(CURDIR)/test_sdram.py
 
-# Gapped beats inside one transfer are outside the controller's rules
-# (doc/sdram.rst), and the test still expects them to be masked.
-KNOWN_MISSES := transfer_with_address_gaps
+# Tests that fail and stay listed in the README
+KNOWN_MISSES :=
 
 .PHONY: check model-faults checker-cases tests mutant
 

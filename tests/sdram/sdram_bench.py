@@ -1,6 +1,7 @@
 # SDRAM controller bench
 import copy
 import random
+import re
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -49,6 +50,7 @@ class Transfer:
     beats: list = field(default_factory=list)
     number: int = None
     accepted: int = None
+    breaks_rule: bool = False
 
 
 @dataclass
@@ -139,6 +141,15 @@ class SdramBench:
             message = f"cycle {self.cycle}: {text}"
             self.errors.append(message)
             self.log.error("bench: %s", message)
+
+    def write_rule(self, transfer, text):
+        # A beat that breaks the rules of the write port leaves its transfer's lines undefined.
+        transfer.breaks_rule = True
+        message = f"write port rule: {text}"
+        if self.capture is not None:
+            self.capture.append(f"cycle {self.cycle}: {message}")
+        else:
+            self.note(False, message)
 
     # Start-up
     async def start(self, reset_cycles=8, wait_init=True):
@@ -276,6 +287,14 @@ class SdramBench:
             self.open_transfer = Transfer()
         transfer = self.open_transfer
         beat.transfer = transfer
+
+        # check the beat against the rules of the write port
+        if transfer.beats and beat.address != transfer.beats[-1].address + 1:
+            self.write_rule(transfer, f"beat at L 0x{beat.address << 3:07X} follows 0x"
+                                      f"{transfer.beats[-1].address << 3:07X} in one transfer, "
+                                      f"not the next 8-byte address")
+        if beat.mask == 0:
+            self.write_rule(transfer, f"beat at L 0x{beat.address << 3:07X} has no byte enabled")
         transfer.beats.append(beat)
         line = beat.address >> 3
         if self.open_segment is None or self.open_segment.line != line:
@@ -303,14 +322,48 @@ class SdramBench:
         self.pending_reads.append(request)
 
     def line_state(self, line, upto):
+        return self._line_image(line, upto)[0]
+
+    def _line_image(self, line, upto):
+        # content of the line after its segments up to upto, and which bytes are defined
         record = self._line(line)
         content = bytearray(record.initial)
+        defined = [True] * 64
         for segment in record.segments[:upto + 1]:
+            if segment.transfer.breaks_rule:
+                defined = [False] * 64
+                continue
             for beat_index, beat in segment.beats.items():
                 for byte in range(8):
                     if beat.mask >> byte & 1:
                         content[8 * beat_index + byte] = beat.data >> (8 * byte) & 0xFF
-        return bytes(content)
+                        defined[8 * beat_index + byte] = True
+        return bytes(content), defined
+
+    def undefined_lines(self):
+        return {segment.line for segment in self.segments if segment.transfer.breaks_rule}
+
+    def set_apart_undefined_bursts(self):
+        # Take the model's reports on the data and masks of the WRITE bursts of undefined lines out
+        # of its violations, and return them. Reports on anything else stay.
+        windows = []
+        for index, segment in enumerate(self.segments):
+            number = self.write_base + index
+            if segment.transfer.breaks_rule and number < len(self.model.writes):
+                start = self.model.writes[number].cycle
+                windows.append((start, start + BURST))
+        taken = []
+        for message in self.model.violations:
+            cycle, text = message.split(": ", 1)
+            cycle = int(cycle.split()[1])
+            pins = re.fullmatch(r"unknown value on control pins \(([0-9a-f]+)\)", text)
+            masks_only = pins is not None and int(pins.group(1), 16) & ~0xFF == 0
+            about_data = text.startswith("written bytes") or masks_only
+            if about_data and any(start <= cycle < end for start, end in windows):
+                taken.append(message)
+        self.model.violations = [message for message in self.model.violations
+                                 if message not in taken]
+        return taken
 
     # Read data
     def _check_read_line(self, request):
@@ -321,10 +374,11 @@ class SdramBench:
         self.want(request.floor <= top,
                   f"read of line {request.line:#x} returned while its write was still open")
         for index in range(request.floor, top + 1):
-            if observed == self.line_state(request.line, index):
+            content, defined = self._line_image(request.line, index)
+            if all(observed[byte] == content[byte] for byte in range(64) if defined[byte]):
                 return
-        expected = self.line_state(request.line, request.floor)
-        wrong = [byte for byte in range(64) if observed[byte] != expected[byte]]
+        expected, defined = self._line_image(request.line, request.floor)
+        wrong = [byte for byte in range(64) if defined[byte] and observed[byte] != expected[byte]]
         self.fail(f"read of line {request.line:#x} (tag {request.tag}) returned wrong data in "
                   f"bytes {wrong[:12]}: got {observed.hex()} expected {expected.hex()}")
 
@@ -375,6 +429,9 @@ class SdramBench:
                       f"WRITE in cycle {burst.cycle} with no released line")
             segment = self.segments[index]
             self.want(segment.complete, f"WRITE in cycle {burst.cycle} for a line still open")
+            if segment.transfer.breaks_rule:
+                self.write_cursor += 1
+                continue
             present = sorted(segment.beats)
             first, last = present[0], present[-1]
             bank, row, column = split_beat(line_beat(segment.line, first))
@@ -403,7 +460,7 @@ class SdramBench:
                   f"which is not yet accepted")
         for number in range(self.committed, self.committed + step):
             transfer = self.transfers[number]
-            for beat in transfer.beats:
+            for beat in [] if transfer.breaks_rule else transfer.beats:
                 bank, row, column = split_beat(beat.address)
                 key = (bank, row, column)
                 counts = self.commit_counts.setdefault(key, [0] * 8)
@@ -426,7 +483,13 @@ class SdramBench:
                 counts = expected.setdefault(key, [0] * 8)
                 for byte in range(8):
                     counts[byte] += beat.mask >> byte & 1
+
+        # Lines that a transfer against the port rules wrote are left out.
+        undefined = self.undefined_lines()
         for key in set(expected) | set(self.model.write_counts):
+            bank, row, column = key
+            if ((row << 12) | (bank << 10) | column) >> 3 in undefined:
+                continue
             base = self.baseline.get(key, [0] * 8)
             now = self.model.write_counts.get(key, [0] * 8)
             done = [now[byte] - base[byte] for byte in range(8)]

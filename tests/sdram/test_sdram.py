@@ -235,18 +235,51 @@ async def transfer_with_address_gaps(dut):
     bench = await started(dut)
     rng = bench.rng
 
-    # beats in increasing but not consecutive order leave unwritten beats inside the burst
+    # whole lines before the gapped transfer, one of them its own line
     line = line_of(1, 31, 2)
+    neighbour = line_of(2, 31, 2)
+    bench.line_transfer(neighbour)
     bench.line_transfer(line)
     bench.read(line, gap=12)
-    bench.transfer([(line_beat(line, 1), rng.getrandbits(64), 0x0F),
-                    (line_beat(line, 3), rng.getrandbits(64), 0xFF),
-                    (line_beat(line, 6), rng.getrandbits(64), 0xFF)], gaps=[30, 4, 4])
-    bench.read(line, gap=40)
     await bench.drain()
-    writes = bench.model.writes
-    bench.want(writes[-1].driven == 6,
-               f"burst with gaps drove {writes[-1].driven} beats, expected 6")
+
+    # Beats 1, 3 and 6 in one transfer break the write port rule twice. A slot records only its
+    # first and last beat, so beats 2, 4 and 5 go out with whatever their words hold, and the
+    # line is undefined until it is written whole again.
+    bench.capture = []
+    gapped = bench.transfer([(line_beat(line, 1), rng.getrandbits(64), 0x0F),
+                             (line_beat(line, 3), rng.getrandbits(64), 0xFF),
+                             (line_beat(line, 6), rng.getrandbits(64), 0xFF)], gaps=[30, 4, 4])
+    await bench.until(lambda: gapped[-1].accepted is not None, 2000, "the gapped transfer")
+    reports, bench.capture = bench.capture, None
+    dut._log.info("gapped transfer reported: %s", reports)
+    wanted = [f"beat at L 0x{line_beat(line, 3) << 3:07X} follows 0x{line_beat(line, 1) << 3:07X}",
+              f"beat at L 0x{line_beat(line, 6) << 3:07X} follows 0x{line_beat(line, 3) << 3:07X}"]
+    bench.want(len(reports) == 2 and all("write port rule" in report and text in report
+                                         for report, text in zip(reports, wanted)),
+               f"the write side reported {reports}, expected the beats at L "
+               f"0x{line_beat(line, 3) << 3:07X} and 0x{line_beat(line, 6) << 3:07X}")
+
+    # transfers after it, to the next line, the neighbour and the gapped line, are served normally
+    bench.read(line, gap=8)
+    bench.line_transfer(line + 1)
+    bench.line_transfer(neighbour, first=2, last=5)
+    bench.read(neighbour, gap=4)
+    bench.read(line + 1)
+    bench.line_transfer(line)
+    bench.read(line, gap=20)
+    await bench.drain()
+    bench.want(bench.committed == len(bench.transfers) == 6,
+               f"write_committed {bench.committed} after {len(bench.transfers)} transfers, "
+               f"expected 6")
+    bench.want(bench.undefined_lines() == {line}, f"lines left undefined {bench.undefined_lines()}")
+    dut._log.info("%d transfers committed, %d reads checked", bench.committed,
+                  len(bench.completed_reads))
+
+    # The gapped burst's own beats and masks are undefined, and only they may draw model reports.
+    undefined = bench.set_apart_undefined_bursts()
+    dut._log.info("%d model reports on the gapped transfer's own WRITE burst set apart: %s",
+                  len(undefined), undefined[:2])
     await bench.finish()
 
 
