@@ -7,8 +7,7 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
 # Known misses, which must still run and fail
 # ecc_inject_arm: ECC_INJECT.ARM falls when core90 takes the request, before the context write
-# device_reset_clears_counters: the receive port counters in rxc are never cleared
-export SYSTEM_KNOWN_MISSES ?= ecc_inject_arm,device_reset_clears_counters
+export SYSTEM_KNOWN_MISSES ?= ecc_inject_arm
 
 .PHONY: check long plants
 
