@@ -403,8 +403,10 @@ READ.
 
 ECC_INJECT with ARM sends one entry through the command crossing once the
 data path is ready, and core90 pulses ``inject_arm`` of the connection's
-lane. ARM falls when that pulse has been given, since the lane reports no
-completion of the injection.
+lane. The lane makes the injection at the next context write of the
+connection and pulses ``inject_done``. ARM falls when that pulse has crossed
+back to host100, so it reads 1 until the injection has been made, and a
+second write cannot replace an injection that is still waiting.
 
 The error log is a block RAM of 64 entries. One entry is added per cycle.
 An event of the bus (BUS_WRAP, BUS_LONG, BUS_UNMAPPED) goes first, then one
@@ -719,6 +721,10 @@ core90
      - out
      - 2, 12, 1
      - inject_arm per lane
+   * - inject_done
+     - in
+     - 2
+     - lane n made the armed injection, one cycle
    * - stat_valid, stat_connection, stat_event
      - in
      - 2, 24, 8

@@ -21,6 +21,7 @@ module host_core (
     output reg  [1:0]   inject_arm,
     output reg  [11:0]  inject_connection,
     output reg          inject_double,
+    input  wire [1:0]   inject_done,
 
     output reg  [195:0] result_word,
     output reg          inject_toggle,
@@ -78,6 +79,13 @@ module host_core (
     wire [1:0]  done_status = lane ? cmd_done_status[3:2] : cmd_done_status[1:0];
     wire [191:0] done_context = lane ? cmd_done_context[383:192] : cmd_done_context[191:0];
 
+    // Report an injection once the lane has made it
+    // ARM must read 1 until then, and the lane may hold the request for a
+    // long time, because it waits for a context write of the connection.
+    always @(posedge core_clock)
+        if (|inject_done)
+            inject_toggle <= !inject_toggle;
+
     always @(posedge core_clock)
         if (core_reset) begin
             state <= IDLE;
@@ -91,7 +99,6 @@ module host_core (
                             inject_arm <= {command_data[0], !command_data[0]};
                             inject_connection <= command_data[11:0];
                             inject_double <= command_data[12];
-                            inject_toggle <= !inject_toggle;
                         end else begin
                             sequence_number <= command_data[19:18];
                             opcode <= command_data[17:16];

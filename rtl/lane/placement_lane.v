@@ -41,6 +41,7 @@ module placement_lane #(
     input  wire         inject_arm,
     input  wire [11:0]  inject_connection,
     input  wire         inject_double,
+    output reg          inject_done,
 
     input  wire         out_space,
 
@@ -1701,6 +1702,9 @@ module placement_lane #(
     reg        inject_two;
     wire       w_conn_index_match = w_conn == inject_target;
     wire       inject_now = inject_pending && w_valid && w_context_write && w_conn_index_match;
+
+    always @(posedge clk)
+        inject_done <= !reset && inject_now;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -303,6 +303,7 @@ module alder_rnic_top #(
     wire [1:0]   inject_arm;
     wire [11:0]  inject_connection;
     wire         inject_double;
+    wire [1:0]   inject_done;
 
     wire [1:0]   claim_valid;
     wire [7:0]   claim_queue;
@@ -515,6 +516,7 @@ module alder_rnic_top #(
                 .inject_arm(inject_arm[lane]),
                 .inject_connection(inject_connection),
                 .inject_double(inject_double),
+                .inject_done(inject_done[lane]),
                 .out_space(out_space[lane]),
                 .claim_valid(claim_valid[lane]),
                 .claim_queue(claim_queue[4 * lane + 3:4 * lane]),
@@ -1036,6 +1038,7 @@ module alder_rnic_top #(
         .inject_arm(inject_arm),
         .inject_connection(inject_connection),
         .inject_double(inject_double),
+        .inject_done(inject_done),
         .stat_valid(stat_valid),
         .stat_connection(stat_connection),
         .stat_event(stat_event),

@@ -217,6 +217,7 @@ module tb_host_target;
         .inject_arm(inject_arm),
         .inject_connection(inject_connection),
         .inject_double(inject_double),
+        .inject_done(inject_arm),
         .stat_valid(stat_valid),
         .stat_connection(stat_connection),
         .stat_event(stat_event),

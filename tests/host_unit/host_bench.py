@@ -359,6 +359,9 @@ class CoreSide:
         self.doorbells = []
         self.doorbell_check = None
         self.injections = []
+        self.injection_delay = 200
+        self.pending_injections = []
+        self.injections_made = []
         self.events = collections.deque()
         self.pipeline = collections.deque()
         self.hold_commands = False
@@ -381,7 +384,9 @@ class CoreSide:
                 dut.stat_valid.value = 0
                 dut.ecc_corrected.value = 0
                 dut.ecc_uncorrected.value = 0
+                dut.inject_done.value = 0
                 self.pending_answers = []
+                self.pending_injections = []
                 self.pipeline.clear()
                 continue
             self.sample()
@@ -408,6 +413,7 @@ class CoreSide:
         if arm:
             self.injections.append((self.cycle, arm, dut.inject_connection.value.to_unsigned(),
                                     int(dut.inject_double.value)))
+            self.pending_injections.append((self.cycle + self.injection_delay, arm))
         if dut.doorbell_valid.value == 1:
             doorbell = (self.cycle, dut.doorbell_queue.value.to_unsigned(),
                         dut.doorbell_producer.value.to_unsigned())
@@ -434,6 +440,16 @@ class CoreSide:
                 self.pending_answers.remove(answer)
         dut.cmd_done_valid.value = done
         dut.cmd_done_status.value = status
+
+        # the lane makes an armed injection at a later context write
+        made = 0
+        for injection in list(self.pending_injections):
+            due, lanes = injection
+            if due <= self.cycle:
+                made |= lanes
+                self.injections_made.append((self.cycle, lanes))
+                self.pending_injections.remove(injection)
+        dut.inject_done.value = made
         if done:
             dut.cmd_done_context.value = context
 
@@ -530,7 +546,7 @@ class Bench:
                      "read_ready", "read_data_valid_a", "read_data_a", "read_data_tag_a",
                      "read_data_valid_b", "read_data_b", "read_data_tag_b", "cmd_ready",
                      "cmd_done_valid", "cmd_done_status", "stat_valid", "stat_connection", "stat_event",
-                     "ecc_corrected", "ecc_uncorrected", "ecc_connection", "port_counters",
+                     "ecc_corrected", "ecc_uncorrected", "ecc_connection", "inject_done", "port_counters",
                      "transmit_counters"):
             getattr(dut, name).value = 0
         dut.pin_fault.value = 0

@@ -227,20 +227,29 @@ async def test_register_rules(dut):
     bench.check(not value & INT_ERRLOG, f"INT_STATUS 0x{value:08X} keeps ERRLOG after the W1C write")
     bench.progress("register rules: byte enables, unmapped, wrap, long, error log and W1C checked")
 
-    # error injection is armed once and dropped while armed
+    # error injection is armed once, dropped while armed, and ARM holds
+    # until the lane reports the injection made
     await bench.write_register(ECC_INJECT, 1 << 31 | 1 << 12 | 0x345)
     await bench.write_register(ECC_INJECT, 1 << 31 | 0x222)
     value = await bench.read_register(ECC_INJECT)
     bench.check(value & 0x1FFF == 0x1345, f"ECC_INJECT 0x{value:08X} after a write while armed")
     for _ in range(50):
-        if not await bench.read_register(ECC_INJECT) & 1 << 31:
+        if bench.core.injections:
             break
         await bench.host_cycles(10)
     await bench.host_cycles(20)
     bench.check([entry[1:] for entry in bench.core.injections] == [(2, 0x345, 1)],
                 f"inject_arm pulses {bench.core.injections}, expected one on lane 1 for connection 0x345")
+    if not bench.core.injections_made:
+        value = await bench.read_register(ECC_INJECT)
+        bench.check(value & 1 << 31, f"ECC_INJECT 0x{value:08X} fell before the lane made the injection")
+    for _ in range(60):
+        if not await bench.read_register(ECC_INJECT) & 1 << 31:
+            break
+        await bench.host_cycles(10)
+    bench.check(bench.core.injections_made, "ECC_INJECT.ARM fell, but the lane made no injection")
     value = await bench.read_register(ECC_INJECT)
-    bench.check(not value & 1 << 31, f"ECC_INJECT 0x{value:08X} still armed after the pulse")
+    bench.check(not value & 1 << 31, f"ECC_INJECT 0x{value:08X} still armed after the injection")
     bench.progress("register rules: error injection checked")
 
 

@@ -6,8 +6,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
 # Known misses, which must still run and fail
-# ecc_inject_arm: ECC_INJECT.ARM falls when core90 takes the request, before the context write
-export SYSTEM_KNOWN_MISSES ?= ecc_inject_arm
+export SYSTEM_KNOWN_MISSES ?=
 
 .PHONY: check long plants
 
