@@ -14,9 +14,12 @@ module completion_writer (
     input  wire [191:0]  moderation_count,
     input  wire [159:0]  moderation_age,
 
+    input  wire          lane0_claim_next_valid,
+    input  wire [3:0]    lane0_claim_next_queue,
     input  wire          lane0_claim_valid,
     input  wire [3:0]    lane0_claim_queue,
-    output wire [1:0]    lane0_slots_available,
+    input  wire [1:0]    lane0_claim_records,
+    output reg  [1:0]    lane0_slots_available,
     input  wire          lane0_reserve_valid,
     input  wire [3:0]    lane0_reserve_queue,
     input  wire [1:0]    lane0_reserve_count,
@@ -30,9 +33,12 @@ module completion_writer (
     input  wire [3:0]    lane0_copy_queue,
     input  wire [16:0]   lane0_copy_buffer,
 
+    input  wire          lane1_claim_next_valid,
+    input  wire [3:0]    lane1_claim_next_queue,
     input  wire          lane1_claim_valid,
     input  wire [3:0]    lane1_claim_queue,
-    output wire [1:0]    lane1_slots_available,
+    input  wire [1:0]    lane1_claim_records,
+    output reg  [1:0]    lane1_slots_available,
     input  wire          lane1_reserve_valid,
     input  wire [3:0]    lane1_reserve_queue,
     input  wire [1:0]    lane1_reserve_count,
@@ -81,7 +87,7 @@ module completion_writer (
     // A credit goes negative when a moved record is charged to a ring that
     // has no free slot, so it is kept in two's complement.
     reg [13:0] free [0:15];
-    reg [3:0]  free_small [0:15];
+    reg [4:0]  free_small [0:15];
     reg [15:0] consumer_seen [0:15];
     reg [15:0] enabled_seen;
     reg [3:0]  scan;
@@ -122,33 +128,82 @@ module completion_writer (
 
     // net first, saturate last
     function [1:0] slots;
-        input [3:0] credit;
-        input [3:0] held;
-        reg   [4:0] left;
+        input [4:0] credit;
+        input [4:0] held;
+        reg   [5:0] left;
         begin
             left = {1'b0, credit} - {1'b0, held};
-            slots = left[4] ? 2'd0 : left[3:2] != 2'd0 ? 2'd3 : left[1:0];
+            slots = left[5] ? 2'd0 : left[4:2] != 3'd0 ? 2'd3 : left[1:0];
         end
     endfunction
 
-    // The claims are answered net of the reservations in stage W, of the
-    // moved records charged at this edge and, for lane 1, of lane 0's two.
-    // That is at most 10, so a view that saturates at 15 keeps every answer
-    // exact.
-    wire [2:0] held0 = reserved_on(lane0_claim_queue, lane0_reserve_valid, lane0_reserve_queue,
-                                   lane0_reserve_count, lane1_reserve_valid, lane1_reserve_queue,
-                                   lane1_reserve_count);
-    wire [2:0] held1 = reserved_on(lane1_claim_queue, lane0_reserve_valid, lane0_reserve_queue,
-                                   lane0_reserve_count, lane1_reserve_valid, lane1_reserve_queue,
-                                   lane1_reserve_count);
-    wire [1:0] take0 = moved_to(lane0_claim_queue, move0_valid, move0_queue, move1_valid, move1_queue);
-    wire [1:0] take1 = moved_to(lane1_claim_queue, move0_valid, move0_queue, move1_valid, move1_queue);
-    wire       shared = lane0_claim_valid && lane0_claim_queue == lane1_claim_queue;
+    // an operation in C2 can still reserve its records, up to the slots it was offered
+    function [2:0] offered_on;
+        input [3:0] queue;
+        input       valid0;
+        input [3:0] queue0;
+        input [1:0] slots0;
+        input [1:0] records0;
+        input       valid1;
+        input [3:0] queue1;
+        input [1:0] slots1;
+        input [1:0] records1;
+        begin
+            offered_on = (valid0 && queue0 == queue ? {1'b0, slots0 < records0 ? slots0 : records0} : 3'd0) +
+                         (valid1 && queue1 == queue ? {1'b0, slots1 < records1 ? slots1 : records1} : 3'd0);
+        end
+    endfunction
 
-    assign lane0_slots_available = lane0_claim_valid ?
-        slots(free_small[lane0_claim_queue], {1'b0, held0} + {2'd0, take0}) : 2'd0;
-    assign lane1_slots_available = lane1_claim_valid ?
-        slots(free_small[lane1_claim_queue], {1'b0, held1} + {2'd0, take1} + {2'd0, shared, 1'b0}) : 2'd0;
+    // A claim announced in C1 is answered from a register in C2 and reserves
+    // in W, two edges later. The answer is net of what can be taken before
+    // then: the reservations in W now, the moved records charged at this and
+    // the next edge, the offers to operations in C2 and, for lane 1, two
+    // slots for a claim of lane 0 in the same cycle. That is at most 14, so
+    // a view that saturates at 31 keeps every answer exact.
+    wire       x_moved0;
+    wire       x_moved2;
+    wire [3:0] x_move_queue0;
+    wire [3:0] x_move_queue2;
+
+    function [4:0] held_on;
+        input [2:0] reserved;
+        input [2:0] offered;
+        input [1:0] moved_now;
+        input [1:0] moved_next;
+        begin
+            held_on = {2'd0, reserved} + {2'd0, offered} + {3'd0, moved_now} + {3'd0, moved_next};
+        end
+    endfunction
+
+    wire [4:0] held0 = held_on(
+        reserved_on(lane0_claim_next_queue, lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
+                    lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count),
+        offered_on(lane0_claim_next_queue, lane0_claim_valid, lane0_claim_queue, lane0_slots_available,
+                   lane0_claim_records, lane1_claim_valid, lane1_claim_queue, lane1_slots_available,
+                   lane1_claim_records),
+        moved_to(lane0_claim_next_queue, move0_valid, move0_queue, move1_valid, move1_queue),
+        moved_to(lane0_claim_next_queue, x_moved0, x_move_queue0, x_moved2, x_move_queue2));
+    wire [4:0] held1 = held_on(
+        reserved_on(lane1_claim_next_queue, lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
+                    lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count),
+        offered_on(lane1_claim_next_queue, lane0_claim_valid, lane0_claim_queue, lane0_slots_available,
+                   lane0_claim_records, lane1_claim_valid, lane1_claim_queue, lane1_slots_available,
+                   lane1_claim_records),
+        moved_to(lane1_claim_next_queue, move0_valid, move0_queue, move1_valid, move1_queue),
+        moved_to(lane1_claim_next_queue, x_moved0, x_move_queue0, x_moved2, x_move_queue2));
+    wire       shared = lane0_claim_next_valid && lane0_claim_next_queue == lane1_claim_next_queue;
+
+    always @(posedge core_clock) begin
+        if (core_reset) begin
+            lane0_slots_available <= 2'd0;
+            lane1_slots_available <= 2'd0;
+        end else begin
+            lane0_slots_available <= lane0_claim_next_valid ?
+                slots(free_small[lane0_claim_next_queue], held0) : 2'd0;
+            lane1_slots_available <= lane1_claim_next_valid ?
+                slots(free_small[lane1_claim_next_queue], held1 + {3'd0, shared, 1'b0}) : 2'd0;
+        end
+    end
 
     // sample the consumer index of one queue per cycle
     reg        sample_valid;
@@ -209,7 +264,7 @@ module completion_writer (
 
     // Every count is updated in full, but the small view that answers the
     // claims is computed from the low eight bits. A count outside -128 to
-    // 127 cannot cross 0 or 15 in one cycle, and a gain is cut to 128 for
+    // 127 cannot cross 0 or 31 in one cycle, and a gain is cut to 128 for
     // the view, which keeps the view exact while the credit is not negative.
     always @(posedge core_clock) begin
         for (q = 0; q < 16; q = q + 1) begin : credit_update
@@ -235,22 +290,22 @@ module completion_writer (
 
             if (core_reset || !queue_enable[q]) begin
                 free[q] <= 14'd0;
-                free_small[q] <= 4'd0;
+                free_small[q] <= 5'd0;
                 enabled_seen[q] <= 1'b0;
                 consumer_seen[q] <= cring_consumer[16 * q +: 16];
             end else if (!enabled_seen[q]) begin
                 free[q] <= 14'd1 << cring_log2[4 * q +: 4];
-                free_small[q] <= 4'd15;
+                free_small[q] <= 5'd31;
                 enabled_seen[q] <= 1'b1;
                 consumer_seen[q] <= cring_consumer[16 * q +: 16];
             end else begin
                 free[q] <= next;
-                if (above || !below && !next_low[9] && next_low[8:4] != 5'd0)
-                    free_small[q] <= 4'd15;
+                if (above || !below && !next_low[9] && next_low[8:5] != 4'd0)
+                    free_small[q] <= 5'd31;
                 else if (below || next_low[9])
-                    free_small[q] <= 4'd0;
+                    free_small[q] <= 5'd0;
                 else
-                    free_small[q] <= next_low[3:0];
+                    free_small[q] <= next_low[4:0];
                 if (gain_here[q])
                     consumer_seen[q] <= gain_consumer;
             end
@@ -259,7 +314,7 @@ module completion_writer (
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : full_flags
-            assign ring_full[g] = free_small[g] == 4'd0;
+            assign ring_full[g] = free_small[g] == 5'd0;
         end
     endgenerate
 
@@ -342,8 +397,10 @@ module completion_writer (
     // records that have no slot yet.
     wire [3:0] x_queue0 = x_record[0][10:7];
     wire [3:0] x_queue2 = x_record[2][10:7];
-    wire       x_moved0 = x_lost0 && lane0_copy_valid && lane0_copy_queue != x_queue0;
-    wire       x_moved2 = x_lost2 && lane1_copy_valid && lane1_copy_queue != x_queue2;
+    assign x_moved0 = x_lost0 && lane0_copy_valid && lane0_copy_queue != x_queue0;
+    assign x_moved2 = x_lost2 && lane1_copy_valid && lane1_copy_queue != x_queue2;
+    assign x_move_queue0 = lane0_copy_queue;
+    assign x_move_queue2 = lane1_copy_queue;
 
     always @(posedge core_clock) begin
         if (core_reset) begin
@@ -722,6 +779,26 @@ module completion_writer (
     always @(posedge core_clock)
         if (!core_reset && x_valid != 4'd0 && fence_count == 6'd32 && !fence_pop)
             $display("%m: ERROR fence FIFO overflow at %0t", $time);
+
+    // a reservation stays within the offer and the records announced in C2
+    reg [1:0] allowed [0:1];
+    reg [3:0] allowed_queue [0:1];
+    always @(posedge core_clock) begin
+        allowed[0] <= !lane0_claim_valid ? 2'd0 :
+                      lane0_slots_available < lane0_claim_records ? lane0_slots_available : lane0_claim_records;
+        allowed[1] <= !lane1_claim_valid ? 2'd0 :
+                      lane1_slots_available < lane1_claim_records ? lane1_slots_available : lane1_claim_records;
+        allowed_queue[0] <= lane0_claim_queue;
+        allowed_queue[1] <= lane1_claim_queue;
+        if (!core_reset && lane0_reserve_valid &&
+            (lane0_reserve_count > allowed[0] || lane0_reserve_queue != allowed_queue[0]))
+            $display("%m: ERROR lane 0 reserved %0d on queue %0d beyond its claim at %0t",
+                     lane0_reserve_count, lane0_reserve_queue, $time);
+        if (!core_reset && lane1_reserve_valid &&
+            (lane1_reserve_count > allowed[1] || lane1_reserve_queue != allowed_queue[1]))
+            $display("%m: ERROR lane 1 reserved %0d on queue %0d beyond its claim at %0t",
+                     lane1_reserve_count, lane1_reserve_queue, $time);
+    end
 `endif
 
 endmodule

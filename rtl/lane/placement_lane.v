@@ -44,8 +44,12 @@ module placement_lane #(
 
     input  wire         out_space,
 
+    output reg          claim_next_valid,
+    output reg          claim_next_pop,
+    output reg  [3:0]   claim_next_queue,
     output reg          claim_valid,
     output reg  [3:0]   claim_queue,
+    output reg  [1:0]   claim_records,
     input  wire         pop_available,
     input  wire [1:0]   slots_available,
     output reg          pop_valid,
@@ -837,6 +841,29 @@ module placement_lane #(
         end
     endgenerate
 
+    // The claim is formed here from the corrected context, so that the pool
+    // and the writer can register their answers before the operation
+    // reaches C2. It is the same claim that C1 would form.
+    wire [2:0] e_kind = e_op[OP_KIND +: 3];
+    wire [1:0] e_host = e_op[OP_HOST +: 2];
+    wire       e_open = e_context[165:164] == STATE_OPEN;
+    wire       e_lost = e_kind != KIND_SWEEP_SET && (e_context_bad != 3'd0 || e_home_bad != 2'd0);
+    wire       e_claim = e_valid && e_kind != KIND_SWEEP_SET &&
+                         (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
+                          !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ)));
+
+    // announce the claim while the operation is in C1
+    always @(posedge clk) begin
+        if (reset) begin
+            claim_next_valid <= 1'b0;
+            claim_next_pop <= 1'b0;
+        end else begin
+            claim_next_valid <= e_claim;
+            claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
+        end
+        claim_next_queue <= e_context[163:160];
+    end
+
     reg [191:0] c1_context;
     reg         c1_context_corrected;
     reg [2:0]   c1_context_bad;
@@ -1110,10 +1137,6 @@ module placement_lane #(
 
     wire [16:0] c1_record_length = c1_hit ? c1_hit_entry[93:77] : c1_length;
 
-    wire c1_claim = c1_valid && !c1_sweep_set &&
-                    (c1_lost || !(c1_packet && !c1_open) &&
-                     !(c1_host_op && (c1_host == HOST_OPEN || c1_host == HOST_READ)));
-
     // ------------------------------------------------------------------
     // Stage C1 to C2 registers
 
@@ -1240,13 +1263,16 @@ module placement_lane #(
         c2_damaged_entry <= c1_way[128 * c1_damaged_way +: 128];
     end
 
-    // claim the queue for the cycle of C2
+    // Hold the claim for the cycle of C2, in which the answers arrive, with
+    // the most records the operation can still make. A sweep of a connection
+    // makes one only for an idle close or a lost context.
     always @(posedge clk) begin
         if (reset)
             claim_valid <= 1'b0;
         else
-            claim_valid <= c1_claim;
-        claim_queue <= c1_queue;
+            claim_valid <= claim_next_valid;
+        claim_queue <= claim_next_queue;
+        claim_records <= c1_packet ? 2'd2 : c1_sweep_conn ? {1'b0, c1_lost || c1_s_idle} : 2'd1;
     end
 
     // ------------------------------------------------------------------

@@ -15,19 +15,23 @@ module descriptor_pool (
     input  wire [3:0]    doorbell_queue,
     input  wire [15:0]   doorbell_producer,
 
+    input  wire          lane0_claim_next_pop,
+    input  wire [3:0]    lane0_claim_next_queue,
     input  wire          lane0_claim_valid,
     input  wire [3:0]    lane0_claim_queue,
-    output wire          lane0_pop_available,
+    output reg           lane0_pop_available,
     input  wire          lane0_pop_valid,
     input  wire [3:0]    lane0_pop_queue,
-    output wire [16:0]   lane0_pop_buffer,
+    output reg  [16:0]   lane0_pop_buffer,
 
+    input  wire          lane1_claim_next_pop,
+    input  wire [3:0]    lane1_claim_next_queue,
     input  wire          lane1_claim_valid,
     input  wire [3:0]    lane1_claim_queue,
-    output wire          lane1_pop_available,
+    output reg           lane1_pop_available,
     input  wire          lane1_pop_valid,
     input  wire [3:0]    lane1_pop_queue,
-    output wire [16:0]   lane1_pop_buffer,
+    output reg  [16:0]   lane1_pop_buffer,
 
     input  wire [11:0]   lane0_connection,
     input  wire          lane0_record_valid,
@@ -90,26 +94,78 @@ module descriptor_pool (
     // ------------------------------------------------------------------
     // Claims and pops
 
-    wire [1:0] pending0 = {1'b0, lane0_pop_valid && lane0_pop_queue == lane0_claim_queue} +
-                          {1'b0, lane1_pop_valid && lane1_pop_queue == lane0_claim_queue};
-    wire [1:0] pending1 = {1'b0, lane0_pop_valid && lane0_pop_queue == lane1_claim_queue} +
-                          {1'b0, lane1_pop_valid && lane1_pop_queue == lane1_claim_queue};
-    wire       lane0_same = lane0_claim_valid && lane0_claim_queue == lane1_claim_queue;
+    // A claim announced in C1 is answered from a register in C2, and its pop
+    // comes in W. The answer counts the heads as they will be after this
+    // edge, less one for every operation in C2 that was offered a head of
+    // the queue, because each may still pop it at the next edge.
+    function [1:0] popping;
+        input [3:0] queue;
+        input       valid0;
+        input [3:0] queue0;
+        input       valid1;
+        input [3:0] queue1;
+        begin
+            popping = {1'b0, valid0 && queue0 == queue} + {1'b0, valid1 && queue1 == queue};
+        end
+    endfunction
 
-    wire [2:0] heads_for0 = {1'b0, head_count[lane0_claim_queue]};
-    wire [2:0] heads_for1 = {1'b0, head_count[lane1_claim_queue]};
+    function [1:0] heads_after;
+        input [1:0] heads;
+        input [1:0] pops;
+        input       refill;
+        begin
+            heads_after = (heads > pops ? heads - pops : 2'd0) + {1'b0, refill};
+        end
+    endfunction
 
-    assign lane0_pop_available = lane0_claim_valid && heads_for0 >= {1'b0, pending0} + 3'd1;
-    assign lane1_pop_available = lane1_claim_valid &&
-                                 heads_for1 >= {1'b0, pending1} + 3'd1 + {2'b0, lane0_same};
+    wire [1:0] popped0 = popping(lane0_claim_next_queue, lane0_pop_valid, lane0_pop_queue,
+                                 lane1_pop_valid, lane1_pop_queue);
+    wire [1:0] popped1 = popping(lane1_claim_next_queue, lane0_pop_valid, lane0_pop_queue,
+                                 lane1_pop_valid, lane1_pop_queue);
+    wire [1:0] offered0 = popping(lane0_claim_next_queue,
+                                  lane0_claim_valid && lane0_pop_available, lane0_claim_queue,
+                                  lane1_claim_valid && lane1_pop_available, lane1_claim_queue);
+    wire [1:0] offered1 = popping(lane1_claim_next_queue,
+                                  lane0_claim_valid && lane0_pop_available, lane0_claim_queue,
+                                  lane1_claim_valid && lane1_pop_available, lane1_claim_queue);
+
+    wire [1:0] heads0 = heads_after(head_count[lane0_claim_next_queue], popped0,
+                                    refill_arrive[lane0_claim_next_queue]);
+    wire [1:0] heads1 = heads_after(head_count[lane1_claim_next_queue], popped1,
+                                    refill_arrive[lane1_claim_next_queue]);
+
+    // Lane 1 is refused a queue that lane 0 is offered in the same cycle, so
+    // the two lanes never pop one queue at the same edge and each buffer
+    // below can be chosen before the pop.
+    wire answer0 = lane0_claim_next_pop && heads0 > offered0;
+    wire answer1 = lane1_claim_next_pop && heads1 > offered1 &&
+                   !(answer0 && lane0_claim_next_queue == lane1_claim_next_queue);
+
+    always @(posedge core_clock) begin
+        if (core_reset) begin
+            lane0_pop_available <= 1'b0;
+            lane1_pop_available <= 1'b0;
+        end else begin
+            lane0_pop_available <= answer0;
+            lane1_pop_available <= answer1;
+        end
+    end
+
+    // The buffer for stage W is the older head of the claimed queue, or the
+    // younger one when an operation ahead pops that queue at this edge.
+    wire pass0 = popping(lane0_claim_queue, lane0_pop_valid, lane0_pop_queue,
+                         lane1_pop_valid, lane1_pop_queue) != 2'd0;
+    wire pass1 = popping(lane1_claim_queue, lane0_pop_valid, lane0_pop_queue,
+                         lane1_pop_valid, lane1_pop_queue) != 2'd0;
+    wire bank0 = head_first[lane0_claim_queue] ^ pass0;
+    wire bank1 = head_first[lane1_claim_queue] ^ pass1;
+
+    always @(posedge core_clock) begin
+        lane0_pop_buffer <= bank0 ? head_bank1[lane0_claim_queue] : head_bank0[lane0_claim_queue];
+        lane1_pop_buffer <= bank1 ? head_bank1[lane1_claim_queue] : head_bank0[lane1_claim_queue];
+    end
 
     wire pop_same = lane0_pop_valid && lane1_pop_valid && lane0_pop_queue == lane1_pop_queue;
-
-    wire lane0_bank = head_first[lane0_pop_queue];
-    wire lane1_bank = head_first[lane1_pop_queue] ^ pop_same;
-
-    assign lane0_pop_buffer = lane0_bank ? head_bank1[lane0_pop_queue] : head_bank0[lane0_pop_queue];
-    assign lane1_pop_buffer = lane1_bank ? head_bank1[lane1_pop_queue] : head_bank0[lane1_pop_queue];
 
     // ------------------------------------------------------------------
     // Prefetch RAM, 32 entries per queue
@@ -483,12 +539,26 @@ module descriptor_pool (
 
 `ifndef SYNTHESIS
     // the claim protocol never pops more heads than a queue holds
+    reg [1:0] offer_valid;
+    reg [3:0] offer_queue [0:1];
+    always @(posedge core_clock) begin
+        offer_valid <= {lane1_claim_valid && lane1_pop_available, lane0_claim_valid && lane0_pop_available};
+        offer_queue[0] <= lane0_claim_queue;
+        offer_queue[1] <= lane1_claim_queue;
+    end
+
     always @(posedge core_clock)
         if (!core_reset) begin
             if (lane0_pop_valid && head_count[lane0_pop_queue] == 2'd0)
                 $display("%m: ERROR lane 0 popped empty queue %0d at %0t", lane0_pop_queue, $time);
-            if (lane1_pop_valid && head_count[lane1_pop_queue] < (pop_same ? 2'd2 : 2'd1))
+            if (lane1_pop_valid && head_count[lane1_pop_queue] == 2'd0)
                 $display("%m: ERROR lane 1 popped empty queue %0d at %0t", lane1_pop_queue, $time);
+            if (pop_same)
+                $display("%m: ERROR both lanes popped queue %0d at %0t", lane0_pop_queue, $time);
+            if (lane0_pop_valid && !(offer_valid[0] && offer_queue[0] == lane0_pop_queue))
+                $display("%m: ERROR lane 0 popped queue %0d without an offer at %0t", lane0_pop_queue, $time);
+            if (lane1_pop_valid && !(offer_valid[1] && offer_queue[1] == lane1_pop_queue))
+                $display("%m: ERROR lane 1 popped queue %0d without an offer at %0t", lane1_pop_queue, $time);
             if (request_valid && request_full)
                 $display("%m: ERROR fetch request lost at %0t", $time);
         end

@@ -287,8 +287,12 @@ module alder_rnic_top #(
     wire [11:0]  inject_connection;
     wire         inject_double;
 
+    wire [1:0]   claim_next_valid;
+    wire [1:0]   claim_next_pop;
+    wire [7:0]   claim_next_queue;
     wire [1:0]   claim_valid;
     wire [7:0]   claim_queue;
+    wire [3:0]   claim_records;
     wire [1:0]   pop_available;
     wire [3:0]   slots_available;
     wire [1:0]   pop_valid;
@@ -500,8 +504,12 @@ module alder_rnic_top #(
                 .inject_connection(inject_connection),
                 .inject_double(inject_double),
                 .out_space(out_space[lane]),
+                .claim_next_valid(claim_next_valid[lane]),
+                .claim_next_pop(claim_next_pop[lane]),
+                .claim_next_queue(claim_next_queue[4 * lane + 3:4 * lane]),
                 .claim_valid(claim_valid[lane]),
                 .claim_queue(claim_queue[4 * lane + 3:4 * lane]),
+                .claim_records(claim_records[2 * lane + 1:2 * lane]),
                 .pop_available(pop_available[lane]),
                 .slots_available(slots_available[2 * lane + 1:2 * lane]),
                 .pop_valid(pop_valid[lane]),
@@ -578,12 +586,16 @@ module alder_rnic_top #(
         .doorbell_valid(doorbell_valid),
         .doorbell_queue(doorbell_queue),
         .doorbell_producer(doorbell_producer),
+        .lane0_claim_next_pop(claim_next_pop[0]),
+        .lane0_claim_next_queue(claim_next_queue[3:0]),
         .lane0_claim_valid(claim_valid[0]),
         .lane0_claim_queue(claim_queue[3:0]),
         .lane0_pop_available(pop_available[0]),
         .lane0_pop_valid(pop_valid[0]),
         .lane0_pop_queue(pop_queue[3:0]),
         .lane0_pop_buffer(pop_buffer[16:0]),
+        .lane1_claim_next_pop(claim_next_pop[1]),
+        .lane1_claim_next_queue(claim_next_queue[7:4]),
         .lane1_claim_valid(claim_valid[1]),
         .lane1_claim_queue(claim_queue[7:4]),
         .lane1_pop_available(pop_available[1]),
@@ -640,8 +652,11 @@ module alder_rnic_top #(
         .cring_consumer(cring_consumer),
         .moderation_count(moderation_count),
         .moderation_age(moderation_age),
+        .lane0_claim_next_valid(claim_next_valid[0]),
+        .lane0_claim_next_queue(claim_next_queue[3:0]),
         .lane0_claim_valid(claim_valid[0]),
         .lane0_claim_queue(claim_queue[3:0]),
+        .lane0_claim_records(claim_records[1:0]),
         .lane0_slots_available(slots_available[1:0]),
         .lane0_reserve_valid(reserve_valid[0]),
         .lane0_reserve_queue(reserve_queue[3:0]),
@@ -655,8 +670,11 @@ module alder_rnic_top #(
         .lane0_copy_valid(copy_valid[0]),
         .lane0_copy_queue(copy_queue[3:0]),
         .lane0_copy_buffer(copy_buffer[16:0]),
+        .lane1_claim_next_valid(claim_next_valid[1]),
+        .lane1_claim_next_queue(claim_next_queue[7:4]),
         .lane1_claim_valid(claim_valid[1]),
         .lane1_claim_queue(claim_queue[7:4]),
+        .lane1_claim_records(claim_records[3:2]),
         .lane1_slots_available(slots_available[3:2]),
         .lane1_reserve_valid(reserve_valid[1]),
         .lane1_reserve_queue(reserve_queue[7:4]),
