@@ -66,7 +66,8 @@ FAULTS := \
 	interlock-misses-c \
 	interlock-no-connection \
 	ignore-other-claim \
-	ignore-pending-reserve
+	ignore-pending-reserve \
+	ignore-offers-in-c
 
 fault_base-timer-idle_model := message
 fault_base-timer-idle_sed := s/^  base_timer & base < MESSAGES & !HasEntry(base)$$/  base < MESSAGES \& !HasEntry(base)/
@@ -97,12 +98,16 @@ fault_interlock-no-connection_sed := s/^  if HasConn(younger.kind) & HasConn(old
 fault_interlock-no-connection_expect := Assertion failed: .*stale (context|home entry|overflow)
 
 fault_ignore-other-claim_model := lane-pool
-fault_ignore-other-claim_sed := s/^  available := fifo_count >= Pops() + 1 + (other_claim ? 1 : 0);$$/  available := fifo_count >= Pops() + 1;/
-fault_ignore-other-claim_expect := pop from an empty FIFO|descriptor popped twice
+fault_ignore-other-claim_sed := s/^                & !other_answer.pop;$$/                ;/
+fault_ignore-other-claim_expect := both lanes pop at one edge|pop from an empty FIFO|descriptor popped twice
 
 fault_ignore-pending-reserve_model := lane-pool
 fault_ignore-pending-reserve_sed := s/^  free_slots := RING - ring_used - Reserves();$$/  free_slots := RING - ring_used;/
 fault_ignore-pending-reserve_expect := completion ring overrun
+
+fault_ignore-offers-in-c_model := lane-pool
+fault_ignore-offers-in-c_sed := s/^  if stage\[C\].req.valid & offer.pop then n := n + 1; endif;$$/  n := n;/
+fault_ignore-offers-in-c_expect := pop from an empty FIFO|descriptor popped twice|both lanes pop at one edge
 
 faults: $(addprefix $(BUILD)/fault-,$(addsuffix .caught,$(FAULTS)))
 	@echo "murphi: every planted fault was caught"

@@ -122,6 +122,17 @@ type
     reserve: records_t;
   end;
 
+  -- a claim announced in E, and the answer registered for C
+  claim_t: record
+    pop: boolean;
+    slots: boolean;
+  end;
+
+  offer_t: record
+    pop: boolean;
+    slots: room_t;
+  end;
+
   owner_t: enum { POSTED, OWNED, CLOSED, OTHER };
 
 var
@@ -141,8 +152,12 @@ var
   fifo_count: depth_t;
   ring_used: ring_t;
 
+  -- the pool's answers to this lane's op in C
+  offer: offer_t;
+
   -- other lane as the pool sees it
-  other_claim: boolean;
+  other_claim: claim_t;
+  other_offer: offer_t;
   other_w: other_t;
 
   -- ghost state
@@ -710,7 +725,12 @@ begin
   ring_used := 0;
   sweeps := 0;
 
-  other_claim := false;
+  offer.pop := false;
+  offer.slots := 0;
+  other_claim.pop := false;
+  other_claim.slots := false;
+  other_offer.pop := false;
+  other_offer.slots := 0;
   other_w.pop := false;
   other_w.reserve := 0;
 end;
@@ -746,7 +766,8 @@ end;
 
 function Busy(): boolean;
 begin
-  return issue.valid | Running() | other_claim | other_w.pop | other_w.reserve > 0;
+  return issue.valid | Running() | other_claim.slots | other_offer.slots > 0 | other_offer.pop
+       | other_w.pop | other_w.reserve > 0;
 end;
 
 function Pops(): 0..2;
@@ -766,6 +787,39 @@ begin
   return n;
 end;
 
+-- Every op but SWEEP_SET claims ring slots, and a PACKET also claims a
+-- descriptor.
+function Claims(var r: request_t): boolean;
+begin
+  return r.valid & r.kind != SWEEP_SET;
+end;
+
+-- An op in C can still take the head it was offered and two of its slots.
+function Offered(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if stage[C].req.valid & offer.pop then n := n + 1; endif;
+  if other_offer.pop then n := n + 1; endif;
+  return n;
+end;
+
+function OfferedSlots(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  if Claims(stage[C].req) then n := n + (offer.slots >= 2 ? 2 : offer.slots); endif;
+  n := n + (other_offer.slots >= 2 ? 2 : other_offer.slots);
+  return n;
+end;
+
+function Saturate(n: -8..8): room_t;
+begin
+  if n < 0 then return 0; endif;
+  if n > 3 then return 3; endif;
+  return n;
+end;
+
 procedure ShiftFifo(taken: 0..2);
 begin
   for i: position_t do
@@ -778,22 +832,25 @@ begin
   fifo_count := fifo_count - taken;
 end;
 
-ruleset claim_next: boolean; pop_next: boolean; reserve_next: records_t;
+ruleset claim_pop: boolean; claim_slots: boolean; pop_next: boolean; reserve_next: records_t;
         space: boolean do
 rule "clock"
   -- out_space matters only to an op waiting in I
   (space | issue.valid)
 
-  -- the other lane claims only where its claim can meet our C stage, and pops
-  -- or reserves only after its own claim found room
-  & (!claim_next | POOL & (stage[R2].req.valid | stage[E].req.valid))
-  & (!pop_next | other_claim & fifo_count >= Pops() + 1)
-  & (reserve_next = 0 | other_claim & ring_used + Reserves() + reserve_next <= RING)
+  -- The other lane claims only where its claim or its answer can meet our op
+  -- in E, and it pops or reserves only what it was offered. Whether that is
+  -- legal is checked in W.
+  & (!claim_slots | POOL & (stage[R1].req.valid | stage[R2].req.valid))
+  & (!claim_pop | claim_slots)
+  & (!pop_next | other_offer.pop)
+  & (reserve_next <= other_offer.slots)
   & Busy()
 ==>
-var available: boolean;
-    free_slots: 0..RING;
-    slots: room_t;
+var heads: -2..BUFFERS;
+    free_slots: -4..RING;
+    answer: offer_t;
+    other_answer: offer_t;
     popped: buffer_t;
     taken: 0..2;
     go: boolean;
@@ -801,17 +858,27 @@ var available: boolean;
 begin
   assert ring_used + Reserves() <= RING "completion ring overrun";
 
-  -- pool answers to our C stage, net of the other lane's claim
-  available := fifo_count >= Pops() + 1 + (other_claim ? 1 : 0);
+  -- Registered answers of the pool for the ops entering C. They count the
+  -- heads and slots left after this edge, less what the ops now in C were
+  -- offered. Lane 0 is answered first, and lane 1 gets no head of a queue
+  -- that lane 0 is offered in the same cycle.
+  heads := fifo_count - Pops();
   free_slots := RING - ring_used - Reserves();
-  if !POOL then
-    slots := 3;
-  elsif !other_claim then
-    slots := free_slots;
-  elsif free_slots >= 2 then
-    slots := free_slots - 2;
+  other_answer.pop := other_claim.pop & heads >= Offered() + 1;
+  other_answer.slots := other_claim.slots ? Saturate(free_slots - OfferedSlots()) : 0;
+  if other_answer.slots > 2 then other_answer.slots := 2; endif;
+  answer.pop := Claims(stage[E].req) & stage[E].req.kind = PACKET & heads >= Offered() + 1
+                & !other_answer.pop;
+  if !Claims(stage[E].req) then
+    answer.slots := 0;
+  elsif !POOL then
+    answer.slots := 3;
   else
-    slots := 0;
+    answer.slots := Saturate(free_slots - OfferedSlots() - (other_claim.slots ? 2 : 0));
+  endif;
+  if other_answer.pop & Claims(stage[E].req) & stage[E].req.kind = PACKET
+     & heads >= Offered() + 2 then
+    cover "pool: lane 1 refused beside lane 0's offer" true;
   endif;
 
   -- I issues with no older op of its connection or set in A..W
@@ -837,7 +904,7 @@ begin
     for j: way_t do read.ways[j] := ways[j]; endfor;
   endif;
 
-  -- W: on a same-cycle pop the other lane takes the first head entry
+  -- W: the two lanes never pop at the same edge
   undefine popped;
   taken := 0;
   if other_w.pop then
@@ -847,12 +914,13 @@ begin
     taken := 1;
   endif;
   if stage[W].req.valid & stage[W].pop then
-    assert fifo_count >= taken + 1 "pop from an empty FIFO";
-    if taken = 1 then
-      cover "pool: second head entry" true;
+    assert taken = 0 "both lanes pop at one edge";
+    assert fifo_count >= 1 "pop from an empty FIFO";
+    if Offered() > 0 then
+      cover "pool: pop while an op in C holds an offer" true;
     endif;
-    popped := fifo[taken];
-    taken := taken + 1;
+    popped := fifo[0];
+    taken := 1;
   endif;
   ring_used := ring_used + other_w.reserve;
   if stage[W].req.valid then
@@ -863,7 +931,7 @@ begin
   -- C: compare the read data with every older write, then decide
   if stage[C].req.valid then
     CheckRead(stage[C]);
-    Decide(stage[C], available, slots);
+    Decide(stage[C], offer.pop, offer.slots);
   endif;
 
   -- shift
@@ -879,8 +947,13 @@ begin
     ClearRequest(address);
   endif;
 
+  -- answers for the next cycle
+  offer := answer;
+  other_offer := other_answer;
+
   -- the other lane in the next cycle
-  other_claim := claim_next;
+  other_claim.pop := claim_pop;
+  other_claim.slots := claim_slots;
   other_w.pop := pop_next;
   other_w.reserve := reserve_next;
 end;
