@@ -78,6 +78,7 @@ module descriptor_pool (
     reg [4:0]  ram_write [0:15];
     reg [1:0]  head_count [0:15];
     reg [15:0] head_first;
+    reg [15:0] refill_arrive;
 
     // The two heads of each queue sit in two LUT RAM banks, and head_first
     // names the bank of the older one. A pop moves the pointer instead of
@@ -174,7 +175,6 @@ module descriptor_pool (
     // from registers. The read of a refill therefore starts in the cycle
     // after the pop that made the heads short.
     reg  [15:0] refill_need;
-    reg  [15:0] refill_arrive;
     wire [16:0] ram_data;
 
     reg        arrive_valid;
