@@ -14,6 +14,7 @@ module completion_writer (
     input  wire [191:0]  moderation_count,
     input  wire [159:0]  moderation_age,
 
+    input  wire [3:0]    lane0_claim_early_queue,
     input  wire          lane0_claim_next_valid,
     input  wire [3:0]    lane0_claim_next_queue,
     input  wire          lane0_claim_valid,
@@ -33,6 +34,7 @@ module completion_writer (
     input  wire [3:0]    lane0_copy_queue,
     input  wire [16:0]   lane0_copy_buffer,
 
+    input  wire [3:0]    lane1_claim_early_queue,
     input  wire          lane1_claim_next_valid,
     input  wire [3:0]    lane1_claim_next_queue,
     input  wire          lane1_claim_valid,
@@ -128,81 +130,98 @@ module completion_writer (
 
     // net first, saturate last
     function [1:0] slots;
-        input [4:0] credit;
-        input [4:0] held;
-        reg   [5:0] left;
+        input [5:0] credit;
+        input [3:0] held;
+        reg   [6:0] left;
         begin
-            left = {1'b0, credit} - {1'b0, held};
-            slots = left[5] ? 2'd0 : left[4:2] != 3'd0 ? 2'd3 : left[1:0];
+            left = {credit[5], credit} - {3'b0, held};
+            slots = left[6] ? 2'd0 : left[5:2] != 4'd0 ? 2'd3 : left[1:0];
         end
     endfunction
 
-    // an operation in C2 can still reserve its records, up to the slots it was offered
-    function [2:0] offered_on;
-        input [3:0] queue;
-        input       valid0;
-        input [3:0] queue0;
-        input [1:0] slots0;
-        input [1:0] records0;
-        input       valid1;
-        input [3:0] queue1;
-        input [1:0] slots1;
-        input [1:0] records1;
+    // slots an operation in C2 can still take
+    function [1:0] least;
+        input [1:0] offered;
+        input [1:0] records;
         begin
-            offered_on = (valid0 && queue0 == queue ? {1'b0, slots0 < records0 ? slots0 : records0} : 3'd0) +
-                         (valid1 && queue1 == queue ? {1'b0, slots1 < records1 ? slots1 : records1} : 3'd0);
+            least = offered < records ? offered : records;
         end
     endfunction
 
     // A claim announced in C1 is answered from a register in C2 and reserves
     // in W, two edges later. The answer is net of what can be taken before
-    // then: the reservations in W now, the moved records charged at this and
-    // the next edge, the offers to operations in C2 and, for lane 1, two
-    // slots for a claim of lane 0 in the same cycle. That is at most 14, so
-    // a view that saturates at 31 keeps every answer exact.
-    wire       x_moved0;
-    wire       x_moved2;
-    wire [3:0] x_move_queue0;
-    wire [3:0] x_move_queue2;
-
-    function [4:0] held_on;
-        input [2:0] reserved;
-        input [2:0] offered;
-        input [1:0] moved_now;
-        input [1:0] moved_next;
-        begin
-            held_on = {2'd0, reserved} + {2'd0, offered} + {3'd0, moved_now} + {3'd0, moved_next};
-        end
-    endfunction
-
-    wire [4:0] held0 = held_on(
-        reserved_on(lane0_claim_next_queue, lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
-                    lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count),
-        offered_on(lane0_claim_next_queue, lane0_claim_valid, lane0_claim_queue, lane0_slots_available,
-                   lane0_claim_records, lane1_claim_valid, lane1_claim_queue, lane1_slots_available,
-                   lane1_claim_records),
-        moved_to(lane0_claim_next_queue, move0_valid, move0_queue, move1_valid, move1_queue),
-        moved_to(lane0_claim_next_queue, x_moved0, x_move_queue0, x_moved2, x_move_queue2));
-    wire [4:0] held1 = held_on(
-        reserved_on(lane1_claim_next_queue, lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
-                    lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count),
-        offered_on(lane1_claim_next_queue, lane0_claim_valid, lane0_claim_queue, lane0_slots_available,
-                   lane0_claim_records, lane1_claim_valid, lane1_claim_queue, lane1_slots_available,
-                   lane1_claim_records),
-        moved_to(lane1_claim_next_queue, move0_valid, move0_queue, move1_valid, move1_queue),
-        moved_to(lane1_claim_next_queue, x_moved0, x_move_queue0, x_moved2, x_move_queue2));
-    wire       shared = lane0_claim_next_valid && lane0_claim_next_queue == lane1_claim_next_queue;
+    // then: the reservations in W now, the moved records charged at this
+    // edge, the offers to operations in C2 and, for lane 1, two slots for a
+    // claim of lane 0 in the same cycle. A record that moves at a later edge
+    // may overdraw the credit, as any moved record may, and the slot check
+    // in S1 covers it.
+    //
+    // The work is split over two cycles. While the operation is in E, its
+    // queue field as E reads it selects the credit, less what the coming
+    // edge takes, and is compared with the queues of the operations that
+    // will be in W and C2 next, and of the records that will be charged.
+    // Slots returned at that edge are left for later. In C1 only the counts
+    // are netted. A queue field that E corrects gets no slot, because the
+    // selection named another queue.
+    reg [3:0] early_queue [0:1];
+    reg [5:0] early_credit [0:1];
+    reg [1:0] early_w [0:1];
+    reg [1:0] early_c [0:1];
+    reg [1:0] early_moved [0:1];
+    reg       early_shared;
+    wire      x_moved0;
+    wire      x_moved2;
 
     always @(posedge core_clock) begin
-        if (core_reset) begin
-            lane0_slots_available <= 2'd0;
-            lane1_slots_available <= 2'd0;
-        end else begin
-            lane0_slots_available <= lane0_claim_next_valid ?
-                slots(free_small[lane0_claim_next_queue], held0) : 2'd0;
-            lane1_slots_available <= lane1_claim_next_valid ?
-                slots(free_small[lane1_claim_next_queue], held1 + {3'd0, shared, 1'b0}) : 2'd0;
-        end
+        early_queue[0] <= lane0_claim_early_queue;
+        early_queue[1] <= lane1_claim_early_queue;
+        early_credit[0] <= {1'b0, free_small[lane0_claim_early_queue]} -
+            {3'd0, reserved_on(lane0_claim_early_queue, lane0_reserve_valid, lane0_reserve_queue,
+                               lane0_reserve_count, lane1_reserve_valid, lane1_reserve_queue,
+                               lane1_reserve_count)} -
+            {4'd0, moved_to(lane0_claim_early_queue, move0_valid, move0_queue, move1_valid, move1_queue)};
+        early_credit[1] <= {1'b0, free_small[lane1_claim_early_queue]} -
+            {3'd0, reserved_on(lane1_claim_early_queue, lane0_reserve_valid, lane0_reserve_queue,
+                               lane0_reserve_count, lane1_reserve_valid, lane1_reserve_queue,
+                               lane1_reserve_count)} -
+            {4'd0, moved_to(lane1_claim_early_queue, move0_valid, move0_queue, move1_valid, move1_queue)};
+        early_w[0] <= {lane1_claim_valid && lane1_claim_queue == lane0_claim_early_queue,
+                       lane0_claim_valid && lane0_claim_queue == lane0_claim_early_queue};
+        early_w[1] <= {lane1_claim_valid && lane1_claim_queue == lane1_claim_early_queue,
+                       lane0_claim_valid && lane0_claim_queue == lane1_claim_early_queue};
+        early_c[0] <= {lane1_claim_next_valid && lane1_claim_next_queue == lane0_claim_early_queue,
+                       lane0_claim_next_valid && lane0_claim_next_queue == lane0_claim_early_queue};
+        early_c[1] <= {lane1_claim_next_valid && lane1_claim_next_queue == lane1_claim_early_queue,
+                       lane0_claim_next_valid && lane0_claim_next_queue == lane1_claim_early_queue};
+        early_moved[0] <= {x_moved2 && lane1_copy_queue == lane0_claim_early_queue,
+                           x_moved0 && lane0_copy_queue == lane0_claim_early_queue};
+        early_moved[1] <= {x_moved2 && lane1_copy_queue == lane1_claim_early_queue,
+                           x_moved0 && lane0_copy_queue == lane1_claim_early_queue};
+        early_shared <= lane0_claim_early_queue == lane1_claim_early_queue;
+    end
+
+    wire [1:0] reserve0 = lane0_reserve_valid ? lane0_reserve_count : 2'd0;
+    wire [1:0] reserve1 = lane1_reserve_valid ? lane1_reserve_count : 2'd0;
+    wire [1:0] offer0 = least(lane0_slots_available, lane0_claim_records);
+    wire [1:0] offer1 = least(lane1_slots_available, lane1_claim_records);
+    wire       shared = lane0_claim_next_valid && early_shared;
+
+    wire [3:0] held0 = (early_w[0][0] ? {2'd0, reserve0} : 4'd0) + (early_w[0][1] ? {2'd0, reserve1} : 4'd0) +
+                       (early_c[0][0] ? {2'd0, offer0} : 4'd0) + (early_c[0][1] ? {2'd0, offer1} : 4'd0) +
+                       {3'd0, early_moved[0][0]} + {3'd0, early_moved[0][1]};
+    wire [3:0] held1 = (early_w[1][0] ? {2'd0, reserve0} : 4'd0) + (early_w[1][1] ? {2'd0, reserve1} : 4'd0) +
+                       (early_c[1][0] ? {2'd0, offer0} : 4'd0) + (early_c[1][1] ? {2'd0, offer1} : 4'd0) +
+                       {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]} + {2'd0, shared, 1'b0};
+
+    // Load an answer only for a claim. It counts only with claim_valid, so
+    // it needs no reset.
+    always @(posedge core_clock) begin
+        if (lane0_claim_next_valid)
+            lane0_slots_available <= lane0_claim_next_queue != early_queue[0] ? 2'd0 :
+                                     slots(early_credit[0], held0);
+        if (lane1_claim_next_valid)
+            lane1_slots_available <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
+                                     slots(early_credit[1], held1);
     end
 
     // sample the consumer index of one queue per cycle
@@ -399,8 +418,6 @@ module completion_writer (
     wire [3:0] x_queue2 = x_record[2][10:7];
     assign x_moved0 = x_lost0 && lane0_copy_valid && lane0_copy_queue != x_queue0;
     assign x_moved2 = x_lost2 && lane1_copy_valid && lane1_copy_queue != x_queue2;
-    assign x_move_queue0 = lane0_copy_queue;
-    assign x_move_queue2 = lane1_copy_queue;
 
     always @(posedge core_clock) begin
         if (core_reset) begin

@@ -44,6 +44,7 @@ module placement_lane #(
 
     input  wire         out_space,
 
+    output wire [3:0]   claim_early_queue,
     output reg          claim_next_valid,
     output reg          claim_next_pop,
     output reg  [3:0]   claim_next_queue,
@@ -851,6 +852,10 @@ module placement_lane #(
     wire       e_claim = e_valid && e_kind != KIND_SWEEP_SET &&
                          (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
                           !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ)));
+
+    // The queue field as E reads it, before correction, lets the writer
+    // select the queue's credit a cycle ahead of the claim.
+    assign claim_early_queue = e_context_stored[163:160];
 
     // announce the claim while the operation is in C1
     always @(posedge clk) begin

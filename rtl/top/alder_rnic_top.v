@@ -287,6 +287,7 @@ module alder_rnic_top #(
     wire [11:0]  inject_connection;
     wire         inject_double;
 
+    wire [7:0]   claim_early_queue;
     wire [1:0]   claim_next_valid;
     wire [1:0]   claim_next_pop;
     wire [7:0]   claim_next_queue;
@@ -504,6 +505,7 @@ module alder_rnic_top #(
                 .inject_connection(inject_connection),
                 .inject_double(inject_double),
                 .out_space(out_space[lane]),
+                .claim_early_queue(claim_early_queue[4 * lane + 3:4 * lane]),
                 .claim_next_valid(claim_next_valid[lane]),
                 .claim_next_pop(claim_next_pop[lane]),
                 .claim_next_queue(claim_next_queue[4 * lane + 3:4 * lane]),
@@ -652,6 +654,7 @@ module alder_rnic_top #(
         .cring_consumer(cring_consumer),
         .moderation_count(moderation_count),
         .moderation_age(moderation_age),
+        .lane0_claim_early_queue(claim_early_queue[3:0]),
         .lane0_claim_next_valid(claim_next_valid[0]),
         .lane0_claim_next_queue(claim_next_queue[3:0]),
         .lane0_claim_valid(claim_valid[0]),
@@ -670,6 +673,7 @@ module alder_rnic_top #(
         .lane0_copy_valid(copy_valid[0]),
         .lane0_copy_queue(copy_queue[3:0]),
         .lane0_copy_buffer(copy_buffer[16:0]),
+        .lane1_claim_early_queue(claim_early_queue[7:4]),
         .lane1_claim_next_valid(claim_next_valid[1]),
         .lane1_claim_next_queue(claim_next_queue[7:4]),
         .lane1_claim_valid(claim_valid[1]),
