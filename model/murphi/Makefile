@@ -107,7 +107,7 @@ fault_ignore-pending-reserve_expect := completion ring overrun
 
 fault_ignore-offers-in-c_model := lane-pool
 fault_ignore-offers-in-c_sed := s/^  if stage\[C\].req.valid & offer.pop then n := n + 1; endif;$$/  n := n;/
-fault_ignore-offers-in-c_expect := pop from an empty FIFO|descriptor popped twice|both lanes pop at one edge
+fault_ignore-offers-in-c_expect := pops an empty FIFO|pop from an empty FIFO|descriptor popped twice|both lanes pop at one edge
 
 faults: $(addprefix $(BUILD)/fault-,$(addsuffix .caught,$(FAULTS)))
 	@echo "murphi: every planted fault was caught"
