@@ -256,6 +256,14 @@ reads state that has already been written. The loop from I to the end of W is
 8 cycles. The interlock compares the connection of every older operation and,
 for operations that read an overflow set, the set index.
 
+Stage E also forms the operation's claim of ring slots, and for a packet of a
+descriptor, from the corrected context. The lane announces the claim to the
+descriptor pool and the completion writer during C1, both answer from
+registers during C2, and the pop and the reservation take effect at the end
+of W. No signal of this exchange passes through logic of two units in one
+cycle. The answers are net of what the operations ahead can still take, as
+doc/pool_completion.rst gives in full.
+
 =============  ================================================================
 Operation      Purpose
 =============  ================================================================
@@ -351,10 +359,14 @@ Descriptor pool
 
 Each receive queue has one prefetch FIFO of descriptors, shared by both
 lanes. Its two head entries sit in registers, so a pop never waits inside the
-loop. When both lanes pop the same queue in one cycle, lane 0 takes the first
-entry. The pool refills a FIFO from the descriptor ring in SDRAM after the
-host's doorbell has arrived, and it pops descriptors in ring order, each
-exactly once.
+loop. A packet that may need a fresh buffer claims one in C1, and the pool
+offers it a head in C2 if the heads left after the current pops exceed the
+offers still held by operations in C2. When both lanes claim the same queue
+in one cycle, only lane 0 can be offered a head, so the two lanes never pop
+one queue at the same edge and the pool registers each lane's buffer before
+its pop. Lane 1 then gets NAK NO_BUFFER if it needs a fresh buffer. The pool
+refills a FIFO from the descriptor ring in SDRAM after the host's doorbell has
+arrived, and it pops descriptors in ring order, each exactly once.
 
 The messages of one connection complete in whatever order their packets
 arrive, so their records reach the ring in any MSN order. Pops from one queue
@@ -428,8 +440,11 @@ Completion records
 ------------------
 
 The completion writer reserves ring slots for every record an operation
-creates, which the lane requests in stage C. The credits of a queue are its
-ring entries minus the records reserved and not yet consumed by the host.
+creates, which the lane claims in C1 and reserves at the end of W. The
+credits of a queue are its ring entries minus the records reserved and not
+yet consumed by the host. The writer's answer in C2 is net of the
+reservations in W, the moved records about to be charged and the slots still
+offered to operations in C2.
 The writer sets the phase bit, which is 1 on the first lap and flips on each
 wrap.
 

@@ -1102,11 +1102,13 @@ listed.
 
    * - Requests that meet
      - Outcome
-   * - Both lanes pop one queue in the same cycle
-     - Lane 0 (even connections) gets the older descriptor and lane 1 the
-       next one. Descriptors leave each queue in ring order, each exactly
-       once, so the buffers of a queue are opened in the order you posted
-       them.
+   * - Packets of both lanes need a fresh buffer of one queue at the same
+       time
+     - Lane 0 (even connections) goes first. When lane 0 is offered a
+       descriptor, lane 1 gets NAK NO_BUFFER in that cycle, even with
+       descriptors left, and the sender sends the packet again.
+       Descriptors leave each queue in ring order, each exactly once, so the
+       buffers of a queue are opened in the order you posted them.
    * - A packet needs a fresh buffer while its queue's doorbell is on its way
      - Order free. The packet gets NAK NO_BUFFER until the new descriptors
        have been fetched, and the sender sends it again.

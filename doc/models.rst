@@ -289,19 +289,26 @@ the window, so NAK WINDOW is left to the message model. Stamps and the tick
 are replaced by the free choice of the sweep op, so stamp wrap and the holding
 of old stamps are not checked. Move commands, commits, the release of records,
 ACKs and statistics are left out. Stage C is one stage, although the RTL
-splits it. The pool counts every held descriptor as a head, and its refill
-delay only removes pops. Any source may fill stage I, so the issue priority
-of the RTL is one of the orders checked.
+splits it, so the model's E takes the part of C1 in the claim. The pool
+counts every held descriptor as a head, and its refill delay only removes
+pops. The writer charges every op in C with up to two of the slots it was
+offered, while the RTL charges a sweep of a connection with none unless it
+closes an idle buffer or finds a lost context. The RTL also reads the credit
+one cycle earlier and leaves out the slots returned at that edge, which can
+only refuse more. Lane 0 announces claims only
+while this lane's op is in R2 or E, so a pop of lane 0 in W meets this lane's
+E only through lane 0's own earlier answer. Any source may fill stage I, so
+the issue priority of the RTL is one of the orders checked.
 
 To finish in time the model is cut down as follows. Each cut is safe for the
 reason given, except the first, which bounds the runs.
 
 * Each run from reset to the last record allows one sweep op that may find a
   stamp expired. A fault that needs two timeouts in one run is missed.
-* The host and lane 0 acting alone (not around this lane's C) change the
-  FIFO and the ring only while A to W are empty. The lane reads them only in
-  C, and the host only adds room, so every value that C can see is still
-  reached.
+* The host and lane 0 acting alone (not around this lane's claim) change
+  the FIFO and the ring only while A to W are empty. The pool reads them for
+  this lane only in E, and the host only adds room, so every answer that C
+  can see is still reached.
 * An op that would wait in I for an older op enters I only right after the
   previous issue or when the lane is empty. It then waits in I through every
   stage of the older op, so every distance is checked. An op that would not
@@ -338,18 +345,20 @@ L4. A PACKET op makes at most two records, and a CLOSE always comes first:
 L5. NO_BUFFER still closes the current buffer, and the CLOSE needs a ring
     slot. Without a slot the packet gets RING_FULL and nothing changes.
 
-L6. ``pop_available`` and ``slots_available`` subtract the pops and
-    reservations in stage W of both lanes in the same cycle. Lane 1 also
-    subtracts one descriptor and two slots for a claim of lane 0 in the same
-    cycle.
+L6. The answers that an op uses in C are registered when it is in E. They
+    subtract the pops and reservations in stage W of both lanes in that
+    cycle, and the head and up to two slots still offered to each op in C.
+    Lane 1 also subtracts two slots for a claim of lane 0 in the same cycle,
+    and gets no head when lane 0 is offered one, so the two lanes never pop
+    at the same edge.
 
-L7. A claim of lane 0 is only a possible need, so lane 1 can get NO_BUFFER
-    with a descriptor left and RING_FULL with slots left. Both outcomes are
-    correct, and a reference model must take NAKs and closes from the lane's
-    outputs, not predict them from the FIFO and ring counts. With a ring of 2
-    slots, lane 1 can make no record in a cycle in which lane 0 claims the
-    same queue. Rings have at least 16 entries, so this limits only the
-    model, whose pool configuration uses 3.
+L7. A claim or an offer is only a possible need, so either lane can get
+    NO_BUFFER with a descriptor left and RING_FULL with slots left. Both
+    outcomes are correct, and a reference model must take NAKs and closes
+    from the lane's outputs, not predict them from the FIFO and ring counts.
+    With a ring of 2 slots, lane 1 can make no record in a cycle in which
+    lane 0 claims the same queue. Rings have at least 16 entries, so this
+    limits only the model, whose pool configuration uses 3.
 
 L8. A sweep op that lacks ring slots changes nothing and is found again by a
     later sweep. An EXPIRE does nothing when its way no longer holds its
@@ -359,8 +368,9 @@ Results
 =======
 
 The figures come from ``make -C model/murphi all faults`` on the development
-machine with 4 threads, while other jobs shared it. The first column names
-the verifier. The time includes the liveness proof, which takes most of it.
+machine while other jobs shared it, with 2 threads for the two lane models
+and 1 for the message model. The first column names the verifier. The time
+includes the liveness proof, which takes most of it and runs on one thread.
 
 .. list-table:: Runs of make -C model/murphi all
    :header-rows: 1
@@ -372,20 +382,26 @@ the verifier. The time includes the liveness proof, which takes most of it.
      - Result
    * - message
      - 812,025
-     - 36 s
+     - 97 s
      - no error
    * - lane-entries
      - 3,095,951
-     - 146 s
+     - 206 s
      - no error
    * - lane-pool
-     - 482,434
-     - 46 s
+     - 1,004,059
+     - 134 s
      - no error
 
-Every cover point of each verifier was reached, and the ``faults`` target of
-the same run caught all nine planted faults. One further run was made by hand
-on a copy of ``build/murphi/lane-entries.m`` with W left out of the interlock
+Every cover point of each verifier was reached, and the ``faults`` target
+caught all ten planted faults. The pool configuration has about twice the
+states it had while the answers were formed in C, because the registered
+answers of both lanes are now part of the state. The entries configuration
+has the same number of states as before. Its 206 s use more than two thirds
+of the five-minute limit, and a run of the previous ``lane.m`` on the same
+shared machine, under a heavier load, took 295 s. One further run was made
+by hand, on the model as it was before the claim moved to E, on a copy of
+``build/murphi/lane-entries.m`` with W left out of the interlock
 (``s != W`` added to the stage scan in ``Blocks``). It reached 3,500,860
 states in 157 s with no error.
 
@@ -443,22 +459,29 @@ catch. Each is kept as a test input.
      - stale context read
      - L2
      - ``lane_sweep_conn_interlock.txt``
-   * - Lane 1 ignores the same-cycle claim of lane 0 (fault
-       ``ignore-other-claim``).
-     - pop from an empty FIFO
+   * - Lane 1 is offered a head that lane 0 is offered in the same cycle
+       (fault ``ignore-other-claim``).
+     - both lanes pop at one edge
      - L6
-     - ``lane_other_lane_pops.txt``
+     - ``lane_other_lane_pops.txt`` (written for the answer in C, before
+       the claim moved to E)
    * - ``slots_available`` ignores the reservations in W (fault
        ``ignore-pending-reserve``).
      - completion ring overrun
      - L6
      - ``lane_ring_reserve.txt``
+   * - ``pop_available`` ignores the head offered to this lane's op in C
+       (fault ``ignore-offers-in-c``).
+     - other lane pops an empty FIFO
+     - L6
+     - none yet
 
 Two sizes had to be raised when a check could not be reached. With a receive
 window of 2 the restart of the base timer never matters, because the only
 later MSN is then base + 1, so the message model uses a window of 3 and four
-messages. With a ring of 2 slots lane 1 never gets the second head entry
-(rule L7), so the pool configuration uses 3.
+messages. With a ring of 2 slots lane 1 can make no record in a cycle in
+which lane 0 claims the same queue (rule L7), so the pool configuration uses
+3.
 
 Test inputs
 ===========

@@ -21,30 +21,87 @@ lane's stage W, so it never waits.
 Claims and pops
 ---------------
 
-The lane registers ``claim_valid`` and ``claim_queue`` when an operation
-enters stage C2, and the pool answers ``pop_available`` in the same cycle. In
-stage W the lane raises ``pop_valid`` with ``pop_queue`` and takes
-``pop_buffer`` in that cycle. The pop takes effect at the clock edge that ends
-W. With H the head entries of the claimed queue and P the pops of that queue
-in stage W of either lane in the same cycle:
+A lane claims a descriptor and ring slots one cycle before the operation
+decides, and both units answer from registers, so the claim and its answers
+leave flip-flops at both ends. The lane drives its claim for two cycles,
+after a first view of the queue in stage E:
 
-* lane 0 sees ``pop_available`` when H - P >= 1,
-* lane 1 sees it when H - P >= 1 + (lane 0 claims the same queue).
+.. list-table:: Claim signals of a lane
+   :header-rows: 1
+   :widths: 34 10 56
 
-When both lanes pop one queue in one cycle, lane 0 gets the first head entry
-and lane 1 the second. Descriptors therefore leave each queue in ring order,
-each exactly once.
+   * - Signal
+     - Stage
+     - Meaning
+   * - ``claim_early_queue``
+     - E
+     - the queue field of the context word as stage E reads it, before
+       correction
+   * - ``claim_next_valid``, ``claim_next_queue``
+     - C1
+     - the operation can make a record on the queue
+   * - ``claim_next_pop``
+     - C1
+     - the operation is a packet of an open connection and can pop a
+       descriptor of the queue
+   * - ``claim_valid``, ``claim_queue``
+     - C2
+     - the same claim, in the cycle of the answers
+   * - ``claim_records``
+     - C2
+     - the most records the operation can still make
+
+``claim_records`` is 2 for a packet and 1 for a host command or an EXPIRE.
+For a sweep of a connection it is 1 for an idle close or a lost context and 0
+otherwise. A SWEEP_SET, a packet of a connection that is not open, and OPEN
+and READ commands do not claim, unless the context has a double-bit error.
+
+The pool forms ``pop_available`` in the cycle of ``claim_next_pop`` and
+registers it, so the lane sees it with ``claim_valid`` in C2. In stage W the
+lane raises ``pop_valid`` with ``pop_queue`` and takes ``pop_buffer``, which
+the pool registered at the end of C2. The pop takes effect at the edge that
+ends W. For the claimed queue the pool counts:
+
+* H, the heads after the edge that ends the cycle, that is the heads less
+  the pops in stage W of both lanes, plus a refill that arrives at that
+  edge,
+* O, the operations now in C2 of either lane that were offered a head of the
+  same queue (``claim_valid``, ``claim_queue`` and ``pop_available``),
+  because each of them can still pop at the next edge.
+
+Lane 0 is offered a head when H - O >= 1. Lane 1 is offered one when
+H - O >= 1 and lane 0 is not offered a head of the same queue in the same
+cycle. Lane 0 therefore comes first on a tie, and the two lanes never pop one
+queue at the same edge.
+
+Because of this, the pool can choose each lane's buffer at the end of C2,
+before the pop. It registers the older head of the claimed queue, or the
+younger head when an operation in stage W pops that queue at that edge.
+Descriptors leave each queue in ring order, each exactly once. Note that the
+lane still passes ``pop_buffer`` through one multiplexer into its records and
+its move address in stage W, so that path runs from this register through
+the lane into the writer, the handle copy and the move FIFO.
+
+The answer can refuse a packet that an exact count of the heads in its C2
+cycle would serve. A packet that needs a fresh buffer gets NAK NO_BUFFER
+with a head left in two cases:
+
+* It is in lane 1, and lane 0, claiming in the same cycle, is offered a head
+  of the same queue.
+* An operation one cycle ahead, in either lane, was offered a head of the
+  same queue and does not pop it, and H is 1.
+
+The operations of one connection are at least a loop apart, so a single
+connection meets neither case.
 
 Only the heads count as available. The RAM refills them at one entry per
 cycle for all queues together, lowest queue first. The need of each queue is
 registered, so the read starts in the cycle after the pop and the entry
-becomes a head two cycles later. After one pop, claims in the next two cycles
-find one head fewer, and the third finds the queue full again. After two pops
-of one queue in one cycle, claims in the next two cycles find no head, the
-third finds one and the fourth finds two, as long as the RAM holds entries.
-A packet that claims in such a gap is NAKed NO_BUFFER and comes back later,
-as it would with an empty queue. The smoke test pops only what the pool
-offers and checks the ring order.
+becomes a head two cycles later. Counted by the cycle in which an operation is
+in C2, operations in the two cycles after a pop find one head fewer, and the
+third finds the queue full again, as long as the RAM holds entries. A packet
+that is refused in such a gap gets NAK NO_BUFFER and comes back later, as it
+would with an empty queue.
 
 Fetches
 -------
@@ -116,27 +173,58 @@ reservation in stage W (``reserve_valid``, ``reserve_queue``,
 (below) takes one at the edge after the writer sees it. Consumed slots come
 back from CRING_CONSUMER, which the writer samples for one queue per cycle
 and credits four cycles after the sample, so a returned slot can take up to
-20 core90 cycles to show in ``slots_available``. A consumer index that would
+22 core90 cycles to show in ``slots_available``. A consumer index that would
 return more slots than are reserved is ignored until it is consistent
 again. This accepted consumer index is the one that the slot check in the
 next section uses.
 
-``slots_available`` answers a claim in the same cycle. The writer first nets
-the credit of the claimed queue and then saturates the result, in this
-order:
+``slots_available`` is registered. The writer forms it in the cycle of
+``claim_next_valid`` (C1), and the lane sees it with ``claim_valid`` in C2
+and reserves in W, two edges later. The value is defined only while
+``claim_valid`` is 1. The writer first nets the credit of the
+claimed queue and then saturates the result, in this order:
 
-1. Start from the credit counter of the claimed queue.
+1. Start from the credit counter of the queue on ``claim_early_queue`` in the
+   cycle before, while the operation was in E, less the reservations and
+   moved records charged to that queue at the edge that ended that cycle.
 2. Subtract the reservations on that queue in stage W of both lanes.
-3. Subtract the moved records that are charged to that queue at the coming
-   edge.
-4. For lane 1, subtract 2 more when lane 0 claims the same queue in the same
-   cycle.
-5. Answer 0 if the result is below 0, 3 if it is above 3, and the result
+3. Subtract the moved records that are charged to that queue at the edge
+   that ends this cycle.
+4. For each lane whose operation in C2 claims the same queue, subtract the
+   smaller of the slots it was offered and its ``claim_records``.
+5. For lane 1, subtract 2 more when lane 0 raises ``claim_next_valid`` for
+   the same queue in the same cycle.
+6. Answer 0 if the result is below 0, 3 if it is above 3, and the result
    otherwise.
+7. Answer 0 if ``claim_next_queue`` differs from ``claim_early_queue`` of the
+   cycle before, which happens only when E corrected a bit of the queue
+   field.
 
-With 13 free slots, 4 reserved in stage W and lane 0 claiming the same
-queue, lane 1 is therefore offered 3 slots. ``ring_full[q]`` is 1 while
-queue q has no credit.
+Step 1 keeps the 16-way selection of the credit out of the cycle of the
+answer. In step 5 the two lanes' early queues are compared.
+
+With 9 free slots, 4 reserved in stage W, a packet of lane 0 in C2 that was
+offered 3 slots on the same queue, and lane 0 claiming the same queue again,
+lane 0 is offered 3 slots and lane 1 is offered 1. ``ring_full[q]`` is 1
+while queue q has no credit.
+
+A record that is charged to the queue at one of the next two edges is not
+subtracted, so it can overdraw the credit like any moved record (below).
+Steps 4 and 5 count what other operations can still take, so the answer can
+refuse an operation that an exact count in its C2 cycle would serve. A
+packet then gets NAK RING_FULL, and a sweep or host command waits, with
+slots left in these cases:
+
+* An operation one cycle ahead on the same queue reserves fewer slots than
+  it was charged in step 4, for example a packet that completes a
+  single-packet message without a close (one record against two).
+* A slot comes back from CRING_CONSUMER or from a moved record at the edge
+  that ends the claim's E or C1 cycle. It counts from a later claim on.
+* The queue field of the context has a single-bit error (step 7). The
+  packet gets NAK RING_FULL, which leaves the word as it is, and the next
+  sweep of the connection writes the corrected word back.
+* It is in lane 1, and lane 0, claiming the same queue in the same cycle,
+  takes fewer than two slots (step 5).
 
 Records
 -------
@@ -286,16 +374,21 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4, 16
      - core90
      - producer index of a queue, after its writes are visible
+   * - laneN_claim_next_pop, laneN_claim_next_queue
+     - in
+     - 1, 4
+     - core90
+     - the lane's claim of a descriptor in C1 (N is 0 or 1)
    * - laneN_claim_valid, laneN_claim_queue
      - in
      - 1, 4
      - core90
-     - the lane's claim (N is 0 or 1)
+     - the lane's claim in C2
    * - laneN_pop_available
      - out
      - 1
      - core90
-     - combinational answer to the claim
+     - registered answer, valid in C2
    * - laneN_pop_valid, laneN_pop_queue
      - in
      - 1, 4
@@ -305,7 +398,7 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - out
      - 17
      - core90
-     - buffer address [28:12], combinational in stage W
+     - buffer address [28:12], registered, valid in stage W
    * - laneN_connection
      - in
      - 12
@@ -376,16 +469,26 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 192, 160
      - core90
      - INT_MODERATION.COUNT (12 bits) and AGE (10 bits) of each queue
-   * - laneN_claim_valid, laneN_claim_queue
+   * - laneN_claim_early_queue
+     - in
+     - 4
+     - core90
+     - the queue field that the lane's stage E reads
+   * - laneN_claim_next_valid, laneN_claim_next_queue
      - in
      - 1, 4
      - core90
-     - the lane's claim
+     - the lane's claim of ring slots in C1
+   * - laneN_claim_valid, laneN_claim_queue, laneN_claim_records
+     - in
+     - 1, 4, 2
+     - core90
+     - the lane's claim in C2
    * - laneN_slots_available
      - out
      - 2
      - core90
-     - combinational answer to the claim
+     - registered answer, valid in C2 while claim_valid is 1
    * - laneN_reserve_valid, laneN_reserve_queue, laneN_reserve_count
      - in
      - 1, 4, 2
@@ -475,6 +578,9 @@ select. You connect them through the arbiters of each channel as follows:
   discards excluded, once its payload writes have committed and the
   invalidations of those writes have been queued to host100. The count starts
   at 0 with the data-path reset.
+* Connect the claim signals of each lane to both units and the answers back
+  to the lane directly. Both ends are registered, and a register added on
+  the way breaks the two-edge timing of the answers.
 * ``record_space`` must be ANDed into the lanes' ``out_space`` with no
   further register. The writer needs it one cycle ahead, because the lane can
   still emit eight operations after ``out_space`` falls.

@@ -39,8 +39,9 @@ Every run uses 48 DP16KD. LUT4 excludes the CCU2C carry cells (239 to 265) and t
 | 25 | EXPIRE hold of an urgent sweep registered without the grant | 8,515 | 8,147 | 123.15 / 115.66 / 121.34 | `e_first_syndrome` to `c1_tag_match` |
 | 26 | expire queue as a head register and 16 entries of distributed RAM | 8,064 | 7,572 | 127.99 / 125.91 / 124.83 | `r2_overflow_first` to `c1_way` |
 | 27 | run 26 with the queue's simulation check started by the first reset | 8,064 | 7,572 | 127.99 / 125.91 / 124.83 | `r2_overflow_first` to `c1_way` |
+| 28 | claim announced in C1 from stage E, claim records in C2 | 8,078 | 7,576 | 125.77 / 123.17 / 124.38 | home entry valid to `c2_hit_end` |
 
-Run 27 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
+Run 28 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27 and the claim change of run 28 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
 
 ## Causes and fixes
 
@@ -74,10 +75,40 @@ The worst paths of run 21 end at `i_blocked` (from the expire queue head), at `c
 | LUT4 | 7,549 | 8,243 | 8,398 |
 | Flip-flops | 6,682 | 7,683 | 7,707 |
 
+## Run 28: claim one stage earlier
+
+The full device showed a core90 path from a lane's claim through the
+completion writer's slot count and the pool's head count back into the
+lane's stage C2 (review S9). Stage E now forms the claim from the corrected
+context and registers it as `claim_next_*` for C1, and the claim of C2 is
+that register one cycle later, with `claim_records` added. The pool and the
+writer answer from their own registers, so the answers reach the lane as
+flip-flop outputs. The decision logic of C2 is unchanged.
+
+```
+Info: Max frequency for clock 'clk': 123.17 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source lookup[0].valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.12 Source c2_hit_end_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 6.28 ns routing
+```
+
+The worst path of every seed runs from the valid bit of an entry through
+the lost-context flag and the completion chain of C1 into `c2_hit_end`, with
+6.1 to 6.3 ns of routing. nextpnr prints one path per clock, so the slack of
+the new claim registers themselves was not read. nextpnr reports 8,954
+TRELLIS_COMB, 7,576 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
+
+| Figure | Run 27 | Run 28 |
+|---|---|---|
+| Fmax, worst seed | 124.83 MHz | 123.17 MHz |
+| Fmax, best seed | 127.99 MHz | 125.77 MHz |
+| LUT4 | 8,064 | 8,078 |
+| Flip-flops | 7,572 | 7,576 |
+
 ## Not checked
 
 - Hold. nextpnr-ecp5 printed no hold analysis in these runs.
-- Port timing. Out of context, the paths from `pop_available` and `slots_available` (used in C2) and from `pop_buffer` (used combinationally in W for `move_address`, `record_data` and the EBR write data) are not timed. In the device they come from registers in the pool, and their budget belongs to the top-level run.
+- Port timing. Out of context, the paths from `pop_available` and `slots_available` (used in C2) and from `pop_buffer` (used combinationally in W for `move_address`, `record_data` and the EBR write data) are not timed. From run 28 all three come from registers in the pool and the writer. The path from `pop_buffer` through the lane's multiplexer into `record_data` and `move_address` still ends in other units, and its budget belongs to the top-level run.
 - Placement like the full device. Here the EBRs took three of the four rows (y 22, 46 and 70, x 24 to 87). With 194 of 208 EBRs used, a lane in the device will most likely fill most of one 52-site row, so its R2 collect and WR write routes get longer.
 - The lane's LUT count (8,398 plus 256 CCU2C) is above the estimate of 5,500 per lane in the architecture's resource table.
 - Seed spread was up to ±6 % in runs 9 to 19 (run 18 ranged from 119.45 to 131.93 MHz), and run 21's worst seed passes by 1.7 %, so the margin is thin.

@@ -2,7 +2,7 @@
 
 `syn/ooc_pool.sh` synthesizes `descriptor_pool` and `completion_writer` with `synth_ecp5 -nowidelut` and places and routes each with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3, all six runs side by side. core90 is constrained at 120 MHz and sys125 at 167 MHz, a third above their operating frequencies. No allow-fail option is used, so nextpnr exits with an error on a missed clock, and the script then fails. It also fails when a report or a clock is missing from a report.
 
-**Both units meet core90 at 120 MHz and sys125 at 167 MHz on seeds 1 to 3 in run 12, with the RTL as it is in the tree.** Runs 10 to 12, at the end of this record, followed the fixes found by the unit testbench. Runs 1 to 5 missed the targets, and their record follows the results of runs 6 to 9.
+**Both units meet core90 at 120 MHz and sys125 at 167 MHz on seeds 1 to 3 in runs 13 and 16, with the RTL as it is in the tree.** Runs 13 to 16, at the end of this record, registered the answers to the lanes' claims. Runs 10 to 12, at the end of this record, followed the fixes found by the unit testbench. Runs 1 to 5 missed the targets, and their record follows the results of runs 6 to 9.
 
 ## Results of run 9
 
@@ -176,3 +176,30 @@ With the RTL of run 12, `tests/pool/run.sh` passes, Verilator `-Wall` lints `des
 | 3 | 14 of 15 | test_random_soak, 608 records written where its coverage needs 1,000 |
 
 The run 9 RTL with only the fetch count fixed gave 680 and 423 records in the same test with seeds 2 and 3, so the shortfall is not caused by these changes. In that test each stream is held with a chance of 0.3 in each of eight phases, and a held stream stops every later record, so the count depends on how many phases have no held stream. The release writes at most one record every five sys125 cycles, which was not changed. A copy of the reset test with resets of 1, 2, 3, 5 and 8 core90 cycles, kept under build/ only, passed with seeds 1 to 3 and failed on the run 9 RTL. The routed delays of the crossings were again not checked, and nothing was timed in the full device.
+
+## Runs 13 to 16, registered claim answers
+
+The full device missed core90 on a path from a lane's claim through the writer's slot count and the pool's head count back into the lane's stage C2 (review S9). Both units now answer the claim that the lane announces in C1 from a register that the lane reads in C2, as doc/pool_completion.rst gives. Out of context the answer path is now a register-to-register path of each unit and is timed, where before it ran from input ports to output ports and was not.
+
+| Run | Change | Pool core90 | Pool sys125 | Writer core90 | Writer sys125 | Pool LUT | Writer LUT |
+|---|---|---|---|---|---|---|---|
+| 12 | Before | 127.9 to 131.2 MHz | 282.7 to 286.0 MHz | 128.3 to 134.4 MHz | 219.2 to 224.3 MHz | 2,710 | 8,767 |
+| 13 | Registered answers and buffer | 131.5 to 136.1 MHz | 219.4 to 223.4 MHz | 113.9 to 117.5 MHz | 209.5 to 217.2 MHz | 2,745 | 8,866 |
+| 14 | Writer without the records moved at the next edge | | | 115.8 to 127.9 MHz | 189.7 to 201.1 MHz | | 8,851 |
+| 15 | Writer selects the credit in stage E | | | 109.3 to 121.6 MHz | 179.4 to 202.4 MHz | | 8,944 |
+| 16 | Writer also compares the queues in stage E | | | 132.4 to 134.7 MHz | 212.0 to 228.8 MHz | | 8,912 |
+
+Runs 14 to 16 placed the writer only, and the pool RTL has not changed since run 13. The pool has 1,075 FF, 7 EBR and 39 LUT RAM, and the writer of run 16 has 2,940 FF and 214 LUT RAM.
+
+In run 13 the writer's worst path ran from the copy of a lost connection's handle through the move test, the queue compares and the netting into the answer register (8.78 ns). Run 14 left the records that move at the next edge to the slot check, which covers any moved record, and the path then started at the 16-way select of the credit (8.40 to 8.78 ns on seeds 1 and 2). Run 15 moved that select to stage E, but the queue compares and three adders still followed it in C1 (up to 9.15 ns). Run 16 also makes the queue compares in stage E, against the queues that the operations will have in W and C2 and the records that will move, so C1 adds at most six small counts and one subtraction. Its worst core90 paths are the existing ones:
+
+```
+completion_writer seed 1, core90, 7.55 ns of 8.33 ns
+Info:   clk-to-q  0.40  0.40 Source visible_queue_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.55 Source visible_count[14]_TRELLIS_FF_Q_14.M
+descriptor_pool seed 2, core90, 7.60 ns of 8.33 ns
+Info:   clk-to-q  0.40  0.40 Source refill_need_TRELLIS_FF_Q_14.Q
+Info:      setup  0.17  7.60 Source prefetch_ram.memory.0.0.ADB5
+```
+
+Out of context the paths from the claim ports into the answer registers start at input ports and are still not timed, and in the device they begin with a route from the lane. The pool's path from `pop_buffer` through the lane into the records is not in either unit. No full-device run has been made with these units. `tests/pool/run.sh` and `make -C tests/pool_unit` still drive only the claim of C2 and read the answer in the same cycle, and they fail on this RTL: the smoke test times out after its first pops and 14 of the 15 unit tests fail, several on the writer's check that a reservation stays within its claim, because the harness leaves `claim_records` undriven.
