@@ -154,7 +154,8 @@ module completion_writer (
     // edge, the offers to operations in C2 and, for lane 1, two slots for a
     // claim of lane 0 in the same cycle. A record that moves at a later edge
     // may overdraw the credit, as any moved record may, and the slot check
-    // in S1 covers it.
+    // in S1 covers it. The netting takes at most 18 slots, so a view that
+    // saturates at 31 keeps every answer exact.
     //
     // The work is split over two cycles. While the operation is in E, its
     // queue field as E reads it selects the credit, less what the coming

@@ -842,9 +842,8 @@ module placement_lane #(
         end
     endgenerate
 
-    // The claim is formed here from the corrected context, so that the pool
-    // and the writer can register their answers before the operation
-    // reaches C2. It is the same claim that C1 would form.
+    // Form the claim in E from the corrected context, so that the pool and
+    // the writer can register their answers before the operation reaches C2.
     wire [2:0] e_kind = e_op[OP_KIND +: 3];
     wire [1:0] e_host = e_op[OP_HOST +: 2];
     wire       e_open = e_context[165:164] == STATE_OPEN;

@@ -166,8 +166,6 @@ module descriptor_pool (
         lane1_pop_buffer <= bank1 ? head_bank1[lane1_claim_queue] : head_bank0[lane1_claim_queue];
     end
 
-    wire pop_same = lane0_pop_valid && lane1_pop_valid && lane0_pop_queue == lane1_pop_queue;
-
     // ------------------------------------------------------------------
     // Prefetch RAM, 32 entries per queue
 
@@ -539,6 +537,7 @@ module descriptor_pool (
 
 `ifndef SYNTHESIS
     // the claim protocol never pops more heads than a queue holds
+    wire pop_same = lane0_pop_valid && lane1_pop_valid && lane0_pop_queue == lane1_pop_queue;
     reg [1:0] offer_valid;
     reg [3:0] offer_queue [0:1];
     always @(posedge core_clock) begin
