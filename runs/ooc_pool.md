@@ -202,4 +202,4 @@ Info:   clk-to-q  0.40  0.40 Source refill_need_TRELLIS_FF_Q_14.Q
 Info:      setup  0.17  7.60 Source prefetch_ram.memory.0.0.ADB5
 ```
 
-Out of context the paths from the claim ports into the answer registers start at input ports and are still not timed, and in the device they begin with a route from the lane. The pool's path from `pop_buffer` through the lane into the records is not in either unit. No full-device run has been made with these units. `tests/pool/run.sh` and `make -C tests/pool_unit` still drive only the claim of C2 and read the answer in the same cycle, and they fail on this RTL: the smoke test times out after its first pops and 14 of the 15 unit tests fail, several on the writer's check that a reservation stays within its claim, because the harness leaves `claim_records` undriven.
+Out of context the paths from the claim ports into the answer registers start at input ports and are still not timed, and in the device they begin with a route from the lane. The pool's path from `pop_buffer` through the lane into the records is not in either unit. No full-device run has been made with these units. `tests/pool/run.sh` and `make -C tests/pool_unit` still drive only the claim of C2 and read the answer in the same cycle, and they fail on this RTL (commit 841bd4c): the smoke test times out after its first pops, and 14 of the 15 unit tests fail, mostly on answers that the harness expects in the cycle of its own claim. Only test_moderation_age passes, and the planted-fault step cannot judge its faults because its baseline fails. The checker cases pass.
