@@ -292,8 +292,8 @@ ACKs and statistics are left out. Stage C is one stage, although the RTL
 splits it, so the model's E takes the part of C1 in the claim. The pool
 counts every held descriptor as a head, and its refill delay only removes
 pops. The writer charges every op in C with up to two of the slots it was
-offered, while the RTL charges a sweep of a connection with none unless it
-closes an idle buffer or finds a lost context. The RTL also reads the credit
+offered, while the RTL charges a sweep of a connection with none unless its
+connection is open with a current buffer or its context is lost. The RTL also reads the credit
 one cycle earlier and leaves out the slots returned at that edge, which can
 only refuse more. Lane 0 announces claims only
 while this lane's op is in R2 or E, so a pop of lane 0 in W meets this lane's

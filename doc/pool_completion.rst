@@ -52,7 +52,8 @@ after a first view of the queue in stage E:
      - the most records the operation can still make
 
 ``claim_records`` is 2 for a packet and 1 for a host command or an EXPIRE.
-For a sweep of a connection it is 1 for an idle close or a lost context and 0
+For a sweep of a connection it is 1 when the context is lost or the
+connection is open with a current buffer, which an idle close needs, and 0
 otherwise. A SWEEP_SET, a packet of a connection that is not open, and OPEN
 and READ commands do not claim, unless the context has a double-bit error.
 

@@ -856,7 +856,15 @@ module placement_lane #(
     // select the queue's credit a cycle ahead of the claim.
     assign claim_early_queue = e_context_stored[163:160];
 
+    // Bound the records the operation can make. A sweep of a connection
+    // makes one only for an idle close or a lost context, and an idle close
+    // needs an open connection with a current buffer.
+    wire [1:0] e_records = e_kind == KIND_PACKET ? 2'd2 :
+                           e_kind != KIND_SWEEP_CONN ? 2'd1 :
+                           {1'b0, e_lost || e_open && e_context[96]};
+
     // announce the claim while the operation is in C1
+    reg [1:0] claim_next_records;
     always @(posedge clk) begin
         if (reset) begin
             claim_next_valid <= 1'b0;
@@ -866,6 +874,7 @@ module placement_lane #(
             claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
         end
         claim_next_queue <= e_context[163:160];
+        claim_next_records <= e_records;
     end
 
     reg [191:0] c1_context;
@@ -1267,16 +1276,14 @@ module placement_lane #(
         c2_damaged_entry <= c1_way[128 * c1_damaged_way +: 128];
     end
 
-    // Hold the claim for the cycle of C2, in which the answers arrive, with
-    // the most records the operation can still make. A sweep of a connection
-    // makes one only for an idle close or a lost context.
+    // hold the claim for the cycle of C2, in which the answers arrive
     always @(posedge clk) begin
         if (reset)
             claim_valid <= 1'b0;
         else
             claim_valid <= claim_next_valid;
         claim_queue <= claim_next_queue;
-        claim_records <= c1_packet ? 2'd2 : c1_sweep_conn ? {1'b0, c1_lost || c1_s_idle} : 2'd1;
+        claim_records <= claim_next_records;
     end
 
     // ------------------------------------------------------------------
