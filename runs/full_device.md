@@ -13,6 +13,54 @@ are still written, so that a failing run can be read. `make full` runs it, and
 run again. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
+## Run 5: registered claim answers
+
+Run 5 places the netlist of commit 841bd4c on seed 2 with router1. In it the
+lanes announce their claims in C1 and the descriptor pool and the completion
+writer answer from registers in C2 (doc/pool_completion.rst), which cuts the
+core90 path of runs 2 to 4 from a lane's claim through the writer and the
+pool back into the lane's stage C2. The netlist also holds the core register
+window of commit eb833b5. Routing finished in 1,275 s. The run was made once,
+on seed 2 only, and commit 2bd4fbe, which moves the lane's bound on a sweep's
+records from C1 to E, has not been placed.
+
+| Clock | Target | Run 4, seed 2 | Run 5, seed 2 |
+|---|---|---|---|
+| core90 | 90 MHz | 64.53 MHz **fail** | 88.65 MHz **fail** |
+| sys125 | 125 MHz | 85.08 MHz **fail** | 103.14 MHz **fail** |
+| rxc[0] | 125 MHz | 121.89 MHz **fail** | 130.87 MHz |
+| rxc[1] | 125 MHz | 127.24 MHz | 121.17 MHz **fail** |
+| rxc[2] | 125 MHz | 120.55 MHz **fail** | 139.31 MHz |
+| rxc[3] | 125 MHz | 143.99 MHz | 122.61 MHz **fail** |
+| host100 | 100 MHz | 100.54 MHz | 98.75 MHz **fail** |
+| capture_a, capture_b | 125 MHz | 321.34, 301.20 MHz | 312.70, 318.07 MHz |
+| clk25 | 25 MHz | 185.19 MHz | 233.64 MHz |
+
+The design takes 56,593 TRELLIS_COMB, 43,519 flip-flops, 937 LUT RAM cells
+and 164 EBRs, and the pin check passed. `runs/full_device_run5.png` shows
+the placement.
+
+The claim path no longer limits core90. The worst core90 path now starts at
+the data-path reset register, which synthesis shares with the ACK builder's
+coalescer, and runs through the arbiter's `out_space` and the writer's
+`record_space` into the lane's issue and sweep logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source acknowledge.coalescer.lane0_queue.reset_TRELLIS_FF_Q.Q
+Info:    routing  4.13  4.53 Net core_reset (90,72) -> (30,37)
+Info:      logic  0.18  5.05 Source writer.record_space_LUT4_C.F
+Info:      logic  0.18  6.56 Source placement[0].lane_unit.issue_LUT4_Z.F
+Info:      setup  0.29 11.28 Source placement[0].lane_unit.sweep_wait_TRELLIS_FF_Q_5.LSR
+Info: 1.76 ns logic, 9.52 ns routing
+```
+
+The worst sys125 path also starts at a shared reset register and ends at
+the enable of the writer's record crossing (9.70 ns, 7.86 ns of it
+routing), and the worst host100 path runs from the bus state to the LAD
+drive enable (10.13 ns). Neither was examined further. No other seed was
+placed, and the routed delays of the crossings were not checked on this
+run.
+
 ## Run 4: every fix of the top-level testbench
 
 Run 4 places the netlist of commit 00a4e3a, with the lane's sweep fix, the

@@ -40,8 +40,10 @@ Every run uses 48 DP16KD. LUT4 excludes the CCU2C carry cells (239 to 265) and t
 | 26 | expire queue as a head register and 16 entries of distributed RAM | 8,064 | 7,572 | 127.99 / 125.91 / 124.83 | `r2_overflow_first` to `c1_way` |
 | 27 | run 26 with the queue's simulation check started by the first reset | 8,064 | 7,572 | 127.99 / 125.91 / 124.83 | `r2_overflow_first` to `c1_way` |
 | 28 | claim announced in C1 from stage E, claim records in C2 | 8,078 | 7,576 | 125.77 / 123.17 / 124.38 | home entry valid to `c2_hit_end` |
+| 29 | run 28 with the queue field of stage E as an output for the writer | 7,933 | 7,576 | 122.52 / 117.40 / 128.98 | home entry bad flag to `c2_hit_end` |
+| 30 | run 29 with the bound on a sweep's records formed in E | 8,083 | 7,578 | 120.74 / 122.40 / 120.74 | `r2_overflow_first` to `c1_way` |
 
-Run 28 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27 and the claim change of run 28 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
+Run 30 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27 and the claim change of runs 28 to 30 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
 
 ## Causes and fixes
 
@@ -75,7 +77,7 @@ The worst paths of run 21 end at `i_blocked` (from the expire queue head), at `c
 | LUT4 | 7,549 | 8,243 | 8,398 |
 | Flip-flops | 6,682 | 7,683 | 7,707 |
 
-## Run 28: claim one stage earlier
+## Runs 28 to 30: claim one stage earlier
 
 The full device showed a core90 path from a lane's claim through the
 completion writer's slot count and the pool's head count back into the
@@ -98,12 +100,21 @@ the lost-context flag and the completion chain of C1 into `c2_hit_end`, with
 the new claim registers themselves was not read. nextpnr reports 8,954
 TRELLIS_COMB, 7,576 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
 
-| Figure | Run 27 | Run 28 |
-|---|---|---|
-| Fmax, worst seed | 124.83 MHz | 123.17 MHz |
-| Fmax, best seed | 127.99 MHz | 125.77 MHz |
-| LUT4 | 8,064 | 8,078 |
-| Flip-flops | 7,572 | 7,576 |
+Run 29 adds `claim_early_queue`, a copy of the queue field that stage E
+reads, so that the writer can select a credit a cycle ahead. The function of
+the lane is otherwise that of run 28, but seed 2 fails at 117.40 MHz on the
+same C1 path, with 2.0 ns and 1.7 ns routes across the lane. Run 30 forms
+the bound on a sweep's records (`claim_records`) in E, from the lost flag
+and from an open connection with a current buffer, which takes it off the
+lost and idle flags of C1. Every seed then meets 120 MHz, with margins of
+0.6 % to 2 %, and the worst paths move to stage E and to the C2 outputs.
+
+| Figure | Run 27 | Run 28 | Run 30 |
+|---|---|---|---|
+| Fmax, worst seed | 124.83 MHz | 123.17 MHz | 120.74 MHz |
+| Fmax, best seed | 127.99 MHz | 125.77 MHz | 122.40 MHz |
+| LUT4 | 8,064 | 8,078 | 8,083 |
+| Flip-flops | 7,572 | 7,576 | 7,578 |
 
 ## Not checked
 
