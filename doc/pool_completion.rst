@@ -39,7 +39,7 @@ after a first view of the queue in stage E:
        correction
    * - ``claim_next_valid``, ``claim_next_queue``
      - C1
-     - the operation can make a record on the queue
+     - the operation can make a record in the queue's ring
    * - ``claim_next_pop``
      - C1
      - the operation is a packet of an open connection and can pop a
