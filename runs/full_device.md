@@ -13,6 +13,41 @@ are still written, so that a failing run can be read. `make full` runs it, and
 run again. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
+## Run 6: claim records bounded in stage E
+
+Run 6 places the netlist of commit 2bd4fbe, the committed lane, pool and
+writer, on seed 2 with router1 and two router threads. Routing finished in
+1,283 s, and the pin check passed.
+
+| Clock | Target | Run 5, seed 2 | Run 6, seed 2 |
+|---|---|---|---|
+| core90 | 90 MHz | 88.65 MHz **fail** | 67.45 MHz **fail** |
+| sys125 | 125 MHz | 103.14 MHz **fail** | 116.35 MHz **fail** |
+| rxc[0] to rxc[3] | 125 MHz | 130.87, 121.17, 139.31, 122.61 MHz | 120.77, 117.55, 123.47, 117.08 MHz, **all fail** |
+| host100 | 100 MHz | 98.75 MHz **fail** | 104.01 MHz |
+| capture_a, capture_b | 125 MHz | 312.70, 318.07 MHz | 315.86, 313.68 MHz |
+| clk25 | 25 MHz | 233.64 MHz | 216.59 MHz |
+
+The worst core90 path is the one of run 5, from the shared data-path reset
+register through `out_space` and `record_space` into the lane's issue
+logic, and it takes 14.82 ns here against 11.28 ns in run 5:
+
+```
+Info:    routing  5.86  6.26 Net core_reset (106,92) -> (52,15)
+Info:    routing  1.41  7.85 Net move_space (52,15) -> (52,41)
+Info:    routing  1.26  9.29 Net writer.record_space_LUT4_B_Z[3] (52,41) -> (29,41)
+Info:      setup  0.29 14.82 Source placement[0].lane_unit.sweep_wait_TRELLIS_FF_Q.LSR
+Info: 1.76 ns logic, 13.06 ns routing
+```
+
+The path crosses the arbiter, the writer and a lane with one LUT in each,
+so its length depends on where the three land, and the claim path is not
+the worst path in either run. The worst sys125 path runs from the host
+return crossing into the mover (8.60 ns). The design takes 56,398
+TRELLIS_COMB and 43,523 flip-flops. Run 6 also differs from run 5 in its
+router thread count, so the two runs do not isolate the effect of commit
+2bd4fbe.
+
 ## Run 5: registered claim answers
 
 Run 5 places the netlist of commit 841bd4c on seed 2 with router1. In it the
