@@ -45,8 +45,13 @@ module placement_lane #(
 
     input  wire         out_space,
 
+    output wire [3:0]   claim_early_queue,
+    output reg          claim_next_valid,
+    output reg          claim_next_pop,
+    output reg  [3:0]   claim_next_queue,
     output reg          claim_valid,
     output reg  [3:0]   claim_queue,
+    output reg  [1:0]   claim_records,
     input  wire         pop_available,
     input  wire [1:0]   slots_available,
     output reg          pop_valid,
@@ -838,6 +843,41 @@ module placement_lane #(
         end
     endgenerate
 
+    // Form the claim in E from the corrected context, so that the pool and
+    // the writer can register their answers before the operation reaches C2.
+    wire [2:0] e_kind = e_op[OP_KIND +: 3];
+    wire [1:0] e_host = e_op[OP_HOST +: 2];
+    wire       e_open = e_context[165:164] == STATE_OPEN;
+    wire       e_lost = e_kind != KIND_SWEEP_SET && (e_context_bad != 3'd0 || e_home_bad != 2'd0);
+    wire       e_claim = e_valid && e_kind != KIND_SWEEP_SET &&
+                         (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
+                          !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ)));
+
+    // The queue field as E reads it, before correction, lets the writer
+    // select the queue's credit a cycle ahead of the claim.
+    assign claim_early_queue = e_context_stored[163:160];
+
+    // Bound the records the operation can make. A sweep of a connection
+    // makes one only for an idle close or a lost context, and an idle close
+    // needs an open connection with a current buffer.
+    wire [1:0] e_records = e_kind == KIND_PACKET ? 2'd2 :
+                           e_kind != KIND_SWEEP_CONN ? 2'd1 :
+                           {1'b0, e_lost || e_open && e_context[96]};
+
+    // announce the claim while the operation is in C1
+    reg [1:0] claim_next_records;
+    always @(posedge clk) begin
+        if (reset) begin
+            claim_next_valid <= 1'b0;
+            claim_next_pop <= 1'b0;
+        end else begin
+            claim_next_valid <= e_claim;
+            claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
+        end
+        claim_next_queue <= e_context[163:160];
+        claim_next_records <= e_records;
+    end
+
     reg [191:0] c1_context;
     reg         c1_context_corrected;
     reg [2:0]   c1_context_bad;
@@ -1111,10 +1151,6 @@ module placement_lane #(
 
     wire [16:0] c1_record_length = c1_hit ? c1_hit_entry[93:77] : c1_length;
 
-    wire c1_claim = c1_valid && !c1_sweep_set &&
-                    (c1_lost || !(c1_packet && !c1_open) &&
-                     !(c1_host_op && (c1_host == HOST_OPEN || c1_host == HOST_READ)));
-
     // ------------------------------------------------------------------
     // Stage C1 to C2 registers
 
@@ -1241,13 +1277,14 @@ module placement_lane #(
         c2_damaged_entry <= c1_way[128 * c1_damaged_way +: 128];
     end
 
-    // claim the queue for the cycle of C2
+    // hold the claim for the cycle of C2, in which the answers arrive
     always @(posedge clk) begin
         if (reset)
             claim_valid <= 1'b0;
         else
-            claim_valid <= c1_claim;
-        claim_queue <= c1_queue;
+            claim_valid <= claim_next_valid;
+        claim_queue <= claim_next_queue;
+        claim_records <= claim_next_records;
     end
 
     // ------------------------------------------------------------------

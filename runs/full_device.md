@@ -21,9 +21,92 @@ arbiter yellow, PLLs and supervisor purple) and outlines the regions of a
 floorplan in magenta. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
-## Run 5: floorplan trials, not placed
+## Run 6: claim records bounded in stage E
 
-Run 5 tried the floorplan of `constraints/floorplan.py` (see the Floorplan section of doc/pins.rst) on the netlist of commit eb833b5, seed 2, router1, one thread. Its three regions hold the four receive ports by bank 6 (columns 2 to 34, rows 44 to 93), the pool and the writer in the middle (columns 40 to 85, rows 16 to 68) and the host target by banks 3 and 4 (columns 86 to 124, rows 36 to 93). They constrain 45,710 of the 68,977 placeable cells. Neither attempt finished placing, and both were stopped, so no clock figure, picture or pin check exists for this run.
+Run 6 places the netlist of commit 2bd4fbe, the committed lane, pool and
+writer, on seed 2 with router1 and two router threads. Routing finished in
+1,283 s, and the pin check passed.
+
+| Clock | Target | Run 5, seed 2 | Run 6, seed 2 |
+|---|---|---|---|
+| core90 | 90 MHz | 88.65 MHz **fail** | 67.45 MHz **fail** |
+| sys125 | 125 MHz | 103.14 MHz **fail** | 116.35 MHz **fail** |
+| rxc[0] to rxc[3] | 125 MHz | 130.87, 121.17, 139.31, 122.61 MHz | 120.77, 117.55, 123.47, 117.08 MHz, **all fail** |
+| host100 | 100 MHz | 98.75 MHz **fail** | 104.01 MHz |
+| capture_a, capture_b | 125 MHz | 312.70, 318.07 MHz | 315.86, 313.68 MHz |
+| clk25 | 25 MHz | 233.64 MHz | 216.59 MHz |
+
+The worst core90 path is the one of run 5, from the shared data-path reset
+register through `out_space` and `record_space` into the lane's issue
+logic, and it takes 14.82 ns here against 11.28 ns in run 5:
+
+```
+Info:    routing  5.86  6.26 Net core_reset (106,92) -> (52,15)
+Info:    routing  1.41  7.85 Net move_space (52,15) -> (52,41)
+Info:    routing  1.26  9.29 Net writer.record_space_LUT4_B_Z[3] (52,41) -> (29,41)
+Info:      setup  0.29 14.82 Source placement[0].lane_unit.sweep_wait_TRELLIS_FF_Q.LSR
+Info: 1.76 ns logic, 13.06 ns routing
+```
+
+The path crosses the arbiter, the writer and a lane with one LUT in each,
+so its length depends on where the three land, and the claim path is not
+the worst path in either run. The worst sys125 path runs from the host
+return crossing into the mover (8.60 ns). The design takes 56,398
+TRELLIS_COMB and 43,523 flip-flops. Run 6 also differs from run 5 in its
+router thread count, so the two runs do not isolate the effect of commit
+2bd4fbe.
+
+## Run 5: registered claim answers
+
+Run 5 places the netlist of commit 841bd4c on seed 2 with router1. In it the
+lanes announce their claims in C1 and the descriptor pool and the completion
+writer answer from registers in C2 (doc/pool_completion.rst), which cuts the
+core90 path of runs 2 to 4 from a lane's claim through the writer and the
+pool back into the lane's stage C2. The netlist also holds the core register
+window of commit eb833b5. Routing finished in 1,275 s. The run was made once,
+on seed 2 only, and commit 2bd4fbe, which moves the lane's bound on a sweep's
+records from C1 to E, has not been placed.
+
+| Clock | Target | Run 4, seed 2 | Run 5, seed 2 |
+|---|---|---|---|
+| core90 | 90 MHz | 64.53 MHz **fail** | 88.65 MHz **fail** |
+| sys125 | 125 MHz | 85.08 MHz **fail** | 103.14 MHz **fail** |
+| rxc[0] | 125 MHz | 121.89 MHz **fail** | 130.87 MHz |
+| rxc[1] | 125 MHz | 127.24 MHz | 121.17 MHz **fail** |
+| rxc[2] | 125 MHz | 120.55 MHz **fail** | 139.31 MHz |
+| rxc[3] | 125 MHz | 143.99 MHz | 122.61 MHz **fail** |
+| host100 | 100 MHz | 100.54 MHz | 98.75 MHz **fail** |
+| capture_a, capture_b | 125 MHz | 321.34, 301.20 MHz | 312.70, 318.07 MHz |
+| clk25 | 25 MHz | 185.19 MHz | 233.64 MHz |
+
+The design takes 56,593 TRELLIS_COMB, 43,519 flip-flops, 937 LUT RAM cells
+and 164 EBRs, and the pin check passed. `runs/full_device_run5.png` shows
+the placement.
+
+The claim path no longer limits core90. The worst core90 path now starts at
+the data-path reset register, which synthesis shares with the ACK builder's
+coalescer, and runs through the arbiter's `out_space` and the writer's
+`record_space` into the lane's issue and sweep logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source acknowledge.coalescer.lane0_queue.reset_TRELLIS_FF_Q.Q
+Info:    routing  4.13  4.53 Net core_reset (90,72) -> (30,37)
+Info:      logic  0.18  5.05 Source writer.record_space_LUT4_C.F
+Info:      logic  0.18  6.56 Source placement[0].lane_unit.issue_LUT4_Z.F
+Info:      setup  0.29 11.28 Source placement[0].lane_unit.sweep_wait_TRELLIS_FF_Q_5.LSR
+Info: 1.76 ns logic, 9.52 ns routing
+```
+
+The worst sys125 path also starts at a shared reset register and ends at
+the enable of the writer's record crossing (9.70 ns, 7.86 ns of it
+routing), and the worst host100 path runs from the bus state to the LAD
+drive enable (10.13 ns). Neither was examined further. No other seed was
+placed, and the routed delays of the crossings were not checked on this
+run.
+
+## Floorplan trials, not placed
+
+These trials tried the floorplan of `constraints/floorplan.py` (see the Floorplan section of doc/pins.rst) on the netlist of commit eb833b5, seed 2, router1, one thread. Its three regions hold the four receive ports by bank 6 (columns 2 to 34, rows 44 to 93), the pool and the writer in the middle (columns 40 to 85, rows 16 to 68) and the host target by banks 3 and 4 (columns 86 to 124, rows 36 to 93). They constrain 45,710 of the 68,977 placeable cells. Neither attempt finished placing, and both were stopped, so no clock figure, picture or pin check exists for them.
 
 | Attempt | Placer | What happened |
 |---|---|---|
@@ -37,11 +120,11 @@ As the nextpnr source reads (common/place), the static placer ignores regions wh
 | Host region | Flip-flop sites taken | HeAP placement | host100, sys125 after routing |
 |---|---|---|---|
 | none | | 35.5 s | 113.5, 151.7 MHz |
-| columns 86 to 124, rows 36 to 93 (run 5) | 64 % | iteration 2 took 145 s, iteration 4 had not ended after 5 minutes, stopped | none |
+| columns 86 to 124, rows 36 to 93 (first trial) | 64 % | iteration 2 took 145 s, iteration 4 had not ended after 5 minutes, stopped | none |
 | columns 76 to 124, rows 30 to 93 | 47 % | 143.8 s | 90.4, 114.8 MHz |
 | columns 86 to 124, rows 20 to 93 | 51 % | 240.8 s | 94.3, 160.5 MHz |
 
-So the host region of run 5 alone was enough to stall HeAP, and the committed floorplan now gives the host target rows 20 to 93. Out of context the region has no pins to be near, so those Fmax figures only show that the placement finished. The full design has not been placed with the new host region, because two full runs were the limit for this work.
+So the host region of the first trial alone was enough to stall HeAP, and the committed floorplan now gives the host target rows 20 to 93. Out of context the region has no pins to be near, so those Fmax figures only show that the placement finished. The full design has not been placed with the new host region, because two full runs were the limit for this work.
 
 `syn/pnr_full.sh` keeps the flow of run 4 as the default (no floorplan, static placer) and takes the floorplan only with `FLOORPLAN=constraints/floorplan.py`, with `PLACER=heap` for the reason above. The next full run should try that on seed 2, and the floorplan should become the default only if it routes and helps.
 
