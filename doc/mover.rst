@@ -160,7 +160,7 @@ Sizes
 ===============================  =======  ===================================================
 Storage                          Entries  Reason
 ===============================  =======  ===================================================
-Skid queue in core90             16       ``move_space`` falls when 6 entries are used.
+Skid queue in core90             16       ``move_space`` falls one cycle after 5 entries are used.
                                           One entry can arrive in that cycle, and the
                                           lanes' last 8 moves and the arbiter's last 2
                                           discards arrive within 9 cycles after it, one

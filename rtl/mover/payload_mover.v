@@ -73,8 +73,9 @@ module payload_mover (
     };
 
     // A lane can still emit eight moves after move_space falls, and the
-    // arbiter two discards, all within nine cycles. The skid queue therefore
-    // offers space only while eleven of its sixteen entries are free.
+    // arbiter two discards, all within nine cycles. move_space is a register,
+    // so it falls one cycle after the count reaches five, and the skid queue
+    // offers space only while twelve of its sixteen entries are free.
     reg [ENTRY-1:0] skid [0:15];
     reg [3:0]       skid_write;
     reg [3:0]       skid_read;
@@ -98,7 +99,15 @@ module payload_mover (
             skid_count <= skid_count + {4'd0, skid_push} - {4'd0, skid_pop};
         end
 
-    assign move_space = skid_count < 5'd6 && !core_reset;
+    // Register the space flag
+    // It fans out to both lanes across the die, and the reset must not
+    // reach them through its logic.
+    reg move_space_flag;
+
+    always @(posedge core_clock)
+        move_space_flag <= !core_reset && skid_count < 5'd5;
+
+    assign move_space = move_space_flag;
 
 `ifndef SYNTHESIS
     always @(posedge core_clock)
