@@ -188,10 +188,10 @@ Second reading of the plan
        so later polls see the old phase bit.
      - Writes are checked against outstanding fills as well as held lines,
        and invalidations travel in order with the read data. Refined by A10.
-     - ``tests/host_unit`` ``test_mover_invalidates`` and
-       ``test_host_write_invalidates`` (pass), and the polling of
-       ``full_size_with_host_reads`` in ``tests/system`` (passes). No test
-       places a write exactly against a fill in flight.
+     - ``tests/host_unit`` ``test_mover_invalidates``,
+       ``test_host_write_invalidates`` and ``test_invalidation_ordering``
+       (pass; a planted holding register is caught), and the polling of
+       ``full_size_with_host_reads`` in ``tests/system`` (passes).
    * - N3
      - critical
      - A Gray-coded frame pointer that jumps by a whole frame changes several
@@ -553,11 +553,14 @@ Found while writing the specification and the first units
        from the claim of the same cycle. The path crosses three units and no
        out-of-context run times it. core90 reaches 64.7 MHz in the full
        device.
-     - Not fixed yet. Proposed: register the claim when an operation enters
-       stage C1, let the pool and the writer register a conservative answer
-       that also subtracts the possible pops and reservations of the
-       operations in stage C2, and use it in C2.
-     - Full-device run 2 in ``runs/full_device.md`` (fails core90).
+     - The lane announces its claim in C1 from stage E, and the pool and the
+       writer answer from registers in C2, net of the pops and reservations
+       in W and of the offers held by operations in C2
+       (doc/pool_completion.rst).
+     - ``make model`` (lane-pool model, planted faults ``ignore-other-claim``
+       and ``ignore-offers-in-c`` found), ``make ooc-pool`` with registered
+       ports and full-device runs 5 and 6, in which the claim path is no
+       longer the worst core90 path (``runs/full_device.md``).
    * - S10
      - major
      - While one master's transfer is open, the SDRAM request arbiter's
@@ -592,3 +595,116 @@ Found while writing the specification and the first units
      - ``tests/lane`` with ``LANE_LONG=1``, outside CI: no drop and no
        pinned set on seeds 1 to 3; the remaining late actions are listed in
        the README.
+   * - S13
+     - major
+     - Out-of-context runs synthesized each unit as the top, so nextpnr did
+       not time paths through unit ports, which hid the claim path of S9.
+     - Every out-of-context run wraps its unit in registers on every port,
+       generated from a per-unit port table that is checked against the
+       netlist (``scripts/ooc_wrapper.py``, ``syn/ports``).
+     - ``tests/cases/ooc_ports`` (the check rejects three bad tables) and the
+       "Registered ports" section of each ``runs/ooc_*.md``.
+   * - S14
+     - major
+     - The data-path reset reached both lanes' issue logic through the
+       mover's ``move_space`` logic and the ``out_space`` AND, the worst
+       core90 path of full-device runs 5 and 6 (11.3 to 14.8 ns).
+     - ``move_space`` is a register, and it falls one cycle after five skid
+       entries are used, which keeps the skid queue's headroom.
+     - ``tests/mover_unit`` (passes). Full-device run 7.
+   * - S15
+     - major
+     - Receive-port paths ran from the parser's flags into counters, block
+       RAM and LUT RAM placed near other units (rxc 120.6 to 124.6 MHz in
+       full-device run 4).
+     - Every signal that leaves a port's rxc logic starts at a register
+       (doc/mac.rst).
+     - ``runs/ooc_mac.md`` run 4 (met) and the full-device check of seed 2
+       recorded there (all four ports met).
+   * - S16
+     - major
+     - One ACK transmitter served four ports at about 1.56 M frames/s, while
+       minimum frames refused on four ports need 5.95 M NAKs/s, so NAKs were
+       dropped in bursts and senders waited for a timeout.
+     - One transmitter per port. A 70-byte NAK takes 90 byte times, so a port
+       guarantees 1.375 M NAKs/s, 92.4 % of refused minimum frames; the rest
+       are counted in NAK_DROPPED (doc/ack_builder.rst).
+     - ``tests/ack`` ``test_nak_rate_closed`` and ``test_nak_rate_full_ring``
+       (pass). The top-level NAK-rate test is in ``tests/system``
+       ``test_link.py`` when merged; see the README.
+   * - S17
+     - critical
+     - A holding register in front of the return crossing completed the
+       mover's invalidation handshake while line reads were in flight and
+       passed the invalidation on 26 sys125 cycles later, so a host read 10
+       host100 cycles after the handshake returned the old line.
+     - An invalidation is accepted only in the cycle it enters the return
+       crossing, behind every beat of every earlier line read, with the
+       crossing's full flag registered (doc/host_target.rst).
+     - ``tests/host_unit`` ``test_invalidation_ordering`` (passes; its planted
+       fault ``invalidation_held`` is caught).
+   * - S18
+     - minor
+     - INT_STATUS bit 30, which the plan gave to LINK_DOWN, already holds
+       HOST_IF_RESET.
+     - LINK_DOWN is bit 31 (doc/registers.rst).
+     - The host target's smoke test checks bit 31 (passes).
+   * - S19
+     - major
+     - A host read of PHY register 1 clears the PHY's latched link-down bit,
+       so the next poll would miss the drop.
+     - Every read of register 1 at a polled address updates ``link_up``.
+     - ``tests/system`` link tests when merged; see the README.
+   * - S20
+     - major
+     - An absent PHY, or one held in reset, reads 0xFFFF, which looks like
+       link up.
+     - No answer in the turnaround counts as link down and sets
+       MDIO_STATUS.NO_ANSWER.
+     - ``tests/system`` link tests when merged; see the README.
+   * - S21
+     - major
+     - A PHY in loopback reports link down, so polling would reset a port
+       during its calibration.
+     - The rejoin procedure turns polling of that port off before loopback
+       and back on once the link is up (doc/interface.rst).
+     - ``tests/system`` link tests when merged; see the README.
+   * - S22
+     - minor
+     - No timing data gives the DCSC insertion delay on ``rgmii_txc``.
+     - Stated as an assumed figure below 0.5 ns (doc/pins.rst).
+     - None possible without a board.
+   * - S23
+     - critical
+     - ECC_INJECT.ARM fell when core90 passed the request to the lane, so a
+       second write replaced an injection that was still waiting for a
+       context write of its connection, and the first error was never made.
+     - The lane reports the injection when it flips the bits, and ARM falls
+       only on that report.
+     - ``tests/system`` ``ecc_inject_arm`` (failed before, passes) and
+       ``tests/host_unit`` register rules.
+   * - S24
+     - minor
+     - The receive ports' frame counters had only their configuration value,
+       so a device reset left them counting on.
+     - A reset synchronizer per port brings the device reset into rxc for
+       the counters.
+     - ``tests/system`` ``device_reset_clears_counters`` (failed before,
+       passes).
+   * - S25
+     - major
+     - The pool's registered buffer still passes through the lane's W
+       multiplexer into ``record_data`` and ``move_address`` and so into the
+       writer, the handle copy and the move FIFO. No run times this path as
+       a path between units.
+     - Not fixed yet: the lane's port timing must change to register it.
+     - None yet. Listed in the README.
+   * - S26
+     - minor
+     - With the registered claim answers, lane 1 gets NAK NO_BUFFER whenever
+       lane 0 is offered the same queue in the same cycle, and either lane
+       can be refused a descriptor or a slot while an operation one cycle
+       ahead holds an offer (doc/pool_completion.rst).
+     - None yet; the refusals are conservative and stated.
+     - The headline test of ``tests/system`` (no NAK) and the lane-pool
+       model of ``make model``. Listed in the README.
