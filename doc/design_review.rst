@@ -53,9 +53,11 @@ First review
      - The sweep ages base. A base with no entry whose timer expires
        completes with status LOST and zero strides. A message longer than the
        buffer completes at once with status LENGTH.
-     - ``tests/model/test_ageing.py`` (base LOST cases) and the loss cases of
-       ``model/murphi/message.m``. Top-level test with one corrupted frame in
-       a minimum-size stream: not built.
+     - ``tests/model/test_ageing.py`` (base LOST cases), the loss cases of
+       ``model/murphi/message.m``, and ``tests/system``
+       ``test_functions.py::message_completions``: one bad-FCS frame in 200
+       (2,000 at full length) minimum-size messages gives one LOST record,
+       every later message completes OK and DROP_FCS is 1 (passes).
    * - R3
      - critical
      - A reset of sys125 or core90 alone with moves in flight replays stale
@@ -70,9 +72,10 @@ First review
        ``tests/pool_unit``, ``tests/mover_unit``, ``tests/arbiter_unit`` and
        ``tests/sdram`` (all pass). ``tests/system`` resets the data path, the
        host interface, one port and the whole device in mid-traffic and
-       checks every SDRAM write against the model (pass, commit 00a4e3a). An
-       access in the first cycle after each reset ends is not yet made at
-       the top level.
+       checks every SDRAM write against the model (pass, commit 00a4e3a).
+       ``test_functions.py`` makes an access in the first cycle after each of
+       the four resets ends, and checks that no SDRAM WRITE reaches the pins
+       from the reset until 5 us after DATAPATH_READY (pass).
    * - R4
      - critical
      - The doorbell reaches the pool in 80 ns while the descriptor write waits
@@ -97,9 +100,12 @@ First review
        connections hold 4,096 buffers and busy ones starve.
      - 512 Mb parts, an idle close in the sweep, a close when a pop fails,
        and a stated memory budget.
-     - ``tests/model/test_ageing.py::test_idle_close`` and the NO_BUFFER
-       cases of ``tests/model/test_placement.py``. Top-level test with many
-       idle connections on a small pool: not built.
+     - ``tests/model/test_ageing.py::test_idle_close``, the NO_BUFFER cases
+       of ``tests/model/test_placement.py``, and ``tests/system``
+       ``test_functions.py::buffer_closes``: 12 (48 at full length) idle
+       connections and one busy one on a pool of 13 (49) 4 KB buffers, every
+       idle buffer closed at the idle timeout and the busy connection served
+       from returned buffers (passes).
    * - R7
      - major
      - Per-lane prefetch FIFOs park one lane's descriptors where the other
@@ -118,9 +124,12 @@ First review
      - The pool keeps a copy of each connection's buffer handles, and a
        connection-lost record names them once the earlier moves have
        committed.
-     - ``tests/model/test_commands.py`` (double-bit cases) and the lane
-       testbench's ECC injection test. Top-level test through the
-       error-injection register: not built.
+     - ``tests/model/test_commands.py`` (double-bit cases), the lane
+       testbench's ECC injection test, and ``tests/system``
+       ``test_functions.py::ecc_context_errors``: CONN_LOST through
+       ECC_INJECT matches the model, every popped buffer is closed or named
+       by the record, and the named buffer is never written afterwards
+       (passes).
    * - R9
      - major
      - Two receive clocks enter on GR_PCLK pins through general routing with
@@ -129,7 +138,10 @@ First review
        loopback, with a residual budget of assumed figures.
      - ``tests/mac_unit`` runs with clocks drifting by 100 ppm either way and
        ``tests/mac`` with different delay taps (pass). The calibration engine
-       and its top-level test with a different skew per port: not built.
+       is built (doc/mac.rst), with its own smoke tests in
+       ``tests/mac/test_calibration.py`` (pass). The independent top-level
+       test with a different skew per port is in ``tests/system``
+       ``test_link.py`` when merged; see the README.
    * - R10
      - major
      - The frozen pin plan put the PHYs on top with no spare pin and the host
