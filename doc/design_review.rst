@@ -720,3 +720,80 @@ Found while writing the specification and the first units
      - None yet; the refusals are conservative and stated.
      - The headline test of ``tests/system`` (no NAK) and the lane-pool
        model of ``make model``. Listed in the README.
+
+Fresh review of the registered claim protocol and the core register window
+--------------------------------------------------------------------------
+
+The changed paragraphs of doc/architecture.rst (the claim exchange after the
+pipeline table, the descriptor pool and the completion records) and of
+doc/pool_completion.rst, and the core register window of the host path, were
+reviewed against the requirements by a reviewer who read only the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 35
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run, and its state
+   * - E1
+     - critical
+     - After a double-bit error the claim uses the queue field of the word
+       that cannot be corrected. Connection 40 is open on queue 2 with no
+       current buffer, and two flips make the word read queue 6. If queue 6
+       is disabled its credit is 0 and the CONN_LOST record never gets a
+       slot; if it is enabled the record goes to another application's ring.
+     - Proposed: read the pool's handle copy beside the context, keep the
+       queue in the copy from OPEN to CLOSE whatever its valid bit says, and
+       claim on that queue after a double-bit error, so records never move.
+     - Not fixed yet. Listed in the README.
+   * - E2
+     - critical
+     - A record moved by the handle copy to a queue whose ring is full takes
+       its credit to -1 and waits in the slot step, and every record of
+       every queue behind it waits too, so the 4 us limit is missed and the
+       lanes stop.
+     - Proposed: the fix of E1, after which no record moves.
+     - Not fixed yet. Listed in the README.
+   * - E3
+     - critical
+     - SWEEP_CONN claims no slot when the connection has no current buffer,
+       yet it must post LOST and TIMEOUT records. With 4 KB buffers and
+       64-byte messages, a lost MSN 200 followed by MSN 201 that fills the
+       buffer exactly leaves the LOST record of MSN 200 without a slot.
+     - Proposed: claim one slot for every SWEEP_CONN of a connection that is
+       not CLOSED, two where a LOST and a TIMEOUT can fall due in one visit.
+     - Not fixed yet. Listed in the README.
+   * - E4
+     - critical
+     - A data-path reset of one cycle can clear a window request in core90
+       that host100 never sees answered, so READY_N is held until the bus
+       wait limit. A host interface reset in the middle of an access leaves
+       the two sides of the handshake out of step, so the next access can
+       return the stale answer.
+     - Proposed: a handshake with defined reset states on both sides, and an
+       access that the target abandons on either reset or after a bound
+       (read returns 0, write dropped).
+     - Not fixed yet. Listed in the README.
+   * - E5
+     - minor
+     - ``pop_buffer`` passes from the pool's register through the lane's W
+       multiplexer to the writer, the move FIFO and the handle copy in one
+       cycle (S25).
+     - Proposed: registered "use popped buffer" flags from the lane, with
+       each consumer selecting the pool's register itself.
+     - Not fixed yet, as S25.
+   * - E6
+     - minor
+     - The architecture says the answers are net of moved records "about to
+       be charged" but nets only those charged at the next edge. The latency
+       table gives the completion writer one cycle where it takes at least
+       two, and leaves out the release compare of at least two sys125
+       cycles, so the budget becomes 3.92 us, or 4.06 us with the plan's own
+       worse cases. The handle copy is sized for two stride classes in the
+       resource table but holds one.
+     - Not fixed yet: the budget is recomputed with the D1 fix.
+     - Listed in the README.
