@@ -286,6 +286,9 @@ module system_harness #(
     // Lane operations in commit order
     lane_probe probe ();
 
+    // Arbiter and read-ahead counters
+    rate_probe rates ();
+
     // Design
     alder_rnic_top #(
         .LOCK_HOLD(LOCK_HOLD),
