@@ -1,5 +1,6 @@
 # Host local bus master
 import logging
+from collections import namedtuple
 
 import cocotb
 from cocotb.triggers import First, Lock, RisingEdge
@@ -23,6 +24,8 @@ EARLIEST = {
     "sdram_write": 2,
 }
 WAIT_LIMIT = 1000
+MAX_BEATS = 32
+BLOCK = 256
 
 # Driven on LAD while the host has released it, to expose a late sample
 POISON = 0xA5C3_5A3C_A5C3_5A3C
@@ -47,6 +50,30 @@ def is_doorbell(address, mask):
     if not (QUEUE_FIRST <= offset <= QUEUE_LAST):
         return False
     return offset % QUEUE_STRIDE == DRING_PRODUCER and mask & 0x0F == 0x0F
+
+
+# One finished access: address phase and release times in the simulator's unit,
+# and the cycle of each beat counted from the address phase
+Access = namedtuple("Access", "start end kind address count cycles")
+
+
+def burst_plan(address, length):
+    """The fewest bursts that cover a byte range, each within its 256-byte block."""
+    bursts = []
+    position = address
+    end = address + length
+    while position < end:
+        beat_start = position & ~7
+        block_end = (position & ~(BLOCK - 1)) + BLOCK
+        stop = min(end, block_end, beat_start + 8 * MAX_BEATS)
+        bursts.append((beat_start, (stop - beat_start + 7) // 8, position, stop))
+        position = stop
+    return bursts
+
+
+def host_gaps(accesses):
+    """Idle time the host left between the end of one access and the next address phase."""
+    return [later.start - earlier.end for earlier, later in zip(accesses, accesses[1:])]
 
 
 class WaitStatistics:
@@ -112,6 +139,8 @@ class HostBus:
         self.errors = []
         self.accesses = 0
         self.last_cycles = []
+        # A list here collects every completed access as an Access
+        self.access_log = None
 
         self._lock = Lock()
         self._rising = RisingEdge(clock)
@@ -140,6 +169,15 @@ class HostBus:
         if count < 1:
             raise ValueError("a read needs at least one beat")
         return await self._access(address, False, None, None, count, expect_beats, abandon_cycles)
+
+    async def read_bytes(self, address, length):
+        """Reads a byte range in back-to-back bursts of up to 32 beats."""
+        data = bytearray()
+        for beat_start, count, first, stop in burst_plan(address, length):
+            beats = await self.read(beat_start, count)
+            chunk = b"".join(beat.to_bytes(8, "little") for beat in beats)
+            data += chunk[first - beat_start:stop - beat_start]
+        return bytes(data)
 
     async def idle(self, cycles):
         # Leave the bus idle so that the next address phase falls exactly after these cycles.
@@ -199,6 +237,7 @@ class HostBus:
             data = []
 
             # address phase, cycle 0
+            started = get_sim_time()
             self._drive_address(address, write, True)
             await self._rising
             self._check_cycle_zero(address)
@@ -284,6 +323,9 @@ class HostBus:
             if self._device_drives_lad() != "no":
                 self._fail(f"LAD driven in the idle cycle after the {kind} at 0x{address:08X}")
             self._finish()
+            if self.access_log is not None:
+                self.access_log.append(Access(started, self._edge_time, kind, address, count,
+                                              tuple(self.last_cycles)))
             return data
 
     async def _abandoned(self, write, beats, masks, done, count, address, cycles):
