@@ -5,13 +5,27 @@ PYTHON ?= python3
 
 export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: check long
+# Tests that fail and stay in, each with its reason
+# host_read_rate: the host reads about 100 MB/s while four ports deliver 473 MB/s of payload,
+#   because read-ahead fills wait behind payload writes and invalidations
+# completion_latency_worst_case: records reach SDRAM 4.05 to 4.17 us after the frame end,
+#   because payload invalidations wait for a host line read held behind the write run
+SYSTEM_KNOWN_MISSES ?= host_read_rate,completion_latency_worst_case
+export SYSTEM_KNOWN_MISSES
+
+.PHONY: check long rates
 
 # short set, as CI runs it
 check:
-	$(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py
+	$(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py $(CURDIR)/test_rates.py
 
 # full-length runs, with the SDRAM power-up wait of the specification
 long:
 	SYSTEM_LONG=1 BUILD_DIR=$(ROOT)/build/system-long \
-	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system
+	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_system.py::test_system \
+	    $(CURDIR)/test_rates.py::test_rates
+
+# host read rate and worst-case completion latency alone, at full length
+rates:
+	SYSTEM_LONG=1 BUILD_DIR=$(ROOT)/build/system-long \
+	    $(PYTHON) -m pytest -q -s -p no:cacheprovider $(CURDIR)/test_rates.py::test_rates
