@@ -29,8 +29,11 @@ FRAME_GAP_NS = 96
 HOST_PERIOD_NS = 10
 SYS_PERIOD_NS = 8
 
-# Full length per port, and the short set of CI
+# Full length per port, and the short set of CI. At full length the buffers
+# fill most of the stored SDRAM rows, so that a host that falls behind runs
+# out of ring slots before it runs out of buffers.
 RATE_MESSAGES_PER_PORT = 2000 if LONG else 100
+RATE_BUFFERS = 190 if LONG else 40
 POLL_RECORDS = 4
 
 ARBITER_NAMES = ("mover beats", "mover waits", "mover transfers", "record beats",
@@ -201,6 +204,9 @@ class RateHost:
         self.state = sut.driver.queues[queue]
         self.poll_records = poll_records
         self.log = ReadLog()
+        # Counted here, because counting the host's records on every poll grows
+        # with the run
+        self.messages = 0
 
     async def poll(self):
         state = self.state
@@ -233,6 +239,7 @@ class RateHost:
             record = Record.unpack(data)
             await sut.account(self.queue, data)
             if record.type == RecordType.MESSAGE:
+                self.messages += 1
                 self.log.done[(record.connection, record.msn)] = \
                     (now_ns(), record.length if record.status == Status.OK else 0)
             closed = closed or record.type == RecordType.CLOSE
@@ -272,8 +279,8 @@ async def host_read_rate(dut):
     """Full-size frames at line rate on four ports, the host reading every byte at once."""
     rng = random.Random(SEED + 20)
     messages = 4 * RATE_MESSAGES_PER_PORT
-    sut = await system(dut, queues={0: dict(buffer_log2=16, stride_log2=6, buffers=40,
-                                            cring_log2=12)})
+    sut = await system(dut, queues={0: dict(buffer_log2=16, stride_log2=6,
+                                            buffers=RATE_BUFFERS, cring_log2=12)})
     await sut.open([20])
 
     # show that the gap check sees one idle cycle left by the host
@@ -305,19 +312,19 @@ async def host_read_rate(dut):
     host = RateHost(sut, 0)
     start = now_ns()
     progress = start
-    limit_ns = (messages * 8 + 2000) * 1000
+    limit_ns = (messages * 4.5 + 4000) * 1000
     last_arrival = max(sent.item.arrival_ns for sent in traffic.sent)
     during = None
-    while sut.message_count() < messages and now_ns() - start < limit_ns:
+    while host.messages < messages and now_ns() - start < limit_ns:
         if during is None and now_ns() >= last_arrival:
             during = (arbiter_window(dut, arbiter_before),
                       difference(read_ahead_counts(dut), read_ahead_before),
                       difference(line_read_counts(dut), line_reads_before),
-                      sut.message_count(), now_ns())
+                      host.messages, now_ns())
         await host.take()
         if now_ns() - progress > 200_000:
             progress = now_ns()
-            dut._log.info("rate: %d of %d messages read after %.0f us", sut.message_count(),
+            dut._log.info("rate: %d of %d messages read after %.0f us", host.messages,
                           messages, (progress - start) / 1000)
     sut.bench.drain()
     arbiter = arbiter_window(dut, arbiter_before)
@@ -325,7 +332,7 @@ async def host_read_rate(dut):
     line_reads = difference(line_read_counts(dut), line_reads_before)
     accesses = list(bus.access_log)
     bus.access_log = None
-    unread = messages - sut.message_count()
+    unread = messages - host.messages
     if unread:
         sut.diagnose()
 
@@ -565,7 +572,7 @@ async def run_latency_case(dut, layout_name, seed):
         lambda entry: ticks.append((entry.time_ns, entry.cycle, entry.tick_changed)))
     loaded = [link.loaded for link in bench.links]
     free = [now_ns() + 3000] * 4
-    full = 1456
+    full = MAX_PAYLOAD
     wire = wire_time_ns(full)
 
     def send(connection, msn, offset, length, payload, link, start):
@@ -585,7 +592,7 @@ async def run_latency_case(dut, layout_name, seed):
         messages[connection] = random_bytes(rng, full * layout["packets"])
         traffic.messages[(connection, 1)] = messages[connection]
     host = RateHost(sut, 0)
-    while sut.message_count() < len(LATENCY_CONNECTIONS):
+    while host.messages < len(LATENCY_CONNECTIONS):
         await host.take(recycle=False)
         want(now_ns() - free[0] < 200_000, "message 0 of the latency connections not complete")
 
@@ -689,7 +696,10 @@ async def run_latency_case(dut, layout_name, seed):
             arbiter_before = arbiter_start(dut)
             line_reads_before = line_read_counts(dut)
             commands_before = [len(check.model.commands) for check in bench.checks]
-        if not restart and now_ns() >= end - SWEEP_LEAD_NS - 500:
+        # Leave the bus idle before the restart, so that its register write is not
+        # held behind a read that waits for the SDRAM.
+        if not restart and now_ns() >= end - SWEEP_LEAD_NS - 3000:
+            await Timer(end - SWEEP_LEAD_NS - now_ns(), "ns")
             await sut.driver.write32(nic.TRANSPORT_CONTROL, TRANSPORT_CONTROL_SWEEP)
             restart.append(now_ns())
         await host.take(recycle=False)
@@ -697,7 +707,7 @@ async def run_latency_case(dut, layout_name, seed):
         chunk = (position // len(bulk)) * BLOCK % length
         await sut.bus.read_bytes(address + chunk, min(BLOCK, length - chunk))
         position += 1
-        if sut.message_count() >= 2 * len(LATENCY_CONNECTIONS):
+        if host.messages >= 2 * len(LATENCY_CONNECTIONS):
             break
     bench.drain()
     for clock in clocks:

@@ -20,19 +20,62 @@ comes from the model.
 ## Running
 
 ```
-make -C tests/system          # short set, as CI runs it (about 4.5 minutes)
-make -C tests/system long     # full lengths and SDRAM power-up (about 21 minutes)
+make -C tests/system          # short set, as CI runs it (about 6 minutes)
+make -C tests/system long     # full lengths and SDRAM power-up, both modules
+make -C tests/system rates    # test_rates.py alone at full length
 ```
 
 `SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
-tests that are known to fail, which must still run and fail. The runner
-fails on a missing, short or unreadable results file.
+tests that are known to fail, which must still run and fail. The Makefile
+sets it with the reason for each entry. The runner fails on a missing,
+short or unreadable results file.
+
+## Host read rate and completion latency
+
+`test_rates.py` measures what the host sees at full load. It uses the same
+harness, and `rate_probe.v` adds free-running counters that the tests read
+as differences over a window:
+
+| Counter group | Clock | What it counts |
+|---|---|---|
+| arbiter, per channel | sys125 | beats, transfers and waits of the mover, the completion writer and the host, host and descriptor line reads, write port beats and stalls, the longest record wait |
+| read-ahead | host100 | accesses, beats served, cycles a beat waits on a line that is neither held nor fetched or on one being fetched, demand fetches, prefetches, invalidations |
+| host line reads | sys125 | cycles a line read waits for an invalidation or for its channel's read in flight, cycles an invalidation waits for a read in flight, reads in flight per channel |
+
+The host of these tests polls the completion ring four records at a time and
+reads every payload as soon as its record is visible. Each access starts in
+the earliest cycle that the bus protocol allows (cycle k + 2 after a last
+beat in cycle k), which the bus model's access log shows. The test fails if
+the host leaves any other idle cycle.
+
+| Test | Load | Passes when |
+|---|---|---|
+| `host_read_rate` | one connection, full-size frames at line rate on four ports, 100 messages per port (2,000 at full length) | the payload read, rated by a least-squares fit of bytes against read time, is at least 473 MB/s, the offered rate is at least 473 MB/s, the host's lag grows by less than one frame time, and no port drops a frame or sends a NAK |
+| `completion_latency_worst_case` | four messages whose last 1,456-byte packets end together, one per port (layout of the latency budget, and also review A1's at full length) | every record's last beat is written to SDRAM, and read by a host poll, within 4 us of the end of its frame at the RGMII pins, and no poll started later than that misses it |
+
+The latency case is built from the worst cases of the design review. The
+last packets start 48 bytes into block 17 of an 8 KB region, so 13 of their
+blocks are on channel A, and the four buffers lie in four rows of bank 0.
+Message 0 of each connection fills its buffer up to that point. 32
+connections leave about 360 messages partly received in one tick, with the
+sweep stopped, and the sweep is restarted 1.5 us before the frames end, so
+that a burst of EXPIREs is issued while the last packets arrive. A refresh
+of channel A falls due 550 ns after the frame end, and the host keeps
+reading payload and polling the ring throughout. The test fails if any of
+these conditions is not met, because the figure would then not be the
+worst case.
+
+Each test logs where the time went, the bus cycles by use, every counter
+above and each channel's load (busy cycles and WRITE and READ bursts by
+payload, ring and descriptor addresses). The checks of both tests are shown
+planted bad inputs by `test_rate_checks_reject_bad_inputs`, which runs
+without a simulator.
 
 ## Limits
 
 Verilator has two states, so bus drive enables come from probes of the I/O
 cells, and the host bus model checks READY_N by level only. The harness
-counts READY_N driven outside an access instead. The bus model reaches about
-280 MB/s of host reads. Each test starts with a device reset and a
-data-path reset, and the SDRAM model's power-up wait is set to the
-shortened `SDRAM_POWER_UP_CYCLES` of the short set.
+counts READY_N driven outside an access instead. The driver of
+`test_system.py` does not aim for rate. Each test starts with a device
+reset and a data-path reset, and the SDRAM model's power-up wait is set to
+the shortened `SDRAM_POWER_UP_CYCLES` of the short set.
