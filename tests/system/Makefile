@@ -8,9 +8,10 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 # Tests that fail and stay in, each with its reason
 # host_read_rate: the host reads about 100 MB/s while four ports deliver 473 MB/s of payload,
 #   because read-ahead fills wait behind payload writes and invalidations
-# completion_latency_worst_case: records reach SDRAM 4.05 to 4.17 us after the frame end,
-#   because payload invalidations wait for a host line read held behind the write run
-SYSTEM_KNOWN_MISSES ?= host_read_rate,completion_latency_worst_case
+# completion_latency_worst_case, completion_latency_review_a1: records reach SDRAM later
+#   than 4 us after the frame end, because payload invalidations wait for a host line read
+#   held behind the write run
+SYSTEM_KNOWN_MISSES ?= host_read_rate,completion_latency_worst_case,completion_latency_review_a1
 export SYSTEM_KNOWN_MISSES
 
 .PHONY: check long rates

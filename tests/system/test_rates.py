@@ -110,26 +110,27 @@ def least_squares_slope(points):
     return sum((x - mean_x) * (y - mean_y) for x, y in points) / spread
 
 
-def payload_rates(messages):
+def cumulative(points):
+    """(time, bytes) points sorted by time, with the bytes added up."""
+    total = 0
+    result = []
+    for time, length in sorted(points):
+        total += length
+        result.append((time, total))
+    return result
+
+
+def payload_rates(schedule, messages):
     """Offered and host-read payload rates in bytes per second, and the host's lag.
 
+    schedule holds (frame end ns, bytes) of every first transmission, and
     messages holds (frame end ns, host read done ns, bytes) per message.
     """
-    if len(messages) < 20:
-        raise BenchError(f"{len(messages)} messages, too few to rate")
-    by_end = sorted(messages, key=lambda item: item[0])
-    offered = []
-    total = 0
-    for end, _, length in by_end:
-        total += length
-        offered.append((end, total))
-    by_read = sorted(messages, key=lambda item: item[1])
-    read = []
-    total = 0
-    for _, done, length in by_read:
-        total += length
-        read.append((done, total))
-    lag = [done - end for end, done, _ in by_end]
+    if len(messages) < 20 or len(schedule) < 20:
+        raise BenchError(f"{len(schedule)} frames and {len(messages)} messages, too few to rate")
+    offered = cumulative(schedule)
+    read = cumulative([(done, length) for _, done, length in messages])
+    lag = [done - end for end, done, _ in sorted(messages)]
     tenth = max(len(lag) // 10, 1)
     trend = sum(lag[-tenth:]) / tenth - sum(lag[:tenth]) / tenth
     return dict(offered=least_squares_slope(offered) * 1e9, read=least_squares_slope(read) * 1e9,
@@ -340,7 +341,10 @@ async def host_read_rate(dut):
     ends = frame_ends(sut)
     points = [(ends[key], done, length) for key, (done, length) in host.log.done.items()
               if key in ends]
-    rates = payload_rates(points)
+    # A retransmitted packet counts once, at its first transmission
+    schedule = [(sent.item.arrival_ns - FRAME_GAP_NS, len(sent.item.payload))
+                for sent in traffic.sent if sent.item.attempt == 0]
+    rates = payload_rates(schedule, points)
     counters = await sut.port_counters()
 
     # report the host bus, the read-ahead, the arbiters and the SDRAM channels
@@ -643,9 +647,9 @@ async def run_latency_case(dut, layout_name, seed):
     end = refresh_due - REFRESH_AFTER_END_NS
     start = end + FRAME_GAP_NS - wire
     earlier = []
-    for index, connection in enumerate(LATENCY_CONNECTIONS):
-        data = messages[connection]
-        for number in range(layout["packets"] - 1):
+    for number in range(layout["packets"] - 1):
+        for index, connection in enumerate(LATENCY_CONNECTIONS):
+            data = messages[connection]
             link = (index + 1 + number) % 4
             offset = full * number
             planned = start - (layout["packets"] - 1 - number) * (wire + 200)
@@ -865,24 +869,29 @@ async def run_latency_case(dut, layout_name, seed):
     return sut, problems, results
 
 
+async def latency_test(dut, layout, seed):
+    sut, problems, results = await run_latency_case(dut, layout, seed)
+    worst = max((item["written_ns"] - item["end_ns"] for item in results
+                 if item["written_ns"] is not None), default=None)
+    await final_checks(sut)
+    dut._log.info("latency %s: worst record in SDRAM %s ns after its frame end", layout,
+                  None if worst is None else round(worst))
+    for line in problems:
+        dut._log.error("latency %s: %s", layout, line)
+    want(not problems, "; ".join(problems))
+
+
 @cocotb.test()
 async def completion_latency_worst_case(dut):
-    """Four messages end together in the review's worst-case layouts under EXPIREs, a
+    """Four messages end together in the layout of the latency budget under EXPIREs, a
     refresh, host reads and record writes: every record visible within 4 us."""
-    cases = ["budget", "a1"] if LONG else ["budget"]
-    problems = []
-    worst = 0
-    for number, layout in enumerate(cases):
-        sut, found, results = await run_latency_case(dut, layout, SEED + 30 + number)
-        for item in results:
-            if item["written_ns"] is not None:
-                worst = max(worst, item["written_ns"] - item["end_ns"])
-        problems += [f"{layout}: {line}" for line in found]
-        await final_checks(sut)
-    dut._log.info("latency: worst record in SDRAM %.0f ns after its frame end", worst)
-    for line in problems:
-        dut._log.error("latency: %s", line)
-    want(not problems, "; ".join(problems))
+    await latency_test(dut, "budget", SEED + 30)
+
+
+@cocotb.test()
+async def completion_latency_review_a1(dut):
+    """As above, with the last packets at block 3 of an 8 KB region (review A1)."""
+    await latency_test(dut, "a1", SEED + 31)
 
 
 def channel_load(check, before):
@@ -974,19 +983,22 @@ def test_rate_checks_reject_bad_inputs():
             for index in range(400)]
     counters = [dict.fromkeys(("DROP_FCS", "DROP_OVERFLOW", "DROP_MALFORMED",
                                "DROP_NOT_FOR_US", "TX_NAK"), 0) for _ in range(4)]
-    rates = payload_rates(good)
+    schedule = [(end, length) for end, _, length in good]
+    rates = payload_rates(schedule, good)
     assert not rate_problems(rates, counters, 0, [0, 0]), "a host that keeps up was rejected"
     print(f"test_rates: a host that keeps up reads {rates['read'] / 1e6:.1f} MB/s", flush=True)
     slow = [(end, 3000 + (done - 3000) * 1.02, length) for end, done, length in good]
     caught["slow host"] = any("host read" in line
-                              for line in rate_problems(payload_rates(slow), counters, 0, []))
-    sparse = [(1000 + (end - 1000) * 1.01, done * 1.01, length) for end, done, length in good]
+                              for line in rate_problems(payload_rates(schedule, slow), counters,
+                                                        0, []))
+    sparse = [(1000 + (end - 1000) * 1.01, length) for end, length in schedule]
     caught["offered below line rate"] = any(
-        "offered" in line for line in rate_problems(payload_rates(sparse), counters, 0, []))
+        "offered" in line for line in rate_problems(payload_rates(sparse, good), counters, 0, []))
     behind = [(end, done + 100 * index, length)
               for index, (end, done, length) in enumerate(good)]
     caught["host falling behind"] = any(
-        "fell behind" in line for line in rate_problems(payload_rates(behind), counters, 0, []))
+        "fell behind" in line for line in rate_problems(payload_rates(schedule, behind),
+                                                        counters, 0, []))
     dropped = [dict(values) for values in counters]
     dropped[2]["DROP_OVERFLOW"] = 1
     caught["dropped frame"] = any("DROP_OVERFLOW" in line
@@ -999,7 +1011,7 @@ def test_rate_checks_reject_bad_inputs():
     caught["host gap"] = any("gaps" in line
                              for line in rate_problems(rates, counters, 0, [0, 10_000]))
     try:
-        payload_rates(good[:5])
+        payload_rates(schedule[:5], good[:5])
         caught["too few messages"] = False
     except BenchError:
         caught["too few messages"] = True
@@ -1069,7 +1081,7 @@ def test_rates_results_check_rejects_bad_files(tmp_path):
                 + "".join(cases) + "</testsuite></testsuites>")
 
     names = cocotb_tests()
-    assert len(names) == 2, f"cocotb tests {names}"
+    assert len(names) == 3, f"cocotb tests {names}"
     passed = dict.fromkeys(names, "passed")
     path = tmp_path / "results_passed.xml"
     path.write_text(results(passed))
