@@ -29,9 +29,8 @@ FRAME_GAP_NS = 96
 HOST_PERIOD_NS = 10
 SYS_PERIOD_NS = 8
 
-# Full length per port, and the short set of CI. At full length the buffers
-# fill most of the stored SDRAM rows, so that a host that falls behind runs
-# out of ring slots before it runs out of buffers.
+# Full length per port, and the short set of CI. At full length the queue
+# gets buffers for all 8,000 messages, most of the stored SDRAM rows.
 RATE_MESSAGES_PER_PORT = 2000 if LONG else 100
 RATE_BUFFERS = 190 if LONG else 40
 POLL_RECORDS = 4

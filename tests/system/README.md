@@ -51,25 +51,35 @@ the host leaves any other idle cycle.
 | Test | Load | Passes when |
 |---|---|---|
 | `host_read_rate` | one connection, full-size frames at line rate on four ports, 100 messages per port (2,000 at full length) | the payload read, rated by a least-squares fit of bytes against read time, is at least 473 MB/s, the offered rate is at least 473 MB/s, the host's lag grows by less than one frame time, and no port drops a frame or sends a NAK |
-| `completion_latency_worst_case` | four messages whose last 1,456-byte packets end together, one per port (layout of the latency budget, and also review A1's at full length) | every record's last beat is written to SDRAM, and read by a host poll, within 4 us of the end of its frame at the RGMII pins, and no poll started later than that misses it |
+| `completion_latency_worst_case` | four messages whose last 1,456-byte packets end together, one per port, 48 bytes into block 17 of an 8 KB region (the latency budget's layout) | every record's last beat is written to SDRAM, and read by a host poll, within 4 us of the end of its frame at the RGMII pins, and no poll started later than that misses it |
+| `completion_latency_review_a1` | the same with the last packets at block 3 of an 8 KB region (review A1), 12 full blocks on channel A | as above |
 
-The latency case is built from the worst cases of the design review. The
-last packets start 48 bytes into block 17 of an 8 KB region, so 13 of their
-blocks are on channel A, and the four buffers lie in four rows of bank 0.
-Message 0 of each connection fills its buffer up to that point. 32
-connections leave about 360 messages partly received in one tick, with the
-sweep stopped, and the sweep is restarted 1.5 us before the frames end, so
-that a burst of EXPIREs is issued while the last packets arrive. A refresh
-of channel A falls due 550 ns after the frame end, and the host keeps
-reading payload and polling the ring throughout. The test fails if any of
-these conditions is not met, because the figure would then not be the
-worst case.
+The latency cases are built from the worst cases of the design review.
+Message 0 of each connection fills its buffer up to the layout's start, and
+the four buffers lie in four rows of bank 0. 32 connections of lane 0 leave
+about 360 messages partly received in one tick while the sweep is stopped,
+and the sweep is restarted 1.5 us before the frames end, so that a burst of
+EXPIREs is issued while the last packets arrive. A refresh of channel A
+falls due 550 ns after the frame end, and the host keeps reading payload and
+polling the ring throughout. The test fails unless the run shows every one
+of these conditions:
+
+* the last packets put 13 (budget) or 12 (review A1) blocks on channel A,
+* the four frames end within 50 ns of each other,
+* at least 3 EXPIREs issue in lane 0 from 1 us before the frame end to the
+  last packet's commit,
+* a refresh of channel A falls between its first payload WRITE and the last
+  record,
+* a host read burst is on the bus at that WRITE, and a host line read is in
+  flight on channel A during the run.
 
 Each test logs where the time went, the bus cycles by use, every counter
 above and each channel's load (busy cycles and WRITE and READ bursts by
 payload, ring and descriptor addresses). The checks of both tests are shown
-planted bad inputs by `test_rate_checks_reject_bad_inputs`, which runs
-without a simulator.
+planted bad inputs by `test_rate_checks_reject_bad_inputs`, and the result
+check by `test_rates_results_check_rejects_bad_files`, neither of which
+needs a simulator. The figures of the latest runs and their causes are in
+`runs/host_rate_latency.md`.
 
 ## Limits
 

@@ -1,0 +1,116 @@
+# Host read rate and completion latency
+
+`tests/system/test_rates.py` runs the whole receive path in the top-level
+testbench (Verilator, the reference model and the project's SDRAM model)
+and measures what the host sees. The short set ran with
+`make -C tests/system` and the full length with `make -C tests/system rates`,
+both on commit d985c78, which changes no RTL. **Neither target is met.**
+The host reads about 100 MB/s of payload while the ports deliver 473 MB/s,
+and the last record reaches SDRAM up to 4.27 us (the budget's layout) and
+4.36 us (review A1) after its frame end, against the specification's 4 us.
+The three tests stand as known misses in `tests/system/Makefile`.
+
+## Host read rate
+
+Four ports deliver full-size frames of one connection at line rate. The host
+polls the completion ring four records at a time and reads each payload as
+soon as its record is visible. Every access starts in the earliest cycle the
+bus allows, and the access log shows no other idle cycle.
+
+| Figure | Short set, 100 messages per port | Full length, 2,000 per port |
+|---|---|---|
+| Offered payload | 473.3 MB/s | 473.3 MB/s |
+| Payload read while frames arrive, before any NAK | 100.6 MB/s (1,245 us) | 98.8 MB/s (first 15.1 ms) |
+| Payload read, least-squares fit over the run | 304.9 MB/s | 300.0 MB/s |
+| Bus cycles in wait states while frames arrive | 84 % | 60 %, both phases |
+| NAK frames | none | 19 RING_FULL, 2,880 WINDOW |
+| Data bus use, channel A and B | 32.3 %, 32.3 % | 32.5 %, 32.5 % |
+
+Once the frames stop, the host reads at about 550 MB/s. At full length the
+completion ring fills after about 15 ms, the lane NAKs with RING_FULL and
+then WINDOW, and while nothing is written the host reads at about 556 MB/s,
+so the whole-run figures mix both phases. 471 of the 8,000 messages were
+still unread when the run stopped at its limit of 40 ms.
+
+The host waits for the read-ahead, and the read-ahead waits for line reads.
+In the short set while frames arrive:
+
+```
+rate: cause: while frames arrived the host read 101 MB/s. 84% of the bus cycles were wait
+states, and the read-ahead held a beat 91478 host100 cycles on lines being fetched and 12717
+on lines neither held nor fetched. It fetched 4351 lines to serve 2259 lines' worth of beats,
+after 232 invalidations of every line. A line read stayed in flight 31 sys125 cycles on
+average (one per channel), the next read waited 50138 cycles for it, and invalidations
+waited 39384 cycles for a read in flight
+```
+
+Three things hold the bus:
+
+1. Each channel has one host line read in flight at a time, and the SDRAM
+   controller serves it only when no write line is waiting. A line read
+   therefore stays in flight 27 to 31 sys125 cycles on average, and the
+   next one waits behind it in 32 % (short set) to 42 % (full length) of
+   all cycles. The controller takes every read from the arbiter at once, so
+   the wait is in its own scheduler.
+2. An invalidation is passed to host100 only while neither channel has a
+   line read in flight, and no read is issued while an invalidation waits.
+   The mover's queue of 8 invalidations overflows during a pass, which
+   sends an invalidation of every line 232 times in 1.2 ms (2,912 times in
+   24.6 ms at full length), and each of those drops the whole read-ahead.
+3. Invalidations clear a slot in both streams without comparing the line
+   (doc/host_target.rst), so payload written 2 KB ahead of the host can
+   drop lines the host is about to read. This was not counted apart from
+   the second cause. Together they made the read-ahead fetch 1.9 (short
+   set) and 1.2 (full length) lines for every line it served.
+
+The read budget of `doc/architecture.rst` (655 MB/s with the write runs)
+assumes that the read-ahead keeps 2 KB through a write run and refills
+between runs. Neither holds here.
+
+## Completion latency
+
+Four messages end together, one per port, with every condition of the
+worst case in place: 13 blocks (budget layout) or 12 full blocks (review A1)
+of each last packet on channel A, four buffers in four rows of bank 0, a
+burst of EXPIREs (3 to 8 in lane 0 around the last packets), a refresh due
+550 ns after the frame end, and the host reading payload and polling. The
+ranges cover the short set and the full-length run, which differ only in
+what ran before the case.
+
+| Step, from the end of the frame at the pins | Budget | Budget layout | Review A1 |
+|---|---|---|---|
+| Lane commit of the last packet | 0.20 us | 0.20 to 0.28 us | 0.19 to 0.28 us |
+| First payload WRITE on channel A | 0.35 us | 0.47 to 0.49 us | 0.52 to 0.54 us |
+| Last payload beat on channel A | 3.59 us | 3.67 to 3.68 us | 3.77 to 3.80 us |
+| Refresh on channel A | inside the run | 3.69 to 3.71 us, after the run | 2.12 to 2.15 us |
+| Invalidations of the moves accepted | not counted | up to 3.95 us | up to 3.99 us |
+| Record's last beat in SDRAM | 3.89 us | 4.15 to 4.27 us | 4.18 to 4.36 us |
+| First host poll that sees it | about 0.1 us later | 6.8 to 8.4 us | 9.0 to 9.4 us |
+
+The payload run itself is close to the budget. The records are late because
+a move counts as committed only after the invalidations of its lines have
+been accepted, and the host path accepts an invalidation only while neither
+channel has a host line read in flight. Host line reads wait in the
+controller behind the released write lines, so in the 8.2 us that the test
+samples cycle by cycle, an invalidation waited for a read in flight in 670
+to 800 sys125 cycles. The mover's invalidations were accepted only 12 to 15
+times in that window (eight lines, then one invalidation of every line),
+the last at 3.95 to 3.99 us, and every commit and record release came after
+it. The controller also postpones a refresh that falls due in the run until
+no write line is released, which in the budget layout puts it between the
+run and the records. The host's polls are later still, because the
+TIMEOUT records of the EXPIRE burst and the same invalidation wait hold its
+line reads off.
+
+## Not checked
+
+- One seed only (`SYSTEM_SEED=1`). The latency cases are directed, and the
+  rate runs are deterministic from run to run.
+- The budget's started host READ in the 12 cycles before the first payload
+  WRITE did not occur in any run. A host read burst was on the bus at that
+  WRITE, a host line read was in flight on channel A at it in one of the
+  four runs, and host line reads were in flight during every run.
+- A mover transfer waiting at the arbiter in front of a record was not
+  created. No record waited more than 1 cycle at an arbiter in either
+  layout, because the records are released only after the last pass.
+- The channel load counts data beats only, not command cycles.
