@@ -4,7 +4,10 @@
 testbench (Verilator, the reference model and the project's SDRAM model)
 and measures what the host sees. The short set ran with
 `make -C tests/system` and the full length with `make -C tests/system rates`,
-both on commit d985c78, which changes no RTL. **Neither target is met.**
+both on commit d985c78, which changes no RTL. `make -C tests/system long`
+on commit c227283 (the same tests) repeated the full-length figures exactly,
+and every test of `test_system.py` passed at full length in that run
+(46.6 minutes in all). **Neither target is met.**
 The host reads about 100 MB/s of payload while the ports deliver 473 MB/s,
 and the last record reaches SDRAM up to 4.27 us (the budget's layout) and
 4.36 us (review A1) after its frame end, against the specification's 4 us.
