@@ -33,7 +33,8 @@ fails, so a selection never passes for the whole set.
 
 ```
 make -C tests/system          # short set, as CI runs it
-make -C tests/system long     # full lengths and SDRAM power-up
+make -C tests/system long     # full lengths and SDRAM power-up, every module
+make -C tests/system rates    # test_rates.py alone at full length
 make -C tests/system plants   # each live planted check of test_functions.py
 ```
 
@@ -43,14 +44,65 @@ and the planted checks 2.4 minutes on commit 6d2e6f1.
 
 `SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
 tests that are known to fail, which must still run and fail. The Makefile
-sets it, with the reason of each miss. The runner fails on a missing, short
-or unreadable results file, and on a known miss that names no test.
+sets it with the reason for each entry. The runner fails on a missing,
+short or unreadable results file, and on a known miss that names no test.
+
+## Host read rate and completion latency
+
+`test_rates.py` measures what the host sees at full load. It uses the same
+harness, and `rate_probe.v` adds free-running counters that the tests read
+as differences over a window:
+
+| Counter group | Clock | What it counts |
+|---|---|---|
+| arbiter, per channel | sys125 | beats, transfers and waits of the mover, the completion writer and the host, host and descriptor line reads, write port beats and stalls, the longest record wait |
+| read-ahead | host100 | accesses, beats served, cycles a beat waits on a line that is neither held nor fetched or on one being fetched, demand fetches, prefetches, invalidations |
+| host line reads | sys125 | cycles a line read waits for an invalidation or for its channel's read in flight, cycles an invalidation waits for a read in flight, reads in flight per channel |
+
+The host of these tests polls the completion ring four records at a time and
+reads every payload as soon as its record is visible. Each access starts in
+the earliest cycle that the bus protocol allows (cycle k + 2 after a last
+beat in cycle k), which the bus model's access log shows. The test fails if
+the host leaves any other idle cycle.
+
+| Test | Load | Passes when |
+|---|---|---|
+| `host_read_rate` | one connection, full-size frames at line rate on four ports, 100 messages per port (2,000 at full length) | the payload read, rated by a least-squares fit of bytes against read time, is at least 473 MB/s, the offered rate is at least 473 MB/s, the host's lag grows by less than one frame time, and no port drops a frame or sends a NAK |
+| `completion_latency_worst_case` | four messages whose last 1,456-byte packets end together, one per port, 48 bytes into block 17 of an 8 KB region (the latency budget's layout) | every record's last beat is written to SDRAM, and read by a host poll, within 4 us of the end of its frame at the RGMII pins, and no poll started later than that misses it |
+| `completion_latency_review_a1` | the same with the last packets at block 3 of an 8 KB region (review A1), 12 full blocks on channel A | as above |
+
+The latency cases are built from the worst cases of the design review.
+Message 0 of each connection fills its buffer up to the layout's start, and
+the four buffers lie in four rows of bank 0. 32 connections of lane 0 leave
+about 360 messages partly received in one tick while the sweep is stopped,
+and the sweep is restarted 1.5 us before the frames end, so that a burst of
+EXPIREs is issued while the last packets arrive. A refresh of channel A
+falls due 550 ns after the frame end, and the host keeps reading payload and
+polling the ring throughout. The test fails unless the run shows every one
+of these conditions:
+
+* the last packets put 13 (budget) or 12 (review A1) blocks on channel A,
+* the four frames end within 50 ns of each other,
+* at least 3 EXPIREs issue in lane 0 from 1 us before the frame end to the
+  last packet's commit,
+* a refresh of channel A falls between its first payload WRITE and the last
+  record,
+* a host read burst is on the bus at that WRITE, and a host line read is in
+  flight on channel A during the run.
+
+Each test logs where the time went, the bus cycles by use, every counter
+above and each channel's load (busy cycles and WRITE and READ bursts by
+payload, ring and descriptor addresses). The checks of both tests are shown
+planted bad inputs by `test_rate_checks_reject_bad_inputs`, and the result
+check by `test_rates_results_check_rejects_bad_files`, neither of which
+needs a simulator. The figures of the latest runs and their causes are in
+`runs/host_rate_latency.md`.
 
 ## Limits
 
 Verilator has two states, so bus drive enables come from probes of the I/O
 cells, and the host bus model checks READY_N by level only. The harness
-counts READY_N driven outside an access instead. The bus model reaches about
-280 MB/s of host reads. Each test starts with a device reset and a
-data-path reset, and the SDRAM model's power-up wait is set to the
-shortened `SDRAM_POWER_UP_CYCLES` of the short set.
+counts READY_N driven outside an access instead. The driver of
+`test_system.py` does not aim for rate. Each test starts with a device
+reset and a data-path reset, and the SDRAM model's power-up wait is set to
+the shortened `SDRAM_POWER_UP_CYCLES` of the short set.
