@@ -91,9 +91,11 @@ First review
        the completion appears after 5.2 to 5.4 us.
      - Strict write priority, bank-aware scheduling and a 2 KB read-ahead per
        sequential host stream. Budget in doc/architecture.rst.
-     - ``tests/sdram`` checks strict write priority at the controller. The
-       full-length Verilator run of four full-size frames ending together
-       under host reads: not built. See also N5 and A1.
+     - ``tests/sdram`` checks strict write priority at the controller.
+       ``tests/system`` ``test_rates.py``: ``host_read_rate`` reads about
+       100 MB/s of payload under full-size line rate, and
+       ``completion_latency_worst_case`` puts the last record in SDRAM
+       4.27 us after its frame (both fail, listed; S27, S28).
    * - R6
      - major
      - Buffers close only when a message does not fit, so 4,096 idle
@@ -268,7 +270,8 @@ Review of the changed plan
      - No fix adopted yet. Candidates are records held until a channel is
        idle with all rings in one 16 KB region, and letting a packet take
        the slot of a sweep operation of its own connection.
-     - Full-length latency run: not built. Listed as open in the README.
+     - ``tests/system`` ``completion_latency_review_a1``: the last record
+       reaches SDRAM 4.36 us after its frame (fails, listed).
    * - A2
      - critical
      - CLOSE then OPEN of a connection within MSG_TIMEOUT lets an old overflow
@@ -520,7 +523,9 @@ Found while writing the specification and the first units
        takes 37 cycles, so the bus peaks at 692 MB/s rather than 752 MB/s.
      - Budget recomputed in doc/architecture.rst (margin 1.37 after write
        runs).
-     - Full-length host read run: not built.
+     - ``tests/system`` ``host_read_rate``: the host starts every access in
+       the earliest cycle the protocol allows, and the device delivers about
+       100 MB/s under write runs (fails, listed; S28).
    * - S4
      - minor
      - The latency budget holds only if the SDRAM parts meet tRP and tRCD of
@@ -797,3 +802,32 @@ requirements and the plan.
        resource table but holds one.
      - Not fixed yet: the budget is recomputed with the D1 fix.
      - Listed in the README.
+   * - S27
+     - critical
+     - A move commits only after its payload invalidations are accepted, and
+       an invalidation waits while a host line read is in flight, which the
+       SDRAM controller holds behind the write run. Records therefore reach
+       SDRAM 0.4 to 0.6 us after the last payload beat, 4.27 and 4.36 us
+       after the frame in the two worst-case layouts.
+     - Not fixed yet. Proposed: invalidations queued in order behind the
+       reads issued before them, and a commit that needs only the
+       invalidation queued.
+     - ``tests/system`` ``completion_latency_worst_case`` and
+       ``completion_latency_review_a1`` (fail, listed).
+   * - S28
+     - critical
+     - At full-size line rate the host reads about 100 MB/s of payload
+       against the 473 MB/s of the requirements. One line read per channel
+       waits behind the write runs, invalidations wait for reads in flight
+       and overflow the mover's 8-entry queue into 232 invalidate-all
+       requests in 1.2 ms, and each invalidation clears a slot in both
+       streams without comparing addresses.
+     - Not fixed yet (see S27).
+     - ``tests/system`` ``host_read_rate`` (fails, listed;
+       ``runs/host_rate_latency.md``).
+   * - S29
+     - minor
+     - A refresh that falls due during a payload run is postponed to
+       between the run and its records.
+     - Not fixed yet.
+     - Seen in ``completion_latency_worst_case``.
