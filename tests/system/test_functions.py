@@ -1440,8 +1440,9 @@ def check_results(path, known_misses=(), names=None):
 def known_misses():
     """Names in SYSTEM_KNOWN_MISSES, each of which must name a test of this folder."""
     listed = [name for name in os.environ.get("SYSTEM_KNOWN_MISSES", "").split(",") if name]
-    others = set(re.findall(r"^async def (\w+)\(dut\)", (HERE / "test_system.py").read_text(),
-                            re.M))
+    others = set()
+    for module in sorted(HERE.glob("test_*.py")):
+        others |= set(re.findall(r"^async def (\w+)\(dut\)", module.read_text(), re.M))
     unknown = [name for name in listed if name not in others and name not in cocotb_tests()]
     return listed, unknown
 
