@@ -29,9 +29,14 @@ module tb_pool_completion;
     reg [3:0]   doorbell_queue = 4'd0;
     reg [15:0]  doorbell_producer = 16'd0;
 
-    // lane side, stage C2 and stage W
+    // lane side, stages E to W
+    reg  [3:0]   early_queue [0:1];
+    reg  [1:0]   claim_next_valid = 2'd0;
+    reg  [1:0]   claim_next_pop = 2'd0;
+    reg  [3:0]   claim_next_queue [0:1];
     reg  [1:0]   claim_valid = 2'd0;
     reg  [3:0]   claim_queue [0:1];
+    reg  [1:0]   claim_records [0:1];
     reg  [1:0]   pop_valid = 2'd0;
     reg  [3:0]   pop_queue [0:1];
     reg  [1:0]   reserve_valid = 2'd0;
@@ -82,7 +87,10 @@ module tb_pool_completion;
 
     initial begin
         for (i = 0; i < 2; i = i + 1) begin
+            early_queue[i] = 4'd0;
+            claim_next_queue[i] = 4'd0;
             claim_queue[i] = 4'd0;
+            claim_records[i] = 2'd0;
             pop_queue[i] = 4'd0;
             reserve_queue[i] = 4'd0;
             reserve_count[i] = 2'd0;
@@ -99,9 +107,11 @@ module tb_pool_completion;
         .queue_enable (queue_enable), .dring_base (dring_base), .dring_log2 (dring_log2),
         .doorbell_valid (doorbell_valid), .doorbell_queue (doorbell_queue),
         .doorbell_producer (doorbell_producer),
+        .lane0_claim_next_pop (claim_next_pop[0]), .lane0_claim_next_queue (claim_next_queue[0]),
         .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
         .lane0_pop_available (pop_available[0]), .lane0_pop_valid (pop_valid[0]),
         .lane0_pop_queue (pop_queue[0]), .lane0_pop_buffer (pop_buffer[0]),
+        .lane1_claim_next_pop (claim_next_pop[1]), .lane1_claim_next_queue (claim_next_queue[1]),
         .lane1_claim_valid (claim_valid[1]), .lane1_claim_queue (claim_queue[1]),
         .lane1_pop_available (pop_available[1]), .lane1_pop_valid (pop_valid[1]),
         .lane1_pop_queue (pop_queue[1]), .lane1_pop_buffer (pop_buffer[1]),
@@ -125,7 +135,10 @@ module tb_pool_completion;
         .queue_enable (queue_enable), .cring_base (cring_base), .cring_log2 (cring_log2),
         .cring_consumer (cring_consumer), .moderation_count (moderation_count),
         .moderation_age (moderation_age),
+        .lane0_claim_early_queue (early_queue[0]),
+        .lane0_claim_next_valid (claim_next_valid[0]), .lane0_claim_next_queue (claim_next_queue[0]),
         .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
+        .lane0_claim_records (claim_records[0]),
         .lane0_slots_available (slots_available[0]),
         .lane0_reserve_valid (reserve_valid[0]), .lane0_reserve_queue (reserve_queue[0]),
         .lane0_reserve_count (reserve_count[0]),
@@ -134,7 +147,10 @@ module tb_pool_completion;
         .lane0_record2_valid (record2_valid[0]), .lane0_record2_data (record2_data[0]),
         .lane0_copy_valid (copy_valid[0]), .lane0_copy_queue (copy_queue[0]),
         .lane0_copy_buffer (copy_buffer[0]),
+        .lane1_claim_early_queue (early_queue[1]),
+        .lane1_claim_next_valid (claim_next_valid[1]), .lane1_claim_next_queue (claim_next_queue[1]),
         .lane1_claim_valid (claim_valid[1]), .lane1_claim_queue (claim_queue[1]),
+        .lane1_claim_records (claim_records[1]),
         .lane1_slots_available (slots_available[1]),
         .lane1_reserve_valid (reserve_valid[1]), .lane1_reserve_queue (reserve_queue[1]),
         .lane1_reserve_count (reserve_count[1]),
@@ -229,11 +245,48 @@ module tb_pool_completion;
 
 
     // ------------------------------------------------------------------
-    // Lane operations: one cycle of claim (C2), then one cycle of W
+    // Lane operations: the queue in E, the claim in C1 and C2, then W
 
     reg [16:0] popped [0:1];
     reg [1:0]  seen_available;
     reg [1:0]  seen_slots [0:1];
+
+    // announce a claim and take the answers in C2, leaving the bench in W
+    task claim;
+        input [1:0] lanes;
+        input [3:0] queue0;
+        input [3:0] queue1;
+        input [1:0] pops;
+        input [1:0] records;
+        begin
+            @(posedge core_clock);
+            #1;
+            early_queue[0] = queue0;
+            early_queue[1] = queue1;
+            @(posedge core_clock);
+            #1;
+            claim_next_valid = lanes;
+            claim_next_pop = lanes & pops;
+            claim_next_queue[0] = queue0;
+            claim_next_queue[1] = queue1;
+            @(posedge core_clock);
+            #1;
+            claim_next_valid = 2'd0;
+            claim_next_pop = 2'd0;
+            claim_valid = lanes;
+            claim_queue[0] = queue0;
+            claim_queue[1] = queue1;
+            claim_records[0] = records;
+            claim_records[1] = records;
+            @(negedge core_clock);
+            seen_available = pop_available;
+            seen_slots[0] = slots_available[0];
+            seen_slots[1] = slots_available[1];
+            @(posedge core_clock);
+            #1;
+            claim_valid = 2'd0;
+        end
+    endtask
 
     task lane_op;
         input [1:0] lanes;
@@ -242,18 +295,7 @@ module tb_pool_completion;
         input [1:0] pops;
         input [1:0] reserves;
         begin
-            @(posedge core_clock);
-            #1;
-            claim_valid = lanes;
-            claim_queue[0] = queue0;
-            claim_queue[1] = queue1;
-            @(negedge core_clock);
-            seen_available = pop_available;
-            seen_slots[0] = slots_available[0];
-            seen_slots[1] = slots_available[1];
-            @(posedge core_clock);
-            #1;
-            claim_valid = 2'd0;
+            claim(lanes, queue0, queue1, pops, 2'd2);
             pop_valid = pops & lanes & seen_available;
             pop_queue[0] = queue0;
             pop_queue[1] = queue1;
@@ -363,19 +405,23 @@ module tb_pool_completion;
         lane_op(2'b01, 4'd3, 4'd3, 2'b01, 2'b00);
         expect_pop(0, 17'h100);
 
-        // the heads are full again in the third cycle after a pop
-        @(posedge core_clock);
+        // lane 1 loses a tie for a queue to lane 0, and pops on its own
         lane_op(2'b11, 4'd3, 4'd3, 2'b11, 2'b00);
-        check(seen_available == 2'b11, "both lanes see a descriptor");
+        check(seen_available == 2'b01, "lane 0 alone is offered a descriptor on a tie");
         expect_pop(0, 17'h101);
+        lane_op(2'b10, 4'd3, 4'd3, 2'b10, 2'b00);
+        check(seen_available == 2'b10, "lane 1 is offered a descriptor alone");
         expect_pop(1, 17'h102);
 
         // Lanes pop only what the pool offers, as a NO_BUFFER packet would
         // come back later. Every descriptor must leave once, in ring order.
         $display("pops in ring order");
         next_buffer = 17'h103;
+        i = 0;
         while (next_buffer != 17'h114) begin
-            lane_op(2'b11, 4'd3, 4'd3, 2'b11, 2'b00);
+            lane_op(i[0] ? 2'b10 : 2'b11, 4'd3, 4'd3, 2'b11, 2'b00);
+            check(seen_available != 2'b11, "never both lanes offered one queue");
+            i = i + 1;
             if (seen_available[0]) begin
                 expect_pop(0, next_buffer);
                 next_buffer = next_buffer + 17'd1;
@@ -385,7 +431,7 @@ module tb_pool_completion;
                 next_buffer = next_buffer + 17'd1;
             end
         end
-        lane_op(2'b11, 4'd3, 4'd3, 2'b00, 2'b00);
+        lane_op(2'b11, 4'd3, 4'd3, 2'b11, 2'b00);
         check(seen_available == 2'b00, "queue 3 is empty");
 
         // post five more across the line boundary
@@ -477,13 +523,7 @@ module tb_pool_completion;
     task lane_op_record;
         input [3:0] queue;
         begin
-            @(posedge core_clock); #1;
-            claim_valid = 2'b01;
-            claim_queue[0] = queue;
-            @(negedge core_clock);
-            seen_slots[0] = slots_available[0];
-            @(posedge core_clock); #1;
-            claim_valid = 2'b00;
+            claim(2'b01, queue, queue, 2'b00, 2'd1);
             reserve_valid = 2'b01; reserve_queue[0] = queue; reserve_count[0] = 2'd1;
             move_valid = 2'b01; move_port[0] = 2'd0;
             record_valid = 2'b01;
@@ -496,11 +536,7 @@ module tb_pool_completion;
     task lane_op_lost;
         input [3:0] queue;
         begin
-            @(posedge core_clock); #1;
-            claim_valid = 2'b10;
-            claim_queue[1] = queue;
-            @(posedge core_clock); #1;
-            claim_valid = 2'b00;
+            claim(2'b10, queue, queue, 2'b00, 2'd1);
             reserve_valid = 2'b10; reserve_queue[1] = queue; reserve_count[1] = 2'd1;
             record_valid = 2'b10;
             @(posedge core_clock); #1;

@@ -10,11 +10,39 @@ from xml.etree import ElementTree
 
 FAULTS = [
     {
-        "name": "lane1_takes_head0",
+        "name": "lane1_takes_older_head",
         "file": "rtl/pool/descriptor_pool.v",
-        "find": "wire lane1_bank = head_first[lane1_pop_queue] ^ pop_same;",
-        "replace": "wire lane1_bank = head_first[lane1_pop_queue];",
+        "find": "wire bank1 = head_first[lane1_claim_queue] ^ pass1;",
+        "replace": "wire bank1 = head_first[lane1_claim_queue];",
         "tests": ["test_head_timing", "test_shared_pops"],
+    },
+    {
+        "name": "lane1_offered_on_a_tie",
+        "file": "rtl/pool/descriptor_pool.v",
+        "find": "heads1 > offered1 &&\n                   !(answer0 && lane0_claim_next_queue == lane1_claim_next_queue);",
+        "replace": "heads1 > offered1;",
+        "tests": ["test_head_timing"],
+    },
+    {
+        "name": "lane1_slots_ignore_offers_in_c2",
+        "file": "rtl/completion/completion_writer.v",
+        "find": "(early_c[1][0] ? {2'd0, offer0} : 4'd0) + (early_c[1][1] ? {2'd0, offer1} : 4'd0) +",
+        "replace": "",
+        "tests": ["test_slot_answers"],
+    },
+    {
+        "name": "lane1_slots_ignore_tie",
+        "file": "rtl/completion/completion_writer.v",
+        "find": " + {2'd0, shared, 1'b0};",
+        "replace": ";",
+        "tests": ["test_slot_answers"],
+    },
+    {
+        "name": "lane0_slots_ignore_corrected_queue",
+        "file": "rtl/completion/completion_writer.v",
+        "find": "lane0_slots_available <= lane0_claim_next_queue != early_queue[0] ? 2'd0 :",
+        "replace": "lane0_slots_available <=",
+        "tests": ["test_slot_answers"],
     },
     {
         "name": "release_one_move_early",

@@ -95,11 +95,15 @@ def default_setup(queues, dring_log2=5, cring_log2=4, count=0, age=0):
     return setup
 
 
+CLAIM_RECORDS = {"packet": 2, "lost": 1, "sweep": 1, "probe": 2, "quiet": 0}
+
+
 class Op:
     """One lane operation from stage I to stage W."""
 
     def __init__(self, lane, connection, queue, kind="packet", want_pop=False,
-                 records=0, port=None, at=None, force_close_popped=False):
+                 records=0, port=None, at=None, force_close_popped=False, next_pop=None,
+                 claim_records=None, early_queue=None):
         self.lane = lane
         self.connection = connection
         self.queue = queue
@@ -109,6 +113,14 @@ class Op:
         self.port = port
         self.at = at
         self.force_close_popped = force_close_popped
+
+        # claim of stages E to C2
+        self.claims = kind != "quiet"
+        self.next_pop = want_pop if next_pop is None else next_pop
+        if kind not in ("packet", "probe"):
+            self.next_pop = False
+        self.claim_records = CLAIM_RECORDS[kind] if claim_records is None else claim_records
+        self.early_queue = queue if early_queue is None else early_queue
         self.issue = None
         self.pop = False
         self.pop_expected = None
@@ -251,6 +263,8 @@ class Bench:
         self.moved_written = [0] * QUEUES
         self.moved_released = [0] * QUEUES
         self.w_outputs = [None, None]
+        self.offers_in_c2 = []
+        self.last_pop = {}
         self.fetch_request_held = None
         self.enabled_since = [0] * QUEUES
 
@@ -463,7 +477,9 @@ class Bench:
         self.put("doorbell_queue", 0)
         self.put("doorbell_producer", 0)
         for n in (0, 1):
-            for name, value in (("claim_valid", 0), ("claim_queue", 0), ("pop_valid", 0),
+            for name, value in (("claim_early_queue", 0), ("claim_next_valid", 0),
+                                ("claim_next_pop", 0), ("claim_next_queue", 0), ("claim_valid", 0),
+                                ("claim_queue", 0), ("claim_records", 0), ("pop_valid", 0),
                                 ("pop_queue", 0), ("connection", 0), ("reserve_valid", 0),
                                 ("reserve_queue", 0), ("reserve_count", 0), ("move_valid", 0),
                                 ("move_port", 0), ("record_valid", 0), ("record_data", 0),
@@ -525,20 +541,36 @@ class Bench:
             self.put("doorbell_valid", 0)
         self.drive_consumers()
 
-        # lane claims and stage W outputs
+        # lane claims in stages E, C1 and C2, and stage W outputs
         for lane in self.lanes:
             n = lane.index
-            claim = None
-            for op in lane.pipeline:
-                if op.issue + 6 == cycle:
-                    claim = op
             if first and self.first_cycle_probe:
-                claim = Op(n, 2 * 7 + n, self.first_cycle_probe["claim"], kind="probe")
-                claim.issue = cycle - 6
-                lane.pipeline.append(claim)
+                probe = Op(n, 2 * 7 + n, self.first_cycle_probe["claim"], kind="probe", next_pop=True)
+                probe.issue = cycle - 5
+                lane.pipeline.append(probe)
+            early = next_claim = claim = None
+            for op in lane.pipeline:
+                if op.issue + 4 == cycle:
+                    early = op
+                elif op.issue + 5 == cycle:
+                    next_claim = op
+                elif op.issue + 6 == cycle:
+                    claim = op
             prefix = f"lane{n}_"
+
+            # the early queue is read only with a claim in the next cycle, so it carries junk otherwise
+            self.put(prefix + "claim_early_queue", early.early_queue if early else self.rng.getrandbits(4))
+            claiming = next_claim is not None and next_claim.claims
+            popping = next_claim is not None and next_claim.next_pop
+            self.put(prefix + "claim_next_valid", int(claiming))
+            self.put(prefix + "claim_next_pop", int(popping))
+            self.put(prefix + "claim_next_queue", next_claim.queue if claiming or popping
+                     else self.rng.getrandbits(4))
+            if claim is not None and not claim.claims:
+                claim = None
             self.put(prefix + "claim_valid", int(claim is not None))
             self.put(prefix + "claim_queue", claim.queue if claim else 0)
+            self.put(prefix + "claim_records", claim.claim_records if claim else 0)
             w = self.w_outputs[n]
             if w is not None and w.issue + 7 != cycle:
                 w = None
@@ -566,21 +598,24 @@ class Bench:
         self.record_space = record_space
         if not record_space:
             self.count("cycles without record space")
-        available = [self.get("lane0_pop_available"), self.get("lane1_pop_available")]
-        slots = [self.get("lane0_slots_available"), self.get("lane1_slots_available")]
         claims = [lane.claim for lane in self.lanes]
+
+        # the answers are defined only with a claim in C2
+        available = [self.get(f"lane{n}_pop_available") if claims[n] else 0 for n in (0, 1)]
+        slots = [self.get(f"lane{n}_slots_available") if claims[n] else 0 for n in (0, 1)]
         ws = [lane.w for lane in self.lanes]
 
-        if first:
-            if self.copy_ready:
-                self.fail("copy_ready high in the first cycle after reset")
-            self.check_first_cycle(available, slots, claims)
+        if first and self.copy_ready:
+            self.fail("copy_ready high in the first cycle after reset")
+        self.check_probe(available, claims)
 
         # answers of this cycle before the stage W effects
-        self.check_slot_bound(claims, ws, slots)
+        self.check_offers(claims, available)
+        self.check_slot_bound(claims, slots)
         if self.answer_log is not None:
             self.answer_log.append((cycle, [c.queue if c else None for c in claims], available[:],
-                                    [bool(w and w.pop) and w.queue for w in ws], slots[:]))
+                                    [bool(w and w.pop) and w.queue for w in ws], slots[:],
+                                    [bool(c and c.next_pop) for c in claims]))
 
         # handle copy presented for last cycle's CONN_LOST
         pending = [c for c in self.copy_checks if c[0] == cycle]
@@ -606,13 +641,15 @@ class Bench:
         for lane in self.lanes:
             op = lane.claim
             if op is None or op.kind == "probe":
-                if op is not None:
-                    lane.pipeline.remove(op)
                 self.w_outputs[lane.index] = None
                 continue
-            self.decide(op, available[lane.index], slots[lane.index], decided)
+            self.decide(op, available[lane.index] and op.next_pop, min(slots[lane.index], op.claim_records),
+                        decided)
             decided.append(op)
             self.w_outputs[lane.index] = op
+
+        # slots still offered to the claims now in C2, netted by the writer next cycle
+        self.offers_in_c2 = [(op.queue, min(slots[op.lane], op.claim_records)) for op in claims if op]
 
         # retire stage W and issue at stage I
         for lane in self.lanes:
@@ -626,50 +663,73 @@ class Bench:
         self.host_post()
         self.host_consume()
 
-    def check_first_cycle(self, available, slots, claims):
-        probe = self.first_cycle_probe
-        if not probe:
-            return
+    def check_probe(self, available, claims):
+        # claims announced in the first cycle after a reset, answered in the second
         for n in (0, 1):
-            if claims[n] is not None and available[n]:
-                self.fail(f"lane {n} pop_available in the first cycle after reset with nothing fetched")
-            if claims[n] is not None and slots[n] > 3:
-                self.fail("slots_available out of range")
-        self.count("first-cycle accesses")
-        self.first_cycle_probe = None
+            op = claims[n]
+            if op is None or op.kind != "probe":
+                continue
+            if available[n]:
+                self.fail(f"lane {n} pop_available in the second cycle after reset with nothing fetched")
+            self.count("first-cycle accesses")
+            self.first_cycle_probe = None
 
-    def check_slot_bound(self, claims, ws, slots):
-        reserving = [0] * QUEUES
-        for w in ws:
-            if w and w.reserve:
-                reserving[w.queue] += w.reserve
+    def check_offers(self, claims, available):
+        for n in (0, 1):
+            op = claims[n]
+            if op is not None and available[n] and not op.next_pop:
+                self.defer("offers only to claims of a head",
+                           f"lane {n} offered a head of queue {op.queue} without claim_next_pop")
+        if claims[0] is None or claims[1] is None:
+            return
+        if claims[0].next_pop and claims[1].next_pop and claims[0].queue == claims[1].queue:
+            if available[0] and available[1]:
+                self.fail(f"both lanes offered a head of queue {claims[0].queue} for claims of one cycle")
+            if available[0]:
+                self.count("lane 1 refused for lane 0's head")
+
+    def check_slot_bound(self, claims, slots):
+        # the writer's answer, netted as in its C1 cycle: credit after the reservations of
+        # stage W, less the offers to the claims then in C2, less two for lane 1 on a tie
         for n in (0, 1):
             op = claims[n]
             if op is None:
                 continue
             q = op.queue
             if not self.enabled(q):
-                if slots[n] and self.core_cycle - self.disabled_at(q) > 4:
+                if slots[n] and self.core_cycle - self.disabled_at(q) > 6:
                     self.fail(f"lane {n} sees {slots[n]} slots on disabled queue {q}")
                 continue
             free = self.ring_size(q) - (self.reserved[q] - self.moved_released[q] + self.moved_written[q]
                                         - self.host_consumer[q])
-            bound = free - reserving[q]
-            if n == 1 and claims[0] is not None and claims[0].queue == q:
-                bound -= 2
-            bound = max(0, min(3, bound))
+            offered = sum(count for queue, count in self.offers_in_c2 if queue == op.early_queue)
+            value = free - offered
+            tie = n == 1 and claims[0] is not None and claims[0].early_queue == op.early_queue
+            if tie:
+                value -= 2
+            bound = max(0, min(3, value))
+            corrected = op.early_queue != q
+            if corrected:
+                bound = 0
             if slots[n] > bound:
-                self.fail(f"lane {n} sees {slots[n]} slots on queue {q}, at most {bound} are free")
+                self.fail(f"lane {n} sees {slots[n]} slots on queue {q}, at most {bound} are free "
+                          f"({free} free, {offered} offered to claims in C2"
+                          f"{', lane 0 claims the queue' if tie else ''}"
+                          f"{', the early queue was ' + str(op.early_queue) if corrected else ''})")
             if self.exact_slots and self.slots_settled(q):
                 self.count("exact slot answers")
-                if n == 1 and claims[0] is not None and claims[0].queue == q and free - reserving[q] >= 3:
+                if tie and value + 2 >= 3:
                     self.count("exact answers to a shared claim with three or more free")
-            if self.exact_slots and slots[n] != bound and self.slots_settled(q):
-                same = claims[0] is not None and claims[0].queue == q
-                self.defer(f"exact slots_available of lane {n}",
-                           f"lane {n} sees {slots[n]} slots on queue {q}, expected {bound} "
-                           f"({free} free, {reserving[q]} reserved in stage W, "
-                           f"lane 0 {'claims' if same else 'does not claim'} the queue)")
+                if corrected:
+                    self.count("exact answers to a corrected queue field")
+                if offered:
+                    self.count("exact answers netting offers in C2")
+                if slots[n] != bound:
+                    self.defer(f"exact slots_available of lane {n}",
+                               f"lane {n} sees {slots[n]} slots on queue {q}, expected {bound} "
+                               f"({free} free, {offered} offered to claims in C2, "
+                               f"lane 0 {'claims' if tie else 'does not claim'} the queue"
+                               f"{', early queue ' + str(op.early_queue) if corrected else ''})")
             self.count("slot answers")
 
     def disabled_at(self, queue):
@@ -712,7 +772,10 @@ class Bench:
                 pops_this_cycle[q] += 1
                 self.count("pops")
                 if pops_this_cycle[q] == 2:
-                    self.count("shared pops")
+                    self.fail(f"both lanes popped queue {q} at one edge")
+                if self.last_pop.get(q) == (cycle - 1, 1 - n):
+                    self.count("pops of one queue by both lanes at consecutive edges")
+                self.last_pop[q] = (cycle, n)
             if w.reserve:
                 self.reserved[w.queue] += w.reserve
                 outstanding = (self.reserved[w.queue] - self.moved_released[w.queue]
@@ -884,18 +947,19 @@ class Bench:
                 lane.buffers.pop(op.connection, None)
             op.move_port = op.port
         elif op.kind == "sweep":
-            if slots >= op.want_records:
-                for index in range(op.want_records):
-                    if index == 0 and current is not None and op.want_records == 2:
-                        records.append(self.close_record(op, current))
-                        lane.buffers.pop(op.connection, None)
-                    else:
-                        records.append(self.message_record(op, current, STATUS_TIMEOUT))
-            else:
+            if op.want_records and slots >= op.want_records:
+                if current is not None:
+                    records.append(self.close_record(op, current))
+                    lane.buffers.pop(op.connection, None)
+                else:
+                    records.append(self.message_record(op, current, STATUS_TIMEOUT))
+            elif op.want_records:
                 self.count("sweeps retried")
             op.move_port = None
         else:
             op.move_port = op.port
+            if available and not op.want_pop:
+                self.count("offers not taken")
             if op.want_pop and not available:
                 self.count("no-buffer naks")
                 if slots >= 1 and current is not None:
@@ -1290,7 +1354,8 @@ class RandomTraffic:
     """Random lane operations on a fixed set of connections."""
 
     def __init__(self, connections, rate=0.5, pop=0.3, records=(0.3, 0.5, 0.2), sweep=0.05,
-                 lost=0.0, wrong_queue=0.0, close_popped=0.05, ports=(0, 1, 2, 3), lanes=(0, 1)):
+                 lost=0.0, wrong_queue=0.0, close_popped=0.05, ports=(0, 1, 2, 3), lanes=(0, 1),
+                 spare_pop=0.2, quiet=0.02):
         self.connections = connections
         self.rate = rate
         self.pop = pop
@@ -1301,6 +1366,8 @@ class RandomTraffic:
         self.close_popped = close_popped
         self.ports = ports
         self.lanes = lanes
+        self.spare_pop = spare_pop
+        self.quiet = quiet
 
     def __call__(self, bench):
         rng = bench.rng
@@ -1317,11 +1384,18 @@ class RandomTraffic:
                         queue = rng.choice(others)
                 op = Op(lane.index, connection, queue, kind="lost", port=port)
             elif roll < self.lost + self.sweep:
-                op = Op(lane.index, connection, queue, kind="sweep", records=rng.choice((1, 2)))
+                # a sweep of a connection claims one record for an idle close or none
+                count = rng.choice((0, 1, 1))
+                op = Op(lane.index, connection, queue, kind="sweep", records=count, claim_records=count)
+            elif roll < self.lost + self.sweep + self.quiet:
+                op = Op(lane.index, connection, queue, kind="quiet")
             else:
+                # a packet may claim a head that it turns out not to need
                 count = rng.choices((0, 1, 2), weights=self.records)[0]
-                op = Op(lane.index, connection, queue, want_pop=rng.random() < self.pop, records=count,
-                        port=port, force_close_popped=rng.random() < self.close_popped)
+                want_pop = rng.random() < self.pop
+                op = Op(lane.index, connection, queue, want_pop=want_pop, records=count, port=port,
+                        force_close_popped=rng.random() < self.close_popped,
+                        next_pop=want_pop or rng.random() < self.spare_pop)
             lane.waiting.append(op)
 
 

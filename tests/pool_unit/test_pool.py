@@ -92,7 +92,8 @@ async def test_shared_pops(dut):
                                   records=(0.6, 0.3, 0.1))
     await run_traffic(bench, 4000)
     await finish(bench)
-    bench.require("shared pops", 10)
+    bench.require("lane 1 refused for lane 0's head", 10)
+    bench.require("pops of one queue by both lanes at consecutive edges", 10)
     bench.require("lane 1 pops", 50)
     bench.require("no-buffer naks", 1)
 
@@ -106,52 +107,73 @@ async def test_head_timing(dut):
     await bench.wait_for(lambda: bench.consumer_seen[queue] == 30, 3000, "30 descriptors fetched")
     await bench.cycles(60)
 
-    # claims in every cycle, pops in the listed stage W cycles
+    # claims in every cycle, heads claimed and popped in the listed C2 cycles
     base = bench.core_cycle + 20
     span = 70
-    lane0_pops = {10, 20, 30, 31, 51, 55}
-    lane1_pops = {20, 40, 51, 56}
+    lane0_claims = set(range(0, 10)) | set(range(26, 35, 2)) | set(range(46, 70))
+    lane1_claims = set(range(0, 46)) | set(range(46, 70, 3))
+    lane0_pops = {3, 4, 26, 30, 50, 55}
+    lane1_pops = {12, 13, 20, 27, 31, 36, 37, 38, 51, 57}
     lane0_elsewhere = set(range(35, 46))
     bench.answer_log = []
     for t in range(span):
         bench.lanes[0].waiting.append(Op(0, 2 * t, other if t in lane0_elsewhere else queue,
-                                         want_pop=t + 1 in lane0_pops, port=0, at=base + t))
-        bench.lanes[1].waiting.append(Op(1, 2 * t + 1, queue, want_pop=t + 1 in lane1_pops,
-                                         port=1, at=base + t))
+                                         want_pop=t in lane0_pops, next_pop=t in lane0_claims,
+                                         port=0, at=base + t))
+        bench.lanes[1].waiting.append(Op(1, 2 * t + 1, queue, want_pop=t in lane1_pops,
+                                         next_pop=t in lane1_claims, port=1, at=base + t))
     await bench.wait_for(lambda: bench.core_cycle > base + span + 10, 500, "the scripted claims")
 
-    # spec model: heads refill one read per cycle, a head two cycles after its read
-    log = {entry[0]: entry for entry in bench.answer_log if base <= entry[0] < base + span}
+    # spec model: the answer in C2 is formed in C1 from the heads after that edge, less the
+    # heads offered to the claims then in C2; lane 1 loses a tie; a pop's refill is read in
+    # the next cycle, one read per cycle, and is a head two cycles after its read
+    log = {entry[0]: entry for entry in bench.answer_log}
     heads = 2
-    arrivals = []
+    reads = []
     next_read = 0
     mismatches = []
-    for cycle in range(base, base + span):
-        _, claims, available, pops, _ = log[cycle]
-        heads += sum(1 for arrival in arrivals if arrival == cycle)
+    checked = short = 0
+    for formed in range(base - 1, base + span - 1):
+        _, claims, available, pops, _, _ = log[formed]
+        _, next_claims, answers, _, _, next_pops = log[formed + 1]
         popping = sum(1 for pop in pops if pop is not False and pop == queue)
-        expected = [None, None]
-        if claims[0] == queue:
-            expected[0] = int(heads - popping >= 1)
-        if claims[1] == queue:
-            expected[1] = int(heads - popping >= 1 + (claims[0] == queue))
+        arriving = sum(1 for read in reads if read + 1 == formed)
+        after = heads - popping + arriving
+        held = sum(1 for n in (0, 1) if claims[n] == queue and available[n])
+        expected = [0, 0]
+        expected[0] = int(next_claims[0] == queue and next_pops[0] and after - held >= 1)
+        expected[1] = int(next_claims[1] == queue and next_pops[1] and after - held >= 1
+                          and not (expected[0] and next_claims[0] == queue))
         for n in (0, 1):
-            if expected[n] is not None and available[n] != expected[n]:
-                mismatches.append(f"cycle {cycle - base}: lane {n} pop_available {available[n]}, "
-                                  f"expected {expected[n]} with {heads} heads and {popping} pops")
-        heads -= popping
+            if next_claims[n] != queue or not next_pops[n]:
+                continue
+            checked += 1
+            pending = sum(1 for read in reads if read + 1 > formed)
+            if after - held < 1 <= after - held + pending:
+                short += 1
+            if answers[n] != expected[n]:
+                mismatches.append(f"cycle {formed + 1 - base}: lane {n} pop_available {answers[n]}, "
+                                  f"expected {expected[n]} with {after} heads after the edge of cycle "
+                                  f"{formed - base} and {held} offers held in C2")
+        heads = after
         for _ in range(popping):
-            read = max(cycle + 1, next_read)
+            read = max(formed + 1, next_read)
             next_read = read + 1
-            arrivals.append(read + 2)
+            reads.append(read)
     for line in mismatches:
         bench.log.error(line)
     if mismatches:
         bench.fail(f"{len(mismatches)} pop_available answers differ from the head refill timing")
     bench.answer_log = None
-    bench.log.info(f"head_timing: {span} cycles of claims match the head refill timing")
+    bench.log.info(f"head_timing: {checked} answers in {span} cycles match the head refill timing, "
+                   f"{short} of them refused while a refill was on its way")
+    if short < 2:
+        bench.fail(f"only {short} answers fell in a refill gap, the script needs at least 2")
     await finish(bench)
-    bench.require("shared pops", 2)
+    bench.require("lane 1 refused for lane 0's head", 5)
+    bench.require("pops of one queue by both lanes at consecutive edges", 2)
+    bench.require("offers not taken", 20)
+    bench.require("pops", 8)
 
 
 @cocotb.test()
@@ -191,7 +213,8 @@ async def test_disabled_queue(dut):
 @cocotb.test()
 async def test_slot_answers(dut):
     queue, other = 3, 8
-    setup = {queue: QueueSetup(0x0100000, 5, 0x0400000, 4)}
+    # queue 7 has free slots, so a claim whose queue field reads 7 in E must still get none
+    setup = {queue: QueueSetup(0x0100000, 5, 0x0400000, 4), queue ^ 4: QueueSetup(0x0180000, 5, 0x0480000, 4)}
     bench = await open_bench(dut, "slot_answers", setup, 15)
     bench.exact_slots = True
     bench.host_active = False
@@ -204,16 +227,21 @@ async def test_slot_answers(dut):
                   (0, other, 0, t + 2), (1, queue, 0, t + 2),
                   (1, queue, 1, t + 4), (0, queue, 0, t + 5),
                   (0, queue, 2, t + 7), (1, queue, 0, t + 8), (0, queue, 0, t + 8),
-                  (0, queue, 2, t + 11), (1, queue, 2, t + 11), (0, queue, 0, t + 12), (1, queue, 0, t + 12)]
+                  (0, queue, 2, t + 11), (1, queue, 2, t + 11), (0, queue, 0, t + 12), (1, queue, 0, t + 12),
+                  (1, queue, 1, t + 14), (0, queue, 1, t + 15), (1, queue, 0, t + 15)]
         for lane, claim_queue, records, at in sorted(script, key=lambda item: item[3]):
+            # a single-bit error in the queue field of two claims per level
+            early = claim_queue ^ 4 if at - t in (14, 15) and lane == (level & 1) else None
             bench.lanes[lane].waiting.append(Op(lane, 2 * (at - base) + lane, claim_queue, records=records,
-                                                port=lane, at=at))
+                                                port=lane, at=at, early_queue=early))
     await bench.wait_for(lambda: bench.core_cycle > base + 90, 400, "the scripted claims")
     bench.log.info(f"slot_answers: {bench.assigned[queue]} records reserved on a ring of 16")
     bench.host_active = True
     await finish(bench)
     bench.require("exact slot answers", 40)
     bench.require("exact answers to a shared claim with three or more free", 3)
+    bench.require("exact answers to a corrected queue field", 4)
+    bench.require("exact answers netting offers in C2", 10)
 
 
 @cocotb.test()
@@ -301,7 +329,7 @@ async def test_conn_lost(dut):
 
     # a buffer closed by a later record
     await run_op(bench, Op(0, 0x024, 1, want_pop=True, records=1, port=1))
-    await run_op(bench, Op(0, 0x024, 1, kind="sweep", records=2))
+    await run_op(bench, Op(0, 0x024, 1, kind="sweep", records=1))
     await run_op(bench, Op(0, 0x024, 1, kind="lost", port=1))
     await bench.cycles(200)
     bench.log.info("conn_lost: directed cases done")
