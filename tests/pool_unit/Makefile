@@ -7,10 +7,7 @@ CASES := $(ROOT)/tests/cases/pool
 PYTHON ?= python3
 POOL_SEED ?= 1
 
-# The soak test asks for 1,000 records and the writer, with streams held at
-# random, writes 844 on seed 1. Whether the threshold or the release rate is
-# at fault is open.
-KNOWN_MISSES := test_random_soak
+KNOWN_MISSES :=
 ONLY ?=
 comma := ,
 SIM_LOG := $(BUILD_DIR)/sim.log

@@ -4,7 +4,7 @@ from collections import deque
 
 import cocotb
 from cocotb.clock import Clock
-from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge
+from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge, Timer
 from cocotb.utils import get_sim_time
 
 CORE_PERIOD_PS = 11112
@@ -313,13 +313,17 @@ class Bench:
 
     async def start(self):
         dut = self.dut
-        cocotb.start_soon(Clock(dut.core_clock, CORE_PERIOD_PS, unit="ps").start())
-        cocotb.start_soon(Clock(dut.sys_clock, SYS_PERIOD_PS, unit="ps").start())
+
+        # hold reset and idle inputs from the first edge, as the random initial values would
+        # otherwise reach the RTL checks
         self.drive_config()
         self.idle_core_inputs()
         self.idle_sys_inputs()
         self.put("core_reset", 1)
         self.put("sys_reset", 1)
+        await Timer(1, unit="ps")
+        cocotb.start_soon(Clock(dut.core_clock, CORE_PERIOD_PS, unit="ps").start())
+        cocotb.start_soon(Clock(dut.sys_clock, SYS_PERIOD_PS, unit="ps").start())
         cocotb.start_soon(self.core_loop())
         cocotb.start_soon(self.sys_loop())
         for _ in range(8):

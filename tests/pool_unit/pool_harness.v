@@ -100,13 +100,22 @@ module pool_harness (
     input  wire [15:0]   sdram_committed_b
 );
 
+    // Hold both units in reset until the first core90 edge has passed. Verilator
+    // settles the random initial inputs with a clock edge at time 0, before the
+    // testbench drives reset, and the writer's checks would report that edge.
+    reg  started = 1'b0;
+    wire unit_core_reset = core_reset || !started;
+
+    always @(posedge core_clock)
+        started <= 1'b1;
+
     // last beat of a record transfer, counted in its own cycle
     wire record_last_accepted = record_write_valid & record_write_ready & record_write_last;
     wire [1:0] sdram_last_accepted = other_last_accepted |
         {record_last_accepted & record_write_channel, record_last_accepted & ~record_write_channel};
 
     descriptor_pool pool (
-        .core_clock(core_clock), .core_reset(core_reset),
+        .core_clock(core_clock), .core_reset(unit_core_reset),
         .sys_clock(sys_clock), .sys_reset(sys_reset),
         .queue_enable(queue_enable), .dring_base(dring_base), .dring_log2(dring_log2),
         .doorbell_valid(doorbell_valid), .doorbell_queue(doorbell_queue),
@@ -138,7 +147,7 @@ module pool_harness (
     );
 
     completion_writer writer (
-        .core_clock(core_clock), .core_reset(core_reset),
+        .core_clock(core_clock), .core_reset(unit_core_reset),
         .sys_clock(sys_clock), .sys_reset(sys_reset),
         .queue_enable(queue_enable), .cring_base(cring_base), .cring_log2(cring_log2),
         .cring_consumer(cring_consumer),

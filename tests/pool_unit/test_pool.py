@@ -496,11 +496,27 @@ async def test_random_soak(dut):
     bench.host_delay.update({0: 60, 1: 5, 2: 200, 9: 30})
     bench.traffic = RandomTraffic(lane_connections([0, 1, 2, 9], per_lane=10), rate=0.7, pop=0.3,
                                   records=(0.3, 0.4, 0.3), sweep=0.05, lost=0.04, wrong_queue=0.3)
-    for phase in range(8):
+
+    # A record is released only once every stream has committed its snapshot, so a phase that
+    # holds a stream writes little more than the records ahead of its first held move, and the
+    # lanes stop once the record FIFOs are full. With each stream held at random, the number
+    # of free phases varies, so run at least eight phases and go on until the goals are met.
+    goals = {"records written": 1000, "pops": 300, "moved records": 2}
+
+    def short_of_goals():
+        return [key for key, minimum in goals.items() if bench.coverage.get(key, 0) < minimum]
+
+    phase = 0
+    while phase < 8 or short_of_goals():
+        if phase == 40:
+            bench.fail(f"after 40 phases, short of {', '.join(short_of_goals())}")
         bench.stream_hold = [bench.rng.random() < 0.3 for _ in range(4)]
         bench.sdram_ready_rate = bench.rng.choice((0.1, 0.5, 0.9))
+        held = [p for p in range(4) if bench.stream_hold[p]]
+        bench.log.info(f"random_soak: phase {phase + 1}, streams held {held or 'none'}, "
+                       f"SDRAM ready rate {bench.sdram_ready_rate}")
         await run_traffic(bench, 1000)
+        phase += 1
     await finish(bench)
-    bench.require("records written", 1000)
-    bench.require("pops", 300)
-    bench.require("moved records", 2)
+    for key, minimum in goals.items():
+        bench.require(key, minimum)
