@@ -45,6 +45,13 @@ FAULTS = [
         "tests": ["test_slot_answers"],
     },
     {
+        "name": "record_crossing_ignores_reset_count",
+        "file": "rtl/completion/completion_writer.v",
+        "find": ".record_current      (crossed_record[220:217] == sys_epoch),",
+        "replace": ".record_current      (1'b1),",
+        "tests": ["test_reset_mid_traffic"],
+    },
+    {
         "name": "release_one_move_early",
         "file": "rtl/completion/record_release.v",
         "find": "stream_committed[16 * p +: 16] - snapshot[16 * p +: 16];",

@@ -669,12 +669,11 @@ class Bench:
 
     def check_probe(self, available, claims):
         # claims announced in the first cycle after a reset, answered in the second
-        for n in (0, 1):
-            op = claims[n]
-            if op is None or op.kind != "probe":
-                continue
+        probes = [n for n in (0, 1) if claims[n] is not None and claims[n].kind == "probe"]
+        for n in probes:
             if available[n]:
                 self.fail(f"lane {n} pop_available in the second cycle after reset with nothing fetched")
+        if probes:
             self.count("first-cycle accesses")
             self.first_cycle_probe = None
 

@@ -458,17 +458,17 @@ async def test_reset_mid_traffic(dut):
     bench.stray_beats = 3
     traffic = RandomTraffic(lane_connections([0, 1]), rate=0.6, pop=0.4, records=(0.3, 0.4, 0.3),
                             lost=0.05, wrong_queue=0.3)
-    for round_index, hold in enumerate((12, 30, 60, 16)):
+    for round_index, hold in enumerate((12, 30, 60, 16, 2, 1)):
         for q in setup:
             bench.post(q, 200)
         bench.traffic = traffic
         await run_traffic(bench, bench.rng.randint(700, 1400))
 
         # records waiting for the SDRAM or for their moves at the reset
-        if round_index == 1:
+        if round_index in (1, 4):
             bench.sdram_ready_rate = 0.1
             await bench.cycles(50)
-        if round_index == 2:
+        if round_index in (2, 5):
             bench.stream_hold = [False, True, True, False]
             await bench.cycles(300)
         await bench.reset_datapath(hold=hold, probe={"doorbell": (0, 6), "claim": 0})
@@ -479,7 +479,7 @@ async def test_reset_mid_traffic(dut):
     bench.traffic = traffic
     await run_traffic(bench, 1500)
     await finish(bench)
-    bench.require("first-cycle accesses", 4)
+    bench.require("first-cycle accesses", 6)
     bench.require("stray beats", 12)
     bench.require("records after a wrap", 20)
 
