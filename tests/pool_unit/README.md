@@ -7,14 +7,22 @@ transfers of other masters. The expected values come from the pool and
 completion writer specification, the lane module interface and the ring and
 record formats of the host interface, not from the RTL.
 
-The Python side models both lanes (claims in stage C2, pops, reservations,
-moves and records in stage W, one operation per connection in the pipeline),
+The Python side models both lanes (the queue field in stage E, the claim in C1
+and C2 with `claim_next_pop` and `claim_records`, pops, reservations, moves
+and records in stage W, one operation per connection in the pipeline),
 the host (descriptor posts and doorbells, a completion-ring reader that checks
 every record by phase and writes CRING_CONSUMER), the SDRAM (line reads
 returned as eight beats, record writes committed in order after a random
 delay, other masters' transfers) and the move streams, whose commit counts can
 be held. core90 runs at 90 MHz and sys125 at 125 MHz, and inputs are driven on
-the falling edge of each clock.
+the falling edge of each clock. The harness holds both units in reset until
+the first core90 edge, because Verilator settles the random initial inputs
+with a clock edge at time 0, before the testbench drives reset.
+
+A lane pops only when it was offered a head and reserves at most the smaller
+of its offer and its `claim_records`. Packets sometimes claim a head that they
+then do not pop, sweeps claim one record or none, and a few operations do not
+claim at all. The answers are read only while `claim_valid` is 1.
 
 ## Running
 
@@ -32,17 +40,18 @@ The default target runs three steps and fails if any of them fails:
 
 You can select tests with `ONLY=test_a,test_b`, change the seed with
 `POOL_SEED=n`, or use `SIM=icarus`. Scratch output goes to build/pool-tb.
-A full run takes about two minutes.
+On commit cc8b943, `make test-pool` (the smoke test and these three steps)
+took 2 min 42 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
 
 ## Tests
 
 | Test | Checks |
 | --- | --- |
 | test_fetch_order | 20 and then 5 descriptors fetched in exactly 5 line reads across a line boundary, junk in the ignored descriptor bits, pops in ring order from each lane alone, a 16-entry ring filled to its size and lapped three times |
-| test_shared_pops | both lanes popping three queues, lane 0 first on a shared pop, no pop of a descriptor that was not fetched |
-| test_head_timing | `pop_available` of both lanes in every cycle against the head refill timing after single, shared and back-to-back pops |
+| test_shared_pops | both lanes popping three queues, never both offered one queue in one cycle or popping it at one edge, lane 1 refused when lane 0 is offered the same queue, pops of one queue by the two lanes at consecutive edges, no pop of a descriptor that was not fetched |
+| test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held in C2, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
 | test_disabled_queue | a doorbell of a disabled queue is dropped and stays dropped after the enable, no credit while disabled |
-| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, with shared claims and reservations in stage W |
+| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by lane 0's claim of the same queue, and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
 | test_record_rings | slots, phase and wrap of two 16-entry rings, up to four records in a cycle, exact answers while the consumer index is settled |
 | test_tiny_ring_slow_host | no record over an unconsumed slot with a 16-entry ring and a host that reads every 400 cycles |
 | test_move_commit_hold | records wait while one and then two move streams are held |
@@ -51,8 +60,8 @@ A full run takes about two minutes.
 | test_moderation_count | interrupt toggles by count (4, and 1 with merged firings), held for 4 cycles |
 | test_moderation_age | interrupt toggles between AGE and AGE + 1 µs after the oldest visible record, and count and age together |
 | test_record_space | `record_space` back pressure with slow SDRAM and held streams, no record lost |
-| test_reset_mid_traffic | four data-path resets of 12 to 60 core90 cycles in mid-traffic, a doorbell and claims in the first cycle after each, stray fetch beats after each |
-| test_random_soak | all of the above at random on four queues of 16 to 4,096 entries |
+| test_reset_mid_traffic | six data-path resets of 1 to 60 core90 cycles in mid-traffic, with records waiting for the SDRAM or for held streams at four of them, a doorbell and claims in the first cycle after each, stray fetch beats after each |
+| test_random_soak | all of the above at random on four queues of 16 to 4,096 entries, in phases of 1,000 cycles that hold each move stream with probability 0.3, at least 8 and up to 40 phases until 1,000 records are written, 300 descriptors popped and 2 records moved |
 
 Every record write is compared with the next record due in issue order: its
 channel, beat address, both beats, byte mask, `last`, the move-stream
@@ -63,22 +72,25 @@ record before its transfer has committed.
 
 | Fault | Caught by |
 | --- | --- |
-| lane 1 takes head 0 on a shared pop | test_head_timing, test_shared_pops |
+| lane 1 takes the older head while an operation in stage W pops the queue | test_head_timing, test_shared_pops |
+| lane 1 offered a head that lane 0 is offered in the same cycle | test_head_timing |
+| lane 1's slot answer leaves out the offers to claims in C2 | test_slot_answers |
+| lane 1's slot answer leaves out lane 0's claim of the same queue | test_slot_answers |
+| lane 0's slot answer ignores a corrected queue field | test_slot_answers |
+| the record crossing accepts entries from before a reset | test_reset_mid_traffic (the lanes never empty) |
 | a record released one move early | test_move_commit_hold |
 | phase bit inverted | test_tiny_ring_slow_host |
 
-## Known failures on the current RTL
+## Notes
 
-| Test | Cause |
-| --- | --- |
-| test_record_rings, test_reset_mid_traffic, test_random_soak | The pool starts a line fetch while the queue holds 25 descriptors, and the queue then reports 33. The specification allows a fetch only at 24 or fewer and a FIFO of 32. |
-| test_slot_answers | With 13 free slots, 4 reserved in stage W and lane 0 claiming the same queue, lane 1 is offered 1 slot instead of 3. |
-| test_conn_lost, and test_reset_mid_traffic with some seeds | A CONN_LOST record moved to another queue waits for five free slots there, while 12 to 15 records reserved on that queue after it wait behind it in the FIFO. Nothing is freed, so the writer deadlocks. |
-
-The reset test holds the reset for at least 12 core90 cycles. With 2 to 8
-cycles a record from before the reset is written after it. The
-specification names no minimum, and the clock and reset unit holds the data
-path in reset for much longer.
+The soak holds each move stream at random, and a record is released only
+once every stream has committed its snapshot. A phase that holds a stream
+therefore writes only the records ahead of the first held move, and the
+lanes then stop because `record_space` falls. In a run of the soak traffic
+on seed 1 with every stream free and the write port always ready (commit
+9b29fe6), the writer took 5 sys125 cycles per record (two beats and three
+idle cycles) and wrote 277 records in each phase of 1,000 core90 cycles. A free phase is drawn with probability 0.7^4 = 0.24, and
+the soak runs until its goals are met rather than for a fixed eight phases.
 
 Not covered: a 16-bit wrap of the move counts, a change of COUNT or AGE on a
 busy queue, a producer index more than the ring size ahead, fetch beats with
