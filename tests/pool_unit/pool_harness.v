@@ -20,8 +20,13 @@ module pool_harness (
     input  wire [3:0]    doorbell_queue,
     input  wire [15:0]   doorbell_producer,
 
+    input  wire [3:0]    lane0_claim_early_queue,
+    input  wire          lane0_claim_next_valid,
+    input  wire          lane0_claim_next_pop,
+    input  wire [3:0]    lane0_claim_next_queue,
     input  wire          lane0_claim_valid,
     input  wire [3:0]    lane0_claim_queue,
+    input  wire [1:0]    lane0_claim_records,
     output wire          lane0_pop_available,
     output wire [1:0]    lane0_slots_available,
     input  wire          lane0_pop_valid,
@@ -41,8 +46,13 @@ module pool_harness (
     output wire [3:0]    lane0_copy_queue,
     output wire [16:0]   lane0_copy_buffer,
 
+    input  wire [3:0]    lane1_claim_early_queue,
+    input  wire          lane1_claim_next_valid,
+    input  wire          lane1_claim_next_pop,
+    input  wire [3:0]    lane1_claim_next_queue,
     input  wire          lane1_claim_valid,
     input  wire [3:0]    lane1_claim_queue,
+    input  wire [1:0]    lane1_claim_records,
     output wire          lane1_pop_available,
     output wire [1:0]    lane1_slots_available,
     input  wire          lane1_pop_valid,
@@ -90,21 +100,32 @@ module pool_harness (
     input  wire [15:0]   sdram_committed_b
 );
 
+    // Hold both units in reset until the first core90 edge has passed. Verilator
+    // settles the random initial inputs with a clock edge at time 0, before the
+    // testbench drives reset, and the writer's checks would report that edge.
+    reg  started = 1'b0;
+    wire unit_core_reset = core_reset || !started;
+
+    always @(posedge core_clock)
+        started <= 1'b1;
+
     // last beat of a record transfer, counted in its own cycle
     wire record_last_accepted = record_write_valid & record_write_ready & record_write_last;
     wire [1:0] sdram_last_accepted = other_last_accepted |
         {record_last_accepted & record_write_channel, record_last_accepted & ~record_write_channel};
 
     descriptor_pool pool (
-        .core_clock(core_clock), .core_reset(core_reset),
+        .core_clock(core_clock), .core_reset(unit_core_reset),
         .sys_clock(sys_clock), .sys_reset(sys_reset),
         .queue_enable(queue_enable), .dring_base(dring_base), .dring_log2(dring_log2),
         .doorbell_valid(doorbell_valid), .doorbell_queue(doorbell_queue),
         .doorbell_producer(doorbell_producer),
+        .lane0_claim_next_pop(lane0_claim_next_pop), .lane0_claim_next_queue(lane0_claim_next_queue),
         .lane0_claim_valid(lane0_claim_valid), .lane0_claim_queue(lane0_claim_queue),
         .lane0_pop_available(lane0_pop_available),
         .lane0_pop_valid(lane0_pop_valid), .lane0_pop_queue(lane0_pop_queue),
         .lane0_pop_buffer(lane0_pop_buffer),
+        .lane1_claim_next_pop(lane1_claim_next_pop), .lane1_claim_next_queue(lane1_claim_next_queue),
         .lane1_claim_valid(lane1_claim_valid), .lane1_claim_queue(lane1_claim_queue),
         .lane1_pop_available(lane1_pop_available),
         .lane1_pop_valid(lane1_pop_valid), .lane1_pop_queue(lane1_pop_queue),
@@ -126,12 +147,15 @@ module pool_harness (
     );
 
     completion_writer writer (
-        .core_clock(core_clock), .core_reset(core_reset),
+        .core_clock(core_clock), .core_reset(unit_core_reset),
         .sys_clock(sys_clock), .sys_reset(sys_reset),
         .queue_enable(queue_enable), .cring_base(cring_base), .cring_log2(cring_log2),
         .cring_consumer(cring_consumer),
         .moderation_count(moderation_count), .moderation_age(moderation_age),
+        .lane0_claim_early_queue(lane0_claim_early_queue),
+        .lane0_claim_next_valid(lane0_claim_next_valid), .lane0_claim_next_queue(lane0_claim_next_queue),
         .lane0_claim_valid(lane0_claim_valid), .lane0_claim_queue(lane0_claim_queue),
+        .lane0_claim_records(lane0_claim_records),
         .lane0_slots_available(lane0_slots_available),
         .lane0_reserve_valid(lane0_reserve_valid), .lane0_reserve_queue(lane0_reserve_queue),
         .lane0_reserve_count(lane0_reserve_count),
@@ -140,7 +164,10 @@ module pool_harness (
         .lane0_record2_valid(lane0_record2_valid), .lane0_record2_data(lane0_record2_data),
         .lane0_copy_valid(lane0_copy_valid), .lane0_copy_queue(lane0_copy_queue),
         .lane0_copy_buffer(lane0_copy_buffer),
+        .lane1_claim_early_queue(lane1_claim_early_queue),
+        .lane1_claim_next_valid(lane1_claim_next_valid), .lane1_claim_next_queue(lane1_claim_next_queue),
         .lane1_claim_valid(lane1_claim_valid), .lane1_claim_queue(lane1_claim_queue),
+        .lane1_claim_records(lane1_claim_records),
         .lane1_slots_available(lane1_slots_available),
         .lane1_reserve_valid(lane1_reserve_valid), .lane1_reserve_queue(lane1_reserve_queue),
         .lane1_reserve_count(lane1_reserve_count),
