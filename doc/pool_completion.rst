@@ -665,7 +665,8 @@ Verification
 ``tests/pool/run.sh`` runs a smoke testbench of both units in Icarus with
 core90 and sys125 at their own frequencies and simple SDRAM and lane models.
 It checks the fetch of 20 and then 5 descriptors across a line boundary, the
-ring order of single and shared pops, the hold of records until the move
+ring order of single pops with lane 1 refused on a tie, the exact claim
+answers, resets of 1 to 60 cycles, the hold of records until the move
 streams commit, slots, phase and wrap of a 16-entry ring, credits returned by
 the consumer index, interrupt moderation by count, and CONN_LOST records
 completed from the handle copy, one of them moved to the copy's queue.
