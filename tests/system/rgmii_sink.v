@@ -5,7 +5,9 @@
 module rgmii_sink (
     input  wire       txc,
     input  wire       tx_ctl,
-    input  wire [3:0] txd
+    input  wire [3:0] txd,
+    output reg  [9:0] loop_word,
+    output reg        loop_toggle
 );
 
     localparam SLOTS = 32;
@@ -13,6 +15,15 @@ module rgmii_sink (
 
     // Sample delay after each TXC edge, 0 when TXC is centred in the data
     reg [31:0] sample_delay_ps = 32'd0;
+
+    // Phase of TXC against the data, and its narrowest and widest phases
+    reg [63:0] txc_edge_ps = 64'd0;
+    reg [31:0] data_phase_low = 32'hFFFF_FFFF;
+    reg [31:0] data_phase_high = 32'd0;
+    reg [31:0] data_changes = 32'd0;
+    reg [31:0] txc_narrowest_ps = 32'hFFFF_FFFF;
+    reg [31:0] txc_widest_ps = 32'd0;
+    reg [31:0] phase_ps;
 
     // Frames taken, preamble and SFD included
     reg [8*KEPT-1:0] frame [0:SLOTS-1];
@@ -30,6 +41,30 @@ module rgmii_sink (
     reg              rise_valid = 1'b0;
     reg [7:0]        byte_value;
     reg              error_bit;
+
+    initial begin
+        loop_word = 10'd0;
+        loop_toggle = 1'b0;
+    end
+
+    // Measure TXC phases, and where the data change within a TXC half period
+    always @(txc) begin
+        phase_ps = $time - txc_edge_ps;
+        if (phase_ps < txc_narrowest_ps)
+            txc_narrowest_ps = phase_ps;
+        if (phase_ps > txc_widest_ps)
+            txc_widest_ps = phase_ps;
+        txc_edge_ps = $time;
+    end
+
+    always @(txd or tx_ctl) begin
+        phase_ps = ($time - txc_edge_ps) % 4000;
+        if (phase_ps < data_phase_low)
+            data_phase_low = phase_ps;
+        if (phase_ps > data_phase_high)
+            data_phase_high = phase_ps;
+        data_changes = data_changes + 32'd1;
+    end
 
     // Low nibble and TX_EN on the rising edge
     always @(posedge txc) begin
@@ -57,6 +92,8 @@ module rgmii_sink (
             if (received < KEPT)
                 collected[8 * received +: 8] = byte_value;
             received = received + 16'd1;
+            loop_word = {1'b0, error_bit, byte_value};
+            loop_toggle = !loop_toggle;
         end else begin
             if (error_bit)
                 stray_errors = stray_errors + 32'd1;
@@ -67,6 +104,8 @@ module rgmii_sink (
                 frame_end_ps[count % SLOTS] = $time;
                 count = count + 32'd1;
                 active = 1'b0;
+                loop_word = 10'h200;
+                loop_toggle = !loop_toggle;
             end
         end
     end

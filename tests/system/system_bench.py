@@ -18,10 +18,15 @@ SINK_SLOTS = 32
 SINK_KEPT = 128
 PROBE_DEPTH = 8192
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
+TRAINING_TYPE = b"\x88\xb5"
+TRAINING_PAYLOAD = bytes((167 * index + 29) % 256 for index in range(46))
 RX_PERIOD_NS = 8.0
 
 # Receive clock offsets in ppm, so every crossing sees its phases drift
 RX_PPM = (80, -60, 40, -100)
+
+# A PHY adds the 2 ns transmit clock delay while CONTROL.TXC_SHIFT is 0
+TXC_DELAY_PS = 2000
 
 # The SDRAM checks follow the pins through every test of a run
 CHANNEL_CHECKS = []
@@ -160,12 +165,15 @@ class SystemBench:
         for port, link in enumerate(self.links):
             link.source.period_fs.value = round(RX_PERIOD_NS * 1e6 * (1 + RX_PPM[port] * 1e-6))
             link.source.running.value = 1
+            link.source.skew_ps.value = 0
+            link.source.loopback.value = 0
             link.source.discard.value = 1
         await Timer(1000, "ns")
         for _ in range(20):
             if all(link.source.finished.value == link.source.loaded.value for link in self.links):
                 break
             await Timer(1000, "ns")
+        self.sample_for_txc_shift(False)
         for link in self.links:
             link.source.discard.value = 0
             link.loaded = link.source.loaded.value.to_unsigned()
@@ -183,6 +191,11 @@ class SystemBench:
         self.sim_start = now_ns()
         self.wall_start = time.time()
         self.tasks = [cocotb.start_soon(self._background())]
+
+    def sample_for_txc_shift(self, shifted):
+        """Samples the transmit pins as a PHY would for CONTROL.TXC_SHIFT."""
+        for link in self.links:
+            link.sink.sample_delay_ps.value = 0 if shifted else TXC_DELAY_PS
 
     async def _background(self):
         while True:
@@ -309,6 +322,8 @@ class SystemBench:
         if raw[:8] != PREAMBLE:
             return problem(f"preamble and SFD {raw[:8].hex()}")
         data = raw[8:]
+        if len(data) == 64 and data[12:14] == TRAINING_TYPE:
+            return self.decode_training(frame, data)
         if len(data) != 70:
             return problem(f"frame of {len(data)} bytes, ACK and NAK frames have 70")
         if crc32(data[:-4]) != struct.unpack("<I", data[-4:])[0]:
@@ -350,6 +365,18 @@ class SystemBench:
                 return problem("NAK payload byte 1 not 0")
         else:
             return problem(f"opcode {header.opcode}")
+        return frame
+
+    def decode_training(self, frame, data):
+        """A calibration training frame, addressed from and to the port's own MAC."""
+        own = self.endpoints[frame.port].dst_mac
+        frame.kind = "training"
+        if crc32(data[:-4]) != struct.unpack("<I", data[-4:])[0]:
+            frame.problem = "bad FCS of a training frame"
+        elif data[0:6] != own or data[6:12] != own:
+            frame.problem = f"training frame from {data[6:12].hex()} to {data[0:6].hex()}"
+        elif data[14:60] != TRAINING_PAYLOAD:
+            frame.problem = f"training payload {data[14:22].hex()}"
         return frame
 
     # Lane probe

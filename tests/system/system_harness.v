@@ -28,6 +28,9 @@
 `ifndef PROBE_LAD_RELEASE
 `define PROBE_LAD_RELEASE top.host_io.lad_release
 `endif
+`ifndef PROBE_MDIO_RELEASE
+`define PROBE_MDIO_RELEASE top.mdio_release
+`endif
 
 module system_harness #(
     parameter LOCK_HOLD = 64,
@@ -89,6 +92,8 @@ module system_harness #(
     generate
         for (port = 0; port < 4; port = port + 1) begin : link
             wire hold = hold_on_reset[port] && `PROBE_PORTS[port].receive_port.rx_reset;
+            wire [9:0] loop_word;
+            wire       loop_toggle;
 
             rgmii_source #(
                 .PHASE_PS(300 + 1700 * port),
@@ -98,6 +103,8 @@ module system_harness #(
                            port == 2 ? "link2_slots.hex" : "link3_slots.hex")
             ) source (
                 .hold(hold),
+                .loop_word(loop_word),
+                .loop_toggle(loop_toggle),
                 .rxc(rgmii_rxc[port]),
                 .rx_ctl(rgmii_rx_ctl[port]),
                 .rxd(rgmii_rxd[4 * port +: 4])
@@ -106,7 +113,9 @@ module system_harness #(
             rgmii_sink sink (
                 .txc(rgmii_txc[port]),
                 .tx_ctl(rgmii_tx_ctl[port]),
-                .txd(rgmii_txd[4 * port +: 4])
+                .txd(rgmii_txd[4 * port +: 4]),
+                .loop_word(loop_word),
+                .loop_toggle(loop_toggle)
             );
         end
     endgenerate
@@ -118,6 +127,14 @@ module system_harness #(
     wire       phy_reset_n;
 
     pullup (phy_mdio);
+
+    // The PHY model drives MDIO from these, and mdio_nic_drives shows the
+    // device's own drive, which a 2-state simulator cannot see on the net
+    reg        phy_mdio_drive = 1'b0;
+    reg        phy_mdio_value = 1'b1;
+    wire       mdio_nic_drives = !`PROBE_MDIO_RELEASE;
+
+    assign phy_mdio = phy_mdio_drive ? phy_mdio_value : 1'bz;
 
     // Host bus
     // The host drives LAD in the address phase and through the data beats
