@@ -1135,15 +1135,19 @@ async def core_register_window(dut):
                                  else None)
 
     # per port: placed frames with ACK requests, frames of a closed connection, filtered frames
+    # MSNs rise in time across the ports, so the connection stays inside its window
     start = now_ns() + 3000
-    for port, count in enumerate(placed):
-        for index in range(count):
+    for index in range(max(placed)):
+        for port, count in enumerate(placed):
+            if index >= count:
+                continue
             msn = next_msn[50]
             next_msn[50] += 1
             data = random_bytes(rng, 2)
             traffic.messages[(50, msn)] = data
             traffic.custom(50, msn, 0, 2, data, port, start + index * MINIMUM_WIRE_NS,
                            FLAG_ACK_REQUEST if index % 3 == 0 else 0)
+    for port, count in enumerate(placed):
         for index in range(port + 1):
             msn = next_msn[51]
             next_msn[51] += 1
