@@ -14,7 +14,6 @@ DATA_FIRST = 48
 MDC_PERIOD_NS = 400.0
 MDC_HALF_NS = 200.0
 CORE_CYCLE_NS = 1000.0 / 90
-SAMPLE_NS = 32 * CORE_CYCLE_NS
 TOLERANCE_NS = 0.5
 
 # Basic status with link (bit 2) clear, and control after a PHY reset
@@ -73,7 +72,6 @@ class Frame:
     rises: list = field(default_factory=list)
     falls: list = field(default_factory=list)
     bits: list = field(default_factory=list)
-    drives: list = field(default_factory=list)
     opcode: int = 0
     phy: int = 0
     register: int = 0
