@@ -43,6 +43,9 @@ make -C tests/system          # short set, as CI runs it
 make -C tests/system long     # full lengths and SDRAM power-up (about 21 minutes)
 ```
 
+On commit 952f9dd the short set of `test_link.py` took 130 s of simulation
+after the 189 s of `test_system.py`, and its full lengths took 306 s.
+
 `SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
 tests that are known to fail, which must still run and fail. The runner
 fails on a missing, short or unreadable results file.
