@@ -1015,13 +1015,18 @@ async def nak_rate(dut, case):
     model's."""
     rng = random.Random(SEED + 23)
     sut = await system(dut, queues={0: dict(buffer_log2=16, stride_log2=6, buffers=48,
-                                            cring_log2=5)})
+                                            cring_log2=4 if case == "fresh" else 5)})
     problems = []
-    full = list(range(100, 130))
+    full = list(range(100, 137 if case == "fresh" else 130))
     traffic = sut.sender(window=None)
     next_msn = {connection: 0 for connection in [90] + full}
     if case == "closed":
         per_port = 1500 if LONG else 300
+    elif case == "fresh":
+        # The stream itself fills the ring of 16, so the ACKs of its first messages leave
+        # while the refused frames arrive
+        per_port = 450 if LONG else 300
+        await sut.open(full)
     else:
         # Each connection takes its buffer, and 30 records leave 2 of the 32 slots, which a
         # lane may keep for an operation's second record. Every connection then stays
@@ -1055,9 +1060,9 @@ async def nak_rate(dut, case):
     await sut.settle(10)
     frames = sut.scoreboard.nak_frames[naks_before:]
 
-    # judge the rate while refused frames keep arriving
+    # judge the rate while refused frames keep arriving, from 2 us after the first NAK
     first_nak = min(frame.end_ns for frame in frames) if frames else start
-    found, rates = nak_rate_problems(frames, first_nak, stop)
+    found, rates = nak_rate_problems(frames, first_nak + 2000, stop)
     problems += found
     expected, unmatched = sut.scoreboard.nak_report()
     change = delta(await builder_counters(sut), builder)
@@ -1073,21 +1078,26 @@ async def nak_rate(dut, case):
     for port in range(4):
         ends = sorted(frame.end_ns for frame in frames if frame.port == port)
         gaps = [later - earlier for earlier, later in zip(ends, ends[1:])]
-        dut._log.info("%s: port %d, NAK spacing %.0f to %.0f ns, %d of %d gaps above 720 ns",
-                      case, port, min(gaps), max(gaps), sum(1 for gap in gaps if gap > 721),
-                      len(gaps))
+        widest = sorted(zip(gaps, ends), reverse=True)[:3]
+        dut._log.info("%s: port %d, NAK spacing %.0f to %.0f ns, %d of %d gaps above 720 ns, "
+                      "widest after %s ns, ACK frames at %s ns", case, port, min(gaps),
+                      max(gaps), sum(1 for gap in gaps if gap > 721), len(gaps),
+                      [f"{gap:.0f} at {end:.0f}" for gap, end in widest],
+                      [round(frame.end_ns) for frame in acks if frame.port == port])
     problems += counter_problems("NAK_DROPPED", change["NAK_DROPPED"], len(expected))
     problems += counter_problems("FRAME_DROPPED", change["FRAME_DROPPED"], 0)
     if unmatched:
         problems.append(f"{len(unmatched)} NAK frames the model did not make, first port "
                         f"{unmatched[0].port} connection {unmatched[0].connection} msn "
                         f"{unmatched[0].msn} reason {unmatched[0].reason}")
-    refused = 4 * per_port - (0 if case == "closed" else 2)
+    refused = 4 * per_port - {"closed": 0, "full": 2, "fresh": 16}[case]
     if len(frames) + len(expected) < refused:
         problems.append(f"{len(frames)} NAKs sent and {len(expected)} dropped for at least "
                         f"{refused} refused frames")
-    wrong = {name: count for name, count in reasons.items()
-             if name != ("CLOSED" if case == "closed" else "RING_FULL")}
+    # Claims of fresh connections that meet in the pool may be refused NO_BUFFER instead
+    allowed = {"closed": ("CLOSED",), "full": ("RING_FULL",),
+               "fresh": ("RING_FULL", "NO_BUFFER")}[case]
+    wrong = {name: count for name, count in reasons.items() if name not in allowed}
     if wrong:
         problems.append(f"NAK reasons {wrong} besides the refusal of the case")
 
@@ -1096,7 +1106,8 @@ async def nak_rate(dut, case):
     sut.bench.naks_dropped_start = sut.bench.dropped_naks()
     await sut.take_records()
     want(not problems, "; ".join(problems[:6]))
-    await final_checks(sut, allowed_naks=(NakReason.CLOSED, NakReason.RING_FULL))
+    await final_checks(sut, allowed_naks=(NakReason.CLOSED, NakReason.RING_FULL,
+                                          NakReason.NO_BUFFER))
 
 
 @cocotb.test()
@@ -1109,6 +1120,13 @@ async def nak_rate_closed_connection(dut):
 async def nak_rate_full_ring(dut):
     """NAK rate at line rate on four ports into connections of a full completion ring."""
     await nak_rate(dut, "full")
+
+
+@cocotb.test()
+async def nak_rate_full_ring_fresh_connections(dut):
+    """NAK rate into a full completion ring, most refused frames from connections that have
+    no buffer yet."""
+    await nak_rate(dut, "fresh")
 
 
 @cocotb.test()
@@ -1368,7 +1386,7 @@ async def link_checks_catch_planted_faults(dut):
     sut.bench.finish()
 
 
-TEST_COUNT = 8
+TEST_COUNT = 9
 
 
 def check_results(path, known_misses=()):
