@@ -59,6 +59,8 @@ class Phy:
         self.writes.append((register, value))
         if register == 0:
             self.control = value & 0x7FFF
+            if not self.link_now():
+                self.latched = False
 
     def set_link(self, up):
         self.link = up
