@@ -8,7 +8,7 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 # Tests that fail on the present design, which must still run and fail
 # nak_rate_full_ring_fresh_connections: the ACKs of the messages that fill the ring
 #   leave on the same transmitters during the refused burst, and a port sends
-#   1.356 million NAKs per second against the 1.375 guaranteed
+#   fewer than the 1.375 million NAKs per second guaranteed
 SYSTEM_KNOWN_MISSES ?= nak_rate_full_ring_fresh_connections
 export SYSTEM_KNOWN_MISSES
 
