@@ -29,6 +29,25 @@ every such run fails.
 `SYSTEM_FUNCTIONS` runs only the named tests of that file, and the run then
 fails, so a selection never passes for the whole set.
 
+## Links and PHY management
+
+`test_link.py` covers the receive delay calibration, PHY management, link
+loss and rejoin, CONTROL.TXC_SHIFT, the NAK rate at line rate and the core
+register window. Each RGMII source can skew RXD and RX_CTL against RXC
+(`skew_ps`, the skew s of doc/mac.rst) and, in PHY loopback, replays every
+frame that its port transmits once the sink has taken it whole.
+`phy_model.py` answers clause 22 frames for the four PHYs on phy_mdc and
+phy_mdio, with registers 0 and 1, the loopback bit (which reports the link
+down, as many PHYs do) and the latched-low link status of register 1. It
+checks the MDC and MDIO timing of every frame at the pins. By default it
+drives each read bit only in a 20 ns window around the sample point of the
+specification, so a sample taken elsewhere reads wrong data.
+
+The sinks sample 2 ns after each TXC edge while CONTROL.TXC_SHIFT is 0, as a
+PHY that adds the transmit clock delay, and at the edges when it is 1. They
+also decode training frames and record where the data change within a TXC
+half period.
+
 ## Running
 
 ```
@@ -41,6 +60,9 @@ make -C tests/system plants   # each live planted check of test_functions.py
 Restricted to two cores (`taskset`), the short set took 7.4 minutes with a
 fresh build on commit 1072345, the long set 28.6 minutes on commit cd746cd
 and the planted checks 2.4 minutes on commit 6d2e6f1.
+
+On commit 952f9dd the short set of `test_link.py` took 130 s of simulation
+after the 189 s of `test_system.py`, and its full lengths took 306 s.
 
 `SYSTEM_SEED` changes the random choices, and `SYSTEM_KNOWN_MISSES` lists
 tests that are known to fail, which must still run and fail. The Makefile
@@ -100,9 +122,9 @@ needs a simulator. The figures of the latest runs and their causes are in
 
 ## Limits
 
-Verilator has two states, so bus drive enables come from probes of the I/O
-cells, and the host bus model checks READY_N by level only. The harness
-counts READY_N driven outside an access instead. The driver of
-`test_system.py` does not aim for rate. Each test starts with a device
-reset and a data-path reset, and the SDRAM model's power-up wait is set to
-the shortened `SDRAM_POWER_UP_CYCLES` of the short set.
+Verilator has two states, so bus drive enables, and the device's drive of
+MDIO, come from probes of the I/O cells, and the host bus model checks
+READY_N by level only. The harness counts READY_N driven outside an access
+instead. Each test starts with a device reset and a
+data-path reset, and the SDRAM model's power-up wait is set to the
+shortened `SDRAM_POWER_UP_CYCLES` of the short set.
