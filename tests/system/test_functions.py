@@ -1581,7 +1581,7 @@ def build_harness():
     sources += sorted((root / "sim").glob("ecp5_primitives*.v"))
     sources += sorted((root / "rtl").glob("*/*.v"))
     sources += [HERE / name for name in ("rgmii_source.v", "rgmii_sink.v", "sdram_storage.v",
-                                         "lane_probe.v", "system_harness.v")]
+                                         "lane_probe.v", "rate_probe.v", "system_harness.v")]
     print(f"test_functions: building {len(sources)} sources in {build}", flush=True)
 
     runner = get_runner("verilator")

@@ -1425,7 +1425,7 @@ def test_link():
     sources += sorted((root / "sim").glob("ecp5_primitives*.v"))
     sources += sorted((root / "rtl").glob("*/*.v"))
     sources += [HERE / name for name in ("rgmii_source.v", "rgmii_sink.v", "sdram_storage.v",
-                                         "lane_probe.v", "system_harness.v")]
+                                         "lane_probe.v", "rate_probe.v", "system_harness.v")]
     print(f"test_link: building {len(sources)} sources in {build}", flush=True)
 
     # The same sources and options as test_system, so the build is shared
