@@ -7,8 +7,8 @@ PYTHON ?= python3
 LANE ?= 0
 LANE_SEED ?= 1
 
-# Tests that fail and stay listed in the README
-KNOWN_MISSES ?=
+# Tests that fail and stay listed, each with its reason
+KNOWN_MISSES ?= $(CURDIR)/known_misses.txt
 
 .DEFAULT_GOAL := lanes
 .PHONY: lanes lane checker-cases
@@ -28,9 +28,10 @@ lane:
 	@rm -f $(COCOTB_RESULTS_FILE)
 	-@$(MAKE) --no-print-directory sim
 	$(PYTHON) $(CURDIR)/check_results.py $(COCOTB_RESULTS_FILE) --tests $(CURDIR)/test_lane.py \
-	    $(addprefix --known-miss ,$(KNOWN_MISSES))
+	    --known-misses $(KNOWN_MISSES) --lane $(LANE)
 
-# the result checker must reject a failed, an empty and a short run
+# the result checker must reject a failed, an empty and a short run, a listed
+# miss that passes and a failure that is not listed
 checker-cases:
 	@for name in failed empty short; do \
 	    if $(PYTHON) $(CURDIR)/check_results.py $(CASES)/results_$$name.xml \
@@ -39,6 +40,17 @@ checker-cases:
 	    fi; \
 	    echo "lane-tb: checker rejects results_$$name.xml"; \
 	done
+	@for name in miss_passed other_failed; do \
+	    if $(PYTHON) $(CURDIR)/check_results.py $(CASES)/results_$$name.xml \
+	        --tests $(CASES)/two_tests.py --known-misses $(CASES)/misses_second.txt \
+	        >/dev/null 2>&1; then \
+	        echo "lane-tb: checker accepted results_$$name.xml" >&2; exit 1; \
+	    fi; \
+	    echo "lane-tb: checker rejects results_$$name.xml with a listed miss"; \
+	done
+	@$(PYTHON) $(CURDIR)/check_results.py $(CASES)/results_miss_failed.xml \
+	    --tests $(CASES)/two_tests.py --known-misses $(CASES)/misses_second.txt >/dev/null
+	@echo "lane-tb: checker accepts results_miss_failed.xml with its listed miss"
 
 LANE_SOURCES ?= $(ROOT)/rtl/common/secded_72_64.v $(ROOT)/rtl/common/ebr_sdp.v \
 	$(sort $(wildcard $(ROOT)/rtl/lane/*.v))

@@ -13,7 +13,7 @@ test, and so does an expected output that is missing.
 
 `make -C tests/lane` builds the lane twice with Verilator, once for each value
 of `LANE`, runs every test on both builds and exits non-zero if any test
-fails, is skipped or does not run. The builds and results go to
+fails, is skipped or does not run, unless it is a listed miss. The builds and results go to
 `build/lane-tb/`. Before the simulations, the result checker is run on the
 bad result files in `tests/cases/lane/`, and it must reject each of them.
 
@@ -74,7 +74,18 @@ arms it while the lane is idle and sends an operation that changes the
 context. The operation after that one reads the damaged word and is given to
 the model with `ecc` set.
 
+## Known misses
+
+`known_misses.txt` lists the tests that fail on the RTL as committed, one a
+line: the test name, `lane=N` if the miss applies to one lane only, and the
+reason. The result check prints every miss with its reason. It fails when a
+listed miss passes, so that the list is kept current, and when any other test
+fails, is skipped or does not run.
+
 ## Bad inputs
 
 `tests/cases/lane/` holds result files with a failed test, with no test and
-with one test missing. The checker rejects each of them on every run.
+with one test missing, which the checker rejects on every run. Three more
+files run against the two tests of `two_tests.py` with `second` listed as a
+miss: the checker must reject the run in which `second` passes and the one in
+which `first` fails, and accept the one in which only `second` fails.
