@@ -11,7 +11,7 @@ LANE_SEED ?= 1
 KNOWN_MISSES ?= $(CURDIR)/known_misses.txt
 
 .DEFAULT_GOAL := lanes
-.PHONY: lanes lane checker-cases
+.PHONY: lanes lane checker-cases faults
 
 # both lane parameters, each with its own build, then the result checks
 lanes: checker-cases
@@ -51,6 +51,10 @@ checker-cases:
 	@$(PYTHON) $(CURDIR)/check_results.py $(CASES)/results_miss_failed.xml \
 	    --tests $(CASES)/two_tests.py --known-misses $(CASES)/misses_second.txt >/dev/null
 	@echo "lane-tb: checker accepts results_miss_failed.xml with its listed miss"
+
+# planted faults of the Murphi replays, outside CI
+faults:
+	$(PYTHON) $(CURDIR)/plant_fault.py --root $(ROOT) --build $(ROOT)/build/lane-faults
 
 LANE_SOURCES ?= $(ROOT)/rtl/common/secded_72_64.v $(ROOT)/rtl/common/ebr_sdp.v \
 	$(sort $(wildcard $(ROOT)/rtl/lane/*.v))

@@ -158,6 +158,14 @@ class LaneBench:
         self.touched = set()
         self.posts_after_reset = []
         self.accept_cycles = []
+        self.history = []
+        self.claim_count = 0
+        self.claim_before = None
+        self.other_events = {}
+        self.other_heads = 0
+        self.other_slots = deque()
+        self.other_done = []
+        self.out_space_claim = None
         self._fresh_state()
 
     # State that a reset clears
@@ -493,7 +501,19 @@ class LaneBench:
         if pop_valid and self.fifo[pop_queue]:
             dut.pop_buffer.value = self.fifo[pop_queue][0] >> 12
 
-        if not int(dut.claim_valid.value):
+        # number this lane's claims, so that the other lane's events can be tied to them
+        claiming = int(dut.claim_valid.value)
+        if claiming:
+            self.claim_count += 1
+        events = self._other_now(claiming, int(dut.claim_next_valid.value))
+        if self.out_space_claim is not None and claiming and self.claim_count >= self.out_space_claim:
+            self.out_space = 1
+            self.out_space_claim = None
+        if events:
+            self._respond_with_other(events, claiming, pop_valid, pop_queue)
+            return
+
+        if not claiming:
             return
         queue = int(dut.claim_queue.value)
         # operations between C and W count as taking their pop and two slots
@@ -511,6 +531,101 @@ class LaneBench:
         dut.slots_available.value = slots
         self.claims[cycle] = Claim(queue=queue, available=available, slots=slots)
         self.claims.pop(cycle - 64, None)
+
+    def _other_now(self, claiming, claim_next):
+        keys = []
+        if claiming:
+            keys.append((self.claim_count, 0))
+        if claim_next:
+            keys.append((self.claim_count + 1, -1))
+        if self.claim_before is not None:
+            keys.append((self.claim_before, 1))
+        self.claim_before = self.claim_count if claiming else None
+        events = []
+        for key in keys:
+            events.extend(self.other_events.pop(key, []))
+        return events
+
+    # Pool answer with claims, pops and reservations of the other lane. Pops
+    # and reservations in W go first, then the claims of this cycle, lane 0
+    # before lane 1 (rule L6 of the lane model).
+    def _respond_with_other(self, events, claiming, pop_valid, pop_queue):
+        dut = self.dut
+        cycle = self.cycle
+        queue = int(dut.claim_queue.value) if claiming else events[0][1]
+        latency = self.latency or 1
+        earlier = [self.claims.get(cycle - back) for back in range(1, latency)]
+        earlier = [claim for claim in earlier if claim is not None and claim.queue == queue]
+
+        other_pops = 0
+        other_reserve = 0
+        other_claims = 0
+        for kind, event_queue, count in events:
+            if kind == "pop":
+                if not self.other_heads:
+                    self.log.info("other lane pop skipped, it was offered no descriptor")
+                    continue
+                self.other_heads -= 1
+                other_pops += 1
+            elif kind == "reserve":
+                offered = self.other_slots.popleft() if self.other_slots else 0
+                if count > offered:
+                    self.log.info(f"other lane reserve {count} skipped, it was offered "
+                                  f"{offered} slots")
+                    continue
+                other_reserve += count
+            elif kind == "claim":
+                other_claims += 1
+        heads = len(self.fifo[queue]) - sum(claim.available for claim in earlier)
+        heads -= 1 if pop_valid and pop_queue == queue else 0
+        heads -= other_pops + self.other_heads
+        slots = self.credits[queue] - 2 * len(earlier) - other_reserve
+        slots -= sum(self.other_slots)
+        if int(dut.reserve_valid.value) and int(dut.reserve_queue.value) == queue:
+            slots -= int(dut.reserve_count.value)
+
+        def other_claim():
+            nonlocal heads, slots
+            offered_head = int(heads >= 1)
+            offered_slots = max(0, min(2, slots))
+            self.other_heads += offered_head
+            self.other_slots.append(offered_slots)
+            heads -= offered_head
+            slots -= 2
+            self.log.info(f"other lane claims queue {queue}: head {offered_head}, "
+                          f"slots {offered_slots}")
+
+        if self.lane == 1:
+            for _ in range(other_claims):
+                other_claim()
+        if claiming:
+            available = int(heads >= 1)
+            granted = max(0, min(3, slots))
+            dut.pop_available.value = available
+            dut.slots_available.value = granted
+            self.claims[cycle] = Claim(queue=queue, available=available, slots=granted)
+            self.claims.pop(cycle - 64, None)
+            heads -= available
+            slots -= 2
+            self.log.info(f"claim {self.claim_count} of queue {queue}: pop_available "
+                          f"{available}, slots_available {granted}")
+        if self.lane == 0:
+            for _ in range(other_claims):
+                other_claim()
+        self.other_done.append((queue, other_pops, other_reserve))
+
+    def _apply_other(self):
+        for queue, pops, reserve in self.other_done:
+            for _ in range(pops):
+                if not self.fifo[queue]:
+                    self.fail(f"other lane pops empty queue {queue}")
+                    break
+                self.fifo[queue].popleft()
+                self.model.pops[queue].popleft()
+            self.credits[queue] -= reserve
+            if self.credits[queue] < 0:
+                self.fail(f"queue {queue} reserved beyond its ring by the other lane")
+        self.other_done = []
 
     def _sample(self):
         dut = self.dut
@@ -606,6 +721,7 @@ class LaneBench:
             self.credits[s.reserve_queue] -= s.reserve_count
             if self.credits[s.reserve_queue] < 0:
                 self.fail(f"queue {s.reserve_queue} reserved beyond its ring")
+        self._apply_other()
 
         self.sweep_off_cycles = 0 if self.sweep_enable else self.sweep_off_cycles + 1
 
@@ -735,6 +851,7 @@ class LaneBench:
         for queue, addresses in self.model.popped.items():
             if len(addresses) != popped_before.get(queue, 0):
                 popped = (queue, addresses[-1])
+        self.history.append((cycle, op, result, s, popped))
         self._compare(op, item, result, s, claim, popped)
 
     def _background(self, s, ring_slots):

@@ -3,9 +3,10 @@ import os
 import random
 
 import cocotb
-from lane_bench import CORE_MHZ, MAX_PAYLOAD, BenchError, LaneBench
+from lane_bench import CORE_MHZ, MAX_PAYLOAD, BenchError, LaneBench, lane_number
 from refmodel import (FLAG_ACK_REQUEST, Context, Drop, HostOp, NakReason,
                       Outcome, RecordType, State, Status, overflow_set)
+from trace_replay import replay
 
 SEED = int(os.environ.get("LANE_SEED", "1"))
 LONG = os.environ.get("LANE_LONG", "0") == "1"
@@ -941,3 +942,164 @@ async def random_traffic(dut):
     bench.log.info(f"random traffic matched: {bench.committed_ops} operations, "
                    f"records {statuses}")
     bench.finish()
+
+
+# Murphi counterexamples of doc/models.rst, replayed from tests/cases/murphi
+@cocotb.test()
+async def murphi_lane_back_to_back(dut):
+    """Two first packets of one connection in consecutive cycles (rule L1).
+
+    Planted fault: the interlock compares nothing (plant_fault.py no_interlock).
+    """
+    await replay(dut, "lane_back_to_back.txt")
+
+
+@cocotb.test()
+async def murphi_lane_interlock_c(dut):
+    """Second packet held in I by out_space until the first reaches C (rule L1).
+
+    Planted fault: C1 and C2 left out of the interlock (interlock_misses_c).
+    """
+    await replay(dut, "lane_interlock_c.txt")
+
+
+@cocotb.test()
+async def murphi_lane_other_lane_pops(dut):
+    """The other lane claims and pops the queue around this lane's claim (rule L6).
+
+    The answer rules belong to the descriptor pool, which the bench plays
+    here, so the lane's part is to take no descriptor that pop_available did
+    not offer. Planted fault: the lane ignores pop_available
+    (lane_ignores_pop_available). On lane 0, which goes first, the same
+    events leave the last descriptor to this lane.
+    """
+    run = await replay(dut, "lane_other_lane_pops.txt", ignore_expect=lane_number() == 0)
+    if lane_number() == 0:
+        packet = run.last_packet
+        want(packet.result.outcome == Outcome.ACCEPTED,
+             f"lane 0 refused the packet with a descriptor offered: {packet.result.nak}")
+        want(run.bench.model.popped[0] == [0x102 << 12], "lane 0 did not pop descriptor 00102")
+
+
+@cocotb.test()
+async def murphi_lane_ring_reserve(dut):
+    """Ring slots net of the other lane's pending and claimed reservations (rule L6).
+
+    As with the descriptors, the answer is the pool's and the lane must not
+    reserve beyond slots_available. Planted fault: the lane ignores
+    slots_available (lane_ignores_slots_available). On lane 0 the one slot
+    left is this lane's, so its first packet completes at once.
+    """
+    run = await replay(dut, "lane_ring_reserve.txt", ignore_expect=lane_number() == 0)
+    if lane_number() == 0:
+        first = run.bench.history
+        records = [record for _, _, result, _, _ in first for record in result.records]
+        want(len(records) == 1 and records[0].status == Status.OK,
+             f"lane 0 did not complete MSN 0 once: {records}")
+
+
+@cocotb.test()
+async def murphi_lane_sweep_conn_interlock(dut):
+    """SWEEP_CONN waits for a packet of its connection (rule L2).
+
+    The trace is replayed first. The tick alone cannot place a sweep right
+    behind a packet, so a second part uses pairs of connections 24 indices
+    apart, each with an idle buffer. The idle close of the first of a pair
+    shows where the sweep is, and a packet of the second, which refreshes its
+    idle stamp, is sent a different number of cycles later for each pair. A
+    SWEEP_CONN that read the context before that packet wrote it would close
+    the buffer. Planted fault: SWEEP_CONN is left out of the connection term
+    of the interlock (interlock_no_connection).
+    """
+    run = await replay(dut, "lane_sweep_conn_interlock.txt")
+    bench = run.bench
+    queue = 2
+    pairs = [(bench.connection(400 + 100 * index), bench.connection(424 + 100 * index))
+             for index in range(12)]
+    for pair in pairs:
+        for connection in pair:
+            await bench.open(connection, queue)
+    bench.post(queue, 2 * len(pairs))
+    for pair in pairs:
+        for connection in pair:
+            bench.packet(connection, 0, 0, 100)
+        await bench.drain()
+        bench.consume(queue, bench.ring_entries - bench.credits[queue])
+    bench.set_tick(bench.tick + (bench.idle_timeout + 1) * 256)
+
+    # each marker's idle close starts the delay before its partner's packet
+    bench.sweep_enable = 1
+    seen = len(bench.history)
+    for index, (marker, target) in enumerate(pairs):
+        delay = 2 + 3 * index
+        for _ in range(2 * 2400):
+            await bench.cycles(1)
+            if any(record.connection == marker
+                   for _, _, result, _, _ in bench.history[seen:] for record in result.records):
+                break
+        else:
+            raise BenchError(f"marker {marker} was not swept within two passes")
+        seen = len(bench.history)
+        await bench.cycles(delay)
+        bench.packet(target, 1, 0, 100)
+        bench.consume(queue, bench.ring_entries - bench.credits[queue])
+    await bench.drain()
+    bench.sweep_enable = 0
+    await bench.drain()
+    closed = [target for _, target in pairs if any(
+        record.type == RecordType.CLOSE and record.connection == target
+        for record in bench.model.records)]
+    bench.log.info(f"targets closed by the sweep ahead of their packet: {closed}")
+    await bench.sweep()
+    for _, target in pairs:
+        await bench.run_command(HostOp.READ, target, expect=Outcome.DONE)
+    bench.finish()
+
+
+@cocotb.test()
+async def murphi_lane_sweep_record_order(dut):
+    """Expired base and idle buffer: LOST first, then the CLOSE (rules L3, L4).
+
+    No fault is planted for this case, because the lane as committed already
+    shows the behaviour: its SWEEP_CONN closes the idle buffer in the same
+    operation that queues the EXPIRE of base, so the CLOSE comes first.
+    """
+    await replay(dut, "lane_sweep_record_order.txt")
+
+
+@cocotb.test()
+async def murphi_message_ack_lost(dut):
+    """Probe below base after the last ACK is lost (rule M1).
+
+    Planted fault: a stale packet with ACK_REQUEST asks for no ACK
+    (stale_probe_not_answered).
+    """
+    await replay(dut, "message_ack_lost.txt")
+
+
+@cocotb.test()
+async def murphi_message_base_timer_idle(dut):
+    """Base timer stays stopped while no later MSN is accepted (rule M2).
+
+    Planted fault: the base timer runs with ahead 0 (base_timer_free_running).
+    """
+    await replay(dut, "message_base_timer_idle.txt")
+
+
+@cocotb.test()
+async def murphi_message_base_timer_restart(dut):
+    """Base timer restarts when base advances below an accepted MSN (rule M2).
+
+    Planted fault: ahead is cleared when base advances, which stops the timer
+    (base_timer_no_restart).
+    """
+    await replay(dut, "message_base_timer_restart.txt")
+
+
+@cocotb.test()
+async def murphi_message_base_with_entry(dut):
+    """A base with an entry completes only by the entry's timeout (rule M3).
+
+    Planted fault: the base timer ignores the home entry (base_timer_ignores_entry).
+    """
+    await replay(dut, "message_base_with_entry.txt")

@@ -82,6 +82,39 @@ reason. The result check prints every miss with its reason. It fails when a
 listed miss passes, so that the list is kept current, and when any other test
 fails, is skipped or does not run.
 
+## Murphi counterexamples
+
+The tests named `murphi_*` replay the files in `tests/cases/murphi/` with
+`trace_replay.py`, which reads the line format of doc/models.rst. A trace's
+connection c runs as `bench.connection(c // 2)`, so a trace written for lane 1
+runs on both lanes. Each `expect` line is matched in order against the
+outputs of the operations committed since the previous match, and
+`expect quiet` fails on any record or NAK (and, in a lane file, pop) since
+the previous `quiet` that no `expect` line named. In a message file `wait`
+moves the tick in steps of 50 with a sweep after each step, and `expire`
+moves it in steps of 10 with a sweep until the record appears, at most three
+timeouts. Consecutive `expire` lines of a lane file make one move of the tick
+to the first value at which every stamp named has expired.
+
+`other` lines act through the bench's pool, which then answers by rule L6:
+pops and reservations of the other lane in W are taken first, then the claims
+of the cycle, lane 0 before lane 1, and lane 1 loses two slots and the head
+to a claim of lane 0 in the same cycle. Claim k is counted from the lane's
+`claim_valid`, and claim k-1 is the cycle of its `claim_next_valid`. A
+reservation of the other lane without an offer is skipped. On lane 0, which
+goes first, the two pool traces end differently, and their tests check the
+lane 0 outcome instead of the `expect` lines.
+
+`make -C tests/lane faults` runs `plant_fault.py`, which plants the RTL form
+of each Murphi fault in a copy of `rtl/` and runs the matching replay on lane
+1. Every replay must pass on the unchanged RTL and fail with its fault. The
+faults are the interlock without any term, without C1 and C2, and without the
+connection lock of SWEEP_CONN, a lane that ignores `pop_available` or
+`slots_available`, a stale probe that asks for no ACK, a base timer that runs
+with ahead 0, one that stops when base advances, and one that ignores the home
+entry of base. The record order case needs no planted fault, because the RTL
+fails it as it is.
+
 ## Bad inputs
 
 `tests/cases/lane/` holds result files with a failed test, with no test and
