@@ -69,7 +69,9 @@ FAULTS = [
         "find": "c1_base_expired && !c1_home_holds_base;",
         "replace": "c1_base_expired;",
         "also": [("wire c2_completes = c2_hit ? c2_hit_end :",
-                  "wire c2_completes = c2_hit && !(c2_expire && c2_at_base) ? c2_hit_end :")],
+                  "wire c2_completes = c2_hit && !(c2_expire && c2_at_base) ? c2_hit_end :"),
+                 ("wire c2_x_lost = c2_x_live && !c2_hit && c2_completes;",
+                  "wire c2_x_lost = c2_x_live && (!c2_hit || c2_at_base) && c2_completes;")],
         "test": "murphi_message_base_with_entry",
     },
 ]

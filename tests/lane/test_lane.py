@@ -1103,3 +1103,244 @@ async def murphi_message_base_with_entry(dut):
     Planted fault: the base timer ignores the home entry (base_timer_ignores_entry).
     """
     await replay(dut, "message_base_with_entry.txt")
+
+
+# Open review findings of doc/design_review.rst
+async def reopen_after_force_close(bench, wrap):
+    connection = bench.connection(300)
+    queue = 2
+    await bench.open(connection, queue)
+    bench.post(queue, 4)
+    start = 0x1000
+    bench.set_tick(start)
+
+    # an old home entry (MSN 0) and an old overflow entry (MSN 1)
+    bench.packet(connection, 0, 0, 3000)
+    bench.packet(connection, 1, 0, 3000)
+    await bench.drain()
+    await bench.run_command(HostOp.FORCE_CLOSE, connection, expect=Outcome.DONE)
+
+    # ring full from here; every 50 ticks a sweep and an OPEN attempt
+    bench.take_credits(queue, bench.credits[queue])
+    release = start + (0x200 if wrap else 0x400)
+    opened = None
+    tick = start
+    while tick < start + 0x600:
+        tick += 8 if wrap and tick >= start + 0x1F0 else 50
+        bench.set_tick(tick)
+        if tick >= release and bench.credits[queue] == 0:
+            bench.consume(queue, bench.ring_entries)
+            bench.log.info(f"ring of queue {queue} free again at tick {tick - start} after the close")
+        await bench.sweep()
+        item = await bench.run_command(HostOp.OPEN, connection, queue)
+        if item.result.outcome == Outcome.DONE:
+            opened = tick
+            break
+    want(opened is not None, "connection could not be opened again")
+    bench.log.info(f"OPEN done at tick {opened - start} after the close, ring "
+                   f"{'full' if bench.credits[queue] == 0 else 'free'}")
+    old_records = {msn: [record.status for record in
+                         bench.model.message_records.get((connection, msn), [])]
+                   for msn in (0, 1)}
+
+    # new session: MSN 0 and a two-packet MSN 1 of another length
+    if bench.credits[queue] == 0:
+        bench.consume(queue, bench.ring_entries)
+    new = [bench.packet(connection, 0, 0, 64)]
+    new += bench.message(connection, 1, 2000)
+    await bench.drain()
+    outcomes_new = [(item.msn, item.offset, item.result.outcome.name,
+                     item.result.drop.name if item.result.drop else None) for item in new]
+    bench.log.info(f"new session packets: {outcomes_new}")
+    want(old_records == {0: [Status.TIMEOUT], 1: [Status.TIMEOUT]},
+         f"old entries without exactly one TIMEOUT record before the reopen: {old_records}")
+    want(all(item.result.outcome == Outcome.ACCEPTED for item in new),
+         f"reopened connection matched an old entry: {outcomes_new}")
+    records = bench.model.message_records.get((connection, 1), [])
+    want(records and records[-1].status == Status.OK and records[-1].length == 2000,
+         f"new MSN 1 did not complete with its own length: {records}")
+    bench.finish()
+
+
+@cocotb.test()
+async def review_b2_reopen_with_ring_full(dut):
+    """B2: an overflow entry whose EXPIRE finds no ring slot outlives the drain wait.
+
+    The ring stays full until well after OPEN is first allowed. Whatever OPEN
+    answers meanwhile, the reopened connection must not match an old entry,
+    and every old entry completes with TIMEOUT before the reopen.
+    """
+    bench = await bench_for(dut, msg_timeout=100)
+    await reopen_after_force_close(bench, wrap=False)
+
+
+@cocotb.test()
+async def review_d3_entry_stamp_wrap(dut):
+    """D3: an expired way whose ring stays full keeps an 8-bit stamp that wraps.
+
+    The ring is freed 520 ticks after the close, when the stamp of the old
+    entries looks 8 ticks old, and OPEN is then tried every 8 ticks.
+    """
+    bench = await bench_for(dut, msg_timeout=100)
+    await reopen_after_force_close(bench, wrap=True)
+
+
+# A packet's wait at issue: one issue cycle and the 8-cycle loop in the
+# budget of doc/architecture.rst, plus the 7 cycles that a sweep operation of
+# its connection or set can hold it in the worked case after the budget.
+ISSUE_TO_W_CYCLES = 9 + 7
+
+
+@cocotb.test()
+async def review_d1_expire_burst(dut):
+    """D1: EXPIREs that fall due in one tick must not hold a packet's issue.
+
+    Twenty connections each leave a home entry and three overflow entries
+    stamped in one tick. When they expire, packets of other connections flow
+    at one every 4 cycles, and each must reach W within ISSUE_TO_W_CYCLES of
+    being taken.
+    """
+    bench = await bench_for(dut, msg_timeout=100)
+    start = 0x2000
+    bench.set_tick(start)
+    owners = [bench.connection(500 + index) for index in range(20)]
+    senders = [bench.connection(600 + index) for index in range(8)]
+    for connection in owners:
+        await bench.open(connection, 1)
+    for connection in senders:
+        await bench.open(connection, 2)
+    bench.post(1, len(owners))
+    bench.post(2, len(senders))
+    placed = [bench.packet(connection, msn, 0, 3000) for msn in range(4)
+              for connection in owners]
+    await bench.drain()
+    refused = [(item.connection, item.msn, item.result.nak.reason.name)
+               for item in placed if item.result.nak]
+    want(not refused, f"entries not placed: {refused}")
+    entries = sum(1 for ways in bench.model.overflow[bench.lane] for way in ways if way)
+    bench.log.info(f"{entries} overflow entries and {len(owners)} home entries stamped "
+                   f"at tick {start}")
+
+    # let everything fall due and stream packets through the sweep pass
+    bench.set_tick(start + bench.msg_timeout)
+    bench.sweep_enable = 1
+    items = []
+    for msn in range(50):
+        for connection in senders:
+            items.append(bench.packet(connection, msn, 0, 64))
+            await bench.cycles(4)
+    await bench.drain()
+    bench.sweep_enable = 0
+    await bench.drain()
+    await bench.sweep()
+    waits = [item.committed - item.accepted for item in items]
+    worst = max(waits)
+    late = sum(wait > ISSUE_TO_W_CYCLES for wait in waits)
+    timeouts = sum(1 for connection in owners for msn in range(4)
+                   if bench.model.message_records.get((connection, msn)))
+    bench.log.info(f"{len(items)} packets, taken to W {min(waits)} to {worst} cycles, "
+                   f"{late} over {ISSUE_TO_W_CYCLES}; {timeouts} of {4 * len(owners)} "
+                   f"entries timed out")
+    want(timeouts == 4 * len(owners), "not every entry timed out")
+    want(worst <= ISSUE_TO_W_CYCLES,
+         f"{late} packets waited more than {ISSUE_TO_W_CYCLES} cycles, worst {worst}")
+    bench.finish()
+
+
+@cocotb.test()
+async def review_b3_second_lost_base(dut):
+    """B3: lost MSNs 10 and 11, MSN 12 accepted first, sender keeps sending.
+
+    doc/transport.rst gives a run of k lost messages one timeout and k sweep
+    visits, so MSN 11 must be LOST once the sweeps at MSG_TIMEOUT after MSN
+    12 have run, and must not wait for a second timeout.
+    """
+    bench = await bench_for(dut, msg_timeout=100)
+    connection = bench.connection(700)
+    await bench.open(connection, 2)
+    bench.post(2, 2)
+    start = 0x3000
+    bench.set_tick(start)
+    for msn in range(10):
+        bench.packet(connection, msn, 0, 64)
+    bench.packet(connection, 12, 0, 64)
+    await bench.drain()
+
+    # MSN 13 to 31, one every 5 ticks, with sweeps
+    for msn in range(13, 32):
+        bench.set_tick(start + 5 * (msn - 12))
+        await bench.sweep()
+        bench.packet(connection, msn, 0, 64)
+        await bench.drain()
+    for tick in (start + bench.msg_timeout, start + bench.msg_timeout + 1):
+        bench.set_tick(tick)
+        await bench.sweep()
+    statuses = {msn: [record.status.name for record in
+                      bench.model.message_records.get((connection, msn), [])]
+                for msn in (10, 11)}
+    bench.log.info(f"records at tick {bench.tick - start} after MSN 12: {statuses}")
+    want(statuses[10] == ["LOST"], f"MSN 10 not LOST after one timeout: {statuses}")
+    want(statuses[11] == ["LOST"], f"MSN 11 waits a second timeout: {statuses}")
+    bench.finish()
+
+
+@cocotb.test()
+async def close_waits_for_overflow_entry_of_base(dut):
+    """CLOSE of a connection whose base is partly received in an overflow way.
+
+    MSN 0 takes the home entry and MSN 1 an overflow way, then MSN 0
+    completes. Base 1 has an entry, so CLOSE must answer retry until MSN 1
+    completes (doc/transport.rst, host commands).
+    """
+    bench = await bench_for(dut)
+    connection = bench.connection(720)
+    await bench.open(connection, 2)
+    bench.post(2, 2)
+    first = bench.message(connection, 0, 2912)
+    second = bench.message(connection, 1, 2912)
+    bench.pkt_queue.remove(first[1])
+    bench.pkt_queue.append(first[1])
+    bench.pkt_queue.remove(second[1])
+    await bench.drain()
+    context = bench.model.context(connection)
+    want(context.base == 1 and bench.model.entry(connection, 1) is not None,
+         f"MSN 1 is not partly received at base: base {context.base}")
+    early = await bench.run_command(HostOp.CLOSE, connection)
+    bench.pkt_queue.append(second[1])
+    await bench.drain()
+    late = await bench.run_command(HostOp.CLOSE, connection)
+    bench.log.info(f"CLOSE with base in an overflow way: {early.result.outcome.name}, "
+                   f"after it completed: {late.result.outcome.name}")
+    want(early.result.outcome == Outcome.RETRY, "CLOSE did not wait for MSN 1")
+    want(late.result.outcome == Outcome.DONE, "CLOSE not done after MSN 1 completed")
+    bench.finish()
+
+
+@cocotb.test()
+async def review_b7_close_overlapping_sender(dut):
+    """B7: graceful CLOSE while the sender starts MSN k + 1 before finishing k.
+
+    The host repeats CLOSE after every packet. The close must complete once
+    the messages in flight at the first CLOSE have finished, here within
+    eight messages.
+    """
+    bench = await bench_for(dut)
+    connection = bench.connection(710)
+    await bench.open(connection, 2)
+    bench.post(2, 4)
+    answers = []
+    bench.packet(connection, 0, 0, 2912)
+    await bench.drain()
+    for msn in range(1, 9):
+        for offset in (0, 1456):
+            item = bench.packet(connection, msn if offset == 0 else msn - 1, offset, 2912)
+            await bench.drain()
+            close = await bench.run_command(HostOp.CLOSE, connection)
+            answers.append(close.result.outcome.name)
+            if close.result.outcome == Outcome.DONE:
+                break
+        if answers[-1] == "DONE":
+            break
+    bench.log.info(f"CLOSE answers: {answers}")
+    want(answers[-1] == "DONE", f"CLOSE still answers retry after {len(answers)} tries")
+    bench.finish()

@@ -115,6 +115,13 @@ with ahead 0, one that stops when base advances, and one that ignores the home
 entry of base. The record order case needs no planted fault, because the RTL
 fails it as it is.
 
+## Review findings
+
+The tests named `review_*` check the failing cases of the open findings B2,
+D3, D1, B3 and B7 of doc/design_review.rst against the figures and rules of
+doc/architecture.rst and doc/transport.rst. They fail until the findings are
+fixed and stand in `known_misses.txt` with their review IDs.
+
 ## Bad inputs
 
 `tests/cases/lane/` holds result files with a failed test, with no test and
