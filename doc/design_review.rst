@@ -387,7 +387,9 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
        entries (a count per connection) and hold entry stamps at their limit
        on every sweep visit, or reserve the TIMEOUT slot when an entry is
        allocated.
-     - None yet. Listed as open in the README.
+     - ``tests/lane`` ``review_b2_reopen_with_ring_full``: OPEN is answered
+       done with the ring still full, and the new session's packets are
+       dropped against the old entries (fails, listed miss).
    * - B3
      - major
      - With a sender that keeps sending, lost MSNs 10 and 11 with MSN 12
@@ -395,7 +397,9 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
        waits a second timeout.
      - Not fixed yet. Proposed: keep the distance of the MSN that set the
        base stamp, and let only a base beyond it take the high stamp.
-     - None yet. Listed as open in the README.
+     - ``tests/lane`` ``review_b3_second_lost_base``: MSN 10 is LOST and
+       MSN 11 has no record at MSG_TIMEOUT + 1 after MSN 12 (fails, listed
+       miss).
    * - B4
      - major
      - The interleaving bound counted from a later message's first packet,
@@ -427,7 +431,8 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
        keeps ahead above 0, so a graceful CLOSE answers retry for ever.
      - Not fixed yet. Proposed: a CLOSING state that NAKs new MSNs and
        completes the close when the connection drains.
-     - None yet. Listed as open in the README.
+     - ``tests/lane`` ``review_b7_close_overlapping_sender`` (fails, listed
+       miss, first on S30).
 
 Fresh review of the changed sweep
 ---------------------------------
@@ -454,7 +459,9 @@ the requirements by a reviewer who read only the requirements and the plan.
      - Not fixed yet. Proposed: EXPIREs take only slots that packets and
        host commands leave free, with a guaranteed slot every N cycles, and
        the latency budget counts the wait and the records.
-     - None yet. Listed as open in the README.
+     - ``tests/lane`` ``review_d1_expire_burst``: a packet waits 9 to 55
+       cycles from the arbiter to stage W against the 16 of the worked case
+       (fails, listed miss).
    * - D2
      - major
      - The operation table said a SWEEP_SET queues an EXPIRE for each expired
@@ -469,7 +476,7 @@ the requirements by a reviewer who read only the requirements and the plan.
        stamp, which wraps after 256 ticks and looks fresh, so a reopened
        connection can match it. This is B2 seen from the sweep.
      - Not fixed yet, as B2.
-     - None yet. Listed as open in the README.
+     - ``tests/lane`` ``review_d3_entry_stamp_wrap`` (fails, listed miss).
    * - D4
      - minor
      - The state kept for a set read again is not specified, nor that EXPIRE
@@ -831,3 +838,20 @@ requirements and the plan.
        between the run and its records.
      - Not fixed yet.
      - Seen in ``completion_latency_worst_case``.
+   * - S30
+     - critical
+     - A graceful CLOSE reads no overflow set, so it answers done while base
+       is partly received in an overflow way, and that entry outlives the
+       close.
+     - Not fixed yet. Proposed: CLOSE reads the overflow set of (c, base).
+     - ``tests/lane`` ``close_waits_for_overflow_entry_of_base`` (fails,
+       listed miss).
+   * - S31
+     - minor
+     - A SWEEP_CONN closes the idle buffer in the operation that queues the
+       EXPIRE of an expired base, so the CLOSE record precedes the LOST
+       record, against the rule of doc/transport.rst that a visit takes at
+       most one action, the first that applies.
+     - Not fixed yet.
+     - ``tests/lane`` ``murphi_lane_sweep_record_order`` (fails, listed
+       miss).
