@@ -36,7 +36,7 @@ LINT := verilator --lint-only -Wall --timing
 
 # CI test set, longest parts first so that they start first
 TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
-	test-host-unit test-memory-arbiter test-model test-ack test-host test-top pack lint check-pins
+	test-host-unit test-memory-arbiter test-model test-ack test-host test-top pack lint check-pins check-ooc-ports
 TEST_LOGS := $(BUILD)/test-logs
 .PHONY: $(addprefix part-,$(TEST_PARTS))
 

@@ -35,10 +35,15 @@ Runs outside CI:
 
 | Target | What it does |
 |---|---|
-| `make -C tests/system long` | the top-level tests at full length, with the SDRAM power-up of the specification (about 21 minutes) |
-| `make model` | builds and runs the two Murphi models with rumur, and checks that planted protocol faults are found |
-| `make ooc` | times every unit alone out of context on three seeds (`ooc-lane`, `ooc-mac`, `ooc-sdram`, `ooc-pool`, `ooc-arbiter`, `ooc-mover`, `ooc-host`, `ooc-ack`) |
-| `make full` | synthesizes, places and routes the whole device on the committed LPF and seed 2, with no allow-fail option |
+| `make -C tests/system long` | every top-level test at full length, with the SDRAM power-up of the specification (about 50 minutes) |
+| `make -C tests/system rates` | the host read rate and worst-case completion latency tests alone, at full length (about 15 minutes) |
+| `make -C tests/system plants` | runs each function test again with one of its checks planted wrong, and fails unless each fails |
+| `make -C tests/lane faults` | plants nine RTL faults and checks that the matching Murphi counterexample replay fails |
+| `make model` | builds and runs the Murphi models with rumur, and checks that planted protocol faults are found |
+| `make ooc` | times every unit alone out of context, with every unit port registered, on three seeds (`ooc-lane`, `ooc-mac`, `ooc-sdram`, `ooc-pool`, `ooc-arbiter`, `ooc-mover`, `ooc-host`, `ooc-ack`) |
+| `make check-ooc-ports` | checks the out-of-context port tables of `syn/ports` on good and bad cases |
+| `make module-table` | the resource table per module instance and per unit against the estimates (`runs/module_table.md`) |
+| `make full` | synthesizes, places and routes the whole device on the committed LPF, on `SEEDS` side by side (default the committed seed 2), with no allow-fail option; `FLOORPLAN=constraints/floorplan.py` adds the floorplan |
 | `python3 scripts/check_crossings.py` | with `--report` and `--sdf`, also checks the routed delay of every crossing (see `doc/crossing_check.rst`) |
 
 ## Documents
@@ -53,8 +58,8 @@ Runs outside CI:
 | `doc/design_review.rst` | every review finding with its fix and covering test or run |
 | `doc/models.rst` | the two Murphi models, what they leave out and what they found |
 | `doc/reference_model.rst` | the reference model's API for testbench writers |
-| `doc/sdram.rst`, `doc/pool_completion.rst`, `doc/arbiter.rst`, `doc/mover.rst`, `doc/host_target.rst`, `doc/ack_builder.rst` | unit specifications |
-| `doc/top_level.rst` | the top level's own logic: SDRAM request arbiters, settings forwarding, resets |
+| `doc/mac.rst`, `doc/sdram.rst`, `doc/pool_completion.rst`, `doc/arbiter.rst`, `doc/mover.rst`, `doc/host_target.rst`, `doc/ack_builder.rst` | unit specifications, with the receive delay calibration in `doc/mac.rst` |
+| `doc/top_level.rst` | the top level's own logic: SDRAM request arbiters, the core register window, settings forwarding, PHY management, resets |
 | `doc/crossing_check.rst` | the check of every clock crossing in the netlist and the routed design |
 
 ## Status
