@@ -216,8 +216,9 @@ module host_bus (
     // its answer is registered. A read is launched the cycle after, once the
     // beat is known to be part of the access, and a write two cycles after,
     // when its data and byte enables have reached the input registers.
-    // Sequence numbers are never reset, so an answer to an access that a
-    // reset abandoned is never taken for the next one.
+    // A request is launched only once core90 has answered the one before, so
+    // at most one is outstanding and a reset never leaves the sequence
+    // numbers out of step. A reset only abandons the wait on this side.
     reg         window_busy;
     reg         window_write;
     reg [1:0]   window_delay;
@@ -229,18 +230,33 @@ module host_bus (
     reg [63:0]  window_word;
     reg [63:0]  window_data;
 
+    // Limits of a beat's wait, in cycles
+    // A beat that has not been launched by cycle 48, because core90 is still
+    // busy with an access that a reset abandoned, is dropped. core90 answers
+    // a request launched in cycle 47 by cycle 190, so the limit of cycle 196
+    // only catches a core90 that has stopped answering.
+    localparam [7:0] LAUNCH_LIMIT = 8'd48;
+    localparam [7:0] ANSWER_LIMIT = 8'd196;
+
+    reg [7:0]   window_age;
+    reg         window_late;
+    reg         window_overdue;
+
     initial begin
         window_sequence = 2'd0;
         window_request = 82'd0;
     end
 
     wire window_finish = window_busy && window_answered;
+    wire window_core_idle = window_answer[65:64] == window_sequence;
+    wire window_answer_here = window_launched && window_core_idle;
     wire start_wait = start_write && start_register && start_window != 2'b00 && !datapath_reset;
     // A data-path reset ends a wait through the answer logic, so that a read
     // still takes the words of its own beat.
     wire running_wait = running_window != 2'b00 && !window_finish && (window_busy || !datapath_reset);
     wire window_detect = !window_busy && coming_window != 2'b00;
-    wire window_launch = window_busy && !window_launched && window_delay == 2'd1 && register_access;
+    wire window_due = window_busy && !window_launched && !window_answered && window_delay <= 2'd1 &&
+                      register_access;
 
     wire [1:0] full_halves = {lbe_q[7:4] == 4'h0, lbe_q[3:0] == 4'h0};
     wire [1:0] launch_halves = window_write ? window_wanted & full_halves : window_wanted;
@@ -467,20 +483,37 @@ module host_bus (
                 window_answered <= 1'b0;
             end else if (!window_launched && !register_access)
                 window_busy <= 1'b0;
-            else if (window_launch) begin
+            else if (window_due) begin
                 if (launch_halves == 2'b00 || datapath_reset) begin
                     window_answered <= 1'b1;
                     window_data <= 64'd0;
-                end else begin
+                end else if (window_core_idle) begin
                     window_launched <= 1'b1;
                     window_sequence <= window_sequence + 2'd1;
                     window_request <= {window_sequence + 2'd1, window_write, window_address,
                                        launch_halves, window_write ? lad_q : 64'd0};
+                end else if (window_late) begin
+                    window_answered <= 1'b1;
+                    window_data <= 64'd0;
                 end
-            end else if (window_launched && (window_answer[65:64] == window_sequence || datapath_reset)) begin
+            end else if (window_answer_here || (window_launched && (datapath_reset || window_overdue))) begin
                 window_answered <= 1'b1;
-                window_data <= datapath_reset ? 64'd0 : window_answer[63:0];
+                window_data <= window_answer_here && !datapath_reset ? window_answer[63:0] : 64'd0;
             end
+        end
+
+    // Count the cycles of a beat's wait
+    always @(posedge clock)
+        if (!window_busy) begin
+            window_age <= 8'd0;
+            window_late <= 1'b0;
+            window_overdue <= 1'b0;
+        end else begin
+            window_age <= window_age + 8'd1;
+            if (window_age == LAUNCH_LIMIT - 8'd1)
+                window_late <= 1'b1;
+            if (window_age == ANSWER_LIMIT - 8'd1)
+                window_overdue <= 1'b1;
         end
 
     // Register write stage
