@@ -445,9 +445,7 @@ with READY_N high while the bus target forwards it to the decoder
   forwarded.
 * While ``datapath_reset_host`` is 1 no beat is forwarded. A read then
   returns 0 in the window halves and a write is dropped, with the latency of
-  any other register beat. A data-path reset that begins while a beat waits
-  ends the wait, and the beat goes out or completes two cycles later with 0
-  in the window halves of a read.
+  any other register beat.
 
 One request of 82 bits crosses to core90 in a ``toggle_handshake``: a 2-bit
 sequence number, the write bit, the beat address A[15:3], a bit for each
@@ -455,11 +453,30 @@ half and the beat data. ``host_window`` in core90 takes a request whose
 sequence number differs from the last one it took, makes one access on
 ``core_register_*`` for each half, lower half first with one idle cycle
 between the two, and returns the sequence number with both read halves in a
-second ``toggle_handshake`` of 66 bits. The host side waits for the answer
-with its own sequence number. Neither sequence number is reset, so the answer
-to an access that a reset abandoned is never taken for a later one. While
-``core_reset`` is 1, ``host_window`` drops its access and answers every
-request with 0 at once.
+second ``toggle_handshake`` of 66 bits. The host side takes only the answer
+that carries its own sequence number, and it launches a request only while
+the last answer carries the number of the last request. At most one request
+is therefore outstanding, and the crossing is always in one of two phases:
+idle, with both numbers equal, or busy, while core90 holds a request that it
+has not answered. Neither sequence number is reset, and each reset leaves
+the crossing in a known phase:
+
+.. list-table:: Window crossing in each reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Effect
+   * - host interface reset, device reset in host100
+     - The bus target drops its wait and keeps its sequence number. A
+       launched request keeps the crossing busy until core90 answers it, and
+       that answer is discarded.
+   * - ``core_reset``
+     - ``host_window`` and ``core_registers`` drop their access, and
+       ``host_window`` answers every request it sees at once with 0, so the
+       crossing becomes idle within one handshake.
+   * - ``datapath_reset_host``
+     - The bus target launches nothing and completes a waiting beat itself.
 
 .. list-table:: Latency of a window beat
    :header-rows: 1
@@ -486,6 +503,73 @@ clock in the synchronizer and one to take the value. A beat with both
 halves in the window therefore waits at most 16 host100 and 117 core90
 cycles (1.46 us), within the limit of 200 host100 cycles that the host and
 port interface gives.
+
+Abandoned beats
+~~~~~~~~~~~~~~~
+
+The bus target gives up on core90 at two points of a beat's wait. A beat
+that core90 cannot take yet, because it is still busy with a request that a
+reset or the second limit abandoned, is dropped 48 cycles into its wait. A launched
+beat whose answer has not arrived 196 cycles into its wait is completed
+without it. A working core90 answers a request launched by cycle 47 by cycle
+190, so the second limit only catches a core90 that has stopped answering.
+An abandoned beat completes two cycles after the decision, and a read
+returns its host100 halves with 0 in the window halves.
+
+.. list-table:: What the host sees for an abandoned window beat
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Cause
+     - Beat on the bus
+     - Access in core90
+   * - ``datapath_reset_host`` is 1 when the beat is due to be launched
+     - no wait state
+     - none, a write is dropped
+   * - ``datapath_reset_host`` rises while the beat waits
+     - completes two cycles after the rise
+     - a launched access ends at once because ``core_reset`` rises with it,
+       and a half that had reached its unit may have been written
+   * - core90 still busy 48 cycles into the wait
+     - 50 wait states
+     - none, a write is dropped
+   * - no answer 196 cycles into the wait
+     - 198 wait states
+     - a launched access may still be made later
+   * - host interface reset
+     - abandoned, LAD and READY_N released at once
+     - a launched access is made in full and its answer discarded, and a
+       beat not yet launched reaches nothing
+   * - device reset
+     - abandoned, LAD and READY_N released at once
+     - as for a data-path reset that rises while the beat waits
+   * - ``core_reset`` alone while core90 holds the access
+     - the answer of ``host_window`` in reset, 0 in the window halves
+     - the access ends at once, and a lower half already written stays
+       written
+
+A read is launched one cycle after the cycle in which its beat would
+complete without wait states, and a write two cycles after it. A host
+interface reset that begins two or more cycles (read) or three or more cycles
+(write) after that cycle therefore leaves an access that core90 still makes,
+and an earlier one leaves none. The last row does not occur in the device,
+where ``core_reset`` and ``datapath_reset_host`` are released by the same
+supervisor signal, each after two edges of its own clock.
+
+After each reset, the first window beats behave as follows:
+
+* After a host interface reset, the request that the reset abandoned is
+  answered at most 142 host100 cycles after its launch, which was at least 17
+  cycles before the release. A window beat whose wait starts within 80
+  host100 cycles after the release can therefore still find core90 busy and
+  be dropped after 50 wait states. Every later beat is forwarded.
+* After a data-path reset, core90 has answered every request in its reset,
+  because a request crosses in at most 4 host100 and 8 core90 cycles and the
+  reset lasts at least 16 core90 cycles. A request launched after the
+  release reaches ``host_window`` after ``core_reset`` has fallen, so the
+  first window beat after ``datapath_reset_host`` falls is forwarded.
+* After a device reset, the window behaves as in a data-path reset until
+  ``datapath_reset_host`` falls, and every beat after that is forwarded.
 
 Core events
 -----------

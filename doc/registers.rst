@@ -93,6 +93,43 @@ is logged as BUS_PARTIAL and not forwarded. While the data path is in reset
 are dropped, and beats have the latency of any other register. A window
 offset that no unit serves reads 0 and ignores writes.
 
+A window beat that a reset or an unanswered access interrupts is abandoned.
+An abandoned read returns 0 in its window registers and the usual value in
+any other register of the beat, and an abandoned write is dropped unless the
+table says otherwise. READY_N is never held longer than 198 wait states.
+
+.. list-table:: Abandoned window beats
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - Event
+     - Beat
+     - Register write
+   * - data-path reset in progress
+     - no wait state
+     - dropped
+   * - data-path reset or device reset begins while the beat waits
+     - completes two cycles after the reset reaches host_clk, or is
+       abandoned on the bus by the device reset
+     - may have been made
+   * - core90 still busy with an earlier abandoned access
+     - 50 wait states
+     - dropped
+   * - core90 does not answer
+     - 198 wait states
+     - may be made later
+   * - host interface reset during the beat
+     - abandoned on the bus
+     - made if the reset begins three or more cycles after the cycle in
+       which the beat would have completed without wait states, else dropped
+
+After a host interface reset, a window beat in the first 80 host_clk cycles
+can still find core90 busy with the access that the reset abandoned, and it
+is then abandoned after 50 wait states. Later beats are served normally.
+After a data-path reset or a device reset, the first window beat after
+STATUS.DATAPATH_IN_RESET falls is served normally. If you need a write to
+take effect, read the register back after any of these events.
+
 Register map
 ------------
 
