@@ -299,7 +299,7 @@ class ReceiverModel:
             context.high_stamp = tick & 0xFF
             context.ahead = distance
 
-    def _complete(self, context, msn, tick):
+    def _complete(self, context, msn, tick, lost=False):
         distance = _distance(msn, context.base)
         if distance >= WINDOW:
             return
@@ -312,8 +312,9 @@ class ReceiverModel:
             context.base = (context.base + shift) & 0xFFFFFFFF
             context.ahead = max(context.ahead - shift, 0)
             # Time the new base from the newest accepted MSN, so that a run of
-            # lost messages does not wait one full timeout each.
-            if context.ahead:
+            # lost messages does not wait one full timeout each. A base lost
+            # on its own keeps its stamp, whose MSN lies beyond the new base.
+            if context.ahead and not (lost and shift == 1):
                 context.base_stamp = context.high_stamp
 
     def _ack(self, connection, context, immediate=False):
@@ -577,6 +578,12 @@ class ReceiverModel:
             return result
         record = self._entry_record(context, entry, Status.TIMEOUT)
         if self._slots_short(op, 1):
+            # Hold the entry's age, and restart the drain wait of a
+            # force-closed connection, so that OPEN stays refused while the
+            # entry lives.
+            entry.alloc_stamp = self._held_stamp(entry.alloc_stamp, op.tick)
+            if context.state == State.DRAINING:
+                context.idle_stamp = (op.tick >> 8) & 0xF
             result.outcome = Outcome.RETRY
             return result
         result.records.append(record)
@@ -632,7 +639,7 @@ class ReceiverModel:
                 return result
             result.records.append(self._message_record(
                 context, connection, context.base, Status.LOST))
-            self._complete(context, context.base, op.tick)
+            self._complete(context, context.base, op.tick, lost=True)
             result.event = StatEvent.LOST
             result.ack = self._ack(connection, context)
             result.outcome = Outcome.ACTED

@@ -174,13 +174,17 @@ module placement_lane #(
 
     localparam [0:0] LANE_BIT = LANE;
 
-    // After 48 cycles without a sweep only the sweep may enter stage I. The
-    // operation in I then waits at most seven cycles for A..W to drain, and
-    // so does the sweep, so a sweep issues at least once every 64 cycles
-    // while out_space is 1. The exception is an expire queue holding more
-    // than three requests. Its EXPIREs then enter first, at most nine of
-    // them, because the sweep must not push into a full queue.
-    localparam [5:0] SWEEP_URGENT = 6'd48;
+    // Packets and host commands take stage I first. The sweep and its
+    // EXPIREs use the slots they leave free, and after 16 cycles without
+    // either, one of them takes the next slot ahead of packets. The operation
+    // in I then waits at most seven cycles for A..W to drain, so one issues
+    // at least once every 24 cycles while out_space is 1.
+    localparam [5:0] BACKGROUND_URGENT = 6'd16;
+
+    // Keep EXPIREs at least 48 cycles apart, so that at most one TIMEOUT or
+    // LOST record can slip in between a frame's end and the record of the
+    // packet that completes its message.
+    localparam [5:0] EXPIRE_SPACING = 6'd48;
 
     // MSN bits 7..0 rotated left by c[3:1], XOR c[11:4], so that two
     // connections that advance in step share a set for a few MSNs only
@@ -382,33 +386,66 @@ module placement_lane #(
     // than one expired way is visited again at the next set turn, because
     // each visit re-issues one way. The revisit looks only at the ways not
     // yet queued, so a way whose EXPIRE finds the ring of its queue full
-    // cannot hold the set sweep on its set.
+    // cannot hold the set sweep on its set. A set turn waits until the
+    // previous set read has left W, so that its revisit is never replaced
+    // by a later one.
     reg [10:0] sweep_connection;
     reg [7:0]  sweep_set;
     reg [3:0]  sweep_set_ways;
     reg        sweep_set_turn;
-    reg [5:0]  sweep_wait;
-    wire       sweep_urgent = sweep_wait >= SWEEP_URGENT;
+    reg        set_read_busy;
+    reg        w_sweep_set;
+    wire       sweep_blocked = sweep_set_turn && set_read_busy;
+    reg [5:0]  background_wait;
+    reg        background_taken;
+    reg        foreground_hold;
+    reg [5:0]  expire_gap;
     reg        sweep_before_expire;
 
-    // The EXPIRE hold of an urgent sweep is registered from sweep_wait and
-    // the next room of the queue, so the queue head meets one flip-flop at
-    // stage I. The grant is left out to keep it off this path. The hold can
-    // then last one cycle past a sweep grant, which lets one other operation
-    // go before the EXPIRE.
+    wire expire_spaced = expire_gap == EXPIRE_SPACING;
+    wire expire_ready = expire_valid && !expire_taken && expire_spaced;
+    wire expire_due_next = expire_gap >= EXPIRE_SPACING - 6'd1 && (expire_valid || push_valid);
+
+    // The urgent holds are registered from background_wait and the next
+    // state of the queue, so stage I meets one flip-flop for each. The grant
+    // is left out to keep it off this path, and background_taken ends the
+    // packet hold in the cycle after a background grant instead. A hold with
+    // no background operation ready only loses that cycle.
+    always @(posedge clk) begin
+        if (reset) begin
+            background_wait <= 6'd0;
+            background_taken <= 1'b0;
+            foreground_hold <= 1'b0;
+            expire_gap <= EXPIRE_SPACING;
+            sweep_before_expire <= 1'b0;
+        end else begin
+            background_taken <= grant[0] || grant[3];
+            foreground_hold <= background_wait >= BACKGROUND_URGENT - 6'd1 &&
+                               (sweep_enable && expire_room_next && !sweep_blocked ||
+                                expire_due_next);
+            sweep_before_expire <= sweep_enable && background_wait >= BACKGROUND_URGENT - 6'd1 &&
+                                   expire_room_next && !sweep_blocked;
+            if (grant[0] || grant[3])
+                background_wait <= 6'd0;
+            else if (!sweep_enable && !expire_valid)
+                background_wait <= 6'd0;
+            else if (background_wait != 6'd63)
+                background_wait <= background_wait + 6'd1;
+            if (grant[0])
+                expire_gap <= 6'd0;
+            else if (!expire_spaced)
+                expire_gap <= expire_gap + 6'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             sweep_connection <= 11'd0;
             sweep_set <= 8'd0;
             sweep_set_ways <= 4'hf;
             sweep_set_turn <= 1'b0;
-            sweep_wait <= 6'd0;
-            sweep_before_expire <= 1'b0;
         end else begin
-            sweep_before_expire <= sweep_enable && sweep_wait >= SWEEP_URGENT - 6'd1 &&
-                                   expire_room_next;
             if (grant[3]) begin
-                sweep_wait <= 6'd0;
                 if (sweep_set_turn) begin
                     sweep_set <= set_again ? set_again_index : sweep_set + 8'd1;
                     sweep_set_ways <= set_again ? set_again_ways : 4'hf;
@@ -417,10 +454,6 @@ module placement_lane #(
                     sweep_connection <= sweep_connection + 11'd1;
                     sweep_set_turn <= sweep_connection[2:0] == 3'd7;
                 end
-            end else if (!sweep_enable) begin
-                sweep_wait <= 6'd0;
-            end else if (sweep_wait != 6'd63) begin
-                sweep_wait <= sweep_wait + 6'd1;
             end
             if (set_again && !(grant[3] && sweep_set_turn)) begin
                 sweep_set <= set_again_index;
@@ -452,11 +485,14 @@ module placement_lane #(
 
     wire [OP_WIDTH-1:0] candidate_op;
 
-    // take EXPIRE first, then host command, packet and sweep into I
-    wire [3:0] candidate_valid = {sweep_enable && expire_room,
-                                  pkt_hold_valid && !sweep_urgent,
-                                  cmd_hold_valid && !sweep_urgent,
-                                  expire_valid && !expire_taken && !sweep_before_expire};
+    // take host command, packet, EXPIRE and sweep into I, in that order
+    // unless an urgent hold lets a background operation go first
+    wire foreground_off = foreground_hold && !background_taken;
+    wire [3:0] candidate_valid = {sweep_enable && expire_room && !sweep_blocked,
+                                  pkt_hold_valid && !foreground_off,
+                                  cmd_hold_valid && !foreground_off,
+                                  expire_ready && !sweep_before_expire &&
+                                  (foreground_off || !pkt_hold_valid && !cmd_hold_valid)};
     wire [3:0] candidate_first = candidate_valid & (~candidate_valid + 4'd1);
     wire       i_load = !i_valid || issue;
     assign grant = i_load ? candidate_first : 4'd0;
@@ -559,6 +595,16 @@ module placement_lane #(
         end
     end
 
+    // free the set turn once the set read in flight is in W
+    always @(posedge clk) begin
+        if (reset)
+            set_read_busy <= 1'b0;
+        else if (grant[3] && sweep_set_turn)
+            set_read_busy <= 1'b1;
+        else if (w_valid && w_sweep_set)
+            set_read_busy <= 1'b0;
+    end
+
     always @(posedge clk) begin
         a_op <= i_op;
         r1_op <= a_op;
@@ -568,6 +614,7 @@ module placement_lane #(
         c2_op <= c1_op;
         w_conn <= c2_op[OP_CONN +: 12];
         w_set <= c2_op[OP_SET +: 8];
+        w_sweep_set <= c2_op[OP_KIND +: 3] == KIND_SWEEP_SET;
     end
 
     // ------------------------------------------------------------------
@@ -1002,6 +1049,7 @@ module placement_lane #(
     wire [4:0]   c1_entry_over;
     wire [4:0]   c1_entry_other;
     wire [4:0]   c1_entry_expired;
+    wire [4:0]   c1_entry_older;
     wire [84:0]  c1_entry_left;
 
     generate
@@ -1019,24 +1067,28 @@ module placement_lane #(
             assign c1_entry_done[g] = remaining == {6'd0, c1_payload};
             assign c1_entry_other[g] = length != c1_length;
             assign c1_entry_expired[g] = stamp_expired(stamp, tick_now[7:0], message_limit);
+            assign c1_entry_older[g] = c1_entry_live[g] &&
+                                       stamp_expired(stamp, tick_now[7:0], hold_limit);
         end
     endgenerate
 
     reg [127:0] c1_hit_entry;
     reg [16:0]  c1_hit_left;
-    reg         c1_hit_done, c1_hit_over, c1_hit_expired;
+    reg         c1_hit_done, c1_hit_over, c1_hit_expired, c1_hit_older;
     always @* begin
         c1_hit_entry = 128'd0;
         c1_hit_left = 17'd0;
         c1_hit_done = 1'b0;
         c1_hit_over = 1'b0;
         c1_hit_expired = 1'b0;
+        c1_hit_older = 1'b0;
         for (i = 0; i < 5; i = i + 1) begin
             c1_hit_entry = c1_hit_entry | (c1_entry[128 * i +: 128] & {128{c1_match[i]}});
             c1_hit_left = c1_hit_left | (c1_entry_left[17 * i +: 17] & {17{c1_match[i]}});
             c1_hit_done = c1_hit_done | (c1_entry_done[i] & c1_match[i]);
             c1_hit_over = c1_hit_over | (c1_entry_over[i] & c1_match[i]);
             c1_hit_expired = c1_hit_expired | (c1_entry_expired[i] & c1_match[i]);
+            c1_hit_older = c1_hit_older | (c1_entry_older[i] & c1_match[i]);
         end
     end
 
@@ -1166,6 +1218,7 @@ module placement_lane #(
     reg [5:0]   c2_d;
     reg [63:0]  c2_bitmap_set;
     reg [6:0]   c2_advance;
+    reg         c2_expire_single;
     reg [63:0]  c2_run_coarse;
     reg         c2_hit_end, c2_miss_end, c2_at_base, c2_raise;
     reg         c2_behind, c2_in_window, c2_duplicate;
@@ -1202,6 +1255,8 @@ module placement_lane #(
     reg [1:0]   c2_damaged_way;
     reg         c2_damaged_bad;
     reg [127:0] c2_damaged_entry;
+    reg         c2_home_older;
+    reg         c2_hit_older;
 
     always @(posedge clk) begin
         c2_context <= c1_context;
@@ -1220,6 +1275,7 @@ module placement_lane #(
         c2_d <= c1_d;
         c2_bitmap_set <= c1_bitmap_set;
         c2_advance <= c1_advance;
+        c2_expire_single <= c1_expire && !c1_bitmap[1];
         c2_run_coarse <= c1_run_coarse;
         c2_hit_end <= c1_hit_end;
         c2_miss_end <= c1_miss_end;
@@ -1274,6 +1330,8 @@ module placement_lane #(
         c2_set_fix <= c1_sweep_set && c1_way_damaged != 4'd0;
         c2_damaged_way <= c1_damaged_way;
         c2_damaged_bad <= c1_way_bad[c1_damaged_way];
+        c2_home_older <= c1_entry_older[0];
+        c2_hit_older <= c1_hit_older;
         c2_damaged_entry <= c1_way[128 * c1_damaged_way +: 128];
     end
 
@@ -1330,7 +1388,7 @@ module placement_lane #(
     wire c2_x_hold_write = c2_x_hold_hit && (c2_base_older || c2_high_older);
     wire [7:0] c2_base_stamp = c2_hold && c2_base_older ? c2_stamp_limit : c2_base_raw;
     wire [7:0] c2_high_stamp = c2_hold && c2_high_older ? c2_stamp_limit : c2_high_raw;
-    wire [3:0] c2_idle_stamp = c2_idle_hold && !c2_s_push_home ? c2_idle_limit : c2_idle_raw;
+    wire [3:0] c2_idle_raw_held = c2_idle_hold && !c2_s_push_home ? c2_idle_limit : c2_idle_raw;
 
     // outcome of a packet inside the window, and of an EXPIRE
     wire c2_p_over = c2_p_live && c2_hit && c2_hit_over;
@@ -1403,14 +1461,24 @@ module placement_lane #(
     wire [63:0] c2_bitmap_done = c2_move_base ? c2_shifted : c2_set_bit ? c2_bitmap_set : c2_bitmap;
     wire [5:0]  c2_ahead_done = c2_move_base ? c2_ahead_moved : c2_raise ? c2_d : c2_ahead;
     // A new base is timed from the newest accepted MSN, not from the advance,
-    // so a run of lost messages costs one timeout rather than one each.
-    wire [7:0]  c2_stamp_done = c2_move_base ? (c2_ahead_moved != 6'd0 ? c2_high_stamp : c2_base_stamp) :
+    // so a run of lost messages costs one timeout rather than one each. A
+    // base lost on its own keeps the base stamp instead, because the MSN that
+    // set it was accepted and therefore lies beyond the next base, which was
+    // sent before it.
+    wire        c2_keep_stamp = c2_expire_single && !c2_hit;
+    wire [7:0]  c2_stamp_done = c2_move_base ?
+                                (c2_ahead_moved != 6'd0 && !c2_keep_stamp ? c2_high_stamp : c2_base_stamp) :
                                 (c2_raise && c2_ahead == 6'd0) ? tick_now[7:0] : c2_base_stamp;
     wire [7:0]  c2_high_done = c2_raise ? tick_now[7:0] : c2_high_stamp;
 
     // An EXPIRE without a ring slot still writes its held stamps, so its
     // timeout is taken off the window here, as the pool answer arrives.
     wire c2_x_stuck = c2_x_live && c2_hit && c2_hit_expired && !c2_slot_one;
+
+    // An EXPIRE of a force-closed connection that finds no ring slot starts
+    // the drain wait again, so OPEN stays refused while an old entry lives.
+    wire c2_x_redrain = c2_x_stuck && c2_state == STATE_DRAIN;
+    wire [3:0] c2_idle_stamp = c2_x_redrain ? tick_now[11:8] : c2_idle_raw_held;
     wire c2_window_kept = c2_pop_fail || c2_x_stuck;
     wire [31:0] c2_base_next = c2_window_kept ? c2_base : c2_base_done;
     wire [63:0] c2_bitmap_next = c2_window_kept ? c2_bitmap : c2_bitmap_done;
@@ -1446,7 +1514,8 @@ module placement_lane #(
          c2_context[159:128], c2_class0_next, c2_bitmap_next, c2_base_next};
 
     wire c2_context_write = c2_packet && (pk_accept || pk_close_empty || c2_lost_go) ||
-                            c2_expire && (x_window || c2_x_hold_write || c2_lost_go) ||
+                            c2_expire && (x_window || c2_x_hold_write || c2_x_redrain ||
+                                          c2_lost_go) ||
                             c2_sweep_conn && (c2_context_clean || c2_lost_go) ||
                             c2_host_op && (c2_lost_go || c2_h_open || h_close || h_force ||
                                            c2_h_read && c2_context_corrected);
@@ -1462,16 +1531,27 @@ module placement_lane #(
     wire c2_allocate = c2_p_new && !c2_single;
     wire c2_home_scrub = c2_sweep_conn && !c2_lost;
     wire c2_home_clear = c2_lost && c2_home_bad;
-    wire c2_entry_go = c2_p_hit && pk_accept || c2_x_timeout && x_free || c2_allocate && pk_accept;
+    wire c2_x_hold_entry = c2_x_stuck && !c2_error && c2_hit_older;
+    wire c2_entry_go = c2_p_hit && pk_accept || c2_x_timeout && x_free || c2_allocate && pk_accept ||
+                       c2_x_hold_entry;
 
     wire c2_home_write = c2_entry_go && (c2_from_hit ? c2_hit_home : c2_home_free) ||
                          c2_home_scrub || c2_home_clear && c2_lost_go;
     wire c2_way_write = c2_entry_go && !(c2_from_hit ? c2_hit_home : c2_home_free) || c2_set_fix;
     wire [1:0] c2_way_index = c2_from_hit ? c2_hit_way : c2_allocate ? c2_free_way : c2_damaged_way;
 
+    // A SWEEP_CONN, and an EXPIRE that finds no ring slot, write a live
+    // entry older than MSG_TIMEOUT back at that age. Its stamp would
+    // otherwise wrap after 256 ticks while the ring stays full, and the
+    // entry would look fresh again.
+    wire [127:0] c2_home_held = {c2_home[127:119],
+                                 c2_home_older ? c2_stamp_limit : c2_home[118:111],
+                                 c2_home[110:0]};
+    wire [127:0] c2_hit_held = {c2_hit_stamp[127:119], c2_stamp_limit, c2_hit_left, c2_hit_entry};
     wire [127:0] c2_entry_next = c2_p_update ? c2_entry_update :
                                  c2_allocate ? c2_entry_new :
-                                 c2_home_scrub ? c2_home :
+                                 c2_x_hold_entry ? c2_hit_held :
+                                 c2_home_scrub ? c2_home_held :
                                  c2_set_fix && !c2_damaged_bad ? c2_damaged_entry : 128'd0;
     wire c2_entry_pop = c2_allocate && !c2_fits;
 

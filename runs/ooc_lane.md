@@ -42,8 +42,11 @@ Every run uses 48 DP16KD. LUT4 excludes the CCU2C carry cells (239 to 265) and t
 | 28 | claim announced in C1 from stage E, claim records in C2 | 8,078 | 7,576 | 125.77 / 123.17 / 124.38 | home entry valid to `c2_hit_end` |
 | 29 | run 28 with the queue field of stage E as an output for the writer | 7,933 | 7,576 | 122.52 / 117.40 / 128.98 | home entry bad flag to `c2_hit_end` |
 | 30 | run 29 with the bound on a sweep's records formed in E | 8,083 | 7,578 | 120.74 / 122.40 / 120.74 | `r2_overflow_first` to `c1_way` |
+| 31 | packets ahead of EXPIREs, one set read in flight, stamp hold of an overdue way in SWEEP_SET | not read | not read | 113.39 / 109.60 / not run | way stamp compare through the rewrite select to `c2_set_fix` |
+| 32 | way stamp held by an EXPIRE without a ring slot instead, lost base keeps its stamp | not read | not read | 110.29 / 124.42 / not run | `c2_p_live` to `w_context_next` (base stamp) |
+| 33 | run 32 with the kept stamp decided from bitmap bit 1 | 8,041 | 7,592 | 121.45 / 125.27 / 127.24 | `e_overflow_second` to `c1_way` |
 
-Run 30 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27 and the claim change of runs 28 to 30 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
+Run 33 is the committed source (runs 1 to 21 are described first, the sweep fix of runs 22 to 27, the claim change of runs 28 to 30 and the review fixes of runs 31 to 33 at the end). The netlist of run 19 differs from run 13 in function as well as in mapping. Run 14 showed that even changes to comments alone move ABC's result (8,080 against 8,122 LUT4), so each figure here belongs to the source of its own run. In nextpnr the lane of run 21 reported 9,160 TRELLIS_COMB (LUT4 and carry together), 7,707 TRELLIS_FF and 48 of 208 DP16KD, and the lane of run 27 reports 8,940 TRELLIS_COMB, 7,572 TRELLIS_FF, 28 TRELLIS_RAMW and 48 DP16KD.
 
 ## Causes and fixes
 
@@ -115,6 +118,53 @@ lost and idle flags of C1. Every seed then meets 120 MHz, with margins of
 | Fmax, best seed | 127.99 MHz | 125.77 MHz | 122.40 MHz |
 | LUT4 | 8,064 | 8,078 | 8,083 |
 | Flip-flops | 7,572 | 7,576 | 7,578 |
+
+## Runs 31 to 33: issue priority and stamp holds
+
+These runs carry the fixes of reviews D1, B2, D3, D4 and B3. Packets and
+host commands now take stage I ahead of EXPIREs, a set turn waits for the
+set read in flight, an EXPIRE of a draining connection that finds no ring
+slot restarts the drain wait, entry stamps are held at MSG_TIMEOUT, and a
+base lost on its own keeps its stamp. Runs 31 and 32 used seeds 1 and 2 only,
+beside a full-device pack of the same source, and their cell counts were
+not read.
+
+Run 31 held an overdue way's stamp in SWEEP_SET. The way to rewrite was
+chosen from a stamp compare in C1, and that choice then selected one of four
+128-bit ways for C2, which put an 8-bit compare, a priority select and a
+wide multiplexer in one cycle. Run 32 moved the hold to the EXPIRE that
+finds no ring slot, which already selects its way by the tag match, so only
+one more flag crosses into C2. Its seed 1 then failed on the new kept-stamp
+term, which ran from the completion chain of C2 into the base stamp of
+`w_context_next`:
+
+```
+Info: Max frequency for clock 'clk': 110.29 MHz (FAIL at 120.00 MHz)
+Info: 1.65 ns logic, 7.41 ns routing
+```
+
+Run 33 takes the kept stamp from bitmap bit 1 in C1 (base moves by exactly
+one MSN when that bit is 0) and from the hit flag in C2, so the term no
+longer waits for the completion chain. Every seed meets 120 MHz, and the
+worst paths are the ECC and lookup paths of earlier runs:
+
+    seed 1: e_overflow_second -> c1_way, 8.23 ns (6.58 ns routing)
+    seed 2: e_context_syndrome -> c1_at_base, 7.98 ns (6.15 ns routing)
+    seed 3: c1_home -> c2_other_record, 7.86 ns (6.02 ns routing)
+
+Run 33 also needed the port table `syn/ports/placement_lane.csv` to list
+the claim ports added with runs 28 to 30 (`claim_early_queue`,
+`claim_next_valid`, `claim_next_pop`, `claim_next_queue`, `claim_records`)
+and `inject_done`, without which the port check stopped the run before
+synthesis. nextpnr reports 8,997 TRELLIS_COMB, 8,740 TRELLIS_FF with the
+port registers, 28 TRELLIS_RAMW and 48 DP16KD.
+
+| Figure | Run 30 | Run 33 |
+|---|---|---|
+| Fmax, worst seed | 120.74 MHz | 121.45 MHz |
+| Fmax, best seed | 122.40 MHz | 127.24 MHz |
+| LUT4 | 8,083 | 8,041 |
+| Flip-flops | 7,578 | 7,592 |
 
 ## Not checked
 
