@@ -212,7 +212,11 @@ its overflow set, otherwise it is NAKed SET_FULL.
 * The overflow table has 256 sets of four ways, indexed by ``msn[7:0]``
   rotated left by ``c[3:1]`` bits, XOR ``c[11:4]``, and tagged with connection
   and MSN. Every connection of a lane has its own rotation and XOR value, so
-  two connections at equal MSNs share at most 16 of the 256 sets.
+  two connections at equal MSNs share at most 16 of the 256 sets. Two
+  connections with the same rotation (equal ``c[3:1]``) whose MSNs differ by
+  a fixed offset k can still meet in up to half of their MSNs, because
+  their set indices differ by the rotated value of m XOR (m + k), which for
+  k = 1 is 1 at every even m.
 
 A single-packet message (offset 0, payload equal to the length) completes at
 once and takes no entry. The home entry gives every connection one message in
@@ -269,29 +273,59 @@ Operation      Purpose
 =============  ================================================================
 PACKET         Place one packet (from the arbiter)
 HOST           OPEN, CLOSE, READ or FORCE_CLOSE of one connection
-SWEEP_CONN c   Read the context, home entry and overflow set of (c, base),
-               age base, the home entry and the idle buffer
-SWEEP_SET s    Read overflow set s, and queue an EXPIRE for the first expired
-               way that no earlier read of s in this pass has queued
-EXPIRE c, msn  Complete an expired overflow entry (a connection operation)
+SWEEP_CONN c   Read the context and home entry of c, age base, the home entry
+               and the idle buffer
+SWEEP_SET s    Read overflow set s, queue an EXPIRE for one expired way, and
+               rewrite one damaged way
+EXPIRE c, msn  Complete an expired entry of (c, msn), or base of c as LOST
 =============  ================================================================
 
-Host commands and the sweep use the same pipeline and interlock as packets,
-so none of them can race a packet. The sweep takes issue slots that packets
-and host commands leave free, and it gets the next slot after 48 cycles
-without one.
+Host commands, the sweep and EXPIREs use the same pipeline and interlock as
+packets, so none of them can race a packet. PACKET and EXPIRE are interlocked
+on both the connection and the overflow set of (c, msn), because both can
+write a way of that set. HOST and SWEEP_CONN read no overflow set and are
+interlocked on the connection only, and SWEEP_SET on its set only. A
+SWEEP_CONN that finds base overdue without a home entry queues
+EXPIRE(c, base), which looks for the entry in the overflow set.
+
+Issue priority
+--------------
+
+Stage I loads, whenever it is free, the first waiting operation in this order:
+a host command, a packet, an EXPIRE, a sweep operation. The sweep and the
+EXPIREs are the background operations, and two rules bound their effect.
+
+* After 16 cycles without a background grant, packets and host commands are
+  held back until one background operation has been granted. That is the
+  EXPIRE at the head of the queue while the queue holds more than three
+  requests, and otherwise the sweep. The operation already in I waits at
+  most 7 cycles for its interlock, so a background operation is granted at
+  least once every 24 cycles while out_space is 1.
+* Two EXPIREs are granted at least 48 cycles apart. This bounds the TIMEOUT
+  and LOST records that can come between a frame's end and the record of
+  the message it completes (see Completion latency).
 
 The EXPIRE operations that the sweep creates wait in a queue (a head
-register and 16 entries of distributed RAM) and issue ahead of every other
-operation. A sweep operation issues only while that queue holds at most
-three requests, because the eight operations in stages I to W and the sweep
-operation entering stage I can each still add one. The queue therefore never
-holds more than 12 requests, and no request is lost for want of space. While
-it holds more than three, its EXPIREs issue first even after 48 cycles
-without a sweep. A set with several expired ways is read again at the next
-set turn, and every further read queues only ways that the earlier reads of
-that set have not queued. An expired way is therefore queued once per pass,
-even when its EXPIRE finds no ring slot.
+register and 16 entries of distributed RAM). A sweep operation is granted only
+while that queue holds at most three requests, because the eight operations
+in stages I to W and the sweep operation entering stage I can each still add
+one. The queue therefore never holds more than 12 requests, and no request is
+lost for want of space.
+
+The sweep visits eight connections and then one overflow set, in index
+order. A SWEEP_SET queues the lowest expired way that its way mask allows,
+and the first read of a set allows all four. When more ways are expired, W
+keeps the set index and the mask of the other expired ways in one register
+pair, and the next set turn reads that set again with that mask instead of
+moving on. A set turn waits while a SWEEP_SET is in stages I to W, so exactly
+one set read is in flight and its revisit is never replaced by a later one.
+A set with four expired ways is read four times, at four consecutive set
+turns. Every expired way is therefore queued once per pass, even when its
+EXPIRE finds no ring slot. A way that expires between two reads of its set
+is left for the next pass.
+
+A SWEEP_SET also rewrites the lowest way with a corrected or uncorrectable
+error, written back corrected or cleared.
 
 Stage C decides a packet in a fixed order: context ECC, state, window,
 lookup in the home entry and then the overflow ways, length check, strides
@@ -304,9 +338,10 @@ reserved for the CLOSE record, so that a partly filled buffer is not held
 while the pool is empty. A host command that lacks ring slots leaves the state
 unchanged and answers retry. A sweep step that lacks ring slots leaves the
 state unchanged and the sweep moves on, so the next pass tries again. An
-EXPIRE that lacks a slot is dropped from its queue and found again by the
-next SWEEP_SET pass, so a full ring of one queue never holds up the ageing of
-another.
+EXPIRE that lacks a slot is dropped from its queue and found again in the
+next pass, so a full ring of one queue never holds up the ageing of another.
+It changes only the entry's stamp and, for a DRAINING connection, the idle
+stamp (see below).
 
 Buffers, timeouts and errors
 ----------------------------
@@ -328,31 +363,76 @@ things:
   incomplete. When base advances with a later MSN still accepted, the new
   base is timed from the first acceptance of the newest accepted MSN (the
   high stamp), which was sent after it, so a run of lost messages costs one
-  timeout rather than one each. If base has an in-flight entry, only that entry's own timeout
-  completes it. A base without an entry that reaches MSG_TIMEOUT completes
-  with status LOST and zero strides, and the window moves on. A message
-  whose every packet was lost therefore cannot hold its connection.
+  timeout rather than one each. If base has an in-flight entry, only that
+  entry's own timeout completes it. A base without an entry that reaches
+  MSG_TIMEOUT completes with status LOST and zero strides, and the window
+  moves on. A message whose every packet was lost therefore cannot hold its
+  connection.
 * A buffer with no allocation for IDLE_TIMEOUT is closed, so idle connections
   do not hold buffers.
+
+A base that completes as LOST and moves base by exactly one MSN is an
+exception to the high stamp. The next base then keeps the base stamp. That
+stamp was set by an accepted MSN, which lies beyond the lost base and, because
+the next MSN is not complete, beyond the next base as well, so the next base
+was sent before it. When base moves further, the MSN that set the stamp may
+have been passed, and the high stamp is taken. With MSNs 10 and 11 lost and
+MSN 12 accepted first, MSN 11 therefore completes as LOST at the first sweep
+visit after MSN 10, instead of waiting for a timeout from the newest MSN.
 
 Stamps are 8-bit tick values (4-bit for the idle stamp, in units of 256
 ticks) compared modulo their width. A sweep visit that takes no action
 writes a base or high stamp older than MSG_TIMEOUT back as exactly
 MSG_TIMEOUT old, and holds the idle stamp of a draining or failed connection
-at two units, so no stamp wraps while it waits.
+at two units. Entry stamps are held at MSG_TIMEOUT in the same way, that of
+the home entry by every SWEEP_CONN, and that of any entry by an EXPIRE that
+finds no ring slot for its record. An expired entry gets such an EXPIRE once
+per pass. Every entry and connection is visited within the sweep bound (see
+Sweep bound), at most 150 ticks, and MSG_TIMEOUT is at most 100 ticks, so no
+stamp reaches an age of 256 and wraps while it waits, even when the ring
+stays full.
 
 A graceful CLOSE waits until the connection has no message in flight (ahead
 is 0 and base has no entry), so no entry outlives it. FORCE_CLOSE and a
 double-bit error leave the connection DRAINING or in ERROR, and OPEN is refused
-with retry until the idle stamp is two units (at least 257 ticks) old. That is
-longer than MSG_TIMEOUT plus one sweep period, so every overflow entry of the
-old connection has expired before a new one can match its tag.
+with retry until the idle stamp is two units (at least 257 ticks) old. An
+entry of a connection in ERROR is freed by its EXPIRE without a record, so it
+is gone within MSG_TIMEOUT plus the sweep bound, at most 250 ticks. An
+EXPIRE of a DRAINING connection that finds no ring slot for its TIMEOUT
+record writes the current tick to the idle stamp, which starts the wait
+again. The entry is offered again within the sweep bound, which is shorter
+than the wait, so OPEN stays refused for as long as any entry of the old
+connection lives, and a reopened connection never matches an old tag. You
+end the wait by consuming records of the connection's queue.
 
 The sweep writes back every word in which it corrected a single-bit error. A
 double-bit error puts the connection into the ERROR state. Once the moves
 issued before it have committed, a connection-lost record names the
 connection and the buffers that the pool's copy of its handles lists, so the
 host can release them whole.
+
+A double-bit error in an overflow way is not recovered, and it costs exactly
+one buffer. The way reads as free, ECC_UNCORRECTED counts it, and the next
+SWEEP_SET of the set clears it, unless a packet allocates the way first. The
+strides given to the message before the error stay allocated in their buffer,
+and no record ever names them. A later packet of that message finds no entry
+and starts the message again with a fresh allocation, which completes with
+status TIMEOUT because the packets received before the error are not sent
+again. If no later packet comes, the MSN completes as LOST when the base
+timer expires. In both cases the CLOSE fill of the first buffer exceeds the
+strides of its MESSAGE records, so the rule of doc/interface.rst never
+releases that buffer, and only a data-path reset returns it.
+
+No design was found that avoids the loss in every case. Codeword 0 of a way
+holds its connection, MSN, stride class, buffer handle and the lowest bit of
+the start, and codeword 1 the rest of the start, the length, the bytes
+remaining and the stamp. When codeword 0 is
+uncorrectable, neither the owner nor the buffer is known, so no record can be
+formed. When only codeword 1 is uncorrectable, a record could name the
+buffer, but not how many strides it holds. You could then release the buffer
+whole only by a timing rule (after its CLOSE record and MSG_TIMEOUT plus the
+sweep bound without a further record), which fails while a ring stays full,
+so it is not adopted.
 
 Descriptor pool
 ---------------
@@ -373,7 +453,10 @@ arrive, so their records reach the ring in any MSN order. Pops from one queue
 and the packing of one connection's buffer follow the lane order exactly.
 
 The message protocol and the lane pipeline each have a Murphi model, described
-in doc/models.rst.
+in doc/models.rst. The lane model lets any source fill stage I, so it covers
+the issue priority above. Neither model holds stamps, revisits a set or runs
+host commands, so the stamp holding, the set revisit and the drain rule of
+OPEN are checked by no model.
 
 
 Memory system
@@ -508,11 +591,11 @@ of its section.
 =====================================  ============  ===============  =======
 Figure                                 Need          Capacity         Margin
 =====================================  ============  ===============  =======
-Packets of one connection into a lane  5.95 M/s      11.25 M/s        1.89
+Packets of one connection into a lane  5.95 M/s      7.5 M/s          1.26
 SDRAM traffic                          0.97 GB/s     1.4 GB/s         1.44
 Host reads, with the write runs        478 MB/s      655 MB/s         1.37
 Store-and-forward buffer per port      3.5 KB        16 KB            4.6
-Completion visible after frame end     3.89 µs       4 µs (limit)     1.03
+Completion visible after frame end     4.09 µs       4 µs (limit)     0.98
 =====================================  ============  ===============  =======
 
 Lane rate
@@ -522,10 +605,35 @@ A minimum-size frame takes 64 + 20 = 84 byte times, so one port delivers 125
 MB/s / 84 B = 1.488 M frames/s and four ports 5.95 M/s. In the headline test
 all of them belong to one connection, which the interlock serializes at one
 packet per 8-cycle loop, 90 MHz / 8 = 11.25 M/s. That is one packet every 15.1
-cycles against 8. Operations that read an overflow set issue at most every
-second cycle, 45 M/s, so the sweep keeps about 39 M slots/s at the headline
-load and visits the 2,048 connections and 256 sets of a lane in about 60 µs.
-The headline run in Verilator must confirm the rate.
+cycles against 8. A background operation of the same connection can take
+one 8-cycle loop in every 24 cycles, which leaves 2 packets per 24 cycles, or
+7.5 M/s, a margin of 1.26 in that worst case. The headline run in Verilator
+must confirm the rate.
+
+Sweep bound
+-----------
+
+A pass of the sweep contains at most 6,144 background operations: 2,048
+SWEEP_CONN, 1,024 SWEEP_SET (four reads of each of the 256 sets) and 3,072
+EXPIREs (one for the home entry or base of each connection and one for each
+of the 1,024 ways). Between two visits of one connection or set there are
+therefore at most 3,084 EXPIREs, counting the 12 that can still be queued,
+and 3,072 other background operations. While out_space is 1 the two issue
+rules give:
+
+* EXPIREs at most every 48 cycles, 3,084 x 48 = 148,032 cycles
+* background grants at most every 24 cycles, 6,156 x 24 = 147,744 cycles
+
+The longer of the two, plus the 7 cycles to W, stays below 150,000 cycles.
+**A due action is taken within 150,000 core90 cycles after it falls due**,
+provided out_space stays 1 and the ring of its queue has a free slot. A due
+action is an expired home entry, overflow way or base, or an idle buffer,
+and it falls due in the cycle in which the tick input makes its stamp reach
+its limit. The bound is 16.7 ticks at the default TICK_DIV of 9,000 and 150
+ticks at the smallest, 1,000. A pass with nothing to do takes 2,304 grants,
+one per cycle with no traffic, because a set turn comes 9 grants after the
+previous one, when that set read has just left W. These figures are derived from the RTL and no
+run has measured the bound.
 
 SDRAM bandwidth
 ---------------
@@ -675,15 +783,30 @@ offset is not a multiple of 8 can add up to one cycle per block, which this
 case does not contain. The full-length Verilator run of this pattern must
 report the worst latency, and no such run has been made yet.
 
-Two cases worked after this budget make it worse, so the 4 µs limit must be
-treated as at risk until the full-length run has measured it. A 1,456-byte
-packet that starts at block 3 of an 8 KB region puts 12 full blocks (96
-beats) on one channel, which adds 8 cycles (64 ns). A sweep operation of the
-same connection or overflow set issued one cycle before the last packet's
-header arrives holds that packet at stage I for 7 more core90 cycles (78 ns).
-Together they give about 4.03 µs. The budget also ends when the invalidation
-reaches host100, while the host sees the record only when its next poll reads
-it from SDRAM, which adds roughly 0.1 µs that is not derived here.
+Three effects that this budget leaves out make it worse, so the 4 µs limit
+is not met in the worst case, and the full-length run must measure it.
+
+* A 1,456-byte packet that starts at block 3 of an 8 KB region puts 12 full
+  blocks (96 beats) on one channel, which adds 8 sys125 cycles (64 ns).
+* A background operation of the same connection or overflow set that
+  enters stage I one cycle before the first packet's header holds that
+  packet for 7 more core90 cycles (78 ns). The issue priority lets at most
+  one background operation in ahead of a waiting packet.
+* A TIMEOUT or LOST record posted by an EXPIRE can be written ahead of the
+  four records. It counts when its EXPIRE issues in a window of about 40
+  core90 cycles, from about 9 cycles before the first packet issues (its
+  record then still meets the first pass) to the issue of the last packet,
+  which comes at most 24 cycles after the first plus a 7-cycle hold. EXPIREs
+  are at least 48 cycles apart, so at most one falls in the window, which
+  adds one record write (8 sys125 cycles, 64 ns).
+
+Together they give 3.888 + 0.064 + 0.078 + 0.064 = 4.09 µs, **0.09 µs over
+the limit**. An idle CLOSE record of a SWEEP_CONN in the same window would add
+64 ns more, and the issue rules do not space those, so this figure assumes
+that no idle timer of the lane expires in the window. The budget also ends
+when the invalidation reaches host100, while the host sees the record only
+when its next poll reads it from SDRAM, which adds roughly 0.1 µs that is not
+derived here.
 
 The design already carries the measures that this budget assumes. The record
 rides on the last move and is released in sys125, which removes the commit

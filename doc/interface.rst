@@ -1135,10 +1135,11 @@ the host reads up to 478 MB/s.
 
 Records made by the sweep come after an expiry. An entry expires between
 MSG_TIMEOUT - 1 and MSG_TIMEOUT ticks after the message's first accepted
-packet, and its TIMEOUT record is visible at the latest one sweep period plus
-4 us after that. A sweep period is at most 147,456 core90 cycles (1.64 ms)
-under full load and 2,304 cycles (26 us) with no traffic. LOST records and
-idle CLOSE records follow their timers in the same way. The transport
+packet. The lane takes its EXPIRE within 150,000 core90 cycles (1.67 ms)
+after that, while the lane's outputs are not held back and the ring has a
+free slot, and the TIMEOUT record is visible at most 4 us later. A sweep pass
+with nothing to do takes 2,304 cycles (26 us). LOST records and idle CLOSE
+records follow their timers in the same way. The transport
 definition gives the timers.
 
 Accounting for every stride
@@ -1202,7 +1203,10 @@ host commands).
    * - 1
      - RETRY
      - nothing changed, write the command again later (a ring without a
-       free slot, a message still in flight, a draining connection)
+       free slot, a message still in flight, a draining connection). OPEN
+       of a DRAINING connection answers RETRY until 257 to 512 ticks after
+       its FORCE_CLOSE, or after the last EXPIRE of one of its entries that
+       found no ring slot for the TIMEOUT record, whichever is later.
    * - 2
      - REFUSED
      - not allowed in the connection's state, or OPEN with a queue that is
@@ -1252,11 +1256,12 @@ listed.
    * - A sweep and a packet of the same connection or overflow set
      - The lane holds an operation at issue while an older one of the same
        connection or set is in the pipeline, so the later one sees what the
-       earlier one wrote. In the same cycle an EXPIRE issues first, then a
-       host command, a packet and a sweep. If the sweep completes a message
-       first, the message's later packets are stale or duplicate. If a packet
-       completes it first, the sweep finds nothing to do. A message never
-       gets two records.
+       earlier one wrote. In the same cycle a host command issues first, then
+       a packet, an EXPIRE and a sweep, except that after 16 cycles without
+       an EXPIRE or sweep one of them goes ahead of packets. If the sweep
+       completes a message first, the message's later packets are stale or
+       duplicate. If a packet completes it first, the sweep finds nothing to
+       do. A message never gets two records.
    * - A host command and a packet of the same connection
      - Same interlock and priority. A packet that issues before the command
        is handled as if the command had not been written. A packet after

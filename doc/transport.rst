@@ -453,8 +453,9 @@ the buffer. A message timeout therefore fires between MSG_TIMEOUT - 1 and
 MSG_TIMEOUT ticks after the stamp, plus the time until the sweep reaches it.
 
 The sweep revisits every connection (SWEEP_CONN) and every overflow set of a
-lane at least once every 150 ticks, so that no stamp reaches an age of 256
-unseen. An expired overflow way is queued as EXPIRE(connection, MSN), which
+lane within 150,000 core90 cycles, which is at most 150 ticks, so that no
+stamp reaches an age of 256 unseen. doc/architecture.rst derives this bound.
+An expired overflow way is queued as EXPIRE(connection, MSN), which
 runs later as an operation of its connection and does nothing if the entry
 has gone or has not expired.
 
@@ -468,9 +469,13 @@ incomplete). The high stamp is set whenever ahead grows, so it holds the time
 at which the newest accepted MSN was first accepted. When base advances and
 ahead is still not 0, the base stamp takes the value of the high stamp. The
 new base is therefore timed from an MSN that was sent after it, never from
-the moment of the advance. A run of k lost messages then costs one timeout and
-k sweep visits rather than k timeouts, because once the window is full no
-newer MSN is accepted and every later base is already overdue.
+the moment of the advance. The one exception is a base completed as LOST
+whose advance is exactly one MSN (the next MSN is not complete). The next
+base then keeps the base stamp, because the MSN that set it was accepted
+and therefore lies beyond the next base. A run of k lost messages then costs
+one timeout and k sweep visits rather than k timeouts, because once the
+window is full no newer MSN is accepted and every later base is already
+overdue.
 When the base timer expires, base is completed with status LOST if it has no
 in-flight entry. If base has an entry, that entry's own timeout completes it
 with status TIMEOUT, and the base timer has no effect. This keeps a message
@@ -497,9 +502,16 @@ base by up to one more timeout. In the same way a SWEEP_CONN of a DRAINING
 or ERROR connection holds its idle stamp at an age of at most two units, so
 the drain wait of OPEN never starts again.
 
+Entry stamps are held as well. Every SWEEP_CONN holds the stamp of its live
+home entry at an age of at most MSG_TIMEOUT, and so does every EXPIRE that
+finds its entry expired but no ring slot for the record. An entry whose
+EXPIRE keeps finding the ring full therefore stays expired.
+
 A completion by timeout sets the bitmap bit and advances base like any
 other. If the ring lacks a slot for the record, a SWEEP_CONN or EXPIRE
-leaves the state unchanged and the sweep tries again on a later visit.
+leaves the state unchanged and the sweep tries again on a later visit. The
+one exception is an EXPIRE of a DRAINING connection, which sets the idle
+stamp to the current tick[11:8], so that OPEN waits again.
 
 Connection states and host commands
 -----------------------------------
@@ -556,8 +568,11 @@ A closed, draining or error context is all zero except queue, state and idle
 stamp. The sender starts every connection at MSN 0 after it is opened.
 
 An age of 2 units means at least 257 ticks, which is longer than MSG_TIMEOUT
-plus one sweep period, so every entry of a force-closed connection has
-expired before the connection can be opened again. An entry that expires
+plus the sweep bound (at most 250 ticks), so every entry of a force-closed
+connection has expired and been offered to an EXPIRE before the connection
+can be opened again. An entry whose TIMEOUT record found no ring slot set
+the idle stamp again, so OPEN answers retry later for as long as such an
+entry lives. An entry that expires
 while its connection is CLOSED or DRAINING completes with status TIMEOUT and
 changes nothing in the context. One that expires while its connection is in
 ERROR is freed without a record. IDLE_TIMEOUT is limited to 1 to 14 units
