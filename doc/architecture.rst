@@ -84,7 +84,7 @@ Units and resources
        stride allocator
      - 2
      - 11,000
-     - 96
+     - 98
      - core90
    * - Descriptor prefetch and buffer pool manager
      - 1
@@ -110,23 +110,25 @@ Units and resources
    * - Total
      -
      - 44,700 (53 %)
-     - 196 (94 %)
+     - 198 (95 %)
      -
 
-The EBR total is 36 + 4 + 8 + 96 + 14 + 4 + 12 + 22 = 196 of 208, which leaves
-12 EBRs free. It is 54 more than the specification's estimate of 142 for three
+The EBR total is 36 + 4 + 8 + 98 + 14 + 4 + 12 + 22 = 198 of 208, which leaves
+10 EBRs free. It is 56 more than the specification's estimate of 142 for four
 reasons. The lanes hold their in-flight tables beside the context (32 more).
-The pool keeps a copy of each connection's current buffer handles, 18 bits for
-each of two stride classes, and its 4-bit queue number, for 4,096 connections
-(40 bits in 2,048 x 9 mode, 10 more). The queue number is needed because a
-double-bit error can destroy the codeword that holds it in the context, and
-the connection-lost record must still reserve a slot in the right ring. Two 32-bit
+Each lane keeps the queue of its connections in a queue table outside the
+context codewords (2 more), because a double-bit error can destroy the
+codeword that holds the queue, and the connection-lost record must still
+reserve a slot in the ring of that queue. The pool keeps a copy of each
+connection's current buffer handles, 18 bits for each of two stride classes,
+and its 4-bit queue number, for 4,096 connections (40 bits in 2,048 x 9 mode,
+10 more), so that the connection-lost record can name the buffers. Two 32-bit
 statistics counters per connection take 16 EBRs and the host read-ahead takes
 2, against 10 for the whole host unit in the estimate (12 more). No unit uses
 a multiplier.
 
-Each lane uses 48 EBRs, the context and home table in 2,048 x 9 mode and
-the overflow table in 512 x 36 mode.
+Each lane uses 49 EBRs, the context, home table and queue table in 2,048 x 9
+mode and the overflow table in 512 x 36 mode.
 
 ==============  =====================  =====================  ====
 Memory          Entries                Bits per entry         EBRs
@@ -134,7 +136,8 @@ Memory          Entries                Bits per entry         EBRs
 Context         2,048                  216 (three codewords)  24
 Home table      2,048                  144 (two codewords)    16
 Overflow table  1,024 (256 sets x 4)   144 (two codewords)    8
-Lane                                                          48
+Queue table     2,048                  4 (no code)            1
+Lane                                                          49
 ==============  =====================  =====================  ====
 
 The LUT figures are the specification's estimates. The home and overflow
@@ -197,7 +200,10 @@ connections, a context word protected by three (72,64) SECDED codewords. The
 context holds the window base and bitmap, the buffer handle and fill of each
 stride class (the second class is reserved for the second release), the
 queue, the state (CLOSED, OPEN or ERROR), ``ahead`` (the highest accepted MSN
-minus base) and the base and idle stamps.
+minus base) and the base and idle stamps. The queue is also held in a queue
+table that OPEN writes and that is read beside the context. Every operation
+takes its queue from this table, so a double-bit error in the context never
+changes the ring that its records go to.
 
 In-flight tables
 ----------------
@@ -257,7 +263,7 @@ reads state that has already been written. The loop from I to the end of W is
 for operations that read an overflow set, the set index.
 
 Stage E also forms the operation's claim of ring slots, and for a packet of a
-descriptor, from the corrected context. The lane announces the claim to the
+descriptor, from the corrected context and the queue table. The lane announces the claim to the
 descriptor pool and the completion writer during C1, both answer from
 registers during C2, and the pop and the reservation take effect at the end
 of W. No signal of this exchange passes through logic of two units in one
@@ -352,7 +358,10 @@ The sweep writes back every word in which it corrected a single-bit error. A
 double-bit error puts the connection into the ERROR state. Once the moves
 issued before it have committed, a connection-lost record names the
 connection and the buffers that the pool's copy of its handles lists, so the
-host can release them whole.
+host can release them whole. The record is claimed, reserved and written on
+the queue of the queue table, never on the queue field of the damaged word.
+If that ring has no slot, nothing is posted or changed, and the next
+operation of the connection that reads the word tries again.
 
 Descriptor pool
 ---------------

@@ -35,8 +35,8 @@ after a first view of the queue in stage E:
      - Meaning
    * - ``claim_early_queue``
      - E
-     - the queue field of the context word as stage E reads it, before
-       correction
+     - the queue of the operation's connection, read from the lane's queue
+       table
    * - ``claim_next_valid``, ``claim_next_queue``
      - C1
      - the operation can make a record in the queue's ring
@@ -103,6 +103,29 @@ in C2, operations in the two cycles after a pop find one head fewer, and the
 third finds the queue full again, as long as the RAM holds entries. A packet
 that is refused in such a gap gets NAK NO_BUFFER and comes back later, as it
 would with an empty queue.
+
+Queue of a claim
+----------------
+
+Each lane keeps the queue of every connection in a queue table of its own,
+one EBR of 2,048 x 4 bits that is not part of the context codewords. OPEN
+writes it, in the same cycle as the context word, and nothing else does, so
+it keeps the queue from OPEN through CLOSE and until the next OPEN. The
+table is read with the context, and stage E takes the queue from it for
+``claim_early_queue`` and ``claim_next_queue``. Stage C then uses this queue
+for the pop, the reservation and every record of the operation, and writes
+it into the context word. The queue field of the context word is not read.
+The lane's reset walk clears the table with the contexts, so a connection
+that has not been opened since the reset reads queue 0.
+
+After a double-bit error the operation therefore claims, reserves and posts
+its CONN_LOST record on the queue the connection was opened on, whatever the
+damaged word says. Connection 40, opened on queue 2 with no current buffer,
+gets a CONN_LOST record with status ECC and word 2 cleared in ring 2 even
+when the two flipped bits turn the queue field into 6, whether queue 6 is
+enabled or not. If ring 2 offers no slot, the operation posts nothing and
+leaves the word as it is, so the next operation of the connection that reads
+it, a packet (NAK ECC), a command or a sweep, tries again.
 
 Fetches
 -------
@@ -198,8 +221,8 @@ claimed queue and then saturates the result, in this order:
 6. Answer 0 if the result is below 0, 3 if it is above 3, and the result
    otherwise.
 7. Answer 0 if ``claim_next_queue`` differs from ``claim_early_queue`` of the
-   cycle before, which happens only when E corrected a bit of the queue
-   field.
+   cycle before. The lanes drive both from the same register of the queue
+   table, so this never happens with them.
 
 Step 1 keeps the 16-way selection of the credit out of the cycle of the
 answer. In step 5 the two lanes' early queues are compared.
@@ -221,9 +244,6 @@ slots left in these cases:
   single-packet message without a close (one record against two).
 * A slot comes back from CRING_CONSUMER or from a moved record at the edge
   that ends the claim's E or C1 cycle. It counts from a later claim on.
-* The queue field of the context has a single-bit error (step 7). The
-  packet gets NAK RING_FULL, which leaves the word as it is, and the next
-  sweep of the connection writes the corrected word back.
 * It is in lane 1, and lane 0, claiming the same queue in the same cycle,
   takes fewer than two slots (step 5).
 
@@ -257,9 +277,9 @@ Moved records
 A CONN_LOST record with status ECC in slot 1 is completed from the handle
 copy. If the copy holds a buffer, the record takes the copy's queue and names
 the copy's buffer in word 2. If it does not, word 2 is cleared and the queue
-is the one the lane read. When the copy's queue differs from the queue that
-the lane reserved on, the record has moved. The writer decides this in the
-cycle after stage W, when the copy arrives, and at the next edge it charges
+is the one the lane reserved on. When the copy's queue differs from the
+queue that the lane reserved on, the record has moved. The writer decides
+this in the cycle after stage W, when the copy arrives, and at the next edge it charges
 one credit to the new queue and returns one to the old queue. The charge is
 taken even when the new queue has no credit left, so its credit can fall
 below 0 (by at most one for each moved record not yet written), and
@@ -282,6 +302,12 @@ case. The rule cannot deadlock, for these reasons:
 
 A moved record into a full ring therefore waits only for the host to take
 records that are already in the ring.
+
+Note that a record from the lanes never moves. Every buffer in the copy was
+popped from the queue of the lane's queue table, and the lane reserves a
+CONN_LOST record on that same queue (see Queue of a claim). The rule above
+is the writer's behaviour at its ports, which only a testbench that drives
+``copy_queue`` apart from the reservation can reach.
 
 Release and write
 -----------------

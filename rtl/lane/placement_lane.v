@@ -645,6 +645,36 @@ module placement_lane #(
         end
     endgenerate
 
+    // Queue table: one EBR holding the queue that OPEN gave each connection.
+    // It is read beside the context and is not part of any codeword, so a
+    // double-bit error in the context leaves the queue of the claim intact.
+    wire [3:0]  queue_read_data;
+    reg  [10:0] queue_read_address;
+    reg         queue_read_enable;
+    reg  [10:0] queue_write_address;
+    reg         queue_write_enable;
+    reg  [3:0]  queue_write_data;
+    reg         w_queue_write;
+    reg  [3:0]  w_queue_value;
+
+    always @(posedge clk) begin
+        queue_read_address <= issue_index;
+        queue_read_enable <= issue_connection;
+        queue_write_address <= write_index;
+        queue_write_enable <= walk_active || w_valid && w_queue_write;
+        queue_write_data <= walk_active ? 4'd0 : w_queue_value;
+    end
+
+    ebr_sdp #(.ADDRESS_WIDTH(11), .DATA_WIDTH(4)) queue_table (
+        .clk           (clk),
+        .write_enable  (queue_write_enable),
+        .write_address (queue_write_address),
+        .write_data    (queue_write_data),
+        .read_enable   (queue_read_enable),
+        .read_address  (queue_read_address),
+        .read_data     (queue_read_data)
+    );
+
     // overflow reads: codeword 0 at the end of A, codeword 1 at the end of R1
     wire       overflow_read_first = issue_set_read;
     wire       overflow_read_second = a_valid && a_op[OP_SET_LOCK];
@@ -697,6 +727,8 @@ module placement_lane #(
     reg [23:0]  e_context_syndrome;
     reg [15:0]  e_home_syndrome;
     reg [31:0]  e_first_syndrome;
+    reg [3:0]   r2_queue;
+    reg [3:0]   e_queue;
 
     wire [23:0] r2_context_syndrome;
     wire [15:0] r2_home_syndrome;
@@ -761,6 +793,8 @@ module placement_lane #(
                            r2_overflow_first[135:72], r2_overflow_first[63:0]};
         e_first_syndrome <= r2_first_syndrome;
         e_overflow_second <= overflow_read_data;
+        r2_queue <= queue_read_data;
+        e_queue <= r2_queue;
     end
 
     // ------------------------------------------------------------------
@@ -853,9 +887,9 @@ module placement_lane #(
                          (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
                           !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ)));
 
-    // The queue field as E reads it, before correction, lets the writer
-    // select the queue's credit a cycle ahead of the claim.
-    assign claim_early_queue = e_context_stored[163:160];
+    // The queue comes from the queue table, so the writer can select the
+    // queue's credit a cycle ahead of the claim from a register.
+    assign claim_early_queue = e_queue;
 
     // Bound the records the operation can make. A sweep of a connection
     // makes one only for an idle close or a lost context, and an idle close
@@ -874,7 +908,7 @@ module placement_lane #(
             claim_next_valid <= e_claim;
             claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
         end
-        claim_next_queue <= e_context[163:160];
+        claim_next_queue <= e_queue;
         claim_next_records <= e_records;
     end
 
@@ -889,7 +923,7 @@ module placement_lane #(
     reg         c1_at_base;
 
     always @(posedge clk) begin
-        c1_context <= e_context;
+        c1_context <= {e_context[191:164], e_queue, e_context[159:0]};
         c1_context_corrected <= |e_context_corrected;
         c1_context_bad <= e_context_bad;
         c1_home <= e_home;
@@ -1591,6 +1625,7 @@ module placement_lane #(
             w_way_write <= 1'b0;
             w_push <= 1'b0;
             w_set_again <= 1'b0;
+            w_queue_write <= 1'b0;
         end else begin
             cmd_done_valid <= c2_valid && c2_host_op;
             pop_valid <= c2_valid && pk_pop;
@@ -1612,6 +1647,7 @@ module placement_lane #(
             w_way_write <= c2_valid && c2_way_write;
             w_push <= c2_valid && c2_push;
             w_set_again <= c2_valid && c2_set_again;
+            w_queue_write <= c2_valid && c2_h_open;
         end
     end
 
@@ -1662,6 +1698,7 @@ module placement_lane #(
         w_entry_pop <= c2_entry_pop;
         w_way_index <= c2_way_index;
 
+        w_queue_value <= c2_command_queue;
         w_push_base <= c2_s_push_base;
         w_set_ways <= c2_way_stale & (c2_way_stale - 4'd1);
         w_push_connection <= c2_push_connection;
@@ -1804,6 +1841,14 @@ module placement_lane #(
     end
 
 `ifndef SYNTHESIS
+    // report a readable context whose queue differs from the queue table
+    always @(posedge clk) begin
+        if (!reset && e_valid && e_op[OP_CONN_LOCK] && e_context_bad == 3'd0 &&
+            e_context[163:160] != e_queue)
+            $display("%m: ERROR connection %0d has queue %0d in its context and %0d in the table at %0t",
+                     e_conn, e_context[163:160], e_queue, $time);
+    end
+
     // Report an operation in A whose connection or overflow set is still
     // held by an older operation in R1..W, whose write it would miss.
     reg w_conn_lock;
