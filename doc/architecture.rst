@@ -276,7 +276,8 @@ Operation      Purpose
 PACKET         Place one packet (from the arbiter)
 HOST           OPEN, CLOSE, READ or FORCE_CLOSE of one connection
 SWEEP_CONN c   Read the context, home entry and overflow set of (c, base),
-               age base, the home entry and the idle buffer
+               close an idle buffer, and queue an EXPIRE for an expired home
+               entry or base
 SWEEP_SET s    Read overflow set s, and queue an EXPIRE for the first expired
                way that no earlier read of s in this pass has queued
 EXPIRE c, msn  Complete an expired overflow entry (a connection operation)
@@ -308,10 +309,15 @@ double-bit error puts the connection into the ERROR state, and an empty
 descriptor FIFO still closes the current buffer if a ring slot can be
 reserved for the CLOSE record, so that a partly filled buffer is not held
 while the pool is empty. A host command that lacks ring slots leaves the state
-unchanged and answers retry. A sweep step that lacks ring slots leaves the
-state unchanged and the sweep moves on, so the next pass tries again. An
-EXPIRE that lacks a slot is dropped from its queue and found again by the
-next SWEEP_SET pass, so a full ring of one queue never holds up the ageing of
+unchanged and answers retry. A SWEEP_CONN makes at most one record itself,
+an idle CLOSE or a CONN_LOST, and claims one slot when it can make one. The
+TIMEOUT of its home entry and the LOST of its base are made by the EXPIRE it
+queues, which claims its own slot, so neither needs a current buffer. A
+SWEEP_CONN that lacks its slot leaves the buffer, the state and the stamps
+unchanged and the sweep moves on, so the next pass tries again. An EXPIRE
+that lacks a slot is dropped from its queue and found again by the next
+SWEEP_CONN of its connection or SWEEP_SET pass of its set, so a full ring of
+one queue never holds up the ageing of
 another.
 
 Buffers, timeouts and errors

@@ -57,6 +57,21 @@ connection is open with a current buffer, which an idle close needs, and 0
 otherwise. A SWEEP_SET, a packet of a connection that is not open, and OPEN
 and READ commands do not claim, unless the context has a double-bit error.
 
+A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
+a CONN_LOST, so 1 covers it. It never completes a message. An expired home
+entry or an expired base of an open connection is queued as an EXPIRE, and
+that EXPIRE claims its own slot when it reaches E and makes the TIMEOUT or
+LOST record. The record therefore needs no current buffer and no slot of the
+sweep. A SWEEP_CONN that is offered no slot for its idle close keeps the
+buffer, the state and the stamps as they were. It still writes back a
+corrected context and home entry and still queues its EXPIREs, because
+neither changes what the host sees. An EXPIRE that is offered no slot changes
+nothing and is dropped, and the next SWEEP_CONN of the connection queues it
+again. For example, with 4 KB buffers and 64-byte strides, MSN 1 of 4,096
+bytes fills a fresh buffer exactly and closes it, and MSN 0 never arrives.
+The first sweep after the base timer expires queues EXPIRE (connection,
+MSN 0), which gets a slot of its own and posts MESSAGE with status LOST.
+
 The pool forms ``pop_available`` in the cycle of ``claim_next_pop`` and
 registers it, so the lane sees it with ``claim_valid`` in C2. In stage W the
 lane raises ``pop_valid`` with ``pop_queue`` and takes ``pop_buffer``, which
