@@ -208,6 +208,12 @@ Ports
      - 1, 2, 11, 11, 29
      - core90
      - the lane's move outputs (N is 0 or 1), length 0 for a lane discard
+   * - laneN_move_pop, laneN_pop_buffer
+     - in
+     - 1, 17
+     - core90
+     - the move goes to the buffer popped in this cycle, whose address
+       [28:12] the pool gives and the mover ORs into the move address
    * - discard_valid, discard_port, discard_frame_pointer, discard_length
      - in
      - 1, 2, 11, 11

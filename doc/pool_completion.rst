@@ -93,10 +93,21 @@ queue at the same edge.
 Because of this, the pool can choose each lane's buffer at the end of C2,
 before the pop. It registers the older head of the claimed queue, or the
 younger head when an operation in stage W pops that queue at that edge.
-Descriptors leave each queue in ring order, each exactly once. Note that the
-lane still passes ``pop_buffer`` through one multiplexer into its records and
-its move address in stage W, so that path runs from this register through
-the lane into the writer, the handle copy and the move FIFO.
+Descriptors leave each queue in ring order, each exactly once.
+
+The lane writes ``pop_buffer`` only into its own context and entry words. Its
+move address and its records leave the buffer field at 0 where they name the
+popped buffer, and the lane raises ``move_pop``, ``record_pop`` or
+``record2_pop`` in the same cycle instead. ``move_pop`` is 1 for every
+packet that needs a fresh buffer, and a packet that is not placed has a move
+of length 0, whose address has no meaning. The pop flag of a valid record is
+1 for the CLOSE of a fresh buffer that its message fills exactly and for the
+MESSAGE record of a single-packet message placed at the start of a fresh
+buffer. The payload mover ORs ``pop_buffer`` into bits 28 to 12 of the move
+address, and the completion writer puts it into bits 80 to 64 of the record
+(the buffer field of word 2). The handle copy takes it for the pop. Each of them selects the pool's
+register itself, so the register reaches every consumer through that
+consumer's own logic only.
 
 The answer can refuse a packet that an exact count of the heads in its C2
 cycle would serve. A packet that needs a fresh buffer gets NAK NO_BUFFER
@@ -183,8 +194,8 @@ clears all 2,048 entries of each lane in 2,048 cycles and raises
 ``copy_ready``. The copy follows the lane's stage W outputs:
 
 * A pop writes the popped buffer and queue for the connection on
-  ``connection``, valid unless a CLOSE record of the same cycle names that
-  buffer (a fresh buffer closed at once).
+  ``connection``, valid unless a CLOSE record of the same cycle carries
+  ``record_pop`` or ``record2_pop`` (a fresh buffer closed at once).
 * Otherwise a CLOSE or CONN_LOST record clears the valid bit of the
   connection it names.
 
@@ -266,9 +277,10 @@ Records
 -------
 
 The writer takes ``record_data`` and ``record2_data`` of both lanes in stage
-W, with the phase bit 0. The records of one cycle are numbered lane 0 slot 1,
-lane 0 slot 2, lane 1 slot 1, lane 1 slot 2, and they are written to the rings
-in that order. Each record gets a snapshot of the number of moves issued on
+W, with the phase bit 0, and puts the lane's ``pop_buffer`` into bits 80 to
+64 of a record whose ``record_pop`` or ``record2_pop`` is 1. The records of
+one cycle are numbered lane 0 slot 1, lane 0 slot 2, lane 1 slot 1, lane 1
+slot 2, and they are written to the rings in that order. Each record gets a snapshot of the number of moves issued on
 each of the four port streams, counted over both lanes up to and including
 that cycle. Its own move, which carries ``move_record``, is in the same cycle
 and therefore covered.
@@ -451,6 +463,11 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 128, 1, 128
      - core90
      - the lane's records in stage W
+   * - laneN_record_pop, laneN_record2_pop
+     - in
+     - 1, 1
+     - core90
+     - the record names the buffer popped in this cycle
    * - laneN_copy_valid, laneN_copy_queue, laneN_copy_buffer
      - out
      - 1, 4, 17
@@ -546,6 +563,11 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 128, 1, 128
      - core90
      - records in stage W
+   * - laneN_record_pop, laneN_record2_pop, laneN_pop_buffer
+     - in
+     - 1, 1, 17
+     - core90
+     - the record takes the pool's pop_buffer into bits 80 to 64
    * - laneN_copy_valid, laneN_copy_queue, laneN_copy_buffer
      - in
      - 1, 4, 17
@@ -620,6 +642,9 @@ select. You connect them through the arbiters of each channel as follows:
   discards excluded, once its payload writes have committed and the
   invalidations of those writes have been queued to host100. The count starts
   at 0 with the data-path reset.
+* Connect ``laneN_pop_buffer`` of the pool to the lane, the completion
+  writer and the payload mover, and the lane's ``record_pop``,
+  ``record2_pop`` and ``move_pop`` to their consumers, with no register.
 * Connect the claim signals of each lane to both units and the answers back
   to the lane directly. Both ends are registered, and a register added on
   the way breaks the two-edge timing of the answers.

@@ -28,8 +28,11 @@ module completion_writer (
     input  wire [1:0]    lane0_move_port,
     input  wire          lane0_record_valid,
     input  wire [127:0]  lane0_record_data,
+    input  wire          lane0_record_pop,
     input  wire          lane0_record2_valid,
     input  wire [127:0]  lane0_record2_data,
+    input  wire          lane0_record2_pop,
+    input  wire [16:0]   lane0_pop_buffer,
     input  wire          lane0_copy_valid,
     input  wire [3:0]    lane0_copy_queue,
     input  wire [16:0]   lane0_copy_buffer,
@@ -48,8 +51,11 @@ module completion_writer (
     input  wire [1:0]    lane1_move_port,
     input  wire          lane1_record_valid,
     input  wire [127:0]  lane1_record_data,
+    input  wire          lane1_record_pop,
     input  wire          lane1_record2_valid,
     input  wire [127:0]  lane1_record2_data,
+    input  wire          lane1_record2_pop,
+    input  wire [16:0]   lane1_pop_buffer,
     input  wire          lane1_copy_valid,
     input  wire [3:0]    lane1_copy_queue,
     input  wire [16:0]   lane1_copy_buffer,
@@ -361,6 +367,16 @@ module completion_writer (
     // ------------------------------------------------------------------
     // Intake: records of both lanes, held for the copy lookup
 
+    // insert the pool's registered buffer into a record of a fresh buffer
+    function [127:0] with_buffer;
+        input [127:0] record;
+        input         pop;
+        input [16:0]  buffer;
+        begin
+            with_buffer = {record[127:81], pop ? buffer : record[80:64], record[63:0]};
+        end
+    endfunction
+
     reg  [3:0]   x_valid;
     reg  [127:0] x_record [0:3];
     reg  [63:0]  x_snapshot;
@@ -376,10 +392,10 @@ module completion_writer (
                    lane0_record_data[6:3] == STATUS_ECC;
         x_lost2 <= lane1_record_valid && lane1_record_data[2:1] == TYPE_CONN_LOST &&
                    lane1_record_data[6:3] == STATUS_ECC;
-        x_record[0] <= lane0_record_data;
-        x_record[1] <= lane0_record2_data;
-        x_record[2] <= lane1_record_data;
-        x_record[3] <= lane1_record2_data;
+        x_record[0] <= with_buffer(lane0_record_data, lane0_record_pop, lane0_pop_buffer);
+        x_record[1] <= with_buffer(lane0_record2_data, lane0_record2_pop, lane0_pop_buffer);
+        x_record[2] <= with_buffer(lane1_record_data, lane1_record_pop, lane1_pop_buffer);
+        x_record[3] <= with_buffer(lane1_record2_data, lane1_record2_pop, lane1_pop_buffer);
         x_snapshot <= issued_next;
     end
 

@@ -65,14 +65,17 @@ module placement_lane #(
     output reg  [1:0]   move_port,
     output reg  [10:0]  move_frame_pointer,
     output reg  [10:0]  move_length,
-    output wire [28:0]  move_address,
+    output reg  [28:0]  move_address,
+    output reg          move_pop,
     output reg          move_record,
 
     output reg          record_valid,
-    output wire [127:0] record_data,
+    output reg  [127:0] record_data,
+    output reg          record_pop,
     output reg  [3:0]   record_queue,
     output reg          record2_valid,
-    output wire [127:0] record2_data,
+    output reg  [127:0] record2_data,
+    output reg          record2_pop,
 
     output reg          nak_valid,
     output reg  [2:0]   nak_reason,
@@ -1560,6 +1563,11 @@ module placement_lane #(
     wire [19:0] c2_hit_sum = {c2_hit_entry[76:63], 6'd0} + {4'd0, c2_offset};
     wire [19:0] c2_move_sum = c2_p_hit ? c2_hit_sum : c2_fits ? c2_current_sum : {4'd0, c2_offset};
     wire [16:0] c2_move_buffer = c2_p_hit ? c2_hit_entry[62:46] : c2_c0_buffer;
+
+    // Leave the buffer of a pop out of the move and its records. Each
+    // consumer inserts the pool's registered pop_buffer where the pop flag
+    // is set, so that register meets no logic of the lane on its way.
+    wire [16:0] c2_move_target = c2_needs_pop ? 17'd0 : c2_move_buffer;
     wire c2_placed = pk_accept && (c2_p_hit || c2_p_new);
 
     // statistics event
@@ -1593,13 +1601,6 @@ module placement_lane #(
     reg [1:0]   w_way_index;
     reg [127:0] w_entry_next;
     reg         w_entry_pop;
-    reg [19:0]  w_move_sum;
-    reg [16:0]  w_move_buffer;
-    reg         w_move_pop;
-    reg [127:0] w_record;
-    reg         w_record_pop;
-    reg [127:0] w_record2;
-    reg         w_record2_pop;
     reg         w_push;
     reg         w_set_again;
     reg [3:0]   w_set_ways;
@@ -1663,15 +1664,14 @@ module placement_lane #(
         move_frame_pointer <= c2_op[OP_POINTER +: 11];
         move_length <= c2_placed ? c2_payload : 11'd0;
         move_record <= c2_record_valid;
-        w_move_sum <= c2_move_sum;
-        w_move_buffer <= c2_move_buffer;
-        w_move_pop <= c2_needs_pop;
+        move_address <= {c2_move_target | {9'd0, c2_move_sum[19:12]}, c2_move_sum[11:0]};
+        move_pop <= c2_needs_pop;
 
         record_queue <= c2_queue;
-        w_record <= c2_record;
-        w_record_pop <= c2_record_pop;
-        w_record2 <= c2_record2;
-        w_record2_pop <= c2_record2_pop;
+        record_data <= c2_record;
+        record_pop <= c2_record_pop;
+        record2_data <= c2_record2;
+        record2_pop <= c2_record2_pop;
 
         nak_reason <= c2_nak_reason;
         nak_port <= c2_op[OP_PORT +: 2];
@@ -1707,14 +1707,6 @@ module placement_lane #(
 
     // ------------------------------------------------------------------
     // Stage W: buffer from the pool, encode, outputs
-
-    wire [16:0] w_move_buffer_final = w_move_pop ? pop_buffer : w_move_buffer;
-    assign move_address = {w_move_buffer_final | {9'd0, w_move_sum[19:12]}, w_move_sum[11:0]};
-
-    assign record_data = {w_record[127:81], w_record_pop ? pop_buffer : w_record[80:64],
-                          w_record[63:0]};
-    assign record2_data = {w_record2[127:81], w_record2_pop ? pop_buffer : w_record2[80:64],
-                           w_record2[63:0]};
 
     assign push_valid = w_push;
     assign set_again = w_set_again;

@@ -12,11 +12,15 @@ module payload_mover (
     input  wire [10:0]   lane0_move_frame_pointer,
     input  wire [10:0]   lane0_move_length,
     input  wire [28:0]   lane0_move_address,
+    input  wire          lane0_move_pop,
+    input  wire [16:0]   lane0_pop_buffer,
     input  wire          lane1_move_valid,
     input  wire [1:0]    lane1_move_port,
     input  wire [10:0]   lane1_move_frame_pointer,
     input  wire [10:0]   lane1_move_length,
     input  wire [28:0]   lane1_move_address,
+    input  wire          lane1_move_pop,
+    input  wire [16:0]   lane1_pop_buffer,
     input  wire          discard_valid,
     input  wire [1:0]    discard_port,
     input  wire [10:0]   discard_frame_pointer,
@@ -66,10 +70,14 @@ module payload_mover (
     localparam DISCARD = 24;
     localparam ENTRY = 2 * (MOVE + 1) + DISCARD + 1;
 
+    // A move into a fresh buffer takes the buffer from the pool's register
+    wire [28:0] lane0_address = lane0_move_address | {lane0_move_pop ? lane0_pop_buffer : 17'd0, 12'd0};
+    wire [28:0] lane1_address = lane1_move_address | {lane1_move_pop ? lane1_pop_buffer : 17'd0, 12'd0};
+
     wire [ENTRY-1:0] entry_in = {
         discard_valid, discard_length, discard_frame_pointer, discard_port,
-        lane1_move_valid, lane1_move_address, lane1_move_length, lane1_move_frame_pointer, lane1_move_port,
-        lane0_move_valid, lane0_move_address, lane0_move_length, lane0_move_frame_pointer, lane0_move_port
+        lane1_move_valid, lane1_address, lane1_move_length, lane1_move_frame_pointer, lane1_move_port,
+        lane0_move_valid, lane0_address, lane0_move_length, lane0_move_frame_pointer, lane0_move_port
     };
 
     // A lane can still emit eight moves after move_space falls, and the

@@ -13,8 +13,10 @@ module handle_copy (
     input  wire [16:0]  pop_buffer,
     input  wire         record_valid,
     input  wire [127:0] record_data,
+    input  wire         record_pop,
     input  wire         record2_valid,
     input  wire [127:0] record2_data,
+    input  wire         record2_pop,
     /* verilator lint_on UNUSEDSIGNAL */
 
     output wire         ready,
@@ -32,9 +34,9 @@ module handle_copy (
     wire [11:1] record_connection = record_data[22:12];
     wire        record_ends = record_valid && (record_type == TYPE_CLOSE || record_type == TYPE_CONN_LOST);
 
-    // a CLOSE in the same cycle as the pop closes the fresh buffer at once
-    wire fresh_closed = record_valid && record_type == TYPE_CLOSE && record_data[80:64] == pop_buffer ||
-                        record2_valid && record2_data[2:1] == TYPE_CLOSE && record2_data[80:64] == pop_buffer;
+    // a CLOSE of the popped buffer closes the fresh buffer at once
+    wire fresh_closed = record_valid && record_pop && record_type == TYPE_CLOSE ||
+                        record2_valid && record2_pop && record2_data[2:1] == TYPE_CLOSE;
 
     // clear every entry after reset
     reg        walk_active;

@@ -326,16 +326,19 @@ module alder_rnic_top #(
     wire [21:0]  move_frame_pointer;
     wire [21:0]  move_length;
     wire [57:0]  move_address;
+    wire [1:0]   move_pop;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [1:0]   move_record;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]   record_valid;
     wire [255:0] record_data;
+    wire [1:0]   record_pop;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]   record_queue;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]   record2_valid;
     wire [255:0] record2_data;
+    wire [1:0]   record2_pop;
 
     wire [1:0]   nak_valid;
     wire [5:0]   nak_reason;
@@ -543,12 +546,15 @@ module alder_rnic_top #(
                 .move_frame_pointer(move_frame_pointer[11 * lane + 10:11 * lane]),
                 .move_length(move_length[11 * lane + 10:11 * lane]),
                 .move_address(move_address[29 * lane + 28:29 * lane]),
+                .move_pop(move_pop[lane]),
                 .move_record(move_record[lane]),
                 .record_valid(record_valid[lane]),
                 .record_data(record_data[128 * lane + 127:128 * lane]),
+                .record_pop(record_pop[lane]),
                 .record_queue(record_queue[4 * lane + 3:4 * lane]),
                 .record2_valid(record2_valid[lane]),
                 .record2_data(record2_data[128 * lane + 127:128 * lane]),
+                .record2_pop(record2_pop[lane]),
                 .nak_valid(nak_valid[lane]),
                 .nak_reason(nak_reason[3 * lane + 2:3 * lane]),
                 .nak_port(nak_port[2 * lane + 1:2 * lane]),
@@ -625,16 +631,20 @@ module alder_rnic_top #(
         .lane0_connection(stat_connection[11:0]),
         .lane0_record_valid(record_valid[0]),
         .lane0_record_data(record_data[127:0]),
+        .lane0_record_pop(record_pop[0]),
         .lane0_record2_valid(record2_valid[0]),
         .lane0_record2_data(record2_data[127:0]),
+        .lane0_record2_pop(record2_pop[0]),
         .lane0_copy_valid(copy_valid[0]),
         .lane0_copy_queue(copy_queue[3:0]),
         .lane0_copy_buffer(copy_buffer[16:0]),
         .lane1_connection(stat_connection[23:12]),
         .lane1_record_valid(record_valid[1]),
         .lane1_record_data(record_data[255:128]),
+        .lane1_record_pop(record_pop[1]),
         .lane1_record2_valid(record2_valid[1]),
         .lane1_record2_data(record2_data[255:128]),
+        .lane1_record2_pop(record2_pop[1]),
         .lane1_copy_valid(copy_valid[1]),
         .lane1_copy_queue(copy_queue[7:4]),
         .lane1_copy_buffer(copy_buffer[33:17]),
@@ -686,8 +696,11 @@ module alder_rnic_top #(
         .lane0_move_port(move_port[1:0]),
         .lane0_record_valid(record_valid[0]),
         .lane0_record_data(record_data[127:0]),
+        .lane0_record_pop(record_pop[0]),
         .lane0_record2_valid(record2_valid[0]),
         .lane0_record2_data(record2_data[127:0]),
+        .lane0_record2_pop(record2_pop[0]),
+        .lane0_pop_buffer(pop_buffer[16:0]),
         .lane0_copy_valid(copy_valid[0]),
         .lane0_copy_queue(copy_queue[3:0]),
         .lane0_copy_buffer(copy_buffer[16:0]),
@@ -705,8 +718,11 @@ module alder_rnic_top #(
         .lane1_move_port(move_port[3:2]),
         .lane1_record_valid(record_valid[1]),
         .lane1_record_data(record_data[255:128]),
+        .lane1_record_pop(record_pop[1]),
         .lane1_record2_valid(record2_valid[1]),
         .lane1_record2_data(record2_data[255:128]),
+        .lane1_record2_pop(record2_pop[1]),
+        .lane1_pop_buffer(pop_buffer[33:17]),
         .lane1_copy_valid(copy_valid[1]),
         .lane1_copy_queue(copy_queue[7:4]),
         .lane1_copy_buffer(copy_buffer[33:17]),
@@ -755,11 +771,15 @@ module alder_rnic_top #(
         .lane0_move_frame_pointer(move_frame_pointer[10:0]),
         .lane0_move_length(move_length[10:0]),
         .lane0_move_address(move_address[28:0]),
+        .lane0_move_pop(move_pop[0]),
+        .lane0_pop_buffer(pop_buffer[16:0]),
         .lane1_move_valid(move_valid[1]),
         .lane1_move_port(move_port[3:2]),
         .lane1_move_frame_pointer(move_frame_pointer[21:11]),
         .lane1_move_length(move_length[21:11]),
         .lane1_move_address(move_address[57:29]),
+        .lane1_move_pop(move_pop[1]),
+        .lane1_pop_buffer(pop_buffer[33:17]),
         .discard_valid(discard_valid),
         .discard_port(discard_port),
         .discard_frame_pointer(discard_frame_pointer),

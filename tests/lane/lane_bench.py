@@ -523,12 +523,21 @@ class LaneBench:
             s.move_frame_pointer = int(dut.move_frame_pointer.value)
             s.move_length = int(dut.move_length.value)
             s.move_address = int(dut.move_address.value)
+            # insert the popped buffer as the mover does
+            if int(dut.move_pop.value):
+                s.move_address |= int(dut.pop_buffer.value) << 12
             s.move_record = int(dut.move_record.value)
         s.record_valid = int(dut.record_valid.value)
         s.record2_valid = int(dut.record2_valid.value)
         if s.record_valid or s.record2_valid:
+            # insert the popped buffer as the completion writer does
+            buffer = int(dut.pop_buffer.value) << 64
             s.record_data = int(dut.record_data.value)
+            if int(dut.record_pop.value):
+                s.record_data = s.record_data & ~(0x1FFFF << 64) | buffer
             s.record2_data = int(dut.record2_data.value)
+            if int(dut.record2_pop.value):
+                s.record2_data = s.record2_data & ~(0x1FFFF << 64) | buffer
             s.record_queue = int(dut.record_queue.value)
         s.nak_valid = int(dut.nak_valid.value)
         if s.nak_valid:

@@ -151,6 +151,10 @@ class MoverBench:
         for name in ("lane0", "lane1", "discard"):
             getattr(dut, f"{name}_valid" if name == "discard" else f"{name}_move_valid").value = 0
         dut.discard_length.value = 0
+        # the bench's moves carry their whole address, so no popped buffer is added
+        for lane in ("lane0", "lane1"):
+            getattr(dut, f"{lane}_move_pop").value = 0
+            getattr(dut, f"{lane}_pop_buffer").value = 0
         dut.read_data.value = 0
         dut.write_ready_a.value = 0
         dut.write_ready_b.value = 0

@@ -64,13 +64,19 @@ module lane_probe #(
                 `PROBE_LANES[lane].lane_unit.nak_port,
                 `PROBE_LANES[lane].lane_unit.nak_reason,
                 `PROBE_LANES[lane].lane_unit.nak_valid,
-                `PROBE_LANES[lane].lane_unit.record2_data,
+                `PROBE_LANES[lane].lane_unit.record2_data |
+                    {47'd0, `PROBE_LANES[lane].lane_unit.record2_pop ?
+                            `PROBE_LANES[lane].lane_unit.pop_buffer : 17'd0, 64'd0},
                 `PROBE_LANES[lane].lane_unit.record2_valid,
-                `PROBE_LANES[lane].lane_unit.record_data,
+                `PROBE_LANES[lane].lane_unit.record_data |
+                    {47'd0, `PROBE_LANES[lane].lane_unit.record_pop ?
+                            `PROBE_LANES[lane].lane_unit.pop_buffer : 17'd0, 64'd0},
                 `PROBE_LANES[lane].lane_unit.record_queue,
                 `PROBE_LANES[lane].lane_unit.record_valid,
                 `PROBE_LANES[lane].lane_unit.move_record,
-                `PROBE_LANES[lane].lane_unit.move_address,
+                `PROBE_LANES[lane].lane_unit.move_address |
+                    {`PROBE_LANES[lane].lane_unit.move_pop ?
+                     `PROBE_LANES[lane].lane_unit.pop_buffer : 17'd0, 12'd0},
                 `PROBE_LANES[lane].lane_unit.move_length,
                 `PROBE_LANES[lane].lane_unit.move_frame_pointer,
                 `PROBE_LANES[lane].lane_unit.move_port,
