@@ -35,8 +35,8 @@ after a first view of the queue in stage E:
      - Meaning
    * - ``claim_early_queue``
      - E
-     - the queue field of the context word as stage E reads it, before
-       correction
+     - the queue of the operation's connection, read from the lane's queue
+       table
    * - ``claim_next_valid``, ``claim_next_queue``
      - C1
      - the operation can make a record in the queue's ring
@@ -56,6 +56,21 @@ For a sweep of a connection it is 1 when the context is lost or the
 connection is open with a current buffer, which an idle close needs, and 0
 otherwise. A SWEEP_SET, a packet of a connection that is not open, and OPEN
 and READ commands do not claim, unless the context has a double-bit error.
+
+A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
+a CONN_LOST, so 1 covers it. It never completes a message. An expired home
+entry or an expired base of an open connection is queued as an EXPIRE, and
+that EXPIRE claims its own slot when it reaches E and makes the TIMEOUT or
+LOST record. The record therefore needs no current buffer and no slot of the
+sweep. A SWEEP_CONN that is offered no slot for its idle close keeps the
+buffer, the state and the stamps as they were. It still writes back a
+corrected context and home entry and still queues its EXPIREs, because
+neither changes what the host sees. An EXPIRE that is offered no slot changes
+nothing and is dropped, and the next SWEEP_CONN of the connection queues it
+again. For example, with 4 KB buffers and 64-byte strides, MSN 1 of 4,096
+bytes fills a fresh buffer exactly and closes it, and MSN 0 never arrives.
+The first sweep after the base timer expires queues EXPIRE (connection,
+MSN 0), which gets a slot of its own and posts MESSAGE with status LOST.
 
 The pool forms ``pop_available`` in the cycle of ``claim_next_pop`` and
 registers it, so the lane sees it with ``claim_valid`` in C2. In stage W the
@@ -78,10 +93,21 @@ queue at the same edge.
 Because of this, the pool can choose each lane's buffer at the end of C2,
 before the pop. It registers the older head of the claimed queue, or the
 younger head when an operation in stage W pops that queue at that edge.
-Descriptors leave each queue in ring order, each exactly once. Note that the
-lane still passes ``pop_buffer`` through one multiplexer into its records and
-its move address in stage W, so that path runs from this register through
-the lane into the writer, the handle copy and the move FIFO.
+Descriptors leave each queue in ring order, each exactly once.
+
+The lane writes ``pop_buffer`` only into its own context and entry words. Its
+move address and its records leave the buffer field at 0 where they name the
+popped buffer, and the lane raises ``move_pop``, ``record_pop`` or
+``record2_pop`` in the same cycle instead. ``move_pop`` is 1 for every
+packet that needs a fresh buffer, and a packet that is not placed has a move
+of length 0, whose address has no meaning. The pop flag of a valid record is
+1 for the CLOSE of a fresh buffer that its message fills exactly and for the
+MESSAGE record of a single-packet message placed at the start of a fresh
+buffer. The payload mover ORs ``pop_buffer`` into bits 28 to 12 of the move
+address, and the completion writer puts it into bits 80 to 64 of the record
+(the buffer field of word 2). The handle copy takes it for the pop. Each of them selects the pool's
+register itself, so the register reaches every consumer through that
+consumer's own logic only.
 
 The answer can refuse a packet that an exact count of the heads in its C2
 cycle would serve. A packet that needs a fresh buffer gets NAK NO_BUFFER
@@ -103,6 +129,29 @@ in C2, operations in the two cycles after a pop find one head fewer, and the
 third finds the queue full again, as long as the RAM holds entries. A packet
 that is refused in such a gap gets NAK NO_BUFFER and comes back later, as it
 would with an empty queue.
+
+Queue of a claim
+----------------
+
+Each lane keeps the queue of every connection in a queue table of its own,
+one EBR of 2,048 x 4 bits that is not part of the context codewords. OPEN
+writes it, in the same cycle as the context word, and nothing else does, so
+it keeps the queue from OPEN through CLOSE and until the next OPEN. The
+table is read with the context, and stage E takes the queue from it for
+``claim_early_queue`` and ``claim_next_queue``. Stage C then uses this queue
+for the pop, the reservation and every record of the operation, and writes
+it into the context word. The queue field of the context word is not read.
+The lane's reset walk clears the table with the contexts, so a connection
+that has not been opened since the reset reads queue 0.
+
+After a double-bit error the operation therefore claims, reserves and posts
+its CONN_LOST record on the queue the connection was opened on, whatever the
+damaged word says. Connection 40, opened on queue 2 with no current buffer,
+gets a CONN_LOST record with status ECC and word 2 cleared in ring 2 even
+when the two flipped bits turn the queue field into 6, whether queue 6 is
+enabled or not. If ring 2 offers no slot, the operation posts nothing and
+leaves the word as it is, so the next operation of the connection that reads
+it, a packet (NAK ECC), a command or a sweep, tries again.
 
 Fetches
 -------
@@ -145,8 +194,8 @@ clears all 2,048 entries of each lane in 2,048 cycles and raises
 ``copy_ready``. The copy follows the lane's stage W outputs:
 
 * A pop writes the popped buffer and queue for the connection on
-  ``connection``, valid unless a CLOSE record of the same cycle names that
-  buffer (a fresh buffer closed at once).
+  ``connection``, valid unless a CLOSE record of the same cycle carries
+  ``record_pop`` or ``record2_pop`` (a fresh buffer closed at once).
 * Otherwise a CLOSE or CONN_LOST record clears the valid bit of the
   connection it names.
 
@@ -198,8 +247,8 @@ claimed queue and then saturates the result, in this order:
 6. Answer 0 if the result is below 0, 3 if it is above 3, and the result
    otherwise.
 7. Answer 0 if ``claim_next_queue`` differs from ``claim_early_queue`` of the
-   cycle before, which happens only when E corrected a bit of the queue
-   field.
+   cycle before. The lanes drive both from the same register of the queue
+   table, so this never happens with them.
 
 Step 1 keeps the 16-way selection of the credit out of the cycle of the
 answer. In step 5 the two lanes' early queues are compared.
@@ -221,9 +270,6 @@ slots left in these cases:
   single-packet message without a close (one record against two).
 * A slot comes back from CRING_CONSUMER or from a moved record at the edge
   that ends the claim's E or C1 cycle. It counts from a later claim on.
-* The queue field of the context has a single-bit error (step 7). The
-  packet gets NAK RING_FULL, which leaves the word as it is, and the next
-  sweep of the connection writes the corrected word back.
 * It is in lane 1, and lane 0, claiming the same queue in the same cycle,
   takes fewer than two slots (step 5).
 
@@ -231,9 +277,10 @@ Records
 -------
 
 The writer takes ``record_data`` and ``record2_data`` of both lanes in stage
-W, with the phase bit 0. The records of one cycle are numbered lane 0 slot 1,
-lane 0 slot 2, lane 1 slot 1, lane 1 slot 2, and they are written to the rings
-in that order. Each record gets a snapshot of the number of moves issued on
+W, with the phase bit 0, and puts the lane's ``pop_buffer`` into bits 80 to
+64 of a record whose ``record_pop`` or ``record2_pop`` is 1. The records of
+one cycle are numbered lane 0 slot 1, lane 0 slot 2, lane 1 slot 1, lane 1
+slot 2, and they are written to the rings in that order. Each record gets a snapshot of the number of moves issued on
 each of the four port streams, counted over both lanes up to and including
 that cycle. Its own move, which carries ``move_record``, is in the same cycle
 and therefore covered.
@@ -257,9 +304,9 @@ Moved records
 A CONN_LOST record with status ECC in slot 1 is completed from the handle
 copy. If the copy holds a buffer, the record takes the copy's queue and names
 the copy's buffer in word 2. If it does not, word 2 is cleared and the queue
-is the one the lane read. When the copy's queue differs from the queue that
-the lane reserved on, the record has moved. The writer decides this in the
-cycle after stage W, when the copy arrives, and at the next edge it charges
+is the one the lane reserved on. When the copy's queue differs from the
+queue that the lane reserved on, the record has moved. The writer decides
+this in the cycle after stage W, when the copy arrives, and at the next edge it charges
 one credit to the new queue and returns one to the old queue. The charge is
 taken even when the new queue has no credit left, so its credit can fall
 below 0 (by at most one for each moved record not yet written), and
@@ -282,6 +329,12 @@ case. The rule cannot deadlock, for these reasons:
 
 A moved record into a full ring therefore waits only for the host to take
 records that are already in the ring.
+
+Note that a record from the lanes never moves. Every buffer in the copy was
+popped from the queue of the lane's queue table, and the lane reserves a
+CONN_LOST record on that same queue (see Queue of a claim). The rule above
+is the writer's behaviour at its ports, which only a testbench that drives
+``copy_queue`` apart from the reservation can reach.
 
 Release and write
 -----------------
@@ -410,6 +463,11 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 128, 1, 128
      - core90
      - the lane's records in stage W
+   * - laneN_record_pop, laneN_record2_pop
+     - in
+     - 1, 1
+     - core90
+     - the record names the buffer popped in this cycle
    * - laneN_copy_valid, laneN_copy_queue, laneN_copy_buffer
      - out
      - 1, 4, 17
@@ -505,6 +563,11 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 128, 1, 128
      - core90
      - records in stage W
+   * - laneN_record_pop, laneN_record2_pop, laneN_pop_buffer
+     - in
+     - 1, 1, 17
+     - core90
+     - the record takes the pool's pop_buffer into bits 80 to 64
    * - laneN_copy_valid, laneN_copy_queue, laneN_copy_buffer
      - in
      - 1, 4, 17
@@ -579,6 +642,9 @@ select. You connect them through the arbiters of each channel as follows:
   discards excluded, once its payload writes have committed and the
   invalidations of those writes have been queued to host100. The count starts
   at 0 with the data-path reset.
+* Connect ``laneN_pop_buffer`` of the pool to the lane, the completion
+  writer and the payload mover, and the lane's ``record_pop``,
+  ``record2_pop`` and ``move_pop`` to their consumers, with no register.
 * Connect the claim signals of each lane to both units and the answers back
   to the lane directly. Both ends are registered, and a register added on
   the way breaks the two-edge timing of the answers.
