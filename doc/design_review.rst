@@ -267,11 +267,13 @@ Review of the changed plan
        beats on one channel, and a sweep operation issued one cycle before
        the last header holds it 7 cycles at stage I. The worst case becomes
        about 4.03 us, and the host's own poll adds about 0.1 us.
-     - No fix adopted yet. Candidates are records held until a channel is
-       idle with all rings in one 16 KB region, and letting a packet take
-       the slot of a sweep operation of its own connection.
+     - Packets and host commands now issue ahead of EXPIREs and sweep
+       operations, with one background operation let through after 16
+       cycles without one (see D1). doc/architecture.rst derives the worst
+       case at 4.09 us, still over the limit.
      - ``tests/system`` ``completion_latency_review_a1``: the last record
-       reaches SDRAM 4.36 us after its frame (fails, listed).
+       reaches SDRAM 4.36 us after its frame, measured before the D1 fix
+       (fails, listed; S27 is the larger part).
    * - A2
      - critical
      - CLOSE then OPEN of a connection within MSG_TIMEOUT lets an old overflow
@@ -297,11 +299,15 @@ Review of the changed plan
      - A double-bit error in an overflow way hides its owner, so its strides
        never get a record. A double-bit error in the context codeword that
        holds the queue leaves the connection-lost record without a ring.
-     - The pool's copy of each connection's handles also holds its queue
-       (10 EBRs, 196 of 208 in all). For the overflow tag no fix is adopted,
-       and the affected buffer's strides cannot be accounted for.
-     - Lane testbench ECC tests cover the context. The overflow-way case is
-       listed as open in the README.
+     - The pool's copy of each connection's handles also holds its queue,
+       and each lane keeps the queue of every connection in a table of its
+       own (E1). For the overflow way no design was found: when codeword 0 is
+       uncorrectable neither the owner nor the buffer is known, and when only
+       codeword 1 is, the buffer could be named but not its stride count.
+       doc/architecture.rst states the loss, one buffer until a data-path
+       reset.
+     - Lane testbench ECC tests cover the context. The overflow-way loss is
+       listed in the README.
    * - A5
      - major
      - With the XOR hash, eight connections of one lane share every overflow
@@ -383,23 +389,22 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
        for 257 ticks survives the drain wait, and the reopened connection's
        MSN matches its tag. Entry stamps can also wrap while the ring stays
        full.
-     - Not fixed yet. Proposed: refuse OPEN while the connection has live
-       entries (a count per connection) and hold entry stamps at their limit
-       on every sweep visit, or reserve the TIMEOUT slot when an entry is
-       allocated.
-     - ``tests/lane`` ``review_b2_reopen_with_ring_full``: OPEN is answered
-       done with the ring still full, and the new session's packets are
-       dropped against the old entries (fails, listed miss).
+     - An EXPIRE that finds no ring slot writes its entry's stamp back at
+       exactly MSG_TIMEOUT, and on a DRAINING connection it also restarts
+       the drain wait, so OPEN stays refused while an old entry lives
+       (doc/architecture.rst). The reference model follows.
+     - ``tests/lane`` ``review_b2_reopen_with_ring_full`` (failed before the
+       fix, passes).
    * - B3
      - major
      - With a sender that keeps sending, lost MSNs 10 and 11 with MSN 12
        accepted first: MSN 11 is timed from the high stamp of MSN 31 and
        waits a second timeout.
-     - Not fixed yet. Proposed: keep the distance of the MSN that set the
-       base stamp, and let only a base beyond it take the high stamp.
-     - ``tests/lane`` ``review_b3_second_lost_base``: MSN 10 is LOST and
-       MSN 11 has no record at MSG_TIMEOUT + 1 after MSN 12 (fails, listed
-       miss).
+     - Partly fixed: a base lost on its own keeps its base stamp. A base
+       that passes completed MSNs still takes the high stamp and can wait one
+       more timeout.
+     - ``tests/lane`` ``review_b3_second_lost_base`` (failed before the fix,
+       passes). The remaining case has no test.
    * - B4
      - major
      - The interleaving bound counted from a later message's first packet,
@@ -414,23 +419,27 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
      - After a graceful CLOSE the probe meets NAK CLOSED, a sender whose only
        ACK was lost has nothing to probe with, and a reopened connection
        cannot tell an old session's packet from a new one.
-     - Not fixed yet. Proposed: a PROBE opcode answered even by a closed
-       connection, and a session epoch in the header and context.
-     - None yet. Listed as open in the README.
+     - Not fixed. It needs a PROBE opcode and an epoch in the header, shared
+       by the parser, the ACK builder and the sender, and the context word
+       has no spare bits outside those reserved for the second release.
+     - None. Listed in the README.
    * - B6
      - minor
      - Connections with equal c[3:1] whose MSNs differ by a fixed offset share
        up to half of the overflow sets, so "a few MSNs at most" was wrong.
      - The claim is restated with the measured figures (at most 16 of 256 at
-       equal MSNs). A better-mixing hash is not adopted yet.
+       equal MSNs), and the sharing at a fixed offset is stated in
+       doc/transport.rst. The hash is unchanged.
      - ``tests/model/test_inflight.py::test_connections_in_step_share_few_sets``
-       covers equal MSNs only. Listed as open in the README.
+       covers equal MSNs only. Listed in the README.
    * - B7
      - minor
      - A sender that always starts message k + 1 before finishing message k
        keeps ahead above 0, so a graceful CLOSE answers retry for ever.
-     - Not fixed yet. Proposed: a CLOSING state that NAKs new MSNs and
-       completes the close when the connection drains.
+     - Not fixed. A CLOSING state must keep the window, so it cannot share
+       the cleared context of DRAINING, all four state codes are used, and
+       the only spare bits belong to the second release. FORCE_CLOSE
+       accounts for the same strides.
      - ``tests/lane`` ``review_b7_close_overlapping_sender`` (fails, listed
        miss, first on S30).
 
@@ -456,12 +465,14 @@ the requirements by a reviewer who read only the requirements and the plan.
        for up to 7 queued EXPIREs (14 to 56 core90 cycles), and their
        TIMEOUT records go ahead of its record, so the completion can take
        4.05 to 4.51 us against the 4 us limit.
-     - Not fixed yet. Proposed: EXPIREs take only slots that packets and
-       host commands leave free, with a guaranteed slot every N cycles, and
-       the latency budget counts the wait and the records.
-     - ``tests/lane`` ``review_d1_expire_burst``: a packet waits 9 to 55
-       cycles from the arbiter to stage W against the 16 of the worked case
-       (fails, listed miss).
+     - Host commands and packets issue ahead of EXPIREs and the sweep. After
+       16 cycles without a sweep or EXPIRE issue, exactly one goes ahead of
+       packets, and EXPIREs stay at least 48 cycles apart. The latency
+       budget is derived again at 4.09 us, over the 4 us limit.
+     - ``tests/lane`` ``review_d1_expire_burst`` failed on packet waits of
+       up to 55 cycles before the fix; it now stops on the bench's own pass
+       window of 2,424 cycles, shorter than the sweep bound of 150,000
+       cycles that doc/architecture.rst now states (listed miss).
    * - D2
      - major
      - The operation table said a SWEEP_SET queues an EXPIRE for each expired
@@ -475,16 +486,17 @@ the requirements by a reviewer who read only the requirements and the plan.
      - An expired overflow way whose ring stays full keeps its 8-bit entry
        stamp, which wraps after 256 ticks and looks fresh, so a reopened
        connection can match it. This is B2 seen from the sweep.
-     - Not fixed yet, as B2.
-     - ``tests/lane`` ``review_d3_entry_stamp_wrap`` (fails, listed miss).
+     - As B2: the stamp is written back at MSG_TIMEOUT whenever the EXPIRE
+       finds no slot, so it cannot wrap.
+     - ``tests/lane`` ``review_d3_entry_stamp_wrap`` (failed before the fix,
+       passes).
    * - D4
      - minor
      - The state kept for a set read again is not specified, nor that EXPIRE
        writes an overflow way although it is interlocked as a connection
        operation.
-     - The RTL keeps one set index and its queued-way mask, and a newer
-       revisit replaces an older one, which can delay a way by a pass. Not
-       specified further yet.
+     - A set turn now waits for the set read already in the pipeline, so a
+       revisit is never lost, and doc/architecture.rst specifies the state.
      - None yet.
    * - D5
      - minor
@@ -492,10 +504,10 @@ the requirements by a reviewer who read only the requirements and the plan.
        1,024 EXPIREs, so the sweep period figures are out of date and the
        OPEN rule (MSG_TIMEOUT plus one sweep period below 257 ticks) needs a
        cap on MSG_TIMEOUT.
-     - Not fixed yet. The register's maximum of 100 ticks keeps the rule
-       with the derived worst pass of about 17 ticks, but the figures in
-       doc/interface.rst are not updated.
-     - None yet.
+     - doc/architecture.rst derives the sweep bound (a due action is taken
+       within 150,000 core90 cycles), and doc/interface.rst and
+       doc/transport.rst give the same figures.
+     - None yet; the lane's long run still checks its own window (README).
 
 Found while writing the specification and the first units
 -----------------------------------------------------------
@@ -721,8 +733,8 @@ Found while writing the specification and the first units
        multiplexer into ``record_data`` and ``move_address`` and so into the
        writer, the handle copy and the move FIFO. No run times this path as
        a path between units.
-     - Not fixed yet: the lane's port timing must change to register it.
-     - None yet. Listed in the README.
+     - Fixed with E5.
+     - As E5.
    * - S26
      - minor
      - With the registered claim answers, lane 1 gets NAK NO_BUFFER whenever
@@ -758,27 +770,32 @@ requirements and the plan.
        current buffer, and two flips make the word read queue 6. If queue 6
        is disabled its credit is 0 and the CONN_LOST record never gets a
        slot; if it is enabled the record goes to another application's ring.
-     - Proposed: read the pool's handle copy beside the context, keep the
-       queue in the copy from OPEN to CLOSE whatever its valid bit says, and
-       claim on that queue after a double-bit error, so records never move.
-     - Not fixed yet. Listed in the README.
+     - Each lane keeps the queue given at OPEN in a table of its own (one
+       EBR, outside the codewords), read beside the context. Stage E takes
+       the claim's queue from it, and stage C uses it for the pop, the
+       reservation, every record and the context write (doc/pool_completion.rst,
+       "Queue of a claim").
+     - ``tests/lane`` (passes; a planted OPEN that does not write the table
+       is caught). No directed test damages the queue field, which
+       ECC_INJECT cannot reach.
    * - E2
      - critical
      - A record moved by the handle copy to a queue whose ring is full takes
        its credit to -1 and waits in the slot step, and every record of
        every queue behind it waits too, so the 4 us limit is missed and the
        lanes stop.
-     - Proposed: the fix of E1, after which no record moves.
-     - Not fixed yet. Listed in the README.
+     - As E1: no record moves to a queue it did not reserve on.
+     - None yet beyond those of E1.
    * - E3
      - critical
      - SWEEP_CONN claims no slot when the connection has no current buffer,
        yet it must post LOST and TIMEOUT records. With 4 KB buffers and
        64-byte messages, a lost MSN 200 followed by MSN 201 that fills the
        buffer exactly leaves the LOST record of MSN 200 without a slot.
-     - Proposed: claim one slot for every SWEEP_CONN of a connection that is
-       not CLOSED, two where a LOST and a TIMEOUT can fall due in one visit.
-     - Not fixed yet. Listed in the README.
+     - The RTL already leaves the TIMEOUT and LOST records to the EXPIRE that
+       a SWEEP_CONN queues, which claims its own slot, so no current buffer
+       is needed. The documents said otherwise and now say this.
+     - No committed test; a throw-away lane run of the case passed.
    * - E4
      - critical
      - A data-path reset of one cycle can clear a window request in core90
@@ -786,18 +803,24 @@ requirements and the plan.
        wait limit. A host interface reset in the middle of an access leaves
        the two sides of the handshake out of step, so the next access can
        return the stale answer.
-     - Proposed: a handshake with defined reset states on both sides, and an
-       access that the target abandons on either reset or after a bound
-       (read returns 0, write dropped).
-     - Not fixed yet. Listed in the README.
+     - One request is outstanding at most, launched only when the answer's
+       sequence number matches the last request's, and a beat is abandoned
+       (read 0, write dropped) after 50 wait states if it could not be
+       launched and after 198 if it got no answer (doc/host_target.rst,
+       "Abandoned beats").
+     - ``tests/host`` and ``tests/host_unit`` pass. No committed test applies
+       a reset during a window access.
    * - E5
      - minor
      - ``pop_buffer`` passes from the pool's register through the lane's W
        multiplexer to the writer, the move FIFO and the handle copy in one
        cycle (S25).
-     - Proposed: registered "use popped buffer" flags from the lane, with
-       each consumer selecting the pool's register itself.
-     - Not fixed yet, as S25.
+     - The lane's move address and records are registers with the popped
+       buffer left 0, beside registered ``move_pop``, ``record_pop`` and
+       ``record2_pop`` flags, and the mover, the writer and the handle copy
+       insert the pool's registered buffer themselves.
+     - ``tests/system`` short set (passes; a writer that ignores
+       ``record_pop`` is caught).
    * - E6
      - minor
      - The architecture says the answers are net of moved records "about to
