@@ -45,7 +45,7 @@ ctx.addClock("host_clock", 133)
 EOF
 
 cat > "$out/clocks_calibration.py" <<'EOF'
-ctx.addClock("clock", 120)
+ctx.addClock("core_clock", 120)
 EOF
 
 # Synthesize inside a register on every port
@@ -58,11 +58,58 @@ ooc_synthesize ooc_mac rx_port "$out" \
     $root/rtl/mac/store_forward.v $root/rtl/mac/training_check.v $root/rtl/mac/rx_port.v \
     $out/rgmii_rx_phy_fabric.v
 
-echo "ooc_mac: synthesis of rx_calibration from $root"
-calibration_sources="$root/rtl/mac/calibration_engine.v $root/rtl/mac/rx_calibration.v"
-yosys -q -l "$out/yosys_calibration.log" -p "read_verilog -DSYNTHESIS $calibration_sources;
-    synth_ecp5 -nowidelut -top rx_calibration -json $out/rx_calibration.json;
-    tee -q -o $out/stat_calibration.txt stat"
+# Rename the engine's clock port to core_clock, because the port table
+# reserves the word clock for marking a clock row
+cat > "$out/rx_calibration_core.v" <<'EOF'
+`default_nettype none
+module rx_calibration_core (
+    input  wire        core_clock,
+    input  wire        reset,
+    input  wire        device_reset,
+    input  wire [3:0]  port_in_reset,
+    input  wire        register_valid,
+    input  wire        register_write,
+    input  wire [1:0]  register_port,
+    input  wire [6:2]  register_offset,
+    input  wire [31:0] register_write_data,
+    output wire        register_done,
+    output wire [31:0] register_read_data,
+    output wire [3:0]  calibration_mode,
+    output wire [3:0]  tap_load_n,
+    output wire [3:0]  tap_move,
+    output wire [3:0]  tap_direction,
+    input  wire [3:0]  calibration_seen,
+    input  wire [31:0] training_good,
+    input  wire [31:0] training_bad,
+    output wire        training_valid,
+    output wire [1:0]  training_port,
+    input  wire        training_ready,
+    output wire [3:0]  port_calibrating,
+    output wire        interrupt_toggle,
+    output wire        log_valid,
+    input  wire        log_ready,
+    output wire [3:0]  log_code,
+    output wire [1:0]  log_index
+);
+    rx_calibration engine (
+        .clock(core_clock), .reset(reset), .device_reset(device_reset),
+        .port_in_reset(port_in_reset), .register_valid(register_valid),
+        .register_write(register_write), .register_port(register_port),
+        .register_offset(register_offset), .register_write_data(register_write_data),
+        .register_done(register_done), .register_read_data(register_read_data),
+        .calibration_mode(calibration_mode), .tap_load_n(tap_load_n), .tap_move(tap_move),
+        .tap_direction(tap_direction), .calibration_seen(calibration_seen),
+        .training_good(training_good), .training_bad(training_bad),
+        .training_valid(training_valid), .training_port(training_port),
+        .training_ready(training_ready), .port_calibrating(port_calibrating),
+        .interrupt_toggle(interrupt_toggle), .log_valid(log_valid), .log_ready(log_ready),
+        .log_code(log_code), .log_index(log_index)
+    );
+endmodule
+EOF
+
+ooc_synthesize ooc_mac rx_calibration_core "$out" \
+    $root/rtl/mac/calibration_engine.v $root/rtl/mac/rx_calibration.v $out/rx_calibration_core.v
 
 status=0
 for seed in $seeds; do
@@ -74,7 +121,7 @@ for seed in $seeds; do
 
     echo "ooc_mac: place and route of rx_calibration, seed $seed"
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
-        --json "$out/rx_calibration.json" --pre-pack "$out/clocks_calibration.py" --seed "$seed" \
+        --json "$out/rx_calibration_core_ooc.json" --pre-pack "$out/clocks_calibration.py" --seed "$seed" \
         --report "$out/report_calibration_$seed.json" -l "$out/nextpnr_calibration_$seed.log" \
         --quiet || { echo "ooc_mac: nextpnr failed on rx_calibration, seed $seed"; status=1; }
 done
@@ -90,7 +137,7 @@ out = Path(sys.argv[1])
 units = [
     ("rx_port", "report_", {"rgmii_rxc": 167, "sys_clock": 167, "core_clock": 120,
                             "host_clock": 133}),
-    ("rx_calibration", "report_calibration_", {"clock": 120}),
+    ("rx_calibration", "report_calibration_", {"core_clock": 120}),
 ]
 failed = False
 for unit, prefix, clocks in units:
