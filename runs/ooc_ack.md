@@ -133,3 +133,17 @@ From commit abd3c7a the builder is placed inside a generated wrapper that regist
     Info:      setup  0.00  8.46 Source unit.transmitter.frame_nak_TRELLIS_FF_Q.CE
 
 No port path limits. The 578 port registers change the placement, and this chain had 0.3 ns of margin on seed 1 before. It is not fixed here.
+
+## Run on the current port table
+
+The table now lists `counter_reset`, `port_calibrating`, the training request and the register ports on core90. `port_up` is listed on core90 alone, because the builder now registers it in core90 at its boundary and no longer crosses it into sys125 directly. `make ooc-ack` ran on commit 29912e1, whose RTL is that of commit d20400a, and failed on the LUT budget alone.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| core90 (120 MHz) | 130.3 MHz | 126.9 MHz | 128.0 MHz |
+| sys125 (167 MHz) | 187.5 MHz | 191.8 MHz | 186.9 MHz |
+| host100 (133 MHz) | 347.1 MHz | 285.0 MHz | 287.8 MHz |
+
+nextpnr places 4,734 TRELLIS_COMB, 3,608 TRELLIS_FF (port registers included), 4 EBRs and 130 LUT RAM cells on every seed. Synthesis of the builder alone gives 3,114 LUT4, 303 CCU2C, 130 TRELLIS_DPR16X4, 2,982 TRELLIS_FF and 4 DP16KD.
+
+**The LUT budget still fails (4,734 against 2,500)**, as in run 22, so the script fails. Every clock is met, and the seed 2 miss of the registered baseline above is gone. The worst core90 path (seed 2) runs from the coalescer's `c_entry` through `c_due_pop` into the reset of `d_meta` (7.88 ns, 5.58 ns routing).

@@ -68,3 +68,13 @@ From commit abd3c7a the arbiter is placed inside a generated wrapper that regist
 | TRELLIS_COMB, TRELLIS_FF | 1,578, 1,323 | 1,578, 2,521 |
 
 `reset` reaches every ready and valid output through logic only, and `discard_length` is the constant 0. The limiting path on every seed is the read of the connection-enable EBR into `event_disabled` (6.3 to 6.4 ns, of which 4.3 ns is the EBR's clock-to-output), which no port takes part in.
+
+## Run on the current port table
+
+The table now lists the new `counter_reset` input on `clk`. `make ooc-arbiter` ran on commit 1031841, whose RTL is that of commit d20400a, seeds 1 to 3, one thread each, and passed.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| core90 (120 MHz) | 160.8 MHz | 154.6 MHz | 157.9 MHz |
+
+nextpnr places 1,580 TRELLIS_COMB, 2,522 TRELLIS_FF (port registers included) and 2 EBRs on every seed. Synthesis of the arbiter alone gives 986 LUT4, 262 CCU2C, 1,323 TRELLIS_FF and 2 DP16KD. The limiting path on every seed is still the connection-enable EBR read into `event_disabled` (6.22 to 6.47 ns, 4.26 ns of it the EBR's clock-to-output).

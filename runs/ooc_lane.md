@@ -176,3 +176,23 @@ Every seed still meets 120 MHz. The check reports that `reset` reaches `pkt_read
     seed 3: c2_length_bad -> w_context_next, 7.91 ns (6.26 ns routing)
 
 The claim loop through the pool and the writer (review S9) crosses three units and is not seen by any one of them. The writer's figure with registered ports (`runs/ooc_pool.md`) shows its half.
+
+## Run on the current port table
+
+The table now lists `inject_done` and the registered claim outputs (`claim_early_queue`, `claim_next_valid`, `claim_next_pop`, `claim_next_queue`, `claim_records`) on the lane clock. `make ooc-lane` ran on commit 29912e1, whose RTL is that of commit d20400a, at 120 MHz on seeds 1 to 3, and failed. The lane is still being changed on other branches, so these figures hold for that commit only.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| core90 (120 MHz) | **117.0 MHz** | 123.2 MHz | 127.6 MHz |
+
+nextpnr places 8,982 TRELLIS_COMB, 8,727 TRELLIS_FF (port registers included), 48 EBRs and 28 LUT RAM cells on every seed. Synthesis of the lane alone gives 8,106 LUT4, 265 CCU2C, 28 TRELLIS_DPR16X4, 7,579 TRELLIS_FF and 48 DP16KD.
+
+**Seed 1 misses core90.** Its path runs in stage C2 from `c2_hit` through the LUT that combines it with the pool's `pop_available` answer, then through the base age compare into `w_context_next`:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.c2_hit_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  2.41 Source unit.pop_available_LUT4_C.F
+    Info:      logic  0.18  7.01 Source unit.c2_base_older_LUT4_C_Z_LUT4_D_Z_LUT4_Z.F
+    Info:      setup  0.00  8.55 Source unit.w_context_next_TRELLIS_FF_Q_179.DI
+    Info: 1.65 ns logic, 6.89 ns routing
+
+Seeds 2 and 3 end in `c2_hit_end` (from `c1_home_bad` through the way-free compare, 8.11 ns) and `i_blocked` (from the expire queue head, 7.83 ns). The check again finds `reset` reaching `pkt_ready`, `cmd_ready` and `table_ready`, and `pop_buffer` reaching `move_address`, `record_data` and `record2_data`, through logic only.

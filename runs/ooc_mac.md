@@ -215,3 +215,26 @@ From commit abd3c7a the receive port is placed inside a generated wrapper that r
 | TRELLIS_COMB, TRELLIS_FF | 1,304, 1,294 | 1,308, 1,772 |
 
 **rxc misses on this RTL with either method.** The unregistered run misses on seed 1 by 0.7 %, so the RTL has changed since the run above (174.2 MHz worst). With registered ports seeds 1 and 3 miss. The limiting paths are internal to the parser, from the byte index or `udp_end` into the UDP checksum `udp_sum` (5.6 to 6.1 ns, 3.3 to 4.1 ns routing), and on seed 4 into the clear of `count_overflow_step`. `core_reset` reaches `header_valid` through logic only, `header_port` is the constant port number, and `delay_tap` feeds nothing, because the fabric stand-in has no delay line.
+
+## Run on the current port tables
+
+The receive port's table now lists `device_reset` on rxc (it comes from a pin and feeds only the rxc reset synchronizer of the frame counters), `calibration_mode` on core90 with its crossing into rxc, and the tap controls and training counts on core90, and `delay_tap` is gone. The calibration engine is now placed inside registered ports too (table `syn/ports/rx_calibration_core.csv`). The script wraps it in `rx_calibration_core`, which only renames its clock port to `core_clock`, because the table reserves the word `clock` for a clock row.
+
+`SEEDS="1 2 3" bash syn/ooc_mac.sh` ran on commit 29912e1, whose RTL is that of commit d20400a, and passed.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| Receive port, rxc (167 MHz) | 190.8 MHz | 192.2 MHz | 199.9 MHz |
+| Receive port, sys125 (167 MHz) | 194.1 MHz | 186.0 MHz | 193.8 MHz |
+| Receive port, core90 (120 MHz) | 372.6 MHz | 364.8 MHz | 313.1 MHz |
+| Receive port, host100 (133 MHz) | 356.0 MHz | 332.0 MHz | 350.3 MHz |
+| Calibration engine, core90 (120 MHz) | 168.3 MHz | 160.6 MHz | 159.1 MHz |
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | EBR | LUT RAM |
+|---|---|---|---|---|
+| Receive port | 1,431 | 2,124 | 8 | 26 |
+| Calibration engine | 1,405 | 741 | 0 | 0 |
+
+The flip-flop counts include the wrapper's port registers. Synthesis of the port alone gives 627 LUT4, 259 CCU2C, 26 TRELLIS_DPR16X4, 1,631 TRELLIS_FF and 8 DP16KD, and of the engine 875 LUT4, 176 CCU2C and 560 TRELLIS_FF.
+
+Every clock meets its target on every seed. The rxc miss of the registered baseline above (165.1 MHz) is gone on this RTL. The worst rxc path (seed 1) is the destination MAC compare, from the byte index into `not_mac` (5.24 ns, 3.95 ns routing). The engine's worst path (seed 3) now starts at a port register, from `training_good` through the tap result compare into the enable of the engine state (6.28 ns, 3.91 ns routing), a path that the unwrapped runs did not time. The tap controls still feed nothing in the fabric stand-in of the input stage, so their path into DELAYF is not timed here.

@@ -66,3 +66,16 @@ From commit abd3c7a the mover is placed inside a generated wrapper that register
 | TRELLIS_COMB, TRELLIS_FF | 4,324, 2,271 | 4,324, 3,083 |
 
 **Seed 1 misses sys125 with registered ports**, so `syn/ooc_mover.sh` now fails. The path is internal, from `candidate` into `busy_port[0]` (6.11 ns, 4.64 ns routing), a relative of the `preferred` to `start_slot` path that limited seeds 1 and 3 before. `core_reset` reaches `move_space` through logic only, which the mover's port table in doc/mover.rst describes as coming from registers. That path is short and does not limit. The invalidation handshake with the host target (`invalidate_ready` into the mover), the sys125 path of the full device, is a port of both units and is now timed on each side, but neither side limits.
+
+## Run on the current port table
+
+The mover's ports have not changed, and its table passes the check unchanged. `make ooc-mover` ran on commit 1031841, whose RTL is that of commit d20400a, seeds 1 to 3, one thread each, and passed.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| core90 (120 MHz) | 191.5 MHz | 192.8 MHz | 215.0 MHz |
+| sys125 (167 MHz) | 177.0 MHz | 168.2 MHz | 171.1 MHz |
+
+nextpnr places 4,341 TRELLIS_COMB, 3,084 TRELLIS_FF (port registers included), no EBR and 160 LUT RAM cells on every seed. Synthesis of the mover alone gives 2,863 LUT4, 198 CCU2C, 160 TRELLIS_DPR16X4 and 2,272 TRELLIS_FF.
+
+Every clock is met, and the seed 1 miss of the registered baseline above is gone, but the margin of sys125 on seed 2 is 0.7 %. That path runs from `pass_a.start` through `op_valid` into `have_preferred` (5.95 ns, 4.47 ns routing).

@@ -224,3 +224,31 @@ Info:      setup  0.17  7.60 Source prefetch_ram.memory.0.0.ADB5
 ```
 
 Out of context the paths from the claim ports into the answer registers start at input ports and are still not timed, and in the device they begin with a route from the lane. The pool's path from `pop_buffer` through the lane into the records is not in either unit. No full-device run has been made with these units. `tests/pool/run.sh` and `make -C tests/pool_unit` still drive only the claim of C2 and read the answer in the same cycle, and they fail on this RTL (commit 841bd4c): the smoke test times out after its first pops, and 14 of the 15 unit tests fail, mostly on answers that the harness expects in the cycle of its own claim. Only test_moderation_age passes, and the planted-fault step cannot judge its faults because its baseline fails. The checker cases pass.
+
+## Run on the current port tables
+
+The tables now list the registered claim protocol on core90: `claim_next_pop` and `claim_next_queue` of both lanes into the pool, and `claim_early_queue`, `claim_next_valid`, `claim_next_queue` and `claim_records` of both lanes into the writer. `syn/ooc_pool.sh` ran on commit 1031841, whose RTL is that of commit d20400a, once with `UNITS=completion_writer` and once with `UNITS=descriptor_pool`, seeds 1 to 3, one thread each. The pool passed and the writer failed. Both units are still being changed on other branches, so these figures hold for that commit only.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| Pool core90 (120 MHz) | 129.4 MHz | 129.3 MHz | 131.7 MHz |
+| Pool sys125 (167 MHz) | 284.9 MHz | 294.3 MHz | 283.9 MHz |
+| Writer core90 (120 MHz) | **113.5 MHz** | **112.4 MHz** | **108.9 MHz** |
+| Writer sys125 (167 MHz) | 204.1 MHz | 201.0 MHz | 224.1 MHz |
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | EBR | LUT RAM |
+|---|---|---|---|---|
+| Pool | 2,747 | 2,639 | 7 | 39 |
+| Writer | 8,921 | 5,102 | 0 | 214 |
+
+The flip-flop counts include the port registers. Synthesis gives 1,869 LUT4, 205 CCU2C and 1,075 TRELLIS_FF for the pool, and 6,063 LUT4, 582 CCU2C and 2,940 TRELLIS_FF for the writer.
+
+**The writer misses core90 on every seed.** The limit is still the port path of the registered baseline above, from a lane's reservation into the per-queue credit update, now ending in `free_small`:
+
+    Info:   clk-to-q  0.40  0.40 Source lane1_reserve_queue_held_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  3.96 Source unit.lane1_reserve_valid_LUT4_D_Z_..._LUT4_A.F
+    Info:      logic  0.35  6.83 Source unit.free_small[8]_TRELLIS_FF_Q_DI_LUT4_Z_4_B_CCU2C_S0$CCU2_COMB0.FCO
+    Info:      setup  0.00  9.19 Source unit.free_small[8]_TRELLIS_FF_Q_1.DI
+    Info: 2.52 ns logic, 6.67 ns routing
+
+That is seed 3. Seeds 1 and 2 end in `free_small[15]` and `free_small[2]` (8.81 and 8.90 ns). The pool's worst core90 path (seed 2) is internal, from `refill_need` through the select grant into the prefetch EBR address (7.73 ns).

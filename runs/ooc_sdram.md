@@ -192,3 +192,16 @@ From commit abd3c7a the controller, with the fabric stand-in for its pin cells, 
 | comb cells, flip-flops | 1,462, 1,291 | 1,465, 1,537 |
 
 Every clock and budget is met. `sys_reset` reaches `init_done`, `write_ready` and `read_ready` through logic only. The limiting sys125 paths stay inside the unit, the write-line EBR into `launch_data` on seeds 1 and 3 (5.2 ns, 0.9 ns routing) and `action_activate` into `ready_activate` on seed 2 (5.2 ns).
+
+## Run on the current port table
+
+The controller's ports have not changed, and its table passes the check unchanged. `make ooc-sdram` ran on commit 1031841, whose RTL is that of commit d20400a, seeds 1 to 3, one thread each, and passed.
+
+| Figure (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| sys125 (167 MHz) | 191.8 MHz | 193.5 MHz | 192.6 MHz |
+| capture clock (167 MHz) | 419.1 MHz | 350.4 MHz | 416.7 MHz |
+| falling capture to sys125 (4.3 ns) | 1.12 ns | 1.25 ns | 1.19 ns |
+| sys125 to capture (7.1 ns) | 1.55 ns | 1.67 ns | 1.36 ns |
+
+nextpnr places 1,465 comb cells, 1,537 flip-flops (port registers included) and 2 EBRs on every seed. Synthesis of the controller with the stand-in gives 1,353 LUT4, 29 CCU2C, 6 TRELLIS_DPR16X4, 1,291 TRELLIS_FF and 2 DP16KD. Every figure equals the registered baseline above, and the limiting sys125 path on seed 1 is again the write-line EBR into `launch_data` (5.21 ns, 4.26 ns of it the EBR's clock-to-output).
