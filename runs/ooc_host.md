@@ -361,3 +361,32 @@ Both methods miss host100 and sys125 on every seed. With registered ports the ta
     Info: 1.92 ns logic, 5.05 ns routing
 
 This is the host side of the sys125 path of the full device. Seed 2 ends in `memory.own_transfer_a` into `committed_a` (6.98 ns).
+
+## Run on the current port table
+
+The table now lists the core register window, the core events, `inject_done` and `port_calibrating` on core90. `core_interrupt_toggle`, `port_calibrating` and `link_up` come from core90 and feed only host100 two-flop synchronizers, so they are listed on core90 with a crossing into host100, as the first check of the new table showed. `syn/ooc_host.sh` ran on commit 1031841, whose RTL is that of commit d20400a, once per seed with `SEEDS` set to 1, 2 and 3 (seed 3 with its own `OUT_DIR`; its netlist differs from the others in the source path attributes only), one thread each, and failed on every seed. The host read path is still being changed on another branch, so these figures hold for that commit only.
+
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| host100 (133 MHz) | **109.1 MHz** | **112.1 MHz** | **112.7 MHz** |
+| sys125 (167 MHz) | 183.2 MHz | 172.0 MHz | **151.4 MHz** |
+| core90 (120 MHz) | 176.0 MHz | 187.6 MHz | 187.2 MHz |
+
+nextpnr places 9,196 TRELLIS_COMB, 16,777 TRELLIS_FF (port registers included), 21 EBRs and 268 LUT RAM cells on every seed. Synthesis of the target alone gives 6,606 LUT4, 390 CCU2C, 268 TRELLIS_DPR16X4, 11,723 TRELLIS_FF and 21 DP16KD.
+
+**host100 misses on every seed and sys125 on seed 3.** The host100 limits are register reads, from the bus's decoded offset into the read word registers of `host_registers`. Seed 1 ends in the global word:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.bus.register_offset_TRELLIS_FF_Q_1.Q
+    Info:      logic  0.18  1.48 Source unit.registers.address_LUT4_Z_12.F
+    Info:      logic  0.18  6.40 Source unit.registers.sweep_enable_LUT4_B_Z_LUT4_Z_D_LUT4_Z.F
+    Info:      setup  0.00  9.17 Source unit.registers.global_word_q_TRELLIS_FF_Q_63.DI
+    Info: 1.84 ns logic, 7.33 ns routing
+
+Seeds 2 and 3 end in `port_word_q`, through the table address and the port table read (8.92 and 8.87 ns, about 7.0 ns routing). The sys125 miss of seed 3 is no longer the return crossing's full flag but the write gather, from `gather_count` through `write_last` into the enable of `own_transfer_a`:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.memory.gather_count_TRELLIS_FF_Q_1.Q
+    Info:      logic  0.18  2.43 Source unit.write_last_LUT4_Z.F
+    Info:      setup  0.00  6.61 Source unit.memory.own_transfer_a_TRELLIS_FF_Q_6.CE
+    Info: 1.48 ns logic, 5.13 ns routing
+
+The worst sys125 path of seed 2 starts at the port register of `read_data_tag_a` and ends in `memory.have_a` (5.81 ns).
