@@ -364,7 +364,7 @@ This is the host side of the sys125 path of the full device. Seed 2 ends in `mem
 
 ## Run on the current port table
 
-The table now lists the core register window, the core events, `inject_done` and `port_calibrating` on core90. `core_interrupt_toggle`, `port_calibrating` and `link_up` come from core90 and feed only host100 two-flop synchronizers, so they are listed on core90 with a crossing into host100, as the first check of the new table showed. `syn/ooc_host.sh` ran on commit 1031841, whose RTL is that of commit d20400a, once per seed with `SEEDS` set to 1, 2 and 3 (seed 3 with its own `OUT_DIR`; its netlist differs from the others in the source path attributes only), one thread each, and failed on every seed. The host read path is still being changed on another branch, so these figures hold for that commit only.
+The table now lists the core register window, the core events and `inject_done` on core90. `core_interrupt_toggle`, `port_calibrating` and `link_up` come from core90 and feed only host100 two-flop synchronizers, so they are listed on core90 with a crossing into host100, as the first check of the new table showed. `syn/ooc_host.sh` ran on commit 1031841, whose RTL is that of commit d20400a, once per seed with `SEEDS` set to 1, 2 and 3 (seed 3 with its own `OUT_DIR`; its netlist differs from the others in the source path attributes only), one thread each, and failed on every seed. The host read path is still being changed on another branch, so these figures hold for that commit only.
 
 | Clock (target) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
