@@ -21,6 +21,42 @@ arbiter yellow, PLLs and supervisor purple) and outlines the regions of a
 floorplan in magenta. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
+## Run 7: four seeds of the connected functions, stopped in routing
+
+Run 7 places the netlist of commit 2b01eb6 on seeds 1 to 4 side by side
+(`SEEDS="1 2 3 4" bash syn/pnr_full.sh`, static placer, router1, one thread
+each). Against run 6 the netlist adds one ACK transmitter per port, the
+receive delay calibration, the MDIO master, the core register window and the
+registered `move_space` of S14. It takes 62,777 TRELLIS_COMB (75 %), 49,094
+flip-flops, 983 LUT RAM cells and 166 EBRs, against 56,398 TRELLIS_COMB in
+run 6. Synthesis and placement took about 12 minutes. No seed finished
+routing, and all four were stopped after about 50 minutes of routing, so
+there is no routed figure, picture or pin check for this run.
+
+| Seed | Routing time at the stop | Arcs still to route | core90 | sys125 | rxc[0] to rxc[3] | host100 | capture_a, capture_b |
+|---|---|---|---|---|---|---|---|
+| 1 | 2,970 s | 50,890 | 65.94 | 70.50 | 71.43, 75.09, 79.14, 77.62 | 66.38 | 217.58, 211.86 |
+| 2 | 2,858 s | 157,743 | 55.88 | 67.54 | 61.84, 72.96, 71.43, 75.34 | 76.09 | 251.51, 122.07 |
+| 3 | 2,882 s | 125,456 | 60.95 | 66.70 | 63.05, 61.14, 73.96, 80.72 | 68.03 | 236.74, 206.44 |
+| 4 | 2,939 s | 194,218 | 57.07 | 65.88 | 90.71, 84.53, 84.09, 84.53 | 69.37 | 251.51, 157.93 |
+
+The clock columns are the placer's estimates in MHz after placement, not
+routed figures; every clock except the two capture clocks and clk25 fails
+its target there. In the last minutes each seed routed 1,000 arcs in 67 to
+450 s, against about 1 s at the start, so the router was spending its time
+on rip-up of congested wires, not on new arcs. The router's log gives the
+count of arcs, not where the overuse lies, and nothing was drawn of the
+placement before routing, so the place of the congestion is not recorded.
+
+The cause read from these figures is size. Runs 4 to 6 routed at 67 %, and
+run 7 at 75 % did not. The settings and status buses of the host target
+(1,683 and 820 bits held in `toggle_handshake` crossings), the completion
+writer's flat per-queue buses and state, and the four ACK transmitters are
+the largest items that the issue list says to move into RAM or share; none
+of them has been moved yet (`runs/module_table.md`). The floorplan of
+`constraints/floorplan.py` was not used, because its trials did not finish
+placing.
+
 ## Run 6: claim records bounded in stage E
 
 Run 6 places the netlist of commit 2bd4fbe, the committed lane, pool and
