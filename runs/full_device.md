@@ -52,7 +52,7 @@ The cause read from these figures is size. Runs 4 to 6 routed at 67 %, and
 run 7 at 75 % did not. The settings and status buses of the host target
 (1,683 and 820 bits held in `toggle_handshake` crossings), the completion
 writer's flat per-queue buses and state, and the four ACK transmitters are
-the largest items that the issue list says to move into RAM or share; none
+the largest items to move into RAM or to share; none
 of them has been moved yet (`runs/module_table.md`). The floorplan of
 `constraints/floorplan.py` was not used, because its trials did not finish
 placing.
