@@ -176,3 +176,29 @@ These figures come from a second synthesis with `-noflatten`, in which every mod
 **Payload mover, 3,896 positions.** The estimate counts the mover inside the 4,400 of both SDRAM controllers, which themselves take 2,756. The mover's own logic takes 2,114 positions, where yosys turns the `line_address`, `pass_slot`, `pass_transfer` and `committed` arrays into flip-flops with their multiplexers, and its two `mover_pass` instances take 1,615.
 
 The receive ports (0.32 of their estimate), the ACK builder (0.81), the arbiter (0.75) and the pool (0.95) are within their estimates. Every unit uses at most the EBRs of the architecture's table (166 against 196 in total), and the writer uses LUT RAM where the table gives it 4 EBRs.
+
+## After the connected functions (commit ad1e65c)
+
+`make module-table` ran again on commit ad1e65c, with the ACK transmitter per
+port, the receive delay calibration, the MDIO master, the core register
+window, the registered claim answers, the lanes' queue table and the pop
+flags. The whole design went from 53,433 to 58,824 LUT positions and from
+166 to 168 EBRs. Nothing that the section above names as dominating a unit
+has been moved into RAM yet, so the units over their estimates stay over.
+
+| Unit | Logic at eb833b5 | Logic at ad1e65c | LUT estimate | FF at eb833b5 | FF at ad1e65c | EBR at ad1e65c |
+|---|---|---|---|---|---|---|
+| RGMII MAC, parser, CRC check, store-and-forward buffer (4) | 5,392 | 5,652 | 16,800 | 5,596 | 6,984 | 32 |
+| ACK and selective-NAK builder | 2,037 | 4,226 | 2,500 | 1,277 | 2,982 | 4 |
+| Connection check and four-port arbiter | 1,505 | 1,511 | 2,000 | 1,323 | 1,323 | 2 |
+| Placement lane (2) | 17,440 | 17,435 | 11,000 | 15,144 | 15,216 | 98 |
+| Descriptor prefetch and buffer pool manager | 2,381 | 2,363 | 2,500 | 1,039 | 1,075 | 7 |
+| Completion writer and interrupt moderation | 7,929 | 8,170 | 2,000 | 2,887 | 2,940 | 0 |
+| SDRAM controllers and the payload mover | 6,652 | 6,662 | 4,400 | 4,975 | 4,976 | 4 |
+| Host bus target | 7,888 | 8,438 | 3,500 | 10,807 | 11,723 | 21 |
+
+New instances outside the estimate rows: the calibration engine
+(`rx_calibration`, 1,239 positions, four engines of 265), the port counter
+window (424, mostly the read multiplexer of 16 counters), the MDIO master
+(287) and the core register decoder (182). The ACK builder doubled with its
+four transmitters and frame crossings.
