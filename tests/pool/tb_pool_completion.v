@@ -48,6 +48,8 @@ module tb_pool_completion;
     reg  [127:0] record_data [0:1];
     reg  [1:0]   record2_valid = 2'd0;
     reg  [127:0] record2_data [0:1];
+    reg  [1:0]   record_pop = 2'd0;
+    reg  [1:0]   record2_pop = 2'd0;
     reg  [11:0]  connection [0:1];
 
     wire [1:0]   pop_available;
@@ -117,11 +119,13 @@ module tb_pool_completion;
         .lane1_pop_queue (pop_queue[1]), .lane1_pop_buffer (pop_buffer[1]),
         .lane0_connection (connection[0]), .lane0_record_valid (record_valid[0]),
         .lane0_record_data (record_data[0]), .lane0_record2_valid (record2_valid[0]),
-        .lane0_record2_data (record2_data[0]), .lane0_copy_valid (copy_valid[0]),
+        .lane0_record2_data (record2_data[0]), .lane0_record_pop (record_pop[0]),
+        .lane0_record2_pop (record2_pop[0]), .lane0_copy_valid (copy_valid[0]),
         .lane0_copy_queue (copy_queue[0]), .lane0_copy_buffer (copy_buffer[0]),
         .lane1_connection (connection[1]), .lane1_record_valid (record_valid[1]),
         .lane1_record_data (record_data[1]), .lane1_record2_valid (record2_valid[1]),
-        .lane1_record2_data (record2_data[1]), .lane1_copy_valid (copy_valid[1]),
+        .lane1_record2_data (record2_data[1]), .lane1_record_pop (record_pop[1]),
+        .lane1_record2_pop (record2_pop[1]), .lane1_copy_valid (copy_valid[1]),
         .lane1_copy_queue (copy_queue[1]), .lane1_copy_buffer (copy_buffer[1]),
         .copy_ready (copy_ready), .dring_consumer (dring_consumer), .prefetched (prefetched),
         .fetch_read_valid (fetch_read_valid), .fetch_read_ready (fetch_read_ready),
@@ -145,6 +149,8 @@ module tb_pool_completion;
         .lane0_move_valid (move_valid[0]), .lane0_move_port (move_port[0]),
         .lane0_record_valid (record_valid[0]), .lane0_record_data (record_data[0]),
         .lane0_record2_valid (record2_valid[0]), .lane0_record2_data (record2_data[0]),
+        .lane0_record_pop (record_pop[0]), .lane0_record2_pop (record2_pop[0]),
+        .lane0_pop_buffer (pop_buffer[0]),
         .lane0_copy_valid (copy_valid[0]), .lane0_copy_queue (copy_queue[0]),
         .lane0_copy_buffer (copy_buffer[0]),
         .lane1_claim_early_queue (early_queue[1]),
@@ -157,6 +163,8 @@ module tb_pool_completion;
         .lane1_move_valid (move_valid[1]), .lane1_move_port (move_port[1]),
         .lane1_record_valid (record_valid[1]), .lane1_record_data (record_data[1]),
         .lane1_record2_valid (record2_valid[1]), .lane1_record2_data (record2_data[1]),
+        .lane1_record_pop (record_pop[1]), .lane1_record2_pop (record2_pop[1]),
+        .lane1_pop_buffer (pop_buffer[1]),
         .lane1_copy_valid (copy_valid[1]), .lane1_copy_queue (copy_queue[1]),
         .lane1_copy_buffer (copy_buffer[1]),
         .record_space (record_space), .cring_producer (cring_producer), .ring_full (ring_full),

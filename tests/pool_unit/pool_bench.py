@@ -125,6 +125,7 @@ class Op:
         self.pop = False
         self.pop_expected = None
         self.records = []
+        self.record_pops = []
         self.reserve = 0
         self.move_port = None
         self.available = None
@@ -487,7 +488,8 @@ class Bench:
                                 ("pop_queue", 0), ("connection", 0), ("reserve_valid", 0),
                                 ("reserve_queue", 0), ("reserve_count", 0), ("move_valid", 0),
                                 ("move_port", 0), ("record_valid", 0), ("record_data", 0),
-                                ("record2_valid", 0), ("record2_data", 0)):
+                                ("record2_valid", 0), ("record2_data", 0), ("record_pop", 0),
+                                ("record2_pop", 0)):
                 self.put(f"lane{n}_{name}", value)
         self.put("cring_consumer", 0)
 
@@ -586,11 +588,16 @@ class Bench:
             self.put(prefix + "reserve_count", w.reserve if w else 0)
             self.put(prefix + "move_valid", int(bool(w and w.move_port is not None)))
             self.put(prefix + "move_port", w.move_port if w and w.move_port is not None else 0)
+            # send a record of the popped buffer with the buffer field 0 and its pop flag
             records = w.records if w else []
-            self.put(prefix + "record_valid", int(len(records) > 0))
-            self.put(prefix + "record_data", records[0] if records else 0)
-            self.put(prefix + "record2_valid", int(len(records) > 1))
-            self.put(prefix + "record2_data", records[1] if len(records) > 1 else 0)
+            pops = w.record_pops if w else []
+            sent = [data & ~(0x1FFFF << 64) if pop else data for data, pop in zip(records, pops)]
+            self.put(prefix + "record_valid", int(len(sent) > 0))
+            self.put(prefix + "record_data", sent[0] if sent else 0)
+            self.put(prefix + "record_pop", int(len(pops) > 0 and pops[0]))
+            self.put(prefix + "record2_valid", int(len(sent) > 1))
+            self.put(prefix + "record2_data", sent[1] if len(sent) > 1 else 0)
+            self.put(prefix + "record2_pop", int(len(pops) > 1 and pops[1]))
             lane.claim = claim
             lane.w = w
 
@@ -836,8 +843,8 @@ class Bench:
                 continue
             n = w.lane
             if w.pop:
-                closed = any(record_type(d) == TYPE_CLOSE and record_buffer(d) == w.pop_expected
-                             for d in w.records)
+                closed = any(record_type(d) == TYPE_CLOSE and pop
+                             for d, pop in zip(w.records, w.record_pops))
                 self.copy[n][w.connection] = (not closed, w.queue, w.pop_expected)
                 if closed:
                     self.count("fresh buffers closed at once")
@@ -942,6 +949,7 @@ class Bench:
         lane = self.lanes[op.lane]
         current = lane.buffers.get(op.connection)
         records = []
+        pops = []
         op.pop = False
         if op.kind == "lost":
             if slots >= 1:
@@ -982,10 +990,12 @@ class Bench:
                         if current is not None and not op.force_close_popped:
                             records.append(self.close_record(op, current))
                             records.append(self.message_record(op, fresh, STATUS_OK))
+                            pops = [False, True]
                             lane.buffers[op.connection] = fresh
                         else:
                             records.append(self.close_record(op, fresh))
                             records.append(self.message_record(op, fresh, STATUS_OK))
+                            pops = [True, True]
                             lane.buffers.pop(op.connection, None)
                     elif op.want_records == 1:
                         if op.force_close_popped:
@@ -994,12 +1004,14 @@ class Bench:
                         else:
                             records.append(self.message_record(op, fresh, STATUS_OK))
                             lane.buffers[op.connection] = fresh
+                        pops = [True]
                     else:
                         lane.buffers[op.connection] = fresh
                 else:
                     for _ in range(op.want_records):
                         records.append(self.message_record(op, current, STATUS_OK))
         op.records = records
+        op.record_pops = pops + [False] * (len(records) - len(pops))
         op.reserve = len(records)
         if op.pop:
             self.count(f"lane {op.lane} pops")
