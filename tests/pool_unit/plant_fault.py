@@ -59,6 +59,27 @@ FAULTS = [
         "tests": ["test_move_commit_hold"],
     },
     {
+        "name": "writer_ignores_record_pop",
+        "file": "rtl/completion/completion_writer.v",
+        "find": "x_record[0] <= with_buffer(lane0_record_data, lane0_record_pop, lane0_pop_buffer);",
+        "replace": "x_record[0] <= lane0_record_data;",
+        "tests": ["test_conn_lost"],
+    },
+    {
+        "name": "writer_record2_takes_record_pop",
+        "file": "rtl/completion/completion_writer.v",
+        "find": "x_record[3] <= with_buffer(lane1_record2_data, lane1_record2_pop, lane1_pop_buffer);",
+        "replace": "x_record[3] <= with_buffer(lane1_record2_data, lane1_record_pop, lane1_pop_buffer);",
+        "tests": ["test_shared_pops"],
+    },
+    {
+        "name": "copy_keeps_fresh_buffer_closed_at_once",
+        "file": "rtl/pool/handle_copy.v",
+        "find": "update_data <= pop_valid ? {!fresh_closed, pop_queue, pop_buffer}",
+        "replace": "update_data <= pop_valid ? {1'b1, pop_queue, pop_buffer}",
+        "tests": ["test_conn_lost"],
+    },
+    {
         "name": "phase_inverted",
         "file": "rtl/completion/completion_writer.v",
         "find": "wire         s1_phase = !s1_index[s1_log2];",

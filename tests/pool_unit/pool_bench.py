@@ -810,6 +810,8 @@ class Bench:
             for slot, data in enumerate(w.records):
                 queue = record_queue(data)
                 expected = data
+                if w.record_pops[slot]:
+                    self.count(f"{('first', 'second')[slot]} records with the pop flag")
                 if slot == 0 and record_type(data) == TYPE_LOST and record_status(data) == STATUS_ECC:
                     entry = self.copy[n].get(record_connection(data), (False, 0, 0))
                     self.copy_checks.append((cycle + 1, n, entry))

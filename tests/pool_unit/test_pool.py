@@ -96,6 +96,8 @@ async def test_shared_pops(dut):
     bench.require("pops of one queue by both lanes at consecutive edges", 10)
     bench.require("lane 1 pops", 50)
     bench.require("no-buffer naks", 1)
+    bench.require("first records with the pop flag", 10)
+    bench.require("second records with the pop flag", 10)
 
 
 @cocotb.test()
