@@ -19,6 +19,11 @@ the falling edge of each clock. The harness holds both units in reset until
 the first core90 edge, because Verilator settles the random initial inputs
 with a clock edge at time 0, before the testbench drives reset.
 
+A record that names the buffer popped by its own operation is sent with the
+buffer field 0 and `record_pop` or `record2_pop` set, and the harness connects
+the pool's `pop_buffer` to the writer as the top level does. The expected
+record carries the popped buffer.
+
 A lane pops only when it was offered a head and reserves at most the smaller
 of its offer and its `claim_records`. Packets sometimes claim a head that they
 then do not pop, sweeps claim one record or none, and a few operations do not
@@ -36,19 +41,19 @@ The default target runs three steps and fails if any of them fails:
 | --- | --- |
 | checker-cases | The result check must reject the failed, short, empty and RTL-error cases in tests/cases/pool and accept the clean one. |
 | tests | Every test in Verilator (`--x-initial unique`), then the result check on `results.xml` and on the simulator log, where any ERROR line from the RTL fails the run. |
-| faults | A baseline of four tests in Icarus, then each planted fault in a copy of the RTL under build/pool-tb/fault-NAME, which must fail at least one of its tests. |
+| faults | A baseline of seven tests in Icarus, then each planted fault in a copy of the RTL under build/pool-tb/fault-NAME, which must fail at least one of its tests. |
 
 You can select tests with `ONLY=test_a,test_b`, change the seed with
 `POOL_SEED=n`, or use `SIM=icarus`. Scratch output goes to build/pool-tb.
-On commit cc8b943, `make test-pool` (the smoke test and these three steps)
-took 2 min 42 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
+On commit 262be72, `make test-pool` (the smoke test and these three steps)
+took 2 min 58 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
 
 ## Tests
 
 | Test | Checks |
 | --- | --- |
 | test_fetch_order | 20 and then 5 descriptors fetched in exactly 5 line reads across a line boundary, junk in the ignored descriptor bits, pops in ring order from each lane alone, a 16-entry ring filled to its size and lapped three times |
-| test_shared_pops | both lanes popping three queues, never both offered one queue in one cycle or popping it at one edge, lane 1 refused when lane 0 is offered the same queue, pops of one queue by the two lanes at consecutive edges, no pop of a descriptor that was not fetched |
+| test_shared_pops | both lanes popping three queues, never both offered one queue in one cycle or popping it at one edge, lane 1 refused when lane 0 is offered the same queue, pops of one queue by the two lanes at consecutive edges, no pop of a descriptor that was not fetched, at least 10 first and 10 second records with the pop flag |
 | test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held in C2, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
 | test_disabled_queue | a doorbell of a disabled queue is dropped and stays dropped after the enable, no credit while disabled |
 | test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by lane 0's claim of the same queue, and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
@@ -79,6 +84,9 @@ record before its transfer has committed.
 | lane 0's slot answer ignores a corrected queue field | test_slot_answers |
 | the record crossing accepts entries from before a reset | test_reset_mid_traffic (the lanes never empty) |
 | a record released one move early | test_move_commit_hold |
+| the writer ignores lane 0's `record_pop` | test_conn_lost |
+| the writer takes lane 1's second record buffer on `record_pop` | test_shared_pops |
+| the handle copy keeps a fresh buffer that a CLOSE of the same cycle ends | test_conn_lost |
 | phase bit inverted | test_tiny_ring_slow_host |
 
 ## Notes
