@@ -386,6 +386,7 @@ module tb_pool_completion;
         dring_base[23 * 7 +: 23] = 23'h2000 >> 6;
         cring_base[23 * 5 +: 23] = 23'h8000 >> 6;
         cring_base[23 * 7 +: 23] = 23'h9000 >> 6;
+        cring_base[23 * 3 +: 23] = 23'hA000 >> 6;
         moderation_count[12 * 5 +: 12] = 12'd4;
 
         $display("reset");
@@ -520,6 +521,24 @@ module tb_pool_completion;
         lane_op(2'b01, 4'd5, 4'd5, 2'b00, 2'b00);
         check(seen_slots[0] == 2'd3, "moved record returned its queue 5 credit");
 
+        // a record of the buffer popped in the same cycle takes it from the pool
+        $display("record of a fresh buffer");
+        @(posedge core_clock); #1;
+        doorbell_valid = 1'b1; doorbell_queue = 4'd3; doorbell_producer = 16'd26;
+        @(posedge core_clock); #1;
+        doorbell_valid = 1'b0;
+        repeat (300) @(posedge core_clock);
+        record_data[0] = message(4'd3, 12'd20, 32'd7) & ~({111'd0, 17'h1FFFF} << 64);
+        lane_op_pop_record(4'd3);
+        check(seen_available[0] && seen_slots[0] != 2'd0, "queue 3 offers a descriptor and a slot");
+        expect_pop(0, 17'h119);
+        stream_committed[15:0] = 16'd18;
+        repeat (100) @(posedge core_clock);
+        word = memory[(32'hA000 >> 3) + 1];
+        check(word[31:0] == {1'b1, 14'd0, 17'h119}, "fresh record names buffer 0x119");
+        word = memory[32'hA000 >> 3];
+        check(word[0] && word[10:7] == 4'd3 && word[63:32] == 32'd7, "fresh record on queue 3 ring");
+
         if (errors == 0)
             $display("PASS");
         else
@@ -537,6 +556,23 @@ module tb_pool_completion;
             record_valid = 2'b01;
             @(posedge core_clock); #1;
             reserve_valid = 2'b00; move_valid = 2'b00; record_valid = 2'b00;
+        end
+    endtask
+
+    // lane 0 pops and sends a record of the popped buffer on a move of port 0
+    task lane_op_pop_record;
+        input [3:0] queue;
+        begin
+            claim(2'b01, queue, queue, 2'b01, 2'd1);
+            pop_valid = 2'b01 & seen_available; pop_queue[0] = queue;
+            reserve_valid = 2'b01; reserve_queue[0] = queue; reserve_count[0] = 2'd1;
+            move_valid = 2'b01; move_port[0] = 2'd0;
+            record_valid = 2'b01; record_pop = 2'b01;
+            @(negedge core_clock);
+            popped[0] = pop_buffer[0];
+            @(posedge core_clock); #1;
+            pop_valid = 2'b00; reserve_valid = 2'b00; move_valid = 2'b00;
+            record_valid = 2'b00; record_pop = 2'b00;
         end
     endtask
 
