@@ -300,6 +300,21 @@ async def test_move_commit_hold(dut):
         for p in held:
             bench.stream_hold[p] = False
         await run_traffic(bench, 600)
+
+    # hold a record whose own move is the one move of its stream not committed
+    bench.traffic = None
+    await bench.wait_for(lambda: not any(lane.waiting or lane.pipeline for lane in bench.lanes)
+                         and not bench.expected_records and not any(bench.move_times), 6000,
+                         "every record and move to commit")
+    bench.stream_hold[1] = True
+    last = await run_op(bench, Op(0, 0x050, 0, records=1, port=1))
+    await bench.cycles(400)
+    if not last.records:
+        bench.fail("the lane found no slot for the record of the last move")
+    if not bench.expected_records:
+        bench.fail("the record of the last move was written before its move committed")
+    bench.log.info("move_commit_hold: the record of the last move waits for it")
+    bench.stream_hold[1] = False
     await finish(bench)
     bench.require("records written", 200)
     bench.require("cycles without record space", 10)

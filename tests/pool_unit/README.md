@@ -59,7 +59,7 @@ took 2 min 58 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
 | test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by lane 0's claim of the same queue, and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
 | test_record_rings | slots, phase and wrap of two 16-entry rings, up to four records in a cycle, exact answers while the consumer index is settled |
 | test_tiny_ring_slow_host | no record over an unconsumed slot with a 16-entry ring and a host that reads every 400 cycles |
-| test_move_commit_hold | records wait while one and then two move streams are held |
+| test_move_commit_hold | records wait while one and then two move streams are held, and a record whose own move is the only uncommitted move of its stream waits for that move |
 | test_conn_lost | CONN_LOST records completed from the handle copy: same queue, moved queue, no buffer, a fresh buffer closed at once, a buffer closed by a later record, a record moved into a full ring, then random traffic |
 | test_consumer_sanity | consumer indices that return more slots than are reserved are ignored |
 | test_moderation_count | interrupt toggles by count (4, and 1 with merged firings), held for 4 cycles |
