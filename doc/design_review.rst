@@ -820,7 +820,10 @@ requirements and the plan.
        ``record2_pop`` flags, and the mover, the writer and the handle copy
        insert the pool's registered buffer themselves.
      - ``tests/system`` short set (passes; a writer that ignores
-       ``record_pop`` is caught).
+       ``record_pop`` is caught), and ``tests/pool_unit``
+       ``test_shared_pops`` and ``test_conn_lost`` with the planted faults
+       ``writer_ignores_record_pop``, ``writer_record2_takes_record_pop`` and
+       ``copy_keeps_fresh_buffer_closed_at_once`` (pass, faults caught).
    * - E6
      - minor
      - The architecture says the answers are net of moved records "about to
