@@ -50,7 +50,7 @@ module host_bus (
     output wire         fill_ready,
     input  wire [22:0]  fill_line,
     input  wire         fill_stream,
-    input  wire [1:0]   fill_generation,
+    input  wire [2:0]   fill_generation,
 
     output wire         request_valid,
     input  wire         request_full,
@@ -534,7 +534,7 @@ module host_bus (
 
     wire [102:0] write_entry = {2'd0, epoch, held_address, held_data, held_mask, held_last};
     wire [102:0] doorbell_entry = {2'd2, epoch, 26'd0, 44'd0, doorbell_word, 8'd0, 1'b0};
-    wire [102:0] fill_entry = {2'd1, epoch, fill_line, 3'd0, 61'd0, fill_stream, fill_generation, 8'd0, 1'b0};
+    wire [102:0] fill_entry = {2'd1, epoch, fill_line, 3'd0, 60'd0, fill_stream, fill_generation, 8'd0, 1'b0};
 
     wire         push = push_held || push_doorbell || push_fill;
     wire [102:0] push_entry = push_held ? write_entry : push_doorbell ? doorbell_entry : fill_entry;

@@ -42,7 +42,7 @@ module host_memory (
 
     output wire         return_valid,
     input  wire         return_full,
-    output wire [77:0]  return_data,
+    output wire [79:0]  return_data,
 
     output wire         doorbell_valid,
     input  wire         doorbell_full,
@@ -117,7 +117,7 @@ module host_memory (
 
     // Read queue
     // queue_count covers the LUT RAM and the issue register together.
-    reg [28:0] read_queue [0:3];
+    reg [29:0] read_queue [0:3];
     reg [2:0]  queue_write;
     reg [2:0]  queue_read;
     reg [1:0]  latest_epoch;
@@ -234,16 +234,28 @@ module host_memory (
     end
 
     // Channel state of the line reads
-    reg        busy_a;
-    reg        busy_b;
-    reg [9:0]  info_a;
-    reg [9:0]  info_b;
-    reg [3:0]  arrived_a;
-    reg [3:0]  arrived_b;
-    reg [3:0]  sent_a;
-    reg [3:0]  sent_b;
-    reg [63:0] buffer_a [0:7];
-    reg [63:0] buffer_b [0:7];
+    // Each channel keeps up to four line reads in flight, and its beat buffer
+    // holds four lines, so the beats of every read in flight have room and
+    // the read port needs no back pressure.
+    reg [2:0]  issued_a;
+    reg [2:0]  issued_b;
+    reg [5:0]  arrived_a;
+    reg [5:0]  arrived_b;
+    reg [5:0]  sent_a;
+    reg [5:0]  sent_b;
+    reg [10:0] info_a [0:3];
+    reg [10:0] info_b [0:3];
+    reg [22:0] flight_line_a [0:3];
+    reg [22:0] flight_line_b [0:3];
+    reg [3:0]  stale_a;
+    reg [3:0]  stale_b;
+    reg [63:0] buffer_a [0:31];
+    reg [63:0] buffer_b [0:31];
+
+    wire [2:0] lines_a = issued_a - sent_a[5:3];
+    wire [2:0] lines_b = issued_b - sent_b[5:3];
+    wire       room_a = lines_a != 3'd4;
+    wire       room_b = lines_b != 3'd4;
 
     // Invalidations of record writes
     reg [22:0] record_queue [0:3];
@@ -257,29 +269,19 @@ module host_memory (
 
     wire invalidate_pending = invalidate_valid || !record_empty || record_overflow;
 
-    // Hold back reads from the cycle after an invalidation appears
-    // Registering the block keeps the record queue out of the read issue. A
-    // read accepted in the same cycle as the invalidation is harmless,
-    // because its beats reach host100 after the invalidation and are
-    // dropped there with the cleared pending bit.
-    reg invalidation_waiting;
-
-    always @(posedge sys_clock)
-        invalidation_waiting <= !sys_reset && invalidate_pending;
-
     // Issue the oldest read from a register
     // The head of the queue is shown ahead in issue_entry, so read_valid
     // comes from flip-flops and the LUT RAM feeds only the register.
     reg        issue_valid;
-    reg [28:0] issue_entry;
+    reg [29:0] issue_entry;
 
-    wire        queue_channel = issue_entry[28];
-    wire [1:0]  queue_epoch = issue_entry[27:26];
-    wire [22:0] queue_line = issue_entry[25:3];
+    wire        queue_channel = issue_entry[29];
+    wire [1:0]  queue_epoch = issue_entry[28:27];
+    wire [22:0] queue_line = issue_entry[26:4];
     wire        queue_stale = queue_epoch != latest_epoch;
-    wire        channel_free = queue_channel ? !busy_b : !busy_a;
+    wire        channel_free = queue_channel ? room_b : room_a;
 
-    assign read_valid = issue_valid && !queue_stale && channel_free && !invalidation_waiting;
+    assign read_valid = issue_valid && !queue_stale && channel_free;
     assign read_channel = queue_channel;
     assign read_address = queue_line[22:1];
     assign read_tag = 4'b0000;
@@ -296,7 +298,7 @@ module host_memory (
 
     always @(posedge sys_clock) begin
         if (pop_read)
-            read_queue[queue_write[1:0]] <= {^head_address[12:6], head_epoch, head_address[28:6], head_data[2:0]};
+            read_queue[queue_write[1:0]] <= {^head_address[12:6], head_epoch, head_address[28:6], head_data[3:0]};
 
         if (issue_refill)
             issue_entry <= read_queue[queue_read[1:0]];
@@ -319,82 +321,101 @@ module host_memory (
     end
 
     // Collect the returned beats of each channel
-    wire take_a = read_data_valid_a && read_data_tag_a == read_tag && busy_a;
-    wire take_b = read_data_valid_b && read_data_tag_b == read_tag && busy_b;
+    wire take_a = read_data_valid_a && read_data_tag_a == read_tag && arrived_a[5:3] != issued_a;
+    wire take_b = read_data_valid_b && read_data_tag_b == read_tag && arrived_b[5:3] != issued_b;
 
     always @(posedge sys_clock) begin
         if (take_a)
-            buffer_a[arrived_a[2:0]] <= read_data_a;
+            buffer_a[arrived_a[4:0]] <= read_data_a;
         if (take_b)
-            buffer_b[arrived_b[2:0]] <= read_data_b;
+            buffer_b[arrived_b[4:0]] <= read_data_b;
     end
 
-    // Merge beats and invalidations into the crossing
+    // Merge invalidations and beats into the crossing
+    // An invalidation enters the crossing in the cycle of its handshake,
+    // ahead of any waiting beat, so every beat of a later read follows it.
+    // The beats of an earlier read of the same line that have not entered yet
+    // may carry old data, so they go marked stale.
     reg  have_a;
     reg  have_b;
-    wire invalidate_turn = !busy_a && !busy_b && invalidate_pending;
 
     wire        use_all = !invalidate_valid && record_overflow;
     wire [23:0] invalidate_entry = invalidate_valid ? {invalidate_all, invalidate_line} :
                                    use_all ? {1'b1, 23'd0} :
                                    {1'b0, record_queue[record_read_pointer[1:0]]};
+    wire [10:0] info_sent_a = info_a[sent_a[4:3]];
+    wire [10:0] info_sent_b = info_b[sent_b[4:3]];
 
-    assign return_valid = have_a || have_b || invalidate_turn;
-    assign return_data = have_a ? {1'b0, info_a, sent_a[2:0], buffer_a[sent_a[2:0]]} :
-                         have_b ? {1'b0, info_b, sent_b[2:0], buffer_b[sent_b[2:0]]} :
-                         {1'b1, 13'd0, 40'd0, invalidate_entry};
+    assign return_valid = invalidate_pending || have_a || have_b;
+    assign return_data = invalidate_pending ? {2'b01, 14'd0, 40'd0, invalidate_entry} :
+                         have_a ? {stale_a[sent_a[4:3]], 1'b0, info_sent_a, sent_a[2:0], buffer_a[sent_a[4:0]]} :
+                         {stale_b[sent_b[4:3]], 1'b0, info_sent_b, sent_b[2:0], buffer_b[sent_b[4:0]]};
 
-    // Beats go first, and they are pushed from their own flags only, so the
-    // record queue stays out of the beat counters.
-    wire push_a = have_a && !return_full;
-    wire push_b = !have_a && have_b && !return_full;
-    // A channel that is not busy has sent every beat, so the turn of an
-    // invalidation needs no compare of the beat counters.
-    wire push_invalidation = invalidate_turn && !return_full;
+    wire push_invalidation = invalidate_pending && !return_full;
+    wire push_a = !invalidate_pending && have_a && !return_full;
+    wire push_b = !invalidate_pending && !have_a && have_b && !return_full;
 
-    assign invalidate_ready = !busy_a && !busy_b && !return_full;
+    assign invalidate_ready = !return_full;
 
-    // Count the beats of each channel
+    // Count the lines and beats of each channel
     // Whether a channel has a beat waiting is registered from the next
-    // counts, so the merge starts from flip-flops. The start of a read is
-    // left out of that compare, because a channel that is not busy has equal
-    // counts and takes and sends nothing.
-    wire       start_a = read_accept && !queue_channel;
-    wire       start_b = read_accept && queue_channel;
-    wire [3:0] arrived_a_next = start_a ? 4'd0 : arrived_a + {3'd0, take_a};
-    wire [3:0] arrived_b_next = start_b ? 4'd0 : arrived_b + {3'd0, take_b};
-    wire [3:0] sent_a_next = start_a ? 4'd0 : sent_a + {3'd0, push_a};
-    wire [3:0] sent_b_next = start_b ? 4'd0 : sent_b + {3'd0, push_b};
+    // counts, so the merge starts from flip-flops.
+    wire start_a = read_accept && !queue_channel;
+    wire start_b = read_accept && queue_channel;
+
+    always @(posedge sys_clock) begin
+        if (start_a) begin
+            info_a[issued_a[1:0]] <= {queue_epoch, issue_entry[3], queue_line[4:0], issue_entry[2:0]};
+            flight_line_a[issued_a[1:0]] <= queue_line;
+        end
+        if (start_b) begin
+            info_b[issued_b[1:0]] <= {queue_epoch, issue_entry[3], queue_line[4:0], issue_entry[2:0]};
+            flight_line_b[issued_b[1:0]] <= queue_line;
+        end
+    end
+
+    // Mark the reads in flight that an invalidation covers
+    // Every entry is compared, in flight or not, because an entry's mark is
+    // cleared when a new read takes it. A read accepted in the cycle of the
+    // handshake is not marked, because it already sees the write.
+    integer entry;
+
+    always @(posedge sys_clock)
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (sys_reset)
+                stale_a[entry] <= 1'b0;
+            else if (start_a && issued_a[1:0] == entry[1:0])
+                stale_a[entry] <= 1'b0;
+            else if (push_invalidation && (invalidate_entry[23] || flight_line_a[entry] == invalidate_entry[22:0]))
+                stale_a[entry] <= 1'b1;
+
+            if (sys_reset)
+                stale_b[entry] <= 1'b0;
+            else if (start_b && issued_b[1:0] == entry[1:0])
+                stale_b[entry] <= 1'b0;
+            else if (push_invalidation && (invalidate_entry[23] || flight_line_b[entry] == invalidate_entry[22:0]))
+                stale_b[entry] <= 1'b1;
+        end
 
     always @(posedge sys_clock)
         if (sys_reset) begin
-            busy_a <= 1'b0;
-            busy_b <= 1'b0;
-            arrived_a <= 4'd0;
-            arrived_b <= 4'd0;
-            sent_a <= 4'd0;
-            sent_b <= 4'd0;
+            issued_a <= 3'd0;
+            issued_b <= 3'd0;
+            arrived_a <= 6'd0;
+            arrived_b <= 6'd0;
+            sent_a <= 6'd0;
+            sent_b <= 6'd0;
             have_a <= 1'b0;
             have_b <= 1'b0;
         end else begin
-            arrived_a <= arrived_a_next;
-            arrived_b <= arrived_b_next;
-            sent_a <= sent_a_next;
-            sent_b <= sent_b_next;
-            have_a <= arrived_a + {3'd0, take_a} != sent_a + {3'd0, push_a};
-            have_b <= arrived_b + {3'd0, take_b} != sent_b + {3'd0, push_b};
-
-            if (start_a) begin
-                busy_a <= 1'b1;
-                info_a <= {queue_epoch, issue_entry[2], queue_line[4:0], issue_entry[1:0]};
-            end else if (push_a && sent_a == 4'd7)
-                busy_a <= 1'b0;
-
-            if (start_b) begin
-                busy_b <= 1'b1;
-                info_b <= {queue_epoch, issue_entry[2], queue_line[4:0], issue_entry[1:0]};
-            end else if (push_b && sent_b == 4'd7)
-                busy_b <= 1'b0;
+            issued_a <= issued_a + {2'd0, start_a};
+            issued_b <= issued_b + {2'd0, start_b};
+            arrived_a <= arrived_a + {5'd0, take_a};
+            arrived_b <= arrived_b + {5'd0, take_b};
+            sent_a <= sent_a + {5'd0, push_a};
+            sent_b <= sent_b + {5'd0, push_b};
+            have_a <= arrived_a + {5'd0, take_a} != sent_a + {5'd0, push_a};
+            have_b <= arrived_b + {5'd0, take_b} != sent_b + {5'd0, push_b};
         end
 
     // Queue the lines of record writes

@@ -20,10 +20,10 @@ module host_read_ahead (
     input  wire        fill_ready,
     output reg  [22:0] fill_line,
     output reg         fill_stream,
-    output reg  [1:0]  fill_generation,
+    output reg  [2:0]  fill_generation,
 
     input  wire        return_valid,
-    input  wire [77:0] return_data
+    input  wire [79:0] return_data
 );
 
     // Each stream holds a window of 32 lines (2 KB) that starts at the
@@ -41,12 +41,13 @@ module host_read_ahead (
     reg        last_used;
     reg [63:0] valid;
     reg [63:0] pending;
-    // Two generation bits per slot, because up to four line reads can be
-    // in flight, and a slot cleared and fetched again twice while its first
-    // read is still out would take that read's stale beats with one bit.
-    reg [63:0] generation_low;
-    reg [63:0] generation_high;
-    reg [2:0]  outstanding;
+    // Three generation bits per slot, because up to eight line reads can be
+    // in flight, and a slot cleared and fetched again while an earlier read
+    // of it is still out must not take that read's stale beats.
+    reg [63:0] generation_0;
+    reg [63:0] generation_1;
+    reg [63:0] generation_2;
+    reg [3:0]  outstanding;
     reg        prefetch_turn;
 
     reg        access_stream;
@@ -147,7 +148,7 @@ module host_read_ahead (
     reg [5:0]  request_slot;
     reg [22:0] request_line;
 
-    wire       request_room = fill_enable && outstanding < 3'd4;
+    wire       request_room = fill_enable && !outstanding[3];
     wire       decide = !request_valid || settle;
     wire       want_demand = request_room && demand;
     wire       want_prefetch = request_room && prefetch;
@@ -159,6 +160,9 @@ module host_read_ahead (
     wire       advance = request_valid && request_advance && !settle && (!request_fetch || output_free);
     wire       request_done = request_valid && (request_fetch ? output_free : 1'b1);
 
+    wire [2:0] request_generation = {generation_2[request_slot], generation_1[request_slot],
+                                     generation_0[request_slot]} + 3'd1;
+
     always @(posedge clock)
         if (reset) begin
             request_valid <= 1'b0;
@@ -168,7 +172,7 @@ module host_read_ahead (
             request_slot <= 6'd0;
             fill_valid <= 1'b0;
             fill_stream <= 1'b0;
-            fill_generation <= 2'd0;
+            fill_generation <= 3'd0;
         end else begin
             if (decide) begin
                 request_valid <= want_demand || want_prefetch || skip;
@@ -184,8 +188,7 @@ module host_read_ahead (
                 fill_valid <= 1'b1;
                 fill_line <= request_line;
                 fill_stream <= request_slot[5];
-                fill_generation <= {generation_high[request_slot] ^ generation_low[request_slot],
-                                    !generation_low[request_slot]};
+                fill_generation <= request_generation;
             end else if (fill_ready)
                 fill_valid <= 1'b0;
         end
@@ -195,32 +198,53 @@ module host_read_ahead (
     // from flip-flops. return_entry and return_select carry the crossing's
     // data and count only with return_held, so they have no reset.
     reg        return_held;
-    reg [77:0] return_entry;
+    reg [79:0] return_entry;
     reg [63:0] return_select;
+    reg [1:0]  invalidate_in_window;
+
+    // Test an invalidation against both windows as it leaves the crossing
+    // A slot that stays in its window across a move keeps its line, and one
+    // that leaves or enters is cleared by the move, so the bases of this
+    // cycle give the right answer in the next.
+    wire [20:0] invalidate_block = return_data[22:2];
+    wire        invalidate_borrow_0 = invalidate_block[2:0] < base_0[2:0];
+    wire        invalidate_borrow_1 = invalidate_block[2:0] < base_1[2:0];
 
     always @(posedge clock) begin
         return_held <= !reset && return_valid;
         return_entry <= return_data;
-        return_select <= 64'd1 << return_data[74:69];
+        return_select <= 64'd1 << return_data[75:70];
+        invalidate_in_window[0] <= active[0] &&
+            invalidate_block[20:3] == (invalidate_borrow_0 ? base_above_0 : base_0[20:3]);
+        invalidate_in_window[1] <= active[1] &&
+            invalidate_block[20:3] == (invalidate_borrow_1 ? base_above_1 : base_1[20:3]);
     end
 
     // Match a beat slot by slot, so no 64-way multiplexer feeds the slot state
-    wire        return_invalidate = return_held && return_entry[77];
-    wire        return_beat = return_held && !return_entry[77] && return_entry[76:75] == epoch;
-    wire [5:0]  return_slot = return_entry[74:69];
+    // A stale beat belongs to a read that sys125 found in flight at an
+    // invalidation of its line. It is not stored, and its last beat ends the
+    // fill without making the line valid, so the line is fetched again.
+    wire        return_stale = return_entry[79];
+    wire        return_invalidate = return_held && return_entry[78];
+    wire        return_beat = return_held && !return_entry[78] && return_entry[77:76] == epoch;
+    wire [5:0]  return_slot = return_entry[75:70];
     wire [63:0] return_hits = !return_beat ? 64'd0 :
                               return_select & pending &
-                              (return_entry[67] ? generation_low : ~generation_low) &
-                              (return_entry[68] ? generation_high : ~generation_high);
-    wire        return_write = |return_hits;
+                              (return_entry[67] ? generation_0 : ~generation_0) &
+                              (return_entry[68] ? generation_1 : ~generation_1) &
+                              (return_entry[69] ? generation_2 : ~generation_2);
+    wire        return_match = |return_hits;
+    wire        return_write = return_match && !return_stale;
     wire        return_last = return_beat && return_entry[66:64] == 3'd7;
 
     wire        drop_all = return_invalidate && return_entry[23];
     wire [63:0] write_clear = write_valid ? ((64'd1 << {1'b0, write_slot}) |
                                              (64'd1 << {1'b1, write_slot})) : 64'd0;
+    wire [31:0] invalidate_slot = 32'd1 << return_entry[4:0];
     wire [63:0] return_clear = !return_invalidate ? 64'd0 :
                                drop_all ? {64{1'b1}} :
-                               (64'd1 << {1'b0, return_entry[4:0]}) | (64'd1 << {1'b1, return_entry[4:0]});
+                               {invalidate_in_window[1] ? invalidate_slot : 32'd0,
+                                invalidate_in_window[0] ? invalidate_slot : 32'd0};
     wire [63:0] clear = write_clear | return_clear;
 
     // Next state of one group of four slots
@@ -229,7 +253,8 @@ module host_read_ahead (
     // of these registers.
     // The changes of the cycle are passed in as one vector, so that the
     // function reads nothing but its inputs.
-    wire [36:0] slot_changes = {leaving_block, return_last && return_write, return_slot, fill_take,
+    wire [39:0] slot_changes = {return_stale, invalidate_in_window, leaving_block, return_last && return_match,
+                                return_slot, fill_take,
                                 request_slot, write_valid, write_slot, drop_all, return_invalidate,
                                 return_entry[4:0], settle, access_stream};
 
@@ -237,25 +262,31 @@ module host_read_ahead (
         input [3:0]  group;
         input [3:0]  group_valid;
         input [3:0]  group_pending;
-        input [36:0] changes;
+        input [39:0] changes;
+        reg   [3:0]  group_hit;
         reg   [3:0]  group_set;
         reg   [3:0]  group_fill;
         reg   [3:0]  group_clear;
+        reg   [3:0]  group_drop;
         reg   [7:0]  leaving_blocks;
         begin
-            // changes: leaving blocks [36:29], return hit [28], its slot
+            // changes: stale return [39], invalidation in the window of
+            // stream 1 and 0 [38:37], leaving blocks [36:29], last beat of a
+            // pending fill [28], its slot
             // [27:22], fill [21], its slot [20:15], host write [14], its slot
             // [13:9], drop all [8], invalidation [7], its slot [6:2], settle
             // [1], stream of the access [0]
             leaving_blocks = changes[36:29];
-            group_set = changes[28] && changes[27:24] == group ? 4'd1 << changes[23:22] : 4'd0;
+            group_hit = changes[28] && changes[27:24] == group ? 4'd1 << changes[23:22] : 4'd0;
+            group_set = changes[39] ? 4'd0 : group_hit;
             group_fill = changes[21] && changes[20:17] == group ? 4'd1 << changes[16:15] : 4'd0;
             group_clear = (changes[14] && changes[13:11] == group[2:0] ? 4'd1 << changes[10:9] : 4'd0) |
-                          (changes[8] ? 4'hF : 4'd0) |
-                          (changes[7] && changes[6:4] == group[2:0] ? 4'd1 << changes[3:2] : 4'd0) |
                           (changes[1] && changes[0] == group[3] && leaving_blocks[group[2:0]] ? 4'hF : 4'd0);
-            group_next = {(group_valid | group_set) & ~group_clear,
-                          (group_pending | group_fill) & ~group_set & ~group_clear};
+            group_drop = (changes[8] ? 4'hF : 4'd0) |
+                         (changes[7] && changes[37 + group[3]] && changes[6:4] == group[2:0] ?
+                          4'd1 << changes[3:2] : 4'd0);
+            group_next = {(group_valid | group_set) & ~group_clear & ~group_drop,
+                          (group_pending | group_fill) & ~group_hit & ~group_clear};
         end
     endfunction
 
@@ -292,8 +323,9 @@ module host_read_ahead (
     );
 
     // Slot state
-    reg [63:0] generation_low_next;
-    reg [63:0] generation_high_next;
+    reg [63:0] generation_0_next;
+    reg [63:0] generation_1_next;
+    reg [63:0] generation_2_next;
 
     // Apply every clear last. A line read that ends in the cycle in which
     // its slot leaves the window, or is written, must not become valid,
@@ -301,20 +333,22 @@ module host_read_ahead (
     always @(*) begin
         valid_next = valid;
         pending_next = pending;
-        generation_low_next = generation_low;
-        generation_high_next = generation_high;
+        generation_0_next = generation_0;
+        generation_1_next = generation_1;
+        generation_2_next = generation_2;
         if (fill_take) begin
             pending_next[request_slot] = 1'b1;
-            generation_low_next[request_slot] = !generation_low[request_slot];
-            generation_high_next[request_slot] = generation_high[request_slot] ^
-                                                 generation_low[request_slot];
+            generation_0_next[request_slot] = request_generation[0];
+            generation_1_next[request_slot] = request_generation[1];
+            generation_2_next[request_slot] = request_generation[2];
         end
         if (return_last) begin
-            valid_next = valid_next | return_hits;
+            if (!return_stale)
+                valid_next = valid_next | return_hits;
             pending_next = pending_next & ~return_hits;
         end
         valid_next = valid_next & ~clear & ~start_clear;
-        pending_next = pending_next & ~clear & ~start_clear;
+        pending_next = pending_next & ~write_clear & ~start_clear;
     end
 
     always @(posedge clock)
@@ -323,9 +357,10 @@ module host_read_ahead (
             last_used <= 1'b0;
             valid <= 64'd0;
             pending <= 64'd0;
-            generation_low <= 64'd0;
-            generation_high <= 64'd0;
-            outstanding <= 3'd0;
+            generation_0 <= 64'd0;
+            generation_1 <= 64'd0;
+            generation_2 <= 64'd0;
+            outstanding <= 4'd0;
             prefetch_turn <= 1'b0;
             beat_valid <= 1'b0;
             settle <= 1'b0;
@@ -341,9 +376,10 @@ module host_read_ahead (
         end else begin
             valid <= valid_next;
             pending <= pending_next;
-            generation_low <= generation_low_next;
-            generation_high <= generation_high_next;
-            outstanding <= outstanding + {2'd0, fill_take} - {2'd0, return_last};
+            generation_0 <= generation_0_next;
+            generation_1 <= generation_1_next;
+            generation_2 <= generation_2_next;
+            outstanding <= outstanding + {3'd0, fill_take} - {3'd0, return_last};
             prefetch_turn <= !prefetch_turn;
             beat_valid <= issue;
 

@@ -225,7 +225,7 @@ module host_target (
     wire         fill_ready;
     wire [22:0]  fill_line;
     wire         fill_stream;
-    wire [1:0]   fill_generation;
+    wire [2:0]   fill_generation;
     wire         request_valid_host;
     wire         request_full_host;
     wire [102:0] request_data_host;
@@ -287,7 +287,7 @@ module host_target (
 
     // Read-ahead
     wire        return_valid_host;
-    wire [77:0] return_data_host;
+    wire [79:0] return_data_host;
 
     host_read_ahead read_ahead (
         .clock(host_clock),
@@ -493,11 +493,11 @@ module host_target (
     // Read data and invalidations to host100
     wire        return_valid_sys;
     wire        return_full_sys;
-    wire [77:0] return_data_sys;
+    wire [79:0] return_data_sys;
 
     // The full flag comes from a register, because the synchronized read
     // pointer otherwise reaches the mover's invalidate_ready through it.
-    async_fifo #(.WIDTH(78), .DEPTH_LOG2(4), .REGISTERED_FULL(1)) return_crossing (
+    async_fifo #(.WIDTH(80), .DEPTH_LOG2(4), .REGISTERED_FULL(1)) return_crossing (
         .write_clock(sys_clock),
         .write_reset(sys_reset),
         .write_valid(return_valid_sys),

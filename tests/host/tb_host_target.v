@@ -326,11 +326,17 @@ module tb_host_target;
             committed_b <= committed_b + 16'd1;
     end
 
-    // Read port: one line per channel in flight
-    reg [63:0] line_a [0:7];
-    reg [63:0] line_b [0:7];
-    integer    start_a = -1;
-    integer    start_b = -1;
+    // Read port: lines return in request order, up to four per channel
+    reg [63:0] line_a [0:63];
+    reg [63:0] line_b [0:63];
+    integer    ready_a [0:7];
+    integer    ready_b [0:7];
+    integer    head_a = 0;
+    integer    tail_a = 0;
+    integer    beat_a = 0;
+    integer    head_b = 0;
+    integer    tail_b = 0;
+    integer    beat_b = 0;
     integer    beat_index;
     reg [28:0] line_host;
 
@@ -343,32 +349,46 @@ module tb_host_target;
             for (beat_index = 0; beat_index < 8; beat_index = beat_index + 1)
                 for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
                     if (read_channel)
-                        line_b[beat_index][8 * byte_index +: 8] = memory[line_host[19:0] + 8 * beat_index + byte_index];
+                        line_b[8 * (tail_b % 8) + beat_index][8 * byte_index +: 8] =
+                            memory[line_host[19:0] + 8 * beat_index + byte_index];
                     else
-                        line_a[beat_index][8 * byte_index +: 8] = memory[line_host[19:0] + 8 * beat_index + byte_index];
+                        line_a[8 * (tail_a % 8) + beat_index][8 * byte_index +: 8] =
+                            memory[line_host[19:0] + 8 * beat_index + byte_index];
             if (read_channel) begin
-                if (start_b >= 0 && sys_cycle < start_b + 8) begin
-                    $display("ERROR: second read on channel B while one is in flight");
-                    errors = errors + 1;
-                end
-                start_b = sys_cycle + READ_DELAY;
+                ready_b[tail_b % 8] = sys_cycle + READ_DELAY;
+                tail_b = tail_b + 1;
                 read_tag_b <= read_tag;
-            end else begin
-                if (start_a >= 0 && sys_cycle < start_a + 8) begin
-                    $display("ERROR: second read on channel A while one is in flight");
+                if (tail_b - head_b > 4) begin
+                    $display("ERROR: more than four reads in flight on channel B");
                     errors = errors + 1;
                 end
-                start_a = sys_cycle + READ_DELAY;
+            end else begin
+                ready_a[tail_a % 8] = sys_cycle + READ_DELAY;
+                tail_a = tail_a + 1;
                 read_tag_a <= read_tag;
+                if (tail_a - head_a > 4) begin
+                    $display("ERROR: more than four reads in flight on channel A");
+                    errors = errors + 1;
+                end
             end
         end
-        if (start_a >= 0 && sys_cycle >= start_a && sys_cycle < start_a + 8) begin
+        if (head_a != tail_a && sys_cycle >= ready_a[head_a % 8]) begin
             read_data_valid_a <= 1'b1;
-            read_data_a <= line_a[sys_cycle - start_a];
+            read_data_a <= line_a[8 * (head_a % 8) + beat_a];
+            beat_a = beat_a + 1;
+            if (beat_a == 8) begin
+                beat_a = 0;
+                head_a = head_a + 1;
+            end
         end
-        if (start_b >= 0 && sys_cycle >= start_b && sys_cycle < start_b + 8) begin
+        if (head_b != tail_b && sys_cycle >= ready_b[head_b % 8]) begin
             read_data_valid_b <= 1'b1;
-            read_data_b <= line_b[sys_cycle - start_b];
+            read_data_b <= line_b[8 * (head_b % 8) + beat_b];
+            beat_b = beat_b + 1;
+            if (beat_b == 8) begin
+                beat_b = 0;
+                head_b = head_b + 1;
+            end
         end
     end
 
@@ -695,7 +715,7 @@ module tb_host_target;
         while (!invalidate_ready)
             @(posedge sys_clock);
         invalidate_valid <= 1'b0;
-        repeat (10) @(posedge host_clock);
+        repeat (24) @(posedge host_clock);
         check_burst(32'h0002_0100, 32);
         for (i = 0; i < 256; i = i + 1) begin
             memory[20'h2_0200 + i] = 8'hA5 ^ i[7:0];
@@ -709,7 +729,7 @@ module tb_host_target;
             @(posedge sys_clock);
         invalidate_valid <= 1'b0;
         invalidate_all <= 1'b0;
-        repeat (10) @(posedge host_clock);
+        repeat (24) @(posedge host_clock);
         check_burst(32'h0002_0200, 32);
 
         $display("host smoke: doorbell after its descriptor writes");

@@ -6,12 +6,11 @@ PYTHON ?= python3
 export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
 # Tests that fail and stay in, each with its reason
-# host_read_rate: the host reads about 100 MB/s while four ports deliver 473 MB/s of payload,
-#   because read-ahead fills wait behind payload writes and invalidations
-# completion_latency_worst_case, completion_latency_review_a1: records reach SDRAM later
-#   than 4 us after the frame end, because payload invalidations wait for a host line read
-#   held behind the write run
-SYSTEM_KNOWN_MISSES ?= host_read_rate,completion_latency_worst_case,completion_latency_review_a1
+# completion_latency_worst_case, completion_latency_review_a1: the host's first poll that
+#   sees a record ends about 6 us after the frame end, because its ring line read waits
+#   behind the write run and the TIMEOUT records that follow it, and in review A1 the
+#   record reaches SDRAM 4.02 us after the frame end
+SYSTEM_KNOWN_MISSES ?= completion_latency_worst_case,completion_latency_review_a1
 export SYSTEM_KNOWN_MISSES
 
 .PHONY: check long rates plants

@@ -180,7 +180,7 @@ module rate_probe;
     wire demand = `PROBE_TOP.host.read_ahead.demand;
     wire fill_take = `PROBE_TOP.host.read_ahead.fill_take;
     wire request_advance = `PROBE_TOP.host.read_ahead.request_advance;
-    wire [2:0] outstanding = `PROBE_TOP.host.read_ahead.outstanding;
+    wire [3:0] outstanding = `PROBE_TOP.host.read_ahead.outstanding;
     wire return_invalidate = `PROBE_TOP.host.read_ahead.return_invalidate;
     wire drop_all = `PROBE_TOP.host.read_ahead.drop_all;
 
@@ -192,22 +192,22 @@ module rate_probe;
         read_ahead[3] <= read_ahead[3] + {31'd0, access_active && !issue && !demand};
         read_ahead[4] <= read_ahead[4] + {31'd0, fill_take && !request_advance};
         read_ahead[5] <= read_ahead[5] + {31'd0, fill_take && request_advance};
-        read_ahead[6] <= read_ahead[6] + {31'd0, demand && outstanding == 3'd4};
+        read_ahead[6] <= read_ahead[6] + {31'd0, demand && outstanding == 4'd8};
         read_ahead[7] <= read_ahead[7] + {31'd0, return_invalidate};
         read_ahead[8] <= read_ahead[8] + {31'd0, drop_all};
         read_ahead[9] <= read_ahead[9] + 32'd1;
-        read_ahead[10] <= read_ahead[10] + {29'd0, outstanding};
+        read_ahead[10] <= read_ahead[10] + {28'd0, outstanding};
     end
 
     wire issue_valid = `PROBE_TOP.host.memory.issue_valid;
     wire queue_stale = `PROBE_TOP.host.memory.queue_stale;
     wire channel_free = `PROBE_TOP.host.memory.channel_free;
-    wire invalidation_waiting = `PROBE_TOP.host.memory.invalidation_waiting;
+    wire return_full = `PROBE_TOP.host.memory.return_full;
     wire read_valid = `PROBE_TOP.host.memory.read_valid;
     wire read_ready = `PROBE_TOP.host.memory.read_ready;
     wire invalidate_pending = `PROBE_TOP.host.memory.invalidate_pending;
-    wire busy_a = `PROBE_TOP.host.memory.busy_a;
-    wire busy_b = `PROBE_TOP.host.memory.busy_b;
+    wire busy_a = `PROBE_TOP.host.memory.lines_a != 3'd0;
+    wire busy_b = `PROBE_TOP.host.memory.lines_b != 3'd0;
     wire mover_invalidate = `PROBE_TOP.host.memory.invalidate_valid &&
                             `PROBE_TOP.host.memory.invalidate_ready;
     wire mover_invalidate_all = `PROBE_TOP.host.memory.invalidate_all;
@@ -216,10 +216,10 @@ module rate_probe;
     always @(posedge sys_clock)
         if (!sys_reset) begin
             line_reads[0] <= line_reads[0] + {31'd0, issue_valid && !queue_stale && channel_free
-                                                      && invalidation_waiting};
+                                                      && !read_valid};
             line_reads[1] <= line_reads[1] + {31'd0, issue_valid && !queue_stale && !channel_free};
             line_reads[2] <= line_reads[2] + {31'd0, read_valid && !read_ready};
-            line_reads[3] <= line_reads[3] + {31'd0, invalidate_pending && (busy_a || busy_b)};
+            line_reads[3] <= line_reads[3] + {31'd0, invalidate_pending && return_full};
             line_reads[4] <= line_reads[4] + {31'd0, read_valid && read_ready};
             line_reads[5] <= line_reads[5] + {31'd0, busy_a};
             line_reads[6] <= line_reads[6] + {31'd0, busy_b};

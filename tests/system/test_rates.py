@@ -43,10 +43,10 @@ ARBITER_NAMES = ("mover beats", "mover waits", "mover transfers", "record beats"
                  "line reads held by the controller", "line reads taken by the controller")
 READ_AHEAD_NAMES = ("accesses", "beats", "held, line neither held nor fetched",
                     "held, line being fetched", "demand fetches", "prefetches",
-                    "demand with four reads out", "invalidations", "invalidations of all",
+                    "demand with eight reads out", "invalidations", "invalidations of all",
                     "cycles", "reads outstanding, summed")
-LINE_READ_NAMES = ("held for an invalidation", "held for the channel's read in flight",
-                   "offered to the arbiter and not taken", "invalidation held by a read in flight",
+LINE_READ_NAMES = ("held with room on its channel", "held for the channel's four reads in flight",
+                   "offered to the arbiter and not taken", "invalidation held by a full crossing",
                    "line reads", "read in flight on A", "read in flight on B",
                    "invalidations of all from the mover")
 
@@ -836,7 +836,7 @@ async def run_latency_case(dut, layout_name, seed):
         return f"+{times[0] - first_end:.0f} to +{times[-1] - first_end:.0f} ns"
 
     dut._log.info("latency %s: host line read in flight on channel A at the first payload "
-                  "WRITE (+%s ns): %s. Invalidations held by a host line read in flight %d "
+                  "WRITE (+%s ns): %s. Invalidations pending while a host line read was in flight %d "
                   "cycles, %s. Mover invalidations accepted %d times, %s. A record at an "
                   "arbiter %s", layout_name,
                   None if first_write is None else round(first_write - first_end),
