@@ -466,17 +466,21 @@ Host path
 
 The host bus target has a multiplexed 64-bit address and data bus. Reads of up
 to 32 beats are served from a read-ahead of 2 KB for each of two sequential
-streams, which is filled outside write runs.
+streams, which is filled outside write runs with up to eight line reads
+outstanding, four per SDRAM channel.
 
 Writes remove what the read-ahead holds of their addresses, so that no stale
 line is served:
 
 * A host write is checked against the held lines and the outstanding fills.
 * A payload or record write sends an invalidation from sys125 to host100 in
-  the same FIFO as the read data, in order with it. The invalidation is pushed
-  only after every beat of every earlier SDRAM read has been pushed, so a
-  read-ahead beat returned after the write was issued can never follow its
-  invalidation into host100.
+  the same FIFO as the read data. The invalidation enters the FIFO in the
+  cycle of its handshake, ahead of every beat still waiting, so the mover
+  never waits for a line read in flight, and every beat of a later read
+  follows it. sys125 marks the remaining beats of its own reads of that line
+  still in flight as stale, and the read-ahead drops them and clears the
+  line in each stream whose window holds it. doc/host_target.rst works the
+  rule through in five steps.
 
 A host write to SDRAM is ordered ahead of any later doorbell, and a doorbell
 reaches the pool only after the writes before it are visible to SDRAM reads.
@@ -510,7 +514,7 @@ Figure                                 Need          Capacity         Margin
 =====================================  ============  ===============  =======
 Packets of one connection into a lane  5.95 M/s      11.25 M/s        1.89
 SDRAM traffic                          0.97 GB/s     1.4 GB/s         1.44
-Host reads, with the write runs        478 MB/s      655 MB/s         1.37
+Host reads, with the write runs        478 MB/s      509 MB/s         1.06
 Store-and-forward buffer per port      3.5 KB        16 KB            4.6
 Completion visible after frame end     3.89 µs       4 µs (limit)     1.03
 =====================================  ============  ===============  =======
@@ -556,12 +560,36 @@ host100 cycles (the bus cycles of doc/interface.rst), or 692 MB/s, against
 the 478 MB/s of payload and records that the host reads.
 
 Strict write priority holds host reads off for up to 3.61 µs (the channel
-time of the latency case below) in every 12.3 µs frame time. A 2 KB
-read-ahead keeps the bus streaming for 2 KB / 692 MB/s = 2.96 µs of that, so
-the bus can lose at most 0.65 µs in 12.3 µs. That leaves
-692 x (12.3 - 0.65) / 12.3 = 655 MB/s, a margin of 1.37. Refilling 2 KB
-between write runs takes about 2 µs of the 8.7 µs available. The full-length
-run reports the host read rate together with the worst completion latency.
+time of the latency case below) in every 12.3 µs frame time, so line reads
+reach the SDRAM only in the other 8.69 µs. In that time the read-ahead must
+fetch what the host reads in the whole frame time, 478 MB/s x 12.3 µs =
+5.88 KB, which is 677 MB/s while reads are served. Three limits apply then.
+
+* The return crossing passes one entry per host100 cycle, 800 MB/s. The
+  invalidations share it, one per written line, but they come during the
+  write runs.
+* The fill path delivers N x 64 bytes per round trip T when N line reads are
+  outstanding. Under full load a fill took 71 host100 cycles (T = 0.71 µs)
+  on average in the host read rate test of the short set
+  (runs/host_rate_latency.md), because reads wait in the SDRAM controller
+  behind write lines. 677 MB/s then needs N >= 677 MB/s x 0.71 µs / 64 B =
+  7.5, so the read-ahead keeps up to 8 line reads outstanding, 721 MB/s. The
+  parity map puts half of any run of lines on each channel, so each channel
+  takes up to 4 reads in flight. With the 4 outstanding reads of the first
+  design the same T gives 361 MB/s.
+* The bus moves 692 MB/s.
+
+The fill path is the lowest, 721 MB/s x 8.69 / 12.3 = 509 MB/s over the
+frame time, a margin of 1.06.
+
+The read-ahead depth covers the write run for the bus. A 2 KB stream keeps
+the bus streaming for 2 KB / 692 MB/s = 2.96 µs of the 3.61 µs, so the bus
+loses at most 0.65 µs in 12.3 µs and can carry 692 x (12.3 - 0.65) / 12.3 =
+655 MB/s, more than the fill path. A deeper window would not raise the rate,
+because every byte still has to pass the fill path outside the write runs.
+Refilling 2 KB after a run takes 2 KB / 721 MB/s = 2.8 µs of the 8.69 µs.
+The full-length run reports the host read rate together with the worst
+completion latency.
 
 Store-and-forward depth
 -----------------------

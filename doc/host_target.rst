@@ -167,7 +167,7 @@ the read epoch.
      - A[28:3] (a line read uses A[28:6], a doorbell none)
    * - [72:9]
      - write data, or {queue, producer} in [28:9] for a doorbell, or
-       {stream, generation} in [10:9] for a line read
+       {stream, generation} in [12:9] for a line read
    * - [8:1]
      - byte enables of a write beat
    * - [0]
@@ -190,11 +190,18 @@ A line read moves into a read queue of 4 entries once every earlier write
 has been accepted by the write port, so a read never overtakes an earlier
 host write. The oldest entry is shown ahead in an issue register that is
 loaded from the queue's LUT RAM while it is empty, so ``read_valid`` comes
-from flip-flops. This adds one sys125 cycle to a line read. Later writes and doorbells may overtake a queued read, which is
-harmless because the host write has already dropped that line's fill on the
-bus side. Each channel has at most one line read in flight, and its eight
-beats are collected in a buffer of eight before they enter the crossing, so
-a read on each channel can be in flight at the same time.
+from flip-flops. This adds one sys125 cycle to a line read. Later writes and
+doorbells may overtake a queued read, which is harmless because the host
+write has already dropped that line's fill on the bus side.
+
+Each channel can have four line reads in flight. A read counts from its
+acceptance by the SDRAM port until its last beat has entered the return
+crossing, and the issue register offers a read only while its channel has
+fewer than four. The SDRAM port returns the beats of a channel in request
+order (doc/sdram.rst), and they are collected in a buffer of 32 beats per
+channel, so every beat of every read in flight has room whatever the
+crossing does. The issue register serves the queue in order, so a read for
+a channel that has four reads out also holds back the reads behind it.
 
 Doorbells
 ---------
@@ -215,7 +222,7 @@ Read data and invalidations
 ---------------------------
 
 Read beats and invalidations cross to host100 in one ``async_fifo`` of 16
-entries of 78 bits. Its full flag comes from a sys125 register, so the
+entries of 80 bits. Its full flag comes from a sys125 register, so the
 synchronized read pointer does not reach ``invalidate_ready`` and the merge
 of beats and invalidations.
 
@@ -225,43 +232,81 @@ of beats and invalidations.
 
    * - Bits
      - Contents
-   * - [77]
+   * - [79]
+     - read beat: stale, the read was in flight at an invalidation of its line
+   * - [78]
      - kind: 0 read beat, 1 invalidation
-   * - [76:67]
-     - read beat: epoch, stream, slot and 2-bit generation of the request
+   * - [77:67]
+     - read beat: epoch, stream, slot and 3-bit generation of the request
    * - [66:64]
      - read beat: beat of the line
    * - [63:0]
      - read beat: data. Invalidation: [23] drop every line, [22:0] line A[28:6]
 
-An invalidation is accepted, from the mover (``invalidate_ready``) or from
-the queue of record writes, only while neither channel has a line read in
-flight or beats waiting. New line reads are not issued from the cycle after
-an invalidation appears until it has been passed on, so an invalidation is
-never starved and always follows every beat of every read accepted before
-it. A read accepted in the very cycle that an invalidation appears can have
-its beats after the invalidation, and they are then dropped by the
-read-ahead because the invalidation cleared the slot's pending bit. The
-block is taken from a register, so the record queue is not in the path of
-the read issue.
+An invalidation, from the mover or from the queue of record writes, enters
+the crossing ahead of every beat that is still waiting. ``invalidate_ready``
+is the inverse of the crossing's registered full flag, so the mover's
+handshake completes in the cycle in which its invalidation enters the
+crossing, and it never waits for a line read in flight. No beat enters the
+crossing in a cycle in which an invalidation waits. Line reads are issued
+whether or not an invalidation waits.
 
-The ordering rule that this protects is the following. An invalidation is
-accepted only in the cycle in which it enters the return crossing, and only
-behind every beat of every line read accepted before it. The mover counts a
-line as invalidated when the handshake completes, and the record of its
-message can be posted right after, so from that cycle on no host read may be
-served from the old line. The invalidation then reaches the read-ahead as
-soon as the crossing has passed on the entries ahead of it, at most 15
-entries at one per host100 cycle, and three cycles of synchronizer and two
-of registers come on top. A host read whose address phase comes 24 host100
-cycles or more after the handshake therefore never returns the old line. A register that takes the invalidation
-ahead of the crossing breaks the rule even when it keeps the order of the
-entries, because the invalidation then waits there, after its handshake,
-for the line reads in flight. In the smoke test a version with such a
-register accepted a payload invalidation while both channels had a
-read-ahead fill in flight and passed it on 26 sys125 cycles later, and the
-host read at byte 0x20100 ten host100 cycles after the handshake returned the
-old line.
+In the same cycle, the invalidation's line is compared with the line of each
+of the eight entries of the channels' reads in flight, and a matching entry
+is marked stale (every entry for an invalidation of every line). The beats
+of a marked read that have not yet entered the crossing carry the stale bit.
+A read accepted in the cycle of the handshake is not marked, and a new read
+clears the mark of the entry it takes.
+
+The ordering rule is the following. Once you have seen a completion record,
+no host read returns a line older than a payload or record write that the
+record covers. You can work any case through these five steps:
+
+1. The mover raises a line's invalidation only after the last beat of its
+   write has been accepted by the SDRAM write port, and a move commits, so
+   that its record can be written, only after the handshake of its last
+   invalidation (doc/mover.rst).
+2. The invalidation enters the crossing in the cycle of its handshake. A line
+   read that the SDRAM port accepts in that cycle or later returns its first
+   beat at least four sys125 cycles later, and no beat overtakes a waiting
+   invalidation, so every beat of such a read follows the invalidation in
+   the crossing.
+3. You see the record only in the beats of a line read that the SDRAM port
+   accepted after the record's write, so after the handshake of step 1. The
+   read-ahead applies the entries of the crossing in order, so the
+   invalidation has been applied before the record's line becomes valid.
+4. A fill of the line that the SDRAM port accepted before the write can
+   return old data. If all of its beats entered the crossing before the
+   invalidation, the line was valid when the invalidation arrived, and
+   applying the invalidation clears the valid bit of the line's slot in every
+   stream whose window holds the line. Otherwise the read was in flight at
+   the handshake, so its remaining beats are stale. The read-ahead stores no
+   stale beat, and the last one ends the fill without making the line
+   valid, so the line is fetched again.
+5. Every other fill reaches the SDRAM port after the handshake, so after the
+   write, and returns the new data (doc/sdram.rst, Ordering). This holds for
+   a fill that was still pending in host100 when the invalidation arrived,
+   so the invalidation leaves pending bits alone.
+
+The invalidation also has a time bound. It reaches the read-ahead as soon as
+the crossing has passed on the entries ahead of it, at most 15 at one per
+host100 cycle, and three cycles of synchronizer and two of registers come on
+top. A host read whose address phase comes 24 host100 cycles or more after
+the handshake therefore never returns the old line. Step 2 fails if a
+register ahead of the crossing completes the handshake before the
+invalidation enters the crossing and lets beats pass meanwhile. A holding
+register of that kind once broke the time bound in the smoke test, where a
+host read ten host100 cycles after the handshake returned the old line
+(review S17).
+
+A fill is dropped only when the SDRAM port accepted it before the
+handshake, which includes the few cycles between the acceptance of the
+write and the handshake. Do not clear the pending bit in host100 instead. A
+fill is pending there for 71 host100 cycles on average under full load, so
+a ring line that receives a record every few hundred nanoseconds can lose
+fill after fill. A first version did so, and in the data-path reset test of
+the top-level testbench one host read waited 23.85 us
+(runs/host_rate_latency.md).
 
 Full flag of the return crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,16 +317,16 @@ the count reaches 15, and the crossing never holds more than 16. Seeing 15
 instead of 16 costs one entry of depth.
 
 The write side sees the read pointer late by one host100 cycle, two sys125
-synchronizer cycles and the flag register, 34 ns in all, in which host100
-takes at most 4 entries. The merge writes at most one entry per sys125
-cycle, and the two channels deliver at most 16 beats back to back (128 ns)
-before a channel must issue a new line read. host100 reads one entry per
-cycle once an entry has passed its two synchronizer flops (30 ns), so it has
-taken at least 9 of the 16 by then. The crossing therefore holds at most 7
-entries in normal operation, and the write side sees at most 11, so the flag
-rises only while host100 stops reading, for example in a loss of its clock.
-These figures are derived, not measured. A merge stopped by the flag keeps
-its beats in the eight-beat buffer of each channel and loses nothing.
+synchronizer cycles and the flag register, 34 ns in all. The merge writes at
+most one entry per sys125 cycle (8 ns) and host100 reads one per host100
+cycle (10 ns), and the two channels can return up to eight lines back to
+back. A run of more than about 80 entries therefore fills the crossing even
+while host100 keeps reading, and the flag rises. The beats then wait in the
+channel buffers, which have room for every read in flight, and an
+invalidation waits until the flag falls, within about 34 ns of the next
+entries taken by host100. The short set of the top-level testbench counted
+48 sys125 cycles in which an invalidation waited for the flag in 1,241 us of
+full load.
 
 Record writes are seen on ``record_written`` when their last beat is
 accepted. Their lines wait in a queue of 4. When it is full, one entry that
@@ -325,20 +370,30 @@ stream keeps the distance of its next fill from four times its base, 0 to
 32, in a 6-bit register, so the window test of a prefetch and the window
 move of cycle 2 need no subtraction of line addresses. A line
 that an access needs and that is neither held nor being fetched is fetched
-first. At most 4 line reads are outstanding in the current epoch.
+first. At most 8 line reads are outstanding in the current epoch, four for
+each channel on average, because the parity map puts half of any run of
+lines on each channel. The depth is derived in doc/architecture.rst (Host
+read bandwidth).
 
-Every slot has a valid bit, a pending bit and a 2-bit generation. A request
+Every slot has a valid bit, a pending bit and a 3-bit generation. A request
 advances the generation and carries it, and a returned beat is written only
-if its slot is still pending with the same generation. Up to four line reads
-can be in flight, so two bits tell every read still out for a slot from the
-newest one. With one bit, a slot that was cleared and fetched again twice
-while its first read was out took that read's beats, which belong to another
-line (found by the top-level testbench). A write of the host, a
-payload or record invalidation, or a window move clears the slot's valid and
-pending bits. Invalidations clear the slot of the line in both streams
-without comparing the line address, so a write can also drop a line that is
-2 KB or a multiple away. This costs a fetch and never keeps a stale line. An
-invalidation of every line clears all 64 slots.
+if its slot is still pending with the same generation. Up to eight line
+reads can be in flight, so three bits tell every read still out for a slot
+from the newest one. With one bit, a slot that was cleared and fetched again
+twice while its first read was out took that read's beats, which belong to
+another line (found by the top-level testbench). A write of the host or a
+window move clears the slot's valid and pending bits. A payload or record
+invalidation clears the valid bit only, and the last beat of a stale fill
+clears the pending bit.
+
+A host write clears the slot of its line in both streams without comparing
+the line address. A payload or record invalidation is compared with the
+window of each stream as it leaves the crossing, with the same test as an
+access, and clears the slot only in a stream whose window holds the line.
+The compare uses the window bases of that cycle and the clear is applied in
+the next. This is safe across a window move, because a slot that stays in
+the window keeps its line, and a slot that leaves or enters it is cleared by
+the move. An invalidation of every line clears all 64 slots.
 
 The host interface reset and the data-path reset clear the read-ahead and
 advance the 2-bit epoch, and the sys125 side drops a queued read whose epoch
@@ -808,7 +863,7 @@ Clock crossings
      - ``async_fifo``
      - 16
    * - sys125 to host100
-     - read beats and invalidations (78 bits)
+     - read beats and invalidations (80 bits)
      - ``async_fifo``
      - 16
    * - sys125 to core90
@@ -965,8 +1020,9 @@ Verification
 ``tests/host/run.sh`` runs a smoke testbench in Icarus (``SEED`` selects the
 seed, 1 by default) with host100, sys125 and core90 at their own
 frequencies. Its SDRAM model has random write and read ready, commits a
-transfer 40 cycles after its last beat and answers a line read after 12
-cycles. A lane model answers commands. The testbench checks the following:
+transfer 40 cycles after its last beat, returns the line reads of each
+channel in request order, each 12 cycles after its request, and reports
+more than four reads in flight on a channel. A lane model answers commands. The testbench checks the following:
 
 * the reset values of ID, VERSION, CONTROL, STATUS, TICK_DIV, QUEUE_CONFIG and
   INT_MODERATION, a clamped MSG_TIMEOUT and a four-beat register burst,
@@ -977,7 +1033,7 @@ cycles. A lane model answers commands. The testbench checks the following:
   stream, random byte enables, a beat with no byte enabled and a wrapping
   burst (logged as BUS_WRAP with its start address),
 * a host write to a held line, a payload invalidation of one line and of
-  every line,
+  every line, each followed by a read 24 host100 cycles after the handshake,
 * a doorbell that reaches core90 only when both channels have committed every
   transfer, a doorbell to a disabled queue and a write to a locked queue,
   each logged with its code and queue,
@@ -1036,7 +1092,12 @@ handshake that comes before every beat of the earlier reads has been
 delivered, and it reads the line with the address phase 24 host100 cycles
 after the handshake. On the RTL of commit 2d9cd83 it passes with HOST_SEED
 1, 2 and 3, and it catches a copy of the RTL with a holding register in
-front of ``host_memory``.
+front of ``host_memory``. Its check of the handshake tests the mechanism of
+that earlier RTL, in which an invalidation waited for every line read in
+flight. The present RTL completes the handshake at once, so this test and
+test_mover_invalidates fail on that check, while the reads 24 host100
+cycles after the handshake return the payload in every case
+(runs/host_rate_latency.md).
 
 Neither testbench covers a window access abandoned by a reset, the CAL_DONE
 and MDIO_DONE toggles arriving together, a full core log request queue, a

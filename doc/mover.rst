@@ -128,13 +128,15 @@ Invalidations
 
 Every line (64 bytes of host space) that a pass writes is reported on
 ``invalidate_line`` as A[28:6], once its last beat of that transfer has been
-accepted. The read path must accept an invalidation only when every beat of
-every SDRAM read that was accepted before it has been returned into the
-read-data FIFO toward host100. A read-ahead fill that may have returned old
-data of the line then always reaches host100 ahead of the invalidation.
+accepted. The read path accepts an invalidation in the cycle in which it
+enters the read-data FIFO toward host100, ahead of every beat that has not
+entered yet, so every beat of a read accepted later follows it. A
+read-ahead fill of the line that was accepted earlier, and may return old
+data, is marked stale and dropped on the host side (doc/host_target.rst). The handshake waits only while that FIFO
+is full, never for a line read in flight.
 
-The passes never wait for invalidations, because a host read that the read
-path is waiting for may itself wait behind their writes. The mover keeps
+The passes never wait for invalidations, because a full FIFO toward host100
+must not hold the payload path. The mover keeps
 eight invalidations in a queue. A line that finds the queue full is dropped,
 and as soon as there is room the mover queues one entry with
 ``invalidate_all`` set, which must drop every held line and every outstanding
