@@ -117,3 +117,113 @@ line reads off.
   created. No record waited more than 1 cycle at an arbiter in either
   layout, because the records are released only after the last pass.
 - The channel load counts data beats only, not command cycles.
+
+## Eight fills outstanding and invalidations ahead of the beats
+
+The three causes above were fixed together in `rtl/host`, and the mover was
+left as it was:
+
+1. Each SDRAM channel now takes up to four host line reads in flight, with
+   a 32-beat buffer per channel in `host_memory`, and the read-ahead keeps up
+   to eight fills outstanding with a 3-bit generation per slot. The depth is
+   derived in the host read bandwidth budget of `doc/architecture.rst` from
+   the 71 host100 cycles that a fill took on average in the committed
+   version's run below (70 in the first version's).
+2. An invalidation enters the return crossing in the cycle of its handshake,
+   ahead of every waiting beat, and line reads are issued whether or not an
+   invalidation waits. `invalidate_ready` is the inverse of the crossing's
+   registered full flag. The mover's queue no longer overflows, so no
+   invalidation of every line was sent.
+3. The read-ahead compares an invalidation with the window of each stream
+   and clears the slot only where the window holds the line.
+
+A first version dropped a fill in host100 whenever an invalidation of its
+line found it pending. The rate and latency tests ran with it, but the short
+set's `datapath_reset_mid_traffic` failed: the host needed 176 us to see its
+first 100 small messages, one read access waited 2,385 bus cycles, and no
+frame arrived wholly inside the data-path reset, which the test needs. A
+fill was pending for 70 host100 cycles on average, so a ring line that
+receives a record every few hundred nanoseconds can lose fill after fill,
+even those that reached the SDRAM after the record write. This is the likely
+cause, and it was not counted.
+In the version committed, sys125 marks as stale only the beats of its own
+reads of the line that are in flight at the handshake, the read-ahead drops
+those, and an invalidation clears only the valid bit. The rule is stated in
+five steps in `doc/host_target.rst`.
+
+The host unit testbench's SDRAM port model still asserts the old mechanism,
+that an invalidation is accepted only after every beat of every earlier line
+read has been returned, so `test_mover_invalidates` and
+`test_invalidation_ordering` fail on that assertion. With the assertion
+taken out of a scratch copy of the testbench (not committed), all 30 tests
+pass, and every one of the six cases of `test_invalidation_ordering` read
+the payload 24.2 to 24.8 host100 cycles after a handshake that came 2 sys125
+cycles after the invalidation was raised.
+
+The short set of `test_rates.py` (seed 1) ran on both versions, the
+committed one on the RTL of commit 77840e7:
+
+```
+rate: offered 473.3 MB/s, host read 473.4 MB/s of payload, lag 6982 to 23024 ns, lag trend 780 ns
+rate: cause: while frames arrived the host read 460 MB/s. 25% of the bus cycles were wait
+states, ... It fetched 9934 lines to serve 10330 lines' worth of beats, after 0 invalidations
+of every line.
+latency budget: worst record in SDRAM 3796 ns after its frame end
+latency a1: worst record in SDRAM 4013 ns after its frame end
+```
+
+| Figure, short set | Before | First version | Committed |
+|---|---|---|---|
+| Payload read, least-squares fit over the run | 304.9 MB/s | 473.7 MB/s | 473.4 MB/s |
+| Payload read while frames arrive | 100.6 MB/s | 460.0 MB/s | 460 MB/s |
+| Bus cycles in wait states while frames arrive | 84 % | 26 % | 25 % |
+| Lines fetched per line's worth of beats served | 1.9 | 0.97 | 0.96 |
+| Invalidations of every line | 232 | 0 | 0 |
+| NAK frames | none | none | none |
+| Record's last beat in SDRAM, budget layout | 4.15 to 4.27 us | 3.57 to 3.89 us | 3.63 to 3.80 us |
+| Record's last beat in SDRAM, review A1 | 4.18 to 4.36 us | 3.47 to 4.02 us | 3.46 to 4.01 us |
+| First host poll that sees the record, budget layout | 6.8 to 8.4 us | 6.33 us | 6.36 us |
+| First host poll that sees the record, review A1 | 9.0 to 9.4 us | 6.03 us | 6.12 us |
+
+`make -C tests/system rates` at full length (seed 1, 2,000 messages per port)
+on commit 77840e7 took 19 minutes:
+
+```
+rate: offered 473.3 MB/s, host read 473.3 MB/s of payload, lag 6780 to 24424 ns, lag trend -48 ns
+rate: while frames arrive (24613 us), the host read 7996 messages, 473.0 MB/s of payload
+rate: read-ahead fills take 70 host100 cycles on average
+latency budget: worst record in SDRAM 3870 ns after its frame end
+latency a1: worst record in SDRAM 4071 ns after its frame end
+```
+
+| Figure, full length | Before | Committed |
+|---|---|---|
+| Payload read while frames arrive | 98.8 MB/s (first 15.1 ms) | 473.0 MB/s (24.6 ms) |
+| Payload read, least-squares fit over the run | 300.0 MB/s | 473.3 MB/s |
+| NAK frames | 19 RING_FULL, 2,880 WINDOW | none |
+| Bus cycles in wait states while frames arrive | 60 % | 26 % |
+| Lines fetched per line's worth of beats served | 1.2 | 0.99 |
+| Record's last beat in SDRAM, budget layout | 4.15 to 4.27 us | 3.61 to 3.87 us |
+| Record's last beat in SDRAM, review A1 | 4.18 to 4.36 us | 3.47 to 4.07 us |
+| First host poll that sees the record, budget layout and A1 | 6.8 to 8.4 and 9.0 to 9.4 us | 6.26 and 6.18 us |
+
+At full length the budget layout also missed its EXPIRE burst (2 EXPIREs
+around the last packets, at least 3 wanted).
+
+`host_read_rate` passes in both runs and has left the known misses of
+`tests/system/Makefile`. Both latency tests still fail. In the budget layout
+every record is in SDRAM within 3.80 us, but the host's first poll that sees
+one ends 6.36 us after the frame end. The poll before it ended at 1.20 us,
+and the bulk read that the host made next waited on the bus for line reads
+held behind the payload run (the longest read access waited 331 bus cycles).
+Why the next poll ended only at 6.36 us, 2.6 us after the last record, was
+not found. In review A1 one record reaches SDRAM 4,013 ns after its frame
+end, and the run did not create the EXPIRE burst that the test wants (0
+EXPIREs around the last packets, at least 3 wanted). The sweep timing of the
+test was not examined, so why the burst moved is not known.
+
+A record that reaches SDRAM at 3.80 us leaves 200 ns for a poll to fetch its
+line and return it on the bus. That is about the least that the controller's
+decision, the CAS latency, eight beats, the crossing and the bus take
+together, so the poll limit of the budget layout has almost no room even
+without the wait above.
