@@ -216,8 +216,23 @@ every record is in SDRAM within 3.80 us, but the host's first poll that sees
 one ends 6.36 us after the frame end. The poll before it ended at 1.20 us,
 and the bulk read that the host made next waited on the bus for line reads
 held behind the payload run (the longest read access waited 331 bus cycles).
-Why the next poll ended only at 6.36 us, 2.6 us after the last record, was
-not found. In review A1 one record reaches SDRAM 4,013 ns after its frame
+A scratch copy of the test that printed the host's accesses (not
+committed, short set, RTL of commit 77840e7) showed where the time goes in
+the budget layout:
+
+```
+debug access sdram_read 0x00200040 count 8 from +1149 to +1279 ns
+debug access sdram_read 0x00400300 count 32 from +1279 to +5169 ns
+debug access sdram_read 0x00200040 count 8 from +5169 to +6249 ns
+```
+
+The host's bulk read of 256 bytes in buffer 0x400000 held the bus for
+3.9 us. The read-ahead did not hold its lines, and host line reads wait
+while write lines are released, so the read ended only after the payload
+run. The poll behind it then took 1.08 us more, while TIMEOUT records were
+still being written. The poll limit is therefore set by the host's own bus
+access as much as by the record, and strict write priority keeps any
+read path from serving such a line during the run. In review A1 one record reaches SDRAM 4,013 ns after its frame
 end, and the run did not create the EXPIRE burst that the test wants (0
 EXPIREs around the last packets, at least 3 wanted). The sweep timing of the
 test was not examined, so why the burst moved is not known.
@@ -227,3 +242,37 @@ line and return it on the bus. That is about the least that the controller's
 decision, the CAS latency, eight beats, the crossing and the bus take
 together, so the poll limit of the budget layout has almost no room even
 without the wait above.
+
+## Out-of-context timing of the host target
+
+`make ooc-host` stops before synthesis on this branch and on its base
+commit e081500, because `syn/ports/host_target.csv` lacks 14 ports of the
+core register window, the ECC injection and the core log (for example
+`core_register_valid`, `inject_done` and `link_up`). The table was not
+changed here. For the figures below a scratch copy of it listed those ports
+on core90 (three of them crossing into host100), and `syn/ooc_host.sh` ran
+on seeds 1 to 3 with registered ports against 133, 167 and 120 MHz.
+
+| Figure | Base, e081500 | Commit 77840e7 |
+|---|---|---|
+| host100, seed 1 / 2 / 3 | 109.0 / 108.5 / 114.3 MHz | 106.8 / 102.9 / 104.5 MHz |
+| sys125, seed 1 / 2 / 3 | 155.5 / 170.8 / 179.4 MHz | 135.8 / 136.4 / 128.6 MHz |
+| core90, seed 1 / 2 / 3 | 184.9 / 186.9 / 168.3 MHz | 166.5 / 170.5 / 141.7 MHz |
+| LUT, FF, LUT RAM, EBR | 9,207, 16,767, 268, 21 | 10,053, 17,021, 306, 21 |
+
+Both miss host100 and the out-of-context sys125 target, and the new read
+path costs up to 50 MHz of sys125 out of context, although every seed stays
+above the device's 125 MHz. On seeds 1 and 2 the sys125 path runs from
+`issued_b` through the room compare, `read_valid` and the start of a read
+into the clear of a stale mark (7.36 ns on seed 1). On seed 3 it runs from
+the mover's invalidation through `invalidate_pending` into the merge. On
+host100 seed 3 ends in the 3-bit generation increment of the read-ahead
+(`request_slot` into `generation_1`, 9.57 ns), and seeds 1 and 2 in the
+register file, as on the base.
+
+A register for the room of each channel, set from both outcomes of a start,
+was tried and not kept. It gave 121.9, 121.9 and 129.4 MHz on sys125,
+because the register then took the merge's push of a beat, which waits on
+the record queue, through the sent counter. The paths that start at the
+record queue (its pointers and LUT RAM into `invalidate_pending` and the
+stale compare) are the next to register.
