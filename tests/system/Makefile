@@ -6,15 +6,14 @@ PYTHON ?= python3
 export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 
 # Tests that fail and stay in, each with its reason
-# host_read_rate: the host reads about 100 MB/s while four ports deliver 473 MB/s of payload,
-#   because read-ahead fills wait behind payload writes and invalidations
-# completion_latency_worst_case, completion_latency_review_a1: records reach SDRAM later
-#   than 4 us after the frame end, because payload invalidations wait for a host line read
-#   held behind the write run
+# completion_latency_worst_case, completion_latency_review_a1: the host's first poll that
+#   sees a record ends about 6 us after the frame end, because its ring line read waits
+#   behind the write run and the TIMEOUT records that follow it, and in review A1 the
+#   record reaches SDRAM 4.02 us after the frame end
 # nak_rate_full_ring_fresh_connections: the ACKs of the messages that fill the ring
 #   leave on the same transmitters during the refused burst, and a port sends
 #   fewer than the 1.375 million NAKs per second guaranteed
-SYSTEM_KNOWN_MISSES ?= host_read_rate,completion_latency_worst_case,completion_latency_review_a1,nak_rate_full_ring_fresh_connections
+SYSTEM_KNOWN_MISSES ?= completion_latency_worst_case,completion_latency_review_a1,nak_rate_full_ring_fresh_connections
 export SYSTEM_KNOWN_MISSES
 
 .PHONY: check long rates plants
