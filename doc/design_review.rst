@@ -675,10 +675,13 @@ Found while writing the specification and the first units
        passed the invalidation on 26 sys125 cycles later, so a host read 10
        host100 cycles after the handshake returned the old line.
      - An invalidation is accepted only in the cycle it enters the return
-       crossing, behind every beat of every earlier line read, with the
-       crossing's full flag registered (doc/host_target.rst).
-     - ``tests/host_unit`` ``test_invalidation_ordering`` (passes; its planted
-       fault ``invalidation_held`` is caught).
+       crossing, with the crossing's full flag registered. Since commit
+       77840e7 it enters ahead of waiting read beats, and sys125 marks its
+       own reads of that line that are in flight as stale, so the read-ahead
+       drops them (doc/host_target.rst, the ordering rule in five steps).
+     - ``tests/host_unit`` ``test_invalidation_ordering``: its reads return
+       the new data under the new rule, and its port model's check of the
+       old rule is being replaced (see the README).
    * - S18
      - minor
      - INT_STATUS bit 30, which the plan gave to LINK_DOWN, already holds
@@ -842,11 +845,13 @@ requirements and the plan.
        SDRAM controller holds behind the write run. Records therefore reach
        SDRAM 0.4 to 0.6 us after the last payload beat, 4.27 and 4.36 us
        after the frame in the two worst-case layouts.
-     - Not fixed yet. Proposed: invalidations queued in order behind the
-       reads issued before them, and a commit that needs only the
-       invalidation queued.
+     - Invalidations now enter the return crossing at their handshake ahead
+       of waiting beats (S17), so a commit waits about 2 cycles for them.
+       Records reach SDRAM within 3.87 us (budget layout) and 4.02 to 4.07 us
+       (review A1), and the first poll that sees one ends about 6.2 us after
+       the frame, because its line read waits behind the payload run.
      - ``tests/system`` ``completion_latency_worst_case`` and
-       ``completion_latency_review_a1`` (fail, listed).
+       ``completion_latency_review_a1`` (fail, listed, commit 77840e7).
    * - S28
      - critical
      - At full-size line rate the host reads about 100 MB/s of payload
@@ -855,9 +860,15 @@ requirements and the plan.
        and overflow the mover's 8-entry queue into 232 invalidate-all
        requests in 1.2 ms, and each invalidation clears a slot in both
        streams without comparing addresses.
-     - Not fixed yet (see S27).
-     - ``tests/system`` ``host_read_rate`` (fails, listed;
-       ``runs/host_rate_latency.md``).
+     - Four line reads in flight per channel, eight fills in the read-ahead
+       with 3-bit generations, invalidations that overtake waiting beats and
+       clear only a valid bit after comparing each stream's window. A first
+       version that dropped every pending fill of an invalidated line
+       starved ring reads in ``datapath_reset_mid_traffic`` and was replaced
+       by marking in-flight reads stale.
+     - ``tests/system`` ``host_read_rate``: 98.8 MB/s before, 473.0 MB/s at
+       full length and 473.4 MB/s in the short set after (passes, commit
+       77840e7; ``runs/host_rate_latency.md``).
    * - S29
      - minor
      - A refresh that falls due during a payload run is postponed to

@@ -9,9 +9,12 @@ over its 64-bit local bus.
 
 The design is specified in `doc/`, built unit by unit in `rtl/`, connected
 in `rtl/top/alder_rnic_top.v`, and checked against an executable reference
-model in `model/refmodel`. The whole receive path works end to end in the
-top-level testbench, but the full device does not meet its clocks yet: see
-Status and Known issues.
+model in `model/refmodel`. Every unit of the specification is built and
+connected, and the receive path, calibration, PHY management and the core
+registers work end to end in the top-level testbench. The full device does
+not meet its clocks and, at 75 % of the LUTs, no longer routes; the host
+read rate and the 4 us completion limit are not met: see Status and Known
+issues.
 
 ## Test command
 
@@ -65,89 +68,87 @@ Runs outside CI:
 ## Status
 
 The figures below come from the runs recorded in `runs/` and from the
-testbench runs named here, on the commits named at the end of this section.
-No line coverage run, netlist simulation or four-state reset run of the
-whole device has been made.
+testbench runs named here, each with its commit. No line coverage run,
+netlist simulation or four-state reset run of the whole device has been
+made, and no full-length testbench run was made on the last commit.
 
 ### Specification
 
 | Item | State |
 |---|---|
 | Transport, interface, registers, pin plan, clock and reset plan, architecture | written and committed |
-| Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5 and S1 to S12 with its fix and covering test or run; several are open (see Known issues) |
+| Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
 | Reference model | 197 unit tests pass, and 19 planted wrong answers are each caught (`make test-model`) |
-| Murphi models | `make model` passes both models (812,025, 3,095,951 and 482,434 states, each under 150 s) and finds each of nine planted faults |
+| Murphi models | `make model` passes the message model (812,025 states) and the lane model in two configurations (3,095,951 and 1,004,059 states), each under 210 s, and finds each of ten planted faults (commit 2bd4fbe's models) |
 | Pin, bank and clock plan | frozen. 324 port bits on 324 balls, every bank within its count, `make check-pins` passes and rejects 16 bad LPFs |
-| Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst (`make pack` checks it); routed delays checked on full-device runs 2 and 4, where every clock pair passes and the per-crossing SDF part fails on the DQ I/O registers (item 39, `runs/crossing_check.md`) |
+| Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst (`make pack` checks it); routed delays checked on full-device runs 2 and 4 only (`runs/crossing_check.md`) |
 
 ### Top-level testbench
 
 `tests/system` drives the whole top level under Verilator with four RGMII
-sources, both SDRAM channels checked by the project's SDRAM model, and a
-host driver written from the register reference. Every payload byte, record,
-ACK and NAK is compared with the reference model. The lanes' commit order is
-taken from the lane ports, and everything expected comes from the model.
+sources (with per-port skew and PHY loopback), a clause 22 PHY management
+model, both SDRAM channels checked by the project's SDRAM model, and a host
+driver written from the register reference. Every payload byte, record, ACK
+and NAK is compared with the reference model. Its tests were written by
+engineers who did not write the RTL.
 
-| Test | Short set (CI) | Full length |
-|---|---|---|
-| Headline: minimum frames, four ports at line rate, one connection, sprayed with skew | passes: 5.952 Mpps offered and committed, no NAK, no drop, WRITE bursts A 1,716 and B 1,717 | passes: 20,000 messages at 5.952 Mpps, each committed 92 to 492 ns after its frame, WRITE bursts A 20,527 and B 20,524 |
-| Random orders and skews over many connections | passes | passes |
-| 1,500-byte and 8-byte sprayed messages, one link 1.5 us late, no SET_FULL | passes | passes |
-| Receive queue used by one lane only, pops in ring order | passes | passes |
-| Full-size frames with the host reading payload and records | passes | passes: 400 messages, host reads 281 MB/s, no poll found a record missing later than 362 ns after its frame's end |
-| Descriptors posted during full-size payload on both channels | passes | passes |
-| Data-path, host interface, port and device reset in mid-traffic | pass | pass; the device reset first failed on a 150 us limit for DATAPATH_READY, shorter than the 200 us SDRAM power-up of the specification, and passes with the limit set from it |
-| Planted faults of the testbench (12) | all caught | all caught |
+| Module | Tests | Short set (CI) | Full length |
+|---|---|---|---|
+| `test_system.py` | headline (minimum frames, four ports, one connection), random orders, sprayed 1,500- and 8-byte messages, one-lane queue, full size with host reads, descriptors during payload, four resets in mid-traffic, planted faults | 12 of 12 pass; headline 5.952 Mpps, no NAK, WRITE bursts A 1,716 and B 1,717 | 12 of 12 on commit c227283; headline 20,000 messages at 5.952 Mpps |
+| `test_functions.py` | ECC injection and CONN_LOST, completions (TIMEOUT, LOST, LENGTH), CLOSE, FORCE_CLOSE and idle closes, interrupt moderation and INT_N, statistics and error log, an access in the first cycle after each of the four resets, counters cleared by the device reset | 12 of 12 pass | pass on commit e8bc6f2 (before the ECC_INJECT and counter fixes, which two tests then listed as misses) |
+| `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 8 pass, 1 listed miss | the same on commit b14bf8f |
+| `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
-The short set takes about 4.5 minutes. The full-length results come from
-`make -C tests/system long` on commit 00a4e3a.
+The short set passed on commit c1d61cc in 649 s on a loaded machine.
+`make -C tests/system plants` catches 14 of 14 planted checks of
+`test_functions.py`, and `test_link.py` and `test_rates.py` feed each of
+their checks a bad input in CI.
 
 ### Units
 
 Each unit is timed alone with `nextpnr-ecp5 --out-of-context --placer
-static` after `synth_ecp5 -nowidelut`, against a clock a third above its
-own (core90 120 MHz, rxc and sys125 167 MHz, host100 133 MHz). The
-independent testbench of a unit is written from its specification by an
-engineer who did not write the RTL.
+static` after `synth_ecp5 -nowidelut`, inside a wrapper that registers every
+unit port, against a clock a third above its own (core90 120 MHz, rxc and
+sys125 167 MHz, host100 133 MHz). The independent testbench of a unit is
+written from its specification by an engineer who did not write the RTL.
 
-| Unit | Out of context, worst of three seeds | Independent testbench | Record |
+| Unit | Out of context, registered ports, worst of three seeds | Independent testbench | Record |
 |---|---|---|---|
-| Receive port (RGMII, MAC, parser, 16 KB buffer) | rxc 174.2, sys125 193.8, core90 294.3, host100 380.1 MHz (four seeds), met | 18 of 18 | `runs/ooc_mac.md` |
-| Placement lane | core90 124.8 MHz, met (run 27) | 17 of 17 on each lane | `runs/ooc_lane.md` |
-| Connection check and four-port arbiter | core90 163.4 MHz, met | all pass | `runs/ooc_arbiter.md` |
-| Descriptor pool | core90 127.9, sys125 282.7 MHz, met | 14 of 15 with the writer, one listed miss | `runs/ooc_pool.md` |
-| Completion writer | core90 128.3, sys125 219.2 MHz, met | as above | `runs/ooc_pool.md` |
-| Payload mover | core90 180.8, sys125 169.1 MHz, met | all pass | `runs/ooc_mover.md` |
-| SDRAM controller | sys125 189.5 MHz, met | 11 of 12, one listed miss | `runs/ooc_sdram.md` |
-| Host bus target | host100 106.2 MHz and sys125 145.6 MHz, **not met** (run 14, on the RTL before the read-ahead fix of commit 00a4e3a, which was not timed alone) | 29 of 29 | `runs/ooc_host.md` |
-| ACK and NAK builder | core90 122.0, sys125 171.4 MHz, met | 11 of 11 | `runs/ooc_ack.md` |
+| Receive port (RGMII, MAC, parser, 16 KB buffer) | rxc 190.8, sys125 186.0, core90 313.1, host100 332.0 MHz, met | 18 of 18 | `runs/ooc_mac.md` |
+| Receive delay calibration engine | core90 159.1 MHz, met | top-level calibration tests of `test_link.py` | `runs/ooc_mac.md` |
+| Placement lane | core90 117.0 MHz on seed 1, **not met** (RTL of d20400a); 123.8 to 130.3 MHz, met, with the queue table and pop flags (commit 9d2b29d) | 26 of 26 on each lane plus 4 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
+| Connection check and four-port arbiter | core90 154.6 MHz, met | all pass | `runs/ooc_arbiter.md` |
+| Descriptor pool | core90 129.3 MHz, met (d20400a); 118.9 MHz on seed 2, **not met**, with the pop flags (9d2b29d) | 15 of 15 with the writer before the pop flags | `runs/ooc_pool.md` |
+| Completion writer | core90 108.9 MHz, **not met** on every seed | as above | `runs/ooc_pool.md` |
+| Payload mover | sys125 168.2 MHz, met with 0.7 % margin | all pass | `runs/ooc_mover.md` |
+| SDRAM controller | sys125 191.8 MHz, met | 12 of 12 | `runs/ooc_sdram.md` |
+| Host bus target | host100 109.1 MHz, **not met**; sys125 151.4 MHz on one seed, **not met** | 30 of 30, 7 planted faults caught | `runs/ooc_host.md` |
+| ACK and NAK builder | core90 126.9 MHz, met; 4,734 LUTs against the 2,500 estimate, which its script checks and fails | 11 of 11 and 4 smoke tests | `runs/ooc_ack.md` |
 | SDRAM request arbiter (top level) | not timed alone | 11 of 11, 18 planted faults caught | `tests/memory_arbiter/README.md` |
+
+Unless a row names another commit, the figures come from the runs on the RTL
+of commit d20400a recorded in each file's section "Run on the current port
+tables".
 
 ### Full device
 
-Every unit is connected. Run 4 (commit 00a4e3a) takes 56,267 of 83,640 LUTs
-(67 %), 43,422 flip-flops and 164 of 208 EBRs, and seeds 1 and 2 both route
-with router1 in 15 to 17 minutes.
+Every unit is connected. The last full-device run that routed is run 6
+(commit 2bd4fbe, seed 2, 56,398 TRELLIS_COMB, 67 %), and the last run of the
+design as it is now grown is run 7 (commit 2b01eb6, seeds 1 to 4, 62,777
+TRELLIS_COMB, 75 %), which did not finish routing on any seed.
 
-| Clock | Target | Run 4, seed 2 | Run 4, seed 1 |
-|---|---|---|---|
-| core90 | 90 MHz | 64.53 MHz **fail** | 69.27 MHz **fail** |
-| sys125 | 125 MHz | 85.08 MHz **fail** | 98.63 MHz **fail** |
-| rxc[0] to rxc[3] | 125 MHz | 121.89, 127.24, 120.55, 143.99 MHz, **two fail** | 125.03, 123.69, 124.63, 124.12 MHz, **three fail** |
-| host100 | 100 MHz | 100.54 MHz | 92.12 MHz **fail** |
-| capture_a, capture_b | 125 MHz | 321.34, 301.20 MHz | 281.85, 293.94 MHz |
-| clk25 | 25 MHz | 185.19 MHz | 185.25 MHz |
+| Clock | Target | Run 4, seed 2 (00a4e3a) | Run 5, seed 2 (841bd4c) | Run 6, seed 2 (2bd4fbe) | Run 7, seeds 1 to 4 (2b01eb6) |
+|---|---|---|---|---|---|
+| core90 | 90 MHz | 64.53 **fail** | 88.65 **fail** | 67.45 **fail** | not routed |
+| sys125 | 125 MHz | 85.08 **fail** | 103.14 **fail** | 116.35 **fail** | not routed |
+| rxc[0] to rxc[3] | 125 MHz | 121.89, 127.24, 120.55, 143.99, **two fail** | 130.87, 121.17, 139.31, 122.61, **two fail** | 120.77, 117.55, 123.47, 117.08, **all fail** | not routed |
+| host100 | 100 MHz | 100.54 | 98.75 **fail** | 104.01 | not routed |
+| capture_a, capture_b | 125 MHz | 321.34, 301.20 | 312.70, 318.07 | 315.86, 313.68 | not routed |
+| clk25 | 25 MHz | 185.19 | 233.64 | 216.59 | not routed |
 
-The pin check of the routed design passes. See `runs/full_device.md`, with
-runs 2 and 3, and `runs/full_device_run4.png`.
-
-The RTL, the constraints and the flow scripts have not changed since commit
-00a4e3a. Full-device run 4, the full-length top-level tests and the short
-set quoted above were made on that commit, and the full-length device reset
-test again on commit a93fa8b after its limit was corrected. The unit figures
-come from the runs named in their records. `bash .ci/run` passed on a clean
-clone of commit a93fa8b with CI=true and an empty HOME in 416 s, of which
-`make test` took 403 s. The commit after it changes this README only.
+See `runs/full_device.md` for the causes read from each run, the placer's
+estimates of run 7 and the floorplan trials, and `runs/full_device_run6.png`
+for the last placement picture.
 
 ## Known issues
 
@@ -156,163 +157,180 @@ known weakness stands here, with its reason.
 
 ### Targets not met
 
-1. **Full-device timing.** Run 4 misses core90 (64.5 and 69.3 against
-    90 MHz on seeds 2 and 1), sys125 (85.1 and 98.6 against 125 MHz), rxc on
-    two or three ports (120.6 to 124.6 against 125 MHz), and host100 on seed
-    1 (92.1 against 100 MHz). The core90 path runs from a lane's claim
-    through the completion writer's slot answer back into the lane's stage
-    C2 decision (S9); its fix changes the claim protocol of the lane, the
-    pool and the writer and is not made. The sys125 path runs from the host
-    target's return crossing through its full flag into the mover's
-    invalidations, and needs a registered almost-full flag or a holding
-    register that keeps the read ordering; a first holding register failed
-    the host smoke test and was withdrawn. Runs 2 to 4 record the misses.
-2. **Routing.** In runs 2 and 3 only seed 2 finished routing; seeds 1, 3
-    and 4 with router1 and seed 1 with router2 (4 threads) still had 11,000
-    to 155,000 overused wires after an hour and were stopped. In run 4 both
-    seeds tried routed in 15 to 17 minutes. No congestion map was recorded.
-3. **Host bus target timing out of context.** host100 reaches 106.2 to
-    115.6 MHz against 133 MHz and sys125 145.6 to 150.4 MHz against
-    167 MHz in run 14, after three different attempts and two rounds of
-    functional fixes (`runs/ooc_host.md`). The sys125 path is the return
-    crossing's full flag, as in item 1.
-4. **Completion latency of 4 us is at risk.** The hand budget of
-    `doc/architecture.rst` gives 3.89 us, two worked cases of review A1 give
-    about 4.03 us, and review D1 adds up to 0.6 us when many EXPIREs are
-    queued ahead of a packet. A record can also wait behind a mover
-    transfer of up to 183 beats at the SDRAM request arbiter (about 1.55 us
-    before controller stalls). No run has measured the worst case; the
-    full-size test sees every record within 362 ns of its frame's end.
-5. **LUT budget.** Several units exceed the specification's estimates: the
-    lane about 8,100 LUT4 against 5,500, the completion writer 8,767 LUTs
-    against 2,000, the host target 8,302 against 3,500, and the payload
-    mover 4,324 LUTs that the plan counts inside the 4,400 of both SDRAM
-    controllers. The whole device takes 56,295 LUTs (67 %).
+1. **Full-device timing and routing.** No run meets every clock. Run 6
+    (seed 2) misses core90 (67.45 against 90 MHz) on a path from the shared
+    data-path reset through `move_space` and `record_space` into the lanes'
+    issue logic, which commit 2b01eb6 removes by registering `move_space`
+    (S14); sys125 (116.35 MHz) on the host return crossing into the mover;
+    and rxc on all four ports (117 to 123 MHz). Run 7 of the grown design
+    (75 % of the LUTs) did not finish routing on any of four seeds in about
+    50 minutes, and its placer estimates fail every clock. The next step is
+    to shrink the design (item 7) before further timing
+    work. The floorplan of `constraints/floorplan.py` never finished placing
+    and is not used by default.
+2. **Host read rate (S28), met in the short set and at full length.** Before
+    commit 77840e7 the host read about 100 MB/s of payload at full-size line
+    rate; with four line reads per channel, eight fills in the read-ahead
+    and invalidations that overtake waiting beats it reads 473.0 MB/s at
+    full length (2,000 messages per port, no NAK) and 473.4 MB/s in the
+    short set (`runs/host_rate_latency.md`). The new ordering rule has its
+    fresh review recorded in doc/design_review.rst, and the host-unit
+    testbench's check of the old rule is listed below.
+3. **Completion latency of 4 us (S27, A1, D1).** With the new host read
+    path, records reach SDRAM within 3.87 us of their frame in the budget
+    layout and 4.02 to 4.07 us in the layout of review A1, and the first
+    host poll that sees a record ends about 6.2 us after the frame, because
+    the poll's line read waits behind the payload run under strict write
+    priority (`completion_latency_worst_case`,
+    `completion_latency_review_a1`, commit 77840e7, short set and full
+    length). The latency cases also failed to create their burst of
+    EXPIREs, for a reason not found, so the D1 part is not measured.
+    doc/architecture.rst derives 4.09 us for the worst case.
+4. **Unit timing out of context with registered ports.** The host target
+    misses host100 (109.1 to 112.7 against 133 MHz, on register reads into
+    `host_registers`) and sys125 on one seed of three (151.4 MHz) on the RTL
+    of d20400a, after four attempts; with the new read path of 77840e7 it
+    reaches host100 102.9 to 106.8 and sys125 128.6 to 136.4 MHz. The completion writer misses core90 on every seed (108.9
+    to 113.5 against 120 MHz) on the path from a lane's reservation into the
+    per-queue credit update. The pool misses core90 on one seed (118.9 MHz)
+    with the pop flags, and the lane missed on one seed (117.0 MHz) before
+    them. The mover meets sys125 with 0.7 % margin.
+5. **LUT budget.** The lanes (17,435 LUT positions against 11,000), the
+    completion writer (8,170 against 2,000), the host target (8,438 against
+    3,500), the SDRAM controllers with the mover (6,662 against 4,400) and
+    the ACK builder (4,226 against 2,500, with four transmitters) exceed the
+    specification's estimates, and the whole design takes 58,824 positions
+    (`runs/module_table.md`, commit ad1e65c). `make ooc-ack` fails on its
+    budget check.
+6. **NAK rate.** A 70-byte NAK takes 90 byte times, so one port can answer
+    at most 93 % of the minimum frames it refuses at line rate; the design
+    guarantees 1.375 million NAKs per second per port (92.4 %) and counts the
+    rest in NAK_DROPPED. When the refused stream fills the ring itself, the
+    ACKs of the accepted messages share the transmitters and a port sends
+    1.353 to 1.379 million (`nak_rate_full_ring_fresh_connections`).
 
 ### Not built yet
 
-6. **Receive delay calibration.** The DELAYF tap is tied to 0. The training
-    in PHY loopback, its registers (CAL_CONTROL, CAL_RESULT, CAL_DONE) and
-    its crossings are not built, and the ACK builder cannot send training
-    frames.
-7. **MDIO master and link-down reset.** Not built. MDC stays low and MDIO
-    released, and the port reset follows the receive clock and
-    CONTROL.PORT_RESET only.
-8. **CONTROL.TXC_SHIFT** has no effect. The transmit clock phase is chosen
-    by the TXC_SHIFTED parameter at build time.
-9. **Counters without registers.** The arbiter's per-port counts (placed,
-    discarded, disabled, in reset) and the ACK builder's dropped NAK and
-    frame pulses reach no register.
-10. **Release runs.** No line coverage, netlist simulation, four-state reset
+7. **Settings as narrow register writes.** The host target still passes
+    the queue, port and global settings to core90 as one held bus of 1,683
+    bits and takes queue status back as one of 820 bits, and the completion
+    writer keeps its per-queue settings and state in flip-flops (368-bit
+    `cring_base`, 256-bit `cring_consumer` and more). Sending settings once as
+    register writes into RAM at the unit that uses them is not started.
+8. **Release runs.** No line coverage, netlist simulation, four-state reset
     run in Icarus of the whole device, external interface timing check or
-    run of four seeds that all route has been made. The routed crossing
-    check ran on runs 2 and 4 only.
-11. **Murphi counterexample replays.** The files in `tests/cases/murphi/`
-    are not replayed by any testbench yet.
-12. The second release (a second stride size per queue and low-watermark
+    hold figure has been made, and the routed crossing check has not run
+    since full-device run 4.
+9. **Review B5 (probe across CLOSE, session epoch)** and **review B7 (a
+    CLOSING state)** are not fixed. Both need context bits that only the
+    second release's reserved fields could give, and B5 also a new opcode in
+    the parser, the ACK builder and the sender (doc/design_review.rst).
+10. **Review A4.** No design accounts for the strides of a message whose
+    overflow way has an uncorrectable codeword. doc/architecture.rst states
+    the loss: one buffer until a data-path reset.
+11. The second release (a second stride size per queue and low-watermark
     interrupts) has not been started.
 
 ### Failing tests kept as listed misses
 
-13. **Lane, long random run** (`LANE_LONG=1`, outside CI). Two RTL faults
-    that it exposed are fixed (the expire queue dropped requests, and a set
-    with several expired ways pinned the set sweep). It still reports late
-    sweep actions, 49, 19 and 5 times on seeds 1 to 3. Of these, all but two
-    are EXPIREs without a ring slot, which the transport specification
-    allows to wait for a later visit, because the testbench grants every
-    trial action up to three slots without counting the earlier ones. The
-    other two came 20 cycles after the testbench's pass window, whose
-    budget of 2 cycles per action the specification does not give. The
-    test is not changed.
-14. **SDRAM controller:** `transfer_with_address_gaps` fails. The test
-    writes gapped beats inside one transfer, which doc/sdram.rst forbids,
-    and expects the skipped beats masked.
-15. **Pool and writer:** `test_random_soak` asks for 1,000 records and the
-    writer writes 844 on seed 1 (608 on seed 3). Whether the threshold or
-    the release rate is at fault is open.
+12. **Top-level testbench** (`tests/system`, `SYSTEM_KNOWN_MISSES`):
+    `completion_latency_worst_case` and `completion_latency_review_a1`
+    (target 3), and
+    `nak_rate_full_ring_fresh_connections` (target 6).
+13. **Lane testbench** (`tests/lane/known_misses.txt`):
+    `murphi_lane_sweep_record_order` (S31: a SWEEP_CONN closes the idle
+    buffer in the operation that queues the EXPIRE of an expired base, so
+    the CLOSE record precedes the LOST record),
+    `close_waits_for_overflow_entry_of_base` (S30, critical: CLOSE reads no
+    overflow set and answers done while base is partly received in an
+    overflow way), `review_b7_close_overlapping_sender` (B7, not fixed), and
+    `review_d1_expire_burst`, which now stops on the bench's own pass window
+    of 2,424 cycles, shorter than the sweep bound of 150,000 cycles that
+    doc/architecture.rst states since the D1 fix.
+14. **Lane, long random run** (`LANE_LONG=1`, outside CI) reports 49 late
+    sweep actions on seed 1. The check grants every trial action up to three
+    ring slots without counting the earlier ones, and judges lateness by its
+    own pass window, not by the bound the specification now gives, so it
+    does not yet encode the specification; the test is not changed.
+15. **Out of context:** `make ooc-pool` (writer), `make ooc-host` and
+    `make ooc-ack` (LUT budget) fail, as targets 4 and 5 say.
 
 ### Weaknesses found by probes, reviews and reasoning
 
-16. **Reopen after FORCE_CLOSE with a full ring (reviews B2 and D3,
-    critical).** An overflow entry whose EXPIRE finds no ring slot keeps its
-    8-bit stamp, which wraps after 256 ticks, so a reopened connection can
-    match it. Not fixed; the proposed fix is in doc/design_review.rst.
-17. **EXPIREs ahead of packets (review D1, critical).** See item 4. Not
-    fixed.
-18. **Run of lost messages under continuing traffic (review B3).** A new base
-    timed from the high stamp can wait a second timeout while the sender
-    keeps sending. Not fixed.
-19. **Probe across CLOSE and sessions (review B5).** A probe to a closed
-    connection gets NAK CLOSED, a sender with no acknowledged message cannot
-    probe, and the header carries no session epoch. Not fixed.
-20. **Overflow hash (review B6).** Connections with equal c[3:1] whose MSNs
-    differ by a fixed offset share up to half of the sets. Not fixed.
-21. **Graceful CLOSE (review B7).** A sender that always overlaps messages
-    keeps CLOSE answering retry. Not fixed.
-22. **Sweep state (reviews D4, D5).** One register holds the set to read
-    again, so a newer revisit can delay an older one's way by a pass, and
-    the sweep period figures of doc/interface.rst predate the EXPIRE queue
-    bound (the derived worst pass is about 17 ticks, within the 100-tick
-    MSG_TIMEOUT limit).
-23. A double-bit error in an overflow way hides its owner, so the strides
-    of that message never get a record (review A4).
-24. A frame duplicated by the network inside an in-flight message is
+16. **Conservative claim answers (S26).** Lane 1 is refused NAK NO_BUFFER
+    whenever lane 0 is offered the same queue in the same cycle, and either
+    lane can be refused a descriptor or a slot while an operation one cycle
+    ahead holds an offer. The fresh review worked out about 100 such NAKs
+    per second under sprayed full-size traffic and about 1,500 under
+    minimum frames over many connections. `test_link.py` sends one message
+    per connection before line rate to avoid them. Lane 0's sweep claims
+    queue 0 for closed connections in almost every cycle, so lane 1 can be
+    refused the last descriptor of queue 0 while the sweep runs (160 us of
+    NAKs seen with one descriptor prefetched).
+17. **Review E6.** The architecture's resource table sizes the pool's handle
+    copy for two stride classes, while it holds one, and the copy's queue
+    field and the writer's moved-record logic are redundant since the lanes
+    keep their own queue table (E1).
+18. **Tests not yet written** for the fixes of E1 (a damaged queue field,
+    which ECC_INJECT cannot reach), E3, E4 (a reset of each kind in every
+    cycle of a window access), the rest of B3, and a check of the sweep
+    bound of 150,000 cycles.
+19. **Core register window.** Every PORT_STATUS read shares its beat with
+    CAL_CONTROL and waits for core90 (15 to 23 host100 cycles measured, 198
+    at most). A window beat that starts within 80 host100 cycles after a host
+    interface reset ends can be abandoned after 50 wait states (read 0,
+    write dropped), and a write launched before the reset is still made.
+20. **Calibration.** The delay line only delays the data, so data later than
+    2.0 ns less setup past a centred eye cannot be corrected, and a PHY
+    without internal delay depends on the unmeasured clock insertion delay.
+    The 25 ps tap is an assumed figure. A LOAD holds the port in
+    calibration mode for up to 29 us, and frames that arrive then are lost
+    and not counted.
+21. **PHY management.** MDIO read data is sampled 356 ns after the rising MDC
+    edge, so the PHY's output delay and the board's round trip must stay
+    below that. The DCSC insertion delay on `rgmii_txc` is an assumed figure
+    below 0.5 ns, and the transmit sinks of the testbench allow 150 ps.
+22. A frame duplicated by the network inside an in-flight message is
     counted twice (S1); the transport assumes no duplication.
-25. A message whose every packet is lost, with no later message sent, gets
+23. A message whose every packet is lost, with no later message sent, gets
     no record until the sender sends a later message (S8, rule M7).
-26. Lane 1 can answer NO_BUFFER or RING_FULL while one descriptor or slot
-    is left, because it assumes lane 0 may take it (rule L7).
-27. The pool answers `pop_available` from its two head registers only, so a
-    claim right after two pops of one queue is NAKed NO_BUFFER.
-28. The ACK builder has one transmit engine for four ports (1.56 M frames/s)
-    and drops NAKs under a burst; its 512-slot table shares a slot between
-    connections 512 apart, so an ACK can go out early. A timed ACK may leave
-    up to 1 us before ACK_TIME, and a busy transmitter merges requests, while
-    doc/transport.rst states the count and time rules without these
-    tolerances.
-29. The lane reads the tick in stage C1 for expiry and in C2 for the stamps
+24. The lane reads the tick in stage C1 for expiry and in C2 for the stamps
     it writes, one cycle apart. No mismatch was seen.
-30. The SDRAM request arbiter spends one idle cycle before every transfer
-    (89.5 % port use under a mixed full load), takes a read request at most
-    every second cycle, and holds a grant through a pause of its master. A
-    master that withdrew valid after its grant would hang the channel; no
-    master does, but nothing detects it.
-31. The out-of-context runs do not time unit ports or I/O cells, which hid
-    the core90 path of item 1, and nextpnr reports no hold figure. The host
-    bus pin paths (BLAST_N, ADS_N, CS_N into READY_N and the LAD enable) are
-    not timed.
-32. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
+25. The SDRAM request arbiter spends one idle cycle before every transfer,
+    takes a read request at most every second cycle and holds a grant
+    through a pause of its master. A master that withdrew valid after its
+    grant would hang the channel; no master does, but nothing detects it.
+26. The out-of-context runs give no hold figure, and the host bus pin paths
+    (BLAST_N, ADS_N, CS_N into READY_N and the LAD enable) are not timed.
+27. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
     figures, marked as such in doc/pins.rst and doc/clocking.rst. The SDRAM
     parts must meet tRP and tRCD of 16 ns or less for the latency budget.
-33. nextpnr 0.11.1 applies DRIVE only to LVCMOS33 outputs, so the 93
-    LVCMOS25 and LVCMOS18 outputs keep the default drive.
-34. The 1 ms unlock limit before a PLL reset pulse has not been checked
+28. nextpnr 0.11.1 applies DRIVE only to LVCMOS33 outputs, so the LVCMOS25
+    and LVCMOS18 outputs keep the default drive.
+29. The 1 ms unlock limit before a PLL reset pulse has not been checked
     against the ECP5 lock time.
-35. The host read path peaks at 692 MB/s with the bus rules of
-    doc/interface.rst (S3). The top-level testbench's bus model reaches only
-    about 280 MB/s, so the 478 MB/s read condition is not reproduced.
-36. Statistics appear 1,686 ns after the last of 600 full-rate events in the
+30. Statistics appear 1,686 ns after the last of 600 full-rate events in the
     host unit testbench, against the specification's 2 us.
-37. The receive port supports gigabit RGMII only, and its IDDRX1F and
-    DELAYF simulation models are the project's own reading of the primitives.
-38. The top-level testbench does not cover calibration, MDIO, ECC injection
-    and CONN_LOST, TIMEOUT, LENGTH and FORCE_CLOSE records, or interrupts and
-    moderation, and does not see sweeps that change only stamps. Its record
-    latency is an upper bound from the host's polls. Its start-up waits a
-    fixed 400 or 150 us for DATAPATH_READY instead of a limit derived from
-    the SDRAM power-up, and a held SDRAM read is limited by the bus model's
-    1 ms, which the specification does not give.
-39. The crossing check cannot time the LUT RAM write side of an
-    `async_fifo` storage read. Its SDF part fails on run 4 with 640
-    findings, because the DQ I/O registers are not in the SDF under their
-    names; their crossing is covered only by the report's worst sys125 to
-    capture figure (5.83 ns against 7.1 ns).
-40. The planted fault 7 of the mover takes 491 to 819 s under load, close to
-    its 1,200 s time-out, because the mover's smoke testbench keeps running
-    after its first error.
+31. The receive port supports gigabit RGMII only, and the IDDRX1F, DELAYF
+    and DCSC simulation models are the project's own reading of the
+    primitives.
+32. The top-level testbench checks the SDRAM at its pins only, not the
+    write-port transfer rule of doc/sdram.rst (the SDRAM unit testbench
+    does). Its scoreboard cannot see sweeps that change only internal state,
+    beyond the freeing of an ERROR connection's entries, which it applies
+    itself.
+33. The crossing check cannot time the LUT RAM write side of an
+    `async_fifo` storage read, and its SDF part fails on the DQ I/O
+    registers, which the SDF does not name (run 4).
+34. The planted fault 7 of the mover can take several minutes under load,
+    because the mover's smoke testbench keeps running after its first
+    error.
+35. doc/transport.rst says host commands read the overflow set of
+    (c, base), while the lane reads only the home entry, which is the cause
+    of S30.
 
 ### Waived or skipped checks
 
-41. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+36. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
