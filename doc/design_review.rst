@@ -892,3 +892,72 @@ requirements and the plan.
      - Not fixed yet.
      - ``tests/lane`` ``murphi_lane_sweep_record_order`` (fails, listed
        miss).
+
+Fresh review of the host read path
+----------------------------------
+
+The host path of doc/architecture.rst and the ordering rule of
+doc/host_target.rst, as changed for the host read rate (four line reads per
+channel, eight fills, invalidations that overtake waiting beats, in-flight
+reads marked stale), were reviewed against the requirements by a reviewer
+who read only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 35
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run, and its state
+   * - F1
+     - critical
+     - The 2-bit read epoch wraps after four host interface resets, each
+       about 19 host100 cycles apart, while a prefetch of line P waits up to
+       3.6 us behind a write run. A later read of line Q in the same slot
+       then carries P's tag, P's fill is stored as Q, and Q's own fill is
+       dropped.
+     - Not fixed yet. Proposed: count the reads still out in each epoch and
+       never reuse an epoch value while reads of its earlier use are out.
+     - None yet. Listed in the README.
+   * - F2
+     - major
+     - The prefetch runs to the end of its window, past the message being
+       read. With one connection it fetches lines of a message still
+       arriving, which are invalidated and fetched again (about 25 % more
+       fill traffic). With many connections each message starts with a miss
+       of about 0.71 us and the ring line with a second one, so the host
+       would read about 414 MB/s.
+     - Not fixed yet. Proposed: prefetch at most 8 lines ahead of the latest
+       access, stop the prefetch of a stream that is taken over, and add a
+       full-length read test with many connections.
+     - ``host_read_rate`` uses one connection (passes). None for many
+       connections.
+   * - F3
+     - minor
+     - The host read budget counts payload only (478 MB/s) while fills move
+       whole lines (499 MB/s with the ring lines), the in-order issue
+       register can hold a read of the busier channel so only seven reads
+       are in flight (446 MB/s by the plan's own figures), and the 0.71 us
+       round trip already includes the waits behind write lines.
+     - Not fixed yet. Proposed: restate the need, give each channel its own
+       read queue, and measure the round trip with eight reads outstanding.
+     - ``host_read_rate`` measures 473.0 MB/s with one connection.
+   * - F4
+     - minor
+     - The latency budget gives the ring-line invalidation 38 ns while its
+       bound is about 0.2 us, and the next poll's miss costs a full fill, so
+       the derived worst case is about 4.45 us rather than 4.09 us.
+     - Not fixed yet. Proposed: update a held ring line with the record's
+       data instead of invalidating it, or put both terms in the budget.
+     - ``completion_latency_worst_case`` and
+       ``completion_latency_review_a1`` (fail, listed).
+   * - F5
+     - minor
+     - The host-unit tests ``test_invalidation_ordering`` and
+       ``test_mover_invalidates`` check the old handshake and fail on the
+       new rule, and no passing test covers a fill whose beats fall on both
+       sides of an invalidation.
+     - The testbench is brought to the five-step rule.
+     - See the README for its state.
