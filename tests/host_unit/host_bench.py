@@ -148,6 +148,11 @@ class SdramPorts:
         self.invalidations = collections.deque()
         self.invalidations_accepted = []
         self.invalidation_times = []
+        self.handshakes = []
+        self.stale_beats = collections.defaultdict(list)
+        self.previous = {}
+        self.changed = {}
+        self.most_in_flight = [0, 0]
         self.accepted = []
         self.line_reads = []
 
@@ -174,6 +179,39 @@ class SdramPorts:
 
     def invalidate(self, line=None, every=False):
         self.invalidations.append((every, line or 0))
+
+    def store(self, address, value):
+        self.previous[address] = self.memory.get(address, 0)
+        self.changed[address] = self.cycle
+        self.memory[address] = value
+
+    # Outcomes of the read ordering rule
+
+    def check_served(self, address, data, cycles):
+        now = get_sim_time("ps")
+        start = now - cycles[-1] * HOST_PERIOD
+        for index, value in enumerate(data):
+            beat = address_of_beat(address, index)
+            served = now - (cycles[-1] - cycles[index]) * HOST_PERIOD
+
+            # no beat of a read in flight at a handshake of its line after it
+            current = self.memory.get(beat, 0)
+            for handshake_time, stale in self.stale_beats.get(beat, ()):
+                if served > handshake_time and value == stale and value != current:
+                    self.fail(f"beat 0x{value:016X} at 0x{beat:08X} served "
+                              f"{(served - handshake_time) / HOST_PERIOD:.1f} host100 cycles after the "
+                              f"handshake of its line comes from a line read that was in flight at it")
+
+            # the old line never 24 host100 cycles after a handshake
+            for cycle, handshake_time, every, line in reversed(self.handshakes):
+                if handshake_time + 24 * HOST_PERIOD > start or not (every or line == beat >> 6):
+                    continue
+                if (self.changed.get(beat, cycle + 1) <= cycle and value != current
+                        and value == self.previous[beat]):
+                    self.fail(f"read {(start - handshake_time) / HOST_PERIOD:.1f} host100 cycles after "
+                              f"the handshake returned the old 0x{value:016X} at 0x{beat:08X}, the line "
+                              f"holds 0x{current:016X}")
+                break
 
     # One sys125 cycle
 
@@ -212,7 +250,7 @@ class SdramPorts:
                 self.number_transfer(channel)
 
         # reads accepted before this edge whose beats are not all delivered
-        unreturned = [(channel, entry[3]) for channel in (0, 1) for entry in self.read_queue[channel]]
+        earlier_reads = [entry for channel in (0, 1) for entry in self.read_queue[channel]]
 
         # line reads
         if dut.read_valid.value == 1 and self.read_ready_driven:
@@ -225,18 +263,29 @@ class SdramPorts:
             if channel_of(address) != channel:
                 self.fail(f"line read of 0x{address:08X} on channel {channel}")
             beats = [self.memory.get(address + 8 * beat, 0) for beat in range(8)]
+            in_flight = len(self.read_queue[channel])
+            if in_flight >= 4:
+                self.fail(f"line read of 0x{address:08X} accepted on channel {channel} while {in_flight} "
+                          f"earlier reads still have beats to return, at most four may be in flight")
+            self.most_in_flight[channel] = max(self.most_in_flight[channel], in_flight + 1)
             delay = self.random.randint(*self.read_latency)
             self.read_queue[channel].append([self.cycle + delay, beats, 0, address])
             self.line_reads.append((self.cycle, address >> 6))
 
-        # An invalidation may be accepted only behind every beat of every earlier line read.
+        # invalidation handshake
+        # Record the beats of every earlier read of the line that the model has not yet delivered, because
+        # none of them may be served after the handshake. A read delivered whole before the handshake may
+        # still wait ahead of the crossing, but its beats cannot be told from a line held before.
         if self.invalidation_driven and self.dut.invalidate_ready.value == 1:
-            if unreturned:
-                channel, address = unreturned[0]
-                self.fail(f"invalidation accepted while {len(unreturned)} earlier line reads still have "
-                          f"beats to return, the first of 0x{address:08X} on channel {channel}")
-            self.invalidations_accepted.append((self.cycle, self.invalidations.popleft()))
-            self.invalidation_times.append(get_sim_time("ps"))
+            every, line = self.invalidations.popleft()
+            now = get_sim_time("ps")
+            self.invalidations_accepted.append((self.cycle, (every, line)))
+            self.invalidation_times.append(now)
+            self.handshakes.append((self.cycle, now, every, line & 0x7F_FFFF))
+            for entry in earlier_reads:
+                if every or entry[3] >> 6 == line & 0x7F_FFFF:
+                    for index, value in enumerate(entry[1]):
+                        self.stale_beats[entry[3] + 8 * index].append((now, value))
 
     def take_write(self, channel, local_beat, data, mask, last):
         local = local_beat << 3
@@ -250,7 +299,7 @@ class SdramPorts:
             if open_channel != channel or next_address != address or address % 64 == 0:
                 self.fail(f"write beat at 0x{address:08X} on channel {channel} breaks the transfer "
                           f"that expects 0x{next_address:08X} on channel {open_channel}")
-        self.memory[address] = merge(self.memory.get(address, 0), data, mask)
+        self.store(address, merge(self.memory.get(address, 0), data, mask))
         self.accepted.append([self.cycle, channel, address, data, mask, None])
         self.host_transfer_beats.append(self.accepted[-1])
         self.open_transfer = None if last else (channel, address + 8)
@@ -292,7 +341,7 @@ class SdramPorts:
             address, beats, masks, is_record = self.pending_others.popleft()
             for index, data in enumerate(beats):
                 beat = address + 8 * index
-                self.memory[beat] = merge(self.memory.get(beat, 0), data, masks[index])
+                self.store(beat, merge(self.memory.get(beat, 0), data, masks[index]))
             others[channel_of(address)] = 1
             if is_record:
                 record = address
@@ -562,6 +611,8 @@ class Bench:
                                dut.host_ready_n, log=self.log)
         self.bus.checking = False
         self.bus.report_level = logging.WARNING
+        self.bus_read = self.bus.read
+        self.bus.read = self.served_read
         self.bus.datapath_ready = self.datapath_inputs_ready
 
         # The SDRAM model starts in 2 us, so no beat waits long for DATAPATH_READY.
@@ -583,6 +634,12 @@ class Bench:
         await self.release_datapath()
         await self.wait_datapath_ready()
         self.progress("bench: target up, DATAPATH_READY is 1")
+
+    async def served_read(self, address, count, **options):
+        data = await self.bus_read(address, count, **options)
+        if address < REGISTERS and data:
+            self.sdram.check_served(address, data, self.bus.last_cycles)
+        return data
 
     def datapath_inputs_ready(self):
         dut = self.dut
@@ -739,7 +796,7 @@ class Bench:
         for index in range(count):
             beat = address + 8 * index
             value = pattern(beat, salt)
-            self.sdram.memory[beat] = value
+            self.sdram.store(beat, value)
             self.image[beat] = value
 
     def note_write(self, address, beats, masks=None):

@@ -9,8 +9,10 @@ from pathlib import Path
 from xml.etree import ElementTree
 
 # Holding register for the mover's invalidations
-# It completes the mover's handshake at once and passes the invalidation on
-# in order behind the line reads in flight, which breaks the read ordering.
+# It completes the mover's handshake at once, and host_memory is changed to
+# let an invalidation in only once no line read is in flight, as a first
+# version did. The invalidation then reaches the read-ahead long after the
+# handshake, which breaks the time bound of the read ordering.
 EARLY_HANDSHAKE = """    // sys125 side
     reg        early_valid;
     reg [23:0] early_entry;
@@ -30,6 +32,7 @@ EARLY_HANDSHAKE = """    // sys125 side
 """
 
 # Each fault changes a copy of rtl/host, one line unless it says more, and its test must fail.
+# An edit of three items names its own file.
 FAULTS = [
     ("doorbell_early", "host_memory.v",
      [("wire doorbell_clear = gather_empty && !own_pending_a && !own_pending_b && !doorbell_blocked;",
@@ -40,12 +43,22 @@ FAULTS = [
        "wire [63:0] clear = return_clear;")],
      "test_host_write_invalidates"),
     ("write_keeps_fill", "host_read_ahead.v",
-     [("pending_next = pending_next & ~clear & ~start_clear;",
-       "pending_next = pending_next & ~return_clear & ~start_clear;")],
+     [("pending_next = pending_next & ~write_clear & ~start_clear;",
+       "pending_next = pending_next & ~start_clear;")],
      "test_host_write_invalidates"),
     ("invalidation_ignored", "host_read_ahead.v",
      [("wire [63:0] clear = write_clear | return_clear;",
        "wire [63:0] clear = write_clear;")],
+     "test_mover_invalidates"),
+    ("stale_unmarked", "host_memory.v",
+     [("else if (push_invalidation && (invalidate_entry[23] || flight_line_a[entry] == invalidate_entry[22:0]))",
+       "else if (1'b0)"),
+      ("else if (push_invalidation && (invalidate_entry[23] || flight_line_b[entry] == invalidate_entry[22:0]))",
+       "else if (1'b0)")],
+     "test_mover_invalidates"),
+    ("fifth_read", "host_memory.v",
+     [("wire       room_a = lines_a != 3'd4;", "wire       room_a = lines_a != 3'd5;"),
+      ("wire       room_b = lines_b != 3'd4;", "wire       room_b = lines_b != 3'd5;")],
      "test_mover_invalidates"),
     ("ring_full_as_no_buffer", "host_statistics.v",
      [("nak_counters[operation_queue] <= {nak_word[63:32] + 32'd1, nak_word[31:0]};",
@@ -64,7 +77,12 @@ FAULTS = [
        "        .invalidate_valid(early_valid),\n"
        "        .invalidate_ready(early_ready),\n"
        "        .invalidate_all(early_entry[23]),\n"
-       "        .invalidate_line(early_entry[22:0]),\n")],
+       "        .invalidate_line(early_entry[22:0]),\n"),
+      ("host_memory.v", "wire invalidate_pending = invalidate_valid || !record_empty || record_overflow;",
+       "wire invalidate_pending = (invalidate_valid && lines_a == 3'd0 && lines_b == 3'd0) || !record_empty || "
+       "record_overflow;"),
+      ("host_memory.v", "assign invalidate_ready = !return_full;",
+       "assign invalidate_ready = !return_full && lines_a == 3'd0 && lines_b == 3'd0;")],
      "test_invalidation_ordering"),
 ]
 
@@ -103,16 +121,19 @@ def main():
         copy_design(arguments.root, work / "design")
 
         # plant the fault
-        source = work / "design" / "rtl" / "host" / source_name
-        text = source.read_text()
-        missing = [original for original, _ in edits if text.count(original) != 1]
+        edits = [edit if len(edit) == 3 else (source_name,) + edit for edit in edits]
+        missing = False
+        for file_name, original, mutated in edits:
+            source = work / "design" / "rtl" / "host" / file_name
+            text = source.read_text()
+            if text.count(original) != 1:
+                print(f"fault {name}: the text to change is not found once in {file_name}, FAILED")
+                missing = True
+                break
+            source.write_text(text.replace(original, mutated))
         if missing:
-            print(f"fault {name}: the text to change is not found once in {source_name}, FAILED")
             survivors += 1
             continue
-        for original, mutated in edits:
-            text = text.replace(original, mutated)
-        source.write_text(text)
 
         # run the test that should catch it
         print(f"fault {name}: running {test}", flush=True)

@@ -610,6 +610,8 @@ async def test_invalidation_ordering(dut):
                        f"{distance:.1f} host100 cycles later returned the payload")
         sdram.read_latency = (8, 30)
         await bench.host_cycles(600)
+    bench.progress(f"invalidation ordering: at most {sdram.most_in_flight[0]} line reads in flight on channel A "
+                   f"and {sdram.most_in_flight[1]} on channel B as the SDRAM port saw them")
 
 
 # Doorbells and commands

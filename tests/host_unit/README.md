@@ -87,10 +87,29 @@ queue is enabled, so it allows every DRING_PRODUCER beat to wait.
 |---|---|
 | SDRAM write port | write_ready 1 in 80 % of the sys125 cycles, and 0 for 3.3 us in the write-run tests. Every beat is checked: a byte enabled, the mapped channel, the next address of its transfer and no transfer across a line. Transfers of other masters are numbered with `sdram_last_accepted` in cycles with write_ready 0, and each transfer commits in order 10 to 60 cycles after its last beat (250 to 400 in the doorbell test). |
 | SDRAM read port | read_ready 1 in 70 % of the cycles. Data are taken when the read is accepted and return in order 8 to 30 cycles later (a test can set another latency), eight beats in a row with tag 0. Beats with other tags appear in 5 % of the free cycles and must be ignored. A test can hold every answer. |
-| Mover and records | invalidations of one line or of every line on the mover's port, and record writes as transfers of another master with a `record_written` pulse. An invalidation accepted while a line read accepted in an earlier cycle still has beats to deliver fails the test. |
+| Mover and records | invalidations of one line or of every line on the mover's port, and record writes as transfers of another master with a `record_written` pulse. The handshake time of every invalidation is kept for the checks of the read ordering below. |
 | Lanes | cmd_ready random per lane, results 5 to 40 core90 cycles later, with a context pattern for READ. Statistics and ECC events issue only while `stat_space` is 1 and leave seven cycles later, as from a lane pipeline. |
 | Pool and writer | doorbells are recorded with their time, and `dring_consumer`, `interrupt_toggle` and `clock_present` are set by the tests |
 | Resets | CONTROL.DATAPATH_RESET goes through a supervisor model that holds the data path 720 ns after release. The SDRAM models report ready 250 sys125 cycles (2 us) after the release and the lanes report context ready after 300 core90 cycles, which shortens the 202 us start-up of the device. `interface_reset` is driven only by the tests, because the host target times the HOST_IF_RESET window itself and the top level does not feed `register_host_reset` to the reset supervisor. |
+
+## Read ordering checks
+
+The SDRAM model checks the outcomes of the ordering rule of doc/host_target.rst
+(Read data and invalidations) on every SDRAM read that a test makes through
+the bus model, rather than how the target orders its crossing.
+
+| Check | Fails when |
+|---|---|
+| old line | a beat of a read whose address phase comes 24 or more host100 cycles after the handshake of an invalidation of its line (or of every line) returns the value that the beat held before its last change, while the model holds another value and the beat has not changed since the handshake |
+| stale fill | a beat served after a handshake equals a beat of a line read of that line that the port had accepted before the handshake cycle and not yet delivered, and the model now holds another value |
+| reads in flight | a line read is accepted on a channel while four earlier reads of that channel still have beats to deliver at the port |
+
+A read counts at the port only until its last beat is delivered, while the
+target counts it until the beat enters the return crossing, so the port
+count is never above the target's own. A read delivered whole before the
+handshake can still wait ahead of the crossing, but its beats cannot be told
+apart from those of a line held before, so the stale fill check does not
+cover it. The old line check is what covers such a read.
 
 ## Tests
 
@@ -105,7 +124,7 @@ queue is enabled, so it allows every DRING_PRODUCER beat to wait.
 | test_read_ahead | a miss, a hit in cycle 4, six prefetched 32-beat blocks in cycles 4 to 35, and two alternating 8 KB streams with no line fetched twice |
 | test_host_write_invalidates | a host write to a held line, to a line whose fill is held in flight in the SDRAM model, and reads straight after writes |
 | test_mover_invalidates | a mover invalidation of a held line and of a line whose fill is in flight, each followed by a record that the host reads before the payload, and an invalidation of every line with fills queued behind stalled reads |
-| test_invalidation_ordering | six invalidations, of one line and of every line, for a held line on each channel while line reads are in flight on both channels with answers held 150 to 260 cycles: none is accepted before every beat of the earlier reads has been delivered, and a read of the line whose address phase comes 24 host100 cycles after the handshake returns the mover's data |
+| test_invalidation_ordering | six invalidations, of one line and of every line, for a held line on each channel while line reads are in flight on both channels with answers held 150 to 260 cycles, and a read of the line whose address phase comes 24 host100 cycles after the handshake returns the mover's data |
 | test_doorbell_ordering | a doorbell after descriptor writes on both channels reaches `doorbell_valid` only after every earlier write committed, the limit of 2^n descriptors, a disabled queue, and ENABLE, bases and DRING_PRODUCER in one burst |
 | test_commands | OPEN of a disabled queue refused at once, OPEN, READ with CMD_CONTEXT, CLOSE answered RETRY and FORCE_CLOSE through the lanes, CMD_DONE, CMD_OVERRUN |
 | test_statistics | every event code of both lanes, the NAK counters of the opening queue, ECC counters and log entries, 600 events at the full lane rate shown within 2 us, and reads during updates that never mix two updates |
@@ -133,7 +152,8 @@ an access it should abandon.
 
 `plant_fault.py` copies `rtl/host` and `rtl/common` to
 `build/host-unit-tb/faults/`, changes one line in each copy (a few lines for
-the holding register) and runs the test that must catch it. The step fails if
+the holding register and for the two channels) and runs the test that must
+catch it. The step fails if
 a fault survives or its test does not run.
 
 | Fault | Caught by |
@@ -142,9 +162,25 @@ a fault survives or its test does not run.
 | a host write does not clear read-ahead slots | test_host_write_invalidates |
 | a host write clears held lines but not pending fills | test_host_write_invalidates |
 | invalidations from the mover and the records are ignored | test_mover_invalidates |
+| an invalidation does not mark the reads of its line in flight as stale | test_mover_invalidates |
+| a channel takes a fifth line read | test_mover_invalidates |
 | RING_FULL NAKs count as NO_BUFFER NAKs | test_statistics |
 | LAD stays driven while a read is in progress | test_reset_values |
-| a holding register in front of `host_memory` completes the mover's invalidation handshake at once and passes the invalidation on in order behind the reads in flight | test_invalidation_ordering |
+| a holding register in front of `host_memory` completes the mover's invalidation handshake at once, and `host_memory` lets the invalidation in only when no line read is in flight | test_invalidation_ordering |
+
+The holding register alone no longer breaks the rule. The invalidation then
+enters the crossing one sys125 cycle after the handshake, still ahead of
+every waiting beat, and a read accepted in the handshake cycle is marked stale
+as well. The fault therefore also makes the invalidation wait for the reads in
+flight, as the first version of the target did.
+
+The fifth read is caught by the bus model's 1,000-cycle wait limit, because
+its beats overwrite those of an earlier read in the channel buffer. The
+reads in flight check did not fire on it, because the SDRAM model had
+delivered the beats of an earlier read before the target let them into the
+crossing. In a scratch copy of the bench with the limit of that check set
+to three, test_invalidation_ordering failed on a line read accepted on
+channel A while three earlier reads were still out, so the port does see four.
 
 ## Result
 
@@ -184,7 +220,9 @@ QUEUE_STATUS is not checked after reset, because the register reference
 leaves both open. SDRAM contents are undefined after a data-path reset, so
 the data of the read held through it are not compared. The SDRAM model takes
 read data when the read is accepted and does not hold a read behind a write
-to the same line as the controller does. The check of an invalidation's
-handshake sees the beats on the read data ports only, so a beat still waiting
-in the target's own eight-beat buffer is covered only by the read of the line
-after the handshake.
+to the same line as the controller does. The read ordering checks see the read ports
+only, so a read whose beats wait in the target's channel buffer is counted
+and marked by the target alone. A host read within 24 host100 cycles of a
+handshake may return the old line of a fill that ended before it, so only
+the stale fill check applies to it. The record-write invalidations are not
+checked apart from the mover's.
