@@ -200,6 +200,16 @@ by the check of the SDRAM model at the handshake. In a scratch copy of the
 bench without that check, the same fault returned the old line to the read
 24.6 host100 cycles after the handshake, so the read catches it as well.
 
+The bench was brought to the current ordering rule on the RTL of commit
+d5f1f1e, where the earlier bench failed test_mover_invalidates and
+test_invalidation_ordering on its handshake check and could not plant
+write_keeps_fill. `make test-host-unit` on commit b6fc339 passed 30 of 30
+tests with `HOST_SEED` 1 and caught all nine planted faults, and the tests
+passed 30 of 30 with seeds 2 and 3. Every invalidation was accepted 2 sys125
+cycles after it was raised, its read came 24.0 to 24.8 host100 cycles after
+the handshake and returned the payload, and the port saw four line reads in
+flight on each channel.
+
 | Figure | Value |
 |---|---|
 | first beat of a read-ahead miss | cycle 32 |
