@@ -679,9 +679,10 @@ Found while writing the specification and the first units
        77840e7 it enters ahead of waiting read beats, and sys125 marks its
        own reads of that line that are in flight as stale, so the read-ahead
        drops them (doc/host_target.rst, the ordering rule in five steps).
-     - ``tests/host_unit`` ``test_invalidation_ordering``: its reads return
-       the new data under the new rule, and its port model's check of the
-       old rule is being replaced (see the README).
+     - ``tests/host_unit`` ``test_invalidation_ordering`` (old-line check,
+       planted fault ``invalidation_held`` caught) and
+       ``test_mover_invalidates`` (stale-fill check, planted fault
+       ``stale_unmarked`` caught), both passing on the new rule.
    * - S18
      - minor
      - INT_STATUS bit 30, which the plan gave to LINK_DOWN, already holds
@@ -959,5 +960,10 @@ who read only the requirements and the plan.
        ``test_mover_invalidates`` check the old handshake and fail on the
        new rule, and no passing test covers a fill whose beats fall on both
        sides of an invalidation.
-     - The testbench is brought to the five-step rule.
-     - See the README for its state.
+     - The testbench checks outcomes of the five-step rule: no old line 24
+       cycles after a handshake, no beat of a read in flight at the handshake
+       served after it, and at most four reads per channel.
+     - ``tests/host_unit`` 30 of 30 with nine planted faults caught. The
+       port's count of reads in flight cannot see reads waiting in the
+       channel buffer, so a fifth read is caught only by the bus wait limit
+       (fault ``fifth_read``).

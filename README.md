@@ -173,9 +173,10 @@ known weakness stands here, with its reason.
     rate; with four line reads per channel, eight fills in the read-ahead
     and invalidations that overtake waiting beats it reads 473.0 MB/s at
     full length (2,000 messages per port, no NAK) and 473.4 MB/s in the
-    short set (`runs/host_rate_latency.md`). The new ordering rule has its
-    fresh review recorded in doc/design_review.rst, and the host-unit
-    testbench's check of the old rule is listed below.
+    short set (`runs/host_rate_latency.md`). The fresh review of the new
+    read path found F1 to F5 (doc/design_review.rst and items below), and
+    the host-unit testbench now checks the new ordering rule by its
+    outcomes (30 of 30, nine planted faults caught).
 3. **Completion latency of 4 us (S27, A1, D1).** With the new host read
     path, records reach SDRAM within 3.87 us of their frame in the budget
     layout and 4.02 to 4.07 us in the layout of review A1, and the first
@@ -257,7 +258,17 @@ known weakness stands here, with its reason.
 
 ### Weaknesses found by probes, reviews and reasoning
 
-16. **Conservative claim answers (S26).** Lane 1 is refused NAK NO_BUFFER
+16. **Read epoch wrap (F1, critical, not fixed).** Four host interface
+    resets in under a microsecond bring the 2-bit read epoch back to a value
+    whose prefetch may still wait behind a write run, and a later read of
+    another line in the same slot can then be served that prefetch's data.
+17. **Prefetch past the message (F2, major, not fixed).** The read-ahead
+    fetches to the end of its window, so with many connections each message
+    starts with a miss; the fresh review estimates about 414 MB/s there,
+    while `host_read_rate` uses one connection. The read and latency budgets
+    of doc/architecture.rst are low by the terms of F3 and F4 (the derived
+    worst latency is about 4.45 us).
+18. **Conservative claim answers (S26).** Lane 1 is refused NAK NO_BUFFER
     whenever lane 0 is offered the same queue in the same cycle, and either
     lane can be refused a descriptor or a slot while an operation one cycle
     ahead holds an offer. The fresh review worked out about 100 such NAKs
@@ -267,70 +278,70 @@ known weakness stands here, with its reason.
     queue 0 for closed connections in almost every cycle, so lane 1 can be
     refused the last descriptor of queue 0 while the sweep runs (160 us of
     NAKs seen with one descriptor prefetched).
-17. **Review E6.** The architecture's resource table sizes the pool's handle
+19. **Review E6.** The architecture's resource table sizes the pool's handle
     copy for two stride classes, while it holds one, and the copy's queue
     field and the writer's moved-record logic are redundant since the lanes
     keep their own queue table (E1).
-18. **Tests not yet written** for the fixes of E1 (a damaged queue field,
+20. **Tests not yet written** for the fixes of E1 (a damaged queue field,
     which ECC_INJECT cannot reach), E3, E4 (a reset of each kind in every
     cycle of a window access), the rest of B3, and a check of the sweep
     bound of 150,000 cycles.
-19. **Core register window.** Every PORT_STATUS read shares its beat with
+21. **Core register window.** Every PORT_STATUS read shares its beat with
     CAL_CONTROL and waits for core90 (15 to 23 host100 cycles measured, 198
     at most). A window beat that starts within 80 host100 cycles after a host
     interface reset ends can be abandoned after 50 wait states (read 0,
     write dropped), and a write launched before the reset is still made.
-20. **Calibration.** The delay line only delays the data, so data later than
+22. **Calibration.** The delay line only delays the data, so data later than
     2.0 ns less setup past a centred eye cannot be corrected, and a PHY
     without internal delay depends on the unmeasured clock insertion delay.
     The 25 ps tap is an assumed figure. A LOAD holds the port in
     calibration mode for up to 29 us, and frames that arrive then are lost
     and not counted.
-21. **PHY management.** MDIO read data is sampled 356 ns after the rising MDC
+23. **PHY management.** MDIO read data is sampled 356 ns after the rising MDC
     edge, so the PHY's output delay and the board's round trip must stay
     below that. The DCSC insertion delay on `rgmii_txc` is an assumed figure
     below 0.5 ns, and the transmit sinks of the testbench allow 150 ps.
-22. A frame duplicated by the network inside an in-flight message is
+24. A frame duplicated by the network inside an in-flight message is
     counted twice (S1); the transport assumes no duplication.
-23. A message whose every packet is lost, with no later message sent, gets
+25. A message whose every packet is lost, with no later message sent, gets
     no record until the sender sends a later message (S8, rule M7).
-24. The lane reads the tick in stage C1 for expiry and in C2 for the stamps
+26. The lane reads the tick in stage C1 for expiry and in C2 for the stamps
     it writes, one cycle apart. No mismatch was seen.
-25. The SDRAM request arbiter spends one idle cycle before every transfer,
+27. The SDRAM request arbiter spends one idle cycle before every transfer,
     takes a read request at most every second cycle and holds a grant
     through a pause of its master. A master that withdrew valid after its
     grant would hang the channel; no master does, but nothing detects it.
-26. The out-of-context runs give no hold figure, and the host bus pin paths
+28. The out-of-context runs give no hold figure, and the host bus pin paths
     (BLAST_N, ADS_N, CS_N into READY_N and the LAD enable) are not timed.
-27. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
+29. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
     figures, marked as such in doc/pins.rst and doc/clocking.rst. The SDRAM
     parts must meet tRP and tRCD of 16 ns or less for the latency budget.
-28. nextpnr 0.11.1 applies DRIVE only to LVCMOS33 outputs, so the LVCMOS25
+30. nextpnr 0.11.1 applies DRIVE only to LVCMOS33 outputs, so the LVCMOS25
     and LVCMOS18 outputs keep the default drive.
-29. The 1 ms unlock limit before a PLL reset pulse has not been checked
+31. The 1 ms unlock limit before a PLL reset pulse has not been checked
     against the ECP5 lock time.
-30. Statistics appear 1,686 ns after the last of 600 full-rate events in the
+32. Statistics appear 1,686 ns after the last of 600 full-rate events in the
     host unit testbench, against the specification's 2 us.
-31. The receive port supports gigabit RGMII only, and the IDDRX1F, DELAYF
+33. The receive port supports gigabit RGMII only, and the IDDRX1F, DELAYF
     and DCSC simulation models are the project's own reading of the
     primitives.
-32. The top-level testbench checks the SDRAM at its pins only, not the
+34. The top-level testbench checks the SDRAM at its pins only, not the
     write-port transfer rule of doc/sdram.rst (the SDRAM unit testbench
     does). Its scoreboard cannot see sweeps that change only internal state,
     beyond the freeing of an ERROR connection's entries, which it applies
     itself.
-33. The crossing check cannot time the LUT RAM write side of an
+35. The crossing check cannot time the LUT RAM write side of an
     `async_fifo` storage read, and its SDF part fails on the DQ I/O
     registers, which the SDF does not name (run 4).
-34. The planted fault 7 of the mover can take several minutes under load,
+36. The planted fault 7 of the mover can take several minutes under load,
     because the mover's smoke testbench keeps running after its first
     error.
-35. doc/transport.rst says host commands read the overflow set of
+37. doc/transport.rst says host commands read the overflow set of
     (c, base), while the lane reads only the home entry, which is the cause
     of S30.
 
 ### Waived or skipped checks
 
-36. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+38. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
