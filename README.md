@@ -89,8 +89,8 @@ made, and no full-length testbench run was made on the last commit.
 sources (with per-port skew and PHY loopback), a clause 22 PHY management
 model, both SDRAM channels checked by the project's SDRAM model, and a host
 driver written from the register reference. Every payload byte, record, ACK
-and NAK is compared with the reference model. Its tests were written by
-engineers who did not write the RTL.
+and NAK is compared with the reference model. Its tests are written from
+the specification, apart from the RTL.
 
 | Module | Tests | Short set (CI) | Full length |
 |---|---|---|---|
@@ -110,7 +110,7 @@ Each unit is timed alone with `nextpnr-ecp5 --out-of-context --placer
 static` after `synth_ecp5 -nowidelut`, inside a wrapper that registers every
 unit port, against a clock a third above its own (core90 120 MHz, rxc and
 sys125 167 MHz, host100 133 MHz). The independent testbench of a unit is
-written from its specification by an engineer who did not write the RTL.
+written from its specification, apart from the unit's RTL.
 
 | Unit | Out of context, registered ports, worst of three seeds | Independent testbench | Record |
 |---|---|---|---|
