@@ -116,13 +116,13 @@ written from its specification, apart from the unit's RTL.
 |---|---|---|---|
 | Receive port (RGMII, MAC, parser, 16 KB buffer) | rxc 190.8, sys125 186.0, core90 313.1, host100 332.0 MHz, met | 18 of 18 | `runs/ooc_mac.md` |
 | Receive delay calibration engine | core90 159.1 MHz, met | top-level calibration tests of `test_link.py` | `runs/ooc_mac.md` |
-| Placement lane | core90 117.0 MHz on seed 1, **not met** (RTL of d20400a); 123.8 to 130.3 MHz, met, with the queue table and pop flags (commit 9d2b29d) | 26 of 26 on each lane plus 4 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
+| Placement lane | core90 117.0 MHz on seed 1, **not met** (RTL of d20400a); 123.8 to 130.3 MHz, met, with the queue table and pop flags (commit 9d2b29d) | 29 of 33 pass on each lane, 4 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
 | Connection check and four-port arbiter | core90 154.6 MHz, met | all pass | `runs/ooc_arbiter.md` |
-| Descriptor pool | core90 129.3 MHz, met (d20400a); 118.9 MHz on seed 2, **not met**, with the pop flags (9d2b29d) | 15 of 15 with the writer before the pop flags | `runs/ooc_pool.md` |
+| Descriptor pool | core90 129.3 MHz, met (d20400a); 118.9 MHz on seed 2, **not met**, with the pop flags (9d2b29d) | 15 of 15 with the writer and the pop flags, 11 planted faults caught | `runs/ooc_pool.md` |
 | Completion writer | core90 108.9 MHz, **not met** on every seed | as above | `runs/ooc_pool.md` |
 | Payload mover | sys125 168.2 MHz, met with 0.7 % margin | all pass | `runs/ooc_mover.md` |
 | SDRAM controller | sys125 191.8 MHz, met | 12 of 12 | `runs/ooc_sdram.md` |
-| Host bus target | host100 109.1 MHz, **not met**; sys125 151.4 MHz on one seed, **not met** | 30 of 30, 7 planted faults caught | `runs/ooc_host.md` |
+| Host bus target | host100 109.1 MHz, **not met**; sys125 151.4 MHz on one seed, **not met** | 30 of 30 on the new read ordering, 9 planted faults caught | `runs/ooc_host.md` |
 | ACK and NAK builder | core90 126.9 MHz, met; 4,734 LUTs against the 2,500 estimate, which its script checks and fails | 11 of 11 and 4 smoke tests | `runs/ooc_ack.md` |
 | SDRAM request arbiter (top level) | not timed alone | 11 of 11, 18 planted faults caught | `tests/memory_arbiter/README.md` |
 
