@@ -99,7 +99,7 @@ the specification, apart from the RTL.
 | `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 8 pass, 1 listed miss | the same on commit b14bf8f |
 | `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
-The short set passed on commit c1d61cc in 649 s on a loaded machine.
+The short set of all four modules passed in CI on commit 91b6c1b in 798 s.
 `make -C tests/system plants` catches 14 of 14 planted checks of
 `test_functions.py`, and `test_link.py` and `test_rates.py` feed each of
 their checks a bad input in CI.
@@ -132,23 +132,24 @@ tables".
 
 ### Full device
 
-Every unit is connected. The last full-device run that routed is run 6
-(commit 2bd4fbe, seed 2, 56,398 TRELLIS_COMB, 67 %), and the last run of the
-design as it is now grown is run 7 (commit 2b01eb6, seeds 1 to 4, 62,777
-TRELLIS_COMB, 75 %), which did not finish routing on any seed.
+Every unit is connected. Run 7 (commit 2b01eb6) is the latest routed
+run: the design takes 62,777 TRELLIS_COMB (75 %), 49,094 flip-flops and 166
+EBRs, and seed 1 routed after 86 minutes while seeds 2 to 4 were still
+routing at the time of this README.
 
-| Clock | Target | Run 4, seed 2 (00a4e3a) | Run 5, seed 2 (841bd4c) | Run 6, seed 2 (2bd4fbe) | Run 7, seeds 1 to 4 (2b01eb6) |
+| Clock | Target | Run 4, seed 2 (00a4e3a) | Run 5, seed 2 (841bd4c) | Run 6, seed 2 (2bd4fbe) | Run 7, seed 1 (2b01eb6) |
 |---|---|---|---|---|---|
-| core90 | 90 MHz | 64.53 **fail** | 88.65 **fail** | 67.45 **fail** | not routed |
-| sys125 | 125 MHz | 85.08 **fail** | 103.14 **fail** | 116.35 **fail** | not routed |
-| rxc[0] to rxc[3] | 125 MHz | 121.89, 127.24, 120.55, 143.99, **two fail** | 130.87, 121.17, 139.31, 122.61, **two fail** | 120.77, 117.55, 123.47, 117.08, **all fail** | not routed |
-| host100 | 100 MHz | 100.54 | 98.75 **fail** | 104.01 | not routed |
-| capture_a, capture_b | 125 MHz | 321.34, 301.20 | 312.70, 318.07 | 315.86, 313.68 | not routed |
-| clk25 | 25 MHz | 185.19 | 233.64 | 216.59 | not routed |
+| core90 | 90 MHz | 64.53 **fail** | 88.65 **fail** | 67.45 **fail** | 88.10 **fail** |
+| sys125 | 125 MHz | 85.08 **fail** | 103.14 **fail** | 116.35 **fail** | 97.19 **fail** |
+| rxc[0] to rxc[3] | 125 MHz | 121.89, 127.24, 120.55, 143.99, **two fail** | 130.87, 121.17, 139.31, 122.61, **two fail** | 120.77, 117.55, 123.47, 117.08, **all fail** | 110.38, 115.55, 114.06, 111.33, **all fail** |
+| host100 | 100 MHz | 100.54 | 98.75 **fail** | 104.01 | 91.49 **fail** |
+| capture_a, capture_b | 125 MHz | 321.34, 301.20 | 312.70, 318.07 | 315.86, 313.68 | 305.06, 289.86 |
+| clk25 | 25 MHz | 185.19 | 233.64 | 216.59 | 195.12 |
 
 See `runs/full_device.md` for the causes read from each run, the placer's
-estimates of run 7 and the floorplan trials, and `runs/full_device_run6.png`
-for the last placement picture.
+estimates of the other seeds of run 7, the diagnostic run 8 and the
+floorplan trials, and `runs/full_device_run7.png` for the placement of run 7,
+seed 1, with the units in colour.
 
 ## Known issues
 
@@ -157,17 +158,17 @@ known weakness stands here, with its reason.
 
 ### Targets not met
 
-1. **Full-device timing and routing.** No run meets every clock. Run 6
-    (seed 2) misses core90 (67.45 against 90 MHz) on a path from the shared
-    data-path reset through `move_space` and `record_space` into the lanes'
-    issue logic, which commit 2b01eb6 removes by registering `move_space`
-    (S14); sys125 (116.35 MHz) on the host return crossing into the mover;
-    and rxc on all four ports (117 to 123 MHz). Run 7 of the grown design
-    (75 % of the LUTs) did not finish routing on any of four seeds in about
-    50 minutes, and its placer estimates fail every clock. The next step is
-    to shrink the design (item 7) before further timing
-    work. The floorplan of `constraints/floorplan.py` never finished placing
-    and is not used by default.
+1. **Full-device timing and routing.** No run meets every clock. Run 7,
+    seed 1 (commit 2b01eb6, 75 % of the LUTs) reaches core90 88.10, sys125
+    97.19, rxc 110.4 to 115.6 and host100 91.49 MHz, and its seeds 2 to 4 had
+    not finished routing after 90 minutes. In that run the worst path of
+    core90, sys125 and rxc starts at a reset register that synthesis shares
+    between units on opposite sides of the die (5.7 to 5.8 ns of routing in
+    one net), and the receive ports spread over most of the die. The next
+    fixes are a reset register per unit that synthesis keeps apart, and a
+    smaller design (item 7), since run 6 at 67 % routed in 21 minutes. The
+    floorplan of `constraints/floorplan.py` never finished placing and is
+    not used by default.
 2. **Host read rate (S28), met in the short set and at full length.** Before
     commit 77840e7 the host read about 100 MB/s of payload at full-size line
     rate; with four line reads per channel, eight fills in the read-ahead
@@ -345,3 +346,13 @@ known weakness stands here, with its reason.
 38. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
+
+## Commits of these figures
+
+`bash .ci/run` passed on a clean clone of commit 91b6c1b with CI=true and an
+empty HOME in 812 s, of which `make test` took 798 s (all 18 parts). The
+commits after it change this README and the run record
+`runs/full_device.md` with its picture only. The unit, full-device and
+full-length figures name their own commits above, and the RTL has changed
+since most of them: no full-device run, out-of-context run or full-length
+testbench run has been made on commit 91b6c1b itself.

@@ -21,7 +21,7 @@ arbiter yellow, PLLs and supervisor purple) and outlines the regions of a
 floorplan in magenta. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
-## Run 7: four seeds of the connected functions, stopped in routing
+## Run 7: four seeds of the connected functions
 
 Run 7 places the netlist of commit 2b01eb6 on seeds 1 to 4 side by side
 (`SEEDS="1 2 3 4" bash syn/pnr_full.sh`, static placer, router1, one thread
@@ -29,33 +29,62 @@ each). Against run 6 the netlist adds one ACK transmitter per port, the
 receive delay calibration, the MDIO master, the core register window and the
 registered `move_space` of S14. It takes 62,777 TRELLIS_COMB (75 %), 49,094
 flip-flops, 983 LUT RAM cells and 166 EBRs, against 56,398 TRELLIS_COMB in
-run 6. Synthesis and placement took about 12 minutes. No seed finished
-routing, and all four were stopped after about 50 minutes of routing, so
-there is no routed figure, picture or pin check for this run.
+run 6. Seed 1 finished routing after 5,188 s, the first route of the design
+at this size. Seeds 2 to 4 were still routing when this record was written,
+after more than 90 minutes, so they have no routed figure.
 
-| Seed | Routing time at the stop | Arcs still to route | core90 | sys125 | rxc[0] to rxc[3] | host100 | capture_a, capture_b |
-|---|---|---|---|---|---|---|---|
-| 1 | 2,970 s | 50,890 | 65.94 | 70.50 | 71.43, 75.09, 79.14, 77.62 | 66.38 | 217.58, 211.86 |
-| 2 | 2,858 s | 157,743 | 55.88 | 67.54 | 61.84, 72.96, 71.43, 75.34 | 76.09 | 251.51, 122.07 |
-| 3 | 2,882 s | 125,456 | 60.95 | 66.70 | 63.05, 61.14, 73.96, 80.72 | 68.03 | 236.74, 206.44 |
-| 4 | 2,939 s | 194,218 | 57.07 | 65.88 | 90.71, 84.53, 84.09, 84.53 | 69.37 | 251.51, 157.93 |
+| Clock | Target | Run 6, seed 2 | Run 7, seed 1 (routed) | Seed 2, placer estimate | Seed 3, placer estimate | Seed 4, placer estimate |
+|---|---|---|---|---|---|---|
+| core90 | 90 MHz | 67.45 **fail** | 88.10 **fail** | 55.88 | 60.95 | 57.07 |
+| sys125 | 125 MHz | 116.35 **fail** | 97.19 **fail** | 67.54 | 66.70 | 65.88 |
+| rxc[0] to rxc[3] | 125 MHz | 120.77, 117.55, 123.47, 117.08 **fail** | 110.38, 115.55, 114.06, 111.33 **fail** | 61.84 to 75.34 | 61.14 to 80.72 | 84.09 to 90.71 |
+| host100 | 100 MHz | 104.01 | 91.49 **fail** | 76.09 | 68.03 | 69.37 |
+| capture_a, capture_b | 125 MHz | 315.86, 313.68 | 305.06, 289.86 | 251.51, 122.07 | 236.74, 206.44 | 251.51, 157.93 |
+| clk25 | 25 MHz | 216.59 | 195.12 | 123.21 | 118.68 | 114.09 |
 
-The clock columns are the placer's estimates in MHz after placement, not
-routed figures; every clock except the two capture clocks and clk25 fails
-its target there. In the last minutes each seed routed 1,000 arcs in 67 to
-450 s, against about 1 s at the start, so the router was spending its time
-on rip-up of congested wires, not on new arcs. The router's log gives the
-count of arcs, not where the overuse lies, and nothing was drawn of the
-placement before routing, so the place of the congestion is not recorded.
+The estimates of seeds 2 to 4 come from the placer, before routing, and are
+not routed figures (seed 1's estimates were 65.94 MHz core90 and 70.50 MHz
+sys125, against 88.10 and 97.19 routed). Seed 1 routed 1,000 arcs in about
+1 s at the start and in up to 450 s near the end, and seeds 2 to 4 still had
+125,000 to 195,000 arcs to route after 90 minutes.
 
-The cause read from these figures is size. Runs 4 to 6 routed at 67 %, and
-run 7 at 75 % did not. The settings and status buses of the host target
-(1,683 and 820 bits held in `toggle_handshake` crossings), the completion
-writer's flat per-queue buses and state, and the four ACK transmitters are
-the largest items to move into RAM or to share; none
-of them has been moved yet (`runs/module_table.md`). The floorplan of
-`constraints/floorplan.py` was not used, because its trials did not finish
-placing.
+The worst path of every failing clock of seed 1 starts at a reset register
+whose net crosses much of the die:
+
+```
+core90:  acknowledge.coalescer.lane0_queue.reset -> core_reset (56,91) -> (115,21), 5.80 ns
+         routing, into pool.descriptor_crossing; 1.65 ns logic, 9.70 ns routing
+sys125:  acknowledge.port_path[0].frame_crossing.dest_reset -> (56,90) -> (102,11), 5.68 ns,
+         into writer.release_unit.beat1_accepted; 1.48 ns logic, 8.81 ns routing
+rxc[0]:  receive[0].receive_port.store_reset (32,56) -> (70,73), 2.66 ns, into
+         frame_buffer.frame_good; 0.94 ns logic, 8.12 ns routing
+host100: host.bus.idle_of_registers -> host.registers.address; 1.94 ns logic, 8.99 ns routing
+```
+
+Synthesis merges the equal reset registers of the units into one flip-flop
+per domain (the core90 one sits in the ACK builder), so one register drives
+the resets of units on opposite sides of the die. The next fix is a reset
+register per unit that synthesis keeps apart, placed with its unit. The
+picture (`runs/full_device_run7.png`, seed 1) also shows the four receive
+ports spread over most of the die (the middle 90 % of their cells span
+columns 3 to 97), which puts the store reset of port 0 2.66 ns from its
+buffer. The design's size is the other cause: runs 4 to 6 at 67 % routed in
+15 to 21 minutes, and run 7 at 75 % took 86 minutes on its best seed. The
+settings and status buses of the host target (1,683 and 820 bits held in
+`toggle_handshake` crossings), the completion writer's flat per-queue buses
+and state, and the four ACK transmitters are the largest items to move into
+RAM or to share; none of them has been moved yet (`runs/module_table.md`).
+The floorplan of `constraints/floorplan.py` was not used, because its trials
+did not finish placing.
+
+## Run 8: diagnostic routes of commit ad1e65c
+
+Two more runs of commit ad1e65c (62,866 TRELLIS_COMB) were started to see
+whether the router decides the outcome: seed 1 with router1 and seed 2 with
+router2 on four threads. router2 reduced its overused wires from 96,694 to
+13,698 in 16 iterations and then rose again to 17,804 at iteration 19, when
+it was stopped. Seed 1 with router1 still had 80,932 arcs to route after
+1,541 s when this record was written. Neither gives a routed figure.
 
 ## Run 6: claim records bounded in stage E
 
