@@ -312,38 +312,42 @@ known weakness stands here, with its reason.
     takes a read request at most every second cycle and holds a grant
     through a pause of its master. A master that withdrew valid after its
     grant would hang the channel; no master does, but nothing detects it.
-28. The out-of-context runs give no hold figure, and the host bus pin paths
+28. The host-unit testbench counts line reads in flight at the SDRAM read
+    port, which never exceeds the target's own count, so a fifth read whose
+    earlier beats still wait in the channel buffer is caught only by its
+    effect, a beat waiting past the bus model's limit (fault `fifth_read`).
+29. The out-of-context runs give no hold figure, and the host bus pin paths
     (BLAST_N, ADS_N, CS_N into READY_N and the LAD enable) are not timed.
-29. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
+30. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
     figures, marked as such in doc/pins.rst and doc/clocking.rst. The SDRAM
     parts must meet tRP and tRCD of 16 ns or less for the latency budget.
-30. nextpnr 0.11.1 applies DRIVE only to LVCMOS33 outputs, so the LVCMOS25
+31. nextpnr 0.11.1 applies DRIVE only to LVCMOS33 outputs, so the LVCMOS25
     and LVCMOS18 outputs keep the default drive.
-31. The 1 ms unlock limit before a PLL reset pulse has not been checked
+32. The 1 ms unlock limit before a PLL reset pulse has not been checked
     against the ECP5 lock time.
-32. Statistics appear 1,686 ns after the last of 600 full-rate events in the
+33. Statistics appear 1,686 ns after the last of 600 full-rate events in the
     host unit testbench, against the specification's 2 us.
-33. The receive port supports gigabit RGMII only, and the IDDRX1F, DELAYF
+34. The receive port supports gigabit RGMII only, and the IDDRX1F, DELAYF
     and DCSC simulation models are the project's own reading of the
     primitives.
-34. The top-level testbench checks the SDRAM at its pins only, not the
+35. The top-level testbench checks the SDRAM at its pins only, not the
     write-port transfer rule of doc/sdram.rst (the SDRAM unit testbench
     does). Its scoreboard cannot see sweeps that change only internal state,
     beyond the freeing of an ERROR connection's entries, which it applies
     itself.
-35. The crossing check cannot time the LUT RAM write side of an
+36. The crossing check cannot time the LUT RAM write side of an
     `async_fifo` storage read, and its SDF part fails on the DQ I/O
     registers, which the SDF does not name (run 4).
-36. The planted fault 7 of the mover can take several minutes under load,
+37. The planted fault 7 of the mover can take several minutes under load,
     because the mover's smoke testbench keeps running after its first
     error.
-37. doc/transport.rst says host commands read the overflow set of
+38. doc/transport.rst says host commands read the overflow set of
     (c, base), while the lane reads only the home entry, which is the cause
     of S30.
 
 ### Waived or skipped checks
 
-38. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+39. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
 
