@@ -18,7 +18,10 @@ all: tools $(BUILD)/message.result $(BUILD)/lane-entries.result $(BUILD)/lane-po
 	@echo "murphi: all models passed"
 	@grep -h "states," $(BUILD)/message.log $(BUILD)/lane-entries.log $(BUILD)/lane-pool.log
 
+# Install rumur from Debian where it is missing and apt-get can run
 tools:
+	@command -v $(RUMUR) >/dev/null || ! command -v apt-get >/dev/null || \
+		{ echo "murphi: installing rumur from Debian"; apt-get install -y -qq rumur >/dev/null; } || true
 	@command -v $(RUMUR) >/dev/null || { echo "murphi: $(RUMUR) not found" >&2; exit 1; }
 	@command -v $(MODEL_CC) >/dev/null || { echo "murphi: $(MODEL_CC) not found" >&2; exit 1; }
 	@command -v timeout >/dev/null || { echo "murphi: timeout not found" >&2; exit 1; }
