@@ -54,11 +54,11 @@ rest of the device.
 
 Every counter is 32 bits wide, counts up from 0 after the device reset,
 wraps at 2^32 and is cleared by nothing else. A counter shows an event within
-2 us of it. A data-path reset clears exactly these fields: QUEUE_CONFIG.ENABLE,
-QUEUE_STATUS, DRING_PRODUCER, DRING_CONSUMER, CRING_CONSUMER, CRING_PRODUCER,
-the queue bits of INT_STATUS with their moderation state, CMD_STATUS.BUSY and
-ECC_INJECT.ARM, and MDIO_STATUS. No other reset except the device reset
-changes a register.
+2 us of it. A data-path reset returns exactly these fields to their reset
+values: QUEUE_CONFIG.ENABLE, QUEUE_STATUS, DRING_PRODUCER, DRING_CONSUMER,
+CRING_CONSUMER, CRING_PRODUCER, the queue bits of INT_STATUS with their
+moderation state, CMD_STATUS.BUSY and ECC_INJECT.ARM, and MDIO_STATUS. No
+other reset except the device reset changes a register.
 
 Core register window
 --------------------
@@ -543,7 +543,7 @@ Queue q has its registers at 0x400 + 0x40 q (queue 0 at 0x400, queue 15 at
    * - +0x04
      - QUEUE_STATUS
      - RO
-     - 0
+     - 0x0000_0006
      -
      - fields below
    * - +0x08
@@ -1057,6 +1057,9 @@ a data-path reset.
    * - PREFETCHED
      - [13:8]
      - descriptors fetched and not yet popped, 0 to 32
+
+A disabled queue shows RING_FULL and NO_DESCRIPTOR, so it reads
+0x0000_0006.
 
 Error log
 ---------
