@@ -777,7 +777,8 @@ Fields
      - a PLL lost lock (the error log names it)
    * - HOST_IF_RESET
      - [30]
-     - the host interface was reset
+     - the host interface was reset. Its release after a device reset sets
+       the bit too, so the first read after start-up shows it.
    * - LINK_DOWN
      - [31]
      - the link of a port went down (the error log names the port)
