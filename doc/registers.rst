@@ -232,31 +232,31 @@ Register map
      - RW
      - 9,000
      - 1 us
-     - core90 cycles per tick, 1,000 to 65,535
+     - [31:0] core90 cycles per tick, 1,000 to 65,535
    * - 0x044
      - MSG_TIMEOUT
      - RW
      - 100
      - 1 us
-     - message and base timeout in ticks, 1 to 100
+     - [31:0] message and base timeout in ticks, 1 to 100
    * - 0x048
      - IDLE_TIMEOUT
      - RW
      - 4
      - 1 us
-     - buffer idle timeout in units of 256 ticks, 1 to 14
+     - [31:0] buffer idle timeout in units of 256 ticks, 1 to 14
    * - 0x04C
      - ACK_COUNT
      - RW
      - 16
      - 1 us
-     - ACK requests per coalesced ACK, 1 to 63
+     - [31:0] ACK requests per coalesced ACK, 1 to 63
    * - 0x050
      - ACK_TIME
      - RW
      - 8
      - 1 us
-     - longest ACK delay in microseconds, 1 to 255
+     - [31:0] longest ACK delay in microseconds, 1 to 255
    * - 0x054
      - TRANSPORT_CONTROL
      - RW
@@ -367,6 +367,10 @@ Register map
      - 0
      -
      - counter of training frames handed to a port's transmitter
+
+TICK_DIV, MSG_TIMEOUT, IDLE_TIMEOUT, ACK_COUNT and ACK_TIME clamp the whole
+written word to their range, so 0x5B46_6016 written to TICK_DIV reads back
+65,535.
 
 Port n has its registers at 0x100 + 0x80 n (port 0 at 0x100, port 3 at
 0x280).
