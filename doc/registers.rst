@@ -1135,7 +1135,7 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
      - BUS_PARTIAL
      - 0
      - register write with one to three byte enables, DETAIL is the
-       register address
+       register's host address (0x2000_0000 plus its offset)
    * - 9
      - BUS_UNMAPPED
      - 0
@@ -1149,7 +1149,7 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
      - CONFIG_LOCKED
      - queue
      - write to an enabled queue's configuration dropped, DETAIL is the
-       register address
+       register's host address (0x2000_0000 plus its offset)
    * - 12
      - CMD_OVERRUN
      - 0
