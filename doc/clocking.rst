@@ -533,8 +533,8 @@ PLL lock
 =====  ============================  =========================================
 PLL    On loss of lock               Release
 =====  ============================  =========================================
-sys    Data path reset               After LOCK has been high for 64 clk25
-                                     cycles (2.6 µs)
+sys    Data path reset               After LOCK has been high for 1,024
+                                     clk25 cycles (41 µs)
 core   Data path reset               Same
 host   Host interface reset          Same
 =====  ============================  =========================================
@@ -633,9 +633,9 @@ Host interface reset
 
 The host interface reset covers the bus target and the read-ahead. It lasts
 16 host100 cycles after a write of CONTROL.HOST_IF_RESET, and from a loss of
-lock of PLL host until the lock has been back for 64 clk25 cycles. Registers,
-statistics, the error log, pending interrupts and the whole data path keep
-running. This is what happens:
+lock of PLL host until the lock has been back for 1,024 clk25 cycles (41 µs).
+Registers, statistics, the error log, pending interrupts and the whole data
+path keep running. This is what happens:
 
 #. The bus target abandons the open access and releases LAD and READY_N at
    once.

@@ -1460,12 +1460,12 @@ The first access after each reset ends is served as follows.
 Start-up
 ~~~~~~~~
 
-After host_reset_n rises, the host PLL must lock before the device answers.
-Lock takes up to 50 us (an assumed data-sheet figure), so wait that long and
-then read ID until it returns 0x414C_4452. Then bring the device up in this
-order.
+After host_reset_n rises, the host PLL must lock and stay locked for 1,024
+clk25 cycles (41 us) before the device answers. Lock takes up to 50 us (an
+assumed data-sheet figure), so wait 91 us and then read ID until it returns
+0x414C_4452. Then bring the device up in this order.
 
-1. Wait for STATUS.DATAPATH_READY, about 202 us after the sys and core PLLs
+1. Wait for STATUS.DATAPATH_READY, about 243 us after the sys and core PLLs
    lock.
 2. Clear CONTROL.PHY_RESET, wait as the PHY data sheet requires, set up
    every PHY through MDIO for 1000 Mb/s full duplex, and set
