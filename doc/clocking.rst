@@ -505,7 +505,10 @@ register tree that is replicated per die region, with the same depth to every
 leaf, so that the whole domain leaves reset in the same cycle. The logic uses
 the tree's output as a synchronous reset, so each domain clock must run for
 at least 16 cycles while its reset is asserted. The supervisor ensures this
-before every release.
+before every release of the data path, and of the host interface while
+host_clk runs. The device resets of the registers and counters follow
+host_reset_n directly, so they meet the rule only when host_reset_n is held
+low as doc/interface.rst (Resets) requires.
 
 The output enables of LAD, READY_N and INT_N are cleared asynchronously,
 because the host samples them on its own clock and their safe state cannot
@@ -555,6 +558,10 @@ host_reset_n low resets every domain and every register, and sets
 CONTROL.PORT_RESET and CONTROL.PHY_RESET. When it rises, the host interface
 is released once PLL host is locked, and the data path once PLL sys and PLL
 core are locked. The ports stay in reset until the host clears their bits.
+The supervisor sees host_reset_n only on clk25 and the registers see it only
+on host100, so a pulse shorter than a clk25 period can miss the data path,
+and a pulse while host_clk is stopped leaves the registers as they were until
+host_clk runs.
 
 Port reset
 ----------

@@ -148,7 +148,7 @@ oscillator.
      - 1
      - asynchronous
      - LVCMOS18
-     - device reset, active low
+     - device reset, active low, held as Resets gives
    * - host_lad
      - inout
      - 64
@@ -1351,7 +1351,7 @@ reset asynchronously and released synchronously to its own clock.
      - Seen at the pins
      - Registers and state
    * - Device
-     - host_reset_n low
+     - host_reset_n low for at least 1 us while host_clk runs
      - PHYs held in reset through CONTROL.PHY_RESET, SDRAM deselected,
        LAD, READY_N and INT_N released, no frame sent
      - every register at its reset value, statistics cleared
@@ -1372,6 +1372,13 @@ reset asynchronously and released synchronously to its own clock.
        every port drops its frames (counted as overflow) and sends nothing
      - queues disabled, ring indices 0, connections CLOSED, SDRAM contents
        undefined
+
+Every device reset, the one after configuration included, must hold
+host_reset_n low as the table gives. A shorter pulse, or one while host_clk
+is stopped, is not a device reset. A pulse shorter than a clk25 period can
+reset the registers but not the data path. A pulse while host_clk is stopped
+resets and releases the data path but leaves CONTROL, and with it
+phy_reset_n and the port resets, as it was until host_clk runs.
 
 A port is in reset while CONTROL.PORT_RESET[n] is 1 or its receive clock is
 not active. The device sets PORT_RESET[n] itself in two cases, and the port
@@ -1460,10 +1467,11 @@ The first access after each reset ends is served as follows.
 Start-up
 ~~~~~~~~
 
-After host_reset_n rises, the host PLL must lock and stay locked for 1,024
-clk25 cycles (41 us) before the device answers. Lock takes up to 50 us (an
-assumed data-sheet figure), so wait 91 us and then read ID until it returns
-0x414C_4452. Then bring the device up in this order.
+Start with a device reset after configuration. After host_reset_n rises, the
+host PLL must lock and stay locked for 1,024 clk25 cycles (41 us) before the
+device answers. Lock takes up to 50 us (an assumed data-sheet figure), so
+wait 91 us and then read ID until it returns 0x414C_4452. Then bring the
+device up in this order.
 
 1. Wait for STATUS.DATAPATH_READY, about 243 us after the sys and core PLLs
    lock.
