@@ -874,7 +874,8 @@ the fill in 64-byte units.
      - completion bitmap
    * - [96]
      - class0 valid
-     - a current buffer is held
+     - a current buffer is held. While it is 0, class0 buffer and class0
+       fill read 0.
    * - [113:97]
      - class0 buffer
      - buffer address [28:12]
