@@ -93,9 +93,9 @@ Timer
 -----
 
 The timer queue holds up to 16 slots in the order of their first request. When
-the head is ACK_TIME old and an open port can take a frame, a timer
-operation reads the slot. If the slot still holds the same unanswered requests
-(same stamp), the ACK leaves with the slot's content. An ACK that is due by
+the head is ACK_TIME old and an open port can take a frame, or no port is
+open, a timer operation reads the slot. If the slot still holds the same
+unanswered requests (same stamp), the ACK leaves with the slot's content. An ACK that is due by
 time leaves between ACK_TIME minus 1 us and ACK_TIME after its first request,
 plus about 0.1 us to the first preamble byte.
 
@@ -189,10 +189,11 @@ open port whose crossing is free, taken in order from the port after the one
 that carried the previous ACK. While every open port is busy the ACK waits as
 described under transmitter busy.
 
-A NAK for a port that is not open, and an ACK while no port is open, are
-dropped in core90 and counted in FRAME_DROPPED. The port choice is made when
-the frame is handed to the port's crossing, so a frame handed over before the
-port closed is still sent. That is at most two frames (one being sent and one
+A NAK for a port that is not open is dropped in core90 and counted in
+FRAME_DROPPED, and so is an ACK that leaves while no port is open, whether
+it is due by count, time or scan or evicted from its slot. The port choice
+is made when the frame is handed to the port's crossing, so a frame handed
+over before the port closed is still sent. That is at most two frames (one being sent and one
 in the crossing), which end within 1.5 us of the close.
 
 Training frames
@@ -238,7 +239,8 @@ doc/registers.rst) and show an event within 4 core90 cycles.
      - NAKs dropped because their port stayed busy (``nak_dropped``)
    * - 0x0BC
      - FRAME_DROPPED
-     - NAKs for a port that is not open, and ACKs while no port is open
+     - NAKs for a port that is not open, and ACKs that leave while no port is
+       open
    * - 0x0C0
      - ACK_EVICTED
      - ACKs sent early because another connection took their table slot
