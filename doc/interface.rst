@@ -492,10 +492,11 @@ completed.
 A burst must stay within the 256-byte block of its start address. The device
 increments only A[7:3], so a burst that would cross the boundary wraps to the
 start of the same block. Every beat still completes normally, using the
-wrapped address, and BUS_WRAP is logged once for the access with its start
-address. A burst that goes on past 32 beats wraps the same way and logs
-BUS_LONG. The bus never hangs on either fault, but the data go to or come
-from the wrapped addresses.
+wrapped address. BUS_WRAP is logged once, with the start address, when one
+of the first 32 beats wraps, and BUS_LONG when the burst goes on past 32
+beats, so a long burst from the first beat of its block logs BUS_LONG only.
+The bus never hangs on either fault, but the data go to or come from the
+wrapped addresses.
 
 LAD carries bytes in little-endian order. Byte lane i (LAD[8i+7:8i]) holds
 the byte at address 8k + i. On a write, LBE_N[i] low writes byte lane i. A

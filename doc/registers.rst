@@ -1126,7 +1126,8 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
    * - 6
      - BUS_WRAP
      - 0
-     - burst crossed a 256-byte boundary, DETAIL is the start address
+     - burst crossed a 256-byte boundary within its first 32 beats, DETAIL
+       is the start address
    * - 7
      - BUS_LONG
      - 0
