@@ -133,8 +133,9 @@ A register write beat passes three stages:
        the choice and write of the error log entry
 
 SDRAM reads are served only from the read-ahead. Beat 0 of a hit is on the
-bus in cycle 4. A beat whose line is not held waits with READY_N high and LAD
-driven, and the line is fetched on demand.
+bus in cycle 4. A beat whose line is not held waits with READY_N high, and
+the line is fetched on demand. LAD stays released until the first beat and
+is driven from then on, through the wait states of later beats.
 
 SDRAM writes complete while the posting queue has room, from cycle 2 on.
 The posting queue holds 16 entries and a beat is accepted only while at most
