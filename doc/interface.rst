@@ -214,6 +214,11 @@ IPv4 address of the port that sends them (PEER_MAC_LOW, PEER_MAC_HIGH and
 PEER_IPV4),
 so every port must be linked to the sending host of all connections.
 
+A port takes a frame after any run of 0x55 bytes before the SFD, or none. A
+carrier without an SFD, with another byte before the SFD, or with RX_ER in
+any of its bytes counts in DROP_FCS. RX_ER with RX_DV low between frames
+(false carrier, in-band status) is ignored.
+
 With CONTROL.TXC_SHIFT at 0, its reset value, rgmii_txc changes with the
 data and the PHY must add the transmit clock delay. With TXC_SHIFT at 1,
 rgmii_txc comes from txc90 and is 2 ns later, in the centre of the data. Set
