@@ -1359,7 +1359,8 @@ reset asynchronously and released synchronously to its own clock.
    * - Device
      - host_reset_n low for at least 1 us while host_clk runs
      - PHYs held in reset through CONTROL.PHY_RESET, SDRAM deselected,
-       LAD, READY_N and INT_N released, no frame sent
+       LAD, READY_N and INT_N released, transmit stopped as in a data-path
+       reset
      - every register at its reset value, statistics cleared
    * - Port n
      - CONTROL.PORT_RESET[n], which the device sets on a loss of the port's
@@ -1375,7 +1376,8 @@ reset asynchronously and released synchronously to its own clock.
    * - Data path
      - CONTROL.DATAPATH_RESET, sys or core PLL loss of lock
      - SDRAM deselected and initialised again afterwards, SDRAM beats held,
-       every port drops its frames (counted as overflow) and sends nothing
+       every port drops its frames (counted as overflow), cuts the frame it
+       is sending at once, which ends with a bad FCS, and sends nothing more
      - queues disabled, ring indices 0, connections CLOSED, SDRAM contents
        undefined
 

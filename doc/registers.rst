@@ -482,13 +482,14 @@ Port n has its registers at 0x100 + 0x80 n (port 0 at 0x100, port 3 at
      - RO
      - 0
      -
-     - counter of ACK frames sent
+     - counter of ACK frames sent, counted at the last byte, so an ACK cut
+       by a data-path reset counts in ACK_FRAMES only
    * - +0x58
      - TX_NAK
      - RO
      - 0
      -
-     - counter of NAK frames sent
+     - counter of NAK frames sent, counted at the last byte
    * - +0x60
      - HEADERS_PLACED
      - RO
