@@ -547,9 +547,12 @@ unlocked for 1 ms gets a 16-cycle pulse on its RST input (PLLRST_ENA is
 enabled), and the supervisor waits for lock again. A PLL that cannot lock
 keeps its reset asserted, so nothing behind it runs on a bad clock.
 
-clk25 itself is not monitored. If it stops, every PLL loses lock and the
-supervisor stops with it. The supervisor resumes when clk25 returns, but this
-case is not tested.
+clk25 must run while the device is in use, because nothing monitors it. If
+it stops, PLL sys and PLL core lose their reference and the supervisor stops
+with them, so no reset is raised. STATUS still shows DATAPATH_READY, and
+SDRAM beats wait with READY_N high until clk25 returns and the data path has
+been reset. The supervisor resumes when clk25 returns, but this case is not
+tested.
 
 Device reset
 ------------
