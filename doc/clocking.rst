@@ -158,9 +158,10 @@ Two-flop synchronizer (``sync_bit``)
     settling time of the second flop.
 
 Reset synchronizer (``sync_reset``)
-    A reset is asserted asynchronously and released after three edges of
-    the destination clock. Only the asynchronous pin crosses, so there is no
-    routed-delay bound.
+    A reset is asserted asynchronously and released after two edges of the
+    destination clock for the supervisor's domain and device resets, and
+    after three for the resets of the receive ports in rxc[n]. Only the
+    asynchronous pin crosses, so there is no routed-delay bound.
 
 Fixed-phase transfer
     For the SDRAM read data from capture_a and capture_b into sys125, which
