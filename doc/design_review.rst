@@ -888,11 +888,13 @@ requirements and the plan.
      - minor
      - A SWEEP_CONN closes the idle buffer in the operation that queues the
        EXPIRE of an expired base, so the CLOSE record precedes the LOST
-       record, against the rule of doc/transport.rst that a visit takes at
-       most one action, the first that applies.
-     - Not fixed yet.
+       record, while rule L3 of the lane model takes one action per visit.
+     - The RTL is kept. doc/transport.rst (Ageing) gives both actions of a
+       visit, and the host and port interface leaves the order of two
+       records of one connection free. The lane model and the reference
+       model still take one action per visit.
      - ``tests/lane`` ``murphi_lane_sweep_record_order`` (fails, listed
-       miss).
+       miss, because it replays rule L3).
 
 Fresh review of the host read path
 ----------------------------------

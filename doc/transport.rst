@@ -486,17 +486,24 @@ The idle stamp is set when the connection is opened, at every stride
 allocation, and whenever the connection leaves OPEN or enters ERROR. A current
 buffer whose idle stamp has expired is closed by the sweep.
 
-A SWEEP_CONN operation of an OPEN connection does at most one of the
-following, the first that applies:
+A SWEEP_CONN operation of an OPEN connection takes each of these actions that
+applies, in the same visit:
 
-1. complete the home entry with status TIMEOUT if it has expired
-2. complete base with status LOST if the base timer has expired and base has
-   no entry in the home table or in its overflow set
-3. close the current buffer if its idle stamp has expired
+1. If the home entry has expired, it queues EXPIRE(connection, MSN), which
+   completes the message with status TIMEOUT. Otherwise, if the base timer
+   has expired and base has no home entry, it queues EXPIRE(connection,
+   base), which completes base with status LOST unless base has an entry in
+   its overflow set.
+2. If the idle stamp of the current buffer has expired, it closes the buffer.
 
-When none of these applies and ahead is not 0, the operation holds the base
-and high stamps at an age of at most MSG_TIMEOUT: a stamp that is older is
-written back as exactly MSG_TIMEOUT ticks old. A stamp can otherwise grow
+The EXPIRE runs later, so the CLOSE record of the idle buffer can come before
+the TIMEOUT or LOST record. The host and port interface leaves the order of
+two records of one connection free (Ordering and collisions).
+
+When the visit queues no EXPIRE, the idle stamp has not expired and ahead is
+not 0, the operation holds the base and high stamps at an age of at most
+MSG_TIMEOUT: a stamp that is older is written back as exactly MSG_TIMEOUT
+ticks old. A stamp can otherwise grow
 past 255 ticks while base waits for its own entry, wrap, and delay the next
 base by up to one more timeout. In the same way a SWEEP_CONN of a DRAINING
 or ERROR connection holds its idle stamp at an age of at most two units, so
