@@ -158,9 +158,10 @@ Two-flop synchronizer (``sync_bit``)
     settling time of the second flop.
 
 Reset synchronizer (``sync_reset``)
-    A reset is asserted asynchronously and released after three edges of
-    the destination clock. Only the asynchronous pin crosses, so there is no
-    routed-delay bound.
+    A reset is asserted asynchronously and released after two edges of the
+    destination clock for the supervisor's domain and device resets, and
+    after three for the resets of the receive ports in rxc[n]. Only the
+    asynchronous pin crosses, so there is no routed-delay bound.
 
 Fixed-phase transfer
     For the SDRAM read data from capture_a and capture_b into sys125, which
@@ -505,7 +506,10 @@ register tree that is replicated per die region, with the same depth to every
 leaf, so that the whole domain leaves reset in the same cycle. The logic uses
 the tree's output as a synchronous reset, so each domain clock must run for
 at least 16 cycles while its reset is asserted. The supervisor ensures this
-before every release.
+before every release of the data path, and of the host interface while
+host_clk runs. The device resets of the registers and counters follow
+host_reset_n directly, so they meet the rule only when host_reset_n is held
+low as doc/interface.rst (Resets) requires.
 
 The output enables of LAD, READY_N and INT_N are cleared asynchronously,
 because the host samples them on its own clock and their safe state cannot
@@ -533,8 +537,8 @@ PLL lock
 =====  ============================  =========================================
 PLL    On loss of lock               Release
 =====  ============================  =========================================
-sys    Data path reset               After LOCK has been high for 64 clk25
-                                     cycles (2.6 µs)
+sys    Data path reset               After LOCK has been high for 1,024
+                                     clk25 cycles (41 µs)
 core   Data path reset               Same
 host   Host interface reset          Same
 =====  ============================  =========================================
@@ -544,9 +548,12 @@ unlocked for 1 ms gets a 16-cycle pulse on its RST input (PLLRST_ENA is
 enabled), and the supervisor waits for lock again. A PLL that cannot lock
 keeps its reset asserted, so nothing behind it runs on a bad clock.
 
-clk25 itself is not monitored. If it stops, every PLL loses lock and the
-supervisor stops with it. The supervisor resumes when clk25 returns, but this
-case is not tested.
+clk25 must run while the device is in use, because nothing monitors it. If
+it stops, PLL sys and PLL core lose their reference and the supervisor stops
+with them, so no reset is raised. STATUS still shows DATAPATH_READY, and
+SDRAM beats wait with READY_N high until clk25 returns and the data path has
+been reset. The supervisor resumes when clk25 returns, but this case is not
+tested.
 
 Device reset
 ------------
@@ -555,6 +562,10 @@ host_reset_n low resets every domain and every register, and sets
 CONTROL.PORT_RESET and CONTROL.PHY_RESET. When it rises, the host interface
 is released once PLL host is locked, and the data path once PLL sys and PLL
 core are locked. The ports stay in reset until the host clears their bits.
+The supervisor sees host_reset_n only on clk25 and the registers see it only
+on host100, so a pulse shorter than a clk25 period can miss the data path,
+and a pulse while host_clk is stopped leaves the registers as they were until
+host_clk runs.
 
 Port reset
 ----------
@@ -633,9 +644,9 @@ Host interface reset
 
 The host interface reset covers the bus target and the read-ahead. It lasts
 16 host100 cycles after a write of CONTROL.HOST_IF_RESET, and from a loss of
-lock of PLL host until the lock has been back for 64 clk25 cycles. Registers,
-statistics, the error log, pending interrupts and the whole data path keep
-running. This is what happens:
+lock of PLL host until the lock has been back for 1,024 clk25 cycles (41 µs).
+Registers, statistics, the error log, pending interrupts and the whole data
+path keep running. This is what happens:
 
 #. The bus target abandons the open access and releases LAD and READY_N at
    once.

@@ -148,7 +148,7 @@ oscillator.
      - 1
      - asynchronous
      - LVCMOS18
-     - device reset, active low
+     - device reset, active low, held as Resets gives
    * - host_lad
      - inout
      - 64
@@ -213,6 +213,11 @@ million NAK frames per second while refused packets keep arriving on it. ACK and
 IPv4 address of the port that sends them (PEER_MAC_LOW, PEER_MAC_HIGH and
 PEER_IPV4),
 so every port must be linked to the sending host of all connections.
+
+A port takes a frame after any run of 0x55 bytes before the SFD, or none. A
+carrier without an SFD, with another byte before the SFD, or with RX_ER in
+any of its bytes counts in DROP_FCS. RX_ER with RX_DV low between frames
+(false carrier, in-band status) is ignored.
 
 With CONTROL.TXC_SHIFT at 0, its reset value, rgmii_txc changes with the
 data and the PHY must add the transmit clock delay. With TXC_SHIFT at 1,
@@ -492,10 +497,11 @@ completed.
 A burst must stay within the 256-byte block of its start address. The device
 increments only A[7:3], so a burst that would cross the boundary wraps to the
 start of the same block. Every beat still completes normally, using the
-wrapped address, and BUS_WRAP is logged once for the access with its start
-address. A burst that goes on past 32 beats wraps the same way and logs
-BUS_LONG. The bus never hangs on either fault, but the data go to or come
-from the wrapped addresses.
+wrapped address. BUS_WRAP is logged once, with the start address, when one
+of the first 32 beats wraps, and BUS_LONG when the burst goes on past 32
+beats, so a long burst from the first beat of its block logs BUS_LONG only.
+The bus never hangs on either fault, but the data go to or come from the
+wrapped addresses.
 
 LAD carries bytes in little-endian order. Byte lane i (LAD[8i+7:8i]) holds
 the byte at address 8k + i. On a write, LBE_N[i] low writes byte lane i. A
@@ -1351,9 +1357,10 @@ reset asynchronously and released synchronously to its own clock.
      - Seen at the pins
      - Registers and state
    * - Device
-     - host_reset_n low
+     - host_reset_n low for at least 1 us while host_clk runs
      - PHYs held in reset through CONTROL.PHY_RESET, SDRAM deselected,
-       LAD, READY_N and INT_N released, no frame sent
+       LAD, READY_N and INT_N released, transmit stopped as in a data-path
+       reset
      - every register at its reset value, statistics cleared
    * - Port n
      - CONTROL.PORT_RESET[n], which the device sets on a loss of the port's
@@ -1369,9 +1376,17 @@ reset asynchronously and released synchronously to its own clock.
    * - Data path
      - CONTROL.DATAPATH_RESET, sys or core PLL loss of lock
      - SDRAM deselected and initialised again afterwards, SDRAM beats held,
-       every port drops its frames (counted as overflow) and sends nothing
+       every port drops its frames (counted as overflow), cuts the frame it
+       is sending at once, which ends with a bad FCS, and sends nothing more
      - queues disabled, ring indices 0, connections CLOSED, SDRAM contents
        undefined
+
+Every device reset, the one after configuration included, must hold
+host_reset_n low as the table gives. A shorter pulse, or one while host_clk
+is stopped, is not a device reset. A pulse shorter than a clk25 period can
+reset the registers but not the data path. A pulse while host_clk is stopped
+resets and releases the data path but leaves CONTROL, and with it
+phy_reset_n and the port resets, as it was until host_clk runs.
 
 A port is in reset while CONTROL.PORT_RESET[n] is 1 or its receive clock is
 not active. The device sets PORT_RESET[n] itself in two cases, and the port
@@ -1460,12 +1475,13 @@ The first access after each reset ends is served as follows.
 Start-up
 ~~~~~~~~
 
-After host_reset_n rises, the host PLL must lock before the device answers.
-Lock takes up to 50 us (an assumed data-sheet figure), so wait that long and
-then read ID until it returns 0x414C_4452. Then bring the device up in this
-order.
+Start with a device reset after configuration. After host_reset_n rises, the
+host PLL must lock and stay locked for 1,024 clk25 cycles (41 us) before the
+device answers. Lock takes up to 50 us (an assumed data-sheet figure), so
+wait 91 us and then read ID until it returns 0x414C_4452. Then bring the
+device up in this order.
 
-1. Wait for STATUS.DATAPATH_READY, about 202 us after the sys and core PLLs
+1. Wait for STATUS.DATAPATH_READY, about 243 us after the sys and core PLLs
    lock.
 2. Clear CONTROL.PHY_RESET, wait as the PHY data sheet requires, set up
    every PHY through MDIO for 1000 Mb/s full duplex, and set

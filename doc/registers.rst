@@ -54,11 +54,11 @@ rest of the device.
 
 Every counter is 32 bits wide, counts up from 0 after the device reset,
 wraps at 2^32 and is cleared by nothing else. A counter shows an event within
-2 us of it. A data-path reset clears exactly these fields: QUEUE_CONFIG.ENABLE,
-QUEUE_STATUS, DRING_PRODUCER, DRING_CONSUMER, CRING_CONSUMER, CRING_PRODUCER,
-the queue bits of INT_STATUS with their moderation state, CMD_STATUS.BUSY and
-ECC_INJECT.ARM, and MDIO_STATUS. No other reset except the device reset
-changes a register.
+2 us of it. A data-path reset returns exactly these fields to their reset
+values: QUEUE_CONFIG.ENABLE, QUEUE_STATUS, DRING_PRODUCER, DRING_CONSUMER,
+CRING_CONSUMER, CRING_PRODUCER, the queue bits of INT_STATUS with their
+moderation state, CMD_STATUS.BUSY and ECC_INJECT.ARM, and MDIO_STATUS. No
+other reset except the device reset changes a register.
 
 Core register window
 --------------------
@@ -232,31 +232,31 @@ Register map
      - RW
      - 9,000
      - 1 us
-     - core90 cycles per tick, 1,000 to 65,535
+     - [31:0] core90 cycles per tick, 1,000 to 65,535
    * - 0x044
      - MSG_TIMEOUT
      - RW
      - 100
      - 1 us
-     - message and base timeout in ticks, 1 to 100
+     - [31:0] message and base timeout in ticks, 1 to 100
    * - 0x048
      - IDLE_TIMEOUT
      - RW
      - 4
      - 1 us
-     - buffer idle timeout in units of 256 ticks, 1 to 14
+     - [31:0] buffer idle timeout in units of 256 ticks, 1 to 14
    * - 0x04C
      - ACK_COUNT
      - RW
      - 16
      - 1 us
-     - ACK requests per coalesced ACK, 1 to 63
+     - [31:0] ACK requests per coalesced ACK, 1 to 63
    * - 0x050
      - ACK_TIME
      - RW
      - 8
      - 1 us
-     - longest ACK delay in microseconds, 1 to 255
+     - [31:0] longest ACK delay in microseconds, 1 to 255
    * - 0x054
      - TRANSPORT_CONTROL
      - RW
@@ -368,6 +368,10 @@ Register map
      -
      - counter of training frames handed to a port's transmitter
 
+TICK_DIV, MSG_TIMEOUT, IDLE_TIMEOUT, ACK_COUNT and ACK_TIME clamp the whole
+written word to their range, so 0x5B46_6016 written to TICK_DIV reads back
+65,535.
+
 Port n has its registers at 0x100 + 0x80 n (port 0 at 0x100, port 3 at
 0x280).
 
@@ -478,13 +482,14 @@ Port n has its registers at 0x100 + 0x80 n (port 0 at 0x100, port 3 at
      - RO
      - 0
      -
-     - counter of ACK frames sent
+     - counter of ACK frames sent, counted at the last byte, so an ACK cut
+       by a data-path reset counts in ACK_FRAMES only
    * - +0x58
      - TX_NAK
      - RO
      - 0
      -
-     - counter of NAK frames sent
+     - counter of NAK frames sent, counted at the last byte
    * - +0x60
      - HEADERS_PLACED
      - RO
@@ -543,7 +548,7 @@ Queue q has its registers at 0x400 + 0x40 q (queue 0 at 0x400, queue 15 at
    * - +0x04
      - QUEUE_STATUS
      - RO
-     - 0
+     - 0x0000_0006
      -
      - fields below
    * - +0x08
@@ -777,7 +782,8 @@ Fields
      - a PLL lost lock (the error log names it)
    * - HOST_IF_RESET
      - [30]
-     - the host interface was reset
+     - the host interface was reset. Its release after a device reset sets
+       the bit too, so the first read after start-up shows it.
    * - LINK_DOWN
      - [31]
      - the link of a port went down (the error log names the port)
@@ -1058,6 +1064,9 @@ a data-path reset.
      - [13:8]
      - descriptors fetched and not yet popped, 0 to 32
 
+A disabled queue shows RING_FULL and NO_DESCRIPTOR, so it reads
+0x0000_0006.
+
 Error log
 ---------
 
@@ -1118,7 +1127,8 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
    * - 6
      - BUS_WRAP
      - 0
-     - burst crossed a 256-byte boundary, DETAIL is the start address
+     - burst crossed a 256-byte boundary within its first 32 beats, DETAIL
+       is the start address
    * - 7
      - BUS_LONG
      - 0
@@ -1127,7 +1137,7 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
      - BUS_PARTIAL
      - 0
      - register write with one to three byte enables, DETAIL is the
-       register address
+       register's host address (0x2000_0000 plus its offset)
    * - 9
      - BUS_UNMAPPED
      - 0
@@ -1141,7 +1151,7 @@ log is full, new entries are dropped and counted in ERRLOG_LOST.
      - CONFIG_LOCKED
      - queue
      - write to an enabled queue's configuration dropped, DETAIL is the
-       register address
+       register's host address (0x2000_0000 plus its offset)
    * - 12
      - CMD_OVERRUN
      - 0
