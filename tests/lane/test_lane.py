@@ -5,7 +5,7 @@ import random
 import cocotb
 from lane_bench import CORE_MHZ, MAX_PAYLOAD, BenchError, LaneBench, lane_number
 from refmodel import (FLAG_ACK_REQUEST, Context, Drop, HostOp, NakReason,
-                      Outcome, RecordType, State, Status, overflow_set)
+                      Outcome, Packet, RecordType, State, Status, overflow_set)
 from trace_replay import replay
 
 SEED = int(os.environ.get("LANE_SEED", "1"))
@@ -1313,6 +1313,157 @@ async def close_waits_for_overflow_entry_of_base(dut):
                    f"after it completed: {late.result.outcome.name}")
     want(early.result.outcome == Outcome.RETRY, "CLOSE did not wait for MSN 1")
     want(late.result.outcome == Outcome.DONE, "CLOSE not done after MSN 1 completed")
+    bench.finish()
+
+
+COMMAND_ANSWERS = {0: "DONE", 1: "RETRY", 2: "REFUSED"}
+
+# 5 us between a command and the next one, at 90 MHz
+COMMAND_GAP_CYCLES = 450
+
+
+def session_payload(session, msn, offset, length):
+    # every byte differs between two sessions at the same MSN and offset
+    size = min(MAX_PAYLOAD, length - offset)
+    return bytes((msn * 7 + offset + index + 0x80 * session) & 0xFF for index in range(size))
+
+
+async def send_alone(bench, connection, session, msn, offset, length):
+    item = bench.packet(connection, msn, offset, length,
+                        payload=session_payload(session, msn, offset, length))
+    await bench.drain()
+    records = [f"{record.type.name} {record.status.name}" for record in item.result.records]
+    bench.log.info(f"session {session} MSN {msn} offset {offset}: "
+                   f"{item.result.outcome.name} {records}")
+    return item
+
+
+async def logged_command(bench, opcode, connection, queue=0):
+    # The finally clause logs the lane's answer even when it fails the bench.
+    item = bench.command(opcode, connection, queue)
+    try:
+        await bench.drain()
+    finally:
+        lane = [COMMAND_ANSWERS.get(sample.cmd_done_status, sample.cmd_done_status)
+                for cycle, _, _, sample, _ in bench.history if cycle == item.committed]
+        model = item.result.outcome.name if item.result else "nothing"
+        bench.log.info(f"{item.opcode.name} c{connection} at tick {bench.tick}: lane answers "
+                       f"{lane[0] if lane else 'nothing'}, model {model}")
+    return item
+
+
+def lane_image(bench):
+    # rebuild the buffer bytes from the lane's own moves
+    image = {}
+    for _, op, _, sample, _ in bench.history:
+        if isinstance(op, Packet) and sample.move_valid and sample.move_length:
+            for index, byte in enumerate(op.payload[:sample.move_length]):
+                image[sample.move_address + index] = byte
+    return image
+
+
+@cocotb.test()
+async def close_reopen_with_base_in_overflow_way(dut):
+    """CLOSE, OPEN and a new session while base waits in an overflow way.
+
+    On a queue of 32 KB buffers and 128-byte strides, MSN 0 takes the home
+    entry and MSN 1 an overflow way, then MSN 0 completes, so base 1 is in
+    flight with ahead 0. CLOSE must answer retry until MSN 1 times out, and
+    an OPEN 5 us after the first CLOSE is refused. After the close and a
+    second OPEN, the new session sends MSN 0 and then MSN 1 from its middle
+    packet on. No packet of the new session may meet the old entry
+    (doc/transport.rst, host commands), and every record, move and buffer
+    byte must match the model.
+    """
+    queue = 7
+    bench = await bench_for(dut, queues={**QUEUES, queue: (15, 7)})
+    connection = bench.connection(730)
+    start = 0x1000
+    bench.set_tick(start)
+    await bench.open(connection, queue)
+    bench.post(queue, 3)
+    buffer_size = 1 << 15
+
+    # old session: MSN 0 in the home entry, MSN 1 in an overflow way
+    await send_alone(bench, connection, 0, 0, 0, 3000)
+    await send_alone(bench, connection, 0, 1, 0, 3000)
+    ways = bench.model.overflow[bench.lane][overflow_set(connection, 1)]
+    want(any(way and way.connection == connection and way.msn == 1 for way in ways),
+         "MSN 1 did not take an overflow way")
+    old_entry = bench.model.entry(connection, 1)
+    old_buffer = old_entry.buffer << 12
+    want(old_entry.start == 48, f"MSN 1 starts at unit {old_entry.start}, not 48")
+
+    # complete MSN 0, leaving base 1 in flight with ahead 0
+    await send_alone(bench, connection, 0, 0, 1456, 3000)
+    last = await send_alone(bench, connection, 0, 0, 2912, 3000)
+    want([(record.type, record.status) for record in last.result.records]
+         == [(RecordType.MESSAGE, Status.OK)], "MSN 0 did not complete OK")
+    context = bench.model.context(connection)
+    want(context.base == 1 and context.ahead == 0,
+         f"base {context.base} and ahead {context.ahead} after MSN 0, not 1 and 0")
+
+    # CLOSE with MSN 1 in flight, then OPEN 5 us later
+    close = await logged_command(bench, HostOp.CLOSE, connection)
+    want(close.result.outcome == Outcome.RETRY, "model closes with MSN 1 in flight")
+    await bench.cycles(COMMAND_GAP_CYCLES)
+    reopen = await logged_command(bench, HostOp.OPEN, connection, queue)
+    want(reopen.result.outcome == Outcome.REFUSED, "model opens a connection that is open")
+
+    # repeat CLOSE after a sweep every 50 ticks until MSN 1 has timed out
+    answers = [close.result.outcome.name]
+    tick = start
+    while close.result.outcome != Outcome.DONE and tick < start + 3 * bench.msg_timeout:
+        tick += 50
+        bench.set_tick(tick)
+        await bench.sweep()
+        close = await logged_command(bench, HostOp.CLOSE, connection)
+        answers.append(close.result.outcome.name)
+    bench.log.info(f"CLOSE answers every 50 ticks: {answers}")
+    want(answers == ["RETRY", "RETRY", "DONE"], f"CLOSE answers {answers}")
+    old = bench.model.message_records.get((connection, 1), [])
+    want(len(old) == 1 and old[0].status == Status.TIMEOUT and old[0].buffer == old_buffer
+         and old[0].offset == 48 and old[0].length == 3000 and old[0].strides == 24,
+         f"old MSN 1 records {old}")
+    want([(record.type, record.buffer, record.offset) for record in close.result.records]
+         == [(RecordType.CLOSE, old_buffer, 96)], f"CLOSE records {close.result.records}")
+
+    # OPEN 5 us after the close
+    await bench.cycles(COMMAND_GAP_CYCLES)
+    reopen = await logged_command(bench, HostOp.OPEN, connection, queue)
+    want(reopen.result.outcome == Outcome.DONE, "model does not open the closed connection")
+
+    # new session: MSN 0 alone, then MSN 1 at offsets 1,456, 2,912 and 0
+    first = await send_alone(bench, connection, 1, 0, 0, 100)
+    new_buffer = first.result.records[0].buffer
+    want(new_buffer != old_buffer, "new session placed in the closed buffer")
+    parts = []
+    for offset in (1456, 2912, 0):
+        parts.append(await send_alone(bench, connection, 1, 1, offset, 3000))
+        if offset == 1456:
+            entry = bench.model.entry(connection, 1)
+            want(entry is not None and entry.buffer << 12 == new_buffer and entry.start == 2,
+                 f"first packet of the new MSN 1 did not take a new entry: {entry}")
+    want(all(item.result.outcome == Outcome.ACCEPTED for item in parts),
+         f"new MSN 1 packets: {[item.result.outcome.name for item in parts]}")
+    new = bench.model.message_records[(connection, 1)][1:]
+    want(len(new) == 1 and new[0].status == Status.OK and new[0].buffer == new_buffer
+         and new[0].offset == 2 and new[0].length == 3000 and new[0].strides == 24,
+         f"new MSN 1 records {new}")
+
+    # buffer bytes: lane moves against the model, new payload only in the new buffer
+    image = lane_image(bench)
+    want(image == bench.model.memory, "buffer image of the lane's moves differs from the model")
+    placed = [image.get(new_buffer + 2 * 64 + index) for index in range(3000)]
+    wanted = b"".join(session_payload(1, 1, offset, 3000) for offset in (0, 1456, 2912))
+    want(placed == list(wanted), "new MSN 1 does not hold exactly the new payload")
+    old_bytes = sorted(address for address in image
+                       if old_buffer <= address < old_buffer + buffer_size)
+    want(len(old_bytes) == 3000 + 1456, f"{len(old_bytes)} bytes written to the closed buffer, "
+                                        f"not the 4,456 of the old session")
+    bench.log.info(f"old buffer {old_buffer:#x} holds {len(old_bytes)} old bytes, new MSN 1 "
+                   f"complete in {new_buffer:#x} with the new payload")
+    await bench.run_command(HostOp.READ, connection, expect=Outcome.DONE)
     bench.finish()
 
 
