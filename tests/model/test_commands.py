@@ -1,8 +1,8 @@
 # Host command and context ECC tests
 from helpers import (CLOSED, CONTEXT_FIELDS, DRAINING, ERROR, OPEN, Bench,
                      decode, message_data, record_words, snapshot)
-from refmodel import (FLAG_ACK_REQUEST, HostOp, NakReason, Outcome, RecordType,
-                      StatEvent, Status)
+from refmodel import (FLAG_ACK_REQUEST, Expire, HostOp, NakReason, Outcome,
+                      RecordType, StatEvent, Status, overflow_set)
 
 QUEUE = 6
 BUFFERS = [0x1000_0000 + 0x1000 * index for index in range(8)]
@@ -113,6 +113,36 @@ def test_close_retries_while_message_in_flight():
     other = bench()
     single(other, 1)
     assert other.host(HostOp.CLOSE, 9).outcome == Outcome.RETRY
+
+
+def test_close_retries_while_base_waits_in_overflow_way():
+    setup = bench()
+    partial(setup, 0)
+    partial(setup, 1)
+    first = message_data(3000, 0)
+    setup.packet(9, 0, first, 1456, 1456)
+    setup.packet(9, 0, first, 2912)
+    assert (setup.context(9)["base"], setup.context(9)["ahead"]) == (1, 0)
+    assert [way and way.msn for way in setup.model.overflow[1][overflow_set(9, 1)]][0] == 1
+    assert setup.entry(9, 1)["remaining"] == 3000 - 1456
+
+    # CLOSE waits, OPEN of the open connection is refused
+    before = snapshot(setup.model, [9])
+    assert setup.host(HostOp.CLOSE, 9, tick=5).outcome == Outcome.RETRY
+    assert setup.host(HostOp.OPEN, 9, tick=5, queue=QUEUE).outcome == Outcome.REFUSED
+    assert snapshot(setup.model, [9]) == before
+
+    # MSN 1 times out, then CLOSE and OPEN are done
+    expired = setup.apply(Expire(tick=10, connection=9, msn=1))
+    assert [record.status for record in expired.records] == [Status.TIMEOUT]
+    assert setup.host(HostOp.CLOSE, 9, tick=10).outcome == Outcome.DONE
+    setup.open(9, QUEUE, tick=10)
+
+    # the new MSN 1 takes a fresh entry for its first packet
+    second = message_data(3000, 101)
+    result = setup.packet(9, 1, second, 1456, 1456, tick=11)
+    assert (result.outcome, result.records) == (Outcome.ACCEPTED, [])
+    assert setup.entry(9, 1)["alloc_stamp"] == 11
 
 
 def test_close_retries_without_ring_slot():
