@@ -882,8 +882,8 @@ requirements and the plan.
        is partly received in an overflow way, and that entry outlives the
        close.
      - Not fixed yet. Proposed: CLOSE reads the overflow set of (c, base).
-     - ``tests/lane`` ``close_waits_for_overflow_entry_of_base`` (fails,
-       listed miss).
+     - ``tests/lane`` ``close_waits_for_overflow_entry_of_base`` and
+       ``close_reopen_with_base_in_overflow_way`` (both fail, listed misses).
    * - S31
      - minor
      - A SWEEP_CONN closes the idle buffer in the operation that queues the
