@@ -30,13 +30,14 @@ LINK_RTL := $(sort $(wildcard rtl/link/*.v))
 TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 LINT := verilator --lint-only -Wall --timing
 
-.PHONY: test lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
+.PHONY: test test-checks lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
 	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full module-table mutants model ooc \
 	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack check-ooc-ports clean
 
 # CI test set, longest parts first so that they start first
 TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
-	test-host-unit test-memory-arbiter test-model test-ack test-host test-top pack lint check-pins check-ooc-ports
+	test-host-unit test-memory-arbiter test-model test-ack test-host test-top pack lint check-pins check-ooc-ports \
+	test-checks
 TEST_LOGS := $(BUILD)/test-logs
 .PHONY: $(addprefix part-,$(TEST_PARTS))
 
@@ -141,6 +142,10 @@ test-top:
 # top-level testbench against the reference model
 test-system:
 	$(MAKE) -C tests/system
+
+# capture bound check against its own cases
+test-checks:
+	bash tests/cases/capture/run.sh
 
 # whole-design synthesis and pack, and the crossings of its netlist
 pack:

@@ -316,7 +316,7 @@ Crossing table
    * - capture_a, capture_b to sys125
      - SDRAM read data
      - Fixed phase
-     - 4.5
+     - 4.3
      - Hand budget, testbench assertion, crossing check
    * - sys125 to capture_a, capture_b
      - SDRAM write data and output enables into the DQ I/O registers, and
@@ -412,10 +412,12 @@ times it. The last step is the crossing. It has 4.6 ns from the falling
 capture edge to the next sys125 edge, and 3.4 ns from the sys125 edge before
 it, so its hold side is met by construction.
 
-The clock-to-output delay, the route and the setup of that path, plus the
-0.3 ns of skew between sys125 and a capture clock (an assumed figure of the
-read capture budget in doc/pins.rst), must stay below 4.6 ns, so the budget
-of the path is 4.3 ns.
+The capture bound is the time from the falling capture edge to the next
+sys125 edge less 0.3 ns. The 0.3 ns is the skew between sys125 and a capture
+clock, an assumed figure of the read capture budget in doc/pins.rst. The
+clock-to-output delay of the fabric register, the routed delay and the setup
+time of the sys125 register must add up to no more than the bound, which the
+crossing table gives for the committed phase.
 
 The DQ output and output-enable registers share the I/O cell's clock, so
 they also run on the capture clock. Write data and enables cross from sys125
@@ -423,8 +425,11 @@ to the capture clock at a fixed phase, with 7.4 ns from the sys125 edge to
 the capture edge, and the budget of that path is 7.1 ns.
 
 If a channel's phase is trimmed, in 9° steps, the falling capture edge must
-stay between 45° and 180° of sys125. Its bound is then the time from that
-edge to the next sys125 edge less 0.5 ns.
+stay between 45° and 180° of sys125. The capture bound then follows from the
+new edge by the same rule, and each step moves it by 0.2 ns. The crossing
+check derives the bound from the phases of PLL sys in the netlist and fails
+when the crossing table gives another figure, so a trim changes the bound in
+the table and nowhere else.
 
 The top-level testbench asserts at the start that each capture phase lies in
 that range. On every read it asserts that beat k reaches the sys125 read
@@ -473,12 +478,13 @@ check does that from the SDF file that nextpnr writes for the routed design
 (``--sdf``).
 
 The check finds the first flop of every ``sync_bit`` and ``sync_reset``, the
-destination register of every ``toggle_handshake``, and the sys125 register of
-the capture transfer, which has a name ending in ``_phase``. For each it adds
-the launching flop's clock-to-output delay and the routed delay of the net,
-and compares the sum with the bound of its crossing. Every routed path that
-starts at a flop of one clock and ends at a flop of another must end in one of
-these flops, pass through the storage of an ``async_fifo`` (bound two
+destination register of every ``toggle_handshake``, and every register fed
+from another output of the same PLL, such as the sys125 register of the
+capture transfer. For each it adds the launching flop's clock-to-output
+delay, the routed delay of the net and the setup time of the destination
+input, and compares the sum with the bound of its crossing. Every routed path
+that starts at a flop of one clock and ends at a flop of another must end in
+one of these flops, pass through the storage of an ``async_fifo`` (bound two
 destination periods), or enter the asynchronous pin of a ``sync_reset``. Any
 other path is an unlisted crossing. The check fails on an unlisted crossing,
 an exceeded bound, a crossing of the table with no path found, a missing or

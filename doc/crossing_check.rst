@@ -158,6 +158,23 @@ crossing, because the table then lists something that the design does not
 have.
 
 
+Capture bound
+=============
+
+The bound of the capture transfer (capture_a and capture_b to sys125) follows
+from the phase of its clock by the rule of the fixed-phase capture in
+doc/clocking.rst. The check reads the phase of each capture output of the
+PLL against the sys125 output from the CPHASE, FPHASE and DIV parameters of
+the EHXPLLL cell in the netlist. A coarse step is one VCO period, a fine step
+an eighth of one, and the output period is DIV VCO periods. It then takes the
+edge of the launching fabric register (falling for ``CLKMUX`` INV) and the
+time from that edge to the next sys125 edge, and subtracts the margin of the
+sentence "The capture bound is the time from the falling capture edge to the
+next sys125 edge less ... ns" in the document of the table. The result,
+rounded down to 0.1 ns, must equal the bound of the table's row. This runs
+with ``--structure-only`` too, so a trimmed phase with an old bound fails
+before any routing.
+
 Routed delays
 =============
 
@@ -175,7 +192,12 @@ report or be timed from the SDF file, or the check fails.
 The SDF check times every bounded crossing on its own. Its figure is the
 clock-to-output delay of the source, the longest routed path through the
 logic to any input of the destination, and that input's setup time. It uses
-the largest of the minimum, typical and maximum values of each arc. Clock
+the largest of the minimum, typical and maximum values of each arc. The setup
+time is read from the timing checks of the SDF file, which nextpnr takes from
+the Trellis timing data of the speed grade. Note that these data give 0 ns of
+setup (and about 0.2 ns of hold) for the DI and M inputs of a slice
+flip-flop, so for most crossings the figure is the clock-to-output delay and
+the route. The table of worst paths prints the setup time of each. Clock
 insertion delay is left out, because the two clocks of a crossing have no
 fixed relation. For a storage read the figure starts at the LUT RAM output
 and covers only the read side, because the SDF has no write-clock arc either.
@@ -192,6 +214,8 @@ The check fails, with exit status 1, on each of these:
   no sentence giving the periods of the bounds
 * a cell type without a timing model, a combinational loop, or a clock that
   cannot be traced or named
+* a capture row whose bound differs from the one derived from the PLL phase,
+  or a table with a capture row and no sentence giving the capture bound
 * an unlisted crossing, or a row with no crossing
 * a routed path or crossing over its bound, a cell missing from the SDF file,
   or a bounded pair with no routed figure
@@ -223,6 +247,21 @@ missing-report                    no report file                         1
 no-report                         neither a report nor structure-only    1
 truncated-sdf                     an SDF file cut in mid-line            1
 report-without-paths              a report without critical paths        1
+================================  =====================================  ======
+
+``tests/cases/capture/run.sh`` runs the check on a netlist of one capture
+transfer that is written by hand, with its own tables, report and SDF files.
+It takes about two seconds, and ``make test-checks`` runs it.
+
+================================  =====================================  ======
+Case                              Input                                  Status
+================================  =====================================  ======
+good                              333°, bound 4.3 ns, 4.10 ns routed     0
+stale-bound                       333°, bound 4.5 ns                     1
+setup-over-bound                  4.20 ns routed and 0.20 ns of setup    1
+trimmed-phase                     324°, bound 4.3 ns                     1
+trimmed-phase-new-bound           324°, bound 4.5 ns                     0
+no-rule                           no sentence giving the capture bound   1
 ================================  =====================================  ======
 
 

@@ -149,7 +149,12 @@ def read_table(path):
     for name, value in re.findall(r"(\S+) (\d+\.\d+) ns", match.group(1)):
         for clock in parse_clock_list(name, f"{path}: periods"):
             periods[clock] = float(value)
-    return table, periods
+
+    # Read the margin of the capture bound
+    match = re.search(r"The capture bound is the time from the falling capture edge to the next "
+                      r"sys125 edge less (\d+(?:\.\d+)?) ns", text)
+    margin = float(match.group(1)) if match else None
+    return table, periods, margin
 
 
 # Netlist
@@ -729,6 +734,96 @@ def structural_check(netlist, table, periods):
     return results
 
 
+# Capture bound from the PLL phases
+
+def pll_parameter(netlist, pll, name):
+    raw = netlist.cells[pll]["parameters"].get(name)
+    try:
+        if isinstance(raw, int):
+            return raw
+        return int(raw, 2) if re.fullmatch(r"[01]+", raw.strip()) else int(raw.strip())
+    except (AttributeError, ValueError):
+        raise CheckError(f"PLL {pll}: cannot read {name} ({raw!r})")
+
+
+def pll_output(netlist, pll, clock):
+    # Match names without pll_clock, which fails on an output that only feeds a clock select
+    ports = []
+    for port in sorted(PLL_OUTPUTS):
+        bits = netlist.bits(pll, port)
+        names = [name for name, _, _, _ in netlist.aliases[bits[0]]] if bits else []
+        if any(netlist.clock_names.get(candidate) == clock
+               for name in names for candidate in (name, name.split(".")[-1])):
+            ports.append(port)
+    if len(ports) != 1:
+        raise CheckError(f"PLL {pll} has {len(ports)} outputs named {clock}")
+    return ports[0]
+
+
+# Phase of one PLL output against another, in degrees
+def pll_phase(netlist, pll, port, reference):
+    divider = pll_parameter(netlist, pll, f"{port}_DIV")
+    if divider != pll_parameter(netlist, pll, f"{reference}_DIV"):
+        raise CheckError(f"PLL {pll}: {port} and {reference} run at different frequencies")
+
+    # A coarse step is one VCO period and a fine step an eighth of one
+    steps = [pll_parameter(netlist, pll, f"{name}_CPHASE")
+             + pll_parameter(netlist, pll, f"{name}_FPHASE") / 8 for name in (port, reference)]
+    return ((steps[0] - steps[1]) / divider * 360.0) % 360.0
+
+
+def capture_rows(table):
+    return [row for row in table if row["kind"] == "fixed" and row["dests"] == {"sys125"}
+            and row["sources"] and row["sources"] <= {"capture_a", "capture_b"}]
+
+
+def check_capture_bounds(netlist, table, periods, margin, results):
+    rows = capture_rows(table)
+    if not rows:
+        return 0
+    say("")
+    say("Capture bounds from the PLL phases")
+    if margin is None:
+        raise CheckError("the table has a capture row but no sentence giving the capture bound")
+    if "sys125" not in periods:
+        raise CheckError("no sys125 period for the capture bound")
+    period = periods["sys125"]
+    numbers = {row["number"] for row in rows}
+    derived = {}
+    for entry in results:
+        if entry["row"] is None or entry["row"]["number"] not in numbers:
+            continue
+        source = entry["source"]
+        if source["kind"] != "register" or netlist.cells[source["cell"]]["type"] != "TRELLIS_FF":
+            raise CheckError(f"capture transfer from {describe_source(netlist, source)} does not start "
+                             f"at a fabric register")
+
+        # Time from the launching edge to the next sys125 edge
+        pll = netlist.clock_of(source["cell"], source["port"])[1]
+        falling = netlist.cells[source["cell"]]["parameters"].get("CLKMUX", "CLK").strip() == "INV"
+        key = (entry["row"]["number"], source["clock"], falling)
+        if key in derived:
+            continue
+        phase = pll_phase(netlist, pll, pll_output(netlist, pll, source["clock"]),
+                          pll_output(netlist, pll, "sys125"))
+        edge = (phase + (180.0 if falling else 0.0)) % 360.0
+        window = ((360.0 - edge) % 360.0 or 360.0) / 360.0 * period
+        bound = int((window - margin) * 10 + 1e-6) / 10
+        derived[key] = (entry["row"], phase, edge, window, bound)
+
+    failures = 0
+    for (_, clock, falling), (row, phase, edge, window, bound) in sorted(derived.items()):
+        text = (f"{clock} to sys125 at {phase:.1f} deg, {'falling' if falling else 'rising'} edge at "
+                f"{edge:.1f} deg, {window:.2f} ns to the next sys125 edge, bound {bound:.1f} ns")
+        if row["bound"] is None or abs(bound - row["bound"]) > 0.05:
+            say(f"  FAIL row {row['number']} (line {row['line']}): {text}, the table gives "
+                f"{row['bound'] if row['bound'] is None else format(row['bound'], '.1f')} ns")
+            failures += 1
+        else:
+            say(f"  pass row {row['number']}: {text}, as the table gives")
+    return failures
+
+
 def describe_source(netlist, source):
     if source["kind"] == "register":
         return f"{netlist.register_name(source['cell'])} ({source['cell']})"
@@ -1010,8 +1105,9 @@ class Sdf:
                     state[node] = 2
                     order.append(node)
 
-        # Propagate delays backwards
+        # Propagate delays backwards and keep the setup of each worst end
         distance = {(instance, pin): self.setup[instance][pin] for instance, pin in ends}
+        setup = dict(distance)
         for node in reversed(order):
             if node not in distance:
                 continue
@@ -1019,7 +1115,8 @@ class Sdf:
                 value = distance[node] + delay
                 if value > distance.get(start, -1.0):
                     distance[start] = value
-        return distance
+                    setup[start] = setup[node]
+        return distance, setup
 
 
 def check_sdf(path, netlist, results):
@@ -1050,7 +1147,7 @@ def check_sdf(path, netlist, results):
         if not instances:
             untimed += len(entries)
             continue
-        distance = sdf.arrival_to(instances)
+        distance, setup = sdf.arrival_to(instances)
         for entry in entries:
             source = entry["source"]
             if source["kind"] == "ram":
@@ -1058,7 +1155,8 @@ def check_sdf(path, netlist, results):
             else:
                 starts = [((source["cell"], pin), delay)
                           for pin, delay in sdf.launch.get(source["cell"], {}).items()]
-            values = [launch + distance[node] for node, launch in starts if node in distance]
+            values = [(launch + distance[node], launch, setup[node]) for node, launch in starts
+                      if node in distance]
             if not values and entry["row"] is None:
                 untimed += 1
                 continue
@@ -1067,7 +1165,7 @@ def check_sdf(path, netlist, results):
                     f"no routed path in the SDF")
                 failures += 1
                 continue
-            delay = max(values)
+            delay, launch, end_setup = max(values)
             if entry["row"] is None:
                 key = (source["clock"], entry["clock"], entry["reason"])
                 if key not in unlisted or delay > unlisted[key][0]:
@@ -1078,16 +1176,18 @@ def check_sdf(path, netlist, results):
                 partial += 1
             key = (entry["row"]["number"], entry["structure"])
             if key not in worst or delay > worst[key][0]:
-                worst[key] = (delay, entry)
+                worst[key] = (delay, launch, end_setup, entry)
             if delay > entry["bound"]:
                 say(f"  FAIL {source['clock']} -> {entry['clock']} {entry['structure']}: "
                     f"{describe_source(netlist, source)} -> {netlist.register_name(cell)} "
-                    f"({cell}.{entry['pin']}) {delay:.2f} ns exceeds {entry['bound']:.1f} ns")
+                    f"({cell}.{entry['pin']}) {delay:.2f} ns (clock to output {launch:.2f}, "
+                    f"route {delay - launch - end_setup:.2f}, setup {end_setup:.2f}) "
+                    f"exceeds {entry['bound']:.1f} ns")
                 failures += 1
     say(f"crossing check: {checked} crossing paths timed from the SDF")
-    say(f"{'row':>4}  {'structure':34s} {'worst ns':>8} {'bound':>6}  worst path")
-    for (number, structure), (delay, entry) in sorted(worst.items()):
-        say(f"{number:4d}  {structure:34s} {delay:8.2f} {entry['bound']:6.1f}  "
+    say(f"{'row':>4}  {'structure':34s} {'worst ns':>8} {'setup':>6} {'bound':>6}  worst path")
+    for (number, structure), (delay, _, end_setup, entry) in sorted(worst.items()):
+        say(f"{number:4d}  {structure:34s} {delay:8.2f} {end_setup:6.2f} {entry['bound']:6.1f}  "
             f"{describe_source(netlist, entry['source'])} -> {netlist.register_name(entry['cell'])}")
     if unlisted:
         say("Unlisted crossings, worst routed path of each kind (for information, already failed)")
@@ -1128,7 +1228,7 @@ def main():
 
         # Read the table and the netlist
         say(f"crossing check: table {args.table}")
-        table, periods = read_table(Path(args.table))
+        table, periods, margin = read_table(Path(args.table))
         say(f"crossing check: {len(table)} rows, periods "
             + ", ".join(f"{clock} {period:.1f} ns" for clock, period in sorted(periods.items())))
 
@@ -1139,6 +1239,7 @@ def main():
         # Check the structure
         results = structural_check(netlist, table, periods)
         failures = report_structure(netlist, table, results)
+        failures += check_capture_bounds(netlist, table, periods, margin, results)
 
         # Check the routed delays
         pairs = {(entry["source"]["clock"], entry["clock"]) for entry in results

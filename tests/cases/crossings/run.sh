@@ -34,24 +34,9 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
     --sdf "$out/good.sdf" -l "$out/good.nextpnr.log" --quiet \
     || { echo "crossing cases: nextpnr failed on good"; exit 1; }
 
-# Run each case and compare its exit status and one line of its output
-failed=0
-expect() {
-    local label=$1 status=$2 pattern=$3
-    shift 3
-    echo "crossing cases: $label"
-    $check "$@" > "$out/$label.txt" 2>&1
-    local actual=$?
-    if [ "$actual" -ne "$status" ]; then
-        echo "    FAIL: exit status $actual, expected $status (see $out/$label.txt)"
-        failed=1
-    elif ! grep -q -- "$pattern" "$out/$label.txt"; then
-        echo "    FAIL: no line matching '$pattern' (see $out/$label.txt)"
-        failed=1
-    else
-        echo "    ok: exit status $actual, $(grep -m1 -- "$pattern" "$out/$label.txt" | sed 's/^ *//')"
-    fi
-}
+# Run each case
+suite="crossing cases"
+source "$root/tests/cases/expect.sh"
 
 table=$cases/table.rst
 good="--netlist $out/good.json --report $out/good.report.json --sdf $out/good.sdf"

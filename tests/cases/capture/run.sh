@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Capture bound cases
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cases=$root/tests/cases/capture
+out=${OUT_DIR:-$root/build/capture-cases}
+check="python3 $root/scripts/check_crossings.py"
+mkdir -p "$out"
+
+command -v python3 >/dev/null || { echo "capture cases: missing tool python3"; exit 1; }
+
+# Run each case
+suite="capture cases"
+source "$root/tests/cases/expect.sh"
+
+netlist=$cases/netlist.json
+routed="--report $cases/report.json"
+expect good 0 "crossing check: PASS" --netlist "$netlist" --table "$cases/table.rst" $routed \
+    --sdf "$cases/good.sdf"
+expect stale-bound 1 "the table gives 4.5 ns" --netlist "$netlist" --table "$cases/table_stale.rst" \
+    --structure-only
+expect setup-over-bound 1 "setup 0.20) exceeds 4.3 ns" --netlist "$netlist" --table "$cases/table.rst" \
+    $routed --sdf "$cases/setup.sdf"
+expect trimmed-phase 1 "bound 4.5 ns, the table gives 4.3 ns" --netlist "$cases/netlist_trimmed.json" \
+    --table "$cases/table.rst" --structure-only
+expect trimmed-phase-new-bound 0 "crossing check: PASS" --netlist "$cases/netlist_trimmed.json" \
+    --table "$cases/table_stale.rst" --structure-only
+expect no-rule 1 "no sentence giving the capture bound" --netlist "$netlist" \
+    --table "$cases/table_no_rule.rst" --structure-only
+
+if [ "$failed" -ne 0 ]; then
+    echo "capture cases: FAILED"
+    exit 1
+fi
+echo "capture cases: every case gave the expected result"
