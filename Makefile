@@ -143,9 +143,10 @@ test-top:
 test-system:
 	$(MAKE) -C tests/system
 
-# capture bound check against its own cases
+# capture bound and full-device summary against their own cases
 test-checks:
 	bash tests/cases/capture/run.sh
+	bash tests/cases/summary/run.sh
 
 # whole-design synthesis and pack, and the crossings of its netlist
 pack:

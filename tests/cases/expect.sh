@@ -1,5 +1,8 @@
 # Expected results of check cases
 
+mkdir -p "$out"
+command -v python3 >/dev/null || { echo "$suite: missing tool python3"; exit 1; }
+
 # Run one case with $check and compare its exit status and one line of its output
 failed=0
 expect() {
@@ -17,4 +20,13 @@ expect() {
     else
         echo "    ok: exit status $actual, $(grep -m1 -- "$pattern" "$out/$label.txt" | sed 's/^ *//')"
     fi
+}
+
+# Give the verdict of the whole suite
+finish() {
+    if [ "$failed" -ne 0 ]; then
+        echo "$suite: FAILED"
+        exit 1
+    fi
+    echo "$suite: every case gave the expected result"
 }

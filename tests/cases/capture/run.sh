@@ -6,9 +6,6 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cases=$root/tests/cases/capture
 out=${OUT_DIR:-$root/build/capture-cases}
 check="python3 $root/scripts/check_crossings.py"
-mkdir -p "$out"
-
-command -v python3 >/dev/null || { echo "capture cases: missing tool python3"; exit 1; }
 
 # Run each case
 suite="capture cases"
@@ -29,8 +26,4 @@ expect trimmed-phase-new-bound 0 "crossing check: PASS" --netlist "$cases/netlis
 expect no-rule 1 "no sentence giving the capture bound" --netlist "$netlist" \
     --table "$cases/table_no_rule.rst" --structure-only
 
-if [ "$failed" -ne 0 ]; then
-    echo "capture cases: FAILED"
-    exit 1
-fi
-echo "capture cases: every case gave the expected result"
+finish

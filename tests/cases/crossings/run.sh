@@ -70,8 +70,4 @@ python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r.pop('critical_
 expect report-without-paths 1 "no critical_paths section" --netlist "$out/good.json" --table "$table" \
     --report "$out/no_paths.report.json"
 
-if [ "$failed" -ne 0 ]; then
-    echo "crossing cases: FAILED"
-    exit 1
-fi
-echo "crossing cases: every case gave the expected result"
+finish
