@@ -119,6 +119,7 @@ class Queue:
     cring_base: int = 0
     producer: int = 0
     consumer: int = 0
+    returned: int = 0
     phase: int = 1
     posted: list = field(default_factory=list)
 
@@ -293,8 +294,9 @@ class NicDriver:
         state.posted += addresses
         await self.write32(queue_offset(queue, DRING_PRODUCER), state.producer)
 
-    async def take_records(self, queue, limit=64):
-        """Reads the valid records of a ring and returns them with their index."""
+    async def take_records(self, queue, limit=64, consume=True):
+        """Reads the valid records of a ring and returns them with their index. With consume
+        False the slots stay with the host, since CRING_CONSUMER is not written."""
         state = self.queues[queue]
         taken = []
         while len(taken) < limit:
@@ -315,7 +317,8 @@ class NicDriver:
                 fresh += 1
             if fresh < room:
                 break
-        if taken:
+        if consume and state.returned != state.consumer:
+            state.returned = state.consumer
             await self.write32(queue_offset(queue, CRING_CONSUMER), state.consumer)
         return taken
 

@@ -62,6 +62,7 @@ class Scoreboard:
         self.lane_pops = defaultdict(list)
         self.ecc_expected = {}
         self.ecc_seen = []
+        self.op_listeners = []
         bench.probe_listeners.append(self.take)
         bench.tx_listeners.append(self.take_tx)
 
@@ -163,6 +164,8 @@ class Scoreboard:
 
         if entry.ecc_corrected or entry.ecc_uncorrected:
             op.ecc = "double" if entry.ecc_uncorrected else "single"
+        for listener in self.op_listeners:
+            listener(op)
         result = self.model.apply(op)
         if self.plant_move and result.move is not None and result.move.length:
             result.move = Move(result.move.port, result.move.address + 64, result.move.length)

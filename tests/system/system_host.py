@@ -50,6 +50,16 @@ class System:
 
     # Start-up
     async def start(self, queues=None, transport=None, ports=range(4)):
+        await self.power_up()
+
+        # clear what the test before left
+        await self.datapath_reset(1000)
+        await self.configure_ports(transport, ports)
+        await self.configure_queues(queues, transport)
+        return self
+
+    async def power_up(self):
+        """Applies the device reset and waits until the device answers."""
         dut = self.dut
         sdram_check.set_power_up(POWER_UP_CYCLES)
         await self.bench.start()
@@ -61,14 +71,16 @@ class System:
         self.bus = bus
         self.driver = nic.NicDriver(bus, self.log)
 
-        # wait for the host PLL, then clear what the test before left
+        # wait for the host PLL
         await Timer(LOCK_HOLD * CLK25_PERIOD_NS + 2000, "ns")
         await self.driver.wait_for_id()
         self.log.info("device answers at %.1f us", now_ns() / 1000)
-        await self.datapath_reset(1000)
+
+    async def configure_ports(self, transport=None, ports=range(4)):
         await self.driver.configure_ports(self.bench.endpoints, transport)
         await self.driver.release_ports(ports)
 
+    async def configure_queues(self, queues=None, transport=None):
         queues = queues or {0: dict(buffer_log2=16, stride_log2=6)}
         self.queue_settings = queues
         configs = {number: QueueConfig(settings["buffer_log2"], settings["stride_log2"])
@@ -87,7 +99,6 @@ class System:
             want(area <= nic.BUFFER_END, "buffers beyond the stored SDRAM rows")
             self.buffers[number] = addresses
             await self.configure_queue(number)
-        return self
 
     async def configure_queue(self, number):
         settings = self.queue_settings[number]
@@ -137,14 +148,15 @@ class System:
         self.bench.drain()
 
     # Completions
-    async def take_records(self, queues=None):
+    async def take_records(self, queues=None, consume=True):
         taken = 0
         self.bench.drain()
         for queue in queues or list(self.driver.queues):
             state = self.driver.queues[queue]
             first = state.consumer
             start = now_ns()
-            entries = await self.driver.take_records(queue, limit=RECORDS_PER_POLL)
+            entries = await self.driver.take_records(queue, limit=RECORDS_PER_POLL,
+                                                     consume=consume)
             self.polls[queue].append((self.driver.last_read_ns, first, len(entries)))
             for index, data in entries:
                 self.scoreboard.host_record(queue, index, data, state.cring_entries)

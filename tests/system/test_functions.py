@@ -1,4 +1,6 @@
 # Top-level tests of ECC, completions, closes, interrupts, counters and resets
+import copy
+import dataclasses
 import os
 import random
 import re
@@ -17,7 +19,7 @@ from cocotb.utils import get_sim_time  # noqa: E402
 from refmodel import (MAX_PAYLOAD, Expire, NakReason, Packet, Record, RecordType,  # noqa: E402
                       State, Status, SweepConn)
 from system_bench import BenchError, now_ns  # noqa: E402
-from system_host import LONG, POWER_UP_CYCLES, system, want  # noqa: E402
+from system_host import LONG, POWER_UP_CYCLES, System, system, want  # noqa: E402
 
 import nic_driver as nic  # noqa: E402
 
@@ -29,6 +31,7 @@ INJECT_DOUBLE = 1 << 12
 INJECT_ARM = 1 << 31
 INT_ERRLOG = 1 << 24
 INT_CMD_DONE = 1 << 25
+STATUS_STATS_READY = 1 << 12
 
 CORE_PERIOD_NS = 1000 / 90
 HOST_PERIOD_NS = 10
@@ -272,10 +275,10 @@ def message_done(sut, connection, msn):
                and record.msn == msn for record, _ in host_records(sut))
 
 
-async def wait_until(sut, condition, limit_us, text, pause_us=2, recycle=()):
+async def wait_until(sut, condition, limit_us, text, pause_us=2, recycle=(), consume=True):
     start = now_ns()
     while True:
-        await sut.take_records()
+        await sut.take_records(consume=consume)
         for queue in recycle:
             await sut.recycle(queue)
         if condition():
@@ -1383,7 +1386,7 @@ async def device_reset_clears_counters(dut):
     await driver.wait_ready(limit_us=READY_LIMIT_US)
     bench.datapath_ready = True
     for _ in range(60):
-        if await driver.read32(nic.STATUS) & 0x1000:
+        if await driver.read32(nic.STATUS) & STATUS_STATS_READY:
             break
         await Timer(1, "us")
     after = {f"port {port} {name}": value for port in range(4)
@@ -1402,13 +1405,314 @@ async def device_reset_clears_counters(dut):
     want(not sut.bus.errors, f"host bus: {sut.bus.errors[:1]}")
 
 
+class ExactAnswers:
+    """Asks a copy of the model, before each packet of one connection, what the packet gets
+    when the lane is offered the exact count of free ring slots and descriptors."""
+
+    def __init__(self, sut, connection, queue, consumed=0, fetched=None):
+        self.sut = sut
+        self.connection = connection
+        self.queue = queue
+        self.consumed = consumed
+        self.fetched = fetched
+        self.asked = []
+        sut.scoreboard.op_listeners.append(self.ask)
+
+    def free_slots(self):
+        entries = self.sut.driver.queues[self.queue].cring_entries
+        reserved = sum(1 for commit in self.sut.scoreboard.commits
+                       for record in commit.result.records if record.queue == self.queue)
+        return entries - (reserved - self.consumed)
+
+    def ask(self, op):
+        if not isinstance(op, Packet) or op.connection != self.connection:
+            return
+        model = self.sut.scoreboard.model
+        slots = self.free_slots()
+        descriptors = None
+        if self.fetched is not None:
+            descriptors = self.fetched - len(model.popped.get(self.queue, []))
+        exact = copy.deepcopy(model).apply(dataclasses.replace(
+            op, ring_slots=min(max(slots, 0), 3),
+            fifo_empty=op.fifo_empty if descriptors is None else descriptors <= 0))
+        self.asked.append((op, slots, descriptors, outcome_name(exact)))
+
+    def answers(self):
+        """(msn, free slots, free descriptors, outcome, exact outcome) of each packet."""
+        results = {id(commit.op): commit.result for commit in self.sut.scoreboard.commits}
+        return [(op.msn, slots, descriptors, outcome_name(results[id(op)]), exact)
+                for op, slots, descriptors, exact in self.asked if id(op) in results]
+
+
+def outcome_name(result):
+    return NakReason(result.nak.reason).name if result.nak else result.outcome.name
+
+
+def packet_outcomes(sut, connection, msn):
+    return [outcome_name(commit.result) for commit in sut.scoreboard.packets()
+            if commit.op.connection == connection and commit.op.msn == msn]
+
+
+def queue_single(sut, connection, msn, port):
+    """One single-packet message of 10 bytes, behind the frames already on the port."""
+    payload = bytes((msn + index) & 0xFF for index in range(10))
+    sut.traffic.messages[(connection, msn)] = payload
+    start = max(now_ns() + 200, sut.traffic.sender.link_free_ns[port])
+    sut.traffic.custom(connection, msn, 0, len(payload), payload, port, start)
+
+
+def send_single(sut, connection, msn, port):
+    queue_single(sut, connection, msn, port)
+    sut.bench.drain()
+
+
+async def wait_outcome(sut, connection, msn, done, limit_us):
+    """Waits until done(outcomes) holds for the packets of the message, the host reading
+    records without returning slots."""
+    start = now_ns()
+    while not done(packet_outcomes(sut, connection, msn)):
+        if now_ns() - start > limit_us * 1000:
+            return False
+        await Timer(300, "ns")
+        sut.bench.drain()
+    await sut.take_records(consume=False)
+    return True
+
+
+def check_exact_answers(answers, what):
+    """Each packet got what the model gives it at the exact count of free ring slots and
+    descriptors."""
+    wrong = defaultdict(int)
+    for answer in answers:
+        if answer[3] != answer[4]:
+            wrong[answer] += 1
+    return [f"{what}: msn {msn} got {got} in {times} tries with "
+            f"{free_count(slots, descriptors)}, the model gives {exact} at that count"
+            for (msn, slots, descriptors, got, exact), times in wrong.items()]
+
+
+def free_count(slots, descriptors):
+    if descriptors is None:
+        return f"{slots} ring slots free"
+    return f"{slots} ring slots and {descriptors} descriptors free"
+
+
+def nak_tally(outcomes):
+    tally = defaultdict(int)
+    for outcome in outcomes:
+        if outcome not in ("ACCEPTED", "DROP"):
+            tally[outcome] += 1
+    return dict(tally)
+
+
+async def send_to_last(sut, connection, count, give_back, lack):
+    """Sends count messages of the connection one at a time, each of which must be accepted,
+    then one more, which must be refused twice. Once give_back has returned what it lacks, the
+    message is sent again and must be accepted."""
+    problems = []
+    for msn in range(count):
+        send_single(sut, connection, msn, msn % 4)
+        accepted = await wait_outcome(sut, connection, msn, lambda seen: "ACCEPTED" in seen, 30)
+        seen = packet_outcomes(sut, connection, msn)
+        if len(seen) > 1:
+            sut.log.info("connection %d msn %d: %s", connection, msn, seen)
+        if not accepted:
+            return [f"msn {msn} of connection {connection} not accepted within 30 us ({seen})"]
+
+    # the last message waits for the host
+    msn = count
+    send_single(sut, connection, msn, msn % 4)
+    if not await wait_outcome(sut, connection, msn, lambda seen: len(seen) >= 2, 20):
+        problems.append(f"msn {msn} of connection {connection} not answered twice with {lack}")
+
+    # Stop the resends first, so that no packet is judged while the count it lacks is
+    # coming back
+    sut.scoreboard.traffic = None
+    await Timer(3, "us")
+    await give_back()
+    await Timer(2, "us")
+    send_single(sut, connection, msn, msn % 4)
+    if not await wait_outcome(sut, connection, msn, lambda seen: "ACCEPTED" in seen, 20):
+        problems.append(f"msn {msn} of connection {connection} not accepted after the host "
+                        f"returned what it lacked")
+    return problems
+
+
+async def judge_answers(sut, exact, statuses, what):
+    """Every packet's answer and the NAK frames against the exact count, and the records."""
+    await sut.settle(2)
+    await sut.take_records()
+    answers = exact.answers()
+    for msn, slots, descriptors, got, wanted in answers:
+        if got != "ACCEPTED" or wanted != "ACCEPTED":
+            sut.log.info("connection %d msn %d: %s with %s, the exact count gives %s",
+                         exact.connection, msn, got, free_count(slots, descriptors), wanted)
+    wanted = nak_tally([answer[4] for answer in answers])
+    frames = nak_tally([NakReason(frame.reason).name for frame in sut.scoreboard.nak_frames
+                        if frame.connection == exact.connection])
+    sut.log.info("connection %d: NAKs %s, at the exact count %s, NAK frames %s",
+                 exact.connection, nak_tally([answer[3] for answer in answers]), wanted, frames)
+    problems = check_exact_answers(answers, what)
+    problems += check_counts(f"NAK frames of connection {exact.connection}", frames, wanted)
+    sent = {key: status for key, status in statuses.items() if key in sut.traffic.messages}
+    problems += check_statuses([record for record, _ in host_records(sut)], sent, what)
+    return problems
+
+
+@cocotb.test()
+async def ring_last_slot_lane1(dut):
+    """Lane 1 on queue 0 fills a ring of 16 records to its last slot while lane 0's sweep
+    claims queue 0: each message is accepted while a slot is free, and RING_FULL comes only
+    when the ring lacks the slot."""
+    sut = await system(dut, queues={0: dict(buffer_log2=16, stride_log2=6, buffers=4,
+                                            cring_log2=4)})
+    driver = sut.driver
+    entries = driver.queues[0].cring_entries
+    problems = []
+    lane0, lane1 = 200, 201
+    await sut.open([lane0, lane1])
+    traffic = sut.sender(window=None)
+    traffic.sender.retransmit_delay_ns = 500
+
+    # lane 0 takes two slots, and the host returns them
+    for msn in range(2):
+        send_single(sut, lane0, msn, msn)
+    await wait_until(sut, lambda: message_done(sut, lane0, 0) and message_done(sut, lane0, 1),
+                     30, f"the messages of connection {lane0}", pause_us=1)
+    await Timer(2, "us")
+    exact = ExactAnswers(sut, lane1, 0, consumed=plant("exact ring slots",
+                                                       driver.queues[0].consumer,
+                                                       driver.queues[0].consumer - 1))
+
+    # lane 1 sends one message at a time, and the host keeps every record
+    async def give_back():
+        await sut.take_records()
+        await Timer(1, "us")
+        exact.consumed = driver.queues[0].consumer
+
+    problems += await send_to_last(sut, lane1, entries, give_back, "a full ring")
+    statuses = {(lane0, 0): Status.OK, (lane0, 1): Status.OK}
+    statuses.update({(lane1, msn): Status.OK for msn in range(entries + 1)})
+    problems += await judge_answers(sut, exact, statuses, f"connection {lane1} on a ring of "
+                                                          f"{entries}")
+    await finish(sut, allowed_naks=(NakReason.RING_FULL,), problems=problems)
+
+
+@cocotb.test()
+async def descriptor_last_lane1(dut):
+    """Lane 1 takes the last descriptor of queue 0 while lane 0 runs only the sweep of closed
+    connections: NO_BUFFER comes only when the descriptor FIFO is empty."""
+    sut = await system(dut, queues={0: dict(buffer_log2=12, stride_log2=11, buffers=4,
+                                            post=3)})
+    driver = sut.driver
+    problems = []
+    connection = 211
+    await sut.open([connection])
+    traffic = sut.sender(window=None)
+    traffic.sender.retransmit_delay_ns = 500
+    fetched = await wait_fetched(driver, 0, 3, 20)
+    exact = ExactAnswers(sut, connection, 0, fetched=plant("exact descriptors", fetched,
+                                                           fetched + 1))
+
+    # Two 10-byte messages fill a buffer of two 2 KB strides, so every even MSN pops one
+    async def give_back():
+        spare = sut.buffers[0][fetched]
+        sut.scoreboard.post(0, [spare])
+        await driver.post(0, [spare])
+        exact.fetched = await wait_fetched(driver, 0, fetched + 1, 20)
+
+    pops = 2 * fetched
+    problems += await send_to_last(sut, connection, pops, give_back, "an empty FIFO")
+    problems += await judge_answers(sut, exact, {(connection, msn): Status.OK
+                                                 for msn in range(pops + 1)},
+                                    f"connection {connection} with {fetched} descriptors")
+    await finish(sut, allowed_naks=(NakReason.NO_BUFFER,), problems=problems)
+
+
+async def wait_fetched(driver, queue, count, limit_us):
+    """Returns DRING_CONSUMER once the pool has fetched count descriptors."""
+    start = now_ns()
+    while True:
+        value = await driver.read32(nic.queue_offset(queue, nic.DRING_CONSUMER))
+        if value >= count:
+            return value
+        if now_ns() - start > limit_us * 1000:
+            raise BenchError(f"queue {queue}: DRING_CONSUMER {value} after {limit_us} us, "
+                             f"{count} expected")
+        await Timer(500, "ns")
+
+
+@cocotb.test()
+async def nak_counters_opened_in_clear(dut):
+    """Two OPENs on queue 3 while STATUS.STATS_READY is still 0: the RING_FULL NAKs of both
+    connections count on queue 3."""
+    queue = 3
+    first, second = 300, 302
+    sut = System(dut)
+    problems = []
+
+    # the shortened start-up brings DATAPATH_READY before the statistics are cleared
+    await sut.power_up()
+    driver = sut.driver
+    await driver.wait_ready(limit_us=READY_LIMIT_US)
+    sut.bench.datapath_ready = True
+    await sut.configure_queues({queue: dict(buffer_log2=16, stride_log2=6, buffers=4,
+                                            cring_log2=4)})
+    await driver.open(first, queue)
+    await driver.open(second, queue)
+    status = await driver.read32(nic.STATUS)
+    dut._log.info("both OPENs done at %.1f us, STATUS %#x", now_ns() / 1000, status)
+    want(not status & STATUS_STATS_READY, f"STATUS {status:#x}: STATS_READY rose before the "
+                                          f"second OPEN, so the case is not reached")
+    await sut.configure_ports()
+    start = now_ns()
+    while not await driver.read32(nic.STATUS) & STATUS_STATS_READY:
+        want(now_ns() - start < 60_000, "STATS_READY not set 60 us after the OPENs")
+        await Timer(1, "us")
+    counters = [nic.queue_offset(number, nic.RING_FULL_NAKS) for number in (queue, 0)]
+    before = [await driver.read32(offset) for offset in counters]
+
+    # One record of the second connection, then the first fills the ring. The sources take
+    # one load per time step, so the burst is queued first and loaded once.
+    sut.sender(window=None)
+    sut.scoreboard.traffic = None
+    entries = driver.queues[queue].cring_entries
+    queue_single(sut, second, 0, 0)
+    for msn in range(entries - 1):
+        queue_single(sut, first, msn, msn % 4)
+    sut.bench.drain()
+    await wait_until(sut, lambda: all(message_done(sut, first, msn) for msn in range(entries - 1))
+                     and message_done(sut, second, 0), 60, "the messages that fill the ring",
+                     consume=False)
+
+    # one more packet of each is refused
+    queue_single(sut, first, entries - 1, 1)
+    queue_single(sut, second, 1, 2)
+    sut.bench.drain()
+    for connection, msn in ((first, entries - 1), (second, 1)):
+        await wait_outcome(sut, connection, msn, lambda seen: bool(seen), 20)
+    await Timer(5, "us")
+    after = [await driver.read32(offset) for offset in counters]
+    refused = sum(1 for commit in sut.scoreboard.packets()
+                  if commit.op.connection in (first, second) and commit.result.nak
+                  and commit.result.nak.reason == NakReason.RING_FULL)
+    observed = {f"queue {queue}": after[0] - before[0], "queue 0": after[1] - before[1]}
+    dut._log.info("RING_FULL_NAKS before %s and after %s, %d RING_FULL NAKs in the model",
+                  before, after, refused)
+    problems += check_counts("RING_FULL_NAKS", observed,
+                             plant("NAK counter queue", {f"queue {queue}": refused, "queue 0": 0},
+                                   {f"queue {queue}": refused - 1, "queue 0": 1}))
+    problems += [] if refused == 2 else [f"{refused} RING_FULL NAKs in the model, 2 expected"]
+    await finish(sut, allowed_naks=(NakReason.RING_FULL,), problems=problems)
+
+
 # Runner
 
 def cocotb_tests():
     return [name for name, value in globals().items() if value.__class__.__name__ == "Test"]
 
 
-TEST_COUNT = 12
+TEST_COUNT = 15
 
 
 def check_results(path, known_misses=(), names=None):
@@ -1508,6 +1812,19 @@ def test_function_checks_catch_planted_faults():
     good["statistics"] = check_statistics({110: (12, 2)}, {110: (12, 2)}, "planted")
     bad["statistics"] = check_statistics({110: (12, 3)}, {110: (12, 2)}, "planted")
 
+    # answers against the exact count of ring slots and descriptors
+    answers = [(13, 3, None, "ACCEPTED", "ACCEPTED"), (16, 0, None, "RING_FULL", "RING_FULL"),
+               (6, 200, 0, "NO_BUFFER", "NO_BUFFER")]
+    good["exact answers"] = check_exact_answers(answers, "planted")
+    bad["RING_FULL with a slot free"] = check_exact_answers(
+        answers + [(14, 2, None, "RING_FULL", "ACCEPTED")], "planted")
+    bad["NO_BUFFER with a descriptor left"] = check_exact_answers(
+        answers + [(4, 200, 1, "NO_BUFFER", "ACCEPTED")], "planted")
+    good["NAK tally"] = check_counts("NAK frames", nak_tally(["RING_FULL", "ACCEPTED"]),
+                                     nak_tally(["RING_FULL"]))
+    bad["NAK tally"] = check_counts("NAK frames", nak_tally(["RING_FULL", "RING_FULL"]),
+                                    nak_tally(["RING_FULL", "ACCEPTED"]))
+
     # resets
     good["first cycle"] = check_first_cycle((0, 1), "planted")
     bad["second cycle"] = check_first_cycle((1, 1), "planted")
@@ -1569,6 +1886,9 @@ PLANTED = {
     "transmit in reset": "datapath_reset_first_access",
     "host interface read": "host_interface_reset_first_access",
     "INT_N in reset": "device_reset_first_access",
+    "exact ring slots": "ring_last_slot_lane1",
+    "exact descriptors": "descriptor_last_lane1",
+    "NAK counter queue": "nak_counters_opened_in_clear",
 }
 
 

@@ -15,8 +15,8 @@ from cocotb.triggers import Timer as ExactTimer  # noqa: E402
 from refmodel import (FLAG_ACK_REQUEST, NakReason, Record, RecordType, Status,  # noqa: E402
                       Transmission, wire_time_ns)
 from refmodel.formats import Endpoints  # noqa: E402
-from phy_model import (CONTROL_LOOPBACK, LINK_STATUS, STATUS_BASE, CORE_CYCLE_NS,  # noqa: E402
-                       PhyManagement)
+from phy_model import (CONTROL_LOOPBACK, LINK_STATUS, MDC_HALF_NS, STATUS_BASE,  # noqa: E402
+                       CORE_CYCLE_NS, PhyManagement)
 from system_bench import TxFrame, now_ns  # noqa: E402
 from system_host import LONG, POWER_UP_CYCLES, system, want  # noqa: E402
 
@@ -59,6 +59,7 @@ EYE_HALF_PS = 2000
 CALIBRATION_LIMIT_US = 2000
 LOAD_LIMIT_US = 29
 MDIO_SLOT_NS = 26_000
+MDC_PHASE_MIN_NS = 160
 WINDOW_LIMIT = 200
 NAK_RATE = 1.375e6
 NO_PHY = 9
@@ -691,6 +692,31 @@ async def calibration_centres_each_port(dut):
     await final_checks(sut)
 
 
+def mdc_reset_problems(edges, reset_ns, quiet_until_ns):
+    """edges holds (time, level) of MDC at the pin. Every phase lasts at least 160 ns, the
+    high phase under way at the data-path reset its full 200 ns, and MDC then stays low."""
+    problems = []
+    for (start, level), (end, _) in zip(edges, edges[1:]):
+        if end - start < MDC_PHASE_MIN_NS:
+            problems.append(f"MDC {'high' if level else 'low'} for {end - start:.1f} ns from "
+                            f"{start:.1f} ns, at least {MDC_PHASE_MIN_NS} ns")
+    before = [index for index, (time, _) in enumerate(edges) if time <= reset_ns]
+    if not before or not edges[before[-1]][1]:
+        return problems + [f"MDC was not high at the data-path reset at {reset_ns:.1f} ns"]
+    rise = edges[before[-1]][0]
+    after = edges[before[-1] + 1:]
+    if not after:
+        return problems + [f"MDC still high at {quiet_until_ns:.1f} ns"]
+    fall = after[0][0]
+    if abs(fall - rise - MDC_HALF_NS) > 0.5:
+        problems.append(f"MDC high phase under way at the reset lasted {fall - rise:.1f} ns, "
+                        f"{MDC_HALF_NS} ns expected")
+    later = [time for time, _ in after[1:] if time <= quiet_until_ns]
+    if later:
+        problems.append(f"{len(later)} MDC edges after the reset, first at {later[0]:.1f} ns")
+    return problems
+
+
 def tap_zero_problems(port, change):
     """A port sampling outside the eye passes no frame and counts errors."""
     problems = []
@@ -828,6 +854,77 @@ async def mdio_transactions(dut):
     dut._log.info("MDIO: %d frames checked at the pins, %d problems", len(phys.frames),
                   len(phys.problems))
     finish_phys(phys)
+    want(not problems, "; ".join(problems[:6]))
+    await sut.finish()
+
+
+@cocotb.test()
+async def mdio_datapath_reset(dut):
+    """A data-path reset early in a high phase of MDC during a read: the phase lasts its
+    200 ns, MDC then stays low with MDIO released and MDIO_DONE clear, and the next read is
+    whole."""
+    sut = await system(dut)
+    driver = sut.driver
+    phys = start_phys(sut)
+    management = Management(sut, phys)
+    problems = []
+    edges = []
+    resets = []
+
+    async def watch(signal, changes):
+        while True:
+            await signal.value_change
+            changes.append((now_ns(), int(signal.value)))
+
+    watchers = [cocotb.start_soon(watch(dut.phy_mdc, edges)),
+                cocotb.start_soon(watch(dut.channel_a.sys_reset, resets))]
+
+    # A read of register 2, and the reset 2 us into it. The supervisor raises the core90
+    # and sys125 resets together about 130 ns after the CONTROL write, so the write starts
+    # 110 ns before a rising MDC edge to cut the high phase early.
+    await driver.write32(nic.INT_STATUS, INT_MDIO_DONE)
+    await driver.write32(MDIO_COMMAND, 1 << 26 | 2 << 16 | PHY_ADDRESSES[0] << 21)
+    await Timer(2000, "ns")
+    await dut.phy_mdc.value_change
+    while int(dut.phy_mdc.value):
+        await dut.phy_mdc.value_change
+    await Timer(MDC_HALF_NS - 110, "ns")
+    written = now_ns()
+    sut.bench.datapath_ready = False
+    await driver.set_control(driver.control | nic.CONTROL_DATAPATH_RESET)
+    await Timer(1000, "ns")
+    await driver.set_control(driver.control & ~nic.CONTROL_DATAPATH_RESET)
+    await driver.wait_ready(limit_us=400 if LONG else 150)
+    sut.bench.datapath_ready = True
+    await Timer(2, "us")
+    quiet_until = now_ns()
+    for watcher in watchers:
+        watcher.cancel()
+    reset_ns = next((time for time, level in resets if level and time >= written), quiet_until)
+    rise = max((time for time, level in edges if level and time <= reset_ns), default=0.0)
+    dut._log.info("CONTROL written at %.1f ns, data-path reset at %.1f ns, %.1f ns after the "
+                  "rising MDC edge at %.1f ns, edges from 1 us before: %s", written, reset_ns,
+                  reset_ns - rise, rise,
+                  [(round(time, 1), level) for time, level in edges if time > reset_ns - 1000])
+    problems += mdc_reset_problems(edges, reset_ns, quiet_until)
+    if phys.nic_drives_between(max(reset_ns, rise + MDC_HALF_NS) + CORE_CYCLE_NS, quiet_until):
+        problems.append("device drove MDIO after the phase under way at the reset")
+    status = await driver.read32(MDIO_STATUS)
+    interrupt = await driver.read32(nic.INT_STATUS)
+    problems += counter_problems("MDIO_STATUS after the data-path reset", status, 0)
+    if interrupt & INT_MDIO_DONE:
+        problems.append(f"INT_STATUS {interrupt:#x} with MDIO_DONE after an abandoned read")
+
+    # the abandoned frame ends the PHY's view, and a fresh read must be whole
+    phys.frame = None
+    mark = now_ns()
+    data, missing = await management.read_phy(0, 1)
+    frames = phys.transactions(mark)
+    problems += status_problems("after the reset", data << 16 | missing << 1,
+                                STATUS_BASE | LINK_STATUS, 0)
+    problems += [] if len(frames) == 1 else [f"{len(frames)} whole frames after the reset"]
+    phys.stop()
+    problems += phys.problems
     want(not problems, "; ".join(problems[:6]))
     await sut.finish()
 
@@ -1358,6 +1455,11 @@ async def link_checks_catch_planted_faults(dut):
     caught["MDIO BUSY fall"] = bool(busy_fall_problems([(0.0, 50.0, 0)], 500.0)) and \
         bool(busy_fall_problems([(600.0, 650.0, 1)], 500.0))
     caught["MDIO_STATUS"] = bool(status_problems("", 0xFFFF_0000, 0xFFFF, 1))
+    whole = [(0.0, 1), (200.0, 0), (400.0, 1), (600.0, 0)]
+    caught["MDC at a data-path reset"] = not mdc_reset_problems(whole, 450.0, 2000.0) and \
+        bool(mdc_reset_problems(whole[:3] + [(480.0, 0)], 450.0, 2000.0)) and \
+        bool(mdc_reset_problems(whole + [(1500.0, 1), (1508.0, 0)], 450.0, 2000.0)) and \
+        bool(mdc_reset_problems(whole, 650.0, 2000.0))
     caught["MDIO write while BUSY"] = bool(dropped_command_problems([frame, frame], [], [])) \
         and bool(dropped_command_problems([frame], [], [(12, 0, 0, 0)]))
     polls = [type(frame)(start_ns=0.0, rises=[26_000.0 * index], bits=[], opcode=2, register=1,
@@ -1386,7 +1488,7 @@ async def link_checks_catch_planted_faults(dut):
     sut.bench.finish()
 
 
-TEST_COUNT = 9
+TEST_COUNT = 10
 
 
 def check_results(path, known_misses=()):

@@ -21,7 +21,20 @@ comes from the model.
 can show: context ECC injection and CONN_LOST, TIMEOUT, LOST and LENGTH
 records, CLOSE, FORCE_CLOSE and idle buffer closes, interrupt moderation and
 INT_N, the statistics window and the error log, and an access in the first
-cycle after each of the four resets. Its checks are plain functions, and
+cycle after each of the four resets.
+
+`ring_last_slot_lane1` fills a ring of 16 records from lane 1 on queue 0,
+one message at a time, and `descriptor_last_lane1` takes the last descriptor
+of queue 0 from lane 1 while lane 0 runs only its sweep. Before each packet
+of the lane 1 connection, a copy of the reference model is asked what the
+packet gets when the lane is offered exactly the free ring slots (ring size
+less the records reserved and not returned) and the descriptors fetched and
+not popped. The packet must get that answer, and the NAK frames of the
+connection must match in number. `nak_counters_opened_in_clear` opens two
+connections on queue 3 while STATUS.STATS_READY is still 0, which the
+shortened start-up reaches, and expects their RING_FULL NAKs on queue 3.
+
+The checks of `test_functions.py` are plain functions, and
 `test_function_checks_catch_planted_faults` feeds each of them a bad input.
 `make -C tests/system plants` runs each test again with `SYSTEM_PLANT`
 naming one of its checks, which then expects a wrong value, and fails unless
@@ -42,6 +55,14 @@ down, as many PHYs do) and the latched-low link status of register 1. It
 checks the MDC and MDIO timing of every frame at the pins. By default it
 drives each read bit only in a 20 ns window around the sample point of the
 specification, so a sample taken elsewhere reads wrong data.
+
+`mdio_datapath_reset` sets CONTROL.DATAPATH_RESET during a read so that the
+reset arrives about 30 ns into a high phase of MDC. The supervisor raises
+the core90 and sys125 resets together, so the test times the reset by the
+sys125 reset of channel A. At the pin every MDC phase must last at least
+160 ns and the phase under way its full 200 ns, MDC must then stay low and
+MDIO released until 2 us after DATAPATH_READY, and the next read must be
+whole.
 
 The sinks sample 2 ns after each TXC edge while CONTROL.TXC_SHIFT is 0, as a
 PHY that adds the transmit clock delay, and at the edges when it is 1. They
