@@ -1432,7 +1432,13 @@ class ExactAnswers:
         descriptors = None
         if self.fetched is not None:
             descriptors = self.fetched - len(model.popped.get(self.queue, []))
-        exact = copy.deepcopy(model).apply(dataclasses.replace(
+        shadow = copy.deepcopy(model)
+
+        # The model refuses a pop once its own sequence is used up, so a descriptor that the
+        # count holds beyond it gets a stand-in buffer
+        if descriptors and not shadow.pops[self.queue]:
+            shadow.post(self.queue, [nic.BUFFER_END - (1 << 20)])
+        exact = shadow.apply(dataclasses.replace(
             op, ring_slots=min(max(slots, 0), 3),
             fifo_empty=op.fifo_empty if descriptors is None else descriptors <= 0))
         self.asked.append((op, slots, descriptors, outcome_name(exact)))
@@ -1486,23 +1492,29 @@ def check_exact_answers(answers, what):
     for answer in answers:
         if answer[3] != answer[4]:
             wrong[answer] += 1
-    return [f"{what}: msn {msn} got {got} in {times} tries with "
+    return [f"{what}: msn {msn} got {got} in {counted(times, 'try', 'tries')} with "
             f"{free_count(slots, descriptors)}, the model gives {exact} at that count"
             for (msn, slots, descriptors, got, exact), times in wrong.items()]
 
 
+def counted(number, one, many):
+    return f"{number} {one if number == 1 else many}"
+
+
 def free_count(slots, descriptors):
     if descriptors is None:
-        return f"{slots} ring slots free"
-    return f"{slots} ring slots and {descriptors} descriptors free"
+        return f"{counted(slots, 'ring slot', 'ring slots')} free"
+    return (f"{counted(slots, 'ring slot', 'ring slots')} and "
+            f"{counted(descriptors, 'descriptor', 'descriptors')} free")
 
 
 def nak_tally(outcomes):
-    tally = defaultdict(int)
+    """NAKs by reason, with every reason of the transport definition."""
+    tally = {reason.name: 0 for reason in NakReason}
     for outcome in outcomes:
-        if outcome not in ("ACCEPTED", "DROP"):
+        if outcome in tally:
             tally[outcome] += 1
-    return dict(tally)
+    return tally
 
 
 async def send_to_last(sut, connection, count, give_back, lack):
@@ -1550,8 +1562,10 @@ async def judge_answers(sut, exact, statuses, what):
     wanted = nak_tally([answer[4] for answer in answers])
     frames = nak_tally([NakReason(frame.reason).name for frame in sut.scoreboard.nak_frames
                         if frame.connection == exact.connection])
+    got = nak_tally([answer[3] for answer in answers])
     sut.log.info("connection %d: NAKs %s, at the exact count %s, NAK frames %s",
-                 exact.connection, nak_tally([answer[3] for answer in answers]), wanted, frames)
+                 exact.connection, *[{reason: count for reason, count in tally.items() if count}
+                                     for tally in (got, wanted, frames)])
     problems = check_exact_answers(answers, what)
     problems += check_counts(f"NAK frames of connection {exact.connection}", frames, wanted)
     sent = {key: status for key, status in statuses.items() if key in sut.traffic.messages}
@@ -1701,7 +1715,7 @@ async def nak_counters_opened_in_clear(dut):
                   before, after, refused)
     problems += check_counts("RING_FULL_NAKS", observed,
                              plant("NAK counter queue", {f"queue {queue}": refused, "queue 0": 0},
-                                   {f"queue {queue}": refused - 1, "queue 0": 1}))
+                                   {f"queue {queue}": refused + 1, "queue 0": 0}))
     problems += [] if refused == 2 else [f"{refused} RING_FULL NAKs in the model, 2 expected"]
     await finish(sut, allowed_naks=(NakReason.RING_FULL,), problems=problems)
 
