@@ -860,7 +860,7 @@ async def mdio_transactions(dut):
 
 @cocotb.test()
 async def mdio_datapath_reset(dut):
-    """A data-path reset early in a high phase of MDC during a read: the phase lasts its
+    """A data-path reset inside a high phase of MDC during a read: the phase lasts its
     200 ns, MDC then stays low with MDIO released and MDIO_DONE clear, and the next read is
     whole."""
     sut = await system(dut)
@@ -880,15 +880,15 @@ async def mdio_datapath_reset(dut):
                 cocotb.start_soon(watch(dut.channel_a.sys_reset, resets))]
 
     # A read of register 2, and the reset 2 us into it. The supervisor raises the core90
-    # and sys125 resets together about 130 ns after the CONTROL write, so the write starts
-    # 110 ns before a rising MDC edge to cut the high phase early.
+    # and sys125 resets together about 135 ns after the CONTROL write starts, so the write
+    # starts 60 ns before a rising MDC edge to reach the core well inside the high phase.
     await driver.write32(nic.INT_STATUS, INT_MDIO_DONE)
     await driver.write32(MDIO_COMMAND, 1 << 26 | 2 << 16 | PHY_ADDRESSES[0] << 21)
     await Timer(2000, "ns")
     await dut.phy_mdc.value_change
     while int(dut.phy_mdc.value):
         await dut.phy_mdc.value_change
-    await Timer(MDC_HALF_NS - 110, "ns")
+    await Timer(MDC_HALF_NS - 60, "ns")
     written = now_ns()
     sut.bench.datapath_ready = False
     await driver.set_control(driver.control | nic.CONTROL_DATAPATH_RESET)
