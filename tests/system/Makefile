@@ -14,8 +14,8 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 #   leave on the same transmitters during the refused burst, and a port sends
 #   fewer than the 1.375 million NAKs per second guaranteed
 # ring_last_slot_lane1: the completion writer answers lane 1 two slots short while
-#   lane 0's sweep claims queue 0, so the message that finds 2 free slots is refused
-#   RING_FULL once and the one that finds the last slot is refused for 30 us
+#   lane 0's sweep claims queue 0, so a message that finds 2 or 1 free slots is
+#   refused RING_FULL, in some runs in every try for 30 us
 # nak_counters_opened_in_clear: the statistics engine keeps one pending OPEN while it
 #   clears the window, so the second OPEN overwrites the first, and the first
 #   connection's RING_FULL NAK counts on queue 0 instead of queue 3
