@@ -57,9 +57,9 @@ drives each read bit only in a 20 ns window around the sample point of the
 specification, so a sample taken elsewhere reads wrong data.
 
 `mdio_datapath_reset` sets CONTROL.DATAPATH_RESET during a read so that the
-reset reaches the core about 75 ns into a high phase of MDC. The supervisor raises
-the core90 and sys125 resets together, so the test times the reset by the
-sys125 reset of channel A. At the pin every MDC phase must last at least
+reset reaches the core about 100 ns into a high phase of MDC. The supervisor
+raises the core90 and sys125 resets together, so the test times the reset by
+the sys125 reset of channel A. At the pin every MDC phase must last at least
 160 ns and the phase under way its full 200 ns, MDC must then stay low and
 MDIO released until 2 us after DATAPATH_READY, and the next read must be
 whole.
