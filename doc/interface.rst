@@ -363,8 +363,16 @@ Many PHYs report the link down in loopback, so clear ENABLE[n] before you
 put the PHY of port n in loopback (see the port reset under Resets).
 
 MDIO_POLL is cleared by the device reset only. A data-path reset abandons a
-running transaction (MDC stops low, MDIO is released, and MDIO_DONE is not
-set), drops a command that waits, and clears MDIO_STATUS.
+running transaction, drops a command that waits, and clears MDIO_STATUS.
+MDIO_DONE is not set for the abandoned transaction, and its result does not
+count for link_up. If MDC is high when the reset reaches core90, that high
+phase still lasts its full 18 cycles, and MDIO keeps its level until MDC
+falls. MDC then stays low and MDIO is released. If MDC is low, it stays low
+and MDIO is released at once. A transaction that starts after the reset has
+its first rising MDC edge 18 or more cycles after the last falling edge, so
+every phase of MDC lasts at least 200 ns. When the reset ends before that
+last high phase does, a command that you write is accepted and starts after
+the phase and its gap, as after a running poll.
 
 SDRAM channels
 ~~~~~~~~~~~~~~

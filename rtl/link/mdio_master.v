@@ -100,6 +100,7 @@ module mdio_master (
     reg [15:0] command_data;
 
     reg        active;
+    reg        abandoned;
     reg        frame_host;
     reg        frame_read;
     reg [4:0]  frame_phy;
@@ -115,9 +116,9 @@ module mdio_master (
     reg        status_no_answer;
     reg [3:0]  link_state;
 
-    wire busy = pending || (active && frame_host);
+    wire busy = pending || (active && frame_host && !abandoned);
     integer port;
-    wire last_cycle = active && phase == LAST_PHASE && bit_count == LAST_BIT;
+    wire last_cycle = active && !abandoned && phase == LAST_PHASE && bit_count == LAST_BIT;
 
     // Build a clause 22 frame, preamble first
     function [63:0] frame;
@@ -129,19 +130,32 @@ module mdio_master (
                  read ? 18'h3_FFFF : {2'b10, data}};
     endfunction
 
-    initial done_toggle = 1'b0;
+    initial begin
+        done_toggle = 1'b0;
+        active = 1'b0;
+    end
 
     always @(posedge clock) begin
         if (reset) begin
             pending <= 1'b0;
-            active <= 1'b0;
             gap <= 6'd0;
-            phase <= 6'd0;
-            bit_count <= 6'd0;
             poll_next <= 2'd0;
             status_data <= 16'd0;
             status_no_answer <= 1'b0;
             link_state <= 4'hF;
+
+            // A reset lets a high phase of MDC that has begun run to its end,
+            // because clause 22 gives MDC a minimum high time. MDIO keeps its
+            // level until that falling edge to hold the data for the PHY.
+            if (active && phase >= RISE_PHASE && phase != LAST_PHASE) begin
+                abandoned <= 1'b1;
+                phase <= phase + 6'd1;
+            end else begin
+                active <= 1'b0;
+                abandoned <= 1'b0;
+                phase <= 6'd0;
+                bit_count <= 6'd0;
+            end
         end else begin
             // Accept a host command unless one is waiting or running
             if (command_write && !busy) begin
@@ -191,6 +205,13 @@ module mdio_master (
                 end
             end
 
+            // End an abandoned frame with its high phase
+            if (active && abandoned && phase == LAST_PHASE) begin
+                active <= 1'b0;
+                abandoned <= 1'b0;
+                gap <= GAP_CYCLES;
+            end
+
             // Finish, and report to the host or update the link state
             if (last_cycle) begin
                 active <= 1'b0;
@@ -222,16 +243,9 @@ module mdio_master (
     end
 
     always @(posedge clock) begin
-        if (reset) begin
-            mdc <= 1'b0;
-            mdio_out <= 1'b1;
-            mdio_release <= 1'b1;
-        end else begin
-            mdc <= active && phase >= RISE_PHASE;
-            mdio_out <= !active || frame_bits[63];
-            mdio_release <= !active || (frame_read && bit_count >= TURNAROUND_BIT);
-        end
-
+        mdc <= active && phase >= RISE_PHASE;
+        mdio_out <= !active || frame_bits[63];
+        mdio_release <= !active || (frame_read && bit_count >= TURNAROUND_BIT);
         link_up <= ~poll_enable | link_state;
     end
 
