@@ -695,7 +695,18 @@ the engine's own registers. No bus decode therefore reaches the engine's
 state, its write enable or the NAK counters in the cycle of the bus read.
 The bus keeps its latency, with beat 0 of a statistics read in cycle 3.
 
-After the device reset the engine writes 0 to all 4,096 words. Every
+The queue field has a block RAM of its own with its own write port. A
+successful OPEN writes its queue there in the cycle after its result
+arrives, whether the engine is clearing the counters or counting an event,
+so no OPEN waits and none is lost. The engine holds its read in that cycle,
+so the read never meets the write, and the bus never reads the queue field.
+The engine writes only the counters.
+
+After the device reset the engine writes 0 to both counters of all 4,096
+words. It leaves the queue field as it is, because only an open connection
+raises NO_BUFFER or RING_FULL, and the lanes close every connection in the
+data-path reset that the device reset includes. Every field that the engine
+reads for a NAK has therefore been written by an OPEN since the reset. Every
 statistics read returns 0 until STATS_READY is 1.
 
 

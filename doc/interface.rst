@@ -1330,6 +1330,10 @@ listed.
    * - A statistics read and an update of the same connection
      - The beat returns both counters as they were before the update, or
        both as they were after it.
+   * - A new OPEN of a connection and a NO_BUFFER or RING_FULL NAK that the
+       connection got before its CLOSE
+     - The order is free. The NAK counts on the queue of the old OPEN or of
+       the new one.
    * - A CMD write while BUSY is 1
      - Dropped and logged as CMD_OVERRUN.
    * - An ECC_INJECT write while ARM is 1

@@ -607,6 +607,10 @@ Queue q has its registers at 0x400 + 0x40 q (queue 0 at 0x400, queue 15 at
      -
      - counter of NAK RING_FULL of the queue's connections
 
+A NAK counts on the queue of the connection's last successful OPEN. This
+holds for an OPEN that ends before STATUS.STATS_READY is 1 as well, so you
+can open connections as soon as STATUS.DATAPATH_READY is 1.
+
 Connection c has its statistics at 0x8000 + 8 c, one beat per connection.
 
 .. list-table:: Statistics window

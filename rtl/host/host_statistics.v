@@ -48,15 +48,16 @@ module host_statistics (
     // both counters from before the update.
     reg         write_enable;
     reg  [11:0] write_connection;
-    reg  [67:0] write_word;
+    reg  [63:0] write_word;
     wire        ram_write;
     wire        ram_read_enable;
     wire [11:0] ram_read_connection;
     wire [67:0] ram_read_data;
+    wire        engine_read;
 
     genvar slice;
     generate
-        for (slice = 0; slice < 17; slice = slice + 1) begin : counter_ram
+        for (slice = 0; slice < 16; slice = slice + 1) begin : counter_ram
             ebr_sdp #(.ADDRESS_WIDTH(12), .DATA_WIDTH(4)) bank (
                 .clk(clock),
                 .write_enable(ram_write),
@@ -68,6 +69,21 @@ module host_statistics (
             );
         end
     endgenerate
+
+    // The queue of each connection has a write port of its own, so every
+    // OPEN is written in the cycle it arrives, also during the clear and
+    // while the engine is busy. The clear leaves this RAM alone, because only
+    // an open connection raises NO_BUFFER or RING_FULL. The bus never reads
+    // it, and the engine holds its read in the cycle of an OPEN.
+    ebr_sdp #(.ADDRESS_WIDTH(12), .DATA_WIDTH(4)) queue_ram (
+        .clk(clock),
+        .write_enable(open_valid),
+        .write_address(open_connection),
+        .write_data(open_queue),
+        .read_enable(engine_read),
+        .read_address(ram_read_connection),
+        .read_data(ram_read_data[67:64])
+    );
 
     assign read_data = ram_read_data[63:0];
 
@@ -82,10 +98,6 @@ module host_statistics (
     reg [61:0] entry;
     reg [1:0]  parts;
     reg        part;
-    reg        open_pending;
-    reg [11:0] open_pending_connection;
-    reg [3:0]  open_pending_queue;
-    reg        operation_open;
     reg [11:0] operation_connection;
     reg [3:0]  operation_event;
     reg [3:0]  operation_queue;
@@ -99,12 +111,12 @@ module host_statistics (
     wire        part_stat = part_event[30];
     wire [1:0]  part_ecc = part_event[13:12];
 
-    assign event_ready = state == IDLE && !open_pending && parts == 2'b00;
+    assign event_ready = state == IDLE && parts == 2'b00;
 
     // Share the read port, the bus first
     // The engine issues its read from its own state and learns a cycle later
     // whether the bus took the port, so no bus decode reaches the engine.
-    wire engine_read = state == READ && !write_enable;
+    assign engine_read = state == READ && !write_enable && !open_valid;
 
     assign ram_read_enable = (read_enable && ready) || engine_read;
     assign ram_read_connection = read_enable ? read_connection : operation_connection;
@@ -132,7 +144,7 @@ module host_statistics (
     always @(posedge clock) begin
         if (state == CLEAR && clear_pointer < 13'd16)
             nak_counters[clear_pointer[3:0]] <= 64'd0;
-        else if (state == WRITE && !operation_open) begin
+        else if (state == WRITE) begin
             if (operation_event == EVENT_NO_BUFFER)
                 nak_counters[operation_queue] <= {nak_word[63:32], nak_word[31:0] + 32'd1};
             else if (operation_event == EVENT_RING_FULL)
@@ -146,7 +158,6 @@ module host_statistics (
             clear_pointer <= 13'd0;
             ready <= 1'b0;
             parts <= 2'b00;
-            open_pending <= 1'b0;
             write_enable <= 1'b0;
         end else begin
             if (ram_write)
@@ -154,30 +165,18 @@ module host_statistics (
             ready <= state != CLEAR;
             read_lost <= read_enable;
 
-            if (open_valid) begin
-                open_pending <= 1'b1;
-                open_pending_connection <= open_connection;
-                open_pending_queue <= open_queue;
-            end
-
             case (state)
                 CLEAR: begin
                     write_enable <= 1'b1;
                     write_connection <= clear_pointer[11:0];
-                    write_word <= 68'd0;
+                    write_word <= 64'd0;
                     clear_pointer <= clear_pointer + 13'd1;
                     if (clear_pointer == 13'd4095)
                         state <= IDLE;
                 end
 
                 IDLE:
-                    if (open_pending) begin
-                        open_pending <= open_valid;
-                        operation_open <= 1'b1;
-                        operation_connection <= open_pending_connection;
-                        operation_queue <= open_pending_queue;
-                        state <= READ;
-                    end else if (parts != 2'b00) begin
+                    if (parts != 2'b00) begin
                         part <= current_lane;
                         if (part_ecc != 2'b00) begin
                             ecc_flags <= part_ecc;
@@ -186,7 +185,6 @@ module host_statistics (
                         end else begin
                             parts <= current_lane ? 2'b00 : {parts[1], 1'b0};
                             if (part_stat) begin
-                                operation_open <= 1'b0;
                                 operation_connection <= part_event[25:14];
                                 operation_event <= part_event[29:26];
                                 state <= READ;
@@ -220,20 +218,14 @@ module host_statistics (
                         state <= READ;
                     else begin
                         operation_counts <= ram_read_data[63:0];
-                        if (!operation_open)
-                            operation_queue <= ram_read_data[67:64];
+                        operation_queue <= ram_read_data[67:64];
                         state <= WRITE;
                     end
 
                 WRITE: begin
                     write_enable <= 1'b1;
                     write_connection <= operation_connection;
-                    if (operation_open)
-                        write_word <= {operation_queue, operation_counts};
-                    else
-                        write_word <= {operation_queue,
-                                       dropped + {31'd0, count_dropped},
-                                       accepted + {31'd0, count_accepted}};
+                    write_word <= {dropped + {31'd0, count_dropped}, accepted + {31'd0, count_accepted}};
                     state <= IDLE;
                 end
 

@@ -1133,3 +1133,49 @@ async def test_model_abandon(dut):
     await bench.start()
     await bus_error(bench, bench.bus.write(REGISTERS + SCRATCH - 4, [1, 2], expect_beats=1),
                     "should have been abandoned")
+
+
+# Runs last
+# A device reset leaves the last command result in core90, and a later test
+# whose first command gets the same 2-bit sequence number sees that result at
+# once. Placed earlier, the five commands here make test_datapath_reset fail so.
+
+@cocotb.test()
+async def test_statistics_open_early(dut):
+    bench = Bench(dut)
+    await bench.start()
+
+    # open connections while the window is still being cleared
+    bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
+                "STATS_READY already 1 when DATAPATH_READY rose, so no OPEN can meet the clear")
+    await bench.enable_queue(5)
+    await bench.enable_queue(6)
+    early = ((0x101, 5), (0x202, 5), (0x303, 6), (0x404, 6))
+    for connection, queue in early:
+        status = await bench.command(OPEN, connection, queue)
+        bench.check(status >> 1 & 3 == DONE, f"OPEN of connection 0x{connection:03X}: 0x{status:08X}")
+    bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
+                "STATS_READY rose before the last OPEN ended")
+    bench.progress(f"statistics: {len(early)} connections opened while STATS_READY was 0")
+    await bench.wait_stats_ready()
+
+    # open one more while the engine counts a stream of events
+    for _ in range(200):
+        bench.core.events.append(("stat", 0, 0x202, 0))
+    await bench.host_cycles(50)
+    status = await bench.command(OPEN, 0x505, 6)
+    bench.check(status >> 1 & 3 == DONE, f"OPEN of connection 0x505: 0x{status:08X}")
+    bench.check(bench.core.events, "the event stream ended before the OPEN")
+    await bench.counters_within(0x202, (200, 0), "event stream")
+
+    # one NAK per connection, counted on the queue of its OPEN
+    for connection, queue in early + ((0x505, 6),):
+        bench.core.events.append(("stat", connection & 1, connection, 7 if queue == 5 else 6))
+    for connection, _ in early + ((0x505, 6),):
+        await bench.counters_within(connection, (200 if connection == 0x202 else 0, 1), "NAK")
+    wanted = {0: [0, 0], 5: [0, 2], 6: [3, 0]}
+    for queue, counts in wanted.items():
+        naks = await bench.read_registers(queue_register(queue, NO_BUFFER_NAKS), 2)
+        bench.check(naks == counts, f"queue {queue} NO_BUFFER_NAKS and RING_FULL_NAKS {naks}, expected {counts}")
+    bench.progress("statistics: NAKs of connections opened during the clear and during events "
+                   "counted on their own queues")

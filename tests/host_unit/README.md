@@ -136,9 +136,16 @@ cover it. The old line check is what covers such a read.
 | test_datapath_reset | NOT_READY of a running and of a new command, queue enable and indexes cleared, settings kept, a doorbell dropped, an SDRAM read held until DATAPATH_READY, no posted write from before the reset on the write port after it, and a queue and doorbell working afterward |
 | test_shared_lad | register and SDRAM accesses with the model on one resolved LAD net |
 | test_model_* | ten tests in which the harness corrupts the pins or the SDRAM model stalls, and each must make the bus model raise its own message |
+| test_statistics_open_early | four OPENs on queues 5 and 6 while STATS_READY is 0 and one OPEN while the engine counts 200 events, then one NAK per connection, counted on the queue of its OPEN and not on queue 0 |
 
 test_datapath_reset_first_read comes first in the file, because registers
 left set by earlier tests in the same simulation hide the X that it finds.
+test_statistics_open_early comes last. The device reset of each test does
+not clear the command result that `host_core` keeps in core90, and the first
+command of a test whose 2-bit sequence number equals that of the result
+left by the test before it ends at once with that old result. Placed after
+test_statistics, the five commands of test_statistics_open_early make the
+OPEN of test_datapath_reset end as DONE instead of NOT_READY in this way.
 
 The bus model checks were each seen to fail on a bad input in these tests:
 READY_N released late (`pin_fault` 1), a beat in cycle 1 (2), LAD driven in
@@ -165,6 +172,7 @@ a fault survives or its test does not run.
 | an invalidation does not mark the reads of its line in flight as stale | test_mover_invalidates |
 | a channel takes a fifth line read | test_mover_invalidates |
 | RING_FULL NAKs count as NO_BUFFER NAKs | test_statistics |
+| the queue field takes no OPEN until STATS_READY is 1 | test_statistics_open_early |
 | LAD stays driven while a read is in progress | test_reset_values |
 | a holding register in front of `host_memory` completes the mover's invalidation handshake at once, and `host_memory` lets the invalidation in only when no line read is in flight | test_invalidation_ordering |
 
