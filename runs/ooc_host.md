@@ -390,3 +390,23 @@ Seeds 2 and 3 end in `port_word_q`, through the table address and the port table
     Info: 1.48 ns logic, 5.13 ns routing
 
 The worst sys125 path of seed 2 starts at the port register of `read_data_tag_a` and ends in `memory.have_a` (5.81 ns).
+
+## Queue RAM of the statistics, on commit 9c562e0
+
+Commit 9c562e0 gives the queue field of the statistics its own block RAM, written by every OPEN in the cycle it ends, and removes the engine's pending OPEN. `syn/ooc_host.sh` ran on that RTL and on the RTL of commit 07bf14c before it, with `SEEDS` set to 1 and then 2, one nextpnr at a time, one thread each. Seed 3 was not run. Every run failed the script, as on commit 07bf14c.
+
+| Figure | Commit 07bf14c | Commit 9c562e0 |
+|---|---|---|
+| host100, seed 1 / 2 (133 MHz target) | **111.4 / 110.0 MHz** | **112.7 / 110.1 MHz** |
+| sys125, seed 1 / 2 (167 MHz target) | **132.8 / 130.1 MHz** | **129.9 / 131.3 MHz** |
+| core90, seed 1 / 2 (120 MHz target) | 190.9 / 161.4 MHz | 168.5 / 155.1 MHz |
+| TRELLIS_COMB, TRELLIS_FF, LUT RAM, EBR | 10,028, 17,031, 306, 21 | 9,935, 17,009, 306, 21 |
+| LUT4 and CCU2C of the target alone | 7,170 and 402 | 7,077 and 402 |
+
+The change moves host100 and sys125 by less than the spread of the seeds, and no limiting path passes through the statistics. The host100 limits of commit 9c562e0 are a read-ahead line into the LAD output register (seed 1) and the decoded offset into `cring_limit` (seed 2):
+
+    Info:   clk-to-q  4.10  4.10 Source unit.read_ahead.lines.memory.0.0.DOA12
+    Info:      setup  0.00  8.87 Source unit.bus.lad_out_TRELLIS_FF_Q_11.DI
+    Info: 5.00 ns logic, 3.87 ns routing
+
+Note that sys125 reaches only 130 to 133 MHz on both commits, against 172 to 183 MHz in the run on the port table above. That fall came with the host read path of commit d5f1f1e and was not examined here.

@@ -218,6 +218,13 @@ cycles after it was raised, its read came 24.0 to 24.8 host100 cycles after
 the handshake and returned the payload, and the port saw four line reads in
 flight on each channel.
 
+test_statistics_open_early was first run on the RTL of commit 07bf14c, where
+it failed with NO_BUFFER_NAKS 1 and RING_FULL_NAKS 2 on queue 0, because the
+statistics engine kept only the last of the OPENs that ended during the
+clear. `make test-host-unit` on commit ec2cdfd, which writes the queue of
+every OPEN at once, passed 31 of 31 tests with `HOST_SEED` 1 and caught all
+ten planted faults. Seeds 2 and 3 were not run.
+
 | Figure | Value |
 |---|---|
 | first beat of a read-ahead miss | cycle 32 |
@@ -231,7 +238,7 @@ Interrupt moderation is seen only through `interrupt_toggle`, and a new event
 in the same cycle as its W1C write is not produced. The CRING_CONSUMER range
 rule, the record-write queue when it is full, a host interface reset with
 writes still in the posting queue, MDIO and calibration (not built), the PLL
-lock bits and PLL_UNLOCK entries, and statistics beyond five connections are
+lock bits and PLL_UNLOCK entries, and statistics beyond eight connections are
 not exercised. The DETAIL of BUS_PARTIAL and CONFIG_LOCKED is accepted as
 either the register offset or its bus address, and the NO_DESCRIPTOR bit of
 QUEUE_STATUS is not checked after reset, because the register reference
