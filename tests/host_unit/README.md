@@ -136,9 +136,16 @@ cover it. The old line check is what covers such a read.
 | test_datapath_reset | NOT_READY of a running and of a new command, queue enable and indexes cleared, settings kept, a doorbell dropped, an SDRAM read held until DATAPATH_READY, no posted write from before the reset on the write port after it, and a queue and doorbell working afterward |
 | test_shared_lad | register and SDRAM accesses with the model on one resolved LAD net |
 | test_model_* | ten tests in which the harness corrupts the pins or the SDRAM model stalls, and each must make the bus model raise its own message |
+| test_statistics_open_early | four OPENs on queues 5 and 6 while STATS_READY is 0 and one OPEN while the engine counts 200 events, then one NAK per connection, counted on the queue of its OPEN and not on queue 0 |
 
 test_datapath_reset_first_read comes first in the file, because registers
 left set by earlier tests in the same simulation hide the X that it finds.
+test_statistics_open_early comes last. The device reset of each test does
+not clear the command result that `host_core` keeps in core90, and the first
+command of a test whose 2-bit sequence number equals that of the result
+left by the test before it ends at once with that old result. Placed after
+test_statistics, the five commands of test_statistics_open_early make the
+OPEN of test_datapath_reset end as DONE instead of NOT_READY in this way.
 
 The bus model checks were each seen to fail on a bad input in these tests:
 READY_N released late (`pin_fault` 1), a beat in cycle 1 (2), LAD driven in
@@ -165,6 +172,7 @@ a fault survives or its test does not run.
 | an invalidation does not mark the reads of its line in flight as stale | test_mover_invalidates |
 | a channel takes a fifth line read | test_mover_invalidates |
 | RING_FULL NAKs count as NO_BUFFER NAKs | test_statistics |
+| the queue field takes no OPEN until STATS_READY is 1 | test_statistics_open_early |
 | LAD stays driven while a read is in progress | test_reset_values |
 | a holding register in front of `host_memory` completes the mover's invalidation handshake at once, and `host_memory` lets the invalidation in only when no line read is in flight | test_invalidation_ordering |
 
@@ -210,6 +218,13 @@ cycles after it was raised, its read came 24.0 to 24.8 host100 cycles after
 the handshake and returned the payload, and the port saw four line reads in
 flight on each channel.
 
+test_statistics_open_early was first run on the RTL of commit 07bf14c, where
+it failed with NO_BUFFER_NAKS 1 and RING_FULL_NAKS 2 on queue 0, because the
+statistics engine kept only the last of the OPENs that ended during the
+clear. `make test-host-unit` on commit ec2cdfd, which writes the queue of
+every OPEN at once, passed 31 of 31 tests with `HOST_SEED` 1 and caught all
+ten planted faults. Seeds 2 and 3 were not run.
+
 | Figure | Value |
 |---|---|
 | first beat of a read-ahead miss | cycle 32 |
@@ -223,7 +238,7 @@ Interrupt moderation is seen only through `interrupt_toggle`, and a new event
 in the same cycle as its W1C write is not produced. The CRING_CONSUMER range
 rule, the record-write queue when it is full, a host interface reset with
 writes still in the posting queue, MDIO and calibration (not built), the PLL
-lock bits and PLL_UNLOCK entries, and statistics beyond five connections are
+lock bits and PLL_UNLOCK entries, and statistics beyond eight connections are
 not exercised. The DETAIL of BUS_PARTIAL and CONFIG_LOCKED is accepted as
 either the register offset or its bus address, and the NO_DESCRIPTOR bit of
 QUEUE_STATUS is not checked after reset, because the register reference
