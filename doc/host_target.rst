@@ -736,7 +736,13 @@ host100
    * - lad_out, lad_drive, ready_out, ready_drive
      - out
      - 64, 1, 1, 1
-     - to ``host_bus_io``, ready_out 1 is READY_N low
+     - the bus outputs as registered in the unit, ready_out 1 is READY_N low.
+       The top level leaves them open.
+   * - lad_out_next, lad_release_next, ready_n_next, ready_release_next
+     - out
+     - 64, 1, 1, 1
+     - the same outputs one cycle ahead, at the polarity of the pads, to the
+       I/O registers of ``host_bus_io``
    * - interrupt_line
      - out
      - 1
@@ -1044,7 +1050,9 @@ be abandoned.
 
 Every register that can reach READY_N, its enable, the LAD enable or the
 access state has a synchronous reset: the bus state and its beat address,
-the HOST_IF_RESET window, READY_N and both output enables, and in the
+the HOST_IF_RESET window, READY_N and both output enables (whose I/O
+registers in ``host_bus_io`` load the same reset through their inputs and
+are also preset asynchronously by ``interface_reset``), and in the
 read-ahead the windows, the slot bits, the running access and the fetch
 requests. The posting queue count, the held beat and the doorbell flag are
 cleared by the data-path reset, which the supervisor asserts from

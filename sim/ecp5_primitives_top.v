@@ -1,4 +1,4 @@
-// ECP5 clock and tristate output models for simulation
+// ECP5 clock, tristate output and output register models for simulation
 `ifndef SYNTHESIS
 `timescale 1ps / 1ps
 `default_nettype none
@@ -184,6 +184,46 @@ module OBZ (
 );
 
     assign O = T ? 1'bz : I;
+
+endmodule
+
+module OFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    input  wire PD,
+    output reg  Q
+);
+
+    initial Q = 1'b1;
+
+    always @(posedge SCLK or posedge PD)
+        if (PD)
+            Q <= 1'b1;
+        else if (SP)
+            Q <= D;
+
+endmodule
+
+module OFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    input  wire CD,
+    output reg  Q
+);
+
+    initial Q = 1'b0;
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)
+            Q <= 1'b0;
+        else if (SP)
+            Q <= D;
 
 endmodule
 

@@ -18,6 +18,10 @@ module host_bus (
     output reg          lad_drive,
     output reg          ready_out,
     output reg          ready_drive,
+    output wire [63:0]  lad_out_next,
+    output wire         lad_release_next,
+    output wire         ready_n_next,
+    output wire         ready_release_next,
     output reg          host_reset,
 
     output wire         register_read_valid,
@@ -346,15 +350,27 @@ module host_bus (
 
     // Split the outputs at the pins
     // These terms depend on flip-flops only, and host_bus_pins adds BLAST_N,
-    // ADS_N, CS_N and the HOST_IF_RESET beat.
+    // ADS_N, CS_N and the HOST_IF_RESET beat. Each pair gives the value of
+    // the next cycle with BLAST_N high (more) and low (last).
     wire ready_hold = start ? start_ready : state_ready && !beat_done;
     wire ready_continue = !start && state_ready && beat_done;
     wire bus_idle = state == IDLE;
     wire select_hold = (bus_idle && start) || active;
 
-    wire next_ready;
-    wire ready_clear;
-    wire select_next;
+    wire ready_more = !bus_reset && (ready_hold || ready_continue);
+    wire ready_last = !bus_reset && ready_hold;
+    wire select_stay = !bus_reset && select_hold;
+    wire select_start = !bus_reset && bus_idle;
+    wire lad_more = !bus_reset && reading && (ready_hold || ready_continue || lad_drive);
+    wire lad_last = !bus_reset && reading && (ready_hold || (lad_drive && !beat_done));
+
+    // Pin values of the next cycle
+    // The I/O registers of LAD and READY_N in the top level load the pad
+    // polarities, and the registers below keep the same values for the bus
+    // logic and the unit testbenches.
+    wire ready_pin;
+    wire ready_drive_pin;
+    wire lad_drive_pin;
 
     host_bus_pins pins (
         .blast_n(blast_n),
@@ -362,33 +378,31 @@ module host_bus (
         .cs_n(cs_n),
         .reset_bit(lad_in[1]),
         .lbe_n(lbe_n[3:0]),
-        .ready_hold(ready_hold),
-        .ready_continue(ready_continue),
-        .select_hold(select_hold),
-        .bus_idle(bus_idle),
+        .ready_more(ready_more),
+        .ready_last(ready_last),
+        .select_stay(select_stay),
+        .select_start(select_start),
+        .lad_more(lad_more),
+        .lad_last(lad_last),
         .reset_armed(reset_armed),
         .reset_hold(reset_hold),
-        .bus_reset(bus_reset),
-        .ready_next(next_ready),
-        .ready_clear(ready_clear),
-        .select_next(select_next),
+        .ready_next(ready_pin),
+        .ready_n_next(ready_n_next),
+        .drive_next(ready_drive_pin),
+        .release_next(ready_release_next),
+        .lad_drive_next(lad_drive_pin),
+        .lad_release_next(lad_release_next),
         .reset_next(reset_next)
     );
 
-    always @(posedge clock)
-        if (ready_clear)
-            ready_out <= 1'b0;
-        else
-            ready_out <= next_ready;
+    assign lad_out_next = memory_word | stats_word | log_word | other_word;
 
-    always @(posedge clock)
-        if (bus_reset) begin
-            ready_drive <= 1'b0;
-            lad_drive <= 1'b0;
-        end else begin
-            ready_drive <= select_next;
-            lad_drive <= reading && (next_ready || (lad_drive && !ending));
-        end
+    always @(posedge clock) begin
+        ready_out <= ready_pin;
+        ready_drive <= ready_drive_pin;
+        lad_drive <= lad_drive_pin;
+        lad_out <= lad_out_next;
+    end
 
     // Bus outputs and access state
     always @(posedge clock)
@@ -407,7 +421,6 @@ module host_bus (
             wrap_logged <= 1'b0;
         end else begin
             control_beat <= coming_address == CONTROL_ADDRESS;
-            lad_out <= memory_word | stats_word | log_word | other_word;
             stats_second <= stats_read_enable;
             register_write_valid <= state == REGISTER_WRITE && beat_done && !unmapped;
             bus_event_valid <= 1'b0;

@@ -1,10 +1,11 @@
 // Host bus pin terms
 `default_nettype none
 
-// Keep this module apart in synthesis, so that its terms map to LUTs of
-// their own. BLAST_N, ADS_N and CS_N then pass one LUT in front of READY_N
-// and its enable, and the HOST_IF_RESET pins two. Flattened, yosys folds the
-// pins up to four LUTs deep into the state logic.
+// Keep this module apart in synthesis, so that every pin enters the last
+// LUTs in front of its registers. BLAST_N, ADS_N and CS_N then pass one LUT
+// in front of READY_N, the two enables and their I/O registers, and LAD[1]
+// and LBE_N[3:0] two. Flattened, yosys folds the pins up to four LUTs deep
+// into the state logic.
 (* keep_hierarchy *)
 module host_bus_pins (
     input  wire       blast_n,
@@ -13,26 +14,35 @@ module host_bus_pins (
     input  wire       reset_bit,
     input  wire [3:0] lbe_n,
 
-    input  wire       ready_hold,
-    input  wire       ready_continue,
-    input  wire       select_hold,
-    input  wire       bus_idle,
+    input  wire       ready_more,
+    input  wire       ready_last,
+    input  wire       select_stay,
+    input  wire       select_start,
+    input  wire       lad_more,
+    input  wire       lad_last,
     input  wire       reset_armed,
     input  wire       reset_hold,
-    input  wire       bus_reset,
 
     output wire       ready_next,
-    output wire       ready_clear,
-    output wire       select_next,
+    output wire       ready_n_next,
+    output wire       drive_next,
+    output wire       release_next,
+    output wire       lad_drive_next,
+    output wire       lad_release_next,
     output wire       reset_next
 );
 
-    assign ready_next = ready_hold || (blast_n && ready_continue);
-    assign select_next = select_hold || (bus_idle && !ads_n && !cs_n);
-
     wire reset_beat = reset_armed && reset_bit && lbe_n == 4'h0;
 
-    assign ready_clear = bus_reset || reset_beat;
+    assign ready_next = (blast_n ? ready_more : ready_last) && !reset_beat;
+    assign ready_n_next = !ready_next;
+
+    assign drive_next = select_stay || (select_start && !ads_n && !cs_n);
+    assign release_next = !drive_next;
+
+    assign lad_drive_next = blast_n ? lad_more : lad_last;
+    assign lad_release_next = !lad_drive_next;
+
     assign reset_next = reset_hold || reset_beat;
 
 endmodule

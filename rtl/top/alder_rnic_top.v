@@ -813,10 +813,18 @@ module alder_rnic_top #(
     );
 
     // Host bus target and registers
+    // The bus pins leave the I/O registers of host_io, so the target's own
+    // copies of them stay unused here and synthesis removes them.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0]  lad_out;
     wire         lad_drive;
     wire         ready_out;
     wire         ready_drive;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [63:0]  lad_out_next;
+    wire         lad_release_next;
+    wire         ready_n_next;
+    wire         ready_release_next;
     wire         interrupt;
     wire [63:0]  lad_in;
     wire         register_phy_reset;
@@ -1021,6 +1029,10 @@ module alder_rnic_top #(
         .lad_drive(lad_drive),
         .ready_out(ready_out),
         .ready_drive(ready_drive),
+        .lad_out_next(lad_out_next),
+        .lad_release_next(lad_release_next),
+        .ready_n_next(ready_n_next),
+        .ready_release_next(ready_release_next),
         .interrupt_line(interrupt),
         .pll_lock(pll_lock),
         .phy_int_n(phy_int_n),
@@ -1131,15 +1143,16 @@ module alder_rnic_top #(
     );
 
     host_bus_io host_io (
+        .host_clock(host_clock),
         .host_reset(host_reset),
         .host_lad(host_lad),
         .host_ready_n(host_ready_n),
         .host_int_n(host_int_n),
-        .lad_out(lad_out),
-        .lad_drive(lad_drive),
+        .lad_out_next(lad_out_next),
+        .lad_release_next(lad_release_next),
         .lad_in(lad_in),
-        .ready_out(ready_out),
-        .ready_drive(ready_drive),
+        .ready_n_next(ready_n_next),
+        .ready_release_next(ready_release_next),
         .interrupt(interrupt)
     );
 
