@@ -142,11 +142,13 @@ test-top:
 test-system:
 	$(MAKE) -C tests/system
 
-# whole-design synthesis and pack, and the crossings of its netlist
+# whole-design synthesis and pack, the crossings of its netlist and its host bus I/O registers
 pack:
 	bash syn/pnr_full.sh --pack-only
 	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/top/alder_rnic_top.json --structure-only
 	bash tests/cases/crossings/run.sh
+	$(PYTHON) scripts/check_host_bus.py --placed $(BUILD)/top/packed.json --structure-only
+	bash tests/cases/host_bus/run.sh
 
 # full place and route of every seed in SEEDS side by side, outside CI
 SEEDS ?= 2

@@ -55,7 +55,8 @@ if [ "$mode" != report ]; then
         seed=$(echo $seeds | cut -d' ' -f1)
         echo "pnr_full: packing with $lpf"
         nextpnr-ecp5 $device --lpf "$lpf" --placer static --seed "$seed" \
-            --json "$out/alder_rnic_top.json" --pack-only -l "$out/nextpnr.log" -q || status=1
+            --json "$out/alder_rnic_top.json" --pack-only --write "$out/packed.json" \
+            -l "$out/nextpnr.log" -q || status=1
         [ "$status" -eq 0 ] || echo "pnr_full: nextpnr failed, see $out/nextpnr.log" >&2
     fi
 
