@@ -26,7 +26,7 @@
 `define PROBE_PORTS top.receive
 `endif
 `ifndef PROBE_LAD_RELEASE
-`define PROBE_LAD_RELEASE top.host_io.lad_release
+`define PROBE_LAD_RELEASE top.host_io.lad_line[0].release_n
 `endif
 `ifndef PROBE_HOST_RESETS
 `define PROBE_HOST_RESETS (top.host_reset || top.device_reset)
