@@ -434,34 +434,77 @@ equals the word that the SDRAM model drove.
 Host bus timing
 ---------------
 
-The host PLL runs in zero-delay mode, so host100 at the I/O registers is in
-step with host_clk at the ball. Every bus input is taken by an I/O register on
-the rising edge, and every output, including the output enables of LAD and
-READY_N, leaves an I/O register on the rising edge. The period is 10 ns. Every
-figure below is assumed and must be confirmed against the host's data sheet
-and the ECP5 data sheet (the ECP5 figures are those of the read capture
+The host PLL runs in zero-delay mode, so host100 at the end of the clock tree
+is in step with host_clk at the ball. The period is 10.0 ns. Every bus output
+leaves a register of its I/O cell on the rising edge: LAD, READY_N and the
+output enables of both. The enable registers are preset asynchronously by the
+host interface reset, so the drivers are released as soon as the reset rises,
+even while host100 is stopped. An ECP5 I/O cell has one reset for all its
+registers, so the LAD and READY_N data registers take the same reset.
+
+The bus inputs are taken by fabric registers on the rising edge. ADS_N, CS_N,
+BLAST_N, LAD[1] and LBE_N[3:0] must reach READY_N, its enable, the LAD enable
+and the HOST_IF_RESET window in the cycle in which they are sampled (Host
+local bus in doc/interface.rst), so they pass LUTs in front of their
+registers. nextpnr packs an input register into an I/O cell only when
+the pad has no other load, and these pins and the address bits, which feed
+the copies of the address-phase register, have several. The few pins that
+have a single register load are taken the same way, so one budget covers
+every input.
+
+Every figure below is assumed and must be confirmed against the host's data
+sheet and the ECP5 data sheet (the ECP5 figures are those of the read capture
 budget in doc/pins.rst, taken for LVCMOS33 until the LVCMOS18 figures are
-known).
+known). The SDF that nextpnr writes gives the input buffer no delay and the
+primary clock network no skew, so the buffer has a figure of its own and the
+clock at every host100 register is taken as the clock at the I/O cells.
 
-============================================  ==========
-Figure (assumed)                              ns
-============================================  ==========
-Host clock to output, minimum and maximum     1.0, 5.0
-Host input setup and hold                     3.0, 1.0
-Board flight time, minimum and maximum        0.5, 1.0
-PLL phase error and jitter at the I/O cells   0.3
-ECP5 clock to pad, minimum and maximum        1.2, 2.6
-ECP5 input setup and hold at the pad          0.6, 0.6
-============================================  ==========
+======================================================  ==========
+Figure (assumed)                                        ns
+======================================================  ==========
+Host clock to output, minimum and maximum               1.0, 5.0
+Host input setup and hold                               3.0, 1.0
+Board flight time, minimum and maximum                  0.5, 1.0
+PLL phase error and jitter at the I/O cells             0.3
+ECP5 clock to pad, minimum and maximum                  1.2, 2.6
+ECP5 input setup and hold at the pad                    0.6, 0.6
+ECP5 input buffer, pad to routing, minimum and maximum  0.2, 1.0
+======================================================  ==========
 
-=======================  ======================================  =====
-Check                    Arithmetic                              Slack
-=======================  ======================================  =====
-Input setup              10.0 - (5.0 + 1.0 + 0.6 + 0.3)          3.1
-Input hold               (1.0 + 0.5) - (0.6 + 0.3)               0.6
-Output setup             10.0 - (2.6 + 1.0 + 3.0 + 0.3)          3.1
-Output hold              (1.2 + 0.5) - (1.0 + 0.3)               0.4
-=======================  ======================================  =====
+An input changes at the ball at most 5.0 + 1.0 ns after the edge, and it must
+be set up in its register 0.3 ns before the next one. After the input buffer,
+the routed path from the buffer through any LUTs to the register, with the
+register's setup time, therefore has a budget of 10.0 - (5.0 + 1.0 + 0.3 +
+1.0) = 2.7 ns. An input changes at the ball at least 1.0 + 0.5 ns after the
+edge, so the hold slack of a path is its earliest routed arrival, less the
+register's hold time, plus (1.0 + 0.5 + 0.2) - 0.3 = 1.4 ns.
+
+==============================  ======================================  ==========
+Check                           Arithmetic                              Slack (ns)
+==============================  ======================================  ==========
+Input setup, fabric register    2.7 - routed path                       per path
+Input hold, fabric register     1.4 + routed path - hold time           per path
+Input setup, I/O register       10.0 - (5.0 + 1.0 + 0.6 + 0.3)          3.1
+Input hold, I/O register        (1.0 + 0.5) - (0.6 + 0.3)               0.6
+Output setup                    10.0 - (2.6 + 1.0 + 3.0 + 0.3)          3.1
+Output hold                     (1.2 + 0.5) - (1.0 + 0.3)               0.4
+==============================  ======================================  ==========
+
+No bus input uses the input register of its I/O cell at present, so only the
+fabric rows and the output rows apply to the device.
+
+The host bus check (doc/host_bus_check.rst) reads the routed path of every
+input pin from the SDF of the routed design and fails on a path over 2.7 ns
+or a negative hold slack. It also fails when an output or output enable does
+not leave the register of its I/O cell. The input slacks for the board team
+are 2.7 ns less the worst routed path that it reports.
+
+The budget is not met. Routed alone on the host bus balls, the target takes
+6.40 to 7.25 ns from BLAST_N, ADS_N, CS_N, LAD[1] and LBE_N[3:0] to the READY_N
+registers, and up to 3.0 ns from W_R_N and LBE_N[7:4] to their fabric
+registers (runs/host_bus_timing.md, commit 2075c50). nextpnr does not time
+paths from the pins, so nothing holds the pin logic next to the pins. No
+routed full-device design of the present RTL has been checked.
 
 How the bounds are checked
 --------------------------
@@ -507,9 +550,11 @@ the tree's output as a synchronous reset, so each domain clock must run for
 at least 16 cycles while its reset is asserted. The supervisor ensures this
 before every release.
 
-The output enables of LAD, READY_N and INT_N are cleared asynchronously,
-because the host samples them on its own clock and their safe state cannot
-wait for host100. The SDRAM control outputs (CS_N high, CKE low, DQM high,
+The output enables of LAD and READY_N are preset asynchronously in their I/O
+cells, because the host samples them on its own clock and their safe state
+cannot wait for host100. The enable of the open-drain INT_N is the inverse of
+a fabric register that the device reset clears on host100, so a stopped
+host100 leaves INT_N as it was. The SDRAM control outputs (CS_N high, CKE low, DQM high,
 DQ released) are cleared synchronously by sys_reset in their I/O registers,
 within one sys125 cycle of the reset. The SDRAM samples them only on the
 clocks that the same PLL drives, so a stopped sys125 also stops the SDRAM
@@ -716,5 +761,5 @@ The PLL settings and ball functions come from the pin plan, whose figures
 were made with ecppll and the Trellis database. Nothing else in this plan has
 been run. The crossing check, the capture assertion and the reset tests are
 specified here and do not exist yet, so no bound in the crossing table has
-been checked against a routed design, and the host bus budget rests on
-assumed figures only.
+been checked against a routed design. The host bus budget rests on assumed
+figures, and its check has been run on its own cases only.

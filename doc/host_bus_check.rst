@@ -51,7 +51,8 @@ the routing and the logic to every register input that it reaches. The latest
 arrival plus the register's setup time is the routed path, which must stay
 within the budget (2.7 ns). The earliest arrival less the register's hold
 time plus the hold margin (1.4 ns) is the hold slack, which must not be
-negative. Every register that an input reaches must run on host100. A pin
+negative. Every register that an input reaches must run on host100, and a
+path that ends at an unused cell output is dropped. A pin
 that is taken by the input register of its own I/O cell gets the slacks of
 the I/O register rows instead (3.1 and 0.6 ns), because the SDF gives that
 register no timing check.

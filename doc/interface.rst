@@ -427,9 +427,9 @@ Host local bus
 --------------
 
 The device is a target on the host's local bus and never starts an access of
-its own. The host PLL runs in zero-delay mode, so the bus I/O registers run
-on host100 in step with host_clk at the ball, and their timing budget is in
-the clock and reset plan. The device samples every bus input on the rising
+its own. The host PLL runs in zero-delay mode, so the bus registers run on
+host100 in step with host_clk at the ball, and the timing budget of the pins
+is in the clock and reset plan. The device samples every bus input on the rising
 edge of host_clk and changes its outputs after a rising edge. In the cycle
 tables below, cycle 0 is the address phase, and a signal driven in cycle k
 is sampled at the rising edge that ends cycle k.

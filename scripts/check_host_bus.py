@@ -13,7 +13,7 @@ from check_crossings import CheckError, say, split_pin, unescape
 INPUTS = ["host_lad", "host_lbe_n", "host_ads_n", "host_w_r_n", "host_blast_n", "host_cs_n"]
 OUTPUTS = ["host_lad", "host_ready_n"]
 
-# Assumed figures of the budget, by the first words of their rows
+# Assumed figures of the budget, by the labels of their rows
 FIGURES = {
     "host": "Host clock to output, minimum and maximum",
     "board": "Board flight time, minimum and maximum",
@@ -76,14 +76,14 @@ class Design:
             for bit in net["bits"]:
                 self.names[bit].append(name)
         self.pads = {}
-        self.driven = defaultdict(list)
+        self.connected = defaultdict(list)
         for name, cell in self.cells.items():
             connections = cell["connections"]
             if cell["type"] == "TRELLIS_IO" and connections.get("B"):
                 self.pads[connections["B"][0]] = name
             for port, bits in connections.items():
                 for bit in bits:
-                    self.driven[bit].append((name, port))
+                    self.connected[bit].append((name, port))
 
     def pins(self, port):
         if port not in self.ports:
@@ -114,7 +114,7 @@ class Design:
     def iologic(self, pad):
         for port in ("IOLDO", "IOLTO"):
             bit = self.net(pad, port)
-            for cell, pin in self.driven.get(bit, []):
+            for cell, pin in self.connected.get(bit, []):
                 if self.cells[cell]["type"] in ("IOLOGIC", "SIOLOGIC") and pin == port:
                     return cell
         return None
@@ -174,6 +174,7 @@ class Timing:
         except OSError as error:
             raise CheckError(f"cannot read the SDF: {error}")
         self.fanout = defaultdict(list)
+        self.outputs = set()
         self.checks = {}
         self.instances = set()
         scale = None
@@ -204,6 +205,7 @@ class Timing:
                 if pin not in ("CLK", "SCLK", "CLKA", "CLKB", "WCK", "CLKW", "CLKR", "ECLK"):
                     self.fanout[(instance, pin)].append(((instance, match.group(2)),
                                                          triple(match.group(3), scale)))
+                    self.outputs.add((instance, match.group(2)))
             elif kind == "check":
                 setup, hold = triple(match.group(3), scale), triple(match.group(4), scale)
                 key = (instance, match.group(1))
@@ -244,9 +246,10 @@ class Timing:
             for end, (low, high) in self.fanout.get(node, []):
                 latest[end] = max(latest.get(end, float("-inf")), latest[node] + high)
                 earliest[end] = min(earliest.get(end, float("inf")), earliest[node] + low)
+        # A cell output without loads ends a path harmlessly, an input without a check does not
         ends = [node for node in order if node in self.checks]
         loose = [node for node in order if node != start and not self.fanout.get(node)
-                 and node not in self.checks]
+                 and node not in self.checks and node not in self.outputs]
         return [(node, latest[node], earliest[node]) for node in ends], loose
 
 
