@@ -32,7 +32,9 @@ file of the routed design:
    python3 scripts/check_crossings.py --netlist build/top/alder_rnic_top.json \
        --report build/top/report.json --sdf build/top/routed.sdf
 
-``syn/pnr_full.sh`` does not write an SDF file. nextpnr writes one from the
+``syn/pnr_full.sh`` writes the SDF file of every routed seed
+(``build/top/seedN/routed.sdf``) and runs this check on it, with its output in
+``crossings.txt`` of the seed's folder. nextpnr writes the file from the
 routed design without packing, placing or routing again. Keep ``--no-pack``,
 because packing the routed design again fails to place the host PLL:
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Full-device place and route
 # Usage: syn/pnr_full.sh [--pack-only | --report-only]
-# --report-only writes the summaries and pictures of finished runs in OUT again.
+# --report-only checks finished runs in OUT again and writes their summaries and pictures.
 # SEEDS (default 2, the committed seed), LPF, FLOORPLAN (a --pre-place
 # script such as constraints/floorplan.py, default none), PLACER (default
 # static), OUT (default build/top), ROUTER (default router1) and THREADS may
@@ -29,6 +29,7 @@ out=${OUT:-build/top}
 mkdir -p "$out"
 seeds=${SEEDS:-${SEED:-2}}
 lpf=${LPF:-constraints/alder_rnic.lpf}
+device="--85k --package CABGA756 --speed 8"
 status=0
 
 # One seed writes into OUT, several each into OUT/seedN
@@ -48,7 +49,6 @@ if [ "$mode" != report ]; then
         yosys -q -l "$out/yosys.log" \
             -p "script syn/synth_top.ys; write_json $out/alder_rnic_top.json; tee -q -o $out/synth_stat.txt stat"
     fi
-    device="--85k --package CABGA756 --speed 8"
 
     # Pack only
     if [ "$mode" = pack ]; then
@@ -109,6 +109,32 @@ if [ "$mode" != pack ]; then
         echo "pnr_full: pin check of the routed design, seed $seed"
         python3 scripts/check_pins.py "$lpf" --top rtl/top/alder_rnic_top.v \
             --config "$folder/alder_rnic_top.config" || status=1
+    done
+fi
+
+# Check the crossings and the host bus of every routed seed
+# nextpnr writes the SDF from the routed design without packing it again,
+# because packing it again fails to place the host PLL.
+if [ "$mode" != pack ]; then
+    for seed in $seeds; do
+        folder=$(folder_of "$seed")
+        if [ ! -f "$folder/placed.json" ] || [ ! -f "$folder/report.json" ]; then
+            echo "pnr_full: seed $seed has no routed design, so its crossings and host bus are not checked" >&2
+            status=1
+            continue
+        fi
+        echo "pnr_full: SDF of the routed design, seed $seed"
+        rm -f "$folder/routed.sdf"
+        nextpnr-ecp5 $device --lpf "$lpf" --json "$folder/placed.json" --no-pack --no-place --no-route \
+            --sdf "$folder/routed.sdf" -l "$folder/sdf.log" -q || status=1
+        echo "pnr_full: routed crossing check, seed $seed"
+        python3 scripts/check_crossings.py --netlist "$out/alder_rnic_top.json" \
+            --report "$folder/report.json" --sdf "$folder/routed.sdf" > "$folder/crossings.txt" || status=1
+        tail -n 3 "$folder/crossings.txt"
+        echo "pnr_full: routed host bus check, seed $seed"
+        python3 scripts/check_host_bus.py --placed "$folder/placed.json" --sdf "$folder/routed.sdf" \
+            > "$folder/host_bus.txt" || status=1
+        tail -n 3 "$folder/host_bus.txt"
     done
 fi
 

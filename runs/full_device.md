@@ -5,12 +5,15 @@
 places and routes with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
 --lpf constraints/alder_rnic.lpf --placer static --router router1 --seed 2`,
 packs the bitstream with ecppack and checks every ball of the routed
-configuration against the LPF with `scripts/check_pins.py --config`. No
+configuration against the LPF with `scripts/check_pins.py --config`. It then
+writes the SDF file of the routed design and runs the routed crossing check
+and the host bus check on it (`crossings.txt` and `host_bus.txt` in the
+seed's folder); the runs before run 9 did not. No
 allow-fail or allow-unconstrained option is used, so a missed clock fails the
 run. The design is still packed and pin-checked, and the summary and picture
 are still written, so that a failing run can be read. `make full` runs it, and
-`syn/pnr_full.sh --report-only` writes the summary and picture of a finished
-run again. `make full SEEDS="1 2 3"` places and routes several seeds side by
+`syn/pnr_full.sh --report-only` checks a finished run again and writes its
+summary and picture. `make full SEEDS="1 2 3"` places and routes several seeds side by
 side from one synthesis, each in its own folder `build/top/seedN`, and lists
 every clock of every seed. `FLOORPLAN` names a `--pre-place` script and
 `PLACER` the placer. The placement picture gives every top-level instance its
