@@ -7,7 +7,10 @@ PYTHON ?= python3
 HOST_SEED ?= 1
 ONLY ?=
 # Tests that fail and stay listed in the README
-KNOWN_MISSES ?=
+# test_command_after_device_reset: the command result kept in core90 through a
+#   device reset ends the first command after it at once when their sequence
+#   numbers match, and CMD_CONTEXT keeps the last READ through the reset
+KNOWN_MISSES ?= test_command_after_device_reset
 comma := ,
 SIM_LOG := $(BUILD_DIR)/sim.log
 

@@ -86,8 +86,9 @@ def check(results, tests, log_path, only="", known_misses=()):
     if problems:
         print(f"check: FAILED with {problems} problems")
         return 1
-    print(f"check: all {len(names)} tests passed" +
-          (f", {len(known_misses)} listed misses failed as expected" if known_misses else ""))
+    misses = sum(1 for name in names if name in known_misses)
+    print(f"check: all {len(names) - misses} tests passed" +
+          (f", {misses} listed misses failed as expected" if misses else ""))
     return 0
 
 

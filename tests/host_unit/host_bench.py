@@ -87,6 +87,8 @@ CORE_PERIOD = 11_112
 SDRAM_POWER_UP = 250
 CONTEXT_CLEAR = 300
 
+RESETS = ("device_reset", "interface_reset", "datapath_reset_host", "sys_reset", "core_reset")
+
 
 def queue_register(queue, offset):
     return 0x400 + 0x40 * queue + offset
@@ -570,7 +572,7 @@ class Bench:
         cocotb.start_soon(Clock(dut.core_clock, CORE_PERIOD, unit="ps").start())
 
         # inputs at rest, every reset asserted
-        for name in ("device_reset", "interface_reset", "datapath_reset_host", "sys_reset", "core_reset"):
+        for name in RESETS:
             getattr(dut, name).value = 1
         dut.shared_mode.value = int(shared)
         dut.pll_lock.value = 0b111
@@ -624,6 +626,11 @@ class Bench:
         cocotb.start_soon(self.supervisor())
         cocotb.start_soon(self.sdram_ready())
         cocotb.start_soon(self.context_ready())
+        await self.release_device()
+        self.progress("bench: target up, DATAPATH_READY is 1")
+
+    async def release_device(self):
+        dut = self.dut
 
         # release the device reset, then the data path
         await RisingEdge(dut.host_clock)
@@ -633,7 +640,18 @@ class Bench:
         self.bus.checking = True
         await self.release_datapath()
         await self.wait_datapath_ready()
-        self.progress("bench: target up, DATAPATH_READY is 1")
+
+    async def device_reset(self):
+        dut = self.dut
+
+        # every reset asserted, as at start-up
+        self.bus.checking = False
+        await RisingEdge(dut.host_clock)
+        for name in RESETS:
+            getattr(dut, name).value = 1
+        await ClockCycles(dut.host_clock, 8)
+        await self.release_device()
+        self.progress("bench: device reset released, DATAPATH_READY is 1")
 
     async def served_read(self, address, count, **options):
         data = await self.bus_read(address, count, **options)
@@ -758,6 +776,29 @@ class Bench:
                 return status
             await ClockCycles(self.dut.host_clock, 5)
         self.fail(f"CMD_STATUS.BUSY still 1 for opcode {opcode} connection {connection}")
+
+    async def read_context(self):
+        words = await self.read_registers(CMD_CONTEXT0, 6)
+        return sum(word << 32 * index for index, word in enumerate(words))
+
+    async def commands_answered(self, count):
+        # The lane model has taken count commands and sent every answer.
+        for _ in range(400):
+            if len(self.core.commands) >= count and not self.core.pending_answers:
+                return
+            await ClockCycles(self.dut.host_clock, 5)
+        self.fail(f"the lanes answered {len(self.core.commands)} of {count} commands in 20 us")
+
+    async def settle_commands(self):
+        # Run one CLOSE to its lane answer before the test's own commands.
+        # The command result that core90 keeps through a device reset can end
+        # the first command after the reset at once, and once the lane has
+        # answered that command, every later one waits for its own answer.
+        await self.command(CLOSE, 0)
+        await self.commands_answered(1)
+        await self.host_cycles(50)
+        await self.write_register(INT_STATUS, INT_CMD_DONE)
+        self.core.commands.clear()
 
     async def enable_queue(self, queue, dring_log2=4, cring_log2=4, buffer_log2=16, stride_log2=6,
                            dring_base=None, cring_base=None):

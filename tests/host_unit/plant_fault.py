@@ -32,7 +32,8 @@ EARLY_HANDSHAKE = """    // sys125 side
 """
 
 # Each fault changes a copy of rtl/host, one line unless it says more, and its test must fail.
-# An edit of three items names its own file.
+# An edit of three items names its own file. A fault with a fifth item must also
+# put that text in the failure, because its test fails on the clean design too.
 FAULTS = [
     ("doorbell_early", "host_memory.v",
      [("wire doorbell_clear = gather_empty && !own_pending_a && !own_pending_b && !doorbell_blocked;",
@@ -71,6 +72,13 @@ FAULTS = [
      [("lad_drive <= reading && (next_ready || (lad_drive && !ending));",
        "lad_drive <= reading;")],
      "test_reset_values"),
+    ("result_any_sequence", "host_registers.v",
+     [("wire result_arrived = command_busy && command_sent && result_word[195:194] == command_sequence;",
+       "wire result_arrived = command_busy && command_sent;")],
+     "test_command_after_device_reset", "1 command before the reset: BUSY fell"),
+    ("read_context_kept", "host_core.v",
+     [("if (opcode == OPCODE_READ)", "if (1'b0)")],
+     "test_command_after_device_reset", "1 command before the reset: once the lane answered the first command"),
     ("invalidation_held", "host_target.v",
      [("    // sys125 side\n", EARLY_HANDSHAKE),
       ("        .invalidate_valid(invalidate_valid),\n"
@@ -119,7 +127,7 @@ def main():
     bench = arguments.root / "tests" / "host_unit"
 
     survivors = 0
-    for name, source_name, edits, test in FAULTS:
+    for name, source_name, edits, test, *expected in FAULTS:
         work = arguments.build / name
         copy_design(arguments.root, work / "design")
 
@@ -140,8 +148,9 @@ def main():
 
         # run the test that should catch it
         print(f"fault {name}: running {test}", flush=True)
+        # A listed miss would pass the nested run, so the list is emptied.
         command = ["make", "--no-print-directory", "-C", str(bench), "tests",
-                   f"RTL_ROOT={work / 'design'}", f"BUILD_DIR={work}", f"ONLY={test}"]
+                   f"RTL_ROOT={work / 'design'}", f"BUILD_DIR={work}", f"ONLY={test}", "KNOWN_MISSES="]
         environment = {key: value for key, value in os.environ.items()
                        if key not in ("SIM_BUILD", "COCOTB_RESULTS_FILE", "MAKEFLAGS", "MAKELEVEL")}
         with open(work / "make.log", "w") as log:
@@ -151,8 +160,12 @@ def main():
         if failed is None:
             print(f"fault {name}: {test} did not run, see {work / 'make.log'}, FAILED")
             survivors += 1
+        elif failed and status != 0 and expected and expected[0] not in cause:
+            print(f"fault {name}: {test} failed without '{expected[0]}': {cause[:140]}")
+            survivors += 1
         elif failed and status != 0:
-            print(f"fault {name}: caught by {test}: {cause[:140]}")
+            shown = cause[cause.find(expected[0]):] if expected else cause
+            print(f"fault {name}: caught by {test}: {shown[:140]}")
         else:
             print(f"fault {name}: NOT caught by {test}")
             survivors += 1

@@ -691,6 +691,7 @@ async def test_doorbell_ordering(dut):
 async def test_commands(dut):
     bench = Bench(dut)
     await bench.start()
+    await bench.settle_commands()
 
     # OPEN of a disabled queue is refused at once
     status = await bench.command(OPEN, 0x123, queue=1)
@@ -746,6 +747,7 @@ async def test_commands(dut):
 async def test_statistics(dut):
     bench = Bench(dut)
     await bench.start()
+    await bench.settle_commands()
     await bench.wait_stats_ready()
     await bench.enable_queue(2)
     await bench.enable_queue(3)
@@ -958,6 +960,7 @@ async def test_host_reset_in_burst(dut):
 async def test_datapath_reset(dut):
     bench = Bench(dut)
     await bench.start()
+    await bench.settle_commands()
     bench.preload(0x00B0_0000, 64, salt=11)
     await bench.check_sdram(0x00B0_0100, 4, "before the reset")
     await bench.enable_queue(4)
@@ -1027,6 +1030,82 @@ async def test_datapath_reset(dut):
     bench.check([doorbell[1:] for doorbell in bench.core.doorbells][-1:] == [(4, 2)],
                 f"doorbells after the reset {bench.core.doorbells}")
     bench.progress("data-path reset: old writes dropped, queue and doorbell work again")
+
+
+@cocotb.test()
+async def test_command_after_device_reset(dut):
+    bench = Bench(dut)
+    await bench.start()
+    await bench.settle_commands()
+    problems = []
+
+    def context_name(value, old, new):
+        if value == bench.core.context_of(new):
+            return f"holds the context of the new READ of 0x{new:03X}"
+        if value == bench.core.context_of(old):
+            return f"holds the context of the READ of 0x{old:03X} before the reset"
+        return f"reads 0x{value:048X}"
+
+    # Four counts of commands before the reset, so that one of them leaves the result with the
+    # sequence number that the first command after the reset gets.
+    for count in range(1, 5):
+        label = f"{count} command{'s' if count > 1 else ''} before the reset"
+        old = 0x0A0 + count
+        new = 0x150 + count
+
+        # commands answered by the lane, the last a READ answered RETRY
+        for index in range(count - 1):
+            await bench.command(CLOSE, 0x0B0 + index)
+        bench.core.answers[(READ, old)] = RETRY
+        status = await bench.command(READ, old)
+        await bench.commands_answered(count)
+        bench.core.commands.clear()
+        if status != RETRY << 1 | READ << 4 | old << 16:
+            problems.append(f"{label}: the READ of 0x{old:03X} ended with CMD_STATUS 0x{status:08X}")
+
+        # reset values
+        await bench.device_reset()
+        status = await bench.read_register(CMD_STATUS)
+        context = await bench.read_context()
+        if status or context:
+            problems.append(f"{label}: after the device reset CMD_STATUS reads 0x{status:08X} and "
+                            f"CMD_CONTEXT {context_name(context, old, new)}, both must read 0")
+
+        # the first command after the reset, held by the lane
+        bench.core.hold_commands = True
+        await bench.command(READ, new, wait=False)
+        fell = None
+        for cycle in range(0, 200, 20):
+            status = await bench.read_register(CMD_STATUS)
+            if not status & 1:
+                fell = cycle
+                break
+            await bench.host_cycles(20)
+        if fell is not None:
+            context = await bench.read_context()
+            problems.append(f"{label}: BUSY fell within {fell + 20} cycles with the lane holding the READ of "
+                            f"0x{new:03X}, CMD_STATUS reads 0x{status:08X} and CMD_CONTEXT "
+                            f"{context_name(context, old, new)}")
+
+        # its own answer
+        bench.core.hold_commands = False
+        await bench.commands_answered(1)
+        await bench.host_cycles(50)
+        status = await bench.read_register(CMD_STATUS)
+        context = await bench.read_context()
+        wanted = DONE << 1 | READ << 4 | new << 16
+        if status != wanted or context != bench.core.context_of(new):
+            problems.append(f"{label}: once the lane answered the first command, CMD_STATUS reads "
+                            f"0x{status:08X} and CMD_CONTEXT {context_name(context, old, new)}, expected "
+                            f"0x{wanted:08X} and the context of 0x{new:03X}")
+        bench.core.commands.clear()
+        bench.progress(f"command after a device reset: {label}, "
+                       f"{'BUSY held' if fell is None else 'BUSY fell'} with the lane holding the READ, "
+                       f"then CMD_STATUS 0x{status:08X}")
+
+    for line in problems:
+        bench.log.warning(line)
+    bench.check(not problems, "; ".join(problems))
 
 
 @cocotb.test()
@@ -1135,10 +1214,7 @@ async def test_model_abandon(dut):
                     "should have been abandoned")
 
 
-# Runs last
-# A device reset leaves the last command result in core90, and a later test
-# whose first command gets the same 2-bit sequence number sees that result at
-# once. Placed earlier, the five commands here make test_datapath_reset fail so.
+# Statistics during the clear
 
 @cocotb.test()
 async def test_statistics_open_early(dut):
@@ -1148,6 +1224,7 @@ async def test_statistics_open_early(dut):
     # open connections while the window is still being cleared
     bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
                 "STATS_READY already 1 when DATAPATH_READY rose, so no OPEN can meet the clear")
+    await bench.settle_commands()
     await bench.enable_queue(5)
     await bench.enable_queue(6)
     early = ((0x101, 5), (0x202, 5), (0x303, 6), (0x404, 6))

@@ -27,8 +27,9 @@ and the planted faults. Scratch output goes to `build/host-unit-tb/`, and the
 whole run takes about 80 s. You can run one step with
 `make -C tests/host_unit tests`, pick tests with `ONLY=test_a,test_b`, change
 the random choices with `HOST_SEED` and list tests that are known to fail with
-`KNOWN_MISSES="test_a test_b"`. A listed miss must still run and fail. The list is
-empty by default, so the three failures below fail the run.
+`KNOWN_MISSES="test_a test_b"`. A listed miss must still run and fail. The
+Makefile lists test_command_after_device_reset, which fails on the present RTL
+for the reason given under Result.
 
 The result check fails the run when a declared test is missing, failed, ran
 twice or was not declared, when the results file cannot be read or is short,
@@ -90,7 +91,7 @@ queue is enabled, so it allows every DRING_PRODUCER beat to wait.
 | Mover and records | invalidations of one line or of every line on the mover's port, and record writes as transfers of another master with a `record_written` pulse. The handshake time of every invalidation is kept for the checks of the read ordering below. |
 | Lanes | cmd_ready random per lane, results 5 to 40 core90 cycles later, with a context pattern for READ. Statistics and ECC events issue only while `stat_space` is 1 and leave seven cycles later, as from a lane pipeline. |
 | Pool and writer | doorbells are recorded with their time, and `dring_consumer`, `interrupt_toggle` and `clock_present` are set by the tests |
-| Resets | CONTROL.DATAPATH_RESET goes through a supervisor model that holds the data path 720 ns after release. The SDRAM models report ready 250 sys125 cycles (2 us) after the release and the lanes report context ready after 300 core90 cycles, which shortens the 202 us start-up of the device. `interface_reset` is driven only by the tests, because the host target times the HOST_IF_RESET window itself and the top level does not feed `register_host_reset` to the reset supervisor. |
+| Resets | CONTROL.DATAPATH_RESET goes through a supervisor model that holds the data path 720 ns after release. The SDRAM models report ready 250 sys125 cycles (2 us) after the release and the lanes report context ready after 300 core90 cycles, which shortens the 202 us start-up of the device. `interface_reset` is driven only by the tests, because the host target times the HOST_IF_RESET window itself and the top level does not feed `register_host_reset` to the reset supervisor. A test can apply the device reset again with `device_reset()`. |
 
 ## Read ordering checks
 
@@ -134,18 +135,20 @@ cover it. The old line check is what covers such a read.
 | test_host_reset_first_cycle | an address phase in cycle k+17 after the HOST_IF_RESET beat k is served |
 | test_host_reset_in_burst | the beat after the HOST_IF_RESET beat of a burst is abandoned |
 | test_datapath_reset | NOT_READY of a running and of a new command, queue enable and indexes cleared, settings kept, a doorbell dropped, an SDRAM read held until DATAPATH_READY, no posted write from before the reset on the write port after it, and a queue and doorbell working afterward |
+| test_command_after_device_reset | with one, two, three and four commands answered before a device reset, the last a READ answered RETRY: CMD_STATUS and CMD_CONTEXT read 0 after the reset, BUSY of the first READ stays 1 for 200 cycles while the lane holds it, and once the lane has answered, CMD_STATUS and CMD_CONTEXT hold its own result and context |
 | test_shared_lad | register and SDRAM accesses with the model on one resolved LAD net |
 | test_model_* | ten tests in which the harness corrupts the pins or the SDRAM model stalls, and each must make the bus model raise its own message |
 | test_statistics_open_early | four OPENs on queues 5 and 6 while STATS_READY is 0 and one OPEN while the engine counts 200 events, then one NAK per connection, counted on the queue of its OPEN and not on queue 0 |
 
 test_datapath_reset_first_read comes first in the file, because registers
 left set by earlier tests in the same simulation hide the X that it finds.
-test_statistics_open_early comes last. The device reset of each test does
-not clear the command result that `host_core` keeps in core90, and the first
-command of a test whose 2-bit sequence number equals that of the result
-left by the test before it ends at once with that old result. Placed after
-test_statistics, the five commands of test_statistics_open_early make the
-OPEN of test_datapath_reset end as DONE instead of NOT_READY in this way.
+The device reset of each test does not clear the command result that
+`host_core` keeps in core90, so the first command of a test can end at once
+with the result that the test before left (test_command_after_device_reset).
+Every test that issues commands therefore first runs one CLOSE to its lane
+answer (`settle_commands`), after which each command waits for its own
+answer. test_reset_values must still run before the first READ, because
+CMD_CONTEXT keeps the context of that READ through the device reset.
 
 The bus model checks were each seen to fail on a bad input in these tests:
 READY_N released late (`pin_fault` 1), a beat in cycle 1 (2), LAD driven in
@@ -173,8 +176,15 @@ a fault survives or its test does not run.
 | a channel takes a fifth line read | test_mover_invalidates |
 | RING_FULL NAKs count as NO_BUFFER NAKs | test_statistics |
 | the queue field takes no OPEN until STATS_READY is 1 | test_statistics_open_early |
+| a result of any sequence number ends the command | test_command_after_device_reset, with one command before the reset |
+| a READ leaves the context as it was | test_command_after_device_reset, with one command before the reset |
 | LAD stays driven while a read is in progress | test_reset_values |
 | a holding register in front of `host_memory` completes the mover's invalidation handshake at once, and `host_memory` lets the invalidation in only when no line read is in flight | test_invalidation_ordering |
+
+test_command_after_device_reset fails on the clean design as well, so its
+two faults count as caught only when the failure names the case with one
+command before the reset, which the clean design passes. The nested runs
+list no misses.
 
 The holding register alone no longer breaks the rule. The invalidation then
 enters the crossing one sys125 cycle after the handshake, still ahead of
@@ -224,6 +234,27 @@ statistics engine kept only the last of the OPENs that ended during the
 clear. `make test-host-unit` on commit ec2cdfd, which writes the queue of
 every OPEN at once, passed 31 of 31 tests with `HOST_SEED` 1 and caught all
 ten planted faults. Seeds 2 and 3 were not run.
+
+test_command_after_device_reset was added on the RTL of commit 6c96784,
+where it fails. After each of its four device resets, CMD_STATUS read 0 but
+CMD_CONTEXT still held the context of the READ before the reset. With four
+commands before the reset, BUSY of the first READ after it fell within 40
+cycles while the lane held that READ, and CMD_STATUS read 0x01540022, the
+RETRY of the READ before the reset, with that READ's context. Once the lane
+had answered, CMD_CONTEXT held the new context, but RESULT stayed RETRY.
+With one to three commands before the reset, BUSY stayed 1 and the result
+was the new command's. `make -C tests/host_unit` on that RTL passed 31 of 32
+tests with `HOST_SEED` 1, test_command_after_device_reset failing as the
+listed miss, and caught all twelve planted faults. Seeds 2 and 3 were not
+run.
+
+The order of the tests was tried in scratch copies of the same bench. With
+test_statistics_open_early moved after test_statistics and
+`settle_commands` doing nothing, test_datapath_reset failed on CMD_STATUS
+0x00200400 where NOT_READY was expected, and with `settle_commands` every
+test passed. A copy with test_command_after_device_reset before
+test_commands and test_statistics_open_early before test_statistics passed
+as well.
 
 | Figure | Value |
 |---|---|
