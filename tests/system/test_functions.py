@@ -224,6 +224,23 @@ def check_first_cycle(levels, what):
     return []
 
 
+def check_first_command(what, idle_ns, answer_ns, status, wanted):
+    """idle_ns is the start of the first CMD_STATUS read with BUSY 0, answer_ns the lane's
+    answer to the command and status what CMD_STATUS read once the lane had answered."""
+    problems = []
+    if answer_ns is None:
+        problems.append(f"{what}: the lanes never answered the command")
+    elif idle_ns is None:
+        problems.append(f"{what}: BUSY still 1 20 us after the command")
+    elif idle_ns < answer_ns:
+        problems.append(f"{what}: BUSY read 0 at {idle_ns} ns, before the lane answered at "
+                        f"{answer_ns} ns")
+    if status != wanted:
+        problems.append(f"{what}: CMD_STATUS {status:#010x} once the lane answered, expected "
+                        f"{wanted:#010x}")
+    return problems
+
+
 def check_stale_writes(writes, what):
     if any(writes):
         return [f"{what}: {writes} WRITE commands reached the SDRAM pins"]
@@ -340,6 +357,19 @@ def address_levels(signal):
 def write_count(bench):
     bench.drain()
     return [check.write_commands() for check in bench.checks]
+
+
+async def device_reset(sut):
+    """Pulses host_reset_n for 2 us and waits for DATAPATH_READY."""
+    sut.dut.host_reset_n.value = 0
+    sut.bench.reset_ns = now_ns()
+    sut.bench.datapath_ready = False
+    await Timer(2, "us")
+    sut.dut.host_reset_n.value = 1
+    await Timer(5, "us")
+    await sut.driver.wait_for_id()
+    await sut.driver.wait_ready(limit_us=READY_LIMIT_US)
+    sut.bench.datapath_ready = True
 
 
 async def finish(sut, allowed_naks=(), problems=()):
@@ -1373,18 +1403,10 @@ async def device_reset_clears_counters(dut):
     before["statistics of 160"] = await driver.statistics(160)
 
     # reset the device and read every counter again
-    dut.host_reset_n.value = 0
-    bench.reset_ns = now_ns()
     bench.pumps.clear()
     bench.probe_listeners.clear()
     bench.tx_listeners.clear()
-    bench.datapath_ready = False
-    await Timer(2, "us")
-    dut.host_reset_n.value = 1
-    await Timer(5, "us")
-    await driver.wait_for_id()
-    await driver.wait_ready(limit_us=READY_LIMIT_US)
-    bench.datapath_ready = True
+    await device_reset(sut)
     for _ in range(60):
         if await driver.read32(nic.STATUS) & STATUS_STATS_READY:
             break
@@ -1399,6 +1421,83 @@ async def device_reset_clears_counters(dut):
     problems += check_counts("after the device reset", after,
                              {name: (0, 0) if name.startswith("statistics") else 0
                               for name in after})
+    for line in problems:
+        bench.error(line)
+    bench.finish()
+    want(not sut.bus.errors, f"host bus: {sut.bus.errors[:1]}")
+
+
+@cocotb.test()
+async def device_reset_command_result(dut):
+    """The first command after a device reset stays BUSY until its lane answers and ends with
+    its own result, with one to four commands before the reset."""
+    sut = System(dut)
+    bench = sut.bench
+    problems = []
+    await sut.power_up()
+    driver = sut.driver
+    await driver.wait_ready(limit_us=READY_LIMIT_US)
+    bench.datapath_ready = True
+    answers = []
+
+    def note_answer(entry):
+        if entry.cmd_done_valid:
+            answers.append((entry.time_ns, entry.cmd_done_status))
+
+    async def answered(count):
+        for _ in range(20):
+            bench.drain()
+            if len(answers) >= count:
+                return answers[count - 1][0]
+            await Timer(1, "us")
+        return None
+
+    # One READ to its lane answer, because the test before may have left a result in core90
+    # that ends the first command at once.
+    bench.probe_listeners.append(note_answer)
+    await driver.command(nic.READ, 190)
+    want(await answered(1) is not None, "the lanes never answered the first READ")
+
+    # Four counts of commands before the reset, so that one of them leaves the result with the
+    # sequence number that the first command after the reset gets.
+    for count in range(1, 5):
+        what = f"{count} command{'s' if count > 1 else ''} before the device reset"
+        old = 0x0A0 + count
+        new = 0x150 + count
+
+        # READs, then a CLOSE of a closed connection, which the lane refuses
+        answers.clear()
+        for index in range(count - 1):
+            await driver.command(nic.READ, 0x0B0 + index)
+        result = await driver.command(nic.CLOSE, old)
+        if await answered(count) is None:
+            problems.append(f"{what}: the lanes answered {len(answers)} of the {count} commands")
+        if result != 2:
+            problems.append(f"{what}: CLOSE of closed connection {old:#x} answered "
+                            f"{nic.RESULT_NAMES[result]}")
+
+        await device_reset(sut)
+        bench.drain()
+        answers.clear()
+
+        # the first command after it, a READ
+        await driver.write32(nic.CMD, nic.READ << 4 | new << 16)
+        idle_ns = None
+        start = now_ns()
+        while now_ns() - start < 20_000:
+            polled = now_ns()
+            busy_status = await driver.read32(nic.CMD_STATUS)
+            if not busy_status & nic.CMD_BUSY:
+                idle_ns = polled
+                break
+        answer_ns = await answered(1)
+        await Timer(1, "us")
+        status = await driver.read32(nic.CMD_STATUS)
+        dut._log.info("%s: BUSY read 0 at %s ns with CMD_STATUS %#010x, the lane answered at "
+                      "%s ns, then CMD_STATUS %#010x", what, idle_ns, busy_status, answer_ns, status)
+        wanted = nic.READ << 4 | new << 16
+        problems += check_first_command(what, idle_ns, answer_ns, status,
+                                        plant("first command", wanted, wanted | 1 << 1))
     for line in problems:
         bench.error(line)
     bench.finish()
@@ -1726,7 +1825,7 @@ def cocotb_tests():
     return [name for name, value in globals().items() if value.__class__.__name__ == "Test"]
 
 
-TEST_COUNT = 15
+TEST_COUNT = 16
 
 
 def check_results(path, known_misses=(), names=None):
@@ -1844,6 +1943,11 @@ def test_function_checks_catch_planted_faults():
     bad["second cycle"] = check_first_cycle((1, 1), "planted")
     good["stale writes"] = check_stale_writes([0, 0], "planted")
     bad["stale write"] = check_stale_writes([0, 1], "planted")
+    wanted = nic.READ << 4 | 0x151 << 16
+    good["first command"] = check_first_command("planted", 1500, 1400, wanted, wanted)
+    bad["BUSY before the answer"] = check_first_command("planted", 1300, 1400, wanted, wanted)
+    bad["no answer"] = check_first_command("planted", 1500, None, wanted, wanted)
+    bad["old result"] = check_first_command("planted", 1500, 1400, wanted | 2 << 1, wanted)
 
     for name, problems in good.items():
         print(f"test_functions: good input to {name}: {problems or 'passes'}", flush=True)
@@ -1900,6 +2004,7 @@ PLANTED = {
     "transmit in reset": "datapath_reset_first_access",
     "host interface read": "host_interface_reset_first_access",
     "INT_N in reset": "device_reset_first_access",
+    "first command": "device_reset_command_result",
     "exact ring slots": "ring_last_slot_lane1",
     "exact descriptors": "descriptor_last_lane1",
     "NAK counter queue": "nak_counters_opened_in_clear",

@@ -34,6 +34,18 @@ connection must match in number. `nak_counters_opened_in_clear` opens two
 connections on queue 3 while STATUS.STATS_READY is still 0, which the
 shortened start-up reaches, and expects their RING_FULL NAKs on queue 3.
 
+`device_reset_command_result` runs one to four commands to their lane
+answers, the last a CLOSE of a closed connection that the lane refuses, and
+then applies a device reset and issues a READ. Its first CMD_STATUS read
+with BUSY 0 must start after the lane's answer in the probe log, and once
+the lane has answered, CMD_STATUS must show the READ with RESULT DONE. On
+commit 6c96784 the READ after four commands read BUSY 0 at 146,318 ns,
+before the lane answered at 146,448 ns, and showed REFUSED, the result of
+the CLOSE before the reset. The other three cases passed, and the test took
+about 5 s. With the planted check `first command`, which expects RETRY, the
+other three cases failed as well. The test is listed in
+`SYSTEM_KNOWN_MISSES` until the RTL is mended.
+
 The checks of `test_functions.py` are plain functions, and
 `test_function_checks_catch_planted_faults` feeds each of them a bad input.
 `make -C tests/system plants` runs each test again with `SYSTEM_PLANT`
