@@ -320,15 +320,35 @@ module placement_lane #(
     reg [1:0]  cmd_hold_opcode;
     reg [11:0] cmd_hold_connection;
     reg [3:0]  cmd_hold_queue;
-    assign cmd_ready = !reset && !walk_active && !cmd_hold_valid;
+    reg        cmd_hold_check;
+    reg [31:0] cmd_hold_base;
+    reg [7:0]  cmd_hold_set;
+    reg        close_pending;
+    wire       close_again;
+    wire       close_answered;
+    wire [11:1] close_again_connection;
+    wire [31:0] close_again_base;
+    assign cmd_ready = !reset && !walk_active && !cmd_hold_valid && !close_pending;
 
+    // A CLOSE learns base, and so the overflow set it must read, only from
+    // the context. It passes once on the connection, then again on the
+    // connection and the set of (c, base), once more whenever base has moved,
+    // and no command is taken until it answers.
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             cmd_hold_valid <= 1'b0;
-        else if (cmd_valid && cmd_ready)
-            cmd_hold_valid <= 1'b1;
-        else if (grant[1])
-            cmd_hold_valid <= 1'b0;
+            close_pending <= 1'b0;
+        end else begin
+            if (cmd_valid && cmd_ready || close_again)
+                cmd_hold_valid <= 1'b1;
+            else if (grant[1])
+                cmd_hold_valid <= 1'b0;
+
+            if (grant[1] && cmd_hold_opcode == HOST_CLOSE)
+                close_pending <= 1'b1;
+            else if (close_answered)
+                close_pending <= 1'b0;
+        end
     end
 
     always @(posedge clk) begin
@@ -336,6 +356,12 @@ module placement_lane #(
             cmd_hold_opcode <= cmd_opcode;
             cmd_hold_connection <= cmd_connection;
             cmd_hold_queue <= cmd_queue;
+        end
+        if (cmd_valid && cmd_ready || close_again) begin
+            cmd_hold_check <= close_again;
+            cmd_hold_base <= close_again ? close_again_base : 32'd0;
+            cmd_hold_set <= close_again ?
+                            overflow_set(close_again_connection, close_again_base[7:0]) : 8'd0;
         end
     end
 
@@ -469,9 +495,9 @@ module placement_lane #(
     wire [OP_WIDTH-1:0] expire_op = {1'b1, 1'b1, 1'b0, 2'd0, 11'd0, 11'd0, 17'd0, 17'd0, 17'd0,
                                      16'd0, 2'd0, expire_set, expire_msn, expire_connection,
                                      4'd0, 1'b0, expire_base, KIND_EXPIRE};
-    wire [OP_WIDTH-1:0] host_op = {1'b0, 1'b1, 1'b0, 2'd0, 11'd0, 11'd0, 17'd0, 17'd0, 17'd0,
-                                   16'd0, 2'd0, 8'd0, 32'd0, cmd_hold_connection,
-                                   cmd_hold_queue, cmd_hold_opcode, KIND_HOST};
+    wire [OP_WIDTH-1:0] host_op = {cmd_hold_check, 1'b1, 1'b0, 2'd0, 11'd0, 11'd0, 17'd0, 17'd0,
+                                   17'd0, 16'd0, 2'd0, cmd_hold_set, cmd_hold_base,
+                                   cmd_hold_connection, cmd_hold_queue, cmd_hold_opcode, KIND_HOST};
     wire [OP_WIDTH-1:0] sweep_op = sweep_set_turn ?
         {1'b1, 1'b0, 1'b0, 2'd0, 11'd0, 11'd0, 17'd0, 17'd0, 17'd0, 16'd0, 2'd0,
          sweep_set, 32'd0, 12'd0, sweep_set_ways, 2'd0, KIND_SWEEP_SET} :
@@ -933,9 +959,12 @@ module placement_lane #(
     wire [1:0] e_host = e_op[OP_HOST +: 2];
     wire       e_open = e_context[165:164] == STATE_OPEN;
     wire       e_lost = e_kind != KIND_SWEEP_SET && (e_context_bad != 3'd0 || e_home_bad != 2'd0);
+    wire       e_at_base = e_msn == e_context[31:0];
+    wire       e_close_check = e_host == HOST_CLOSE && e_op[OP_SET_LOCK] && e_at_base;
     wire       e_claim = e_valid && e_kind != KIND_SWEEP_SET &&
                          (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
-                          !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ)));
+                          !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ ||
+                                                    e_host == HOST_CLOSE && !e_close_check)));
 
     // The queue comes from the queue table, so the writer can select the
     // queue's credit a cycle ahead of the claim from a register.
@@ -984,7 +1013,7 @@ module placement_lane #(
                              |e_way_corrected[3:2], |e_way_corrected[1:0]};
         c1_way_bad <= {|e_way_bad[7:6], |e_way_bad[5:4], |e_way_bad[3:2], |e_way_bad[1:0]};
         c1_tag_match <= e_tag_match;
-        c1_at_base <= e_msn == e_context[31:0];
+        c1_at_base <= e_at_base;
     end
 
     // ------------------------------------------------------------------
@@ -1192,10 +1221,14 @@ module placement_lane #(
                           c1_base_expired && !c1_home_holds_base;
 
     // host command outcome
-    wire c1_in_flight = c1_ahead != 6'd0 || c1_home_holds_base;
+    wire c1_close = c1_host_op && c1_host == HOST_CLOSE;
+    wire c1_close_check = c1_close && c1_op[OP_SET_LOCK] && c1_at_base;
+    wire c1_in_flight = c1_ahead != 6'd0 || c1_home_holds_base ||
+                        c1_close_check && c1_match[4:1] != 4'd0;
+    wire c1_close_again = c1_close && !c1_close_check && !c1_lost && c1_open && !c1_in_flight;
     wire c1_h_open = c1_host_op && c1_host == HOST_OPEN && !c1_lost &&
                      (c1_closed || c1_draining && c1_drained);
-    wire c1_h_close = c1_host_op && c1_host == HOST_CLOSE && !c1_lost && c1_open && !c1_in_flight;
+    wire c1_h_close = c1_close_check && !c1_lost && c1_open && !c1_in_flight;
     wire c1_h_force = c1_host_op && c1_host == HOST_FORCE_CLOSE && !c1_lost &&
                       (c1_open || c1_error && c1_drained);
     wire c1_h_read = c1_host_op && c1_host == HOST_READ && !c1_lost;
@@ -1285,6 +1318,7 @@ module placement_lane #(
     reg [3:0]   c2_idle_limit;
     reg         c2_s_idle, c2_s_push_home, c2_s_push_base;
     reg         c2_h_open, c2_h_close, c2_h_force, c2_h_read;
+    reg         c2_close_again;
     reg [1:0]   c2_command_status;
     reg [3:0]   c2_way_stale;
     reg [175:0] c2_way_tag;
@@ -1361,6 +1395,7 @@ module placement_lane #(
         c2_h_close <= c1_h_close;
         c2_h_force <= c1_h_force;
         c2_h_read <= c1_h_read;
+        c2_close_again <= c1_close_again;
         c2_command_status <= c1_command_status;
         c2_way_stale <= c1_sweep_set ? c1_way_stale & c1_op[OP_QUEUE +: 4] : 4'd0;
         c2_way_tag <= {c1_way[385 +: 44], c1_way[257 +: 44], c1_way[129 +: 44], c1_way[1 +: 44]};
@@ -1488,6 +1523,13 @@ module placement_lane #(
     wire c2_lost_post = c2_lost_record && c2_slot_one;
     wire [1:0] c2_command_result = c2_lost || (c2_h_close || c2_h_force) && !c2_slots_ok ? RETRY :
                                    c2_command_status;
+
+    // return a CLOSE to the command register for its next pass
+    assign close_again = c2_valid && c2_close_again;
+    assign close_answered = c2_valid && c2_host_op && c2_op[OP_HOST +: 2] == HOST_CLOSE &&
+                            !c2_close_again;
+    assign close_again_connection = c2_conn[11:1];
+    assign close_again_base = c2_base;
 
     // window after a completion
     wire [63:0] c2_shifted = c2_run_coarse >> c2_advance[3:0];
@@ -1708,7 +1750,7 @@ module placement_lane #(
             w_set_again <= 1'b0;
             w_queue_write <= 1'b0;
         end else begin
-            cmd_done_valid <= c2_valid && c2_host_op;
+            cmd_done_valid <= c2_valid && c2_host_op && !c2_close_again;
             pop_valid <= c2_valid && pk_pop;
             reserve_valid <= c2_valid && c2_record_valid;
             move_valid <= c2_valid && c2_packet;
@@ -1719,7 +1761,8 @@ module placement_lane #(
                                       pk_accept && (c2_set_bit || c2_ack_flag) ||
                                       x_window && c2_set_bit);
             stat_valid <= c2_valid && c2_stat_valid;
-            ecc_corrected <= c2_valid && (!c2_sweep_set && (c2_context_corrected || c2_home_corrected) ||
+            ecc_corrected <= c2_valid && (!c2_sweep_set && !c2_close_again &&
+                                          (c2_context_corrected || c2_home_corrected) ||
                                           (c2_packet || c2_expire || c2_sweep_set) && c2_way_corrected_any);
             ecc_uncorrected <= c2_valid && (c2_lost ||
                                             (c2_packet || c2_expire || c2_sweep_set) && c2_way_bad_any);
