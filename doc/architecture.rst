@@ -278,7 +278,9 @@ doc/pool_completion.rst gives in full.
 Operation      Purpose
 =============  ================================================================
 PACKET         Place one packet (from the arbiter)
-HOST           OPEN, CLOSE, READ or FORCE_CLOSE of one connection
+HOST           OPEN, CLOSE, READ or FORCE_CLOSE of one connection, and the
+               second pass of a CLOSE, which also reads the overflow set of
+               (c, base)
 SWEEP_CONN c   Read the context and home entry of c, age base, the home entry
                and the idle buffer, and queue an EXPIRE for an expired home
                entry or base
@@ -290,10 +292,24 @@ EXPIRE c, msn  Complete an expired entry of (c, msn), or base of c as LOST
 Host commands, the sweep and EXPIREs use the same pipeline and interlock as
 packets, so none of them can race a packet. PACKET and EXPIRE are interlocked
 on both the connection and the overflow set of (c, msn), because both can
-write a way of that set. HOST and SWEEP_CONN read no overflow set and are
+write a way of that set. The second pass of a CLOSE is interlocked on the
+connection and the overflow set of (c, base). The other host commands, the
+first pass of a CLOSE and SWEEP_CONN read no overflow set and are
 interlocked on the connection only, and SWEEP_SET on its set only. A
 SWEEP_CONN that finds base overdue without a home entry queues
 EXPIRE(c, base), which looks for the entry in the overflow set.
+
+A CLOSE must see whether base has an entry in an overflow way, and the set
+to read follows from base, which only the context holds. The first pass
+reads the context and the home entry. It answers at once when the command
+is refused, when ahead is not 0 or when the home entry holds base, and
+otherwise puts the command back into the host command register with base
+and its set. The second pass then reads the context, the home entry and that
+set and decides as the transport definition gives. If base has moved
+between the passes, the second pass acts as a first pass for the new base,
+so the answer always belongs to the state read by the pass that gives it.
+The lane takes no other host command until the CLOSE has answered, and only
+the pass that can close the buffer claims a ring slot.
 
 Issue priority
 --------------
@@ -404,9 +420,10 @@ stamp reaches an age of 256 and wraps while it waits, even when the ring
 stays full.
 
 A graceful CLOSE waits until the connection has no message in flight (ahead
-is 0 and base has no entry), so no entry outlives it. FORCE_CLOSE and a
-double-bit error leave the connection DRAINING or in ERROR, and OPEN is refused
-with retry until the idle stamp is two units (at least 257 ticks) old. An
+is 0 and base has no entry in the home table or in its overflow set), so no
+entry outlives it and a reopened connection starts with no entry. FORCE_CLOSE
+and a double-bit error leave the connection DRAINING or in ERROR, and OPEN is
+refused with retry until the idle stamp is two units (at least 257 ticks) old. An
 entry of a connection in ERROR is freed by its EXPIRE without a record, so it
 is gone within MSG_TIMEOUT plus the sweep bound, at most 250 ticks. An
 EXPIRE of a DRAINING connection that finds no ring slot for its TIMEOUT
@@ -469,8 +486,8 @@ and the packing of one connection's buffer follow the lane order exactly.
 The message protocol and the lane pipeline each have a Murphi model, described
 in doc/models.rst. The lane model lets any source fill stage I, so it covers
 the issue priority above. Neither model holds stamps, revisits a set or runs
-host commands, so the stamp holding, the set revisit and the drain rule of
-OPEN are checked by no model.
+host commands, so the stamp holding, the set revisit, the drain rule of
+OPEN and the two passes of CLOSE are checked by no model.
 
 
 Memory system

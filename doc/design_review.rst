@@ -441,7 +441,7 @@ probe, the interleaving bound, the record FIFO and the CLOSE and reopen rules.
        the only spare bits belong to the second release. FORCE_CLOSE
        accounts for the same strides.
      - ``tests/lane`` ``review_b7_close_overlapping_sender`` (fails, listed
-       miss, first on S30).
+       miss).
 
 Fresh review of the changed sweep
 ---------------------------------
@@ -881,9 +881,14 @@ requirements and the plan.
      - A graceful CLOSE reads no overflow set, so it answers done while base
        is partly received in an overflow way, and that entry outlives the
        close.
-     - Not fixed yet. Proposed: CLOSE reads the overflow set of (c, base).
-     - ``tests/lane`` ``close_waits_for_overflow_entry_of_base`` (fails,
-       listed miss).
+     - CLOSE passes the lane twice. The first pass finds base in the
+       context, and the second, interlocked on the connection and the
+       overflow set of (c, base), reads that set and answers retry while base
+       has an entry in it. When base has moved between the passes, the
+       second pass starts again from the new base (doc/architecture.rst).
+     - ``tests/lane`` ``close_waits_for_overflow_entry_of_base`` and
+       ``close_reopen_with_base_in_overflow_way`` (failed before the fix,
+       pass).
    * - S31
      - minor
      - A SWEEP_CONN closes the idle buffer in the operation that queues the

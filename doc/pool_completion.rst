@@ -54,8 +54,10 @@ after a first view of the queue in stage E:
 ``claim_records`` is 2 for a packet and 1 for a host command or an EXPIRE.
 For a sweep of a connection it is 1 when the context is lost or the
 connection is open with a current buffer, which an idle close needs, and 0
-otherwise. A SWEEP_SET, a packet of a connection that is not open, and OPEN
-and READ commands do not claim, unless the context has a double-bit error.
+otherwise. A SWEEP_SET, a packet of a connection that is not open, OPEN and
+READ commands, and the passes of a CLOSE that cannot close the buffer (the
+first pass, and a second pass that finds base moved) do not claim, unless
+the context has a double-bit error.
 
 A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
 a CONN_LOST, so 1 covers it. It never completes a message. An expired home
