@@ -357,11 +357,11 @@ module placement_lane #(
             cmd_hold_connection <= cmd_connection;
             cmd_hold_queue <= cmd_queue;
         end
-        if (cmd_valid && cmd_ready || close_again) begin
+        if (cmd_valid && cmd_ready || close_again)
             cmd_hold_check <= close_again;
-            cmd_hold_base <= close_again ? close_again_base : 32'd0;
-            cmd_hold_set <= close_again ?
-                            overflow_set(close_again_connection, close_again_base[7:0]) : 8'd0;
+        if (close_again) begin
+            cmd_hold_base <= close_again_base;
+            cmd_hold_set <= overflow_set(close_again_connection, close_again_base[7:0]);
         end
     end
 
