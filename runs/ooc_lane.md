@@ -246,3 +246,46 @@ nextpnr places 8,982 TRELLIS_COMB, 8,727 TRELLIS_FF (port registers included), 4
     Info: 1.65 ns logic, 6.89 ns routing
 
 Seeds 2 and 3 end in `c2_hit_end` (from `c1_home_bad` through the way-free compare, 8.11 ns) and `i_blocked` (from the expire queue head, 7.83 ns). The check again finds `reset` reaching `pkt_ready`, `cmd_ready` and `table_ready`, and `pop_buffer` reaching `move_address`, `record_data` and `record2_data`, through logic only.
+
+## Two-pass CLOSE (review S30)
+
+A graceful CLOSE read only the context and the home entry, so it closed a
+connection whose base waited in an overflow way. It now passes the lane
+twice, and the second pass reads the overflow set of (c, base) under the
+interlock of that set (doc/architecture.rst). The new logic sits in the host
+command register, in the claim of stage E and in the command decision of C1.
+The first version (commit 1283744) also cleared the base and set fields of
+the command register on every new command. Commit b006d55 loads them only
+for a second pass.
+
+`syn/ooc_lane.sh` ran with `SEEDS` set to one seed at a time, on exports of
+commits 07bf14c (before the change), 1283744 and b006d55, at 120 MHz. The
+RTL of 07bf14c already misses 120 MHz on seed 2, so the range of 123.8 to
+130.3 MHz measured on commit 9d2b29d does not hold for it.
+
+| Figure | 07bf14c | 1283744 | b006d55 |
+|---|---|---|---|
+| Fmax seed 1 / 2 / 3 (MHz) | 124.55 / **113.58** / 121.91 | **117.67** / **115.22** / 120.98 | 129.13 / **118.99** / 125.16 |
+| LUT4, CCU2C, TRELLIS_FF (synthesis) | 7,982, 291, 7,608 | 8,189, 291, 7,653 | 8,148, 291, 7,653 |
+| TRELLIS_COMB, TRELLIS_FF in nextpnr | 8,938, 8,759 | not read | 9,104, 8,804 |
+
+Every run uses 49 DP16KD and 28 TRELLIS_RAMW. The worst paths of b006d55:
+
+    seed 1: lookup[1].valid -> c2_hit_end, 7.75 ns (5.91 ns routing)
+    seed 2: e_first_syndrome -> c1_tag_match, 8.40 ns (6.57 ns routing)
+    seed 3: c1_home_bad -> c2_other_record, 7.99 ns (6.16 ns routing)
+
+Seed 2 of 07bf14c ran from `c2_p_live` to `w_context_next` with 7.15 ns of
+routing, and every seed of 1283744 ended in `record_data` from the
+completion chain of C2, which the change does not touch:
+
+    ERROR: Max frequency for clock 'clk': 115.22 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source unit.c2_length_bad_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.68 Source unit.record_data_TRELLIS_FF_Q_12.DI
+    Info: 1.65 ns logic, 7.02 ns routing
+
+Seed 2 of b006d55 still misses 120 MHz by 0.8 %, on the tag compare of
+stage E that earlier runs also showed. Three seeds of each source cannot
+separate the effect of the change from the seed spread of ±6 % seen in
+runs 9 to 19. Hold and the claim loop through the pool and the writer stay
+unchecked as above.
