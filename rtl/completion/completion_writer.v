@@ -17,6 +17,7 @@ module completion_writer (
     input  wire [3:0]    lane0_claim_early_queue,
     input  wire          lane0_claim_next_valid,
     input  wire [3:0]    lane0_claim_next_queue,
+    input  wire [1:0]    lane0_claim_next_records,
     input  wire          lane0_claim_valid,
     input  wire [3:0]    lane0_claim_queue,
     input  wire [1:0]    lane0_claim_records,
@@ -157,11 +158,11 @@ module completion_writer (
     // A claim announced in C1 is answered from a register in C2 and reserves
     // in W, two edges later. The answer is net of what can be taken before
     // then: the reservations in W now, the moved records charged at this
-    // edge, the offers to operations in C2 and, for lane 1, two slots for a
-    // claim of lane 0 in the same cycle. A record that moves at a later edge
-    // may overdraw the credit, as any moved record may, and the slot check
-    // in S1 covers it. The netting takes at most 18 slots, so a view that
-    // saturates at 31 keeps every answer exact.
+    // edge, the offers to operations in C2 and, for lane 1, the records
+    // that lane 0 announces for a claim in the same cycle. A record that
+    // moves at a later edge may overdraw the credit, as any moved record
+    // may, and the slot check in S1 covers it. The netting takes at most 18
+    // slots, so a view that saturates at 31 keeps every answer exact.
     //
     // The work is split over two cycles. While the operation is in E, its
     // queue field as E reads it selects the credit, less what the coming
@@ -218,7 +219,8 @@ module completion_writer (
                        {3'd0, early_moved[0][0]} + {3'd0, early_moved[0][1]};
     wire [3:0] held1 = (early_w[1][0] ? {2'd0, reserve0} : 4'd0) + (early_w[1][1] ? {2'd0, reserve1} : 4'd0) +
                        (early_c[1][0] ? {2'd0, offer0} : 4'd0) + (early_c[1][1] ? {2'd0, offer1} : 4'd0) +
-                       {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]} + {2'd0, shared, 1'b0};
+                       {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]} +
+                       (shared ? {2'd0, lane0_claim_next_records} : 4'd0);
 
     // Load an answer only for a claim. It counts only with claim_valid, so
     // it needs no reset.

@@ -49,9 +49,11 @@ module placement_lane #(
     output reg          claim_next_valid,
     output reg          claim_next_pop,
     output reg  [3:0]   claim_next_queue,
+    output reg  [1:0]   claim_next_records,
     output reg          claim_valid,
     output reg  [3:0]   claim_queue,
     output reg  [1:0]   claim_records,
+    output reg          claim_pop,
     input  wire         pop_available,
     input  wire [1:0]   slots_available,
     output reg          pop_valid,
@@ -948,14 +950,15 @@ module placement_lane #(
                            e_kind != KIND_SWEEP_CONN ? 2'd1 :
                            {1'b0, e_lost || e_open && e_context[96]};
 
-    // announce the claim while the operation is in C1
-    reg [1:0] claim_next_records;
+    // Announce the claim while the operation is in C1. An operation that
+    // can make no record does not claim, so that it never holds slots that
+    // the other lane could take.
     always @(posedge clk) begin
         if (reset) begin
             claim_next_valid <= 1'b0;
             claim_next_pop <= 1'b0;
         end else begin
-            claim_next_valid <= e_claim;
+            claim_next_valid <= e_claim && e_records != 2'd0;
             claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
         end
         claim_next_queue <= e_queue;
@@ -1240,6 +1243,27 @@ module placement_lane #(
 
     wire [16:0] c1_record_length = c1_hit ? c1_hit_entry[93:77] : c1_length;
 
+    // Bound the claim again in C1, where only the answers are still open:
+    // the records and the pop that the operation takes when both answers
+    // cover it. A new message that is refused a descriptor or finds its set
+    // full can still close its current buffer, so its bound keeps that
+    // record.
+    wire       c1_p_new = c1_window_ok && !c1_hit && !c1_length_bad;
+    wire       c1_veto = !c1_in_window || c1_duplicate ||
+                         c1_hit && (c1_hit_over || (c1_match & c1_entry_other) != 5'd0);
+    wire       c1_needs_pop = c1_p_new && !c1_fits;
+    wire [1:0] c1_new_records = {1'b0, c1_c0_valid && (!c1_fits || c1_exact)} +
+                                {1'b0, !c1_fits && c1_fresh_exact && !c1_single} + {1'b0, c1_single};
+    wire       c1_completes = c1_hit ? c1_hit_end : c1_miss_end || c1_window_ok && c1_length_bad;
+    wire       c1_x_record = c1_expire && !c1_lost &&
+                             (c1_hit ? c1_hit_expired && !c1_error : c1_completes);
+    wire       c1_one_record = c1_window_ok && (c1_hit ? c1_hit_done : c1_length_bad) ||
+                               c1_x_record || c1_other_record;
+    wire [1:0] c1_claim_records = c1_window_ok && c1_veto ? 2'd0 :
+                                  c1_p_new && c1_set_full ? {1'b0, c1_needs_pop && c1_c0_valid} :
+                                  c1_p_new ? c1_new_records : {1'b0, c1_one_record};
+    wire       c1_claim_pop = c1_needs_pop && !c1_veto && !c1_set_full;
+
     // ------------------------------------------------------------------
     // Stage C1 to C2 registers
 
@@ -1379,7 +1403,8 @@ module placement_lane #(
         else
             claim_valid <= claim_next_valid;
         claim_queue <= claim_next_queue;
-        claim_records <= claim_next_records;
+        claim_records <= c1_claim_records;
+        claim_pop <= c1_claim_pop;
     end
 
     // ------------------------------------------------------------------

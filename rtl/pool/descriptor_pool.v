@@ -17,8 +17,8 @@ module descriptor_pool (
 
     input  wire          lane0_claim_next_pop,
     input  wire [3:0]    lane0_claim_next_queue,
-    input  wire          lane0_claim_valid,
     input  wire [3:0]    lane0_claim_queue,
+    input  wire          lane0_claim_pop,
     output reg           lane0_pop_available,
     input  wire          lane0_pop_valid,
     input  wire [3:0]    lane0_pop_queue,
@@ -26,8 +26,8 @@ module descriptor_pool (
 
     input  wire          lane1_claim_next_pop,
     input  wire [3:0]    lane1_claim_next_queue,
-    input  wire          lane1_claim_valid,
     input  wire [3:0]    lane1_claim_queue,
+    input  wire          lane1_claim_pop,
     output reg           lane1_pop_available,
     input  wire          lane1_pop_valid,
     input  wire [3:0]    lane1_pop_queue,
@@ -102,7 +102,8 @@ module descriptor_pool (
     // A claim announced in C1 is answered from a register in C2, and its pop
     // comes in W. The answer counts the heads as they will be after this
     // edge, less one for every operation in C2 that was offered a head of
-    // the queue, because each may still pop it at the next edge.
+    // the queue and still pops one when its slots cover it. An operation
+    // that needs no fresh buffer after all holds no head.
     function [1:0] popping;
         input [3:0] queue;
         input       valid0;
@@ -128,11 +129,11 @@ module descriptor_pool (
     wire [1:0] popped1 = popping(lane1_claim_next_queue, lane0_pop_valid, lane0_pop_queue,
                                  lane1_pop_valid, lane1_pop_queue);
     wire [1:0] offered0 = popping(lane0_claim_next_queue,
-                                  lane0_claim_valid && lane0_pop_available, lane0_claim_queue,
-                                  lane1_claim_valid && lane1_pop_available, lane1_claim_queue);
+                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,
+                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);
     wire [1:0] offered1 = popping(lane1_claim_next_queue,
-                                  lane0_claim_valid && lane0_pop_available, lane0_claim_queue,
-                                  lane1_claim_valid && lane1_pop_available, lane1_claim_queue);
+                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,
+                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);
 
     wire [1:0] heads0 = heads_after(head_count[lane0_claim_next_queue], popped0,
                                     refill_arrive[lane0_claim_next_queue]);
@@ -549,7 +550,7 @@ module descriptor_pool (
     reg [1:0] offer_valid;
     reg [3:0] offer_queue [0:1];
     always @(posedge core_clock) begin
-        offer_valid <= {lane1_claim_valid && lane1_pop_available, lane0_claim_valid && lane0_pop_available};
+        offer_valid <= {lane1_claim_pop && lane1_pop_available, lane0_claim_pop && lane0_pop_available};
         offer_queue[0] <= lane0_claim_queue;
         offer_queue[1] <= lane1_claim_queue;
     end

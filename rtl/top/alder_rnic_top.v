@@ -309,9 +309,14 @@ module alder_rnic_top #(
     wire [1:0]   claim_next_valid;
     wire [1:0]   claim_next_pop;
     wire [7:0]   claim_next_queue;
+    // the writer nets lane 0's announced records only, because lane 0 comes first
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]   claim_next_records;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]   claim_valid;
     wire [7:0]   claim_queue;
     wire [3:0]   claim_records;
+    wire [1:0]   claim_pop;
     wire [1:0]   pop_available;
     wire [3:0]   slots_available;
     wire [1:0]   pop_valid;
@@ -530,9 +535,11 @@ module alder_rnic_top #(
                 .claim_next_valid(claim_next_valid[lane]),
                 .claim_next_pop(claim_next_pop[lane]),
                 .claim_next_queue(claim_next_queue[4 * lane + 3:4 * lane]),
+                .claim_next_records(claim_next_records[2 * lane + 1:2 * lane]),
                 .claim_valid(claim_valid[lane]),
                 .claim_queue(claim_queue[4 * lane + 3:4 * lane]),
                 .claim_records(claim_records[2 * lane + 1:2 * lane]),
+                .claim_pop(claim_pop[lane]),
                 .pop_available(pop_available[lane]),
                 .slots_available(slots_available[2 * lane + 1:2 * lane]),
                 .pop_valid(pop_valid[lane]),
@@ -614,16 +621,16 @@ module alder_rnic_top #(
         .doorbell_producer(doorbell_producer),
         .lane0_claim_next_pop(claim_next_pop[0]),
         .lane0_claim_next_queue(claim_next_queue[3:0]),
-        .lane0_claim_valid(claim_valid[0]),
         .lane0_claim_queue(claim_queue[3:0]),
+        .lane0_claim_pop(claim_pop[0]),
         .lane0_pop_available(pop_available[0]),
         .lane0_pop_valid(pop_valid[0]),
         .lane0_pop_queue(pop_queue[3:0]),
         .lane0_pop_buffer(pop_buffer[16:0]),
         .lane1_claim_next_pop(claim_next_pop[1]),
         .lane1_claim_next_queue(claim_next_queue[7:4]),
-        .lane1_claim_valid(claim_valid[1]),
         .lane1_claim_queue(claim_queue[7:4]),
+        .lane1_claim_pop(claim_pop[1]),
         .lane1_pop_available(pop_available[1]),
         .lane1_pop_valid(pop_valid[1]),
         .lane1_pop_queue(pop_queue[7:4]),
@@ -685,6 +692,7 @@ module alder_rnic_top #(
         .lane0_claim_early_queue(claim_early_queue[3:0]),
         .lane0_claim_next_valid(claim_next_valid[0]),
         .lane0_claim_next_queue(claim_next_queue[3:0]),
+        .lane0_claim_next_records(claim_next_records[1:0]),
         .lane0_claim_valid(claim_valid[0]),
         .lane0_claim_queue(claim_queue[3:0]),
         .lane0_claim_records(claim_records[1:0]),

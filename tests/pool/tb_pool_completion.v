@@ -34,9 +34,11 @@ module tb_pool_completion;
     reg  [1:0]   claim_next_valid = 2'd0;
     reg  [1:0]   claim_next_pop = 2'd0;
     reg  [3:0]   claim_next_queue [0:1];
+    reg  [1:0]   claim_next_records = 2'd0;
     reg  [1:0]   claim_valid = 2'd0;
     reg  [3:0]   claim_queue [0:1];
     reg  [1:0]   claim_records [0:1];
+    reg  [1:0]   claim_pop = 2'd0;
     reg  [1:0]   pop_valid = 2'd0;
     reg  [3:0]   pop_queue [0:1];
     reg  [1:0]   reserve_valid = 2'd0;
@@ -110,11 +112,11 @@ module tb_pool_completion;
         .doorbell_valid (doorbell_valid), .doorbell_queue (doorbell_queue),
         .doorbell_producer (doorbell_producer),
         .lane0_claim_next_pop (claim_next_pop[0]), .lane0_claim_next_queue (claim_next_queue[0]),
-        .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
+        .lane0_claim_queue (claim_queue[0]), .lane0_claim_pop (claim_pop[0]),
         .lane0_pop_available (pop_available[0]), .lane0_pop_valid (pop_valid[0]),
         .lane0_pop_queue (pop_queue[0]), .lane0_pop_buffer (pop_buffer[0]),
         .lane1_claim_next_pop (claim_next_pop[1]), .lane1_claim_next_queue (claim_next_queue[1]),
-        .lane1_claim_valid (claim_valid[1]), .lane1_claim_queue (claim_queue[1]),
+        .lane1_claim_queue (claim_queue[1]), .lane1_claim_pop (claim_pop[1]),
         .lane1_pop_available (pop_available[1]), .lane1_pop_valid (pop_valid[1]),
         .lane1_pop_queue (pop_queue[1]), .lane1_pop_buffer (pop_buffer[1]),
         .lane0_connection (connection[0]), .lane0_record_valid (record_valid[0]),
@@ -141,6 +143,7 @@ module tb_pool_completion;
         .moderation_age (moderation_age),
         .lane0_claim_early_queue (early_queue[0]),
         .lane0_claim_next_valid (claim_next_valid[0]), .lane0_claim_next_queue (claim_next_queue[0]),
+        .lane0_claim_next_records (claim_next_records),
         .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
         .lane0_claim_records (claim_records[0]),
         .lane0_slots_available (slots_available[0]),
@@ -277,11 +280,13 @@ module tb_pool_completion;
             claim_next_pop = lanes & pops;
             claim_next_queue[0] = queue0;
             claim_next_queue[1] = queue1;
+            claim_next_records = records;
             @(posedge core_clock);
             #1;
             claim_next_valid = 2'd0;
             claim_next_pop = 2'd0;
             claim_valid = lanes;
+            claim_pop = lanes & pops;
             claim_queue[0] = queue0;
             claim_queue[1] = queue1;
             claim_records[0] = records;
@@ -293,6 +298,7 @@ module tb_pool_completion;
             @(posedge core_clock);
             #1;
             claim_valid = 2'd0;
+            claim_pop = 2'd0;
         end
     endtask
 

@@ -33,9 +33,31 @@ FAULTS = [
     {
         "name": "lane1_slots_ignore_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": " + {2'd0, shared, 1'b0};",
+        "find": " +\n                       (shared ? {2'd0, lane0_claim_next_records} : 4'd0);",
         "replace": ";",
         "tests": ["test_slot_answers"],
+    },
+    {
+        "name": "lane1_slots_net_two_on_tie",
+        "file": "rtl/completion/completion_writer.v",
+        "find": "(shared ? {2'd0, lane0_claim_next_records} : 4'd0);",
+        "replace": "{2'd0, shared, 1'b0};",
+        "tests": ["test_slot_answers"],
+    },
+    {
+        "name": "pool_holds_heads_for_claims_without_pop",
+        "file": "rtl/pool/descriptor_pool.v",
+        "find": ("lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"
+                 "                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);\n"
+                 "    wire [1:0] offered1 = popping(lane1_claim_next_queue,\n"
+                 "                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"
+                 "                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);"),
+        "replace": ("lane0_pop_available, lane0_claim_queue,\n"
+                    "                                  lane1_pop_available, lane1_claim_queue);\n"
+                    "    wire [1:0] offered1 = popping(lane1_claim_next_queue,\n"
+                    "                                  lane0_pop_available, lane0_claim_queue,\n"
+                    "                                  lane1_pop_available, lane1_claim_queue);"),
+        "tests": ["test_head_timing"],
     },
     {
         "name": "lane0_slots_ignore_corrected_queue",

@@ -103,7 +103,7 @@ class Op:
 
     def __init__(self, lane, connection, queue, kind="packet", want_pop=False,
                  records=0, port=None, at=None, force_close_popped=False, next_pop=None,
-                 claim_records=None, early_queue=None):
+                 claim_records=None, early_queue=None, next_records=None):
         self.lane = lane
         self.connection = connection
         self.queue = queue
@@ -120,6 +120,11 @@ class Op:
         if kind not in ("packet", "probe"):
             self.next_pop = False
         self.claim_records = CLAIM_RECORDS[kind] if claim_records is None else claim_records
+        # records announced in C1, at least those claimed in C2
+        self.next_records = max(self.claim_records, CLAIM_RECORDS[kind] if next_records is None
+                                else next_records)
+        # a head is claimed in C2 only by an operation that pops it when both answers cover it
+        self.claim_pop = self.next_pop and want_pop
         self.early_queue = queue if early_queue is None else early_queue
         self.issue = None
         self.pop = False
@@ -484,13 +489,15 @@ class Bench:
         for n in (0, 1):
             for name, value in (("claim_early_queue", 0), ("claim_next_valid", 0),
                                 ("claim_next_pop", 0), ("claim_next_queue", 0), ("claim_valid", 0),
-                                ("claim_queue", 0), ("claim_records", 0), ("pop_valid", 0),
+                                ("claim_queue", 0), ("claim_records", 0), ("claim_pop", 0),
+                                ("pop_valid", 0),
                                 ("pop_queue", 0), ("connection", 0), ("reserve_valid", 0),
                                 ("reserve_queue", 0), ("reserve_count", 0), ("move_valid", 0),
                                 ("move_port", 0), ("record_valid", 0), ("record_data", 0),
                                 ("record2_valid", 0), ("record2_data", 0), ("record_pop", 0),
                                 ("record2_pop", 0)):
                 self.put(f"lane{n}_{name}", value)
+        self.put("lane0_claim_next_records", 0)
         self.put("cring_consumer", 0)
 
     def drive_consumers(self):
@@ -572,11 +579,15 @@ class Bench:
             self.put(prefix + "claim_next_pop", int(popping))
             self.put(prefix + "claim_next_queue", next_claim.queue if claiming or popping
                      else self.rng.getrandbits(4))
+            if n == 0:
+                self.put(prefix + "claim_next_records", next_claim.next_records if claiming
+                         else self.rng.getrandbits(2))
             if claim is not None and not claim.claims:
                 claim = None
             self.put(prefix + "claim_valid", int(claim is not None))
             self.put(prefix + "claim_queue", claim.queue if claim else 0)
             self.put(prefix + "claim_records", claim.claim_records if claim else 0)
+            self.put(prefix + "claim_pop", int(bool(claim and claim.claim_pop)))
             w = self.w_outputs[n]
             if w is not None and w.issue + 7 != cycle:
                 w = None
@@ -626,7 +637,8 @@ class Bench:
         if self.answer_log is not None:
             self.answer_log.append((cycle, [c.queue if c else None for c in claims], available[:],
                                     [bool(w and w.pop) and w.queue for w in ws], slots[:],
-                                    [bool(c and c.next_pop) for c in claims]))
+                                    [bool(c and c.next_pop) for c in claims],
+                                    [bool(c and c.claim_pop) for c in claims]))
 
         # handle copy presented for last cycle's CONN_LOST
         pending = [c for c in self.copy_checks if c[0] == cycle]
@@ -700,7 +712,8 @@ class Bench:
 
     def check_slot_bound(self, claims, slots):
         # the writer's answer, netted as in its C1 cycle: credit after the reservations of
-        # stage W, less the offers to the claims then in C2, less two for lane 1 on a tie
+        # stage W, less the offers to the claims then in C2, and for lane 1 on a tie less the
+        # records that lane 0 announced in C1
         for n in (0, 1):
             op = claims[n]
             if op is None:
@@ -715,8 +728,8 @@ class Bench:
             offered = sum(count for queue, count in self.offers_in_c2 if queue == op.early_queue)
             value = free - offered
             tie = n == 1 and claims[0] is not None and claims[0].early_queue == op.early_queue
-            if tie:
-                value -= 2
+            announced = claims[0].next_records if tie else 0
+            value -= announced
             bound = max(0, min(3, value))
             corrected = op.early_queue != q
             if corrected:
@@ -728,8 +741,10 @@ class Bench:
                           f"{', the early queue was ' + str(op.early_queue) if corrected else ''})")
             if self.exact_slots and self.slots_settled(q):
                 self.count("exact slot answers")
-                if tie and value + 2 >= 3:
+                if tie and value + announced >= 3:
                     self.count("exact answers to a shared claim with three or more free")
+                if tie and announced < 2:
+                    self.count("exact answers to a shared claim of fewer than two records")
                 if corrected:
                     self.count("exact answers to a corrected queue field")
                 if offered:
@@ -1403,16 +1418,19 @@ class RandomTraffic:
             elif roll < self.lost + self.sweep:
                 # a sweep of a connection claims one record for an idle close or none
                 count = rng.choice((0, 1, 1))
-                op = Op(lane.index, connection, queue, kind="sweep", records=count, claim_records=count)
+                op = Op(lane.index, connection, queue, kind="sweep", records=count, claim_records=count,
+                        next_records=rng.choice((count, 1)))
             elif roll < self.lost + self.sweep + self.quiet:
                 op = Op(lane.index, connection, queue, kind="quiet")
             else:
                 # a packet may claim a head that it turns out not to need
                 count = rng.choices((0, 1, 2), weights=self.records)[0]
                 want_pop = rng.random() < self.pop
+                # and may claim in C2 only the records that it makes
                 op = Op(lane.index, connection, queue, want_pop=want_pop, records=count, port=port,
                         force_close_popped=rng.random() < self.close_popped,
-                        next_pop=want_pop or rng.random() < self.spare_pop)
+                        next_pop=want_pop or rng.random() < self.spare_pop,
+                        claim_records=rng.choice((count, 2)))
             lane.waiting.append(op)
 
 

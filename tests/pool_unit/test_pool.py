@@ -127,7 +127,7 @@ async def test_head_timing(dut):
     await bench.wait_for(lambda: bench.core_cycle > base + span + 10, 500, "the scripted claims")
 
     # spec model: the answer in C2 is formed in C1 from the heads after that edge, less the
-    # heads offered to the claims then in C2; lane 1 loses a tie; a pop's refill is read in
+    # heads offered to the claims then in C2 that claim a pop; lane 1 loses a tie; a pop's refill is read in
     # the next cycle, one read per cycle, and is a head two cycles after its read
     log = {entry[0]: entry for entry in bench.answer_log}
     heads = 2
@@ -136,12 +136,12 @@ async def test_head_timing(dut):
     mismatches = []
     checked = short = 0
     for formed in range(base - 1, base + span - 1):
-        _, claims, available, pops, _, _ = log[formed]
-        _, next_claims, answers, _, _, next_pops = log[formed + 1]
+        _, claims, available, pops, _, _, claim_pops = log[formed]
+        _, next_claims, answers, _, _, next_pops, _ = log[formed + 1]
         popping = sum(1 for pop in pops if pop is not False and pop == queue)
         arriving = sum(1 for read in reads if read + 1 == formed)
         after = heads - popping + arriving
-        held = sum(1 for n in (0, 1) if claims[n] == queue and available[n])
+        held = sum(1 for n in (0, 1) if claims[n] == queue and available[n] and claim_pops[n])
         expected = [0, 0]
         expected[0] = int(next_claims[0] == queue and next_pops[0] and after - held >= 1)
         expected[1] = int(next_claims[1] == queue and next_pops[1] and after - held >= 1
@@ -230,18 +230,24 @@ async def test_slot_answers(dut):
                   (1, queue, 1, t + 4), (0, queue, 0, t + 5),
                   (0, queue, 2, t + 7), (1, queue, 0, t + 8), (0, queue, 0, t + 8),
                   (0, queue, 2, t + 11), (1, queue, 2, t + 11), (0, queue, 0, t + 12), (1, queue, 0, t + 12),
-                  (1, queue, 1, t + 14), (0, queue, 1, t + 15), (1, queue, 0, t + 15)]
+                  (1, queue, 1, t + 14), (0, queue, 1, t + 15), (1, queue, 0, t + 15),
+                  (0, queue, 1, t + 17), (1, queue, 1, t + 17)]
         for lane, claim_queue, records, at in sorted(script, key=lambda item: item[3]):
             # a single-bit error in the queue field of two claims per level
             early = claim_queue ^ 4 if at - t in (14, 15) and lane == (level & 1) else None
+            # lane 0 announces only the records that it makes in three of the six ties
+            exact = lane == 0 and at - t in (8, 15, 17)
             bench.lanes[lane].waiting.append(Op(lane, 2 * (at - base) + lane, claim_queue, records=records,
-                                                port=lane, at=at, early_queue=early))
+                                                port=lane, at=at, early_queue=early,
+                                                claim_records=records if exact else None,
+                                                next_records=records if exact else None))
     await bench.wait_for(lambda: bench.core_cycle > base + 90, 400, "the scripted claims")
     bench.log.info(f"slot_answers: {bench.assigned[queue]} records reserved on a ring of 16")
     bench.host_active = True
     await finish(bench)
     bench.require("exact slot answers", 40)
     bench.require("exact answers to a shared claim with three or more free", 3)
+    bench.require("exact answers to a shared claim of fewer than two records", 4)
     bench.require("exact answers to a corrected queue field", 4)
     bench.require("exact answers netting offers in C2", 10)
 

@@ -8,7 +8,8 @@ completion writer specification, the lane module interface and the ring and
 record formats of the host interface, not from the RTL.
 
 The Python side models both lanes (the queue field in stage E, the claim in C1
-and C2 with `claim_next_pop` and `claim_records`, pops, reservations, moves
+with `claim_next_pop` and `claim_next_records` and in C2 with `claim_records` and
+`claim_pop`, pops, reservations, moves
 and records in stage W, one operation per connection in the pipeline),
 the host (descriptor posts and doorbells, a completion-ring reader that checks
 every record by phase and writes CRING_CONSUMER), the SDRAM (line reads
@@ -25,9 +26,11 @@ the pool's `pop_buffer` to the writer as the top level does. The expected
 record carries the popped buffer.
 
 A lane pops only when it was offered a head and reserves at most the smaller
-of its offer and its `claim_records`. Packets sometimes claim a head that they
-then do not pop, sweeps claim one record or none, and a few operations do not
-claim at all. The answers are read only while `claim_valid` is 1.
+of its offer and its `claim_records`, and it raises `claim_pop` only when it
+pops a head offered with enough slots. Packets sometimes claim a head in C1 that
+they then do not need, packets and sweeps claim in C2 either their records or
+more, sweeps claim one record or none, and a few operations do not claim at
+all. The answers are read only while `claim_valid` is 1.
 
 ## Running
 
@@ -54,9 +57,9 @@ took 2 min 58 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
 | --- | --- |
 | test_fetch_order | 20 and then 5 descriptors fetched in exactly 5 line reads across a line boundary, junk in the ignored descriptor bits, pops in ring order from each lane alone, a 16-entry ring filled to its size and lapped three times |
 | test_shared_pops | both lanes popping three queues, never both offered one queue in one cycle or popping it at one edge, lane 1 refused when lane 0 is offered the same queue, pops of one queue by the two lanes at consecutive edges, no pop of a descriptor that was not fetched, at least 10 first and 10 second records with the pop flag |
-| test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held in C2, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
+| test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held by claims in C2 that raise `claim_pop`, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
 | test_disabled_queue | a doorbell of a disabled queue is dropped and stays dropped after the enable, no credit while disabled |
-| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by lane 0's claim of the same queue, and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
+| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by the records that lane 0 announces for a claim of the same queue (two, one or none), and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
 | test_record_rings | slots, phase and wrap of two 16-entry rings, up to four records in a cycle, exact answers while the consumer index is settled |
 | test_tiny_ring_slow_host | no record over an unconsumed slot with a 16-entry ring and a host that reads every 400 cycles |
 | test_move_commit_hold | records wait while one and then two move streams are held, and a record whose own move is the only uncommitted move of its stream waits for that move |
@@ -81,6 +84,8 @@ record before its transfer has committed.
 | lane 1 offered a head that lane 0 is offered in the same cycle | test_head_timing |
 | lane 1's slot answer leaves out the offers to claims in C2 | test_slot_answers |
 | lane 1's slot answer leaves out lane 0's claim of the same queue | test_slot_answers |
+| lane 1's slot answer nets two slots for every claim of lane 0 on the same queue | test_slot_answers |
+| the head answers count the offers to claims in C2 that raise no `claim_pop` | test_head_timing |
 | lane 0's slot answer ignores a corrected queue field | test_slot_answers |
 | the record crossing accepts entries from before a reset | test_reset_mid_traffic (the lanes never empty) |
 | a record released one move early | test_move_commit_hold |
