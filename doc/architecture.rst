@@ -272,7 +272,10 @@ descriptor pool and the completion writer during C1, both answer from
 registers during C2, and the pop and the reservation take effect at the end
 of W. No signal of this exchange passes through logic of two units in one
 cycle. The answers are net of what the operations ahead can still take, as
-doc/pool_completion.rst gives in full.
+doc/pool_completion.rst gives in full. An operation that can make no record
+does not claim, and in C2 the lane restates the claim as the records and
+the pop that the operation takes when both answers cover it, so an
+operation holds back from later claims only what it will take.
 
 =============  ================================================================
 Operation      Purpose
@@ -455,10 +458,11 @@ Each receive queue has one prefetch FIFO of descriptors, shared by both
 lanes. Its two head entries sit in registers, so a pop never waits inside the
 loop. A packet that may need a fresh buffer claims one in C1, and the pool
 offers it a head in C2 if the heads left after the current pops exceed the
-offers still held by operations in C2. When both lanes claim the same queue
-in one cycle, only lane 0 can be offered a head, so the two lanes never pop
-one queue at the same edge and the pool registers each lane's buffer before
-its pop. Lane 1 then gets NAK NO_BUFFER if it needs a fresh buffer. The pool
+offers still held by operations in C2 that pop when their slots cover them.
+When both lanes claim the same queue in one cycle, only lane 0 can be
+offered a head, so the two lanes never pop one queue at the same edge and
+the pool registers each lane's buffer before its pop. Lane 1 then gets NAK
+NO_BUFFER if it needs a fresh buffer. The pool
 refills a FIFO from the descriptor ring in SDRAM after the host's doorbell has
 arrived, and it pops descriptors in ring order, each exactly once.
 
@@ -540,8 +544,9 @@ The completion writer reserves ring slots for every record an operation
 creates, which the lane claims in C1 and reserves at the end of W. The
 credits of a queue are its ring entries minus the records reserved and not
 yet consumed by the host. The writer's answer in C2 is net of the
-reservations in W, the moved records about to be charged and the slots still
-offered to operations in C2.
+reservations in W, the moved records about to be charged, the slots still
+offered to operations in C2 up to the records they make, and, for lane 1,
+the records that lane 0 announces for the same queue in the same cycle.
 The writer sets the phase bit, which is 1 on the first lap and flips on each
 wrap.
 

@@ -745,9 +745,21 @@ Found while writing the specification and the first units
        lane 0 is offered the same queue in the same cycle, and either lane
        can be refused a descriptor or a slot while an operation one cycle
        ahead holds an offer (doc/pool_completion.rst).
-     - None yet; the refusals are conservative and stated.
-     - The headline test of ``tests/system`` (no NAK) and the lane-pool
-       model of ``make model``. Listed in the README.
+     - An operation that can make no record does not claim, and in C2
+       each lane restates its claim as the records and the pop that the
+       operation takes when both answers cover it (``claim_records``,
+       ``claim_pop``). Lane 1's slot answer is net of the records that
+       lane 0 announces in C1, not of two slots. Refusals with slots or a
+       head left remain where the operation ahead is itself refused, by the
+       lane rule of the pool, and for lane 1 when a packet of lane 0 in the
+       same cycle takes fewer slots than the two it announces in stage E
+       (doc/pool_completion.rst).
+     - ``tests/pool_unit`` ``test_slot_answers`` and ``test_head_timing``
+       (pass; planted faults ``lane1_slots_net_two_on_tie`` and
+       ``pool_holds_heads_for_claims_without_pop`` caught). The lane-pool
+       model of ``make model`` still nets two slots and a head for every
+       claim, so it does not check the restated claims. Listed in the
+       README.
 
 Fresh review of the registered claim protocol and the core register window
 --------------------------------------------------------------------------

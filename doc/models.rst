@@ -292,8 +292,15 @@ ACKs and statistics are left out. Stage C is one stage, although the RTL
 splits it, so the model's E takes the part of C1 in the claim. The pool
 counts every held descriptor as a head, and its refill delay only removes
 pops. The writer charges every op in C with up to two of the slots it was
-offered, while the RTL charges a sweep of a connection with none unless its
-connection is open with a current buffer or its context is lost. The RTL also reads the credit
+offered and lane 1 with two slots for every claim of lane 0 in the same
+cycle, and the pool charges every op in C with the head it was offered. The
+RTL charges an op in C only with the records and the pop that it takes when
+both answers cover it (``claim_records`` and ``claim_pop`` of
+doc/pool_completion.rst), and lane 1 only with the records that lane 0
+announces. An op that can make no record does not claim there. The model
+therefore does not check that these restated claims bound what an op takes.
+The writer and the pool print an ERROR line in simulation when a lane
+reserves or pops beyond its claim. The RTL also reads the credit
 one cycle earlier and leaves out the slots returned at that edge, which can
 only refuse more. Lane 0 announces claims only
 while this lane's op is in R2 or E, so a pop of lane 0 in W meets this lane's

@@ -40,6 +40,9 @@ after a first view of the queue in stage E:
    * - ``claim_next_valid``, ``claim_next_queue``
      - C1
      - the operation can make a record in the queue's ring
+   * - ``claim_next_records``
+     - C1
+     - the most records the operation can make, as stage E knows it
    * - ``claim_next_pop``
      - C1
      - the operation is a packet of an open connection and can pop a
@@ -49,13 +52,29 @@ after a first view of the queue in stage E:
      - the same claim, in the cycle of the answers
    * - ``claim_records``
      - C2
-     - the most records the operation can still make
+     - the records the operation makes when both answers cover it
+   * - ``claim_pop``
+     - C2
+     - the operation pops a descriptor when both answers cover it
 
-``claim_records`` is 2 for a packet and 1 for a host command or an EXPIRE.
-For a sweep of a connection it is 1 when the context is lost or the
+``claim_next_records`` is 2 for a packet and 1 for a host command or an
+EXPIRE. For a sweep of a connection it is 1 when the context is lost or the
 connection is open with a current buffer, which an idle close needs, and 0
-otherwise. A SWEEP_SET, a packet of a connection that is not open, and OPEN
-and READ commands do not claim, unless the context has a double-bit error.
+otherwise. An operation whose ``claim_next_records`` is 0 does not claim, so
+the sweep of a closed connection claims nothing. A SWEEP_SET, a packet of a
+connection that is not open, and OPEN and READ commands do not claim either,
+unless the context has a double-bit error.
+
+Stage C1 knows the outcome of the operation except for the two answers, so
+``claim_records`` and ``claim_pop`` are exact. For example, a packet that
+continues a message without completing it claims 0 records, a single-packet
+message that fits the current buffer without filling it claims 1, and a
+packet outside the window or a duplicate claims none and no pop. A new
+message that would need a fresh buffer claims the CLOSE of its current
+buffer and its own records, and it still makes that CLOSE when it is refused
+a descriptor and offered a slot. A new message whose set is full claims only
+that CLOSE and no pop. ``claim_pop`` is 1 only with ``claim_next_pop`` and
+``claim_valid``, and ``claim_records`` is never above ``claim_next_records``.
 
 A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
 a CONN_LOST, so 1 covers it. It never completes a message. An expired home
@@ -82,8 +101,9 @@ ends W. For the claimed queue the pool counts:
   the pops in stage W of both lanes, plus a refill that arrives at that
   edge,
 * O, the operations now in C2 of either lane that were offered a head of the
-  same queue (``claim_valid``, ``claim_queue`` and ``pop_available``),
-  because each of them can still pop at the next edge.
+  same queue and raise ``claim_pop`` (``claim_queue``, ``claim_pop`` and
+  ``pop_available``), because each of them can still pop at the next edge.
+  An operation that was offered a head it does not need holds none.
 
 Lane 0 is offered a head when H - O >= 1. Lane 1 is offered one when
 H - O >= 1 and lane 0 is not offered a head of the same queue in the same
@@ -109,17 +129,19 @@ address, and the completion writer puts it into bits 80 to 64 of the record
 register itself, so the register reaches every consumer through that
 consumer's own logic only.
 
-The answer can refuse a packet that an exact count of the heads in its C2
-cycle would serve. A packet that needs a fresh buffer gets NAK NO_BUFFER
-with a head left in two cases:
+A packet that needs a fresh buffer gets NAK NO_BUFFER with a head left in
+two cases:
 
 * It is in lane 1, and lane 0, claiming in the same cycle, is offered a head
-  of the same queue.
+  of the same queue. This is the lane rule of the pool.
 * An operation one cycle ahead, in either lane, was offered a head of the
-  same queue and does not pop it, and H is 1.
+  same queue and raises ``claim_pop``, H is 1, and that operation is then
+  refused for lack of ring slots, so it does not pop.
 
 The operations of one connection are at least a loop apart, so a single
-connection meets neither case.
+connection meets neither case. A claim of a pop that cannot pop, such as a
+packet that fits its current buffer or the claim of a sweep, never refuses
+another operation a head.
 
 Only the heads count as available. The RAM refills them at one entry per
 cycle for all queues together, lowest queue first. The need of each queue is
@@ -242,8 +264,8 @@ claimed queue and then saturates the result, in this order:
    that ends this cycle.
 4. For each lane whose operation in C2 claims the same queue, subtract the
    smaller of the slots it was offered and its ``claim_records``.
-5. For lane 1, subtract 2 more when lane 0 raises ``claim_next_valid`` for
-   the same queue in the same cycle.
+5. For lane 1, subtract lane 0's ``claim_next_records`` when lane 0 raises
+   ``claim_next_valid`` for the same queue in the same cycle.
 6. Answer 0 if the result is below 0, 3 if it is above 3, and the result
    otherwise.
 7. Answer 0 if ``claim_next_queue`` differs from ``claim_early_queue`` of the
@@ -254,24 +276,32 @@ Step 1 keeps the 16-way selection of the credit out of the cycle of the
 answer. In step 5 the two lanes' early queues are compared.
 
 With 9 free slots, 4 reserved in stage W, a packet of lane 0 in C2 that was
-offered 3 slots on the same queue, and lane 0 claiming the same queue again,
-lane 0 is offered 3 slots and lane 1 is offered 1. ``ring_full[q]`` is 1
-while queue q has no credit.
+offered 3 slots on the same queue and claims 2 records, and a packet of each
+lane claiming the same queue, lane 0 is offered 3 slots and lane 1 is offered
+1. When the claim of lane 0 is an EXPIRE instead, lane 1 is offered 2, and
+when the packet in C2 continues a message and claims no record, lane 0 is
+offered 3 and lane 1 is offered 3. ``ring_full[q]`` is 1 while queue q has
+no credit.
 
 A record that is charged to the queue at one of the next two edges is not
 subtracted, so it can overdraw the credit like any moved record (below).
-Steps 4 and 5 count what other operations can still take, so the answer can
-refuse an operation that an exact count in its C2 cycle would serve. A
-packet then gets NAK RING_FULL, and a sweep or host command waits, with
-slots left in these cases:
+Steps 4 and 5 count what other operations can still take. An operation that
+cannot make a record, such as the sweep of a closed connection, takes
+nothing from them. The answer can still refuse an operation that an exact
+count in its C2 cycle would serve, and a packet then gets NAK RING_FULL, and
+a sweep or host command waits, with slots left in these cases:
 
-* An operation one cycle ahead on the same queue reserves fewer slots than
-  it was charged in step 4, for example a packet that completes a
-  single-packet message without a close (one record against two).
+* An operation one cycle ahead on the same queue is itself refused for lack
+  of a slot or a descriptor and reserves less than it was charged in step 4.
+  A packet refused a descriptor still reserves the CLOSE of its current
+  buffer.
 * A slot comes back from CRING_CONSUMER or from a moved record at the edge
   that ends the claim's E or C1 cycle. It counts from a later claim on.
 * It is in lane 1, and lane 0, claiming the same queue in the same cycle,
-  takes fewer than two slots (step 5).
+  takes fewer slots than its ``claim_next_records`` (step 5). Stage E
+  announces 2 for every packet, so a packet of lane 0 that continues a
+  message or completes a single-packet message without a close holds one or
+  two slots that it does not take.
 
 Records
 -------
@@ -433,9 +463,9 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4
      - core90
      - the lane's claim of a descriptor in C1 (N is 0 or 1)
-   * - laneN_claim_valid, laneN_claim_queue
+   * - laneN_claim_queue, laneN_claim_pop
      - in
-     - 1, 4
+     - 4, 1
      - core90
      - the lane's claim in C2
    * - laneN_pop_available
@@ -538,6 +568,11 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4
      - core90
      - the lane's claim of ring slots in C1
+   * - lane0_claim_next_records
+     - in
+     - 2
+     - core90
+     - the records lane 0 announces in C1, netted from lane 1's answer
    * - laneN_claim_valid, laneN_claim_queue, laneN_claim_records
      - in
      - 1, 4, 2
