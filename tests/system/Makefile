@@ -13,16 +13,13 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 # nak_rate_full_ring_fresh_connections: the ACKs of the messages that fill the ring
 #   leave on the same transmitters during the refused burst, and a port sends
 #   fewer than the 1.375 million NAKs per second guaranteed
-# ring_last_slot_lane1: the completion writer answers lane 1 two slots short while
-#   lane 0's sweep claims queue 0, so a message that finds 2 or 1 free slots is
-#   refused RING_FULL, in some runs in every try for 30 us
 # nak_counters_opened_in_clear: the statistics engine keeps one pending OPEN while it
 #   clears the window, so the second OPEN overwrites the first, and the first
 #   connection's RING_FULL NAK counts on queue 0 instead of queue 3
 # mdio_datapath_reset: the data-path reset clears the MDC register at once, so the
 #   high phase under way ends 111 ns after its rising edge, below the 160 ns of
 #   clause 22
-SYSTEM_KNOWN_MISSES ?= completion_latency_worst_case,completion_latency_review_a1,nak_rate_full_ring_fresh_connections,ring_last_slot_lane1,nak_counters_opened_in_clear,mdio_datapath_reset
+SYSTEM_KNOWN_MISSES ?= completion_latency_worst_case,completion_latency_review_a1,nak_rate_full_ring_fresh_connections,nak_counters_opened_in_clear,mdio_datapath_reset
 export SYSTEM_KNOWN_MISSES
 
 .PHONY: check long rates plants
