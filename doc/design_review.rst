@@ -750,9 +750,10 @@ Found while writing the specification and the first units
        operation takes when both answers cover it (``claim_records``,
        ``claim_pop``). Lane 1's slot answer is net of the records that
        lane 0 announces in C1, not of two slots. Refusals with slots or a
-       head left remain where the operation ahead is itself refused, by the
-       lane rule of the pool, and for lane 1 when a packet of lane 0 in the
-       same cycle takes fewer slots than the two it announces in stage E
+       head left remain where the operation ahead is itself refused or is a
+       packet outside the window or a duplicate, by the lane rule of the
+       pool, and for lane 1 when a packet of lane 0 in the same cycle takes
+       fewer slots than the two it announces in stage E
        (doc/pool_completion.rst).
      - ``tests/pool_unit`` ``test_slot_answers`` and ``test_head_timing``
        (pass; planted faults ``lane1_slots_net_two_on_tie`` and

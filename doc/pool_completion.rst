@@ -65,15 +65,18 @@ the sweep of a closed connection claims nothing. A SWEEP_SET, a packet of a
 connection that is not open, and OPEN and READ commands do not claim either,
 unless the context has a double-bit error.
 
-Stage C1 knows the outcome of the operation except for the two answers, so
-``claim_records`` and ``claim_pop`` are exact. For example, a packet that
-continues a message without completing it claims 0 records, a single-packet
-message that fits the current buffer without filling it claims 1, and a
-packet outside the window or a duplicate claims none and no pop. A new
-message that would need a fresh buffer claims the CLOSE of its current
-buffer and its own records, and it still makes that CLOSE when it is refused
-a descriptor and offered a slot. A new message whose set is full claims only
-that CLOSE and no pop. ``claim_pop`` is 1 only with ``claim_next_pop`` and
+Stage C1 knows the outcome of the operation except for the two answers and
+the window, duplicate and overrun tests of a packet, so ``claim_records``
+and ``claim_pop`` are exact for every operation that passes those tests. For
+example, a packet that continues a message without completing it claims 0
+records, and a single-packet message that fits the current buffer without
+filling it claims 1. A new message that would need a fresh buffer claims the
+CLOSE of its current buffer and its own records, and it still makes that
+CLOSE when it is refused a descriptor and offered a slot. A new message
+whose set is full claims only that CLOSE and no pop. A packet outside the
+window, a duplicate and a packet that overruns its entry claim what they
+would take if they passed, because those tests end too late in C1 for the
+claim register. ``claim_pop`` is 1 only with ``claim_next_pop`` and
 ``claim_valid``, and ``claim_records`` is never above ``claim_next_records``.
 
 A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
@@ -136,7 +139,8 @@ two cases:
   of the same queue. This is the lane rule of the pool.
 * An operation one cycle ahead, in either lane, was offered a head of the
   same queue and raises ``claim_pop``, H is 1, and that operation is then
-  refused for lack of ring slots, so it does not pop.
+  refused for lack of ring slots, or is a packet outside the window or a
+  duplicate, so it does not pop.
 
 The operations of one connection are at least a loop apart, so a single
 connection meets neither case. A claim of a pop that cannot pop, such as a
@@ -292,9 +296,9 @@ count in its C2 cycle would serve, and a packet then gets NAK RING_FULL, and
 a sweep or host command waits, with slots left in these cases:
 
 * An operation one cycle ahead on the same queue is itself refused for lack
-  of a slot or a descriptor and reserves less than it was charged in step 4.
-  A packet refused a descriptor still reserves the CLOSE of its current
-  buffer.
+  of a slot or a descriptor, or is a packet outside the window, a duplicate
+  or an overrun, and reserves less than it was charged in step 4. A packet
+  refused a descriptor still reserves the CLOSE of its current buffer.
 * A slot comes back from CRING_CONSUMER or from a moved record at the edge
   that ends the claim's E or C1 cycle. It counts from a later claim on.
 * It is in lane 1, and lane 0, claiming the same queue in the same cycle,

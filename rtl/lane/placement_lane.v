@@ -1243,14 +1243,13 @@ module placement_lane #(
 
     wire [16:0] c1_record_length = c1_hit ? c1_hit_entry[93:77] : c1_length;
 
-    // Bound the claim again in C1, where only the answers are still open:
-    // the records and the pop that the operation takes when both answers
-    // cover it. A new message that is refused a descriptor or finds its set
-    // full can still close its current buffer, so its bound keeps that
-    // record.
+    // Bound the claim again in C1: the records and the pop that the
+    // operation takes when both answers cover it. A new message that is
+    // refused a descriptor or finds its set full can still close its
+    // current buffer, so its bound keeps that record. The window, duplicate
+    // and overrun vetoes are left out of the bound, because they come too
+    // late in C1 for the claim register.
     wire       c1_p_new = c1_window_ok && !c1_hit && !c1_length_bad;
-    wire       c1_veto = !c1_in_window || c1_duplicate ||
-                         c1_hit && (c1_hit_over || (c1_match & c1_entry_other) != 5'd0);
     wire       c1_needs_pop = c1_p_new && !c1_fits;
     wire [1:0] c1_new_records = {1'b0, c1_c0_valid && (!c1_fits || c1_exact)} +
                                 {1'b0, !c1_fits && c1_fresh_exact && !c1_single} + {1'b0, c1_single};
@@ -1259,10 +1258,9 @@ module placement_lane #(
                              (c1_hit ? c1_hit_expired && !c1_error : c1_completes);
     wire       c1_one_record = c1_window_ok && (c1_hit ? c1_hit_done : c1_length_bad) ||
                                c1_x_record || c1_other_record;
-    wire [1:0] c1_claim_records = c1_window_ok && c1_veto ? 2'd0 :
-                                  c1_p_new && c1_set_full ? {1'b0, c1_needs_pop && c1_c0_valid} :
+    wire [1:0] c1_claim_records = c1_p_new && c1_set_full ? {1'b0, c1_needs_pop && c1_c0_valid} :
                                   c1_p_new ? c1_new_records : {1'b0, c1_one_record};
-    wire       c1_claim_pop = c1_needs_pop && !c1_veto && !c1_set_full;
+    wire       c1_claim_pop = c1_needs_pop && !c1_set_full;
 
     // ------------------------------------------------------------------
     // Stage C1 to C2 registers
