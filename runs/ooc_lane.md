@@ -246,3 +246,24 @@ nextpnr places 8,982 TRELLIS_COMB, 8,727 TRELLIS_FF (port registers included), 4
     Info: 1.65 ns logic, 6.89 ns routing
 
 Seeds 2 and 3 end in `c2_hit_end` (from `c1_home_bad` through the way-free compare, 8.11 ns) and `i_blocked` (from the expire queue head, 7.83 ns). The check again finds `reset` reaching `pkt_ready`, `cmd_ready` and `table_ready`, and `pop_buffer` reaching `move_address`, `record_data` and `record2_data`, through logic only.
+
+## Run on the restated claims
+
+The lane now raises `claim_next_valid` only for an operation that can make a record, drives its stage-E bound on `claim_next_records`, and loads `claim_records` and the new `claim_pop` in C1 from the outcome that C1 knows. `make ooc-lane` ran one seed at a time on seeds 1 and 2. The first version also cleared the bound of a packet outside the window, a duplicate and an overrun, and it missed 120 MHz on both seeds on a new path into the claim register:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.c1_context_TRELLIS_FF_Q_187.Q
+    Info:      logic  0.35  1.60 Source unit.c1_distance_CCU2C_S1_2$CCU2_COMB0.FCO
+    Info:      logic  0.18  7.51 Source unit.c1_duplicate_LUT4_Z.F
+    Info:      logic  0.18  8.47 Source unit.claim_records_TRELLIS_FF_Q_LSR_LUT4_Z.F
+    Info:      setup  0.29  9.15 Source unit.claim_records_TRELLIS_FF_Q.LSR
+    Info: 2.59 ns logic, 6.56 ns routing
+
+The window distance and the 64-way duplicate select end late in C1, and synthesis used the veto as the register's reset. Commit 703b8a5 leaves the three vetoes out of the bound, so those packets claim what they would take if they passed.
+
+| RTL | Seed 1 | Seed 2 | TRELLIS_COMB | Worst path, seed 1 |
+|---|---|---|---|---|
+| Commit 07bf14c (before) | 124.55 MHz | not run | 8,938 | home entry valid to `c2_hit_end`, 8.03 ns |
+| Vetoes in the bound (commit 35f7592) | **109.33 MHz** | **116.41 MHz** | 9,019 | `c1_context` to `claim_records`, 9.15 ns |
+| Commit 703b8a5 (after) | 120.28 MHz | 122.53 MHz | 9,079 | `c1_way` to `claim_records`, 8.31 ns |
+
+Seed 2 of commit 703b8a5 ends in an older path, `c2_length_bad` into the reset of `move_length` (8.16 ns). Seed 1 now passes by 0.2 % on the path from an entry through the hit and the completion test into `claim_records`, against 3.8 % before, so the lane's margin on that seed is nearly gone. Seed 3 was not run on any of these RTL versions. TRELLIS_FF is 8,759 before and 8,763 after, port registers included.

@@ -252,3 +252,31 @@ The flip-flop counts include the port registers. Synthesis gives 1,869 LUT4, 205
     Info: 2.52 ns logic, 6.67 ns routing
 
 That is seed 3. Seeds 1 and 2 end in `free_small[15]` and `free_small[2]` (8.81 and 8.90 ns). The pool's worst core90 path (seed 2) is internal, from `refill_need` through the select grant into the prefetch EBR address (7.73 ns).
+
+## Run on the restated claims
+
+The lanes now announce `claim_next_records` in C1 and `claim_pop` in C2, the writer nets lane 1's answer by lane 0's announced records instead of two slots, and the pool counts only the offers of claims that raise `claim_pop`. The ports `lane0_claim_next_records` (writer) and `lane0_claim_pop` and `lane1_claim_pop` (pool, in place of `claim_valid`) are in the port tables. `syn/ooc_pool.sh` ran with one unit and one seed at a time, on seeds 1 and 2, on the RTL of commit 07bf14c (before) and of commit 35f7592 (after, the same RTL of both units as commit 703b8a5). Seed 3 was not run.
+
+| Clock (target) | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 |
+|---|---|---|---|---|
+| Writer core90 (120 MHz) | **112.0 MHz** | **108.3 MHz** | **110.1 MHz** | **111.8 MHz** |
+| Writer sys125 (167 MHz) | 225.3 MHz | 216.6 MHz | 204.0 MHz | 212.9 MHz |
+| Writer TRELLIS_COMB, TRELLIS_FF | 9,001, 5,140 | | 9,013, 5,142 | |
+| Pool core90 (120 MHz) | 130.6 MHz | **118.9 MHz** | 125.6 MHz | 129.5 MHz |
+| Pool sys125 (167 MHz) | 294.3 MHz | 283.8 MHz | 295.5 MHz | 263.6 MHz |
+| Pool TRELLIS_COMB, TRELLIS_FF | 2,673, 2,643 | | 2,673, 2,643 | |
+
+Every worst pool path, before and after, runs from `refill_need` into the prefetch EBR address (7.66 to 8.41 ns), so the pool's change of seed 2 from 118.9 to 129.5 MHz is placement spread, not the claim change. The held-offer count now ANDs `claim_pop` where it ANDed `claim_valid`, and the pool stays at the same LUT count.
+
+The writer still misses core90 on both seeds, before and after, on the path of the earlier runs from a lane's reservation into the credit update, which now ends in `free_small[0]` and `free_small[2]` (9.08 and 8.95 ns) against `free_small[15]` and `free_small[9]` (8.93 and 9.23 ns) before. The answer to lane 1, which now adds lane 0's two announced bits instead of a constant, is not among the limiting paths.
+
+The pool unit testbench passes 15 of 15 tests on commit 35f7592 and catches 13 of 13 planted faults, two of them new: `lane1_slots_net_two_on_tie` restores the netting of two slots and `pool_holds_heads_for_claims_without_pop` the holding of every offered head. The smoke test of `tests/pool/run.sh` passes.
+
+The top-level test `ring_last_slot_lane1` (lane 1 filling a ring of 16 on queue 0 while lane 0 sweeps closed connections) ran alone with `SYSTEM_FUNCTIONS`, before on commit 3bd28e6 of the tests with the RTL of commit 07bf14c, and after on commit 1810b07 and again, in the short set, on the RTL of commit 703b8a5:
+
+| RTL | Outcome | NAKs of the lane 1 connection |
+|---|---|---|
+| Commit 07bf14c | fails: MSN 14 refused with 2 slots free, MSN 15 refused eight times with 1 slot free and not accepted within 30 us | 9 RING_FULL, none at the exact count |
+| Commits 1810b07 and 703b8a5 | passes | 2 RING_FULL, both with 0 slots free |
+
+`descriptor_last_lane1` passes on both RTL versions of this branch. It was not run on commit 07bf14c.
