@@ -755,8 +755,10 @@ Found while writing the specification and the first units
        pool, and for lane 1 when a packet of lane 0 in the same cycle takes
        fewer slots than the two it announces in stage E
        (doc/pool_completion.rst).
-     - ``tests/pool_unit`` ``test_slot_answers`` and ``test_head_timing``
-       (pass; planted faults ``lane1_slots_net_two_on_tie`` and
+     - ``tests/system`` ``ring_last_slot_lane1`` (failed before, passes)
+       and ``descriptor_last_lane1`` (passes), and ``tests/pool_unit``
+       ``test_slot_answers`` and ``test_head_timing`` (pass; planted faults
+       ``lane1_slots_net_two_on_tie`` and
        ``pool_holds_heads_for_claims_without_pop`` caught). The lane-pool
        model of ``make model`` still nets two slots and a head for every
        claim, so it does not check the restated claims. Listed in the
