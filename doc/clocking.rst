@@ -297,8 +297,7 @@ Crossing table
      - 11.1
      - Crossing check
    * - core90 to host100
-     - Command results, statistics events, error log requests of core90
-       units, answers of the core register window
+     - Statistics events, error log requests of core90 units
      - FIFOs, Gray
      - 10.0
      - Crossing check
@@ -351,9 +350,10 @@ Crossing table
      - none
      - Reset tests
    * - host_reset_n to host100, sys125, core90, rxc[n]
-     - Device reset of the registers, of the transmit counters, of the
-       arbiter's header counters, of the ACK builder's counters, of
-       MDIO_POLL, of the delay taps and of the receive ports' frame counters
+     - Device reset of the registers, of the command result in core90, of
+       the transmit counters, of the arbiter's header counters, of the ACK
+       builder's counters, of MDIO_POLL, of the delay taps and of the
+       receive ports' frame counters
      - Reset synchronizer
      - none
      - Reset tests

@@ -452,10 +452,19 @@ an OPEN to a queue that is not enabled answers REFUSED at once. Both set
 CMD_DONE. Any other command is sent to core90 with a 2-bit sequence number
 that advances only for commands sent. ``host_core`` gives it to the lane of
 the connection's bit 0 and keeps the result, with the sequence number, in a
-register that no reset clears. BUSY falls when the result of the current
-sequence number arrives through a ``toggle_handshake``, or with NOT_READY
-when the data-path reset begins. CMD_CONTEXT0 to CMD_CONTEXT5 show the last
-READ.
+register. BUSY falls when the result of the current sequence number arrives
+through a ``toggle_handshake``, or with NOT_READY when the data-path reset
+begins. CMD_CONTEXT0 to CMD_CONTEXT5 show the last READ.
+
+The data-path reset keeps the result and the sequence number, so an old
+result never matches a command sent after it. The device reset clears both:
+the sequence number restarts at 0, the first command after the reset is sent
+with 1, and ``device_reset_core`` clears the result in core90 to sequence
+number 0 with a zero context. The clear lasts as long as host_reset_n is low,
+at least 1 us, and the handshake carries it to host100 in under 150 ns, so
+the zero result is in place long before the host interface and the data path
+are released. No command sent after the reset can therefore see a result from
+before it, and CMD_CONTEXT0 to CMD_CONTEXT5 read 0 until the first READ.
 
 ECC_INJECT with ARM sends one entry through the command crossing once the
 data path is ready, and core90 pulses ``inject_arm`` of the connection's
@@ -856,6 +865,11 @@ core90
      - in
      - 1, 1
      - core90 and the data-path reset
+   * - device_reset_core
+     - in
+     - 1
+     - device reset in core90, from host_reset_n through its own
+       ``sync_reset``, clears the command result
    * - cmd_valid, cmd_ready
      - out, in
      - 2, 2
@@ -1026,8 +1040,9 @@ Resets
    * - Reset
      - Effect on this unit
    * - Device
-     - every register, the statistics (cleared in 4,096 cycles) and the
-       error log; the bus target and read-ahead as for the interface reset
+     - every register, the command result in core90, the statistics
+       (cleared in 4,096 cycles) and the error log; the bus target and
+       read-ahead as for the interface reset
    * - Host interface
      - the bus state machine and the read-ahead are cleared and the epoch
        advances. A beat held for the transfer rule is sent as the last beat of

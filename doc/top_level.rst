@@ -179,9 +179,10 @@ Resets
    * - Device reset (host100)
      - ``host_reset_n`` through a ``sync_reset`` in ``clock_reset``
    * - Device reset (core90)
-     - ``host_reset_n`` through its own ``sync_reset``, for MDIO_POLL and the
-       counters, which the data-path reset must not clear, and for the delay
-       taps and calibration results, which every other reset keeps
+     - ``host_reset_n`` through its own ``sync_reset``, for MDIO_POLL, the
+       counters and the host target's command result, which the data-path
+       reset must not clear, and for the delay taps and calibration results,
+       which every other reset keeps
    * - Data-path reset
      - CONTROL.DATAPATH_RESET, loss of lock of PLL sys or PLL core, or
        ``host_reset_n``, through the supervisor

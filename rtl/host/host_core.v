@@ -4,6 +4,7 @@
 module host_core (
     input  wire         core_clock,
     input  wire         core_reset,
+    input  wire         device_reset,
 
     input  wire         command_valid,
     output wire         command_ready,
@@ -52,8 +53,6 @@ module host_core (
     localparam [1:0] WAIT = 2'd2;
     localparam [1:0] OPCODE_READ = 2'd2;
 
-    // The result keeps its value through a data-path reset, so the host side
-    // can never take a stale sequence number as the answer to a new command.
     initial begin
         result_word = 196'd0;
         inject_toggle = 1'b0;
@@ -111,15 +110,24 @@ module host_core (
                     if (lane ? cmd_ready[1] : cmd_ready[0])
                         state <= WAIT;
                 WAIT:
-                    if (done) begin
-                        result_word[195:192] <= {sequence_number, done_status};
-                        if (opcode == OPCODE_READ)
-                            result_word[191:0] <= done_context;
+                    if (done)
                         state <= IDLE;
-                    end
                 default:
                     state <= IDLE;
             endcase
+        end
+
+    // Keep the result of the last command
+    // Only the device reset clears it, which also restarts the sequence of the
+    // register side at 0. A data-path reset keeps it, so an old sequence
+    // number never looks like the answer to a command sent after that reset.
+    always @(posedge core_clock)
+        if (device_reset)
+            result_word <= 196'd0;
+        else if (!core_reset && state == WAIT && done) begin
+            result_word[195:192] <= {sequence_number, done_status};
+            if (opcode == OPCODE_READ)
+                result_word[191:0] <= done_context;
         end
 
     // Skid queue of statistics and ECC events

@@ -68,6 +68,7 @@ module host_target (
 
     input  wire          core_clock,
     input  wire          core_reset,
+    input  wire          device_reset_core,
     output wire [1:0]    cmd_valid,
     input  wire [1:0]    cmd_ready,
     output wire [1:0]    cmd_opcode,
@@ -663,6 +664,7 @@ module host_target (
     host_core core (
         .core_clock(core_clock),
         .core_reset(core_reset),
+        .device_reset(device_reset_core),
         .command_valid(command_valid_core),
         .command_ready(command_ready_core),
         .command_data(command_data_core),

@@ -1069,6 +1069,7 @@ module alder_rnic_top #(
         .record_address(record_last_accepted[1] ? record_line[43:22] : record_line[21:0]),
         .core_clock(core_clock),
         .core_reset(core_reset),
+        .device_reset_core(device_reset_core),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_opcode(cmd_opcode),

@@ -22,6 +22,7 @@ module tb_host_target;
     reg datapath_reset_host = 1'b1;
     reg sys_reset = 1'b1;
     reg core_reset = 1'b1;
+    reg device_reset_core = 1'b1;
 
     // Host bus pins
     reg         ads_n = 1'b1;
@@ -206,6 +207,7 @@ module tb_host_target;
         .record_address(22'd0),
         .core_clock(core_clock),
         .core_reset(core_reset),
+        .device_reset_core(device_reset_core),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_opcode(cmd_opcode),
@@ -633,7 +635,10 @@ module tb_host_target;
         interface_reset = 1'b0;
         datapath_reset_host = 1'b0;
         @(posedge sys_clock) sys_reset = 1'b0;
-        @(posedge core_clock) core_reset = 1'b0;
+        @(posedge core_clock) begin
+            core_reset = 1'b0;
+            device_reset_core = 1'b0;
+        end
         repeat (50) @(posedge host_clock);
         sdram_ready = 1'b1;
         context_ready = 1'b1;

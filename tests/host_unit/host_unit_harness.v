@@ -119,6 +119,13 @@ module host_unit_harness (
     output wire [3:0]    core_port_reset
 );
 
+    // Derive the core90 device reset as clock_reset does
+    wire device_reset_core;
+
+    sync_reset #(.STAGES(2)) device_reset_core_sync (
+        .clock(core_clock), .reset_in(device_reset), .reset_out(device_reset_core)
+    );
+
     wire        ready_out;
     wire        ready_drive;
     wire [63:0] target_lad_out;
@@ -244,6 +251,7 @@ module host_unit_harness (
         .record_address(record_address),
         .core_clock(core_clock),
         .core_reset(core_reset),
+        .device_reset_core(device_reset_core),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_opcode(cmd_opcode),
