@@ -7,10 +7,7 @@ PYTHON ?= python3
 HOST_SEED ?= 1
 ONLY ?=
 # Tests that fail and stay listed in the README
-# test_command_after_device_reset: the command result kept in core90 through a
-#   device reset ends the first command after it at once when their sequence
-#   numbers match, and CMD_CONTEXT keeps the last READ through the reset
-KNOWN_MISSES ?= test_command_after_device_reset
+KNOWN_MISSES ?=
 comma := ,
 SIM_LOG := $(BUILD_DIR)/sim.log
 

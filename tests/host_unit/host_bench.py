@@ -789,17 +789,6 @@ class Bench:
             await ClockCycles(self.dut.host_clock, 5)
         self.fail(f"the lanes answered {len(self.core.commands)} of {count} commands in 20 us")
 
-    async def settle_commands(self):
-        # Run one CLOSE to its lane answer before the test's own commands.
-        # The command result that core90 keeps through a device reset can end
-        # the first command after the reset at once, and once the lane has
-        # answered that command, every later one waits for its own answer.
-        await self.command(CLOSE, 0)
-        await self.commands_answered(1)
-        await self.host_cycles(50)
-        await self.write_register(INT_STATUS, INT_CMD_DONE)
-        self.core.commands.clear()
-
     async def enable_queue(self, queue, dring_log2=4, cring_log2=4, buffer_log2=16, stride_log2=6,
                            dring_base=None, cring_base=None):
         dring_base = 0x0800_0000 + queue * 0x1_0000 if dring_base is None else dring_base

@@ -691,7 +691,6 @@ async def test_doorbell_ordering(dut):
 async def test_commands(dut):
     bench = Bench(dut)
     await bench.start()
-    await bench.settle_commands()
 
     # OPEN of a disabled queue is refused at once
     status = await bench.command(OPEN, 0x123, queue=1)
@@ -747,7 +746,6 @@ async def test_commands(dut):
 async def test_statistics(dut):
     bench = Bench(dut)
     await bench.start()
-    await bench.settle_commands()
     await bench.wait_stats_ready()
     await bench.enable_queue(2)
     await bench.enable_queue(3)
@@ -795,6 +793,47 @@ async def test_statistics(dut):
         if not bench.core.events:
             break
     bench.progress(f"statistics: {len(seen)} distinct consistent counter pairs read during updates")
+
+
+@cocotb.test()
+async def test_statistics_open_early(dut):
+    bench = Bench(dut)
+    await bench.start()
+
+    # open connections while the window is still being cleared
+    bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
+                "STATS_READY already 1 when DATAPATH_READY rose, so no OPEN can meet the clear")
+    await bench.enable_queue(5)
+    await bench.enable_queue(6)
+    early = ((0x101, 5), (0x202, 5), (0x303, 6), (0x404, 6))
+    for connection, queue in early:
+        status = await bench.command(OPEN, connection, queue)
+        bench.check(status >> 1 & 3 == DONE, f"OPEN of connection 0x{connection:03X}: 0x{status:08X}")
+    bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
+                "STATS_READY rose before the last OPEN ended")
+    bench.progress(f"statistics: {len(early)} connections opened while STATS_READY was 0")
+    await bench.wait_stats_ready()
+
+    # open one more while the engine counts a stream of events
+    for _ in range(200):
+        bench.core.events.append(("stat", 0, 0x202, 0))
+    await bench.host_cycles(50)
+    status = await bench.command(OPEN, 0x505, 6)
+    bench.check(status >> 1 & 3 == DONE, f"OPEN of connection 0x505: 0x{status:08X}")
+    bench.check(bench.core.events, "the event stream ended before the OPEN")
+    await bench.counters_within(0x202, (200, 0), "event stream")
+
+    # one NAK per connection, counted on the queue of its OPEN
+    for connection, queue in early + ((0x505, 6),):
+        bench.core.events.append(("stat", connection & 1, connection, 7 if queue == 5 else 6))
+    for connection, _ in early + ((0x505, 6),):
+        await bench.counters_within(connection, (200 if connection == 0x202 else 0, 1), "NAK")
+    wanted = {0: [0, 0], 5: [0, 2], 6: [3, 0]}
+    for queue, counts in wanted.items():
+        naks = await bench.read_registers(queue_register(queue, NO_BUFFER_NAKS), 2)
+        bench.check(naks == counts, f"queue {queue} NO_BUFFER_NAKS and RING_FULL_NAKS {naks}, expected {counts}")
+    bench.progress("statistics: NAKs of connections opened during the clear and during events "
+                   "counted on their own queues")
 
 
 @cocotb.test()
@@ -960,7 +999,6 @@ async def test_host_reset_in_burst(dut):
 async def test_datapath_reset(dut):
     bench = Bench(dut)
     await bench.start()
-    await bench.settle_commands()
     bench.preload(0x00B0_0000, 64, salt=11)
     await bench.check_sdram(0x00B0_0100, 4, "before the reset")
     await bench.enable_queue(4)
@@ -1036,7 +1074,6 @@ async def test_datapath_reset(dut):
 async def test_command_after_device_reset(dut):
     bench = Bench(dut)
     await bench.start()
-    await bench.settle_commands()
     problems = []
 
     def context_name(value, old, new):
@@ -1212,47 +1249,3 @@ async def test_model_abandon(dut):
     await bench.start()
     await bus_error(bench, bench.bus.write(REGISTERS + SCRATCH - 4, [1, 2], expect_beats=1),
                     "should have been abandoned")
-
-
-# Statistics during the clear
-
-@cocotb.test()
-async def test_statistics_open_early(dut):
-    bench = Bench(dut)
-    await bench.start()
-
-    # open connections while the window is still being cleared
-    bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
-                "STATS_READY already 1 when DATAPATH_READY rose, so no OPEN can meet the clear")
-    await bench.settle_commands()
-    await bench.enable_queue(5)
-    await bench.enable_queue(6)
-    early = ((0x101, 5), (0x202, 5), (0x303, 6), (0x404, 6))
-    for connection, queue in early:
-        status = await bench.command(OPEN, connection, queue)
-        bench.check(status >> 1 & 3 == DONE, f"OPEN of connection 0x{connection:03X}: 0x{status:08X}")
-    bench.check(not await bench.read_register(STATUS) & STATS_READY_BIT,
-                "STATS_READY rose before the last OPEN ended")
-    bench.progress(f"statistics: {len(early)} connections opened while STATS_READY was 0")
-    await bench.wait_stats_ready()
-
-    # open one more while the engine counts a stream of events
-    for _ in range(200):
-        bench.core.events.append(("stat", 0, 0x202, 0))
-    await bench.host_cycles(50)
-    status = await bench.command(OPEN, 0x505, 6)
-    bench.check(status >> 1 & 3 == DONE, f"OPEN of connection 0x505: 0x{status:08X}")
-    bench.check(bench.core.events, "the event stream ended before the OPEN")
-    await bench.counters_within(0x202, (200, 0), "event stream")
-
-    # one NAK per connection, counted on the queue of its OPEN
-    for connection, queue in early + ((0x505, 6),):
-        bench.core.events.append(("stat", connection & 1, connection, 7 if queue == 5 else 6))
-    for connection, _ in early + ((0x505, 6),):
-        await bench.counters_within(connection, (200 if connection == 0x202 else 0, 1), "NAK")
-    wanted = {0: [0, 0], 5: [0, 2], 6: [3, 0]}
-    for queue, counts in wanted.items():
-        naks = await bench.read_registers(queue_register(queue, NO_BUFFER_NAKS), 2)
-        bench.check(naks == counts, f"queue {queue} NO_BUFFER_NAKS and RING_FULL_NAKS {naks}, expected {counts}")
-    bench.progress("statistics: NAKs of connections opened during the clear and during events "
-                   "counted on their own queues")

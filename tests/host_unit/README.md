@@ -10,9 +10,10 @@ The harness (`host_unit_harness.v`) gives the target the pins that the board
 sees: READY_N is released to Z outside an access, INT_N is driven low or
 released, and LAD exists both as separate data and enable signals and as one
 resolved net. It also adds `sdram_last_accepted` for the target's own last
-beats to the pulses of the other masters, and it can corrupt the bus pins on
-purpose (`pin_fault`, `force_ready_low`) so that the checks of the bus model
-can be seen to fail. The bench (`host_bench.py`) models everything around the
+beats to the pulses of the other masters, derives `device_reset_core` from
+`device_reset` through a `sync_reset` on core90 as `clock_reset` does, and it
+can corrupt the bus pins on purpose (`pin_fault`, `force_ready_low`) so that
+the checks of the bus model can be seen to fail. The bench (`host_bench.py`) models everything around the
 target in Python, and `test_host_unit.py` holds the tests.
 
 ## Running
@@ -28,8 +29,7 @@ whole run takes about 80 s. You can run one step with
 `make -C tests/host_unit tests`, pick tests with `ONLY=test_a,test_b`, change
 the random choices with `HOST_SEED` and list tests that are known to fail with
 `KNOWN_MISSES="test_a test_b"`. A listed miss must still run and fail. The
-Makefile lists test_command_after_device_reset, which fails on the present RTL
-for the reason given under Result.
+list is empty by default.
 
 The result check fails the run when a declared test is missing, failed, ran
 twice or was not declared, when the results file cannot be read or is short,
@@ -129,6 +129,7 @@ cover it. The old line check is what covers such a read.
 | test_doorbell_ordering | a doorbell after descriptor writes on both channels reaches `doorbell_valid` only after every earlier write committed, the limit of 2^n descriptors, a disabled queue, and ENABLE, bases and DRING_PRODUCER in one burst |
 | test_commands | OPEN of a disabled queue refused at once, OPEN, READ with CMD_CONTEXT, CLOSE answered RETRY and FORCE_CLOSE through the lanes, CMD_DONE, CMD_OVERRUN |
 | test_statistics | every event code of both lanes, the NAK counters of the opening queue, ECC counters and log entries, 600 events at the full lane rate shown within 2 us, and reads during updates that never mix two updates |
+| test_statistics_open_early | four OPENs on queues 5 and 6 while STATS_READY is 0 and one OPEN while the engine counts 200 events, then one NAK per connection, counted on the queue of its OPEN and not on queue 0 |
 | test_interrupt | INT_N within 3 cycles of INT_ENABLE and of a W1C write, PHY_INT as a level, a queue toggle, a lost receive clock with PORT_RESET and its log entry |
 | test_wait_limits | 32-beat reads and writes during repeated 3.3 us stalls of both SDRAM ports, within the 1,000-cycle limit, with the data read back |
 | test_host_interface_reset | HOST_IF_RESET ignores an address phase during the reset, keeps registers and posted writes and sets INT_STATUS, and a read abandoned by `interface_reset` leaves later reads correct |
@@ -138,17 +139,11 @@ cover it. The old line check is what covers such a read.
 | test_command_after_device_reset | with one, two, three and four commands answered before a device reset, the last a READ answered RETRY: CMD_STATUS and CMD_CONTEXT read 0 after the reset, BUSY of the first READ stays 1 for 200 cycles while the lane holds it, and once the lane has answered, CMD_STATUS and CMD_CONTEXT hold its own result and context |
 | test_shared_lad | register and SDRAM accesses with the model on one resolved LAD net |
 | test_model_* | ten tests in which the harness corrupts the pins or the SDRAM model stalls, and each must make the bus model raise its own message |
-| test_statistics_open_early | four OPENs on queues 5 and 6 while STATS_READY is 0 and one OPEN while the engine counts 200 events, then one NAK per connection, counted on the queue of its OPEN and not on queue 0 |
 
 test_datapath_reset_first_read comes first in the file, because registers
 left set by earlier tests in the same simulation hide the X that it finds.
-The device reset of each test does not clear the command result that
-`host_core` keeps in core90, so the first command of a test can end at once
-with the result that the test before left (test_command_after_device_reset).
-Every test that issues commands therefore first runs one CLOSE to its lane
-answer (`settle_commands`), after which each command waits for its own
-answer. test_reset_values must still run before the first READ, because
-CMD_CONTEXT keeps the context of that READ through the device reset.
+Every other test starts from the device reset of `start()` and can run in
+any place.
 
 The bus model checks were each seen to fail on a bad input in these tests:
 READY_N released late (`pin_fault` 1), a beat in cycle 1 (2), LAD driven in
@@ -178,13 +173,14 @@ a fault survives or its test does not run.
 | the queue field takes no OPEN until STATS_READY is 1 | test_statistics_open_early |
 | a result of any sequence number ends the command | test_command_after_device_reset, with one command before the reset |
 | a READ leaves the context as it was | test_command_after_device_reset, with one command before the reset |
+| the device reset leaves the result in core90 | test_command_after_device_reset |
+| the device reset clears the context of the result but not its sequence number | test_command_after_device_reset, BUSY falling at once |
 | LAD stays driven while a read is in progress | test_reset_values |
 | a holding register in front of `host_memory` completes the mover's invalidation handshake at once, and `host_memory` lets the invalidation in only when no line read is in flight | test_invalidation_ordering |
 
-test_command_after_device_reset fails on the clean design as well, so its
-two faults count as caught only when the failure names the case with one
-command before the reset, which the clean design passes. The nested runs
-list no misses.
+A fault of test_command_after_device_reset counts as caught only when the
+failure names the check that the fault breaks. The nested runs list no
+misses.
 
 The holding register alone no longer breaks the rule. The invalidation then
 enters the crossing one sys125 cycle after the handshake, still ahead of
@@ -248,13 +244,23 @@ tests with `HOST_SEED` 1, test_command_after_device_reset failing as the
 listed miss, and caught all twelve planted faults. Seeds 2 and 3 were not
 run.
 
-The order of the tests was tried in scratch copies of the same bench. With
-test_statistics_open_early moved after test_statistics and
-`settle_commands` doing nothing, test_datapath_reset failed on CMD_STATUS
-0x00200400 where NOT_READY was expected, and with `settle_commands` every
-test passed. A copy with test_command_after_device_reset before
-test_commands and test_statistics_open_early before test_statistics passed
-as well.
+The order of the tests was tried in scratch copies of the same bench on that
+RTL. With test_statistics_open_early moved after test_statistics,
+test_datapath_reset failed on CMD_STATUS 0x00200400 where NOT_READY was
+expected. Every test passed when each test that issues commands first ran
+one CLOSE to its lane answer, also in a copy with
+test_command_after_device_reset before test_commands and
+test_statistics_open_early before test_statistics.
+
+Commit b2d69da clears the result in core90 with the device reset. The bench
+was then run with test_statistics_open_early after test_statistics and
+without the leading CLOSE. `make test-host-unit` on the RTL of commit
+b2d69da passed 32 of 32 tests with `HOST_SEED` 1 and caught all fourteen
+planted faults, and the tests passed 32 of 32 with `HOST_SEED` 2. Seed 3 was
+not run. In each case of test_command_after_device_reset, CMD_STATUS and
+CMD_CONTEXT read 0 after the reset, BUSY stayed 1 while the lane held the
+READ, and CMD_STATUS then read 0x0151_0020 to 0x0154_0020, the DONE of that
+READ.
 
 | Figure | Value |
 |---|---|
