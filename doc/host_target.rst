@@ -450,21 +450,25 @@ stored.
 A CMD write while the data path is not ready answers NOT_READY at once, and
 an OPEN to a queue that is not enabled answers REFUSED at once. Both set
 CMD_DONE. Any other command is sent to core90 with a 2-bit sequence number
-that advances only for commands sent. ``host_core`` gives it to the lane of
+that advances with each command sent. ``host_core`` gives it to the lane of
 the connection's bit 0 and keeps the result, with the sequence number, in a
 register. BUSY falls when the result of the current sequence number arrives
 through a ``toggle_handshake``, or with NOT_READY when the data-path reset
 begins. CMD_CONTEXT0 to CMD_CONTEXT5 show the last READ.
 
-The data-path reset keeps the result and the sequence number, so an old
-result never matches a command sent after it. The device reset clears both:
-the sequence number restarts at 0, the first command after the reset is sent
-with 1, and ``device_reset_core`` clears the result in core90 to sequence
-number 0 with a zero context. The clear lasts as long as host_reset_n is low,
-at least 1 us, and the handshake carries it to host100 in under 150 ns, so
-the zero result is in place long before the host interface and the data path
-are released. No command sent after the reset can therefore see a result from
-before it, and CMD_CONTEXT0 to CMD_CONTEXT5 read 0 until the first READ.
+The data-path reset keeps the result, and a command that it ends leaves no
+result. While the data path is in reset, the register side therefore takes
+the sequence number of the kept result, so the first command after the reset
+is sent with the next number, however many commands earlier resets have
+ended. The device reset clears both: the sequence number restarts at 0, the
+first command after the reset is sent with 1, and ``device_reset_core``
+clears the result in core90 to sequence number 0 with a zero context. The
+clear lasts as long as host_reset_n is low, at least 1 us, and the handshake
+carries it to host100 in under 150 ns, so the zero result is in place long
+before the host interface and the data path are released. No command sent
+after either reset can therefore see a result from before it, and
+CMD_CONTEXT0 to CMD_CONTEXT5 read 0 after the device reset until the first
+READ.
 
 ECC_INJECT with ARM sends one entry through the command crossing once the
 data path is ready, and core90 pulses ``inject_arm`` of the connection's

@@ -944,6 +944,14 @@ module host_registers (
                 end
             end
 
+            // Take the sequence number of the kept result in a data-path reset
+            // A command that the reset ends leaves no result in core90, so three
+            // such commands in a row would otherwise bring the sequence number
+            // back to that of the kept result, and the next command would end at
+            // once with it.
+            if (datapath_reset)
+                command_sequence <= result_word[195:194];
+
             // Error injection
             if (update_inject && !inject_arm) begin
                 inject_connection <= update_low[11:0];

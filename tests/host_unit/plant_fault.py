@@ -83,10 +83,6 @@ FAULTS = [
      [("        if (device_reset)\n            result_word <= 196'd0;\n",
        "        if (1'b0)\n            result_word <= 196'd0;\n")],
      "test_command_after_device_reset", "1 command before the reset"),
-    ("result_sequence_kept", "host_core.v",
-     [("        if (device_reset)\n            result_word <= 196'd0;\n",
-       "        if (device_reset)\n            result_word[191:0] <= 192'd0;\n")],
-     "test_command_after_device_reset", "before the reset: BUSY fell"),
     ("invalidation_held", "host_target.v",
      [("    // sys125 side\n", EARLY_HANDSHAKE),
       ("        .invalidate_valid(invalidate_valid),\n"

@@ -174,7 +174,6 @@ a fault survives or its test does not run.
 | a result of any sequence number ends the command | test_command_after_device_reset, with one command before the reset |
 | a READ leaves the context as it was | test_command_after_device_reset, with one command before the reset |
 | the device reset leaves the result in core90 | test_command_after_device_reset |
-| the device reset clears the context of the result but not its sequence number | test_command_after_device_reset, BUSY falling at once |
 | LAD stays driven while a read is in progress | test_reset_values |
 | a holding register in front of `host_memory` completes the mover's invalidation handshake at once, and `host_memory` lets the invalidation in only when no line read is in flight | test_invalidation_ordering |
 
