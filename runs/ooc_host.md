@@ -411,22 +411,22 @@ The change moves host100 and sys125 by less than the spread of the seeds, and no
 
 Note that sys125 reaches only 130 to 133 MHz on both commits, against 172 to 183 MHz in the run on the port table above. That fall came with the host read path of commit d5f1f1e and was not examined here.
 
-## Command result cleared by the device reset, on commit b2d69da
+## Command result cleared by the device reset, on commits b2d69da and bbe84c0
 
-Commit b2d69da clears `result_word` of `host_core` with the new core90 port `device_reset_core`, which puts a synchronous reset on its 196 flip-flops and adds one port register. `syn/ooc_host.sh` ran on that RTL with `SEEDS` set to 1 and then 2 (seed 2 with its own `OUT_DIR`), one thread each. Seed 3 was not run. The host RTL and the scripts of commit 9c562e0 are those of the base of the change, so its figures in the section above serve as the comparison. Both runs failed the script on host100 and sys125, as on commit 9c562e0.
+Commit b2d69da clears `result_word` of `host_core` with the new core90 port `device_reset_core`, which puts a synchronous reset on its 196 flip-flops and adds one port register. `syn/ooc_host.sh` ran on that RTL with `SEEDS` set to 1 and then 2 (seed 2 with its own `OUT_DIR`), one thread each. Commit bbe84c0 then makes `host_registers` load its command sequence number from the kept result during a data-path reset, and the script ran on that RTL with seed 1 only. Seed 3 was not run on either. The host RTL and the scripts of commit 9c562e0 are those of the base of the change, so its figures in the section above serve as the comparison. Every run failed the script on host100 and sys125, as on commit 9c562e0.
 
-| Figure | Commit 9c562e0 | Commit b2d69da |
-|---|---|---|
-| host100, seed 1 / 2 (133 MHz target) | **112.7 / 110.1 MHz** | **106.6 / 107.9 MHz** |
-| sys125, seed 1 / 2 (167 MHz target) | **129.9 / 131.3 MHz** | **124.2 / 126.5 MHz** |
-| core90, seed 1 / 2 (120 MHz target) | 168.5 / 155.1 MHz | 165.1 / 200.1 MHz |
-| TRELLIS_COMB, TRELLIS_FF, LUT RAM, EBR | 9,935, 17,009, 306, 21 | 9,973, 17,010, 306, 21 |
-| LUT4 and CCU2C of the target alone | 7,077 and 402 | 7,115 and 402 |
+| Figure | Commit 9c562e0 | Commit b2d69da | Commit bbe84c0 |
+|---|---|---|---|
+| host100, seed 1 / 2 (133 MHz target) | **112.7 / 110.1 MHz** | **106.6 / 107.9 MHz** | **107.7 MHz** / not run |
+| sys125, seed 1 / 2 (167 MHz target) | **129.9 / 131.3 MHz** | **124.2 / 126.5 MHz** | **129.2 MHz** / not run |
+| core90, seed 1 / 2 (120 MHz target) | 168.5 / 155.1 MHz | 165.1 / 200.1 MHz | 172.4 MHz / not run |
+| TRELLIS_COMB, TRELLIS_FF, LUT RAM, EBR | 9,935, 17,009, 306, 21 | 9,973, 17,010, 306, 21 | 9,922, 17,010, 306, 21 |
+| LUT4 and CCU2C of the target alone | 7,077 and 402 | 7,115 and 402 | 7,064 and 402 |
 
-On seed 1 the core90 limit is now the clock enable of `result_word`, which also carries the reset, from the lane select of the running command:
+On seed 1 of commit b2d69da the core90 limit is the clock enable of `result_word`, which also carries the reset, from the lane select of the running command:
 
     Info:   clk-to-q  0.40  0.40 Source unit.core.lane_TRELLIS_FF_Q.Q
     Info:      setup  0.00  6.06 Source unit.core.result_word_TRELLIS_FF_Q_132.CE
     Info: 1.12 ns logic, 4.94 ns routing
 
-That leaves 2.3 ns of slack at 120 MHz. host100 and sys125 lose 2 to 6 MHz on both seeds although the change adds no logic in either domain. Their limits are paths that the change does not touch: the decoded register offset into the reset of `global_word_q` (seed 1, 9.39 ns with 7.26 ns routing) and the read-ahead's `request_slot` into `generation_2` (seed 2) on host100, and `sent_b` into the reset of `stale_a` of `host_memory` (7.91 to 8.05 ns) on sys125. The loss is therefore taken to come from placement, but no run separated it from the change.
+That leaves 2.3 ns of slack at 120 MHz. On commit bbe84c0 the core90 limit moves to the settings crossing (5.80 ns). On commit b2d69da host100 and sys125 lose 2 to 6 MHz on both seeds although the change adds no logic in either domain. Their limits are paths that the change does not touch: the decoded register offset into the reset of `global_word_q` (seed 1, 9.39 ns with 7.26 ns routing) and the read-ahead's `request_slot` into `generation_2` (seed 2) on host100, and `sent_b` into the reset of `stale_a` of `host_memory` (7.91 to 8.05 ns) on sys125. The loss is therefore taken to come from placement, but no run separated it from the change. The two flip-flops of the sequence number that commit bbe84c0 changes are not on any limiting path.

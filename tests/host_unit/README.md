@@ -251,15 +251,17 @@ one CLOSE to its lane answer, also in a copy with
 test_command_after_device_reset before test_commands and
 test_statistics_open_early before test_statistics.
 
-Commit b2d69da clears the result in core90 with the device reset. The bench
-was then run with test_statistics_open_early after test_statistics and
-without the leading CLOSE. `make test-host-unit` on the RTL of commit
-b2d69da passed 32 of 32 tests with `HOST_SEED` 1 and caught all fourteen
-planted faults, and the tests passed 32 of 32 with `HOST_SEED` 2. Seed 3 was
-not run. In each case of test_command_after_device_reset, CMD_STATUS and
-CMD_CONTEXT read 0 after the reset, BUSY stayed 1 while the lane held the
-READ, and CMD_STATUS then read 0x0151_0020 to 0x0154_0020, the DONE of that
-READ.
+Commit b2d69da clears the result in core90 with the device reset, and commit
+bbe84c0 makes the register side take the sequence number of the kept result
+while the data path is in reset. The bench was then run with
+test_statistics_open_early after test_statistics and without the leading
+CLOSE. `make test-host-unit` on the RTL of commit bbe84c0 passed 32 of 32
+tests with `HOST_SEED` 1 and caught all thirteen planted faults, and the
+tests passed 32 of 32 with `HOST_SEED` 2. Seed 3 was not run. The RTL of
+commit b2d69da alone passed the same tests with both seeds. In each case of
+test_command_after_device_reset, CMD_STATUS and CMD_CONTEXT read 0 after the
+reset, BUSY stayed 1 while the lane held the READ, and CMD_STATUS then read
+0x0151_0020 to 0x0154_0020, the DONE of that READ.
 
 | Figure | Value |
 |---|---|
@@ -270,7 +272,10 @@ READ.
 
 ## Not covered
 
-Interrupt moderation is seen only through `interrupt_toggle`, and a new event
+No test ends several commands in a row with data-path resets, so the
+sequence number that the register side takes from the kept result in each
+data-path reset is not checked. Interrupt moderation is seen only through
+`interrupt_toggle`, and a new event
 in the same cycle as its W1C write is not produced. The CRING_CONSUMER range
 rule, the record-write queue when it is full, a host interface reset with
 writes still in the posting queue, MDIO and calibration (not built), the PLL
