@@ -81,6 +81,10 @@ FAULTS = [
     ("read_context_kept", "host_core.v",
      [("if (opcode == OPCODE_READ)", "if (1'b0)")],
      "test_command_after_device_reset", "1 command before the reset: once the lane answered the first command"),
+    ("result_kept_in_reset", "host_core.v",
+     [("        if (device_reset)\n            result_word <= 196'd0;\n",
+       "        if (1'b0)\n            result_word <= 196'd0;\n")],
+     "test_command_after_device_reset", "1 command before the reset"),
     ("invalidation_held", "host_target.v",
      [("    // sys125 side\n", EARLY_HANDSHAKE),
       ("        .invalidate_valid(invalidate_valid),\n"
