@@ -13,10 +13,7 @@ export PYTHONPATH := $(ROOT)/model$(if $(PYTHONPATH),:$(PYTHONPATH))
 # nak_rate_full_ring_fresh_connections: the ACKs of the messages that fill the ring
 #   leave on the same transmitters during the refused burst, and a port sends
 #   fewer than the 1.375 million NAKs per second guaranteed
-# device_reset_command_result: the command result that core90 keeps through a device
-#   reset ends the first command after it at once, with the old RESULT, when their
-#   sequence numbers match
-SYSTEM_KNOWN_MISSES ?= completion_latency_worst_case,completion_latency_review_a1,nak_rate_full_ring_fresh_connections,device_reset_command_result
+SYSTEM_KNOWN_MISSES ?= completion_latency_worst_case,completion_latency_review_a1,nak_rate_full_ring_fresh_connections
 export SYSTEM_KNOWN_MISSES
 
 .PHONY: check long rates plants
