@@ -53,6 +53,14 @@ and the last line then says that routed delays were not checked.
 ``--clock NET=CLOCK`` names the clock of a root net that the built-in list
 lacks, for a unit netlist whose clock ports have other names.
 
+``--row`` names a row of the table by its "From, to" cell, and it can be
+given more than once. The check then keeps the crossings of the named rows
+and the unlisted crossings between their clocks, and it skips the other clock
+pairs of the report. Use it on a design that holds part of the device, where
+the other rows have no crossing. The check prints how many crossings it left
+out, a named row without a crossing still fails, and the last line names the
+rows that were checked. Without ``--row`` every row is checked.
+
 
 Clocks
 ======
@@ -199,11 +207,12 @@ time is read from the timing checks of the SDF file, which nextpnr takes from
 the Trellis timing data of the speed grade. Note that these data give 0 ns of
 setup (and about 0.2 ns of hold) for the DI and M inputs of a slice
 flip-flop, so for most crossings the figure is the clock-to-output delay and
-the route. The table of worst paths prints the setup time of each. Clock
-insertion delay is left out, because the two clocks of a crossing have no
-fixed relation. For a storage read the figure starts at the LUT RAM output
-and covers only the read side, because the SDF has no write-clock arc either.
-Unlisted crossings are timed too and printed for information.
+the route. The table of worst paths prints the clock-to-output delay, the
+route and the setup time of each. Clock insertion delay is left out, because
+the two clocks of a crossing have no fixed relation. For a storage read the
+figure starts at the LUT RAM output and covers only the read side, because the
+SDF has no write-clock arc either. Unlisted crossings are timed too and
+printed for information.
 
 
 Failures
@@ -253,7 +262,8 @@ report-without-paths              a report without critical paths        1
 
 ``tests/cases/capture/run.sh`` runs the check on a netlist of one capture
 transfer that is written by hand, with its own tables, report and SDF files.
-It takes about two seconds, and ``make test-checks`` runs it.
+The last five cases take the crossing table of doc/clocking.rst instead. It
+takes about two seconds, and ``make test-checks`` runs it.
 
 ================================  =====================================  ======
 Case                              Input                                  Status
@@ -264,6 +274,11 @@ setup-over-bound                  4.20 ns routed and 0.20 ns of setup    1
 trimmed-phase                     324°, bound 4.3 ns                     1
 trimmed-phase-new-bound           324°, bound 4.5 ns                     0
 no-rule                           no sentence giving the capture bound   1
+named-row                         ``--row`` of the capture row           0
+every-row                         no ``--row``, other rows lack a path   1
+unknown-row                       ``--row`` of a pair the table lacks    1
+named-row-without-path            ``--row`` of the write row as well     1
+named-row-over-bound              ``--row``, 4.20 ns and 0.20 ns setup   1
 ================================  =====================================  ======
 
 

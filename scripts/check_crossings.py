@@ -926,7 +926,7 @@ class ClockLookup:
         raise CheckError(f"clock net '{net}' of the report cannot be traced to a clock")
 
 
-def check_report(path, netlist, table, results):
+def check_report(path, netlist, table, results, pairs=None):
     say("")
     say(f"Routed delays, worst path of each clock pair in {path}")
     say("nextpnr reports only the worst path of each pair of clocks. A pass covers every path of")
@@ -968,11 +968,14 @@ def check_report(path, netlist, table, results):
         source, destination = lookup(source_net), lookup(destination_net)
         if source == destination:
             continue
+        label = f"{source_edge} {source} -> {destination_edge} {destination}"
+        if pairs is not None and (source, destination) not in pairs:
+            say(f"  skip {label}: {delay:.2f} ns, outside the rows checked")
+            continue
         seen.add((source, destination))
         rows = [row for row in table if source in row["sources"] and destination in row["dests"]]
         bounds = [row["bound"] for row in rows if row["bound"] is not None]
         bounds += [bound for bound in listed.get((source, destination), []) if bound is not None]
-        label = f"{source_edge} {source} -> {destination_edge} {destination}"
         if not rows and (source, destination) not in listed:
             say(f"  FAIL {label}: {delay:.2f} ns, the pair has no row in the crossing table")
             failures += 1
@@ -1185,9 +1188,11 @@ def check_sdf(path, netlist, results):
                     f"exceeds {entry['bound']:.1f} ns")
                 failures += 1
     say(f"crossing check: {checked} crossing paths timed from the SDF")
-    say(f"{'row':>4}  {'structure':34s} {'worst ns':>8} {'setup':>6} {'bound':>6}  worst path")
-    for (number, structure), (delay, _, end_setup, entry) in sorted(worst.items()):
-        say(f"{number:4d}  {structure:34s} {delay:8.2f} {end_setup:6.2f} {entry['bound']:6.1f}  "
+    say(f"{'row':>4}  {'structure':34s} {'worst ns':>8} {'clk-q':>6} {'route':>6} {'setup':>6} "
+        f"{'bound':>6}  worst path")
+    for (number, structure), (delay, launch, end_setup, entry) in sorted(worst.items()):
+        say(f"{number:4d}  {structure:34s} {delay:8.2f} {launch:6.2f} {delay - launch - end_setup:6.2f} "
+            f"{end_setup:6.2f} {entry['bound']:6.1f}  "
             f"{describe_source(netlist, entry['source'])} -> {netlist.register_name(entry['cell'])}")
     if unlisted:
         say("Unlisted crossings, worst routed path of each kind (for information, already failed)")
@@ -1203,6 +1208,41 @@ def check_sdf(path, netlist, results):
                       for entries in by_cell.values() for entry in entries if entry["row"]}
 
 
+# Rows named on the command line
+
+def select_rows(table, names, path):
+    selected = []
+    for name in names:
+        rows = [row for row in table if row["pair"] == name]
+        if not rows:
+            raise CheckError(f"--row '{name}': no row of {path} has this 'From, to' cell")
+        selected += [row for row in rows if row not in selected]
+    return selected
+
+
+def row_list(rows):
+    numbers = ", ".join(str(row["number"]) for row in rows)
+    return f"row {numbers}" if len(rows) == 1 else f"rows {numbers}"
+
+
+# Keep the crossings of the named rows, and the unlisted ones between their clocks
+def restrict(results, selected):
+    numbers = {row["number"] for row in selected}
+    pairs = {(source, destination) for row in selected
+             for source in row["sources"] for destination in row["dests"]}
+    kept = [entry for entry in results
+            if (entry["row"] is not None and entry["row"]["number"] in numbers)
+            or (entry["row"] is None and (entry["source"]["clock"], entry["clock"]) in pairs)]
+    other_rows = sum(1 for entry in results if entry["row"] is not None) \
+        - sum(1 for entry in kept if entry["row"] is not None)
+    other_unlisted = sum(1 for entry in results if entry["row"] is None) \
+        - sum(1 for entry in kept if entry["row"] is None)
+    say(f"crossing check: only {row_list(selected)}, "
+        f"{len(kept)} crossings kept, {other_rows} crossings of other rows and "
+        f"{other_unlisted} unlisted crossings of other clock pairs NOT checked")
+    return kept, pairs
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check every clock crossing of a synthesized "
                                                  "netlist against the crossing table")
@@ -1214,6 +1254,9 @@ def main():
                         help="check the netlist only, before any routed design exists")
     parser.add_argument("--clock", action="append", default=[], metavar="NET=CLOCK",
                         help="name the clock whose root net is NET (repeatable)")
+    parser.add_argument("--row", action="append", default=[], metavar="FROM_TO",
+                        help="check only the rows whose 'From, to' cell is FROM_TO, for a design "
+                             "that holds part of the device (repeatable)")
     args = parser.parse_args()
 
     try:
@@ -1231,6 +1274,7 @@ def main():
         table, periods, margin = read_table(Path(args.table))
         say(f"crossing check: {len(table)} rows, periods "
             + ", ".join(f"{clock} {period:.1f} ns" for clock, period in sorted(periods.items())))
+        selected = select_rows(table, args.row, args.table) if args.row else None
 
         say(f"crossing check: netlist {args.netlist}")
         netlist = Netlist(args.netlist, clock_names)
@@ -1238,6 +1282,10 @@ def main():
 
         # Check the structure
         results = structural_check(netlist, table, periods)
+        checked_pairs = None
+        if selected:
+            results, checked_pairs = restrict(results, selected)
+            table = selected
         failures = report_structure(netlist, table, results)
         failures += check_capture_bounds(netlist, table, periods, margin, results)
 
@@ -1247,7 +1295,7 @@ def main():
                  and entry["source"]["kind"] not in ("pin", "lock")}
         covered = set()
         if args.report:
-            report_failures, seen = check_report(args.report, netlist, table, results)
+            report_failures, seen = check_report(args.report, netlist, table, results, checked_pairs)
             failures += report_failures
             covered |= seen
         if args.sdf:
@@ -1269,10 +1317,11 @@ def main():
     if failures:
         say(f"crossing check: FAIL ({failures} findings)")
         return 1
+    rows = f" of {row_list(selected)} only" if selected else ""
     if args.structure_only:
-        say("crossing check: PASS of the netlist only, routed delays NOT checked")
+        say(f"crossing check: PASS of the netlist only{rows}, routed delays NOT checked")
     else:
-        say("crossing check: PASS")
+        say(f"crossing check: PASS{rows}")
     return 0
 
 

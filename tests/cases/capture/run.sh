@@ -26,4 +26,17 @@ expect trimmed-phase-new-bound 0 "crossing check: PASS" --netlist "$cases/netlis
 expect no-rule 1 "no sentence giving the capture bound" --netlist "$netlist" \
     --table "$cases/table_no_rule.rst" --structure-only
 
+# Check the capture row of the full crossing table alone
+plan=$root/doc/clocking.rst
+capture_row="capture_a, capture_b to sys125"
+expect named-row 0 "crossing check: PASS of row" --netlist "$netlist" --table "$plan" $routed \
+    --sdf "$cases/good.sdf" --row "$capture_row"
+expect every-row 1 "NO PATH row" --netlist "$netlist" --table "$plan" $routed --sdf "$cases/good.sdf"
+expect unknown-row 1 "no row of .* has this 'From, to' cell" --netlist "$netlist" --table "$plan" $routed \
+    --sdf "$cases/good.sdf" --row "capture_a to sys125"
+expect named-row-without-path 1 "NO PATH row" --netlist "$netlist" --table "$plan" $routed \
+    --sdf "$cases/good.sdf" --row "$capture_row" --row "sys125 to capture_a, capture_b"
+expect named-row-over-bound 1 "setup 0.20) exceeds 4.3 ns" --netlist "$netlist" --table "$plan" $routed \
+    --sdf "$cases/setup.sdf" --row "$capture_row"
+
 finish
