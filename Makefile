@@ -32,7 +32,8 @@ LINT := verilator --lint-only -Wall --timing
 
 .PHONY: test test-checks lint check-pins test-model test-mac test-lane test-sdram test-pool test-arbiter \
 	test-mover test-host test-host-unit test-memory-arbiter test-ack test-top test-system pack full module-table mutants model ooc \
-	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack check-ooc-ports clean
+	ooc-lane ooc-mac ooc-sdram ooc-pool ooc-arbiter ooc-mover ooc-host ooc-ack check-ooc-ports \
+	capture-route clean
 
 # CI test set, longest parts first so that they start first
 TEST_PARTS := mutants test-system test-lane test-sdram test-arbiter test-pool test-mover test-mac \
@@ -168,6 +169,10 @@ module-table:
 # planted faults
 mutants:
 	$(PYTHON) scripts/mutants.py run --jobs $(JOBS)
+
+# routed capture transfer of each SDRAM channel alone on its balls, outside CI
+capture-route:
+	bash syn/capture_route.sh
 
 # protocol models, outside CI
 model:

@@ -61,6 +61,30 @@ the other rows have no crossing. The check prints how many crossings it left
 out, a named row without a crossing still fails, and the last line names the
 rows that were checked. Without ``--row`` every row is checked.
 
+Capture transfer routed alone
+-----------------------------
+
+``syn/capture_route.sh`` (``make capture-route``, outside CI, about two
+minutes) routes the SDRAM controller of each channel alone, so that the
+capture row has a routed figure while the full device does not finish
+routing. Each design holds ``clock_reset`` of the top level, with the PLL
+that makes sys125 and the capture clocks, and one ``sdram_controller`` under
+its instance name of the top level (``sdram_a`` or ``sdram_b``). A register of
+128 bits in sys125 takes every output of the controller and drives every
+input, so synthesis keeps the whole read path with no spare pins. The
+pin plan gives the balls and I/O settings of the channel, ``clk25`` and
+``host_reset_n``. nextpnr places with the static placer on seed 2 (``SEED``
+sets another, and ``CHANNELS=a`` routes one channel), writes the SDF, and the
+check runs on it with
+``--row "capture_a, capture_b to sys125"``. The script prints the derived
+bound and the worst capture path of each channel, keeps every output in
+``build/capture_route``, and fails if any step fails or any path exceeds the
+bound.
+
+Note that the figure is not that of the full device. The ``read_data``
+registers feed only the feedback register here, and no other logic competes
+for the slices and routing next to the channel's pins.
+
 
 Clocks
 ======
