@@ -418,7 +418,10 @@ sys125 edge less 0.3 ns. The 0.3 ns is the skew between sys125 and a capture
 clock, an assumed figure of the read capture budget in doc/pins.rst. The
 clock-to-output delay of the fabric register, the routed delay and the setup
 time of the sys125 register must add up to no more than the bound, which the
-crossing table gives for the committed phase.
+crossing table gives for the committed phase. Routed alone on its balls, the
+worst capture path takes 0.97 ns on channel A and 1.02 ns on channel B
+(runs/crossing_check.md, fourth run, commit 3debac1). No routed figure of the
+full device exists for this path on the present RTL.
 
 The DQ output and output-enable registers share the I/O cell's clock, so
 they also run on the capture clock. Write data and enables cross from sys125

@@ -168,3 +168,72 @@ findings, because the DQ I/O registers (`data_register`, `enable_register`,
 not in the SDF under their names. Those 640 paths are covered by the
 report's worst sys125 to capture figures only, so the check as run fails,
 and that failure is listed in the README.
+
+## Fourth run, capture transfer routed alone
+
+The full device does not finish routing, so the capture row of the crossing
+table (capture_a and capture_b to sys125, bound 4.3 ns) was routed on a
+design that holds one SDRAM channel. For each channel, `syn/capture_route.sh`
+of commit 3debac1 builds `clock_reset` of the top level (PLL sys with the
+committed capture phase of 333°, PLL core and the reset supervisor) and one
+`sdram_controller` under its instance name of the top level. A 128-bit
+register in sys125 takes every output of the controller and drives every
+input. The design is placed on the channel's 94 balls, `clk25` and
+`host_reset_n` with their lines of `constraints/alder_rnic.lpf`, with
+nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8`, static placer,
+one thread) after yosys 0.69 (`synth_ecp5 -nowidelut`). nextpnr then writes
+the SDF of the routed design, and the crossing check runs on it with `--row`
+of the capture row. Both channels took 2 min 40 s on one core.
+
+```
+make capture-route
+```
+
+Each channel takes 1,619 comb cells, 1,321 flip-flops, 2 DP16KD and
+96 I/O. sys_pll is placed at EHXPLL_UL and the sys125 and capture clocks run
+on the global network. The check derived the bound from the PLL parameters of
+each netlist and found the table's figure:
+
+```
+  pass row 26: capture_a to sys125 at 333.0 deg, falling edge at 153.0 deg, 4.60 ns to the next sys125 edge, bound 4.3 ns, as the table gives
+ row  structure                          worst ns  clk-q  route  setup  bound  worst path
+  26  fixed-phase transfer                   0.97   0.40   0.57   0.00    4.3  sdram_a.phy.capture_fall[60] (sdram_a.phy.capture_fall_TRELLIS_FF_Q_59) -> sdram_a.phy.read_data[60]
+crossing check: PASS of row 26 only
+  26  fixed-phase transfer                   1.02   0.40   0.62   0.00    4.3  sdram_b.phy.capture_fall[18] (sdram_b.phy.capture_fall_TRELLIS_FF_Q_17) -> sdram_b.phy.read_data[18]
+crossing check: PASS of row 26 only
+```
+
+The SDF part timed the 64 capture paths of each channel. nextpnr's own report
+gives the same worst path (`negedge capture_a -> posedge sys125: 0.97 ns`,
+and 1.02 ns for channel B). Seeds 1 and 3 were run as well, with
+`SEED=1` and `SEED=3` on the same commit.
+
+| Channel | Seed | Clock to output (ns) | Route (ns) | Setup (ns) | Total (ns) | Bound (ns) |
+|---|---|---|---|---|---|---|
+| A | 2 (committed) | 0.40 | 0.57 | 0.00 | 0.97 | 4.3 |
+| B | 2 (committed) | 0.40 | 0.62 | 0.00 | 1.02 | 4.3 |
+| A | 1 | 0.40 | 0.55 | 0.00 | 0.94 | 4.3 |
+| B | 1 | 0.40 | 0.62 | 0.00 | 1.02 | 4.3 |
+| A | 3 | 0.40 | 0.73 | 0.00 | 1.12 | 4.3 |
+| B | 3 | 0.40 | 0.77 | 0.00 | 1.16 | 4.3 |
+
+The 0.00 ns of setup is what the Trellis timing data give for the M input of
+a slice flip-flop (doc/crossing_check.rst, "Routed delays").
+
+Without `--row`, the check of the same files fails with 352 findings on each
+channel. 32 rows of the table have no crossing in a design of one channel,
+and the 320 paths of the write row (sys125 to the capture clock) end in DQ
+I/O registers that the SDF names after their pads, which is the failure of
+the third run. That is why the check gained `--row`. The report gives the
+worst write-row path at 5.71 ns (channel A) and 5.25 ns (channel B) against
+its 7.1 ns budget, for information only.
+
+These were not checked:
+
+- The full device, whose placement will differ. Here the `read_data`
+  registers feed only the feedback register, and no other logic competes for
+  the slices and routing next to the pins, so the route of the full device
+  can be longer.
+- The skew between sys125 and the capture clocks, which the 0.3 ns margin of
+  the bound assumes (doc/clocking.rst, "Fixed-phase capture"), and hold.
+- The write row, whose SDF figure is missing as described above.
