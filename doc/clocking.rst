@@ -778,8 +778,14 @@ Status
 ======
 
 The PLL settings and ball functions come from the pin plan, whose figures
-were made with ecppll and the Trellis database. Nothing else in this plan has
-been run. The crossing check, the capture assertion and the reset tests are
-specified here and do not exist yet, so no bound in the crossing table has
-been checked against a routed design. The host bus budget rests on assumed
-figures, and its check has been run on its own cases only.
+were made with ecppll and the Trellis database. ``make pack`` holds every
+crossing of the synthesized netlist against the crossing table in CI
+(doc/crossing_check.rst), and ``syn/pnr_full.sh`` checks the routed delays of
+every seed that routes. The routed delays of the whole device were last
+checked in full-device run 4, against the bounds of that time, and the
+capture row on each SDRAM channel routed alone (runs/crossing_check.md). The
+fixed-phase transfer has no testbench assertion yet. The resets are tested
+in mid-traffic and in the first cycle after each of them by the top-level
+testbench. The host bus budget rests on assumed figures, and its check has
+been run on its own cases and on the host bus target routed alone, where
+the input paths miss it (runs/host_bus_timing.md).
