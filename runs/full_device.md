@@ -24,6 +24,31 @@ arbiter yellow, PLLs and supervisor purple) and outlines the regions of a
 floorplan in magenta. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
+## Run 9: two seeds that did not finish routing
+
+Run 9 places the netlist of commit 07bf14c on seeds 1 and 2 side by side
+(`SEEDS="1 2" bash syn/pnr_full.sh`, static placer, router1, one thread
+each), to give the restored capture bound and the host bus budget a routed
+figure. The netlist takes 63,560 TRELLIS_COMB (75 %), 49,408 flip-flops,
+1,021 LUT RAM cells and 168 EBRs. Both seeds placed in about 14 minutes
+(862 s and 830 s of annealing). Neither finished routing:
+
+| Seed | Routing time when stopped | Arcs left | Last 1,000 arcs |
+|---|---|---|---|
+| 1 | 5,174 s, then no progress for 28 minutes | 54,408 of 295,306 | 596 s |
+| 2 | 3,182 s | 123,872 of 295,173 | 514 s |
+
+Seed 2 was stopped after 53 minutes of routing and seed 1 after about two
+hours, when each thousand arcs took the router ten minutes and the count of
+arcs left no longer fell. nextpnr writes the placed design only after
+routing, so the run has no placement picture, no SDF and no routed crossing
+or host bus figure. The placer's estimates of seed 1, for comparison with
+run 7's estimates, are core90 59.91, sys125 92.27, rxc 66.43 to 74.05,
+host100 46.13, capture 211.86 and 229.99, and clk25 112.08 MHz; they are not
+routed figures. The capture row was instead routed per SDRAM channel alone
+(`runs/crossing_check.md`), and the host bus target alone on its balls
+(`runs/host_bus_timing.md`).
+
 ## Run 7: four seeds of the connected functions
 
 Run 7 places the netlist of commit 2b01eb6 on seeds 1 to 4 side by side
