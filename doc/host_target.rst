@@ -1116,16 +1116,15 @@ What is built
      - built, smoke-tested with a decoder model
    * - MDIO_COMMAND, MDIO_STATUS, MDIO_DONE, CAL_CONTROL, CAL_RESULT, CAL_DONE,
        PORT_STATUS.CALIBRATING, PORT_STATUS.LINK_UP, LINK_DOWN, CAL_FAILED
-     - served through the window and the core events, but the MDIO unit and
-       the calibration engine are not built, so the top level ties their
-       inputs off
+     - served through the window and the core events from the MDIO master
+       and the calibration engine of the top level
    * - PLL_UNLOCK of the host PLL
      - not logged after the device answers again, since host100 stops with
        that PLL
    * - Connection to ``alder_rnic_top``
-     - not made, the top level has no device reset in host100 yet
+     - made, with the device reset of the supervisor in host100 and core90
    * - Timing at 133 MHz (host100) and 167 MHz (sys125)
-     - sys125 met, host100 not met, see below
+     - neither met out of context (``runs/ooc_host.md``)
 
 The limits that follow from the design are these:
 
