@@ -7,7 +7,11 @@ CASES := $(ROOT)/tests/cases/pool
 PYTHON ?= python3
 POOL_SEED ?= 1
 
-KNOWN_MISSES :=
+# Tests that fail and stay listed in the README
+# test_lane1_slots_offered: lane 1's slot answer is netted by the 2 records that
+#   stage E announces for a packet of lane 0 on the same queue, so lane 1 is refused
+#   slots that lane 0 does not take
+KNOWN_MISSES ?= test_lane1_slots_offered
 ONLY ?=
 comma := ,
 SIM_LOG := $(BUILD_DIR)/sim.log
@@ -35,8 +39,8 @@ tests:
 	$(CHECK) $(COCOTB_RESULTS_FILE) --log $(SIM_LOG) --only "$(ONLY)" \
 	    $(addprefix --known-miss ,$(KNOWN_MISSES))
 
-# the result check must reject a failed, a short and an empty run and RTL errors,
-# and accept a clean run
+# the result check must reject a failed, a short and an empty run, RTL errors and a
+# listed miss that passes, and accept a clean run and a listed miss that fails
 checker-cases:
 	@for name in failed short empty rtl_error; do \
 	    if $(CASE_CHECK) $(CASES)/results_$$name.xml --log $(CASES)/sim_$$name.log >/dev/null 2>&1; then \
@@ -47,6 +51,15 @@ checker-cases:
 	@$(CASE_CHECK) $(CASES)/results_passed.xml --log $(CASES)/sim_passed.log >/dev/null \
 	    || { echo "pool-tb: the check rejected a clean run" >&2; exit 1; }
 	@echo "pool-tb: the check accepts a clean run"
+	@if $(CASE_CHECK) $(CASES)/results_passed.xml --log $(CASES)/sim_passed.log \
+	        --known-miss test_shared_pops >/dev/null 2>&1; then \
+	    echo "pool-tb: the check accepted a listed miss that passes" >&2; exit 1; \
+	fi
+	@echo "pool-tb: the check rejects a listed miss that passes"
+	@$(CASE_CHECK) $(CASES)/results_failed.xml --log $(CASES)/sim_miss.log \
+	    --known-miss test_shared_pops >/dev/null \
+	    || { echo "pool-tb: the check rejected a listed miss that fails" >&2; exit 1; }
+	@echo "pool-tb: the check accepts a listed miss that fails"
 
 # planted faults in copies of the RTL must each fail the tests
 faults:

@@ -45,6 +45,13 @@ FAULTS = [
         "tests": ["test_slot_answers"],
     },
     {
+        "name": "lane1_slots_net_one_on_tie",
+        "file": "rtl/completion/completion_writer.v",
+        "find": "(shared ? {2'd0, lane0_claim_next_records} : 4'd0);",
+        "replace": "{3'd0, shared};",
+        "tests": ["test_lane1_slots_refused"],
+    },
+    {
         "name": "pool_holds_heads_for_claims_without_pop",
         "file": "rtl/pool/descriptor_pool.v",
         "find": ("lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"

@@ -270,6 +270,7 @@ class Bench:
         self.moved_released = [0] * QUEUES
         self.w_outputs = [None, None]
         self.offers_in_c2 = []
+        self.tie_limit = None
         self.last_pop = {}
         self.fetch_request_held = None
         self.enabled_since = [0] * QUEUES
@@ -671,6 +672,8 @@ class Bench:
             decided.append(op)
             self.w_outputs[lane.index] = op
 
+        self.check_tie_limit(claims, slots)
+
         # slots still offered to the claims now in C2, netted by the writer next cycle
         self.offers_in_c2 = [(op.queue, min(slots[op.lane], op.claim_records)) for op in claims if op]
 
@@ -734,7 +737,11 @@ class Bench:
             corrected = op.early_queue != q
             if corrected:
                 bound = 0
-            if slots[n] > bound:
+            if tie and not corrected:
+                # lane 1 may count the slots that lane 0 announces but does not take, so its
+                # answer is held to the free slots only once lane 0 has decided
+                self.tie_limit = (q, value + announced)
+            elif slots[n] > bound:
                 self.fail(f"lane {n} sees {slots[n]} slots on queue {q}, at most {bound} are free "
                           f"({free} free, {offered} offered to claims in C2"
                           f"{', lane 0 claims the queue' if tie else ''}"
@@ -756,6 +763,18 @@ class Bench:
                                f"lane 0 {'claims' if tie else 'does not claim'} the queue"
                                f"{', early queue ' + str(op.early_queue) if corrected else ''})")
             self.count("slot answers")
+
+    def check_tie_limit(self, claims, slots):
+        if self.tie_limit is None:
+            return
+        q, free = self.tie_limit
+        self.tie_limit = None
+        taken = claims[0].reserve
+        limit = max(0, min(3, free - taken))
+        if slots[1] > limit:
+            self.defer("lane 1's slots after lane 0's take",
+                       f"lane 1 sees {slots[1]} slots on queue {q}, at most {limit} are free "
+                       f"({free} free after the offers to claims in C2, lane 0 takes {taken})")
 
     def disabled_at(self, queue):
         return self.disabled_cycle.get(queue, -10**9)

@@ -35,6 +35,106 @@ async def run_op(bench, op):
     return op
 
 
+async def leave_free_slots(bench, queue, free):
+    # let the host take every record, then fill the ring from lane 0 with the host stopped
+    bench.host_active = True
+    await bench.wait_for(lambda: not any(lane.waiting or lane.pipeline for lane in bench.lanes)
+                         and bench.host_consumer[queue] == bench.assigned[queue], 3000,
+                         f"the host to take every record of queue {queue}")
+    bench.host_active = False
+    fill = bench.ring_size(queue) - free
+    while fill:
+        count = min(2, fill)
+        op = await run_op(bench, Op(0, 0x300, queue, records=count, claim_records=count,
+                                    next_records=count, port=0))
+        if len(op.records) != count:
+            bench.fail(f"a fill operation on queue {queue} made {len(op.records)} of {count} records")
+        fill -= count
+    await bench.wait_for(lambda: bench.slots_settled(queue), 200, f"the credit of queue {queue} to settle")
+    outstanding = bench.reserved[queue] - bench.host_consumer[queue]
+    if bench.ring_size(queue) - outstanding != free:
+        bench.fail(f"queue {queue} has {bench.ring_size(queue) - outstanding} free slots, the case needs {free}")
+
+
+async def claim_together(bench, queue, cases):
+    # claim one queue from both lanes in one cycle and expect lane 1 covered exactly when the
+    # slots left after what lane 0 really takes hold its claim
+    wrong = []
+    for label, free, first, second, taken in cases:
+        await leave_free_slots(bench, queue, free)
+        at = bench.core_cycle + 10
+        first.at = second.at = at
+        bench.answer_log = []
+        bench.lanes[0].waiting.append(first)
+        bench.lanes[1].waiting.append(second)
+        await bench.wait_for(lambda: bench.core_cycle > at + 3, 100, f"the claims of {label}")
+        slots = next(entry[4] for entry in bench.answer_log if entry[0] == at)
+        bench.answer_log = None
+        if first.reserve != taken:
+            bench.fail(f"{label}: lane 0 reserved {first.reserve} slots, the case needs {taken}")
+
+        offered = [free >= first.claim_records, free - taken >= second.claim_records]
+        bench.log.info(f"{bench.name}: {label}: lane 0 answered {slots[0]} for a claim of "
+                       f"{first.claim_records} (announced {first.next_records}) and takes {taken}, "
+                       f"lane 1 answered {slots[1]}")
+        for n, op in enumerate((first, second)):
+            if (slots[n] >= op.claim_records) != offered[n]:
+                wrong.append(f"{label}: lane {n} answered {slots[n]} slots for a claim of "
+                             f"{op.claim_records}, it must be {'offered' if offered[n] else 'refused'} "
+                             f"as lane 0 takes {taken}")
+    for line in wrong:
+        bench.log.error(f"{bench.name}: {line}")
+    return wrong
+
+
+# lane 0's operation on the queue, as stage E announces it and C2 restates it
+LANE0_CLAIMS = {
+    "fitting message": dict(records=1, claim_records=1, next_pop=True),
+    "continued message": dict(records=0, claim_records=0, next_pop=True),
+    "two records": dict(records=2, claim_records=2),
+    "fresh buffer": dict(want_pop=True, records=1, claim_records=1),
+    "fresh buffer and close": dict(want_pop=True, records=2, claim_records=2),
+    "sweep": dict(kind="sweep", records=1, claim_records=1, next_records=1),
+}
+
+# free slots, lane 0's operation, lane 1's claim, what lane 0 takes (the queue has no descriptor)
+SHARED_CASES = [
+    (2, "fitting message", 1, 1),
+    (1, "continued message", 1, 0),
+    (1, "two records", 1, 0),
+    (1, "fresh buffer", 1, 0),
+    (2, "fresh buffer and close", 1, 1),
+    (1, "fitting message", 1, 1),
+    (2, "two records", 1, 2),
+    (2, "fitting message", 2, 1),
+    (1, "sweep", 1, 1),
+    (2, "fresh buffer and close", 2, 1),
+]
+
+
+async def shared_claims(dut, name, seed_offset, offered):
+    queue = 6
+    bench = await open_bench(dut, name, {queue: QueueSetup(0x0300000, 5, 0x0600000, 4)}, seed_offset)
+    cases = []
+    for index, (free, kind, claim, taken) in enumerate(SHARED_CASES):
+        if (free - taken >= claim) != offered:
+            continue
+        first = Op(0, 0x010 + 2 * index, queue, **LANE0_CLAIMS[kind])
+        second = Op(1, 0x011 + 2 * index, queue, records=claim, claim_records=claim)
+        label = f"{kind} with {free} free and a lane 1 claim of {claim}"
+        cases.append((label, free, first, second, taken))
+
+        # a packet refused a descriptor still closes its current buffer
+        if kind == "fresh buffer and close":
+            bench.lanes[0].buffers[first.connection] = 0x0ABCD + index
+    wrong = await claim_together(bench, queue, cases)
+    bench.host_active = True
+    await finish(bench)
+    if wrong:
+        bench.fail(f"{len(wrong)} of {2 * len(cases)} slot answers to claims of one cycle are wrong, "
+                   f"first: {wrong[0]}")
+
+
 async def finish(bench):
     await bench.drain()
     bench.report()
@@ -250,6 +350,16 @@ async def test_slot_answers(dut):
     bench.require("exact answers to a shared claim of fewer than two records", 4)
     bench.require("exact answers to a corrected queue field", 4)
     bench.require("exact answers netting offers in C2", 10)
+
+
+@cocotb.test()
+async def test_lane1_slots_offered(dut):
+    await shared_claims(dut, "lane1_slots_offered", 16, offered=True)
+
+
+@cocotb.test()
+async def test_lane1_slots_refused(dut):
+    await shared_claims(dut, "lane1_slots_refused", 17, offered=False)
 
 
 @cocotb.test()
