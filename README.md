@@ -12,9 +12,9 @@ in `rtl/top/alder_rnic_top.v`, and checked against an executable reference
 model in `model/refmodel`. Every unit of the specification is built and
 connected, and the receive path, calibration, PHY management and the core
 registers work end to end in the top-level testbench. The full device does
-not meet its clocks and, at 75 % of the LUTs, no longer routes; the host
-read rate and the 4 us completion limit are not met: see Status and Known
-issues.
+not meet its clocks and, at 75 % of the LUTs, no longer finishes routing,
+and the 4 us completion limit and the host bus input budget are not met: see
+Status and Known issues.
 
 ## Test command
 
@@ -30,8 +30,10 @@ naming every part that did not pass. It checks the pin plan, runs the
 reference model's unit tests and planted faults, lints every unit and the top
 level with Verilator, runs every unit testbench, the top-level smoke test and
 the short set of the top-level testbench, synthesizes the whole design, packs
-it with nextpnr and checks every clock crossing of its netlist, and runs the
-planted-fault check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
+it with nextpnr, checks every clock crossing of its netlist and the host bus
+I/O registers of the packed design, checks the SDRAM capture bound, the
+host bus check and the full-device summary on their own good and bad cases
+(`make test-checks` and `make pack`), and runs the planted-fault check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
 Verilog and Python 3.11 on the path.
 
 Runs outside CI:
@@ -47,7 +49,8 @@ Runs outside CI:
 | `make check-ooc-ports` | checks the out-of-context port tables of `syn/ports` on good and bad cases |
 | `make module-table` | the resource table per module instance and per unit against the estimates (`runs/module_table.md`) |
 | `make full` | synthesizes, places and routes the whole device on the committed LPF, on `SEEDS` side by side (default the committed seed 2), with no allow-fail option; `FLOORPLAN=constraints/floorplan.py` adds the floorplan |
-| `python3 scripts/check_crossings.py` | with `--report` and `--sdf`, also checks the routed delay of every crossing (see `doc/crossing_check.rst`) |
+| `make capture-route` | routes each SDRAM channel alone with the sys PLL on its balls and checks its read capture paths from the SDF against the capture row of the crossing table (about 3 minutes) |
+| `python3 scripts/check_crossings.py` | with `--report` and `--sdf`, also checks the routed delay of every crossing (see `doc/crossing_check.rst`); `make full` runs it on every routed seed, with `scripts/check_host_bus.py` |
 
 ## Documents
 
@@ -78,10 +81,11 @@ made, and no full-length testbench run was made on the last commit.
 |---|---|
 | Transport, interface, registers, pin plan, clock and reset plan, architecture | written and committed |
 | Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
-| Reference model | 197 unit tests pass, and 19 planted wrong answers are each caught (`make test-model`) |
+| Reference model | 198 unit tests pass, and 20 planted wrong answers are each caught (`make test-model`) |
 | Murphi models | `make model` passes the message model (812,025 states) and the lane model in two configurations (3,095,951 and 1,004,059 states), each under 210 s, and finds each of ten planted faults (commit 2bd4fbe's models) |
 | Pin, bank and clock plan | frozen. 324 port bits on 324 balls, every bank within its count, `make check-pins` passes and rejects 16 bad LPFs |
-| Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst (`make pack` checks it); routed delays checked on full-device runs 2 and 4 only (`runs/crossing_check.md`) |
+| Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst, and the capture bound of 4.3 ns agrees with the committed PLL phase (`make pack` checks both); routed delays checked on full-device runs 2 and 4 against the bounds of that time, and the capture row on each SDRAM channel routed alone, 0.97 and 1.02 ns (`runs/crossing_check.md`, commit 3debac1) |
+| Host bus timing | LAD and READY_N data and output enables leave I/O registers preset by the host interface reset (`make pack` checks the packed design); the inputs that reach READY_N in their own cycle miss their budget of 2.7 ns (known issue 29) |
 
 ### Top-level testbench
 
@@ -134,8 +138,11 @@ tables".
 
 Every unit is connected. Run 7 (commit 2b01eb6) is the latest routed
 run: the design takes 62,777 TRELLIS_COMB (75 %), 49,094 flip-flops and 166
-EBRs, and seed 1 routed after 86 minutes while seeds 2 to 4 were still
-routing at the time of this README.
+EBRs, and seed 1 routed after 86 minutes while seeds 2 to 4 did not finish.
+Run 9 (commit 07bf14c, 63,560 TRELLIS_COMB) placed seeds 1 and 2 in about 14
+minutes, and neither finished routing: the router stopped making progress
+with 54,408 and 123,872 arcs left, so the run has no routed figure or
+placement picture. No full-device run was made on the RTL after it.
 
 | Clock | Target | Run 4, seed 2 (00a4e3a) | Run 5, seed 2 (841bd4c) | Run 6, seed 2 (2bd4fbe) | Run 7, seed 1 (2b01eb6) |
 |---|---|---|---|---|---|
@@ -148,8 +155,8 @@ routing at the time of this README.
 
 See `runs/full_device.md` for the causes read from each run, the placer's
 estimates of the other seeds of run 7, the diagnostic run 8 and the
-floorplan trials, and `runs/full_device_run7.png` for the placement of run 7,
-seed 1, with the units in colour.
+floorplan trials and run 9, and `runs/full_device_run7.png` for the
+placement of run 7, seed 1, with the units in colour.
 
 ## Known issues
 
@@ -168,7 +175,8 @@ known weakness stands here, with its reason.
     fixes are a reset register per unit that synthesis keeps apart, and a
     smaller design (item 7), since run 6 at 67 % routed in 21 minutes. The
     floorplan of `constraints/floorplan.py` never finished placing and is
-    not used by default.
+    not used by default. Run 9 (commit 07bf14c) did not finish routing on
+    seeds 1 and 2 (`runs/full_device.md`).
 2. **Host read rate (S28), met in the short set and at full length.** Before
     commit 77840e7 the host read about 100 MB/s of payload at full-size line
     rate; with four line reads per channel, eight fills in the read-ahead
@@ -220,9 +228,11 @@ known weakness stands here, with its reason.
     `cring_base`, 256-bit `cring_consumer` and more). Sending settings once as
     register writes into RAM at the unit that uses them is not started.
 8. **Release runs.** No line coverage, netlist simulation, four-state reset
-    run in Icarus of the whole device, external interface timing check or
-    hold figure has been made, and the routed crossing check has not run
-    since full-device run 4.
+    run in Icarus of the whole device or hold figure of the whole device has
+    been made. The routed crossing check of the whole device, with the
+    capture bound of 4.3 ns, and the routed host bus check have not run
+    since full-device run 4, because no later run has routed; the capture
+    row and the host bus were routed only as units alone on their balls.
 9. **Review B5 (probe across CLOSE, session epoch)** and **review B7 (a
     CLOSING state)** are not fixed. Both need context bits that only the
     second release's reserved fields could give, and B5 also a new opcode in
@@ -242,10 +252,12 @@ known weakness stands here, with its reason.
 13. **Lane testbench** (`tests/lane/known_misses.txt`):
     `murphi_lane_sweep_record_order` (S31: a SWEEP_CONN closes the idle
     buffer in the operation that queues the EXPIRE of an expired base, so
-    the CLOSE record precedes the LOST record),
-    `close_waits_for_overflow_entry_of_base` (S30, critical: CLOSE reads no
-    overflow set and answers done while base is partly received in an
-    overflow way), `review_b7_close_overlapping_sender` (B7, not fixed), and
+    the CLOSE record precedes the LOST record. doc/transport.rst and the
+    host and port interface allow that order, but the replay checks rule
+    L3 of the lane model, one action per visit, which the lane model and
+    the reference model still follow),
+    `review_b7_close_overlapping_sender` (B7, not fixed: CLOSE answers retry
+    for as long as the sender starts MSN k + 1 before finishing k), and
     `review_d1_expire_burst`, which now stops on the bench's own pass window
     of 2,424 cycles, shorter than the sweep bound of 150,000 cycles that
     doc/architecture.rst states since the D1 fix.
@@ -316,8 +328,22 @@ known weakness stands here, with its reason.
     port, which never exceeds the target's own count, so a fifth read whose
     earlier beats still wait in the channel buffer is caught only by its
     effect, a beat waiting past the bus model's limit (fault `fifth_read`).
-29. The out-of-context runs give no hold figure, and the host bus pin paths
-    (BLAST_N, ADS_N, CS_N into READY_N and the LAD enable) are not timed.
+29. **Host bus input budget, not met.** The clock and reset plan gives the
+    host bus inputs that must reach READY_N and the LAD and READY_N enables
+    in the cycle they are sampled a budget of 2.7 ns from the input buffer
+    to the register's setup, derived from assumed figures (among them an
+    input buffer delay of 0.2 to 1.0 ns that the SDF does not give). Routed
+    alone on the host bus balls (`tests/cases/host_bus`, target case,
+    commit 2075c50), BLAST_N, ADS_N, CS_N, LAD[1] and LBE_N[3:0] take 6.40
+    to 7.25 ns to the READY_N I/O register, and W_R_N and LBE_N[6], which
+    enter fabric registers, 2.86 and 3.00 ns. nextpnr does not time paths
+    from pins, so the pin LUTs are placed about 38 columns from the pins,
+    and BLAST_N fans out to all 64 LAD enables. Three attempts missed, the
+    best with a placement region (3.65 ns for ADS_N, host100 then 81.6 MHz;
+    `runs/host_bus_timing.md`). Registering these inputs in the I/O cells
+    would change the bus protocol at the pins. The recovery time of the
+    enables' asynchronous preset is not timed, and the out-of-context runs
+    give no hold figure.
 30. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
     figures, marked as such in doc/pins.rst and doc/clocking.rst. The SDRAM
     parts must meet tRP and tRCD of 16 ns or less for the latency budget.
@@ -341,13 +367,35 @@ known weakness stands here, with its reason.
 37. The planted fault 7 of the mover can take several minutes under load,
     because the mover's smoke testbench keeps running after its first
     error.
-38. doc/transport.rst says host commands read the overflow set of
-    (c, base), while the lane reads only the home entry, which is the cause
-    of S30.
+
+38. The capture sum takes the setup of the sys125 register from the
+    Trellis timing data, which give 0 ns for the D and M inputs of a fabric
+    register, so no data-sheet setup figure is in it. The capture row was
+    routed only with each SDRAM channel alone, where nothing else competes
+    near the pins, the skew between sys125 and the capture clocks is covered
+    only by the assumed 0.3 ns of the bound, and capture hold is not
+    checked.
+39. The reference model and the lane Murphi model still take one action per
+    SWEEP_CONN visit, while doc/transport.rst and the lane take each action
+    that applies (an idle close in the visit that queues an EXPIRE).
+40. A CLOSE whose second pass finds that base has moved starts again from
+    the new base, so under steady traffic it can take several passes to
+    answer. No test sends a packet between the two passes, and no Murphi
+    model covers them.
+41. The register side takes the kept command result's sequence number while
+    the data path is in reset, so that a command ended by a data-path reset
+    cannot leave a stale match; no directed test covers that case.
+42. Three top-level tests depend on testbench timing that the specification
+    does not give: `nak_counters_opened_in_clear` needs the shortened
+    start-up of the testbench to reach the statistics clear (it fails saying
+    so if it does not), `mdio_datapath_reset` aims its reset by the
+    supervisor's measured latency of 135 to 165 ns, and
+    `ring_last_slot_lane1` allows 2 us for the writer to take a consumer
+    write.
 
 ### Waived or skipped checks
 
-39. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+43. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
 
