@@ -270,9 +270,11 @@ Stage E also forms the operation's claim of ring slots, and for a packet of a
 descriptor, from the corrected context and the queue table. The lane announces the claim to the
 descriptor pool and the completion writer during C1, both answer from
 registers during C2, and the pop and the reservation take effect at the end
-of W. No signal of this exchange passes through logic of two units in one
-cycle. The answers are net of what the operations ahead can still take, as
-doc/pool_completion.rst gives in full. An operation that can make no record
+of W. Every signal of this exchange starts at a register. Only lane 1's
+slot answer passes logic of two units in one cycle, because the writer
+selects it in C2 by lane 0's restated claim. The answers are net of what
+the operations ahead can still take, as doc/pool_completion.rst gives in
+full. An operation that can make no record
 does not claim, and in C2 the lane restates the claim as the records and
 the pop that the operation takes when both answers cover it, so an
 operation holds back from later claims only what it will take.
@@ -563,7 +565,9 @@ credits of a queue are its ring entries minus the records reserved and not
 yet consumed by the host. The writer's answer in C2 is net of the
 reservations in W, the moved records about to be charged, the slots still
 offered to operations in C2 up to the records they make, and, for lane 1,
-the records that lane 0 announces for the same queue in the same cycle.
+what lane 0 takes from the same queue in the same cycle. The writer
+registers lane 1's answer for a take of 0, 1 and 2 slots and selects one in
+C2 with lane 0's ``claim_records``, ``claim_pop`` and descriptor answer.
 The writer sets the phase bit, which is 1 on the first lap and flips on each
 wrap.
 

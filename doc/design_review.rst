@@ -748,12 +748,13 @@ Found while writing the specification and the first units
      - An operation that can make no record does not claim, and in C2
        each lane restates its claim as the records and the pop that the
        operation takes when both answers cover it (``claim_records``,
-       ``claim_pop``). Lane 1's slot answer is net of the records that
-       lane 0 announces in C1, not of two slots. Refusals with slots or a
-       head left remain where the operation ahead is itself refused or is a
-       packet outside the window or a duplicate, by the lane rule of the
-       pool, and for lane 1 when a packet of lane 0 in the same cycle takes
-       fewer slots than the two it announces in stage E
+       ``claim_pop``). Lane 1's slot answer is net of what lane 0 takes in
+       the same cycle, selected in C2 from three registered answers by
+       lane 0's restated claim and descriptor answer. Refusals with slots
+       or a head left remain where the operation ahead is itself refused or
+       is a packet outside the window or a duplicate, by the lane rule of
+       the pool, and for lane 1 where lane 0's packet in the same cycle is
+       such a packet or makes no CLOSE that its claim counts
        (doc/pool_completion.rst).
      - ``tests/system`` ``ring_last_slot_lane1`` (failed before, passes)
        and ``descriptor_last_lane1`` (passes), and ``tests/pool_unit``

@@ -22,8 +22,9 @@ Claims and pops
 ---------------
 
 A lane claims a descriptor and ring slots one cycle before the operation
-decides, and both units answer from registers, so the claim and its answers
-leave flip-flops at both ends. The lane drives its claim for two cycles,
+decides, and both units answer from registers. Every claim signal and answer
+leaves a flip-flop, and only lane 1's slot answer passes logic of the writer
+on its way (see Credits). The lane drives its claim for two cycles,
 after a first view of the queue in stage E:
 
 .. list-table:: Claim signals of a lane
@@ -40,9 +41,6 @@ after a first view of the queue in stage E:
    * - ``claim_next_valid``, ``claim_next_queue``
      - C1
      - the operation can make a record in the queue's ring
-   * - ``claim_next_records``
-     - C1
-     - the most records the operation can make, as stage E knows it
    * - ``claim_next_pop``
      - C1
      - the operation is a packet of an open connection and can pop a
@@ -57,11 +55,12 @@ after a first view of the queue in stage E:
      - C2
      - the operation pops a descriptor when both answers cover it
 
-``claim_next_records`` is 2 for a packet and 1 for a host command or an
-EXPIRE. For a sweep of a connection it is 1 when the context is lost or the
-connection is open with a current buffer, which an idle close needs, and 0
-otherwise. An operation whose ``claim_next_records`` is 0 does not claim, so
-the sweep of a closed connection claims nothing. A SWEEP_SET, a packet of a
+Stage E bounds the records that the operation can make at 2 for a packet
+and 1 for a host command or an EXPIRE. For a sweep of a connection the bound
+is 1 when the context is lost or the connection is open with a current
+buffer, which an idle close needs, and 0 otherwise. An operation whose bound
+is 0 does not raise ``claim_next_valid``, so the sweep of a closed
+connection claims nothing. A SWEEP_SET, a packet of a
 connection that is not open, OPEN and READ commands, and the passes of a
 CLOSE that cannot close the buffer (the first pass, and a second pass that
 finds base moved) do not claim either, unless the context has a double-bit
@@ -79,7 +78,14 @@ whose set is full claims only that CLOSE and no pop. A packet outside the
 window, a duplicate and a packet that overruns its entry claim what they
 would take if they passed, because those tests end too late in C1 for the
 claim register. ``claim_pop`` is 1 only with ``claim_next_pop`` and
-``claim_valid``, and ``claim_records`` is never above ``claim_next_records``.
+``claim_valid``, and ``claim_records`` is never above the bound of stage E.
+
+An operation that is offered fewer slots than its ``claim_records`` makes no
+record, with one exception: a packet that is refused the descriptor it
+claims (``claim_pop`` 1, ``pop_available`` 0) can still make the CLOSE of its
+current buffer when it is offered a slot. The writer relies on this rule for
+the answer to lane 1 (see Credits), and the simulation check of the writer
+reports a reservation of lane 0 that breaks it.
 
 A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
 a CONN_LOST, so 1 covers it. It never completes a message. An expired home
@@ -256,11 +262,11 @@ return more slots than are reserved is ignored until it is consistent
 again. This accepted consumer index is the one that the slot check in the
 next section uses.
 
-``slots_available`` is registered. The writer forms it in the cycle of
-``claim_next_valid`` (C1), and the lane sees it with ``claim_valid`` in C2
-and reserves in W, two edges later. The value is defined only while
-``claim_valid`` is 1. The writer first nets the credit of the
-claimed queue and then saturates the result, in this order:
+The writer forms ``slots_available`` in the cycle of ``claim_next_valid``
+(C1), and the lane sees it with ``claim_valid`` in C2 and reserves in W, two
+edges later. The value is defined only while ``claim_valid`` is 1. The
+writer first nets the credit of the claimed queue and then saturates the
+result, in this order:
 
 1. Start from the credit counter of the queue on ``claim_early_queue`` in the
    cycle before, while the operation was in E, less the reservations and
@@ -270,8 +276,8 @@ claimed queue and then saturates the result, in this order:
    that ends this cycle.
 4. For each lane whose operation in C2 claims the same queue, subtract the
    smaller of the slots it was offered and its ``claim_records``.
-5. For lane 1, subtract lane 0's ``claim_next_records`` when lane 0 raises
-   ``claim_next_valid`` for the same queue in the same cycle.
+5. For lane 1, subtract what lane 0 takes when lane 0 raises
+   ``claim_next_valid`` for the same queue in the same cycle (below).
 6. Answer 0 if the result is below 0, 3 if it is above 3, and the result
    otherwise.
 7. Answer 0 if ``claim_next_queue`` differs from ``claim_early_queue`` of the
@@ -281,13 +287,39 @@ claimed queue and then saturates the result, in this order:
 Step 1 keeps the 16-way selection of the credit out of the cycle of the
 answer. In step 5 the two lanes' early queues are compared.
 
+Lane 0 states what it takes only in C2, in ``claim_records`` and
+``claim_pop``. For step 5 the writer therefore registers three answers for
+lane 1 in C1, for lane 0 taking 0, 1 and 2 slots, and lane 0's registered
+claim and answers select one of them in C2. Both lanes net the same credit
+in steps 1 to 4, so lane 0 takes a slot only where one is left for it.
+
+.. list-table:: Lane 0's take in step 5
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Lane 0 in C2
+     - Slots subtracted
+   * - ``claim_records`` 0
+     - 0
+   * - ``claim_records`` 1, or ``claim_pop`` 1 with ``pop_available`` 0
+     - 1, if 1 is left
+   * - ``claim_records`` 2 and the pop not refused
+     - 2, if 2 are left, and 0 otherwise
+
+Lane 1's ``slots_available`` is therefore not taken straight from a
+register. It passes a three-way select in the writer, whose inputs are
+registers of the writer, of lane 0 (``claim_records``, ``claim_pop``) and of
+the pool (``lane0_pop_available``). Lane 0's ``slots_available`` is
+registered.
+
 With 9 free slots, 4 reserved in stage W, a packet of lane 0 in C2 that was
 offered 3 slots on the same queue and claims 2 records, and a packet of each
-lane claiming the same queue, lane 0 is offered 3 slots and lane 1 is offered
-1. When the claim of lane 0 is an EXPIRE instead, lane 1 is offered 2, and
-when the packet in C2 continues a message and claims no record, lane 0 is
-offered 3 and lane 1 is offered 3. ``ring_full[q]`` is 1 while queue q has
-no credit.
+lane claiming the same queue, lane 0 is offered 3 slots. Lane 1 is offered
+1 when lane 0's claiming packet restates 2 records in C2, 2 when it
+restates 1 or is refused its descriptor, and 3 when it continues a message
+and restates none. When the packet ahead claims no record, lane 0 is offered
+3 and lane 1 is offered 3 whatever lane 0 takes. ``ring_full[q]`` is 1 while
+queue q has no credit.
 
 A record that is charged to the queue at one of the next two edges is not
 subtracted, so it can overdraw the credit like any moved record (below).
@@ -304,10 +336,10 @@ a sweep or host command waits, with slots left in these cases:
 * A slot comes back from CRING_CONSUMER or from a moved record at the edge
   that ends the claim's E or C1 cycle. It counts from a later claim on.
 * It is in lane 1, and lane 0, claiming the same queue in the same cycle,
-  takes fewer slots than its ``claim_next_records`` (step 5). Stage E
-  announces 2 for every packet, so a packet of lane 0 that continues a
-  message or completes a single-packet message without a close holds one or
-  two slots that it does not take.
+  takes less than step 5 subtracts. A packet of lane 0 outside the window,
+  a duplicate and an overrun take nothing, a packet refused a descriptor
+  with no current buffer makes no CLOSE, and a new message whose set is
+  full makes its CLOSE only when it is refused a descriptor.
 
 Records
 -------
@@ -574,21 +606,23 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4
      - core90
      - the lane's claim of ring slots in C1
-   * - lane0_claim_next_records
-     - in
-     - 2
-     - core90
-     - the records lane 0 announces in C1, netted from lane 1's answer
    * - laneN_claim_valid, laneN_claim_queue, laneN_claim_records
      - in
      - 1, 4, 2
      - core90
      - the lane's claim in C2
+   * - lane0_claim_pop, lane0_pop_available
+     - in
+     - 1, 1
+     - core90
+     - lane 0's claim of a descriptor in C2 and the pool's answer to it,
+       which select lane 1's answer
    * - laneN_slots_available
      - out
      - 2
      - core90
-     - registered answer, valid in C2 while claim_valid is 1
+     - answer, valid in C2 while claim_valid is 1, registered for lane 0 and
+       selected from registers for lane 1
    * - laneN_reserve_valid, laneN_reserve_queue, laneN_reserve_count
      - in
      - 1, 4, 2
@@ -687,8 +721,10 @@ select. You connect them through the arbiters of each channel as follows:
   writer and the payload mover, and the lane's ``record_pop``,
   ``record2_pop`` and ``move_pop`` to their consumers, with no register.
 * Connect the claim signals of each lane to both units and the answers back
-  to the lane directly. Both ends are registered, and a register added on
-  the way breaks the two-edge timing of the answers.
+  to the lane directly, and lane 0's ``claim_pop`` and the pool's
+  ``lane0_pop_available`` to the writer. Every claim signal and answer
+  starts at a register, and a register added on the way breaks the two-edge
+  timing of the answers.
 * ``record_space`` must be ANDed into the lanes' ``out_space`` with no
   further register. The writer needs it one cycle ahead, because the lane can
   still emit eight operations after ``out_space`` falls.

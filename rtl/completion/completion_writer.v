@@ -17,10 +17,11 @@ module completion_writer (
     input  wire [3:0]    lane0_claim_early_queue,
     input  wire          lane0_claim_next_valid,
     input  wire [3:0]    lane0_claim_next_queue,
-    input  wire [1:0]    lane0_claim_next_records,
     input  wire          lane0_claim_valid,
     input  wire [3:0]    lane0_claim_queue,
     input  wire [1:0]    lane0_claim_records,
+    input  wire          lane0_claim_pop,
+    input  wire          lane0_pop_available,
     output reg  [1:0]    lane0_slots_available,
     input  wire          lane0_reserve_valid,
     input  wire [3:0]    lane0_reserve_queue,
@@ -44,7 +45,7 @@ module completion_writer (
     input  wire          lane1_claim_valid,
     input  wire [3:0]    lane1_claim_queue,
     input  wire [1:0]    lane1_claim_records,
-    output reg  [1:0]    lane1_slots_available,
+    output wire [1:0]    lane1_slots_available,
     input  wire          lane1_reserve_valid,
     input  wire [3:0]    lane1_reserve_queue,
     input  wire [1:0]    lane1_reserve_count,
@@ -137,12 +138,20 @@ module completion_writer (
 
     // net first, saturate last
     function [1:0] slots;
-        input [5:0] credit;
-        input [3:0] held;
-        reg   [6:0] left;
+        input [6:0] left;
         begin
-            left = {credit[5], credit} - {3'b0, held};
             slots = left[6] ? 2'd0 : left[5:2] != 4'd0 ? 2'd3 : left[1:0];
+        end
+    endfunction
+
+    // answer after an operation ahead that takes its slots only if all fit
+    function [1:0] slots_after;
+        input [6:0] left;
+        input [1:0] take;
+        reg   [6:0] after;
+        begin
+            after = left - {5'd0, take};
+            slots_after = after[6] ? slots(left) : slots(after);
         end
     endfunction
 
@@ -158,8 +167,8 @@ module completion_writer (
     // A claim announced in C1 is answered from a register in C2 and reserves
     // in W, two edges later. The answer is net of what can be taken before
     // then: the reservations in W now, the moved records charged at this
-    // edge, the offers to operations in C2 and, for lane 1, the records
-    // that lane 0 announces for a claim in the same cycle. A record that
+    // edge, the offers to operations in C2 and, for lane 1, what lane 0
+    // takes with a claim on the same queue in the same cycle. A record that
     // moves at a later edge may overdraw the credit, as any moved record
     // may, and the slot check in S1 covers it. The netting takes at most 18
     // slots, so a view that saturates at 31 keeps every answer exact.
@@ -215,23 +224,46 @@ module completion_writer (
     wire       shared = lane0_claim_next_valid && early_shared;
 
     wire [3:0] held0 = (early_w[0][0] ? {2'd0, reserve0} : 4'd0) + (early_w[0][1] ? {2'd0, reserve1} : 4'd0) +
-                       (early_c[0][0] ? {2'd0, offer0} : 4'd0) + (early_c[0][1] ? {2'd0, offer1} : 4'd0) +
+                       (early_c[0][0] ? {2'd0, offer0} : 4'd0) +
                        {3'd0, early_moved[0][0]} + {3'd0, early_moved[0][1]};
     wire [3:0] held1 = (early_w[1][0] ? {2'd0, reserve0} : 4'd0) + (early_w[1][1] ? {2'd0, reserve1} : 4'd0) +
-                       (early_c[1][0] ? {2'd0, offer0} : 4'd0) + (early_c[1][1] ? {2'd0, offer1} : 4'd0) +
-                       {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]} +
-                       (shared ? {2'd0, lane0_claim_next_records} : 4'd0);
+                       (early_c[1][0] ? {2'd0, offer0} : 4'd0) +
+                       {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]};
+
+    // Lane 1's offer comes through the select below, so it is subtracted
+    // last, after the sum of the other terms.
+    wire [6:0] left0 = {early_credit[0][5], early_credit[0]} - {3'd0, held0} -
+                       {5'd0, early_c[0][1] ? offer1 : 2'd0};
+    wire [6:0] left1 = {early_credit[1][5], early_credit[1]} - {3'd0, held1} -
+                       {5'd0, early_c[1][1] ? offer1 : 2'd0};
+
+    // Lane 0 restates its claim only in C2, so lane 1 gets an answer for
+    // each take of lane 0 here and the restated claim selects one in C2. On
+    // a shared queue both lanes net the same credit, so lane 0 takes 1 slot
+    // when 1 is left and 2 only when 2 are left.
+    reg [1:0] lane1_slots_after [0:2];
 
     // Load an answer only for a claim. It counts only with claim_valid, so
     // it needs no reset.
     always @(posedge core_clock) begin
         if (lane0_claim_next_valid)
-            lane0_slots_available <= lane0_claim_next_queue != early_queue[0] ? 2'd0 :
-                                     slots(early_credit[0], held0);
-        if (lane1_claim_next_valid)
-            lane1_slots_available <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
-                                     slots(early_credit[1], held1);
+            lane0_slots_available <= lane0_claim_next_queue != early_queue[0] ? 2'd0 : slots(left0);
+        if (lane1_claim_next_valid) begin
+            lane1_slots_after[0] <= lane1_claim_next_queue != early_queue[1] ? 2'd0 : slots(left1);
+            lane1_slots_after[1] <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
+                                    slots_after(left1, {1'b0, shared});
+            lane1_slots_after[2] <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
+                                    slots_after(left1, {shared, 1'b0});
+        end
     end
+
+    // Lane 0 makes every record of its claim when both answers cover it. A
+    // packet refused a descriptor can still take 1 slot for a CLOSE.
+    wire lane0_refused = lane0_claim_pop && !lane0_pop_available;
+    wire lane0_takes_two = lane0_claim_records == 2'd2 && !lane0_refused;
+
+    assign lane1_slots_available = lane0_takes_two ? lane1_slots_after[2] :
+                                   lane0_claim_records != 2'd0 ? lane1_slots_after[1] : lane1_slots_after[0];
 
     // sample the consumer index of one queue per cycle
     reg        sample_valid;
@@ -816,12 +848,14 @@ module completion_writer (
         if (!core_reset && x_valid != 4'd0 && fence_count == 6'd32 && !fence_pop)
             $display("%m: ERROR fence FIFO overflow at %0t", $time);
 
-    // a reservation stays within the offer and the records announced in C2
+    // A reservation stays within the offer and the records announced in C2.
+    // Lane 0 must also take what lane 1's answer was netted by.
     reg [1:0] allowed [0:1];
     reg [3:0] allowed_queue [0:1];
     always @(posedge core_clock) begin
         allowed[0] <= !lane0_claim_valid ? 2'd0 :
-                      lane0_slots_available < lane0_claim_records ? lane0_slots_available : lane0_claim_records;
+                      lane0_slots_available >= lane0_claim_records ? lane0_claim_records :
+                      lane0_refused && lane0_slots_available != 2'd0 ? 2'd1 : 2'd0;
         allowed[1] <= !lane1_claim_valid ? 2'd0 :
                       lane1_slots_available < lane1_claim_records ? lane1_slots_available : lane1_claim_records;
         allowed_queue[0] <= lane0_claim_queue;

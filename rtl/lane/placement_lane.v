@@ -49,7 +49,6 @@ module placement_lane #(
     output reg          claim_next_valid,
     output reg          claim_next_pop,
     output reg  [3:0]   claim_next_queue,
-    output reg  [1:0]   claim_next_records,
     output reg          claim_valid,
     output reg  [3:0]   claim_queue,
     output reg  [1:0]   claim_records,
@@ -991,7 +990,6 @@ module placement_lane #(
             claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
         end
         claim_next_queue <= e_queue;
-        claim_next_records <= e_records;
     end
 
     reg [191:0] c1_context;

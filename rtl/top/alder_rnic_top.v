@@ -309,10 +309,6 @@ module alder_rnic_top #(
     wire [1:0]   claim_next_valid;
     wire [1:0]   claim_next_pop;
     wire [7:0]   claim_next_queue;
-    // the writer nets lane 0's announced records only, because lane 0 comes first
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0]   claim_next_records;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]   claim_valid;
     wire [7:0]   claim_queue;
     wire [3:0]   claim_records;
@@ -535,7 +531,6 @@ module alder_rnic_top #(
                 .claim_next_valid(claim_next_valid[lane]),
                 .claim_next_pop(claim_next_pop[lane]),
                 .claim_next_queue(claim_next_queue[4 * lane + 3:4 * lane]),
-                .claim_next_records(claim_next_records[2 * lane + 1:2 * lane]),
                 .claim_valid(claim_valid[lane]),
                 .claim_queue(claim_queue[4 * lane + 3:4 * lane]),
                 .claim_records(claim_records[2 * lane + 1:2 * lane]),
@@ -692,10 +687,11 @@ module alder_rnic_top #(
         .lane0_claim_early_queue(claim_early_queue[3:0]),
         .lane0_claim_next_valid(claim_next_valid[0]),
         .lane0_claim_next_queue(claim_next_queue[3:0]),
-        .lane0_claim_next_records(claim_next_records[1:0]),
         .lane0_claim_valid(claim_valid[0]),
         .lane0_claim_queue(claim_queue[3:0]),
         .lane0_claim_records(claim_records[1:0]),
+        .lane0_claim_pop(claim_pop[0]),
+        .lane0_pop_available(pop_available[0]),
         .lane0_slots_available(slots_available[1:0]),
         .lane0_reserve_valid(reserve_valid[0]),
         .lane0_reserve_queue(reserve_queue[3:0]),

@@ -34,7 +34,6 @@ module tb_pool_completion;
     reg  [1:0]   claim_next_valid = 2'd0;
     reg  [1:0]   claim_next_pop = 2'd0;
     reg  [3:0]   claim_next_queue [0:1];
-    reg  [1:0]   claim_next_records = 2'd0;
     reg  [1:0]   claim_valid = 2'd0;
     reg  [3:0]   claim_queue [0:1];
     reg  [1:0]   claim_records [0:1];
@@ -143,9 +142,9 @@ module tb_pool_completion;
         .moderation_age (moderation_age),
         .lane0_claim_early_queue (early_queue[0]),
         .lane0_claim_next_valid (claim_next_valid[0]), .lane0_claim_next_queue (claim_next_queue[0]),
-        .lane0_claim_next_records (claim_next_records),
         .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
-        .lane0_claim_records (claim_records[0]),
+        .lane0_claim_records (claim_records[0]), .lane0_claim_pop (claim_pop[0]),
+        .lane0_pop_available (pop_available[0]),
         .lane0_slots_available (slots_available[0]),
         .lane0_reserve_valid (reserve_valid[0]), .lane0_reserve_queue (reserve_queue[0]),
         .lane0_reserve_count (reserve_count[0]),
@@ -280,7 +279,6 @@ module tb_pool_completion;
             claim_next_pop = lanes & pops;
             claim_next_queue[0] = queue0;
             claim_next_queue[1] = queue1;
-            claim_next_records = records;
             @(posedge core_clock);
             #1;
             claim_next_valid = 2'd0;

@@ -26,22 +26,24 @@ FAULTS = [
     {
         "name": "lane1_slots_ignore_offers_in_c2",
         "file": "rtl/completion/completion_writer.v",
-        "find": "(early_c[1][0] ? {2'd0, offer0} : 4'd0) + (early_c[1][1] ? {2'd0, offer1} : 4'd0) +",
+        "find": "(early_c[1][0] ? {2'd0, offer0} : 4'd0) +\n",
         "replace": "",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_ignore_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": " +\n                       (shared ? {2'd0, lane0_claim_next_records} : 4'd0);",
-        "replace": ";",
+        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
+                "lane0_claim_records != 2'd0 ? lane1_slots_after[1] : lane1_slots_after[0];",
+        "replace": "lane1_slots_after[0];",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_net_two_on_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": "(shared ? {2'd0, lane0_claim_next_records} : 4'd0);",
-        "replace": "{2'd0, shared, 1'b0};",
+        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
+                "lane0_claim_records != 2'd0 ? lane1_slots_after[1] : lane1_slots_after[0];",
+        "replace": "lane1_slots_after[2];",
         "tests": ["test_slot_answers"],
     },
     {

@@ -103,7 +103,7 @@ class Op:
 
     def __init__(self, lane, connection, queue, kind="packet", want_pop=False,
                  records=0, port=None, at=None, force_close_popped=False, next_pop=None,
-                 claim_records=None, early_queue=None, next_records=None):
+                 claim_records=None, early_queue=None):
         self.lane = lane
         self.connection = connection
         self.queue = queue
@@ -120,9 +120,6 @@ class Op:
         if kind not in ("packet", "probe"):
             self.next_pop = False
         self.claim_records = CLAIM_RECORDS[kind] if claim_records is None else claim_records
-        # records announced in C1, at least those claimed in C2
-        self.next_records = max(self.claim_records, CLAIM_RECORDS[kind] if next_records is None
-                                else next_records)
         # a head is claimed in C2 only by an operation that pops it when both answers cover it
         self.claim_pop = self.next_pop and want_pop
         self.early_queue = queue if early_queue is None else early_queue
@@ -497,7 +494,6 @@ class Bench:
                                 ("record2_valid", 0), ("record2_data", 0), ("record_pop", 0),
                                 ("record2_pop", 0)):
                 self.put(f"lane{n}_{name}", value)
-        self.put("lane0_claim_next_records", 0)
         self.put("cring_consumer", 0)
 
     def drive_consumers(self):
@@ -579,9 +575,6 @@ class Bench:
             self.put(prefix + "claim_next_pop", int(popping))
             self.put(prefix + "claim_next_queue", next_claim.queue if claiming or popping
                      else self.rng.getrandbits(4))
-            if n == 0:
-                self.put(prefix + "claim_next_records", next_claim.next_records if claiming
-                         else self.rng.getrandbits(2))
             if claim is not None and not claim.claims:
                 claim = None
             self.put(prefix + "claim_valid", int(claim is not None))
@@ -633,7 +626,7 @@ class Bench:
 
         # answers of this cycle before the stage W effects
         self.check_offers(claims, available)
-        self.check_slot_bound(claims, slots)
+        self.check_slot_bound(claims, slots, available)
         if self.answer_log is not None:
             self.answer_log.append((cycle, [c.queue if c else None for c in claims], available[:],
                                     [bool(w and w.pop) and w.queue for w in ws], slots[:],
@@ -666,8 +659,8 @@ class Bench:
             if op is None or op.kind == "probe":
                 self.w_outputs[lane.index] = None
                 continue
-            self.decide(op, available[lane.index] and op.next_pop, min(slots[lane.index], op.claim_records),
-                        decided)
+            self.decide(op, available[lane.index] and op.next_pop,
+                        self.slots_taken(op, slots[lane.index], available[lane.index]), decided)
             decided.append(op)
             self.w_outputs[lane.index] = op
 
@@ -710,10 +703,17 @@ class Bench:
             if available[0]:
                 self.count("lane 1 refused for lane 0's head")
 
-    def check_slot_bound(self, claims, slots):
+    def slots_taken(self, op, slots, available):
+        # all of claim_records when they fit, one slot for the CLOSE of a packet refused its
+        # claimed head, and nothing otherwise
+        if op.claim_pop and not available:
+            return min(1, slots, op.claim_records)
+        return op.claim_records if slots >= op.claim_records else 0
+
+    def check_slot_bound(self, claims, slots, available):
         # the writer's answer, netted as in its C1 cycle: credit after the reservations of
-        # stage W, less the offers to the claims then in C2, and for lane 1 on a tie less the
-        # records that lane 0 announced in C1
+        # stage W, less the offers to the claims then in C2, and for lane 1 on a tie less what
+        # lane 0 can take with its answers of this cycle
         for n in (0, 1):
             op = claims[n]
             if op is None:
@@ -728,8 +728,8 @@ class Bench:
             offered = sum(count for queue, count in self.offers_in_c2 if queue == op.early_queue)
             value = free - offered
             tie = n == 1 and claims[0] is not None and claims[0].early_queue == op.early_queue
-            announced = claims[0].next_records if tie else 0
-            value -= announced
+            ahead = self.slots_taken(claims[0], slots[0], available[0]) if tie else 0
+            value -= ahead
             bound = max(0, min(3, value))
             corrected = op.early_queue != q
             if corrected:
@@ -737,13 +737,13 @@ class Bench:
             if slots[n] > bound:
                 self.fail(f"lane {n} sees {slots[n]} slots on queue {q}, at most {bound} are free "
                           f"({free} free, {offered} offered to claims in C2"
-                          f"{', lane 0 claims the queue' if tie else ''}"
+                          f"{f', lane 0 can take {ahead}' if tie else ''}"
                           f"{', the early queue was ' + str(op.early_queue) if corrected else ''})")
             if self.exact_slots and self.slots_settled(q):
                 self.count("exact slot answers")
-                if tie and value + announced >= 3:
+                if tie and value + ahead >= 3:
                     self.count("exact answers to a shared claim with three or more free")
-                if tie and announced < 2:
+                if tie and ahead < 2:
                     self.count("exact answers to a shared claim of fewer than two records")
                 if corrected:
                     self.count("exact answers to a corrected queue field")
@@ -1418,8 +1418,7 @@ class RandomTraffic:
             elif roll < self.lost + self.sweep:
                 # a sweep of a connection claims one record for an idle close or none
                 count = rng.choice((0, 1, 1))
-                op = Op(lane.index, connection, queue, kind="sweep", records=count, claim_records=count,
-                        next_records=rng.choice((count, 1)))
+                op = Op(lane.index, connection, queue, kind="sweep", records=count, claim_records=count)
             elif roll < self.lost + self.sweep + self.quiet:
                 op = Op(lane.index, connection, queue, kind="quiet")
             else:

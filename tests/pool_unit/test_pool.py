@@ -235,12 +235,11 @@ async def test_slot_answers(dut):
         for lane, claim_queue, records, at in sorted(script, key=lambda item: item[3]):
             # a single-bit error in the queue field of two claims per level
             early = claim_queue ^ 4 if at - t in (14, 15) and lane == (level & 1) else None
-            # lane 0 announces only the records that it makes in three of the six ties
+            # lane 0 claims in C2 only the records that it makes in three of the six ties
             exact = lane == 0 and at - t in (8, 15, 17)
             bench.lanes[lane].waiting.append(Op(lane, 2 * (at - base) + lane, claim_queue, records=records,
                                                 port=lane, at=at, early_queue=early,
-                                                claim_records=records if exact else None,
-                                                next_records=records if exact else None))
+                                                claim_records=records if exact else None))
     await bench.wait_for(lambda: bench.core_cycle > base + 90, 400, "the scripted claims")
     bench.log.info(f"slot_answers: {bench.assigned[queue]} records reserved on a ring of 16")
     bench.host_active = True

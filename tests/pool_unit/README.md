@@ -8,7 +8,7 @@ completion writer specification, the lane module interface and the ring and
 record formats of the host interface, not from the RTL.
 
 The Python side models both lanes (the queue field in stage E, the claim in C1
-with `claim_next_pop` and `claim_next_records` and in C2 with `claim_records` and
+with `claim_next_pop` and in C2 with `claim_records` and
 `claim_pop`, pops, reservations, moves
 and records in stage W, one operation per connection in the pipeline),
 the host (descriptor posts and doorbells, a completion-ring reader that checks
@@ -25,9 +25,10 @@ buffer field 0 and `record_pop` or `record2_pop` set, and the harness connects
 the pool's `pop_buffer` to the writer as the top level does. The expected
 record carries the popped buffer.
 
-A lane pops only when it was offered a head and reserves at most the smaller
-of its offer and its `claim_records`, and it raises `claim_pop` only when it
-pops a head offered with enough slots. Packets sometimes claim a head in C1 that
+A lane pops only when it was offered a head. It reserves at most its
+`claim_records` when the offer covers them, at most one slot for a CLOSE when
+it is refused a head that it claims, and nothing otherwise, and it raises
+`claim_pop` only when it pops a head offered with enough slots. Packets sometimes claim a head in C1 that
 they then do not need, packets and sweeps claim in C2 either their records or
 more, sweeps claim one record or none, and a few operations do not claim at
 all. The answers are read only while `claim_valid` is 1.
