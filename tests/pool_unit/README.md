@@ -42,14 +42,23 @@ The default target runs three steps and fails if any of them fails:
 
 | Step | What it does |
 | --- | --- |
-| checker-cases | The result check must reject the failed, short, empty and RTL-error cases in tests/cases/pool and accept the clean one. |
+| checker-cases | The result check must reject the failed, short, empty and RTL-error cases in tests/cases/pool and a listed miss that passes, and accept the clean run and a listed miss that fails. |
 | tests | Every test in Verilator (`--x-initial unique`), then the result check on `results.xml` and on the simulator log, where any ERROR line from the RTL fails the run. |
-| faults | A baseline of seven tests in Icarus, then each planted fault in a copy of the RTL under build/pool-tb/fault-NAME, which must fail at least one of its tests. |
+| faults | A baseline of eight tests in Icarus, then each planted fault in a copy of the RTL under build/pool-tb/fault-NAME, which must fail at least one of its tests. |
 
 You can select tests with `ONLY=test_a,test_b`, change the seed with
 `POOL_SEED=n`, or use `SIM=icarus`. Scratch output goes to build/pool-tb.
-On commit 262be72, `make test-pool` (the smoke test and these three steps)
-took 2 min 58 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
+On commit 3375d23, `make -C tests/pool_unit` (these three steps) took
+5 min 27 s with `BUILD_ARGS=-j2` on a shared machine, most of it in the
+planted faults.
+
+A test that fails on the RTL as committed stays in and is listed in
+`KNOWN_MISSES` in the Makefile. The result check then requires it to run and
+fail, reports it as a known miss, and ignores the ERROR lines that name it.
+
+| Listed miss | Reason |
+| --- | --- |
+| test_lane1_slots_offered | The writer nets lane 1's answer by the `claim_next_records` that lane 0 announces for the same queue (2 for every packet), so lane 1 is refused slots that lane 0 does not take. On commit 3375d23 lane 1 was answered 0 in all five cases. |
 
 ## Tests
 
@@ -60,6 +69,8 @@ took 2 min 58 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
 | test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held by claims in C2 that raise `claim_pop`, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
 | test_disabled_queue | a doorbell of a disabled queue is dropped and stays dropped after the enable, no credit while disabled |
 | test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by the records that lane 0 announces for a claim of the same queue (two, one or none), and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
+| test_lane1_slots_offered | both lanes claim one queue in one cycle with 1 or 2 free slots, lane 0 takes fewer than the 2 slots that stage E announces (a single-packet message that fits its buffer, a continued message, lane 0 refused its slots, lane 0 refused a descriptor, a packet refused a descriptor that closes its buffer), and lane 1 must be offered its claim of 1 |
+| test_lane1_slots_refused | the same claims where the ring lacks lane 1's slots after lane 0's take (1 free and lane 0 takes 1, 2 free and lane 0 takes 2, a claim of 2 after lane 0 takes 1 of 2, a sweep ahead, a packet refused a descriptor that closes its buffer ahead of a claim of 2), and lane 1 must be refused |
 | test_record_rings | slots, phase and wrap of two 16-entry rings, up to four records in a cycle, exact answers while the consumer index is settled |
 | test_tiny_ring_slow_host | no record over an unconsumed slot with a 16-entry ring and a host that reads every 400 cycles |
 | test_move_commit_hold | records wait while one and then two move streams are held, and a record whose own move is the only uncommitted move of its stream waits for that move |
@@ -70,6 +81,20 @@ took 2 min 58 s with `BUILD_ARGS=-j2`, most of it in the planted faults.
 | test_record_space | `record_space` back pressure with slow SDRAM and held streams, no record lost |
 | test_reset_mid_traffic | six data-path resets of 1 to 60 core90 cycles in mid-traffic, with records waiting for the SDRAM or for held streams at four of them, a doorbell and claims in the first cycle after each, stray fetch beats after each |
 | test_random_soak | all of the above at random on four queues of 16 to 4,096 entries, in phases of 1,000 cycles that hold each move stream with probability 0.3, at least 8 and up to 40 phases until 1,000 records are written, 300 descriptors popped and 2 records moved |
+
+The two tests of shared claims follow the rule of the Transport
+definition (Packet processing, step 8, and NAK reasons) that a packet gets
+RING_FULL only when the ring lacks slots for its records. Lane 1 is covered
+exactly when the free slots less what lane 0's operation takes hold its claim.
+Lane 0 takes its `claim_records` when both answers cover it, nothing when one
+refuses it, and the CLOSE of its current buffer when it is refused a
+descriptor and offered a slot. In every test, lane 1's answer on a queue that
+lane 0 claims in the same cycle must not exceed the free slots less that
+take, which the bench checks once lane 0 has decided. test_slot_answers
+checks the exact answers of the netting steps in the Descriptor pool and
+completion writer specification (Completion writer, Credits), whose step 5
+takes lane 0's `claim_next_records`. In its shared claims, lane 0 restates in
+C2 the records that it announces in C1.
 
 Every record write is compared with the next record due in issue order: its
 channel, beat address, both beats, byte mask, `last`, the move-stream
@@ -85,6 +110,7 @@ record before its transfer has committed.
 | lane 1's slot answer leaves out the offers to claims in C2 | test_slot_answers |
 | lane 1's slot answer leaves out lane 0's claim of the same queue | test_slot_answers |
 | lane 1's slot answer nets two slots for every claim of lane 0 on the same queue | test_slot_answers |
+| lane 1's slot answer nets one slot for every claim of lane 0 on the same queue | test_lane1_slots_refused |
 | the head answers count the offers to claims in C2 that raise no `claim_pop` | test_head_timing |
 | lane 0's slot answer ignores a corrected queue field | test_slot_answers |
 | the record crossing accepts entries from before a reset | test_reset_mid_traffic (the lanes never empty) |
