@@ -567,7 +567,8 @@ reservations in W, the moved records about to be charged, the slots still
 offered to operations in C2 up to the records they make, and, for lane 1,
 what lane 0 takes from the same queue in the same cycle. The writer
 registers lane 1's answer for a take of 0, 1 and 2 slots and selects one in
-C2 with lane 0's ``claim_records``, ``claim_pop`` and descriptor answer.
+C2 with lane 0's ``claim_records``, ``claim_pop``, ``claim_close`` and
+descriptor answer.
 The writer sets the phase bit, which is 1 on the first lap and flips on each
 wrap.
 

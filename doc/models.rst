@@ -296,8 +296,8 @@ offered and lane 1 with two slots for every claim of lane 0 in the same
 cycle, and the pool charges every op in C with the head it was offered. The
 RTL charges an op in C only with the records and the pop that it takes when
 both answers cover it (``claim_records`` and ``claim_pop`` of
-doc/pool_completion.rst), and lane 1 only with the records that lane 0
-announces. An op that can make no record does not claim there. The model
+doc/pool_completion.rst), and lane 1 only with what lane 0 takes in the
+same cycle. An op that can make no record does not claim there. The model
 therefore does not check that these restated claims bound what an op takes.
 The writer and the pool print an ERROR line in simulation when a lane
 reserves or pops beyond its claim. The RTL also reads the credit

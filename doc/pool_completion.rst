@@ -54,6 +54,10 @@ after a first view of the queue in stage E:
    * - ``claim_pop``
      - C2
      - the operation pops a descriptor when both answers cover it
+   * - ``claim_close``
+     - C2
+     - the operation needs a descriptor and has a current buffer, which it
+       closes when it is refused the descriptor
 
 Stage E bounds the records that the operation can make at 2 for a packet
 and 1 for a host command or an EXPIRE. For a sweep of a connection the bound
@@ -81,11 +85,11 @@ claim register. ``claim_pop`` is 1 only with ``claim_next_pop`` and
 ``claim_valid``, and ``claim_records`` is never above the bound of stage E.
 
 An operation that is offered fewer slots than its ``claim_records`` makes no
-record, with one exception: a packet that is refused the descriptor it
-claims (``claim_pop`` 1, ``pop_available`` 0) can still make the CLOSE of its
-current buffer when it is offered a slot. The writer relies on this rule for
-the answer to lane 1 (see Credits), and the simulation check of the writer
-reports a reservation of lane 0 that breaks it.
+record. A packet that is refused the descriptor it claims (``claim_pop`` 1,
+``pop_available`` 0) makes only the CLOSE of its current buffer, when
+``claim_close`` is 1 and it is offered a slot. The writer relies on these
+rules for the answer to lane 1 (see Credits), and its simulation check
+reports a reservation of lane 0 that breaks them.
 
 A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
 a CONN_LOST, so 1 covers it. It never completes a message. An expired home
@@ -287,10 +291,10 @@ result, in this order:
 Step 1 keeps the 16-way selection of the credit out of the cycle of the
 answer. In step 5 the two lanes' early queues are compared.
 
-Lane 0 states what it takes only in C2, in ``claim_records`` and
-``claim_pop``. For step 5 the writer therefore registers three answers for
-lane 1 in C1, for lane 0 taking 0, 1 and 2 slots, and lane 0's registered
-claim and answers select one of them in C2. Both lanes net the same credit
+Lane 0 states what it takes only in C2, in ``claim_records``,
+``claim_pop`` and ``claim_close``. For step 5 the writer therefore registers
+three answers for lane 1 in C1, for lane 0 taking 0, 1 and 2 slots, and lane
+0's registered claim and answers select one of them in C2. Both lanes net the same credit
 in steps 1 to 4, so lane 0 takes a slot only where one is left for it.
 
 .. list-table:: Lane 0's take in step 5
@@ -299,16 +303,19 @@ in steps 1 to 4, so lane 0 takes a slot only where one is left for it.
 
    * - Lane 0 in C2
      - Slots subtracted
-   * - ``claim_records`` 0
+   * - ``claim_pop`` 1 and ``pop_available`` 0 (refused)
+     - 1 if ``claim_close`` is 1 and 1 is left, 0 otherwise
+   * - not refused, ``claim_records`` 0
      - 0
-   * - ``claim_records`` 1, or ``claim_pop`` 1 with ``pop_available`` 0
+   * - not refused, ``claim_records`` 1
      - 1, if 1 is left
-   * - ``claim_records`` 2 and the pop not refused
+   * - not refused, ``claim_records`` 2
      - 2, if 2 are left, and 0 otherwise
 
 Lane 1's ``slots_available`` is therefore not taken straight from a
 register. It passes a three-way select in the writer, whose inputs are
-registers of the writer, of lane 0 (``claim_records``, ``claim_pop``) and of
+registers of the writer, of lane 0 (``claim_records``, ``claim_pop``,
+``claim_close``) and of
 the pool (``lane0_pop_available``). Lane 0's ``slots_available`` is
 registered.
 
@@ -337,8 +344,7 @@ a sweep or host command waits, with slots left in these cases:
   that ends the claim's E or C1 cycle. It counts from a later claim on.
 * It is in lane 1, and lane 0, claiming the same queue in the same cycle,
   takes less than step 5 subtracts. A packet of lane 0 outside the window,
-  a duplicate and an overrun take nothing, a packet refused a descriptor
-  with no current buffer makes no CLOSE, and a new message whose set is
+  a duplicate and an overrun take nothing, and a new message whose set is
   full makes its CLOSE only when it is refused a descriptor.
 
 Records
@@ -611,12 +617,12 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4, 2
      - core90
      - the lane's claim in C2
-   * - lane0_claim_pop, lane0_pop_available
+   * - lane0_claim_pop, lane0_claim_close, lane0_pop_available
      - in
-     - 1, 1
+     - 1, 1, 1
      - core90
-     - lane 0's claim of a descriptor in C2 and the pool's answer to it,
-       which select lane 1's answer
+     - lane 0's claim of a descriptor and its CLOSE in C2, and the pool's
+       answer, which select lane 1's answer
    * - laneN_slots_available
      - out
      - 2
@@ -721,8 +727,8 @@ select. You connect them through the arbiters of each channel as follows:
   writer and the payload mover, and the lane's ``record_pop``,
   ``record2_pop`` and ``move_pop`` to their consumers, with no register.
 * Connect the claim signals of each lane to both units and the answers back
-  to the lane directly, and lane 0's ``claim_pop`` and the pool's
-  ``lane0_pop_available`` to the writer. Every claim signal and answer
+  to the lane directly, and lane 0's ``claim_pop`` and ``claim_close`` and
+  the pool's ``lane0_pop_available`` to the writer. Every claim signal and answer
   starts at a register, and a register added on the way breaks the two-edge
   timing of the answers.
 * ``record_space`` must be ANDed into the lanes' ``out_space`` with no

@@ -21,6 +21,7 @@ module completion_writer (
     input  wire [3:0]    lane0_claim_queue,
     input  wire [1:0]    lane0_claim_records,
     input  wire          lane0_claim_pop,
+    input  wire          lane0_claim_close,
     input  wire          lane0_pop_available,
     output reg  [1:0]    lane0_slots_available,
     input  wire          lane0_reserve_valid,
@@ -261,9 +262,10 @@ module completion_writer (
     // packet refused a descriptor can still take 1 slot for a CLOSE.
     wire lane0_refused = lane0_claim_pop && !lane0_pop_available;
     wire lane0_takes_two = lane0_claim_records == 2'd2 && !lane0_refused;
+    wire lane0_takes_one = lane0_refused ? lane0_claim_close : lane0_claim_records == 2'd1;
 
     assign lane1_slots_available = lane0_takes_two ? lane1_slots_after[2] :
-                                   lane0_claim_records != 2'd0 ? lane1_slots_after[1] : lane1_slots_after[0];
+                                   lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];
 
     // sample the consumer index of one queue per cycle
     reg        sample_valid;
@@ -854,8 +856,8 @@ module completion_writer (
     reg [3:0] allowed_queue [0:1];
     always @(posedge core_clock) begin
         allowed[0] <= !lane0_claim_valid ? 2'd0 :
-                      lane0_slots_available >= lane0_claim_records ? lane0_claim_records :
-                      lane0_refused && lane0_slots_available != 2'd0 ? 2'd1 : 2'd0;
+                      lane0_refused ? {1'b0, lane0_claim_close && lane0_slots_available != 2'd0} :
+                      lane0_slots_available >= lane0_claim_records ? lane0_claim_records : 2'd0;
         allowed[1] <= !lane1_claim_valid ? 2'd0 :
                       lane1_slots_available < lane1_claim_records ? lane1_slots_available : lane1_claim_records;
         allowed_queue[0] <= lane0_claim_queue;

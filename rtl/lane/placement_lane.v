@@ -53,6 +53,7 @@ module placement_lane #(
     output reg  [3:0]   claim_queue,
     output reg  [1:0]   claim_records,
     output reg          claim_pop,
+    output reg          claim_close,
     input  wire         pop_available,
     input  wire [1:0]   slots_available,
     output reg          pop_valid,
@@ -1436,6 +1437,7 @@ module placement_lane #(
         claim_queue <= claim_next_queue;
         claim_records <= c1_claim_records;
         claim_pop <= c1_claim_pop;
+        claim_close <= c1_needs_pop && c1_c0_valid;
     end
 
     // ------------------------------------------------------------------

@@ -313,6 +313,10 @@ module alder_rnic_top #(
     wire [7:0]   claim_queue;
     wire [3:0]   claim_records;
     wire [1:0]   claim_pop;
+    // the writer reads lane 0's claim_close only, because lane 1 comes last
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0]   claim_close;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [1:0]   pop_available;
     wire [3:0]   slots_available;
     wire [1:0]   pop_valid;
@@ -535,6 +539,7 @@ module alder_rnic_top #(
                 .claim_queue(claim_queue[4 * lane + 3:4 * lane]),
                 .claim_records(claim_records[2 * lane + 1:2 * lane]),
                 .claim_pop(claim_pop[lane]),
+                .claim_close(claim_close[lane]),
                 .pop_available(pop_available[lane]),
                 .slots_available(slots_available[2 * lane + 1:2 * lane]),
                 .pop_valid(pop_valid[lane]),
@@ -691,6 +696,7 @@ module alder_rnic_top #(
         .lane0_claim_queue(claim_queue[3:0]),
         .lane0_claim_records(claim_records[1:0]),
         .lane0_claim_pop(claim_pop[0]),
+        .lane0_claim_close(claim_close[0]),
         .lane0_pop_available(pop_available[0]),
         .lane0_slots_available(slots_available[1:0]),
         .lane0_reserve_valid(reserve_valid[0]),

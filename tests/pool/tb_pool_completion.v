@@ -144,6 +144,7 @@ module tb_pool_completion;
         .lane0_claim_next_valid (claim_next_valid[0]), .lane0_claim_next_queue (claim_next_queue[0]),
         .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
         .lane0_claim_records (claim_records[0]), .lane0_claim_pop (claim_pop[0]),
+        .lane0_claim_close (1'b0),
         .lane0_pop_available (pop_available[0]),
         .lane0_slots_available (slots_available[0]),
         .lane0_reserve_valid (reserve_valid[0]), .lane0_reserve_queue (reserve_queue[0]),

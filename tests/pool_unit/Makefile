@@ -8,10 +8,7 @@ PYTHON ?= python3
 POOL_SEED ?= 1
 
 # Tests that fail and stay listed in the README
-# test_lane1_slots_offered: lane 1's slot answer is netted by the 2 records that
-#   stage E announces for a packet of lane 0 on the same queue, so lane 1 is refused
-#   slots that lane 0 does not take
-KNOWN_MISSES ?= test_lane1_slots_offered
+KNOWN_MISSES ?=
 ONLY ?=
 comma := ,
 SIM_LOG := $(BUILD_DIR)/sim.log

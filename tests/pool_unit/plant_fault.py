@@ -34,7 +34,7 @@ FAULTS = [
         "name": "lane1_slots_ignore_tie",
         "file": "rtl/completion/completion_writer.v",
         "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_claim_records != 2'd0 ? lane1_slots_after[1] : lane1_slots_after[0];",
+                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
         "replace": "lane1_slots_after[0];",
         "tests": ["test_slot_answers"],
     },
@@ -42,15 +42,16 @@ FAULTS = [
         "name": "lane1_slots_net_two_on_tie",
         "file": "rtl/completion/completion_writer.v",
         "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_claim_records != 2'd0 ? lane1_slots_after[1] : lane1_slots_after[0];",
+                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
         "replace": "lane1_slots_after[2];",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_net_one_on_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": "(shared ? {2'd0, lane0_claim_next_records} : 4'd0);",
-        "replace": "{3'd0, shared};",
+        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
+                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
+        "replace": "lane1_slots_after[1];",
         "tests": ["test_lane1_slots_refused"],
     },
     {

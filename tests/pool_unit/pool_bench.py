@@ -122,6 +122,7 @@ class Op:
         self.claim_records = CLAIM_RECORDS[kind] if claim_records is None else claim_records
         # a head is claimed in C2 only by an operation that pops it when both answers cover it
         self.claim_pop = self.next_pop and want_pop
+        self.claim_close = False
         self.early_queue = queue if early_queue is None else early_queue
         self.issue = None
         self.pop = False
@@ -495,6 +496,7 @@ class Bench:
                                 ("record2_valid", 0), ("record2_data", 0), ("record_pop", 0),
                                 ("record2_pop", 0)):
                 self.put(f"lane{n}_{name}", value)
+        self.put("lane0_claim_close", 0)
         self.put("cring_consumer", 0)
 
     def drive_consumers(self):
@@ -582,6 +584,11 @@ class Bench:
             self.put(prefix + "claim_queue", claim.queue if claim else 0)
             self.put(prefix + "claim_records", claim.claim_records if claim else 0)
             self.put(prefix + "claim_pop", int(bool(claim and claim.claim_pop)))
+            if claim is not None:
+                # a packet that needs a head closes its current buffer when it is refused one
+                claim.claim_close = claim.want_pop and lane.buffers.get(claim.connection) is not None
+            if n == 0:
+                self.put(prefix + "claim_close", int(bool(claim and claim.claim_close)))
             w = self.w_outputs[n]
             if w is not None and w.issue + 7 != cycle:
                 w = None
@@ -710,7 +717,7 @@ class Bench:
         # all of claim_records when they fit, one slot for the CLOSE of a packet refused its
         # claimed head, and nothing otherwise
         if op.claim_pop and not available:
-            return min(1, slots, op.claim_records)
+            return min(1, slots, op.claim_records) if op.claim_close else 0
         return op.claim_records if slots >= op.claim_records else 0
 
     def check_slot_bound(self, claims, slots, available):
@@ -738,9 +745,9 @@ class Bench:
             if corrected:
                 bound = 0
             if tie and not corrected:
-                # lane 1 may count the slots that lane 0 announces but does not take, so its
-                # answer is held to the free slots only once lane 0 has decided
-                self.tie_limit = (q, value + announced)
+                # the writer nets lane 1 by what lane 0 can take, so the bound of lane 1 is
+                # the free slots less what lane 0 takes once it has decided
+                self.tie_limit = (q, value + ahead)
             elif slots[n] > bound:
                 self.fail(f"lane {n} sees {slots[n]} slots on queue {q}, at most {bound} are free "
                           f"({free} free, {offered} offered to claims in C2"

@@ -45,8 +45,7 @@ async def leave_free_slots(bench, queue, free):
     fill = bench.ring_size(queue) - free
     while fill:
         count = min(2, fill)
-        op = await run_op(bench, Op(0, 0x300, queue, records=count, claim_records=count,
-                                    next_records=count, port=0))
+        op = await run_op(bench, Op(0, 0x300, queue, records=count, claim_records=count, port=0))
         if len(op.records) != count:
             bench.fail(f"a fill operation on queue {queue} made {len(op.records)} of {count} records")
         fill -= count
@@ -75,7 +74,7 @@ async def claim_together(bench, queue, cases):
 
         offered = [free >= first.claim_records, free - taken >= second.claim_records]
         bench.log.info(f"{bench.name}: {label}: lane 0 answered {slots[0]} for a claim of "
-                       f"{first.claim_records} (announced {first.next_records}) and takes {taken}, "
+                       f"{first.claim_records} and takes {taken}, "
                        f"lane 1 answered {slots[1]}")
         for n, op in enumerate((first, second)):
             if (slots[n] >= op.claim_records) != offered[n]:
@@ -87,14 +86,14 @@ async def claim_together(bench, queue, cases):
     return wrong
 
 
-# lane 0's operation on the queue, as stage E announces it and C2 restates it
+# lane 0's operation on the queue, as C2 restates it
 LANE0_CLAIMS = {
     "fitting message": dict(records=1, claim_records=1, next_pop=True),
     "continued message": dict(records=0, claim_records=0, next_pop=True),
     "two records": dict(records=2, claim_records=2),
     "fresh buffer": dict(want_pop=True, records=1, claim_records=1),
     "fresh buffer and close": dict(want_pop=True, records=2, claim_records=2),
-    "sweep": dict(kind="sweep", records=1, claim_records=1, next_records=1),
+    "sweep": dict(kind="sweep", records=1, claim_records=1),
 }
 
 # free slots, lane 0's operation, lane 1's claim, what lane 0 takes (the queue has no descriptor)

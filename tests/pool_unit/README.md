@@ -56,10 +56,7 @@ planted faults.
 A test that fails on the RTL as committed stays in and is listed in
 `KNOWN_MISSES` in the Makefile. The result check then requires it to run and
 fail, reports it as a known miss, and ignores the ERROR lines that name it.
-
-| Listed miss | Reason |
-| --- | --- |
-| test_lane1_slots_offered | The writer nets lane 1's answer by the `claim_next_records` that lane 0 announces for the same queue (2 for every packet), so lane 1 is refused slots that lane 0 does not take. On commit 3375d23 lane 1 was answered 0 in all five cases. |
+No test is listed now.
 
 ## Tests
 
@@ -69,8 +66,8 @@ fail, reports it as a known miss, and ignores the ERROR lines that name it.
 | test_shared_pops | both lanes popping three queues, never both offered one queue in one cycle or popping it at one edge, lane 1 refused when lane 0 is offered the same queue, pops of one queue by the two lanes at consecutive edges, no pop of a descriptor that was not fetched, at least 10 first and 10 second records with the pop flag |
 | test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held by claims in C2 that raise `claim_pop`, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
 | test_disabled_queue | a doorbell of a disabled queue is dropped and stays dropped after the enable, no credit while disabled |
-| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by the records that lane 0 announces for a claim of the same queue (two, one or none), and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
-| test_lane1_slots_offered | both lanes claim one queue in one cycle with 1 or 2 free slots, lane 0 takes fewer than the 2 slots that stage E announces (a single-packet message that fits its buffer, a continued message, lane 0 refused its slots, lane 0 refused a descriptor, a packet refused a descriptor that closes its buffer), and lane 1 must be offered its claim of 1 |
+| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by what lane 0 takes with a claim of the same queue (two, one or none), and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
+| test_lane1_slots_offered | both lanes claim one queue in one cycle with 1 or 2 free slots, lane 0 takes fewer than 2 slots (a single-packet message that fits its buffer, a continued message, lane 0 refused its slots, lane 0 refused a descriptor, a packet refused a descriptor that closes its buffer), and lane 1 must be offered its claim of 1 |
 | test_lane1_slots_refused | the same claims where the ring lacks lane 1's slots after lane 0's take (1 free and lane 0 takes 1, 2 free and lane 0 takes 2, a claim of 2 after lane 0 takes 1 of 2, a sweep ahead, a packet refused a descriptor that closes its buffer ahead of a claim of 2), and lane 1 must be refused |
 | test_record_rings | slots, phase and wrap of two 16-entry rings, up to four records in a cycle, exact answers while the consumer index is settled |
 | test_tiny_ring_slow_host | no record over an unconsumed slot with a 16-entry ring and a host that reads every 400 cycles |
@@ -94,8 +91,9 @@ lane 0 claims in the same cycle must not exceed the free slots less that
 take, which the bench checks once lane 0 has decided. test_slot_answers
 checks the exact answers of the netting steps in the Descriptor pool and
 completion writer specification (Completion writer, Credits), whose step 5
-takes lane 0's `claim_next_records`. In its shared claims, lane 0 restates in
-C2 the records that it announces in C1.
+takes lane 0's restated claim and answers of the same cycle. The bench drives
+`claim_close` of lane 0 for a packet that needs a head and has a current
+buffer.
 
 Every record write is compared with the next record due in issue order: its
 channel, beat address, both beats, byte mask, `last`, the move-stream
