@@ -754,12 +754,16 @@ Found while writing the specification and the first units
        or a head left remain where the operation ahead is itself refused or
        is a packet outside the window or a duplicate, by the lane rule of
        the pool, and for lane 1 where lane 0's packet in the same cycle is
-       such a packet or makes no CLOSE that its claim counts
-       (doc/pool_completion.rst).
+       such a packet or a new message whose set is full and which is
+       offered a descriptor (doc/pool_completion.rst). Lane 1's answer
+       passes the writer's select between two units in one cycle, and no
+       out-of-context run times that path.
      - ``tests/system`` ``ring_last_slot_lane1`` (failed before, passes)
        and ``descriptor_last_lane1`` (passes), and ``tests/pool_unit``
-       ``test_slot_answers`` and ``test_head_timing`` (pass; planted faults
-       ``lane1_slots_net_two_on_tie`` and
+       ``test_slot_answers``, ``test_head_timing``,
+       ``test_lane1_slots_offered`` (failed before, passes) and
+       ``test_lane1_slots_refused`` (pass; planted faults
+       ``lane1_slots_net_two_on_tie``, ``lane1_slots_net_one_on_tie`` and
        ``pool_holds_heads_for_claims_without_pop`` caught). The lane-pool
        model of ``make model`` still nets two slots and a head for every
        claim, so it does not check the restated claims. Listed in the

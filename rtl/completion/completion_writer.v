@@ -165,7 +165,7 @@ module completion_writer (
         end
     endfunction
 
-    // A claim announced in C1 is answered from a register in C2 and reserves
+    // A claim announced in C1 is answered from registers in C2 and reserves
     // in W, two edges later. The answer is net of what can be taken before
     // then: the reservations in W now, the moved records charged at this
     // edge, the offers to operations in C2 and, for lane 1, what lane 0
@@ -259,7 +259,8 @@ module completion_writer (
     end
 
     // Lane 0 makes every record of its claim when both answers cover it. A
-    // packet refused a descriptor can still take 1 slot for a CLOSE.
+    // packet refused a descriptor still takes 1 slot for the CLOSE that
+    // claim_close announces.
     wire lane0_refused = lane0_claim_pop && !lane0_pop_available;
     wire lane0_takes_two = lane0_claim_records == 2'd2 && !lane0_refused;
     wire lane0_takes_one = lane0_refused ? lane0_claim_close : lane0_claim_records == 2'd1;

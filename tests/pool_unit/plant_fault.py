@@ -26,8 +26,8 @@ FAULTS = [
     {
         "name": "lane1_slots_ignore_offers_in_c2",
         "file": "rtl/completion/completion_writer.v",
-        "find": "(early_c[1][0] ? {2'd0, offer0} : 4'd0) +\n",
-        "replace": "",
+        "find": "{3'd0, held1} -\n                       {5'd0, early_c[1][1] ? offer1 : 2'd0};",
+        "replace": "{3'd0, held1};",
         "tests": ["test_slot_answers"],
     },
     {

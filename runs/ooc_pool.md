@@ -280,3 +280,32 @@ The top-level test `ring_last_slot_lane1` (lane 1 filling a ring of 16 on queue 
 | Commits 1810b07 and 703b8a5 | passes | 2 RING_FULL, both with 0 slots free |
 
 `descriptor_last_lane1` passes on both RTL versions of this branch. It was not run on commit 07bf14c.
+
+## Run on lane 1's answer net of lane 0's take
+
+The writer now registers three answers for lane 1 in C1, for lane 0 taking 0, 1 or 2 slots, and selects one in C2 by lane 0's `claim_records`, `claim_pop`, `claim_close` and `lane0_pop_available`. The port `lane0_claim_next_records` is gone, and `lane0_claim_pop`, `lane0_claim_close` and `lane0_pop_available` are new. The wrapper check notes the three new inputs that reach `lane1_slots_available` through logic only, and every port matches its table. `syn/ooc_pool.sh` ran the writer alone, one seed at a time, on seeds 1 and 2. Seed 3 and the pool were not run, because the pool's RTL is unchanged. The baseline is the RTL of commit 0833386 of main, whose writer is that of commit db81c4f, and it reproduces the 110.1 MHz of the section above on seed 1.
+
+The first version netted lane 1's own offer in C2, which now comes through the select, inside the sum of the other terms. Seed 2 then ended on the new loop:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.lane1_slots_after[0]_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00 10.05 Source unit.lane1_slots_after[2]_TRELLIS_FF_Q_1.DI
+    Info: 3.38 ns logic, 6.67 ns routing
+
+With that offer subtracted after the other terms (commit 534fea2), the select left the limiting paths. Commit 1ace917 adds `claim_close` to the select.
+
+| RTL | Seed 1 | Seed 2 | TRELLIS_COMB | Worst path |
+|---|---|---|---|---|
+| Commit 0833386 (before) | **110.1 MHz** | not run (111.8 MHz in the section above) | 9,013 | `lane1_reserve_queue_held` to `free_small[0]`, 9.08 ns |
+| Lane 1's offer inside the sum | **99.2 MHz** | **99.5 MHz** | 9,022 | seed 2 `lane1_slots_after[0]` to `lane1_slots_after[2]`, 10.05 ns |
+| Commit 534fea2 | **110.6 MHz** | **111.9 MHz** | 8,989 | `lane1_reserve_queue_held` to `free_small[7]`, 8.94 ns (seed 2) |
+| Commit 1ace917 (after) | **103.6 MHz** | **103.6 MHz** | 9,013 | `lane*_reserve_queue_held` to `free_small`, 9.65 ns on both |
+
+sys125 passes on every run (197.7 and 203.0 MHz after). After the change, both seeds end on the path of the reservation into the credit update, which the change does not touch:
+
+    Info:   clk-to-q  0.40  0.40 Source lane0_reserve_queue_held_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  9.65 Source unit.free_small[5]_TRELLIS_FF_Q_1.DI
+    Info: 2.93 ns logic, 6.72 ns routing
+
+The loss from 110 to 103.6 MHz appeared when `claim_close` joined the select, and it lands on that older path, so it is most likely a change in the mapping and placement around the credit update rather than a path of the change. No run confirmed this. nextpnr reports only the worst path of each clock, so the margin of the answer paths themselves is not known beyond being below 9.65 ns. Out of context, `lane1_slots_available` ends in a port register, so no run times the path from lane 0's registers through the select into lane 1's stage C2.
+
+`make -C tests/pool_unit tests` passes 17 of 17 on commit 1ace917, `test_lane1_slots_offered` and `test_lane1_slots_refused` included, and `tests/pool/run.sh` passes. On the RTL of commit db81c4f with the tests of commit 03a92a2, `test_lane1_slots_offered` fails with lane 1 answered 0 in all five of its cases, and `test_lane1_slots_refused` passes.
