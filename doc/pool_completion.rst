@@ -821,8 +821,9 @@ the consumer index, interrupt moderation by count, and CONN_LOST records
 completed from the handle copy, one of them moved to the copy's queue.
 
 ``make -C tests/pool_unit`` runs the unit testbench of both units in
-Verilator, with random initial state. Its 15 tests add the head refill
-timing, exact slot answers, the age trigger, the consumer-index sanity
+Verilator, with random initial state. Its 17 tests add the head refill
+timing, exact slot answers, lane 1's answer after each take of lane 0 on a
+shared queue, the age trigger, the consumer-index sanity
 check, up to four records in a cycle, ``record_space`` back pressure, moved
 records into a full ring and four data-path resets in mid-traffic. You can
 change its seed with ``POOL_SEED``. The lanes themselves are not in the loop

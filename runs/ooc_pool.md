@@ -2,7 +2,7 @@
 
 `syn/ooc_pool.sh` synthesizes `descriptor_pool` and `completion_writer` with `synth_ecp5 -nowidelut` and places and routes each with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3, all six runs side by side. core90 is constrained at 120 MHz and sys125 at 167 MHz, a third above their operating frequencies. No allow-fail option is used, so nextpnr exits with an error on a missed clock, and the script then fails. It also fails when a report or a clock is missing from a report.
 
-**Both units meet core90 at 120 MHz and sys125 at 167 MHz on seeds 1 to 3 in runs 13 and 16, with the RTL as it is in the tree.** Runs 13 to 16, at the end of this record, registered the answers to the lanes' claims. Runs 10 to 12, at the end of this record, followed the fixes found by the unit testbench. Runs 1 to 5 missed the targets, and their record follows the results of runs 6 to 9.
+**The writer misses core90 on the RTL as it is in the tree, at 103.6 MHz on seeds 1 and 2 (the last section), and the pool met both clocks on seeds 1 and 2 in the run on the restated claims.** Both units met both clocks on seeds 1 to 3 in runs 13 and 16. Runs 13 to 16, at the end of this record, registered the answers to the lanes' claims. Runs 10 to 12, at the end of this record, followed the fixes found by the unit testbench. Runs 1 to 5 missed the targets, and their record follows the results of runs 6 to 9.
 
 ## Results of run 9
 
