@@ -313,19 +313,23 @@ Seed 2 of commit 703b8a5 ends in an older path, `c2_length_bad` into the reset o
 
 ## Run on the restated CLOSE of a refused packet
 
-The lane no longer drives `claim_next_records`, whose only reader was the writer's netting of lane 1, and it now loads `claim_close` in C1 with `claim_pop`, from `c1_needs_pop` and `c1_c0_valid`. The writer selects lane 1's answer in C2 with it (runs/ooc_pool.md). `syn/ooc_lane.sh` ran one seed at a time on seeds 1 and 2 of commit 1ace917, and on seed 1 of commit 0833386 of main, whose lane is that of commit db81c4f, for the baseline. The lane of commit db81c4f already contains the two-pass CLOSE, so the figures of commit 703b8a5 above do not apply to it. Seed 3 was not run, and seed 2 of the baseline was not run.
+The lane no longer drives `claim_next_records`, whose only reader was the writer's netting of lane 1, and it now loads `claim_close` in C1 with `claim_pop`, from `c1_needs_pop` and `c1_c0_valid`. The writer selects lane 1's answer in C2 with it (runs/ooc_pool.md). `syn/ooc_lane.sh` ran one seed at a time on seeds 1 and 2 of commit 1ace917, and of commit 0833386 of main, whose lane is that of commit db81c4f, for the baseline. The lane of commit db81c4f already contains the two-pass CLOSE, so the figures of commit 703b8a5 above do not apply to it. Seed 3 was not run.
 
 | RTL | Seed 1 | Seed 2 | TRELLIS_COMB | TRELLIS_FF |
 |---|---|---|---|---|
-| Commit 0833386 (before) | **106.62 MHz** | not run | 9,181 | 8,808 |
+| Commit 0833386 (before) | **106.62 MHz** | **116.86 MHz** | 9,181 | 8,808 |
 | Commit 1ace917 (after) | **110.90 MHz** | 123.09 MHz | 9,189 | 8,806 |
 
-Seed 1 misses 120 MHz before and after, on paths that the change does not touch. Before, it ends in the context write of W, and after, in the claim register through the host command decode of C1:
+The lane missed 120 MHz on both seeds before the change, and it misses on seed 1 after it, on paths that the change does not touch. The paths end in the context write of W and in the claim register through the host command decode of C1:
 
     before, seed 1
     Info:   clk-to-q  0.40  0.40 Source unit.c2_advance_TRELLIS_FF_Q_4.Q
     Info:      setup  0.00  9.38 Source unit.w_context_next_TRELLIS_FF_Q_173.DI
     Info: 2.41 ns logic, 6.96 ns routing
+    before, seed 2
+    Info:   clk-to-q  0.40  0.40 Source unit.c1_context_TRELLIS_FF_Q_5.Q
+    Info:      setup  0.00  8.56 Source unit.claim_records_TRELLIS_FF_Q.DI
+    Info: 2.02 ns logic, 6.54 ns routing
     after, seed 1
     Info:   clk-to-q  0.40  0.40 Source unit.c1_context_TRELLIS_FF_Q_12.Q
     Info:      setup  0.00  9.02 Source unit.claim_records_TRELLIS_FF_Q.DI
