@@ -748,17 +748,22 @@ Found while writing the specification and the first units
      - An operation that can make no record does not claim, and in C2
        each lane restates its claim as the records and the pop that the
        operation takes when both answers cover it (``claim_records``,
-       ``claim_pop``). Lane 1's slot answer is net of the records that
-       lane 0 announces in C1, not of two slots. Refusals with slots or a
-       head left remain where the operation ahead is itself refused or is a
-       packet outside the window or a duplicate, by the lane rule of the
-       pool, and for lane 1 when a packet of lane 0 in the same cycle takes
-       fewer slots than the two it announces in stage E
-       (doc/pool_completion.rst).
+       ``claim_pop``). Lane 1's slot answer is net of what lane 0 takes in
+       the same cycle, selected in C2 from three registered answers by
+       lane 0's restated claim and descriptor answer. Refusals with slots
+       or a head left remain where the operation ahead is itself refused or
+       is a packet outside the window or a duplicate, by the lane rule of
+       the pool, and for lane 1 where lane 0's packet in the same cycle is
+       such a packet or a new message whose set is full and which is
+       offered a descriptor (doc/pool_completion.rst). Lane 1's answer
+       passes the writer's select between two units in one cycle, and no
+       out-of-context run times that path.
      - ``tests/system`` ``ring_last_slot_lane1`` (failed before, passes)
        and ``descriptor_last_lane1`` (passes), and ``tests/pool_unit``
-       ``test_slot_answers`` and ``test_head_timing`` (pass; planted faults
-       ``lane1_slots_net_two_on_tie`` and
+       ``test_slot_answers``, ``test_head_timing``,
+       ``test_lane1_slots_offered`` (failed before, passes) and
+       ``test_lane1_slots_refused`` (pass; planted faults
+       ``lane1_slots_net_two_on_tie``, ``lane1_slots_net_one_on_tie`` and
        ``pool_holds_heads_for_claims_without_pop`` caught). The lane-pool
        model of ``make model`` still nets two slots and a head for every
        claim, so it does not check the restated claims. Listed in the

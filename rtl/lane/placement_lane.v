@@ -49,11 +49,11 @@ module placement_lane #(
     output reg          claim_next_valid,
     output reg          claim_next_pop,
     output reg  [3:0]   claim_next_queue,
-    output reg  [1:0]   claim_next_records,
     output reg          claim_valid,
     output reg  [3:0]   claim_queue,
     output reg  [1:0]   claim_records,
     output reg          claim_pop,
+    output reg          claim_close,
     input  wire         pop_available,
     input  wire [1:0]   slots_available,
     output reg          pop_valid,
@@ -991,7 +991,6 @@ module placement_lane #(
             claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
         end
         claim_next_queue <= e_queue;
-        claim_next_records <= e_records;
     end
 
     reg [191:0] c1_context;
@@ -1438,6 +1437,7 @@ module placement_lane #(
         claim_queue <= claim_next_queue;
         claim_records <= c1_claim_records;
         claim_pop <= c1_claim_pop;
+        claim_close <= c1_needs_pop && c1_c0_valid;
     end
 
     // ------------------------------------------------------------------

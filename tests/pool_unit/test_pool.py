@@ -45,8 +45,7 @@ async def leave_free_slots(bench, queue, free):
     fill = bench.ring_size(queue) - free
     while fill:
         count = min(2, fill)
-        op = await run_op(bench, Op(0, 0x300, queue, records=count, claim_records=count,
-                                    next_records=count, port=0))
+        op = await run_op(bench, Op(0, 0x300, queue, records=count, claim_records=count, port=0))
         if len(op.records) != count:
             bench.fail(f"a fill operation on queue {queue} made {len(op.records)} of {count} records")
         fill -= count
@@ -75,7 +74,7 @@ async def claim_together(bench, queue, cases):
 
         offered = [free >= first.claim_records, free - taken >= second.claim_records]
         bench.log.info(f"{bench.name}: {label}: lane 0 answered {slots[0]} for a claim of "
-                       f"{first.claim_records} (announced {first.next_records}) and takes {taken}, "
+                       f"{first.claim_records} and takes {taken}, "
                        f"lane 1 answered {slots[1]}")
         for n, op in enumerate((first, second)):
             if (slots[n] >= op.claim_records) != offered[n]:
@@ -87,14 +86,14 @@ async def claim_together(bench, queue, cases):
     return wrong
 
 
-# lane 0's operation on the queue, as stage E announces it and C2 restates it
+# lane 0's operation on the queue, as C2 restates it
 LANE0_CLAIMS = {
     "fitting message": dict(records=1, claim_records=1, next_pop=True),
     "continued message": dict(records=0, claim_records=0, next_pop=True),
     "two records": dict(records=2, claim_records=2),
     "fresh buffer": dict(want_pop=True, records=1, claim_records=1),
     "fresh buffer and close": dict(want_pop=True, records=2, claim_records=2),
-    "sweep": dict(kind="sweep", records=1, claim_records=1, next_records=1),
+    "sweep": dict(kind="sweep", records=1, claim_records=1),
 }
 
 # free slots, lane 0's operation, lane 1's claim, what lane 0 takes (the queue has no descriptor)
@@ -335,12 +334,11 @@ async def test_slot_answers(dut):
         for lane, claim_queue, records, at in sorted(script, key=lambda item: item[3]):
             # a single-bit error in the queue field of two claims per level
             early = claim_queue ^ 4 if at - t in (14, 15) and lane == (level & 1) else None
-            # lane 0 announces only the records that it makes in three of the six ties
+            # lane 0 claims in C2 only the records that it makes in three of the six ties
             exact = lane == 0 and at - t in (8, 15, 17)
             bench.lanes[lane].waiting.append(Op(lane, 2 * (at - base) + lane, claim_queue, records=records,
                                                 port=lane, at=at, early_queue=early,
-                                                claim_records=records if exact else None,
-                                                next_records=records if exact else None))
+                                                claim_records=records if exact else None))
     await bench.wait_for(lambda: bench.core_cycle > base + 90, 400, "the scripted claims")
     bench.log.info(f"slot_answers: {bench.assigned[queue]} records reserved on a ring of 16")
     bench.host_active = True

@@ -8,7 +8,7 @@ completion writer specification, the lane module interface and the ring and
 record formats of the host interface, not from the RTL.
 
 The Python side models both lanes (the queue field in stage E, the claim in C1
-with `claim_next_pop` and `claim_next_records` and in C2 with `claim_records` and
+with `claim_next_pop` and in C2 with `claim_records` and
 `claim_pop`, pops, reservations, moves
 and records in stage W, one operation per connection in the pipeline),
 the host (descriptor posts and doorbells, a completion-ring reader that checks
@@ -25,9 +25,10 @@ buffer field 0 and `record_pop` or `record2_pop` set, and the harness connects
 the pool's `pop_buffer` to the writer as the top level does. The expected
 record carries the popped buffer.
 
-A lane pops only when it was offered a head and reserves at most the smaller
-of its offer and its `claim_records`, and it raises `claim_pop` only when it
-pops a head offered with enough slots. Packets sometimes claim a head in C1 that
+A lane pops only when it was offered a head. It reserves at most its
+`claim_records` when the offer covers them, at most one slot for a CLOSE when
+it is refused a head that it claims, and nothing otherwise, and it raises
+`claim_pop` only when it pops a head offered with enough slots. Packets sometimes claim a head in C1 that
 they then do not need, packets and sweeps claim in C2 either their records or
 more, sweeps claim one record or none, and a few operations do not claim at
 all. The answers are read only while `claim_valid` is 1.
@@ -48,17 +49,14 @@ The default target runs three steps and fails if any of them fails:
 
 You can select tests with `ONLY=test_a,test_b`, change the seed with
 `POOL_SEED=n`, or use `SIM=icarus`. Scratch output goes to build/pool-tb.
-On commit 6e5c221, `make -C tests/pool_unit` (these three steps) took
-5 min 14 s with `BUILD_ARGS=-j2` on a shared machine, most of it in the
+On commit 3375d23, `make -C tests/pool_unit` (these three steps) took
+5 min 27 s with `BUILD_ARGS=-j2` on a shared machine, most of it in the
 planted faults.
 
 A test that fails on the RTL as committed stays in and is listed in
 `KNOWN_MISSES` in the Makefile. The result check then requires it to run and
 fail, reports it as a known miss, and ignores the ERROR lines that name it.
-
-| Listed miss | Reason |
-| --- | --- |
-| test_lane1_slots_offered | The writer nets lane 1's answer by the `claim_next_records` that lane 0 announces for the same queue (2 for every packet), so lane 1 is refused slots that lane 0 does not take. On commit 6e5c221 lane 1 was answered 0 in all five cases. |
+No test is listed now.
 
 ## Tests
 
@@ -68,8 +66,8 @@ fail, reports it as a known miss, and ignores the ERROR lines that name it.
 | test_shared_pops | both lanes popping three queues, never both offered one queue in one cycle or popping it at one edge, lane 1 refused when lane 0 is offered the same queue, pops of one queue by the two lanes at consecutive edges, no pop of a descriptor that was not fetched, at least 10 first and 10 second records with the pop flag |
 | test_head_timing | `pop_available` of both lanes in every cycle against the specification's count (heads after the edge that ends C1, less the offers held by claims in C2 that raise `claim_pop`, lane 0 first on a tie) with the head refill timing, after single, back-to-back and alternating pops and offers not taken |
 | test_disabled_queue | a doorbell of a disabled queue is dropped and stays dropped after the enable, no credit while disabled |
-| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by the records that lane 0 announces for a claim of the same queue (two, one or none), and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
-| test_lane1_slots_offered | both lanes claim one queue in one cycle with 1 or 2 free slots, lane 0 takes fewer than the 2 slots that stage E announces (a single-packet message that fits its buffer, a continued message, lane 0 refused its slots, lane 0 refused a descriptor, a packet refused a descriptor that closes its buffer), and lane 1 must be offered its claim of 1 |
+| test_slot_answers | exact `slots_available` of both lanes at every fill level of a 16-entry ring, netted by the offers to claims in C2 and by what lane 0 takes with a claim of the same queue (two, one or none), and 0 for a claim whose queue field in stage E differs from `claim_next_queue` |
+| test_lane1_slots_offered | both lanes claim one queue in one cycle with 1 or 2 free slots, lane 0 takes fewer than 2 slots (a single-packet message that fits its buffer, a continued message, lane 0 refused its slots, lane 0 refused a descriptor, a packet refused a descriptor that closes its buffer), and lane 1 must be offered its claim of 1 |
 | test_lane1_slots_refused | the same claims where the ring lacks lane 1's slots after lane 0's take (1 free and lane 0 takes 1, 2 free and lane 0 takes 2, a claim of 2 after lane 0 takes 1 of 2, a sweep ahead, a packet refused a descriptor that closes its buffer ahead of a claim of 2), and lane 1 must be refused |
 | test_record_rings | slots, phase and wrap of two 16-entry rings, up to four records in a cycle, exact answers while the consumer index is settled |
 | test_tiny_ring_slow_host | no record over an unconsumed slot with a 16-entry ring and a host that reads every 400 cycles |
@@ -93,8 +91,9 @@ lane 0 claims in the same cycle must not exceed the free slots less that
 take, which the bench checks once lane 0 has decided. test_slot_answers
 checks the exact answers of the netting steps in the Descriptor pool and
 completion writer specification (Completion writer, Credits), whose step 5
-takes lane 0's `claim_next_records`. In its shared claims, lane 0 restates in
-C2 the records that it announces in C1.
+takes lane 0's restated claim and answers of the same cycle. The bench drives
+`claim_close` of lane 0 for a packet that needs a head and has a current
+buffer.
 
 Every record write is compared with the next record due in issue order: its
 channel, beat address, both beats, byte mask, `last`, the move-stream
@@ -107,7 +106,7 @@ record before its transfer has committed.
 | --- | --- |
 | lane 1 takes the older head while an operation in stage W pops the queue | test_head_timing, test_shared_pops |
 | lane 1 offered a head that lane 0 is offered in the same cycle | test_head_timing |
-| lane 1's slot answer leaves out the offers to claims in C2 | test_slot_answers |
+| lane 1's slot answer leaves out lane 1's own offer to a claim in C2 | test_slot_answers |
 | lane 1's slot answer leaves out lane 0's claim of the same queue | test_slot_answers |
 | lane 1's slot answer nets two slots for every claim of lane 0 on the same queue | test_slot_answers |
 | lane 1's slot answer nets one slot for every claim of lane 0 on the same queue | test_lane1_slots_refused |
