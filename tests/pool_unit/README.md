@@ -49,8 +49,8 @@ The default target runs three steps and fails if any of them fails:
 
 You can select tests with `ONLY=test_a,test_b`, change the seed with
 `POOL_SEED=n`, or use `SIM=icarus`. Scratch output goes to build/pool-tb.
-On commit 3375d23, `make -C tests/pool_unit` (these three steps) took
-5 min 27 s with `BUILD_ARGS=-j2` on a shared machine, most of it in the
+On commit 6e5c221, `make -C tests/pool_unit` (these three steps) took
+5 min 14 s with `BUILD_ARGS=-j2` on a shared machine, most of it in the
 planted faults.
 
 A test that fails on the RTL as committed stays in and is listed in
