@@ -340,3 +340,14 @@ The lane missed 120 MHz on both seeds before the change, and it misses on seed 1
     Info: 2.34 ns logic, 5.79 ns routing
 
 `slots_available` enters the lane from a port register here. In the device, lane 1's answer comes through the writer's select from registers of lane 0 and the pool, and no run times that path into lane 1's stage C2.
+
+## Three seeds of main, and a trial of two shorter C1 paths
+
+`syn/ooc_lane.sh` ran seeds 1 to 3 side by side on an export of commit fda5738, whose lane is that of commit 1ace917. A trial then took the same RTL with two changes: the queue table of `lane_queue_config` read in stage E with `e_queue` into registers, so that C1 takes the queue's masks from flip-flops rather than from a LUT RAM read, and the C1 bound of a CLOSE at base taken without its in-flight test, which the worst path of seed 1 passed through. The lane bench (both lanes, the three listed misses only), the pool and writer bench and the top-level `test_functions.py` short set passed on the trial.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| Commit fda5738 | **110.90 MHz** | 123.09 MHz | **113.88 MHz** |
+| Trial on fda5738 | 123.70 MHz | **111.02 MHz** | **110.40 MHz** |
+
+Seed 3 of fda5738 ends in `claim_records` from the queue table through the length test and `c1_hit_end` (8.78 ns, of which 6.9 ns routing). On the trial, seed 2 ends in `claim_records` from an overflow way through the remaining-bytes test (9.01 ns, 6.81 ns routing) and seed 3 in the context write of W from C2 (9.06 ns, 7.40 ns routing). Routing is three quarters of every failing path, and the worst of three seeds did not improve, so the trial was not merged. The lane misses 120 MHz out of context on two seeds of three at commit fda5738.

@@ -309,3 +309,14 @@ sys125 passes on every run (197.7 and 203.0 MHz after). After the change, both s
 The loss from 110 to 103.6 MHz appeared when `claim_close` joined the select, and it lands on that older path, so it is most likely a change in the mapping and placement around the credit update rather than a path of the change. No run confirmed this. nextpnr reports only the worst path of each clock, so the margin of the answer paths themselves is not known beyond being below 9.65 ns. Out of context, `lane1_slots_available` ends in a port register, so no run times the path from lane 0's registers through the select into lane 1's stage C2.
 
 `make -C tests/pool_unit tests` passes 17 of 17 on commit 1ace917, `test_lane1_slots_offered` and `test_lane1_slots_refused` included, and `tests/pool/run.sh` passes. On the RTL of commit db81c4f with the tests of commit 03a92a2, `test_lane1_slots_offered` fails with lane 1 answered 0 in all five of its cases, and `test_lane1_slots_refused` passes. `make -C tests/pool_unit faults` catches 14 of 14 planted faults. On the RTL of commit 7aac847, the short set of `tests/system/test_functions.py` passes 15 of 16 tests with the listed miss `device_reset_command_result`, `ring_last_slot_lane1` and `descriptor_last_lane1` included, and `make test-lane` passes 31 of 34 tests on each lane with the 3 listed misses. `test_system.py`, the full-length runs and the full device were not run.
+
+## Three seeds of main
+
+`syn/ooc_pool.sh` ran seeds 1 to 3 on an export of commit fda5738, whose pool and writer are those of commit 1ace917.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | LUT, FF |
+|---|---|---|---|---|
+| Descriptor pool, core90 | 125.6 MHz | 129.5 MHz | 132.6 MHz | 2,673, 2,643 |
+| Completion writer, core90 | **103.6 MHz** | **103.6 MHz** | **104.8 MHz** | 9,013, 5,147 |
+
+sys125 passes on every run of both units (263.6 to 296.1 MHz for the pool, 197.7 to 212.3 MHz for the writer).
