@@ -99,13 +99,14 @@ the specification, apart from the RTL.
 | Module | Tests | Short set (CI) | Full length |
 |---|---|---|---|
 | `test_system.py` | headline (minimum frames, four ports, one connection), random orders, sprayed 1,500- and 8-byte messages, one-lane queue, full size with host reads, descriptors during payload, four resets in mid-traffic, planted faults | 12 of 12 pass; headline 5.952 Mpps, no NAK, WRITE bursts A 1,716 and B 1,717 | 12 of 12 on commit c227283; headline 20,000 messages at 5.952 Mpps |
-| `test_functions.py` | ECC injection and CONN_LOST, completions (TIMEOUT, LOST, LENGTH), CLOSE, FORCE_CLOSE and idle closes, interrupt moderation and INT_N, statistics and error log, an access in the first cycle after each of the four resets, counters cleared by the device reset | 12 of 12 pass | pass on commit e8bc6f2 (before the ECC_INJECT and counter fixes, which two tests then listed as misses) |
-| `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 8 pass, 1 listed miss | the same on commit b14bf8f |
+| `test_functions.py` | ECC injection and CONN_LOST, completions (TIMEOUT, LOST, LENGTH), CLOSE, FORCE_CLOSE and idle closes, interrupt moderation and INT_N, statistics and error log, an access in the first cycle after each of the four resets, counters cleared by the device reset, the first command after a device reset, lane 1 taking the last ring slot and the last descriptor of queue 0, NAK counters of connections opened during the statistics clear | 16 of 16 pass | the first 12 pass on commit e8bc6f2 (before the ECC_INJECT and counter fixes, which two tests then listed as misses); the other 4 not run at full length |
+| `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, MDC at a data-path reset, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 9 pass, 1 listed miss | the same on commit b14bf8f, before the MDC test |
 | `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
-The short set of all four modules passed in CI on commit 91b6c1b in 798 s.
-`make -C tests/system plants` catches 14 of 14 planted checks of
-`test_functions.py`, and `test_link.py` and `test_rates.py` feed each of
+The short set of all four modules passed in CI on commit fda5738 in 1,053 s,
+while out-of-context runs shared the machine.
+`make -C tests/system plants` catches 18 of 18 planted checks of
+`test_functions.py` (commit 161ebe2), and `test_link.py` and `test_rates.py` feed each of
 their checks a bad input in CI.
 
 ### Units
@@ -120,19 +121,20 @@ written from its specification, apart from the unit's RTL.
 |---|---|---|---|
 | Receive port (RGMII, MAC, parser, 16 KB buffer) | rxc 190.8, sys125 186.0, core90 313.1, host100 332.0 MHz, met | 18 of 18 | `runs/ooc_mac.md` |
 | Receive delay calibration engine | core90 159.1 MHz, met | top-level calibration tests of `test_link.py` | `runs/ooc_mac.md` |
-| Placement lane | core90 117.0 MHz on seed 1, **not met** (RTL of d20400a); 123.8 to 130.3 MHz, met, with the queue table and pop flags (commit 9d2b29d) | 29 of 33 pass on each lane, 4 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
+| Placement lane | core90 110.90, 123.09 and 113.88 MHz on seeds 1 to 3, **not met** (commit fda5738) | 31 of 34 pass on each lane, 3 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
 | Connection check and four-port arbiter | core90 154.6 MHz, met | all pass | `runs/ooc_arbiter.md` |
-| Descriptor pool | core90 129.3 MHz, met (d20400a); 118.9 MHz on seed 2, **not met**, with the pop flags (9d2b29d) | 15 of 15 with the writer and the pop flags, 11 planted faults caught | `runs/ooc_pool.md` |
-| Completion writer | core90 108.9 MHz, **not met** on every seed | as above | `runs/ooc_pool.md` |
+| Descriptor pool | core90 125.6 to 132.6 MHz, met (commit fda5738) | 17 of 17 with the writer, 14 planted faults caught | `runs/ooc_pool.md` |
+| Completion writer | core90 103.6 to 104.8 MHz, **not met** on every seed (commit fda5738) | as above | `runs/ooc_pool.md` |
 | Payload mover | sys125 168.2 MHz, met with 0.7 % margin | all pass | `runs/ooc_mover.md` |
 | SDRAM controller | sys125 191.8 MHz, met | 12 of 12 | `runs/ooc_sdram.md` |
-| Host bus target | host100 109.1 MHz, **not met**; sys125 151.4 MHz on one seed, **not met** | 30 of 30 on the new read ordering, 9 planted faults caught | `runs/ooc_host.md` |
+| Host bus target | host100 107.7 MHz and sys125 129.2 MHz on seed 1, **not met** (commit bbe84c0) | 32 of 32, 13 planted faults caught (commit bbe84c0) | `runs/ooc_host.md` |
 | ACK and NAK builder | core90 126.9 MHz, met; 4,734 LUTs against the 2,500 estimate, which its script checks and fails | 11 of 11 and 4 smoke tests | `runs/ooc_ack.md` |
 | SDRAM request arbiter (top level) | not timed alone | 11 of 11, 18 planted faults caught | `tests/memory_arbiter/README.md` |
 
 Unless a row names another commit, the figures come from the runs on the RTL
 of commit d20400a recorded in each file's section "Run on the current port
-tables".
+tables". The receive port, arbiter, mover, SDRAM controller and ACK builder
+were not timed again on the RTL of this README's commit.
 
 ### Full device
 
@@ -197,14 +199,15 @@ known weakness stands here, with its reason.
     EXPIREs, for a reason not found, so the D1 part is not measured.
     doc/architecture.rst derives 4.09 us for the worst case.
 4. **Unit timing out of context with registered ports.** The host target
-    misses host100 (109.1 to 112.7 against 133 MHz, on register reads into
-    `host_registers`) and sys125 on one seed of three (151.4 MHz) on the RTL
-    of d20400a, after four attempts; with the new read path of 77840e7 it
-    reaches host100 102.9 to 106.8 and sys125 128.6 to 136.4 MHz. The completion writer misses core90 on every seed (108.9
-    to 113.5 against 120 MHz) on the path from a lane's reservation into the
-    per-queue credit update. The pool misses core90 on one seed (118.9 MHz)
-    with the pop flags, and the lane missed on one seed (117.0 MHz) before
-    them. The mover meets sys125 with 0.7 % margin.
+    misses host100 and sys125 (107.7 and 129.2 MHz on seed 1 against 133
+    and 167 MHz, commit bbe84c0) after four attempts. The completion writer
+    misses core90 on every seed (103.6 to 104.8 MHz against 120 MHz, commit
+    fda5738) on the path from a lane's reservation into the per-queue
+    credit update. The placement lane misses on seeds 1 and 3 (110.90 and
+    113.88 MHz, commit fda5738) into the restated claim of C1 and the
+    context write of W, with routing three quarters of each path; a trial
+    of two shorter C1 paths did not improve the worst seed
+    (`runs/ooc_lane.md`). The mover meets sys125 with 0.7 % margin.
 5. **LUT budget.** The lanes (17,435 LUT positions against 11,000), the
     completion writer (8,170 against 2,000), the host target (8,438 against
     3,500), the SDRAM controllers with the mover (6,662 against 4,400) and
@@ -266,8 +269,9 @@ known weakness stands here, with its reason.
     ring slots without counting the earlier ones, and judges lateness by its
     own pass window, not by the bound the specification now gives, so it
     does not yet encode the specification; the test is not changed.
-15. **Out of context:** `make ooc-pool` (writer), `make ooc-host` and
-    `make ooc-ack` (LUT budget) fail, as targets 4 and 5 say.
+15. **Out of context:** `make ooc-lane`, `make ooc-pool` (writer),
+    `make ooc-host` and `make ooc-ack` (LUT budget) fail, as targets 4 and 5
+    say.
 
 ### Weaknesses found by probes, reviews and reasoning
 
@@ -281,16 +285,22 @@ known weakness stands here, with its reason.
     while `host_read_rate` uses one connection. The read and latency budgets
     of doc/architecture.rst are low by the terms of F3 and F4 (the derived
     worst latency is about 4.45 us).
-18. **Conservative claim answers (S26).** Lane 1 is refused NAK NO_BUFFER
-    whenever lane 0 is offered the same queue in the same cycle, and either
-    lane can be refused a descriptor or a slot while an operation one cycle
-    ahead holds an offer. The fresh review worked out about 100 such NAKs
-    per second under sprayed full-size traffic and about 1,500 under
-    minimum frames over many connections. `test_link.py` sends one message
-    per connection before line rate to avoid them. Lane 0's sweep claims
-    queue 0 for closed connections in almost every cycle, so lane 1 can be
-    refused the last descriptor of queue 0 while the sweep runs (160 us of
-    NAKs seen with one descriptor prefetched).
+18. **Claim answers (S26).** An operation that can make no record does not
+    claim, each lane restates its claim in C2 as the records and the pop it
+    takes when both answers cover it, and the writer answers lane 1 net of
+    what lane 0's operation on the same queue takes in that cycle, so lane
+    1 fills a ring to its last slot (`ring_last_slot_lane1`,
+    `test_lane1_slots_offered`). Refusals with a slot or a descriptor left
+    remain in these cases: an operation one cycle ahead still holds its
+    offer when it is itself refused; a lane-0 packet outside the window, a
+    duplicate or an overrun counts as taking what it claimed, and so does a
+    new message whose set is full and which is offered a descriptor; and
+    lane 1 is refused a descriptor that lane 0 is offered in the same cycle
+    (the pool's documented lane rule). The lane Murphi model still nets two
+    slots and a head per claim, so it does not check the restated claims.
+    Lane 1's slot answer now passes from lane 0's and the pool's registers
+    through the writer's select into lane 1's C2 logic in one cycle, a path
+    between units that no out-of-context run times.
 19. **Review E6.** The architecture's resource table sizes the pool's handle
     copy for two stride classes, while it holds one, and the copy's queue
     field and the writer's moved-record logic are redundant since the lanes
@@ -401,10 +411,11 @@ known weakness stands here, with its reason.
 
 ## Commits of these figures
 
-`bash .ci/run` passed on a clean clone of commit 91b6c1b with CI=true and an
-empty HOME in 812 s, of which `make test` took 798 s (all 18 parts). The
-commits after it change this README and the run record
-`runs/full_device.md` with its picture only. The unit, full-device and
-full-length figures name their own commits above, and the RTL has changed
-since most of them: no full-device run, out-of-context run or full-length
-testbench run has been made on commit 91b6c1b itself.
+`bash .ci/run` passed on a clean clone of commit fda5738 with CI=true and an
+empty HOME, `make test` taking 1,053 s (all 19 parts) while out-of-context
+runs shared the machine. The commits after it change this README and the
+run records in `runs/` only. The unit, full-device and full-length figures
+name their own commits above, and the RTL has changed since most of them:
+no full-device run or full-length testbench run has been made on commit
+fda5738 itself, and of the out-of-context runs only the lane, pool and
+writer ran on it.
