@@ -277,7 +277,8 @@ the operations ahead can still take, as doc/pool_completion.rst gives in
 full. An operation that can make no record
 does not claim, and in C2 the lane restates the claim as the records and
 the pop that the operation takes when both answers cover it, so an
-operation holds back from later claims only what it will take.
+operation holds back from later claims only what it will take, apart from
+the cases that doc/pool_completion.rst lists.
 
 =============  ================================================================
 Operation      Purpose
@@ -671,7 +672,9 @@ rules give:
 
 The longer of the two, plus the 7 cycles to W, stays below 150,000 cycles.
 **A due action is taken within 150,000 core90 cycles after it falls due**,
-provided out_space stays 1 and the ring of its queue has a free slot. A due
+provided out_space stays 1 and the operation is offered a ring slot when
+it needs one. An operation refused a slot while the ring has one, in the
+cases that doc/pool_completion.rst lists, is taken again on a later pass. A due
 action is an expired home entry, overflow way or base, or an idle buffer,
 and it falls due in the cycle in which the tick input makes its stamp reach
 its limit. The bound is 16.7 ticks at the default TICK_DIV of 9,000 and 150

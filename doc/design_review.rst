@@ -994,3 +994,175 @@ who read only the requirements and the plan.
        port's count of reads in flight cannot see reads waiting in the
        channel buffer, so a fifth read is caught only by the bus wait limit
        (fault ``fifth_read``).
+
+Fresh review of the two-pass CLOSE, restated claims, host bus and resets
+------------------------------------------------------------------------
+
+The two-pass CLOSE, the claim protocol with restated claims and lane 1's
+answer net of lane 0's take, the host bus outputs in I/O registers with the
+input budget, and the reset changes of the command result, the statistics
+queue and MDC were reviewed against the requirements by a reviewer who read
+only the requirements, doc/architecture.rst, doc/pool_completion.rst,
+doc/transport.rst, doc/clocking.rst and doc/interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 35
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run, and its state
+   * - G1
+     - critical
+     - The host bus inputs that must reach READY_N and the LAD and READY_N
+       enables in the cycle they are sampled cannot meet the 2.7 ns budget,
+       and BLAST_N must also reach the 64 LAD enable registers along two
+       banks of the frozen plan.
+     - Not fixed. Proposed: register ADS_N and CS_N by driving READY_N from
+       cycle 2, give CONTROL beats a wait state for the HOST_IF_RESET
+       window, take BLAST_N in its I/O register and load the LAD enables on
+       the falling edge of host100. Each needs the bus protocol of
+       doc/interface.rst or the host's data sheet checked first.
+     - ``scripts/check_host_bus.py`` on the target routed alone
+       (``runs/host_bus_timing.md``): fails, 6.40 to 7.25 ns. Listed in
+       the README.
+   * - G2
+     - major
+     - A CLOSE of a connection that receives in-order single-packet
+       messages at line rate finds base moved at every second pass and goes
+       round for as long as the traffic lasts, so BUSY stays set and the
+       connection's packets lose a loop to every pass.
+     - Not fixed yet. Proposed: a second pass that finds base moved answers
+       retry, with the command results of doc/interface.rst and the
+       reference model extended to that answer, and the passes counted in
+       the lane-rate budget.
+     - None yet. Listed in the README.
+   * - G3
+     - major
+     - A data-path reset ends the MDIO frame under way while the PHYs stay
+       out of reset. A write cut in its data bits is finished by the ones of
+       the next preamble (0x1140 can become 0x1FFF, which powers the PHY
+       down), and a cut read leaves the PHY driving MDIO into the next
+       frame.
+     - Not fixed yet. Proposed: keep the MDIO shifter out of the data-path
+       reset and let a started frame run to its end, discarding only its
+       result and MDIO_DONE.
+     - None yet. ``mdio_datapath_reset`` checks the MDC phases only.
+       Listed in the README.
+   * - G4
+     - major
+     - A hit on an overflow way whose completion is decided late in C1
+       could claim fewer records than it makes, so that two operations
+       reserve one slot.
+     - No fault: the claim and the record of a hit both come from the same
+       completion test in C1 (``c1_hit_done``), so the restated claim
+       counts the completion. doc/pool_completion.rst now says so.
+     - The writer's reservation check, which reports an error whenever a
+       lane reserves beyond its claim, in every run of ``tests/pool_unit``,
+       whose result check fails on such an error (passes on commit
+       fda5738).
+   * - G5
+     - major
+     - Lane 1's slot answer passes from lane 0's and the pool's registers
+       through the writer's select into lane 1's stage C2 in one cycle,
+       inside the lane loop, and no run times that path.
+     - Not fixed yet. Proposed: send lane 1 the three registered answers
+       and select in lane 1, or go back to a registered answer net of lane
+       0's bound.
+     - None yet. Listed in the README.
+   * - G6
+     - major
+     - If every OPEN writes the statistics queue RAM, a refused OPEN of an
+       open connection sends its NAK counts to the wrong queue.
+     - No fault: the register side writes the RAM only for an OPEN that
+       answers done (``host_registers``). The RAM takes one EBR that the
+       resource table of doc/architecture.rst does not count yet.
+     - ``nak_counters_opened_in_clear`` (top level) and
+       ``test_statistics_open_early`` (host unit) pass; no test issues a
+       refused OPEN of an open connection and then counts its NAKs.
+   * - G7
+     - minor
+     - The lane rule refuses lane 1 a head whenever lane 0 is offered one,
+       also when lane 0's packet fits its buffer and will not pop, which
+       doc/pool_completion.rst said never happens.
+     - Document corrected: the sentence now says that the lane rule takes
+       effect whenever lane 0 is offered a head.
+     - ``test_shared_pops`` (``tests/pool_unit``) checks the rule as now
+       stated, passes.
+   * - G8
+     - minor
+     - A lane-1 EXPIRE or idle close refused a slot by a lane-0 duplicate in
+       the same cycle waits for the next pass, beyond the 150,000-cycle
+       bound.
+     - Document corrected: the bound holds for an operation that is offered
+       a slot when it needs one, and a refused one is taken on a later
+       pass.
+     - None. The residual refusals are listed in the README.
+   * - G9
+     - minor
+     - doc/transport.rst said every host command reads the overflow set of
+       (connection, base).
+     - Document corrected to the two passes of CLOSE.
+     - ``close_reopen_with_base_in_overflow_way`` (``tests/lane``), passes.
+   * - G10
+     - minor
+     - The lane Murphi model has no host commands, so the second pass of
+       CLOSE is not modelled.
+     - Not fixed yet.
+     - None yet. Listed in the README.
+   * - G11
+     - minor
+     - A HOST_IF_RESET write releases the READY_N enable early in the next
+       cycle, so READY_N is released in its idle cycle rather than driven
+       high. The INT_N enable leaves a fabric register.
+     - Not fixed. The release in the cycle after the write beat was the
+       behaviour before the enables moved into I/O registers, and
+       doc/interface.rst needs the pull-up on READY_N.
+     - None. Listed in the README.
+   * - G12
+     - minor
+     - No document names the owner of the NOT_READY answer to a command
+       that a data-path reset meets.
+     - The register side in host100 ends such a command with NOT_READY
+       and takes the kept result's sequence number while the data path is
+       in reset, so no old result can answer the next command.
+     - ``test_datapath_reset`` (``tests/host_unit``) passes; the sequence
+       number case has no directed test (listed in the README).
+   * - G13
+     - major
+     - W_R_N and LBE_N[7:4] miss the 2.7 ns budget although they need not
+       act in the cycle they are sampled and could use I/O input registers.
+     - Not fixed yet. Proposed: one I/O input register per such pad, with
+       the copies fed from its output.
+     - ``scripts/check_host_bus.py`` on the target routed alone: 2.86 and
+       3.00 ns, fails. Listed in the README.
+   * - G14
+     - minor
+     - The recovery of the asynchronous preset of the enable registers
+       after the host interface reset is not timed.
+     - Not fixed yet.
+     - None yet. Listed in the README.
+   * - G15
+     - major
+     - doc/interface.rst gives the 4 us completion limit, which the
+       architecture's budget (4.09 us) misses, and CLOSE passes add host
+       command holds that the budget does not count.
+     - Not fixed. The limit is the specification's and stays; the miss is
+       listed.
+     - ``completion_latency_worst_case`` and
+       ``completion_latency_review_a1`` fail (listed misses).
+   * - G16
+     - minor
+     - The handle copy's EBR count differs between doc/architecture.rst and
+       doc/pool_completion.rst.
+     - Not fixed yet (the same width question as E6).
+     - None. Listed in the README with E6.
+   * - G17
+     - minor
+     - No document names the reset of the MDC and MDIO logic, and after a
+       loss of lock of PLL core the full high phase is timed by an unlocked
+       clock.
+     - Not fixed yet. It goes with G3.
+     - None yet. Listed in the README.

@@ -83,6 +83,9 @@ window, a duplicate and a packet that overruns its entry claim what they
 would take if they passed, because those tests end too late in C1 for the
 claim register. ``claim_pop`` is 1 only with ``claim_next_pop`` and
 ``claim_valid``, and ``claim_records`` is never above the bound of stage E.
+The completion test of a hit, on the home entry or on an overflow way, is
+part of the restated claim, and the record of that completion comes from the
+same test in C1, so a hit never claims fewer records than it makes.
 
 An operation that is offered fewer slots than its ``claim_records`` makes no
 record. A packet that is refused the descriptor it claims (``claim_pop`` 1,
@@ -156,8 +159,10 @@ two cases:
 
 The operations of one connection are at least a loop apart, so a single
 connection meets neither case. A claim of a pop that cannot pop, such as a
-packet that fits its current buffer or the claim of a sweep, never refuses
-another operation a head.
+packet that fits its current buffer, holds back no head from a later
+operation. It still refuses lane 1 a head of the same queue in the same
+cycle, because the lane rule takes effect whenever lane 0 is offered a head,
+whether or not lane 0 pops it.
 
 Only the heads count as available. The RAM refills them at one entry per
 cycle for all queues together, lowest queue first. The need of each queue is

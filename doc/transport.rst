@@ -545,8 +545,11 @@ Connection states and host commands
        CLOSED
 
 Host commands run through the lane like any other operation of the
-connection. They read the context, the home entry and the overflow set of
-(connection, base). Each answers done, retry later or refused.
+connection. They read the context and the home entry. A CLOSE that finds
+ahead 0 and no home entry at base passes the lane a second time, which also
+reads the overflow set of (connection, base), and starts again from the new
+base when base has moved (doc/architecture.rst). Each command answers done,
+retry later or refused.
 
 .. list-table:: Host commands
    :header-rows: 1

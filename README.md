@@ -80,7 +80,7 @@ made, and no full-length testbench run was made on the last commit.
 | Item | State |
 |---|---|
 | Transport, interface, registers, pin plan, clock and reset plan, architecture | written and committed |
-| Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
+| Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6, F1 to F5, G1 to G17 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
 | Reference model | 198 unit tests pass, and 20 planted wrong answers are each caught (`make test-model`) |
 | Murphi models | `make model` passes the message model (812,025 states) and the lane model in two configurations (3,095,951 and 1,004,059 states), each under 210 s, and finds each of ten planted faults (commit 2bd4fbe's models) |
 | Pin, bank and clock plan | frozen. 324 port bits on 324 balls, every bank within its count, `make check-pins` passes and rejects 16 bad LPFs |
@@ -300,7 +300,7 @@ known weakness stands here, with its reason.
     slots and a head per claim, so it does not check the restated claims.
     Lane 1's slot answer now passes from lane 0's and the pool's registers
     through the writer's select into lane 1's C2 logic in one cycle, a path
-    between units that no out-of-context run times.
+    between units that no out-of-context run times (review G5).
 19. **Review E6.** The architecture's resource table sizes the pool's handle
     copy for two stride classes, while it holds one, and the copy's queue
     field and the writer's moved-record logic are redundant since the lanes
@@ -351,7 +351,10 @@ known weakness stands here, with its reason.
     and BLAST_N fans out to all 64 LAD enables. Three attempts missed, the
     best with a placement region (3.65 ns for ADS_N, host100 then 81.6 MHz;
     `runs/host_bus_timing.md`). Registering these inputs in the I/O cells
-    would change the bus protocol at the pins. The recovery time of the
+    would change the bus protocol at the pins. Review G1 and G13 propose
+    ways to shrink the set of same-cycle inputs (READY_N from cycle 2, a
+    wait state on CONTROL beats, the LAD enables loaded on the falling edge,
+    I/O input registers for W_R_N and LBE_N[7:4]); none is built. The recovery time of the
     enables' asynchronous preset is not timed, and the out-of-context runs
     give no hold figure.
 30. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
@@ -390,8 +393,8 @@ known weakness stands here, with its reason.
     that applies (an idle close in the visit that queues an EXPIRE).
 40. A CLOSE whose second pass finds that base has moved starts again from
     the new base, so under steady traffic it can take several passes to
-    answer. No test sends a packet between the two passes, and no Murphi
-    model covers them.
+    answer (item 43). No test sends a packet between the two passes, and no
+    Murphi model covers them (G10).
 41. The register side takes the kept command result's sequence number while
     the data path is in reset, so that a command ended by a data-path reset
     cannot leave a stale match; no directed test covers that case.
@@ -403,9 +406,30 @@ known weakness stands here, with its reason.
     `ring_last_slot_lane1` allows 2 us for the writer to take a consumer
     write.
 
+43. **CLOSE under line-rate traffic (G2, major, not fixed).** With in-order
+    single-packet messages on the connection at line rate, every second
+    pass of a CLOSE finds base moved and starts again, so the command stays
+    BUSY for as long as the traffic lasts and takes a loop from the
+    connection at every pass. A second pass that finds base moved should
+    answer retry, which the command results and the reference model do not
+    yet allow.
+44. **MDIO frame cut by a data-path reset (G3 and G17, major, not fixed).**
+    The reset ends the frame under way while the PHYs stay out of reset: a
+    write cut in its data bits is finished by the next preamble's ones, and
+    a cut read leaves the PHY driving MDIO into the next frame. No document
+    names the reset of the MDIO logic.
+45. **Review G11.** A HOST_IF_RESET write releases the READY_N enable in the
+    idle cycle after the beat instead of driving READY_N high, as before the
+    enables moved into I/O registers, and the INT_N enable leaves a fabric
+    register.
+46. The statistics queue RAM takes one EBR that the resource table of
+    doc/architecture.rst does not count (G6), and the handle copy's EBR
+    count differs between doc/architecture.rst and doc/pool_completion.rst
+    (G16, with E6).
+
 ### Waived or skipped checks
 
-43. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+47. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
 
