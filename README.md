@@ -33,8 +33,9 @@ the short set of the top-level testbench, synthesizes the whole design, packs
 it with nextpnr, checks every clock crossing of its netlist and the host bus
 I/O registers of the packed design, checks the SDRAM capture bound, the
 host bus check and the full-device summary on their own good and bad cases
-(`make test-checks` and `make pack`), and runs the planted-fault check. It needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog and Python 3.11 on the path.
+(`make test-checks` and `make pack`), and runs the planted-fault check. It
+needs Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and Python 3.11
+on the path.
 
 Runs outside CI:
 
@@ -106,8 +107,8 @@ the specification, apart from the RTL.
 The short set of all four modules passed in CI on commit fda5738 in 1,053 s,
 while out-of-context runs shared the machine.
 `make -C tests/system plants` catches 18 of 18 planted checks of
-`test_functions.py` (commit 161ebe2), and `test_link.py` and `test_rates.py` feed each of
-their checks a bad input in CI.
+`test_functions.py` (commit 161ebe2), and `test_link.py` and `test_rates.py`
+feed each of their checks a bad input in CI.
 
 ### Units
 
@@ -301,6 +302,8 @@ known weakness stands here, with its reason.
     Lane 1's slot answer now passes from lane 0's and the pool's registers
     through the writer's select into lane 1's C2 logic in one cycle, a path
     between units that no out-of-context run times (review G5).
+    `test_link.py` still sends one message per connection before line rate,
+    as the earlier, more conservative answers needed.
 19. **Review E6.** The architecture's resource table sizes the pool's handle
     copy for two stride classes, while it holds one, and the copy's queue
     field and the writer's moved-record logic are redundant since the lanes
@@ -354,9 +357,9 @@ known weakness stands here, with its reason.
     would change the bus protocol at the pins. Review G1 and G13 propose
     ways to shrink the set of same-cycle inputs (READY_N from cycle 2, a
     wait state on CONTROL beats, the LAD enables loaded on the falling edge,
-    I/O input registers for W_R_N and LBE_N[7:4]); none is built. The recovery time of the
-    enables' asynchronous preset is not timed, and the out-of-context runs
-    give no hold figure.
+    I/O input registers for W_R_N and LBE_N[7:4]); none is built. The
+    recovery time of the enables' asynchronous preset is not timed, and the
+    out-of-context runs give no hold figure.
 30. The SDRAM, RGMII and host bus budgets rest on assumed data-sheet
     figures, marked as such in doc/pins.rst and doc/clocking.rst. The SDRAM
     parts must meet tRP and tRCD of 16 ns or less for the latency budget.
