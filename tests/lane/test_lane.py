@@ -1,6 +1,8 @@
 # Placement lane tests
+import json
 import os
 import random
+from pathlib import Path
 
 import cocotb
 from lane_bench import CORE_MHZ, MAX_PAYLOAD, BenchError, LaneBench, lane_number
@@ -1494,4 +1496,135 @@ async def review_b7_close_overlapping_sender(dut):
             break
     bench.log.info(f"CLOSE answers: {answers}")
     want(answers[-1] == "DONE", f"CLOSE still answers retry after {len(answers)} tries")
+    bench.finish()
+
+
+# 2 us at 90 MHz, well inside the 10 us in which BUSY must clear
+CLOSE_ANSWER_CYCLES = 180
+CLOSE_STREAM_CASES = Path(__file__).resolve().parents[1] / "cases" / "lane"
+
+
+def close_stream_problems(close, packets, bound):
+    # close: accepted and committed cycles and the lane's answer, packets: (committed, result)
+    problems = []
+    answered = close["committed"]
+    if answered is None:
+        problems.append("CLOSE never answered")
+    else:
+        waited = answered - close["accepted"]
+        if waited > bound:
+            during = sum(1 for cycle, _ in packets if close["accepted"] < cycle < answered)
+            problems.append(f"CLOSE answered {waited} cycles after it was taken, bound "
+                            f"{bound}, with {during} packets committed meanwhile")
+    if close["answer"] not in ("DONE", "RETRY"):
+        problems.append(f"CLOSE answered {close['answer']}, not DONE or RETRY")
+    for cycle, result in packets:
+        closed = close["answer"] == "DONE" and answered is not None and cycle > answered
+        wanted = "NAK CLOSED" if closed else "ACCEPTED"
+        if result != wanted:
+            problems.append(f"packet committed at cycle {cycle} is {result}, not {wanted}")
+    return problems
+
+
+def packet_result(item):
+    if item.result is None:
+        return "not committed"
+    if item.result.nak:
+        return f"NAK {item.result.nak.reason.name}"
+    return item.result.outcome.name
+
+
+@cocotb.test()
+async def close_under_line_rate_stream(dut):
+    """CLOSE while one connection streams single-packet messages back to back.
+
+    Every message completes at once, so ahead stays 0 and base has no entry,
+    but base moves between the two passes of the CLOSE. The lane must answer
+    within CLOSE_ANSWER_CYCLES with DONE or RETRY. After DONE every later
+    packet gets NAK CLOSED, after RETRY the stream goes on, and a CLOSE after
+    the stream answers DONE.
+    """
+    # judge the bad timelines first
+    for path in sorted(CLOSE_STREAM_CASES.glob("close_stream_*.json")):
+        case = json.loads(path.read_text())
+        problems = close_stream_problems(case["close"], [tuple(p) for p in case["packets"]],
+                                         case["bound"])
+        if case["good"]:
+            want(not problems, f"{path.name} rejected: {problems}")
+        else:
+            want(problems, f"{path.name} accepted")
+        dut._log.info(f"{path.name}: {'accepted' if case['good'] else problems[0]}")
+
+    bench = await bench_for(dut)
+    connection = bench.connection(745)
+    queue = 1
+    await bench.open(connection, queue)
+    bench.post(queue, 2)
+
+    # stream of two-byte messages, CLOSE after the tenth packet is taken
+    count = 160
+    start = len(bench.accept_cycles)
+    items = [bench.packet(connection, msn, 0, 2, port=msn & 3) for msn in range(count)]
+    while len(bench.accept_cycles) < start + 10:
+        await bench.cycles(1)
+    close = bench.command(HostOp.CLOSE, connection)
+    bench.log.info(f"CLOSE c{connection} written at cycle {bench.cycle} with "
+                   f"{len(bench.pkt_queue)} packets still to send")
+
+    # watch for the answer within the bound
+    while close.accepted is None:
+        await bench.cycles(1)
+    while close.committed is None and bench.cycle - close.accepted <= CLOSE_ANSWER_CYCLES:
+        await bench.cycles(1)
+    if close.committed is None:
+        during = [item for item in items if item.committed and item.committed > close.accepted]
+        bench.log.info(f"CLOSE taken at cycle {close.accepted} not answered within "
+                       f"{CLOSE_ANSWER_CYCLES} cycles, {len(during)} packets of c{connection} "
+                       f"committed meanwhile, model base now "
+                       f"{bench.model.context(connection).base}")
+    await bench.drain()
+
+    # offered load: back to back before the CLOSE, then as fast as the lane takes them
+    stream = [cycle for cycle, owner in bench.accept_cycles[start:] if owner == connection]
+    before = [cycle for cycle in stream if cycle < close.accepted][4:]
+    after = [cycle for cycle in stream if cycle > close.accepted]
+    rates = []
+    for cycles in (before, after):
+        rates.append((cycles[-1] - cycles[0]) / (len(cycles) - 1))
+    bench.log.info(f"stream took a packet every {rates[0]:.2f} cycles before the CLOSE and "
+                   f"{rates[1]:.2f} after it, the last {after[-1] - close.accepted} cycles "
+                   f"after it")
+    want(rates[0] <= LOOP_CYCLES, f"stream of {rates[0]:.2f} cycles a packet is not back to back")
+    want(after[-1] - close.accepted > CLOSE_ANSWER_CYCLES,
+         "the stream ended before the bound, so the test did not load the CLOSE")
+
+    # answer, bound and packet results
+    lane = [COMMAND_ANSWERS.get(sample.cmd_done_status, sample.cmd_done_status)
+            for cycle, _, _, sample, _ in bench.history if cycle == close.committed]
+    answer = lane[0] if lane else "nothing"
+    waited = close.committed - close.accepted
+    bench.log.info(f"CLOSE answered {answer} after {waited} cycles "
+                   f"({waited / CORE_MHZ:.2f} us), model {close.result.outcome.name}")
+    results = [(item.committed, packet_result(item)) for item in items]
+    summary = {}
+    for _, result in results:
+        summary[result] = summary.get(result, 0) + 1
+    bench.log.info(f"stream results: {summary}")
+    problems = close_stream_problems(
+        {"accepted": close.accepted, "committed": close.committed, "answer": answer},
+        results, CLOSE_ANSWER_CYCLES)
+    want(not problems, f"{len(problems)} problems, first: {problems[0] if problems else ''}")
+    if answer == "DONE":
+        want([record.type for record in close.result.records] == [RecordType.CLOSE],
+             "CLOSE did not close the buffer")
+
+    # CLOSE after the stream
+    last = await logged_command(bench, HostOp.CLOSE, connection)
+    wanted = Outcome.REFUSED if answer == "DONE" else Outcome.DONE
+    want(last.result.outcome == wanted,
+         f"CLOSE after the stream answers {last.result.outcome.name}, not {wanted.name}")
+    read = await bench.run_command(HostOp.READ, connection, expect=Outcome.DONE)
+    want(Context.unpack(read.result.context).state == State.CLOSED, "connection not CLOSED")
+    want(lane_image(bench) == bench.model.memory,
+         "buffer image of the lane's moves differs from the model")
     bench.finish()

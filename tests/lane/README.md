@@ -122,6 +122,19 @@ D3, D1, B3 and B7 of doc/design_review.rst against the figures and rules of
 doc/architecture.rst and doc/transport.rst. They fail until the findings are
 fixed and stand in `known_misses.txt` with their review IDs.
 
+## CLOSE under a stream
+
+`close_under_line_rate_stream` sends 160 single-packet messages of one
+connection back to back and writes CLOSE after the tenth packet is taken. The
+lane must answer within 180 cycles (2 us) of taking the command. After DONE
+every later packet must get NAK CLOSED, and after RETRY every packet must be
+placed and a CLOSE after the stream must answer DONE. The answer itself, the
+records and the buffer bytes are compared with the model as for any other
+operation, and the model applies the CLOSE in the cycle in which the lane
+answers it. The test first runs its judgement on the timelines in
+`tests/cases/lane/close_stream_*.json` and fails unless it rejects the late
+answer and the packet placed after DONE and accepts the two good ones.
+
 ## Bad inputs
 
 `tests/cases/lane/` holds result files with a failed test, with no test and
