@@ -1544,7 +1544,7 @@ async def close_under_line_rate_stream(dut):
     packet gets NAK CLOSED, after RETRY the stream goes on, and a CLOSE after
     the stream answers DONE.
     """
-    # judge the bad timelines first
+    # judge the stored timelines first
     for path in sorted(CLOSE_STREAM_CASES.glob("close_stream_*.json")):
         case = json.loads(path.read_text())
         problems = close_stream_problems(case["close"], [tuple(p) for p in case["packets"]],
@@ -1561,7 +1561,7 @@ async def close_under_line_rate_stream(dut):
     await bench.open(connection, queue)
     bench.post(queue, 2)
 
-    # stream of two-byte messages, CLOSE after the tenth packet is taken
+    # send two-byte messages, CLOSE after the tenth is taken
     count = 160
     start = len(bench.accept_cycles)
     items = [bench.packet(connection, msn, 0, 2, port=msn & 3) for msn in range(count)]
@@ -1571,7 +1571,7 @@ async def close_under_line_rate_stream(dut):
     bench.log.info(f"CLOSE c{connection} written at cycle {bench.cycle} with "
                    f"{len(bench.pkt_queue)} packets still to send")
 
-    # watch for the answer within the bound
+    # wait for the answer up to the bound
     while close.accepted is None:
         await bench.cycles(1)
     while close.committed is None and bench.cycle - close.accepted <= CLOSE_ANSWER_CYCLES:
@@ -1584,7 +1584,7 @@ async def close_under_line_rate_stream(dut):
                        f"{bench.model.context(connection).base}")
     await bench.drain()
 
-    # offered load: back to back before the CLOSE, then as fast as the lane takes them
+    # check the offered load
     stream = [cycle for cycle, owner in bench.accept_cycles[start:] if owner == connection]
     before = [cycle for cycle in stream if cycle < close.accepted][4:]
     after = [cycle for cycle in stream if cycle > close.accepted]
@@ -1598,7 +1598,7 @@ async def close_under_line_rate_stream(dut):
     want(after[-1] - close.accepted > CLOSE_ANSWER_CYCLES,
          "the stream ended before the bound, so the test did not load the CLOSE")
 
-    # answer, bound and packet results
+    # judge the answer and every packet
     lane = [COMMAND_ANSWERS.get(sample.cmd_done_status, sample.cmd_done_status)
             for cycle, _, _, sample, _ in bench.history if cycle == close.committed]
     answer = lane[0] if lane else "nothing"
@@ -1618,7 +1618,7 @@ async def close_under_line_rate_stream(dut):
         want([record.type for record in close.result.records] == [RecordType.CLOSE],
              "CLOSE did not close the buffer")
 
-    # CLOSE after the stream
+    # close again after the stream
     last = await logged_command(bench, HostOp.CLOSE, connection)
     wanted = Outcome.REFUSED if answer == "DONE" else Outcome.DONE
     want(last.result.outcome == wanted,
