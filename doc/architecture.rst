@@ -314,8 +314,15 @@ and its set. The second pass then reads the context, the home entry and that
 set and decides as the transport definition gives. If base has moved
 between the passes, the second pass acts as a first pass for the new base,
 so the answer always belongs to the state read by the pass that gives it.
-The lane takes no other host command until the CLOSE has answered, and only
-the pass that can close the buffer claims a ring slot.
+A third pass that again finds base moved answers RETRY. Packets of the
+connection can move base between any two passes for as long as they keep
+arriving, so the count of passes must be bounded. A pass waits at most 24
+cycles at I under the issue rules below and then takes the 8-cycle loop, so
+a CLOSE answers within 3 x 32 = 96 cycles (1.1 us) while out_space is 1, and
+it costs the connection's packets at most three loops. This bound is derived
+from the RTL and has not been measured. The lane takes no other host command
+until the CLOSE has answered, and only the pass that can close the buffer
+claims a ring slot.
 
 Issue priority
 --------------

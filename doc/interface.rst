@@ -1217,7 +1217,9 @@ host commands).
    * - 1
      - RETRY
      - nothing changed, write the command again later (a ring without a
-       free slot, a message still in flight, a draining connection). OPEN
+       free slot, a message still in flight, a draining connection). CLOSE
+       can also answer RETRY while packets of the connection keep
+       advancing base. OPEN
        of a DRAINING connection answers RETRY until 257 to 512 ticks after
        its FORCE_CLOSE, or after the last EXPIRE of one of its entries that
        found no ring slot for the TIMEOUT record, whichever is later.

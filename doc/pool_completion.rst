@@ -66,7 +66,7 @@ buffer, which an idle close needs, and 0 otherwise. An operation whose bound
 is 0 does not raise ``claim_next_valid``, so the sweep of a closed
 connection claims nothing. A SWEEP_SET, a packet of a
 connection that is not open, OPEN and READ commands, and the passes of a
-CLOSE that cannot close the buffer (the first pass, and a second pass that
+CLOSE that cannot close the buffer (the first pass, and a later pass that
 finds base moved) do not claim either, unless the context has a double-bit
 error.
 

@@ -109,8 +109,9 @@ Operations
 ~~~~~~~~~~
 
 Every operation is a dataclass. ``tick`` is the 16-bit tick counter seen by
-the operation in stage C. The last three fields are optional and carry what
-the model cannot know, because it depends on timing outside the lane.
+the operation in stage C. The last three fields (four for ``Host``) are
+optional and carry what the model cannot know, because it depends on timing
+outside the lane.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +127,9 @@ the model cannot know, because it depends on timing outside the lane.
    * - ``Expire``
      - ``tick, connection, msn, ring_slots=None, ecc=None``
    * - ``Host``
-     - ``tick, opcode, connection, queue=0, ring_slots=None, ecc=None``
-       with ``opcode`` a ``HostOp`` (OPEN 0, CLOSE 1, READ 2, FORCE_CLOSE 3)
+     - ``tick, opcode, connection, queue=0, ring_slots=None, ecc=None,
+       close_base=None`` with ``opcode`` a ``HostOp`` (OPEN 0, CLOSE 1,
+       READ 2, FORCE_CLOSE 3)
 
 .. list-table:: Timing-dependent fields
    :header-rows: 1
@@ -145,6 +147,12 @@ the model cannot know, because it depends on timing outside the lane.
    * - ``ecc``
      - ``"single"`` or ``"double"`` when the context read of this operation
        had that error, else ``None``
+   * - ``close_base``
+     - for a CLOSE that the design answered RETRY, the connection's base
+       when the lane took the command. A CLOSE that would close answers
+       RETRY and changes nothing when base has moved since then, because
+       the lane gives up a CLOSE whose base keeps moving between its passes.
+       Leave it ``None`` for every other command and answer.
 
 The payload length P is ``len(payload)``. The model applies the lane rules
 only, so run frames through ``parse_frame`` first and give the model only

@@ -548,8 +548,9 @@ Host commands run through the lane like any other operation of the
 connection. They read the context and the home entry. A CLOSE that finds
 ahead 0 and no home entry at base passes the lane a second time, which also
 reads the overflow set of (connection, base), and starts again from the new
-base when base has moved (doc/architecture.rst). Each command answers done,
-retry later or refused.
+base when base has moved (doc/architecture.rst). A CLOSE whose base has
+moved at two passes answers retry later. Each command answers done, retry
+later or refused.
 
 .. list-table:: Host commands
    :header-rows: 1

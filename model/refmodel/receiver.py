@@ -99,6 +99,7 @@ class Host:
     queue: int = 0
     ring_slots: object = None
     ecc: object = None
+    close_base: object = None
 
 
 # Results
@@ -713,6 +714,11 @@ class ReceiverModel:
                 result.outcome = Outcome.REFUSED
                 return result
             if context.ahead or self._lookup(connection, context.base):
+                result.outcome = Outcome.RETRY
+                return result
+
+            # the lane gives up a CLOSE whose base keeps moving between passes
+            if op.close_base is not None and op.close_base != context.base:
                 result.outcome = Outcome.RETRY
                 return result
             return self._close_connection(op, result, context, Status.OK, State.CLOSED)

@@ -326,6 +326,7 @@ module placement_lane #(
     reg [31:0] cmd_hold_base;
     reg [7:0]  cmd_hold_set;
     reg        close_pending;
+    reg [1:0]  close_turns;
     wire       close_again;
     wire       close_answered;
     wire [11:1] close_again_connection;
@@ -334,13 +335,21 @@ module placement_lane #(
 
     // A CLOSE learns base, and so the overflow set it must read, only from
     // the context. It passes once on the connection, then again on the
-    // connection and the set of (c, base), once more whenever base has moved,
-    // and no command is taken until it answers.
+    // connection and the set of (c, base), and once more if base has moved.
+    // A third pass that finds base moved answers RETRY, because packets of
+    // the connection can move base between any two passes for as long as
+    // they arrive. No command is taken until the CLOSE answers.
     always @(posedge clk) begin
         if (reset) begin
             cmd_hold_valid <= 1'b0;
             close_pending <= 1'b0;
+            close_turns <= 2'd0;
         end else begin
+            if (cmd_valid && cmd_ready)
+                close_turns <= 2'd0;
+            else if (close_again)
+                close_turns <= close_turns + 2'd1;
+
             if (cmd_valid && cmd_ready || close_again)
                 cmd_hold_valid <= 1'b1;
             else if (grant[1])
@@ -1227,7 +1236,8 @@ module placement_lane #(
     wire c1_close_check = c1_close && c1_op[OP_SET_LOCK] && c1_at_base;
     wire c1_in_flight = c1_ahead != 6'd0 || c1_home_holds_base ||
                         c1_close_check && c1_match[4:1] != 4'd0;
-    wire c1_close_again = c1_close && !c1_close_check && !c1_lost && c1_open && !c1_in_flight;
+    wire c1_close_again = c1_close && !c1_close_check && !c1_lost && c1_open && !c1_in_flight &&
+                          close_turns != 2'd2;
     wire c1_h_open = c1_host_op && c1_host == HOST_OPEN && !c1_lost &&
                      (c1_closed || c1_draining && c1_drained);
     wire c1_h_close = c1_close_check && !c1_lost && c1_open && !c1_in_flight;
@@ -1240,7 +1250,8 @@ module placement_lane #(
             HOST_OPEN:
                 c1_command_status = c1_h_open ? DONE : c1_draining ? RETRY : REFUSED;
             HOST_CLOSE:
-                c1_command_status = !c1_open ? REFUSED : c1_in_flight ? RETRY : DONE;
+                c1_command_status = !c1_open ? REFUSED : c1_in_flight || !c1_close_check ? RETRY :
+                                    DONE;
             HOST_FORCE_CLOSE:
                 c1_command_status = c1_h_force ? DONE : c1_error ? RETRY : REFUSED;
             default:

@@ -58,6 +58,7 @@ class CommandItem:
     result: object = None
     accepted: int = None
     committed: int = None
+    base: int = None
 
 
 @dataclass
@@ -701,6 +702,7 @@ class LaneBench:
         if self.cmd_driven and s.cmd_ready:
             item = self.cmd_queue.popleft()
             item.accepted = cycle
+            item.base = self.model.context(item.connection).base
             self.pending_commands.append(item)
             self.cmd_driven = False
 
@@ -832,6 +834,10 @@ class LaneBench:
             connection = item.connection
             op = Host(tick=self.tick, opcode=item.opcode, connection=connection,
                       queue=item.queue, ring_slots=ring_slots)
+
+            # a CLOSE may give up while packets move base under it
+            if item.opcode == HostOp.CLOSE and s.cmd_done_status == COMMAND_STATUS[Outcome.RETRY]:
+                op.close_base = item.base
         else:
             op = self._background(s, ring_slots)
             if op is None:

@@ -145,6 +145,21 @@ def test_close_retries_while_base_waits_in_overflow_way():
     assert setup.entry(9, 1)["alloc_stamp"] == 11
 
 
+def test_close_retries_when_base_moved_under_it():
+    setup = bench()
+    single(setup, 0)
+    single(setup, 1)
+    before = snapshot(setup.model, [9])
+    result = setup.host(HostOp.CLOSE, 9, close_base=1)
+    assert (result.outcome, result.records) == (Outcome.RETRY, [])
+    assert snapshot(setup.model, [9]) == before
+
+    # a base that has not moved since the command was taken still closes
+    result = setup.host(HostOp.CLOSE, 9, close_base=2)
+    assert (result.outcome, [record.type for record in result.records]) == (
+        Outcome.DONE, [RecordType.CLOSE])
+
+
 def test_close_retries_without_ring_slot():
     setup = bench()
     single(setup, 0)

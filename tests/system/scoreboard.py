@@ -6,6 +6,8 @@ from refmodel import (Expire, Host, HostOp, Move, Nak, NakReason, Packet, Receiv
                       RecordType, Sender, Status, SweepConn, Transmission, parse_frame,
                       wire_time_ns)
 
+COMMAND_RETRY = 1
+
 RECORD_NAMES = {RecordType.MESSAGE: "MESSAGE", RecordType.CLOSE: "CLOSE",
                 RecordType.CONN_LOST: "CONN_LOST"}
 
@@ -86,7 +88,7 @@ class Scoreboard:
         if entry.pkt_accept:
             lane.packets.append(entry)
         if entry.cmd_accept:
-            lane.commands.append(entry)
+            lane.commands.append((entry, self.model.context(entry.cmd_connection).base))
         if entry.claim_valid:
             lane.claims[entry.cycle] = entry
         if entry.ecc_corrected or entry.ecc_uncorrected:
@@ -153,10 +155,14 @@ class Scoreboard:
                 self.error(f"lane {entry.lane} finished a command in cycle {entry.cycle} that it "
                            f"never accepted")
                 return
-            command = lane.commands.popleft()
+            command, base = lane.commands.popleft()
             op = Host(tick=tick, opcode=HostOp(command.cmd_opcode),
                       connection=command.cmd_connection, queue=command.cmd_queue,
                       ring_slots=ring_slots)
+
+            # a CLOSE may give up while packets move base under it
+            if op.opcode == HostOp.CLOSE and entry.cmd_done_status == COMMAND_RETRY:
+                op.close_base = base
         else:
             op = self._sweep_op(entry, tick, ring_slots)
             if op is None:
@@ -268,7 +274,7 @@ class Scoreboard:
             expect("pop", hex(entry.pop_buffer << 12),
                    hex(popped[queue][-1]) if popped.get(queue) else None)
         if isinstance(op, Host):
-            names = {"done": 0, "retry": 1, "refused": 2}
+            names = {"done": 0, "retry": COMMAND_RETRY, "refused": 2}
             expect("command result", entry.cmd_done_status, names.get(result.outcome.value))
             if op.opcode == HostOp.READ and result.outcome.value == "done":
                 expect("READ context", hex(entry.cmd_done_context), hex(result.context))
