@@ -1034,11 +1034,18 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
        messages at line rate finds base moved at every second pass and goes
        round for as long as the traffic lasts, so BUSY stays set and the
        connection's packets lose a loop to every pass.
-     - Not fixed yet. Proposed: a second pass that finds base moved answers
-       retry, with the command results of doc/interface.rst and the
-       reference model extended to that answer, and the passes counted in
-       the lane-rate budget.
-     - None yet. Listed in the README.
+     - A CLOSE passes the lane at most three times. A third pass that
+       finds base moved again answers retry with no claim and no write, so
+       a CLOSE answers within 96 cycles while out_space is 1
+       (doc/architecture.rst). The reference model accepts that retry only
+       when base has moved since the lane took the command (``close_base``
+       in doc/reference_model.rst).
+     - ``tests/lane`` ``close_under_line_rate_stream``: failed before the
+       fix (DONE after 2,444 cycles against a bound of 180, commit
+       25f407d), passes on both lanes (RETRY after 52 cycles on lane 0,
+       commit 84dce2b). ``tests/model``
+       ``test_close_retries_when_base_moved_under_it`` with planted faults
+       ``close-retries-unmoved-base`` and ``close-ignores-moved-base``.
    * - G3
      - major
      - A data-path reset ends the MDIO frame under way while the PHYs stay

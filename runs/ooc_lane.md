@@ -351,3 +351,21 @@ The lane missed 120 MHz on both seeds before the change, and it misses on seed 1
 | Trial on fda5738 | 123.70 MHz | **111.02 MHz** | **110.40 MHz** |
 
 Seed 3 of fda5738 ends in `claim_records` from the queue table through the length test and `c1_hit_end` (8.78 ns, of which 6.9 ns routing). On the trial, seed 2 ends in `claim_records` from an overflow way through the remaining-bytes test (9.01 ns, 6.81 ns routing) and seed 3 in the context write of W from C2 (9.06 ns, 7.40 ns routing). Routing is three quarters of every failing path, and the worst of three seeds did not improve, so the trial was not merged. The lane misses 120 MHz out of context on two seeds of three at commit fda5738.
+
+## Run on the bounded CLOSE
+
+The lane counts the passes that it puts back into the host command register and answers RETRY at a third pass that finds base moved. The count is a 2-bit register, and C1 gains one AND term in `c1_close_again` and one input to the CLOSE status. `syn/ooc_lane.sh` ran seed 1 alone (`SEEDS=1`) on commit 84dce2b. Seeds 2 and 3 were not run.
+
+| RTL | Seed 1 | TRELLIS_COMB | TRELLIS_FF | LUT4 (yosys) |
+|---|---|---|---|---|
+| Commit 1ace917, the lane of fda5738 (before) | **110.90 MHz** | 9,189 | 8,806 | not read |
+| Commit 84dce2b (after) | **115.26 MHz** | 9,187 | 8,808 | 8,231 |
+
+The worst path runs from the payload length of the operation in C1 through `c1_hit_left`, the length check and `c1_fits` into `claim_records`, close to the path of seed 3 of fda5738, and it does not pass the new count:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.c1_op_TRELLIS_FF_Q_131.Q
+    Info:      setup  0.00  8.68 Source unit.claim_records_TRELLIS_FF_Q.DI
+    Info: 2.19 ns logic, 6.48 ns routing
+    ERROR: Max frequency for clock 'clk': 115.26 MHz (FAIL at 120.00 MHz)
+
+The lane still misses 120 MHz out of context on seed 1.
