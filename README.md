@@ -82,7 +82,7 @@ made, and no full-length testbench run was made on the last commit.
 |---|---|
 | Transport, interface, registers, pin plan, clock and reset plan, architecture | written and committed |
 | Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6, F1 to F5, G1 to G17 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
-| Reference model | 198 unit tests pass, and 20 planted wrong answers are each caught (`make test-model`) |
+| Reference model | 199 unit tests pass, and 22 planted wrong answers are each caught (`make test-model`) |
 | Murphi models | `make model` passes the message model (812,025 states) and the lane model in two configurations (3,095,951 and 1,004,059 states), each under 210 s, and finds each of ten planted faults (commit 2bd4fbe's models) |
 | Pin, bank and clock plan | frozen. 324 port bits on 324 balls, every bank within its count, `make check-pins` passes and rejects 16 bad LPFs |
 | Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst, and the capture bound of 4.3 ns agrees with the committed PLL phase (`make pack` checks both); routed delays checked on full-device runs 2 and 4 against the bounds of that time, and the capture row on each SDRAM channel routed alone, 0.97 and 1.02 ns (`runs/crossing_check.md`, commit 3debac1) |
@@ -122,7 +122,7 @@ written from its specification, apart from the unit's RTL.
 |---|---|---|---|
 | Receive port (RGMII, MAC, parser, 16 KB buffer) | rxc 190.8, sys125 186.0, core90 313.1, host100 332.0 MHz, met | 18 of 18 | `runs/ooc_mac.md` |
 | Receive delay calibration engine | core90 159.1 MHz, met | top-level calibration tests of `test_link.py` | `runs/ooc_mac.md` |
-| Placement lane | core90 110.90, 123.09 and 113.88 MHz on seeds 1 to 3, **not met** (commit fda5738) | 31 of 34 pass on each lane, 3 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
+| Placement lane | core90 110.90, 123.09 and 113.88 MHz on seeds 1 to 3, **not met** (commit fda5738); 115.26 MHz on seed 1 with the CLOSE bounded at three passes (commit 84dce2b) | 32 of 35 pass on each lane, 3 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
 | Connection check and four-port arbiter | core90 154.6 MHz, met | all pass | `runs/ooc_arbiter.md` |
 | Descriptor pool | core90 125.6 to 132.6 MHz, met (commit fda5738) | 17 of 17 with the writer, 14 planted faults caught | `runs/ooc_pool.md` |
 | Completion writer | core90 103.6 to 104.8 MHz, **not met** on every seed (commit fda5738) | as above | `runs/ooc_pool.md` |
@@ -394,10 +394,14 @@ known weakness stands here, with its reason.
 39. The reference model and the lane Murphi model still take one action per
     SWEEP_CONN visit, while doc/transport.rst and the lane take each action
     that applies (an idle close in the visit that queues an EXPIRE).
-40. A CLOSE whose second pass finds that base has moved starts again from
-    the new base, so under steady traffic it can take several passes to
-    answer (item 43). No test sends a packet between the two passes, and no
-    Murphi model covers them (G10).
+40. A CLOSE makes at most three passes and answers retry when its third
+    pass still finds that base has moved (review G2), so under a line-rate
+    stream of its connection it answers retry until the stream pauses
+    (`close_under_line_rate_stream`, 52 cycles). The reference model and
+    the benches accept that retry whenever base moved after the command was
+    taken, which is wider than the lane's own condition. No test sends a
+    packet between the passes in other patterns, and no Murphi model covers
+    them (G10).
 41. The register side takes the kept command result's sequence number while
     the data path is in reset, so that a command ended by a data-path reset
     cannot leave a stale match; no directed test covers that case.
@@ -409,30 +413,23 @@ known weakness stands here, with its reason.
     `ring_last_slot_lane1` allows 2 us for the writer to take a consumer
     write.
 
-43. **CLOSE under line-rate traffic (G2, major, not fixed).** With in-order
-    single-packet messages on the connection at line rate, every second
-    pass of a CLOSE finds base moved and starts again, so the command stays
-    BUSY for as long as the traffic lasts and takes a loop from the
-    connection at every pass. A second pass that finds base moved should
-    answer retry, which the command results and the reference model do not
-    yet allow.
-44. **MDIO frame cut by a data-path reset (G3 and G17, major, not fixed).**
+43. **MDIO frame cut by a data-path reset (G3 and G17, major, not fixed).**
     The reset ends the frame under way while the PHYs stay out of reset: a
     write cut in its data bits is finished by the next preamble's ones, and
     a cut read leaves the PHY driving MDIO into the next frame. No document
     names the reset of the MDIO logic.
-45. **Review G11.** A HOST_IF_RESET write releases the READY_N enable in the
+44. **Review G11.** A HOST_IF_RESET write releases the READY_N enable in the
     idle cycle after the beat instead of driving READY_N high, as before the
     enables moved into I/O registers, and the INT_N enable leaves a fabric
     register.
-46. The statistics queue RAM takes one EBR that the resource table of
+45. The statistics queue RAM takes one EBR that the resource table of
     doc/architecture.rst does not count (G6), and the handle copy's EBR
     count differs between doc/architecture.rst and doc/pool_completion.rst
     (G16, with E6).
 
 ### Waived or skipped checks
 
-47. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+46. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
 
