@@ -104,8 +104,7 @@ the specification, apart from the RTL.
 | `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, MDC at a data-path reset, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 9 pass, 1 listed miss | the same on commit b14bf8f, before the MDC test |
 | `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
-The short set of all four modules passed in CI on commit fda5738 in 1,053 s,
-while out-of-context runs shared the machine.
+The short set of all four modules passed in CI on commit 9644e24 in 1,053 s.
 `make -C tests/system plants` catches 18 of 18 planted checks of
 `test_functions.py` (commit 161ebe2), and `test_link.py` and `test_rates.py`
 feed each of their checks a bad input in CI.
@@ -435,11 +434,10 @@ known weakness stands here, with its reason.
 
 ## Commits of these figures
 
-`bash .ci/run` passed on a clean clone of commit fda5738 with CI=true and an
-empty HOME, `make test` taking 1,053 s (all 19 parts) while out-of-context
-runs shared the machine. The commits after it change this README and the
-run records in `runs/` only. The unit, full-device and full-length figures
+`bash .ci/run` passed on a clean clone of commit 9644e24 with CI=true and an
+empty HOME, `make test` taking 1,053 s (all 19 parts). The commit after it
+changes this README only. The unit, full-device and full-length figures
 name their own commits above, and the RTL has changed since most of them:
 no full-device run or full-length testbench run has been made on commit
-fda5738 itself, and of the out-of-context runs only the lane, pool and
-writer ran on it.
+9644e24 itself, and of the out-of-context runs only the lane (seed 1) ran on
+its RTL, and the pool and writer on the same RTL as commit fda5738.
