@@ -435,8 +435,8 @@ known weakness stands here, with its reason.
 ## Commits of these figures
 
 `bash .ci/run` passed on a clean clone of commit 9644e24 with CI=true and an
-empty HOME, `make test` taking 1,053 s (all 19 parts). The commit after it
-changes this README only. The unit, full-device and full-length figures
+empty HOME, `make test` taking 1,053 s (all 19 parts). The commits after it
+change this README only. The unit, full-device and full-length figures
 name their own commits above, and the RTL has changed since most of them:
 no full-device run or full-length testbench run has been made on commit
 9644e24 itself, and of the out-of-context runs only the lane (seed 1) ran on
