@@ -17,7 +17,7 @@ unexport CI BUILD_NUMBER
 
 PRIMITIVES := $(sort $(wildcard sim/ecp5_primitives*.v))
 COMMON := rtl/common/sync_bit.v rtl/common/sync_reset.v rtl/common/toggle_handshake.v \
-	rtl/common/async_fifo.v rtl/common/secded_72_64.v rtl/common/ebr_sdp.v
+	rtl/common/async_fifo.v rtl/common/secded_72_64.v rtl/common/ebr_sdp.v rtl/common/slot_select.v
 MAC_RTL := $(sort $(wildcard rtl/mac/*.v))
 LANE_RTL := $(sort $(wildcard rtl/lane/*.v))
 SDRAM_RTL := $(sort $(wildcard rtl/sdram/*.v))

@@ -23,9 +23,9 @@ Claims and pops
 
 A lane claims a descriptor and ring slots one cycle before the operation
 decides, and both units answer from registers. Every claim signal and answer
-leaves a flip-flop, and only lane 1's slot answer passes logic of the writer
-on its way (see Credits). The lane drives its claim for two cycles,
-after a first view of the queue in stage E:
+leaves a flip-flop. Lane 1 selects its slot answer itself from three answers
+of the writer, by what lane 0 takes in the same cycle (see Credits). The lane
+drives its claim for two cycles, after a first view of the queue in stage E:
 
 .. list-table:: Claim signals of a lane
    :header-rows: 1
@@ -58,6 +58,10 @@ after a first view of the queue in stage E:
      - C2
      - the operation needs a descriptor and has a current buffer, which it
        closes when it is refused the descriptor
+   * - ``claim_void``
+     - C2
+     - the operation is a packet outside the window, a duplicate or an
+       overrun, and makes no record and no pop whatever the answers
 
 Stage E bounds the records that the operation can make at 2 for a packet
 and 1 for a host command or an EXPIRE. For a sweep of a connection the bound
@@ -70,29 +74,48 @@ CLOSE that cannot close the buffer (the first pass, and a later pass that
 finds base moved) do not claim either, unless the context has a double-bit
 error.
 
-Stage C1 knows the outcome of the operation except for the two answers and
-the window, duplicate and overrun tests of a packet, so ``claim_records``
-and ``claim_pop`` are exact for every operation that passes those tests. For
-example, a packet that continues a message without completing it claims 0
-records, and a single-packet message that fits the current buffer without
-filling it claims 1. A new message that would need a fresh buffer claims the
-CLOSE of its current buffer and its own records, and it still makes that
-CLOSE when it is refused a descriptor and offered a slot. A new message
-whose set is full claims only that CLOSE and no pop. A packet outside the
-window, a duplicate and a packet that overruns its entry claim what they
-would take if they passed, because those tests end too late in C1 for the
-claim register. ``claim_pop`` is 1 only with ``claim_next_pop`` and
-``claim_valid``, and ``claim_records`` is never above the bound of stage E.
+Stage C1 knows the outcome of the operation except for the two answers, so
+the claim in C2 states exactly what the operation takes. ``claim_records``
+and ``claim_pop`` are what it makes when both answers cover it. For example,
+a packet that continues a message without completing it claims 0 records,
+and a single-packet message that fits the current buffer without filling it
+claims 1. A new message that would need a fresh buffer claims the CLOSE of
+its current buffer and its own records, and it still makes that CLOSE when
+it is refused a descriptor and offered a slot. A new message whose set is
+full claims 0 records and no pop, with ``claim_close`` 1 when it needs a
+descriptor and has a current buffer, because it makes that CLOSE only when
+it is refused a descriptor. A packet outside the window, a duplicate and a
+packet that overruns its entry raise ``claim_void``. Their tests end too late
+in C1 for the claim register, so ``claim_void`` has a register of its own and
+the other claim signals of such a packet have no meaning.
+``claim_pop`` is 1 only with ``claim_next_pop`` and ``claim_valid``, and
+``claim_records`` is never above the bound of stage E.
 The completion test of a hit, on the home entry or on an overflow way, is
 part of the restated claim, and the record of that completion comes from the
 same test in C1, so a hit never claims fewer records than it makes.
 
-An operation that is offered fewer slots than its ``claim_records`` makes no
-record. A packet that is refused the descriptor it claims (``claim_pop`` 1,
-``pop_available`` 0) makes only the CLOSE of its current buffer, when
-``claim_close`` is 1 and it is offered a slot. The writer relies on these
-rules for the answer to lane 1 (see Credits), and its simulation check
-reports a reservation of lane 0 that breaks them.
+The slots that an operation takes follow from its claim and its two answers:
+
+.. list-table:: Slots taken by an operation in C2
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Claim and answers
+     - Slots taken
+   * - ``claim_void`` 1
+     - 0
+   * - ``pop_available`` 0 and ``claim_pop`` or ``claim_close`` 1 (refused)
+     - 1 if ``claim_close`` is 1 and it is offered a slot, 0 otherwise
+   * - otherwise, offered at least ``claim_records``
+     - ``claim_records``
+   * - otherwise
+     - 0
+
+An operation pops a descriptor when ``claim_pop`` and ``pop_available`` are
+1, ``claim_void`` is 0 and it is offered at least ``claim_records`` slots.
+The writer and the pool rely on these rules (see Credits), and the writer's
+simulation check reports a reservation of either lane that takes more, and
+the pool's a pop that the rule does not give.
 
 A SWEEP_CONN makes at most one record itself, the CLOSE of an idle buffer or
 a CONN_LOST, so 1 covers it. It never completes a message. An expired home
@@ -118,10 +141,10 @@ ends W. For the claimed queue the pool counts:
 * H, the heads after the edge that ends the cycle, that is the heads less
   the pops in stage W of both lanes, plus a refill that arrives at that
   edge,
-* O, the operations now in C2 of either lane that were offered a head of the
-  same queue and raise ``claim_pop`` (``claim_queue``, ``claim_pop`` and
-  ``pop_available``), because each of them can still pop at the next edge.
-  An operation that was offered a head it does not need holds none.
+* O, the operations now in C2 of either lane that pop a head of the same
+  queue at the next edge, by the rule above. The pool selects lane 1's slot
+  answer for this as lane 1 does. An operation that was offered a head it
+  does not pop holds none.
 
 Lane 0 is offered a head when H - O >= 1. Lane 1 is offered one when
 H - O >= 1 and lane 0 is not offered a head of the same queue in the same
@@ -147,22 +170,15 @@ address, and the completion writer puts it into bits 80 to 64 of the record
 register itself, so the register reaches every consumer through that
 consumer's own logic only.
 
-A packet that needs a fresh buffer gets NAK NO_BUFFER with a head left in
-two cases:
-
-* It is in lane 1, and lane 0, claiming in the same cycle, is offered a head
-  of the same queue. This is the lane rule of the pool.
-* An operation one cycle ahead, in either lane, was offered a head of the
-  same queue and raises ``claim_pop``, H is 1, and that operation is then
-  refused for lack of ring slots, or is a packet outside the window or a
-  duplicate, so it does not pop.
-
-The operations of one connection are at least a loop apart, so a single
-connection meets neither case. A claim of a pop that cannot pop, such as a
-packet that fits its current buffer, holds back no head from a later
-operation. It still refuses lane 1 a head of the same queue in the same
-cycle, because the lane rule takes effect whenever lane 0 is offered a head,
-whether or not lane 0 pops it.
+A packet that needs a fresh buffer gets NAK NO_BUFFER with a head left only
+when it is in lane 1 and lane 0, claiming in the same cycle, is offered a
+head of the same queue. This is the lane rule of the pool. It takes effect
+whenever lane 0 is offered a head, whether or not lane 0 pops it, because
+lane 0's pop is known only in C2. The operations of one connection are at
+least a loop apart, so a single connection never meets it. A claim that
+does not pop, such as a packet that fits its current buffer, a void packet
+or a packet refused for lack of ring slots, holds back no head from a later
+operation.
 
 Only the heads count as available. The RAM refills them at one entry per
 cycle for all queues together, lowest queue first. The need of each queue is
@@ -284,7 +300,7 @@ result, in this order:
 3. Subtract the moved records that are charged to that queue at the edge
    that ends this cycle.
 4. For each lane whose operation in C2 claims the same queue, subtract the
-   smaller of the slots it was offered and its ``claim_records``.
+   slots that operation takes (table of the claims above).
 5. For lane 1, subtract what lane 0 takes when lane 0 raises
    ``claim_next_valid`` for the same queue in the same cycle (below).
 6. Answer 0 if the result is below 0, 3 if it is above 3, and the result
@@ -296,11 +312,13 @@ result, in this order:
 Step 1 keeps the 16-way selection of the credit out of the cycle of the
 answer. In step 5 the two lanes' early queues are compared.
 
-Lane 0 states what it takes only in C2, in ``claim_records``,
-``claim_pop`` and ``claim_close``. For step 5 the writer therefore registers
-three answers for lane 1 in C1, for lane 0 taking 0, 1 and 2 slots, and lane
-0's registered claim and answers select one of them in C2. Both lanes net the same credit
-in steps 1 to 4, so lane 0 takes a slot only where one is left for it.
+Lane 0 states what it takes only in C2. For step 5 the writer therefore
+registers three answers for lane 1 in C1, for lane 0 taking 0, 1 and 2
+slots (``lane1_slots_none``, ``lane1_slots_after_one`` and
+``lane1_slots_after_two``), and lane 1 selects one of them in C2 by lane 0's
+``claim_records``, ``claim_pop``, ``claim_close`` and ``claim_void`` and the
+pool's ``lane0_pop_available``. Both lanes net the same credit in steps 1 to
+4, so lane 0 takes a slot only where one is left for it.
 
 .. list-table:: Lane 0's take in step 5
    :header-rows: 1
@@ -308,7 +326,9 @@ in steps 1 to 4, so lane 0 takes a slot only where one is left for it.
 
    * - Lane 0 in C2
      - Slots subtracted
-   * - ``claim_pop`` 1 and ``pop_available`` 0 (refused)
+   * - ``claim_void`` 1
+     - 0
+   * - ``pop_available`` 0 and ``claim_pop`` or ``claim_close`` 1 (refused)
      - 1 if ``claim_close`` is 1 and 1 is left, 0 otherwise
    * - not refused, ``claim_records`` 0
      - 0
@@ -317,40 +337,32 @@ in steps 1 to 4, so lane 0 takes a slot only where one is left for it.
    * - not refused, ``claim_records`` 2
      - 2, if 2 are left, and 0 otherwise
 
-Lane 1's ``slots_available`` is therefore not taken straight from a
-register. It passes a three-way select in the writer, whose inputs are
-registers of the writer, of lane 0 (``claim_records``, ``claim_pop``,
-``claim_close``) and of
-the pool (``lane0_pop_available``). Lane 0's ``slots_available`` is
-registered.
+The select is one small block (``slot_select``) that lane 1, the writer and
+the pool each hold, so every signal between the units leaves a register and
+the select is timed with the unit that holds it. Lane 0 gets its answer in
+``slots_available`` and has 0 on the inputs of the select. The writer's own
+copy gives lane 1's take for step 4 and drives ``lane1_slots_available``,
+which the unit testbench reads. The pool's copy gives lane 1's pop for O.
 
 With 9 free slots, 4 reserved in stage W, a packet of lane 0 in C2 that was
 offered 3 slots on the same queue and claims 2 records, and a packet of each
 lane claiming the same queue, lane 0 is offered 3 slots. Lane 1 is offered
 1 when lane 0's claiming packet restates 2 records in C2, 2 when it
-restates 1 or is refused its descriptor, and 3 when it continues a message
-and restates none. When the packet ahead claims no record, lane 0 is offered
-3 and lane 1 is offered 3 whatever lane 0 takes. ``ring_full[q]`` is 1 while
-queue q has no credit.
+restates 1 or is refused its descriptor, and 3 when it continues a message,
+restates none or is void. When the packet ahead is void, or is refused for
+lack of slots, both lanes are offered 3 whatever lane 0 takes.
+``ring_full[q]`` is 1 while queue q has no credit.
 
 A record that is charged to the queue at one of the next two edges is not
 subtracted, so it can overdraw the credit like any moved record (below).
-Steps 4 and 5 count what other operations can still take. An operation that
-cannot make a record, such as the sweep of a closed connection, takes
-nothing from them. The answer can still refuse an operation that an exact
-count in its C2 cycle would serve, and a packet then gets NAK RING_FULL, and
-a sweep or host command waits, with slots left in these cases:
-
-* An operation one cycle ahead on the same queue is itself refused for lack
-  of a slot or a descriptor, or is a packet outside the window, a duplicate
-  or an overrun, and reserves less than it was charged in step 4. A packet
-  refused a descriptor still reserves the CLOSE of its current buffer.
-* A slot comes back from CRING_CONSUMER or from a moved record at the edge
-  that ends the claim's E or C1 cycle. It counts from a later claim on.
-* It is in lane 1, and lane 0, claiming the same queue in the same cycle,
-  takes less than step 5 subtracts. A packet of lane 0 outside the window,
-  a duplicate and an overrun take nothing, and a new message whose set is
-  full makes its CLOSE only when it is refused a descriptor.
+Steps 4 and 5 count exactly what the other operations take, so an operation
+that makes no record, such as the sweep of a closed connection, a probe
+behind the window or an operation refused for lack of slots, takes nothing
+from them. The answer can still refuse an operation that an exact count in
+its C2 cycle would serve in one case: a slot comes back from CRING_CONSUMER
+or from a moved record at the edge that ends the claim's E or C1 cycle. It
+counts from the next claim on. A packet then gets NAK RING_FULL, and a sweep
+or host command waits, with that slot left.
 
 Records
 -------
@@ -512,11 +524,21 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4
      - core90
      - the lane's claim of a descriptor in C1 (N is 0 or 1)
-   * - laneN_claim_queue, laneN_claim_pop
+   * - laneN_claim_queue, laneN_claim_pop, laneN_claim_records, laneN_claim_void
      - in
-     - 4, 1
+     - 4, 1, 2, 1
      - core90
      - the lane's claim in C2
+   * - lane0_claim_close, lane0_slots_available
+     - in
+     - 1, 2
+     - core90
+     - lane 0's CLOSE claim and the writer's answer to lane 0
+   * - lane1_slots_none, lane1_slots_after_one, lane1_slots_after_two
+     - in
+     - 2, 2, 2
+     - core90
+     - the writer's three answers to lane 1
    * - laneN_pop_available
      - out
      - 1
@@ -622,18 +644,28 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - 1, 4, 2
      - core90
      - the lane's claim in C2
-   * - lane0_claim_pop, lane0_claim_close, lane0_pop_available
+   * - laneN_claim_pop, laneN_claim_close, laneN_claim_void, laneN_pop_available
      - in
-     - 1, 1, 1
+     - 1, 1, 1, 1
      - core90
-     - lane 0's claim of a descriptor and its CLOSE in C2, and the pool's
-       answer, which select lane 1's answer
-   * - laneN_slots_available
+     - the lane's claim of a descriptor, its CLOSE and its vetoes in C2, and
+       the pool's answer, for the lane's take
+   * - lane0_slots_available
      - out
      - 2
      - core90
-     - answer, valid in C2 while claim_valid is 1, registered for lane 0 and
-       selected from registers for lane 1
+     - registered answer to lane 0, valid in C2 while claim_valid is 1
+   * - lane1_slots_none, lane1_slots_after_one, lane1_slots_after_two
+     - out
+     - 2, 2, 2
+     - core90
+     - registered answers to lane 1 for lane 0 taking 0, 1 and 2 slots, valid
+       in C2 while claim_valid is 1
+   * - lane1_slots_available
+     - out
+     - 2
+     - core90
+     - the answer that lane 1 selects, for the unit testbench only
    * - laneN_reserve_valid, laneN_reserve_queue, laneN_reserve_count
      - in
      - 1, 4, 2
@@ -732,10 +764,12 @@ select. You connect them through the arbiters of each channel as follows:
   writer and the payload mover, and the lane's ``record_pop``,
   ``record2_pop`` and ``move_pop`` to their consumers, with no register.
 * Connect the claim signals of each lane to both units and the answers back
-  to the lane directly, and lane 0's ``claim_pop`` and ``claim_close`` and
-  the pool's ``lane0_pop_available`` to the writer. Every claim signal and answer
-  starts at a register, and a register added on the way breaks the two-edge
-  timing of the answers.
+  to the lane directly. Connect the writer's three answers to lane 1 to lane
+  1 and the pool, lane 0's ``claim_records``, ``claim_pop``, ``claim_close``,
+  ``claim_void`` and the pool's ``lane0_pop_available`` to the select inputs
+  of lane 1, and tie the select inputs of lane 0 to 0. Every claim signal
+  and answer starts at a register, and a register added on the way breaks
+  the two-edge timing of the answers.
 * ``record_space`` must be ANDed into the lanes' ``out_space`` with no
   further register. The writer needs it one cycle ahead, because the lane can
   still emit eight operations after ``out_space`` falls.

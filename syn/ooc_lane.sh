@@ -15,7 +15,7 @@ done
 # synthesize inside a register on every port
 source "$root/syn/ooc_synth.sh"
 ooc_synthesize ooc_lane placement_lane "$out" \
-    $root/rtl/common/secded_72_64.v $root/rtl/common/ebr_sdp.v \
+    $root/rtl/common/secded_72_64.v $root/rtl/common/ebr_sdp.v $root/rtl/common/slot_select.v \
     $root/rtl/lane/lane_queue_config.v $root/rtl/lane/lane_expire_queue.v \
     $root/rtl/lane/placement_lane.v
 

@@ -18,7 +18,8 @@ ctx.addClock("core_clock", 120)
 ctx.addClock("sys_clock", 167)
 PY
 
-common="$root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v $root/rtl/common/ebr_sdp.v"
+common="$root/rtl/common/sync_bit.v $root/rtl/common/async_fifo.v $root/rtl/common/ebr_sdp.v
+        $root/rtl/common/slot_select.v"
 pool_sources="$common $root/rtl/pool/descriptor_fetch.v $root/rtl/pool/handle_copy.v $root/rtl/pool/pool_ram.v
               $root/rtl/pool/descriptor_pool.v"
 writer_sources="$common $root/rtl/completion/completion_fifo.v $root/rtl/completion/record_release.v

@@ -22,6 +22,7 @@ module completion_writer (
     input  wire [1:0]    lane0_claim_records,
     input  wire          lane0_claim_pop,
     input  wire          lane0_claim_close,
+    input  wire          lane0_claim_void,
     input  wire          lane0_pop_available,
     output reg  [1:0]    lane0_slots_available,
     input  wire          lane0_reserve_valid,
@@ -46,6 +47,13 @@ module completion_writer (
     input  wire          lane1_claim_valid,
     input  wire [3:0]    lane1_claim_queue,
     input  wire [1:0]    lane1_claim_records,
+    input  wire          lane1_claim_pop,
+    input  wire          lane1_claim_close,
+    input  wire          lane1_claim_void,
+    input  wire          lane1_pop_available,
+    output reg  [1:0]    lane1_slots_none,
+    output reg  [1:0]    lane1_slots_after_one,
+    output reg  [1:0]    lane1_slots_after_two,
     output wire [1:0]    lane1_slots_available,
     input  wire          lane1_reserve_valid,
     input  wire [3:0]    lane1_reserve_queue,
@@ -156,12 +164,20 @@ module completion_writer (
         end
     endfunction
 
-    // slots an operation in C2 can still take
-    function [1:0] least;
+    // slots that an operation in C2 takes with its answers
+    function [1:0] slots_taken;
         input [1:0] offered;
         input [1:0] records;
+        input       pop;
+        input       close;
+        input       nothing;
+        input       pop_available;
+        reg         refused;
         begin
-            least = offered < records ? offered : records;
+            refused = !pop_available && (pop || close);
+            slots_taken = nothing ? 2'd0 :
+                          refused ? {1'b0, close && offered != 2'd0} :
+                          offered >= records ? records : 2'd0;
         end
     endfunction
 
@@ -220,8 +236,10 @@ module completion_writer (
 
     wire [1:0] reserve0 = lane0_reserve_valid ? lane0_reserve_count : 2'd0;
     wire [1:0] reserve1 = lane1_reserve_valid ? lane1_reserve_count : 2'd0;
-    wire [1:0] offer0 = least(lane0_slots_available, lane0_claim_records);
-    wire [1:0] offer1 = least(lane1_slots_available, lane1_claim_records);
+    wire [1:0] offer0 = slots_taken(lane0_slots_available, lane0_claim_records, lane0_claim_pop,
+                                    lane0_claim_close, lane0_claim_void, lane0_pop_available);
+    wire [1:0] offer1 = slots_taken(lane1_slots_available, lane1_claim_records, lane1_claim_pop,
+                                    lane1_claim_close, lane1_claim_void, lane1_pop_available);
     wire       shared = lane0_claim_next_valid && early_shared;
 
     wire [3:0] held0 = (early_w[0][0] ? {2'd0, reserve0} : 4'd0) + (early_w[0][1] ? {2'd0, reserve1} : 4'd0) +
@@ -239,34 +257,36 @@ module completion_writer (
                        {5'd0, early_c[1][1] ? offer1 : 2'd0};
 
     // Lane 0 restates its claim only in C2, so lane 1 gets an answer for
-    // each take of lane 0 here and the restated claim selects one in C2. On
-    // a shared queue both lanes net the same credit, so lane 0 takes 1 slot
-    // when 1 is left and 2 only when 2 are left.
-    reg [1:0] lane1_slots_after [0:2];
-
+    // each take of lane 0 here and selects one in C2 itself. On a shared
+    // queue both lanes net the same credit, so lane 0 takes 1 slot when 1
+    // is left and 2 only when 2 are left.
+    //
     // Load an answer only for a claim. It counts only with claim_valid, so
     // it needs no reset.
     always @(posedge core_clock) begin
         if (lane0_claim_next_valid)
             lane0_slots_available <= lane0_claim_next_queue != early_queue[0] ? 2'd0 : slots(left0);
         if (lane1_claim_next_valid) begin
-            lane1_slots_after[0] <= lane1_claim_next_queue != early_queue[1] ? 2'd0 : slots(left1);
-            lane1_slots_after[1] <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
-                                    slots_after(left1, {1'b0, shared});
-            lane1_slots_after[2] <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
-                                    slots_after(left1, {shared, 1'b0});
+            lane1_slots_none <= lane1_claim_next_queue != early_queue[1] ? 2'd0 : slots(left1);
+            lane1_slots_after_one <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
+                                     slots_after(left1, {1'b0, shared});
+            lane1_slots_after_two <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :
+                                     slots_after(left1, {shared, 1'b0});
         end
     end
 
-    // Lane 0 makes every record of its claim when both answers cover it. A
-    // packet refused a descriptor still takes 1 slot for the CLOSE that
-    // claim_close announces.
-    wire lane0_refused = lane0_claim_pop && !lane0_pop_available;
-    wire lane0_takes_two = lane0_claim_records == 2'd2 && !lane0_refused;
-    wire lane0_takes_one = lane0_refused ? lane0_claim_close : lane0_claim_records == 2'd1;
-
-    assign lane1_slots_available = lane0_takes_two ? lane1_slots_after[2] :
-                                   lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];
+    // the same select as lane 1's, for the netting of its take
+    slot_select lane1_offer (
+        .slots_none          (lane1_slots_none),
+        .slots_after_one     (lane1_slots_after_one),
+        .slots_after_two     (lane1_slots_after_two),
+        .lane0_claim_records (lane0_claim_records),
+        .lane0_claim_pop     (lane0_claim_pop),
+        .lane0_claim_close   (lane0_claim_close),
+        .lane0_claim_void    (lane0_claim_void),
+        .lane0_pop_available (lane0_pop_available),
+        .slots               (lane1_slots_available)
+    );
 
     // sample the consumer index of one queue per cycle
     reg        sample_valid;
@@ -851,16 +871,12 @@ module completion_writer (
         if (!core_reset && x_valid != 4'd0 && fence_count == 6'd32 && !fence_pop)
             $display("%m: ERROR fence FIFO overflow at %0t", $time);
 
-    // A reservation stays within the offer and the records announced in C2.
-    // Lane 0 must also take what lane 1's answer was netted by.
+    // A reservation stays within what the writer netted for the claim.
     reg [1:0] allowed [0:1];
     reg [3:0] allowed_queue [0:1];
     always @(posedge core_clock) begin
-        allowed[0] <= !lane0_claim_valid ? 2'd0 :
-                      lane0_refused ? {1'b0, lane0_claim_close && lane0_slots_available != 2'd0} :
-                      lane0_slots_available >= lane0_claim_records ? lane0_claim_records : 2'd0;
-        allowed[1] <= !lane1_claim_valid ? 2'd0 :
-                      lane1_slots_available < lane1_claim_records ? lane1_slots_available : lane1_claim_records;
+        allowed[0] <= lane0_claim_valid ? offer0 : 2'd0;
+        allowed[1] <= lane1_claim_valid ? offer1 : 2'd0;
         allowed_queue[0] <= lane0_claim_queue;
         allowed_queue[1] <= lane1_claim_queue;
         if (!core_reset && lane0_reserve_valid &&

@@ -54,8 +54,16 @@ module placement_lane #(
     output reg  [1:0]   claim_records,
     output reg          claim_pop,
     output reg          claim_close,
+    output reg          claim_void,
     input  wire         pop_available,
     input  wire [1:0]   slots_available,
+    input  wire [1:0]   slots_after_one,
+    input  wire [1:0]   slots_after_two,
+    input  wire [1:0]   lane0_claim_records,
+    input  wire         lane0_claim_pop,
+    input  wire         lane0_claim_close,
+    input  wire         lane0_claim_void,
+    input  wire         lane0_pop_available,
     output reg          pop_valid,
     output reg  [3:0]   pop_queue,
     input  wire [16:0]  pop_buffer,
@@ -1288,10 +1296,11 @@ module placement_lane #(
 
     // Bound the claim again in C1: the records and the pop that the
     // operation takes when both answers cover it. A new message that is
-    // refused a descriptor or finds its set full can still close its
-    // current buffer, so its bound keeps that record. The window, duplicate
-    // and overrun vetoes are left out of the bound, because they come too
-    // late in C1 for the claim register.
+    // refused a descriptor can still close its current buffer, which
+    // claim_close states, and a new message whose set is full makes only
+    // that CLOSE. The window, duplicate and overrun vetoes come too late in
+    // C1 for the claim register, so they reach claim_void on a path of
+    // their own.
     wire       c1_p_new = c1_window_ok && !c1_hit && !c1_length_bad;
     wire       c1_needs_pop = c1_p_new && !c1_fits;
     wire [1:0] c1_new_records = {1'b0, c1_c0_valid && (!c1_fits || c1_exact)} +
@@ -1301,9 +1310,12 @@ module placement_lane #(
                              (c1_hit ? c1_hit_expired && !c1_error : c1_completes);
     wire       c1_one_record = c1_window_ok && (c1_hit ? c1_hit_done : c1_length_bad) ||
                                c1_x_record || c1_other_record;
-    wire [1:0] c1_claim_records = c1_p_new && c1_set_full ? {1'b0, c1_needs_pop && c1_c0_valid} :
+    wire [1:0] c1_claim_records = c1_p_new && c1_set_full ? 2'd0 :
                                   c1_p_new ? c1_new_records : {1'b0, c1_one_record};
     wire       c1_claim_pop = c1_needs_pop && !c1_set_full;
+    wire       c1_hit_overrun = c1_hit_over || (c1_match & c1_entry_other) != 5'd0;
+    wire       c1_claim_void = c1_window_ok &&
+                               (!c1_in_window || c1_duplicate || c1_hit && c1_hit_overrun);
 
     // ------------------------------------------------------------------
     // Stage C1 to C2 registers
@@ -1449,7 +1461,24 @@ module placement_lane #(
         claim_records <= c1_claim_records;
         claim_pop <= c1_claim_pop;
         claim_close <= c1_needs_pop && c1_c0_valid;
+        claim_void <= c1_claim_void;
     end
+
+    // Lane 1's answer follows what lane 0 takes in this cycle. Lane 0 gets
+    // its answer in slots_available and drives 0 on the inputs of lane 0.
+    wire [1:0] slots_offered;
+
+    slot_select offer (
+        .slots_none          (slots_available),
+        .slots_after_one     (slots_after_one),
+        .slots_after_two     (slots_after_two),
+        .lane0_claim_records (lane0_claim_records),
+        .lane0_claim_pop     (lane0_claim_pop),
+        .lane0_claim_close   (lane0_claim_close),
+        .lane0_claim_void    (lane0_claim_void),
+        .lane0_pop_available (lane0_pop_available),
+        .slots               (slots_offered)
+    );
 
     // ------------------------------------------------------------------
     // Stage C2: pool answer, then new words and outputs
@@ -1489,7 +1518,7 @@ module placement_lane #(
     // the sweep pushes its base, the EXPIRE holds them instead, and only if
     // it finds an entry for the base that it does not complete, because a
     // base without one completes as lost with its stamps untouched.
-    wire c2_x_hold_hit = c2_x_hold && c2_hit && (!c2_hit_expired || slots_available == 2'd0);
+    wire c2_x_hold_hit = c2_x_hold && c2_hit && (!c2_hit_expired || slots_offered == 2'd0);
     wire c2_hold = c2_s_hold && !c2_s_push_home && !c2_s_push_base || c2_x_hold_hit;
     wire c2_x_hold_write = c2_x_hold_hit && (c2_base_older || c2_high_older);
     wire [7:0] c2_base_stamp = c2_hold && c2_base_older ? c2_stamp_limit : c2_base_raw;
@@ -1530,8 +1559,8 @@ module placement_lane #(
     wire [1:0] c2_records = c2_p_new ? c2_new_records : {1'b0, c2_one_record};
 
     // answer of the pool for this cycle
-    wire c2_slot_one = slots_available != 2'd0;
-    wire c2_slots_ok = slots_cover(slots_available, c2_records);
+    wire c2_slot_one = slots_offered != 2'd0;
+    wire c2_slots_ok = slots_cover(slots_offered, c2_records);
     wire c2_pop_fail = c2_needs_pop && !pop_available;
 
     // Only a new message can fail for lack of a descriptor. It then gets NAK

@@ -19,6 +19,10 @@ module descriptor_pool (
     input  wire [3:0]    lane0_claim_next_queue,
     input  wire [3:0]    lane0_claim_queue,
     input  wire          lane0_claim_pop,
+    input  wire [1:0]    lane0_claim_records,
+    input  wire          lane0_claim_close,
+    input  wire          lane0_claim_void,
+    input  wire [1:0]    lane0_slots_available,
     output reg           lane0_pop_available,
     input  wire          lane0_pop_valid,
     input  wire [3:0]    lane0_pop_queue,
@@ -28,6 +32,11 @@ module descriptor_pool (
     input  wire [3:0]    lane1_claim_next_queue,
     input  wire [3:0]    lane1_claim_queue,
     input  wire          lane1_claim_pop,
+    input  wire [1:0]    lane1_claim_records,
+    input  wire          lane1_claim_void,
+    input  wire [1:0]    lane1_slots_none,
+    input  wire [1:0]    lane1_slots_after_one,
+    input  wire [1:0]    lane1_slots_after_two,
     output reg           lane1_pop_available,
     input  wire          lane1_pop_valid,
     input  wire [3:0]    lane1_pop_queue,
@@ -101,9 +110,10 @@ module descriptor_pool (
 
     // A claim announced in C1 is answered from a register in C2, and its pop
     // comes in W. The answer counts the heads as they will be after this
-    // edge, less one for every operation in C2 that was offered a head of
-    // the queue and still pops one when its slots cover it. An operation
-    // that needs no fresh buffer after all holds no head.
+    // edge, less one for every operation in C2 that pops at the next edge:
+    // it claims a pop, was offered a head of the queue, passes its window
+    // tests and is offered the slots of its records. An operation that
+    // needs no fresh buffer after all holds no head.
     function [1:0] popping;
         input [3:0] queue;
         input       valid0;
@@ -128,12 +138,29 @@ module descriptor_pool (
                                  lane1_pop_valid, lane1_pop_queue);
     wire [1:0] popped1 = popping(lane1_claim_next_queue, lane0_pop_valid, lane0_pop_queue,
                                  lane1_pop_valid, lane1_pop_queue);
-    wire [1:0] offered0 = popping(lane0_claim_next_queue,
-                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,
-                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);
-    wire [1:0] offered1 = popping(lane1_claim_next_queue,
-                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,
-                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);
+    // lane 1's slot answer, selected as lane 1 selects it
+    wire [1:0] lane1_slots;
+
+    slot_select lane1_offer (
+        .slots_none          (lane1_slots_none),
+        .slots_after_one     (lane1_slots_after_one),
+        .slots_after_two     (lane1_slots_after_two),
+        .lane0_claim_records (lane0_claim_records),
+        .lane0_claim_pop     (lane0_claim_pop),
+        .lane0_claim_close   (lane0_claim_close),
+        .lane0_claim_void    (lane0_claim_void),
+        .lane0_pop_available (lane0_pop_available),
+        .slots               (lane1_slots)
+    );
+
+    wire taking0 = lane0_claim_pop && lane0_pop_available && !lane0_claim_void &&
+                   lane0_slots_available >= lane0_claim_records;
+    wire taking1 = lane1_claim_pop && lane1_pop_available && !lane1_claim_void &&
+                   lane1_slots >= lane1_claim_records;
+    wire [1:0] offered0 = popping(lane0_claim_next_queue, taking0, lane0_claim_queue,
+                                  taking1, lane1_claim_queue);
+    wire [1:0] offered1 = popping(lane1_claim_next_queue, taking0, lane0_claim_queue,
+                                  taking1, lane1_claim_queue);
 
     wire [1:0] heads0 = heads_after(head_count[lane0_claim_next_queue], popped0,
                                     refill_arrive[lane0_claim_next_queue]);
@@ -550,7 +577,7 @@ module descriptor_pool (
     reg [1:0] offer_valid;
     reg [3:0] offer_queue [0:1];
     always @(posedge core_clock) begin
-        offer_valid <= {lane1_claim_pop && lane1_pop_available, lane0_claim_pop && lane0_pop_available};
+        offer_valid <= {taking1, taking0};
         offer_queue[0] <= lane0_claim_queue;
         offer_queue[1] <= lane1_claim_queue;
     end

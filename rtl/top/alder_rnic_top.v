@@ -313,12 +313,12 @@ module alder_rnic_top #(
     wire [7:0]   claim_queue;
     wire [3:0]   claim_records;
     wire [1:0]   claim_pop;
-    // the writer reads lane 0's claim_close only, because lane 1 comes last
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [1:0]   claim_close;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]   claim_void;
     wire [1:0]   pop_available;
     wire [3:0]   slots_available;
+    wire [1:0]   slots_after_one;
+    wire [1:0]   slots_after_two;
     wire [1:0]   pop_valid;
     wire [7:0]   pop_queue;
     wire [33:0]  pop_buffer;
@@ -540,8 +540,16 @@ module alder_rnic_top #(
                 .claim_records(claim_records[2 * lane + 1:2 * lane]),
                 .claim_pop(claim_pop[lane]),
                 .claim_close(claim_close[lane]),
+                .claim_void(claim_void[lane]),
                 .pop_available(pop_available[lane]),
                 .slots_available(slots_available[2 * lane + 1:2 * lane]),
+                .slots_after_one(lane == 0 ? 2'd0 : slots_after_one),
+                .slots_after_two(lane == 0 ? 2'd0 : slots_after_two),
+                .lane0_claim_records(lane == 0 ? 2'd0 : claim_records[1:0]),
+                .lane0_claim_pop(lane == 0 ? 1'b0 : claim_pop[0]),
+                .lane0_claim_close(lane == 0 ? 1'b0 : claim_close[0]),
+                .lane0_claim_void(lane == 0 ? 1'b0 : claim_void[0]),
+                .lane0_pop_available(lane == 0 ? 1'b0 : pop_available[0]),
                 .pop_valid(pop_valid[lane]),
                 .pop_queue(pop_queue[4 * lane + 3:4 * lane]),
                 .pop_buffer(pop_buffer[17 * lane + 16:17 * lane]),
@@ -623,6 +631,10 @@ module alder_rnic_top #(
         .lane0_claim_next_queue(claim_next_queue[3:0]),
         .lane0_claim_queue(claim_queue[3:0]),
         .lane0_claim_pop(claim_pop[0]),
+        .lane0_claim_records(claim_records[1:0]),
+        .lane0_claim_close(claim_close[0]),
+        .lane0_claim_void(claim_void[0]),
+        .lane0_slots_available(slots_available[1:0]),
         .lane0_pop_available(pop_available[0]),
         .lane0_pop_valid(pop_valid[0]),
         .lane0_pop_queue(pop_queue[3:0]),
@@ -631,6 +643,11 @@ module alder_rnic_top #(
         .lane1_claim_next_queue(claim_next_queue[7:4]),
         .lane1_claim_queue(claim_queue[7:4]),
         .lane1_claim_pop(claim_pop[1]),
+        .lane1_claim_records(claim_records[3:2]),
+        .lane1_claim_void(claim_void[1]),
+        .lane1_slots_none(slots_available[3:2]),
+        .lane1_slots_after_one(slots_after_one),
+        .lane1_slots_after_two(slots_after_two),
         .lane1_pop_available(pop_available[1]),
         .lane1_pop_valid(pop_valid[1]),
         .lane1_pop_queue(pop_queue[7:4]),
@@ -697,6 +714,7 @@ module alder_rnic_top #(
         .lane0_claim_records(claim_records[1:0]),
         .lane0_claim_pop(claim_pop[0]),
         .lane0_claim_close(claim_close[0]),
+        .lane0_claim_void(claim_void[0]),
         .lane0_pop_available(pop_available[0]),
         .lane0_slots_available(slots_available[1:0]),
         .lane0_reserve_valid(reserve_valid[0]),
@@ -720,7 +738,17 @@ module alder_rnic_top #(
         .lane1_claim_valid(claim_valid[1]),
         .lane1_claim_queue(claim_queue[7:4]),
         .lane1_claim_records(claim_records[3:2]),
-        .lane1_slots_available(slots_available[3:2]),
+        .lane1_claim_pop(claim_pop[1]),
+        .lane1_claim_close(claim_close[1]),
+        .lane1_claim_void(claim_void[1]),
+        .lane1_pop_available(pop_available[1]),
+        .lane1_slots_none(slots_available[3:2]),
+        .lane1_slots_after_one(slots_after_one),
+        .lane1_slots_after_two(slots_after_two),
+        // lane 1 selects its answer itself
+        /* verilator lint_off PINCONNECTEMPTY */
+        .lane1_slots_available(),
+        /* verilator lint_on PINCONNECTEMPTY */
         .lane1_reserve_valid(reserve_valid[1]),
         .lane1_reserve_queue(reserve_queue[7:4]),
         .lane1_reserve_count(reserve_count[3:2]),

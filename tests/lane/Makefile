@@ -56,7 +56,7 @@ checker-cases:
 faults:
 	$(PYTHON) $(CURDIR)/plant_fault.py --root $(ROOT) --build $(ROOT)/build/lane-faults
 
-LANE_SOURCES ?= $(ROOT)/rtl/common/secded_72_64.v $(ROOT)/rtl/common/ebr_sdp.v \
+LANE_SOURCES ?= $(ROOT)/rtl/common/secded_72_64.v $(ROOT)/rtl/common/ebr_sdp.v $(ROOT)/rtl/common/slot_select.v \
 	$(sort $(wildcard $(ROOT)/rtl/lane/*.v))
 ifeq ($(filter %/placement_lane.v,$(LANE_SOURCES)),)
 $(error placement_lane.v is not among the lane sources)

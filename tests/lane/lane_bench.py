@@ -232,6 +232,13 @@ class LaneBench:
         dut.out_space.value = 1
         dut.pop_available.value = 0
         dut.slots_available.value = 0
+        dut.slots_after_one.value = 0
+        dut.slots_after_two.value = 0
+        dut.lane0_claim_records.value = 0
+        dut.lane0_claim_pop.value = 0
+        dut.lane0_claim_close.value = 0
+        dut.lane0_claim_void.value = 0
+        dut.lane0_pop_available.value = 0
         dut.pop_buffer.value = 0
 
     # Error collection

@@ -94,7 +94,7 @@ def run_test(root, build, rtl_root, test, lane):
     # the sim target alone, so that only the selected test runs
     build.mkdir(parents=True, exist_ok=True)
     sources = " ".join(str(rtl_root / name) for name in
-                       ("rtl/common/secded_72_64.v", "rtl/common/ebr_sdp.v",
+                       ("rtl/common/secded_72_64.v", "rtl/common/ebr_sdp.v", "rtl/common/slot_select.v",
                         "rtl/lane/lane_expire_queue.v", "rtl/lane/lane_queue_config.v",
                         "rtl/lane/placement_lane.v"))
     results = build / f"results{lane}.xml"

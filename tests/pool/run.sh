@@ -14,6 +14,7 @@ done
 echo "pool smoke: compiling RTL from $rtl"
 iverilog -g2005 -o "$out/tb.vvp" "$root/tests/pool/tb_pool_completion.v" \
     "$rtl/rtl/common/sync_bit.v" "$rtl/rtl/common/async_fifo.v" "$rtl/rtl/common/ebr_sdp.v" \
+    "$rtl/rtl/common/slot_select.v" \
     "$rtl"/rtl/pool/*.v "$rtl"/rtl/completion/*.v 2>"$out/compile.log" \
     || { cat "$out/compile.log"; echo "pool smoke: FAILED to compile"; exit 1; }
 

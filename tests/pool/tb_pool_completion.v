@@ -104,6 +104,10 @@ module tb_pool_completion;
         end
     end
 
+    wire [1:0] lane1_slots_none;
+    wire [1:0] lane1_slots_after_one;
+    wire [1:0] lane1_slots_after_two;
+
     descriptor_pool pool (
         .core_clock (core_clock), .core_reset (core_reset),
         .sys_clock (sys_clock), .sys_reset (sys_reset),
@@ -112,10 +116,15 @@ module tb_pool_completion;
         .doorbell_producer (doorbell_producer),
         .lane0_claim_next_pop (claim_next_pop[0]), .lane0_claim_next_queue (claim_next_queue[0]),
         .lane0_claim_queue (claim_queue[0]), .lane0_claim_pop (claim_pop[0]),
+        .lane0_claim_records (claim_records[0]), .lane0_claim_close (1'b0),
+        .lane0_claim_void (1'b0), .lane0_slots_available (slots_available[0]),
         .lane0_pop_available (pop_available[0]), .lane0_pop_valid (pop_valid[0]),
         .lane0_pop_queue (pop_queue[0]), .lane0_pop_buffer (pop_buffer[0]),
         .lane1_claim_next_pop (claim_next_pop[1]), .lane1_claim_next_queue (claim_next_queue[1]),
         .lane1_claim_queue (claim_queue[1]), .lane1_claim_pop (claim_pop[1]),
+        .lane1_claim_records (claim_records[1]), .lane1_claim_void (1'b0),
+        .lane1_slots_none (lane1_slots_none), .lane1_slots_after_one (lane1_slots_after_one),
+        .lane1_slots_after_two (lane1_slots_after_two),
         .lane1_pop_available (pop_available[1]), .lane1_pop_valid (pop_valid[1]),
         .lane1_pop_queue (pop_queue[1]), .lane1_pop_buffer (pop_buffer[1]),
         .lane0_connection (connection[0]), .lane0_record_valid (record_valid[0]),
@@ -144,7 +153,7 @@ module tb_pool_completion;
         .lane0_claim_next_valid (claim_next_valid[0]), .lane0_claim_next_queue (claim_next_queue[0]),
         .lane0_claim_valid (claim_valid[0]), .lane0_claim_queue (claim_queue[0]),
         .lane0_claim_records (claim_records[0]), .lane0_claim_pop (claim_pop[0]),
-        .lane0_claim_close (1'b0),
+        .lane0_claim_close (1'b0), .lane0_claim_void (1'b0),
         .lane0_pop_available (pop_available[0]),
         .lane0_slots_available (slots_available[0]),
         .lane0_reserve_valid (reserve_valid[0]), .lane0_reserve_queue (reserve_queue[0]),
@@ -159,7 +168,11 @@ module tb_pool_completion;
         .lane1_claim_early_queue (early_queue[1]),
         .lane1_claim_next_valid (claim_next_valid[1]), .lane1_claim_next_queue (claim_next_queue[1]),
         .lane1_claim_valid (claim_valid[1]), .lane1_claim_queue (claim_queue[1]),
-        .lane1_claim_records (claim_records[1]),
+        .lane1_claim_records (claim_records[1]), .lane1_claim_pop (claim_pop[1]),
+        .lane1_claim_close (1'b0), .lane1_claim_void (1'b0),
+        .lane1_pop_available (pop_available[1]),
+        .lane1_slots_none (lane1_slots_none), .lane1_slots_after_one (lane1_slots_after_one),
+        .lane1_slots_after_two (lane1_slots_after_two),
         .lane1_slots_available (slots_available[1]),
         .lane1_reserve_valid (reserve_valid[1]), .lane1_reserve_queue (reserve_queue[1]),
         .lane1_reserve_count (reserve_count[1]),

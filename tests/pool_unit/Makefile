@@ -63,7 +63,7 @@ faults:
 	$(PYTHON) $(CURDIR)/plant_fault.py --root $(ROOT) --build $(BUILD_DIR)
 
 POOL_SOURCES := $(RTL_ROOT)/rtl/common/async_fifo.v $(RTL_ROOT)/rtl/common/sync_bit.v \
-	$(RTL_ROOT)/rtl/common/ebr_sdp.v \
+	$(RTL_ROOT)/rtl/common/ebr_sdp.v $(RTL_ROOT)/rtl/common/slot_select.v \
 	$(sort $(wildcard $(RTL_ROOT)/rtl/pool/*.v $(RTL_ROOT)/rtl/completion/*.v))
 
 SIM ?= verilator

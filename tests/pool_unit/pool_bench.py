@@ -496,7 +496,8 @@ class Bench:
                                 ("record2_valid", 0), ("record2_data", 0), ("record_pop", 0),
                                 ("record2_pop", 0)):
                 self.put(f"lane{n}_{name}", value)
-        self.put("lane0_claim_close", 0)
+        for name in ("lane0_claim_close", "lane0_claim_void", "lane1_claim_close", "lane1_claim_void"):
+            self.put(name, 0)
         self.put("cring_consumer", 0)
 
     def drive_consumers(self):
@@ -587,8 +588,7 @@ class Bench:
             if claim is not None:
                 # a packet that needs a head closes its current buffer when it is refused one
                 claim.claim_close = claim.want_pop and lane.buffers.get(claim.connection) is not None
-            if n == 0:
-                self.put(prefix + "claim_close", int(bool(claim and claim.claim_close)))
+            self.put(prefix + "claim_close", int(bool(claim and claim.claim_close)))
             w = self.w_outputs[n]
             if w is not None and w.issue + 7 != cycle:
                 w = None
@@ -674,8 +674,9 @@ class Bench:
 
         self.check_tie_limit(claims, slots)
 
-        # slots still offered to the claims now in C2, netted by the writer next cycle
-        self.offers_in_c2 = [(op.queue, min(slots[op.lane], op.claim_records)) for op in claims if op]
+        # slots taken by the claims now in C2, netted by the writer next cycle
+        self.offers_in_c2 = [(op.queue, self.slots_taken(op, slots[op.lane], available[op.lane]))
+                             for op in claims if op]
 
         # retire stage W and issue at stage I
         for lane in self.lanes:

@@ -29,6 +29,7 @@ module pool_harness (
     input  wire [1:0]    lane0_claim_records,
     input  wire          lane0_claim_pop,
     input  wire          lane0_claim_close,
+    input  wire          lane0_claim_void,
     output wire          lane0_pop_available,
     output wire [1:0]    lane0_slots_available,
     input  wire          lane0_pop_valid,
@@ -58,6 +59,8 @@ module pool_harness (
     input  wire [3:0]    lane1_claim_queue,
     input  wire [1:0]    lane1_claim_records,
     input  wire          lane1_claim_pop,
+    input  wire          lane1_claim_close,
+    input  wire          lane1_claim_void,
     output wire          lane1_pop_available,
     output wire [1:0]    lane1_slots_available,
     input  wire          lane1_pop_valid,
@@ -121,6 +124,10 @@ module pool_harness (
     wire [1:0] sdram_last_accepted = other_last_accepted |
         {record_last_accepted & record_write_channel, record_last_accepted & ~record_write_channel};
 
+    wire [1:0] lane1_slots_none;
+    wire [1:0] lane1_slots_after_one;
+    wire [1:0] lane1_slots_after_two;
+
     descriptor_pool pool (
         .core_clock(core_clock), .core_reset(unit_core_reset),
         .sys_clock(sys_clock), .sys_reset(sys_reset),
@@ -129,11 +136,16 @@ module pool_harness (
         .doorbell_producer(doorbell_producer),
         .lane0_claim_next_pop(lane0_claim_next_pop), .lane0_claim_next_queue(lane0_claim_next_queue),
         .lane0_claim_queue(lane0_claim_queue), .lane0_claim_pop(lane0_claim_pop),
+        .lane0_claim_records(lane0_claim_records), .lane0_claim_close(lane0_claim_close),
+        .lane0_claim_void(lane0_claim_void), .lane0_slots_available(lane0_slots_available),
         .lane0_pop_available(lane0_pop_available),
         .lane0_pop_valid(lane0_pop_valid), .lane0_pop_queue(lane0_pop_queue),
         .lane0_pop_buffer(lane0_pop_buffer),
         .lane1_claim_next_pop(lane1_claim_next_pop), .lane1_claim_next_queue(lane1_claim_next_queue),
         .lane1_claim_queue(lane1_claim_queue), .lane1_claim_pop(lane1_claim_pop),
+        .lane1_claim_records(lane1_claim_records), .lane1_claim_void(lane1_claim_void),
+        .lane1_slots_none(lane1_slots_none), .lane1_slots_after_one(lane1_slots_after_one),
+        .lane1_slots_after_two(lane1_slots_after_two),
         .lane1_pop_available(lane1_pop_available),
         .lane1_pop_valid(lane1_pop_valid), .lane1_pop_queue(lane1_pop_queue),
         .lane1_pop_buffer(lane1_pop_buffer),
@@ -165,7 +177,7 @@ module pool_harness (
         .lane0_claim_next_valid(lane0_claim_next_valid), .lane0_claim_next_queue(lane0_claim_next_queue),
         .lane0_claim_valid(lane0_claim_valid), .lane0_claim_queue(lane0_claim_queue),
         .lane0_claim_records(lane0_claim_records), .lane0_claim_pop(lane0_claim_pop),
-        .lane0_claim_close(lane0_claim_close),
+        .lane0_claim_close(lane0_claim_close), .lane0_claim_void(lane0_claim_void),
         .lane0_pop_available(lane0_pop_available),
         .lane0_slots_available(lane0_slots_available),
         .lane0_reserve_valid(lane0_reserve_valid), .lane0_reserve_queue(lane0_reserve_queue),
@@ -180,7 +192,11 @@ module pool_harness (
         .lane1_claim_early_queue(lane1_claim_early_queue),
         .lane1_claim_next_valid(lane1_claim_next_valid), .lane1_claim_next_queue(lane1_claim_next_queue),
         .lane1_claim_valid(lane1_claim_valid), .lane1_claim_queue(lane1_claim_queue),
-        .lane1_claim_records(lane1_claim_records),
+        .lane1_claim_records(lane1_claim_records), .lane1_claim_pop(lane1_claim_pop),
+        .lane1_claim_close(lane1_claim_close), .lane1_claim_void(lane1_claim_void),
+        .lane1_pop_available(lane1_pop_available),
+        .lane1_slots_none(lane1_slots_none), .lane1_slots_after_one(lane1_slots_after_one),
+        .lane1_slots_after_two(lane1_slots_after_two),
         .lane1_slots_available(lane1_slots_available),
         .lane1_reserve_valid(lane1_reserve_valid), .lane1_reserve_queue(lane1_reserve_queue),
         .lane1_reserve_count(lane1_reserve_count),

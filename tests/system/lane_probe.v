@@ -87,7 +87,7 @@ module lane_probe #(
                 `PROBE_LANES[lane].lane_unit.pop_buffer,
                 `PROBE_LANES[lane].lane_unit.pop_queue,
                 `PROBE_LANES[lane].lane_unit.pop_valid,
-                `PROBE_LANES[lane].lane_unit.slots_available,
+                `PROBE_LANES[lane].lane_unit.slots_offered,
                 `PROBE_LANES[lane].lane_unit.pop_available,
                 `PROBE_LANES[lane].lane_unit.claim_queue,
                 `PROBE_LANES[lane].lane_unit.claim_valid,
