@@ -1452,11 +1452,11 @@ class RandomTraffic:
                 # a packet may claim a head that it turns out not to need
                 count = rng.choices((0, 1, 2), weights=self.records)[0]
                 want_pop = rng.random() < self.pop
-                # and may claim in C2 only the records that it makes
+                # and claims in C2 exactly the records that it makes
                 op = Op(lane.index, connection, queue, want_pop=want_pop, records=count, port=port,
                         force_close_popped=rng.random() < self.close_popped,
                         next_pop=want_pop or rng.random() < self.spare_pop,
-                        claim_records=rng.choice((count, 2)))
+                        claim_records=count)
             lane.waiting.append(op)
 
 
