@@ -270,15 +270,16 @@ Stage E also forms the operation's claim of ring slots, and for a packet of a
 descriptor, from the corrected context and the queue table. The lane announces the claim to the
 descriptor pool and the completion writer during C1, both answer from
 registers during C2, and the pop and the reservation take effect at the end
-of W. Every signal of this exchange starts at a register. Only lane 1's
-slot answer passes logic of two units in one cycle, because the writer
-selects it in C2 by lane 0's restated claim. The answers are net of what
-the operations ahead can still take, as doc/pool_completion.rst gives in
-full. An operation that can make no record
-does not claim, and in C2 the lane restates the claim as the records and
-the pop that the operation takes when both answers cover it, so an
-operation holds back from later claims only what it will take, apart from
-the cases that doc/pool_completion.rst lists.
+of W. Every signal of this exchange starts at a register, and lane 1
+selects its own slot answer in C2 from three registered answers of the
+writer by lane 0's restated claim. The answers are net of what the
+operations ahead take, as doc/pool_completion.rst gives in full. An
+operation that can make no record does not claim, and in C2 the lane
+restates the claim as the records and the pop that the operation takes when
+both answers cover it, with a separate flag for a packet that the window,
+duplicate or overrun test stops. An operation therefore holds back from
+later claims only what it takes, apart from the pool's lane rule and a slot
+returned in the claim's own E or C1 cycle.
 
 =============  ================================================================
 Operation      Purpose
@@ -571,11 +572,11 @@ The completion writer reserves ring slots for every record an operation
 creates, which the lane claims in C1 and reserves at the end of W. The
 credits of a queue are its ring entries minus the records reserved and not
 yet consumed by the host. The writer's answer in C2 is net of the
-reservations in W, the moved records about to be charged, the slots still
-offered to operations in C2 up to the records they make, and, for lane 1,
-what lane 0 takes from the same queue in the same cycle. The writer
-registers lane 1's answer for a take of 0, 1 and 2 slots and selects one in
-C2 with lane 0's ``claim_records``, ``claim_pop``, ``claim_close`` and
+reservations in W, the moved records about to be charged, the slots
+taken by the operations in C2, and, for lane 1, what lane 0 takes from the
+same queue in the same cycle. The writer registers lane 1's answer for a
+take of 0, 1 and 2 slots, and lane 1 selects one in C2 with lane 0's
+``claim_records``, ``claim_pop``, ``claim_close``, ``claim_void`` and
 descriptor answer.
 The writer sets the phase bit, which is 1 on the first lap and flips on each
 wrap.

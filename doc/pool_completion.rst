@@ -68,7 +68,7 @@ and 1 for a host command or an EXPIRE. For a sweep of a connection the bound
 is 1 when the context is lost or the connection is open with a current
 buffer, which an idle close needs, and 0 otherwise. An operation whose bound
 is 0 does not raise ``claim_next_valid``, so the sweep of a closed
-connection claims nothing. A SWEEP_SET, a packet of a
+connection claims nothing. A SWEEP_SET never claims. A packet of a
 connection that is not open, OPEN and READ commands, and the passes of a
 CLOSE that cannot close the buffer (the first pass, and a later pass that
 finds base moved) do not claim either, unless the context has a double-bit
@@ -85,9 +85,15 @@ it is refused a descriptor and offered a slot. A new message whose set is
 full claims 0 records and no pop, with ``claim_close`` 1 when it needs a
 descriptor and has a current buffer, because it makes that CLOSE only when
 it is refused a descriptor. A packet outside the window, a duplicate and a
-packet that overruns its entry raise ``claim_void``. Their tests end too late
-in C1 for the claim register, so ``claim_void`` has a register of its own and
-the other claim signals of such a packet have no meaning.
+packet that overruns its entry or whose length differs from its entry's
+raise ``claim_void``. Their tests end too late in C1 for the claim register,
+so ``claim_void`` has a register of its own and the other claim signals of
+such a packet have no meaning. Only a packet of an open connection whose
+context and home entry read without a double-bit error can be void, so a
+lost context always claims its CONN_LOST. A way with a double-bit error
+counts as free in C1, so a packet that would have hit it claims as a new
+message. ``claim_close`` and ``claim_pop`` are 1 only for a packet that
+raised ``claim_next_pop``.
 ``claim_pop`` is 1 only with ``claim_next_pop`` and ``claim_valid``, and
 ``claim_records`` is never above the bound of stage E.
 The completion test of a hit, on the home entry or on an overflow way, is
@@ -125,9 +131,12 @@ LOST record. The record therefore needs no current buffer and no slot of the
 sweep. A SWEEP_CONN that is offered no slot for its idle close keeps the
 buffer, the state and the stamps as they were. It still writes back a
 corrected context and home entry and still queues its EXPIREs, because
-neither changes what the host sees. An EXPIRE that is offered no slot changes
-nothing and is dropped, and the next SWEEP_CONN of the connection queues it
-again. For example, with 4 KB buffers and 64-byte strides, MSN 1 of 4,096
+neither changes what the host sees. An EXPIRE that is offered no slot makes
+no record and is dropped. It still holds the stamp of its entry at
+MSG_TIMEOUT, and for a DRAINING connection starts the drain wait again, as
+the transport definition gives, and the next sweep that finds the entry or
+the base expired queues it again (SWEEP_CONN for the home entry and the
+base, SWEEP_SET for an overflow way). For example, with 4 KB buffers and 64-byte strides, MSN 1 of 4,096
 bytes fills a fresh buffer exactly and closes it, and MSN 0 never arrives.
 The first sweep after the base timer expires queues EXPIRE (connection,
 MSN 0), which gets a slot of its own and posts MESSAGE with status LOST.
@@ -142,7 +151,7 @@ ends W. For the claimed queue the pool counts:
   the pops in stage W of both lanes, plus a refill that arrives at that
   edge,
 * O, the operations now in C2 of either lane that pop a head of the same
-  queue at the next edge, by the rule above. The pool selects lane 1's slot
+  queue at the edge that ends their stage W, by the rule above. The pool selects lane 1's slot
   answer for this as lane 1 does. An operation that was offered a head it
   does not pop holds none.
 
@@ -349,20 +358,21 @@ offered 3 slots on the same queue and claims 2 records, and a packet of each
 lane claiming the same queue, lane 0 is offered 3 slots. Lane 1 is offered
 1 when lane 0's claiming packet restates 2 records in C2, 2 when it
 restates 1 or is refused its descriptor, and 3 when it continues a message,
-restates none or is void. When the packet ahead is void, or is refused for
-lack of slots, both lanes are offered 3 whatever lane 0 takes.
+restates none or is void. When the packet ahead is void, both lanes are
+offered 3 whatever lane 0 takes.
 ``ring_full[q]`` is 1 while queue q has no credit.
 
-A record that is charged to the queue at one of the next two edges is not
-subtracted, so it can overdraw the credit like any moved record (below).
+A moved record that is charged to the queue at the edge that ends the
+claim's C2 or W cycle is not subtracted, so it can overdraw the credit like any moved record (below).
 Steps 4 and 5 count exactly what the other operations take, so an operation
 that makes no record, such as the sweep of a closed connection, a probe
 behind the window or an operation refused for lack of slots, takes nothing
 from them. The answer can still refuse an operation that an exact count in
 its C2 cycle would serve in one case: a slot comes back from CRING_CONSUMER
 or from a moved record at the edge that ends the claim's E or C1 cycle. It
-counts from the next claim on. A packet then gets NAK RING_FULL, and a sweep
-or host command waits, with that slot left.
+counts from the next claim on. A packet then gets NAK RING_FULL, a sweep
+acts at a later visit and a host command answers retry, with that slot
+left.
 
 Records
 -------
@@ -659,8 +669,10 @@ the queue registers. Queue q uses bits [23q+22:23q] of a base (address bits
      - out
      - 2, 2, 2
      - core90
-     - registered answers to lane 1 for lane 0 taking 0, 1 and 2 slots, valid
-       in C2 while claim_valid is 1
+     - registered answers to lane 1 for lane 0 taking 0, 1 and 2 slots,
+       valid in C2 while claim_valid is 1. Where fewer slots are left than
+       the take, the answer is that for no take, because lane 0 then takes
+       nothing.
    * - lane1_slots_available
      - out
      - 2
