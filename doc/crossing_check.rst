@@ -66,8 +66,8 @@ Capture transfer routed alone
 
 ``syn/capture_route.sh`` (``make capture-route``, outside CI, about two
 minutes) routes the SDRAM controller of each channel alone, so that the
-capture row has a routed figure while the full device does not finish
-routing. Each design holds ``clock_reset`` of the top level, with the PLL
+read and write rows of the channel have routed figures while the full device
+does not finish routing. Each design holds ``clock_reset`` of the top level, with the PLL
 that makes sys125 and the capture clocks, and one ``sdram_controller`` under
 its instance name of the top level (``sdram_a`` or ``sdram_b``). A register of
 128 bits in sys125 takes every output of the controller and drives every
@@ -75,11 +75,11 @@ input, so synthesis keeps the whole read path with no spare pins. The
 pin plan gives the balls and I/O settings of the channel, ``clk25`` and
 ``host_reset_n``. nextpnr places with the static placer on seed 2 (``SEED``
 sets another, and ``CHANNELS=a`` routes one channel), writes the SDF, and the
-check runs on it with
-``--row "capture_a, capture_b to sys125"``. The script prints the derived
-bound and the worst capture path of each channel, keeps every output in
-``build/capture_route``, and fails if any step fails or any path exceeds the
-bound.
+check runs on it with ``--row "capture_a, capture_b to sys125"`` and
+``--row "sys125 to capture_a, capture_b"``. The script prints the derived
+bound and the worst path of each row and channel, keeps every output in
+``build/capture_route``, and fails if any step fails, any path exceeds its
+bound or any path is not timed.
 
 Note that the figure is not that of the full device. The ``read_data``
 registers feed only the feedback register here, and no other logic competes
@@ -238,6 +238,38 @@ figure starts at the LUT RAM output and covers only the read side, because the
 SDF has no write-clock arc either. Unlisted crossings are timed too and
 printed for information.
 
+I/O registers
+-------------
+
+Yosys keeps an I/O register as a flip-flop with the ``syn_useioff``
+attribute (or as an ``IFS1P3``, ``OFS1P3``, ``IDDRX1F`` or ``ODDRX1F`` cell),
+and nextpnr merges the registers of one pad into an IOLOGIC cell. The SDF
+then names the IOLOGIC and not the register. It is called after the pad cell
+with ``$IOL`` added (``sdram_a.phy.data_pin[5].pad$IOL``), or after the port
+bit with ``$tr_io$IOL`` when the netlist drives the port without a pad cell.
+A register that the SDF names under its own name is timed as a fabric
+register. Otherwise the check times it at its pin of the IOLOGIC:
+
+==========================  ========================  ========================
+Register                    Netlist pin               IOLOGIC pin
+==========================  ========================  ========================
+Output, drives pad I        DI (D, D0 and D1)         TXDATA0 (TXDATA1)
+Tristate, drives pad T      DI (D)                    TSDATA0
+Input, fed by pad O         Q (Q0 and Q1)             INFF (RXDATA0, RXDATA1)
+Every kind                  LSR (CD, PD, RST)         LSR
+Every kind                  CE (SP)                   CE
+==========================  ========================  ========================
+
+The routed delay to the IOLOGIC pin and its setup time come from the SDF,
+where the Trellis data give 0.1 ns of setup. An input register launches at
+INFF with the clock-to-output delay of the IOLOGIC (0.5 ns). The registers of
+one pad share the LSR and CE pins, so a reset into the DQ data, enable and
+capture registers of one bit is timed three times on the same pin.
+
+If the SDF has no IOLOGIC of that name, or no setup check on the pin, the
+crossing is printed as ``NOT TIMED`` with the reason, and each such crossing
+is a finding. A missing cell of any other kind fails as before.
+
 
 Failures
 ========
@@ -253,7 +285,8 @@ The check fails, with exit status 1, on each of these:
   or a table with a capture row and no sentence giving the capture bound
 * an unlisted crossing, or a row with no crossing
 * a routed path or crossing over its bound, a cell missing from the SDF file,
-  or a bounded pair with no routed figure
+  a crossing into an I/O register that the SDF file does not let the check
+  time, or a bounded pair with no routed figure
 * no ``--report`` without ``--structure-only``
 
 
@@ -286,8 +319,11 @@ report-without-paths              a report without critical paths        1
 
 ``tests/cases/capture/run.sh`` runs the check on a netlist of one capture
 transfer that is written by hand, with its own tables, report and SDF files.
-The last five cases take the crossing table of doc/clocking.rst instead. It
-takes about two seconds, and ``make test-checks`` runs it.
+Five cases take the crossing table of doc/clocking.rst instead. The last
+five take a second netlist written by hand, of one DQ bit with its data,
+enable and capture registers in the form that yosys gives them, with a
+table of the read and write rows and an SDF file in the form that nextpnr
+writes. The suite takes about two seconds, and ``make test-checks`` runs it.
 
 ================================  =====================================  ======
 Case                              Input                                  Status
@@ -303,6 +339,11 @@ every-row                         no ``--row``, other rows lack a path   1
 unknown-row                       ``--row`` of a pair the table lacks    1
 named-row-without-path            ``--row`` of the write row as well     1
 named-row-over-bound              ``--row``, 4.20 ns and 0.20 ns setup   1
+io-registers                      DQ registers timed at their IOLOGIC    0
+io-register-over-bound            7.20 ns to TXDATA0, bound 7.1 ns       1
+io-register-without-iologic       the SDF file lacks the IOLOGIC         1
+io-register-without-setup         no setup check on TXDATA0              1
+fabric-register-missing           the SDF file lacks a fabric register   1
 ================================  =====================================  ======
 
 
@@ -318,9 +359,8 @@ These are not checked:
   ``sync_reset`` is accepted.
 * The LUT RAM write time of an ``async_fifo`` storage read, as described
   above.
-* Crossings into I/O registers in the SDF file, because nextpnr merges them
-  into IOLOGIC cells named after the pad. The report still covers their
-  clock pairs.
+* The input buffer and the pad, which the SDF gives no delay. Paths from
+  pins belong to the board interfaces.
 * Hold times, which matter only for the fixed-phase transfers.
 * Whether the bits of a bus that passes through separate ``sync_bit``
   instances are independent of each other.

@@ -33,6 +33,7 @@ ASYNC_PINS = {"host_reset_n", "phy_int_n", "phy_mdio"}
 PLL_OUTPUTS = {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}
 IO_REGISTERS = {"IFS1P3BX", "IFS1P3DX", "IFS1P3IX", "IFS1P3JX",
                 "OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "OFS1P3JX"}
+IO_CELLS = IO_REGISTERS | {"IDDRX1F", "ODDRX1F"}
 PAD_CELLS = {"BB", "IB", "TRELLIS_IO", "BBPU", "BBPD", "IBPU", "IBPD"}
 OUTPUT_ONLY = {"OBZ", "OB", "OBZPU", "OBZPD", "OBCO"}
 IGNORED = {"$scopeinfo", "VHI", "VLO", "GSR", "SGSR", "PUR"}
@@ -536,6 +537,60 @@ class Netlist:
         scope, register, index = self.role(cell_name)
         text = ".".join(scope + (register,))
         return text if index is None else f"{text}[{index}]"
+
+    def port_label(self, port, index):
+        return f"{port}[{index}]" if len(self.ports[port]["bits"]) > 1 else port
+
+    # Test for an I/O register, which nextpnr can merge into an IOLOGIC
+    def is_io_register(self, cell_name):
+        cell = self.cells[cell_name]
+        return cell["type"] in IO_CELLS or (cell["type"] == "TRELLIS_FF"
+                                            and self.flag(cell.get("attributes", {}).get("syn_useioff")))
+
+    # Find the IOLOGIC of an I/O register and its pins there
+    # nextpnr names the IOLOGIC after the pad cell, or after the port with
+    # $tr_io when the netlist has no pad cell, and the SDF knows only that name.
+    def io_site(self, cell_name):
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        data = "DI" if kind == "TRELLIS_FF" else "D"
+        controls = {"SP": "CE", "CE": "CE", "CD": "LSR", "PD": "LSR", "RST": "LSR", "LSR": "LSR"}
+        direction = cell.get("attributes", {}).get("ioff_dir")
+        pad = None
+        if kind.startswith("IFS1P3") or kind == "IDDRX1F" or (kind == "TRELLIS_FF" and direction == "input"):
+            bits = self.bits(cell_name, data)
+            bit = bits[0] if bits and not is_constant(bits[0]) else None
+            driver = self.driver.get(bit) if bit is not None else None
+
+            # Step back through a delay line, which shares the IOLOGIC
+            if driver and driver[0] != "port" and self.cells[driver[0]]["type"] in ("DELAYF", "DELAYG"):
+                bit = self.bits(driver[0], "A")[0]
+                driver = self.driver.get(bit)
+            if driver and driver[0] == "port":
+                pad = f"{self.port_label(driver[1], driver[2])}$tr_io"
+            elif driver and self.cells[driver[0]]["type"] in PAD_CELLS and driver[1] == "O":
+                pad = driver[0]
+            inputs = dict(controls, **{data: "PADDI"})
+            outputs = {"Q": "INFF"} if kind != "IDDRX1F" else {"Q0": "RXDATA0", "Q1": "RXDATA1"}
+            return (f"{pad}$IOL" if pad else None), inputs, outputs
+
+        # Find the pad pin of an output or tristate register
+        bits = self.bits(cell_name, "Q")
+        bit = bits[0] if bits and not is_constant(bits[0]) else None
+        pin = None
+        for load, load_port, _ in self.loads.get(bit, []):
+            if self.cells[load]["type"] in PAD_CELLS | OUTPUT_ONLY and load_port in ("I", "T"):
+                pad, pin = load, load_port
+        if pad is None:
+            for port, port_data in self.ports.items():
+                if port_data["direction"] in ("output", "inout") and bit in port_data["bits"]:
+                    pad, pin = f"{self.port_label(port, port_data['bits'].index(bit))}$tr_io", "I"
+        if kind == "ODDRX1F":
+            inputs = dict(controls, D0="TXDATA0", D1="TXDATA1")
+        else:
+            inputs = dict(controls, **{data: "TSDATA0" if pin == "T" else "TXDATA0"})
+        outputs = {"Q": "IOLTO" if pin == "T" else "IOLDO"}
+        return (f"{pad}$IOL" if pad else None), inputs, outputs
 
 
 # Structural check
@@ -1083,8 +1138,7 @@ class Sdf:
         return [name for name in (f"{cell}$DPRAM_COMB{k}" for k in range(4)) if name in self.instances]
 
     # Time the fan-in of a destination
-    def arrival_to(self, instances):
-        ends = [(instance, pin) for instance in instances for pin in self.setup.get(instance, {})]
+    def arrival_to(self, ends):
 
         # Order the fan-in cone
         order = []
@@ -1130,6 +1184,8 @@ def check_sdf(path, netlist, results):
     failures = 0
     partial = 0
     checked = 0
+    untimed_listed = 0
+    io_timed = 0
     by_cell = defaultdict(list)
     for entry in results:
         if entry["source"]["kind"] in ("pin", "lock") or entry["pin"].startswith("port "):
@@ -1140,32 +1196,32 @@ def check_sdf(path, netlist, results):
     worst = {}
     unlisted = {}
     untimed = 0
-    for cell, entries in sorted(by_cell.items()):
-        instances = sdf.parts(cell)
-        listed = [entry for entry in entries if entry["row"] is not None]
-        if not instances and listed:
-            say(f"  FAIL {netlist.register_name(cell)}: cell {cell} is not in the SDF")
-            failures += len(listed)
-            continue
-        if not instances:
-            untimed += len(entries)
-            continue
-        distance, setup = sdf.arrival_to(instances)
+
+    # Launch points of a source
+    def starts_of(source):
+        if source["kind"] == "ram":
+            return [((name, "F"), 0.0) for name in sdf.parts(source["cell"])]
+        if source["cell"] not in sdf.launch and netlist.is_io_register(source["cell"]):
+            site, _, outputs = netlist.io_site(source["cell"])
+            return [((site, pin), delay) for pin, delay in sdf.launch.get(site, {}).items()
+                    if pin in outputs.values()]
+        return [((source["cell"], pin), delay)
+                for pin, delay in sdf.launch.get(source["cell"], {}).items()]
+
+    # Time entries that share their ends
+    def time_entries(entries, ends, where):
+        nonlocal failures, checked, partial, untimed
+        distance, setup = sdf.arrival_to(ends)
         for entry in entries:
             source = entry["source"]
-            if source["kind"] == "ram":
-                starts = [((name, "F"), 0.0) for name in sdf.parts(source["cell"])]
-            else:
-                starts = [((source["cell"], pin), delay)
-                          for pin, delay in sdf.launch.get(source["cell"], {}).items()]
-            values = [(launch + distance[node], launch, setup[node]) for node, launch in starts
-                      if node in distance]
+            values = [(launch + distance[node], launch, setup[node])
+                      for node, launch in starts_of(source) if node in distance]
             if not values and entry["row"] is None:
                 untimed += 1
                 continue
             if not values:
-                say(f"  FAIL {describe_source(netlist, source)} -> {netlist.register_name(cell)}: "
-                    f"no routed path in the SDF")
+                say(f"  FAIL {describe_source(netlist, source)} -> {netlist.register_name(entry['cell'])}"
+                    f"{where}: no routed path in the SDF")
                 failures += 1
                 continue
             delay, launch, end_setup = max(values)
@@ -1179,28 +1235,75 @@ def check_sdf(path, netlist, results):
                 partial += 1
             key = (entry["row"]["number"], entry["structure"])
             if key not in worst or delay > worst[key][0]:
-                worst[key] = (delay, launch, end_setup, entry)
+                worst[key] = (delay, launch, end_setup, entry, where)
             if delay > entry["bound"]:
                 say(f"  FAIL {source['clock']} -> {entry['clock']} {entry['structure']}: "
-                    f"{describe_source(netlist, source)} -> {netlist.register_name(cell)} "
-                    f"({cell}.{entry['pin']}) {delay:.2f} ns (clock to output {launch:.2f}, "
+                    f"{describe_source(netlist, source)} -> {netlist.register_name(entry['cell'])} "
+                    f"({entry['cell']}.{entry['pin']}{where}) {delay:.2f} ns (clock to output {launch:.2f}, "
                     f"route {delay - launch - end_setup:.2f}, setup {end_setup:.2f}) "
                     f"exceeds {entry['bound']:.1f} ns")
                 failures += 1
-    say(f"crossing check: {checked} crossing paths timed from the SDF")
+
+    for cell, entries in sorted(by_cell.items()):
+        listed = [entry for entry in entries if entry["row"] is not None]
+
+        # Time an I/O register that the SDF does not name at its pin of the IOLOGIC
+        instances = sdf.parts(cell)
+        if not instances and netlist.is_io_register(cell):
+            site, inputs, _ = netlist.io_site(cell)
+            by_pin = defaultdict(list)
+            for entry in entries:
+                by_pin[entry["pin"]].append(entry)
+            for pin, group in sorted(by_pin.items()):
+                target = inputs.get(pin)
+                if site is None:
+                    reason = "no pad cell or port found for it in the netlist"
+                elif site not in sdf.instances:
+                    reason = f"the SDF has no IOLOGIC {site}"
+                elif target not in sdf.setup.get(site, {}):
+                    reason = f"the SDF has no setup check of {site}/{target}"
+                else:
+                    io_timed += sum(1 for entry in group if entry["row"] is not None)
+                    time_entries(group, [(site, target)], f" at {site}/{target}")
+                    continue
+                for entry in group:
+                    if entry["row"] is None:
+                        untimed += 1
+                        continue
+                    say(f"  NOT TIMED {entry['source']['clock']} -> {entry['clock']}: "
+                        f"{describe_source(netlist, entry['source'])} -> I/O register "
+                        f"{netlist.register_name(cell)} ({cell}.{pin}): {reason}")
+                    untimed_listed += 1
+            continue
+
+        if not instances and listed:
+            say(f"  FAIL {netlist.register_name(cell)}: cell {cell} is not in the SDF")
+            failures += len(listed)
+            continue
+        if not instances:
+            untimed += len(entries)
+            continue
+        time_entries(entries, [(instance, pin) for instance in instances
+                               for pin in sdf.setup.get(instance, {})], "")
+    failures += untimed_listed
+    say(f"crossing check: {checked} crossing paths timed from the SDF, {io_timed} of them "
+        f"at the pins of an IOLOGIC")
+    if untimed_listed:
+        say(f"crossing check: {untimed_listed} crossing paths into I/O registers NOT TIMED, "
+            f"each a finding")
     say(f"{'row':>4}  {'structure':34s} {'worst ns':>8} {'clk-q':>6} {'route':>6} {'setup':>6} "
         f"{'bound':>6}  worst path")
-    for (number, structure), (delay, launch, end_setup, entry) in sorted(worst.items()):
+    for (number, structure), (delay, launch, end_setup, entry, where) in sorted(worst.items()):
         say(f"{number:4d}  {structure:34s} {delay:8.2f} {launch:6.2f} {delay - launch - end_setup:6.2f} "
             f"{end_setup:6.2f} {entry['bound']:6.1f}  "
-            f"{describe_source(netlist, entry['source'])} -> {netlist.register_name(entry['cell'])}")
+            f"{describe_source(netlist, entry['source'])} -> {netlist.register_name(entry['cell'])}{where}")
     if unlisted:
         say("Unlisted crossings, worst routed path of each kind (for information, already failed)")
         for (source_clock, clock, reason), (delay, entry) in sorted(unlisted.items()):
             say(f"  {source_clock:>9s} -> {clock:10s} {delay:6.2f} ns  {reason}: "
                 f"{describe_source(netlist, entry['source'])} -> {netlist.register_name(entry['cell'])}")
     if untimed:
-        say(f"  {untimed} unlisted paths have no routed path in the SDF (I/O cells) and are not timed")
+        say(f"  {untimed} unlisted paths have no routed path in the SDF and are not timed")
     if partial:
         say(f"note: {partial} paths start at LUT RAM outputs. The SDF has no write-clock-to-output")
         say("arc for LUT RAM, so their figure covers the read side only.")

@@ -140,16 +140,16 @@ for channel in $channels; do
         continue
     fi
 
-    # Check the capture row alone
-    # Most other rows have no crossing here, and the DQ output registers of
-    # the write row are merged into I/O cells that the SDF names after the pad.
+    # Check the read and write rows of the channel
+    # The other rows of the table have no crossing in this design.
     echo "capture_route: crossing check of channel $channel, output in $out/$name.crossings.txt"
     python3 scripts/check_crossings.py --netlist "$out/$name.json" \
         --report "$out/$name.report.json" --sdf "$out/$name.sdf" \
-        --row "capture_a, capture_b to sys125" > "$out/$name.crossings.txt" || status=1
+        --row "capture_a, capture_b to sys125" --row "sys125 to capture_a, capture_b" \
+        > "$out/$name.crossings.txt" || status=1
     sed -n '/^Capture bounds/,/^$/p' "$out/$name.crossings.txt"
     sed -n '/^ *row  structure/,/^[^ ]/p' "$out/$name.crossings.txt" | sed '$d'
-    grep -E '^  FAIL' "$out/$name.crossings.txt"
+    grep -E '^  (FAIL|NOT TIMED)' "$out/$name.crossings.txt"
     tail -n 1 "$out/$name.crossings.txt"
 done
 
@@ -157,4 +157,4 @@ if [ "$status" -ne 0 ]; then
     echo "capture_route: FAILED"
     exit 1
 fi
-echo "capture_route: every capture path of channels $channels is within its bound"
+echo "capture_route: every read and write path of channels $channels is within its bound"

@@ -39,4 +39,18 @@ expect named-row-without-path 1 "NO PATH row" --netlist "$netlist" --table "$pla
 expect named-row-over-bound 1 "setup 0.20) exceeds 4.3 ns" --netlist "$netlist" --table "$plan" $routed \
     --sdf "$cases/setup.sdf" --row "$capture_row"
 
+# Time the DQ I/O registers at the pins of their IOLOGIC
+io_netlist=$cases/io_netlist.json
+io_table=$cases/table_io.rst
+expect io-registers 0 "at phy.data_pin\[0\].pad\$IOL/TXDATA0" --netlist "$io_netlist" --table "$io_table" \
+    $routed --sdf "$cases/io_good.sdf"
+expect io-register-over-bound 1 "TXDATA0) 7.20 ns .* exceeds 7.1 ns" --netlist "$io_netlist" \
+    --table "$io_table" $routed --sdf "$cases/io_over_bound.sdf"
+expect io-register-without-iologic 1 "NOT TIMED .*the SDF has no IOLOGIC phy.data_pin\[0\].pad\$IOL" \
+    --netlist "$io_netlist" --table "$io_table" $routed --sdf "$cases/io_no_iologic.sdf"
+expect io-register-without-setup 1 "NOT TIMED .*no setup check of phy.data_pin\[0\].pad\$IOL/TXDATA0" \
+    --netlist "$io_netlist" --table "$io_table" $routed --sdf "$cases/io_no_setup.sdf"
+expect fabric-register-missing 1 "cell read_phase is not in the SDF" --netlist "$io_netlist" \
+    --table "$io_table" $routed --sdf "$cases/io_missing_fabric.sdf"
+
 finish
