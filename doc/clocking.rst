@@ -426,7 +426,10 @@ full device exists for this path on the present RTL.
 The DQ output and output-enable registers share the I/O cell's clock, so
 they also run on the capture clock. Write data and enables cross from sys125
 to the capture clock at a fixed phase, with 7.4 ns from the sys125 edge to
-the capture edge, and the budget of that path is 7.1 ns.
+the capture edge, and the budget of that path is 7.1 ns. Routed alone on its
+balls, the worst write path takes 5.71 ns on channel A and 5.25 ns on
+channel B, timed at the pins of the DQ IOLOGIC (runs/crossing_check.md,
+fifth run, commit 54af855).
 
 If a channel's phase is trimmed, in 9° steps, the falling capture edge must
 stay between 45° and 180° of sys125. The capture bound then follows from the
@@ -783,7 +786,7 @@ crossing of the synthesized netlist against the crossing table in CI
 (doc/crossing_check.rst), and ``syn/pnr_full.sh`` checks the routed delays of
 every seed that routes. The routed delays of the whole device were last
 checked in full-device run 4, against the bounds of that time, and the
-capture row on each SDRAM channel routed alone (runs/crossing_check.md). The
+read and write rows on each SDRAM channel routed alone (runs/crossing_check.md). The
 fixed-phase transfer has no testbench assertion yet. The resets are tested
 in mid-traffic and in the first cycle after each of them by the top-level
 testbench. The host bus budget rests on assumed figures, and its check has

@@ -61,8 +61,8 @@ the other rows have no crossing. The check prints how many crossings it left
 out, a named row without a crossing still fails, and the last line names the
 rows that were checked. Without ``--row`` every row is checked.
 
-Capture transfer routed alone
------------------------------
+SDRAM channel routed alone
+--------------------------
 
 ``syn/capture_route.sh`` (``make capture-route``, outside CI, about two
 minutes) routes the SDRAM controller of each channel alone, so that the

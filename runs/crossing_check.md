@@ -237,3 +237,63 @@ These were not checked:
 - The skew between sys125 and the capture clocks, which the 0.3 ns margin of
   the bound assumes (doc/clocking.rst, "Fixed-phase capture"), and hold.
 - The write row, whose SDF figure is missing as described above.
+
+## Fifth run, DQ I/O registers timed at their IOLOGIC
+
+The SDF part of the check failed on every crossing into a DQ I/O register.
+Yosys keeps `data_register`, `enable_register` and `capture_register` of each
+DQ bit as flip-flops with `syn_useioff`, and nextpnr merges the three into one
+IOLOGIC per pad. The SDF names only that cell (`sdram_a.phy.data_pin[5].pad$IOL`),
+with the routed arcs into its TXDATA0, TSDATA0 and LSR pins and a setup check
+of 0.1 ns on each. On the channel A files of the fourth run's commit, with the
+read and write rows named, the check gave:
+
+```
+  FAIL sdram_a.phy.data_pin[5].drive[0]: cell sdram_a.phy.data_pin[5].data_register is not in the SDF
+  FAIL sdram_a.phy.data_pin[5].release_n[0]: cell sdram_a.phy.data_pin[5].enable_register is not in the SDF
+  FAIL sdram_a.phy.capture_rise[5]: cell sdram_a.phy.data_pin[5].capture_register is not in the SDF
+crossing check: FAIL (320 findings)
+```
+
+The check now times an I/O register that the SDF does not name at its pin of
+the IOLOGIC (doc/crossing_check.rst, "I/O registers"). A crossing whose
+IOLOGIC or pin is missing is printed as NOT TIMED and is a finding, and a
+missing fabric register fails as before. `syn/capture_route.sh` now names the
+write row as well. `make capture-route` on commit 54af855 (seed 2, 2 min 49 s
+for both channels) passed:
+
+```
+  26  fixed-phase transfer                   0.97   0.40   0.57   0.00    4.3  sdram_a.phy.capture_fall[60] (sdram_a.phy.capture_fall_TRELLIS_FF_Q_59) -> sdram_a.phy.read_data[60]
+  27  fixed-phase transfer                   5.71   0.40   5.21   0.10    7.1  sdram_a.scheduler.pin_write_beat[0] (sdram_a.scheduler.pin_write_beat_TRELLIS_FF_Q) -> sdram_a.phy.data_pin[27].release_n[0] at sdram_a.phy.data_pin[27].pad$IOL/TSDATA0
+crossing check: PASS of rows 26, 27 only
+```
+
+Each channel has 384 crossing paths timed from the SDF, 320 of them at the
+pins of an IOLOGIC (64 data, 64 enable and 192 reset paths) and none NOT
+TIMED. The worst write path of each channel equals the worst sys125 to capture
+path in nextpnr's report (5.71 ns and 5.25 ns), so the IOLOGIC arcs carry the
+routed delay and not zero.
+
+| Channel | Seed | Row | Before (findings) | Worst path (ns) | Bound (ns) |
+|---|---|---|---|---|---|
+| A | 2 | read, 26 | 0 | 0.97 | 4.3 |
+| A | 2 | write, 27 | 320 | 5.71 | 7.1 |
+| B | 2 | read, 26 | 0 | 1.02 | 4.3 |
+| B | 2 | write, 27 | 320 | 5.25 | 7.1 |
+
+`make test-checks` passed on the same commit, with the five new capture cases
+(doc/crossing_check.rst, "Check cases"): the DQ registers of one bit are timed
+at their IOLOGIC and pass, and 7.20 ns to TXDATA0 against 7.1 ns, an SDF file
+without the IOLOGIC, one without the setup check on TXDATA0 and one without a
+fabric register each fail. The script of commit 1377f2a fails on the passing
+case with `cell phy.data_pin[0].data_register is not in the SDF`.
+`bash tests/cases/crossings/run.sh` passed as well.
+
+These were not checked:
+
+- The full device, which has not routed on the present RTL, so its 640 DQ
+  paths have not been timed this way.
+- A crossing launched by an input I/O register (INFF of the IOLOGIC) and an
+  I/O register driving a port with no pad cell (`$tr_io$IOL`). The check
+  handles both, but no case and no design here has such a crossing.
+- The pad and input buffer, to which the SDF gives no delay, and hold.
