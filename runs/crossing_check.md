@@ -280,6 +280,20 @@ routed delay and not zero.
 | A | 2 | write, 27 | 320 | 5.71 | 7.1 |
 | B | 2 | read, 26 | 0 | 1.02 | 4.3 |
 | B | 2 | write, 27 | 320 | 5.25 | 7.1 |
+| A | 1 | read, 26 | not run | 0.94 | 4.3 |
+| A | 1 | write, 27 | not run | 5.50 | 7.1 |
+| B | 1 | read, 26 | not run | 1.02 | 4.3 |
+| B | 1 | write, 27 | not run | 5.29 | 7.1 |
+| A | 3 | read, 26 | not run | 1.12 | 4.3 |
+| A | 3 | write, 27 | not run | 5.78 | 7.1 |
+| B | 3 | read, 26 | not run | 1.16 | 4.3 |
+| B | 3 | write, 27 | not run | 6.07 | 7.1 |
+
+Seeds 1 and 3 were run with `SEED=1` and `SEED=3` on the same commit, and
+passed with no path NOT TIMED. The worst write path of every seed and channel
+ends at the TSDATA0 pin of a DQ IOLOGIC and starts at
+`scheduler.pin_write_beat`, which drives all 64 output enables through one
+inverter.
 
 `make test-checks` passed on the same commit, with the five new capture cases
 (doc/crossing_check.rst, "Check cases"): the DQ registers of one bit are timed
