@@ -292,8 +292,8 @@ routed delay and not zero.
 Seeds 1 and 3 were run with `SEED=1` and `SEED=3` on the same commit, and
 passed with no path NOT TIMED. The worst write path of every seed and channel
 ends at the TSDATA0 pin of a DQ IOLOGIC and starts at
-`scheduler.pin_write_beat`, which drives all 64 output enables through one
-inverter.
+`scheduler.pin_write_beat`. In the SDF of channel A, seed 2, one LUT after
+that register drives the TSDATA0 pins of all 64 DQ bits.
 
 `make test-checks` passed on the same commit, with the five new capture cases
 (doc/crossing_check.rst, "Check cases"): the DQ registers of one bit are timed
