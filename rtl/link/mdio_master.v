@@ -118,7 +118,8 @@ module mdio_master (
 
     wire busy = pending || (active && frame_host && !abandoned);
     integer port;
-    wire last_cycle = active && !abandoned && phase == LAST_PHASE && bit_count == LAST_BIT;
+    wire frame_end = active && phase == LAST_PHASE && bit_count == LAST_BIT;
+    wire finished = frame_end && !abandoned && !reset;
 
     // Build a clause 22 frame, preamble first
     function [63:0] frame;
@@ -133,104 +134,96 @@ module mdio_master (
     initial begin
         done_toggle = 1'b0;
         active = 1'b0;
+        abandoned = 1'b0;
+        phase = 6'd0;
+        bit_count = 6'd0;
+        gap = 6'd0;
     end
 
     always @(posedge clock) begin
+        // Accept a host command unless one is waiting or running
+        if (command_write && !busy && !reset) begin
+            pending <= 1'b1;
+            command_read <= register_write_data[26];
+            command_phy <= register_write_data[25:21];
+            command_register <= register_write_data[20:16];
+            command_data <= register_write_data[15:0];
+        end
+
+        // Start the host's command first, else the next poll
+        if (!reset && !active && gap == 6'd0 && (pending || poll_found)) begin
+            active <= 1'b1;
+            phase <= 6'd0;
+            bit_count <= 6'd0;
+            answered <= 1'b0;
+            frame_host <= pending;
+            if (pending) begin
+                pending <= 1'b0;
+                frame_read <= command_read;
+                frame_phy <= command_phy;
+                frame_register <= command_register;
+                frame_bits <= frame(command_read, command_phy, command_register, command_data);
+            end else begin
+                poll_next <= poll_port + 2'd1;
+                frame_read <= 1'b1;
+                frame_phy <= poll_address[5 * poll_port +: 5];
+                frame_register <= BASIC_STATUS;
+                frame_bits <= frame(1'b1, poll_address[5 * poll_port +: 5], BASIC_STATUS, 16'd0);
+            end
+        end else if (gap != 6'd0)
+            gap <= gap - 6'd1;
+
+        // Step through the bit periods
+        if (active) begin
+            if (phase == LAST_PHASE) begin
+                phase <= 6'd0;
+                bit_count <= bit_count + 6'd1;
+                frame_bits <= {frame_bits[62:0], 1'b1};
+            end else
+                phase <= phase + 6'd1;
+
+            if (phase == SAMPLE_PHASE && frame_read) begin
+                read_data <= {read_data[14:0], mdio_seen};
+                if (bit_count == ANSWER_BIT)
+                    answered <= !mdio_seen;
+            end
+        end
+
+        // Keep a frame under way at a reset going to its last bit, because
+        // clause 22 has no abort and a PHY that is out of reset would take
+        // the next preamble as the rest of the frame. Its result is dropped.
+        if (reset && active)
+            abandoned <= 1'b1;
+
+        // Finish, and report to the host or update the link state
+        if (frame_end) begin
+            active <= 1'b0;
+            abandoned <= 1'b0;
+            gap <= GAP_CYCLES;
+        end
+
+        if (finished && frame_host) begin
+            done_toggle <= !done_toggle;
+            if (frame_read) begin
+                status_data <= read_data;
+                status_no_answer <= !answered;
+            end
+        end
+
+        for (port = 0; port < 4; port = port + 1)
+            if (!poll_enable[port])
+                link_state[port] <= 1'b1;
+            else if (finished && frame_read && frame_register == BASIC_STATUS &&
+                     frame_phy == poll_address[5 * port +: 5])
+                link_state[port] <= answered && read_data[2];
+
+        // Clear the waiting command, the result and the poll order
         if (reset) begin
             pending <= 1'b0;
-            gap <= 6'd0;
             poll_next <= 2'd0;
             status_data <= 16'd0;
             status_no_answer <= 1'b0;
             link_state <= 4'hF;
-
-            // A reset lets a high phase of MDC that has begun run to its end,
-            // because clause 22 gives MDC a minimum high time. MDIO keeps its
-            // level until that falling edge to hold the data for the PHY.
-            if (active && phase >= RISE_PHASE && phase != LAST_PHASE) begin
-                abandoned <= 1'b1;
-                phase <= phase + 6'd1;
-            end else begin
-                active <= 1'b0;
-                abandoned <= 1'b0;
-                phase <= 6'd0;
-                bit_count <= 6'd0;
-            end
-        end else begin
-            // Accept a host command unless one is waiting or running
-            if (command_write && !busy) begin
-                pending <= 1'b1;
-                command_read <= register_write_data[26];
-                command_phy <= register_write_data[25:21];
-                command_register <= register_write_data[20:16];
-                command_data <= register_write_data[15:0];
-            end
-
-            // Start the host's command first, else the next poll
-            if (!active && gap == 6'd0 && (pending || poll_found)) begin
-                active <= 1'b1;
-                phase <= 6'd0;
-                bit_count <= 6'd0;
-                answered <= 1'b0;
-                frame_host <= pending;
-                if (pending) begin
-                    pending <= 1'b0;
-                    frame_read <= command_read;
-                    frame_phy <= command_phy;
-                    frame_register <= command_register;
-                    frame_bits <= frame(command_read, command_phy, command_register, command_data);
-                end else begin
-                    poll_next <= poll_port + 2'd1;
-                    frame_read <= 1'b1;
-                    frame_phy <= poll_address[5 * poll_port +: 5];
-                    frame_register <= BASIC_STATUS;
-                    frame_bits <= frame(1'b1, poll_address[5 * poll_port +: 5], BASIC_STATUS, 16'd0);
-                end
-            end else if (gap != 6'd0)
-                gap <= gap - 6'd1;
-
-            // Step through the bit periods
-            if (active) begin
-                if (phase == LAST_PHASE) begin
-                    phase <= 6'd0;
-                    bit_count <= bit_count + 6'd1;
-                    frame_bits <= {frame_bits[62:0], 1'b1};
-                end else
-                    phase <= phase + 6'd1;
-
-                if (phase == SAMPLE_PHASE && frame_read) begin
-                    read_data <= {read_data[14:0], mdio_seen};
-                    if (bit_count == ANSWER_BIT)
-                        answered <= !mdio_seen;
-                end
-            end
-
-            // End an abandoned frame with its high phase
-            if (active && abandoned && phase == LAST_PHASE) begin
-                active <= 1'b0;
-                abandoned <= 1'b0;
-                gap <= GAP_CYCLES;
-            end
-
-            // Finish, and report to the host or update the link state
-            if (last_cycle) begin
-                active <= 1'b0;
-                gap <= GAP_CYCLES;
-                if (frame_host) begin
-                    done_toggle <= !done_toggle;
-                    if (frame_read) begin
-                        status_data <= read_data;
-                        status_no_answer <= !answered;
-                    end
-                end
-            end
-
-            for (port = 0; port < 4; port = port + 1)
-                if (!poll_enable[port])
-                    link_state[port] <= 1'b1;
-                else if (last_cycle && frame_read && frame_register == BASIC_STATUS &&
-                         frame_phy == poll_address[5 * port +: 5])
-                    link_state[port] <= answered && read_data[2];
         end
     end
 

@@ -15,8 +15,8 @@ from cocotb.triggers import Timer as ExactTimer  # noqa: E402
 from refmodel import (FLAG_ACK_REQUEST, NakReason, Record, RecordType, Status,  # noqa: E402
                       Transmission, wire_time_ns)
 from refmodel.formats import Endpoints  # noqa: E402
-from phy_model import (CONTROL_LOOPBACK, LINK_STATUS, MDC_HALF_NS, STATUS_BASE,  # noqa: E402
-                       CORE_CYCLE_NS, PhyManagement)
+from phy_model import (CONTROL_LOOPBACK, FRAME_BITS, LINK_STATUS, MDC_HALF_NS,  # noqa: E402
+                       STATUS_BASE, CORE_CYCLE_NS, PhyManagement)
 from system_bench import TxFrame, now_ns  # noqa: E402
 from system_host import LONG, POWER_UP_CYCLES, system, want  # noqa: E402
 
@@ -692,28 +692,39 @@ async def calibration_centres_each_port(dut):
     await final_checks(sut)
 
 
-def mdc_reset_problems(edges, reset_ns, quiet_until_ns):
-    """edges holds (time, level) of MDC at the pin. Every phase lasts at least 160 ns, the
-    high phase under way at the data-path reset its full 200 ns, and MDC then stays low."""
+def abandoned_frame_problems(edges, reset_ns, quiet_until_ns):
+    """edges holds (time, level) of MDC at the pin from before the frame under way at the
+    data-path reset. Every phase lasts at least 160 ns, MDC is high at the reset, the frame
+    keeps its 200 ns phases through the reset to its last bit, and MDC then stays low."""
     problems = []
+    edges = [(time, level) for time, level in edges if time <= quiet_until_ns]
     for (start, level), (end, _) in zip(edges, edges[1:]):
         if end - start < MDC_PHASE_MIN_NS:
             problems.append(f"MDC {'high' if level else 'low'} for {end - start:.1f} ns from "
                             f"{start:.1f} ns, at least {MDC_PHASE_MIN_NS} ns")
-    before = [index for index, (time, _) in enumerate(edges) if time <= reset_ns]
-    if not before or not edges[before[-1]][1]:
-        return problems + [f"MDC was not high at the data-path reset at {reset_ns:.1f} ns"]
-    rise = edges[before[-1]][0]
-    after = edges[before[-1] + 1:]
-    if not after:
-        return problems + [f"MDC still high at {quiet_until_ns:.1f} ns"]
-    fall = after[0][0]
-    if abs(fall - rise - MDC_HALF_NS) > 0.5:
-        problems.append(f"MDC high phase under way at the reset lasted {fall - rise:.1f} ns, "
-                        f"{MDC_HALF_NS} ns expected")
-    later = [time for time, _ in after[1:] if time <= quiet_until_ns]
+    before = [level for time, level in edges if time <= reset_ns]
+    if not before or not before[-1]:
+        problems.append(f"MDC was not high at the data-path reset at {reset_ns:.1f} ns")
+    if not edges:
+        return problems + ["no MDC edge"]
+
+    # the frame's 128 edges, 200 ns apart from its first rising edge
+    first = edges[0][0]
+    frame = edges[:2 * FRAME_BITS]
+    for index, (time, level) in enumerate(frame):
+        if level != 1 - index % 2 or abs(time - first - index * MDC_HALF_NS) > 0.5:
+            problems.append(f"MDC edge {index} of the frame under way at the reset is "
+                            f"{'high' if level else 'low'} at {time:.1f} ns, "
+                            f"{'high' if index % 2 == 0 else 'low'} at "
+                            f"{first + index * MDC_HALF_NS:.1f} ns expected")
+            break
+    rises = sum(1 for _, level in frame if level)
+    if rises != FRAME_BITS or frame[-1][0] <= reset_ns:
+        problems.append(f"frame under way at the reset ended with {rises} rising MDC edges, "
+                        f"the last at {frame[-1][0]:.1f} ns, {FRAME_BITS} expected")
+    later = edges[2 * FRAME_BITS:]
     if later:
-        problems.append(f"{len(later)} MDC edges after the reset, first at {later[0]:.1f} ns")
+        problems.append(f"{len(later)} MDC edges after the frame, first at {later[0][0]:.1f} ns")
     return problems
 
 
@@ -860,9 +871,9 @@ async def mdio_transactions(dut):
 
 @cocotb.test()
 async def mdio_datapath_reset(dut):
-    """A data-path reset inside a high phase of MDC during a read: the phase lasts its
-    200 ns, MDC then stays low with MDIO released and MDIO_DONE clear, and the next read is
-    whole."""
+    """A data-path reset inside a high phase of MDC during a read: the read runs to its last
+    bit with every phase 200 ns, MDC then stays low with MDIO released, MDIO_STATUS and
+    MDIO_DONE show nothing of it, and the next read is whole."""
     sut = await system(dut)
     driver = sut.driver
     phys = start_phys(sut)
@@ -879,11 +890,13 @@ async def mdio_datapath_reset(dut):
     watchers = [cocotb.start_soon(watch(dut.phy_mdc, edges)),
                 cocotb.start_soon(watch(dut.channel_a.sys_reset, resets))]
 
-    # A read of register 2, and the reset 2 us into it. The supervisor raises the core90
-    # and sys125 resets together about 135 ns after the CONTROL write starts, so the write
-    # starts 60 ns before a rising MDC edge to reach the core well inside the high phase.
+    # A read of register 0, whose value 0x1140 would show in MDIO_STATUS, and the reset 2 us
+    # into it. The supervisor raises the core90 and sys125 resets together about 135 ns after
+    # the CONTROL write starts, so the write starts 60 ns before a rising MDC edge to reach
+    # the core well inside the high phase.
     await driver.write32(nic.INT_STATUS, INT_MDIO_DONE)
-    await driver.write32(MDIO_COMMAND, 1 << 26 | 2 << 16 | PHY_ADDRESSES[0] << 21)
+    started = now_ns()
+    await driver.write32(MDIO_COMMAND, 1 << 26 | 0 << 16 | PHY_ADDRESSES[0] << 21)
     await Timer(2000, "ns")
     await dut.phy_mdc.value_change
     while int(dut.phy_mdc.value):
@@ -896,27 +909,35 @@ async def mdio_datapath_reset(dut):
     await driver.set_control(driver.control & ~nic.CONTROL_DATAPATH_RESET)
     await driver.wait_ready(limit_us=400 if LONG else 150)
     sut.bench.datapath_ready = True
+    frame_end = started + MDIO_SLOT_NS
+    if now_ns() < frame_end:
+        await Timer(frame_end - now_ns(), "ns")
     await Timer(2, "us")
     quiet_until = now_ns()
     for watcher in watchers:
         watcher.cancel()
     reset_ns = next((time for time, level in resets if level and time >= written), quiet_until)
     rise = max((time for time, level in edges if level and time <= reset_ns), default=0.0)
+    last_fall = edges[-1][0] if edges else reset_ns
     dut._log.info("CONTROL written at %.1f ns, data-path reset at %.1f ns, %.1f ns after the "
-                  "rising MDC edge at %.1f ns, edges from 1 us before: %s", written, reset_ns,
-                  reset_ns - rise, rise,
-                  [(round(time, 1), level) for time, level in edges if time > reset_ns - 1000])
-    problems += mdc_reset_problems(edges, reset_ns, quiet_until)
-    if phys.nic_drives_between(max(reset_ns, rise + MDC_HALF_NS) + CORE_CYCLE_NS, quiet_until):
-        problems.append("device drove MDIO after the phase under way at the reset")
+                  "rising MDC edge at %.1f ns, %d MDC edges from %.1f ns to %.1f ns",
+                  written, reset_ns, reset_ns - rise, rise, len(edges),
+                  edges[0][0] if edges else 0.0, last_fall)
+    problems += abandoned_frame_problems(edges, reset_ns, quiet_until)
+    if phys.nic_drives_between(last_fall + CORE_CYCLE_NS, quiet_until):
+        problems.append("device drove MDIO after the frame under way at the reset")
+    abandoned = [frame for frame in phys.transactions(started)
+                 if frame.start_ns <= reset_ns and frame.opcode == 0b10 and frame.register == 0
+                 and frame.phy == PHY_ADDRESSES[0]]
+    if len(abandoned) != 1:
+        problems.append("the PHY saw no whole read of register 0 across the reset")
     status = await driver.read32(MDIO_STATUS)
     interrupt = await driver.read32(nic.INT_STATUS)
     problems += counter_problems("MDIO_STATUS after the data-path reset", status, 0)
     if interrupt & INT_MDIO_DONE:
         problems.append(f"INT_STATUS {interrupt:#x} with MDIO_DONE after an abandoned read")
 
-    # the abandoned frame ends the PHY's view, and a fresh read must be whole
-    phys.frame = None
+    # a fresh read must be whole
     mark = now_ns()
     data, missing = await management.read_phy(0, 1)
     frames = phys.transactions(mark)
@@ -1455,11 +1476,15 @@ async def link_checks_catch_planted_faults(dut):
     caught["MDIO BUSY fall"] = bool(busy_fall_problems([(0.0, 50.0, 0)], 500.0)) and \
         bool(busy_fall_problems([(600.0, 650.0, 1)], 500.0))
     caught["MDIO_STATUS"] = bool(status_problems("", 0xFFFF_0000, 0xFFFF, 1))
-    whole = [(0.0, 1), (200.0, 0), (400.0, 1), (600.0, 0)]
-    caught["MDC at a data-path reset"] = not mdc_reset_problems(whole, 450.0, 2000.0) and \
-        bool(mdc_reset_problems(whole[:3] + [(480.0, 0)], 450.0, 2000.0)) and \
-        bool(mdc_reset_problems(whole + [(1500.0, 1), (1508.0, 0)], 450.0, 2000.0)) and \
-        bool(mdc_reset_problems(whole, 650.0, 2000.0))
+    whole = [(MDC_HALF_NS * index, 1 - index % 2) for index in range(2 * FRAME_BITS)]
+    cut = whole[:21] + [(4300.0, 0)]
+    caught["MDC at a data-path reset"] = not abandoned_frame_problems(whole, 4100.0, 30_000.0) \
+        and bool(abandoned_frame_problems(cut, 4100.0, 30_000.0)) \
+        and bool(abandoned_frame_problems(whole[:50] + [(time + 8.0, level) for time, level
+                                                        in whole[50:]], 4100.0, 30_000.0)) \
+        and bool(abandoned_frame_problems(whole + [(27_000.0, 1), (27_200.0, 0)], 4100.0,
+                                          30_000.0)) \
+        and bool(abandoned_frame_problems(whole, 4300.0, 30_000.0))
     caught["MDIO write while BUSY"] = bool(dropped_command_problems([frame, frame], [], [])) \
         and bool(dropped_command_problems([frame], [], [(12, 0, 0, 0)]))
     polls = [type(frame)(start_ns=0.0, rises=[26_000.0 * index], bits=[], opcode=2, register=1,

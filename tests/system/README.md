@@ -68,13 +68,19 @@ checks the MDC and MDIO timing of every frame at the pins. By default it
 drives each read bit only in a 20 ns window around the sample point of the
 specification, so a sample taken elsewhere reads wrong data.
 
-`mdio_datapath_reset` sets CONTROL.DATAPATH_RESET during a read so that the
-reset reaches the core about 100 ns into a high phase of MDC. The supervisor
-raises the core90 and sys125 resets together, so the test times the reset by
-the sys125 reset of channel A. At the pin every MDC phase must last at least
-160 ns and the phase under way its full 200 ns, MDC must then stay low and
-MDIO released until 2 us after DATAPATH_READY, and the next read must be
-whole.
+`mdio_datapath_reset` sets CONTROL.DATAPATH_RESET during a read of
+register 0 so that the reset reaches the core about 100 ns into a high phase
+of MDC. The supervisor raises the core90 and sys125 resets together, so the
+test times the reset by the sys125 reset of channel A. At the pin every MDC
+phase must last at least 160 ns, and the read under way must keep its
+200 ns phases to its 64th rising edge, which the PHY model takes as a whole
+frame. MDC must then stay low and MDIO released until 2 us after both that
+frame and DATAPATH_READY. MDIO_STATUS must read 0 with MDIO_DONE clear,
+although the PHY answered 0x1140, and the next read must be whole. On the
+master of commit 1377f2a, which ends the frame with the phase under way,
+the test fails: the read stops after 7 rising MDC edges, the PHY model takes
+the next read's bits as the rest of it, and that read gets NO_ANSWER
+(MDIO_STATUS 0xffff0002).
 
 The sinks sample 2 ns after each TXC edge while CONTROL.TXC_SHIFT is 0, as a
 PHY that adds the transmit clock delay, and at the edges when it is 1. They
