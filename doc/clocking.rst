@@ -734,7 +734,9 @@ core is unlocked, or host_reset_n is low. This is what happens:
 
 #. The supervisor resets core90 and sys125 together, with every crossing
    between them. The ports are not reset, but each drops the frames it
-   receives (counted as overflow) and sends nothing.
+   receives (counted as overflow) and sends nothing. An MDIO transaction
+   under way runs to its end, as PHY management in doc/interface.rst
+   describes.
 #. Every FIFO read side in core90 and sys125 drains. sys125 empties each port
    buffer by setting its freed pointer to the committed pointer and drops
    what is queued for the SDRAM, so no write issued before the reset reaches

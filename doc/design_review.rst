@@ -1053,11 +1053,16 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
        the next preamble (0x1140 can become 0x1FFF, which powers the PHY
        down), and a cut read leaves the PHY driving MDIO into the next
        frame.
-     - Not fixed yet. Proposed: keep the MDIO shifter out of the data-path
-       reset and let a started frame run to its end, discarding only its
-       result and MDIO_DONE.
-     - None yet. ``mdio_datapath_reset`` checks the MDC phases only.
-       Listed in the README.
+     - Fixed. No reset stops the MDIO shifter, so a frame under way at a
+       reset runs to its last bit and its gap. Only its result, MDIO_DONE
+       and its effect on link_up are dropped (PHY management in
+       doc/interface.rst).
+     - ``tests/system`` ``mdio_datapath_reset``: a read reset in its
+       preamble must run its 64 MDC periods, leave MDIO_STATUS at 0 and
+       MDIO_DONE clear, and the next read must be whole. It fails on
+       commit 1377f2a (the read stops after 7 rising MDC edges, and the
+       next read gets NO_ANSWER) and passes on commit 0f7a07d. A write cut
+       in its data bits is not tested at the top level.
    * - G4
      - major
      - A hit on an overflow way whose completion is decided late in C1
@@ -1171,5 +1176,7 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
      - No document names the reset of the MDC and MDIO logic, and after a
        loss of lock of PLL core the full high phase is timed by an unlocked
        clock.
-     - Not fixed yet. It goes with G3.
-     - None yet. Listed in the README.
+     - Partly fixed. PHY management in doc/interface.rst names the reset
+       of the MDIO master. The rest of a frame after a loss of lock of PLL
+       core is still timed by the unlocked clock, and the document says so.
+     - None for the unlocked clock.

@@ -367,17 +367,22 @@ INT_STATUS.LINK_DOWN and logs LINK_DOWN with the port as INDEX. Because bit
 Many PHYs report the link down in loopback, so clear ENABLE[n] before you
 put the PHY of port n in loopback (see the port reset under Resets).
 
-MDIO_POLL is cleared by the device reset only. A data-path reset abandons a
-running transaction, drops a command that waits, and clears MDIO_STATUS.
-MDIO_DONE is not set for the abandoned transaction, and its result does not
-count for link_up. If MDC is high when the reset reaches core90, that high
-phase still lasts its full 18 cycles, and MDIO keeps its level until MDC
-falls. MDC then stays low and MDIO is released. If MDC is low, it stays low
-and MDIO is released at once. A transaction that starts after the reset has
-its first rising MDC edge 18 or more cycles after the last falling edge, so
-every phase of MDC lasts at least 200 ns. When the reset ends before that
-last high phase does, a command that you write is accepted and starts after
-the phase and its gap, as after a running poll.
+MDIO_POLL is cleared by the device reset only. A data-path reset drops a
+command that waits and clears MDIO_STATUS. It does not cut a transaction
+that is under way, because a clause 22 frame cannot be aborted and the PHYs
+stay out of reset. That transaction runs to its last bit through the reset
+and after it, with MDC and MDIO exactly as in any other transaction, and is
+followed by the usual gap. Its result is discarded. MDIO_DONE is not set,
+MDIO_STATUS keeps its cleared value, the result does not count for link_up,
+and BUSY reads 0 while the transaction finishes. Polls and a command that
+you write after the reset wait for it and its gap, as they wait for a
+running poll. The device reset
+treats a running transaction in the same way, although the PHYs are then
+held in reset through CONTROL.PHY_RESET.
+
+Note that after a loss of lock of PLL core the rest of the transaction is
+timed by the unlocked core90 clock, so its MDC phases are not guaranteed to
+last 200 ns.
 
 SDRAM channels
 ~~~~~~~~~~~~~~
@@ -1349,8 +1354,8 @@ listed.
    * - An MDIO_COMMAND write while MDIO_STATUS.BUSY is 1
      - Dropped and not logged.
    * - An MDIO_COMMAND write and a link poll due in the same cycle
-     - Your transaction goes first. A command written while a poll runs
-       starts after that poll and its gap.
+     - Your transaction goes first. A command written while a poll, or a
+       transaction that a reset abandoned, runs starts after it and its gap.
    * - An MDIO_POLL write while a transaction runs
      - The transaction keeps the PHY address it started with. Its result
        updates link_up[n] if, when it ends, ENABLE[n] is 1 and the PHY
@@ -1391,7 +1396,9 @@ reset asynchronously and released synchronously to its own clock.
      - CONTROL.DATAPATH_RESET, sys or core PLL loss of lock
      - SDRAM deselected and initialised again afterwards, SDRAM beats held,
        every port drops its frames (counted as overflow), cuts the frame it
-       is sending at once, which ends with a bad FCS, and sends nothing more
+       is sending at once, which ends with a bad FCS, and sends nothing
+       more. An MDIO transaction under way runs to its end (see PHY
+       management).
      - queues disabled, ring indices 0, connections CLOSED, SDRAM contents
        undefined
 

@@ -151,11 +151,11 @@ PHY management and transmit clock
 ``mdio_master`` (rtl/link) runs in core90 as the MDIO slave of the core
 register window at 0x030 to 0x03C. It drives ``phy_mdc`` from a register,
 and ``phy_mdio`` through a BB cell whose output and release come from
-registers, so neither pin can glitch. ``core_reset`` does not clear these
-registers. A reset that meets a high phase of MDC lets it run for its 18
-cycles, and MDC then falls as MDIO is released. The ``link_up`` and
-``done_toggle`` outputs of the master drive the core events ``link_up[3:0]``
-and ``core_interrupt_toggle[1]`` of the host target.
+registers, so neither pin can glitch. Neither ``core_reset`` nor
+``device_reset_core`` stops its frame shifter or gap counter. A frame under
+way at a reset runs to its last bit, and only its result is discarded. The
+``link_up`` and ``done_toggle`` outputs of the master drive the core events
+``link_up[3:0]`` and ``core_interrupt_toggle[1]`` of the host target.
 
 ``rx_calibration`` (rtl/mac) is the calibration slave of the window. It
 asks the ACK builder for training frames through ``training_valid`` and
