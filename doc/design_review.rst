@@ -1058,8 +1058,9 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
        and its effect on link_up are dropped (PHY management in
        doc/interface.rst).
      - ``tests/system`` ``mdio_datapath_reset``: a read reset in its
-       preamble must run its 64 MDC periods, leave MDIO_STATUS at 0 and
-       MDIO_DONE clear, and the next read must be whole. It fails on
+       preamble must run its 64 MDC periods and report nothing, and a read
+       written while it finishes must wait for it and its gap and be
+       whole. It fails on
        commit 1377f2a (the read stops after 7 rising MDC edges, and the
        next read gets NO_ANSWER) and passes on commit 0f7a07d. A write cut
        in its data bits is not tested at the top level.

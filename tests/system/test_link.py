@@ -872,12 +872,11 @@ async def mdio_transactions(dut):
 @cocotb.test()
 async def mdio_datapath_reset(dut):
     """A data-path reset inside a high phase of MDC during a read: the read runs to its last
-    bit with every phase 200 ns, MDC then stays low with MDIO released, MDIO_STATUS and
-    MDIO_DONE show nothing of it, and the next read is whole."""
+    bit with every phase 200 ns and reports nothing, and a read written just after the reset
+    waits for it and its gap and is whole."""
     sut = await system(dut)
     driver = sut.driver
     phys = start_phys(sut)
-    management = Management(sut, phys)
     problems = []
     edges = []
     resets = []
@@ -907,43 +906,56 @@ async def mdio_datapath_reset(dut):
     await driver.set_control(driver.control | nic.CONTROL_DATAPATH_RESET)
     await Timer(1000, "ns")
     await driver.set_control(driver.control & ~nic.CONTROL_DATAPATH_RESET)
-    await driver.wait_ready(limit_us=400 if LONG else 150)
-    sut.bench.datapath_ready = True
-    frame_end = started + MDIO_SLOT_NS
-    if now_ns() < frame_end:
-        await Timer(frame_end - now_ns(), "ns")
+
+    # write a read of register 1 once core90 is out of reset, while the first read still runs
     await Timer(2, "us")
-    quiet_until = now_ns()
-    for watcher in watchers:
-        watcher.cancel()
-    reset_ns = next((time for time, level in resets if level and time >= written), quiet_until)
-    rise = max((time for time, level in edges if level and time <= reset_ns), default=0.0)
-    last_fall = edges[-1][0] if edges else reset_ns
-    dut._log.info("CONTROL written at %.1f ns, data-path reset at %.1f ns, %.1f ns after the "
-                  "rising MDC edge at %.1f ns, %d MDC edges from %.1f ns to %.1f ns",
-                  written, reset_ns, reset_ns - rise, rise, len(edges),
-                  edges[0][0] if edges else 0.0, last_fall)
-    problems += abandoned_frame_problems(edges, reset_ns, quiet_until)
-    if phys.nic_drives_between(last_fall + CORE_CYCLE_NS, quiet_until):
-        problems.append("device drove MDIO after the frame under way at the reset")
-    abandoned = [frame for frame in phys.transactions(started)
-                 if frame.start_ns <= reset_ns and frame.opcode == 0b10 and frame.register == 0
-                 and frame.phy == PHY_ADDRESSES[0]]
-    if len(abandoned) != 1:
-        problems.append("the PHY saw no whole read of register 0 across the reset")
+    mark = now_ns()
+    await driver.write32(MDIO_COMMAND, 1 << 26 | 1 << 16 | PHY_ADDRESSES[0] << 21)
+    waiting = await driver.read32(MDIO_STATUS)
+    problems += counter_problems("MDIO_STATUS after a command written during the abandoned read",
+                                 waiting, 1)
+
+    # check MDIO_STATUS and MDIO_DONE 200 ns after the last falling edge of the abandoned read
+    first_rise = edges[0][0] if edges else started
+    quiet_until = first_rise + (2 * FRAME_BITS - 1) * MDC_HALF_NS + MDC_HALF_NS
+    await Timer(quiet_until - now_ns(), "ns")
     status = await driver.read32(MDIO_STATUS)
     interrupt = await driver.read32(nic.INT_STATUS)
-    problems += counter_problems("MDIO_STATUS after the data-path reset", status, 0)
+    problems += counter_problems("MDIO_STATUS after the abandoned read", status, 1)
     if interrupt & INT_MDIO_DONE:
         problems.append(f"INT_STATUS {interrupt:#x} with MDIO_DONE after an abandoned read")
 
-    # a fresh read must be whole
-    mark = now_ns()
-    data, missing = await management.read_phy(0, 1)
-    frames = phys.transactions(mark)
-    problems += status_problems("after the reset", data << 16 | missing << 1,
-                                STATUS_BASE | LINK_STATUS, 0)
-    problems += [] if len(frames) == 1 else [f"{len(frames)} whole frames after the reset"]
+    # wait for the second read and for the data path
+    while status & 1:
+        want(now_ns() - mark < 80_000, f"MDIO_STATUS {status:#x} still BUSY 80 us after the "
+                                       f"command")
+        await Timer(1, "us")
+        status = await driver.read32(MDIO_STATUS)
+    problems += status_problems("after the reset", status, STATUS_BASE | LINK_STATUS, 0)
+    await driver.wait_ready(limit_us=400 if LONG else 150)
+    sut.bench.datapath_ready = True
+    for watcher in watchers:
+        watcher.cancel()
+
+    reset_ns = next((time for time, level in resets if level and time >= written), quiet_until)
+    rise = max((time for time, level in edges if level and time <= reset_ns), default=0.0)
+    ends = [time for time, level in edges if time <= quiet_until]
+    last_fall = ends[-1] if ends else reset_ns
+    dut._log.info("CONTROL written at %.1f ns, data-path reset at %.1f ns, %.1f ns after the "
+                  "rising MDC edge at %.1f ns, %d MDC edges from %.1f ns to %.1f ns, second "
+                  "read written at %.1f ns", written, reset_ns, reset_ns - rise, rise, len(ends),
+                  ends[0] if ends else 0.0, last_fall, mark)
+    problems += abandoned_frame_problems(edges, reset_ns, quiet_until)
+    drives = [time for time, level in phys.nic_drive if level and time > last_fall]
+    dut._log.info("device drives MDIO again %.1f ns after the last falling MDC edge",
+                  drives[0] - last_fall if drives else -1.0)
+    if phys.nic_drives_between(last_fall + CORE_CYCLE_NS,
+                               last_fall + 2 * MDC_HALF_NS - CORE_CYCLE_NS):
+        problems.append("device drove MDIO in the gap after the abandoned read")
+    frames = [(frame.opcode, frame.phy, frame.register) for frame in phys.transactions(started)]
+    wanted = [(0b10, PHY_ADDRESSES[0], 0), (0b10, PHY_ADDRESSES[0], 1)]
+    if frames != wanted:
+        problems.append(f"whole frames (opcode, PHY, register) {frames}, {wanted} expected")
     phys.stop()
     problems += phys.problems
     want(not problems, "; ".join(problems[:6]))

@@ -71,16 +71,21 @@ specification, so a sample taken elsewhere reads wrong data.
 `mdio_datapath_reset` sets CONTROL.DATAPATH_RESET during a read of
 register 0 so that the reset reaches the core about 100 ns into a high phase
 of MDC. The supervisor raises the core90 and sys125 resets together, so the
-test times the reset by the sys125 reset of channel A. At the pin every MDC
-phase must last at least 160 ns, and the read under way must keep its
-200 ns phases to its 64th rising edge, which the PHY model takes as a whole
-frame. MDC must then stay low and MDIO released until 2 us after both that
-frame and DATAPATH_READY. MDIO_STATUS must read 0 with MDIO_DONE clear,
-although the PHY answered 0x1140, and the next read must be whole. On the
-master of commit 1377f2a, which ends the frame with the phase under way,
-the test fails: the read stops after 7 rising MDC edges, the PHY model takes
-the next read's bits as the rest of it, and that read gets NO_ANSWER
-(MDIO_STATUS 0xffff0002).
+test times the reset by the sys125 reset of channel A. A read of register 1
+is written 2 us after the reset ends, while the first read still runs, and
+MDIO_STATUS must then show BUSY alone. At the pin every MDC phase must last
+at least 160 ns, and the first read must keep its 200 ns phases to its 64th
+rising edge. 200 ns after its last falling edge MDIO_STATUS must still show
+BUSY alone with MDIO_DONE clear, although the PHY answered 0x1140, and the
+device must not drive MDIO in the 400 ns gap. The PHY model must see exactly
+the two reads whole, and the second must return register 1.
+
+On the master of commit 1377f2a, which ends the frame with the phase under
+way, the test fails. The first read stops after 7 rising MDC edges, the PHY
+model takes the second read's bits as the rest of it, and the second read
+gets NO_ANSWER (MDIO_STATUS 0xffff0002). With the master of commit
+0f7a07d the test passes, and the second read starts to drive MDIO 400.0 ns
+after the last falling edge of the first, at 68,115.6 ns.
 
 The sinks sample 2 ns after each TXC edge while CONTROL.TXC_SHIFT is 0, as a
 PHY that adds the transmit clock delay, and at the edges when it is 1. They
