@@ -36,6 +36,7 @@ class Phy:
     latched: bool = True
     reads: int = 0
     writes: list = field(default_factory=list)
+    registers: dict = field(default_factory=dict)
 
     @property
     def loopback(self):
@@ -53,7 +54,7 @@ class Phy:
             value = STATUS_BASE | (LINK_STATUS if self.latched else 0)
             self.latched = self.link_now()
             return value
-        return 0
+        return self.registers.get(register, 0)
 
     def write(self, register, value):
         self.writes.append((register, value))
@@ -61,6 +62,8 @@ class Phy:
             self.control = value & 0x7FFF
             if not self.link_now():
                 self.latched = False
+        elif register != 1:
+            self.registers[register] = value
 
     def set_link(self, up):
         self.link = up
@@ -95,9 +98,16 @@ class PhyManagement:
     that launches it, and its inverse outside, so a sample taken at another
     point than the specification's reads wrong data. With window_ns None the
     PHY drives each bit delay_ns after the edge and holds it, as a real PHY.
+
+    With strict set, the PHYs take each rising MDC edge as clause 22 does: a
+    frame starts only at a 0 after 32 or more ones, runs its 32 bits from the
+    start bits on whatever MDC does in between, and a write takes effect at
+    its last data bit. The frames at the pins are then split at idle gaps and
+    only checked for timing.
     """
 
-    def __init__(self, dut, links, addresses, log, window_ns=(346.0, 366.0), delay_ns=300.0):
+    def __init__(self, dut, links, addresses, log, window_ns=(346.0, 366.0), delay_ns=300.0,
+                 strict=False):
         self.dut = dut
         self.links = links
         self.log = log
@@ -111,6 +121,12 @@ class PhyManagement:
         self.nic_drive = []
         self.driving = False
         self.plant_sample_shift_ns = 0.0
+        self.strict = strict
+        self.ones = 0
+        self.shift = None
+        self.answer = None
+        self.received = []
+        self.phy_drive = []
         dut.phy_mdio_drive.value = 0
         dut.phy_mdio_value.value = 1
         self.tasks = [cocotb.start_soon(self._clock()), cocotb.start_soon(self._drive_probe())]
@@ -163,6 +179,26 @@ class PhyManagement:
                 return False
         return bool(level)
 
+    def drive_overlaps(self, since_ns=0.0):
+        """Spans from since_ns in which the device and a PHY drove MDIO together."""
+        events = sorted([(time, 0, value) for time, value in self.nic_drive]
+                        + [(time, 1, value) for time, value in self.phy_drive])
+        levels = [0, 0]
+        spans = []
+        begin = None
+        for time, who, value in events:
+            levels[who] = value
+            both = levels[0] and levels[1]
+            if both and begin is None:
+                begin = time
+            elif not both and begin is not None:
+                if time > begin:
+                    spans.append((begin, time))
+                begin = None
+        if begin is not None:
+            spans.append((begin, now_ns()))
+        return [(begin, end) for begin, end in spans if end > since_ns]
+
     async def _clock(self):
         while True:
             await self.dut.phy_mdc.value_change
@@ -174,7 +210,9 @@ class PhyManagement:
     # MDC edges
     def _rise(self, time):
         frame = self.frame
-        if frame is None or len(frame.rises) >= FRAME_BITS:
+        last = frame.rises[-1] if frame is not None and frame.rises else None
+        gap = last is not None and time - last > 1.5 * MDC_PERIOD_NS
+        if frame is None or len(frame.rises) >= FRAME_BITS or (self.strict and gap):
             frame = Frame(start_ns=time - MDC_HALF_NS)
             self.frame = frame
             self.frames.append(frame)
@@ -190,6 +228,8 @@ class PhyManagement:
             self.problem(f"MDC low for {time - frame.falls[-1]:.1f} ns before bit {index}")
         frame.rises.append(time)
         frame.bits.append(self._mdio())
+        if self.strict:
+            self._receive(frame.bits[-1])
 
         # decode the header once the register address is in
         if index == TURNAROUND - 1:
@@ -234,7 +274,7 @@ class PhyManagement:
         frame.phy = frame.bits_value(36, 5)
         frame.register = frame.bits_value(41, 5)
         phy = self.phys.get(frame.phy)
-        if frame.opcode == 0b10 and phy is not None:
+        if frame.opcode == 0b10 and phy is not None and not self.strict:
             frame.answered = True
             frame.data = phy.read(frame.register)
 
@@ -243,14 +283,14 @@ class PhyManagement:
         if self.window_ns is None:
             await Timer(self.delay_ns, "ns")
             self.dut.phy_mdio_value.value = bit
-            self.dut.phy_mdio_drive.value = 1
+            self._drive(1)
             return
         early, late = self.window_ns
         early += self.plant_sample_shift_ns
         late += self.plant_sample_shift_ns
         await Timer(5, "ns")
         self.dut.phy_mdio_value.value = 1 - bit
-        self.dut.phy_mdio_drive.value = 1
+        self._drive(1)
         await Timer(early - 5, "ns")
         self.dut.phy_mdio_value.value = bit
         await Timer(late - early, "ns")
@@ -258,9 +298,63 @@ class PhyManagement:
 
     async def _release(self):
         await Timer(5 if self.window_ns else self.delay_ns, "ns")
-        self.dut.phy_mdio_drive.value = 0
+        self._drive(0)
         self.dut.phy_mdio_value.value = 1
         self.driving = False
+
+    def _drive(self, level):
+        if not self.phy_drive or self.phy_drive[-1][1] != level:
+            self.phy_drive.append((now_ns(), level))
+        self.dut.phy_mdio_drive.value = level
+
+    # Clause 22 receiver of strict mode
+    def _receive(self, bit):
+        if self.shift is None:
+            if bit:
+                self.ones += 1
+            elif self.ones >= 32:
+                self.shift = [0]
+                self.answer = None
+            else:
+                self.ones = 0
+            return
+        self.shift.append(bit)
+        index = 31 + len(self.shift)
+        value = 0
+        for each in self.shift:
+            value = value << 1 | each
+
+        # check the start bits and opcode, else hunt for a preamble again
+        if index == 33 and value != 0b01 or index == 35 and value & 3 not in (0b01, 0b10):
+            self.shift = None
+            self.ones = 0
+            return
+
+        # answer a read from the second turnaround bit
+        if index == TURNAROUND - 1 and value >> 10 & 3 == 0b10:
+            phy = self.phys.get(value >> 5 & 0x1F)
+            if phy is not None:
+                self.answer = phy.read(value & 0x1F)
+        if self.answer is not None and TURNAROUND <= index < FRAME_BITS - 1:
+            data = 0 if index == TURNAROUND else (self.answer >> (FRAME_BITS - 2 - index)) & 1
+            cocotb.start_soon(self._launch(data))
+        if index < FRAME_BITS - 1:
+            return
+
+        # end the frame at its last data bit, where a write takes effect
+        opcode, address, register = value >> 28 & 3, value >> 23 & 0x1F, value >> 18 & 0x1F
+        data = self.answer if self.answer is not None else value & 0xFFFF
+        self.received.append((now_ns(), opcode, address, register, data))
+        phy = self.phys.get(address)
+        if self.answer is not None:
+            cocotb.start_soon(self._release())
+        elif opcode == 0b01 and phy is not None:
+            phy.write(register, data)
+            if register == 0:
+                self.links[phy.port].source.loopback.value = int(phy.loopback)
+        self.shift = None
+        self.answer = None
+        self.ones = 0
 
     def _end(self, frame):
         problems = frame.problems
@@ -280,7 +374,7 @@ class PhyManagement:
             if not self.nic_drives_through(first + 1, last - 1):
                 problems.append("device released MDIO inside a write frame")
             phy = self.phys.get(frame.phy)
-            if phy is not None:
+            if phy is not None and not self.strict:
                 phy.write(frame.register, frame.data)
                 if frame.register == 0:
                     self.links[phy.port].source.loopback.value = int(phy.loopback)
