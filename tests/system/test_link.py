@@ -15,8 +15,8 @@ from cocotb.triggers import Timer as ExactTimer  # noqa: E402
 from refmodel import (FLAG_ACK_REQUEST, NakReason, Record, RecordType, Status,  # noqa: E402
                       Transmission, wire_time_ns)
 from refmodel.formats import Endpoints  # noqa: E402
-from phy_model import (CONTROL_LOOPBACK, LINK_STATUS, MDC_HALF_NS, STATUS_BASE,  # noqa: E402
-                       CORE_CYCLE_NS, PhyManagement)
+from phy_model import (CONTROL_LOOPBACK, CONTROL_RESET, LINK_STATUS, MDC_HALF_NS,  # noqa: E402
+                       STATUS_BASE, CORE_CYCLE_NS, PhyManagement)
 from system_bench import TxFrame, now_ns  # noqa: E402
 from system_host import LONG, POWER_UP_CYCLES, system, want  # noqa: E402
 
@@ -193,6 +193,48 @@ def status_problems(what, status, data, no_answer):
     if (status >> 16, status >> 1 & 1) == (data, no_answer):
         return []
     return [f"MDIO_STATUS {status:#x} {what}, DATA {data:#x} and NO_ANSWER {no_answer} expected"]
+
+
+def cut_write_problems(held, old, written, status):
+    """A write cut by a data-path reset leaves the old or the written value, and the read that
+    follows returns it."""
+    problems = []
+    if held not in (old, written):
+        problems.append(f"PHY register holds {held:#06x} after the cut write, {old:#06x} or "
+                        f"{written:#06x} expected")
+    return problems + status_problems("reading it back after the cut", status, held, 0)
+
+
+def cut_period_problems(period, first, last, field):
+    if period is not None and first <= period <= last:
+        return []
+    return [f"the data-path reset reached the core in period {period} of the frame, periods "
+            f"{first} to {last} ({field}) expected"]
+
+
+def overlap_problems(spans):
+    if not spans:
+        return []
+    begin, end = spans[0]
+    return [f"the device and a PHY drove MDIO together in {len(spans)} spans, first {begin:.1f} "
+            f"to {end:.1f} ns"]
+
+
+def link_kept_problems(control, port_status, interrupt, log):
+    """No port loses its link or is put in reset by a frame that a data-path reset cut."""
+    problems = []
+    in_reset = control >> nic.CONTROL_PORT_RESET_SHIFT & 0xF
+    if in_reset:
+        problems.append(f"CONTROL {control:#x}: ports {in_reset:04b} put in reset after the cut")
+    down = [port for port, value in enumerate(port_status) if not value & STATUS_LINK_UP]
+    if down:
+        problems.append(f"PORT_STATUS.LINK_UP low on ports {down} after the cut")
+    if interrupt & INT_LINK_DOWN:
+        problems.append(f"INT_STATUS {interrupt:#x} with LINK_DOWN after the cut")
+    logged = sorted({entry[1] for entry in log if entry[0] == CODE_LINK_DOWN})
+    if logged:
+        problems.append(f"LINK_DOWN logged for ports {logged} after the cut")
+    return problems
 
 
 def dropped_command_problems(frames, writes, log):
@@ -929,6 +971,179 @@ async def mdio_datapath_reset(dut):
     await sut.finish()
 
 
+async def cut_by_datapath_reset(sut, phys, header, period, hold_ns=3000, limit_us=80):
+    """Sets CONTROL.DATAPATH_RESET once the frame of header (opcode, PHY, register) is in the
+    given MDC period, clears it hold_ns later and waits for DATAPATH_READY. Returns the period
+    of that frame in which the reset reached the core, or None."""
+    dut = sut.dut
+    driver = sut.driver
+    resets = []
+
+    async def watch():
+        while True:
+            await dut.channel_a.sys_reset.value_change
+            resets.append((now_ns(), int(dut.channel_a.sys_reset.value)))
+
+    # find the frame at the pins, one rising MDC edge at a time
+    start = now_ns()
+    while True:
+        await dut.phy_mdc.value_change
+        await Timer(1, "ns")
+        frame = phys.frame
+        if (int(dut.phy_mdc.value) and frame is not None and len(frame.rises) == period
+                and (frame.opcode, frame.phy, frame.register) == header):
+            break
+        want(now_ns() - start < limit_us * 1000,
+             f"no frame {header} reached MDC period {period} within {limit_us} us")
+
+    # reset in that period and wait for the data path
+    watcher = cocotb.start_soon(watch())
+    written = now_ns()
+    sut.bench.datapath_ready = False
+    await driver.set_control(driver.control | nic.CONTROL_DATAPATH_RESET)
+    await Timer(hold_ns, "ns")
+    await driver.set_control(driver.control & ~nic.CONTROL_DATAPATH_RESET)
+    await driver.wait_ready(limit_us=400 if LONG else 150)
+    sut.bench.datapath_ready = True
+    watcher.cancel()
+    reset_ns = next((time for time, level in resets if level), None)
+    if reset_ns is None:
+        return None
+    reached = sum(1 for time in frame.rises if time - MDC_HALF_NS <= reset_ns)
+    sut.log.info("MDIO frame %s from %.1f ns: CONTROL written at %.1f ns, data-path reset at "
+                 "%.1f ns in period %d, the frame had %d rising MDC edges at DATAPATH_READY",
+                 header, frame.rises[0], written, reset_ns, reached, len(frame.rises))
+    return reached
+
+
+async def cut_write(sut, phys):
+    """Writes 0x7BFA to register 5 of the PHY of port 0, which holds 0x0000, and cuts the
+    frame in period 57 with a data-path reset."""
+    address = PHY_ADDRESSES[0]
+    phy = phys.phy_of_port(0)
+    phy.registers[5] = 0x0000
+    await sut.driver.write32(MDIO_COMMAND, 5 << 16 | address << 21 | 0x7BFA)
+    period = await cut_by_datapath_reset(sut, phys, (0b01, address, 5), 57)
+    return phy, cut_period_problems(period, 49, 64, "data bits")
+
+
+async def link_state(driver):
+    control = await driver.read32(nic.CONTROL)
+    port_status = [await driver.read32(nic.port_offset(port, nic.PORT_STATUS))
+                   for port in range(4)]
+    interrupt = await driver.read32(nic.INT_STATUS)
+    return control, port_status, interrupt, await driver.error_log()
+
+
+def received_log(phys, since_ns):
+    return [f"{time:.0f} ns op {opcode:02b} PHY {phy} reg {register} data {data:#06x}"
+            for time, opcode, phy, register, data in phys.received if time >= since_ns]
+
+
+@cocotb.test()
+async def mdio_write_cut_by_datapath_reset(dut):
+    """A write of 0x7BFA to register 5 cut in data period 57 by a data-path reset, with polling
+    off. The register must then hold 0x0000 or 0x7BFA, and the next read of it must return
+    that value with NO_ANSWER 0."""
+    sut = await system(dut)
+    phys = start_phys(sut, strict=True)
+    management = Management(sut, phys)
+
+    # cut the write in its data bits
+    mark = now_ns()
+    phy, problems = await cut_write(sut, phys)
+
+    # read the register back
+    status = await management.command(PHY_ADDRESSES[0], 5)
+    held = phy.registers.get(5, 0)
+    dut._log.info("after the cut write: register 5 holds %#06x, read gives MDIO_STATUS %#010x, "
+                  "frames taken by the PHYs %s", held, status, received_log(phys, mark))
+    problems += cut_write_problems(held, 0x0000, 0x7BFA, status)
+    problems += overlap_problems(phys.drive_overlaps(mark))
+    phys.stop()
+    problems += phys.problems
+    want(not problems, "; ".join(problems[:6]))
+    await sut.finish()
+
+
+@cocotb.test()
+async def mdio_read_cut_by_datapath_reset(dut):
+    """A read cut by a data-path reset in its turnaround, and another in its data bits. The
+    read of another register that follows each must return its value with NO_ANSWER 0, and
+    the device and the PHY must never drive MDIO together."""
+    sut = await system(dut)
+    phys = start_phys(sut, strict=True)
+    management = Management(sut, phys)
+    problems = []
+    address = PHY_ADDRESSES[1]
+    values = {0: CONTROL_RESET, 1: STATUS_BASE | LINK_STATUS}
+    cases = (("turnaround", 0, 1, 47, 47, 48), ("data bits", 1, 0, 55, 49, 64))
+
+    for field, cut, then, aim, first, last in cases:
+        # cut the read in its field
+        mark = now_ns()
+        await sut.driver.write32(MDIO_COMMAND, 1 << 26 | cut << 16 | address << 21)
+        period = await cut_by_datapath_reset(sut, phys, (0b10, address, cut), aim)
+        problems += [f"read cut in {field}: {text}"
+                     for text in cut_period_problems(period, first, last, field)]
+
+        # read the other register
+        status = await management.command(address, then)
+        dut._log.info("read of register %d cut in %s, then register %d: MDIO_STATUS %#010x, "
+                      "frames taken by the PHYs %s, MDIO driven together %s", cut, field, then,
+                      status, received_log(phys, mark), phys.drive_overlaps(mark)[:3])
+        problems += [f"read cut in {field}: {text}"
+                     for text in status_problems(f"reading register {then}", status,
+                                                 values[then], 0)
+                     + overlap_problems(phys.drive_overlaps(mark))]
+    phys.stop()
+    problems += phys.problems
+    want(not problems, "; ".join(problems[:6]))
+    await sut.finish()
+
+
+@cocotb.test()
+async def mdio_poll_write_cut_by_datapath_reset(dut):
+    """The write of mdio_write_cut_by_datapath_reset with every port polled. The cut must
+    leave the register at 0x0000 or 0x7BFA, every link_up high, no port reset and no
+    LINK_DOWN, through two rounds of polls."""
+    sut = await system(dut)
+    driver = sut.driver
+    phys = start_phys(sut, strict=True)
+    management = Management(sut, phys)
+
+    # poll every PHY, and wait until each has been read
+    await management.set_poll(range(4))
+    await Timer(5 * MDIO_SLOT_NS, "ns")
+    before = link_kept_problems(*await link_state(driver))
+    want(not before, f"links not up before the cut: {before}")
+
+    # cut the write in its data bits
+    mark = now_ns()
+    phy, problems = await cut_write(sut, phys)
+
+    # wait two rounds of polls
+    await Timer(9 * MDIO_SLOT_NS, "ns")
+    control, port_status, interrupt, log = await link_state(driver)
+    held = phy.registers.get(5, 0)
+    polls = [frame for frame in phys.received if frame[0] >= mark and frame[1] == 0b10]
+    dut._log.info("after the cut write with polling: register 5 holds %#06x, CONTROL %#x, "
+                  "PORT_STATUS %s, INT_STATUS %#x, log %s, %d polls answered, frames taken by "
+                  "the PHYs %s", held, control, [hex(value) for value in port_status],
+                  interrupt, log, len(polls), received_log(phys, mark)[:4])
+    if held not in (0x0000, 0x7BFA):
+        problems.append(f"PHY register holds {held:#06x} after the cut write, 0x0000 or 0x7bfa "
+                        f"expected")
+    problems += link_kept_problems(control, port_status, interrupt, log)
+    problems += overlap_problems(phys.drive_overlaps(mark))
+    await management.set_poll(())
+    await Timer(MDIO_SLOT_NS + 500, "ns")
+    phys.stop()
+    problems += phys.problems
+    want(not problems, "; ".join(problems[:6]))
+    await sut.finish()
+
+
 @cocotb.test()
 async def link_loss_and_rejoin(dut):
     """The link of port 2 drops at line rate with polling on: the port alone is reset and
@@ -1462,6 +1677,45 @@ async def link_checks_catch_planted_faults(dut):
         bool(mdc_reset_problems(whole, 650.0, 2000.0))
     caught["MDIO write while BUSY"] = bool(dropped_command_problems([frame, frame], [], [])) \
         and bool(dropped_command_problems([frame], [], [(12, 0, 0, 0)]))
+    caught["cut write"] = not cut_write_problems(0x7BFA, 0, 0x7BFA, 0x7BFA << 16) and \
+        bool(cut_write_problems(0x7BFF, 0, 0x7BFA, 0x7BFF << 16)) and \
+        bool(cut_write_problems(0, 0, 0x7BFA, 0xFFFF_0002))
+    caught["cut period"] = not cut_period_problems(57, 49, 64, "data bits") and \
+        bool(cut_period_problems(46, 47, 48, "turnaround")) and \
+        bool(cut_period_problems(None, 49, 64, "data bits"))
+    up = [STATUS_UP | STATUS_LINK_UP] * 4
+    caught["links kept at a cut"] = not link_kept_problems(0, up, 0, []) and \
+        bool(link_kept_problems(1 << nic.CONTROL_PORT_RESET_SHIFT, up, 0, [])) and \
+        bool(link_kept_problems(0, up[:3] + [STATUS_UP], 0, [])) and \
+        bool(link_kept_problems(0, up, INT_LINK_DOWN, [])) and \
+        bool(link_kept_problems(0, up, 0, [(CODE_LINK_DOWN, 1, 0, 0)]))
+
+    # feed doctored drive records to the overlap check
+    records = phys.nic_drive, phys.phy_drive
+    phys.nic_drive, phys.phy_drive = [(0.0, 1), (100.0, 0)], [(100.0, 1), (200.0, 0)]
+    apart = not overlap_problems(phys.drive_overlaps())
+    phys.phy_drive = [(90.0, 1), (200.0, 0)]
+    caught["MDIO driven together"] = apart and bool(overlap_problems(phys.drive_overlaps()))
+    phys.nic_drive, phys.phy_drive = records
+
+    # feed the clause 22 receiver a short preamble, a whole frame and a cut one
+    def write_bits(register, data):
+        value = 0b0101 << 28 | PHY_ADDRESSES[3] << 23 | register << 18 | 0b10 << 16 | data
+        return [value >> (31 - index) & 1 for index in range(32)]
+
+    target = phys.phy_of_port(3)
+    for bit in [1] * 31 + write_bits(9, 0x1234):
+        phys._receive(bit)
+    short = target.registers.get(9, 0)
+    for bit in [1] * 32 + write_bits(9, 0x1234):
+        phys._receive(bit)
+    whole = target.registers.get(9, 0)
+    for bit in [1] * 32 + write_bits(9, 0x00F0)[:25] + [1] * 32 + write_bits(9, 0x0F0F):
+        phys._receive(bit)
+    caught["clause 22 receiver"] = (short, whole, target.registers.get(9, 0)) == \
+        (0, 0x1234, 0x00FF)
+    phys.shift, phys.ones, phys.answer = None, 0, None
+    target.registers.pop(9, None)
     polls = [type(frame)(start_ns=0.0, rises=[26_000.0 * index], bits=[], opcode=2, register=1,
                          phy=PHY_ADDRESSES[index % 4]) for index in range(8)]
     caught["poll order and slots"] = not poll_problems(polls) and \
@@ -1488,7 +1742,7 @@ async def link_checks_catch_planted_faults(dut):
     sut.bench.finish()
 
 
-TEST_COUNT = 10
+TEST_COUNT = 13
 
 
 def check_results(path, known_misses=()):

@@ -76,6 +76,28 @@ the sys125 reset of channel A. At the pin every MDC phase must last at least
 MDIO released until 2 us after DATAPATH_READY, and the next read must be
 whole.
 
+With `strict=True` the PHYs take MDIO as clause 22 does. They count ones
+at each rising MDC edge, and a frame starts only at a 0 after at least 32
+ones. It then runs its 32 bits from the start bits whatever MDC does in
+between, since clause 22 has no time-out. A write takes effect at its last
+data bit, and only a frame that had its whole preamble is answered. In this
+mode the frames at the pins are split at idle gaps and checked for timing
+only, and `drive_overlaps` gives the spans in which the device and a PHY
+drove MDIO together.
+
+Three tests cut a frame with a data-path reset while the PHYs stay out of
+reset, each on the strict model:
+
+| Test | Cut | Passes when |
+|---|---|---|
+| `mdio_write_cut_by_datapath_reset` | a write of 0x7BFA to register 5 (holding 0x0000) in period 57, polling off | the register holds 0x0000 or 0x7BFA and the next read returns it with NO_ANSWER 0 |
+| `mdio_read_cut_by_datapath_reset` | a read in period 47 (turnaround), and another in period 55 (data bits) | the read of another register after each returns its value with NO_ANSWER 0, and MDIO is never driven by both sides |
+| `mdio_poll_write_cut_by_datapath_reset` | the write above, with every port polled | the register as above, and after two rounds of polls no port has LINK_UP 0, PORT_RESET set or LINK_DOWN logged |
+
+Each holds DATAPATH_RESET for 3 us and fails if the reset did not reach the
+core in the intended field of the frame. On the RTL of this branch's base
+all three fail and are listed in `SYSTEM_KNOWN_MISSES`.
+
 The sinks sample 2 ns after each TXC edge while CONTROL.TXC_SHIFT is 0, as a
 PHY that adds the transmit clock delay, and at the edges when it is 1. They
 also decode training frames and record where the data change within a TXC
