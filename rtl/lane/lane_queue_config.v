@@ -2,7 +2,7 @@
 `default_nettype none
 
 // The per-queue sizes that stage C needs are kept ready in distributed RAM,
-// so one LUT level selects them by the queue number from the context word.
+// so one LUT level selects them by the queue number that stage E reads.
 // The table is rewritten from the configuration inputs one queue per cycle,
 // and a change reaches every entry within 18 cycles. Sizes outside the
 // specification's ranges are clamped (buffer 2^12..2^20, stride 2^6..2^11).

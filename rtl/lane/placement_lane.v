@@ -972,6 +972,9 @@ module placement_lane #(
         end
     endgenerate
 
+    // home entry that holds base, for the in-flight test of a CLOSE
+    wire e_home_base = e_home[44:13] == e_context[31:0];
+
     // Form the claim in E from the corrected context, so that the pool and
     // the writer can register their answers before the operation reaches C2.
     wire [2:0] e_kind = e_op[OP_KIND +: 3];
@@ -1010,6 +1013,58 @@ module placement_lane #(
         claim_next_queue <= e_queue;
     end
 
+    // Read the queue sizes in E and form the tests that need only the
+    // operation and its queue, so that C1 starts from registers.
+    wire [13:0] e_full_fill;
+    wire [20:0] e_size_mask;
+    wire [10:0] e_stride_mask;
+    wire [4:0]  e_unit_mask;
+    wire [2:0]  e_stride_shift;
+
+    lane_queue_config queue_config (
+        .clk               (clk),
+        .reset             (reset),
+        .queue_buffer_log2 (queue_buffer_log2),
+        .queue_stride_log2 (queue_stride_log2),
+        .read_queue        (e_queue),
+        .full_fill         (e_full_fill),
+        .size_mask         (e_size_mask),
+        .stride_mask       (e_stride_mask),
+        .unit_mask         (e_unit_mask),
+        .stride_shift      (e_stride_shift)
+    );
+
+    // message size in strides and 64-byte units
+    wire [16:0] e_length    = e_op[OP_LENGTH +: 17];
+    wire [16:0] e_length_m1 = e_op[OP_LENGTH_M1 +: 17];
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the low six bits of the rounded length are below one unit
+    wire [16:0] e_rounded = e_length + {6'd0, e_stride_mask};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [20:0] e_round_mask = e_size_mask | {10'd0, e_stride_mask};
+
+    reg [13:0] c1_full_fill;
+    reg [20:0] c1_size_mask;
+    reg [20:0] c1_round_mask;
+    reg [10:0] c1_stride_mask;
+    reg [4:0]  c1_unit_mask;
+    reg [2:0]  c1_stride_shift;
+    reg [10:0] c1_units;
+    reg        c1_length_bad;
+    reg        c1_fresh_exact;
+
+    always @(posedge clk) begin
+        c1_full_fill <= e_full_fill;
+        c1_size_mask <= e_size_mask;
+        c1_round_mask <= e_round_mask;
+        c1_stride_mask <= e_stride_mask;
+        c1_unit_mask <= e_unit_mask;
+        c1_stride_shift <= e_stride_shift;
+        c1_units <= e_rounded[16:6] & ~{6'd0, e_unit_mask};
+        c1_length_bad <= (e_length_m1 & e_size_mask[16:0]) != 17'd0;
+        c1_fresh_exact <= ({4'd0, e_length_m1} | e_round_mask) == 21'h1fffff;
+    end
+
     reg [191:0] c1_context;
     reg         c1_context_corrected;
     reg [2:0]   c1_context_bad;
@@ -1019,6 +1074,7 @@ module placement_lane #(
     reg [3:0]   c1_way_corrected, c1_way_bad;
     reg [4:0]   c1_tag_match;
     reg         c1_at_base;
+    reg         c1_home_base;
 
     always @(posedge clk) begin
         c1_context <= {e_context[191:164], e_queue, e_context[159:0]};
@@ -1033,6 +1089,7 @@ module placement_lane #(
         c1_way_bad <= {|e_way_bad[7:6], |e_way_bad[5:4], |e_way_bad[3:2], |e_way_bad[1:0]};
         c1_tag_match <= e_tag_match;
         c1_at_base <= e_at_base;
+        c1_home_base <= e_home_base;
     end
 
     // ------------------------------------------------------------------
@@ -1054,7 +1111,6 @@ module placement_lane #(
     wire [63:0] c1_bitmap     = c1_context[95:32];
     wire        c1_c0_valid   = c1_context[96];
     wire [13:0] c1_c0_fill    = c1_context[127:114];
-    wire [3:0]  c1_queue      = c1_context[163:160];
     wire [1:0]  c1_state      = c1_context[165:164];
     wire [5:0]  c1_ahead      = c1_context[171:166];
     wire [7:0]  c1_base_stamp = c1_context[179:172];
@@ -1065,26 +1121,6 @@ module placement_lane #(
     wire c1_closed   = c1_state == STATE_CLOSED;
     wire c1_error    = c1_state == STATE_ERROR;
     wire c1_draining = c1_state == STATE_DRAIN;
-
-    // queue sizes
-    wire [13:0] c1_full_fill;
-    wire [20:0] c1_size_mask;
-    wire [10:0] c1_stride_mask;
-    wire [4:0]  c1_unit_mask;
-    wire [2:0]  c1_stride_shift;
-
-    lane_queue_config queue_config (
-        .clk               (clk),
-        .reset             (reset),
-        .queue_buffer_log2 (queue_buffer_log2),
-        .queue_stride_log2 (queue_stride_log2),
-        .read_queue        (c1_queue),
-        .full_fill         (c1_full_fill),
-        .size_mask         (c1_size_mask),
-        .stride_mask       (c1_stride_mask),
-        .unit_mask         (c1_unit_mask),
-        .stride_shift      (c1_stride_shift)
-    );
 
     // window position
     wire [31:0] c1_distance = c1_msn - c1_base;
@@ -1190,22 +1226,12 @@ module placement_lane #(
     wire [1:0] c1_damaged_way = c1_way_damaged[0] ? 2'd0 : c1_way_damaged[1] ? 2'd1 :
                                 c1_way_damaged[2] ? 2'd2 : 2'd3;
 
-    // message size in strides and 64-byte units
-    /* verilator lint_off UNUSEDSIGNAL */
-    // the low six bits of the rounded length are below one unit
-    wire [16:0] c1_rounded = c1_length + {6'd0, c1_stride_mask};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [10:0] c1_units = c1_rounded[16:6] & ~{6'd0, c1_unit_mask};
-    wire        c1_length_bad = (c1_length_m1 & c1_size_mask[16:0]) != 17'd0;
-
     // The fill is a whole number of strides, so the message fits when
     // fill * 64 + length - 1 has no bit from log2 of the buffer size up, and
     // it fills the buffer when the bits from log2 of the stride up are ones.
     wire [20:0] c1_end = {1'b0, c1_c0_fill, 6'd0} + {4'd0, c1_length_m1};
-    wire [20:0] c1_round_mask = c1_size_mask | {10'd0, c1_stride_mask};
     wire        c1_fits = c1_c0_valid && (c1_end & c1_size_mask) == 21'd0;
     wire        c1_exact = (c1_end | c1_round_mask) == 21'h1fffff;
-    wire        c1_fresh_exact = ({4'd0, c1_length_m1} | c1_round_mask) == 21'h1fffff;
     wire [19:0] c1_current_sum = {c1_c0_fill, 6'd0} + {4'd0, c1_offset};
 
     // timers
@@ -1213,7 +1239,7 @@ module placement_lane #(
         stamp_expired(c1_base_stamp, tick_now[7:0], message_limit);
     wire c1_idle_expired = c1_c0_valid &&
         idle_expired(c1_idle_stamp, tick_now[11:8], idle_limit);
-    wire c1_home_holds_base = c1_entry_live[0] && c1_home[44:13] == c1_base;
+    wire c1_home_holds_base = c1_entry_live[0] && c1_home_base;
     wire [3:0] c1_idle_age = tick_now[11:8] - c1_idle_stamp;
     wire c1_drained = c1_idle_age >= DRAIN_UNITS;
 
@@ -1308,10 +1334,10 @@ module placement_lane #(
     wire       c1_completes = c1_hit ? c1_hit_end : c1_miss_end || c1_window_ok && c1_length_bad;
     wire       c1_x_record = c1_expire && !c1_lost &&
                              (c1_hit ? c1_hit_expired && !c1_error : c1_completes);
-    wire       c1_one_record = c1_window_ok && (c1_hit ? c1_hit_done : c1_length_bad) ||
-                               c1_x_record || c1_other_record;
-    wire [1:0] c1_claim_records = c1_p_new && c1_set_full ? 2'd0 :
-                                  c1_p_new ? c1_new_records : {1'b0, c1_one_record};
+    wire [1:0] c1_packet_records = c1_hit ? {1'b0, c1_hit_done} : c1_length_bad ? 2'd1 :
+                                   c1_set_full ? 2'd0 : c1_new_records;
+    wire [1:0] c1_claim_records = c1_window_ok ? c1_packet_records :
+                                  {1'b0, c1_x_record || c1_other_record};
     wire       c1_claim_pop = c1_needs_pop && !c1_set_full;
     wire       c1_hit_overrun = c1_hit_over || (c1_match & c1_entry_other) != 5'd0;
     wire       c1_claim_void = c1_window_ok &&
@@ -1354,7 +1380,6 @@ module placement_lane #(
     reg         c2_p_live;
     reg         c2_hit, c2_hit_over, c2_hit_done, c2_hit_expired, c2_length_bad;
     reg         c2_set_full;
-    reg         c2_other_record;
     reg         c2_x_live;
     reg         c2_s_hold, c2_x_hold, c2_idle_hold;
     reg         c2_base_older, c2_high_older;
@@ -1371,7 +1396,7 @@ module placement_lane #(
     reg         c2_damaged_bad;
     reg [127:0] c2_damaged_entry;
     reg         c2_home_older;
-    reg         c2_hit_older;
+    reg         c2_x_hold_ready;
 
     always @(posedge clk) begin
         c2_context <= c1_context;
@@ -1423,7 +1448,6 @@ module placement_lane #(
         c2_hit_expired <= c1_hit_expired;
         c2_length_bad <= c1_length_bad;
         c2_set_full <= c1_set_full;
-        c2_other_record <= c1_other_record;
         c2_x_live <= c1_expire && !c1_lost;
         c2_s_hold <= c1_s_hold;
         c2_x_hold <= c1_x_hold;
@@ -1447,7 +1471,8 @@ module placement_lane #(
         c2_damaged_way <= c1_damaged_way;
         c2_damaged_bad <= c1_way_bad[c1_damaged_way];
         c2_home_older <= c1_entry_older[0];
-        c2_hit_older <= c1_hit_older;
+        c2_x_hold_ready <= c1_expire && !c1_lost && c1_hit && c1_hit_expired && !c1_error &&
+                           c1_hit_older;
         c2_damaged_entry <= c1_way[128 * c1_damaged_way +: 128];
     end
 
@@ -1541,7 +1566,6 @@ module placement_lane #(
     wire c2_x_lost = c2_x_live && !c2_hit && c2_completes;
     wire c2_error = c2_state == STATE_ERROR;
     wire c2_x_record = c2_x_timeout && !c2_error || c2_x_lost;
-    wire c2_one_record = c2_p_complete || c2_p_length || c2_x_record || c2_other_record;
 
     // MSN behind the window, beyond it, or already complete
     wire c2_p_stale = c2_p_live && c2_behind;
@@ -1554,9 +1578,10 @@ module placement_lane #(
     // ring slots the operation needs
     wire c2_close_current = c2_c0_valid && (!c2_fits || c2_exact);
     wire c2_close_fresh = !c2_fits && c2_fresh_exact && !c2_single;
-    wire [1:0] c2_new_records = {1'b0, c2_close_current} + {1'b0, c2_close_fresh} +
-                                {1'b0, c2_single};
-    wire [1:0] c2_records = c2_p_new ? c2_new_records : {1'b0, c2_one_record};
+
+    // A new message whose set is full claims no record, but it is never
+    // accepted, so its claim can serve as the slots it needs.
+    wire [1:0] c2_records = claim_records;
 
     // answer of the pool for this cycle
     wire c2_slot_one = slots_offered != 2'd0;
@@ -1673,7 +1698,7 @@ module placement_lane #(
     wire c2_allocate = c2_p_new && !c2_single;
     wire c2_home_scrub = c2_sweep_conn && !c2_lost;
     wire c2_home_clear = c2_lost && c2_home_bad;
-    wire c2_x_hold_entry = c2_x_stuck && !c2_error && c2_hit_older;
+    wire c2_x_hold_entry = c2_x_hold_ready && !c2_slot_one;
     wire c2_entry_go = c2_p_hit && pk_accept || c2_x_timeout && x_free || c2_allocate && pk_accept ||
                        c2_x_hold_entry;
 
@@ -1690,11 +1715,13 @@ module placement_lane #(
                                  c2_home_older ? c2_stamp_limit : c2_home[118:111],
                                  c2_home[110:0]};
     wire [127:0] c2_hit_held = {c2_hit_stamp[127:119], c2_stamp_limit, c2_hit_left, c2_hit_entry};
-    wire [127:0] c2_entry_next = c2_p_update ? c2_entry_update :
-                                 c2_allocate ? c2_entry_new :
-                                 c2_x_hold_entry ? c2_hit_held :
-                                 c2_home_scrub ? c2_home_held :
-                                 c2_set_fix && !c2_damaged_bad ? c2_damaged_entry : 128'd0;
+    // Select the held entry of an EXPIRE last, because its condition waits
+    // for the slot answer. The other cases belong to other operation kinds.
+    wire [127:0] c2_entry_other = c2_p_update ? c2_entry_update :
+                                  c2_allocate ? c2_entry_new :
+                                  c2_home_scrub ? c2_home_held :
+                                  c2_set_fix && !c2_damaged_bad ? c2_damaged_entry : 128'd0;
+    wire [127:0] c2_entry_next = c2_x_hold_entry ? c2_hit_held : c2_entry_other;
     wire c2_entry_pop = c2_allocate && !c2_fits;
 
     // strides of the message on its record
