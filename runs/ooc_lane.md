@@ -369,3 +369,37 @@ The worst path runs from the payload length of the operation in C1 through `c1_h
     ERROR: Max frequency for clock 'clk': 115.26 MHz (FAIL at 120.00 MHz)
 
 The lane still misses 120 MHz out of context on seed 1.
+
+## Run on the claim void and lane 1's slot select
+
+The lane now drives `claim_void` from the window, duplicate and overrun tests of C1, and lane 1 selects its own slot answer in C2 with `slot_select` from the claim registers of lane 0. `syn/ooc_lane.sh` ran seeds 1 to 3 side by side on commit f2a4ff1, and then on two versions of the repair below.
+
+| RTL | Change | LUT4 | FF | Fmax seed 1 / 2 / 3 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| Commit f2a4ff1 (before) | claim void, slot select in C2 | 8,373 | 7,656 | **115.18** / **115.82** / **105.00** | seed 1 `e_overflow_second` to `c1_way`, seed 2 `lane0_claim_pop` through the slot select to `w_entry_next`, seed 3 queue table to `claim_records` |
+| Trial 1, not committed | queue table and length tests in E, entry length tests in E | 8,333 | 7,835 | **105.16** / **108.98** / **107.53** | every seed `e_overflow_second` through the way correction to `c1_entry_done`, `c1_entry_over` or `c1_entry_other` |
+| Trial 2, not committed | trial 1 with the way tests back in C1, home-base compare in E, C2 record count registered, held EXPIRE entry selected last | 8,173 | 7,736 | **117.67** / **119.23** / not run | seed 1 `c1_home_bad` through `c1_hit_done` to `c2_records`, seed 2 `c1_context` (fill) through `c1_fits` to `c2_records` |
+| Commit 233db19 (after) | trial 2 with `claim_records` as the record count of C2 and the claim records selected by operation kind | 8,180 | 7,734 | 123.85 / **112.26** / 120.11 | seed 1 `c1_context` (base) through `c1_distance` and `c1_duplicate` to `claim_void`, seed 2 `lane0_claim_records` through the slot select to `w_context_next` |
+
+LUT4 and FF are the lane's own cells in synthesis, without the port registers. Every run uses 291 CCU2C, 49 DP16KD and 28 TRELLIS_DPR16X4.
+
+On commit f2a4ff1 the queue field of the C1 context was merged by synthesis with the register of `claim_next_queue`, which sits beside the output ports, so the read of the queue table in distributed RAM started with a 2.4 ns route, and the length error and `c1_fits` then fed `claim_records`:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.c1_context_TRELLIS_FF_Q_189.Q
+    Info:    routing  2.42  2.81 Net claim_next_queue_held[1] (59,66) -> (59,30)
+    Info:      setup  0.00  9.52 Source unit.claim_records_TRELLIS_FF_Q.DI
+    Info: 1.84 ns logic, 7.69 ns routing
+
+The table is now read with `e_queue` in stage E, and the size masks, the length error, the fresh-buffer test and the unit count enter C1 from registers. Trial 1 also compared the lengths of the home entry and the four ways with the packet in E. The second codeword of a way is checked and corrected in E, so the compares ended that chain and every seed got worse, and the way compares went back to C1. The home entry's compare with base is formed in E, because both of its words come from syndromes of R2.
+
+Trial 2 registered the record count of C2 separately and moved seed 1 and 2 closer to 120 MHz, but the new register took the whole claim cone (`c1_hit_done`, `c1_fits`). In commit 233db19, C2 uses `claim_records` itself. The two differ only for a new message whose set is full, which is never accepted, so the slot test of that packet is not used. The held entry of an EXPIRE without a ring slot is selected after the entry muxes of the other operation kinds, and its condition is registered in C1, so the slot answer enters the entry write at the last level.
+
+Seed 2 still misses 120 MHz. Its path runs from the registered claim of lane 0 through `slot_select` (four levels) and the window update of C2 into `w_context_next`, with 7.07 ns of routing:
+
+    Info:   clk-to-q  0.40  0.40 Source lane0_claim_records_held_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  3.11 Source unit.slots_after_two_LUT4_A.F
+    Info:      setup  0.00  8.91 Source unit.w_context_next_TRELLIS_FF_Q_180.DI
+    Info: 1.84 ns logic, 7.07 ns routing
+    ERROR: Max frequency for clock 'clk': 112.26 MHz (FAIL at 120.00 MHz)
+
+The targets (at least 124.55 MHz on seed 1, 121.91 MHz on seed 3 and 120 MHz on seeds 1 to 3) are not met. The slot answer enters C2 through the window keep (`c2_x_stuck`), the base and state updates and the command result. Taking it off those paths needs each of them formed for both answers and selected by `slots_offered` at the last level, which was not tried. The lane bench ran on trial 2 and on commit 233db19 with 32 of 35 tests passing on each lane and the three listed misses failing. Seed 3 of trial 2 was stopped to stay within three cores, and seed 3 of commit 233db19 ran alone after seeds 1 and 2. Hold, and the path from lane 0's registers through the writer into lane 1's C2 in the device, are not timed here.
