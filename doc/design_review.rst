@@ -1181,3 +1181,106 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
        of the MDIO master. The rest of a frame after a loss of lock of PLL
        core is still timed by the unlocked clock, and the document says so.
      - None for the unlocked clock.
+
+Fresh review of the exact claims
+--------------------------------
+
+The claim protocol with ``claim_void``, claims that state exactly what an
+operation takes, and lane 1's slot select in the lane was reviewed against
+the requirements by a reviewer who read only the requirements,
+doc/pool_completion.rst, doc/transport.rst and doc/architecture.rst. The
+reviewer worked two lanes on one queue with 0 to 3 slots and 0 to 2 heads,
+with the operation ahead void or refused for slots or for a descriptor, and
+found no over-allocation of slots or heads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 35
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run, and its state
+   * - H1
+     - major
+     - The transport definition gives NAK NO_BUFFER, with the close of the
+       current buffer, only when the descriptor FIFO is empty, and RING_FULL
+       only when slots are lacking. The pool also refuses a head by the
+       lane rule and in the refill gap, and a slot returned at the edge
+       that ends a claim's E or C1 cycle counts only from the next claim, so
+       a model built on the transport definition alone places a later
+       message differently.
+     - Not fixed. These refusals depend on the cycle in which operations of
+       the two lanes meet, so the top-level scoreboard takes the design's
+       NO_BUFFER and RING_FULL answers as given; the transport definition
+       does not yet list their causes.
+     - None. Listed in the README.
+   * - H2
+     - major
+     - The documents did not say whether a packet of a lost context can be
+       void (which would drop its CONN_LOST), whether a hit whose length
+       differs from its entry is void, how a way with a double-bit error
+       claims, and whether ``claim_close`` can be 1 without
+       ``claim_next_pop``.
+     - Fixed in the documents. Only a packet of an open connection whose
+       context and home entry read without a double-bit error can be void,
+       a length that differs from the entry's is void like an overrun, a
+       damaged way counts as free in C1 as in C2, and ``claim_close`` and
+       ``claim_pop`` need ``claim_next_pop`` (doc/pool_completion.rst). The
+       RTL already behaved so.
+     - ``tests/lane`` claim tests (see S26).
+   * - H3
+     - minor
+     - The port table defined lane 1's answers as those for lane 0 taking
+       0, 1 and 2 slots, which read literally gives lane 1 no slot when 1 is
+       left and lane 0, claiming 2, takes none.
+     - Fixed in the documents: an answer for a take that does not fit is
+       the answer for no take, as the writer forms it.
+     - ``tests/pool_unit`` tests of lane 1's answers (see S26).
+   * - H4
+     - major
+     - Disabling and enabling a queue sets its credit back to the ring size
+       while records are unconsumed, so later records can overwrite them.
+     - Not fixed. The host and port interface does not yet give the
+       procedure for taking a queue out of use.
+     - None. Listed in the README.
+   * - H5
+     - major
+     - A double-bit error in the context of a connection whose queue-table
+       queue is disabled (queue 0 for a connection never opened since the
+       reset) claims on that queue, is refused for ever, and every OPEN,
+       READ and FORCE_CLOSE of it answers retry until a data-path reset.
+     - Not fixed.
+     - None. Listed in the README.
+   * - H6
+     - minor
+     - doc/architecture.rst still said that the writer selects lane 1's
+       answer and that it passes logic of two units in one cycle.
+     - Fixed: the architecture states the select in lane 1.
+     - Document change only.
+   * - H7
+     - minor
+     - The pool section said that the operations in O pop at the next
+       edge, and the worked example of the Credits section named a refusal
+       for slots that its own setup cannot give.
+     - Fixed in doc/pool_completion.rst.
+     - Document change only.
+   * - H8
+     - minor
+     - doc/pool_completion.rst said that an EXPIRE without a slot changes
+       nothing and that SWEEP_CONN queues it again, and that a host
+       command waits for a slot, against the transport definition.
+     - Fixed: an EXPIRE without a slot still holds the stamp of its entry
+       and restarts the drain wait of a DRAINING connection, the sweep that
+       finds it expired (SWEEP_CONN or SWEEP_SET) queues it again, and a
+       host command answers retry.
+     - Document change only.
+   * - H9
+     - minor
+     - While EXPIRE (c, base) finds the ring full, nothing holds the base
+       and high stamps, so after 256 ticks the base no longer looks expired
+       and its LOST record can come up to one timeout late once the ring
+       frees.
+     - Not fixed.
+     - None. Listed in the README.
