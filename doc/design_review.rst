@@ -1062,8 +1062,14 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
        written while it finishes must wait for it and its gap and be
        whole. It fails on
        commit 1377f2a (the read stops after 7 rising MDC edges, and the
-       next read gets NO_ANSWER) and passes on commit 0f7a07d. A write cut
-       in its data bits is not tested at the top level.
+       next read gets NO_ANSWER) and passes on commit 0f7a07d. On a PHY
+       model that takes MDIO as clause 22 does, with no time-out,
+       ``mdio_write_cut_by_datapath_reset`` (a write of 0x7BFA cut in period
+       57), ``mdio_read_cut_by_datapath_reset`` (reads cut in the turnaround
+       and in the data bits) and ``mdio_poll_write_cut_by_datapath_reset``
+       (the cut write with polling on) fail on commit 1377f2a (0x7BFF left,
+       NO_ANSWER, both sides driving MDIO, a port put in reset) and pass on
+       commit 4998378.
    * - G4
      - major
      - A hit on an overflow way whose completion is decided late in C1
