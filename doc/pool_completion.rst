@@ -278,8 +278,10 @@ Credits
 Each queue has a credit counter of free ring slots. It is set to the ring
 size when the queue is enabled and held at 0 while it is disabled. A
 reservation in stage W (``reserve_valid``, ``reserve_queue``,
-``reserve_count``) takes credits at the edge that ends W, and a moved record
-(below) takes one at the edge after the writer sees it. Consumed slots come
+``reserve_count``) is decoded per queue at the edge that ends W and takes
+its credits at the next edge, so the credit update starts from registers of
+its own queue. A moved record (below) takes one credit at the edge after the
+writer sees it. Consumed slots come
 back from CRING_CONSUMER, which the writer samples for one queue per cycle
 and credits four cycles after the sample, so a returned slot can take up to
 22 core90 cycles to show in ``slots_available``. A consumer index that would
@@ -294,8 +296,10 @@ writer first nets the credit of the claimed queue and then saturates the
 result, in this order:
 
 1. Start from the credit counter of the queue on ``claim_early_queue`` in the
-   cycle before, while the operation was in E, less the reservations and
-   moved records charged to that queue at the edge that ended that cycle.
+   cycle before, while the operation was in E, less the reservations of that
+   cycle and of the cycle before it, which the counter does not hold yet, and
+   less the moved records charged to that queue at the edge that ended that
+   cycle.
 2. Subtract the reservations on that queue in stage W of both lanes.
 3. Subtract the moved records that are charged to that queue at the edge
    that ends this cycle.
@@ -351,7 +355,8 @@ lane claiming the same queue, lane 0 is offered 3 slots. Lane 1 is offered
 restates 1 or is refused its descriptor, and 3 when it continues a message,
 restates none or is void. When the packet ahead is void, or is refused for
 lack of slots, both lanes are offered 3 whatever lane 0 takes.
-``ring_full[q]`` is 1 while queue q has no credit.
+``ring_full[q]`` is 1 while queue q has no credit, counting a reservation
+that is decoded and not yet taken.
 
 A record that is charged to the queue at one of the next two edges is not
 subtracted, so it can overdraw the credit like any moved record (below).

@@ -93,6 +93,7 @@ module completion_writer (
     localparam [3:0] STATUS_ECC = 4'd4;
 
     integer q;
+    integer queue_index;
     integer stream;
     integer ring;
     integer ring_number;
@@ -183,17 +184,19 @@ module completion_writer (
 
     // A claim announced in C1 is answered from registers in C2 and reserves
     // in W, two edges later. The answer is net of what can be taken before
-    // then: the reservations in W now, the moved records charged at this
-    // edge, the offers to operations in C2 and, for lane 1, what lane 0
-    // takes with a claim on the same queue in the same cycle. A record that
-    // moves at a later edge may overdraw the credit, as any moved record
-    // may, and the slot check in S1 covers it. The netting takes at most 18
-    // slots, so a view that saturates at 31 keeps every answer exact.
+    // then: the reservations in W now and in the cycle before, which the
+    // credit holds one edge late, the moved records charged at this edge,
+    // the offers to operations in C2 and, for lane 1, what lane 0 takes with
+    // a claim on the same queue in the same cycle. A record that moves at a
+    // later edge may overdraw the credit, as any moved record may, and the
+    // slot check in S1 covers it. The netting takes at most 22 slots, so a
+    // view that saturates at 31 keeps every answer exact.
     //
     // The work is split over two cycles. While the operation is in E, its
-    // queue field as E reads it selects the credit, less what the coming
-    // edge takes, and is compared with the queues of the operations that
-    // will be in W and C2 next, and of the records that will be charged.
+    // queue field as E reads it selects the credit, less the reservation it
+    // does not hold yet and what the coming edge takes, and is compared with
+    // the queues of the operations that will be in W and C2 next, and of the
+    // records that will be charged.
     // Slots returned at that edge are left for later. In C1 only the counts
     // are netted. A queue field that E corrects gets no slot, because the
     // selection named another queue.
@@ -206,19 +209,31 @@ module completion_writer (
     wire      x_moved0;
     wire      x_moved2;
 
+    // A reservation is decoded at the edge that ends W and charged at the
+    // next one, so the credit update starts from registers of its own queue.
+    reg [2:0] reserve_loss [0:15];
+
+    always @(posedge core_clock)
+        for (queue_index = 0; queue_index < 16; queue_index = queue_index + 1)
+            reserve_loss[queue_index] <= core_reset ? 3'd0 :
+                reserved_on(queue_index[3:0], lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
+                            lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count);
+
+    // charges that the credit of each early queue does not hold yet
+    wire [3:0] pending0 = {1'b0, reserve_loss[lane0_claim_early_queue]} +
+        {1'b0, reserved_on(lane0_claim_early_queue, lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
+                           lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count)} +
+        {2'd0, moved_to(lane0_claim_early_queue, move0_valid, move0_queue, move1_valid, move1_queue)};
+    wire [3:0] pending1 = {1'b0, reserve_loss[lane1_claim_early_queue]} +
+        {1'b0, reserved_on(lane1_claim_early_queue, lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
+                           lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count)} +
+        {2'd0, moved_to(lane1_claim_early_queue, move0_valid, move0_queue, move1_valid, move1_queue)};
+
     always @(posedge core_clock) begin
         early_queue[0] <= lane0_claim_early_queue;
         early_queue[1] <= lane1_claim_early_queue;
-        early_credit[0] <= {1'b0, free_small[lane0_claim_early_queue]} -
-            {3'd0, reserved_on(lane0_claim_early_queue, lane0_reserve_valid, lane0_reserve_queue,
-                               lane0_reserve_count, lane1_reserve_valid, lane1_reserve_queue,
-                               lane1_reserve_count)} -
-            {4'd0, moved_to(lane0_claim_early_queue, move0_valid, move0_queue, move1_valid, move1_queue)};
-        early_credit[1] <= {1'b0, free_small[lane1_claim_early_queue]} -
-            {3'd0, reserved_on(lane1_claim_early_queue, lane0_reserve_valid, lane0_reserve_queue,
-                               lane0_reserve_count, lane1_reserve_valid, lane1_reserve_queue,
-                               lane1_reserve_count)} -
-            {4'd0, moved_to(lane1_claim_early_queue, move0_valid, move0_queue, move1_valid, move1_queue)};
+        early_credit[0] <= {1'b0, free_small[lane0_claim_early_queue]} - {2'd0, pending0};
+        early_credit[1] <= {1'b0, free_small[lane1_claim_early_queue]} - {2'd0, pending1};
         early_w[0] <= {lane1_claim_valid && lane1_claim_queue == lane0_claim_early_queue,
                        lane0_claim_valid && lane0_claim_queue == lane0_claim_early_queue};
         early_w[1] <= {lane1_claim_valid && lane1_claim_queue == lane1_claim_early_queue,
@@ -238,23 +253,42 @@ module completion_writer (
     wire [1:0] reserve1 = lane1_reserve_valid ? lane1_reserve_count : 2'd0;
     wire [1:0] offer0 = slots_taken(lane0_slots_available, lane0_claim_records, lane0_claim_pop,
                                     lane0_claim_close, lane0_claim_void, lane0_pop_available);
-    wire [1:0] offer1 = slots_taken(lane1_slots_available, lane1_claim_records, lane1_claim_pop,
-                                    lane1_claim_close, lane1_claim_void, lane1_pop_available);
     wire       shared = lane0_claim_next_valid && early_shared;
 
-    wire [3:0] held0 = (early_w[0][0] ? {2'd0, reserve0} : 4'd0) + (early_w[0][1] ? {2'd0, reserve1} : 4'd0) +
-                       (early_c[0][0] ? {2'd0, offer0} : 4'd0) +
-                       {3'd0, early_moved[0][0]} + {3'd0, early_moved[0][1]};
-    wire [3:0] held1 = (early_w[1][0] ? {2'd0, reserve0} : 4'd0) + (early_w[1][1] ? {2'd0, reserve1} : 4'd0) +
-                       (early_c[1][0] ? {2'd0, offer0} : 4'd0) +
-                       {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]};
+    // Lane 1's take is formed for each of its three answers and selected by
+    // lane 0's claim last, as lane 1 selects its answer.
+    wire [1:0] offer1_none = slots_taken(lane1_slots_none, lane1_claim_records, lane1_claim_pop,
+                                         lane1_claim_close, lane1_claim_void, lane1_pop_available);
+    wire [1:0] offer1_after_one = slots_taken(lane1_slots_after_one, lane1_claim_records, lane1_claim_pop,
+                                              lane1_claim_close, lane1_claim_void, lane1_pop_available);
+    wire [1:0] offer1_after_two = slots_taken(lane1_slots_after_two, lane1_claim_records, lane1_claim_pop,
+                                              lane1_claim_close, lane1_claim_void, lane1_pop_available);
+    wire [1:0] offer1;
 
-    // Lane 1's offer comes through the select below, so it is subtracted
-    // last, after the sum of the other terms.
-    wire [6:0] left0 = {early_credit[0][5], early_credit[0]} - {3'd0, held0} -
-                       {5'd0, early_c[0][1] ? offer1 : 2'd0};
-    wire [6:0] left1 = {early_credit[1][5], early_credit[1]} - {3'd0, held1} -
-                       {5'd0, early_c[1][1] ? offer1 : 2'd0};
+    slot_select lane1_take (
+        .slots_none          (offer1_none),
+        .slots_after_one     (offer1_after_one),
+        .slots_after_two     (offer1_after_two),
+        .lane0_claim_records (lane0_claim_records),
+        .lane0_claim_pop     (lane0_claim_pop),
+        .lane0_claim_close   (lane0_claim_close),
+        .lane0_claim_void    (lane0_claim_void),
+        .lane0_pop_available (lane0_pop_available),
+        .slots               (offer1)
+    );
+
+    // Reservations and moved records come from registers and are netted
+    // first. The takes of the operations in C2 are subtracted last.
+    wire [3:0] charged0 = (early_w[0][0] ? {2'd0, reserve0} : 4'd0) + (early_w[0][1] ? {2'd0, reserve1} : 4'd0) +
+                          {3'd0, early_moved[0][0]} + {3'd0, early_moved[0][1]};
+    wire [3:0] charged1 = (early_w[1][0] ? {2'd0, reserve0} : 4'd0) + (early_w[1][1] ? {2'd0, reserve1} : 4'd0) +
+                          {3'd0, early_moved[1][0]} + {3'd0, early_moved[1][1]};
+    wire [6:0] base0 = {early_credit[0][5], early_credit[0]} - {3'd0, charged0};
+    wire [6:0] base1 = {early_credit[1][5], early_credit[1]} - {3'd0, charged1};
+    wire [2:0] taken0 = (early_c[0][0] ? {1'b0, offer0} : 3'd0) + (early_c[0][1] ? {1'b0, offer1} : 3'd0);
+    wire [2:0] taken1 = (early_c[1][0] ? {1'b0, offer0} : 3'd0) + (early_c[1][1] ? {1'b0, offer1} : 3'd0);
+    wire [6:0] left0 = base0 - {4'd0, taken0};
+    wire [6:0] left1 = base1 - {4'd0, taken1};
 
     // Lane 0 restates its claim only in C2, so lane 1 gets an answer for
     // each take of lane 0 here and selects one in C2 itself. On a shared
@@ -275,7 +309,7 @@ module completion_writer (
         end
     end
 
-    // the same select as lane 1's, for the netting of its take
+    // lane 1's answer for the unit testbench
     slot_select lane1_offer (
         .slots_none          (lane1_slots_none),
         .slots_after_one     (lane1_slots_after_one),
@@ -363,9 +397,7 @@ module completion_writer (
             gain = gain_here[q] ? gain_amount : 13'd0;
             gain_low = gain_here[q] ? gain_small : 8'd0;
             back = {1'b0, move0_from_here[q]} + {1'b0, move1_from_here[q]};
-            loss = {1'b0, reserved_on(q[3:0], lane0_reserve_valid, lane0_reserve_queue, lane0_reserve_count,
-                                      lane1_reserve_valid, lane1_reserve_queue, lane1_reserve_count)} +
-                   {3'd0, move0_to_here[q]} + {3'd0, move1_to_here[q]};
+            loss = {1'b0, reserve_loss[q]} + {3'd0, move0_to_here[q]} + {3'd0, move1_to_here[q]};
             next = free[q] + {1'b0, gain} + {12'd0, back} - {10'd0, loss};
             next_low = {{2{free[q][7]}}, free[q][7:0]} + {2'd0, gain_low} + {8'd0, back} - {6'd0, loss};
             above = !free[q][13] && free[q][12:7] != 6'd0;
@@ -397,7 +429,7 @@ module completion_writer (
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : full_flags
-            assign ring_full[g] = free_small[g] == 5'd0;
+            assign ring_full[g] = free_small[g] <= {2'd0, reserve_loss[g]};
         end
     endgenerate
 
