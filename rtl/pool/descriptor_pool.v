@@ -76,7 +76,6 @@ module descriptor_pool (
     input  wire [63:0]   fetch_data
 );
 
-    integer select_index;
     integer q;
     genvar g;
 
@@ -211,31 +210,34 @@ module descriptor_pool (
     reg [8:0]  arrive_address;
     reg [16:0] arrive_buffer;
 
-    // grant the lowest need, four queues to a group
+    // Grant the lowest need, four queues to a group. Each group selects its
+    // own address in parallel with the group grant, so the RAM address is
+    // two short selects from the registered needs.
     wire [3:0] group_need;
     wire [3:0] group_first;
     wire [15:0] select_grant;
+    wire [8:0] group_address [0:3];
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : group
+            localparam [3:0] FIRST = 4 * g;
             wire [3:0] need = refill_need[4 * g +: 4];
+
             assign group_need[g] = need != 4'd0;
             assign select_grant[4 * g +: 4] = {4{group_first[g]}} &
                 {need[3] & ~|need[2:0], need[2] & ~|need[1:0], need[1] & ~need[0], need[0]};
+            assign group_address[g] = need[0] ? {FIRST[3:2], 2'd0, ram_read[4 * g]} :
+                                      need[1] ? {FIRST[3:2], 2'd1, ram_read[4 * g + 1]} :
+                                      need[2] ? {FIRST[3:2], 2'd2, ram_read[4 * g + 2]} :
+                                                {FIRST[3:2], 2'd3, ram_read[4 * g + 3]};
         end
     endgenerate
 
     assign group_first = group_need & {~|group_need[2:0], ~|group_need[1:0], ~group_need[0], 1'b1};
 
     wire select_valid = group_need != 4'd0;
-    reg [8:0] select_address;
-
-    always @* begin
-        select_address = 9'd0;
-        for (select_index = 0; select_index < 16; select_index = select_index + 1)
-            select_address = select_address |
-                ({9{select_grant[select_index]}} & {select_index[3:0], ram_read[select_index]});
-    end
+    wire [8:0] select_address = {9{group_first[0]}} & group_address[0] | {9{group_first[1]}} & group_address[1] |
+                                {9{group_first[2]}} & group_address[2] | {9{group_first[3]}} & group_address[3];
 
     pool_ram #(.ADDRESS_WIDTH(9), .DATA_WIDTH(17)) prefetch_ram (
         .clock         (core_clock),
