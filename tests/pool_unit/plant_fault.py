@@ -26,47 +26,56 @@ FAULTS = [
     {
         "name": "lane1_slots_ignore_offers_in_c2",
         "file": "rtl/completion/completion_writer.v",
-        "find": "{3'd0, held1} -\n                       {5'd0, early_c[1][1] ? offer1 : 2'd0};",
-        "replace": "{3'd0, held1};",
+        "find": "(early_c[1][0] ? {1'b0, offer0} : 3'd0) + (early_c[1][1] ? {1'b0, offer1} : 3'd0);",
+        "replace": "(early_c[1][0] ? {1'b0, offer0} : 3'd0);",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_ignore_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
-        "replace": "lane1_slots_after[0];",
+        "find": "slots_after(left1, {1'b0, shared});\n"
+                "            lane1_slots_after_two <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                "                                     slots_after(left1, {shared, 1'b0});",
+        "replace": "slots(left1);\n"
+                   "            lane1_slots_after_two <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                   "                                     slots(left1);",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_net_two_on_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
-        "replace": "lane1_slots_after[2];",
+        "find": "2'd0 : slots(left1);\n"
+                "            lane1_slots_after_one <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                "                                     slots_after(left1, {1'b0, shared});",
+        "replace": "2'd0 : slots_after(left1, {shared, 1'b0});\n"
+                   "            lane1_slots_after_one <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                   "                                     slots_after(left1, {shared, 1'b0});",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_net_one_on_tie",
         "file": "rtl/completion/completion_writer.v",
-        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
-        "replace": "lane1_slots_after[1];",
+        "find": "2'd0 : slots(left1);\n"
+                "            lane1_slots_after_one <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                "                                     slots_after(left1, {1'b0, shared});\n"
+                "            lane1_slots_after_two <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                "                                     slots_after(left1, {shared, 1'b0});",
+        "replace": "2'd0 : slots_after(left1, {1'b0, shared});\n"
+                   "            lane1_slots_after_one <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                   "                                     slots_after(left1, {1'b0, shared});\n"
+                   "            lane1_slots_after_two <= lane1_claim_next_queue != early_queue[1] ? 2'd0 :\n"
+                   "                                     slots_after(left1, {1'b0, shared});",
         "tests": ["test_lane1_slots_refused"],
     },
     {
         "name": "pool_holds_heads_for_claims_without_pop",
         "file": "rtl/pool/descriptor_pool.v",
-        "find": ("lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"
-                 "                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);\n"
-                 "    wire [1:0] offered1 = popping(lane1_claim_next_queue,\n"
-                 "                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"
-                 "                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);"),
-        "replace": ("lane0_pop_available, lane0_claim_queue,\n"
-                    "                                  lane1_pop_available, lane1_claim_queue);\n"
-                    "    wire [1:0] offered1 = popping(lane1_claim_next_queue,\n"
-                    "                                  lane0_pop_available, lane0_claim_queue,\n"
-                    "                                  lane1_pop_available, lane1_claim_queue);"),
+        "find": ("wire taking0 = lane0_claim_pop && lane0_pop_available && !lane0_claim_void &&\n"
+                 "                   lane0_slots_available >= lane0_claim_records;\n"
+                 "    wire taking1 = lane1_claim_pop && lane1_pop_available && !lane1_claim_void &&"),
+        "replace": ("wire taking0 = lane0_pop_available && !lane0_claim_void &&\n"
+                    "                   lane0_slots_available >= lane0_claim_records;\n"
+                    "    wire taking1 = lane1_pop_available && !lane1_claim_void &&"),
         "tests": ["test_head_timing"],
     },
     {
