@@ -344,8 +344,10 @@ pool's ``lane0_pop_available``. Both lanes net the same credit in steps 1 to
 The select is one small block (``slot_select``) that lane 1, the writer and
 the pool each hold, so every signal between the units leaves a register and
 the select is timed with the unit that holds it. Lane 0 gets its answer in
-``slots_available`` and has 0 on the inputs of the select. The writer's own
-copy gives lane 1's take for step 4 and drives ``lane1_slots_available``,
+``slots_available`` and has 0 on the inputs of the select. The writer holds two
+copies. One selects lane 1's take for step 4 among the takes that lane 1's
+claim would have with each of its three answers, so that lane 0's claim
+comes last in the netting, and the other drives ``lane1_slots_available``,
 which the unit testbench reads. The pool's copy gives lane 1's pop for O.
 
 With 9 free slots, 4 reserved in stage W, a packet of lane 0 in C2 that was

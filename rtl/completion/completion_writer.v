@@ -277,8 +277,7 @@ module completion_writer (
         .slots               (offer1)
     );
 
-    // Reservations and moved records come from registers and are netted
-    // first. The takes of the operations in C2 are subtracted last.
+    // net the reservations and moved records first, the takes in C2 last
     wire [3:0] charged0 = (early_w[0][0] ? {2'd0, reserve0} : 4'd0) + (early_w[0][1] ? {2'd0, reserve1} : 4'd0) +
                           {3'd0, early_moved[0][0]} + {3'd0, early_moved[0][1]};
     wire [3:0] charged1 = (early_w[1][0] ? {2'd0, reserve0} : 4'd0) + (early_w[1][1] ? {2'd0, reserve1} : 4'd0) +

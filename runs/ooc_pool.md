@@ -2,7 +2,7 @@
 
 `syn/ooc_pool.sh` synthesizes `descriptor_pool` and `completion_writer` with `synth_ecp5 -nowidelut` and places and routes each with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds 1 to 3, all six runs side by side. core90 is constrained at 120 MHz and sys125 at 167 MHz, a third above their operating frequencies. No allow-fail option is used, so nextpnr exits with an error on a missed clock, and the script then fails. It also fails when a report or a clock is missing from a report.
 
-**The writer misses core90 on the RTL as it is in the tree, at 103.6 MHz on seeds 1 and 2 (the last section), and the pool met both clocks on seeds 1 and 2 in the run on the restated claims.** Both units met both clocks on seeds 1 to 3 in runs 13 and 16. Runs 13 to 16, at the end of this record, registered the answers to the lanes' claims. Runs 10 to 12, at the end of this record, followed the fixes found by the unit testbench. Runs 1 to 5 missed the targets, and their record follows the results of runs 6 to 9.
+**The writer misses core90 on the RTL as it is in the tree, at 114.0 to 116.6 MHz on seeds 1 to 3, and the pool meets both clocks on seeds 1 to 3 (the last section).** Both units met both clocks on seeds 1 to 3 in runs 13 and 16. Runs 13 to 16, at the end of this record, registered the answers to the lanes' claims. Runs 10 to 12, at the end of this record, followed the fixes found by the unit testbench. Runs 1 to 5 missed the targets, and their record follows the results of runs 6 to 9.
 
 ## Results of run 9
 
@@ -320,3 +320,51 @@ The loss from 110 to 103.6 MHz appeared when `claim_close` joined the select, an
 | Completion writer, core90 | **103.6 MHz** | **103.6 MHz** | **104.8 MHz** | 9,013, 5,147 |
 
 sys125 passes on every run of both units (263.6 to 296.1 MHz for the pool, 197.7 to 212.3 MHz for the writer).
+
+## Run on the credit charged one edge after W
+
+On branch claim-fix (commit f2a4ff1) the writer fell to 95.4, 94.5 and 95.4 MHz on core90, seeds 1 to 3, against 103.6 to 104.8 MHz on main and 112.0 and 108.3 MHz (seeds 1 and 2) before the repairs. Every seed ended on the path of the earlier runs, from a lane's reservation port into the small view of the credit:
+
+    Info:   clk-to-q  0.40  0.40 Source lane1_reserve_queue_held_TRELLIS_FF_Q.Q
+    Info:      setup  0.00 10.58 Source unit.free_small[15]_TRELLIS_FF_Q_4.DI
+    Info: 2.90 ns logic, 7.68 ns routing
+
+The reservation queue fans out to the queue compares of all 16 credits, and each compare feeds the count mux, the adders of the full and small counts and the saturation, all in one cycle. The writer now decodes both lanes' reservations into a 3-bit loss per queue at the edge that ends W (`reserve_loss`) and charges it at the next edge, so the credit update starts from registers of its own queue. `ring_full` and the early credit of the claims net the loss that is held, so every answer stays exact. doc/pool_completion.rst (Credits) gives the new edge and step 1 of the netting, and the netting now takes at most 22 slots of the saturated view of 31. Lane 1's take in C2 is also formed for each of its three answers and selected by lane 0's claim last, and the reservations and moved records are netted before the takes of the operations in C2.
+
+`syn/ooc_pool.sh` ran with `UNITS=completion_writer` on seeds 1 to 3, three runs side by side, on commit f2a4ff1 (before) and on a tree whose RTL differs from commit ff16744 (after) only in comments. The pool ran with `UNITS=descriptor_pool` on commit ff16744, whose pool is that of commit f2a4ff1, with seeds 1 and 2 in one run and seed 3 in another, and on commit 9eef619 (below), with seed 2 and then seeds 1 and 3.
+
+| Clock (target) | Seed | Before, commit f2a4ff1 | After, commit ff16744 |
+|---|---|---|---|
+| Writer core90 (120 MHz) | 1 | **95.4 MHz** | **115.6 MHz** |
+| Writer core90 (120 MHz) | 2 | **94.5 MHz** | **116.6 MHz** |
+| Writer core90 (120 MHz) | 3 | **95.4 MHz** | **114.0 MHz** |
+| Writer sys125 (167 MHz) | 1 to 3 | 201.2 to 223.4 MHz | 195.6 to 205.7 MHz |
+| Writer TRELLIS_COMB, TRELLIS_FF | | 9,008, 5,158 | 9,211, 5,206 |
+
+The writer is now above its figures from before the repairs on seeds 1 and 2, and it still misses the target of 120 MHz, as it did then. Its worst paths now run from lane 0's claim in C2 (or a reservation in W) through the select of lane 1's take and the netting into the answer registers:
+
+    Info:   clk-to-q  0.40  0.40 Source lane0_pop_available_held_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.77 Source unit.lane1_slots_after_two_TRELLIS_FF_Q_1.DI
+    Info: 2.75 ns logic, 6.02 ns routing
+
+That is seed 3. Seeds 1 and 2 end in `lane0_slots_available` (from `lane0_claim_close`, 8.65 ns) and `lane1_slots_after_two` (from `lane1_reserve_valid`, 8.58 ns).
+
+Two trials of the answer path were placed and not kept. Selecting all four answers last by lane 0's claim, from a netting for each take of lane 0, gave 101.4, 104.1 and 100.7 MHz (9,362 TRELLIS_COMB), because the small sums were mapped to three carry chains in series (9.86 ns from `lane0_reserve_valid` to `lane1_slots_after_two` on seed 1). Decoding `slots_after` from the bits of the netted count and summing the two takes in LUTs gave 116.6, 112.2 and 106.6 MHz with the same 9,211 TRELLIS_COMB, so synthesis had already mapped both that way, and the spread is placement.
+
+The pool missed core90 on seed 2 of commit ff16744 by 0.1 MHz, on its refill path and not on the claims:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.refill_need_TRELLIS_FF_Q_14.Q
+    Info:      setup  0.17  8.34 Source unit.prefetch_ram.memory.0.0.ADB8
+    Info: 2.01 ns logic, 6.32 ns routing
+
+The grant of the lowest need ran through the group priority into a 16-way AND-OR of the read pointers. Each group of four queues now selects its own address in parallel with the group grant, and the group grant selects among four addresses. The grant and the address are the same as before. The pool's worst core90 paths are now from `refill_need` into `ram_count` (7.20 ns, seed 1) and from the consumer scan into `sample_waiting` (7.34 and 7.44 ns).
+
+| Clock (target) | Seed | Pool, commit ff16744 | Pool, commit 9eef619 |
+|---|---|---|---|
+| Pool core90 (120 MHz) | 1 | 130.6 MHz | 139.0 MHz |
+| Pool core90 (120 MHz) | 2 | **119.9 MHz** | 136.1 MHz |
+| Pool core90 (120 MHz) | 3 | 125.1 MHz | 134.4 MHz |
+| Pool sys125 (167 MHz) | 1 to 3 | 248.0 to 293.6 MHz | 241.9 to 255.0 MHz |
+| Pool TRELLIS_COMB, TRELLIS_FF | | 2,688, 2,658 | 2,702, 2,658 |
+
+`make -C tests/pool_unit tests` passes 17 of 17 on commits ff16744 and 9eef619, and `tests/pool/run.sh` passes on both. `make -C tests/pool_unit faults` catches 13 of its 14 planted faults. The fault sites in the writer and the pool followed the RTL of the restated claims and of this change. `lane1_slots_ignore_offers_in_c2`, which drops lane 1's own take in C2 from its netting, is not caught by `test_slot_answers`, and the same fault planted at its old site in the RTL of commit f2a4ff1 is not caught either. `make lint` passes. The top-level tests `ring_last_slot_lane1` and `descriptor_last_lane1` of `tests/system/test_functions.py` pass on commit 9eef619, run alone with `SYSTEM_FUNCTIONS`, which fails such a selection as a whole. The rest of the top-level tests, the placement lane and the full device were not run, and out of context no run times the path from lane 0's registers through lane 1's select into its stage C2.

@@ -106,7 +106,7 @@ record before its transfer has committed.
 | --- | --- |
 | lane 1 takes the older head while an operation in stage W pops the queue | test_head_timing, test_shared_pops |
 | lane 1 offered a head that lane 0 is offered in the same cycle | test_head_timing |
-| lane 1's slot answer leaves out lane 1's own offer to a claim in C2 | test_slot_answers |
+| lane 1's slot answer leaves out lane 1's own offer to a claim in C2 | not caught, test_slot_answers passes (also on commit f2a4ff1) |
 | lane 1's slot answer leaves out lane 0's claim of the same queue | test_slot_answers |
 | lane 1's slot answer nets two slots for every claim of lane 0 on the same queue | test_slot_answers |
 | lane 1's slot answer nets one slot for every claim of lane 0 on the same queue | test_lane1_slots_refused |
