@@ -287,8 +287,10 @@ Credits
 Each queue has a credit counter of free ring slots. It is set to the ring
 size when the queue is enabled and held at 0 while it is disabled. A
 reservation in stage W (``reserve_valid``, ``reserve_queue``,
-``reserve_count``) takes credits at the edge that ends W, and a moved record
-(below) takes one at the edge after the writer sees it. Consumed slots come
+``reserve_count``) is decoded per queue at the edge that ends W and takes
+its credits at the next edge, so the credit update starts from registers of
+its own queue. A moved record (below) takes one credit at the edge after the
+writer sees it. Consumed slots come
 back from CRING_CONSUMER, which the writer samples for one queue per cycle
 and credits four cycles after the sample, so a returned slot can take up to
 22 core90 cycles to show in ``slots_available``. A consumer index that would
@@ -303,8 +305,10 @@ writer first nets the credit of the claimed queue and then saturates the
 result, in this order:
 
 1. Start from the credit counter of the queue on ``claim_early_queue`` in the
-   cycle before, while the operation was in E, less the reservations and
-   moved records charged to that queue at the edge that ended that cycle.
+   cycle before, while the operation was in E, less the reservations of that
+   cycle and of the cycle before it, which the counter does not hold yet, and
+   less the moved records charged to that queue at the edge that ended that
+   cycle.
 2. Subtract the reservations on that queue in stage W of both lanes.
 3. Subtract the moved records that are charged to that queue at the edge
    that ends this cycle.
@@ -349,8 +353,10 @@ pool's ``lane0_pop_available``. Both lanes net the same credit in steps 1 to
 The select is one small block (``slot_select``) that lane 1, the writer and
 the pool each hold, so every signal between the units leaves a register and
 the select is timed with the unit that holds it. Lane 0 gets its answer in
-``slots_available`` and has 0 on the inputs of the select. The writer's own
-copy gives lane 1's take for step 4 and drives ``lane1_slots_available``,
+``slots_available`` and has 0 on the inputs of the select. The writer holds two
+copies. One selects lane 1's take for step 4 among the takes that lane 1's
+claim would have with each of its three answers, so that lane 0's claim
+comes last in the netting, and the other drives ``lane1_slots_available``,
 which the unit testbench reads. The pool's copy gives lane 1's pop for O.
 
 With 9 free slots, 4 reserved in stage W, a packet of lane 0 in C2 that was
@@ -359,11 +365,12 @@ lane claiming the same queue, lane 0 is offered 3 slots. Lane 1 is offered
 1 when lane 0's claiming packet restates 2 records in C2, 2 when it
 restates 1 or is refused its descriptor, and 3 when it continues a message,
 restates none or is void. When the packet ahead is void, both lanes are
-offered 3 whatever lane 0 takes.
-``ring_full[q]`` is 1 while queue q has no credit.
+offered 3 whatever lane 0 takes. ``ring_full[q]`` is 1 while queue q has
+no credit, counting a reservation that is decoded and not yet taken.
 
 A moved record that is charged to the queue at the edge that ends the
-claim's C2 or W cycle is not subtracted, so it can overdraw the credit like any moved record (below).
+claim's C2 or W cycle is not subtracted, so it can overdraw the credit like
+any moved record (below).
 Steps 4 and 5 count exactly what the other operations take, so an operation
 that makes no record, such as the sweep of a closed connection, a probe
 behind the window or an operation refused for lack of slots, takes nothing
