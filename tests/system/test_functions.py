@@ -16,8 +16,8 @@ for path in (HERE, HERE.parent / "models", HERE.parents[1] / "model"):
 import cocotb  # noqa: E402
 from cocotb.triggers import RisingEdge, Timer  # noqa: E402
 from cocotb.utils import get_sim_time  # noqa: E402
-from refmodel import (MAX_PAYLOAD, Expire, NakReason, Packet, Record, RecordType,  # noqa: E402
-                      State, Status, SweepConn)
+from refmodel import (FLAG_ACK_REQUEST, MAX_PAYLOAD, Expire, NakReason, Packet,  # noqa: E402
+                      Record, RecordType, State, Status, SweepConn)
 from system_bench import BenchError, now_ns  # noqa: E402
 from system_host import LONG, POWER_UP_CYCLES, System, system, want  # noqa: E402
 
@@ -1755,6 +1755,110 @@ async def wait_fetched(driver, queue, count, limit_us):
         await Timer(500, "ns")
 
 
+PROBE_CONNECTIONS = [100 + 2 * index for index in range(24)]
+PROBE_PORTS = (0, 2, 3)
+PROBE_ROUNDS = 16
+
+
+def send_probe(sut, connection, port):
+    """MSN 0 again with ACK_REQUEST, behind the frames already on the port."""
+    payload = sut.traffic.messages[(connection, 0)]
+    start = max(now_ns() + 200, sut.traffic.sender.link_free_ns[port])
+    sut.traffic.custom(connection, 0, 0, len(payload), payload, port, start,
+                       flags=FLAG_ACK_REQUEST)
+
+
+def check_probe_rounds(rounds, what):
+    """The message of every round was accepted at its first try."""
+    return [f"{what}: round {index + 1}, msn {msn} got {', '.join(seen) or 'no answer'}"
+            for index, (msn, seen) in enumerate(rounds) if seen[:1] != ["ACCEPTED"]]
+
+
+@cocotb.test()
+async def ring_last_slot_lane0_probes(dut):
+    """Lane 1 sends into the one free slot of a ring of 16 records while 24 connections of
+    lane 0 on the same queue send probes behind their window: every message is accepted."""
+    sut = await system(dut, queues={0: dict(buffer_log2=14, stride_log2=6, buffers=32,
+                                            cring_log2=4)})
+    driver = sut.driver
+    state = driver.queues[0]
+    entries = state.cring_entries
+    rng = random.Random(SEED)
+    problems = []
+    lane1 = 201
+    await sut.open(PROBE_CONNECTIONS + [lane1])
+    traffic = sut.sender(window=None)
+    traffic.sender.retransmit_delay_ns = 500
+
+    # Complete MSN 0 of every lane 0 connection, eight at a time, so that its base is 1
+    for first in range(0, len(PROBE_CONNECTIONS), 8):
+        batch = PROBE_CONNECTIONS[first:first + 8]
+        for index, connection in enumerate(batch):
+            queue_single(sut, connection, 0, PROBE_PORTS[index % 3])
+        sut.bench.drain()
+        await wait_until(sut, lambda: all(message_done(sut, connection, 0) for connection in batch),
+                         40, f"MSN 0 of connections {batch[0]} to {batch[-1]}", pause_us=1)
+    await Timer(2, "us")
+    await sut.take_records()
+    dut._log.info("probes: MSN 0 of %d lane 0 connections complete at %.1f us",
+                  len(PROBE_CONNECTIONS), now_ns() / 1000)
+    exact = ExactAnswers(sut, lane1, 0, consumed=state.returned)
+
+    # Leave one slot free, the host reading every record without returning it
+    for msn in range(entries - 1):
+        send_single(sut, lane1, msn, 1)
+        if not await wait_outcome(sut, lane1, msn, lambda seen: "ACCEPTED" in seen, 30):
+            problems.append(f"msn {msn} of connection {lane1} not accepted while the ring "
+                            f"filled")
+            break
+    start = now_ns()
+    while (state.consumer - state.returned) & 0xFFFF < entries - 1 and now_ns() - start < 10_000:
+        await Timer(1, "us")
+        await sut.take_records(consume=False)
+    unconsumed = (state.consumer - state.returned) & 0xFFFF
+    dut._log.info("probes: %d records read and not returned at %.1f us", unconsumed,
+                  now_ns() / 1000)
+    if unconsumed != entries - 1:
+        problems.append(f"{unconsumed} records unconsumed before the probes, "
+                        f"{entries - 1} expected")
+
+    # Each round sends 24 probes on three ports and one message on port 1 within them
+    rounds = []
+    msn = entries - 1
+    for index in range(PROBE_ROUNDS if not problems else 0):
+        for position in range(8):
+            for port_index, port in enumerate(PROBE_PORTS):
+                send_probe(sut, PROBE_CONNECTIONS[8 * port_index + position], port)
+        burst_ns = traffic.sender.link_free_ns[PROBE_PORTS[0]] - now_ns()
+        delay_ns = rng.uniform(0, max(burst_ns - 400, 0))
+        sut.bench.drain()
+        await Timer(int(delay_ns), "ns")
+        send_single(sut, lane1, msn, 1)
+        await wait_outcome(sut, lane1, msn, lambda seen: bool(seen), 20)
+        seen = packet_outcomes(sut, lane1, msn)
+        rounds.append((msn, seen))
+        dut._log.info("probes: round %d, msn %d sent %.0f ns into the burst, %s", index + 1,
+                      msn, delay_ns, ", ".join(seen) or "no answer")
+        if seen[:1] != ["ACCEPTED"]:
+            await wait_outcome(sut, lane1, msn, lambda seen: "ACCEPTED" in seen, 20)
+            break
+
+        # return one record, so that one slot is free again
+        await sut.settle(1)
+        await sut.take_records(consume=False)
+        state.returned = (state.returned + 1) & 0xFFFF
+        await driver.write32(nic.queue_offset(0, nic.CRING_CONSUMER), state.returned)
+        exact.consumed = plant("probe rounds", state.returned, state.returned - 1)
+        await Timer(3, "us")
+        msn += 1
+
+    problems += check_probe_rounds(rounds, f"connection {lane1} beside probes of lane 0")
+    statuses = {(connection, 0): Status.OK for connection in PROBE_CONNECTIONS}
+    statuses.update({(lane1, number): Status.OK for number in range(msn + 1)})
+    problems += await judge_answers(sut, exact, statuses, f"connection {lane1} beside probes")
+    await finish(sut, allowed_naks=(NakReason.RING_FULL,), problems=problems)
+
+
 @cocotb.test()
 async def nak_counters_opened_in_clear(dut):
     """Two OPENs on queue 3 while STATUS.STATS_READY is still 0: the RING_FULL NAKs of both
@@ -1825,7 +1929,7 @@ def cocotb_tests():
     return [name for name, value in globals().items() if value.__class__.__name__ == "Test"]
 
 
-TEST_COUNT = 16
+TEST_COUNT = 17
 
 
 def check_results(path, known_misses=(), names=None):
@@ -1933,6 +2037,12 @@ def test_function_checks_catch_planted_faults():
         answers + [(14, 2, None, "RING_FULL", "ACCEPTED")], "planted")
     bad["NO_BUFFER with a descriptor left"] = check_exact_answers(
         answers + [(4, 200, 1, "NO_BUFFER", "ACCEPTED")], "planted")
+    good["probe rounds"] = check_probe_rounds([(15, ["ACCEPTED"]), (16, ["ACCEPTED"])],
+                                              "planted")
+    bad["RING_FULL beside probes"] = check_probe_rounds([(15, ["ACCEPTED"]),
+                                                         (16, ["RING_FULL", "ACCEPTED"])],
+                                                        "planted")
+    bad["no answer beside probes"] = check_probe_rounds([(15, [])], "planted")
     good["NAK tally"] = check_counts("NAK frames", nak_tally(["RING_FULL", "ACCEPTED"]),
                                      nak_tally(["RING_FULL"]))
     bad["NAK tally"] = check_counts("NAK frames", nak_tally(["RING_FULL", "RING_FULL"]),
@@ -2007,6 +2117,7 @@ PLANTED = {
     "first command": "device_reset_command_result",
     "exact ring slots": "ring_last_slot_lane1",
     "exact descriptors": "descriptor_last_lane1",
+    "probe rounds": "ring_last_slot_lane0_probes",
     "NAK counter queue": "nak_counters_opened_in_clear",
 }
 
