@@ -7,7 +7,7 @@ from dataclasses import dataclass
 import cocotb
 from cocotb.clock import Clock
 from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge
-from refmodel import (Expire, Host, HostOp, ModelError, Outcome, Packet,
+from refmodel import (Expire, Host, HostOp, ModelError, NakReason, Outcome, Packet,
                       QueueConfig, ReceiverModel, Record, RecordType, State,
                       SweepConn, home_index, overflow_set)
 
@@ -35,6 +35,23 @@ class BenchError(AssertionError):
     pass
 
 
+def slots_taken(claim):
+    """Slots taken by an operation that is not void, by the table of the pool and completion
+    specification."""
+    if not claim.available and (claim.pop or claim.close):
+        return int(bool(claim.close) and claim.slots >= 1)
+    return claim.records if claim.slots >= claim.records else 0
+
+
+def lane0_take(plan):
+    """The answer that lane 1 selects for lane 0's claim: none, one or two."""
+    if plan["void"]:
+        return "none"
+    if not plan["available"] and (plan["pop"] or plan["close"]):
+        return "one" if plan["close"] else "none"
+    return ("none", "one", "two")[plan["records"]] if plan["records"] < 3 else "none"
+
+
 @dataclass
 class PacketItem:
     port: int
@@ -48,6 +65,7 @@ class PacketItem:
     result: object = None
     accepted: int = None
     committed: int = None
+    claim: object = None
 
 
 @dataclass
@@ -67,6 +85,10 @@ class Claim:
     available: int
     slots: int
     used: bool = False
+    records: int = 0
+    pop: int = 0
+    close: int = 0
+    void: int = 0
 
 
 @dataclass
@@ -167,6 +189,9 @@ class LaneBench:
         self.other_slots = deque()
         self.other_done = []
         self.out_space_claim = None
+        self.select_plan = deque()
+        self.claim_checks = 0
+        self.select_driven = False
         self._fresh_state()
 
     # State that a reset clears
@@ -506,6 +531,8 @@ class LaneBench:
         cycle = self.cycle
         pop_valid = int(dut.pop_valid.value)
         pop_queue = int(dut.pop_queue.value)
+        if self.select_driven:
+            self._clear_select()
         if pop_valid and self.fifo[pop_queue]:
             dut.pop_buffer.value = self.fifo[pop_queue][0] >> 12
 
@@ -537,8 +564,39 @@ class LaneBench:
         slots = max(0, min(3, self.credits[queue] - reserved))
         dut.pop_available.value = available
         dut.slots_available.value = slots
-        self.claims[cycle] = Claim(queue=queue, available=available, slots=slots)
+        plan = self.select_plan.popleft() if self.select_plan else None
+        if plan is not None:
+            slots = self._drive_select(plan)
+        self.claims[cycle] = self._claim(queue, available, slots)
         self.claims.pop(cycle - 64, None)
+
+    def _claim(self, queue, available, slots):
+        dut = self.dut
+        return Claim(queue=queue, available=available, slots=slots,
+                     records=int(dut.claim_records.value), pop=int(dut.claim_pop.value),
+                     close=int(dut.claim_close.value), void=int(dut.claim_void.value))
+
+    # Lane 1 selects its slot answer by lane 0's claim in the same cycle
+    def _drive_select(self, plan):
+        dut = self.dut
+        dut.slots_available.value = plan["none"]
+        dut.slots_after_one.value = plan["one"]
+        dut.slots_after_two.value = plan["two"]
+        dut.lane0_claim_records.value = plan["records"]
+        dut.lane0_claim_pop.value = plan["pop"]
+        dut.lane0_claim_close.value = plan["close"]
+        dut.lane0_claim_void.value = plan["void"]
+        dut.lane0_pop_available.value = plan["available"]
+        self.select_driven = True
+        return plan[lane0_take(plan)]
+
+    def _clear_select(self):
+        dut = self.dut
+        for name in ("slots_after_one", "slots_after_two", "lane0_claim_records",
+                     "lane0_claim_pop", "lane0_claim_close", "lane0_claim_void",
+                     "lane0_pop_available"):
+            getattr(dut, name).value = 0
+        self.select_driven = False
 
     def _other_now(self, claiming, claim_next):
         keys = []
@@ -611,7 +669,7 @@ class LaneBench:
             granted = max(0, min(3, slots))
             dut.pop_available.value = available
             dut.slots_available.value = granted
-            self.claims[cycle] = Claim(queue=queue, available=available, slots=granted)
+            self.claims[cycle] = self._claim(queue, available, granted)
             self.claims.pop(cycle - 64, None)
             heads -= available
             slots -= 2
@@ -874,7 +932,39 @@ class LaneBench:
             if len(addresses) != popped_before.get(queue, 0):
                 popped = (queue, addresses[-1])
         self.history.append((cycle, op, result, s, popped))
+        if item is not None:
+            item.claim = claim
         self._compare(op, item, result, s, claim, popped)
+        if claim is not None:
+            self._check_claim(op, result, claim, popped)
+
+    # The claim in C2 states exactly what the operation takes with its answers
+    def _check_claim(self, op, result, claim, popped):
+        name = f"{type(op).__name__} c{op.connection}"
+        if isinstance(op, Packet):
+            name += f" msn {op.msn} offset {op.offset}"
+        void = isinstance(op, Packet) and (
+            result.outcome == Outcome.DROP
+            or result.nak is not None and result.nak.reason == NakReason.WINDOW)
+        problems = []
+        if claim.void != int(void):
+            problems.append(f"claim_void {claim.void}, the packet is "
+                            f"{'void' if void else 'not void'} ({self._brief(result)})")
+        if not void:
+            taken = slots_taken(claim)
+            if len(result.records) != taken:
+                problems.append(f"claim_records {claim.records}, claim_pop {claim.pop}, "
+                                f"claim_close {claim.close} with pop_available {claim.available} "
+                                f"and {claim.slots} slots take {taken}, the operation makes "
+                                f"{len(result.records)} records")
+            pops = bool(claim.pop and claim.available and claim.slots >= claim.records)
+            if pops != (popped is not None):
+                problems.append(f"claim_pop {claim.pop} with pop_available {claim.available} "
+                                f"and {claim.slots} slots for {claim.records} records, the "
+                                f"operation {'pops' if popped else 'does not pop'}")
+        self.claim_checks += 1
+        for problem in problems:
+            self.fail(f"{name}: {problem}")
 
     def _background(self, s, ring_slots):
         connections = set()

@@ -442,22 +442,28 @@ async def ring_full_then_retry(dut):
     bench.finish()
 
 
+def shared_set_members(bench, first, count=5, span=400):
+    """Connections from index first on, with one MSN each in one overflow set."""
+    target_set = overflow_set(bench.connection(first), 9)
+    members = []
+    for index in range(first, first + span):
+        connection = bench.connection(index)
+        for msn in range(1, 64):
+            if overflow_set(connection, msn) == target_set:
+                members.append((connection, msn))
+                break
+        if len(members) == count:
+            return members
+    raise BenchError(f"no {count} connections share an overflow set")
+
+
 @cocotb.test()
 async def set_full_by_overflow_collision(dut):
     bench = await bench_for(dut)
 
     # five connections with one MSN each in the same overflow set
     target_set = overflow_set(bench.connection(1), 9)
-    members = []
-    for index in range(1, 400):
-        connection = bench.connection(index)
-        for msn in range(1, 64):
-            if overflow_set(connection, msn) == target_set:
-                members.append((connection, msn))
-                break
-        if len(members) == 5:
-            break
-    want(len(members) == 5, "no five connections share an overflow set")
+    members = shared_set_members(bench, 1)
     bench.log.info(f"overflow set {target_set}: (connection, MSN) {members}")
     for connection, _ in members:
         await bench.open(connection, 2)
@@ -541,6 +547,176 @@ async def window_stale_duplicate(dut):
     want(duplicate.result.ack is not None and duplicate.result.ack.immediate,
          "duplicate with ACK_REQUEST did not ask for an immediate ACK")
     bench.log.info(f"{len(checks)} window, stale and duplicate cases matched")
+    bench.finish()
+
+
+def judge(bench, problems, what):
+    for line in problems:
+        bench.log.error(line)
+    want(not problems, f"{len(problems)} {what} differ, first: {problems[0] if problems else ''}")
+
+
+def claim_problems(cases):
+    """Each (label, item, void, records, pop, close) against the claim the item made in C2,
+    where None leaves a field unchecked."""
+    problems = []
+    for label, item, *wanted in cases:
+        claim = item.claim
+        if claim is None:
+            problems.append(f"{label}: no claim in C2")
+            continue
+        got = (claim.void, claim.records, claim.pop, claim.close)
+        for name, value, want_value in zip(("claim_void", "claim_records", "claim_pop",
+                                            "claim_close"), got, wanted):
+            if want_value is not None and value != want_value:
+                problems.append(f"{label}: {name} {value}, {want_value} expected")
+    return problems
+
+
+@cocotb.test()
+async def claim_void_exact(dut):
+    bench = await bench_for(dut)
+    connection = bench.connection(26)
+    await bench.open(connection, 0)
+    bench.post(0, 2)
+    cases = []
+
+    def expect(label, item, void, records=None):
+        cases.append((label, item, int(void), records, None, None))
+
+    # MSN 0 and 1 complete, so base is 2
+    expect("first message", bench.packet(connection, 0, 0, 10), False, 1)
+    expect("second message", bench.packet(connection, 1, 0, 10), False, 1)
+    expect("probe of base - 1", bench.packet(connection, 1, 0, 10, flags=FLAG_ACK_REQUEST), True)
+    expect("probe far behind", bench.packet(connection, 0x8000_0002, 0, 10), True)
+    expect("beyond the window", bench.packet(connection, 2 + 64, 0, 10), True)
+    expect("last MSN of the window", bench.packet(connection, 2 + 63, 0, 10), False, 1)
+    expect("duplicate", bench.packet(connection, 2 + 63, 0, 10), True)
+    expect("duplicate with ACK_REQUEST",
+           bench.packet(connection, 2 + 63, 0, 10, flags=FLAG_ACK_REQUEST), True)
+
+    # an entry, its overrun and a packet of another length
+    expect("first packet of an entry", bench.packet(connection, 3, 0, 3000), False, 0)
+    expect("other length", bench.packet(connection, 3, 1456, 2999), True)
+    expect("second packet", bench.packet(connection, 3, 1456, 3000), False, 0)
+    expect("overrun", bench.packet(connection, 3, 1400, 3000), True)
+    expect("last packet", bench.packet(connection, 3, 2912, 3000), False, 1)
+    await bench.drain()
+    judge(bench, claim_problems(cases), "claims")
+    bench.log.info(f"claim_void of {len(cases)} packets matched, {bench.claim_checks} claims "
+                   f"checked against their operations")
+    bench.finish()
+
+
+@cocotb.test()
+async def set_full_claims(dut):
+    bench = await bench_for(dut)
+    cases = []
+
+    # 4 KB buffers of 512-byte strides: the fifth message needs a fresh buffer and has one
+    members = shared_set_members(bench, 40)
+    for connection, _ in members:
+        await bench.open(connection, 3)
+    spare = bench.connection(1000)
+    await bench.open(spare, 3)
+    bench.post(3, 10)
+    for connection, _ in members:
+        bench.packet(connection, 0, 0, 3000)
+    placed = [bench.packet(connection, msn, 0, 3000) for connection, msn in members]
+    await bench.drain()
+    want(all(item.result.outcome == Outcome.ACCEPTED for item in placed[:4]),
+         "four ways not filled")
+    fifth = placed[4]
+    want(fifth.result.nak is not None and fifth.result.nak.reason == NakReason.SET_FULL,
+         f"fifth message got {fifth.result.outcome}, SET_FULL expected")
+    cases.append(("set full, offered a head", fifth, 0, 0, 0, 1))
+
+    # the spare connection takes the last descriptor, so the next try is refused one
+    bench.packet(spare, 0, 0, 10)
+    await bench.drain()
+    again = bench.retransmit(fifth)
+    await bench.drain()
+    closes = records_of(again, RecordType.CLOSE)
+    want(again.result.nak is not None and again.result.nak.reason == NakReason.NO_BUFFER
+         and len(closes) == 1, f"set-full message refused a head got {again.result.outcome} "
+                               f"with {len(closes)} CLOSE records, NO_BUFFER and one expected")
+    cases.append(("set full, refused a head", again, 0, 0, 0, 1))
+
+    # without a current buffer the message claims nothing
+    bench.post(3, 2)
+    await bench.cycles(40)
+    last = bench.retransmit(fifth)
+    await bench.drain()
+    cases.append(("set full, no current buffer", last, 0, 0, 0, 0))
+
+    # 64 KB buffers: the message fits the current buffer
+    members = shared_set_members(bench, 600)
+    for connection, _ in members:
+        await bench.open(connection, 2)
+    bench.post(2, 6)
+    for connection, _ in members:
+        bench.packet(connection, 0, 0, 3000)
+    placed = [bench.packet(connection, msn, 0, 3000) for connection, msn in members]
+    await bench.drain()
+    cases.append(("set full, fits its buffer", placed[4], 0, 0, 0, 0))
+    want(placed[4].result.nak is not None and placed[4].result.nak.reason == NakReason.SET_FULL,
+         "fifth message of queue 2 not refused SET_FULL")
+    judge(bench, claim_problems(cases), "claims")
+    bench.log.info(f"{len(cases)} set-full claims matched")
+    bench.finish()
+
+
+# lane 0's claim in the cycle of lane 1's: (records, pop, close, void, pop_available) and the
+# answer that the select takes
+SELECT_ROWS = [
+    ((2, 1, 0, 1, 1), "none"),
+    ((1, 0, 0, 1, 0), "none"),
+    ((2, 1, 1, 0, 0), "one"),
+    ((2, 1, 0, 0, 0), "none"),
+    ((0, 0, 1, 0, 0), "one"),
+    ((0, 0, 1, 0, 1), "none"),
+    ((0, 0, 0, 0, 0), "none"),
+    ((1, 0, 0, 0, 0), "one"),
+    ((1, 1, 0, 0, 1), "one"),
+    ((2, 0, 0, 0, 0), "two"),
+    ((2, 1, 1, 0, 1), "two"),
+]
+
+
+@cocotb.test()
+async def lane1_slot_select(dut):
+    bench = await bench_for(dut)
+    connection = bench.connection(28)
+    await bench.open(connection, 0)
+    bench.post(0, 2)
+    bench.packet(connection, 0, 0, 10)
+    await bench.drain()
+    problems = []
+    msn = 1
+
+    # Only the selected answer holds the slot of the message, or only the others do. Lane 0
+    # has 0 on its select inputs, so it always takes slots_available.
+    for fields, taken in SELECT_ROWS:
+        if bench.lane == 0:
+            fields, taken = (0, 0, 0, 0, 0), "none"
+        for covered in (True, False):
+            plan = dict(zip(("records", "pop", "close", "void", "available"), fields))
+            for name in ("none", "one", "two"):
+                plan[name] = int(covered) if name == taken else 3 * int(not covered)
+            bench.select_plan.append(plan)
+            item = bench.packet(connection, msn, 0, 10)
+            await bench.drain()
+            accepted = item.result.outcome == Outcome.ACCEPTED
+            if accepted != covered:
+                problems.append(f"lane 0 claim {fields}: the message got {item.result.outcome} "
+                                f"with {plan[taken]} slots on {taken}")
+            if bench.select_plan:
+                problems.append(f"lane 0 claim {fields}: the planned answer was not used")
+                bench.select_plan.clear()
+            if accepted:
+                msn += 1
+    judge(bench, problems, "selects")
+    bench.log.info(f"{2 * len(SELECT_ROWS)} slot selects of lane {bench.lane} matched")
     bench.finish()
 
 
