@@ -28,46 +28,73 @@ FAULTS = [
         "file": "rtl/completion/completion_writer.v",
         "find": "{3'd0, held1} -\n                       {5'd0, early_c[1][1] ? offer1 : 2'd0};",
         "replace": "{3'd0, held1};",
-        "tests": ["test_slot_answers"],
+        "tests": ["test_slot_answers", "test_slots_refused_ahead"],
     },
     {
         "name": "lane1_slots_ignore_tie",
-        "file": "rtl/completion/completion_writer.v",
-        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
-        "replace": "lane1_slots_after[0];",
+        "file": "rtl/common/slot_select.v",
+        "find": "assign slots = takes_two ? slots_after_two : takes_one ? slots_after_one : slots_none;",
+        "replace": "assign slots = slots_none;",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_net_two_on_tie",
-        "file": "rtl/completion/completion_writer.v",
-        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
-        "replace": "lane1_slots_after[2];",
+        "file": "rtl/common/slot_select.v",
+        "find": "assign slots = takes_two ? slots_after_two : takes_one ? slots_after_one : slots_none;",
+        "replace": "assign slots = slots_after_two;",
         "tests": ["test_slot_answers"],
     },
     {
         "name": "lane1_slots_net_one_on_tie",
-        "file": "rtl/completion/completion_writer.v",
-        "find": "lane0_takes_two ? lane1_slots_after[2] :\n                                   "
-                "lane0_takes_one ? lane1_slots_after[1] : lane1_slots_after[0];",
-        "replace": "lane1_slots_after[1];",
+        "file": "rtl/common/slot_select.v",
+        "find": "assign slots = takes_two ? slots_after_two : takes_one ? slots_after_one : slots_none;",
+        "replace": "assign slots = slots_after_one;",
         "tests": ["test_lane1_slots_refused"],
+    },
+    {
+        "name": "select_ignores_void",
+        "file": "rtl/common/slot_select.v",
+        "find": "wire takes_one = !lane0_claim_void && (refused ? lane0_claim_close : lane0_claim_records == 2'd1);",
+        "replace": "wire takes_one = refused ? lane0_claim_close : lane0_claim_records == 2'd1;",
+        "tests": ["test_lane0_void_beside_lane1"],
+    },
+    {
+        "name": "select_refuses_only_claimed_pops",
+        "file": "rtl/common/slot_select.v",
+        "find": "wire refused = !lane0_pop_available && (lane0_claim_pop || lane0_claim_close);",
+        "replace": "wire refused = !lane0_pop_available && lane0_claim_pop;",
+        "tests": ["test_lane0_set_full_beside_lane1"],
+    },
+    {
+        "name": "writer_nets_offers_in_c2",
+        "file": "rtl/completion/completion_writer.v",
+        "find": ("slots_taken = nothing ? 2'd0 :\n"
+                 "                          refused ? {1'b0, close && offered != 2'd0} :\n"
+                 "                          offered >= records ? records : 2'd0;"),
+        "replace": "slots_taken = offered < records ? offered : records;",
+        "tests": ["test_slots_refused_ahead", "test_descriptor_refused_ahead", "test_void_ahead"],
     },
     {
         "name": "pool_holds_heads_for_claims_without_pop",
         "file": "rtl/pool/descriptor_pool.v",
-        "find": ("lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"
-                 "                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);\n"
-                 "    wire [1:0] offered1 = popping(lane1_claim_next_queue,\n"
-                 "                                  lane0_claim_pop && lane0_pop_available, lane0_claim_queue,\n"
-                 "                                  lane1_claim_pop && lane1_pop_available, lane1_claim_queue);"),
-        "replace": ("lane0_pop_available, lane0_claim_queue,\n"
-                    "                                  lane1_pop_available, lane1_claim_queue);\n"
-                    "    wire [1:0] offered1 = popping(lane1_claim_next_queue,\n"
-                    "                                  lane0_pop_available, lane0_claim_queue,\n"
-                    "                                  lane1_pop_available, lane1_claim_queue);"),
+        "find": ("wire taking0 = lane0_claim_pop && lane0_pop_available && !lane0_claim_void &&\n"
+                 "                   lane0_slots_available >= lane0_claim_records;\n"
+                 "    wire taking1 = lane1_claim_pop && lane1_pop_available && !lane1_claim_void &&"),
+        "replace": ("wire taking0 = lane0_pop_available && !lane0_claim_void &&\n"
+                    "                   lane0_slots_available >= lane0_claim_records;\n"
+                    "    wire taking1 = lane1_pop_available && !lane1_claim_void &&"),
         "tests": ["test_head_timing"],
+    },
+    {
+        "name": "pool_holds_heads_for_void_and_short_claims",
+        "file": "rtl/pool/descriptor_pool.v",
+        "find": ("wire taking0 = lane0_claim_pop && lane0_pop_available && !lane0_claim_void &&\n"
+                 "                   lane0_slots_available >= lane0_claim_records;\n"
+                 "    wire taking1 = lane1_claim_pop && lane1_pop_available && !lane1_claim_void &&\n"
+                 "                   lane1_slots >= lane1_claim_records;"),
+        "replace": ("wire taking0 = lane0_claim_pop && lane0_pop_available;\n"
+                    "    wire taking1 = lane1_claim_pop && lane1_pop_available;"),
+        "tests": ["test_void_ahead", "test_head_not_held"],
     },
     {
         "name": "lane0_slots_ignore_corrected_queue",

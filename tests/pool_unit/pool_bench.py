@@ -103,7 +103,7 @@ class Op:
 
     def __init__(self, lane, connection, queue, kind="packet", want_pop=False,
                  records=0, port=None, at=None, force_close_popped=False, next_pop=None,
-                 claim_records=None, early_queue=None):
+                 claim_records=None, early_queue=None, void=False, set_full=False):
         self.lane = lane
         self.connection = connection
         self.queue = queue
@@ -113,6 +113,8 @@ class Op:
         self.port = port
         self.at = at
         self.force_close_popped = force_close_popped
+        self.void = void
+        self.set_full = set_full
 
         # claim of stages E to C2
         self.claims = kind != "quiet"
@@ -121,7 +123,9 @@ class Op:
             self.next_pop = False
         self.claim_records = CLAIM_RECORDS[kind] if claim_records is None else claim_records
         # a head is claimed in C2 only by an operation that pops it when both answers cover it
-        self.claim_pop = self.next_pop and want_pop
+        self.claim_pop = self.next_pop and want_pop and not set_full
+        if set_full:
+            self.claim_records = 0
         self.claim_close = False
         self.early_queue = queue if early_queue is None else early_queue
         self.issue = None
@@ -489,6 +493,7 @@ class Bench:
             for name, value in (("claim_early_queue", 0), ("claim_next_valid", 0),
                                 ("claim_next_pop", 0), ("claim_next_queue", 0), ("claim_valid", 0),
                                 ("claim_queue", 0), ("claim_records", 0), ("claim_pop", 0),
+                                ("claim_close", 0), ("claim_void", 0),
                                 ("pop_valid", 0),
                                 ("pop_queue", 0), ("connection", 0), ("reserve_valid", 0),
                                 ("reserve_queue", 0), ("reserve_count", 0), ("move_valid", 0),
@@ -496,8 +501,6 @@ class Bench:
                                 ("record2_valid", 0), ("record2_data", 0), ("record_pop", 0),
                                 ("record2_pop", 0)):
                 self.put(f"lane{n}_{name}", value)
-        for name in ("lane0_claim_close", "lane0_claim_void", "lane1_claim_close", "lane1_claim_void"):
-            self.put(name, 0)
         self.put("cring_consumer", 0)
 
     def drive_consumers(self):
@@ -589,6 +592,7 @@ class Bench:
                 # a packet that needs a head closes its current buffer when it is refused one
                 claim.claim_close = claim.want_pop and lane.buffers.get(claim.connection) is not None
             self.put(prefix + "claim_close", int(bool(claim and claim.claim_close)))
+            self.put(prefix + "claim_void", int(bool(claim and claim.void)))
             w = self.w_outputs[n]
             if w is not None and w.issue + 7 != cycle:
                 w = None
@@ -639,7 +643,8 @@ class Bench:
             self.answer_log.append((cycle, [c.queue if c else None for c in claims], available[:],
                                     [bool(w and w.pop) and w.queue for w in ws], slots[:],
                                     [bool(c and c.next_pop) for c in claims],
-                                    [bool(c and c.claim_pop) for c in claims]))
+                                    [bool(c and self.pops_at_next_edge(c, slots[n], available[n]))
+                                     for n, c in enumerate(claims)]))
 
         # handle copy presented for last cycle's CONN_LOST
         pending = [c for c in self.copy_checks if c[0] == cycle]
@@ -715,11 +720,16 @@ class Bench:
                 self.count("lane 1 refused for lane 0's head")
 
     def slots_taken(self, op, slots, available):
-        # all of claim_records when they fit, one slot for the CLOSE of a packet refused its
-        # claimed head, and nothing otherwise
-        if op.claim_pop and not available:
-            return min(1, slots, op.claim_records) if op.claim_close else 0
+        # nothing for a void packet, the CLOSE of an operation refused its head, and all of
+        # claim_records when they fit
+        if op.void:
+            return 0
+        if not available and (op.claim_pop or op.claim_close):
+            return int(op.claim_close and slots >= 1)
         return op.claim_records if slots >= op.claim_records else 0
+
+    def pops_at_next_edge(self, op, slots, available):
+        return bool(op.claim_pop and available and not op.void and slots >= op.claim_records)
 
     def check_slot_bound(self, claims, slots, available):
         # the writer's answer, netted as in its C1 cycle: credit after the reservations of
@@ -1011,6 +1021,18 @@ class Bench:
             elif op.want_records:
                 self.count("sweeps retried")
             op.move_port = None
+        elif op.void:
+            op.move_port = op.port
+            self.count("void packets")
+        elif op.set_full:
+            # a new message whose set is full makes only the CLOSE of a refused head
+            op.move_port = op.port
+            if available:
+                self.count("set-full packets offered a head")
+            elif slots >= 1 and current is not None:
+                records.append(self.close_record(op, current))
+                lane.buffers.pop(op.connection, None)
+                self.count("set-full packets closing their buffer")
         else:
             op.move_port = op.port
             if available and not op.want_pop:
@@ -1414,7 +1436,7 @@ class RandomTraffic:
 
     def __init__(self, connections, rate=0.5, pop=0.3, records=(0.3, 0.5, 0.2), sweep=0.05,
                  lost=0.0, wrong_queue=0.0, close_popped=0.05, ports=(0, 1, 2, 3), lanes=(0, 1),
-                 spare_pop=0.2, quiet=0.02):
+                 spare_pop=0.2, quiet=0.02, void=0.0, set_full=0.0):
         self.connections = connections
         self.rate = rate
         self.pop = pop
@@ -1427,6 +1449,8 @@ class RandomTraffic:
         self.lanes = lanes
         self.spare_pop = spare_pop
         self.quiet = quiet
+        self.void = void
+        self.set_full = set_full
 
     def __call__(self, bench):
         rng = bench.rng
@@ -1448,6 +1472,14 @@ class RandomTraffic:
                 op = Op(lane.index, connection, queue, kind="sweep", records=count, claim_records=count)
             elif roll < self.lost + self.sweep + self.quiet:
                 op = Op(lane.index, connection, queue, kind="quiet")
+            elif roll < self.lost + self.sweep + self.quiet + self.void:
+                # a void packet's other claim signals have no meaning
+                want_pop = rng.random() < self.pop
+                op = Op(lane.index, connection, queue, want_pop=want_pop, port=port, void=True,
+                        next_pop=want_pop or rng.random() < self.spare_pop,
+                        claim_records=rng.choice((0, 1, 2)))
+            elif roll < self.lost + self.sweep + self.quiet + self.void + self.set_full:
+                op = Op(lane.index, connection, queue, want_pop=True, port=port, set_full=True)
             else:
                 # a packet may claim a head that it turns out not to need
                 count = rng.choices((0, 1, 2), weights=self.records)[0]

@@ -226,7 +226,7 @@ async def test_head_timing(dut):
     await bench.wait_for(lambda: bench.core_cycle > base + span + 10, 500, "the scripted claims")
 
     # spec model: the answer in C2 is formed in C1 from the heads after that edge, less the
-    # heads offered to the claims then in C2 that claim a pop; lane 1 loses a tie; a pop's refill is read in
+    # heads of the claims then in C2 that pop at the next edge; lane 1 loses a tie; a pop's refill is read in
     # the next cycle, one read per cycle, and is a head two cycles after its read
     log = {entry[0]: entry for entry in bench.answer_log}
     heads = 2
@@ -235,12 +235,12 @@ async def test_head_timing(dut):
     mismatches = []
     checked = short = 0
     for formed in range(base - 1, base + span - 1):
-        _, claims, available, pops, _, _, claim_pops = log[formed]
+        _, claims, available, pops, _, _, popping_next = log[formed]
         _, next_claims, answers, _, _, next_pops, _ = log[formed + 1]
         popping = sum(1 for pop in pops if pop is not False and pop == queue)
         arriving = sum(1 for read in reads if read + 1 == formed)
         after = heads - popping + arriving
-        held = sum(1 for n in (0, 1) if claims[n] == queue and available[n] and claim_pops[n])
+        held = sum(1 for n in (0, 1) if claims[n] == queue and popping_next[n])
         expected = [0, 0]
         expected[0] = int(next_claims[0] == queue and next_pops[0] and after - held >= 1)
         expected[1] = int(next_claims[1] == queue and next_pops[1] and after - held >= 1
@@ -360,6 +360,206 @@ async def test_lane1_slots_refused(dut):
     await shared_claims(dut, "lane1_slots_refused", 17, offered=False)
 
 
+async def claim_script(bench, queue, free, script):
+    """Leaves free slots on the queue and claims it with each (C2 offset, op) of the script.
+    Returns the answers (slots and pop_available of both lanes) by offset."""
+    await leave_free_slots(bench, queue, free)
+    at = bench.core_cycle + 10
+    for offset, op in script:
+        op.at = at + offset
+        bench.lanes[op.lane].waiting.append(op)
+    last = max(offset for offset, _ in script)
+    bench.answer_log = []
+    await bench.wait_for(lambda: bench.core_cycle > at + last + 3, 200, "the scripted claims")
+    log = {entry[0] - at: (entry[4], entry[2]) for entry in bench.answer_log}
+    bench.answer_log = None
+    bench.host_active = True
+    return log
+
+
+def check_answer(log, offset, op, label, slots=None, head=None):
+    """The answer of one scripted claim against the value the specification gives."""
+    got_slots, got_heads = log[offset][0][op.lane], log[offset][1][op.lane]
+    wrong = []
+    if slots is not None and got_slots != slots:
+        wrong.append(f"{label}: lane {op.lane} offered {got_slots} slots, {slots} expected")
+    if head is not None and got_heads != int(head):
+        wrong.append(f"{label}: lane {op.lane} pop_available {got_heads}, {int(head)} expected")
+    return wrong
+
+
+def check_case(log, label, rows):
+    """Each (C2 offset, op, slots, head, reserve) of a scripted case, where None leaves a
+    value unchecked."""
+    wrong = []
+    for offset, op, slots, head, reserve in rows:
+        wrong += check_answer(log, offset, op, label, slots=slots, head=head)
+        if reserve is not None and op.reserve != reserve:
+            wrong.append(f"{label}: lane {op.lane} reserved {op.reserve} slots, {reserve} expected")
+    return wrong
+
+
+async def fetch_heads(bench, queue, count):
+    """Posts descriptors until the queue holds count of them, fetched, with the heads settled.
+    A case before that did not pop leaves its descriptor, so only the shortfall is posted."""
+    held = bench.consumer_seen[queue] - bench.popped[queue]
+    if held > count:
+        bench.fail(f"queue {queue} holds {held} descriptors, the case needs {count}")
+    wanted = bench.consumer_seen[queue] + count - held
+    bench.post(queue, count - held)
+    await bench.wait_for(lambda: bench.consumer_seen[queue] == wanted, 3000,
+                         f"{count} descriptors of queue {queue} fetched")
+    await bench.cycles(20)
+
+
+async def close_script(bench, wrong, name):
+    for line in wrong:
+        bench.log.error(f"{name}: {line}")
+    await finish(bench)
+    if wrong:
+        bench.fail(f"{len(wrong)} answers differ from the specification, first: {wrong[0]}")
+
+
+# queue 6 holds descriptors, queue 7 none
+SCRIPT_SETUP = {6: QueueSetup(0x0300000, 5, 0x0600000, 4), 7: QueueSetup(0x0340000, 5, 0x0640000, 4)}
+
+
+async def scripted_bench(dut, name, seed_offset):
+    bench = await open_bench(dut, name, SCRIPT_SETUP, seed_offset)
+    bench.exact_slots = True
+    return bench
+
+
+@cocotb.test()
+async def test_lane0_void_beside_lane1(dut):
+    bench = await scripted_bench(dut, "lane0_void_beside_lane1", 18)
+    await fetch_heads(bench, 6, 8)
+    wrong = []
+    cases = [(1, 2, True, 1), (1, 1, False, 1), (2, 2, True, 2)]
+    for index, (free, records, pop, claim) in enumerate(cases):
+        label = f"void lane 0 claim of {records} with {free} free"
+        void = Op(0, 0x040 + 2 * index, 6, want_pop=pop, next_pop=pop, void=True,
+                  claim_records=records, port=0)
+        other = Op(1, 0x041 + 2 * index, 6, records=claim, claim_records=claim, port=1)
+        log = await claim_script(bench, 6, free, [(0, void), (0, other)])
+        wrong += check_case(log, label, [(0, void, None, None, 0), (0, other, claim, None, claim)])
+    await close_script(bench, wrong, "lane0_void_beside_lane1")
+    bench.require("void packets", 3)
+
+
+@cocotb.test()
+async def test_lane0_set_full_beside_lane1(dut):
+    bench = await scripted_bench(dut, "lane0_set_full_beside_lane1", 19)
+    await fetch_heads(bench, 6, 8)
+    wrong = []
+
+    # offered a head it takes nothing, refused one it takes the CLOSE of its buffer
+    for index, (queue, head, taken) in enumerate(((6, True, 0), (7, False, 1))):
+        label = f"set-full lane 0 packet {'offered' if head else 'refused'} a head"
+        full = Op(0, 0x050 + 2 * index, queue, want_pop=True, set_full=True, port=0)
+        bench.lanes[0].buffers[full.connection] = 0x0BCD0 + index
+        other = Op(1, 0x051 + 2 * index, queue, records=1, claim_records=1, port=1)
+        log = await claim_script(bench, queue, 1, [(0, full), (0, other)])
+        wrong += check_case(log, label, [(0, full, 1, head, taken),
+                                         (0, other, 1 - taken, None, 1 - taken)])
+    await close_script(bench, wrong, "lane0_set_full_beside_lane1")
+
+
+@cocotb.test()
+async def test_slots_refused_ahead(dut):
+    bench = await scripted_bench(dut, "slots_refused_ahead", 20)
+    wrong = []
+    for ahead_lane in (0, 1):
+        for next_lane in (0, 1):
+            label = f"lane {ahead_lane} refused 2 slots of 1 a cycle ahead of lane {next_lane}"
+            ahead = Op(ahead_lane, 0x060 + 4 * ahead_lane + 2 * next_lane + ahead_lane, 7,
+                       records=2, claim_records=2, port=0)
+            after = Op(next_lane, 0x070 + 4 * ahead_lane + 2 * next_lane + next_lane, 7,
+                       records=1, claim_records=1, port=1)
+            log = await claim_script(bench, 7, 1, [(0, ahead), (1, after)])
+            wrong += check_case(log, label, [(0, ahead, 1, None, 0), (1, after, 1, None, 1)])
+
+            # an operation that takes its slots holds exactly them
+            label = f"lane {ahead_lane} takes 1 of 2 a cycle ahead of lane {next_lane}"
+            ahead = Op(ahead_lane, 0x0E0 + 4 * ahead_lane + 2 * next_lane + ahead_lane, 7,
+                       records=1, claim_records=1, port=0)
+            after = Op(next_lane, 0x0F0 + 4 * ahead_lane + 2 * next_lane + next_lane, 7,
+                       records=2, claim_records=2, port=1)
+            log = await claim_script(bench, 7, 2, [(0, ahead), (1, after)])
+            wrong += check_case(log, label, [(0, ahead, 2, None, 1), (1, after, 1, None, 0)])
+    await close_script(bench, wrong, "slots_refused_ahead")
+
+
+@cocotb.test()
+async def test_descriptor_refused_ahead(dut):
+    bench = await scripted_bench(dut, "descriptor_refused_ahead", 21)
+    wrong = []
+    index = 0
+    for ahead_lane in (0, 1):
+        for close in (True, False):
+            label = (f"lane {ahead_lane} refused a head a cycle ahead, "
+                     f"claim_close {int(close)}")
+            ahead = Op(ahead_lane, 0x080 + 2 * index + ahead_lane, 7, want_pop=True, records=2,
+                       claim_records=2, port=0)
+            if close:
+                bench.lanes[ahead_lane].buffers[ahead.connection] = 0x0BCE0 + index
+            after = Op(1 - ahead_lane, 0x090 + 2 * index + 1 - ahead_lane, 7, records=2,
+                       claim_records=2, port=1)
+            log = await claim_script(bench, 7, 2, [(0, ahead), (1, after)])
+            wrong += check_case(log, label, [(0, ahead, 2, False, int(close)),
+                                             (1, after, 1 if close else 2, None, 0 if close else 2)])
+            index += 1
+    await close_script(bench, wrong, "descriptor_refused_ahead")
+
+
+@cocotb.test()
+async def test_void_ahead(dut):
+    bench = await scripted_bench(dut, "void_ahead", 22)
+    wrong = []
+    for index, (ahead_lane, next_lane) in enumerate(((0, 1), (1, 0), (0, 0), (1, 1))):
+        await fetch_heads(bench, 6, 1)
+        label = f"void lane {ahead_lane} a cycle ahead of lane {next_lane}, one head"
+        ahead = Op(ahead_lane, 0x0A0 + 4 * index + ahead_lane, 6, want_pop=True, void=True,
+                   claim_records=2, port=0)
+        after = Op(next_lane, 0x0A2 + 4 * index + next_lane, 6, want_pop=True, records=2,
+                   claim_records=2, port=1)
+        log = await claim_script(bench, 6, 2, [(0, ahead), (1, after)])
+        wrong += check_case(log, label, [(0, ahead, 2, True, 0), (1, after, 2, True, 2)])
+        if not after.pop:
+            wrong.append(f"{label}: the operation after the void packet did not pop")
+    await close_script(bench, wrong, "void_ahead")
+
+
+@cocotb.test()
+async def test_head_not_held(dut):
+    bench = await scripted_bench(dut, "head_not_held", 23)
+    wrong = []
+
+    # offered the last head and refused 2 slots of 1, then a claim of the head and 1 slot
+    for index, (ahead_lane, next_lane) in enumerate(((0, 1), (1, 0))):
+        await fetch_heads(bench, 6, 1)
+        label = f"lane {ahead_lane} refused slots for the last head a cycle ahead of lane {next_lane}"
+        ahead = Op(ahead_lane, 0x0C0 + 4 * index + ahead_lane, 6, want_pop=True, records=2,
+                   claim_records=2, port=0)
+        after = Op(next_lane, 0x0C2 + 4 * index + next_lane, 6, want_pop=True, records=1,
+                   claim_records=1, port=1)
+        log = await claim_script(bench, 6, 1, [(0, ahead), (1, after)])
+        wrong += check_case(log, label, [(0, ahead, 1, True, 0), (1, after, 1, True, 1)])
+        if ahead.pop or not after.pop:
+            wrong.append(f"{label}: pops {int(ahead.pop)} and {int(after.pop)}, 0 and 1 expected")
+
+    # the lane rule holds whether or not lane 0 pops
+    await fetch_heads(bench, 6, 2)
+    for index, kind in enumerate(("void", "short of slots")):
+        label = f"lane 0 offered a head and {kind} in the cycle of lane 1's claim"
+        first = Op(0, 0x0D0 + 2 * index, 6, want_pop=True, records=2, claim_records=2,
+                   void=kind == "void", port=0)
+        second = Op(1, 0x0D1 + 2 * index, 6, want_pop=True, records=1, claim_records=1, port=1)
+        log = await claim_script(bench, 6, 1, [(0, first), (0, second)])
+        wrong += check_case(log, label, [(0, first, 1, True, 0), (0, second, None, False, 0)])
+    await close_script(bench, wrong, "head_not_held")
+
+
 @cocotb.test()
 async def test_record_rings(dut):
     setup = default_setup([0, 1], dring_log2=6, cring_log2=4)
@@ -369,9 +569,11 @@ async def test_record_rings(dut):
         bench.host_delay[q] = 8
         bench.post(q, 300)
     bench.traffic = RandomTraffic(lane_connections([0, 1]), rate=0.7, pop=0.3, records=(0.1, 0.4, 0.5),
-                                  sweep=0.1)
+                                  sweep=0.1, void=0.05, set_full=0.05)
     await run_traffic(bench, 5000)
     await finish(bench)
+    bench.require("void packets", 50)
+    bench.require("set-full packets offered a head", 20)
     bench.require("records after a wrap", 200)
     bench.require("cycles with three or four records", 20)
     bench.require("slot answers", 1000)
@@ -626,7 +828,8 @@ async def test_random_soak(dut):
         bench.post(q, 100000)
     bench.host_delay.update({0: 60, 1: 5, 2: 200, 9: 30})
     bench.traffic = RandomTraffic(lane_connections([0, 1, 2, 9], per_lane=10), rate=0.7, pop=0.3,
-                                  records=(0.3, 0.4, 0.3), sweep=0.05, lost=0.04, wrong_queue=0.3)
+                                  records=(0.3, 0.4, 0.3), sweep=0.05, lost=0.04, wrong_queue=0.3,
+                                  void=0.05, set_full=0.05)
 
     # A record is released only once every stream has committed its snapshot, so a phase that
     # holds a stream writes little more than the records ahead of its first held move, and the
@@ -651,3 +854,5 @@ async def test_random_soak(dut):
     await finish(bench)
     for key, minimum in goals.items():
         bench.require(key, minimum)
+    bench.require("void packets", 40)
+    bench.require("set-full packets offered a head", 20)
