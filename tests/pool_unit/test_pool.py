@@ -469,24 +469,23 @@ async def test_lane0_set_full_beside_lane1(dut):
 async def test_slots_refused_ahead(dut):
     bench = await scripted_bench(dut, "slots_refused_ahead", 20)
     wrong = []
+
+    # free slots, claims ahead and after, then what the later claim is offered and each reserves
+    cases = [("is refused 2 slots of 1", 1, 2, 1, 1, 0, 1),
+             ("takes 1 of 2", 2, 1, 2, 1, 1, 0)]
+    index = 0
     for ahead_lane in (0, 1):
         for next_lane in (0, 1):
-            label = f"lane {ahead_lane} refused 2 slots of 1 a cycle ahead of lane {next_lane}"
-            ahead = Op(ahead_lane, 0x060 + 4 * ahead_lane + 2 * next_lane + ahead_lane, 7,
-                       records=2, claim_records=2, port=0)
-            after = Op(next_lane, 0x070 + 4 * ahead_lane + 2 * next_lane + next_lane, 7,
-                       records=1, claim_records=1, port=1)
-            log = await claim_script(bench, 7, 1, [(0, ahead), (1, after)])
-            wrong += check_case(log, label, [(0, ahead, 1, None, 0), (1, after, 1, None, 1)])
-
-            # an operation that takes its slots holds exactly them
-            label = f"lane {ahead_lane} takes 1 of 2 a cycle ahead of lane {next_lane}"
-            ahead = Op(ahead_lane, 0x0E0 + 4 * ahead_lane + 2 * next_lane + ahead_lane, 7,
-                       records=1, claim_records=1, port=0)
-            after = Op(next_lane, 0x0F0 + 4 * ahead_lane + 2 * next_lane + next_lane, 7,
-                       records=2, claim_records=2, port=1)
-            log = await claim_script(bench, 7, 2, [(0, ahead), (1, after)])
-            wrong += check_case(log, label, [(0, ahead, 2, None, 1), (1, after, 1, None, 0)])
+            for kind, free, first, second, offered, kept, reserved in cases:
+                label = f"lane {ahead_lane} {kind} a cycle ahead of lane {next_lane}"
+                ahead = Op(ahead_lane, 0x060 + 4 * index + ahead_lane, 7, records=first,
+                           claim_records=first, port=0)
+                after = Op(next_lane, 0x062 + 4 * index + next_lane, 7, records=second,
+                           claim_records=second, port=1)
+                log = await claim_script(bench, 7, free, [(0, ahead), (1, after)])
+                wrong += check_case(log, label, [(0, ahead, free, None, kept),
+                                                 (1, after, offered, None, reserved)])
+                index += 1
     await close_script(bench, wrong, "slots_refused_ahead")
 
 
