@@ -860,11 +860,19 @@ the consumer index, interrupt moderation by count, and CONN_LOST records
 completed from the handle copy, one of them moved to the copy's queue.
 
 ``make -C tests/pool_unit`` runs the unit testbench of both units in
-Verilator, with random initial state. Its 17 tests add the head refill
+Verilator, with random initial state. Its 23 tests add the head refill
 timing, exact slot answers, lane 1's answer after each take of lane 0 on a
 shared queue, the age trigger, the consumer-index sanity
 check, up to four records in a cycle, ``record_space`` back pressure, moved
-records into a full ring and four data-path resets in mid-traffic. You can
-change its seed with ``POOL_SEED``. The lanes themselves are not in the loop
-of either testbench. ``syn/ooc_pool.sh`` times both units out of context, and
+records into a full ring and six data-path resets in mid-traffic. Six of
+them drive claims in chosen cycles and check the exact answers of the slot
+table and of H and O: a void packet and a new message whose set is full
+beside lane 1's claim, and an operation one cycle ahead that is refused
+slots, refused a descriptor or void, which holds no more than it takes. The
+random soak also makes void packets and new messages whose set is full. You
+can change its seed with ``POOL_SEED``. The lanes themselves are not in the
+loop of either testbench. The lane testbench checks every claim of the lane
+against what its operation takes, and the top-level testbench sends lane 1's
+message into the last free slot of a ring among probes of lane 0 on the same
+queue. ``syn/ooc_pool.sh`` times both units out of context, and
 runs/ooc_pool.md records the results of the testbenches and of timing.

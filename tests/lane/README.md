@@ -56,6 +56,25 @@ saw is passed to the model as `fifo_empty` and `ring_slots`. The distance
 from claim to W is measured on the first operation that is alone in the
 lane, and a claim that is followed by no operation fails the test.
 
+## Claims
+
+The bench reads `claim_records`, `claim_pop`, `claim_close` and `claim_void`
+in the cycle of each claim and judges them when the operation reaches W.
+`claim_void` must be 1 exactly for a packet that the model drops (behind the
+window, a duplicate, or a packet inconsistent with its entry, which covers an
+overrun and a packet of another length) or refuses with NAK WINDOW. For
+every other operation the model's records must number what the table "Slots
+taken by an operation in C2" of the pool and completion specification gives
+for the claim and the answers, and the operation must pop exactly when
+`claim_pop` and `pop_available` are 1 and its slots cover `claim_records`.
+Every test therefore checks the claims of its own operations.
+
+| Test | Checks |
+| --- | --- |
+| `claim_void_exact` | `claim_void` and `claim_records` of 13 packets of one connection: two messages, a probe of base - 1 with ACK_REQUEST, a packet far behind, one beyond the window, the last MSN of the window and two duplicates of it, and an entry with a packet of another length, an overrun and its three packets |
+| `set_full_claims` | the claim of a new message whose overflow set is full (0 records, no pop): `claim_close` 1 with a current buffer when it is offered a head (NAK SET_FULL, no record) and when it is refused one (NAK NO_BUFFER with its CLOSE), and 0 without a current buffer and when the message fits its buffer |
+| `lane1_slot_select` | on lane 1, the answer that the lane takes for 11 claims of lane 0 (void, refused with and without `claim_close`, 0, 1 and 2 records), once with only the selected input holding the slot (the message is accepted) and once with only the other two (NAK RING_FULL); on lane 0, whose select inputs are 0, `slots_available` in every case |
+
 ## Ticks and the sweep
 
 The tick is held while packets flow and changes only while the lane is idle,

@@ -34,6 +34,21 @@ connection must match in number. `nak_counters_opened_in_clear` opens two
 connections on queue 3 while STATUS.STATS_READY is still 0, which the
 shortened start-up reaches, and expects their RING_FULL NAKs on queue 3.
 
+`ring_last_slot_lane0_probes` opens 24 even connections and one odd
+connection on queue 0, with a ring of 16 records, 16 KB buffers and 64-byte
+strides. MSN 0 of every even connection completes, and the odd connection
+then fills the ring to one free slot while the host reads every record
+without returning it. Each of 16 rounds sends one probe (MSN 0 with
+ACK_REQUEST) of each even connection, eight back to back on each of ports
+0, 2 and 3, and the odd connection's next message on port 1 at a random
+moment within that burst. The host then returns one record and waits 3 us.
+The message must be accepted at its first try in every round, and its
+answers and NAK frames must match the model at the exact count of free
+slots. On commit af64d28 the test passed all 16 rounds in 11 s with the
+shortened start-up and in 17 s with the production start-up
+(`SYSTEM_LONG=1`). On the RTL of commit 1377f2a, the message got NAK
+RING_FULL with one slot free in round 1 in both start-ups.
+
 `device_reset_command_result` runs one to four commands to their lane
 answers, the last a CLOSE of a closed connection that the lane refuses, and
 then applies a device reset and issues a READ. Its first CMD_STATUS read
