@@ -49,7 +49,7 @@ def lane0_take(plan):
         return "none"
     if not plan["available"] and (plan["pop"] or plan["close"]):
         return "one" if plan["close"] else "none"
-    return ("none", "one", "two")[plan["records"]] if plan["records"] < 3 else "none"
+    return ("none", "one", "two")[plan["records"]]
 
 
 @dataclass
