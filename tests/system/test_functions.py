@@ -1822,7 +1822,7 @@ async def ring_last_slot_lane0_probes(dut):
         problems.append(f"{unconsumed} records unconsumed before the probes, "
                         f"{entries - 1} expected")
 
-    # Each round sends 24 probes on three ports and one message on port 1 within them
+    # Send 24 probes on three ports in each round and one message on port 1 within them
     rounds = []
     msn = entries - 1
     for index in range(PROBE_ROUNDS if not problems else 0):
@@ -1843,7 +1843,7 @@ async def ring_last_slot_lane0_probes(dut):
             await wait_outcome(sut, lane1, msn, lambda seen: "ACCEPTED" in seen, 20)
             break
 
-        # return one record, so that one slot is free again
+        # Return one record, so that one slot is free again
         await sut.settle(1)
         await sut.take_records(consume=False)
         state.returned = (state.returned + 1) & 0xFFFF
