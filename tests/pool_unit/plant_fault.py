@@ -28,7 +28,7 @@ FAULTS = [
         "file": "rtl/completion/completion_writer.v",
         "find": "(early_c[1][0] ? {1'b0, offer0} : 3'd0) + (early_c[1][1] ? {1'b0, offer1} : 3'd0);",
         "replace": "(early_c[1][0] ? {1'b0, offer0} : 3'd0);",
-        "tests": ["test_slot_answers"],
+        "tests": ["test_slot_answers", "test_slots_refused_ahead"],
     },
     {
         "name": "lane1_slots_ignore_tie",
@@ -68,6 +68,29 @@ FAULTS = [
         "tests": ["test_lane1_slots_refused"],
     },
     {
+        "name": "select_ignores_void",
+        "file": "rtl/common/slot_select.v",
+        "find": "wire takes_one = !lane0_claim_void && (refused ? lane0_claim_close : lane0_claim_records == 2'd1);",
+        "replace": "wire takes_one = refused ? lane0_claim_close : lane0_claim_records == 2'd1;",
+        "tests": ["test_lane0_void_beside_lane1"],
+    },
+    {
+        "name": "select_refuses_only_claimed_pops",
+        "file": "rtl/common/slot_select.v",
+        "find": "wire refused = !lane0_pop_available && (lane0_claim_pop || lane0_claim_close);",
+        "replace": "wire refused = !lane0_pop_available && lane0_claim_pop;",
+        "tests": ["test_lane0_set_full_beside_lane1"],
+    },
+    {
+        "name": "writer_nets_offers_in_c2",
+        "file": "rtl/completion/completion_writer.v",
+        "find": ("slots_taken = nothing ? 2'd0 :\n"
+                 "                          refused ? {1'b0, close && offered != 2'd0} :\n"
+                 "                          offered >= records ? records : 2'd0;"),
+        "replace": "slots_taken = offered < records ? offered : records;",
+        "tests": ["test_slots_refused_ahead", "test_descriptor_refused_ahead", "test_void_ahead"],
+    },
+    {
         "name": "pool_holds_heads_for_claims_without_pop",
         "file": "rtl/pool/descriptor_pool.v",
         "find": ("wire taking0 = lane0_claim_pop && lane0_pop_available && !lane0_claim_void &&\n"
@@ -77,6 +100,17 @@ FAULTS = [
                     "                   lane0_slots_available >= lane0_claim_records;\n"
                     "    wire taking1 = lane1_pop_available && !lane1_claim_void &&"),
         "tests": ["test_head_timing"],
+    },
+    {
+        "name": "pool_holds_heads_for_void_and_short_claims",
+        "file": "rtl/pool/descriptor_pool.v",
+        "find": ("wire taking0 = lane0_claim_pop && lane0_pop_available && !lane0_claim_void &&\n"
+                 "                   lane0_slots_available >= lane0_claim_records;\n"
+                 "    wire taking1 = lane1_claim_pop && lane1_pop_available && !lane1_claim_void &&\n"
+                 "                   lane1_slots >= lane1_claim_records;"),
+        "replace": ("wire taking0 = lane0_claim_pop && lane0_pop_available;\n"
+                    "    wire taking1 = lane1_claim_pop && lane1_pop_available;"),
+        "tests": ["test_void_ahead", "test_head_not_held"],
     },
     {
         "name": "lane0_slots_ignore_corrected_queue",
