@@ -58,8 +58,8 @@ commit 6c96784 the READ after four commands read BUSY 0 at 146,318 ns,
 before the lane answered at 146,448 ns, and showed REFUSED, the result of
 the CLOSE before the reset. The other three cases passed, and the test took
 about 5 s. With the planted check `first command`, which expects RETRY, the
-other three cases failed as well. The test is listed in
-`SYSTEM_KNOWN_MISSES` until the RTL is mended.
+other three cases failed as well. The command result is now cleared by the
+device reset, and the test passes.
 
 The checks of `test_functions.py` are plain functions, and
 `test_function_checks_catch_planted_faults` feeds each of them a bad input.
