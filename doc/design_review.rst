@@ -745,29 +745,31 @@ Found while writing the specification and the first units
        lane 0 is offered the same queue in the same cycle, and either lane
        can be refused a descriptor or a slot while an operation one cycle
        ahead holds an offer (doc/pool_completion.rst).
-     - An operation that can make no record does not claim, and in C2
-       each lane restates its claim as the records and the pop that the
-       operation takes when both answers cover it (``claim_records``,
-       ``claim_pop``). Lane 1's slot answer is net of what lane 0 takes in
-       the same cycle, selected in C2 from three registered answers by
-       lane 0's restated claim and descriptor answer. Refusals with slots
-       or a head left remain where the operation ahead is itself refused or
-       is a packet outside the window or a duplicate, by the lane rule of
-       the pool, and for lane 1 where lane 0's packet in the same cycle is
-       such a packet or a new message whose set is full and which is
-       offered a descriptor (doc/pool_completion.rst). Lane 1's answer
-       passes the writer's select between two units in one cycle, and no
-       out-of-context run times that path.
-     - ``tests/system`` ``ring_last_slot_lane1`` (failed before, passes)
-       and ``descriptor_last_lane1`` (passes), and ``tests/pool_unit``
-       ``test_slot_answers``, ``test_head_timing``,
-       ``test_lane1_slots_offered`` (failed before, passes) and
-       ``test_lane1_slots_refused`` (pass; planted faults
-       ``lane1_slots_net_two_on_tie``, ``lane1_slots_net_one_on_tie`` and
-       ``pool_holds_heads_for_claims_without_pop`` caught). The lane-pool
-       model of ``make model`` still nets two slots and a head for every
-       claim, so it does not check the restated claims. Listed in the
-       README.
+     - An operation that can make no record does not claim, and in C2 each
+       lane states exactly what the operation takes: ``claim_records``,
+       ``claim_pop`` and ``claim_close`` when both answers cover it, and
+       ``claim_void`` for a packet outside the window, a duplicate, an
+       overrun or a length that differs from its entry. The writer nets the
+       slots that each operation ahead really takes, the pool holds a head
+       only for an operation that pops it, and lane 1 selects its answer in
+       C2 from three registered answers of the writer by lane 0's claim.
+       The refusals with a slot or head left that remain are the pool's
+       lane rule and a slot returned at the edge that ends the claim's E or
+       C1 cycle (doc/pool_completion.rst).
+     - ``tests/system`` ``ring_last_slot_lane0_probes`` (lane 1's last
+       slot beside probes of 24 lane-0 connections; fails on commit 1377f2a
+       with NAK RING_FULL and one slot free in round 1, passes),
+       ``ring_last_slot_lane1`` and ``descriptor_last_lane1`` (pass);
+       ``tests/pool_unit`` ``test_lane0_void_beside_lane1``,
+       ``test_lane0_set_full_beside_lane1``, ``test_slots_refused_ahead``,
+       ``test_descriptor_refused_ahead``, ``test_void_ahead`` and
+       ``test_head_not_held``, each failing with its mend taken out, and
+       18 of 18 planted faults caught; ``tests/lane`` ``claim_void_exact``,
+       ``set_full_claims`` and ``lane1_slot_select``, and a check of every
+       claim against what its operation takes in every lane test (pass).
+       The lane-pool model of ``make model`` still nets two slots and a
+       head for every claim, so it does not check the exact claims. Listed
+       in the README.
 
 Fresh review of the registered claim protocol and the core register window
 --------------------------------------------------------------------------
