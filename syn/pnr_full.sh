@@ -73,17 +73,36 @@ if [ "$mode" != report ]; then
         # The floorplan is not the default, because neither placer finished
         # placing the design with it (runs/full_device.md, run 5).
         placer=${PLACER:-static}
+
+        # Place and route in two runs of nextpnr, so that the placement is
+        # written and drawn even when routing does not finish.
+        outline=""
+        [ "$floorplan" = none ] || outline="--floorplan $floorplan"
         pids=""
         for seed in $seeds; do
             folder=$(folder_of "$seed")
             mkdir -p "$folder"
-            rm -f "$folder"/nextpnr.log "$folder"/placed.json "$folder"/alder_rnic_top.config \
-                  "$folder"/alder_rnic_top.bit "$folder"/report.json "$folder"/summary.txt
+            rm -f "$folder"/place.log "$folder"/clocks.py "$folder"/nextpnr.log "$folder"/placement.json "$folder"/placed.json \
+                  "$folder"/alder_rnic_top.config "$folder"/alder_rnic_top.bit "$folder"/report.json \
+                  "$folder"/summary.txt "$folder"/placement.png
             echo "pnr_full: place and route with $lpf, floorplan $floorplan, placer $placer, seed $seed, log in $folder"
-            nextpnr-ecp5 $device --lpf "$lpf" --placer "$placer" $router $regions --seed "$seed" \
-                --json "$out/alder_rnic_top.json" --write "$folder/placed.json" \
-                --textcfg "$folder/alder_rnic_top.config" --report "$folder/report.json" \
-                -l "$folder/nextpnr.log" -q &
+            (
+                nextpnr-ecp5 $device --lpf "$lpf" --placer "$placer" $regions --seed "$seed" \
+                    --json "$out/alder_rnic_top.json" --no-route --write "$folder/placement.json" \
+                    -l "$folder/place.log" -q || exit 1
+                echo "pnr_full: placement picture of seed $seed in $folder/placement.png"
+                python3 scripts/placement_picture.py "$folder/placement.json" "$folder/placement.png" \
+                    $outline > "$folder/picture.txt" || exit 1
+                # Give the routing run the constraints that packing derived
+                # through the PLLs, since it does not pack again.
+                sed -n 's/^Info: *Derived frequency constraint of \([0-9.]*\) MHz for net \(.*\)$/ctx.addClock("\2", \1)/p' \
+                    "$folder/place.log" > "$folder/clocks.py"
+                [ -s "$folder/clocks.py" ] || { echo "pnr_full: no derived clocks in $folder/place.log" >&2; exit 1; }
+                nextpnr-ecp5 $device --lpf "$lpf" $router --seed "$seed" --pre-route "$folder/clocks.py" \
+                    --json "$folder/placement.json" --no-pack --no-place --write "$folder/placed.json" \
+                    --textcfg "$folder/alder_rnic_top.config" --report "$folder/report.json" \
+                    -l "$folder/nextpnr.log" -q
+            ) &
             pids="$pids $!"
         done
         set -- $seeds
@@ -149,15 +168,17 @@ fi
 echo "pnr_full: summaries"
 python3 scripts/full_summary.py --mode "$([ "$mode" = pack ] && echo pack || echo full)" $runs || status=1
 
-# Draw the placement of every seed
-if [ "$mode" != pack ]; then
+# Draw the placement of every seed again for a report-only run
+if [ "$mode" = report ]; then
     for seed in $seeds; do
         folder=$(folder_of "$seed")
-        [ -f "$folder/placed.json" ] || continue
+        placement=$folder/placed.json
+        [ -f "$placement" ] || placement=$folder/placement.json
+        [ -f "$placement" ] || continue
         echo "pnr_full: placement picture of seed $seed in $folder/placement.png"
         outline=""
         [ "${FLOORPLAN:-none}" = none ] || outline="--floorplan $FLOORPLAN"
-        python3 scripts/placement_picture.py "$folder/placed.json" "$folder/placement.png" $outline || status=1
+        python3 scripts/placement_picture.py "$placement" "$folder/placement.png" $outline || status=1
     done
 fi
 
