@@ -1538,16 +1538,6 @@ module placement_lane #(
     wire [3:0]  c2_idle_raw   = c2_context[191:188];
     wire        c2_open       = c2_state == STATE_OPEN;
 
-    // A sweep that acts on nothing holds stamps older than their limit at
-    // the limit, so that a waiting stamp never wraps and looks fresh. When
-    // the sweep pushes its base, the EXPIRE holds them instead, and only if
-    // it finds an entry for the base that it does not complete, because a
-    // base without one completes as lost with its stamps untouched.
-    wire c2_x_hold_hit = c2_x_hold && c2_hit && (!c2_hit_expired || slots_offered == 2'd0);
-    wire c2_hold = c2_s_hold && !c2_s_push_home && !c2_s_push_base || c2_x_hold_hit;
-    wire c2_x_hold_write = c2_x_hold_hit && (c2_base_older || c2_high_older);
-    wire [7:0] c2_base_stamp = c2_hold && c2_base_older ? c2_stamp_limit : c2_base_raw;
-    wire [7:0] c2_high_stamp = c2_hold && c2_high_older ? c2_stamp_limit : c2_high_raw;
     wire [3:0] c2_idle_raw_held = c2_idle_hold && !c2_s_push_home ? c2_idle_limit : c2_idle_raw;
 
     // outcome of a packet inside the window, and of an EXPIRE
@@ -1583,34 +1573,11 @@ module placement_lane #(
     // accepted, so its claim can serve as the slots it needs.
     wire [1:0] c2_records = claim_records;
 
-    // answer of the pool for this cycle
-    wire c2_slot_one = slots_offered != 2'd0;
-    wire c2_slots_ok = slots_cover(slots_offered, c2_records);
     wire c2_pop_fail = c2_needs_pop && !pop_available;
-
-    // Only a new message can fail for lack of a descriptor. It then gets NAK
-    // NO_BUFFER and closes the current buffer if its CLOSE record has a slot.
-    wire pk_accept = c2_p_commit && !c2_veto && c2_slots_ok && !c2_pop_fail;
-    wire pk_close_empty = c2_pop_fail && !c2_veto && c2_c0_valid && c2_slot_one;
-    wire pk_nak = c2_p_nak_static || c2_p_window || c2_p_try && !c2_veto && !pk_accept;
-    wire pk_pop = pk_accept && c2_needs_pop;
     wire [2:0] c2_nak_reason = c2_p_nak_static ? c2_p_nak_reason :
                                c2_p_window ? NAK_WINDOW :
                                c2_pop_fail ? NAK_NO_BUFFER :
                                c2_p_new && c2_set_full ? NAK_SET_FULL : NAK_RING_FULL;
-
-    // An entry of an ERROR connection is freed without a record, and one of
-    // a CLOSED connection completes without touching the context.
-    wire x_done = c2_x_record && c2_slot_one;
-    wire x_free = c2_x_timeout && (c2_error || c2_slot_one);
-    wire x_window = x_done && c2_open;
-    wire s_idle = c2_s_idle && c2_slot_one;
-    wire h_close = c2_h_close && c2_slots_ok;
-    wire h_force = c2_h_force && c2_slots_ok;
-    wire c2_lost_go = c2_lost && (!c2_lost_record || c2_slot_one);
-    wire c2_lost_post = c2_lost_record && c2_slot_one;
-    wire [1:0] c2_command_result = c2_lost || (c2_h_close || c2_h_force) && !c2_slots_ok ? RETRY :
-                                   c2_command_status;
 
     // return a CLOSE to the command register for its next pass
     assign close_again = c2_valid && c2_close_again;
@@ -1627,31 +1594,7 @@ module placement_lane #(
     wire [31:0] c2_base_done = c2_move_base ? c2_base + {25'd0, c2_advance} : c2_base;
     wire [63:0] c2_bitmap_done = c2_move_base ? c2_shifted : c2_set_bit ? c2_bitmap_set : c2_bitmap;
     wire [5:0]  c2_ahead_done = c2_move_base ? c2_ahead_moved : c2_raise ? c2_d : c2_ahead;
-    // A new base is timed from the newest accepted MSN, not from the advance,
-    // so a run of lost messages costs one timeout rather than one each. A
-    // base lost on its own keeps the base stamp instead, because the MSN that
-    // set it was accepted and therefore lies beyond the next base, which was
-    // sent before it.
     wire        c2_keep_stamp = c2_expire_single && !c2_hit;
-    wire [7:0]  c2_stamp_done = c2_move_base ?
-                                (c2_ahead_moved != 6'd0 && !c2_keep_stamp ? c2_high_stamp : c2_base_stamp) :
-                                (c2_raise && c2_ahead == 6'd0) ? tick_now[7:0] : c2_base_stamp;
-    wire [7:0]  c2_high_done = c2_raise ? tick_now[7:0] : c2_high_stamp;
-
-    // An EXPIRE without a ring slot still writes its held stamps, so its
-    // timeout is taken off the window here, as the pool answer arrives.
-    wire c2_x_stuck = c2_x_live && c2_hit && c2_hit_expired && !c2_slot_one;
-
-    // An EXPIRE of a force-closed connection that finds no ring slot starts
-    // the drain wait again, so OPEN stays refused while an old entry lives.
-    wire c2_x_redrain = c2_x_stuck && c2_state == STATE_DRAIN;
-    wire [3:0] c2_idle_stamp = c2_x_redrain ? tick_now[11:8] : c2_idle_raw_held;
-    wire c2_window_kept = c2_pop_fail || c2_x_stuck;
-    wire [31:0] c2_base_next = c2_window_kept ? c2_base : c2_base_done;
-    wire [63:0] c2_bitmap_next = c2_window_kept ? c2_bitmap : c2_bitmap_done;
-    wire [5:0]  c2_ahead_next = c2_window_kept ? c2_ahead : c2_ahead_done;
-    wire [7:0]  c2_stamp_next = c2_window_kept ? c2_base_stamp : c2_stamp_done;
-    wire [7:0]  c2_high_next = c2_window_kept ? c2_high_stamp : c2_high_done;
 
     // current buffer
     wire [13:0] c2_fill_next = c2_c0_fill + {3'd0, c2_units};
@@ -1660,32 +1603,11 @@ module placement_lane #(
     wire c2_class0_clear = c2_s_idle || c2_h_close || c2_h_force;
     wire [31:0] c2_class0_done = c2_p_new ? c2_class0_new :
                                  c2_class0_clear ? 32'd0 : c2_context[127:96];
-    wire [31:0] c2_class0_next = c2_pop_fail ? 32'd0 :
-                                 c2_s_idle && !c2_slot_one ? c2_context[127:96] : c2_class0_done;
     wire c2_class0_pop = c2_needs_pop && !c2_close_fresh;
 
     wire [1:0] c2_state_done = c2_h_force && c2_open ? STATE_DRAIN :
                                c2_h_close || c2_h_force ? STATE_CLOSED :
                                c2_lost ? STATE_ERROR : c2_state;
-    wire [1:0] c2_state_next = c2_lost_record && !c2_slot_one ? c2_state : c2_state_done;
-    wire [3:0] c2_idle_next = c2_p_new && !c2_pop_fail ? tick_now[11:8] : c2_idle_stamp;
-
-    // a closed or error context keeps only queue, state and idle stamp
-    wire c2_context_clear = c2_h_close || c2_h_force || c2_lost_go;
-    wire [191:0] c2_context_next = c2_h_open ?
-        {tick_now[11:8], tick_now[7:0], tick_now[7:0], 6'd0, STATE_OPEN, c2_command_queue,
-         32'd0, 32'd0, 64'd0, 32'd0} :
-        c2_context_clear ?
-        {tick_now[11:8], 8'd0, 8'd0, 6'd0, c2_state_next, c2_queue, 32'd0, 32'd0, 64'd0, 32'd0} :
-        {c2_idle_next, c2_high_next, c2_stamp_next, c2_ahead_next, c2_state_next, c2_queue,
-         c2_context[159:128], c2_class0_next, c2_bitmap_next, c2_base_next};
-
-    wire c2_context_write = c2_packet && (pk_accept || pk_close_empty || c2_lost_go) ||
-                            c2_expire && (x_window || c2_x_hold_write || c2_x_redrain ||
-                                          c2_lost_go) ||
-                            c2_sweep_conn && (c2_context_clean || c2_lost_go) ||
-                            c2_host_op && (c2_lost_go || c2_h_open || h_close || h_force ||
-                                           c2_h_read && c2_context_corrected);
 
     // entry written to home or to one overflow way
     wire [16:0] c2_entry_buffer = c2_fits ? c2_c0_buffer : 17'd0;
@@ -1698,13 +1620,7 @@ module placement_lane #(
     wire c2_allocate = c2_p_new && !c2_single;
     wire c2_home_scrub = c2_sweep_conn && !c2_lost;
     wire c2_home_clear = c2_lost && c2_home_bad;
-    wire c2_x_hold_entry = c2_x_hold_ready && !c2_slot_one;
-    wire c2_entry_go = c2_p_hit && pk_accept || c2_x_timeout && x_free || c2_allocate && pk_accept ||
-                       c2_x_hold_entry;
-
-    wire c2_home_write = c2_entry_go && (c2_from_hit ? c2_hit_home : c2_home_free) ||
-                         c2_home_scrub || c2_home_clear && c2_lost_go;
-    wire c2_way_write = c2_entry_go && !(c2_from_hit ? c2_hit_home : c2_home_free) || c2_set_fix;
+    wire c2_entry_home = c2_from_hit ? c2_hit_home : c2_home_free;
     wire [1:0] c2_way_index = c2_from_hit ? c2_hit_way : c2_allocate ? c2_free_way : c2_damaged_way;
 
     // A SWEEP_CONN, and an EXPIRE that finds no ring slot, write a live
@@ -1715,13 +1631,10 @@ module placement_lane #(
                                  c2_home_older ? c2_stamp_limit : c2_home[118:111],
                                  c2_home[110:0]};
     wire [127:0] c2_hit_held = {c2_hit_stamp[127:119], c2_stamp_limit, c2_hit_left, c2_hit_entry};
-    // Select the held entry of an EXPIRE last, because its condition waits
-    // for the slot answer. The other cases belong to other operation kinds.
     wire [127:0] c2_entry_other = c2_p_update ? c2_entry_update :
                                   c2_allocate ? c2_entry_new :
                                   c2_home_scrub ? c2_home_held :
                                   c2_set_fix && !c2_damaged_bad ? c2_damaged_entry : 128'd0;
-    wire [127:0] c2_entry_next = c2_x_hold_entry ? c2_hit_held : c2_entry_other;
     wire c2_entry_pop = c2_allocate && !c2_fits;
 
     // strides of the message on its record
@@ -1766,11 +1679,6 @@ module placement_lane #(
     wire [127:0] c2_record2 = c2_close_fresh ? c2_close_fresh_record : c2_single_record;
     wire c2_record2_pop = c2_needs_pop;
 
-    wire c2_record_valid = pk_accept && c2_records != 2'd0 ||
-                           pk_close_empty || x_done || s_idle || c2_lost_post ||
-                           (h_close || h_force && c2_open) && c2_c0_valid;
-    wire c2_record2_valid = pk_accept && c2_records == 2'd2;
-
     // move of the payload, a discard for every packet not placed
     wire [19:0] c2_hit_sum = {c2_hit_entry[76:63], 6'd0} + {4'd0, c2_offset};
     wire [19:0] c2_move_sum = c2_p_hit ? c2_hit_sum : c2_fits ? c2_current_sum : {4'd0, c2_offset};
@@ -1780,16 +1688,155 @@ module placement_lane #(
     // consumer inserts the pool's registered pop_buffer where the pop flag
     // is set, so that register meets no logic of the lane on its way.
     wire [16:0] c2_move_target = c2_needs_pop ? 17'd0 : c2_move_buffer;
-    wire c2_placed = pk_accept && (c2_p_hit || c2_p_new);
 
-    // statistics event
-    wire c2_stat_valid = c2_packet || x_done;
-    wire [3:0] c2_stat_event = !c2_packet ? (c2_x_timeout ? EVENT_TIMEOUT : EVENT_LOST) :
-                               pk_nak ? {1'b0, c2_nak_reason} + 4'd3 :
-                               c2_p_stale ? EVENT_STALE :
-                               c2_p_duplicate ? EVENT_DUPLICATE :
-                               c2_p_over ? EVENT_INCONSISTENT :
-                               c2_p_length ? EVENT_LENGTH : EVENT_ACCEPTED;
+    // Form every result that waits for the slot answer once for each answer
+    // (no slot, one, two or more) and select by the answer in front of the
+    // registers. Lane 1's answer depends on lane 0's claim of this cycle, so
+    // this keeps that path to the slot select and one mux.
+    localparam ANSWER_FLAGS = 28;
+    wire [ANSWER_FLAGS - 1:0] c2_flags_given [0:2];
+    wire [191:0] c2_context_given [0:2];
+    wire [127:0] c2_entry_given [0:2];
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : given
+            wire [1:0] offered = g;
+            wire slot_one = offered != 2'd0;
+            wire slots_ok = slots_cover(offered, c2_records);
+
+            // A sweep that acts on nothing holds stamps older than their
+            // limit at the limit, so that a waiting stamp never wraps and
+            // looks fresh. When the sweep pushes its base, the EXPIRE holds
+            // them instead, and only if it finds an entry for the base that
+            // it does not complete, because a base without one completes as
+            // lost with its stamps untouched.
+            wire x_hold_hit = c2_x_hold && c2_hit && (!c2_hit_expired || !slot_one);
+            wire hold = c2_s_hold && !c2_s_push_home && !c2_s_push_base || x_hold_hit;
+            wire x_hold_write = x_hold_hit && (c2_base_older || c2_high_older);
+            wire [7:0] base_stamp = hold && c2_base_older ? c2_stamp_limit : c2_base_raw;
+            wire [7:0] high_stamp = hold && c2_high_older ? c2_stamp_limit : c2_high_raw;
+
+            // Only a new message can fail for lack of a descriptor. It then
+            // gets NAK NO_BUFFER and closes the current buffer if its CLOSE
+            // record has a slot.
+            wire pk_accept = c2_p_commit && !c2_veto && slots_ok && !c2_pop_fail;
+            wire pk_close_empty = c2_pop_fail && !c2_veto && c2_c0_valid && slot_one;
+            wire nak = c2_p_nak_static || c2_p_window || c2_p_try && !c2_veto && !pk_accept;
+            wire pop_go = pk_accept && c2_needs_pop;
+
+            // An entry of an ERROR connection is freed without a record, and
+            // one of a CLOSED connection completes without touching the
+            // context.
+            wire x_done = c2_x_record && slot_one;
+            wire x_free = c2_x_timeout && (c2_error || slot_one);
+            wire x_window = x_done && c2_open;
+            wire s_idle = c2_s_idle && slot_one;
+            wire h_close = c2_h_close && slots_ok;
+            wire h_force = c2_h_force && slots_ok;
+            wire lost_go = c2_lost && (!c2_lost_record || slot_one);
+            wire lost_post = c2_lost_record && slot_one;
+            wire [1:0] command_result = c2_lost || (c2_h_close || c2_h_force) && !slots_ok ? RETRY :
+                                        c2_command_status;
+
+            // A new base is timed from the newest accepted MSN, not from the
+            // advance, so a run of lost messages costs one timeout rather
+            // than one each. A base lost on its own keeps the base stamp
+            // instead, because the MSN that set it was accepted and
+            // therefore lies beyond the next base, which was sent before it.
+            wire [7:0] stamp_done = c2_move_base ?
+                                    (c2_ahead_moved != 6'd0 && !c2_keep_stamp ? high_stamp : base_stamp) :
+                                    (c2_raise && c2_ahead == 6'd0) ? tick_now[7:0] : base_stamp;
+            wire [7:0] high_done = c2_raise ? tick_now[7:0] : high_stamp;
+
+            // An EXPIRE without a ring slot still writes its held stamps, so
+            // its timeout is taken off the window.
+            wire x_stuck = c2_x_live && c2_hit && c2_hit_expired && !slot_one;
+
+            // An EXPIRE of a force-closed connection that finds no ring slot
+            // starts the drain wait again, so OPEN stays refused while an old
+            // entry lives.
+            wire x_redrain = x_stuck && c2_state == STATE_DRAIN;
+            wire [3:0] idle_stamp = x_redrain ? tick_now[11:8] : c2_idle_raw_held;
+            wire window_kept = c2_pop_fail || x_stuck;
+            wire [31:0] base_next = window_kept ? c2_base : c2_base_done;
+            wire [63:0] bitmap_next = window_kept ? c2_bitmap : c2_bitmap_done;
+            wire [5:0]  ahead_next = window_kept ? c2_ahead : c2_ahead_done;
+            wire [7:0]  stamp_next = window_kept ? base_stamp : stamp_done;
+            wire [7:0]  high_next = window_kept ? high_stamp : high_done;
+
+            wire [31:0] class0_next = c2_pop_fail ? 32'd0 :
+                                      c2_s_idle && !slot_one ? c2_context[127:96] : c2_class0_done;
+            wire [1:0] state_next = c2_lost_record && !slot_one ? c2_state : c2_state_done;
+            wire [3:0] idle_next = c2_p_new && !c2_pop_fail ? tick_now[11:8] : idle_stamp;
+
+            // a closed or error context keeps only queue, state and idle stamp
+            wire context_clear = c2_h_close || c2_h_force || lost_go;
+            assign c2_context_given[g] = c2_h_open ?
+                {tick_now[11:8], tick_now[7:0], tick_now[7:0], 6'd0, STATE_OPEN, c2_command_queue,
+                 32'd0, 32'd0, 64'd0, 32'd0} :
+                context_clear ?
+                {tick_now[11:8], 8'd0, 8'd0, 6'd0, state_next, c2_queue, 32'd0, 32'd0, 64'd0, 32'd0} :
+                {idle_next, high_next, stamp_next, ahead_next, state_next, c2_queue,
+                 c2_context[159:128], class0_next, bitmap_next, base_next};
+
+            wire context_go = c2_packet && (pk_accept || pk_close_empty || lost_go) ||
+                                 c2_expire && (x_window || x_hold_write || x_redrain || lost_go) ||
+                                 c2_sweep_conn && (c2_context_clean || lost_go) ||
+                                 c2_host_op && (lost_go || c2_h_open || h_close || h_force ||
+                                                c2_h_read && c2_context_corrected);
+
+            // The held entry of an EXPIRE is selected after the entry of
+            // every other operation kind.
+            wire x_hold_entry = c2_x_hold_ready && !slot_one;
+            wire entry_go = c2_p_hit && pk_accept || c2_x_timeout && x_free ||
+                            c2_allocate && pk_accept || x_hold_entry;
+            wire home_go = entry_go && c2_entry_home || c2_home_scrub || c2_home_clear && lost_go;
+            wire way_go = entry_go && !c2_entry_home || c2_set_fix;
+            assign c2_entry_given[g] = x_hold_entry ? c2_hit_held : c2_entry_other;
+
+            wire record_go = pk_accept && c2_records != 2'd0 ||
+                                pk_close_empty || x_done || s_idle || lost_post ||
+                                (h_close || h_force && c2_open) && c2_c0_valid;
+            wire record2_go = pk_accept && c2_records == 2'd2;
+            wire placed = pk_accept && (c2_p_hit || c2_p_new);
+            wire ack_go = c2_p_duplicate || c2_p_stale && c2_ack_flag ||
+                          pk_accept && (c2_set_bit || c2_ack_flag) || x_window && c2_set_bit;
+
+            // statistics stat_code
+            wire stat_go = c2_packet || x_done;
+            wire [3:0] stat_code = !c2_packet ? (c2_x_timeout ? EVENT_TIMEOUT : EVENT_LOST) :
+                                    nak ? {1'b0, c2_nak_reason} + 4'd3 :
+                                    c2_p_stale ? EVENT_STALE :
+                                    c2_p_duplicate ? EVENT_DUPLICATE :
+                                    c2_p_over ? EVENT_INCONSISTENT :
+                                    c2_p_length ? EVENT_LENGTH : EVENT_ACCEPTED;
+
+            assign c2_flags_given[g] = {placed ? c2_payload : 11'd0, stat_code, command_result,
+                                        {1'b0, record_go} + {1'b0, record2_go},
+                                        record_go, record2_go, pop_go, nak, ack_go, stat_go,
+                                        context_go, home_go, way_go};
+        end
+    endgenerate
+
+    wire [ANSWER_FLAGS - 1:0] c2_flags = slots_offered[1] ? c2_flags_given[2] :
+                                         slots_offered[0] ? c2_flags_given[1] : c2_flags_given[0];
+    wire [191:0] c2_context_next = slots_offered[1] ? c2_context_given[2] :
+                                   slots_offered[0] ? c2_context_given[1] : c2_context_given[0];
+    wire [127:0] c2_entry_next = slots_offered[1] ? c2_entry_given[2] :
+                                 slots_offered[0] ? c2_entry_given[1] : c2_entry_given[0];
+    wire [10:0] c2_move_length = c2_flags[27:17];
+    wire [3:0]  c2_stat_event = c2_flags[16:13];
+    wire [1:0]  c2_command_result = c2_flags[12:11];
+    wire [1:0]  c2_reserve_count = c2_flags[10:9];
+    wire c2_record_valid = c2_flags[8];
+    wire c2_record2_valid = c2_flags[7];
+    wire pk_pop = c2_flags[6];
+    wire pk_nak = c2_flags[5];
+    wire c2_ack_go = c2_flags[4];
+    wire c2_stat_valid = c2_flags[3];
+    wire c2_context_write = c2_flags[2];
+    wire c2_home_write = c2_flags[1];
+    wire c2_way_write = c2_flags[0];
 
     // re-issue of an expired entry or base
     wire        c2_set_push = c2_way_stale != 4'd0;
@@ -1847,9 +1894,7 @@ module placement_lane #(
             record_valid <= c2_valid && c2_record_valid;
             record2_valid <= c2_valid && c2_record2_valid;
             nak_valid <= c2_valid && c2_packet && pk_nak;
-            ack_valid <= c2_valid && (c2_p_duplicate || c2_p_stale && c2_ack_flag ||
-                                      pk_accept && (c2_set_bit || c2_ack_flag) ||
-                                      x_window && c2_set_bit);
+            ack_valid <= c2_valid && c2_ack_go;
             stat_valid <= c2_valid && c2_stat_valid;
             ecc_corrected <= c2_valid && (!c2_sweep_set && !c2_close_again &&
                                           (c2_context_corrected || c2_home_corrected) ||
@@ -1871,11 +1916,11 @@ module placement_lane #(
 
         pop_queue <= c2_queue;
         reserve_queue <= c2_queue;
-        reserve_count <= {1'b0, c2_record_valid} + {1'b0, c2_record2_valid};
+        reserve_count <= c2_reserve_count;
 
         move_port <= c2_op[OP_PORT +: 2];
         move_frame_pointer <= c2_op[OP_POINTER +: 11];
-        move_length <= c2_placed ? c2_payload : 11'd0;
+        move_length <= c2_move_length;
         move_record <= c2_record_valid;
         move_address <= {c2_move_target | {9'd0, c2_move_sum[19:12]}, c2_move_sum[11:0]};
         move_pop <= c2_needs_pop;
