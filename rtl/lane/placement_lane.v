@@ -982,6 +982,7 @@ module placement_lane #(
     wire       e_open = e_context[165:164] == STATE_OPEN;
     wire       e_lost = e_kind != KIND_SWEEP_SET && (e_context_bad != 3'd0 || e_home_bad != 2'd0);
     wire       e_at_base = e_msn == e_context[31:0];
+    wire [5:0] e_d = e_msn[5:0] - e_context[5:0];
     wire       e_close_check = e_host == HOST_CLOSE && e_op[OP_SET_LOCK] && e_at_base;
     wire       e_claim = e_valid && e_kind != KIND_SWEEP_SET &&
                          (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
@@ -1074,6 +1075,7 @@ module placement_lane #(
     reg [3:0]   c1_way_corrected, c1_way_bad;
     reg [4:0]   c1_tag_match;
     reg         c1_at_base;
+    reg [5:0]   c1_d;
     reg         c1_home_base;
 
     always @(posedge clk) begin
@@ -1089,6 +1091,7 @@ module placement_lane #(
         c1_way_bad <= {|e_way_bad[7:6], |e_way_bad[5:4], |e_way_bad[3:2], |e_way_bad[1:0]};
         c1_tag_match <= e_tag_match;
         c1_at_base <= e_at_base;
+        c1_d <= e_d;
         c1_home_base <= e_home_base;
     end
 
@@ -1122,9 +1125,11 @@ module placement_lane #(
     wire c1_error    = c1_state == STATE_ERROR;
     wire c1_draining = c1_state == STATE_DRAIN;
 
-    // window position
+    // Window position. The offset in the bitmap comes from E, so that the
+    // duplicate test of claim_void starts at a register.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] c1_distance = c1_msn - c1_base;
-    wire [5:0]  c1_d = c1_distance[5:0];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        c1_behind = c1_distance[31];
     wire        c1_in_window = c1_distance[31:6] == 26'd0;
     wire        c1_duplicate = c1_bitmap[c1_d];
