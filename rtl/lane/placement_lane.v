@@ -983,11 +983,14 @@ module placement_lane #(
     wire       e_lost = e_kind != KIND_SWEEP_SET && (e_context_bad != 3'd0 || e_home_bad != 2'd0);
     wire       e_at_base = e_msn == e_context[31:0];
     wire [5:0] e_d = e_msn[5:0] - e_context[5:0];
-    wire       e_close_check = e_host == HOST_CLOSE && e_op[OP_SET_LOCK] && e_at_base;
     wire       e_claim = e_valid && e_kind != KIND_SWEEP_SET &&
                          (e_lost || !(e_kind == KIND_PACKET && !e_open) &&
-                          !(e_kind == KIND_HOST && (e_host == HOST_OPEN || e_host == HOST_READ ||
-                                                    e_host == HOST_CLOSE && !e_close_check)));
+                          !(e_kind == KIND_HOST && e_host != HOST_FORCE_CLOSE));
+
+    // A CLOSE under the set lock claims at base. Its test joins the claim
+    // last, because the compare with base waits for the correction.
+    wire       e_claim_close = e_valid && e_kind == KIND_HOST && e_host == HOST_CLOSE &&
+                               e_op[OP_SET_LOCK] && e_at_base;
 
     // The queue comes from the queue table, so the writer can select the
     // queue's credit a cycle ahead of the claim from a register.
@@ -1008,7 +1011,7 @@ module placement_lane #(
             claim_next_valid <= 1'b0;
             claim_next_pop <= 1'b0;
         end else begin
-            claim_next_valid <= e_claim && e_records != 2'd0;
+            claim_next_valid <= e_claim && e_records != 2'd0 || e_claim_close;
             claim_next_pop <= e_claim && e_kind == KIND_PACKET && !e_lost;
         end
         claim_next_queue <= e_queue;
@@ -1165,6 +1168,11 @@ module placement_lane #(
     wire [3:0] c1_run_rest = c1_run_group[2] ? 4'd0 : c1_group_ones[4 * c1_run_group[1:0] +: 4];
     wire [6:0] c1_advance = {c1_run_group, c1_run_rest};
     wire [63:0] c1_run_coarse = c1_run_group[2] ? 64'd0 : c1_run >> {c1_run_group[1:0], 4'd0};
+
+    // Test for MSNs accepted beyond the run, as ahead > advance, from a
+    // zero of the run below ahead. The stamp of the new base then needs no
+    // subtraction in C2.
+    wire c1_ahead_beyond = (~c1_run & ~({64{1'b1}} << c1_ahead)) != 64'd0;
 
     // home entry and overflow ways: index 0 is home, 1..4 are ways 0..3
     wire [639:0] c1_entry = {c1_way, c1_home};
@@ -1363,6 +1371,7 @@ module placement_lane #(
     reg [5:0]   c2_d;
     reg [63:0]  c2_bitmap_set;
     reg [6:0]   c2_advance;
+    reg         c2_ahead_beyond;
     reg         c2_expire_single;
     reg [63:0]  c2_run_coarse;
     reg         c2_hit_end, c2_miss_end, c2_at_base, c2_raise;
@@ -1420,6 +1429,7 @@ module placement_lane #(
         c2_d <= c1_d;
         c2_bitmap_set <= c1_bitmap_set;
         c2_advance <= c1_advance;
+        c2_ahead_beyond <= c1_ahead_beyond;
         c2_expire_single <= c1_expire && !c1_bitmap[1];
         c2_run_coarse <= c1_run_coarse;
         c2_hit_end <= c1_hit_end;
@@ -1496,7 +1506,7 @@ module placement_lane #(
 
     // Lane 1's answer follows what lane 0 takes in this cycle. Lane 0 gets
     // its answer in slots_available and drives 0 on the inputs of lane 0.
-    wire [1:0] slots_offered;
+    (* keep *) wire [1:0] slots_offered;
 
     slot_select offer (
         .slots_none          (slots_available),
@@ -1697,11 +1707,13 @@ module placement_lane #(
     // Form every result that waits for the slot answer once for each answer
     // (no slot, one, two or more) and select by the answer in front of the
     // registers. Lane 1's answer depends on lane 0's claim of this cycle, so
-    // this keeps that path to the slot select and one mux.
+    // this keeps that path to the slot select and one mux. The keep
+    // attributes hold the three results and the answer as cut points,
+    // because ABC otherwise merges the select back into the C2 logic.
     localparam ANSWER_FLAGS = 28;
-    wire [ANSWER_FLAGS - 1:0] c2_flags_given [0:2];
-    wire [191:0] c2_context_given [0:2];
-    wire [127:0] c2_entry_given [0:2];
+    (* keep *) wire [3 * ANSWER_FLAGS - 1:0] c2_flags_given;
+    (* keep *) wire [3 * 192 - 1:0] c2_context_given;
+    (* keep *) wire [3 * 128 - 1:0] c2_entry_given;
 
     generate
         for (g = 0; g < 3; g = g + 1) begin : given
@@ -1749,7 +1761,7 @@ module placement_lane #(
             // instead, because the MSN that set it was accepted and
             // therefore lies beyond the next base, which was sent before it.
             wire [7:0] stamp_done = c2_move_base ?
-                                    (c2_ahead_moved != 6'd0 && !c2_keep_stamp ? high_stamp : base_stamp) :
+                                    (c2_ahead_beyond && !c2_keep_stamp ? high_stamp : base_stamp) :
                                     (c2_raise && c2_ahead == 6'd0) ? tick_now[7:0] : base_stamp;
             wire [7:0] high_done = c2_raise ? tick_now[7:0] : high_stamp;
 
@@ -1776,7 +1788,7 @@ module placement_lane #(
 
             // a closed or error context keeps only queue, state and idle stamp
             wire context_clear = c2_h_close || c2_h_force || lost_go;
-            assign c2_context_given[g] = c2_h_open ?
+            assign c2_context_given[192 * g +: 192] = c2_h_open ?
                 {tick_now[11:8], tick_now[7:0], tick_now[7:0], 6'd0, STATE_OPEN, c2_command_queue,
                  32'd0, 32'd0, 64'd0, 32'd0} :
                 context_clear ?
@@ -1797,7 +1809,7 @@ module placement_lane #(
                             c2_allocate && pk_accept || x_hold_entry;
             wire home_go = entry_go && c2_entry_home || c2_home_scrub || c2_home_clear && lost_go;
             wire way_go = entry_go && !c2_entry_home || c2_set_fix;
-            assign c2_entry_given[g] = x_hold_entry ? c2_hit_held : c2_entry_other;
+            assign c2_entry_given[128 * g +: 128] = x_hold_entry ? c2_hit_held : c2_entry_other;
 
             wire record_go = pk_accept && c2_records != 2'd0 ||
                                 pk_close_empty || x_done || s_idle || lost_post ||
@@ -1816,19 +1828,20 @@ module placement_lane #(
                                     c2_p_over ? EVENT_INCONSISTENT :
                                     c2_p_length ? EVENT_LENGTH : EVENT_ACCEPTED;
 
-            assign c2_flags_given[g] = {placed ? c2_payload : 11'd0, stat_code, command_result,
+            assign c2_flags_given[ANSWER_FLAGS * g +: ANSWER_FLAGS] = {placed ? c2_payload : 11'd0, stat_code, command_result,
                                         {1'b0, record_go} + {1'b0, record2_go},
                                         record_go, record2_go, pop_go, nak, ack_go, stat_go,
                                         context_go, home_go, way_go};
         end
     endgenerate
 
-    wire [ANSWER_FLAGS - 1:0] c2_flags = slots_offered[1] ? c2_flags_given[2] :
-                                         slots_offered[0] ? c2_flags_given[1] : c2_flags_given[0];
-    wire [191:0] c2_context_next = slots_offered[1] ? c2_context_given[2] :
-                                   slots_offered[0] ? c2_context_given[1] : c2_context_given[0];
-    wire [127:0] c2_entry_next = slots_offered[1] ? c2_entry_given[2] :
-                                 slots_offered[0] ? c2_entry_given[1] : c2_entry_given[0];
+    wire [ANSWER_FLAGS - 1:0] c2_flags =
+        slots_offered[1] ? c2_flags_given[2 * ANSWER_FLAGS +: ANSWER_FLAGS] :
+        slots_offered[0] ? c2_flags_given[ANSWER_FLAGS +: ANSWER_FLAGS] : c2_flags_given[0 +: ANSWER_FLAGS];
+    wire [191:0] c2_context_next = slots_offered[1] ? c2_context_given[384 +: 192] :
+                                   slots_offered[0] ? c2_context_given[192 +: 192] : c2_context_given[0 +: 192];
+    wire [127:0] c2_entry_next = slots_offered[1] ? c2_entry_given[256 +: 128] :
+                                 slots_offered[0] ? c2_entry_given[128 +: 128] : c2_entry_given[0 +: 128];
     wire [10:0] c2_move_length = c2_flags[27:17];
     wire [3:0]  c2_stat_event = c2_flags[16:13];
     wire [1:0]  c2_command_result = c2_flags[12:11];
