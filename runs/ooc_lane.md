@@ -403,3 +403,37 @@ Seed 2 still misses 120 MHz. Its path runs from the registered claim of lane 0 t
     ERROR: Max frequency for clock 'clk': 112.26 MHz (FAIL at 120.00 MHz)
 
 The targets (at least 124.55 MHz on seed 1, 121.91 MHz on seed 3 and 120 MHz on seeds 1 to 3) are not met. The slot answer enters C2 through the window keep (`c2_x_stuck`), the base and state updates and the command result. Taking it off those paths needs each of them formed for both answers and selected by `slots_offered` at the last level, which was not tried. The lane bench ran on trial 2 and on commit 233db19 with 32 of 35 tests passing on each lane and the three listed misses failing. Seed 3 of trial 2 was stopped to stay within three cores, and seed 3 of commit 233db19 ran alone after seeds 1 and 2. Hold, and the path from lane 0's registers through the writer into lane 1's C2 in the device, are not timed here.
+
+## Run on the slot results per answer
+
+The slot-dependent results of C2 are now formed once for each slot answer (none, one, two or more) and selected by `slots_offered` in front of the registers, so lane 0's claim reaches only `slot_select` and one mux. `syn/ooc_lane.sh` ran on a copy of the tree at each commit below and at three trials, with at most three seeds side by side, and the table marks the seeds that were not run. Seed 2 was run again on commit 17f76f5, whose lane is that of commit 233db19, and it gave the same 112.26 MHz.
+
+| RTL | Change | LUT4 | FF | Fmax seed 1 / 2 / 3 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| Commit 233db19 (before) | claim void, slot select in C2 | 8,180 | 7,734 | 123.85 / **112.26** / 120.11 | seed 2 `lane0_claim_records` through the slot select to `w_context_next` |
+| Commit 55e7707 | C2 results for each slot answer | 8,567 | 7,734 | **115.69** / **118.26** / 122.25 | seed 1 context correction in E through `e_at_base` to `claim_next_valid`, seed 2 `c2_advance` through the subtraction of ahead to the stamp of `w_context_next` |
+| Commit be2b312 | bitmap offset of the duplicate test from E | 8,487 | 7,740 | **101.43** / not run / **119.29** | seeds 1 and 3 `lane0_claim_records` through the slot select and nine levels into `w_context_next` |
+| Trial A, not committed | be2b312 with the locked CLOSE last in the claim and ahead > advance in C1 | 8,638 | 7,741 | not run / **117.30** / not run | seed 2 `c2_p_live` through the record select to `record_data` |
+| Commit 6ecbc8c (after) | trial A with keep attributes on the three results and the answer | 9,270 | 7,741 | 122.29 / 124.44 / 120.80 | seeds 1 and 3 `c2_p_live` and `c2_hit` through the record select to `record_data`, seed 2 `c2_p_live` to `w_context_next` |
+| Trial B, not committed | 6ecbc8c with the record of the first slot picked in C1 | 9,315 | 7,763 | 123.92 / **116.71** / **118.44** | seed 1 `c1_op` through `c1_hit_left` to `c2_record_pick`, seed 2 context correction through `e_at_base` to `claim_next_valid` |
+| Trial C, not committed | trial B with the hit pick in C2 and the base compare of E held by a keep | 9,321 | 7,762 | **119.33** / **118.71** / **118.79** | seed 1 `expire_gap` to `i_blocked`, seeds 2 and 3 `r2_overflow_first` through the way correction to `c1_way` |
+
+LUT4 and FF are the lane's own cells in synthesis. Every run uses 291 CCU2C, 49 DP16KD and 28 TRELLIS_DPR16X4.
+
+On commit be2b312 the select was merged back into the C2 logic by synthesis, and the path from lane 0's claim again crossed the window and idle-close updates:
+
+    Info:   clk-to-q  0.40  0.40 Source lane0_claim_records_held_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.86 Source unit.w_context_next_TRELLIS_FF_Q_81.DI
+    Info: 2.02 ns logic, 7.84 ns routing
+    ERROR: Max frequency for clock 'clk': 101.43 MHz (FAIL at 120.00 MHz)
+
+Commit 6ecbc8c puts `(* keep *)` on the three result vectors and on `slots_offered`, so ABC maps the slot select and the final mux as their own cones. The claim of a CLOSE under the set lock joins `claim_next_valid` after the other terms, and C1 registers ahead > advance as a zero of the run below bit ahead, which replaces the subtraction in the stamp select of C2. The keep costs 632 LUT4 over trial A, because the three results are no longer shared, and the lane has 1,090 LUT4 more than at commit 233db19. No path from lane 0's claim is among the worst of commit 6ecbc8c:
+
+    Info:   clk-to-q  0.40  0.40 Source unit.c2_p_live_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  8.18 Source unit.record_data_TRELLIS_FF_Q_13.DI
+    Info: 1.84 ns logic, 6.34 ns routing
+    Info: Max frequency for clock 'clk': 122.29 MHz (PASS at 120.00 MHz)
+
+Trials B and C moved the record select to C1 and cut the base compare of E into bit cones. Seed 1 of trial B gained, but the worst paths moved to E and to the way correction, and seeds 2 and 3 fell below 120 MHz, so neither was kept.
+
+Every seed of commit 6ecbc8c meets 120 MHz, but seed 1 (122.29 MHz) stays below the 124.55 MHz and seed 3 (120.80 MHz) below the 121.91 MHz of the lane before the repairs. Routing is three quarters of every worst path, and the same RTL moves by up to 7 MHz between seeds. The lane bench passed 32 of 35 tests on each lane, with the three listed misses failing, on commit be2b312, on commit 6ecbc8c and on trial B. It was not run on commit 55e7707 alone or on trials A and C. `make lint` passed on every commit. The pool and writer bench was not run, because no port and no claim of the lane changed. The ahead > advance test was checked against the subtraction with a yosys SAT proof over every bitmap and ahead value, which failed as expected when the mask was shifted by one. Hold, and the path from lane 0's registers through the writer into lane 1's C2 in the device, are not timed here.
