@@ -81,11 +81,11 @@ made, and no full-length testbench run was made on the last commit.
 | Item | State |
 |---|---|
 | Transport, interface, registers, pin plan, clock and reset plan, architecture | written and committed |
-| Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6, F1 to F5, G1 to G17 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
+| Design review table | every finding R1 to R12, N1 to N6, A1 to A10, B1 to B7, D1 to D5, E1 to E6, F1 to F5, G1 to G17, H1 to H9 and S1 to S31 with its fix and covering test or run; several are open (see Known issues) |
 | Reference model | 199 unit tests pass, and 22 planted wrong answers are each caught (`make test-model`) |
 | Murphi models | `make model` passes the message model (812,025 states) and the lane model in two configurations (3,095,951 and 1,004,059 states), each under 210 s, and finds each of ten planted faults (commit 2bd4fbe's models) |
 | Pin, bank and clock plan | frozen. 324 port bits on 324 balls, every bank within its count, `make check-pins` passes and rejects 16 bad LPFs |
-| Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst, and the capture bound of 4.3 ns agrees with the committed PLL phase (`make pack` checks both); routed delays checked on full-device runs 2 and 4 against the bounds of that time, and the capture row on each SDRAM channel routed alone, 0.97 and 1.02 ns (`runs/crossing_check.md`, commit 3debac1) |
+| Clock crossings | every crossing of the netlist belongs to a row of the crossing table in doc/clocking.rst, and the capture bound of 4.3 ns agrees with the committed PLL phase (`make pack` checks both); routed delays checked on full-device runs 2 and 4 against the bounds of that time, and the SDRAM read capture and write rows on each channel routed alone, with the DQ I/O registers timed at their IOLOGIC pins: 0.94 to 1.16 ns against 4.3 ns and 5.25 to 6.07 ns against 7.1 ns on seeds 1 to 3 (`runs/crossing_check.md`, commit 54af855) |
 | Host bus timing | LAD and READY_N data and output enables leave I/O registers preset by the host interface reset (`make pack` checks the packed design); the inputs that reach READY_N in their own cycle miss their budget of 2.7 ns (known issue 29) |
 
 ### Top-level testbench
@@ -100,8 +100,8 @@ the specification, apart from the RTL.
 | Module | Tests | Short set (CI) | Full length |
 |---|---|---|---|
 | `test_system.py` | headline (minimum frames, four ports, one connection), random orders, sprayed 1,500- and 8-byte messages, one-lane queue, full size with host reads, descriptors during payload, four resets in mid-traffic, planted faults | 12 of 12 pass; headline 5.952 Mpps, no NAK, WRITE bursts A 1,716 and B 1,717 | 12 of 12 on commit c227283; headline 20,000 messages at 5.952 Mpps |
-| `test_functions.py` | ECC injection and CONN_LOST, completions (TIMEOUT, LOST, LENGTH), CLOSE, FORCE_CLOSE and idle closes, interrupt moderation and INT_N, statistics and error log, an access in the first cycle after each of the four resets, counters cleared by the device reset, the first command after a device reset, lane 1 taking the last ring slot and the last descriptor of queue 0, NAK counters of connections opened during the statistics clear | 16 of 16 pass | the first 12 pass on commit e8bc6f2 (before the ECC_INJECT and counter fixes, which two tests then listed as misses); the other 4 not run at full length |
-| `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, MDC at a data-path reset, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 9 pass, 1 listed miss | the same on commit b14bf8f, before the MDC test |
+| `test_functions.py` | ECC injection and CONN_LOST, completions (TIMEOUT, LOST, LENGTH), CLOSE, FORCE_CLOSE and idle closes, interrupt moderation and INT_N, statistics and error log, an access in the first cycle after each of the four resets, counters cleared by the device reset, the first command after a device reset, lane 1 taking the last ring slot and the last descriptor of queue 0, lane 1's last ring slot beside probes of 24 lane-0 connections, NAK counters of connections opened during the statistics clear | 17 of 17 pass | the first 12 pass on commit e8bc6f2 (before the ECC_INJECT and counter fixes, which two tests then listed as misses); the other 5 not run at full length |
+| `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, a read cut by a data-path reset, a write, reads and a write under polling cut by a data-path reset on a clause 22 PHY model without time-out, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 12 pass, 1 listed miss | 9 pass and 1 listed miss on commit b14bf8f, before the MDIO reset tests |
 | `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
 The short set of all four modules passed in CI on commit 9644e24 in 1,053 s.
@@ -121,10 +121,10 @@ written from its specification, apart from the unit's RTL.
 |---|---|---|---|
 | Receive port (RGMII, MAC, parser, 16 KB buffer) | rxc 190.8, sys125 186.0, core90 313.1, host100 332.0 MHz, met | 18 of 18 | `runs/ooc_mac.md` |
 | Receive delay calibration engine | core90 159.1 MHz, met | top-level calibration tests of `test_link.py` | `runs/ooc_mac.md` |
-| Placement lane | core90 110.90, 123.09 and 113.88 MHz on seeds 1 to 3, **not met** (commit fda5738); 115.26 MHz on seed 1 with the CLOSE bounded at three passes (commit 84dce2b) | 32 of 35 pass on each lane, 3 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
+| Placement lane | core90 122.29, 124.44 and 120.80 MHz on seeds 1 to 3, met, but below the 124.55 MHz (seed 1) and 121.91 MHz (seed 3) of the lane before the claim repairs (commit 6ecbc8c) | 35 of 38 pass on each lane, 3 listed misses, nine planted faults caught by the Murphi replays | `runs/ooc_lane.md` |
 | Connection check and four-port arbiter | core90 154.6 MHz, met | all pass | `runs/ooc_arbiter.md` |
-| Descriptor pool | core90 125.6 to 132.6 MHz, met (commit fda5738) | 17 of 17 with the writer, 14 planted faults caught | `runs/ooc_pool.md` |
-| Completion writer | core90 103.6 to 104.8 MHz, **not met** on every seed (commit fda5738) | as above | `runs/ooc_pool.md` |
+| Descriptor pool | core90 134.4 to 139.0 MHz, met (commit 9eef619) | 23 of 23 with the writer, 18 planted faults caught | `runs/ooc_pool.md` |
+| Completion writer | core90 114.0 to 116.6 MHz, **not met** on every seed, above the 112.0 and 108.3 MHz of seeds 1 and 2 before the claim repairs (commit 9eef619) | as above | `runs/ooc_pool.md` |
 | Payload mover | sys125 168.2 MHz, met with 0.7 % margin | all pass | `runs/ooc_mover.md` |
 | SDRAM controller | sys125 191.8 MHz, met | 12 of 12 | `runs/ooc_sdram.md` |
 | Host bus target | host100 107.7 MHz and sys125 129.2 MHz on seed 1, **not met** (commit bbe84c0) | 32 of 32, 13 planted faults caught (commit bbe84c0) | `runs/ooc_host.md` |
@@ -201,12 +201,17 @@ known weakness stands here, with its reason.
 4. **Unit timing out of context with registered ports.** The host target
     misses host100 and sys125 (107.7 and 129.2 MHz on seed 1 against 133
     and 167 MHz, commit bbe84c0) after four attempts. The completion writer
-    misses core90 on every seed (103.6 to 104.8 MHz against 120 MHz, commit
-    fda5738) on the path from a lane's reservation into the per-queue
-    credit update. The placement lane misses on seeds 1 and 3 (110.90 and
-    113.88 MHz, commit fda5738) into the restated claim of C1 and the
-    context write of W, with routing three quarters of each path; a trial
-    of two shorter C1 paths did not improve the worst seed
+    misses core90 on every seed (114.0 to 116.6 MHz against 120 MHz, commit
+    9eef619), on lane 0's claim or a reservation through lane 1's take
+    select and the netting into the answer registers (8.6 to 8.8 ns); it is
+    faster than before the claim repairs (112.0 and 108.3 MHz on seeds 1 and
+    2), which the reservation charged one edge after W gave. The placement
+    lane meets 120 MHz on seeds 1 to 3 (122.29, 124.44 and 120.80 MHz,
+    commit 6ecbc8c) but stays below its figures before the claim repairs on
+    seeds 1 and 3 (124.55 and 121.91 MHz) after two attempts, on the C2
+    record select and the context write with routing three quarters of each
+    path, and it costs 1,090 LUT4 more than the first attempt, 632 of them
+    for the keep attributes that hold lane 1's slot select apart
     (`runs/ooc_lane.md`). The mover meets sys125 with 0.7 % margin.
 5. **LUT budget.** The lanes (17,435 LUT positions against 11,000), the
     completion writer (8,170 against 2,000), the host target (8,438 against
@@ -269,9 +274,9 @@ known weakness stands here, with its reason.
     ring slots without counting the earlier ones, and judges lateness by its
     own pass window, not by the bound the specification now gives, so it
     does not yet encode the specification; the test is not changed.
-15. **Out of context:** `make ooc-lane`, `make ooc-pool` (writer),
-    `make ooc-host` and `make ooc-ack` (LUT budget) fail, as targets 4 and 5
-    say.
+15. **Out of context:** `make ooc-pool` (writer), `make ooc-host` and
+    `make ooc-ack` (LUT budget) fail, as targets 4 and 5 say. `make
+    ooc-lane` passes on commit 6ecbc8c.
 
 ### Weaknesses found by probes, reviews and reasoning
 
@@ -285,22 +290,22 @@ known weakness stands here, with its reason.
     while `host_read_rate` uses one connection. The read and latency budgets
     of doc/architecture.rst are low by the terms of F3 and F4 (the derived
     worst latency is about 4.45 us).
-18. **Claim answers (S26).** An operation that can make no record does not
-    claim, each lane restates its claim in C2 as the records and the pop it
-    takes when both answers cover it, and the writer answers lane 1 net of
-    what lane 0's operation on the same queue takes in that cycle, so lane
-    1 fills a ring to its last slot (`ring_last_slot_lane1`,
-    `test_lane1_slots_offered`). Refusals with a slot or a descriptor left
-    remain in these cases: an operation one cycle ahead still holds its
-    offer when it is itself refused; a lane-0 packet outside the window, a
-    duplicate or an overrun counts as taking what it claimed, and so does a
-    new message whose set is full and which is offered a descriptor; and
-    lane 1 is refused a descriptor that lane 0 is offered in the same cycle
-    (the pool's documented lane rule). The lane Murphi model still nets two
-    slots and a head per claim, so it does not check the restated claims.
-    Lane 1's slot answer now passes from lane 0's and the pool's registers
-    through the writer's select into lane 1's C2 logic in one cycle, a path
-    between units that no out-of-context run times (review G5).
+18. **Claim answers (S26, H1).** Each lane states in C2 exactly what its
+    operation takes, with ``claim_void`` for a packet that the window,
+    duplicate or overrun test stops, and the writer and the pool net only
+    what the operations ahead and lane 0 really take, so a probe or a
+    refused operation holds back no slot or head
+    (`ring_last_slot_lane0_probes` and the pool unit tests of
+    doc/pool_completion.rst). Two refusals with a slot or head left remain
+    by design: lane 1 is refused a descriptor that lane 0 is offered in the
+    same cycle (the pool's lane rule), and a slot returned at the edge that
+    ends a claim's E or C1 cycle counts only from the next claim. The
+    transport definition does not yet list these causes of NO_BUFFER and
+    RING_FULL (H1), and the top-level scoreboard takes the design's pool
+    and slot answers as given. The lane Murphi model still nets two slots
+    and a head per claim, so it does not check the exact claims. Lane 1's
+    select is timed out of context only as part of the lane, and the keep
+    attributes that hold it apart rest on how Yosys and ABC treat them.
     `test_link.py` still sends one message per connection before line rate,
     as the earlier, more conservative answers needed.
 19. **Review E6.** The architecture's resource table sizes the pool's handle
@@ -377,8 +382,11 @@ known weakness stands here, with its reason.
     beyond the freeing of an ERROR connection's entries, which it applies
     itself.
 36. The crossing check cannot time the LUT RAM write side of an
-    `async_fifo` storage read, and its SDF part fails on the DQ I/O
-    registers, which the SDF does not name (run 4).
+    `async_fifo` storage read. It times an I/O register that the SDF does
+    not name at the IOLOGIC that nextpnr 0.11.1 names after the pad, and
+    reports NOT TIMED if that name changes. Two of its I/O register paths (a
+    crossing launched by an input register, and an I/O register without a
+    pad cell) are not exercised by any case or design.
 37. The planted fault 7 of the mover can take several minutes under load,
     because the mover's smoke testbench keeps running after its first
     error.
@@ -412,11 +420,14 @@ known weakness stands here, with its reason.
     `ring_last_slot_lane1` allows 2 us for the writer to take a consumer
     write.
 
-43. **MDIO frame cut by a data-path reset (G3 and G17, major, not fixed).**
-    The reset ends the frame under way while the PHYs stay out of reset: a
-    write cut in its data bits is finished by the next preamble's ones, and
-    a cut read leaves the PHY driving MDIO into the next frame. No document
-    names the reset of the MDIO logic.
+43. **PHY management after a loss of lock (G17).** No reset stops the MDIO
+    master, so a frame under way at a data-path reset runs to its end with
+    its result dropped (`mdio_write_cut_by_datapath_reset` and the other
+    cut-frame tests). After a loss of lock of PLL core the rest of that
+    frame is timed by the unlocked clock, so its MDC phases are not
+    guaranteed. Only one cut position per field, on the PHYs of ports 0 and
+    1, is tested, and the other top-level tests use a PHY model that counts
+    bits without checking the preamble.
 44. **Review G11.** A HOST_IF_RESET write releases the READY_N enable in the
     idle cycle after the beat instead of driving READY_N high, as before the
     enables moved into I/O registers, and the INT_N enable leaves a fabric
@@ -426,9 +437,27 @@ known weakness stands here, with its reason.
     count differs between doc/architecture.rst and doc/pool_completion.rst
     (G16, with E6).
 
+46. **Queue taken out of use (H4, major, not fixed).** Disabling and
+    enabling a queue sets its credit back to the ring size while records
+    may be unconsumed, so later records can overwrite them; the host and
+    port interface gives no procedure for taking a queue out of use.
+47. **Double-bit error on a disabled queue (H5, major, not fixed).** A
+    connection whose queue-table queue is disabled (queue 0 for one never
+    opened since the reset) and whose context gets a double-bit error
+    claims its CONN_LOST on that queue for ever, so every OPEN, READ and
+    FORCE_CLOSE of it answers retry until a data-path reset.
+48. **Stamps while the ring stays full (H9, not fixed).** While EXPIRE (c,
+    base) finds no slot, nothing holds the base and high stamps, so after
+    256 ticks the base no longer looks expired and its LOST record can come
+    up to one timeout late once the ring frees.
+49. The completion writer charges a reservation to the credit one edge
+    after stage W and counts it in every answer and in `ring_full` until
+    then; the pool unit testbench checks the answers, but no top-level test
+    aims at a claim in that cycle.
+
 ### Waived or skipped checks
 
-46. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
+50. The planted-fault table lists fault 2 (the reset value of `frame_ok` in
     the receive MAC) as equivalent: `frame_ok` is read only with
     `frame_end`, so the fault cannot change an output. It is not run.
 
