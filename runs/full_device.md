@@ -2,8 +2,12 @@
 
 `syn/pnr_full.sh` builds the whole device. It synthesizes every file under
 `rtl/` with `syn/synth_top.ys` (`synth_ecp5 -nowidelut -top alder_rnic_top`),
-places and routes with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
---lpf constraints/alder_rnic.lpf --placer static --router router1 --seed 2`,
+places with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf
+constraints/alder_rnic.lpf --placer static --seed 2 --no-route`, draws the
+placement, and routes the placed design in a second run with `--no-pack
+--no-place --router router1` and the clock constraints that packing derived
+through the PLLs, read from the placement log. From run 10 on, every run
+therefore has its placement picture even when routing does not finish. It
 packs the bitstream with ecppack and checks every ball of the routed
 configuration against the LPF with `scripts/check_pins.py --config`. It then
 writes the SDF file of the routed design and runs the routed crossing check
