@@ -1089,10 +1089,17 @@ doc/transport.rst, doc/clocking.rst and doc/interface.rst.
      - Lane 1's slot answer passes from lane 0's and the pool's registers
        through the writer's select into lane 1's stage C2 in one cycle,
        inside the lane loop, and no run times that path.
-     - Not fixed yet. Proposed: send lane 1 the three registered answers
-       and select in lane 1, or go back to a registered answer net of lane
-       0's bound.
-     - None yet. Listed in the README.
+     - Fixed. The writer sends lane 1 its three registered answers, and
+       lane 1 selects one in C2 with its own copy of the select
+       (``slot_select``), fed by lane 0's claim registers and the pool's
+       answer register. Every signal between the units leaves a register,
+       and the lane forms its slot-dependent results for each answer and
+       selects them in front of its registers.
+     - ``syn/ooc_lane.sh`` times the select with the lane: on commit
+       233db19 seed 2 ended on it (8.91 ns, 112.26 MHz), and on commit
+       6ecbc8c no path from lane 0's claim is among the worst and every
+       seed meets 120 MHz. The wire between the units is timed only in a
+       routed full-device run.
    * - G6
      - major
      - If every OPEN writes the statistics queue RAM, a refused OPEN of an
