@@ -486,7 +486,8 @@ Each receive queue has one prefetch FIFO of descriptors, shared by both
 lanes. Its two head entries sit in registers, so a pop never waits inside the
 loop. A packet that may need a fresh buffer claims one in C1, and the pool
 offers it a head in C2 if the heads left after the current pops exceed the
-offers still held by operations in C2 that pop when their slots cover them.
+heads that operations in C2 will pop, which are those offered a head that
+pass their window tests and are offered the slots of their records.
 When both lanes claim the same queue in one cycle, only lane 0 can be
 offered a head, so the two lanes never pop one queue at the same edge and
 the pool registers each lane's buffer before its pop. Lane 1 then gets NAK
