@@ -87,7 +87,9 @@ if [ "$mode" != report ]; then
                   "$folder"/summary.txt "$folder"/placement.png
             echo "pnr_full: place and route with $lpf, floorplan $floorplan, placer $placer, seed $seed, log in $folder"
             (
-                nextpnr-ecp5 $device --lpf "$lpf" --placer "$placer" $regions --seed "$seed" \
+                # The placement carries the router and thread settings into
+                # the routing run, which takes them from it.
+                nextpnr-ecp5 $device --lpf "$lpf" --placer "$placer" $router $regions --seed "$seed" \
                     --json "$out/alder_rnic_top.json" --no-route --write "$folder/placement.json" \
                     -l "$folder/place.log" -q || exit 1
                 echo "pnr_full: placement picture of seed $seed in $folder/placement.png"
