@@ -213,12 +213,12 @@ known weakness stands here, with its reason.
     path, and it costs 1,090 LUT4 more than the first attempt, 632 of them
     for the keep attributes that hold lane 1's slot select apart
     (`runs/ooc_lane.md`). The mover meets sys125 with 0.7 % margin.
-5. **LUT budget.** The lanes (17,435 LUT positions against 11,000), the
-    completion writer (8,170 against 2,000), the host target (8,438 against
+5. **LUT budget.** The lanes (19,997 LUT positions against 11,000), the
+    completion writer (8,310 against 2,000), the host target (9,143 against
     3,500), the SDRAM controllers with the mover (6,662 against 4,400) and
     the ACK builder (4,226 against 2,500, with four transmitters) exceed the
-    specification's estimates, and the whole design takes 58,824 positions
-    (`runs/module_table.md`, commit ad1e65c). `make ooc-ack` fails on its
+    specification's estimates, and the whole design takes 62,312 positions
+    (`runs/module_table.md`, commit e00f959). `make ooc-ack` fails on its
     budget check.
 6. **NAK rate.** A 70-byte NAK takes 90 byte times, so one port can answer
     at most 93 % of the minimum frames it refuses at line rate; the design

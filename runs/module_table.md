@@ -202,3 +202,28 @@ New instances outside the estimate rows: the calibration engine
 window (424, mostly the read multiplexer of 16 counters), the MDIO master
 (287) and the core register decoder (182). The ACK builder doubled with its
 four transmitters and frame crossings.
+
+## After the exact claims (commit e00f959)
+
+`make module-table` ran on commit e00f959, whose RTL is that of full-device
+run 10 (the exact claims, the writer's reservations charged one edge after
+W, the lane's C2 results formed for each slot answer and the MDIO master
+that runs a cut frame to its end). The whole design went from 58,824 to
+62,312 LUT positions and has 168 EBRs. The lanes grew most, by 1,281
+positions each, of which 632 are the keep attributes that hold lane 1's
+slot select apart (`runs/ooc_lane.md`).
+
+| Unit | Logic at ad1e65c | Logic at e00f959 | LUT estimate | FF at e00f959 | EBR at e00f959 |
+|---|---|---|---|---|---|
+| RGMII MAC, parser, CRC check, store-and-forward buffer (4) | 5,652 | 5,704 | 16,800 | 6,984 | 32 |
+| ACK and selective-NAK builder | 4,226 | 4,226 | 2,500 | 2,982 | 4 |
+| Connection check and four-port arbiter | 1,511 | 1,511 | 2,000 | 1,323 | 2 |
+| Placement lane (2) | 17,435 | 19,997 | 11,000 | 15,482 | 98 |
+| Descriptor prefetch and buffer pool manager | 2,363 | 2,397 | 2,500 | 1,075 | 7 |
+| Completion writer and interrupt moderation | 8,170 | 8,310 | 2,000 | 2,992 | 0 |
+| SDRAM controllers and the payload mover | 6,662 | 6,662 | 4,400 | 4,976 | 4 |
+| Host bus target | 8,438 | 9,143 | 3,500 | 11,955 | 21 |
+
+The host target grew by 705 positions with the changes made to it between
+the two commits, which this table does not split. The tables above this
+section are those of commit eb833b5 and were not written again.
