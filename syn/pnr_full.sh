@@ -82,7 +82,7 @@ if [ "$mode" != report ]; then
         for seed in $seeds; do
             folder=$(folder_of "$seed")
             mkdir -p "$folder"
-            rm -f "$folder"/place.log "$folder"/clocks.py "$folder"/nextpnr.log "$folder"/placement.json "$folder"/placed.json \
+            rm -f "$folder"/place.log "$folder"/clocks.py "$folder"/global_clocks.py "$folder"/nextpnr.log "$folder"/placement.json "$folder"/placed.json \
                   "$folder"/alder_rnic_top.config "$folder"/alder_rnic_top.bit "$folder"/report.json \
                   "$folder"/summary.txt "$folder"/placement.png
             echo "pnr_full: place and route with $lpf, floorplan $floorplan, placer $placer, seed $seed, log in $folder"
@@ -96,10 +96,16 @@ if [ "$mode" != report ]; then
                 python3 scripts/placement_picture.py "$folder/placement.json" "$folder/placement.png" \
                     $outline > "$folder/picture.txt" || exit 1
                 # Give the routing run the constraints that packing derived
-                # through the PLLs, since it does not pack again.
+                # through the PLLs and that global promotion moved onto the
+                # global nets, since it does not pack again. Without them it
+                # times those clocks at nextpnr's default of 12 MHz.
                 sed -n 's/^Info: *Derived frequency constraint of \([0-9.]*\) MHz for net \(.*\)$/ctx.addClock("\2", \1)/p' \
                     "$folder/place.log" > "$folder/clocks.py"
                 [ -s "$folder/clocks.py" ] || { echo "pnr_full: no derived clocks in $folder/place.log" >&2; exit 1; }
+                sed -n "s/^Info: Max frequency for clock *'\([^']*\)': .* at \([0-9.]*\) MHz)$/ctx.addClock(\"\1\", \2)/p" \
+                    "$folder/place.log" | sort -u > "$folder/global_clocks.py"
+                [ -s "$folder/global_clocks.py" ] || { echo "pnr_full: no timed clocks in $folder/place.log" >&2; exit 1; }
+                cat "$folder/global_clocks.py" >> "$folder/clocks.py"
                 nextpnr-ecp5 $device --lpf "$lpf" $router --seed "$seed" --pre-route "$folder/clocks.py" \
                     --json "$folder/placement.json" --no-pack --no-place --write "$folder/placed.json" \
                     --textcfg "$folder/alder_rnic_top.config" --report "$folder/report.json" \
