@@ -159,7 +159,11 @@ if [ "$mode" != pack ]; then
             --report "$folder/report.json" --sdf "$folder/routed.sdf" > "$folder/crossings.txt" || status=1
         tail -n 3 "$folder/crossings.txt"
         echo "pnr_full: routed host bus check, seed $seed"
-        python3 scripts/check_host_bus.py --placed "$folder/placed.json" --sdf "$folder/routed.sdf" \
+        # The routing run writes no top-level ports, so the pads come from
+        # the placement, which routing does not move.
+        placement=$folder/placement.json
+        [ -f "$placement" ] || placement=$folder/placed.json
+        python3 scripts/check_host_bus.py --placed "$placement" --sdf "$folder/routed.sdf" \
             > "$folder/host_bus.txt" || status=1
         tail -n 3 "$folder/host_bus.txt"
     done
