@@ -104,7 +104,7 @@ the specification, apart from the RTL.
 | `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, a read cut by a data-path reset, a write, reads and a write under polling cut by a data-path reset on a clause 22 PHY model without time-out, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 12 pass, 1 listed miss | 9 pass and 1 listed miss on commit b14bf8f, before the MDIO reset tests |
 | `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
-The short set of all four modules passed in CI on commit 9644e24 in 1,053 s.
+The short set of all four modules passed in CI on commit CI_COMMIT.
 `make -C tests/system plants` catches 18 of 18 planted checks of
 `test_functions.py` (commit 161ebe2), and `test_link.py` and `test_rates.py`
 feed each of their checks a bad input in CI.
@@ -138,27 +138,31 @@ were not timed again on the RTL of this README's commit.
 
 ### Full device
 
-Every unit is connected. Run 7 (commit 2b01eb6) is the latest routed
-run: the design takes 62,777 TRELLIS_COMB (75 %), 49,094 flip-flops and 166
-EBRs, and seed 1 routed after 86 minutes while seeds 2 to 4 did not finish.
-Run 9 (commit 07bf14c, 63,560 TRELLIS_COMB) placed seeds 1 and 2 in about 14
-minutes, and neither finished routing: the router stopped making progress
-with 54,408 and 123,872 arcs left, so the run has no routed figure or
-placement picture. No full-device run was made on the RTL after it.
+Every unit is connected. Run 10 places the netlist of commit 99867b1, the
+RTL of this README's commit (66,247 TRELLIS_COMB, 79 %, 49,640 flip-flops,
+168 EBRs), on seeds 1 to 4. Seed 2, the committed seed, routed in 68
+minutes and misses core90, sys125, rxc[0] to rxc[2] and host100, as the
+table shows; seeds 3 and 4 stopped making progress with more than 210,000
+arcs left, and seed 1 was still routing when this README was written. On seed 2 the bitstream packs, every ball passes the
+pin check, and the routed crossing check passes every row of the crossing
+table, with the SDRAM capture row at 1.51 ns against 4.3 ns and the write
+row at 5.85 ns against 7.1 ns; the host bus check fails (known issue 29).
+Run 7 (commit 2b01eb6) is the last earlier run that routed, on seed 1 only,
+and run 9 (commit 07bf14c) did not finish routing.
 
-| Clock | Target | Run 4, seed 2 (00a4e3a) | Run 5, seed 2 (841bd4c) | Run 6, seed 2 (2bd4fbe) | Run 7, seed 1 (2b01eb6) |
-|---|---|---|---|---|---|
-| core90 | 90 MHz | 64.53 **fail** | 88.65 **fail** | 67.45 **fail** | 88.10 **fail** |
-| sys125 | 125 MHz | 85.08 **fail** | 103.14 **fail** | 116.35 **fail** | 97.19 **fail** |
-| rxc[0] to rxc[3] | 125 MHz | 121.89, 127.24, 120.55, 143.99, **two fail** | 130.87, 121.17, 139.31, 122.61, **two fail** | 120.77, 117.55, 123.47, 117.08, **all fail** | 110.38, 115.55, 114.06, 111.33, **all fail** |
-| host100 | 100 MHz | 100.54 | 98.75 **fail** | 104.01 | 91.49 **fail** |
-| capture_a, capture_b | 125 MHz | 321.34, 301.20 | 312.70, 318.07 | 315.86, 313.68 | 305.06, 289.86 |
-| clk25 | 25 MHz | 185.19 | 233.64 | 216.59 | 195.12 |
+| Clock | Target | Run 4, seed 2 (00a4e3a) | Run 5, seed 2 (841bd4c) | Run 6, seed 2 (2bd4fbe) | Run 7, seed 1 (2b01eb6) | Run 10, seed 2 (99867b1) |
+|---|---|---|---|---|---|---|
+| core90 | 90 MHz | 64.53 **fail** | 88.65 **fail** | 67.45 **fail** | 88.10 **fail** | 82.20 **fail** |
+| sys125 | 125 MHz | 85.08 **fail** | 103.14 **fail** | 116.35 **fail** | 97.19 **fail** | 100.98 **fail** |
+| rxc[0] to rxc[3] | 125 MHz | 121.89, 127.24, 120.55, 143.99, **two fail** | 130.87, 121.17, 139.31, 122.61, **two fail** | 120.77, 117.55, 123.47, 117.08, **all fail** | 110.38, 115.55, 114.06, 111.33, **all fail** | 108.27, 100.76, 117.65, 128.78, **three fail** |
+| host100 | 100 MHz | 100.54 | 98.75 **fail** | 104.01 | 91.49 **fail** | 76.28 **fail** |
+| capture_a, capture_b | 125 MHz | 321.34, 301.20 | 312.70, 318.07 | 315.86, 313.68 | 305.06, 289.86 | 294.12, 252.65 |
+| clk25 | 25 MHz | 185.19 | 233.64 | 216.59 | 195.12 | 179.28 |
 
 See `runs/full_device.md` for the causes read from each run, the placer's
-estimates of the other seeds of run 7, the diagnostic run 8 and the
-floorplan trials and run 9, and `runs/full_device_run7.png` for the
-placement of run 7, seed 1, with the units in colour.
+estimates of the seeds that did not route, the diagnostic runs 8 and 10 and
+the floorplan trials, and `runs/full_device_run10.png` for the placement of
+run 10, seed 2, with the units in colour.
 
 ## Known issues
 
@@ -167,18 +171,19 @@ known weakness stands here, with its reason.
 
 ### Targets not met
 
-1. **Full-device timing and routing.** No run meets every clock. Run 7,
-    seed 1 (commit 2b01eb6, 75 % of the LUTs) reaches core90 88.10, sys125
-    97.19, rxc 110.4 to 115.6 and host100 91.49 MHz, and its seeds 2 to 4 had
-    not finished routing after 90 minutes. In that run the worst path of
-    core90, sys125 and rxc starts at a reset register that synthesis shares
-    between units on opposite sides of the die (5.7 to 5.8 ns of routing in
-    one net), and the receive ports spread over most of the die. The next
-    fixes are a reset register per unit that synthesis keeps apart, and a
-    smaller design (item 7), since run 6 at 67 % routed in 21 minutes. The
-    floorplan of `constraints/floorplan.py` never finished placing and is
-    not used by default. Run 9 (commit 07bf14c) did not finish routing on
-    seeds 1 and 2 (`runs/full_device.md`).
+1. **Full-device timing and routing.** No run meets every clock, and the
+    sign-off's committed seed plus one of three others is not met. Run 10,
+    seed 2 (commit 99867b1, 79 % of the LUTs) reaches core90 82.20, sys125
+    100.98, rxc 100.76 to 128.78 and host100 76.28 MHz, with routing three
+    quarters or more of each worst path; the host100 and rxc paths start at
+    reset registers whose nets cross the die, as in run 7, and the core90
+    path is lane 0's restated claim. Seeds 3 and 4 of run 10 did not finish
+    routing, and router2 and the heap placer at a density of 0.7 did no
+    better in diagnostic runs, so the design is limited by congestion at
+    this size. The next fixes are a reset register per unit that synthesis
+    keeps apart and a smaller design (item 7). The floorplan of
+    `constraints/floorplan.py` never finished placing and is not used by
+    default (`runs/full_device.md`).
 2. **Host read rate (S28), met in the short set and at full length.** Before
     commit 77840e7 the host read about 100 MB/s of payload at full-size line
     rate; with four line reads per channel, eight fills in the read-ahead
@@ -237,10 +242,9 @@ known weakness stands here, with its reason.
     register writes into RAM at the unit that uses them is not started.
 8. **Release runs.** No line coverage, netlist simulation, four-state reset
     run in Icarus of the whole device or hold figure of the whole device has
-    been made. The routed crossing check of the whole device, with the
-    capture bound of 4.3 ns, and the routed host bus check have not run
-    since full-device run 4, because no later run has routed; the capture
-    row and the host bus were routed only as units alone on their balls.
+    been made; nextpnr 0.11.1 reports setup only. The routed crossing check
+    of the whole device, with the capture bound of 4.3 ns, and the routed
+    host bus check ran on run 10, seed 2 only, whose clocks fail.
 9. **Review B5 (probe across CLOSE, session epoch)** and **review B7 (a
     CLOSING state)** are not fixed. Both need context bits that only the
     second release's reserved fields could give, and B5 also a new opcode in
@@ -463,10 +467,10 @@ known weakness stands here, with its reason.
 
 ## Commits of these figures
 
-`bash .ci/run` passed on a clean clone of commit 9644e24 with CI=true and an
-empty HOME, `make test` taking 1,053 s (all 19 parts). The commits after it
-change this README only. The unit, full-device and full-length figures
-name their own commits above, and the RTL has changed since most of them:
-no full-device run or full-length testbench run has been made on commit
-9644e24 itself, and of the out-of-context runs only the lane (seed 1) ran on
-its RTL, and the pool and writer on the same RTL as commit fda5738.
+`bash .ci/run` passed on a clean clone of commit CI_COMMIT with CI=true and an
+empty HOME, `make test` taking CI_SECONDS s (all 19 parts). The commits after
+it change this README and the run records only. The RTL of commit CI_COMMIT is
+that of commit 99867b1, on which full-device run 10 was made; the lane's
+out-of-context figures come from commit 6ecbc8c and the pool's and writer's
+from commit 9eef619, whose units are the same RTL. The full-length
+testbench runs name older commits and were not run again.

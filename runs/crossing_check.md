@@ -311,3 +311,22 @@ These were not checked:
   I/O register driving a port with no pad cell (`$tr_io$IOL`). The check
   handles both, but no case and no design here has such a crossing.
 - The pad and input buffer, to which the SDF gives no delay, and hold.
+
+## Sixth run, full-device run 10 (seed 2)
+
+`syn/pnr_full.sh --report-only` ran the check on the routed design of run 10,
+seed 2 (commit 99867b1), the first whole-device route since run 4, with the
+capture bound of 4.3 ns and the DQ I/O registers timed at their IOLOGIC
+pins. Every netlist crossing belongs to a row, and every routed delay is
+within its bound:
+
+    crossing check: 7673 crossing paths timed from the SDF, 640 of them at the pins of an IOLOGIC
+     26  fixed-phase transfer    1.51   0.40   1.11   0.00    4.3  sdram_b.phy.capture_fall[27] ...
+     27  fixed-phase transfer    5.85   0.40   5.36   0.10    7.1  clocks.sys_reset_sync.chain[1] ...
+    crossing check: PASS
+
+The worst write-row path starts at the sys125 reset synchronizer, not at a
+DQ register. Seed 2 misses four of its clocks (`runs/full_device.md`), so
+these delays belong to a routing that is not signed off, and the other three
+seeds have no routed figure. The LUT RAM write side of the FIFO storage
+reads is still not timed.

@@ -28,6 +28,122 @@ arbiter yellow, PLLs and supervisor purple) and outlines the regions of a
 floorplan in magenta. Each run's placement picture is kept as
 `runs/full_device_runN.png`.
 
+## Run 10: the exact claims and the MDIO reset rule
+
+Run 10 places the netlist of commit 99867b1 (commit e00f959 has the same
+RTL) on seeds 1 to 4 side by side (`SEEDS="1 2 3 4" bash syn/pnr_full.sh`,
+static placer, router1). The netlist takes 66,247 TRELLIS_COMB (79 %),
+49,640 flip-flops, 1,021 LUT RAM cells and 168 EBRs, against 63,560
+TRELLIS_COMB in run 9. The lanes' C2 results formed per slot answer are most
+of the growth (`runs/module_table.md`). It is the first run that places and
+routes in two nextpnr runs. The placement run did not yet get `--threads`,
+so it placed with nextpnr's default of 8 threads, in 9 to 13 minutes per
+seed. The placer's estimates:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core90 | 90 MHz | 59.47 | 65.24 | 55.54 | 55.43 |
+| sys125 | 125 MHz | 69.61 | 64.57 | 75.79 | 68.98 |
+| rxc[0] to rxc[3] | 125 MHz | 63.80 to 92.27 | 68.40 to 90.71 | 67.26 to 76.15 | 57.03 to 63.30 |
+| host100 | 100 MHz | 42.75 | 54.40 | 62.08 | 53.83 |
+| capture_a, capture_b | 125 MHz | 229.99, 217.58 | 223.61, 191.72 | 211.86, 201.29 | 223.61, 206.44 |
+| clk25 | 25 MHz | 92.75 | 115.29 | 130.17 | 121.36 |
+
+### First routing, at the wrong targets
+
+The routing run of the script at that time gave nextpnr only the clock
+constraints that packing derived through the PLLs. Global promotion had
+already moved those and the LPF constraints onto the global nets, so the
+router timed core90, sys125, host100, rxc and the capture clocks at
+nextpnr's default of 12 MHz. `scripts/full_summary.py` rejects such a run:
+
+    FAIL: clock $glbnet$core_clock is timed at 12.00 MHz, not at its 90.00 MHz
+    FAIL: clock $glbnet$sys_clock is timed at 12.00 MHz, not at its 125.00 MHz
+
+Seed 2 finished routing in 4,738 s. Its figures are routed delays, but of a
+routing that did not work toward the targets, so they are no sign-off
+figure: core90 82.20, sys125 100.98, rxc 108.27, 100.76, 117.65 and 128.78,
+host100 76.28, capture 294.12 and 252.65, and clk25 179.28 MHz. The routed
+crossing check of this routing passes every row, the capture row at 1.51 ns
+against 4.3 ns and the write row at 5.85 ns against 7.1 ns, with 7,673
+crossing paths timed from the SDF, 640 of them at IOLOGIC pins. The host
+bus check fails with 99 findings, BLAST_N taking 7.19 ns and LBE_N[2]
+5.82 ns against the budget of 2.7 ns (known issue 29); it first failed to
+find the host_lad port, because the routing run writes no top-level ports,
+and now reads the pads from the placement. The bitstream packs and every
+ball of the configuration passes `scripts/check_pins.py`. Seeds 1, 3 and 4
+were stopped: seed 1 with 36,775 arcs left after 5,175 s, seeds 3 and 4 with
+213,363 and 233,832 left after about 4,700 and 5,000 s, when each thousand
+arcs took 300 to 1,100 s.
+
+### Second routing
+
+The script now also takes every clock and target of the placement log's
+timing summary into the routing run, and the same four placements were
+routed again with them.
+
+Seed 2 routed in 4,100 s to the same figures as the first routing, so
+router1 took the same routes with and without the targets. It meets rxc[3],
+the capture clocks and clk25 and misses the rest, and nextpnr exits with an
+error, as it must without an allow-fail option:
+
+| Clock | Target | Run 7, seed 1 (2b01eb6) | Run 10, seed 2 (99867b1) |
+|---|---|---|---|
+| core90 | 90 MHz | 88.10 **fail** | 82.20 **fail** |
+| sys125 | 125 MHz | 97.19 **fail** | 100.98 **fail** |
+| rxc[0] to rxc[3] | 125 MHz | 110.38, 115.55, 114.06, 111.33 **fail** | 108.27, 100.76, 117.65 **fail**, 128.78 |
+| host100 | 100 MHz | 91.49 **fail** | 76.28 **fail** |
+| capture_a, capture_b | 125 MHz | 305.06, 289.86 | 294.12, 252.65 |
+| clk25 | 25 MHz | 195.12 | 179.28 |
+
+The worst paths are routing, three quarters or more of each:
+
+```
+core90:  placement[0].lane_unit.c1_way_bad -> claim_records, 12.17 ns (2.56 logic, 9.61 routing)
+sys125:  mover.invalidate_read -> host.memory.stale_a (CE), 9.90 ns (2.19 logic, 7.71 routing)
+host100: clocks.host_datapath_reset -> host_io.lad_line[63] enable, 13.10 ns (1.93 logic, 11.17 routing)
+rxc[1]:  receive[1].receive_port.store_reset -> frame_buffer.descriptor_in (LSR), 9.93 ns (1.04 logic, 8.88 routing)
+```
+
+The host100 path starts at the data-path reset register of the clock and
+reset unit and the rxc path at a store reset, so the reset nets that cross
+the die (run 7) still limit two clocks. The lane's path is the restated
+claim of C1 of lane 0, placed across columns 4 to 50 of the die.
+
+`OUT=build/top10 SEEDS="1 2 3 4" bash syn/pnr_full.sh --report-only` then
+checked seed 2. The bitstream packs, every ball passes the pin check, and
+the routed crossing check passes every row: 7,673 crossing paths timed from
+the SDF, 640 at IOLOGIC pins, the capture row at 1.51 ns against 4.3 ns and
+the write row at 5.85 ns against 7.1 ns. The host bus check fails with 99
+findings, the worst BLAST_N at 7.19 ns against 2.7 ns (known issue 29).
+Seeds 3 and 4 were stopped with 212,908 and 233,765 arcs left after about
+3,200 s, at 250 to 550 s per thousand arcs. Seed 1 was still routing when this record was written. No hold figure was
+read, because nextpnr 0.11.1 reports setup only.
+
+### Diagnostic runs
+
+Three runs tested whether the router, the placer or the netlist decides the
+outcome:
+
+* router2 on two threads, on the placements of seeds 3 and 4 (with the
+  router setting of the placed design changed, because the routing run takes
+  its settings from it): overused wires fell from 105,257 to 16,894 in 11
+  iterations on seed 3 and from 108,938 to 26,486 in 8 on seed 4, then rose
+  again to 23,996 and 30,295, when both were stopped.
+* The netlist of commit 4998378 (63,985 TRELLIS_COMB, before the lane's
+  timing changes), placed and routed in one nextpnr run on seeds 1 and 2:
+  seed 2 was stopped with 173,950 arcs left after 1,633 s at 310 s per
+  thousand, and seed 1 with 95,420 left after 5,624 s.
+* The same netlist placed by the heap placer at a density of 0.7
+  (`--placer heap --placer-heap-beta 0.7`, seed 2): 115,887 arcs left after
+  3,443 s, at 215 s per thousand, no better than the static placer.
+
+The design routes only on some placements at this size, with either router
+and either placer, so the congestion of 76 to 79 % of the LUTs is the
+limit. The fix stays the one of known issue 7, a smaller design, with the
+settings and status buses and the writer's flat per-queue state moved into
+RAM. The placement picture of seed 2 is `runs/full_device_run10.png`.
+
 ## Run 9: two seeds that did not finish routing
 
 Run 9 places the netlist of commit 07bf14c on seeds 1 and 2 side by side
