@@ -104,7 +104,7 @@ the specification, apart from the RTL.
 | `test_link.py` | calibration with a different skew per port and one out of range, MDIO at the pins, a read cut by a data-path reset, a write, reads and a write under polling cut by a data-path reset on a clause 22 PHY model without time-out, link loss and rejoin at line rate, TXC_SHIFT, NAK rate into a closed connection and a full ring, the core register window | 12 pass, 1 listed miss | 9 pass and 1 listed miss on commit b14bf8f, before the MDIO reset tests |
 | `test_rates.py` | host read rate at full-size line rate, worst-case completion latency in the layouts of the review | `host_read_rate` passes (473.4 MB/s), 2 listed misses | on commit 77840e7: 473.0 MB/s of payload at full length with no NAK; records in SDRAM within 3.87 and 4.07 us, first poll that sees them about 6.2 us after the frame |
 
-The short set of all four modules passed in CI on commit CI_COMMIT.
+The short set of all four modules passed in CI on commit 144da1a.
 `make -C tests/system plants` catches 18 of 18 planted checks of
 `test_functions.py` (commit 161ebe2), and `test_link.py` and `test_rates.py`
 feed each of their checks a bad input in CI.
@@ -143,9 +143,9 @@ RTL of this README's commit (66,247 TRELLIS_COMB, 79 %, 49,640 flip-flops,
 168 EBRs), on seeds 1 to 4. Seed 2, the committed seed, routed in 68
 minutes and misses core90, sys125, rxc[0] to rxc[2] and host100, as the
 table shows; seeds 3 and 4 stopped making progress with more than 210,000
-arcs left, and seed 1 was still routing when this README was written. On seed 2 the bitstream packs, every ball passes the
-pin check, and the routed crossing check passes every row of the crossing
-table, with the SDRAM capture row at 1.51 ns against 4.3 ns and the write
+arcs left, and seed 1 was still routing when this README was written. On
+seed 2 the bitstream packs, every ball passes the pin check, and the routed
+crossing check passes every row of the crossing table, with the SDRAM capture row at 1.51 ns against 4.3 ns and the write
 row at 5.85 ns against 7.1 ns; the host bus check fails (known issue 29).
 Run 7 (commit 2b01eb6) is the last earlier run that routed, on seed 1 only,
 and run 9 (commit 07bf14c) did not finish routing.
@@ -171,9 +171,9 @@ known weakness stands here, with its reason.
 
 ### Targets not met
 
-1. **Full-device timing and routing.** No run meets every clock, and the
-    sign-off's committed seed plus one of three others is not met. Run 10,
-    seed 2 (commit 99867b1, 79 % of the LUTs) reaches core90 82.20, sys125
+1. **Full-device timing and routing.** No run meets every clock, so the
+    sign-off rule (the committed seed and one of three others) is not met.
+    Run 10, seed 2 (commit 99867b1, 79 % of the LUTs) reaches core90 82.20, sys125
     100.98, rxc 100.76 to 128.78 and host100 76.28 MHz, with routing three
     quarters or more of each worst path; the host100 and rxc paths start at
     reset registers whose nets cross the die, as in run 7, and the core90
@@ -467,9 +467,9 @@ known weakness stands here, with its reason.
 
 ## Commits of these figures
 
-`bash .ci/run` passed on a clean clone of commit CI_COMMIT with CI=true and an
-empty HOME, `make test` taking CI_SECONDS s (all 19 parts). The commits after
-it change this README and the run records only. The RTL of commit CI_COMMIT is
+`bash .ci/run` passed on a clean clone of commit 144da1a with CI=true and an
+empty HOME, `make test` taking 1,105 s (all 19 parts). The commits after
+it change this README and the run records only. The RTL of commit 144da1a is
 that of commit 99867b1, on which full-device run 10 was made; the lane's
 out-of-context figures come from commit 6ecbc8c and the pool's and writer's
 from commit 9eef619, whose units are the same RTL. The full-length
