@@ -143,7 +143,8 @@ RTL of this README's commit (66,247 TRELLIS_COMB, 79 %, 49,640 flip-flops,
 168 EBRs), on seeds 1 to 4. Seed 2, the committed seed, routed in 68
 minutes and misses core90, sys125, rxc[0] to rxc[2] and host100, as the
 table shows; seeds 3 and 4 stopped making progress with more than 210,000
-arcs left, and seed 1 was still routing when this README was written. On
+arcs left, and seed 1 was stopped with 22,364 arcs left after 101 minutes
+of routing, still gaining. On
 seed 2 the bitstream packs, every ball passes the pin check, and the routed
 crossing check passes every row of the crossing table, with the SDRAM capture row at 1.51 ns against 4.3 ns and the write
 row at 5.85 ns against 7.1 ns; the host bus check fails (known issue 29).

@@ -116,9 +116,11 @@ the routed crossing check passes every row: 7,673 crossing paths timed from
 the SDF, 640 at IOLOGIC pins, the capture row at 1.51 ns against 4.3 ns and
 the write row at 5.85 ns against 7.1 ns. The host bus check fails with 99
 findings, the worst BLAST_N at 7.19 ns against 2.7 ns (known issue 29).
-Seeds 3 and 4 were stopped with 212,908 and 233,765 arcs left after about
-3,200 s, at 250 to 550 s per thousand arcs. Seed 1 was still routing when this record was written. No hold figure was
-read, because nextpnr 0.11.1 reports setup only.
+Seeds 3 and 4 were stopped with 201,539 and 234,191 arcs left after 6,113
+and 5,739 s, at about 1,000 s per thousand arcs. Seed 1 was stopped with
+22,364 arcs left after 6,066 s, when it still gained about 5,000 arcs in ten
+minutes, so that this record could land; it might have finished. No hold
+figure was read, because nextpnr 0.11.1 reports setup only.
 
 ### Diagnostic runs
 
